@@ -1,0 +1,35 @@
+# Caliper-SFE partition (sfe_part): limits of the specification
+
+kind = "block"
+kit = "asap7"
+
+# twice the partition's estimate of 24,000 cells
+cells = 48000
+
+# the partition's share of the 2.4% drop at the workload
+[limits]
+ir_drop_pct = 0.4
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram7_64x256 = 4.0
+
+# core clock, scan shift at 100 MHz on the core tree
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func", "capture", "mbist"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+uncertainty_ns = [0.008, 0.030]
