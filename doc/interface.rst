@@ -261,6 +261,35 @@ Back-pressure on ``bitmap_tready`` fills the alignment slots, then holds the
 partitions and stops new fetches. Pages already fetched are still accepted,
 so ``page_tready`` stays high for them.
 
+Shared resources
+----------------
+
+Where two requests meet on one resource, the outcome is as follows.
+
+=====================================  ==========================================================
+requests                               outcome
+=====================================  ==========================================================
+selection words of two partitions      one word is taken a cycle, last words first, then the
+in one cycle                           lower partition number; the others wait with
+                                       ``sel_ready`` low. Each word has its own slot address, so
+                                       the order changes no bitmap.
+tree read and bitmap read on one       the tree read is served and the bitmap read waits. A
+alignment memory                       group's words are read for its bitmap only after the
+                                       group is complete, so they no longer change.
+configuration beat and pages owed      a command for a free bank is accepted as it arrives,
+                                       between any two page beats. Pages in flight use the bank
+                                       of their own batch, which the command can't name while it
+                                       is in use, so no page sees the change.
+summary write and pruning read on      the write takes the cycle and the read waits. A summary is
+one summary memory                     written only into a free bank and read only from a bank in
+                                       use, so the order changes no decision.
+BIST run and traffic                   the run takes the memories at once, and traffic stops as
+                                       described under Memory BIST and TAP.
+two groups ready to fetch in one       a next-column fetch goes before a first-column fetch, and
+cycle                                  among equals the older group goes first. This order is
+                                       part of the 7-cycle rule, not of any result.
+=====================================  ==========================================================
+
 Resets
 ------
 
