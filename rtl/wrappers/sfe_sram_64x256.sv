@@ -1,0 +1,67 @@
+// Page buffer SRAM
+
+module sfe_sram_64x256 (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [5:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata,
+  input  logic         bist_run,
+  input  logic         bist_valid,
+  input  logic         bist_write,
+  input  logic         bist_invert,
+  input  logic [7:0]   bist_addr,
+  input  logic         bist_clear,
+  output logic         bist_fail
+);
+
+  logic         test_active;
+  logic         test_enable;
+  logic         test_write;
+  logic [5:0]   test_address;
+  logic [255:0] test_data;
+
+  sfe_bist_collar #(
+    .WORDS(64),
+    .BITS(256)
+  ) u_collar (
+    .clk(clk),
+    .rst_n(rst_n),
+    .bist_run(bist_run),
+    .bist_valid(bist_valid),
+    .bist_write(bist_write),
+    .bist_invert(bist_invert),
+    .bist_addr(bist_addr),
+    .bist_clear(bist_clear),
+    .bist_fail(bist_fail),
+    .test_active(test_active),
+    .test_enable(test_enable),
+    .test_write(test_write),
+    .test_address(test_address),
+    .test_data(test_data),
+    .read_data(rdata)
+  );
+
+  // BIST input mux
+  logic         macro_ce;
+  logic         macro_we;
+  logic [5:0]   macro_addr;
+  logic [255:0] macro_wdata;
+
+  assign macro_ce = test_active ? test_enable : ce;
+  assign macro_we = test_active ? test_write : we;
+  assign macro_addr = test_active ? test_address : addr;
+  assign macro_wdata = test_active ? test_data : wdata;
+
+  fakeram7_64x256 u_macro (
+    .clk(clk),
+    .ce_in(macro_ce),
+    .we_in(macro_we),
+    .addr_in(macro_addr),
+    .wd_in(macro_wdata),
+    .rd_out(rdata)
+  );
+
+endmodule
