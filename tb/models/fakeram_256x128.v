@@ -60,9 +60,6 @@ module fakeram_256x128 (
       $sformat(instance_path, "%m");
       fault_on = contains(instance_path, fault_target);
     end
-    if (fault_word < 0 || fault_word >= 256) begin
-      fault_on = 1'b0;
-    end
     if (!$value$plusargs("fault_word=%d", fault_word)) begin
       fault_word = 0;
     end
@@ -71,6 +68,9 @@ module fakeram_256x128 (
     end
     if (!$value$plusargs("fault_value=%d", fault_value)) begin
       fault_value = 1;
+    end
+    if (fault_word < 0 || fault_word >= 256) begin
+      fault_on = 1'b0;
     end
     fault_address = fault_word[7:0];
     if (fault_on) begin

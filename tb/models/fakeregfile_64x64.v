@@ -63,9 +63,6 @@ module fakeregfile_64x64 (
       $sformat(instance_path, "%m");
       fault_on = contains(instance_path, fault_target);
     end
-    if (fault_word < 0 || fault_word >= 64) begin
-      fault_on = 1'b0;
-    end
     if (!$value$plusargs("fault_word=%d", fault_word)) begin
       fault_word = 0;
     end
@@ -74,6 +71,9 @@ module fakeregfile_64x64 (
     end
     if (!$value$plusargs("fault_value=%d", fault_value)) begin
       fault_value = 1;
+    end
+    if (fault_word < 0 || fault_word >= 64) begin
+      fault_on = 1'b0;
     end
     fault_address = fault_word[5:0];
     if (fault_on) begin
