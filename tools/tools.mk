@@ -1,0 +1,72 @@
+# Tool commands
+
+# The Makefile names no tool. Each step it runs is a variable or a recipe
+# here, so another tool set needs another copy of this file alone.
+
+SYN := gatesyn
+PNR := laypnr
+SIM := poppy
+EQ := eqcheck
+
+# Synthesis settings
+SYN_EFFORT ?= medium
+
+# Synthesize a level: $(call synthesize,LEVEL)
+define synthesize
+rm -rf $(SYN_DIR)/$(1)/net
+mkdir -p $(SYN_DIR)/$(1)/net
+SYN_TOP=$(TOP_$(1)) \
+SYN_OUT=$(SYN_DIR)/$(1)/net \
+SYN_LIBS="$(SLOW_LIBS)" \
+SYN_MACRO_LIBS="$(MACRO_LIBS_$(1))" \
+SYN_DONT_USE="$(DONT_USE)" \
+SYN_BLACKBOX="$(BLACKBOX_$(1))" \
+SYN_RESETS="$(RESETS_$(1))" \
+SYN_FILES="$(FILES_$(1))" \
+SYN_SDC=$(SDC_$(1)) \
+SYN_SDC_DIR=$(SIGNOFF_DIR) \
+SYN_EFFORT=$(SYN_EFFORT) \
+$(SYN) --run-record $(SYN_DIR)/$(1)/net/run.json tools/synth.tcl \
+  > $(SYN_DIR)/$(1)/synth.log 2>&1 \
+  || { tail -20 $(SYN_DIR)/$(1)/synth.log; exit 1; }
+grep -E 'FLOW-040|PROOF-001' $(SYN_DIR)/$(1)/synth.log
+endef
+
+# Reference of the RTL for the equivalence check:
+# $(call reference,LEVEL,FOLDER,PORTS TO DROP)
+define reference
+rm -rf $(2)
+mkdir -p $(2)
+$(SYN) ref --top $(TOP_$(1)) \
+  $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS_$(1)),--lib $(lib)) \
+  $(foreach box,$(BLACKBOX_$(1)),--blackbox $(box)) \
+  $(foreach port,$(3),--remove-port $(port)) \
+  --findings $(2)/findings.txt -o $(2)/ref.v $(FILES_$(1)) \
+  > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
+endef
+
+# Prove a netlist equal to the RTL:
+# $(call equiv,FOLDER,TEMPLATE,LEVEL)
+# FOLDER holds ref/ and net/ and is entered by its real path, because the
+# checker refuses a path through a link and inputs in its own folder.
+define equiv
+sed -e 's|@TOP@|$(TOP_$(3))|g' \
+    -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS) $(MACRO_LIBS_$(3))))|g' \
+    -e 's|@CLOCKS@|$(subst $(space),$(comma) ,$(strip $(CLOCKS_$(3))))|g' \
+    -e 's|@THREADS@|$(THREADS)|g' \
+    $(2) > $(1)/equiv.yaml
+cd -P $(1) && $(EQ) --config equiv.yaml > equiv.log 2>&1; status=$$?; \
+  tail -5 equiv.log; \
+  if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
+endef
+
+comma := ,
+space := $(subst ,, )
+
+# Fail early where a tool is missing
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYN) $(PNR) $(SIM) $(EQ); do \
+	  command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	  echo "tools: $$tool $$($$tool --version 2>&1 | grep -v generated-by | head -1)"; \
+	done
