@@ -1,0 +1,82 @@
+# ASAP7 libraries
+
+# Read a setting from the environment
+proc flow_env {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    error "environment variable $name is not set"
+  }
+  return $default
+}
+
+set platform_dir [flow_env PLATFORM_DIR [file join [flow_env FLOW_HOME /opt/orfs/flow] platforms asap7]]
+set lef_dir [file join $platform_dir lef]
+set lib_dir [file join $platform_dir lib NLDM]
+set threshold_flavors {R L SL}
+set liberty_flavors {L R}
+set site_name asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set tap_master TAPCELL_ASAP7_75t_R
+
+# Read the technology, the cells of every flavor and the named macros
+proc read_kit_lefs {macro_lefs} {
+  read_lef [file join $::lef_dir asap7_tech_1x_201209.lef]
+  foreach flavor $::threshold_flavors {
+    read_lef [file join $::lef_dir asap7sc7p5t_28_${flavor}_1x_220121a.lef]
+  }
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+}
+
+# Read one corner of the cells, then the macros' views
+# The build names the cell libraries in SLOW_LIBS and FAST_LIBS; the flavors
+# above stand in when a stage runs on its own. The SRAM views are typical
+# only, so both corners read the same file.
+proc read_kit_liberty {corner macro_libs} {
+  set variable [dict get {slow SLOW_LIBS fast FAST_LIBS} $corner]
+  set libs [flow_env $variable none]
+  if {$libs eq "none"} {
+    set tag [dict get {slow SS fast FF} $corner]
+    set libs {}
+    foreach flavor $::liberty_flavors {
+      foreach group {AO INVBUF OA SIMPLE} {
+        lappend libs [lindex [lsort [glob [file join $::lib_dir asap7sc7p5t_${group}_${flavor}VT_${tag}_nldm_2*.lib*]]] 0]
+      }
+      lappend libs [file join $::lib_dir asap7sc7p5t_SEQ_${flavor}VT_${tag}_nldm_220123.lib]
+    }
+  }
+  foreach lib [concat $libs $macro_libs] {
+    read_liberty $lib
+  }
+}
+
+# Keep repair off the cells that the build bars
+proc set_kit_dont_use {} {
+  set_dont_use [flow_env DONT_USE {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}]
+}
+
+# Read wire values and name the extraction rules
+proc set_kit_rc {} {
+  source [file join $::platform_dir setRC.tcl]
+}
+
+# Save a stage as a database and a DEF
+proc save_stage {name} {
+  set base [file join $::results_dir $name]
+  write_db $base.odb
+  write_def $base.def
+  puts "saved $base.odb and $base.def"
+}
+
+# Open a saved stage with the slow corner and the constraints
+proc load_stage {name macro_libs} {
+  read_kit_liberty slow $macro_libs
+  read_db [file join $::results_dir $name.odb]
+  read_sdc $::sdc_file
+  set_kit_rc
+  set_kit_dont_use
+}

@@ -1,0 +1,52 @@
+# Partition setup
+
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+set project_dir [file dirname $flow_dir]
+source [file join $flow_dir common platform.tcl]
+
+set design sfe_part
+set results_dir [flow_env RESULTS_DIR [file join $project_dir build sfe_part]]
+file mkdir $results_dir
+set sdc_file [flow_env SDC_FILE [file join $project_dir constraints sfe_part.sdc]]
+set_thread_count [flow_env NUM_CORES 4]
+
+# Macros
+set sram_master fakeram7_64x256
+set macro_lefs [list [file join $lef_dir $sram_master.lef]]
+set macro_libs [list [file join $lib_dir $sram_master.lib]]
+
+# Outline
+# The size comes from the first synthesis and holds 52% utilization with
+# the page buffers; doc/floorplan.rst derives it.
+set die_width 215.028
+set die_height 58.05
+# Rows stop 1.08 um short of the east edge, so that the M6 straps end before
+# the signal pins on M6, and 0.54 um short of the west edge, so that no rail
+# reaches an edge and becomes a supply pin there
+set pin_margin 1.08
+set west_margin 0.54
+
+# Page buffers, east end
+# A 16 um strip east of the buffers holds the port registers, and an 18 um
+# channel between them holds the write and read logic of both. With the 2 um
+# halo each leaves rows of 14 um or more, so every row piece gets taps.
+set macro_halo 2.0
+set port_strip 16.0
+set buffer_channel 18.0
+
+# Routing
+set signal_layers M2-M6
+set pin_layers_horizontal {M4 M6}
+set supply_pin_layer M6
+
+# Taps
+set tap_distance 25
+
+# Placement
+set place_density 0.60
+
+# Scan
+# Columns of 4 um keep steps inside a column short, and the partition's chains
+# are cut from one west-to-east walk.
+set scan_chain_count 6
+set scan_column_width 4.0
