@@ -126,9 +126,7 @@ module sfe_mbist #(
       bist_addr <= 8'h00;
       bist_clear <= 1'b0;
       done <= 1'b0;
-      pass <= 1'b0;
       busy <= 1'b0;
-      fail_map <= '0;
     end else begin
       case (phase)
         IDLE, FINISHED: begin
@@ -137,9 +135,7 @@ module sfe_mbist #(
             bist_run <= 1'b1;
             bist_clear <= 1'b1;
             done <= 1'b0;
-            pass <= 1'b0;
             busy <= 1'b1;
-            fail_map <= '0;
           end
         end
         CLEAR: begin
@@ -169,9 +165,7 @@ module sfe_mbist #(
           if (drain_count == '0) begin
             phase <= FINISHED;
             done <= 1'b1;
-            pass <= ~|fail_in;
             busy <= 1'b0;
-            fail_map <= fail_in;
           end else begin
             drain_count <= drain_count - 1'b1;
           end
@@ -180,6 +174,17 @@ module sfe_mbist #(
           phase <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Load pass and the map only in the cycle in which done rises, and keep
+  // them through resets and later starts. The TAP samples them whenever
+  // its copy of done is high, so they must never move while done may be
+  // seen there. A reset clears done alone, which hides them.
+  always_ff @(posedge clk) begin
+    if (phase == DRAIN && drain_count == '0) begin
+      pass <= ~|fail_in;
+      fail_map <= fail_in;
     end
   end
 

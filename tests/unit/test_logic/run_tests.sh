@@ -33,6 +33,7 @@ if [ ! -f "$cells" ]; then
 fi
 
 rtl_files=(
+  "$root/rtl/sfe_pkg.sv"
   "$root/rtl/wrappers/sfe_sync.sv"
   "$root/rtl/wrappers/sfe_reset_sync.sv"
   "$root/rtl/wrappers/sfe_clock_gate.sv"
@@ -42,6 +43,7 @@ rtl_files=(
   "$root/rtl/wrappers/sfe_sram_256x128.sv"
   "$root/rtl/wrappers/sfe_sram_64x64.sv"
   "$root/rtl/test/sfe_mbist.sv"
+  "$root/rtl/test/sfe_tap.sv"
 )
 model_files=(
   "$root/tb/models/fakeram7_64x256.v"
@@ -57,7 +59,7 @@ cat > "$build/lint/cells.v" <<'CELLS'
 module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
 endmodule
 CELLS
-for file in "${rtl_files[@]}" "${model_files[@]}"; do
+for file in "${rtl_files[@]:1}" "${model_files[@]}"; do
   top=$(basename "$file")
   top=${top%.*}
   if verilator --lint-only -Wall "$here/lint.vlt" "${rtl_files[@]}" "${model_files[@]}" \
@@ -78,6 +80,9 @@ runs=(
   "tb_mbist|align_stuck_1|pass|+fault_macro=u_align.u_macro +fault_word=63 +fault_bit=0 +fault_value=1 +expect_map=0400"
   "tb_mbist|late_fail|pass|+late_fail +expect_map=2000"
   "tb_mbist|unexpected_fault|fail|+fault_macro=u_page.u_macro +fault_word=3"
+  "tb_tap|clean|pass|"
+  "tb_tap|summary_stuck_1|pass|+fault_macro=u_summary.u_macro +fault_word=100 +fault_bit=5 +fault_value=1 +expect_map=0100"
+  "tb_tap|unexpected_fault|fail|+fault_macro=u_align.u_macro +fault_word=9"
 )
 
 # judge one log against its expected outcome

@@ -159,7 +159,7 @@ module tb_mbist;
   integer errors = 0;
 
   task automatic check(input logic condition, input string message);
-    if (!condition) begin
+    if (condition !== 1'b1) begin
       errors++;
       $display("ERROR at %t: %s", $realtime, message);
     end
@@ -346,7 +346,7 @@ module tb_mbist;
     repeat (8) @(negedge clk);
     rst_n = 1'b1;
     @(negedge clk);
-    check(!bist_run && !done && !pass && fail_map == '0, "BIST state after reset");
+    check(!bist_run && !done && !busy, "BIST state after reset");
     functional_test();
 
     if (errors == 0) begin

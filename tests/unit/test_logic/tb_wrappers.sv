@@ -10,7 +10,7 @@ module tb_wrappers;
   integer errors = 0;
 
   task automatic check(input logic condition, input string message);
-    if (!condition) begin
+    if (condition !== 1'b1) begin
       errors++;
       $display("ERROR at %t: %s", $realtime, message);
     end
