@@ -52,7 +52,7 @@ module sfe_bist_collar #(
       test_write <= bist_write;
       test_invert <= bist_invert;
       test_address <= bist_addr[ADDRESS_BITS-1:0];
-      clear <= bist_run && bist_clear;
+      clear <= bist_clear;
     end
   end
 

@@ -79,6 +79,7 @@ runs=(
   "tb_mbist|summary_stuck_0|pass|+fault_macro=u_summary.u_macro +fault_word=255 +fault_bit=127 +fault_value=0 +expect_map=0100"
   "tb_mbist|align_stuck_1|pass|+fault_macro=u_align.u_macro +fault_word=63 +fault_bit=0 +fault_value=1 +expect_map=0400"
   "tb_mbist|late_fail|pass|+late_fail +expect_map=2000"
+  "tb_mbist|fault_then_clean|pass|+fault_macro=u_page.u_macro +fault_word=40 +fault_bit=31 +fault_value=0 +expect_map=0001 +heal_after_first"
   "tb_mbist|unexpected_fault|fail|+fault_macro=u_page.u_macro +fault_word=3"
   "tb_tap|clean|pass|"
   "tb_tap|summary_stuck_1|pass|+fault_macro=u_summary.u_macro +fault_word=100 +fault_bit=5 +fault_value=1 +expect_map=0100"

@@ -338,6 +338,16 @@ module tb_mbist;
     functional_test();
 
     bist_run_test(expect_map, 1);
+
+    // Remove the planted faults, so that the second run must clear the
+    // fail flags that the first one set.
+    if ($test$plusargs("heal_after_first")) begin
+      $display("faults removed");
+      u_page.u_macro.fault_on = 1'b0;
+      u_summary.u_macro.fault_on = 1'b0;
+      u_align.u_macro.fault_on = 1'b0;
+      expect_map = '0;
+    end
     bist_run_test(expect_map, 2);
 
     // Reset ends the run and hands the memories back.
