@@ -86,7 +86,8 @@ module sfe_bist_collar #(
     end
   end
 
-  // sticky fail flag
+  // Set the sticky fail flag four cycles after the read command reached
+  // the collar's inputs. The sequencer's LATENCY must count these four.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_fail <= 1'b0;
