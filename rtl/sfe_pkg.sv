@@ -17,6 +17,13 @@ package sfe_pkg;
   parameter int CHAINS = 24;
   parameter int PART_CHAINS = 6;
 
+  // top-level field widths
+  parameter int TAG_BITS = 4;
+  parameter int SLOT_BITS = 3;
+  parameter int INDEX_BITS = 7;
+  parameter int GROUP_BITS = 24;
+  parameter int MATCH_BITS = 10;
+
   // configuration command kinds
   parameter logic [3:0] KIND_COLUMN = 4'd1;
   parameter logic [3:0] KIND_SUMMARY = 4'd2;
