@@ -1,0 +1,829 @@
+// Caliper-SFE top-level testbench
+
+module sfe_tb;
+
+  import sfe_ref_pkg::*;
+  import sfe_stim_pkg::*;
+  import sfe_bench_pkg::*;
+
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_BIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BIST_FAIL = 4'b1010;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [31:0] IDCODE = 32'h15FE_0001;
+  localparam int RESET_CYCLES = 8;
+
+  logic         clk;
+  logic         rst_n;
+  logic         tck;
+  logic         trst_n;
+  logic         tms;
+  logic         tdi;
+  logic         tdo;
+  logic [511:0] page_tdata;
+  logic         page_tvalid;
+  logic         page_tlast;
+  logic [1:0]   page_tdest;
+  logic         page_tuser;
+  logic         page_tready;
+  logic         fetch_valid;
+  logic [1:0]   fetch_column;
+  logic [23:0]  fetch_group;
+  logic [1:0]   fetch_dest;
+  logic [5:0]   fetch_beats;
+  logic         fetch_ready;
+  logic [63:0]  bitmap_tdata;
+  logic         bitmap_tvalid;
+  logic         bitmap_tlast;
+  logic [23:0]  bitmap_tuser;
+  logic         bitmap_tready;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [23:0]  scan_in;
+  logic [23:0]  scan_out;
+
+  real period_ns;
+  string test;
+  int seed;
+  rng_c rng;
+  bit filler_on;
+  bit shuffle_on;
+  longint cycle_limit;
+  bit finished;
+
+  sfe_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .tck(tck),
+    .trst_n(trst_n),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .page_tdata(page_tdata),
+    .page_tvalid(page_tvalid),
+    .page_tlast(page_tlast),
+    .page_tdest(page_tdest),
+    .page_tuser(page_tuser),
+    .page_tready(page_tready),
+    .fetch_valid(fetch_valid),
+    .fetch_column(fetch_column),
+    .fetch_group(fetch_group),
+    .fetch_dest(fetch_dest),
+    .fetch_beats(fetch_beats),
+    .fetch_ready(fetch_ready),
+    .bitmap_tdata(bitmap_tdata),
+    .bitmap_tvalid(bitmap_tvalid),
+    .bitmap_tlast(bitmap_tlast),
+    .bitmap_tuser(bitmap_tuser),
+    .bitmap_tready(bitmap_tready),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  sfe_fabric u_fabric (
+    .clk(clk),
+    .rst_n(rst_n),
+    .fetch_valid(fetch_valid),
+    .fetch_column(fetch_column),
+    .fetch_group(fetch_group),
+    .fetch_dest(fetch_dest),
+    .fetch_beats(fetch_beats),
+    .fetch_ready(fetch_ready),
+    .page_tdata(page_tdata),
+    .page_tvalid(page_tvalid),
+    .page_tlast(page_tlast),
+    .page_tdest(page_tdest),
+    .page_tuser(page_tuser),
+    .page_tready(page_tready)
+  );
+
+  sfe_bitmap_sink u_sink (
+    .clk(clk),
+    .rst_n(rst_n),
+    .bitmap_tdata(bitmap_tdata),
+    .bitmap_tvalid(bitmap_tvalid),
+    .bitmap_tlast(bitmap_tlast),
+    .bitmap_tuser(bitmap_tuser),
+    .bitmap_tready(bitmap_tready)
+  );
+
+  sfe_tap_driver u_tap (
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo)
+  );
+
+  sfe_port_monitor u_monitor (
+    .clk(clk),
+    .rst_n(rst_n),
+    .page_tready(page_tready),
+    .fetch_valid(fetch_valid),
+    .fetch_ready(fetch_ready),
+    .fetch_column(fetch_column),
+    .fetch_group(fetch_group),
+    .fetch_dest(fetch_dest),
+    .fetch_beats(fetch_beats),
+    .bitmap_tvalid(bitmap_tvalid),
+    .bitmap_tready(bitmap_tready),
+    .bitmap_tdata(bitmap_tdata),
+    .bitmap_tlast(bitmap_tlast),
+    .bitmap_tuser(bitmap_tuser)
+  );
+
+  // core clock from +period_ns
+  initial begin
+    clk = 1'b0;
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns * 0.5ns);
+      clk = ~clk;
+    end
+  end
+
+  // TAP clock, 25 MHz, with its edges away from the core clock's
+  initial begin
+    tck = 1'b0;
+    #(13.3ns);
+    forever begin
+      #(20ns);
+      tck = ~tck;
+    end
+  end
+
+  // both resets from time zero, scan off
+  initial begin
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // verdict
+  task automatic finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    info($sformatf("%s done, %0d batches launched, %0d errors", test, launched, errors));
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // watchdogs: a cycle limit for the run, and no handshake for long while
+  // work is owed
+  always @(posedge clk) begin
+    if (!finished && errors >= 20) begin
+      info("stopping after 20 errors");
+      finish_run();
+    end
+    if (!finished && cycle >= cycle_limit) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", cycle_limit));
+      finish_run();
+    end
+    if (!finished && !bitmap_hold && !idle() && cycle - last_progress > 20000) begin
+      fail("watchdog: no handshake for 20000 cycles while bitmaps are owed");
+      finish_run();
+    end
+  end
+
+  function automatic beat_t filler();
+    return filler_on ? rng.beat() : '0;
+  endfunction
+
+  // Queue a batch's commands and start checking it. Column and summary
+  // commands may go in any order before the batch command.
+  function automatic track_c send_batch(batch_c batch);
+    beat_t beats [$];
+    beat_t swap;
+    int other;
+    track_c track;
+    for (int column = 0; column < COLUMNS; column++) begin
+      if (batch.configured[column]) begin
+        beats.push_back(column_beat(batch.bank, column, batch.columns[column], filler()));
+      end
+    end
+    for (int index = 0; index < batch.groups; index++) begin
+      beats.push_back(summary_beat(batch.bank, index, batch.summary_min[index], batch.summary_max[index], filler()));
+    end
+    if (shuffle_on) begin
+      for (int position = beats.size() - 1; position > 0; position--) begin
+        other = rng.below(position + 1);
+        swap = beats[position];
+        beats[position] = beats[other];
+        beats[other] = swap;
+      end
+    end
+    foreach (beats[position]) begin
+      push_config(beats[position], null);
+    end
+    track = launch(batch);
+    push_config(batch_beat(batch.bank, batch.groups, batch.first, batch.term_mask, batch.term_en, filler()), track);
+    info($sformatf("batch %0d: bank %0d, groups 0x%06x + %0d, live %04b, %0d pruned", batch.number, batch.bank, batch.first, batch.groups, batch.live(), pruned_count(track)));
+    return track;
+  endfunction
+
+  function automatic int pruned_count(track_c track);
+    int count;
+    count = 0;
+    for (int index = 0; index < track.batch.groups; index++) begin
+      count += track.pruned[index];
+    end
+    return count;
+  endfunction
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_done(track_c track);
+    while (!track.done && !finished) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // all checked, then a quiet spell in which no stray output may appear
+  task automatic settle();
+    while (!idle() && !finished) begin
+      @(posedge clk);
+    end
+    wait_cycles(200);
+  endtask
+
+  // batches under the source's rule: a batch's commands only after the
+  // batch two before it has finished
+  task automatic run_batches(batch_c batches [$]);
+    track_c tracks [$];
+    foreach (batches[position]) begin
+      if (position >= 2) begin
+        wait_done(tracks[position - 2]);
+      end
+      tracks.push_back(send_batch(batches[position]));
+    end
+    foreach (tracks[position]) begin
+      wait_done(tracks[position]);
+    end
+  endtask
+
+  // core reset of the given length, asserted and released between edges
+  task automatic core_reset(int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    abort_all();
+    bist_owns = 1'b0;
+    repeat (cycles) begin
+      @(negedge clk);
+    end
+    rst_n = 1'b1;
+  endtask
+
+  // TAP reset of the given length, from the middle of a tck low phase
+  task automatic tap_reset(realtime length);
+    @(negedge tck);
+    #(5ns);
+    trst_n = 1'b0;
+    #(length);
+    trst_n = 1'b1;
+  endtask
+
+  task automatic power_on();
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    wait_cycles(RESET_CYCLES + 2);
+    #(45ns);
+    trst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    u_tap.idle(1);
+    wait_cycles(4);
+  endtask
+
+  // instruction then data scan; the instruction register must capture 0101
+  task automatic tap_access(input logic [3:0] code, input int bits, input logic [31:0] data, output logic [31:0] value);
+    logic [3:0] captured;
+    u_tap.scan_ir(code, captured);
+    if (captured !== 4'b0101) begin
+      fail($sformatf("instruction register captured %b, expected 0101", captured));
+    end
+    u_tap.scan_dr(bits, data, value);
+  endtask
+
+  task automatic expect_idcode(string when);
+    logic [31:0] value;
+    u_tap.scan_dr(32, 32'd0, value);
+    if (value !== IDCODE) begin
+      fail($sformatf("%s: data register reads 0x%08x, expected IDCODE 0x%08x", when, value, IDCODE));
+    end
+  endtask
+
+  task automatic read_status(output logic [2:0] status);
+    logic [31:0] value;
+    tap_access(IR_BIST_STATUS, 3, 32'd0, value);
+    status = value[2:0];
+  endtask
+
+  // a small batch that shows the core works
+  task automatic short_traffic(int number);
+    batch_c batch;
+    track_c track;
+    batch = random_batch(rng, number, 1'(number), 24'(number * 16), 3);
+    track = send_batch(batch);
+    wait_done(track);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // runs
+
+  task automatic run_workload();
+    batch_c batch;
+    track_c track;
+    int pages;
+    real interval;
+    batch = workload_batch(rng, 0, 1'b0, 24'h000100, 32);
+    track = send_batch(batch);
+    wait_done(track);
+    settle();
+    pages = page_starts.size();
+    if (pages != 4 * batch.groups) begin
+      fail($sformatf("workload delivered %0d pages, expected %0d", pages, 4 * batch.groups));
+    end
+    if (pages >= 34) begin
+      interval = real'(page_starts[pages - 17] - page_starts[16]) / real'(pages - 33);
+      $display("FIGURE page_interval_cycles %0.2f", interval);
+    end
+  endtask
+
+  task automatic run_widths();
+    batch_c batches [$];
+    filler_on = 1'b1;
+    for (int variant = 0; variant < 12; variant++) begin
+      batches.push_back(widths_batch(rng, variant, 1'(variant), 24'h010000 + 24'(variant * 8), variant));
+    end
+    run_batches(batches);
+    settle();
+  endtask
+
+  task automatic run_prune();
+    batch_c batches [$];
+    batches.push_back(rules_batch(rng, 0, 1'b0, 24'h020000));
+    batches.push_back(disjoint_batch(rng, 1, 1'b1, 24'h020100));
+    batches.push_back(or_batch(rng, 2, 1'b0, 24'h020200));
+    batches.push_back(disjoint_batch(rng, 3, 1'b1, 24'h020300));
+    for (int variant = 0; variant < 3; variant++) begin
+      batches.push_back(tree_batch(rng, 4 + variant, 1'(variant), 24'h020400 + 24'(variant * 16), variant));
+    end
+    run_batches(batches);
+    settle();
+  endtask
+
+  task automatic run_stalls();
+    batch_c batches [$];
+    fetch_ready_rate = 400;
+    bitmap_ready_rate = 300;
+    gap_rate = 300;
+    junk_rate = 100;
+    config_first = 1'b0;
+    filler_on = 1'b1;
+    shuffle_on = 1'b1;
+    for (int number = 0; number < 4; number++) begin
+      batches.push_back(random_batch(rng, number, 1'(number), 24'h030000 + 24'(number * 32), 10));
+    end
+    run_batches(batches);
+    settle();
+  endtask
+
+  task automatic run_batches_test();
+    batch_c first_batch;
+    batch_c second_batch;
+    batch_c reload;
+    track_c first_track;
+    track_c second_track;
+    track_c reload_track;
+    bit [31:0] minimum [COLUMNS];
+    bit [31:0] maximum [COLUMNS];
+    first_batch = large_batch(rng, 0, 1'b0, 24'h040000);
+    second_batch = large_batch(rng, 1, 1'b1, 24'h040080);
+    reload = reload_batch(rng, 2, 1'b0, 24'h041000);
+    first_track = send_batch(first_batch);
+
+    // next batch's commands while pages of the first are owed
+    while (!finished && !(first_track.groups_fetched() >= 4 && first_track.fetched != first_track.delivered)) begin
+      @(posedge clk);
+    end
+    second_track = send_batch(second_batch);
+    while (!finished && second_track.config_cycle < 0) begin
+      @(posedge clk);
+    end
+    if (first_track.done) begin
+      fail("the second batch's commands were held until the first batch finished");
+    end
+    wait_done(first_track);
+
+    // decoy summaries before the real ones in the reused bank
+    for (int index = 0; index < reload.groups; index++) begin
+      for (int column = 0; column < COLUMNS; column++) begin
+        minimum[column] = reload.summary_min[index][column];
+        maximum[column] = reload.summary_max[index][column];
+      end
+      minimum[2] = 32'd17 - minimum[2];
+      maximum[2] = 32'd17 - maximum[2];
+      push_config(summary_beat(reload.bank, index, minimum, maximum, '0), null);
+    end
+    reload_track = send_batch(reload);
+    wait_done(second_track);
+    wait_done(reload_track);
+    settle();
+  endtask
+
+  task automatic run_slots();
+    batch_c batch;
+    track_c track;
+    int started;
+    bitmap_hold = 1'b1;
+    batch = slots_batch(rng, 0, 1'b0, 24'h050000, 40);
+    track = send_batch(batch);
+
+    // wait until the engine stops asking for pages
+    wait_cycles(200);
+    while (!finished && cycle - last_progress < 1500) begin
+      @(posedge clk);
+    end
+    started = 0;
+    for (int index = 0; index < batch.groups; index++) begin
+      started += (track.delivered[index] != 4'b0000);
+    end
+    info($sformatf("bitmaps held: %0d groups have pages, %0d fetched in full", started, track.groups_fetched_all()));
+    if (started < 8) begin
+      fail($sformatf("only %0d groups received pages while bitmaps were held, so the eight slots were never full", started));
+    end
+    if (track.groups_fetched_all() == batch.groups) begin
+      fail("every group was fetched while no bitmap could leave");
+    end
+    bitmap_hold = 1'b0;
+    wait_done(track);
+    settle();
+  endtask
+
+  // rst_n alone in mid-traffic, with a command in the first cycle after
+  task automatic reset_in_traffic(int number, string label);
+    batch_c batch;
+    batch_c next_batch;
+    track_c track;
+    batch = random_batch(rng, number, 1'b0, 24'h060000 + 24'(number * 64), 12);
+    next_batch = random_batch(rng, number + 1, 1'b1, 24'h060000 + 24'(number * 64 + 32), 4);
+    track = send_batch(batch);
+    while (!finished && track.groups_fetched() < 5) begin
+      @(posedge clk);
+    end
+    wait_cycles(rng.below(60));
+    info($sformatf("%s: rst_n for %0d cycles", label, RESET_CYCLES));
+    @(negedge clk);
+    rst_n = 1'b0;
+    abort_all();
+    repeat (RESET_CYCLES) begin
+      @(negedge clk);
+    end
+    track = send_batch(next_batch);
+    rst_n = 1'b1;
+    wait_done(track);
+    settle();
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] value;
+    logic unused;
+    batch_c batch;
+    track_c track;
+
+    // rst_n alone keeps the TAP's instruction
+    u_tap.scan_ir(IR_BIST_STATUS, value[3:0]);
+    reset_in_traffic(0, "core reset in traffic");
+    u_tap.scan_dr(32, 32'd0, value);
+    if (value !== 32'd0) begin
+      fail($sformatf("after rst_n alone, BIST_STATUS reads 0x%08x, expected 0", value));
+    end
+
+    // rst_n alone with a fetch held and a bitmap word held
+    batch = random_batch(rng, 10, 1'b0, 24'h061000, 12);
+    track = send_batch(batch);
+    while (!finished && track.groups_fetched() < 3) begin
+      @(posedge clk);
+    end
+    fetch_ready_rate = 0;
+    bitmap_hold = 1'b1;
+    wait_cycles(300);
+    info("core reset with requests held");
+    core_reset(RESET_CYCLES);
+    fetch_ready_rate = 1000;
+    bitmap_hold = 1'b0;
+    short_traffic(11);
+
+    // trst_n alone during a data scan, while traffic runs
+    batch = random_batch(rng, 12, 1'b0, 24'h062000, 10);
+    track = send_batch(batch);
+    u_tap.scan_ir(IR_BYPASS, value[3:0]);
+    u_tap.step(1'b1, 1'b0, unused);
+    u_tap.step(1'b0, 1'b0, unused);
+    u_tap.step(1'b0, 1'b0, unused);
+    repeat (5) begin
+      u_tap.step(1'b0, 1'b1, unused);
+    end
+    info("TAP reset during a data scan");
+    #(5ns);
+    trst_n = 1'b0;
+    #(40ns);
+    trst_n = 1'b1;
+    u_tap.idle(1);
+    expect_idcode("first access after trst_n");
+    tap_access(IR_BIST_CTRL, 1, 32'd0, value);
+    if (value[0] !== 1'b0) begin
+      fail("BIST start bit is not 0 after trst_n");
+    end
+    wait_done(track);
+    settle();
+
+    // both resets at their minimum lengths, in three orders
+    for (int order = 0; order < 3; order++) begin
+      batch = random_batch(rng, 20 + order, 1'b0, 24'h063000 + 24'(order * 32), 10);
+      track = send_batch(batch);
+      u_tap.scan_ir(IR_BYPASS, value[3:0]);
+      while (!finished && track.groups_fetched() < 4) begin
+        @(posedge clk);
+      end
+      info($sformatf("both resets, order %0d", order));
+      fork
+        begin
+          if (order == 1) begin
+            #(30ns);
+          end
+          core_reset(RESET_CYCLES);
+        end
+        begin
+          if (order == 0) begin
+            #(3ns);
+          end
+          @(negedge tck);
+          #(5ns);
+          trst_n = 1'b0;
+          #(40ns);
+          trst_n = 1'b1;
+        end
+      join
+      u_tap.idle(1);
+      expect_idcode("first access after both resets");
+      short_traffic(30 + order);
+      settle();
+    end
+  endtask
+
+  // Outcome of a start transfer cut by a reset: the run started and ends
+  // passing, or it never started. Either way traffic works afterwards.
+  task automatic crossing_case(int kind, int offset);
+    logic [31:0] value;
+    logic unused;
+    logic [2:0] status;
+    realtime update_time;
+    int polls;
+
+    // start bit to 0 and a clean core
+    tap_access(IR_BIST_CTRL, 1, 32'd0, value);
+    core_reset(RESET_CYCLES);
+    wait_cycles(4);
+
+    // write 1 and cut the transfer
+    u_tap.scan_dr_to_update(1, 32'd1, value);
+    update_time = $realtime + 20ns;
+    fork
+      u_tap.step(1'b0, 1'b0, unused);
+      begin
+        #(update_time - $realtime + offset * period_ns * 1ns + period_ns * 0.3ns);
+        if (kind != 1) begin
+          rst_n = 1'b0;
+          abort_all();
+        end
+        if (kind != 0) begin
+          trst_n = 1'b0;
+        end
+        fork
+          begin
+            if (kind != 1) begin
+              repeat (RESET_CYCLES) begin
+                @(negedge clk);
+              end
+              rst_n = 1'b1;
+            end
+          end
+          begin
+            if (kind != 0) begin
+              #(40ns);
+              trst_n = 1'b1;
+            end
+          end
+        join
+      end
+    join
+    u_tap.idle(1);
+    wait_cycles(20);
+
+    read_status(status);
+    info($sformatf("status %03b after the reset", status));
+    if (status == 3'b100) begin
+      bist_owns = 1'b1;
+      polls = 0;
+      while (status == 3'b100 && polls < 20) begin
+        read_status(status);
+        polls++;
+      end
+      if (status !== 3'b011) begin
+        fail($sformatf("reset kind %0d at offset %0d: started run ends with status %03b", kind, offset, status));
+      end
+      core_reset(RESET_CYCLES);
+    end else if (status !== 3'b000) begin
+      fail($sformatf("reset kind %0d at offset %0d: status %03b is neither started nor idle", kind, offset, status));
+      core_reset(RESET_CYCLES);
+    end
+    short_traffic(kind * 16 + offset + 4);
+    read_status(status);
+    if (status !== 3'b000) begin
+      fail($sformatf("reset kind %0d at offset %0d: status %03b after traffic", kind, offset, status));
+    end
+  endtask
+
+  task automatic run_crossing();
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = -2; offset <= 6; offset++) begin
+        info($sformatf("crossing: %s at clk cycle %0d of the start transfer", (kind == 0) ? "rst_n" : ((kind == 1) ? "trst_n" : "both resets"), offset));
+        crossing_case(kind, offset);
+      end
+    end
+    settle();
+  endtask
+
+  task automatic run_bist(bit faulty);
+    logic [31:0] value;
+    logic [2:0] status;
+    logic [13:0] expected_map;
+    int polls;
+    int map_bit;
+    expected_map = 14'd0;
+    if (faulty) begin
+      if (!$value$plusargs("fault_map_bit=%d", map_bit)) begin
+        fail("bist_fault needs +fault_map_bit with the planted macro's map bit");
+        map_bit = 0;
+      end
+      expected_map[map_bit] = 1'b1;
+    end
+
+    // identification and bypass
+    expect_idcode("after power-on");
+    tap_access(IR_IDCODE, 32, 32'd0, value);
+    if (value !== IDCODE) begin
+      fail($sformatf("IDCODE reads 0x%08x", value));
+    end
+    tap_access(IR_BYPASS, 8, 32'hB3, value);
+    if (value[7:0] !== 8'h66) begin
+      fail($sformatf("BYPASS returns 0x%02x for 0xB3, expected 0x66", value[7:0]));
+    end
+    tap_access(4'b0110, 8, 32'h5A, value);
+    if (value[7:0] !== 8'hB4) begin
+      fail($sformatf("unlisted instruction returns 0x%02x for 0x5A, expected 0xB4 as BYPASS", value[7:0]));
+    end
+    read_status(status);
+    if (status !== 3'b000) begin
+      fail($sformatf("BIST_STATUS reads %03b before any run", status));
+    end
+
+    // traffic before the run
+    short_traffic(1);
+    settle();
+
+    // start: write 0, then 1
+    tap_access(IR_BIST_CTRL, 1, 32'd0, value);
+    if (value[0] !== 1'b0) begin
+      fail("BIST start bit is not 0 after power-on");
+    end
+    u_tap.scan_dr(1, 32'd1, value);
+    info("BIST started");
+    wait_cycles(12);
+    bist_owns = 1'b1;
+
+    // poll, with a TAP reset during the run
+    read_status(status);
+    if (status !== 3'b100) begin
+      fail($sformatf("BIST_STATUS reads %03b just after the start, expected busy", status));
+    end
+    tap_reset(40ns);
+    u_tap.idle(1);
+    polls = 0;
+    while (status[0] !== 1'b1 && polls < 20) begin
+      read_status(status);
+      polls++;
+    end
+    info($sformatf("BIST_STATUS %03b after %0d polls", status, polls));
+    if (status !== {1'b0, !faulty, 1'b1}) begin
+      fail($sformatf("BIST_STATUS reads %03b, expected %03b", status, {1'b0, !faulty, 1'b1}));
+    end
+    tap_access(IR_BIST_FAIL, 14, 32'd0, value);
+    if (value[13:0] !== expected_map) begin
+      fail($sformatf("BIST_FAIL reads 0x%04x, expected 0x%04x", value[13:0], expected_map));
+    end
+
+    // a TAP reset leaves the result, and clears the start bit
+    tap_reset(40ns);
+    u_tap.idle(1);
+    expect_idcode("after trst_n");
+    tap_access(IR_BIST_CTRL, 1, 32'd0, value);
+    if (value[0] !== 1'b0) begin
+      fail("BIST start bit is not 0 after trst_n");
+    end
+    read_status(status);
+    if (status !== {1'b0, !faulty, 1'b1}) begin
+      fail($sformatf("BIST_STATUS reads %03b after trst_n", status));
+    end
+
+    // rst_n clears the result, then traffic
+    core_reset(RESET_CYCLES);
+    read_status(status);
+    if (status !== 3'b000) begin
+      fail($sformatf("BIST_STATUS reads %03b after rst_n", status));
+    end
+    short_traffic(2);
+    settle();
+  endtask
+
+  task automatic run_random();
+    track_c tracks [$];
+    batch_c batch;
+    bit [23:0] first;
+    int groups;
+    shuffle_on = 1'b1;
+    for (int number = 0; number < 8; number++) begin
+      if (number >= 2) begin
+        wait_done(tracks[number - 2]);
+      end
+      fetch_ready_rate = rng.chance(500) ? 1000 : 300 + rng.below(700);
+      bitmap_ready_rate = rng.chance(500) ? 1000 : 200 + rng.below(800);
+      gap_rate = rng.chance(700) ? 0 : rng.below(400);
+      junk_rate = rng.chance(700) ? 0 : rng.below(60);
+      config_first = rng.chance(500);
+      filler_on = rng.chance(500);
+      groups = 2 + rng.below(20);
+      first = (number == 5) ? 24'hFFFFFC : 24'(rng.word());
+      batch = random_batch(rng, number, 1'(number), first, groups);
+      tracks.push_back(send_batch(batch));
+    end
+    foreach (tracks[position]) begin
+      wait_done(tracks[position]);
+    end
+    settle();
+  endtask
+
+  // ---------------------------------------------------------------------
+
+  initial begin
+    finished = 1'b0;
+    filler_on = 1'b0;
+    shuffle_on = 1'b0;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 0;
+    end
+    rng = new(longint'(seed) * 7 + longint'(test.len()));
+    cycle_limit = 400000;
+    info($sformatf("test %s, seed %0d, clk period %0.3f ns", test, seed, period_ns));
+    power_on();
+    case (test)
+      "workload": run_workload();
+      "widths": run_widths();
+      "prune": run_prune();
+      "stalls": run_stalls();
+      "batches": run_batches_test();
+      "slots": run_slots();
+      "resets": run_resets();
+      "crossing": run_crossing();
+      "bist": run_bist(1'b0);
+      "bist_fault": run_bist(1'b1);
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
