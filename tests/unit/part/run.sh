@@ -1,0 +1,125 @@
+#!/usr/bin/env bash
+# Partition unit bench
+
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+build=$root/build/part/unit
+seeds=${PART_SEEDS:-1 2 3}
+failures=0
+passes=0
+
+pass() {
+  passes=$((passes + 1))
+  echo "PASS  $1"
+}
+
+fail() {
+  failures=$((failures + 1))
+  echo "FAIL  $1"
+}
+
+finish() {
+  echo "== $passes passed, $failures failed"
+  if [ "$failures" -eq 0 ] && [ "$passes" -gt 0 ]; then
+    echo "PASS"
+    exit 0
+  fi
+  echo "FAIL"
+  exit 1
+}
+
+mkdir -p "$build"
+
+# kit cell models, read in place
+if [ -z "${FLOW_HOME:-}" ]; then
+  fail "FLOW_HOME is not set, so the kit's cell models can't be found"
+  finish
+fi
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+if [ ! -f "$cells" ]; then
+  fail "missing kit cell models: $cells"
+  finish
+fi
+
+design_files=(
+  "$root/rtl/wrappers/sfe_clock_gate.sv"
+  "$root/rtl/wrappers/sfe_bist_collar.sv"
+  "$root/rtl/wrappers/sfe_sram_64x256.sv"
+  "$root/rtl/part/sfe_lane.sv"
+  "$root/rtl/part/sfe_predicate.sv"
+  "$root/rtl/part/sfe_sel_pack.sv"
+  "$root/rtl/part/sfe_unpack.sv"
+  "$root/rtl/part/sfe_page_buffer.sv"
+  "$root/rtl/part/sfe_part.sv"
+  "$root/tb/models/fakeram7_64x256.v"
+  "$cells"
+)
+
+# judge one log by its last bench line
+judge() {
+  local log=$1
+  local label=$2
+  local last
+  last=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)
+  if [ "$last" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' "$log"; then
+    pass "$label: $(grep -E 'steady page interval' "$log" | sed 's/part bench: //')"
+  else
+    fail "$label (see $log)"
+    grep -E 'ERROR' "$log" | head -n 5
+  fi
+}
+
+# Write a copy of the package for each lane count. The package in rtl/
+# keeps the chosen count.
+for lanes in 4 5 6 7 8; do
+  mkdir -p "$build/lanes$lanes"
+  sed -E "s/parameter int LANES = [0-9]+;/parameter int LANES = $lanes;/" "$root/rtl/sfe_pkg.sv" \
+    > "$build/lanes$lanes/sfe_pkg.sv"
+  if ! grep -q "parameter int LANES = $lanes;" "$build/lanes$lanes/sfe_pkg.sv"; then
+    fail "package copy for LANES = $lanes"
+    finish
+  fi
+  printf '%s\n' "$build/lanes$lanes/sfe_pkg.sv" "${design_files[@]}" "$here/sfe_part_tb.sv" \
+    > "$build/lanes$lanes/files.f"
+done
+
+# Run every lane count in the four-state simulator. It is reached through
+# a hook command, given as FOUR_STATE_SIM and called as
+# HOOK FILELIST TOP SEED PLUSARGS...
+echo "== four-state simulator"
+if [ -z "${FOUR_STATE_SIM:-}" ]; then
+  fail "four-state runs: FOUR_STATE_SIM is not set"
+else
+  for lanes in 4 5 6 7 8; do
+    for seed in $seeds; do
+      log=$build/lanes$lanes/four_state_$seed.log
+      echo "run   LANES $lanes seed $seed"
+      timeout 600 $FOUR_STATE_SIM "$build/lanes$lanes/files.f" sfe_part_tb "$seed" > "$log" 2>&1
+      judge "$log" "four-state LANES $lanes seed $seed"
+    done
+  done
+fi
+
+# Build the two lane counts that the plan names in Verilator as well.
+echo "== Verilator"
+for lanes in 4 8; do
+  dir=$build/lanes$lanes/verilator
+  mkdir -p "$dir"
+  echo "build LANES $lanes"
+  if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+       -Mdir "$dir/obj" --top-module sfe_part_tb -f "$build/lanes$lanes/files.f" \
+       > "$dir/build.log" 2>&1; then
+    for seed in $seeds; do
+      log=$dir/run_$seed.log
+      echo "run   LANES $lanes seed $seed"
+      timeout 600 "$dir/obj/Vsfe_part_tb" "+verilator+seed+$seed" > "$log" 2>&1
+      judge "$log" "Verilator LANES $lanes seed $seed"
+    done
+  else
+    fail "Verilator LANES $lanes (build failed, see $dir/build.log)"
+  fi
+done
+
+finish
