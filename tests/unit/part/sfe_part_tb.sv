@@ -8,6 +8,7 @@ module sfe_part_tb;
   localparam int SCAN_CYCLES = (ROWS + LANES - 1) / LANES;
   localparam int RANDOM_PAGES = 240;
   localparam int STEADY_PAGES = 24;
+  localparam int RESET_TRIALS = 12;
   localparam int WATCHDOG_CYCLES = 400000;
 
   logic clk = 1'b0;
@@ -58,12 +59,15 @@ module sfe_part_tb;
   typedef struct {
     logic [63:0] data;
     logic [3:0]  tag;
+    int          index;
     int          page;
   } expected_t;
 
   expected_t expected[$];
   int        errors = 0;
   int        words_checked = 0;
+  int        words_flushed = 0;
+  int        words_queued = 0;
   int        pages_sent = 0;
   int        pages_done = 0;
   int        buffers_used = 0;
@@ -195,8 +199,10 @@ module sfe_part_tb;
       end
       entry.data = selection;
       entry.tag = tag;
+      entry.index = index;
       entry.page = pages_sent;
       expected.push_back(entry);
+      words_queued++;
     end
 
     // wait for a free buffer, as the top does
@@ -271,12 +277,10 @@ module sfe_part_tb;
         errors++;
       end else begin
         expected_t entry;
-        int        index;
         entry = expected.pop_front();
-        index = words_checked % 8;
-        if (sel_data !== entry.data || sel_index !== 3'(index) || sel_last !== (index == 7) || sel_tag !== entry.tag) begin
-          $display("part bench: ERROR page %0d word %0d: got %h index %0d last %b tag %0d, expected %h index %0d tag %0d",
-                   entry.page, index, sel_data, sel_index, sel_last, sel_tag, entry.data, index, entry.tag);
+        if (sel_data !== entry.data || sel_index !== 3'(entry.index) || sel_last !== (entry.index == 7) || sel_tag !== entry.tag) begin
+          $display("part bench: ERROR page %0d word %0d: got %h index %0d last %b tag %0d, expected %h tag %0d",
+                   entry.page, entry.index, sel_data, sel_index, sel_last, sel_tag, entry.data, entry.tag);
           errors++;
         end
         words_checked++;
@@ -324,6 +328,10 @@ module sfe_part_tb;
     repeat (8) @(posedge clk);
     rst_n <= 1'b1;
     repeat (2) @(posedge clk);
+    if ($isunknown({sel_valid, sel_index, sel_last, sel_tag, bist_fail, scan_out})) begin
+      $display("part bench: ERROR control output unknown after reset");
+      errors++;
+    end
 
     // random pages of every width and layout with stalls
     for (int page = 0; page < RANDOM_PAGES; page++) begin
@@ -335,6 +343,35 @@ module sfe_part_tb;
       send_page(width, page < 64 ? page / 32 == 0 : $urandom_range(0, 1), $urandom_range(0, 1) ? 0 : 30);
     end
     drain(20000);
+
+    // Reset in mid-traffic for 1 to 8 cycles, then send a first word in
+    // the first cycle after the reset.
+    $display("part bench: reset in mid-traffic");
+    for (int trial = 0; trial < RESET_TRIALS; trial++) begin
+      ready_mode = trial % 3;
+      fork
+        begin
+          for (int page = 0; page < 3; page++) begin
+            send_page($urandom_range(1, 32), $urandom_range(0, 1), 20);
+          end
+        end
+        begin
+          repeat ($urandom_range(10, 400)) @(posedge clk);
+        end
+      join_any
+      disable fork;
+      rst_n <= 1'b0;
+      page_valid <= 1'b0;
+      page_first <= 1'b0;
+      page_last <= 1'b0;
+      repeat ($urandom_range(1, 8)) @(posedge clk);
+      words_flushed += expected.size();
+      expected.delete();
+      buffers_used = 0;
+      rst_n <= 1'b1;
+      send_page($urandom_range(1, 32), $urandom_range(0, 1), 0);
+      drain(20000);
+    end
 
     // back-to-back pages, ready always high, to time the scan
     $display("part bench: steady scan, %0d pages", STEADY_PAGES);
@@ -392,7 +429,7 @@ module sfe_part_tb;
     $display("part bench: %0d pages, %0d words checked, %0d rows selected, %0d cycles held by sel_ready",
              pages_done, words_checked, ones_checked, stall_cycles);
     $display("part bench: %0d errors", errors);
-    if (errors == 0 && words_checked == 8 * (RANDOM_PAGES + STEADY_PAGES)) begin
+    if (errors == 0 && words_checked + words_flushed == words_queued && words_checked >= 8 * (RANDOM_PAGES + STEADY_PAGES)) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
