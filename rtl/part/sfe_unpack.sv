@@ -51,6 +51,7 @@ module sfe_unpack
     end
   end
 
+  // carry the scan control
   logic       align_buffer;
   logic       align_same;
   logic [7:0] align_shift;
@@ -69,7 +70,8 @@ module sfe_unpack
 
   assign newest = newest_buffer ? word_q[1] : word_q[0];
 
-  // keep the word before the newest
+  // Copy the newest word in the cycle that a fresh word enters the
+  // registers, so that previous holds the word before it.
   logic         previous_clk;
   logic [255:0] previous;
 
@@ -85,8 +87,8 @@ module sfe_unpack
   end
 
   // align the first value of the cycle to bit 0
-  logic [255:0] low_word;
-  logic [511:0] window;
+  logic [255:0]            low_word;
+  logic [511:0]            window;
   logic [ALIGNED_BITS-1:0] shifted;
 
   assign low_word = align_same ? newest : previous;
