@@ -44,16 +44,24 @@ package sfe_bench_pkg;
     bit [3:0] delivered [BATCH_GROUPS];
     bit finished [BATCH_GROUPS];
     longint config_cycle;
+    longint first_config_cycle;
+    int first_config_kind;
     longint done_cycle;
     bit done;
+    int selected;
+    int pages;
 
     function new(batch_c batch, int ordinal);
       this.batch = batch;
       this.ordinal = ordinal;
       live = batch.live();
       config_cycle = -1;
+      first_config_cycle = -1;
+      first_config_kind = 0;
       done_cycle = -1;
       done = 1'b0;
+      selected = 0;
+      pages = 0;
       for (int index = 0; index < BATCH_GROUPS; index++) begin
         pruned[index] = (index < batch.groups) ? batch.pruned(index) : 1'b1;
         fetched[index] = 4'b0000;
@@ -96,6 +104,15 @@ package sfe_bench_pkg;
       return 1'b0;
     endfunction
 
+    function bit all_settled();
+      for (int index = 0; index < batch.groups; index++) begin
+        if (!settled(index)) begin
+          return 1'b0;
+        end
+      end
+      return !pages_owed();
+    endfunction
+
     // no more fetches are due for the group
     function bit settled(int index);
       if (pruned[index] || fetched[index] == live) begin
@@ -116,15 +133,31 @@ package sfe_bench_pkg;
   typedef struct {
     beat_t data;
     track_c track;
+    bit last;
   } config_entry_t;
 
   config_entry_t config_queue [$];
 
-  function automatic void push_config(beat_t data, track_c track);
+  function automatic void push_config(beat_t data, track_c track, bit last);
     config_entry_t entry;
     entry.data = data;
     entry.track = track;
+    entry.last = last;
     config_queue.push_back(entry);
+  endfunction
+
+  // A batch whose batch command has been taken holds its bank. The bank
+  // counts as held for a few cycles after its last bitmap word, which the
+  // interface leaves open.
+  longint bank_freed [2] = '{-100, -100};
+
+  function automatic bit bank_in_use(bit bank);
+    foreach (active[position]) begin
+      if (active[position].batch.bank == bank && active[position].config_cycle >= 0) begin
+        return 1'b1;
+      end
+    end
+    return cycle <= bank_freed[bank] + 4;
   endfunction
 
   function automatic bit bank_free(bit bank);
@@ -213,6 +246,7 @@ package sfe_bench_pkg;
       check_window(track.ordinal + index, group);
     end
     track.fetched[index][column] = 1'b1;
+    track.pages++;
     return track;
   endfunction
 
@@ -247,6 +281,7 @@ package sfe_bench_pkg;
       end
       track.finished[bitmap_index] = 1'b1;
       bitmap_rows = track.batch.expected(bitmap_index);
+      track.selected += $countones(bitmap_rows);
     end
     word = bitmap_rows[64 * bitmap_word +: 64];
     if (user != group) begin
@@ -266,6 +301,8 @@ package sfe_bench_pkg;
         bitmap_index = 0;
         track.done = 1'b1;
         track.done_cycle = cycle;
+        bank_freed[track.batch.bank] = cycle;
+        info($sformatf("batch %0d checked: %0d pages, %0d of %0d rows selected", track.batch.number, track.pages, track.selected, track.batch.groups * GROUP_ROWS));
         void'(active.pop_front());
       end
     end

@@ -45,6 +45,7 @@ module sfe_fabric (
   int shown_channel;
   config_entry_t shown_config;
   longint config_waiting;
+  longint released;
 
   rng_c rng;
 
@@ -68,6 +69,7 @@ module sfe_fabric (
     ready_at[0] = 0;
     ready_at[1] = 0;
     config_waiting = 0;
+    released = 0;
   end
 
   function automatic int pending(int channel);
@@ -107,6 +109,8 @@ module sfe_fabric (
     now = cycle;
     next = now + 1;
     if (rst_n !== 1'b1) begin
+      released = now + 1;
+
       // drop everything owed
       jobs0.delete();
       jobs1.delete();
@@ -118,12 +122,28 @@ module sfe_fabric (
       page_tuser <= 1'b0;
       fetch_ready <= 1'b0;
     end else begin
+      // A page beat is always taken at once, and so is a command for a
+      // free bank, once the reset's release has reached the partitions.
+      if (shown != 0 && page_tready !== 1'b1 && now > released + 16 && !bist_owns) begin
+        if (shown == 1) begin
+          fail($sformatf("beat %0d of the page of group 0x%06x column %0d for partition %0d not taken at once", beat_index[shown_channel], head(shown_channel).track == null ? 24'd0 : head(shown_channel).track.batch.group_number(head(shown_channel).index), head(shown_channel).column, head(shown_channel).dest));
+        end else if (!bank_in_use(shown_config.data[4])) begin
+          fail($sformatf("command of kind %0d for free bank %0d not taken at once", shown_config.data[3:0], shown_config.data[4]));
+        end
+      end
+
       // beat taken in this cycle
       if (shown != 0 && page_tready === 1'b1) begin
         last_progress = now;
         if (shown == 2) begin
           if (shown_config.track != null) begin
-            shown_config.track.config_cycle = now;
+            if (shown_config.track.first_config_cycle < 0) begin
+              shown_config.track.first_config_cycle = now;
+              shown_config.track.first_config_kind = int'(shown_config.data[3:0]);
+            end
+            if (shown_config.last) begin
+              shown_config.track.config_cycle = now;
+            end
           end
         end else begin
           channel = shown_channel;
@@ -202,6 +222,7 @@ module sfe_fabric (
           shown = 2;
           shown_config.data = junk_beat();
           shown_config.track = null;
+          shown_config.last = 1'b0;
         end
         if (shown == 2) begin
           page_tdata <= shown_config.data;

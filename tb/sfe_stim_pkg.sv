@@ -240,6 +240,22 @@ package sfe_stim_pkg;
     return batch;
   endfunction
 
+  // A range that holds every value of a narrow column is cut to its low
+  // end, so that the column's bits can reach the bitmap either way.
+  function automatic column_t partial_ranges(column_t column);
+    bit [31:0] low;
+    bit [31:0] high;
+    low = lowest(int'(column.width), column.is_signed);
+    high = highest(int'(column.width), column.is_signed);
+    if (column.low0 == low && column.high0 == high) begin
+      column.high0 = column.low0;
+    end
+    if (column.low1 == low && column.high1 == high) begin
+      column.high1 = column.low1;
+    end
+    return column;
+  endfunction
+
   // Widths run: columns of 1, 3, 17 and 32 bits. Variants 0 to 7 select
   // one column alone, packed then fixed, so that its bits reach the
   // bitmap unmixed. Variants 8 and up use all four under OR and AND trees.
@@ -257,6 +273,7 @@ package sfe_stim_pkg;
       batch.columns[column].negate = ((variant + column) % 3 == 1);
       batch.columns[column].null_en = ((variant + column) % 2 == 1);
       batch.columns[column].null_match = ((variant / 2 + column) % 2 == 1);
+      batch.columns[column] = partial_ranges(batch.columns[column]);
       batch.configured[column] = 1'b1;
     end
     if (variant < 8) begin

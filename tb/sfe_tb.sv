@@ -155,10 +155,17 @@ module sfe_tb;
     end
   end
 
-  // both resets from time zero, scan off
+  // Both resets from time zero, scan off. The resets fall just after time
+  // zero, so that a random start state still sees their asserting edges.
   initial begin
+    rst_n = 1'b1;
+    trst_n = 1'b1;
+    #(0.1ns);
     rst_n = 1'b0;
     trst_n = 1'b0;
+  end
+
+  initial begin
     scan_en = 1'b0;
     scan_mode = 1'b0;
     scan_in = '0;
@@ -227,11 +234,11 @@ module sfe_tb;
         beats[other] = swap;
       end
     end
-    foreach (beats[position]) begin
-      push_config(beats[position], null);
-    end
     track = launch(batch);
-    push_config(batch_beat(batch.bank, batch.groups, batch.first, batch.term_mask, batch.term_en, filler()), track);
+    foreach (beats[position]) begin
+      push_config(beats[position], track, 1'b0);
+    end
+    push_config(batch_beat(batch.bank, batch.groups, batch.first, batch.term_mask, batch.term_en, filler()), track, 1'b1);
     info($sformatf("batch %0d: bank %0d, groups 0x%06x + %0d, live %04b, %0d pruned", batch.number, batch.bank, batch.first, batch.groups, batch.live(), pruned_count(track)));
     return track;
   endfunction
@@ -302,8 +309,6 @@ module sfe_tb;
   endtask
 
   task automatic power_on();
-    rst_n = 1'b0;
-    trst_n = 1'b0;
     wait_cycles(RESET_CYCLES + 2);
     #(45ns);
     trst_n = 1'b1;
@@ -442,11 +447,31 @@ module sfe_tb;
       end
       minimum[2] = 32'd17 - minimum[2];
       maximum[2] = 32'd17 - maximum[2];
-      push_config(summary_beat(reload.bank, index, minimum, maximum, '0), null);
+      push_config(summary_beat(reload.bank, index, minimum, maximum, '0), null, 1'b0);
     end
     reload_track = send_batch(reload);
     wait_done(second_track);
     wait_done(reload_track);
+    settle();
+
+    // A source that breaks the rule: commands for a bank still in use are
+    // held until its last bitmap word, and change nothing before.
+    bitmap_hold = 1'b1;
+    first_track = send_batch(random_batch(rng, 3, 1'b1, 24'h042000, 4));
+    while (!finished && !(first_track.config_cycle >= 0 && first_track.all_settled())) begin
+      @(posedge clk);
+    end
+    second_track = send_batch(random_batch(rng, 4, 1'b1, 24'h042010, 4));
+    wait_cycles(300);
+    if (second_track.first_config_cycle >= 0) begin
+      fail($sformatf("a command of kind %0d for a bank in use was taken in cycle %0d, before the bank was free", second_track.first_config_kind, second_track.first_config_cycle));
+    end
+    bitmap_hold = 1'b0;
+    wait_done(first_track);
+    wait_done(second_track);
+    if (second_track.first_config_cycle >= 0 && second_track.first_config_cycle <= first_track.done_cycle) begin
+      fail("a command for a bank in use was taken before the bank's last bitmap word");
+    end
     settle();
   endtask
 
@@ -674,6 +699,33 @@ module sfe_tb;
     settle();
   endtask
 
+  // Map bit of the macro that +fault_macro names. The macro models plant
+  // the fault in every instance whose path contains that text.
+  function automatic int planted_macro();
+    string target;
+    string names [14];
+    for (int part = 0; part < 4; part++) begin
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        names[2 * part + buffer] = $sformatf("u_part%0d.u_page_buffer.g_memory[%0d]", part, buffer);
+      end
+    end
+    for (int memory = 0; memory < 2; memory++) begin
+      names[8 + memory] = $sformatf("u_zone.g_memory[%0d]", memory);
+    end
+    for (int column = 0; column < 4; column++) begin
+      names[10 + column] = $sformatf("u_align.g_memory[%0d]", column);
+    end
+    if (!$value$plusargs("fault_macro=%s", target)) begin
+      return -1;
+    end
+    foreach (names[position]) begin
+      if (names[position] == target) begin
+        return position;
+      end
+    end
+    return -1;
+  endfunction
+
   task automatic run_bist(bit faulty);
     logic [31:0] value;
     logic [2:0] status;
@@ -682,11 +734,12 @@ module sfe_tb;
     int map_bit;
     expected_map = 14'd0;
     if (faulty) begin
-      if (!$value$plusargs("fault_map_bit=%d", map_bit)) begin
-        fail("bist_fault needs +fault_map_bit with the planted macro's map bit");
-        map_bit = 0;
+      map_bit = planted_macro();
+      if (map_bit < 0) begin
+        fail("bist_fault needs +fault_macro naming one macro instance of the map");
+      end else begin
+        expected_map[map_bit] = 1'b1;
       end
-      expected_map[map_bit] = 1'b1;
     end
 
     // identification and bypass

@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# File list of the top-level bench
+
+# Writes the design's files, the macro models, the kit's sequential cell
+# models and the bench's files, one a line, to the file named by $1. A
+# second argument replaces the package rtl/sfe_pkg.sv.
+set -eu
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+list=$1
+package=${2:-}
+
+if [ -z "${FLOW_HOME:-}" ]; then
+  echo "files: FLOW_HOME is not set, so the kit's cell models can't be found"
+  exit 1
+fi
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+if [ ! -f "$cells" ]; then
+  echo "files: missing kit cell models $cells"
+  exit 1
+fi
+
+python3 - "$root" "$list" "$package" "$cells" <<'PY'
+import json
+import os
+import sys
+
+root, target, package, cells = sys.argv[1:5]
+design = json.load(open(os.path.join(root, "designs/sfe_top.json")))
+lines = []
+for name in design["files"]:
+    if package and name == "rtl/sfe_pkg.sv":
+        lines.append(package)
+    else:
+        lines.append(os.path.join(root, name))
+for macro in design["macros"]:
+    lines.append(os.path.join(root, "tb/models", macro + ".v"))
+lines.append(cells)
+for name in design["bench"]["files"]:
+    lines.append(os.path.join(root, name))
+missing = [line for line in lines if not os.path.isfile(line)]
+if missing:
+    sys.exit("files: missing " + " ".join(missing))
+with open(target, "w") as out:
+    out.write("\n".join(lines) + "\n")
+PY
