@@ -72,9 +72,9 @@ proc save_stage {name} {
   puts "saved $base.odb and $base.def"
 }
 
-# Open a saved stage with the slow corner and the constraints
-proc load_stage {name macro_libs} {
-  read_kit_liberty slow $macro_libs
+# Open a saved stage with one corner and the constraints
+proc load_stage {name macro_libs {corner slow}} {
+  read_kit_liberty $corner $macro_libs
   read_db [file join $::results_dir $name.odb]
   read_sdc $::sdc_file
   set_kit_rc

@@ -27,15 +27,15 @@ proc scan_distance {a b} {
 }
 
 # Walk one column from cell first to cell last, visiting every cell
-# Cells beyond first are taken out and back (down the west half, up the east
-# half), cells between first and last in order, and cells beyond last out and
-# back again, so that every step stays inside the column.
-proc scan_walk_column {column first last middle} {
+# Cells beyond first are taken out and back, every other one on the way out
+# and the rest on the way back, then the cells between first and last in
+# order, then the cells beyond last out and back again. Every step so stays
+# within about twice the spacing of the cells in the column.
+proc scan_walk_column {column first last} {
   if {[llength $column] == 1} {
     return $column
   }
-  set flip [expr {[lindex $first 2] > [lindex $last 2]}]
-  set sign [expr {$flip ? -1.0 : 1.0}]
+  set sign [expr {[lindex $first 2] > [lindex $last 2] ? -1.0 : 1.0}]
   set low [expr {$sign * [lindex $first 2]}]
   set high [expr {$sign * [lindex $last 2]}]
   set below {}
@@ -56,55 +56,58 @@ proc scan_walk_column {column first last middle} {
     }
   }
   set path [list $first]
-  set down {}
-  set up {}
-  foreach cell [lsort -real -decreasing -index end $below] {
-    if {[lindex $cell 1] < $middle} {
-      lappend down $cell
-    } else {
-      set up [linsert $up 0 $cell]
-    }
-  }
-  lappend path {*}$down {*}$up {*}[lsort -real -index end $between]
-  set up {}
-  set down {}
-  foreach cell [lsort -real -index end $above] {
-    if {[lindex $cell 1] < $middle} {
-      lappend up $cell
-    } else {
-      set down [linsert $down 0 $cell]
-    }
-  }
-  lappend path {*}$up {*}$down $last
+  lappend path {*}[scan_out_and_back [lsort -real -decreasing -index end $below]]
+  lappend path {*}[lsort -real -index end $between]
+  lappend path {*}[scan_out_and_back [lsort -real -index end $above]] $last
   lmap cell $path {lrange $cell 0 2}
 }
 
-# Order cells column by column, west to east
-# Each column is walked in y and left at the cell nearest the next column,
-# which is entered at the cell nearest that one. Where a macro lies between
-# two columns, the crossing is so made between the closest pair of cells.
-proc scan_order_by_columns {cells column_width} {
-  set columns [dict create]
+# Go out over every other cell of a sorted list and back over the rest
+proc scan_out_and_back {cells} {
+  set out {}
+  set back {}
+  set index 0
   foreach cell $cells {
-    dict lappend columns [expr {int(floor([lindex $cell 1] / $column_width))}] $cell
+    if {$index % 2 == 0} {
+      lappend out $cell
+    } else {
+      set back [linsert $back 0 $cell]
+    }
+    incr index
   }
-  set keys [lsort -integer [dict keys $columns]]
+  concat $out $back
+}
+
+# Order cells column by column, west to east
+# Columns hold equal numbers of cells, so that a column is narrow where flops
+# are dense and wider where they are sparse, as beside a macro. Each column
+# is walked in y and left at the cell nearest the next column, which is
+# entered at the cell nearest that one; where a macro lies between two
+# columns, the crossing is so made between the closest pair of cells.
+proc scan_order_by_columns {cells column_size} {
+  set sorted [lsort -real -index 1 $cells]
+  set columns {}
+  for {set i 0} {$i < [llength $sorted]} {incr i $column_size} {
+    lappend columns [lsort -real -index 2 [lrange $sorted $i [expr {$i + $column_size - 1}]]]
+  }
+  if {[llength $columns] > 1 && [llength [lindex $columns end]] < $column_size / 2} {
+    set tail [lindex $columns end]
+    set columns [lreplace $columns end-1 end [lsort -real -index 2 [concat [lindex $columns end-1] $tail]]]
+  }
   set order {}
   set first ""
-  for {set i 0} {$i < [llength $keys]} {incr i} {
-    set key [lindex $keys $i]
-    set column [lsort -real -index 2 [dict get $columns $key]]
-    set middle [expr {($key + 0.5) * $column_width}]
+  for {set i 0} {$i < [llength $columns]} {incr i} {
+    set column [lindex $columns $i]
     if {$first eq ""} {
       set first [lindex $column 0]
     }
 
     # Pick the last cell of this column and the first of the next
     set next_first ""
-    if {$i + 1 == [llength $keys]} {
+    if {$i + 1 == [llength $columns]} {
       set last [expr {[lindex $first 2] - [lindex $column 0 2] < [lindex $column end 2] - [lindex $first 2] ? [lindex $column end] : [lindex $column 0]}]
     } else {
-      set next [dict get $columns [lindex $keys $i+1]]
+      set next [lindex $columns $i+1]
       set best 1e9
       set last $first
       foreach cell $column {
@@ -121,10 +124,38 @@ proc scan_order_by_columns {cells column_width} {
         }
       }
     }
-    lappend order {*}[scan_walk_column $column $first $last $middle]
+    lappend order {*}[scan_walk_column $column $first $last]
     set first $next_first
   }
   return $order
+}
+
+# Order cells for the chains, keeping the longest step short
+# Columns cross the gaps that run east to west between groups of flops, and
+# rows cross those that run north to south, so both walks are made at a few
+# column sizes and the one with the shortest longest step is kept.
+proc scan_order {cells} {
+  set best ""
+  set best_step 1e9
+  foreach direction {columns rows} {
+    set turned $cells
+    if {$direction eq "rows"} {
+      set turned [lmap cell $cells {list [lindex $cell 0] [lindex $cell 2] [lindex $cell 1]}]
+    }
+    foreach size {16 24 40 64 96} {
+      set order [scan_order_by_columns $turned $size]
+      if {$direction eq "rows"} {
+        set order [lmap cell $order {list [lindex $cell 0] [lindex $cell 2] [lindex $cell 1]}]
+      }
+      set step [scan_longest_hop $order]
+      puts [format "scan order: %s of %d flops, longest step %.1f um" $direction $size $step]
+      if {$step < $best_step} {
+        set best $order
+        set best_step $step
+      }
+    }
+  }
+  return $best
 }
 
 # Split an order into chains whose lengths differ by one at most
@@ -255,4 +286,70 @@ proc scan_write_chains {path chains} {
   }
   close $file
   puts "scan stitch: wrote $path"
+}
+
+# Lengths and parities of a partition's chains, from its chain file
+proc scan_partition_chains {path} {
+  set file [open $path]
+  gets $file header
+  set chains {}
+  while {[gets $file line] >= 0} {
+    lassign [split $line \t] chain position instance kind length x y inverted
+    dict set chains $chain [list [expr {$position + 1}] $inverted]
+  }
+  close $file
+  return $chains
+}
+
+# Put a lockup latch after a segment's last flop, on that flop's clock
+# The latch passes data while the clock is low and holds it through the high
+# phase, so a partition clocked later than the top still takes the bit the
+# top launched a cycle before.
+proc scan_add_lockup {block master name last_inst data_net} {
+  set latch [odb::dbInst_create $block $master $name]
+  [$latch findITerm CLK] connect [[$last_inst findITerm CLK] getNet]
+  [$latch findITerm D] connect $data_net
+  set out_net [odb::dbNet_create $block "${name}_q"]
+  [$latch findITerm Q] connect $out_net
+  set box [$last_inst getBBox]
+  $latch setLocation [$box xMin] [$box yMin]
+  $latch setPlacementStatus PLACED
+  return [list $latch $out_net]
+}
+
+# Give each segment a target, each target taking count segments
+# Pairs go by the distance from the nearer end of a segment to the target,
+# shortest first. Each segment comes back turned so that it ends at the end
+# nearer its target.
+proc scan_match_segments {segments targets count} {
+  set pairs {}
+  for {set s 0} {$s < [llength $segments]} {incr s} {
+    set segment [lindex $segments $s]
+    for {set t 0} {$t < [llength $targets]} {incr t} {
+      set target [list {} {*}[lindex $targets $t]]
+      set gap [tcl::mathfunc::min [scan_distance [lindex $segment 0] $target] [scan_distance [lindex $segment end] $target]]
+      lappend pairs [list $gap $s $t]
+    }
+  }
+  set given [dict create]
+  set taken [dict create]
+  foreach pair [lsort -real -index 0 $pairs] {
+    lassign $pair gap s t
+    if {[dict exists $given $s] || ([dict exists $taken $t] && [dict get $taken $t] >= $count)} {
+      continue
+    }
+    dict set given $s $t
+    dict incr taken $t
+  }
+  set result {}
+  for {set s 0} {$s < [llength $segments]} {incr s} {
+    set segment [lindex $segments $s]
+    set t [dict get $given $s]
+    set target [list {} {*}[lindex $targets $t]]
+    if {[scan_distance [lindex $segment 0] $target] < [scan_distance [lindex $segment end] $target]} {
+      set segment [lreverse $segment]
+    }
+    lappend result [list $t $segment]
+  }
+  return $result
 }

@@ -72,7 +72,7 @@ foreach inst [$block getInsts] {
     incr plain_left
   }
 }
-puts "scan swap: $swapped flops swapped, [llength $excluded] excluded by name, $plain_left other sequential cells stay off the chains"
+puts "scan swap: $swapped flops swapped, [llength $excluded] excluded by name, $plain_left sequential cells off the chains in all"
 foreach name $excluded {
   puts "scan swap: kept off the chains: $name"
 }

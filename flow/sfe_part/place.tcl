@@ -8,8 +8,14 @@ set block [ord::get_db_block]
 # Place for timing
 global_placement -timing_driven -density $place_density
 
+# Repair slew, load and fanout, then legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # Stitch the chains by location
-set order [scan_order_by_columns [scan_cells_to_stitch $block] $scan_column_width]
+# Stitching after legalization keeps the steps as measured here.
+set order [scan_order [scan_cells_to_stitch $block]]
 if {[llength $order] < $scan_chain_count} {
   error "scan stitch: only [llength $order] scan flops"
 }
@@ -21,11 +27,12 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
   puts [format "scan stitch: chain %d, %d flops, longest step %.1f um" $k [llength $cells] [scan_longest_hop $cells]]
 }
 
-# Repair slew, load and fanout, the scan_en tree among them
+# Repair the scan nets and the scan_en tree, then setup, and legalize again
+# Setup is repaired here already, so that the placed slack is read with
+# sized drivers on the long wires rather than with slew buffers alone.
 estimate_parasitics -placement
 repair_design
-
-# Legalize
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 

@@ -16,10 +16,10 @@ set macro_lefs [list [file join $lef_dir $sram_master.lef]]
 set macro_libs [list [file join $lib_dir $sram_master.lib]]
 
 # Outline
-# The size comes from the first synthesis and holds 52% utilization with
-# the page buffers; doc/floorplan.rst derives it.
-set die_width 215.028
-set die_height 58.05
+# The size holds 52% utilization with the page buffers and fits the top's
+# 4:1 die; doc/floorplan.rst derives it from the synthesized area.
+set die_width 184.626
+set die_height 56.16
 # Rows stop 1.08 um short of the east edge, so that the M6 straps end before
 # the signal pins on M6, and 0.54 um short of the west edge, so that no rail
 # reaches an edge and becomes a supply pin there
@@ -46,7 +46,5 @@ set tap_distance 25
 set place_density 0.60
 
 # Scan
-# Columns of 4 um keep steps inside a column short, and the partition's chains
-# are cut from one west-to-east walk.
+# The partition's six chains are cut from one walk over all its flops.
 set scan_chain_count 6
-set scan_column_width 4.0

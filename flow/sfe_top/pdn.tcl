@@ -1,0 +1,101 @@
+# Top power grid
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage floorplan $macro_libs
+
+# Join every supply pin
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the cell grid and the straps over the whole die
+# M5 and M6 serve the top's own rows and stop at the partitions. M7 runs over
+# everything and lands on the partitions' M6 straps. M8 and M9 carry the
+# bumps' current. Cut pitches on V6, V7 and V8 keep the via arrays to the
+# deck's cut spacing.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.2
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Land the M7 straps on the partitions' M6 pins
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $part_master \
+  -orient {R0 MX MY R180} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+# Join the memories' M4 rails to the M5 straps that cross them
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells [list $summary_master $align_master] \
+  -orient {R0 MY MX R180} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Lay out the bump sites
+# Two rows, 25 um either side of the die's middle; along each row VDD and
+# VSS alternate every half pitch, and the second row starts with the other
+# rail, so that each rail repeats every 50 um.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / 1000.0}]
+set die_height [expr {[$die dy] / 1000.0}]
+set step [expr {$bump_pitch / 2}]
+set count [expr {int(floor(($die_width - $bump_size) / $step)) + 1}]
+set first_x [expr {($die_width - ($count - 1) * $step) / 2}]
+set bumps {}
+foreach row {0 1} {
+  set y [expr {$die_height / 2 + ($row ? $step : -$step)}]
+  for {set i 0} {$i < $count} {incr i} {
+    set net [expr {($i + $row) % 2 ? "VSS" : "VDD"}]
+    lappend bumps [list $net [expr {$first_x + $i * $step}] $y]
+  }
+}
+
+# Take source points on the M9 straps under each bump pad
+# Several points on every strap under the pad stand for the pad's spread
+# current, since one point a bump overstates the drop.
+set half [expr {$bump_size / 2}]
+set sources {}
+foreach bump $bumps {
+  lassign $bump net_name x y
+  set found 0
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M9"} {
+        continue
+      }
+      set strap_x [expr {([$shape xMin] + [$shape xMax]) / 2000.0}]
+      if {abs($strap_x - $x) > $half - 0.8} {
+        continue
+      }
+      foreach dy {-6.0 -2.0 2.0 6.0} {
+        lappend sources [list $net_name M9 $strap_x [expr {$y + $dy}] $x $y]
+      }
+      incr found
+    }
+  }
+  if {$found == 0} {
+    error "pdn: no $net_name strap under the bump at $x $y"
+  }
+}
+set file [open [file join $results_dir power_sources.tsv] w]
+puts $file "net\tlayer\tx_um\ty_um\tbump_x_um\tbump_y_um"
+foreach source $sources {
+  puts $file [join [lmap value $source {expr {[string is double -strict $value] ? [format %.3f $value] : $value}}] \t]
+}
+close $file
+puts "pdn: [llength $bumps] bumps, [llength $sources] source points in [file join $results_dir power_sources.tsv]"
+
+save_stage pdn

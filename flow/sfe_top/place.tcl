@@ -1,0 +1,95 @@
+# Top placement
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir scan stitch.tcl]
+load_stage pdn $macro_libs
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Place for timing
+global_placement -timing_driven -density $place_density
+
+# Repair slew, load and fanout, then legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Stitch the top's segments by location
+# Chain 6p+k runs from scan_in through one top segment and a lockup latch
+# into chain k of partition p, and leaves from that partition to scan_out.
+# Each partition takes the six segments that end nearest its scan pins.
+set part_chains [scan_partition_chains [file join $part_views scan_chains.tsv]]
+set segments [scan_split [scan_order [scan_cells_to_stitch $block]] $scan_chain_count]
+set targets {}
+for {set p 0} {$p < $scan_chain_count / $scan_part_chains} {incr p} {
+  set box [[[$block findInst "u_part$p"] findITerm "scan_in\[0\]"] getBBox]
+  lappend targets [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+set by_chain {}
+set next_chain [dict create]
+foreach match [scan_match_segments $segments $targets $scan_part_chains] {
+  lassign $match part_index cells
+  dict incr next_chain $part_index
+  set chain [expr {$part_index * $scan_part_chains + [dict get $next_chain $part_index] - 1}]
+  dict set by_chain $chain $cells
+}
+set lockup [$db findMaster $lockup_master]
+set chains {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set part_index [expr {$chain / $scan_part_chains}]
+  set part_chain [expr {$chain % $scan_part_chains}]
+  set part [$block findInst "u_part$part_index"]
+  set cells [dict get $by_chain $chain]
+  set in_net [scan_port_net $block "scan_in\[$chain\]"]
+  set part_in [$part findITerm "scan_in\[$part_chain\]"]
+  if {[$part_in getNet] ne "NULL"} {
+    $part_in disconnect
+  }
+  set last_net [scan_link $block $cells $in_net]
+  lassign [scan_add_lockup $block $lockup "scan_lockup_$chain" [lindex $cells end 0] $last_net] latch latch_net
+  $part_in connect $latch_net
+  set part_out [$part findITerm "scan_out\[$part_chain\]"]
+  set out_net [$part_out getNet]
+  if {$out_net eq "NULL"} {
+    set out_net [odb::dbNet_create $block "scan_part${part_index}_out_$part_chain"]
+    $part_out connect $out_net
+  }
+  scan_drive_port $block "scan_out\[$chain\]" $out_net
+  lassign [dict get $part_chains $part_chain] part_length part_inverted
+  lappend chains [list $cells $latch $part $part_length $part_inverted]
+  puts [format "scan stitch: chain %d, %d top flops, lockup, u_part%d chain %d of %d flops, longest step %.1f um" \
+    $chain [llength $cells] $part_index $part_chain $part_length [scan_longest_hop $cells]]
+}
+
+# Repair the scan nets and the scan_en tree, then setup, and legalize again
+# Setup is repaired here already, so that the placed slack is read with
+# sized drivers on the long wires rather than with slew buffers alone.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# Write the chains with their final places
+set placed {}
+foreach chain $chains {
+  lassign $chain cells latch part part_length part_inverted
+  set rows [lmap cell $cells {list [lindex $cell 0] {*}[scan_cell_centre [lindex $cell 0]]}]
+  lappend rows [list $latch {*}[scan_cell_centre $latch] lockup 1 0]
+  lappend rows [list $part {*}[scan_cell_centre $part] partition $part_length $part_inverted]
+  lappend placed $rows
+}
+scan_write_chains [file join $results_dir scan_chains.tsv] $placed
+
+# Report setup at the slow corner
+estimate_parasitics -placement
+set report [file join $results_dir place_timing.rpt]
+report_worst_slack -max > $report
+report_tns >> $report
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -format full_clock_expanded >> $report
+report_design_area >> $report
+report_worst_slack -max
+report_tns
+report_design_area
+
+save_stage place

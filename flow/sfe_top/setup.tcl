@@ -1,0 +1,68 @@
+# Top setup
+
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+set project_dir [file dirname $flow_dir]
+source [file join $flow_dir common platform.tcl]
+
+set design sfe_top
+set results_dir [flow_env RESULTS_DIR [file join $project_dir build sfe_top]]
+file mkdir $results_dir
+set sdc_file [flow_env SDC_FILE [file join $project_dir constraints sfe_top.sdc]]
+set_thread_count [flow_env NUM_CORES 4]
+
+# Partition views from its own layout
+set part_views [flow_env PART_VIEWS [file join $project_dir build sfe_part]]
+set part_master sfe_part
+
+# Macros
+set summary_master fakeram_256x128
+set align_master fakeregfile_64x64
+set macro_lefs [list \
+  [file join $lef_dir $summary_master.lef] \
+  [file join $lef_dir $align_master.lef] \
+  [file join $part_views $part_master.lef]]
+set macro_libs [list \
+  [file join $lib_dir $summary_master.lib] \
+  [file join $lib_dir $align_master.lib] \
+  [file join $part_views ${part_master}_slow.lib]]
+
+# Outline
+# The die is four times as wide as it is high. Its height is two partition
+# rows and the channel between them, and the top region takes the width
+# that the two partition columns leave.
+set channel_height 10.0
+set aspect_ratio 4.0
+set macro_halo 2.0
+
+# Macros in the top region, measured from its west edge
+# A 14 um strip of rows runs beside each partition for its port registers.
+# The summary memories stand at the north edge with pins facing the
+# scheduler between them; the alignment memories stand at the south edge in
+# two pairs, pins facing the combine logic inside each pair.
+set port_strip 14.0
+set align_channel 14.0
+
+# Routing
+set signal_layers M2-M7
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+
+# Taps
+set tap_distance 25
+
+# Scan
+# The top's flops form 24 equal segments, each ahead of one partition
+# chain behind a lockup latch; TAP and reset synchronizer flops stay off.
+set scan_chain_count 24
+set scan_part_chains 6
+set scan_exclude {u_tap.* u_reset_sync.*}
+set lockup_master DLLx1_ASAP7_75t_R
+
+# Placement
+set place_density 0.60
+
+# Bumps
+# VDD and VSS bumps each repeat every 50 um, the two rails offset by half a
+# pitch, on two rows about the die's middle; M8 and M9 straps run under them.
+set bump_pitch 50.0
+set bump_size 16.0
