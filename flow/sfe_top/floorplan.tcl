@@ -113,14 +113,14 @@ tapcell -tapcell_master $tap_master -endcap_master $tap_master \
 # Place the pins by interface
 # The page stream and fetch port take the north edge and the bitmaps the
 # south edge within the top region, the TAP and scan ports the west edge
-# within the channel; clock and reset enter at the south edge's middle, the
-# nearest edge point to the middle of the die.
+# within the channel. Clock and reset enter at the middle of the north edge,
+# the root of the tree.
 set region_low [expr {$region_x + 1.0}]
 set region_high [expr {$region_x + $region_width - 1.0}]
 set middle [expr {$die_width / 2}]
 set_io_pin_constraint -pin_names [get_ports {page_* fetch_*}] -region top:$region_low-$region_high
 set_io_pin_constraint -pin_names [get_ports {bitmap_*}] -region bottom:$region_low-$region_high
-set_io_pin_constraint -pin_names [get_ports {clk rst_n}] -region bottom:[expr {$middle - 1.0}]-[expr {$middle + 1.0}]
+set_io_pin_constraint -pin_names [get_ports {clk rst_n}] -region top:[expr {$middle - 1.0}]-[expr {$middle + 1.0}]
 set_io_pin_constraint -pin_names [get_ports {tck trst_n tms tdi tdo scan_*}] \
   -region left:[expr {$channel_low + 0.5}]-[expr {$channel_high - 0.5}]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical

@@ -44,22 +44,21 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # Lay out the bump sites
-# Two rows, 25 um either side of the die's middle; along each row VDD and
-# VSS alternate every half pitch, and the second row starts with the other
-# rail, so that each rail repeats every 50 um.
+# The sites form a grid of 50 um, centred on the die, with VDD and VSS
+# alternating along each row and each column.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [expr {[$die dx] / 1000.0}]
 set die_height [expr {[$die dy] / 1000.0}]
-set step [expr {$bump_pitch / 2}]
-set count [expr {int(floor(($die_width - $bump_size) / $step)) + 1}]
-set first_x [expr {($die_width - ($count - 1) * $step) / 2}]
+set columns [expr {int(floor(($die_width - $bump_size) / $bump_pitch)) + 1}]
+set rows [expr {int(floor(($die_height - $bump_size) / $bump_pitch)) + 1}]
+set first_x [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
+set first_y [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
 set bumps {}
-foreach row {0 1} {
-  set y [expr {$die_height / 2 + ($row ? $step : -$step)}]
-  for {set i 0} {$i < $count} {incr i} {
-    set net [expr {($i + $row) % 2 ? "VSS" : "VDD"}]
-    lappend bumps [list $net [expr {$first_x + $i * $step}] $y]
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+    lappend bumps [list $net [expr {$first_x + $column * $bump_pitch}] [expr {$first_y + $row * $bump_pitch}]]
   }
 }
 

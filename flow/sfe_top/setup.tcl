@@ -62,7 +62,5 @@ set lockup_master DLLx1_ASAP7_75t_R
 set place_density 0.60
 
 # Bumps
-# VDD and VSS bumps each repeat every 50 um, the two rails offset by half a
-# pitch, on two rows about the die's middle; M8 and M9 straps run under them.
 set bump_pitch 50.0
 set bump_size 16.0
