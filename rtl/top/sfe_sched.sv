@@ -1,0 +1,486 @@
+// Row-group window and fetch scheduler
+
+module sfe_sched
+  import sfe_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                enable,
+
+  // decisions in row-group order
+  input  logic                                decision_valid,
+  output logic                                decision_ready,
+  input  logic                                decision_bank,
+  input  logic [INDEX_BITS-1:0]               decision_index,
+  input  logic                                decision_prune,
+  input  logic                                decision_last,
+
+  // banks
+  input  predicate_t [1:0][COLUMNS-1:0]       predicate,
+  input  logic [1:0][GROUP_BITS-1:0]          bank_first,
+  input  logic [1:0][COLUMNS-1:0]             bank_live,
+
+  // short-circuit loop: last word taken, then the page's outcome
+  input  logic                                early_valid,
+  input  logic [TAG_BITS-1:0]                 early_tag,
+  input  logic                                outcome_valid,
+  input  logic [TAG_BITS-1:0]                 outcome_tag,
+  input  logic                                outcome_alive,
+
+  // match counts of finished pages
+  input  logic                                rate_valid,
+  input  logic [1:0]                          rate_column,
+  input  logic [MATCH_BITS-1:0]               rate_count,
+
+  // oldest group, for the bitmap stream
+  output logic                                head_valid,
+  output logic                                head_finished,
+  output logic                                head_zero,
+  output logic                                head_has_slot,
+  output logic [SLOT_BITS-1:0]                head_slot,
+  output logic                                head_bank,
+  output logic [INDEX_BITS-1:0]               head_index,
+  output logic                                head_last,
+  input  logic                                retire,
+
+  // fetch record of every request
+  output logic                                record_push,
+  output logic [1:0]                          record_dest,
+  output logic [TAG_BITS-1:0]                 record_tag,
+  output logic [1:0]                          record_column,
+  output logic                                record_bank,
+  output logic [SLOT_BITS-1:0]                record_slot,
+  output logic                                record_generation,
+  output logic                                record_first,
+  output logic [COLUMNS-1:0]                  record_fetched,
+
+  // fetch port
+  output logic                                fetch_valid,
+  output logic [1:0]                          fetch_column,
+  output logic [GROUP_BITS-1:0]               fetch_group,
+  output logic [1:0]                          fetch_dest,
+  output logic [5:0]                          fetch_beats,
+  input  logic                                fetch_ready
+);
+
+  // ---------------------------------------------------------------------
+  // Window entries
+
+  logic [WINDOW-1:0]                  entry_valid;
+  logic [WINDOW-1:0]                  entry_bank;
+  logic [WINDOW-1:0][INDEX_BITS-1:0]  entry_index;
+  logic [WINDOW-1:0][1:0]             entry_part;
+  logic [WINDOW-1:0]                  entry_last;
+  logic [WINDOW-1:0]                  entry_has_slot;
+  logic [WINDOW-1:0][SLOT_BITS-1:0]   entry_slot;
+  logic [WINDOW-1:0]                  entry_generation;
+  logic [WINDOW-1:0][7:0]             entry_order;
+  logic [WINDOW-1:0][COLUMNS-1:0]     entry_remaining;
+  logic [WINDOW-1:0][COLUMNS-1:0]     entry_fetched;
+  logic [WINDOW-1:0]                  entry_started;
+  logic [WINDOW-1:0]                  entry_want_next;
+  logic [WINDOW-1:0]                  entry_fetch_done;
+  logic [WINDOW-1:0]                  entry_finished;
+  logic [WINDOW-1:0]                  entry_empty;
+
+  logic [TAG_BITS-1:0]   head;
+  logic [TAG_BITS-1:0]   tail;
+  logic [TAG_BITS:0]     occupancy;
+  logic [SLOT_BITS:0]    slot_counter;
+  logic [PARTS-1:0][1:0] credit;
+
+  // ---------------------------------------------------------------------
+  // Column order by pass rate
+
+  // Each column keeps eight times an average of its pages' match counts,
+  // updated by one eighth of the difference at every finished page.
+  logic [COLUMNS-1:0][MATCH_BITS+2:0] average;
+  logic [COLUMNS-1:0][COLUMNS-1:0]    precedes;
+  logic [7:0]                         order;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      average <= '0;
+    end else if (rate_valid) begin
+      average[rate_column] <= average[rate_column] + (MATCH_BITS+3)'(rate_count) - (average[rate_column] >> 3);
+    end
+  end
+
+  // rank the columns, ties to the lower number
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      precedes <= '0;
+    end else begin
+      for (int first = 0; first < COLUMNS; first++) begin
+        for (int second = 0; second < COLUMNS; second++) begin
+          if (first < second) begin
+            precedes[first][second] <= (average[first] <= average[second]);
+          end else if (first > second) begin
+            precedes[first][second] <= (average[first] < average[second]);
+          end else begin
+            precedes[first][second] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order <= 8'b11_10_01_00;
+    end else begin
+      for (int column = 0; column < COLUMNS; column++) begin
+        logic [1:0] position;
+        position = 2'd0;
+        for (int other = 0; other < COLUMNS; other++) begin
+          position = position + 2'(precedes[other][column]);
+        end
+        order[2*position +: 2] <= 2'(column);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Fetch request of one group
+
+  typedef struct packed {
+    logic                  has_next;
+    logic                  last_fetch;
+    logic                  first;
+    logic [1:0]            column;
+    logic [GROUP_BITS-1:0] group;
+    logic [5:0]            beats;
+    logic [1:0]            part;
+    logic                  bank;
+    logic [SLOT_BITS-1:0]  slot;
+    logic                  generation;
+    logic [COLUMNS-1:0]    fetched;
+  } request_t;
+
+  function automatic request_t prepare(input logic [TAG_BITS-1:0] tag);
+    request_t   request;
+    logic [7:0] column_order;
+    logic [COLUMNS-1:0] remaining;
+    logic [5:0] width;
+    logic       found;
+    column_order = entry_order[tag];
+    remaining = entry_remaining[tag];
+    request.column = column_order[1:0];
+    found = 1'b0;
+    for (int position = 0; position < COLUMNS; position++) begin
+      if (!found && remaining[column_order[2*position +: 2]]) begin
+        found = 1'b1;
+        request.column = column_order[2*position +: 2];
+      end
+    end
+    request.has_next = |remaining;
+    request.last_fetch = ((remaining & ~(COLUMNS'(1) << request.column)) == '0);
+    request.first = !entry_started[tag];
+    request.bank = entry_bank[tag];
+    request.group = bank_first[entry_bank[tag]] + GROUP_BITS'(entry_index[tag]);
+    request.part = entry_part[tag];
+    request.slot = entry_slot[tag];
+    request.generation = entry_generation[tag];
+    request.fetched = entry_fetched[tag];
+    width = predicate[entry_bank[tag]][request.column].width;
+    if (predicate[entry_bank[tag]][request.column].packed_layout || (width > 6'd16)) begin
+      request.beats = predicate[entry_bank[tag]][request.column].packed_layout ? width : 6'd32;
+    end else if (width > 6'd8) begin
+      request.beats = 6'd16;
+    end else begin
+      request.beats = 6'd8;
+    end
+    return request;
+  endfunction
+
+  // oldest flagged entry, counting from the head
+  function automatic logic [TAG_BITS:0] oldest(input logic [WINDOW-1:0] flags, input logic [TAG_BITS-1:0] base);
+    logic [WINDOW-1:0]   rotated;
+    logic [TAG_BITS-1:0] offset;
+    logic                found;
+    rotated = (flags >> base) | (flags << ((TAG_BITS+1)'(WINDOW) - (TAG_BITS+1)'(base)));
+    offset = '0;
+    found = 1'b0;
+    for (int position = WINDOW - 1; position >= 0; position--) begin
+      if (rotated[position]) begin
+        found = 1'b1;
+        offset = TAG_BITS'(position);
+      end
+    end
+    return {found, base + offset};
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Short-circuit loop, cycle 2: prepare the group's next request
+
+  logic                loop_valid;
+  logic [TAG_BITS-1:0] loop_tag;
+  request_t            loop_request;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loop_valid <= 1'b0;
+      loop_tag <= '0;
+      loop_request <= '0;
+    end else begin
+      loop_valid <= early_valid;
+      loop_tag <= early_tag;
+      loop_request <= prepare(early_tag);
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Queued requests: pick the oldest, then prepare it
+
+  logic [WINDOW-1:0]     want_first;
+  logic [TAG_BITS:0]     next_pick;
+  logic [TAG_BITS:0]     first_pick;
+  logic                  pick_valid;
+  logic [TAG_BITS-1:0]   pick_tag;
+  logic                  pick_next;
+  logic                  queued_valid;
+  logic [TAG_BITS-1:0]   queued_tag;
+  logic                  queued_next;
+  request_t              queued_request;
+  logic                  queued_push;
+
+  always_comb begin
+    for (int tag = 0; tag < WINDOW; tag++) begin
+      want_first[tag] = entry_valid[tag] && !entry_started[tag] && (entry_remaining[tag] != '0) && (credit[entry_part[tag]] != 2'd0);
+    end
+  end
+
+  assign next_pick = oldest(entry_want_next, head);
+  assign first_pick = oldest(want_first, head);
+
+  // A request that has just gone changes the state it was picked from, so
+  // both stages start again after it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+      pick_tag <= '0;
+      pick_next <= 1'b0;
+      queued_valid <= 1'b0;
+      queued_tag <= '0;
+      queued_next <= 1'b0;
+      queued_request <= '0;
+    end else begin
+      pick_valid <= (next_pick[TAG_BITS] || first_pick[TAG_BITS]) && !queued_push;
+      pick_tag <= next_pick[TAG_BITS] ? next_pick[TAG_BITS-1:0] : first_pick[TAG_BITS-1:0];
+      pick_next <= next_pick[TAG_BITS];
+      queued_valid <= pick_valid && !queued_push;
+      queued_tag <= pick_tag;
+      queued_next <= pick_next;
+      queued_request <= prepare(pick_tag);
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Short-circuit loop, cycle 3: choose the request of this cycle
+
+  logic [1:0]          queue_count;
+  logic                space;
+  logic                loop_wants;
+  logic                loop_ends;
+  logic                loop_push;
+  logic                loop_defer;
+  logic                push;
+  logic [TAG_BITS-1:0] push_tag;
+  request_t            push_request;
+
+  assign space = enable && (queue_count != 2'd2);
+  assign loop_wants = outcome_valid && outcome_alive && loop_request.has_next;
+  assign loop_ends = outcome_valid && !(outcome_alive && loop_request.has_next);
+
+  // Next-column requests go before first-column ones, older first. A fresh
+  // loop request goes at once unless an older one waits.
+  always_comb begin
+    loop_push = 1'b0;
+    queued_push = 1'b0;
+    if (queued_valid && queued_next) begin
+      queued_push = space;
+    end else if (loop_wants && (entry_want_next == '0)) begin
+      loop_push = space;
+    end else if (queued_valid && !loop_wants && (entry_want_next == '0)) begin
+      queued_push = space;
+    end
+  end
+
+  assign loop_defer = loop_wants && !loop_push;
+  assign push = loop_push || queued_push;
+  assign push_tag = loop_push ? loop_tag : queued_tag;
+  assign push_request = loop_push ? loop_request : queued_request;
+
+  // ---------------------------------------------------------------------
+  // Window state
+
+  logic                open;
+  logic                open_pruned;
+  logic                open_columns;
+  logic [TAG_BITS-1:0] eighth_back;
+  logic [1:0]          open_part;
+
+  // Group n opens only when every group up to n-8 has no fetch left.
+  assign eighth_back = tail - TAG_BITS'(8);
+  assign open = decision_valid && (occupancy != (TAG_BITS+1)'(WINDOW))
+                && ((occupancy < (TAG_BITS+1)'(8)) || entry_fetch_done[eighth_back]);
+  assign decision_ready = open;
+  assign open_pruned = decision_prune;
+  assign open_columns = (bank_live[decision_bank] != '0);
+  assign open_part = bank_first[decision_bank][1:0] + decision_index[1:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      entry_bank <= '0;
+      entry_index <= '0;
+      entry_part <= '0;
+      entry_last <= '0;
+      entry_has_slot <= '0;
+      entry_slot <= '0;
+      entry_generation <= '0;
+      entry_order <= '0;
+      entry_remaining <= '0;
+      entry_fetched <= '0;
+      entry_started <= '0;
+      entry_want_next <= '0;
+      entry_fetch_done <= '0;
+      entry_finished <= '0;
+      entry_empty <= '0;
+      head <= '0;
+      tail <= '0;
+      occupancy <= '0;
+      slot_counter <= '0;
+      credit <= {PARTS{2'd2}};
+    end else begin
+      // open the next group
+      if (open) begin
+        entry_valid[tail] <= 1'b1;
+        entry_bank[tail] <= decision_bank;
+        entry_index[tail] <= decision_index;
+        entry_part[tail] <= open_part;
+        entry_last[tail] <= decision_last;
+        entry_has_slot[tail] <= !open_pruned && open_columns;
+        entry_slot[tail] <= slot_counter[SLOT_BITS-1:0];
+        entry_generation[tail] <= slot_counter[SLOT_BITS];
+        entry_order[tail] <= order;
+        entry_remaining[tail] <= open_pruned ? '0 : bank_live[decision_bank];
+        entry_fetched[tail] <= '0;
+        entry_started[tail] <= 1'b0;
+        entry_want_next[tail] <= 1'b0;
+        entry_fetch_done[tail] <= open_pruned || !open_columns;
+        entry_finished[tail] <= open_pruned || !open_columns;
+        entry_empty[tail] <= open_pruned;
+        tail <= tail + 1'b1;
+        if (!open_pruned && open_columns) begin
+          slot_counter <= slot_counter + 1'b1;
+        end
+      end
+
+      // issue a request
+      if (push) begin
+        entry_remaining[push_tag][push_request.column] <= 1'b0;
+        entry_fetched[push_tag][push_request.column] <= 1'b1;
+        entry_started[push_tag] <= 1'b1;
+        entry_want_next[push_tag] <= 1'b0;
+        entry_fetch_done[push_tag] <= push_request.last_fetch;
+      end
+
+      // page outcome
+      if (loop_defer) begin
+        entry_want_next[loop_tag] <= 1'b1;
+      end
+      if (loop_ends) begin
+        entry_finished[loop_tag] <= 1'b1;
+        entry_empty[loop_tag] <= !outcome_alive;
+        entry_fetch_done[loop_tag] <= 1'b1;
+      end
+
+      // credits: taken by a group's first request, returned when it ends
+      for (int part = 0; part < PARTS; part++) begin
+        credit[part] <= credit[part]
+                        - 2'(push && push_request.first && (push_request.part == 2'(part)))
+                        + 2'(loop_ends && (loop_request.part == 2'(part)));
+      end
+
+      // the bitmap stream retires the head group
+      if (retire) begin
+        entry_valid[head] <= 1'b0;
+        head <= head + 1'b1;
+      end
+      occupancy <= occupancy + (TAG_BITS+1)'(open) - (TAG_BITS+1)'(retire);
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Fetch records and fetch port
+
+  assign record_push = push;
+  assign record_dest = push_request.part;
+  assign record_tag = push_tag;
+  assign record_column = push_request.column;
+  assign record_bank = push_request.bank;
+  assign record_slot = push_request.slot;
+  assign record_generation = push_request.generation;
+  assign record_first = push_request.first;
+  assign record_fetched = push_request.fetched;
+
+  logic [31:0] fetch_data;
+
+  sfe_out_queue #(
+    .WIDTH(32),
+    .DEPTH(2)
+  ) u_fetch_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(enable),
+    .push(push),
+    .push_data({push_request.column, push_request.group, push_request.beats}),
+    .count(queue_count),
+    .out_valid(fetch_valid),
+    .out_data(fetch_data),
+    .out_ready(fetch_ready)
+  );
+
+  assign fetch_column = fetch_data[31:30];
+  assign fetch_group = fetch_data[29:6];
+  assign fetch_dest = fetch_data[7:6];
+  assign fetch_beats = fetch_data[5:0];
+
+  // ---------------------------------------------------------------------
+  // Head group for the bitmap stream
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || retire) begin
+      head_valid <= 1'b0;
+      head_finished <= 1'b0;
+      head_zero <= 1'b0;
+      head_has_slot <= 1'b0;
+      head_slot <= '0;
+      head_bank <= 1'b0;
+      head_index <= '0;
+      head_last <= 1'b0;
+    end else begin
+      head_valid <= entry_valid[head];
+      head_finished <= entry_finished[head];
+      head_zero <= entry_empty[head];
+      head_has_slot <= entry_has_slot[head];
+      head_slot <= entry_slot[head];
+      head_bank <= entry_bank[head];
+      head_index <= entry_index[head];
+      head_last <= entry_last[head];
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Checks
+
+  // the outcome of a page follows its early notice by one cycle
+  assert property (@(posedge clk) disable iff (!rst_n)
+    outcome_valid |-> (loop_valid && (loop_tag == outcome_tag)));
+
+  // a credit never runs out while its group's request is pushed
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (push && push_request.first) |-> (credit[push_request.part] != 2'd0));
+
+endmodule

@@ -1,0 +1,222 @@
+#!/usr/bin/env bash
+# Top-level unit benches
+
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+build=$root/build/top
+failures=0
+passes=0
+only=${1:-}
+
+pass() {
+  passes=$((passes + 1))
+  echo "PASS  $1"
+}
+
+fail() {
+  failures=$((failures + 1))
+  echo "FAIL  $1"
+}
+
+mkdir -p "$build"
+
+# kit cell models, read in place
+if [ -z "${FLOW_HOME:-}" ]; then
+  echo "FLOW_HOME is not set, so the kit's cell models can't be found"
+  exit 1
+fi
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+if [ ! -f "$cells" ]; then
+  echo "missing kit cell models: $cells"
+  exit 1
+fi
+
+wrappers=(
+  "$root/rtl/wrappers/sfe_sync.sv"
+  "$root/rtl/wrappers/sfe_reset_sync.sv"
+  "$root/rtl/wrappers/sfe_clock_gate.sv"
+  "$root/rtl/wrappers/sfe_pipe.sv"
+  "$root/rtl/wrappers/sfe_bist_collar.sv"
+  "$root/rtl/wrappers/sfe_sram_64x256.sv"
+  "$root/rtl/wrappers/sfe_sram_256x128.sv"
+  "$root/rtl/wrappers/sfe_sram_64x64.sv"
+)
+models=(
+  "$root/tb/models/fakeram7_64x256.v"
+  "$root/tb/models/fakeram_256x128.v"
+  "$root/tb/models/fakeregfile_64x64.v"
+)
+top_units=(
+  "$root/rtl/top/sfe_out_queue.sv"
+  "$root/rtl/top/sfe_ingest.sv"
+  "$root/rtl/top/sfe_zone.sv"
+  "$root/rtl/top/sfe_sched.sv"
+  "$root/rtl/top/sfe_align.sv"
+  "$root/rtl/top/sfe_combine.sv"
+  "$root/rtl/top/sfe_top.sv"
+)
+test_logic=(
+  "$root/rtl/test/sfe_mbist.sv"
+  "$root/rtl/test/sfe_tap.sv"
+)
+
+# The package at the lane count of a run. LANES=4 runs get a copy with the
+# count changed, written into the build folder.
+package_for() {
+  local lanes=$1
+  if [ "$lanes" = default ]; then
+    echo "$root/rtl/sfe_pkg.sv"
+  else
+    mkdir -p "$build/lanes$lanes"
+    sed -E "s/parameter int LANES = [0-9]+;/parameter int LANES = $lanes;/" \
+      "$root/rtl/sfe_pkg.sv" > "$build/lanes$lanes/sfe_pkg.sv"
+    echo "$build/lanes$lanes/sfe_pkg.sv"
+  fi
+}
+
+# Partition: the behavioural model, or the RTL with PARTITION=rtl.
+partition_files() {
+  if [ "${PARTITION:-model}" = rtl ]; then
+    ls "$root"/rtl/part/*.sv
+  else
+    echo "$here/models/sfe_part.sv"
+  fi
+}
+
+# Sources of a bench, one a line.
+sources() {
+  local bench=$1
+  local lanes=$2
+  package_for "$lanes"
+  printf '%s\n' "${wrappers[@]}" "${models[@]}"
+  case $bench in
+    tb_ingest|tb_zone)
+      printf '%s\n' "${top_units[@]}" | grep -E "sfe_(ingest|zone|out_queue)"
+      ;;
+    tb_top)
+      printf '%s\n' "${test_logic[@]}" "${top_units[@]}"
+      partition_files
+      ;;
+  esac
+  echo "$here/$bench.sv"
+  echo "$cells"
+}
+
+# Lint the top's own modules.
+echo "== lint"
+mkdir -p "$build/lint"
+cat > "$build/lint/cells.v" <<'CELLS'
+module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
+endmodule
+CELLS
+for file in "${top_units[@]}"; do
+  top=$(basename "$file" .sv)
+  if verilator --lint-only -Wall "$here/lint.vlt" "$root/rtl/sfe_pkg.sv" \
+       "${wrappers[@]}" "${models[@]}" "${test_logic[@]}" "${top_units[@]}" "$here/models/sfe_part.sv" \
+       "$build/lint/cells.v" --top-module "$top" > "$build/lint/$top.log" 2>&1; then
+    pass "lint $top"
+  else
+    fail "lint $top (see $build/lint/$top.log)"
+  fi
+done
+
+# Runs: bench, lanes, name, outcome, plusargs. A run whose outcome is
+# "fail" must end in BENCH FAIL, to show that the bench's checks can fail.
+runs=(
+  "tb_ingest|default|default|pass|"
+  "tb_zone|default|default|pass|"
+  "tb_top|default|workload|pass|+test=workload"
+  "tb_top|4|workload_lanes4|pass|+test=workload"
+  "tb_top|default|mixed|pass|+test=mixed +seed=1"
+  "tb_top|default|mixed_stalls|pass|+test=mixed +seed=2 +stalls"
+  "tb_top|4|mixed_lanes4|pass|+test=mixed +seed=3 +stalls"
+  "tb_top|default|batches|pass|+test=batches +seed=4 +stalls"
+  "tb_top|default|short_circuit|pass|+test=short_circuit +seed=6 +stalls"
+  "tb_top|default|full_slots|pass|+test=full_slots +seed=5"
+  "tb_top|default|bist|pass|+test=bist"
+  "tb_top|default|bist_align_fault|pass|+test=bist +fault_macro=u_align.g_memory[2] +fault_word=9 +fault_bit=5 +fault_value=1 +expect_map=1000"
+  "tb_top|default|bist_summary_fault|pass|+test=bist +fault_macro=u_zone.g_memory[1] +fault_word=200 +fault_bit=100 +fault_value=0 +expect_map=0200"
+  "tb_top|default|bist_missed_fault|fail|+test=bist +fault_macro=u_align.g_memory[0] +fault_word=3 +fault_bit=1 +fault_value=1"
+  "tb_top|default|bad_bitmap|fail|+test=mixed +seed=1 +corrupt_reference"
+)
+
+# judge one log against its expected outcome
+judge() {
+  local log=$1
+  local outcome=$2
+  local label=$3
+  local last
+  last=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)
+  if [ "$outcome" = pass ] && [ "$last" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' "$log"; then
+    pass "$label"
+  elif [ "$outcome" = fail ] && [[ "$last" == "BENCH FAIL"* ]]; then
+    pass "$label (fails as it must)"
+  else
+    fail "$label (see $log)"
+  fi
+  grep -E '^FIGURE' "$log" | sed "s/^/      $label: /"
+}
+
+echo "== Verilator"
+declare -A built
+for run in "${runs[@]}"; do
+  IFS='|' read -r bench lanes name outcome plusargs <<< "$run"
+  if [ -n "$only" ] && [ "$only" != "$bench" ] && [ "$only" != "$name" ]; then
+    continue
+  fi
+  key=$bench-$lanes
+  dir=$build/verilator/$key
+  if [ -z "${built[$key]:-}" ]; then
+    mkdir -p "$dir"
+    mapfile -t files < <(sources "$bench" "$lanes")
+    if verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+         -Mdir "$dir/obj" --top-module "$bench" "${files[@]}" -j 4 > "$dir/build.log" 2>&1; then
+      built[$key]=yes
+    else
+      built[$key]=no
+    fi
+  fi
+  if [ "${built[$key]}" = yes ]; then
+    echo "run   $name"
+    # shellcheck disable=SC2086
+    timeout 600 "$dir/obj/V$bench" $plusargs > "$dir/$name.log" 2>&1
+    judge "$dir/$name.log" "$outcome" "verilator $name"
+  else
+    fail "verilator $name (build failed, see $dir/build.log)"
+  fi
+done
+
+# The four-state simulator is reached through a hook command, given as
+# FOUR_STATE_SIM, which is called as: HOOK FILELIST TOP SEED PLUSARGS...
+echo "== four-state simulator"
+four_state_runs=(
+  "tb_ingest|default|default|pass|"
+  "tb_zone|default|default|pass|"
+  "tb_top|default|mixed|pass|+test=mixed +seed=1 +short"
+  "tb_top|default|mixed_stalls|pass|+test=mixed +seed=2 +stalls"
+  "tb_top|default|workload|pass|+test=workload"
+  "tb_top|default|short_circuit|pass|+test=short_circuit +seed=6 +stalls"
+  "tb_top|default|bist|pass|+test=bist"
+)
+if [ -z "${FOUR_STATE_SIM:-}" ]; then
+  fail "four-state runs: FOUR_STATE_SIM is not set"
+else
+  for run in "${four_state_runs[@]}"; do
+    IFS='|' read -r bench lanes name outcome plusargs <<< "$run"
+    if [ -n "$only" ] && [ "$only" != "$bench" ] && [ "$only" != "$name" ]; then
+      continue
+    fi
+    dir=$build/four_state/$bench-$lanes
+    mkdir -p "$dir"
+    sources "$bench" "$lanes" > "$dir/files.f"
+    echo "run   $name"
+    # shellcheck disable=SC2086
+    timeout 900 $FOUR_STATE_SIM "$dir/files.f" "$bench" 1 $plusargs > "$dir/$name.log" 2>&1
+    judge "$dir/$name.log" "$outcome" "four-state $name"
+  done
+fi
+
+echo "== $passes passed, $failures failed"
+[ "$failures" -eq 0 ]
