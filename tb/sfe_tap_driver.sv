@@ -38,44 +38,52 @@ module sfe_tap_driver (
     step(1'b0, 1'b0, unused);
   endtask
 
-  // shift bits through a register, from Shift-xR to Exit1-xR
-  task automatic shift(input int bits, input logic [31:0] data, output logic [31:0] captured);
+  // Shift bits through a register, from Shift-xR to Exit1-xR. After bit
+  // pause_at the scan passes through Pause-xR and Exit2-xR.
+  task automatic shift(input int bits, input logic [31:0] data, output logic [31:0] captured, input int pause_at);
     logic sampled;
+    logic unused;
     captured = '0;
     for (int position = 0; position < bits; position++) begin
-      step(position == bits - 1, data[position], sampled);
+      step(position == bits - 1 || position == pause_at, data[position], sampled);
       captured[position] = sampled;
+      if (position == pause_at && position < bits - 1) begin
+        step(1'b0, 1'b0, unused);
+        step(1'b0, 1'b0, unused);
+        step(1'b1, 1'b0, unused);
+        step(1'b0, 1'b0, unused);
+      end
     end
   endtask
 
   // instruction scan from Run-Test/Idle back to Run-Test/Idle
-  task automatic scan_ir(input logic [3:0] code, output logic [3:0] captured);
+  task automatic scan_ir(input logic [3:0] code, output logic [3:0] captured, input int pause_at = -1);
     logic unused;
     logic [31:0] bits;
     step(1'b1, 1'b0, unused);
     step(1'b1, 1'b0, unused);
     step(1'b0, 1'b0, unused);
     step(1'b0, 1'b0, unused);
-    shift(4, {28'd0, code}, bits);
+    shift(4, {28'd0, code}, bits, pause_at);
     captured = bits[3:0];
     step(1'b1, 1'b0, unused);
     step(1'b0, 1'b0, unused);
   endtask
 
   // data scan from Run-Test/Idle up to Update-DR
-  task automatic scan_dr_to_update(input int bits, input logic [31:0] data, output logic [31:0] captured);
+  task automatic scan_dr_to_update(input int bits, input logic [31:0] data, output logic [31:0] captured, input int pause_at = -1);
     logic unused;
     step(1'b1, 1'b0, unused);
     step(1'b0, 1'b0, unused);
     step(1'b0, 1'b0, unused);
-    shift(bits, data, captured);
+    shift(bits, data, captured, pause_at);
     step(1'b1, 1'b0, unused);
   endtask
 
   // data scan from Run-Test/Idle back to Run-Test/Idle
-  task automatic scan_dr(input int bits, input logic [31:0] data, output logic [31:0] captured);
+  task automatic scan_dr(input int bits, input logic [31:0] data, output logic [31:0] captured, input int pause_at = -1);
     logic unused;
-    scan_dr_to_update(bits, data, captured);
+    scan_dr_to_update(bits, data, captured, pause_at);
     step(1'b0, 1'b0, unused);
   endtask
 

@@ -728,6 +728,7 @@ module sfe_tb;
 
   task automatic run_bist(bit faulty);
     logic [31:0] value;
+    logic [3:0] captured;
     logic [2:0] status;
     logic [13:0] expected_map;
     int polls;
@@ -747,6 +748,14 @@ module sfe_tb;
     tap_access(IR_IDCODE, 32, 32'd0, value);
     if (value !== IDCODE) begin
       fail($sformatf("IDCODE reads 0x%08x", value));
+    end
+    u_tap.scan_ir(IR_IDCODE, captured, 1);
+    if (captured !== 4'b0101) begin
+      fail($sformatf("instruction register captured %b in a paused scan", captured));
+    end
+    u_tap.scan_dr(32, 32'd0, value, 12);
+    if (value !== IDCODE) begin
+      fail($sformatf("IDCODE reads 0x%08x in a paused scan", value));
     end
     tap_access(IR_BYPASS, 8, 32'hB3, value);
     if (value[7:0] !== 8'h66) begin
