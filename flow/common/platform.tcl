@@ -64,12 +64,13 @@ proc set_kit_rc {} {
   source [file join $::platform_dir setRC.tcl]
 }
 
-# Save a stage as a database and a DEF
+# Save a stage as a database, a DEF and a netlist
 proc save_stage {name} {
   set base [file join $::results_dir $name]
   write_db $base.odb
   write_def $base.def
-  puts "saved $base.odb and $base.def"
+  write_verilog $base.v
+  puts "saved $base.odb, $base.def and $base.v"
 }
 
 # Open a saved stage with one corner and the constraints
