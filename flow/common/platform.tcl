@@ -59,9 +59,13 @@ proc set_kit_dont_use {} {
   set_dont_use [flow_env DONT_USE {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}]
 }
 
-# Read wire values and name the extraction rules
+# Read wire values
+# The platform gives M8 and M9 no resistance, which stops a drop analysis of
+# the top's grid, so they take the extraction rules' values.
 proc set_kit_rc {} {
   source [file join $::platform_dir setRC.tcl]
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
 # Save a stage as a database, a DEF and a netlist
