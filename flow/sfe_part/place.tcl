@@ -20,6 +20,19 @@ if {[llength $order] < $scan_chain_count} {
   error "scan stitch: only [llength $order] scan flops"
 }
 set chains [scan_split $order $scan_chain_count]
+
+# Turn each chain so that it ends at the end nearer its scan_out pin
+# The scan_out path has the tighter budget at the top, which carries it on
+# to the west edge.
+for {set k 0} {$k < $scan_chain_count} {incr k} {
+  set box [[$block findBTerm "scan_out\[$k\]"] getBBox]
+  set pin [list {} [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+  set cells [lindex $chains $k]
+  if {[scan_distance [lindex $cells 0] $pin] < [scan_distance [lindex $cells end] $pin]} {
+    lset chains $k [lreverse $cells]
+  }
+}
+
 for {set k 0} {$k < $scan_chain_count} {incr k} {
   set cells [lindex $chains $k]
   set last_net [scan_link $block $cells [scan_port_net $block "scan_in\[$k\]"]]
