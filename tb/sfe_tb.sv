@@ -258,6 +258,12 @@ module sfe_tb;
     end
   endtask
 
+  task automatic wait_fetches(track_c track, int groups);
+    while (!finished && !track.done && track.groups_fetched() < groups) begin
+      @(posedge clk);
+    end
+  endtask
+
   task automatic wait_done(track_c track);
     while (!track.done && !finished) begin
       @(posedge clk);
@@ -427,7 +433,7 @@ module sfe_tb;
     first_track = send_batch(first_batch);
 
     // next batch's commands while pages of the first are owed
-    while (!finished && !(first_track.groups_fetched() >= 4 && first_track.fetched != first_track.delivered)) begin
+    while (!finished && !first_track.done && !(first_track.groups_fetched() >= 4 && first_track.pages_owed())) begin
       @(posedge clk);
     end
     second_track = send_batch(second_batch);
@@ -458,7 +464,7 @@ module sfe_tb;
     // held until its last bitmap word, and change nothing before.
     bitmap_hold = 1'b1;
     first_track = send_batch(random_batch(rng, 3, 1'b1, 24'h042000, 4));
-    while (!finished && !(first_track.config_cycle >= 0 && first_track.all_settled())) begin
+    while (!finished && !first_track.done && !(first_track.config_cycle >= 0 && first_track.all_settled())) begin
       @(posedge clk);
     end
     second_track = send_batch(random_batch(rng, 4, 1'b1, 24'h042010, 4));
@@ -509,12 +515,10 @@ module sfe_tb;
     batch_c batch;
     batch_c next_batch;
     track_c track;
-    batch = random_batch(rng, number, 1'b0, 24'h060000 + 24'(number * 64), 12);
+    batch = workload_batch(rng, number, 1'b0, 24'h060000 + 24'(number * 64), 12);
     next_batch = random_batch(rng, number + 1, 1'b1, 24'h060000 + 24'(number * 64 + 32), 4);
     track = send_batch(batch);
-    while (!finished && track.groups_fetched() < 5) begin
-      @(posedge clk);
-    end
+    wait_fetches(track, 5);
     wait_cycles(rng.below(60));
     info($sformatf("%s: rst_n for %0d cycles", label, RESET_CYCLES));
     @(negedge clk);
@@ -544,11 +548,9 @@ module sfe_tb;
     end
 
     // rst_n alone with a fetch held and a bitmap word held
-    batch = random_batch(rng, 10, 1'b0, 24'h061000, 12);
+    batch = workload_batch(rng, 10, 1'b0, 24'h061000, 12);
     track = send_batch(batch);
-    while (!finished && track.groups_fetched() < 3) begin
-      @(posedge clk);
-    end
+    wait_fetches(track, 3);
     fetch_ready_rate = 0;
     bitmap_hold = 1'b1;
     wait_cycles(300);
@@ -584,12 +586,10 @@ module sfe_tb;
 
     // both resets at their minimum lengths, in three orders
     for (int order = 0; order < 3; order++) begin
-      batch = random_batch(rng, 20 + order, 1'b0, 24'h063000 + 24'(order * 32), 10);
+      batch = workload_batch(rng, 20 + order, 1'b0, 24'h063000 + 24'(order * 32), 10);
       track = send_batch(batch);
       u_tap.scan_ir(IR_BYPASS, value[3:0]);
-      while (!finished && track.groups_fetched() < 4) begin
-        @(posedge clk);
-      end
+      wait_fetches(track, 4);
       info($sformatf("both resets, order %0d", order));
       fork
         begin
@@ -834,7 +834,7 @@ module sfe_tb;
     bit [23:0] first;
     int groups;
     shuffle_on = 1'b1;
-    for (int number = 0; number < 8; number++) begin
+    for (int number = 0; number < 12; number++) begin
       if (number >= 2) begin
         wait_done(tracks[number - 2]);
       end
@@ -844,7 +844,7 @@ module sfe_tb;
       junk_rate = rng.chance(700) ? 0 : rng.below(60);
       config_first = rng.chance(500);
       filler_on = rng.chance(500);
-      groups = 2 + rng.below(20);
+      groups = 2 + rng.below(23);
       first = (number == 5) ? 24'hFFFFFC : 24'(rng.word());
       batch = random_batch(rng, number, 1'(number), first, groups);
       tracks.push_back(send_batch(batch));
