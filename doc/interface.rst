@@ -93,6 +93,8 @@ Each column of a batch has one predicate. With ``v`` the extended value:
 - the row matches the column when ``null_match`` if ``null``, else when
   ``hit xor negate``.
 
+An enabled range whose low bound is above its high bound holds no value.
+
 The tree combines the four columns' match bits of a row. It is an OR of up
 to four AND terms: term ``t`` is enabled by ``term_en[t]`` and is the AND of
 the columns set in ``term_mask[t]`` (an enabled term with an empty mask is
@@ -111,7 +113,7 @@ carries one command. ``page_tdest`` is ignored. Fields are bit ranges of
 field                   bits
 ======================  =======================================================
 kind                    ``[3:0]``: 1 column, 2 summary, 3 batch; others are
-                        accepted and dropped
+                        accepted at once and dropped, whatever their bank
 bank                    ``[4]``
 ======================  =======================================================
 
@@ -174,6 +176,8 @@ Summaries and pruning
 
 A summary's minimum and maximum cover the row group's non-NULL values of that
 column, in the column's signedness, and the source must give ``min <= max``.
+For a column whose values in the group are all NULL, the source gives the
+NULL code as both minimum and maximum.
 For each live column the engine decides whether the column can match any row
 of the group:
 
@@ -235,9 +239,10 @@ and the testbench's model of it does exactly this.
 - It serves a fetch on pseudo-channel ``fetch_group[0]``. Each channel serves
   its fetches in order and sends one page at a time.
 - A channel sends a page's first beat 32 cycles after the fetch's handshake,
-  or in the cycle after its previous page's last beat if that is later, and
-  then one beat every two cycles. When both channels have a beat ready, the
-  stream alternates between them.
+  or two cycles after its previous page's last beat if that is later, and
+  then one beat every two cycles, so two beats of one channel never stand in
+  consecutive cycles. When both channels have a beat ready, the stream
+  alternates between them.
 - A page has ``fetch_beats`` beats, ``page_tdest`` equal to ``fetch_dest``,
   ``page_tuser`` 0 and ``page_tlast`` on its last beat.
 - Configuration beats may stand between any two beats.

@@ -162,8 +162,8 @@ module sfe_fabric (
             beat_index[channel] = 0;
             if (pending(channel) > 0) begin
               ready_at[channel] = head(channel).accepted + LATENCY;
-              if (ready_at[channel] < next) begin
-                ready_at[channel] = next;
+              if (ready_at[channel] < now + 2) begin
+                ready_at[channel] = now + 2;
               end
             end
           end else begin
