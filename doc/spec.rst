@@ -1,0 +1,656 @@
+Caliper-SFE specification
+=========================
+
+Caliper-SFE is the multi-column range-filter engine of a columnar analytics
+accelerator. Column pages arrive from the HBM fabric on a 512-bit stream,
+four partitions test each value against two ranges per column, and the top
+combines the columns' selection bits into one bitmap word for every 64 rows,
+which it sends to the aggregation engine. Before the engine fetches a row
+group, it checks the min/max summaries of the group and skips it if it can't
+match. It then fetches the columns one at a time, the most selective
+first, and stops as soon as no row of the group can still pass.
+
+The engine is built in ASAP7 and runs at 1.0 GHz at the slow corner (SS,
+0.63 V, 100 C). What you see at its ports, and the rules that decide the
+outcome where two requests meet, are given in the interface specification
+and are not repeated here.
+
+Levels and units
+----------------
+
+The engine has two levels. The partition is hardened once and placed four
+times around the top.
+
+=========  ============  =======================  =================  ===================================
+level      module        instances                planned cells      macros
+=========  ============  =======================  =================  ===================================
+partition  ``sfe_part``  ``u_part0`` to           24,000 each        2 x ``fakeram7_64x256``
+                         ``u_part3``
+top        ``sfe_top``   1                        14,000 of its own  2 x ``fakeram_256x128``,
+                                                                     4 x ``fakeregfile_64x64``
+=========  ============  =======================  =================  ===================================
+
+The number of comparator lanes in a partition is the package parameter
+``LANES``. It is planned at 8, may lie anywhere from 4 to 8, and is set in
+the package only, never at an instance. Its value is chosen after the first
+synthesis so that the partition comes nearest to 24,000 cells, and until
+then each figure below that depends on it is given for 4 and for 8 lanes.
+
+The top holds these units:
+
+===============  ===============================================================
+unit             job
+===============  ===============================================================
+``sfe_ingest``   input register slice, decoding of configuration beats, one
+                 512-to-256 gearbox per partition, page bus drivers
+``sfe_zone``     summary store in the two 256x128 memories, range-overlap test
+                 of each row group, prune decision
+``sfe_sched``    window of up to 16 row groups, column order by observed
+                 selectivity, partition buffer credits, fetch port
+``sfe_align``    alignment store in the four 64x64 memories, selection word
+                 writes, upper bound and alive flag of each row group
+``sfe_combine``  AND/OR tree over the four columns, bitmap stream
+``sfe_mbist``    March C- sequencer for all 14 macros, pipelined command bus,
+                 collection of fail bits
+``sfe_tap``      IEEE 1149.1 TAP with the BIST control, status and
+                 failing-macro registers
+===============  ===============================================================
+
+The partition holds these units:
+
+===================  ===========================================================
+unit                 job
+===================  ===========================================================
+``sfe_page_buffer``  two 64x256 memories as a ping-pong pair, each with its
+                     BIST collar, and the predicate and layout of the page in
+                     each
+``sfe_unpack``       extracts ``LANES`` values of 1 to 32 bits a cycle from the
+                     256-bit words, bit-packed or in containers
+``sfe_lane``         one per lane: two ranges, signed or unsigned, NULL code,
+                     NULL match and negate
+``sfe_sel_pack``     packs match bits into 64-bit selection words by row
+===================  ===========================================================
+
+The SRAMs, clock gates and synchronizers sit behind wrappers
+(``sfe_sram_*``, ``sfe_clock_gate``, ``sfe_sync``, ``sfe_reset_sync``). The
+SRAM wrapper also holds the BIST input multiplexer.
+
+Memories
+--------
+
+==========================  =======  =============  ===================================  ==========
+macro                       count    size (um)      use                                  BIST ops
+==========================  =======  =============  ===================================  ==========
+``fakeram7_64x256``         8        33.25 x 46.8   one page each, two per partition     64 x 10
+``fakeram_256x128``         2        16.72 x 84.0   zone summaries of two columns        256 x 10
+``fakeregfile_64x64``       4        8.36 x 28.0    selection words of one column        64 x 10
+==========================  =======  =============  ===================================  ==========
+
+A page buffer has one read-write port. A page of 32-bit values is 64 words
+of 256 bits, so it fills one buffer. One buffer loads while the other is
+scanned, and a row group keeps the buffer that its first page was loaded into
+until its last column has been scanned.
+
+The summary memories also have one read-write port. The address is the bank
+bit followed by the row group's 7-bit index in its batch, so the 256 words
+hold two banks of 128 groups. Each word holds the minimum and the maximum of
+two columns: the first memory holds columns 0 and 1, the second columns 2
+and 3. A summary command writes both memories at the same address, and a
+pruning decision reads both. A write and a read that meet on one memory are
+ordered as the interface specification gives in section Shared resources.
+
+The alignment memories have a write port and a read port. Each belongs to
+one column and holds eight slots of eight words, so a word's address is
+eight times the slot plus the word's index in the page. BIST writes them
+through the write port and reads them through the read port, as the
+functional logic does.
+
+All macro pins lie on the left edge of the macro on M4, and the macros block
+M1 to M4 only, so signals can cross them on M5 and above. The simulation
+models in the kit can't be used. The 256x128 model ORs each write into the old
+word, the 64x64 model has a single port, and the 64x256 model is an empty
+stub. The project therefore has its own model of each macro, which each
+configuration and testbench names.
+
+The Liberty views of the macros exist at the typical corner only. They give a
+clock-to-output delay of 218 ps and a setup and hold time of 50 ps, which are
+used at every corner with a 10% derate. A timing figure in this document that
+passes through an SRAM is therefore an estimate and is marked so.
+
+Data flow and throughput
+------------------------
+
+A row group is 512 rows, and a page holds the 512 values of one column of one
+row group. A value occupies a container of ``cw`` bits (the value's width
+``w`` when packed), so a page is ``512 * cw`` bits, which is ``cw`` beats of
+512 bits. A page of 32-bit values is 32 beats or 2 KB. The interface
+specification, section Pages, gives the bit layout.
+
+The fabric interface serves fetches on two pseudo-channels, chosen by bit 0
+of the row group number. Each returns one page at a time at one beat every
+two cycles, and the stream alternates between the two. The first beat of a page
+arrives 32 cycles after its handshake at the earliest. The interface
+specification, section Fabric contract, states these rules.
+
+Row groups rotate over the partitions by their number, so partitions 0 and 2
+receive their pages from channel 0, and partitions 1 and 3 from channel 1.
+The two pages that load at once always go to two different partitions. The
+top forwards each beat to its partition as two 256-bit words on consecutive
+cycles. Since a partition receives at most one beat every two cycles, it
+loads at 256 bits a cycle, and a 32-bit page takes 64 cycles to load.
+
+A partition scans a page at ``LANES`` values a cycle, so the scan takes
+``512/LANES`` cycles: 128 at 4 lanes and 64 at 8 lanes. The scan of one
+buffer overlaps the load of the other.
+
+Sustained rate
+~~~~~~~~~~~~~~
+
+The target is one 32-bit page every 32 cycles. Each resource on the path
+limits the page interval as follows:
+
+================================================  ================  ================
+resource                                          4 lanes           8 lanes
+================================================  ================  ================
+page stream, one beat a cycle                     32                32
+two channels, one beat every two cycles each      32                32
+four partitions scanning, ``512/LANES`` each      32                16
+four partitions loading, 64 cycles each           16                16
+================================================  ================  ================
+
+The stream and the channels hold the interval at 32 cycles at any lane
+count, and at 4 lanes the scan does too. With fewer than 4 lanes the rate
+can't be held.
+
+Each partition must finish one page every 128 cycles, its quarter of the
+stream. Its two buffers take turns, so each buffer must go round once in 256
+cycles: the scan of its page, the short-circuit loop to the group's next
+fetch (at most 7 cycles), the fetch latency (at least 32 cycles) and the
+64-cycle load. The condition is
+
+   latency + 64 + loop <= 256 - 512/LANES
+
+At 4 lanes the right side is 128, one scan, and 32 + 64 + 7 = 103 cycles
+leave 25 cycles in which a fetch may wait behind the previous page of its
+channel. At 8 lanes the right side is 192.
+
+In steady state one row group starts every 128 cycles, four pages of 32
+cycles each. Group ``n`` goes to partition ``n mod 4``, so the four
+partitions start their scans 32 cycles apart, a quarter of a 4-lane scan,
+and their loads never fall into step.
+
+For a page of narrower values the load is shorter but the scan is not, so
+four partitions then accept one page every ``128/LANES`` cycles and the
+stream has beats to spare.
+
+Note that for 32-bit pages the stream and both channels are busy in each cycle
+at any lane count. The interval can't fall below 32 cycles, and any beat slot
+that is lost in the measured window shows as a miss. A configuration beat
+inside the window costs one slot, so the workload sends its configuration
+before its pages.
+
+Row-group window and alignment slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 4 lanes each column costs one buffer round trip of about 256 cycles, so a
+row group with four live columns stays open for about 1,030 cycles while a
+new group must start every 128 cycles. Eight groups hold buffers at a time,
+two in each partition. The window of the scheduler tracks 16 groups, so that
+groups that are pruned, or are finished and waiting to send their bitmaps in
+order, don't stop new groups from opening.
+
+Groups are opened in order. A group is opened only when the group opened
+eight before it is pruned, complete or has had its last fetch issued. This
+counts in opening order, not by row group number, because the numbers of two
+batches need not be consecutive. The interface specification, section
+Fetches, gives the rule, and section Shared resources gives the order of two
+fetches that are ready in one cycle.
+
+A group takes an alignment slot when its first selection word arrives, in
+opening order, and frees it after its last bitmap word has been sent. It
+holds the slot for three round trips and one scan, about 900 cycles, plus
+8 cycles for its bitmap, so at one group every 128 cycles about 7.1 of the
+8 slots are in use. While no slot is free, the partition that presents a
+group's first word is held with ``sel_ready`` low.
+
+Measuring the rate
+~~~~~~~~~~~~~~~~~~
+
+The workload run of the top testbench sends at least 96 pages of 32-bit
+values, all of which pass, with four columns live. It prints the figure
+``FIGURE page_interval_cycles X``, where ``X`` is the number of cycles from
+the first beat of the 17th page to the first beat of the 17th page from the
+end, divided by the number of pages between them. The start and the drain
+are left out, because a partition that loads alone runs at half rate. The
+specification's limit on ``X`` is 32.0 cycles.
+
+The workload is also the peak workload for power, since all its pages pass and
+all four columns are live.
+
+Sign-off runs the testbench at the chosen lane count only, so a separate run
+(``tests/bench/run_lanes4.sh``) builds the engine with ``LANES`` = 4 and runs
+the workload from an idle start.
+
+Short-circuit loop
+------------------
+
+After each page, the top decides whether the row group can still match. The
+alignment unit writes each selection word into its column's memory at the
+group's slot, and reads the same rows' words of the columns already fetched
+from the other memories. It evaluates the tree with the columns not yet
+fetched taken as 1, which gives an upper bound on the rows that can pass, and
+ORs the bound into the group's alive flag. The flag is cleared at each page's
+first word and decided at its last. Because the tree has no inversion, a
+bound of zero proves that the group is empty. The group is then complete, its
+remaining columns are not fetched, and its bitmap is zero. Otherwise the
+scheduler fetches the group's next column into the buffer that the page has
+just left.
+
+From the cycle in which a partition presents the last selection word of a
+page to the first cycle in which the group's next fetch is presented, or the
+group is marked complete, at most 7 cycles pass. Cycles in which
+``fetch_ready`` is low while an older request is presented don't count. The
+budget is:
+
+=================================================================================  ======
+step                                                                               cycles
+=================================================================================  ======
+wait while the top takes the last words of up to three other partitions first      0 to 3
+word registered in the top                                                         1
+read of the earlier columns' words from the alignment memories                     1
+upper bound, alive flag and the group's decision                                   1
+next fetch registered at the port, or the group marked complete                    1
+total, worst case                                                                  7
+=================================================================================  ======
+
+The top takes one selection word a cycle, last words first, so four last
+words presented in one cycle wait 0, 1, 2 and 3 cycles. The fetches that
+they cause then leave one cycle apart and don't wait for the fetch port. The
+read step rests on the 218 ps clock-to-output delay of the 64x64 memory,
+followed by a two-level tree and a 64-bit OR, and is an estimate. The
+testbench asserts the 7-cycle limit on each page of each run.
+
+Batches and banks
+-----------------
+
+Rows are filtered in batches of at most 128 row groups. A batch's
+configuration (predicates, tree, column widths and summaries) is held in one
+of two banks. While one batch runs, you load the next batch's configuration
+into the other bank, so the stream doesn't wait on configuration while pages
+are owed. A bank is in use from its batch command until the batch's last
+bitmap word has been sent, and you may send a batch's commands only after
+the batch two before it has sent its last bitmap word. The interface
+specification, section Configuration, gives the commands and this rule.
+
+The predicate and layout of a page travel with the page to its partition
+and are kept with the buffer that it loads into. Pages of two batches can
+therefore sit in one partition at once. The window can hold
+groups of two batches, and bitmaps leave in batch order.
+
+The column order of a group is chosen when the group is opened, from the
+observed pass rate of each column, as the interface specification gives in
+section Fetches.
+
+Special cases
+-------------
+
+A pruned group is not fetched and takes no alignment slot, and the
+combine unit sends eight zero words in its place, in order. A group found
+empty gets no further fetches, and its bitmap is eight zero words as well.
+
+A batch whose tree has an enabled term with an empty mask selects all rows. If
+no column is live at all, no page is fetched and no selection word will
+arrive, so such a group is complete when it is opened. It takes no buffer or
+slot, and the combine unit sends eight words of all ones in its place. A batch
+with no term enabled selects no row, all groups are pruned, and all words are
+zero.
+
+A summary covers the values of a column that the predicate doesn't take as
+NULL. With ``null_en`` at 0 no value is NULL, so the summary must include all
+values, the NULL code too. Otherwise a group can be pruned although a scan
+would select one of its rows.
+
+A configuration command for a bank in use is held at the head of the stream.
+If pages that the running batch is owed stand behind it, the batch can't
+finish, the bank is never freed and the stream stays stopped until
+``rst_n``. This is the reason for the rule for the source in the interface
+specification.
+
+A BIST run stops all three handshakes at once, including a transfer that was
+presented and not yet taken. Start a run only while the engine is idle, for
+example directly after ``rst_n``, and pulse ``rst_n`` again before traffic
+resumes.
+
+Back-pressure on the bitmap stream first fills the alignment slots and then
+holds the partitions and new fetches, as the interface specification
+describes in section Bitmaps.
+
+Clocks and modes
+----------------
+
+=========  ========  ============================  ========================
+clock      port      period                        relation
+=========  ========  ============================  ========================
+``clk``    ``clk``   1.0 ns, 10 ns in shift mode   core clock
+``tck``    ``tck``   40 ns                         asynchronous to ``clk``
+=========  ========  ============================  ========================
+
+Both clocks have an uncertainty of 30 ps for setup and 8 ps for hold. Setup is
+closed at the slow corner, and hold at both the slow and the fast corner
+(FF, 0.77 V, 0 C), with 5% derates for on-chip variation on cells and nets.
+
+One clock tree carries ``clk`` from its pin at the north of the top region to
+the top's registers and to the clock pin of each partition. Each partition has
+a separate tree inside, and the top balances its registers against the
+partitions' insertion delay as their timing views give it. The clock pins of
+the SRAMs in the top are joined to the register tree only after the tree has
+been built, so that the macros are not clocked early, which would need hold
+buffers on their 844 inputs. Scan shift runs at 100 MHz on the same tree, with
+the clock gates forced open by ``scan_en``. ``tck`` has a small separate tree
+from its pin on the west edge to the TAP.
+
+Signals between the two clocks cross as follows:
+
+===================================  ===================================================
+crossing                             scheme
+===================================  ===================================================
+BIST start bit, to ``clk``           two-stage synchronizer, then a rising-edge
+                                     detector whose previous value resets to 1
+done and busy, to ``tck``            two-stage synchronizers
+pass and map, to ``tck``             held still from the end of the run and captured
+                                     by the TAP behind the synchronized done
+===================================  ===================================================
+
+Read pass and the map only after done reads 1. Before that they can change
+under the capture, and their values are not defined. Each crossing is bounded
+to one core cycle, so that a captured word has settled before its qualifier.
+
+The modes are timed as follows:
+
+===========  =========  ================================  ==================================
+mode         ``clk``    held by case analysis             timed in this mode
+===========  =========  ================================  ==================================
+``func``     1.0 ns     ``scan_en`` 0, ``scan_mode`` 0,   functional paths
+                        ``trst_n`` 0
+``shift``    10 ns      ``scan_mode`` 1                   shift paths, the ``scan_en`` tree
+                                                          and its port budget
+``capture``  1.0 ns     ``scan_en`` 0, ``scan_mode`` 1    at-speed capture, with the reset
+                                                          under pin control
+``mbist``    1.0 ns     ``scan_en`` 0, ``scan_mode`` 0,   BIST command bus, collars and
+                        memory inputs from BIST           fail bits at speed
+``tap``      1.0 ns     ``scan_en`` 0, ``scan_mode`` 0    TAP and the crossings, with
+                                                          ``trst_n`` free
+===========  =========  ================================  ==================================
+
+``tck`` runs at 40 ns in all modes. The partition has the same modes except
+``tap``. ``scan_en`` is left free in shift mode, so that its buffer tree
+and the shift paths are timed and get hold repair. Capture is at speed, and
+the change of ``scan_en`` between shift and capture is timed at shift speed.
+``rst_n`` is held in no mode.
+
+Resets
+------
+
+The interface specification, section Resets, gives what each reset does
+alone and its minimum length. This section gives how they are built and why
+the lengths suffice.
+
+``rst_n`` is taken into ``sfe_reset_sync``, whose two flops are cleared
+asynchronously and release two ``clk`` edges after ``rst_n`` rises. They are
+the only core flops with an asynchronous clear, and they are not on the scan
+chains. All other core flops reset synchronously, because no ASAP7 scan flop
+has an asynchronous reset. The top's registers take the synchronized reset,
+and each partition receives a copy of it one register later. The enable of
+each clock gate includes the reset, so registers behind a closed gate clear
+as well. In scan mode the synchronizer is bypassed and ``rst_n`` drives the
+reset directly from the tester.
+
+The last register to clear is one behind a clock gate in a partition. An
+assertion just after a clock edge loses one cycle, the copy for the partition
+adds one, the gate opens in the next and the register clears at the edge after
+that, so four cycles reach all registers. The minimum length of eight
+cycles keeps each register cleared for at least four more. After release,
+the partitions leave reset three cycles after ``rst_n`` rises, and until then
+the three handshakes stay low.
+
+``trst_n`` clears the TAP flops asynchronously. Its minimum of one ``tck``
+period is far longer than the flops need. The start bit returns to 0, which
+the start detector in the core ignores, so a running BIST goes on. Pulsing
+``rst_n`` alone leaves the TAP as it is, and a start bit that is still 1 is
+taken as old when the core leaves reset.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the registers. Each input is
+driven by ``BUFx4_ASAP7_75t_R`` and each output drives 10 fF.
+
+=================  ======  =====  ==========================================
+interface          side    pins   input and output delay
+=================  ======  =====  ==========================================
+clock and reset    north   2      ``rst_n`` bounded to one ``clk`` cycle
+page stream        north   518    450 ps
+fetch requests     north   36     400 ps
+bitmaps            south   91     500 ps
+TAP                west    5      40% of the ``tck`` period (16 ns), and
+                                  ``trst_n`` bounded to the same
+scan               west    50     40% of the ``clk`` period, 4 ns in shift
+=================  ======  =====  ==========================================
+
+The budgets of the partition are derived from the top's and are not locked.
+The top registers each partition port next to the edge of the partition, and
+the partition registers it just inside, so a port path is one
+register-to-register cycle with a short wire on each side. Each side gets half
+the period, 500 ps at speed and 5 ns in shift. The flat timing run across both
+levels checks the sum.
+
+The north pins must lie within the 78 um of the top region, since the top can't
+route across a partition below M7. On M5 and M7 at every second track that
+span holds 1,421 pins, for the 556 that the north edge carries. The
+partition's 543 pins lie on its 58 um inner edge on M4 and M6, which hold
+1,057 at every second track.
+
+Floorplan
+---------
+
+The engine fills a strip between the fabric interface and the aggregation
+engine, so the die is a 4:1 strip, first sized at 512 x 128 um. The four
+partitions sit in a 2 x 2 array around a central top region, so that each
+partition abuts the top on its inner short edge and no bus crosses a
+partition.
+
+===========  ===========  ===========
+instance     position     orientation
+===========  ===========  ===========
+``u_part0``  north-west   R0
+``u_part1``  south-west   MX
+``u_part2``  north-east   MY
+``u_part3``  south-east   R180
+===========  ===========  ===========
+
+Sizes
+~~~~~
+
+The sizes follow from the page buffer and the utilization target.
+
+The partition is 58 um high (58.05 um, 215 rows), which is the height of a
+page buffer, 46.8 um, plus a band of about 11 um of rows along the channel
+side, in which the lanes and the inner end connect on the lower layers. Its
+width follows from 52% utilization with its macros. The two buffers take 3,112
+um², and at a mean placed cell area of 0.14 um² the planned 24,000 cells take
+about 3,360 um². The partition then needs (3,360 + 3,112) / 0.52 = 12,450 um²,
+which at 58 um gives a width of 215 um (215.028 um on the site grid).
+
+Two partition rows, the channel between them and about 1 um at each long
+edge make the die 128 um high. The 4:1 outline makes the die 512 um
+wide, which leaves 78 um for the top region and 2 um at each short edge. At
+the same mean cell area, the top's 14,000 cells take about 1,960 um² and its
+six macros 3,745 um², so the 78 x 128 um region is about 57% full before the
+channel is counted. This too is an estimate that waits for synthesis.
+
+The channel between the partition rows is 10 um high, within the limit of
+12 um. It carries the 55 TAP and scan signals from the west edge to the top
+region, which take 5.3 um of M4 at every second track, and the rest holds the
+rows for their repeaters.
+
+The cell area of 3,360 um² is an estimate that waits for the first synthesis
+and placement. Once the placed cell area ``A`` of the partition is known, the
+partition is resized so that it keeps 52% utilization and the die keeps its
+4:1 outline with the top region at 78 um. With the area of the partition
+``P = (A + 3112) / 0.52`` in um², its height and width are
+
+   H = (17 + sqrt(289 + 16 P)) / 8,   W = 4 H - 17
+
+and the die becomes ``(2 W + 82) x (2 H + 12)`` um. ``H`` is rounded to whole
+rows of 0.27 um and ``W`` to sites of 0.054 um.
+
+Arrangement
+~~~~~~~~~~~
+
+In the partition, the two page buffers lie at the inner end against the
+outer long edge of the partition, with their pin edges facing each other across
+an 18 um column. That column holds the write data fan-out and the read
+multiplexer of both buffers, so the write data crosses only the buffer
+nearer the edge, and the selected read word crosses only the other one. A
+16 um strip between the buffers and the inner edge holds the port
+registers, and the lanes extend from the buffers toward the outer end. The
+buffers have a halo of 2 um, which leaves each piece of row beside them at
+least 14 um long, so that each gets its tap cells. All partition pins lie on
+the inner edge, with the page and configuration pins on the half that faces
+the middle of the die.
+
+In the top region, the ingest registers sit at the north centre under the
+page stream pins, and the page buses run east and west at mid height to the
+partitions' inner edges. The summary memories sit beside the scheduler near
+the north fetch pins, and the alignment memories beside the combine logic
+near the south bitmap pins. The memories keep clear of the partitions' inner
+edges, so that the partition pins on M4 stay reachable, and the page buses
+cross them on M5 to M7. The TAP and the scan segments sit in the top region,
+joined to the west pins through the channel.
+
+Partitions route on M1 to M6 and the top on M1 to M7. M7 is vertical, so no
+top signal can cross a partition from east to west, which the array above
+avoids.
+
+Power
+-----
+
+========  ====================================================================
+layers    use
+========  ====================================================================
+M1, M2    cell rails in each row
+M5, M6    partition straps, with the supply pins of the partition on M6
+M7        top straps over the whole die, joined to the partitions' M6
+M8, M9    top straps fed from the VDD and VSS bumps
+========  ====================================================================
+
+The bump sites lie on a 50 um grid, three rows of ten over the 512 x 128 um
+die, with VDD and VSS alternating along each row and each column. Sign-off
+is given each bump as several source points on the M9 straps under its pad,
+because one point a bump overstates the drop.
+
+The limit on static drop is 3% of the supply per rail at 1.25 times the peak
+workload, which is 3% / 1.25 = 2.4% at the workload that sign-off simulates.
+The drops of the two levels add, so the budget is shared as 2.0% in the top
+and 0.4% in the partition. At 0.7 V, the supply of the typical corner, that is
+14 mV from the bumps to the partitions' M6 pins and 2.8 mV from there to any
+cell.
+
+The macros are taken as 4 mW for each 64x256, 3 mW for each 256x128 and 2 mW
+for each 64x64, 46 mW in all. The power of the logic comes from the sign-off
+power run on the workload. Until that run, the density is estimated at
+1.3 W/mm², about 85 mW over the die.
+
+Test
+----
+
+Scan
+~~~~
+
+The engine has 24 scan chains. Each partition has six chains of equal
+length, and top chain ``6p+k`` runs from ``scan_in[6p+k]`` through a top
+segment and then through chain ``k`` of partition ``p`` to
+``scan_out[6p+k]``. A lockup latch, transparent while the clock is low,
+sits where each chain passes from the clock tree of the top to that of the
+partition.
+The 24 top segments are of equal length, so all chains are within two
+flops of each other, well inside the limit of 2%. With ``F_part`` scan flops
+in a partition and ``F_top`` in the top, a chain holds
+``F_part / 6 + F_top / 24`` flops, which waits for synthesis.
+
+Flops are swapped for scan flops after the floorplan and stitched by location
+after a first global placement, so that no hop between consecutive scan cells
+exceeds 40 um except the one into a partition. Clock gates are forced open by
+``scan_en`` in shift, and ``scan_en`` has a separate buffer tree. The TAP
+flops are not on the chains. The ASAP7 scan flop has only an inverted output,
+so a chain inverts at every cell, and a shift test must allow for it.
+
+Memory BIST
+~~~~~~~~~~~
+
+BIST runs March C- on all 14 macros at once at 1.0 GHz:
+
+   (w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) (r0)
+
+That is 10 operations a word over 256 addresses, 2,560 operations, and with
+the command pipeline about 2,600 cycles. A 64-word memory ignores addresses
+of 64 and above, which keeps the order of its elements. The central sequencer
+in the top sends pipelined commands to a collar beside each macro, and each
+collar generates data, compares its reads and returns one sticky fail bit.
+The two collars of a partition are reached through its ``bist_`` ports.
+
+You run BIST through the TAP as follows:
+
+1. Pulse ``rst_n`` with no traffic, and keep the engine idle.
+2. Write 0 and then 1 to the start bit (``BIST_CTRL``).
+3. Read ``BIST_STATUS`` until done reads 1.
+4. Read pass and, if it is 0, the failing-macro map (``BIST_FAIL``).
+5. Pulse ``rst_n`` before traffic resumes.
+
+The interface specification, section Memory BIST and TAP, gives the
+instructions, the registers and the bits of the map.
+
+TAP
+~~~
+
+The TAP follows IEEE 1149.1 and sits in the top region on ``tck``. Only the
+TAP uses an asynchronous reset (``trst_n``). Its data registers that read
+core state capture behind the synchronizers given under Clocks and modes.
+
+Sign-off
+--------
+
+Each level is signed off by the installed ``signoff`` command, from a
+configuration in ``signoff/`` (``sfe_part`` and ``sfe_top``). Each
+configuration includes the limits of this specification, which are locked, and
+names the macro models of the project. The partition is tested where it
+stands, by the testbench of the top, and the top is timed with the timing
+views of the partition. No target is relaxed, and each timing exception in the
+constraints has a written reason beside it.
+
+The command checks the testbench on the RTL and the netlists, coverage and
+mutants, equivalence, crossings, timing in all modes at the slow and fast
+corners with extracted parasitics, port budgets and skew, slew, capacitance
+and fanout, placement, routing, the power grid, static drop, DRC and LVS. The
+project writes no copy, wrapper or test of these checks. Scripts of the
+project cover the rest:
+
+=====================================================================  ==========================================
+target                                                                 checked by
+=====================================================================  ==========================================
+partition utilization 52% with its macros, channel at most 12 um       the project's floorplan check
+SLVT cells at most 25%                                                 the project's cell count
+hold buffers under 10% of cell area at each level                      the project's hold-buffer count
+24 chains within 2%, no hop over 40 um except into a partition         the project's scan check
+each chain shifts                                                      a shift simulation through each chain
+no control output unknown after reset                                  a short four-state simulation
+timing across the hierarchy                                            a flat timing run of both levels
+rate at ``LANES`` = 4                                                  ``tests/bench/run_lanes4.sh``
+=====================================================================  ==========================================
+
+CI runs the lock, design and bench checks, the early checks of each level,
+and the flow up to global placement of the partition, followed by an
+equivalence proof of the last netlist. ``make signoff`` rebuilds all levels
+from a clean checkout and runs the command and the scripts above. Until one
+such run passes at all levels, each miss stands in ``signoff/pending`` with
+its figure.
