@@ -1,0 +1,286 @@
+Caliper-SFE design review
+=========================
+
+The plan of Caliper-SFE was reviewed against the statement of work before
+design work began, and the interface was reviewed a second time once it was
+written. Each review worked concrete cases through the design and kept only
+faults that it could show. The tables below give each failing case, its
+severity, the fix or the reason for none, and the run or check that must
+show the case handled. The third table holds faults found while the
+specification was written.
+
+Runs named ``+test=...`` are runs of the top testbench. The loop assertion
+checks the 7-cycle short-circuit limit on every page of every run.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A predicate change is held at the head of the stream until every row
+       group in flight has left. Row group 5 waits for its column-1 page,
+       which stands behind the held beat, so the stream stops for good. A
+       summary reload into the idle half of the store also overwrote the
+       next batch.
+     - serious
+     - Configuration is kept per batch in two banks, and the next bank loads
+       while the current batch runs. The predicate travels with its page,
+       and the source sends a batch only after the batch two before it has
+       sent its last bitmap.
+     - ``+test=batches``
+   * - R2
+     - With beats shared among all open fetches, the eight fetches opened at
+       the start load four at a time, the partitions scan in step, and a
+       cycle model gives 37.0 cycles a page at 4 lanes, 33.8 at 5 and 32.2
+       at 6.
+     - serious
+     - The fabric contract and the testbench model have two pseudo-channels,
+       each returning one page at a time at one beat every two cycles. Row
+       groups rotate over the partitions, and the refill condition is
+       stated.
+     - ``+test=workload``, ``tests/bench/run_lanes4.sh``
+   * - R3
+     - A row group that takes its alignment slot when it opens holds it for
+       1,007 to 1,039 cycles at 4 lanes while one group starts every 128, so
+       7.9 to 8.1 of the 8 slots are needed and the interval is 32.5 at best.
+     - serious
+     - The scheduler tracks up to 16 groups, and a group takes its slot at
+       its first selection word, in opening order, which needs about 7.1
+       slots. ``sel_ready`` holds a partition while none is free.
+     - ``tests/bench/run_lanes4.sh``, ``+test=slots``
+   * - R4
+     - ``scan_en`` is held constant in every mode, so its tree to the scan
+       enable pins across the strip is never timed, its port budget can't be
+       checked and the shift paths get no hold repair.
+     - serious
+     - ``scan_en`` is free and timed in shift mode and in the layout flow,
+       ``trst_n`` is free in tap mode, and ``rst_n`` is held in no mode.
+     - signoff timing, shift mode, at the slow and fast corners
+   * - R5
+     - The 256x128 model of the kit stores the OR of the new and the old
+       word. March C- then fails its first read of 0, and a summary minimum
+       of 0x01 reloaded over 0x10 is stored as 0x11, which prunes a group
+       that holds 1 under ``x < 5``. The 64x64 model has one port and the
+       64x256 model is a stub.
+     - serious
+     - The project writes its own model of each macro and names it in every
+       configuration.
+     - ``+test=bist`` on the RTL and the final netlist, ``+test=bist_fault``,
+       ``+test=prune`` with a summary reloaded over an older one
+   * - R6
+     - With an AND tree, column 0 leaves rows 0 to 9 alive and column 1
+       passes only rows 100 to 109. The bound of every word is then 0, but
+       an alive flag that is only ever ORed stays 1, and columns 2 and 3
+       are fetched for an empty group.
+     - serious
+     - The flag is cleared at the first word of each page and decided at
+       its last.
+     - ``+test=prune`` with disjoint column results, checking the fetches
+   * - R7
+     - The throughput figure counts the start and the drain. It can't fall
+       below 32, and a drain in which one partition loads alone runs at half
+       rate (64 pages with 16 lone beats give 32.25).
+     - minor
+     - The workload sends at least 96 pages and is measured from the 17th
+       page to the 17th from the end.
+     - ``+test=workload``
+   * - R8
+     - A summary addressed by alignment slot uses 8 of 256 words and leaves
+       no idle half for the next batch, and pruning must read a summary
+       before its group has a slot.
+     - minor
+     - The address is the bank bit and the index of the group in its batch,
+       with at most 128 groups a batch.
+     - ``+test=batches`` with two full batches of 128 groups
+   * - R9
+     - At 4 lanes all four partitions can present a word in one cycle. Four
+       writes can then meet on the write port of one alignment memory, or
+       three tree reads and a bitmap read on one read port.
+     - minor
+     - The top takes one word a cycle, last words first, and tree reads go
+       before bitmap reads. The wait counts in the 7 cycles.
+     - loop assertion, ``tests/bench/run_lanes4.sh``, ``+test=random``
+   * - R10
+     - A request queued behind another keeps ``fetch_valid`` high, so the
+       loop's end can't be taken from its rise, and ``fetch_ready`` low for 8
+       cycles makes the 7-cycle limit impossible to meet.
+     - minor
+     - The loop ends at the first cycle in which the request is presented,
+       and cycles in which ``fetch_ready`` is low for an older request don't
+       count.
+     - loop assertion, ``+test=stalls``
+   * - R11
+     - At an estimated 1.3 W/mm², one source point for each bump reads about
+       2.2% of drop in the top, which is over its share.
+     - minor
+     - Each bump is given as several source points on the M9 straps under
+       its pad, and the split is 2.0% in the top and 0.4% in the partition.
+     - signoff ir at both levels
+   * - R12
+     - The six SRAMs of the top have 844 inputs. With about five hold
+       buffers on each, as macro pins have needed elsewhere, the buffers
+       take 246 um², against a limit of about 182 um² for the top.
+     - minor
+     - The clock pins of the SRAMs join the register tree after clock tree
+       synthesis, so that the macros are not clocked early.
+     - the project's hold-buffer count at each level
+
+Interface review
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Row groups that wait for an alignment slot hold their partitions, and
+       the page that would let an older group finish and free a slot stands
+       behind them. The engine hangs.
+     - serious
+     - Row group ``n+8`` is opened only after every group up to ``n`` is
+       pruned, complete or has issued its last fetch. The interface states
+       the rule.
+     - ``+test=slots``, ``+test=prune``
+   * - S2
+     - A plain overlap test prunes groups that match through negate or
+       NULL. With negate and a range of 10 to 20, a group whose summary is
+       30 to 40 is pruned although every row matches. With ``null_en`` and
+       ``null_match`` set, a group whose values miss the ranges is pruned
+       although its NULL rows match.
+     - serious
+     - The pruning rules of the interface, section Summaries and pruning.
+     - ``+test=prune``
+   * - S3
+     - A page of the next batch loads a new predicate into the partition
+       and changes the page that is being scanned.
+     - serious
+     - The predicate and layout are kept for each page buffer.
+     - ``+test=batches``
+   * - S4
+     - Pages fetched before a reset arrive after it and are taken as the
+       answers to new fetches.
+     - serious
+     - The fabric contract drops everything owed while ``rst_n`` is low, and
+       the reset has a minimum length.
+     - ``+test=resets``
+   * - S5
+     - A group finishes a page, but a newly opened group has taken the freed
+       buffer, so the next-column fetch finds no free buffer and misses the
+       7-cycle limit.
+     - serious
+     - A group keeps its partition and the buffer that its page has left,
+       and groups rotate over the partitions by row group number.
+     - loop assertion
+   * - S6
+     - Nothing says which pseudo-channel serves a fetch. A fabric that puts
+       the pages of all four partitions on one channel halves the rate, and
+       the testbench model need not match the fabric.
+     - serious
+     - The channel is ``fetch_group[0]``, the fabric model follows it, and
+       the rotation gives each channel two partitions.
+     - ``+test=workload``, ``tests/bench/run_lanes4.sh``
+
+Found while writing the specification
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The summary covers the non-NULL values, but with ``null_en`` at 0 the
+       predicate has no NULL. A column with NULL code 0, ``null_en`` 0 and a
+       range of 0 to 5 holds NULLs and the values 100 to 200. The summary of
+       100 to 200 prunes the group, although a scan selects its rows that
+       hold 0.
+     - serious
+     - The specification reads NULL as the predicate does, so with
+       ``null_en`` at 0 the summary must cover every value, the code
+       included. The interface is silent on this and should say so.
+     - The reference model of the testbench builds its summaries so
+       (``+test=prune``, ``+test=random``). The engine can't detect a source
+       that breaks the rule.
+   * - P2
+     - A batch whose only enabled term has an empty mask selects every row
+       but has no live column. No page is fetched, so no selection word
+       claims a slot, and the bitmap of the group is never sent.
+     - serious
+     - Such a group is complete when it is opened, takes no buffer or slot,
+       and the combine unit sends eight words of all ones in its place.
+     - ``+test=prune``, with a batch whose only enabled term is empty
+   * - P3
+     - A register behind a clock gate that is closed while ``rst_n`` is
+       low sees no clock edge, so its synchronous reset never takes effect
+       and it keeps its old value after the reset.
+     - serious
+     - The enable of every clock gate includes the reset.
+     - ``+test=resets``, the four-state reset check
+   * - P4
+     - The opening rule counts "up to ``n-8``" by row group number, but the
+       first number of a batch is free and numbers wrap at 2^24. If batch B
+       starts at group 0 after batch A, the rule is vacuous for the first
+       eight groups of B, more than eight groups open at once, and the hang
+       of S1 returns.
+     - serious
+     - The rule counts in opening order, the group opened eight before. The
+       interface should change its wording.
+     - ``+test=batches``, ``+test=slots``
+   * - P5
+     - The refill condition ``latency + 64 + loop <= 512/LANES``, read
+       literally, fails at 8 lanes (103 > 64), although the rate holds
+       there because a partition needs only one page every 128 cycles.
+     - minor
+     - The condition is stated for one buffer round trip,
+       ``latency + 64 + loop <= 256 - 512/LANES``, which is the same at
+       4 lanes.
+     - ``+test=workload``, ``tests/bench/run_lanes4.sh``
+   * - P6
+     - In scan mode ``rst_n`` bypasses the synchronizer and reaches the
+       reset logic of every flop at speed, but the plan gives it no budget,
+       so the path from the port is unconstrained in capture mode.
+     - minor
+     - ``rst_n`` is bounded to one ``clk`` cycle in every mode.
+     - signoff timing, capture mode
+   * - P7
+     - A BIST run started while a bitmap word is presented and
+       ``bitmap_tready`` is low drops ``bitmap_tvalid`` without a transfer,
+       which the handshake rule of the interface forbids.
+     - minor
+     - You start BIST only while the engine is idle, directly after
+       ``rst_n``. The interface should state the exception.
+     - ``+test=bist``
+   * - P8
+     - Pass and the failing-macro map are read before done. The map can
+       still change under the capture, so a read in the last cycles of a run
+       can miss a failing macro.
+     - minor
+     - Pass and the map are captured behind the synchronized done, and you
+       read them only after done reads 1.
+     - ``+test=bist_fault``, ``+test=crossing``
+   * - P9
+     - A command for a bank in use, sent while that batch is still owed
+       pages, is held at the head of the stream. The pages that would end
+       the batch stand behind it, so the stream stops until ``rst_n``, not
+       for a while.
+     - minor
+     - None. The rule for the source forbids the case, and the specification
+       states that the stall lasts until ``rst_n``.
+     - none, since the case lies outside the contract
