@@ -444,9 +444,10 @@ register-to-register cycle with a short wire on each side. Each side gets half
 the period, 500 ps at speed and 5 ns in shift. The flat timing run across both
 levels checks the sum.
 
-The north pins must lie within the 78 um of the top region, since the top can't
-route across a partition below M7. On M5 and M7 at every second track that
-span holds 1,421 pins, for the 556 that the north edge carries. The
+The north pins must lie within the top region, 1 um clear of each
+partition, since the top can't route across a partition below M7. On M5 and
+M7 at every second track those 72.3 um hold 1,317 pins, for the 556 that the
+north edge carries. The
 partition's 543 pins lie on its 58 um inner edge on M4 and M6, which hold
 1,057 at every second track.
 
@@ -454,10 +455,9 @@ Floorplan
 ---------
 
 The engine fills a strip between the fabric interface and the aggregation
-engine, so the die is a 4:1 strip, first sized at 512 x 128 um. The four
-partitions sit in a 2 x 2 array around a central top region, so that each
-partition abuts the top on its inner short edge and no bus crosses a
-partition.
+engine, so the die is a 4:1 strip. The four partitions sit in a 2 x 2 array
+around a central top region, so that each partition abuts the top on its
+inner short edge and no bus crosses a partition.
 
 ===========  ===========  ===========
 instance     position     orientation
@@ -481,11 +481,14 @@ um², and at a mean placed cell area of 0.14 um² the planned 24,000 cells take
 about 3,360 um². The partition then needs (3,360 + 3,112) / 0.52 = 12,450 um²,
 which at 58 um gives a width of 215 um (215.028 um on the site grid).
 
-Two partition rows, the channel between them and about 1 um at each long
-edge make the die 128 um high. The 4:1 outline makes the die 512 um
-wide, which leaves 78 um for the top region and 2 um at each short edge. At
-the same mean cell area, the top's 14,000 cells take about 1,960 um² and its
-six macros 3,745 um², so the 78 x 128 um region is about 57% full before the
+The die was first sized at 512 x 128 um, with about 1 um at each long
+edge and 2 um at each short edge, which left 78 um for the top region. The
+partitions can reach the edges of the die, so the layout drops these margins
+and derives the outline from the partition instead. Two partition rows and
+the channel make the die 126.09 um high (467 rows), the 4:1 outline makes it
+504.36 um wide, and 74.3 um are left for the top region. At the same mean
+cell area, the top's 14,000 cells take about 1,960 um² and its six macros
+3,745 um², so the 74.3 x 126.1 um region is about 61% full before the
 channel is counted. This too is an estimate that waits for synthesis.
 
 The channel between the partition rows is 10 um high, within the limit of
@@ -495,21 +498,21 @@ rows for their repeaters.
 
 The cell area of 3,360 um² is an estimate that waits for the first synthesis
 and placement. Once the placed cell area ``A`` of the partition is known, the
-partition is resized so that it keeps 52% utilization and the die keeps its
-4:1 outline with the top region at 78 um. With the area of the partition
+partition is resized so that it keeps 52% utilization, and the die keeps its
+4:1 outline with a top region of about 74 um. With the area of the partition
 ``P = (A + 3112) / 0.52`` in um², its height and width are
 
    H = (17 + sqrt(289 + 16 P)) / 8,   W = 4 H - 17
 
-and the die becomes ``(2 W + 82) x (2 H + 12)`` um. ``H`` is rounded to whole
+and the die becomes ``(8 H + 40) x (2 H + 10)`` um. ``H`` is rounded to whole
 rows of 0.27 um and ``W`` to sites of 0.054 um.
 
 Arrangement
 ~~~~~~~~~~~
 
 In the partition, the two page buffers lie at the inner end against the
-outer long edge of the partition, with their pin edges facing each other across
-an 18 um column. That column holds the write data fan-out and the read
+outer long edge of the partition, with their pin edges facing each other
+across an 18 um column. That column holds the write data fan-out and the read
 multiplexer of both buffers, so the write data crosses only the buffer
 nearer the edge, and the selected read word crosses only the other one. A
 16 um strip between the buffers and the inner edge holds the port
@@ -519,14 +522,18 @@ least 14 um long, so that each gets its tap cells. All partition pins lie on
 the inner edge, with the page and configuration pins on the half that faces
 the middle of the die.
 
-In the top region, the ingest registers sit at the north centre under the
-page stream pins, and the page buses run east and west at mid height to the
-partitions' inner edges. The summary memories sit beside the scheduler near
-the north fetch pins, and the alignment memories beside the combine logic
-near the south bitmap pins. The memories keep clear of the partitions' inner
-edges, so that the partition pins on M4 stay reachable, and the page buses
-cross them on M5 to M7. The TAP and the scan segments sit in the top region,
-joined to the west pins through the channel.
+In the top region, a 14 um strip of rows beside each partition holds the
+port registers of that partition. With the 2 um halo of the memories beyond
+it, the strip keeps the memories clear of the partition pins on M4. The
+summary memories stand at the north edge against these strips, near the
+fetch pins, with their pin edges facing each other across the scheduler. The
+alignment memories stand at the south edge near the bitmap pins, in two
+pairs whose pin edges face the combine logic in a 14 um column between them.
+The wires from the page stream pins cross the summary memories on M5 and M7
+to the ingest registers below them, from which the page buses run east and
+west to the partitions. The TAP and the scan segments sit in the top region,
+joined to the west pins through the channel, where soft blockages keep the
+logic of the top region out and leave room for the buffers of those wires.
 
 Partitions route on M1 to M6 and the top on M1 to M7. M7 is vertical, so no
 top signal can cross a partition from east to west, which the array above
@@ -544,10 +551,10 @@ M7        top straps over the whole die, joined to the partitions' M6
 M8, M9    top straps fed from the VDD and VSS bumps
 ========  ====================================================================
 
-The bump sites lie on a 50 um grid, three rows of ten over the 512 x 128 um
-die, with VDD and VSS alternating along each row and each column. Sign-off
-is given each bump as several source points on the M9 straps under its pad,
-because one point a bump overstates the drop.
+The bump sites lie on a 50 um grid, three rows of ten over the die, with VDD
+and VSS alternating along each row and each column. Sign-off is given each
+bump as several source points on the M9 straps under its pad, because one
+point a bump overstates the drop.
 
 The limit on static drop is 3% of the supply per rail at 1.25 times the peak
 workload, which is 3% / 1.25 = 2.4% at the workload that sign-off simulates.
