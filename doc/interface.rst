@@ -123,7 +123,8 @@ Column command (kind 1), the predicate and layout of one column:
 field           bits         meaning
 ==============  ===========  ==============================================
 column          ``[9:8]``
-width           ``[21:16]``  ``w``, 1 to 32
+width           ``[21:16]``  ``w``, 1 to 32 (any other width is a source
+                             error and leaves the batch's bitmaps undefined)
 packed          ``[24]``     1: bit-packed, 0: fixed-width containers
 signed          ``[25]``
 negate          ``[26]``
@@ -168,14 +169,15 @@ batch while the previous batch still runs.
 The source must send a batch's commands only after the batch two before it
 has sent its last bitmap word. A command for a bank that is in use is held
 (``page_tready`` low) until the bank is free, and beats behind it wait. A
-source that breaks the rule can therefore stall the stream, never corrupt a
+source that breaks the rule can therefore stall the stream, until ``rst_n``
+if the held batch needs pages behind the command, but never corrupt a
 running batch.
 
 Summaries and pruning
 ---------------------
 
 A summary's minimum and maximum cover the row group's non-NULL values of that
-column, in the column's signedness, and the source must give ``min <= max``.
+column (with ``null_en`` clear no value is NULL, so they cover every value), in the column's signedness, and the source must give ``min <= max``.
 For a column whose values in the group are all NULL, the source gives the
 NULL code as both minimum and maximum.
 For each live column the engine decides whether the column can match any row
@@ -219,8 +221,9 @@ field             value
 
 A group keeps its partition for all its columns, and the partition buffer
 that its page leaves is kept for its next column. A group ``n`` is opened
-only when every group up to ``n-8`` of the same or an earlier batch is
-pruned, complete, or has had its last fetch issued. With at most eight
+only when every group at least eight places earlier in processing order
+(batches in order, then index) is pruned, complete, or has had its last
+fetch issued. With at most eight
 buffers and eight alignment slots, this rule keeps every held page waiting
 only on pages fetched before it.
 
@@ -401,7 +404,8 @@ released does not start a run, so you must write 0 and then 1. The run
 applies March C- (``(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) (r0)``)
 to all 14 macros at once, over 256 addresses, in about 2,600 cycles. When it
 ends, done is 1, pass is 1 if no macro failed, and the map has a 1 for each
-failing macro:
+failing macro. Read pass and the map only while done is 1, since they read
+as 0 before that:
 
 ==========  ======================================================
 map bits    macros
@@ -413,6 +417,6 @@ map bits    macros
 
 A run takes every memory from the functional logic. From its start until the
 next ``rst_n``, ``page_tready``, ``fetch_valid`` and ``bitmap_tvalid`` are
-low, traffic in flight is lost, and the memories hold test patterns, so you
+low (the one case in which a presented fetch or bitmap word is withdrawn), traffic in flight is lost, and the memories hold test patterns, so you
 must pulse ``rst_n`` before traffic resumes. Status and map stay readable
 until that reset.
