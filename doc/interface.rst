@@ -119,9 +119,9 @@ bank                    ``[4]``
 
 Column command (kind 1), the predicate and layout of one column:
 
-==============  ===========  ==============================================
+==============  ===========  ================================================
 field           bits         meaning
-==============  ===========  ==============================================
+==============  ===========  ================================================
 column          ``[9:8]``
 width           ``[21:16]``  ``w``, 1 to 32 (any other width is a source
                              error and leaves the batch's bitmaps undefined)
@@ -136,28 +136,28 @@ low0            ``[95:64]``
 high0           ``[127:96]``
 low1            ``[159:128]``
 high1           ``[191:160]``
-==============  ===========  ==============================================
+==============  ===========  ================================================
 
 Summary command (kind 2), the zone summary of one row group:
 
-==============  ====================  ======================================
-field           bits                  meaning
-==============  ====================  ======================================
-index           ``[14:8]``            row group's index in its batch, 0 to 127
-min of col c    ``[64+64c+31:64+64c]``  least non-NULL extended value
-max of col c    ``[96+64c+31:96+64c]``  greatest non-NULL extended value
-==============  ====================  ======================================
+==============  ========================  ==========================================
+field           bits                      meaning
+==============  ========================  ==========================================
+index           ``[14:8]``                row group's index in its batch, 0 to 127
+min of col c    ``[64+64c+31:64+64c]``    least non-NULL extended value
+max of col c    ``[96+64c+31:96+64c]``    greatest non-NULL extended value
+==============  ========================  ==========================================
 
 Batch command (kind 3), sent last, commits the bank:
 
-==============  ===========  ==============================================
-field           bits         meaning
-==============  ===========  ==============================================
-count           ``[14:8]``   row groups in the batch minus one (1 to 128 groups)
-first           ``[47:24]``  row group number of index 0
-term_mask[t]    ``[64+4t+3:64+4t]``
-term_en         ``[83:80]``
-==============  ===========  ==============================================
+==============  =====================  ===================================================
+field           bits                   meaning
+==============  =====================  ===================================================
+count           ``[14:8]``             row groups in the batch minus one (1 to 128 groups)
+first           ``[47:24]``            row group number of index 0
+term_mask[t]    ``[64+4t+3:64+4t]``    columns of term ``t``
+term_en         ``[83:80]``            enabled terms
+==============  =====================  ===================================================
 
 A batch's column, summary and batch commands name the same bank. Every live
 column needs a column command, and every row group of the batch a summary
@@ -301,14 +301,14 @@ cycle                                  among equals the older group goes first. 
 Resets
 ------
 
-=========  =====================================================  ================
-reset      effect alone                                           minimum length
-=========  =====================================================  ================
-``rst_n``  clears every core register: banks, window, slots,      8 ``clk`` cycles
-           partitions, BIST result; the TAP keeps its state
-``trst_n`` puts the TAP in Test-Logic-Reset with IDCODE selected  1 ``tck`` period
-           and the BIST start bit at 0; a running BIST goes on
-=========  =====================================================  ================
+==========  =====================================================  ================
+reset       effect alone                                           minimum length
+==========  =====================================================  ================
+``rst_n``   clears every core register: banks, window, slots,      8 ``clk`` cycles
+            partitions, BIST result; the TAP keeps its state
+``trst_n``  puts the TAP in Test-Logic-Reset with IDCODE selected  1 ``tck`` period
+            and the BIST start bit at 0; a running BIST goes on
+==========  =====================================================  ================
 
 ``clk`` must run while ``rst_n`` is low. The reset is applied asynchronously
 and released through a two-stage synchronizer, and each partition receives
