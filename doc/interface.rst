@@ -119,13 +119,13 @@ bank                    ``[4]``
 
 Column command (kind 1), the predicate and layout of one column:
 
-==============  ===========  ================================================
-field           bits         meaning
-==============  ===========  ================================================
+==============  ===============  ================================================
+field           bits             meaning
+==============  ===============  ================================================
 column          ``[9:8]``
-width           ``[21:16]``  ``w``, 1 to 32 (any other width is a source
-                             error and leaves the batch's bitmaps undefined)
-packed          ``[24]``     1: bit-packed, 0: fixed-width containers
+width           ``[21:16]``      ``w``, 1 to 32 (any other width is a source
+                                 error and leaves the batch's bitmaps undefined)
+packed          ``[24]``         1: bit-packed, 0: fixed-width containers
 signed          ``[25]``
 negate          ``[26]``
 null_en         ``[27]``
@@ -136,7 +136,7 @@ low0            ``[95:64]``
 high0           ``[127:96]``
 low1            ``[159:128]``
 high1           ``[191:160]``
-==============  ===========  ================================================
+==============  ===============  ================================================
 
 Summary command (kind 2), the zone summary of one row group:
 
