@@ -13,9 +13,10 @@ SYN_EFFORT ?= medium
 
 # Synthesize a level: $(call synthesize,LEVEL)
 define synthesize
-rm -rf $(SYN_DIR)/$(1)/net
-mkdir -p $(SYN_DIR)/$(1)/net
-SYN_TOP=$(TOP_$(1)) \
+@rm -rf $(SYN_DIR)/$(1)/net
+@mkdir -p $(SYN_DIR)/$(1)/net
+@echo "synthesis: log in $(SYN_DIR)/$(1)/synth.log"
+@SYN_TOP=$(TOP_$(1)) \
 SYN_OUT=$(SYN_DIR)/$(1)/net \
 SYN_LIBS="$(SLOW_LIBS)" \
 SYN_MACRO_LIBS="$(MACRO_LIBS_$(1))" \
@@ -29,7 +30,7 @@ SYN_EFFORT=$(SYN_EFFORT) \
 $(SYN) --run-record $(SYN_DIR)/$(1)/net/run.json tools/synth.tcl \
   > $(SYN_DIR)/$(1)/synth.log 2>&1 \
   || { tail -20 $(SYN_DIR)/$(1)/synth.log; exit 1; }
-grep -E 'FLOW-040|PROOF-001' $(SYN_DIR)/$(1)/synth.log
+@grep -E 'FLOW-040|PROOF-001' $(SYN_DIR)/$(1)/synth.log
 endef
 
 # Reference of the RTL for the equivalence check:
@@ -49,13 +50,23 @@ endef
 # $(call equiv,FOLDER,TEMPLATE,LEVEL)
 # FOLDER holds ref/ and net/ and is entered by its real path, because the
 # checker refuses a path through a link and inputs in its own folder.
+# Where the reference's findings name an x (a read past an end, say), the
+# job takes golden_x: dont_care, as the reference's manual asks, and says so.
 define equiv
+golden_x=free; \
+  if grep -qE '^(x|undriven|full_case|parallel_case) ' $(1)/ref/findings.txt; then \
+    golden_x=dont_care; \
+    echo "equivalence: the RTL leaves values open, so an x of the RTL may take any value:"; \
+    grep -E '^(x|undriven|full_case|parallel_case|warning) ' $(1)/ref/findings.txt | sed 's/^/  /'; \
+  fi; \
 sed -e 's|@TOP@|$(TOP_$(3))|g' \
+    -e "s|@GOLDEN_X@|$$golden_x|g" \
     -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS) $(MACRO_LIBS_$(3))))|g' \
     -e 's|@CLOCKS@|$(subst $(space),$(comma) ,$(strip $(CLOCKS_$(3))))|g' \
+    -e 's|@RESETS@|$(subst :,: ,$(subst $(space),$(comma) ,$(foreach reset,$(RESETS_$(3)),$(reset):0)))|g' \
     -e 's|@THREADS@|$(THREADS)|g' \
     $(2) > $(1)/equiv.yaml
-cd -P $(1) && $(EQ) --config equiv.yaml > equiv.log 2>&1; status=$$?; \
+status=0; cd -P $(1) && $(EQ) --config equiv.yaml > equiv.log 2>&1 || status=$$?; \
   tail -5 equiv.log; \
   if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
 endef
