@@ -68,7 +68,9 @@ module sfe_align
   logic [PARTS-1:0][2:0]            word_index;
   logic [PARTS-1:0]                 word_last;
   logic [PARTS-1:0][TAG_BITS-1:0]   word_tag;
+  logic [PARTS-1:0]                 word_takes_slot;
   logic [PARTS-1:0]                 grant;
+  logic [PARTS-1:0]                 head_first;
 
   for (genvar p = 0; p < PARTS; p++) begin : g_edge
     logic                 valid;
@@ -79,6 +81,7 @@ module sfe_align
     logic [2:0]           index;
     logic                 last;
     logic [TAG_BITS-1:0]  tag;
+    logic                 takes;
 
     assign capture = sel_valid[p] && ready;
 
@@ -106,6 +109,7 @@ module sfe_align
       index <= sel_index[p];
       last <= sel_last[p];
       tag <= sel_tag[p];
+      takes <= head_first[p] && (sel_index[p] == 3'd0);
     end
 
     assign sel_ready[p] = ready;
@@ -114,6 +118,7 @@ module sfe_align
     assign word_index[p] = index;
     assign word_last[p] = last;
     assign word_tag[p] = tag;
+    assign word_takes_slot[p] = takes;
   end
 
   // ---------------------------------------------------------------------
@@ -123,9 +128,9 @@ module sfe_align
   logic [PARTS-1:0]                 head_bank;
   logic [PARTS-1:0][SLOT_BITS-1:0]  head_slot;
   logic [PARTS-1:0]                 head_generation;
-  logic [PARTS-1:0]                 head_first;
   logic [PARTS-1:0][COLUMNS-1:0]    head_fetched;
   logic [PARTS-1:0]                 record_pop;
+  logic [PARTS-1:0][1:0]            record_count;
 
   localparam int RECORD_BITS = 2 + 1 + SLOT_BITS + 1 + 1 + COLUMNS;
 
@@ -153,6 +158,7 @@ module sfe_align
       end
     end
 
+    assign record_count[p] = count;
     assign {head_column[p], head_bank[p], head_slot[p], head_generation[p], head_first[p], head_fetched[p]} = records[0];
   end
 
@@ -164,10 +170,27 @@ module sfe_align
   logic [PARTS-1:0]          takes_slot;
   logic [PARTS-1:0]          eligible;
 
+  // Check each partition's slot a cycle ahead, to keep the slot lookup off
+  // the arbiter's path. The check is taken again for a cycle after the
+  // record head changes. A slot that is freed shows a cycle late, and a slot
+  // taken by another group can't be this group's, because two open groups
+  // never share both slot and generation.
+  logic [PARTS-1:0] slot_open;
+  logic [PARTS-1:0] head_fresh;
+
   for (genvar p = 0; p < PARTS; p++) begin : g_eligible
-    assign takes_slot[p] = head_first[p] && (word_index[p] == 3'd0);
-    assign eligible[p] = word_valid[p]
-                         && (!takes_slot[p] || (!slot_busy[head_slot[p]] && (slot_generation[head_slot[p]] == head_generation[p])));
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_open[p] <= 1'b0;
+        head_fresh[p] <= 1'b1;
+      end else begin
+        slot_open[p] <= !slot_busy[head_slot[p]] && (slot_generation[head_slot[p]] == head_generation[p]);
+        head_fresh[p] <= record_pop[p] || (record_push && (record_dest == p) && (record_count[p] == 2'd0));
+      end
+    end
+
+    assign takes_slot[p] = word_takes_slot[p];
+    assign eligible[p] = word_valid[p] && (!takes_slot[p] || (slot_open[p] && !head_fresh[p]));
   end
 
   // ---------------------------------------------------------------------

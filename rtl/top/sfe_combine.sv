@@ -15,7 +15,7 @@ module sfe_combine
   input  logic                                head_has_slot,
   input  logic [SLOT_BITS-1:0]                head_slot,
   input  logic                                head_bank,
-  input  logic [INDEX_BITS-1:0]               head_index,
+  input  logic [INDEX_BITS:0]                 head_low,
   input  logic                                head_last,
   output logic                                retire,
 
@@ -42,11 +42,12 @@ module sfe_combine
   input  logic                                bitmap_tready
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 3;
   localparam int ENTRY_BITS = WORD_BITS + 1 + GROUP_BITS + 1 + 1;
 
   typedef enum logic [1:0] {
     IDLE,
+    START,
     EMIT,
     GAP
   } state_t;
@@ -58,8 +59,9 @@ module sfe_combine
   logic [SLOT_BITS-1:0]  slot;
   logic                  batch_end;
   logic [GROUP_BITS-1:0] group;
+  logic [INDEX_BITS:0]   low;
   logic [2:0]            word;
-  logic [2:0]            queue_count;
+  logic [1:0]            queue_count;
   logic                  room;
   logic                  issue;
 
@@ -67,9 +69,8 @@ module sfe_combine
   // Word sequencer
 
   logic first_valid;
-  logic second_valid;
 
-  assign room = (queue_count + 3'(first_valid) + 3'(second_valid)) < 3'(DEPTH);
+  assign room = (queue_count + 2'(first_valid)) < 2'(DEPTH);
   assign bitmap_read = (state == EMIT) && room && has_slot && !zero;
   assign bitmap_address = {slot, word};
   assign issue = (state == EMIT) && room && (bitmap_granted || !has_slot || zero);
@@ -83,6 +84,7 @@ module sfe_combine
       slot <= '0;
       batch_end <= 1'b0;
       group <= '0;
+      low <= '0;
       word <= 3'd0;
       retire <= 1'b0;
       slot_free <= 1'b0;
@@ -94,15 +96,20 @@ module sfe_combine
       case (state)
         IDLE: begin
           if (head_valid && head_finished) begin
-            state <= EMIT;
+            state <= START;
             bank <= head_bank;
             zero <= head_zero;
             has_slot <= head_has_slot;
             slot <= head_slot;
             batch_end <= head_last;
-            group <= bank_first[head_bank] + GROUP_BITS'(head_index);
+            low <= head_low;
             word <= 3'd0;
           end
+        end
+        START: begin
+          state <= EMIT;
+          group[INDEX_BITS-1:0] <= low[INDEX_BITS-1:0];
+          group[GROUP_BITS-1:INDEX_BITS] <= bank_first[bank][GROUP_BITS-1:INDEX_BITS] + (GROUP_BITS-INDEX_BITS)'(low[INDEX_BITS]);
         end
         EMIT: begin
           if (issue) begin
@@ -123,7 +130,7 @@ module sfe_combine
   end
 
   // ---------------------------------------------------------------------
-  // Read data register, then the tree
+  // Read issued, then the tree on the read data
 
   logic                  first_zero;
   logic                  first_ones;
@@ -152,62 +159,24 @@ module sfe_combine
     end
   end
 
-  logic                              second_zero;
-  logic                              second_ones;
-  logic                              second_last;
-  logic                              second_batch_end;
-  logic                              second_bank;
-  logic [GROUP_BITS-1:0]             second_group;
-  logic [COLUMNS-1:0][WORD_BITS-1:0] second_data;
-  logic                              data_clock;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      second_valid <= 1'b0;
-      second_zero <= 1'b0;
-      second_ones <= 1'b0;
-      second_last <= 1'b0;
-      second_batch_end <= 1'b0;
-      second_bank <= 1'b0;
-      second_group <= '0;
-    end else begin
-      second_valid <= first_valid;
-      second_zero <= first_zero;
-      second_ones <= first_ones;
-      second_last <= first_last;
-      second_batch_end <= first_batch_end;
-      second_bank <= first_bank;
-      second_group <= first_group;
-    end
-  end
-
-  sfe_clock_gate u_data_gate (
-    .clk(clk),
-    .enable(first_valid && !first_zero && !first_ones),
-    .test_enable(scan_en),
-    .gated_clk(data_clock)
-  );
-
-  always_ff @(posedge data_clock) begin
-    second_data <= bitmap_data;
-  end
-
-  // A group with no live column reads nothing and every enabled term is 1.
+  // The tree sits between the read data and the queue's register, which
+  // leaves most of the cycle after the macro's clock-to-output. A group
+  // with no live column reads nothing and every enabled term is 1.
   logic [WORD_BITS-1:0] selected;
 
   always_comb begin
     selected = '0;
     for (int term = 0; term < 4; term++) begin
       logic [WORD_BITS-1:0] product;
-      product = {WORD_BITS{bank_term_en[second_bank][term]}};
+      product = {WORD_BITS{bank_term_en[first_bank][term]}};
       for (int c = 0; c < COLUMNS; c++) begin
-        if (bank_term_mask[second_bank][term][c] && !second_ones) begin
-          product = product & second_data[c];
+        if (bank_term_mask[first_bank][term][c] && !first_ones) begin
+          product = product & bitmap_data[c];
         end
       end
       selected = selected | product;
     end
-    if (second_zero) begin
+    if (first_zero) begin
       selected = '0;
     end
   end
@@ -219,13 +188,15 @@ module sfe_combine
 
   sfe_out_queue #(
     .WIDTH(ENTRY_BITS),
-    .DEPTH(DEPTH)
+    .DEPTH(DEPTH),
+    .BYPASS(1'b0)
   ) u_bitmap_queue (
     .clk(clk),
     .rst_n(rst_n),
     .enable(enable),
-    .push(second_valid),
-    .push_data({selected, second_last, second_group, second_batch_end, second_bank}),
+    .scan_en(scan_en),
+    .push(first_valid),
+    .push_data({selected, first_last, first_group, first_batch_end, first_bank}),
     .count(queue_count),
     .out_valid(bitmap_tvalid),
     .out_data(out_entry),

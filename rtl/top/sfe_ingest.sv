@@ -390,39 +390,35 @@ module sfe_ingest
   end
 
   // ---------------------------------------------------------------------
-  // Page configuration, one register set for each side of the die
+  // Page configuration, valid with each partition's first word
 
-  for (genvar side = 0; side < 2; side++) begin : g_side
-    logic                load;
-    logic [1:0]          dest;
-    logic                config_clock;
-    logic [TAG_BITS-1:0] tag;
-    logic [1:0]          column;
-    predicate_t          page_predicate;
+  logic                config_load;
+  logic                config_clock;
+  logic [TAG_BITS-1:0] config_tag;
+  logic [1:0]          config_column;
+  predicate_t          config_predicate;
 
-    // partitions 0 and 1 lie west, 2 and 3 east
-    assign dest = {side == 1, main_dest[0]};
-    assign load = page_take && (main_dest[1] == side) && first_due[main_dest];
+  assign config_load = page_take && first_due[main_dest];
 
-    sfe_clock_gate u_gate (
-      .clk(clk),
-      .enable(load),
-      .test_enable(scan_en),
-      .gated_clk(config_clock)
-    );
+  sfe_clock_gate u_config_gate (
+    .clk(clk),
+    .enable(config_load),
+    .test_enable(scan_en),
+    .gated_clk(config_clock)
+  );
 
-    always_ff @(posedge config_clock) begin
-      tag <= head_tag[dest];
-      column <= head_column[dest];
-      page_predicate <= predicate[head_bank[dest]][head_column[dest]];
-    end
+  always_ff @(posedge config_clock) begin
+    config_tag <= head_tag[main_dest];
+    config_column <= head_column[main_dest];
+    config_predicate <= predicate[head_bank[main_dest]][head_column[main_dest]];
+  end
 
-    assign part_tag[2*side] = tag;
-    assign part_tag[2*side+1] = tag;
-    assign part_column[2*side] = column;
-    assign part_column[2*side+1] = column;
-    assign part_predicate[2*side] = page_predicate;
-    assign part_predicate[2*side+1] = page_predicate;
+  // One register set serves all four partitions, because only the
+  // partition that gets page_first samples it.
+  for (genvar p = 0; p < PARTS; p++) begin : g_config
+    assign part_tag[p] = config_tag;
+    assign part_column[p] = config_column;
+    assign part_predicate[p] = config_predicate;
   end
 
 endmodule

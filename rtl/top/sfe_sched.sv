@@ -6,6 +6,7 @@ module sfe_sched
   input  logic                                clk,
   input  logic                                rst_n,
   input  logic                                enable,
+  input  logic                                scan_en,
 
   // decisions in row-group order
   input  logic                                decision_valid,
@@ -39,7 +40,7 @@ module sfe_sched
   output logic                                head_has_slot,
   output logic [SLOT_BITS-1:0]                head_slot,
   output logic                                head_bank,
-  output logic [INDEX_BITS-1:0]               head_index,
+  output logic [INDEX_BITS:0]                 head_low,
   output logic                                head_last,
   input  logic                                retire,
 
@@ -68,8 +69,7 @@ module sfe_sched
 
   logic [WINDOW-1:0]                  entry_valid;
   logic [WINDOW-1:0]                  entry_bank;
-  logic [WINDOW-1:0][INDEX_BITS-1:0]  entry_index;
-  logic [WINDOW-1:0][1:0]             entry_part;
+  logic [WINDOW-1:0][INDEX_BITS:0]    entry_low;
   logic [WINDOW-1:0]                  entry_last;
   logic [WINDOW-1:0]                  entry_has_slot;
   logic [WINDOW-1:0][SLOT_BITS-1:0]   entry_slot;
@@ -83,6 +83,9 @@ module sfe_sched
   logic [WINDOW-1:0]                  entry_finished;
   logic [WINDOW-1:0]                  entry_empty;
 
+  logic [WINDOW-1:0][1:0]             entry_next_column;
+  logic [WINDOW-1:0]                  entry_last_fetch;
+
   logic [TAG_BITS-1:0]   head;
   logic [TAG_BITS-1:0]   tail;
   logic [TAG_BITS:0]     occupancy;
@@ -92,17 +95,32 @@ module sfe_sched
   // ---------------------------------------------------------------------
   // Column order by pass rate
 
-  // Each column keeps eight times an average of its pages' match counts,
-  // updated by one eighth of the difference at every finished page.
+  // Each column keeps eight times a running average of its pages' match
+  // counts, which moves by an eighth of the difference at every finished
+  // page.
   logic [COLUMNS-1:0][MATCH_BITS+2:0] average;
   logic [COLUMNS-1:0][COLUMNS-1:0]    precedes;
   logic [7:0]                         order;
 
+  // The step is taken from the average a cycle before it is added, so two
+  // pages of one column in consecutive cycles both step from the same value.
+  logic                     step_valid;
+  logic [1:0]               step_column;
+  logic [MATCH_BITS+2:0]    step;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      step_valid <= 1'b0;
+      step_column <= 2'd0;
+      step <= '0;
       average <= '0;
-    end else if (rate_valid) begin
-      average[rate_column] <= average[rate_column] + (MATCH_BITS+3)'(rate_count) - (average[rate_column] >> 3);
+    end else begin
+      step_valid <= rate_valid;
+      step_column <= rate_column;
+      step <= (MATCH_BITS+3)'(rate_count) - (average[rate_column] >> 3);
+      if (step_valid) begin
+        average[step_column] <= average[step_column] + step;
+      end
     end
   end
 
@@ -157,62 +175,97 @@ module sfe_sched
     logic [COLUMNS-1:0]    fetched;
   } request_t;
 
-  function automatic request_t prepare(input logic [TAG_BITS-1:0] tag);
-    request_t   request;
-    logic [7:0] column_order;
-    logic [COLUMNS-1:0] remaining;
-    logic [5:0] width;
-    logic       found;
-    column_order = entry_order[tag];
-    remaining = entry_remaining[tag];
-    request.column = column_order[1:0];
-    found = 1'b0;
-    for (int position = 0; position < COLUMNS; position++) begin
-      if (!found && remaining[column_order[2*position +: 2]]) begin
-        found = 1'b1;
-        request.column = column_order[2*position +: 2];
+  // Group numbers and beat counts are kept ready, so that a request is a
+  // lookup and a few muxes. A group keeps the low bits of its number and
+  // their carry, and each bank keeps its high bits plus one.
+  logic [1:0][GROUP_BITS-1:INDEX_BITS] high_next;
+  logic [1:0][COLUMNS-1:0][5:0]        beats_table;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      high_next[b] <= bank_first[b][GROUP_BITS-1:INDEX_BITS] + 1'b1;
+      for (int c = 0; c < COLUMNS; c++) begin
+        if (predicate[b][c].packed_layout || (predicate[b][c].width > 6'd16)) begin
+          beats_table[b][c] <= predicate[b][c].packed_layout ? predicate[b][c].width : 6'd32;
+        end else if (predicate[b][c].width > 6'd8) begin
+          beats_table[b][c] <= 6'd16;
+        end else begin
+          beats_table[b][c] <= 6'd8;
+        end
       end
     end
-    request.has_next = |remaining;
-    request.last_fetch = ((remaining & ~(COLUMNS'(1) << request.column)) == '0);
+  end
+
+  // Each entry's next column is kept in a register. It is read only by
+  // requests prepared at least a cycle after the entry last changed.
+  always_ff @(posedge clk) begin
+    for (int tag = 0; tag < WINDOW; tag++) begin
+      logic [1:0] column;
+      logic       found;
+      column = entry_order[tag][1:0];
+      found = 1'b0;
+      for (int position = 0; position < COLUMNS; position++) begin
+        if (!found && entry_remaining[tag][entry_order[tag][2*position +: 2]]) begin
+          found = 1'b1;
+          column = entry_order[tag][2*position +: 2];
+        end
+      end
+      entry_next_column[tag] <= column;
+      entry_last_fetch[tag] <= ((entry_remaining[tag] & ~(COLUMNS'(1) << column)) == '0);
+    end
+  end
+
+  function automatic request_t prepare(input logic [TAG_BITS-1:0] tag);
+    request_t            request;
+    logic [INDEX_BITS:0] low;
+    logic                bank;
+    low = entry_low[tag];
+    bank = entry_bank[tag];
+    request.column = entry_next_column[tag];
+    request.has_next = (entry_remaining[tag] != '0);
+    request.last_fetch = entry_last_fetch[tag];
     request.first = !entry_started[tag];
-    request.bank = entry_bank[tag];
-    request.group = bank_first[entry_bank[tag]] + GROUP_BITS'(entry_index[tag]);
-    request.part = entry_part[tag];
+    request.bank = bank;
+    request.group = {low[INDEX_BITS] ? high_next[bank] : bank_first[bank][GROUP_BITS-1:INDEX_BITS], low[INDEX_BITS-1:0]};
+    request.part = low[1:0];
     request.slot = entry_slot[tag];
     request.generation = entry_generation[tag];
     request.fetched = entry_fetched[tag];
-    width = predicate[entry_bank[tag]][request.column].width;
-    if (predicate[entry_bank[tag]][request.column].packed_layout || (width > 6'd16)) begin
-      request.beats = predicate[entry_bank[tag]][request.column].packed_layout ? width : 6'd32;
-    end else if (width > 6'd8) begin
-      request.beats = 6'd16;
-    end else begin
-      request.beats = 6'd8;
-    end
+    request.beats = beats_table[bank][request.column];
     return request;
   endfunction
 
-  // oldest flagged entry, counting from the head
+  // oldest flagged entry, counting from the head: the lowest flag at or
+  // above the head, else the lowest flag of all
   function automatic logic [TAG_BITS:0] oldest(input logic [WINDOW-1:0] flags, input logic [TAG_BITS-1:0] base);
-    logic [WINDOW-1:0]   rotated;
-    logic [TAG_BITS-1:0] offset;
-    logic                found;
-    rotated = (flags >> base) | (flags << ((TAG_BITS+1)'(WINDOW) - (TAG_BITS+1)'(base)));
-    offset = '0;
-    found = 1'b0;
-    for (int position = WINDOW - 1; position >= 0; position--) begin
-      if (rotated[position]) begin
-        found = 1'b1;
-        offset = TAG_BITS'(position);
+    logic [WINDOW-1:0]   upper;
+    logic [TAG_BITS-1:0] upper_tag;
+    logic [TAG_BITS-1:0] any_tag;
+    for (int tag = 0; tag < WINDOW; tag++) begin
+      upper[tag] = flags[tag] && (TAG_BITS'(tag) >= base);
+    end
+    upper_tag = '0;
+    any_tag = '0;
+    for (int tag = WINDOW - 1; tag >= 0; tag--) begin
+      if (upper[tag]) begin
+        upper_tag = TAG_BITS'(tag);
+      end
+      if (flags[tag]) begin
+        any_tag = TAG_BITS'(tag);
       end
     end
-    return {found, base + offset};
+    return {|flags, (upper != '0) ? upper_tag : any_tag};
   endfunction
 
   // ---------------------------------------------------------------------
   // Short-circuit loop, cycle 2: prepare the group's next request
 
+  // Cycle 0 is the one in which a partition presents its last word. The
+  // word sits in the edge register in cycle 1, where alignment writes it
+  // and reads the other columns. In cycle 2 alignment decides the alive
+  // flag while this stage prepares the request, in cycle 3 the request
+  // enters the fetch queue, and in cycle 4 it is on the port. That leaves
+  // three cycles for four partitions that end together.
   logic                loop_valid;
   logic [TAG_BITS-1:0] loop_tag;
   request_t            loop_request;
@@ -246,7 +299,7 @@ module sfe_sched
 
   always_comb begin
     for (int tag = 0; tag < WINDOW; tag++) begin
-      want_first[tag] = entry_valid[tag] && !entry_started[tag] && (entry_remaining[tag] != '0) && (credit[entry_part[tag]] != 2'd0);
+      want_first[tag] = entry_valid[tag] && !entry_started[tag] && (entry_remaining[tag] != '0) && (credit[entry_low[tag][1:0]] != 2'd0);
     end
   end
 
@@ -278,7 +331,7 @@ module sfe_sched
   // ---------------------------------------------------------------------
   // Short-circuit loop, cycle 3: choose the request of this cycle
 
-  logic [1:0]          queue_count;
+  logic                queue_count;
   logic                space;
   logic                loop_wants;
   logic                loop_ends;
@@ -288,7 +341,7 @@ module sfe_sched
   logic [TAG_BITS-1:0] push_tag;
   request_t            push_request;
 
-  assign space = enable && (queue_count != 2'd2);
+  assign space = enable && !queue_count;
   assign loop_wants = outcome_valid && outcome_alive && loop_request.has_next;
   assign loop_ends = outcome_valid && !(outcome_alive && loop_request.has_next);
 
@@ -318,7 +371,7 @@ module sfe_sched
   logic                open_pruned;
   logic                open_columns;
   logic [TAG_BITS-1:0] eighth_back;
-  logic [1:0]          open_part;
+  logic [INDEX_BITS:0] open_low;
 
   // Group n opens only when every group up to n-8 has no fetch left.
   assign eighth_back = tail - TAG_BITS'(8);
@@ -327,14 +380,13 @@ module sfe_sched
   assign decision_ready = open;
   assign open_pruned = decision_prune;
   assign open_columns = (bank_live[decision_bank] != '0);
-  assign open_part = bank_first[decision_bank][1:0] + decision_index[1:0];
+  assign open_low = {1'b0, bank_first[decision_bank][INDEX_BITS-1:0]} + {1'b0, decision_index};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
       entry_bank <= '0;
-      entry_index <= '0;
-      entry_part <= '0;
+      entry_low <= '0;
       entry_last <= '0;
       entry_has_slot <= '0;
       entry_slot <= '0;
@@ -357,8 +409,7 @@ module sfe_sched
       if (open) begin
         entry_valid[tail] <= 1'b1;
         entry_bank[tail] <= decision_bank;
-        entry_index[tail] <= decision_index;
-        entry_part[tail] <= open_part;
+        entry_low[tail] <= open_low;
         entry_last[tail] <= decision_last;
         entry_has_slot[tail] <= !open_pruned && open_columns;
         entry_slot[tail] <= slot_counter[SLOT_BITS-1:0];
@@ -429,11 +480,13 @@ module sfe_sched
 
   sfe_out_queue #(
     .WIDTH(32),
-    .DEPTH(2)
+    .DEPTH(1),
+    .BYPASS(1'b1)
   ) u_fetch_queue (
     .clk(clk),
     .rst_n(rst_n),
     .enable(enable),
+    .scan_en(scan_en),
     .push(push),
     .push_data({push_request.column, push_request.group, push_request.beats}),
     .count(queue_count),
@@ -458,7 +511,7 @@ module sfe_sched
       head_has_slot <= 1'b0;
       head_slot <= '0;
       head_bank <= 1'b0;
-      head_index <= '0;
+      head_low <= '0;
       head_last <= 1'b0;
     end else begin
       head_valid <= entry_valid[head];
@@ -467,7 +520,7 @@ module sfe_sched
       head_has_slot <= entry_has_slot[head];
       head_slot <= entry_slot[head];
       head_bank <= entry_bank[head];
-      head_index <= entry_index[head];
+      head_low <= entry_low[head];
       head_last <= entry_last[head];
     end
   end

@@ -62,6 +62,14 @@ module sfe_top
     part_rst_n <= {PARTS{core_rst_n}};
   end
 
+  // Give each top unit its own reset register too, so that no reset net
+  // spans the whole top region.
+  logic [4:0] unit_rst_n;
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= {5{core_rst_n}};
+  end
+
   // Hold the ports until the reset has left every partition.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -223,7 +231,7 @@ module sfe_top
 
   sfe_ingest u_ingest (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(unit_rst_n[0]),
     .enable(enable),
     .scan_en(scan_en),
     .page_tdata(page_tdata),
@@ -271,7 +279,7 @@ module sfe_top
 
   sfe_zone u_zone (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(unit_rst_n[1]),
     .scan_en(scan_en),
     .summary_write(summary_write),
     .summary_address(summary_address),
@@ -316,14 +324,15 @@ module sfe_top
   logic                  head_has_slot;
   logic [SLOT_BITS-1:0]  head_slot;
   logic                  head_bank;
-  logic [INDEX_BITS-1:0] head_index;
+  logic [INDEX_BITS:0]   head_low;
   logic                  head_last;
   logic                  retire;
 
   sfe_sched u_sched (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(unit_rst_n[2]),
     .enable(enable),
+    .scan_en(scan_en),
     .decision_valid(decision_valid),
     .decision_ready(decision_ready),
     .decision_bank(decision_bank),
@@ -347,7 +356,7 @@ module sfe_top
     .head_has_slot(head_has_slot),
     .head_slot(head_slot),
     .head_bank(head_bank),
-    .head_index(head_index),
+    .head_low(head_low),
     .head_last(head_last),
     .retire(retire),
     .record_push(record_push),
@@ -575,7 +584,7 @@ module sfe_top
 
   sfe_align u_align (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(unit_rst_n[3]),
     .enable(enable),
     .scan_en(scan_en),
     .sel_valid(sel_valid),
@@ -619,7 +628,7 @@ module sfe_top
 
   sfe_combine u_combine (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(unit_rst_n[4]),
     .enable(enable),
     .scan_en(scan_en),
     .head_valid(head_valid),
@@ -628,7 +637,7 @@ module sfe_top
     .head_has_slot(head_has_slot),
     .head_slot(head_slot),
     .head_bank(head_bank),
-    .head_index(head_index),
+    .head_low(head_low),
     .head_last(head_last),
     .retire(retire),
     .bank_first(bank_first),
