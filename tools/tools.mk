@@ -81,3 +81,13 @@ tools-check:
 	  command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
 	  echo "tools: $$tool $$($$tool --version 2>&1 | grep -v generated-by | head -1)"; \
 	done
+
+# Copy a netlist without some of its output ports, which become wires:
+# $(call drop_ports,NETLIST,COPY,PORTS)
+define drop_ports
+cp $(1) $(2)
+for port in $(3); do \
+  PORT=$$port perl -0pi -e 'my $$p = $$ENV{PORT}; s/,\s*\n(\s*)\Q$$p\E\);/\n$$1);/; s/\n\s*\Q$$p\E,//; s/\boutput\s+(\[[^\]]*\]\s*)?\Q$$p\E;/wire $$1$$p;/' $(2); \
+  if grep -qE "^\s*output\s.*\b$$port\b" $(2); then echo "drop_ports: $$port is still an output"; exit 1; fi; \
+done
+endef
