@@ -1,0 +1,56 @@
+# Caliper-SFE partition (sfe_part): sign-off configuration
+
+include = "signoff/sfe_part.limits.toml"
+design = "designs/sfe_part.json"
+
+[files]
+synth = "build/syn/part/net/synth.v"
+def = "build/pnr/part/final.def"
+gds = "build/pnr/part/final.gds"
+
+# page buffers, with the project's own model
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+# port budgets, derived from the top's in constraints/sfe_part.sdc: the top
+# registers every partition port next to the edge, so each side of a port
+# path gets half the period
+[[timing.port]]
+name = ["rst_n", "page_*", "cfg_*", "sel_*", "bist_*", "scan_*"]
+modes = ["func", "shift", "capture", "mbist"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# drivers and loads of every port, as at the top
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# modes, one constraints file read under each
+[[mode]]
+name = "func"
+sdc = ["constraints/sfe_part.sdc"]
+vars = { SFE_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sfe_part.sdc"]
+vars = { SFE_MODE = "shift" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/sfe_part.sdc"]
+vars = { SFE_MODE = "capture" }
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/sfe_part.sdc"]
+vars = { SFE_MODE = "mbist" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps in scan flops after the floorplan and stitches the chains after the first placement; the RTL ties scan_out low"

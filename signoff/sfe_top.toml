@@ -1,0 +1,100 @@
+# Caliper-SFE top level (sfe_top): sign-off configuration
+
+include = "signoff/sfe_top.limits.toml"
+design = "designs/sfe_top.json"
+
+# 110,000 cells flat: every tool gets three times its time
+patience = 3
+
+# where the partition's views are found
+[vars]
+part_views = "build/sfe_part"
+
+[files]
+synth = "build/syn/top/net/synth.v"
+def = "build/sfe_top/final.def"
+gds = "build/sfe_top/final.gds"
+
+# the hardened partition, placed four times
+[[macro]]
+name = "sfe_part"
+lef = "$part_views/sfe_part.lef"
+gds = "$part_views/final.gds"
+lib = { slow = "$part_views/sfe_part_slow.lib", typical = "$part_views/sfe_part_typical.lib", fast = "$part_views/sfe_part_fast.lib" }
+
+# memories, with the project's own models
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+# modes, one constraints file read under each
+[[mode]]
+name = "func"
+sdc = ["constraints/sfe_top.sdc"]
+vars = { SFE_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sfe_top.sdc"]
+vars = { SFE_MODE = "shift" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/sfe_top.sdc"]
+vars = { SFE_MODE = "capture" }
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/sfe_top.sdc"]
+vars = { SFE_MODE = "mbist" }
+
+[[mode]]
+name = "tap"
+sdc = ["constraints/sfe_top.sdc"]
+vars = { SFE_MODE = "tap" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps in scan flops after the floorplan and stitches the chains, with a lockup latch into each partition, after the first placement; the RTL ties scan_out low"
+
+# crossings
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "scan_mode takes the core reset straight from the pin in shift and capture, so that the tester controls it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "outside pin, asserted asynchronously and released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 TAP reset, which clears the TAP flops asynchronously; its release leaves the TAP in Test-Logic-Reset, from which only tck edges with tms low move it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_start"]
+reason = "BIST start bit from the TAP, taken into clk by the sequencer's start synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done", "u_mbist.busy"]
+reason = "BIST done and busy, taken into tck by the TAP's synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.pass", "u_mbist.fail_map"]
+reason = "pass and the failing-macro map are loaded only as done rises and are captured in tck only while the synchronized done is high"
