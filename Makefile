@@ -1,0 +1,287 @@
+# Caliper-SFE build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SECONDEXPANSION:
+
+THREADS ?= 8
+export THREADS
+
+include tools/tools.mk
+
+# Kit
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SIGNOFF_DIR ?= /opt/signoff
+VTS := LVT RVT
+kit_libs = $(foreach vt,$(VTS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+SLOW_LIBS := $(strip $(call kit_libs,SS))
+TYPICAL_LIBS := $(strip $(call kit_libs,TT))
+FAST_LIBS := $(strip $(call kit_libs,FF))
+export PLATFORM_DIR LIB_DIR SLOW_LIBS TYPICAL_LIBS FAST_LIBS
+
+# Cells that no step may use
+# Small and scan cells are barred as the platform bars them, and DFFHQx4 and
+# DFFLQx4 because they have no scan twin. DFFASRHQNx1 stays for the reset
+# synchronizer and the TAP, which are off the scan chains.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+export DONT_USE
+
+# Levels
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+TOP_part := sfe_part
+FILES_part := $(call design_files,sfe_part)
+SDC_part := constraints/sfe_part.sdc
+MACROS_part := fakeram7_64x256
+MACRO_LIBS_part := $(foreach macro,$(MACROS_part),$(LIB_DIR)/$(macro).lib)
+BLACKBOX_part :=
+RESETS_part := rst_n
+CLOCKS_part := clk
+
+TOP_top := sfe_top
+FILES_top := $(call design_files,sfe_top)
+SDC_top := constraints/sfe_top.sdc
+MACROS_top := fakeram_256x128 fakeregfile_64x64
+MACRO_LIBS_top := $(foreach macro,$(MACROS_top),$(LIB_DIR)/$(macro).lib)
+BLACKBOX_top := sfe_part
+RESETS_top := rst_n trst_n
+CLOCKS_top := clk tck
+
+LEVELS := part top
+
+# Content stamps
+# A stamp holds the hash of a stage's inputs and settings, and is rewritten
+# only when that hash changes, so a stage reruns on new content and never on
+# a new date alone.
+define stamp
+@mkdir -p $(dir $(1))
+@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(1) changed"; fi
+endef
+
+FORCE:
+.PHONY: FORCE
+
+# Synthesis
+SYN_DIR := build/syn
+
+$(SYN_DIR)/%/inputs.sha: FORCE
+	$(call stamp,$@,$(FILES_$*) $(SDC_$*) tools/synth.tcl tools/tools.mk,$(SLOW_LIBS) $(MACRO_LIBS_$*) $(DONT_USE) $(BLACKBOX_$*) $(RESETS_$*) $(SYN_EFFORT))
+
+$(SYN_DIR)/%/net/synth.v: $(SYN_DIR)/%/inputs.sha
+	@echo "synthesis: $(TOP_$*)"
+	$(call synthesize,$*)
+
+.PHONY: synth-part synth-top
+synth-part: $(SYN_DIR)/part/net/synth.v
+synth-top: $(SYN_DIR)/top/net/synth.v
+
+# Equivalence of the synthesized netlists with the RTL
+$(SYN_DIR)/%/equiv.sha: FORCE $(SYN_DIR)/%/net/synth.v
+	$(call stamp,$@,$(SYN_DIR)/$*/net/synth.v $(FILES_$*) tools/equiv_$*.yaml tools/tools.mk,$(SLOW_LIBS) $(MACRO_LIBS_$*) $(BLACKBOX_$*) $(RESETS_$*) $(CLOCKS_$*))
+
+$(SYN_DIR)/%/equiv.pass: $(SYN_DIR)/%/equiv.sha
+	@echo "equivalence: $(TOP_$*) synthesized netlist against the RTL"
+	rm -f $@
+	$(call reference,$*,$(SYN_DIR)/$*/ref,)
+	$(call equiv,$(SYN_DIR)/$*,tools/equiv_$*.yaml,$*)
+	touch $@
+
+.PHONY: equiv-part equiv-top
+equiv-part: $(SYN_DIR)/part/equiv.pass
+equiv-top: $(SYN_DIR)/top/equiv.pass
+
+# Layout
+# Each stage is a script of flow/LEVEL/ that the router runs from the
+# project's root. It reads these variables and writes STAGE.odb and
+# STAGE.def into RESULTS_DIR. A stage reads the database of the stage before
+# it, the first one the synthesized netlist.
+#   NETLIST      synthesized netlist of the level
+#   SDC_FILE     the level's constraints, read in the layout's mode
+#   RESULTS_DIR  the level's layout folder
+#   NUM_CORES    threads
+#   PART_VIEWS   the partition's layout folder, where the top finds its views
+# The flow sets clock_tree_built to 1 and reads SDC_FILE again once the tree
+# is built. SFE_MODE is left unset, which gives the layout's mode; views are
+# written with SFE_NO_DRIVERS=1, so that no driving cell counts into a
+# block's timing arcs.
+PNR_DIR_part := build/sfe_part
+PNR_DIR_top := build/sfe_top
+STAGES_part := floorplan pdn place
+STAGES_top := floorplan pdn place
+
+layout_inputs = $(wildcard flow/common/*.tcl flow/scan/*.tcl flow/$(TOP_$(1))/setup.tcl) $(SDC_$(1))
+
+# The top reads the partition's abstract and slow timing model.
+LAYOUT_EXTRA_part :=
+LAYOUT_EXTRA_top := $(PNR_DIR_part)/sfe_part.lef $(PNR_DIR_part)/sfe_part_slow.lib
+
+# Rules of one stage: $(call layout_stage,LEVEL,STAGE,PREVIOUS PRODUCT)
+define layout_stage
+$(PNR_DIR_$(1))/stamps/$(2).sha: FORCE $(3) $(LAYOUT_EXTRA_$(1))
+	$$(call stamp,$$@,$(3) $(LAYOUT_EXTRA_$(1)) flow/$(TOP_$(1))/$(2).tcl $(call layout_inputs,$(1)),$(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS_$(1)) $(DONT_USE))
+
+$(PNR_DIR_$(1))/$(2).odb: $(PNR_DIR_$(1))/stamps/$(2).sha
+	@echo "layout: $(TOP_$(1)) $(2)"
+	rm -f $$@ $(PNR_DIR_$(1))/$(2).def
+	mkdir -p $(PNR_DIR_$(1))/logs
+	NETLIST=$(SYN_DIR)/$(1)/net/synth.v SDC_FILE=$(SDC_$(1)) RESULTS_DIR=$(PNR_DIR_$(1)) NUM_CORES=$(THREADS) \
+	  $(PNR) -exit -no_splash flow/$(TOP_$(1))/$(2).tcl > $(PNR_DIR_$(1))/logs/$(2).log 2>&1 \
+	  || { tail -30 $(PNR_DIR_$(1))/logs/$(2).log; exit 1; }
+	test -s $$@
+
+.PHONY: $(2)-$(1)
+$(2)-$(1): $(PNR_DIR_$(1))/$(2).odb
+endef
+
+# The stages of each level in order
+define layout_level
+$(foreach stage,$(STAGES_$(1)),$(eval $(call layout_stage,$(1),$(stage),$(if $(previous),$(PNR_DIR_$(1))/$(previous).odb,$(SYN_DIR)/$(1)/net/synth.v)))$(eval previous := $(stage)))
+$(eval previous :=)
+endef
+$(foreach level,$(LEVELS),$(eval $(call layout_level,$(level))))
+
+.PHONY: layout-part layout-top
+layout-part: $(if $(STAGES_part),$(PNR_DIR_part)/$(lastword $(STAGES_part)).odb)
+layout-top: $(if $(STAGES_top),$(PNR_DIR_top)/$(lastword $(STAGES_top)).odb)
+
+# Partition views
+# One session a corner, since a session with both corners loaded gives the
+# fast model the slow clock-to-output times. The slow session also writes
+# the abstract.
+VIEW_STAGE ?= place
+CORNERS := slow typical fast
+
+$(PNR_DIR_part)/stamps/views-%.sha: FORCE $(PNR_DIR_part)/$(VIEW_STAGE).odb
+	$(call stamp,$@,$(PNR_DIR_part)/$(VIEW_STAGE).odb flow/sfe_part/views.tcl $(call layout_inputs,part),$(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS_part) $(VIEW_STAGE))
+
+$(PNR_DIR_part)/sfe_part_%.lib: $(PNR_DIR_part)/stamps/views-%.sha
+	@echo "views: sfe_part $* corner from $(VIEW_STAGE)"
+	rm -f $@
+	mkdir -p $(PNR_DIR_part)/logs
+	CORNER=$* VIEW_STAGE=$(VIEW_STAGE) SDC_FILE=$(SDC_part) RESULTS_DIR=$(PNR_DIR_part) NUM_CORES=$(THREADS) \
+	  $(PNR) -exit -no_splash flow/sfe_part/views.tcl > $(PNR_DIR_part)/logs/views-$*.log 2>&1 \
+	  || { tail -30 $(PNR_DIR_part)/logs/views-$*.log; exit 1; }
+	test -s $@
+
+$(PNR_DIR_part)/sfe_part.lef: $(PNR_DIR_part)/sfe_part_slow.lib
+	test -s $@
+
+.PHONY: views
+views: $(PNR_DIR_part)/sfe_part.lef $(foreach corner,$(CORNERS),$(PNR_DIR_part)/sfe_part_$(corner).lib)
+
+# Checks of a placed level
+CHECK_DIR := build/ci
+
+$(CHECK_DIR)/placed-%.sha: FORCE $$(PNR_DIR_$$*)/place.odb
+	$(call stamp,$@,$(PNR_DIR_$*)/place.odb .ci/placed_checks.tcl $(SDC_$*),$(SLOW_LIBS) $(MACRO_LIBS_$*))
+
+$(CHECK_DIR)/placed-%.pass: $(CHECK_DIR)/placed-%.sha
+	@echo "placed check: $(TOP_$*)"
+	rm -f $@
+	CHECK_DB=$(PNR_DIR_$*)/place.odb CHECK_SDC=$(SDC_$*) CHECK_MACRO_LIBS="$(MACRO_LIBS_$*)" \
+	  $(PNR) -exit -no_splash .ci/placed_checks.tcl > $(CHECK_DIR)/placed-$*.log 2>&1 \
+	  || { grep 'placed check' $(CHECK_DIR)/placed-$*.log || tail -20 $(CHECK_DIR)/placed-$*.log; exit 1; }
+	grep 'placed check' $(CHECK_DIR)/placed-$*.log
+	touch $@
+
+$(CHECK_DIR)/floorplan-%.sha: FORCE $$(PNR_DIR_$$*)/place.odb $$(LAYOUT_EXTRA_$$*)
+	$(call stamp,$@,$(PNR_DIR_$*)/place.def $(LAYOUT_EXTRA_$*) checks/floorplan.tcl $(call layout_inputs,$*),)
+
+$(CHECK_DIR)/floorplan-%.pass: $(CHECK_DIR)/floorplan-%.sha
+	@echo "floorplan check: $(TOP_$*)"
+	rm -f $@
+	CHECK_LEVEL=$(TOP_$*) RESULTS_DIR=$(PNR_DIR_$*) PART_VIEWS=$(PNR_DIR_part) \
+	  $(PNR) -exit -no_splash checks/floorplan.tcl > $(CHECK_DIR)/floorplan-$*.log 2>&1 \
+	  || { grep -E '^(FAIL|PASS)' $(CHECK_DIR)/floorplan-$*.log || tail -20 $(CHECK_DIR)/floorplan-$*.log; exit 1; }
+	grep -E '^(FAIL|PASS)' $(CHECK_DIR)/floorplan-$*.log
+	touch $@
+
+.PHONY: placed-check-part placed-check-top floorplan-check-part floorplan-check-top
+placed-check-part: $(CHECK_DIR)/placed-part.pass
+placed-check-top: $(CHECK_DIR)/placed-top.pass
+floorplan-check-part: $(CHECK_DIR)/floorplan-part.pass
+floorplan-check-top: $(CHECK_DIR)/floorplan-top.pass
+
+# Equivalence of a placed netlist with the RTL
+# The scan outputs are taken off the reference and off a copy of the
+# netlist, and scan_en is held at 0, so the stitched chains are left out.
+$(CHECK_DIR)/equiv-place-%.sha: FORCE $$(PNR_DIR_$$*)/place.odb $(SYN_DIR)/%/net/synth.v
+	$(call stamp,$@,$(PNR_DIR_$*)/place.v $(FILES_$*) tools/equiv_$*_placed.yaml tools/tools.mk,$(SLOW_LIBS) $(MACRO_LIBS_$*) $(BLACKBOX_$*) $(RESETS_$*) $(CLOCKS_$*))
+
+$(CHECK_DIR)/equiv-place-%.pass: $(CHECK_DIR)/equiv-place-%.sha
+	@echo "equivalence: $(TOP_$*) placed netlist against the RTL"
+	rm -f $@
+	rm -rf $(CHECK_DIR)/equiv-place-$*
+	mkdir -p $(CHECK_DIR)/equiv-place-$*/net
+	$(call reference,$*,$(CHECK_DIR)/equiv-place-$*/ref,scan_out)
+	$(call drop_ports,$(PNR_DIR_$*)/place.v,$(CHECK_DIR)/equiv-place-$*/net/placed.v,scan_out)
+	cp -r $(SYN_DIR)/$*/net/stages $(CHECK_DIR)/equiv-place-$*/net/stages
+	$(call equiv,$(CHECK_DIR)/equiv-place-$*,tools/equiv_$*_placed.yaml,$*)
+	touch $@
+
+.PHONY: equiv-place-part
+equiv-place-part: $(CHECK_DIR)/equiv-place-part.pass
+
+# Sign-off command
+# Each run gets its own folder, which the command empties first; run one at
+# a time.
+SIGNOFF := signoff
+
+.PHONY: function-part function-top early-part early-top
+function-%:
+	$(SIGNOFF) run signoff/$(TOP_$*).toml -j $(THREADS) --only lock,design,bench --out $(CHECK_DIR)/function-$*
+
+early-part: $(PNR_DIR_part)/place.odb
+	$(SIGNOFF) run signoff/sfe_part.toml -j $(THREADS) --early $(PNR_DIR_part)/place.def --out $(CHECK_DIR)/early-part
+
+# CI builds no partition views, so the top's early run points part_views at
+# an empty folder: the partition then has its RTL's ports and no timing arcs,
+# and paths into it are not judged. Give PART_VIEWS to judge them.
+PART_VIEWS ?= $(CHECK_DIR)/no-views
+
+early-top: $(SYN_DIR)/top/net/synth.v
+	mkdir -p $(CHECK_DIR)/no-views
+	$(SIGNOFF) run signoff/sfe_top.toml -j $(THREADS) -D part_views=$(PART_VIEWS) --early $(SYN_DIR)/top/net/synth.v --out $(CHECK_DIR)/early-top
+
+# Continuous integration
+# Each step runs in turn and the first failure stops the run.
+CI_STEPS := tools-check function-part function-top layout-part placed-check-part equiv-place-part \
+  floorplan-check-part synth-top early-part early-top
+
+.PHONY: ci
+
+ci:
+	@for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "ci: FAIL at $$step"; exit 1; }; \
+	done
+	@echo "ci: PASS"
+
+# Sign-off of every level, then the project's own checks
+OWN_CHECKS := floorplan-check-part floorplan-check-top
+
+.PHONY: signoff
+signoff: layout-part views layout-top
+	$(SIGNOFF) run signoff/sfe_part.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/sfe_top.toml -j $(THREADS)
+	$(MAKE) --no-print-directory $(OWN_CHECKS)
+
+.PHONY: help
+help:
+	@echo "synthesis:    synth-part synth-top"
+	@echo "equivalence:  equiv-part equiv-top equiv-place-part"
+	@echo "layout:       layout-part views layout-top, or one stage: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES_$(level)),$(stage)-$(level)))"
+	@echo "checks:       placed-check-part floorplan-check-part floorplan-check-top"
+	@echo "sign-off:     function-part function-top early-part early-top signoff"
+	@echo "all of CI:    ci"
