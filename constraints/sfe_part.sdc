@@ -80,3 +80,10 @@ set_input_delay {*}$core_edge -max $port_budget $inputs
 set_input_delay {*}$core_edge -min 0 $inputs
 set_output_delay {*}$core_edge -max $port_budget [all_outputs]
 set_output_delay {*}$core_edge -min 0 [all_outputs]
+
+# The tester holds scan_mode for a whole test, and every sign-off mode holds
+# it by case analysis, so no path from it runs at speed. Keep the layout's
+# mode, which leaves it free, from timing it so.
+if {$mode eq "flow"} {
+  set_false_path -from [get_ports scan_mode]
+}

@@ -112,6 +112,13 @@ set_input_delay {*}$core_edge -min 0 $scan_inputs
 set_output_delay {*}$core_edge -max $scan_budget [get_ports scan_out]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out]
 
+# The tester holds scan_mode for a whole test, and every sign-off mode holds
+# it by case analysis, so no path from it runs at speed. Keep the layout's
+# mode, which leaves it free, from timing it so.
+if {$mode eq "flow"} {
+  set_false_path -from [get_ports scan_mode]
+}
+
 # TAP, west
 set tap_budget [expr {0.4 * $tck_period}]
 set_input_delay {*}$tap_edge -max $tap_budget [get_ports {tms tdi}]
