@@ -239,8 +239,11 @@ equiv-place-part: $(CHECK_DIR)/equiv-place-part.pass
 SIGNOFF := signoff
 
 .PHONY: function-part function-top early-part early-top
-function-%:
-	$(SIGNOFF) run signoff/$(TOP_$*).toml -j $(THREADS) --only lock,design,bench --out $(CHECK_DIR)/function-$*
+function-part:
+	$(SIGNOFF) run signoff/sfe_part.toml -j $(THREADS) --only lock,design,bench --out $(CHECK_DIR)/function-part
+
+function-top:
+	$(SIGNOFF) run signoff/sfe_top.toml -j $(THREADS) --only lock,design,bench --out $(CHECK_DIR)/function-top
 
 early-part: $(PNR_DIR_part)/place.odb
 	$(SIGNOFF) run signoff/sfe_part.toml -j $(THREADS) --early $(PNR_DIR_part)/place.def --out $(CHECK_DIR)/early-part
@@ -255,18 +258,25 @@ early-top: $(SYN_DIR)/top/net/synth.v
 	$(SIGNOFF) run signoff/sfe_top.toml -j $(THREADS) -D part_views=$(PART_VIEWS) --early $(SYN_DIR)/top/net/synth.v --out $(CHECK_DIR)/early-top
 
 # Continuous integration
-# Each step runs in turn and the first failure stops the run.
+# Every step runs, in turn, and the run fails if any step failed.
 CI_STEPS := tools-check function-part function-top layout-part placed-check-part equiv-place-part \
   floorplan-check-part synth-top early-part early-top
 
 .PHONY: ci
-
 ci:
-	@for step in $(CI_STEPS); do \
+	@failed=""; \
+	for step in $(CI_STEPS); do \
 	  echo "ci: $$step"; \
-	  $(MAKE) --no-print-directory $$step || { echo "ci: FAIL at $$step"; exit 1; }; \
-	done
-	@echo "ci: PASS"
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    echo "ci: $$step FAILED after $$(( $$(date +%s) - start )) s"; \
+	    failed="$$failed $$step"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci: FAIL:$$failed"; exit 1; fi; \
+	echo "ci: PASS"
 
 # Sign-off of every level, then the project's own checks
 OWN_CHECKS := floorplan-check-part floorplan-check-top
