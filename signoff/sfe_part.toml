@@ -13,6 +13,15 @@ gds = "build/pnr/part/final.gds"
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.v"]
 
+# the top's memories, which the partition's bench runs around it
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
 # port budgets, derived from the top's in constraints/sfe_part.sdc: the top
 # registers every partition port next to the edge, so each side of a port
 # path gets half the period

@@ -67,6 +67,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps in scan flops after the floorplan and stitches the chains, with a lockup latch into each partition, after the first placement; the RTL ties scan_out low"
 
+# the only latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch stands where each chain crosses from the top's clock tree into a partition's"
+
 # crossings
 [[crossing]]
 scheme = "other"
