@@ -183,13 +183,21 @@ views: $(PNR_DIR_part)/sfe_part.lef $(foreach corner,$(CORNERS),$(PNR_DIR_part)/
 # Checks of a placed level
 CHECK_DIR := build/ci
 
-$(CHECK_DIR)/placed-%.sha: FORCE $$(PNR_DIR_$$*)/place.odb
-	$(call stamp,$@,$(PNR_DIR_$*)/place.odb .ci/placed_checks.tcl $(SDC_$*),$(SLOW_LIBS) $(MACRO_LIBS_$*))
+# The inputs that the constraints bound without an input delay, and the
+# hardened blocks' slow views
+ASYNC_INPUTS_part :=
+ASYNC_INPUTS_top := rst_n trst_n
+BLOCK_LIBS_part :=
+BLOCK_LIBS_top := $(PNR_DIR_part)/sfe_part_slow.lib
+
+$(CHECK_DIR)/placed-%.sha: FORCE $$(PNR_DIR_$$*)/place.odb $$(BLOCK_LIBS_$$*)
+	$(call stamp,$@,$(PNR_DIR_$*)/place.odb $(BLOCK_LIBS_$*) .ci/placed_checks.tcl $(SDC_$*),$(SLOW_LIBS) $(MACRO_LIBS_$*) $(ASYNC_INPUTS_$*))
 
 $(CHECK_DIR)/placed-%.pass: $(CHECK_DIR)/placed-%.sha
 	@echo "placed check: $(TOP_$*)"
 	rm -f $@
-	CHECK_DB=$(PNR_DIR_$*)/place.odb CHECK_SDC=$(SDC_$*) CHECK_MACRO_LIBS="$(MACRO_LIBS_$*)" \
+	CHECK_DB=$(PNR_DIR_$*)/place.odb CHECK_SDC=$(SDC_$*) CHECK_MACRO_LIBS="$(MACRO_LIBS_$*) $(BLOCK_LIBS_$*)" \
+	  CHECK_ASYNC_INPUTS="$(ASYNC_INPUTS_$*)" \
 	  $(PNR) -exit -no_splash .ci/placed_checks.tcl > $(CHECK_DIR)/placed-$*.log 2>&1 \
 	  || { grep 'placed check' $(CHECK_DIR)/placed-$*.log || tail -20 $(CHECK_DIR)/placed-$*.log; exit 1; }
 	grep 'placed check' $(CHECK_DIR)/placed-$*.log

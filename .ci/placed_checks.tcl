@@ -1,7 +1,9 @@
 # Checks on a placed level
 
 # Run from the project's root with the router, after global placement:
-# CHECK_DB (the placed database), CHECK_SDC and CHECK_MACRO_LIBS.
+# CHECK_DB (the placed database), CHECK_SDC, CHECK_MACRO_LIBS (the Liberty
+# of every macro and block) and CHECK_ASYNC_INPUTS (the inputs that the
+# constraints bound without an input delay).
 source [file join [file dirname [info script]] .. flow common platform.tcl]
 
 set failures 0
@@ -50,13 +52,27 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 }
 
 # Find unconstrained endpoints
+# Only the asynchronous inputs may go without an input delay.
 with_output_to_variable setup_text {
-  check_setup -verbose
+  check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks
 }
 if {[string trim $setup_text] ne ""} {
   fail "timing setup:\n$setup_text"
 } else {
   puts "placed check: timing setup clean"
+}
+set async_inputs [split [flow_env CHECK_ASYNC_INPUTS none]]
+with_output_to_variable input_text {
+  check_setup -verbose -no_input_delay
+}
+foreach line [split $input_text "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning:*" $name]} {
+    continue
+  }
+  if {$name ni $async_inputs} {
+    fail "input $name has no input delay"
+  }
 }
 
 # Check every macro
