@@ -180,6 +180,14 @@ $(PNR_DIR_part)/sfe_part.lef: $(PNR_DIR_part)/sfe_part_slow.lib
 .PHONY: views
 views: $(PNR_DIR_part)/sfe_part.lef $(foreach corner,$(CORNERS),$(PNR_DIR_part)/sfe_part_$(corner).lib)
 
+# Bump feed points
+# The top's grid stage writes the feed points under each bump, and this
+# writes them into the top's sign-off configuration, which is committed.
+# Run it again whenever the die or the bump grid moves.
+.PHONY: power-sources
+power-sources: $(PNR_DIR_top)/pdn.odb
+	python3 signoff/power_sources.py $(PNR_DIR_top)/power_sources.tsv signoff/sfe_top.toml
+
 # Checks of a placed level
 CHECK_DIR := build/ci
 

@@ -104,3 +104,223 @@ reason = "BIST done and busy, taken into tck by the TAP's synchronizers"
 scheme = "qualified"
 from = ["u_mbist.pass", "u_mbist.fail_map"]
 reason = "pass and the failing-macro map are loaded only as done rises and are captured in tck only while the synchronized done is high"
+
+# power sources: written by signoff/power_sources.py from the top's power grid
+[power]
+sources.VDD = [
+  ["M9", 22.08, 5.155],
+  ["M9", 22.08, 9.155],
+  ["M9", 22.08, 13.155],
+  ["M9", 22.08, 17.155],
+  ["M9", 14.08, 5.155],
+  ["M9", 14.08, 9.155],
+  ["M9", 14.08, 13.155],
+  ["M9", 14.08, 17.155],
+  ["M9", 126.08, 5.155],
+  ["M9", 126.08, 9.155],
+  ["M9", 126.08, 13.155],
+  ["M9", 126.08, 17.155],
+  ["M9", 118.08, 5.155],
+  ["M9", 118.08, 9.155],
+  ["M9", 118.08, 13.155],
+  ["M9", 118.08, 17.155],
+  ["M9", 222.08, 5.155],
+  ["M9", 222.08, 9.155],
+  ["M9", 222.08, 13.155],
+  ["M9", 222.08, 17.155],
+  ["M9", 214.08, 5.155],
+  ["M9", 214.08, 9.155],
+  ["M9", 214.08, 13.155],
+  ["M9", 214.08, 17.155],
+  ["M9", 326.08, 5.155],
+  ["M9", 326.08, 9.155],
+  ["M9", 326.08, 13.155],
+  ["M9", 326.08, 17.155],
+  ["M9", 318.08, 5.155],
+  ["M9", 318.08, 9.155],
+  ["M9", 318.08, 13.155],
+  ["M9", 318.08, 17.155],
+  ["M9", 422.08, 5.155],
+  ["M9", 422.08, 9.155],
+  ["M9", 422.08, 13.155],
+  ["M9", 422.08, 17.155],
+  ["M9", 414.08, 5.155],
+  ["M9", 414.08, 9.155],
+  ["M9", 414.08, 13.155],
+  ["M9", 414.08, 17.155],
+  ["M9", 70.08, 55.155],
+  ["M9", 70.08, 59.155],
+  ["M9", 70.08, 63.155],
+  ["M9", 70.08, 67.155],
+  ["M9", 174.08, 55.155],
+  ["M9", 174.08, 59.155],
+  ["M9", 174.08, 63.155],
+  ["M9", 174.08, 67.155],
+  ["M9", 166.08, 55.155],
+  ["M9", 166.08, 59.155],
+  ["M9", 166.08, 63.155],
+  ["M9", 166.08, 67.155],
+  ["M9", 270.08, 55.155],
+  ["M9", 270.08, 59.155],
+  ["M9", 270.08, 63.155],
+  ["M9", 270.08, 67.155],
+  ["M9", 374.08, 55.155],
+  ["M9", 374.08, 59.155],
+  ["M9", 374.08, 63.155],
+  ["M9", 374.08, 67.155],
+  ["M9", 366.08, 55.155],
+  ["M9", 366.08, 59.155],
+  ["M9", 366.08, 63.155],
+  ["M9", 366.08, 67.155],
+  ["M9", 470.08, 55.155],
+  ["M9", 470.08, 59.155],
+  ["M9", 470.08, 63.155],
+  ["M9", 470.08, 67.155],
+  ["M9", 22.08, 105.155],
+  ["M9", 22.08, 109.155],
+  ["M9", 22.08, 113.155],
+  ["M9", 22.08, 117.155],
+  ["M9", 14.08, 105.155],
+  ["M9", 14.08, 109.155],
+  ["M9", 14.08, 113.155],
+  ["M9", 14.08, 117.155],
+  ["M9", 126.08, 105.155],
+  ["M9", 126.08, 109.155],
+  ["M9", 126.08, 113.155],
+  ["M9", 126.08, 117.155],
+  ["M9", 118.08, 105.155],
+  ["M9", 118.08, 109.155],
+  ["M9", 118.08, 113.155],
+  ["M9", 118.08, 117.155],
+  ["M9", 222.08, 105.155],
+  ["M9", 222.08, 109.155],
+  ["M9", 222.08, 113.155],
+  ["M9", 222.08, 117.155],
+  ["M9", 214.08, 105.155],
+  ["M9", 214.08, 109.155],
+  ["M9", 214.08, 113.155],
+  ["M9", 214.08, 117.155],
+  ["M9", 326.08, 105.155],
+  ["M9", 326.08, 109.155],
+  ["M9", 326.08, 113.155],
+  ["M9", 326.08, 117.155],
+  ["M9", 318.08, 105.155],
+  ["M9", 318.08, 109.155],
+  ["M9", 318.08, 113.155],
+  ["M9", 318.08, 117.155],
+  ["M9", 422.08, 105.155],
+  ["M9", 422.08, 109.155],
+  ["M9", 422.08, 113.155],
+  ["M9", 422.08, 117.155],
+  ["M9", 414.08, 105.155],
+  ["M9", 414.08, 109.155],
+  ["M9", 414.08, 113.155],
+  ["M9", 414.08, 117.155],
+]
+sources.VSS = [
+  ["M9", 74.08, 5.155],
+  ["M9", 74.08, 9.155],
+  ["M9", 74.08, 13.155],
+  ["M9", 74.08, 17.155],
+  ["M9", 66.08, 5.155],
+  ["M9", 66.08, 9.155],
+  ["M9", 66.08, 13.155],
+  ["M9", 66.08, 17.155],
+  ["M9", 170.08, 5.155],
+  ["M9", 170.08, 9.155],
+  ["M9", 170.08, 13.155],
+  ["M9", 170.08, 17.155],
+  ["M9", 274.08, 5.155],
+  ["M9", 274.08, 9.155],
+  ["M9", 274.08, 13.155],
+  ["M9", 274.08, 17.155],
+  ["M9", 266.08, 5.155],
+  ["M9", 266.08, 9.155],
+  ["M9", 266.08, 13.155],
+  ["M9", 266.08, 17.155],
+  ["M9", 370.08, 5.155],
+  ["M9", 370.08, 9.155],
+  ["M9", 370.08, 13.155],
+  ["M9", 370.08, 17.155],
+  ["M9", 474.08, 5.155],
+  ["M9", 474.08, 9.155],
+  ["M9", 474.08, 13.155],
+  ["M9", 474.08, 17.155],
+  ["M9", 466.08, 5.155],
+  ["M9", 466.08, 9.155],
+  ["M9", 466.08, 13.155],
+  ["M9", 466.08, 17.155],
+  ["M9", 26.08, 55.155],
+  ["M9", 26.08, 59.155],
+  ["M9", 26.08, 63.155],
+  ["M9", 26.08, 67.155],
+  ["M9", 18.08, 55.155],
+  ["M9", 18.08, 59.155],
+  ["M9", 18.08, 63.155],
+  ["M9", 18.08, 67.155],
+  ["M9", 122.08, 55.155],
+  ["M9", 122.08, 59.155],
+  ["M9", 122.08, 63.155],
+  ["M9", 122.08, 67.155],
+  ["M9", 114.08, 55.155],
+  ["M9", 114.08, 59.155],
+  ["M9", 114.08, 63.155],
+  ["M9", 114.08, 67.155],
+  ["M9", 226.08, 55.155],
+  ["M9", 226.08, 59.155],
+  ["M9", 226.08, 63.155],
+  ["M9", 226.08, 67.155],
+  ["M9", 218.08, 55.155],
+  ["M9", 218.08, 59.155],
+  ["M9", 218.08, 63.155],
+  ["M9", 218.08, 67.155],
+  ["M9", 322.08, 55.155],
+  ["M9", 322.08, 59.155],
+  ["M9", 322.08, 63.155],
+  ["M9", 322.08, 67.155],
+  ["M9", 314.08, 55.155],
+  ["M9", 314.08, 59.155],
+  ["M9", 314.08, 63.155],
+  ["M9", 314.08, 67.155],
+  ["M9", 426.08, 55.155],
+  ["M9", 426.08, 59.155],
+  ["M9", 426.08, 63.155],
+  ["M9", 426.08, 67.155],
+  ["M9", 418.08, 55.155],
+  ["M9", 418.08, 59.155],
+  ["M9", 418.08, 63.155],
+  ["M9", 418.08, 67.155],
+  ["M9", 74.08, 105.155],
+  ["M9", 74.08, 109.155],
+  ["M9", 74.08, 113.155],
+  ["M9", 74.08, 117.155],
+  ["M9", 66.08, 105.155],
+  ["M9", 66.08, 109.155],
+  ["M9", 66.08, 113.155],
+  ["M9", 66.08, 117.155],
+  ["M9", 170.08, 105.155],
+  ["M9", 170.08, 109.155],
+  ["M9", 170.08, 113.155],
+  ["M9", 170.08, 117.155],
+  ["M9", 274.08, 105.155],
+  ["M9", 274.08, 109.155],
+  ["M9", 274.08, 113.155],
+  ["M9", 274.08, 117.155],
+  ["M9", 266.08, 105.155],
+  ["M9", 266.08, 109.155],
+  ["M9", 266.08, 113.155],
+  ["M9", 266.08, 117.155],
+  ["M9", 370.08, 105.155],
+  ["M9", 370.08, 109.155],
+  ["M9", 370.08, 113.155],
+  ["M9", 370.08, 117.155],
+  ["M9", 474.08, 105.155],
+  ["M9", 474.08, 109.155],
+  ["M9", 474.08, 113.155],
+  ["M9", 474.08, 117.155],
+  ["M9", 466.08, 105.155],
+  ["M9", 466.08, 109.155],
+  ["M9", 466.08, 113.155],
+  ["M9", 466.08, 117.155],
+]
+# end of power sources
