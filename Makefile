@@ -254,12 +254,14 @@ equiv-place-part: $(CHECK_DIR)/equiv-place-part.pass
 # a time.
 SIGNOFF := signoff
 
-.PHONY: function-part function-top early-part early-top
+.PHONY: function-part function-top early early-part early-top
 function-part:
 	$(SIGNOFF) run signoff/sfe_part.toml -j $(THREADS) --only lock,design,bench --out $(CHECK_DIR)/function-part
 
 function-top:
 	$(SIGNOFF) run signoff/sfe_top.toml -j $(THREADS) --only lock,design,bench --out $(CHECK_DIR)/function-top
+
+early: early-part early-top
 
 early-part: $(PNR_DIR_part)/place.odb
 	$(SIGNOFF) run signoff/sfe_part.toml -j $(THREADS) --early $(PNR_DIR_part)/place.def --out $(CHECK_DIR)/early-part
@@ -308,6 +310,7 @@ help:
 	@echo "synthesis:    synth-part synth-top"
 	@echo "equivalence:  equiv-part equiv-top equiv-place-part"
 	@echo "layout:       layout-part views layout-top, or one stage: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES_$(level)),$(stage)-$(level)))"
-	@echo "checks:       placed-check-part floorplan-check-part floorplan-check-top"
-	@echo "sign-off:     function-part function-top early-part early-top signoff"
+	@echo "checks:       placed-check-part placed-check-top floorplan-check-part floorplan-check-top"
+	@echo "sign-off:     function-part function-top early (early-part early-top) signoff"
+	@echo "bump points:  power-sources"
 	@echo "all of CI:    ci"
