@@ -136,7 +136,7 @@ $(PNR_DIR_$(1))/$(2).odb: $(PNR_DIR_$(1))/stamps/$(2).sha
 	rm -f $$@ $(PNR_DIR_$(1))/$(2).def
 	mkdir -p $(PNR_DIR_$(1))/logs
 	NETLIST=$(SYN_DIR)/$(1)/net/synth.v SDC_FILE=$(SDC_$(1)) RESULTS_DIR=$(PNR_DIR_$(1)) NUM_CORES=$(THREADS) \
-	  $(PNR) -exit -no_splash flow/$(TOP_$(1))/$(2).tcl > $(PNR_DIR_$(1))/logs/$(2).log 2>&1 \
+	  PART_VIEWS=$(PNR_DIR_part) $(PNR) -exit -no_splash flow/$(TOP_$(1))/$(2).tcl > $(PNR_DIR_$(1))/logs/$(2).log 2>&1 \
 	  || { tail -30 $(PNR_DIR_$(1))/logs/$(2).log; exit 1; }
 	test -s $$@
 
@@ -268,12 +268,13 @@ early-part: $(PNR_DIR_part)/place.odb
 
 # CI builds no partition views, so the top's early run points part_views at
 # an empty folder: the partition then has its RTL's ports and no timing arcs,
-# and paths into it are not judged. Give PART_VIEWS to judge them.
-PART_VIEWS ?= $(CHECK_DIR)/no-views
+# and paths into it are not judged. Give EARLY_PART_VIEWS=build/sfe_part,
+# once the views of every corner are built, to judge them.
+EARLY_PART_VIEWS ?= $(CHECK_DIR)/no-views
 
 early-top: $(SYN_DIR)/top/net/synth.v
 	mkdir -p $(CHECK_DIR)/no-views
-	$(SIGNOFF) run signoff/sfe_top.toml -j $(THREADS) -D part_views=$(PART_VIEWS) --early $(SYN_DIR)/top/net/synth.v --out $(CHECK_DIR)/early-top
+	$(SIGNOFF) run signoff/sfe_top.toml -j $(THREADS) -D part_views=$(EARLY_PART_VIEWS) --early $(SYN_DIR)/top/net/synth.v --out $(CHECK_DIR)/early-top
 
 # Continuous integration
 # Every step runs, in turn, and the run fails if any step failed.
