@@ -315,3 +315,5 @@ help:
 	@echo "sign-off:     function-part function-top early (early-part early-top) signoff"
 	@echo "bump points:  power-sources"
 	@echo "all of CI:    ci"
+
+include checks/checks.mk

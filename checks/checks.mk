@@ -1,0 +1,60 @@
+# Project's own checks
+
+# These cover what the sign-off command does not measure. Each judges the
+# newest layout of each level as it stands, builds nothing, and fails where
+# a level has no layout yet.
+
+# Newest layout stage of a level that has saved its netlist, else its last
+# stage, whose missing files then fail the check
+newest_stage = $(or $(lastword $(foreach stage,$(STAGES_$(1)) final,$(if $(wildcard $(PNR_DIR_$(1))/$(stage).v),$(stage)))),$(lastword $(STAGES_$(1))))
+newest_netlist = $(PNR_DIR_$(1))/$(call newest_stage,$(1)).v
+
+# The sign-off runs' own folders, whose extracted parasitics the timing
+# checks take where they are newer than the layout
+SIGNOFF_OUT_part := build/signoff/sfe_part
+SIGNOFF_OUT_top := build/signoff/sfe_top
+
+# Settings of the checks that read the layout
+check_settings = ROUTER="$(PNR)" \
+  LAYOUT_DIR_PART=$(PNR_DIR_part) LAYOUT_DIR_TOP=$(PNR_DIR_top) \
+  STAGE_PART=$(call newest_stage,part) STAGE_TOP=$(call newest_stage,top) \
+  SIGNOFF_DIR_PART=$(SIGNOFF_OUT_part) SIGNOFF_DIR_TOP=$(SIGNOFF_OUT_top)
+
+.PHONY: check-scan check-xprop check-flat check-targets own-checks
+
+# Scan shift through every chain of each level's newest netlist
+check-scan:
+	@status=0; \
+	tests/scan/run.sh part $(PNR_DIR_part)/scan_chains.tsv $(call newest_netlist,part) || status=1; \
+	tests/scan/run.sh top $(PNR_DIR_top)/scan_chains.tsv $(call newest_netlist,top) $(call newest_netlist,part) || status=1; \
+	exit $$status
+
+# Four-state reset of the RTL and of the newest netlists
+# Before a level has a layout, its synthesized netlist stands in.
+xprop_netlist = $(if $(wildcard $(call newest_netlist,$(1))),$(call newest_netlist,$(1)),$(SYN_DIR)/$(1)/net/synth.v)
+
+check-xprop:
+	@status=0; \
+	tests/xprop/run.sh rtl || status=1; \
+	tests/xprop/run.sh netlist $(call xprop_netlist,top) $(call xprop_netlist,part) || status=1; \
+	exit $$status
+
+# Flat timing of both levels in every mode at both corners
+check-flat:
+	@$(check_settings) FLAT_JOBS=4 checks/flat_timing.sh
+
+# Floorplan, scan, SLVT, hold buffer and clock pin slew targets
+check-targets:
+	@$(check_settings) checks/targets.sh
+
+# Every check, each run even where one before it fails
+OWN_CHECK_TARGETS := check-scan check-xprop check-flat check-targets
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECK_TARGETS); do \
+	  echo "own-checks: $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL at$$failed"; exit 1; fi; \
+	echo "own-checks: PASS"
