@@ -215,7 +215,15 @@ module sfe_align
 
   assign granted = enable && (requests != '0);
   assign grant = granted ? (PARTS'(1) << chosen) : '0;
-  assign record_pop = grant & word_last;
+  // Retire a page's record a cycle after its last word, off the arbiter's
+  // path. The partition's next word can't be in its edge register earlier.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_pop <= '0;
+    end else begin
+      record_pop <= grant & word_last;
+    end
+  end
 
   logic [WORD_BITS-1:0] chosen_data;
   logic [2:0]           chosen_index;

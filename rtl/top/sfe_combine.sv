@@ -21,6 +21,7 @@ module sfe_combine
 
   // banks
   input  logic [1:0][GROUP_BITS-1:0]          bank_first,
+  input  logic [1:0][GROUP_BITS-1:INDEX_BITS] bank_high_next,
   input  logic [1:0][3:0][COLUMNS-1:0]        bank_term_mask,
   input  logic [1:0][3:0]                     bank_term_en,
   output logic                                batch_done,
@@ -109,7 +110,7 @@ module sfe_combine
         START: begin
           state <= EMIT;
           group[INDEX_BITS-1:0] <= low[INDEX_BITS-1:0];
-          group[GROUP_BITS-1:INDEX_BITS] <= bank_first[bank][GROUP_BITS-1:INDEX_BITS] + (GROUP_BITS-INDEX_BITS)'(low[INDEX_BITS]);
+          group[GROUP_BITS-1:INDEX_BITS] <= low[INDEX_BITS] ? bank_high_next[bank] : bank_first[bank][GROUP_BITS-1:INDEX_BITS];
         end
         EMIT: begin
           if (issue) begin

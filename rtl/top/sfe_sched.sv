@@ -41,6 +41,7 @@ module sfe_sched
   output logic [SLOT_BITS-1:0]                head_slot,
   output logic                                head_bank,
   output logic [INDEX_BITS:0]                 head_low,
+  output logic [1:0][GROUP_BITS-1:INDEX_BITS] bank_high_next,
   output logic                                head_last,
   input  logic                                retire,
 
@@ -102,24 +103,50 @@ module sfe_sched
   logic [COLUMNS-1:0][COLUMNS-1:0]    precedes;
   logic [7:0]                         order;
 
-  // The step is taken from the average a cycle before it is added, so two
-  // pages of one column in consecutive cycles both step from the same value.
+  // The update is split over three cycles, with one adder in each. When two
+  // pages of one column end within three cycles, the later update starts
+  // from the value before the earlier one and the earlier one is lost,
+  // which an average of this kind can afford.
+  logic                     count_valid;
+  logic [1:0]               count_column;
+  logic [MATCH_BITS-1:0]    count_value;
+  logic                     prior_valid;
+  logic [1:0]               prior_column;
+  logic [MATCH_BITS-1:0]    prior_count;
+  logic [MATCH_BITS+2:0]    prior;
   logic                     step_valid;
   logic [1:0]               step_column;
+  logic [MATCH_BITS+2:0]    step_prior;
   logic [MATCH_BITS+2:0]    step;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      count_valid <= 1'b0;
+      count_column <= 2'd0;
+      count_value <= '0;
+      prior_valid <= 1'b0;
+      prior_column <= 2'd0;
+      prior_count <= '0;
+      prior <= '0;
       step_valid <= 1'b0;
       step_column <= 2'd0;
+      step_prior <= '0;
       step <= '0;
       average <= '0;
     end else begin
-      step_valid <= rate_valid;
-      step_column <= rate_column;
-      step <= (MATCH_BITS+3)'(rate_count) - (average[rate_column] >> 3);
+      count_valid <= rate_valid;
+      count_column <= rate_column;
+      count_value <= rate_count;
+      prior_valid <= count_valid;
+      prior_column <= count_column;
+      prior_count <= count_value;
+      prior <= average[count_column];
+      step_valid <= prior_valid;
+      step_column <= prior_column;
+      step_prior <= prior;
+      step <= (MATCH_BITS+3)'(prior_count) - (prior >> 3);
       if (step_valid) begin
-        average[step_column] <= average[step_column] + step;
+        average[step_column] <= step_prior + step;
       end
     end
   end
@@ -180,6 +207,8 @@ module sfe_sched
   // their carry, and each bank keeps its high bits plus one.
   logic [1:0][GROUP_BITS-1:INDEX_BITS] high_next;
   logic [1:0][COLUMNS-1:0][5:0]        beats_table;
+
+  assign bank_high_next = high_next;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
@@ -331,8 +360,9 @@ module sfe_sched
   // ---------------------------------------------------------------------
   // Short-circuit loop, cycle 3: choose the request of this cycle
 
-  logic                queue_count;
+  logic [2:0]          queue_count;
   logic                space;
+  logic                space_first;
   logic                loop_wants;
   logic                loop_ends;
   logic                loop_push;
@@ -341,7 +371,12 @@ module sfe_sched
   logic [TAG_BITS-1:0] push_tag;
   request_t            push_request;
 
-  assign space = enable && !queue_count;
+  // The queue holds the next-column requests of four partitions that end
+  // together, so that none waits for the prepared path. A first-column
+  // request goes only into an empty queue, so that at most one of them
+  // stands ahead of a next-column request.
+  assign space = enable && (queue_count != 3'd4);
+  assign space_first = enable && (queue_count == 3'd0);
   assign loop_wants = outcome_valid && outcome_alive && loop_request.has_next;
   assign loop_ends = outcome_valid && !(outcome_alive && loop_request.has_next);
 
@@ -355,7 +390,7 @@ module sfe_sched
     end else if (loop_wants && (entry_want_next == '0)) begin
       loop_push = space;
     end else if (queued_valid && !loop_wants && (entry_want_next == '0)) begin
-      queued_push = space;
+      queued_push = space_first;
     end
   end
 
@@ -480,7 +515,7 @@ module sfe_sched
 
   sfe_out_queue #(
     .WIDTH(32),
-    .DEPTH(1),
+    .DEPTH(4),
     .BYPASS(1'b1)
   ) u_fetch_queue (
     .clk(clk),

@@ -327,6 +327,7 @@ module sfe_top
   logic [INDEX_BITS:0]   head_low;
   logic                  head_last;
   logic                  retire;
+  logic [1:0][GROUP_BITS-1:INDEX_BITS] bank_high_next;
 
   sfe_sched u_sched (
     .clk(clk),
@@ -359,6 +360,7 @@ module sfe_top
     .head_low(head_low),
     .head_last(head_last),
     .retire(retire),
+    .bank_high_next(bank_high_next),
     .record_push(record_push),
     .record_dest(record_dest),
     .record_tag(record_tag),
@@ -641,6 +643,7 @@ module sfe_top
     .head_last(head_last),
     .retire(retire),
     .bank_first(bank_first),
+    .bank_high_next(bank_high_next),
     .bank_term_mask(bank_term_mask),
     .bank_term_en(bank_term_en),
     .batch_done(batch_done),

@@ -134,24 +134,32 @@ runs=(
   "tb_top|4|mixed_lanes4|pass|+test=mixed +seed=3 +stalls"
   "tb_top|default|batches|pass|+test=batches +seed=4 +stalls"
   "tb_top|default|short_circuit|pass|+test=short_circuit +seed=6 +stalls"
+  "tb_top|default|contention|pass|+test=contention +sync_last"
+  "tb_top|default|contention_stalls|pass|+test=contention +sync_last +stalls +seed=7"
   "tb_top|default|full_slots|pass|+test=full_slots +seed=5"
   "tb_top|default|bist|pass|+test=bist"
   "tb_top|default|bist_align_fault|pass|+test=bist +fault_macro=u_align.g_memory[2] +fault_word=9 +fault_bit=5 +fault_value=1 +expect_map=1000"
   "tb_top|default|bist_summary_fault|pass|+test=bist +fault_macro=u_zone.g_memory[1] +fault_word=200 +fault_bit=100 +fault_value=0 +expect_map=0200"
   "tb_top|default|bist_missed_fault|fail|+test=bist +fault_macro=u_align.g_memory[0] +fault_word=3 +fault_bit=1 +fault_value=1"
   "tb_top|default|bad_bitmap|fail|+test=mixed +seed=1 +corrupt_reference"
+  "tb_top|default|tight_loop|fail|+test=contention +sync_last +loop_limit=6"
 )
 
-# judge one log against its expected outcome
+# Judge one log against its expected outcome. A failed assertion or an
+# error message fails a run as BENCH FAIL does.
 judge() {
   local log=$1
   local outcome=$2
   local label=$3
   local last
+  local failed=no
   last=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)
-  if [ "$outcome" = pass ] && [ "$last" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' "$log"; then
+  if grep -qE '^BENCH FAIL|Assertion failed|%Error|^Error' "$log" || [ "$last" != "BENCH PASS" ]; then
+    failed=yes
+  fi
+  if [ "$outcome" = pass ] && [ "$failed" = no ]; then
     pass "$label"
-  elif [ "$outcome" = fail ] && [[ "$last" == "BENCH FAIL"* ]]; then
+  elif [ "$outcome" = fail ] && [ "$failed" = yes ] && grep -qE '^BENCH FAIL|Assertion failed|%Error|^Error' "$log"; then
     pass "$label (fails as it must)"
   else
     fail "$label (see $log)"
@@ -198,6 +206,8 @@ four_state_runs=(
   "tb_top|default|mixed_stalls|pass|+test=mixed +seed=2 +stalls"
   "tb_top|default|workload|pass|+test=workload"
   "tb_top|default|short_circuit|pass|+test=short_circuit +seed=6 +stalls"
+  "tb_top|default|contention|pass|+test=contention +sync_last"
+  "tb_top|default|contention_stalls|pass|+test=contention +sync_last +stalls +seed=7"
   "tb_top|default|bist|pass|+test=bist"
 )
 if [ -z "${FOUR_STATE_SIM:-}" ]; then

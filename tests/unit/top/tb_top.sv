@@ -691,6 +691,7 @@ module tb_top;
 
   int loop_max = 0;
   int loops = 0;
+  int loop_limit = 7;
 
   for (genvar p = 0; p < PARTS; p++) begin : g_loop
     bit     pending = 0;
@@ -731,7 +732,7 @@ module tb_top;
           if (ended) begin
             int elapsed;
             elapsed = int'(cycle - start) - excused;
-            assert (elapsed <= 7) else begin
+            assert (elapsed <= loop_limit) else begin
               errors++;
               $error("loop of group %0d took %0d cycles", group, elapsed);
             end
@@ -815,6 +816,7 @@ module tb_top;
     int count;
     if ($value$plusargs("test=%s", test)) begin end
     if ($value$plusargs("seed=%d", seed)) begin end
+    if ($value$plusargs("loop_limit=%d", loop_limit)) begin end
     stalls = $test$plusargs("stalls");
     short_run = $test$plusargs("short");
     corrupt_reference = $test$plusargs("corrupt_reference");
@@ -854,6 +856,11 @@ module tb_top;
           add_batch(batch % 2, first, count, 0);
           first = next_first(first, count) & 24'hFFFFFF;
         end
+      end
+      "contention": begin
+        // with +sync_last the partitions end their pages together
+        add_batch(0, 300, 24, 1);
+        queue_batch(0);
       end
       "short_circuit": begin
         // every column matches one window of rows, so that most groups
@@ -948,6 +955,9 @@ module tb_top;
         $display("FIGURE page_interval_cycles %0.2f", interval);
         check(interval <= 32.0, $sformatf("page interval %0.2f cycles, over 32", interval));
       end
+    end
+    if (test == "contention") begin
+      check(loop_max >= 6, $sformatf("longest loop %0d cycles, so the partitions never ended together", loop_max));
     end
     if (test == "short_circuit") begin
       check(empty_groups >= 10, $sformatf("only %0d groups stopped early", empty_groups));

@@ -91,6 +91,19 @@ module sfe_part
   logic [1:0]          ready_queue;
   logic [1:0]          ready_count;
 
+  // With +sync_last, last words wait for the next multiple of 256 cycles, so
+  // that the partitions present them together.
+  bit          sync_last;
+  logic [7:0]  phase;
+
+  initial begin
+    sync_last = $test$plusargs("sync_last");
+  end
+
+  always_ff @(posedge clk) begin
+    phase <= reset_n ? phase + 8'd1 : 8'd0;
+  end
+
   // scanner
   logic        scanning;
   logic        scan_buffer;
@@ -213,7 +226,7 @@ module sfe_part
         end
       end else if (scan_timer != 8'd0) begin
         scan_timer <= scan_timer - 8'd1;
-      end else if (output_free) begin
+      end else if (output_free && !(sync_last && (scan_word == 3'd7) && (phase != 8'd255))) begin
         sel_valid <= 1'b1;
         sel_data <= evaluate(buffer_data[scan_buffer], buffer_predicate[scan_buffer], int'(scan_word));
         sel_index <= scan_word;
