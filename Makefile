@@ -297,14 +297,12 @@ ci:
 	if [ -n "$$failed" ]; then echo "ci: FAIL:$$failed"; exit 1; fi; \
 	echo "ci: PASS"
 
-# Sign-off of every level, then the project's own checks
-OWN_CHECKS := floorplan-check-part floorplan-check-top
-
+# Sign-off of every level, then the project's own checks (checks/checks.mk)
 .PHONY: signoff
 signoff: layout-part views layout-top
 	$(SIGNOFF) run signoff/sfe_part.toml -j $(THREADS)
 	$(SIGNOFF) run signoff/sfe_top.toml -j $(THREADS)
-	$(MAKE) --no-print-directory $(OWN_CHECKS)
+	$(MAKE) --no-print-directory own-checks
 
 .PHONY: help
 help:
