@@ -63,11 +63,14 @@
       "+test=resets",
       "+test=crossing",
       "+test=bist",
-      "+test=random +seed=1"
-    ]
+      "+test=bist_fault +fault_macro=u_zone.g_memory[1] +fault_word=37 +fault_bit=100 +fault_value=0",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
-  "model": null,
+  "model": "tb/sfe_ref_pkg.sv",
   "macros": [
     "fakeram7_64x256"
   ],
