@@ -5,8 +5,8 @@ design = "designs/sfe_part.json"
 
 [files]
 synth = "build/syn/part/net/synth.v"
-def = "build/pnr/part/final.def"
-gds = "build/pnr/part/final.gds"
+def = "build/sfe_part/final.def"
+gds = "build/sfe_part/final.gds"
 
 # page buffers, with the project's own model
 [[macro]]
