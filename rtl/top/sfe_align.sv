@@ -400,63 +400,65 @@ module sfe_align
   end
 
   // ---------------------------------------------------------------------
-  // Cycles 2 and 3: match count of each page
+  // Cycles 2 to 4: match count of each page
 
   logic                       count_valid;
   logic [1:0]                 count_part;
   logic                       count_first;
   logic                       count_last;
   logic [1:0]                 count_column;
-  logic [6:0]                 word_count;
+  logic [6:0]                 count_word;
   logic [PARTS-1:0][MATCH_BITS-1:0] page_count;
   logic [MATCH_BITS-1:0]      running;
 
-  // add the bits in a tree of pairs
-  logic [31:0][1:0] pairs;
-  logic [15:0][2:0] quads;
-  logic [7:0][3:0]  octets;
-  logic [3:0][4:0]  sixteens;
-  logic [1:0][5:0]  halves;
+  // count each byte of the word, then add the bytes a cycle later
+  logic [7:0][3:0] byte_count;
+  logic            tally_valid;
+  logic [1:0]      tally_part;
+  logic            tally_first;
+  logic            tally_last;
+  logic [1:0]      tally_column;
+  logic [7:0][3:0] tally_bytes;
 
   always_comb begin
-    for (int n = 0; n < 32; n++) begin
-      pairs[n] = 2'(stage_data[2*n]) + 2'(stage_data[2*n+1]);
-    end
-    for (int n = 0; n < 16; n++) begin
-      quads[n] = 3'(pairs[2*n]) + 3'(pairs[2*n+1]);
-    end
     for (int n = 0; n < 8; n++) begin
-      octets[n] = 4'(quads[2*n]) + 4'(quads[2*n+1]);
+      byte_count[n] = '0;
+      for (int b = 0; b < 8; b++) begin
+        byte_count[n] = byte_count[n] + 4'(stage_data[8*n + b]);
+      end
     end
-    for (int n = 0; n < 4; n++) begin
-      sixteens[n] = 5'(octets[2*n]) + 5'(octets[2*n+1]);
-    end
-    for (int n = 0; n < 2; n++) begin
-      halves[n] = 6'(sixteens[2*n]) + 6'(sixteens[2*n+1]);
-    end
-    word_count = 7'(halves[0]) + 7'(halves[1]);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      tally_valid <= 1'b0;
+      tally_part <= 2'd0;
+      tally_first <= 1'b0;
+      tally_last <= 1'b0;
+      tally_column <= 2'd0;
       count_valid <= 1'b0;
       count_part <= 2'd0;
       count_first <= 1'b0;
       count_last <= 1'b0;
       count_column <= 2'd0;
     end else begin
-      count_valid <= stage_valid;
-      count_part <= stage_part;
-      count_first <= stage_first;
-      count_last <= stage_last;
-      count_column <= stage_column;
+      tally_valid <= stage_valid;
+      tally_part <= stage_part;
+      tally_first <= stage_first;
+      tally_last <= stage_last;
+      tally_column <= stage_column;
+      count_valid <= tally_valid;
+      count_part <= tally_part;
+      count_first <= tally_first;
+      count_last <= tally_last;
+      count_column <= tally_column;
     end
   end
 
-  logic [6:0] count_word;
-
   always_ff @(posedge clk) begin
-    count_word <= word_count;
+    tally_bytes <= byte_count;
+    count_word <= 7'(tally_bytes[0]) + 7'(tally_bytes[1]) + 7'(tally_bytes[2]) + 7'(tally_bytes[3])
+                  + 7'(tally_bytes[4]) + 7'(tally_bytes[5]) + 7'(tally_bytes[6]) + 7'(tally_bytes[7]);
   end
 
   assign running = (count_first ? '0 : page_count[count_part]) + MATCH_BITS'(count_word);

@@ -400,6 +400,35 @@ module sfe_ingest
 
   assign config_load = page_take && first_due[main_dest];
 
+  // Keep each partition's predicate choice as a one-hot register, a cycle
+  // behind its record head. A page's first beat is taken at least two
+  // cycles after the previous page's last beat of the same partition, so
+  // the choice is always current when it is used.
+  logic [PARTS-1:0][2*COLUMNS-1:0] head_pick;
+  logic [2*COLUMNS-1:0]            pick;
+  predicate_t                      picked;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PARTS; p++) begin
+      head_pick[p] <= (2*COLUMNS)'(1) << {head_bank[p], head_column[p]};
+    end
+  end
+
+  always_comb begin
+    pick = '0;
+    for (int p = 0; p < PARTS; p++) begin
+      if (main_dest == 2'(p)) begin
+        pick = pick | head_pick[p];
+      end
+    end
+    picked = '0;
+    for (int record = 0; record < 2*COLUMNS; record++) begin
+      if (pick[record]) begin
+        picked = picked | predicate[record / COLUMNS][record % COLUMNS];
+      end
+    end
+  end
+
   sfe_clock_gate u_config_gate (
     .clk(clk),
     .enable(config_load),
@@ -410,7 +439,7 @@ module sfe_ingest
   always_ff @(posedge config_clock) begin
     config_tag <= head_tag[main_dest];
     config_column <= head_column[main_dest];
-    config_predicate <= predicate[head_bank[main_dest]][head_column[main_dest]];
+    config_predicate <= picked;
   end
 
   // One register set serves all four partitions, because only the

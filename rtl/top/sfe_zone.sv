@@ -44,6 +44,7 @@ module sfe_zone
     READ,
     CAPTURE,
     COLUMN,
+    FINISH,
     DECIDE
   } state_t;
 
@@ -137,6 +138,7 @@ module sfe_zone
   // ---------------------------------------------------------------------
   // Can-match test of one column a cycle
 
+  // Select one column's operands in a cycle and compare them in the next.
   predicate_t  rule;
   logic        is_signed;
   logic [31:0] minimum;
@@ -145,6 +147,11 @@ module sfe_zone
   logic [31:0] high0;
   logic [31:0] low1;
   logic [31:0] high1;
+  logic [1:0]  range_en;
+  logic        negate;
+  logic        always_can;
+  logic        compare_valid;
+  logic [1:0]  compare_column;
   logic [1:0]  meets;
   logic [1:0]  contained;
   logic        column_can;
@@ -154,25 +161,62 @@ module sfe_zone
 
   // Flip the sign bits of signed operands, so that one unsigned compare
   // serves both kinds.
-  assign minimum = summary[64*column +: 32] ^ {is_signed, 31'd0};
-  assign maximum = summary[64*column + 32 +: 32] ^ {is_signed, 31'd0};
-  assign low0 = rule.low0 ^ {is_signed, 31'd0};
-  assign high0 = rule.high0 ^ {is_signed, 31'd0};
-  assign low1 = rule.low1 ^ {is_signed, 31'd0};
-  assign high1 = rule.high1 ^ {is_signed, 31'd0};
+  always_ff @(posedge clk) begin
+    minimum <= summary[64*column +: 32] ^ {is_signed, 31'd0};
+    maximum <= summary[64*column + 32 +: 32] ^ {is_signed, 31'd0};
+    low0 <= rule.low0 ^ {is_signed, 31'd0};
+    high0 <= rule.high0 ^ {is_signed, 31'd0};
+    low1 <= rule.low1 ^ {is_signed, 31'd0};
+    high1 <= rule.high1 ^ {is_signed, 31'd0};
+    range_en <= rule.range_en;
+    negate <= rule.negate;
+    always_can <= rule.null_en && rule.null_match;
+    compare_column <= column;
+  end
 
-  assign meets[0] = rule.range_en[0] && (minimum <= high0) && (low0 <= maximum);
-  assign meets[1] = rule.range_en[1] && (minimum <= high1) && (low1 <= maximum);
-  assign contained[0] = rule.range_en[0] && (low0 <= minimum) && (maximum <= high0);
-  assign contained[1] = rule.range_en[1] && (low1 <= minimum) && (maximum <= high1);
+  // Compare in a tree of halves, five levels deep, rather than bit by bit
+  // from the top.
+  function automatic logic not_greater(input logic [31:0] a, input logic [31:0] b);
+    logic [31:0] greater;
+    logic [31:0] equal;
+    for (int width = 1; width < 32; width = width * 2) begin
+      for (int n = 0; n < 32; n = n + 2 * width) begin
+        if (width == 1) begin
+          greater[n] = (a[n+1] && !b[n+1]) || ((a[n+1] == b[n+1]) && a[n] && !b[n]);
+          equal[n] = (a[n+1] == b[n+1]) && (a[n] == b[n]);
+        end else begin
+          greater[n] = greater[n + width] || (equal[n + width] && greater[n]);
+          equal[n] = equal[n + width] && equal[n];
+        end
+      end
+    end
+    return !greater[0];
+  endfunction
+
+  assign meets[0] = range_en[0] && not_greater(minimum, high0) && not_greater(low0, maximum);
+  assign meets[1] = range_en[1] && not_greater(minimum, high1) && not_greater(low1, maximum);
+  assign contained[0] = range_en[0] && not_greater(low0, minimum) && not_greater(maximum, high0);
+  assign contained[1] = range_en[1] && not_greater(low1, minimum) && not_greater(maximum, high1);
 
   always_comb begin
-    if (rule.null_en && rule.null_match) begin
+    if (always_can) begin
       column_can = 1'b1;
-    end else if (rule.negate) begin
+    end else if (negate) begin
       column_can = !(|contained);
     end else begin
       column_can = |meets;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compare_valid <= 1'b0;
+      can_match <= '0;
+    end else begin
+      compare_valid <= (state == COLUMN);
+      if (compare_valid) begin
+        can_match[compare_column] <= column_can;
+      end
     end
   end
 
@@ -203,7 +247,6 @@ module sfe_zone
       bank <= 1'b0;
       index <= '0;
       column <= 2'd0;
-      can_match <= '0;
     end else begin
       case (state)
         IDLE: begin
@@ -223,11 +266,13 @@ module sfe_zone
           column <= 2'd0;
         end
         COLUMN: begin
-          can_match[column] <= column_can;
           column <= column + 2'd1;
           if (column == 2'd3) begin
-            state <= DECIDE;
+            state <= FINISH;
           end
+        end
+        FINISH: begin
+          state <= DECIDE;
         end
         DECIDE: begin
           if (push) begin
