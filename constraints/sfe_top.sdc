@@ -119,6 +119,15 @@ if {$mode eq "flow"} {
   set_false_path -from [get_ports scan_mode]
 }
 
+# scan_en changes only at shift speed, and only shift mode leaves it free,
+# at a 10 ns period. Give its paths ten core cycles in the layout's mode
+# too, with hold on the launching edge as in shift mode, so that placement
+# does not chase an at-speed scan_en that no mode has.
+if {$mode eq "flow"} {
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
+}
+
 # TAP, west
 set tap_budget [expr {0.4 * $tck_period}]
 set_input_delay {*}$tap_edge -max $tap_budget [get_ports {tms tdi}]
