@@ -33,14 +33,14 @@ proc read_kit_lefs {macro_lefs} {
 }
 
 # Read one corner of the cells, then the macros' views
-# The build names the cell libraries in SLOW_LIBS and FAST_LIBS; the flavors
-# above stand in when a stage runs on its own. The SRAM views are typical
-# only, so both corners read the same file.
+# The build names the cell libraries in SLOW_LIBS, TYPICAL_LIBS and
+# FAST_LIBS; the flavors above stand in when a stage runs on its own. The
+# SRAM views are typical only, so every corner reads the same file.
 proc read_kit_liberty {corner macro_libs} {
-  set variable [dict get {slow SLOW_LIBS fast FAST_LIBS} $corner]
+  set variable [dict get {slow SLOW_LIBS typical TYPICAL_LIBS fast FAST_LIBS} $corner]
   set libs [flow_env $variable none]
   if {$libs eq "none"} {
-    set tag [dict get {slow SS fast FF} $corner]
+    set tag [dict get {slow SS typical TT fast FF} $corner]
     set libs {}
     foreach flavor $::liberty_flavors {
       foreach group {AO INVBUF OA SIMPLE} {
