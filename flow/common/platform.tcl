@@ -68,6 +68,25 @@ proc set_kit_rc {} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+# Join the supply pins of new cells and stop on any left open
+# The grid stage stores the connection rules in the database, so later
+# stages only apply them again.
+proc connect_supplies {} {
+  global_connect
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    error "supplies: [llength $open] supply pins open, first [lrange $open 0 4]"
+  }
+  puts "supplies: every supply pin is connected"
+}
+
 # Save a stage as a database, a DEF and a netlist
 proc save_stage {name} {
   set base [file join $::results_dir $name]

@@ -67,4 +67,7 @@ report_worst_slack -max
 report_tns
 report_design_area
 
+# Join the supply pins of the repair buffers
+connect_supplies
+
 save_stage place

@@ -61,6 +61,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     $chain [llength $cells] $part_index $part_chain $part_length [scan_longest_hop $cells]]
 }
 
+# Join the lockup latches' supply pins
+connect_supplies
+
 # Repair the scan nets and the scan_en tree, then setup, and legalize again
 # Setup is repaired here already, so that the placed slack is read with
 # sized drivers on the long wires rather than with slew buffers alone.
@@ -91,5 +94,8 @@ report_design_area >> $report
 report_worst_slack -max
 report_tns
 report_design_area
+
+# Join the supply pins of the repair buffers
+connect_supplies
 
 save_stage place
