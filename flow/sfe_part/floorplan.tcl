@@ -60,12 +60,14 @@ tapcell -tapcell_master $tap_master -endcap_master $tap_master \
 # Place the pins on the east edge
 # Page and configuration pins take the south half, which faces the die's
 # middle where the top runs its page buses; clock and reset sit in the
-# centre, selection and BIST pins north of them, scan pins at the north end.
+# centre. The scan pins follow just north of them, because the top carries
+# scan_out along the channel to the west edge at speed; selection and BIST
+# pins take the rest of the north half.
 set middle [expr {$die_height / 2}]
 set_io_pin_constraint -pin_names [get_ports {page_* cfg_*}] -region right:0.5-[expr {$middle - 1.0}]
 set_io_pin_constraint -pin_names [get_ports {clk rst_n}] -region right:[expr {$middle - 0.5}]-[expr {$middle + 0.5}]
-set_io_pin_constraint -pin_names [get_ports {sel_* bist_*}] -region right:[expr {$middle + 1.0}]-[expr {$die_height - 8.0}]
-set_io_pin_constraint -pin_names [get_ports {scan_*}] -region right:[expr {$die_height - 7.5}]-[expr {$die_height - 0.5}]
+set_io_pin_constraint -pin_names [get_ports {scan_*}] -region right:[expr {$middle + 1.0}]-[expr {$middle + 8.0}]
+set_io_pin_constraint -pin_names [get_ports {sel_* bist_*}] -region right:[expr {$middle + 8.5}]-[expr {$die_height - 0.5}]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers M5
 
 # Swap the flops for scan flops

@@ -64,6 +64,12 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 # Join the lockup latches' supply pins
 connect_supplies
 
+# Route scan_out on the upper layers
+# Each runs from a partition's inner edge along the channel to the west
+# edge, up to 310 um at speed, so it keeps to M6 and M7 and their lower
+# resistance.
+set_net_routing -layers M6-M7 [get_nets -of_objects [get_ports scan_out*]]
+
 # Repair the scan nets and the scan_en tree, then setup, and legalize again
 # Setup is repaired here already, so that the placed slack is read with
 # sized drivers on the long wires rather than with slew buffers alone.
