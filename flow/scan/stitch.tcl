@@ -133,7 +133,8 @@ proc scan_order_by_columns {cells column_size} {
 # Order cells for the chains, keeping the longest step short
 # Columns cross the gaps that run east to west between groups of flops, and
 # rows cross those that run north to south, so both walks are made at a few
-# column sizes and the one with the shortest longest step is kept.
+# column sizes and the one with the shortest longest step is kept. The large
+# sizes serve the top, whose flops stand in narrow strips between memories.
 proc scan_order {cells} {
   set best ""
   set best_step 1e9
@@ -142,7 +143,7 @@ proc scan_order {cells} {
     if {$direction eq "rows"} {
       set turned [lmap cell $cells {list [lindex $cell 0] [lindex $cell 2] [lindex $cell 1]}]
     }
-    foreach size {16 24 40 64 96} {
+    foreach size {16 24 40 64 96 128 160 256 320} {
       set order [scan_order_by_columns $turned $size]
       if {$direction eq "rows"} {
         set order [lmap cell $order {list [lindex $cell 0] [lindex $cell 2] [lindex $cell 1]}]
