@@ -76,12 +76,22 @@ package_for() {
   fi
 }
 
-# Partition: the behavioural model, or the RTL with PARTITION=rtl.
+# Partition: the behavioural model, or the RTL with PARTITION=rtl. Runs
+# whose plusargs hold +sync_last need the model, which alone can present
+# the last words of all partitions together.
 partition_files() {
-  if [ "${PARTITION:-model}" = rtl ]; then
+  if [ "$(partition_kind "$1")" = rtl ]; then
     ls "$root"/rtl/part/*.sv
   else
     echo "$here/models/sfe_part.sv"
+  fi
+}
+
+partition_kind() {
+  if [ "${PARTITION:-model}" = rtl ] && [[ "$1" != *+sync_last* ]]; then
+    echo rtl
+  else
+    echo model
   fi
 }
 
@@ -89,6 +99,7 @@ partition_files() {
 sources() {
   local bench=$1
   local lanes=$2
+  local plusargs=$3
   package_for "$lanes"
   printf '%s\n' "${wrappers[@]}" "${models[@]}"
   case $bench in
@@ -97,7 +108,7 @@ sources() {
       ;;
     tb_top)
       printf '%s\n' "${test_logic[@]}" "${top_units[@]}"
-      partition_files
+      partition_files "$plusargs"
       ;;
   esac
   echo "$here/$bench.sv"
@@ -174,11 +185,11 @@ for run in "${runs[@]}"; do
   if [ -n "$only" ] && [ "$only" != "$bench" ] && [ "$only" != "$name" ]; then
     continue
   fi
-  key=$bench-$lanes
+  key=$bench-$lanes-$(partition_kind "$plusargs")
   dir=$build/verilator/$key
   if [ -z "${built[$key]:-}" ]; then
     mkdir -p "$dir"
-    mapfile -t files < <(sources "$bench" "$lanes")
+    mapfile -t files < <(sources "$bench" "$lanes" "$plusargs")
     if verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
          -Mdir "$dir/obj" --top-module "$bench" "${files[@]}" -j 4 > "$dir/build.log" 2>&1; then
       built[$key]=yes
@@ -218,9 +229,9 @@ else
     if [ -n "$only" ] && [ "$only" != "$bench" ] && [ "$only" != "$name" ]; then
       continue
     fi
-    dir=$build/four_state/$bench-$lanes
+    dir=$build/four_state/$bench-$lanes-$(partition_kind "$plusargs")
     mkdir -p "$dir"
-    sources "$bench" "$lanes" > "$dir/files.f"
+    sources "$bench" "$lanes" "$plusargs" > "$dir/files.f"
     echo "run   $name"
     # shellcheck disable=SC2086
     timeout 900 $FOUR_STATE_SIM "$dir/files.f" "$bench" 1 $plusargs > "$dir/$name.log" 2>&1
