@@ -79,7 +79,10 @@ module sfe_top
     end
   end
 
-  assign enable = start_up[2] && !bist_run;
+  // The ports fall at the first clock edge of a reset, because the port
+  // registers see the synchronizer's output here and not their unit's
+  // registered reset.
+  assign enable = core_rst_n && start_up[2] && !bist_run;
 
   // ---------------------------------------------------------------------
   // Memory BIST command pipelines and fail returns
