@@ -167,8 +167,9 @@ in the order of their batch commands, and the engine starts fetching for a
 batch while the previous batch still runs.
 
 The source must send a batch's commands only after the batch two before it
-has sent its last bitmap word. A command for a bank that is in use is held
-(``page_tready`` low) until the bank is free, and beats behind it wait. A
+has sent its last bitmap word. A command for a bank that is in use is taken
+and held inside, and is applied only once the bank is free. Until then
+``page_tready`` stays low, so the beats behind it wait. A
 source that breaks the rule can therefore stall the stream, until ``rst_n``
 if the held batch needs pages behind the command, but never corrupt a
 running batch.

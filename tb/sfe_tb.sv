@@ -460,8 +460,10 @@ module sfe_tb;
     wait_done(reload_track);
     settle();
 
-    // A source that breaks the rule: commands for a bank still in use are
-    // held until its last bitmap word, and change nothing before.
+    // A source that breaks the rule: the first command for a bank still in
+    // use may be taken, but it is held inside and the stream stalls behind
+    // it until the bank's last bitmap word, so the batch's last command can't
+    // be taken before then. The scoreboard shows that nothing changed.
     bitmap_hold = 1'b1;
     first_track = send_batch(random_batch(rng, 3, 1'b1, 24'h042000, 4));
     while (!finished && !first_track.done && !(first_track.config_cycle >= 0 && first_track.all_settled())) begin
@@ -469,14 +471,14 @@ module sfe_tb;
     end
     second_track = send_batch(random_batch(rng, 4, 1'b1, 24'h042010, 4));
     wait_cycles(300);
-    if (second_track.first_config_cycle >= 0) begin
-      fail($sformatf("a command of kind %0d for a bank in use was taken in cycle %0d, before the bank was free", second_track.first_config_kind, second_track.first_config_cycle));
+    if (second_track.config_cycle >= 0) begin
+      fail($sformatf("every command of a batch for a bank in use was taken by cycle %0d, before the bank was free", second_track.config_cycle));
     end
     bitmap_hold = 1'b0;
     wait_done(first_track);
     wait_done(second_track);
-    if (second_track.first_config_cycle >= 0 && second_track.first_config_cycle <= first_track.done_cycle) begin
-      fail("a command for a bank in use was taken before the bank's last bitmap word");
+    if (second_track.config_cycle >= 0 && second_track.config_cycle <= first_track.done_cycle) begin
+      fail("the last command for a bank in use was taken before the bank's last bitmap word");
     end
     settle();
   endtask
