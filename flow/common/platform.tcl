@@ -68,6 +68,27 @@ proc set_kit_rc {} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+# Make the routing tracks, with M4's horizontal tracks 24 nm off the origin
+# The kit puts them 12 nm off, and its M6 tracks 16 nm off. A partition
+# placed mirrored in y then has either its M4 or its M6 pins off the top's
+# tracks, whatever its height, and the router finds no way into some of
+# them. With 24 nm, both grids are symmetric about the partition's middle.
+proc make_kit_tracks {} {
+  source [file join $::platform_dir openRoad make_tracks.tcl]
+  set block [ord::get_db_block]
+  odb::dbTrackGrid_destroy [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.024 -y_pitch 0.048
+}
+
+# Height for a kit memory that puts its M4 pins on the M4 tracks
+# The memories' pin centres lie 12 nm above a multiple of 48 nm from their
+# origin, so an unmirrored memory stands 12 nm above such a multiple. The
+# height is rounded down, or up with round set to ceil.
+proc macro_track_y {y {round floor}} {
+  set steps [tcl::mathfunc::$round [expr {($y - 0.012) / 0.048}]]
+  expr {$steps * 0.048 + 0.012}
+}
+
 # Join the supply pins of new cells and stop on any left open
 # The grid stage stores the connection rules in the database, so later
 # stages only apply them again.

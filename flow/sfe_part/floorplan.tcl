@@ -15,7 +15,7 @@ set_kit_dont_use
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $west_margin 0 [expr {$die_width - $pin_margin}] $die_height]
-source [file join $platform_dir openRoad make_tracks.tcl]
+make_kit_tracks
 set_routing_layers -signal $signal_layers
 
 # Find the page buffers
@@ -42,8 +42,8 @@ set sram_width [expr {[[$sram getMaster] getWidth] / 1000.0}]
 set sram_height [expr {[[$sram getMaster] getHeight] / 1000.0}]
 set east_x [expr {$die_width - $pin_margin - $port_strip - $sram_width}]
 set west_x [expr {$east_x - $buffer_channel - $sram_width}]
-# Put the macro's bottom on an M4 track pitch so that its pins sit on tracks
-set sram_y [expr {floor(($die_height - $sram_height) / 0.048) * 0.048}]
+# Stand the macro so that its pins sit on the M4 tracks
+set sram_y [macro_track_y [expr {$die_height - $sram_height}]]
 set east_x [expr {round($east_x / $site_width) * $site_width}]
 set west_x [expr {round($west_x / $site_width) * $site_width}]
 place_macro -macro_name [lindex $buffers 0 0] -location [list $west_x $sram_y] -orientation MY -exact

@@ -17,21 +17,26 @@ set db [ord::get_db]
 set part [$db findMaster $part_master]
 set part_width [expr {[$part getWidth] / 1000.0}]
 set part_height [expr {[$part getHeight] / 1000.0}]
-set die_height [expr {round((2 * $part_height + $channel_height) / $row_height) * $row_height}]
+# The north partitions stand on a multiple of 192 nm, the period of the M4
+# and M6 tracks together, so that their pins meet the top's tracks; the
+# channel grows to the next such height. The die ends on the next whole row
+# above them, so that the straps and the north pins end on the same edge.
+set channel_low $part_height
+set channel_high [expr {ceil(($part_height + $channel_height) / $track_period) * $track_period}]
+set die_height [expr {ceil(($channel_high + $part_height) / $row_height) * $row_height}]
 set die_width [expr {round($aspect_ratio * $die_height / $site_width) * $site_width}]
 set region_width [expr {$die_width - 2 * $part_width}]
-set channel_low $part_height
-set channel_high [expr {$die_height - $part_height}]
 puts [format "floorplan: die %.3f x %.3f um, top region %.3f um wide, channel %.3f um" $die_width $die_height $region_width [expr {$channel_high - $channel_low}]]
 
 # Make the die and its rows
-# Rows stop 1.08 um short of the west and east edges, so that no rail
-# becomes a supply pin there and the west pins sit clear of the straps.
+# Rows and straps stop 1.08 um short of every edge, so that no rail becomes a
+# supply pin there and the pins of the north, south and west edges sit clear
+# of the straps' ends.
 set edge_margin 1.08
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $edge_margin 0 [expr {$die_width - $edge_margin}] $die_height]
-source [file join $platform_dir openRoad make_tracks.tcl]
+  -core_area [list $edge_margin $edge_margin [expr {$die_width - $edge_margin}] [expr {$die_height - $edge_margin}]]
+make_kit_tracks
 set_routing_layers -signal $signal_layers
 
 # Find the macros by master
@@ -75,7 +80,8 @@ foreach {name place} $places {
 set region_x $part_width
 set summary_width [expr {[[[lindex $summaries 0 1] getMaster] getWidth] / 1000.0}]
 set summary_height [expr {[[[lindex $summaries 0 1] getMaster] getHeight] / 1000.0}]
-set summary_y [expr {floor(($die_height - $summary_height) / 0.048) * 0.048}]
+set core_top [expr {[[$block getCoreArea] yMax] / 1000.0}]
+set summary_y [macro_track_y [expr {$core_top - $summary_height}]]
 set inner_west [expr {$region_x + 2 * $macro_halo + $port_strip}]
 set inner_east [expr {$region_x + $region_width - 2 * $macro_halo - $port_strip}]
 place_macro -macro_name [lindex $summaries 0 0] -orientation MY -exact \
@@ -92,7 +98,7 @@ set offsets [list 0 MY [expr {$pair_width - $align_width}] R0 \
   [expr {$pair_width + 2 * $macro_halo}] MY [expr {$group_width - $align_width}] R0]
 foreach entry $aligns {offset orient} $offsets {
   place_macro -macro_name [lindex $entry 0] -orientation $orient -exact \
-    -location [list [expr {round(($group_x + $offset) / $site_width) * $site_width}] 0]
+    -location [list [expr {round(($group_x + $offset) / $site_width) * $site_width}] [macro_track_y $edge_margin ceil]]
 }
 foreach group [list $partitions $summaries $aligns] {
   foreach entry $group {

@@ -31,6 +31,7 @@ set macro_libs [list \
 # rows and the channel between them, and the top region takes the width
 # that the two partition columns leave.
 set channel_height 10.0
+set track_period 0.192
 set aspect_ratio 4.0
 set macro_halo 2.0
 
