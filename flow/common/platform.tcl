@@ -35,8 +35,10 @@ proc read_kit_lefs {macro_lefs} {
 # Read one corner of the cells, then the macros' views
 # The build names the cell libraries in SLOW_LIBS, TYPICAL_LIBS and
 # FAST_LIBS; the flavors above stand in when a stage runs on its own. The
-# SRAM views are typical only, so every corner reads the same file.
-proc read_kit_liberty {corner macro_libs} {
+# SRAM views are typical only, so every corner reads the same file. A
+# hardened block's view is named for the slow corner, and the other
+# corners read their own. With a scene given, every file is read into it.
+proc read_kit_liberty {corner macro_libs {scene ""}} {
   set variable [dict get {slow SLOW_LIBS typical TYPICAL_LIBS fast FAST_LIBS} $corner]
   set libs [flow_env $variable none]
   if {$libs eq "none"} {
@@ -49,14 +51,41 @@ proc read_kit_liberty {corner macro_libs} {
       lappend libs [file join $::lib_dir asap7sc7p5t_SEQ_${flavor}VT_${tag}_nldm_220123.lib]
     }
   }
-  foreach lib [concat $libs $macro_libs] {
-    read_liberty $lib
+  foreach lib $macro_libs {
+    regsub {_slow\.lib$} $lib "_$corner.lib" lib
+    lappend libs $lib
+  }
+  foreach lib $libs {
+    if {$scene eq ""} {
+      read_liberty $lib
+    } else {
+      read_liberty -corner $scene $lib
+    }
+  }
+}
+
+# Read the slow and the fast corner into one session
+# Setup is repaired at the slow corner and hold at both.
+proc read_kit_corners {macro_libs} {
+  define_corners slow fast
+  foreach corner {slow fast} {
+    read_kit_liberty $corner $macro_libs $corner
   }
 }
 
 # Keep repair off the cells that the build bars
 proc set_kit_dont_use {} {
   set_dont_use [flow_env DONT_USE {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}]
+}
+
+# Repair hold with the kit's delay cells as well
+# The platform bars every *xp* cell and with them the HB delay cells, which
+# give hold repair several times the delay of a BUFx2 for 17% more area. They
+# are freed for this repair alone.
+proc repair_hold {margin} {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  repair_timing -hold -hold_margin $margin
+  set_kit_dont_use
 }
 
 # Read wire values
@@ -108,18 +137,49 @@ proc connect_supplies {} {
   puts "supplies: every supply pin is connected"
 }
 
+# Count the detailed router's violations, and stop on any
+# The router's check writes every marker to the report, one a paragraph.
+proc check_route {report} {
+  file delete $report
+  detailed_route -check_only -output_drc $report
+  if {![file exists $report]} {
+    error "route check: no report $report"
+  }
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  puts "route check: $count violations"
+  if {$count > 0} {
+    error "route check: $count violations, listed in $report"
+  }
+}
+
 # Save a stage as a database, a DEF and a netlist
+# Filler cells have no logic and stay out of the netlist.
+set filler_cells {}
+foreach flavor $threshold_flavors {
+  lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
 proc save_stage {name} {
   set base [file join $::results_dir $name]
   write_db $base.odb
   write_def $base.def
-  write_verilog $base.v
+  write_verilog -remove_cells $::filler_cells $base.v
   puts "saved $base.odb, $base.def and $base.v"
 }
 
 # Open a saved stage with one corner and the constraints
 proc load_stage {name macro_libs {corner slow}} {
   read_kit_liberty $corner $macro_libs
+  read_db [file join $::results_dir $name.odb]
+  read_sdc $::sdc_file
+  set_kit_rc
+  set_kit_dont_use
+}
+
+# Open a saved stage with the slow and the fast corner
+proc load_stage_corners {name macro_libs} {
+  read_kit_corners $macro_libs
   read_db [file join $::results_dir $name.odb]
   read_sdc $::sdc_file
   set_kit_rc

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir scan stitch.tcl]
 load_stage pdn $macro_libs
+tighten_scan_out
 set block [ord::get_db_block]
 
 # Place for timing

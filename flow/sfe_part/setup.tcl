@@ -48,3 +48,34 @@ set place_density 0.60
 # Scan
 # The partition's six chains are cut from one walk over all its flops.
 set scan_chain_count 6
+
+# Clock tree
+# A BUFx12 tree with clusters of at most 24 registers within 20 um. Hold is
+# repaired to 12 ps past the limit at both corners in one session. Sign-off
+# reads each corner alone, where the ports' mean clock arrival falls on
+# another register and the inputs read up to 6 ps less, and flat timing
+# across both levels read hold inside a block 4 to 6 ps worse than the
+# block alone.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_cluster_size 24
+set clock_cluster_diameter 20
+set setup_margin 5
+set hold_margin 12
+
+# Routing
+# Clock nets keep to M4 and up, where the tree's wires were priced. Global
+# routing leaves a quarter of each layer for the detailed router.
+set clock_layers M4-M6
+set routing_adjustment 0.25
+
+# Port paths
+# The top carries scan_out up to 310 um to the west edge within its own
+# 400 ps, so the partition's share must stay well under the half period that
+# its constraints give every port. The layout alone times scan_out against
+# an output delay of 750 ps; the views and sign-off keep the constraints.
+set scan_out_delay 750
+proc tighten_scan_out {} {
+  set_output_delay -max $::scan_out_delay {*}[at_mean_arrival clk] [get_ports scan_out*]
+}

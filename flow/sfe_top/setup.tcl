@@ -65,3 +65,20 @@ set place_density 0.60
 # Bumps
 set bump_pitch 50.0
 set bump_size 16.0
+
+# Clock tree
+# A BUFx12 tree with clusters of at most 24 registers within 20 um. The
+# partitions are sinks whose insertion delay the tree takes from their
+# timing views. Hold is repaired to 6 ps past the limit at both corners.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_cluster_size 24
+set clock_cluster_diameter 20
+set setup_margin 5
+set hold_margin 6
+
+# Routing
+# M8 and M9 carry only the supply straps.
+set clock_layers M4-M7
+set routing_adjustment 0.25

@@ -1,0 +1,155 @@
+# Clock tree helpers
+
+# Clock pins of the memories, as {instance pin net}
+proc memory_clock_pins {masters} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin ni {clk wclk rclk}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        error "clock: [$inst getName] has no net on $pin"
+      }
+      lappend found [list [$inst getName] $pin [$net getName]]
+    }
+  }
+  return $found
+}
+
+# Take the memories' clock pins off their nets
+# The tree builder would put the memories on a macro tree of their own,
+# which clocks them ahead of the registers and costs hold buffers on every
+# memory input.
+proc detach_memory_clocks {masters} {
+  set block [ord::get_db_block]
+  set pins [memory_clock_pins $masters]
+  foreach entry $pins {
+    lassign $entry inst_name pin net_name
+    [[$block findInst $inst_name] findITerm $pin] disconnect
+  }
+  puts "clock: took [llength $pins] memory clock pins off the tree"
+  return $pins
+}
+
+# Is the instance a register of the scan chains or a plain flop
+proc clock_is_register {inst} {
+  regexp {^(SDF|DFF)} [[$inst getMaster] getName]
+}
+
+# Leaf nets of the tree below a net, as {net driver}
+# The walk passes the tree's buffers and stops at clock gates, so that
+# every leaf carries the ungated clock of the root net.
+proc clock_leaf_nets {root} {
+  set leaves {}
+  set todo [list [list $root ""]]
+  set seen [dict create]
+  while {[llength $todo]} {
+    set todo [lassign $todo entry]
+    lassign $entry net driver
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[clock_is_register $inst]} {
+        incr registers
+      } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        set out [$inst findITerm Y]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          lappend todo [list [$out getNet] $inst]
+        }
+      }
+    }
+    if {$registers > 0 && $driver ne ""} {
+      lappend leaves [list $net $driver]
+    }
+  }
+  return $leaves
+}
+
+# Hang each memory clock pin on the nearest leaf of its own clock's tree
+# The memory is then clocked with the registers around it.
+proc attach_memory_clocks {pins} {
+  set block [ord::get_db_block]
+  set leaves_of [dict create]
+  foreach entry $pins {
+    lassign $entry inst_name pin net_name
+    if {![dict exists $leaves_of $net_name]} {
+      set root [$block findNet $net_name]
+      if {$root eq "NULL"} {
+        error "clock: no net $net_name"
+      }
+      dict set leaves_of $net_name [clock_leaf_nets $root]
+    }
+    set leaves [dict get $leaves_of $net_name]
+    if {[llength $leaves] == 0} {
+      error "clock: the tree of $net_name has no leaf with registers"
+    }
+    set iterm [[$block findInst $inst_name] findITerm $pin]
+    set box [[$block findInst $inst_name] getBBox]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set best ""
+    set best_distance 1e18
+    foreach leaf $leaves {
+      lassign $leaf net driver
+      set distance [expr {abs([[$driver getBBox] xMin] - $x) + abs([[$driver getBBox] yMin] - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    lassign $best net driver
+    $iterm connect $net
+    set dbu [$block getDbUnitsPerMicron]
+    puts [format "clock: %s/%s on %s, %.1f um from %s" $inst_name $pin [$net getName] \
+      [expr {$best_distance / double($dbu)}] [$driver getName]]
+  }
+}
+
+# Check that every clock gate and scan_en drive a buffered tree
+# A gate or the scan_en port that drives more than limit pins directly has
+# no tree behind it.
+proc check_fanout_trees {limit} {
+  set block [ord::get_db_block]
+  set failed {}
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr gates
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      lappend failed "[$inst getName] drives nothing"
+      continue
+    }
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {$loads > $limit} {
+      lappend failed "[$inst getName] drives $loads pins"
+    }
+  }
+  set net [[$block findBTerm scan_en] getNet]
+  set loads [llength [$net getITerms]]
+  if {$loads > $limit} {
+    lappend failed "scan_en drives $loads pins"
+  }
+  puts "clock: $gates clock gates and scan_en checked, at most $limit pins on a net"
+  if {[llength $failed]} {
+    error "clock: no tree behind [join $failed {, }]"
+  }
+}
