@@ -7,16 +7,30 @@ source [file join [file dirname [info script]] setup.tcl]
 # so the views are written from the constraints without drivers.
 set ::env(SFE_NO_DRIVERS) 1
 set corner [flow_env CORNER slow]
-set stage [flow_env VIEW_STAGE place]
-load_stage $stage $macro_libs $corner
-if {$stage ne "floorplan" && $stage ne "pdn" && $stage ne "place"} {
-  set_propagated_clock [all_clocks]
+set stage [flow_env VIEW_STAGE final]
+set routed [expr {$stage in {route final}}]
+if {$stage ni {floorplan pdn place}} {
+  set ::clock_tree_built 1
 }
-estimate_parasitics -placement
+load_stage $stage $macro_libs $corner
 
-# Write the abstract once, from the slow session
+# Extract the routed wires, or estimate them before routing
+if {$routed} {
+  set_extraction_rules_file [file join $platform_dir rcx_patterns.rules]
+  set spef [file join $results_dir ${design}_$corner.spef]
+  extract_parasitics
+  write_spef $spef
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# Write the abstract and the constraints once, from the slow session
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers [file join $results_dir $design.lef]
+  write_sdc [file join $results_dir $design.sdc]
 }
 
 # Write this corner's timing model
