@@ -103,9 +103,10 @@ equiv-top: $(SYN_DIR)/top/equiv.pass
 
 # Layout
 # Each stage is a script of flow/LEVEL/ that the router runs from the
-# project's root. It reads these variables and writes STAGE.odb and
-# STAGE.def into RESULTS_DIR. A stage reads the database of the stage before
-# it, the first one the synthesized netlist.
+# project's root. It reads these variables and writes STAGE.odb, STAGE.def
+# and STAGE.v into RESULTS_DIR. A stage reads the database of the stage
+# before it, the first one the synthesized netlist, so each can run again
+# on its own.
 #   NETLIST      synthesized netlist of the level
 #   SDC_FILE     the level's constraints, read in the layout's mode
 #   RESULTS_DIR  the level's layout folder
@@ -117,68 +118,140 @@ equiv-top: $(SYN_DIR)/top/equiv.pass
 # block's timing arcs.
 PNR_DIR_part := build/sfe_part
 PNR_DIR_top := build/sfe_top
-STAGES_part := floorplan pdn place
-STAGES_top := floorplan pdn place
+STAGES_part := floorplan pdn place clock route finish
+STAGES_top := floorplan pdn place clock route finish
 
 layout_inputs = $(wildcard flow/common/*.tcl flow/scan/*.tcl flow/$(TOP_$(1))/setup.tcl) $(SDC_$(1))
 
-# The top reads the partition's abstract and slow timing model.
+# The top reads the partition's abstract and its timing model at each
+# corner, written from the routed partition.
+CORNERS := slow typical fast
 LAYOUT_EXTRA_part :=
-LAYOUT_EXTRA_top := $(PNR_DIR_part)/sfe_part.lef $(PNR_DIR_part)/sfe_part_slow.lib
+LAYOUT_EXTRA_top := $(PNR_DIR_part)/sfe_part.lef $(foreach corner,$(CORNERS),$(PNR_DIR_part)/sfe_part_$(corner).lib)
+
+# The finish stage saves the final database, final.odb
+stage_product = $(if $(filter finish,$(1)),final,$(1))
 
 # Rules of one stage: $(call layout_stage,LEVEL,STAGE,PREVIOUS PRODUCT)
 define layout_stage
 $(PNR_DIR_$(1))/stamps/$(2).sha: FORCE $(3) $(LAYOUT_EXTRA_$(1))
 	$$(call stamp,$$@,$(3) $(LAYOUT_EXTRA_$(1)) flow/$(TOP_$(1))/$(2).tcl $(call layout_inputs,$(1)),$(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS_$(1)) $(DONT_USE))
 
-$(PNR_DIR_$(1))/$(2).odb: $(PNR_DIR_$(1))/stamps/$(2).sha
+$(PNR_DIR_$(1))/$(call stage_product,$(2)).odb: $(PNR_DIR_$(1))/stamps/$(2).sha
 	@echo "layout: $(TOP_$(1)) $(2)"
-	rm -f $$@ $(PNR_DIR_$(1))/$(2).def
+	rm -f $$@ $(PNR_DIR_$(1))/$(call stage_product,$(2)).def
 	mkdir -p $(PNR_DIR_$(1))/logs
+	start=$$$$(date +%s); \
 	NETLIST=$(SYN_DIR)/$(1)/net/synth.v SDC_FILE=$(SDC_$(1)) RESULTS_DIR=$(PNR_DIR_$(1)) NUM_CORES=$(THREADS) \
 	  PART_VIEWS=$(PNR_DIR_part) $(PNR) -exit -no_splash flow/$(TOP_$(1))/$(2).tcl > $(PNR_DIR_$(1))/logs/$(2).log 2>&1 \
-	  || { tail -30 $(PNR_DIR_$(1))/logs/$(2).log; exit 1; }
+	  || { tail -30 $(PNR_DIR_$(1))/logs/$(2).log; exit 1; }; \
+	echo "layout: $(TOP_$(1)) $(2) took $$$$(( $$$$(date +%s) - start )) s"
 	test -s $$@
 
 .PHONY: $(2)-$(1)
-$(2)-$(1): $(PNR_DIR_$(1))/$(2).odb
+$(2)-$(1): $(PNR_DIR_$(1))/$(call stage_product,$(2)).odb
 endef
 
 # The stages of each level in order
 define layout_level
-$(foreach stage,$(STAGES_$(1)),$(eval $(call layout_stage,$(1),$(stage),$(if $(previous),$(PNR_DIR_$(1))/$(previous).odb,$(SYN_DIR)/$(1)/net/synth.v)))$(eval previous := $(stage)))
+$(foreach stage,$(STAGES_$(1)),$(eval $(call layout_stage,$(1),$(stage),$(if $(previous),$(PNR_DIR_$(1))/$(previous).odb,$(SYN_DIR)/$(1)/net/synth.v)))$(eval previous := $(call stage_product,$(stage))))
 $(eval previous :=)
 endef
 $(foreach level,$(LEVELS),$(eval $(call layout_level,$(level))))
 
 .PHONY: layout-part layout-top
-layout-part: $(if $(STAGES_part),$(PNR_DIR_part)/$(lastword $(STAGES_part)).odb)
-layout-top: $(if $(STAGES_top),$(PNR_DIR_top)/$(lastword $(STAGES_top)).odb)
+layout-part: $(if $(STAGES_part),$(PNR_DIR_part)/$(call stage_product,$(lastword $(STAGES_part))).odb)
+layout-top: $(if $(STAGES_top),$(PNR_DIR_top)/$(call stage_product,$(lastword $(STAGES_top))).odb)
 
-# Partition views
-# One session a corner, since a session with both corners loaded gives the
-# fast model the slow clock-to-output times. The slow session also writes
-# the abstract.
-VIEW_STAGE ?= place
-CORNERS := slow typical fast
+# GDS
+# The routed DEF is streamed with the platform's layer map by KLayout, and
+# each master takes its layout from the kit's GDS, a partition's from its
+# own. The kit ships no layout of the SRAMs, which stay black boxes.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+KIT_GDS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+GDS_ALLOW_EMPTY := fakeram.*|fakeregfile.*
+MACRO_LEFS_part := $(foreach macro,$(MACROS_part),$(PLATFORM_DIR)/lef/$(macro).lef)
+MACRO_LEFS_top := $(foreach macro,$(MACROS_top),$(PLATFORM_DIR)/lef/$(macro).lef) $(PNR_DIR_part)/sfe_part.lef
+BLOCK_GDS_part :=
+BLOCK_GDS_top := $(PNR_DIR_part)/final.gds
 
-$(PNR_DIR_part)/stamps/views-%.sha: FORCE $(PNR_DIR_part)/$(VIEW_STAGE).odb
-	$(call stamp,$@,$(PNR_DIR_part)/$(VIEW_STAGE).odb flow/sfe_part/views.tcl $(call layout_inputs,part),$(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS_part) $(VIEW_STAGE))
+$(PNR_DIR_part)/final.gds: $(PNR_DIR_part)/final.odb flow/gds/merge.py
+$(PNR_DIR_top)/final.gds: $(PNR_DIR_top)/final.odb flow/gds/merge.py $(BLOCK_GDS_top)
 
-$(PNR_DIR_part)/sfe_part_%.lib: $(PNR_DIR_part)/stamps/views-%.sha
-	@echo "views: sfe_part $* corner from $(VIEW_STAGE)"
+build/sfe_%/final.gds:
+	@echo "gds: sfe_$*"
 	rm -f $@
-	mkdir -p $(PNR_DIR_part)/logs
-	CORNER=$* VIEW_STAGE=$(VIEW_STAGE) SDC_FILE=$(SDC_part) RESULTS_DIR=$(PNR_DIR_part) NUM_CORES=$(THREADS) \
-	  $(PNR) -exit -no_splash flow/sfe_part/views.tcl > $(PNR_DIR_part)/logs/views-$*.log 2>&1 \
-	  || { tail -30 $(PNR_DIR_part)/logs/views-$*.log; exit 1; }
+	start=$$(date +%s); \
+	$(KLAYOUT_PYTHON) flow/gds/merge.py --def $(PNR_DIR_$*)/final.def --tech $(GDS_TECH) --top $(TOP_$*) \
+	  $(foreach lef,$(KIT_LEFS) $(MACRO_LEFS_$*),--lef $(lef)) \
+	  $(foreach gds,$(BLOCK_GDS_$*) $(KIT_GDS),--gds $(gds)) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(PNR_DIR_$*)/logs/gds.log 2>&1 \
+	  || { tail -20 $(PNR_DIR_$*)/logs/gds.log; exit 1; }; \
+	echo "gds: sfe_$* took $$(( $$(date +%s) - start )) s"
 	test -s $@
 
-$(PNR_DIR_part)/sfe_part.lef: $(PNR_DIR_part)/sfe_part_slow.lib
-	test -s $@
+.PHONY: gds-part gds-top
+gds-part: $(PNR_DIR_part)/final.gds
+gds-top: $(PNR_DIR_top)/final.gds
 
-.PHONY: views
-views: $(PNR_DIR_part)/sfe_part.lef $(foreach corner,$(CORNERS),$(PNR_DIR_part)/sfe_part_$(corner).lib)
+# Views
+# Each level's abstract, its timing model and parasitics at each corner and
+# its constraints, from the routed database. One session a corner, since a
+# session with several corners loaded gives the fast model the slow
+# clock-to-output times. The slow session also writes the abstract and the
+# constraints.
+VIEW_STAGE ?= final
+
+define level_views
+$(PNR_DIR_$(1))/stamps/views-%.sha: FORCE $(PNR_DIR_$(1))/$(VIEW_STAGE).odb
+	$$(call stamp,$$@,$(PNR_DIR_$(1))/$(VIEW_STAGE).odb flow/$(TOP_$(1))/views.tcl $(call layout_inputs,$(1)),$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS) $(MACRO_LIBS_$(1)) $(VIEW_STAGE))
+
+$(PNR_DIR_$(1))/$(TOP_$(1))_%.lib: $(PNR_DIR_$(1))/stamps/views-%.sha
+	@echo "views: $(TOP_$(1)) $$* corner from $(VIEW_STAGE)"
+	rm -f $$@
+	mkdir -p $(PNR_DIR_$(1))/logs
+	CORNER=$$* VIEW_STAGE=$(VIEW_STAGE) SDC_FILE=$(SDC_$(1)) RESULTS_DIR=$(PNR_DIR_$(1)) NUM_CORES=$(THREADS) \
+	  PART_VIEWS=$(PNR_DIR_part) $(PNR) -exit -no_splash flow/$(TOP_$(1))/views.tcl > $(PNR_DIR_$(1))/logs/views-$$*.log 2>&1 \
+	  || { tail -30 $(PNR_DIR_$(1))/logs/views-$$*.log; exit 1; }
+	test -s $$@
+
+$(PNR_DIR_$(1))/$(TOP_$(1)).lef $(PNR_DIR_$(1))/$(TOP_$(1)).sdc: $(PNR_DIR_$(1))/$(TOP_$(1))_slow.lib
+	test -s $$@
+
+VIEWS_$(1) := $(PNR_DIR_$(1))/$(TOP_$(1)).lef $(PNR_DIR_$(1))/$(TOP_$(1)).sdc \
+  $(foreach corner,$(CORNERS),$(PNR_DIR_$(1))/$(TOP_$(1))_$(corner).lib)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_views,$(level))))
+
+.PHONY: views views-part views-top
+views: views-part
+views-part: $(VIEWS_part)
+views-top: $(VIEWS_top)
+
+# Hand-off
+# GDS, abstract, timing models, netlist, parasitics and constraints of each
+# level, copied under build/handoff/LEVEL.
+HANDOFF_DIR := build/handoff
+
+.PHONY: handoff
+handoff: gds-part views-part gds-top views-top
+	rm -rf $(HANDOFF_DIR)
+	for level in $(LEVELS); do \
+	  case $$level in part) dir=$(PNR_DIR_part); top=$(TOP_part);; top) dir=$(PNR_DIR_top); top=$(TOP_top);; esac; \
+	  mkdir -p $(HANDOFF_DIR)/$$top; \
+	  cp $$dir/final.gds $(HANDOFF_DIR)/$$top/$$top.gds; \
+	  cp $$dir/final.v $(HANDOFF_DIR)/$$top/$$top.v; \
+	  cp $$dir/final.def $(HANDOFF_DIR)/$$top/$$top.def; \
+	  cp $$dir/$$top.lef $$dir/$$top.sdc $(HANDOFF_DIR)/$$top/; \
+	  for corner in $(CORNERS); do \
+	    cp $$dir/$${top}_$$corner.lib $$dir/$${top}_$$corner.spef $(HANDOFF_DIR)/$$top/; \
+	  done; \
+	done
+	@echo "handoff: views of every level in $(HANDOFF_DIR)"
+	@ls -l $(HANDOFF_DIR)/*
 
 # Bump feed points
 # The top's grid stage writes the feed points under each bump, and this
@@ -278,7 +351,7 @@ early-top: $(SYN_DIR)/top/net/synth.v
 
 # Continuous integration
 # Every step runs, in turn, and the run fails if any step failed.
-CI_STEPS := tools-check function-part function-top layout-part placed-check-part equiv-place-part \
+CI_STEPS := tools-check function-part function-top place-part placed-check-part equiv-place-part \
   floorplan-check-part synth-top early-part early-top
 
 .PHONY: ci
@@ -298,17 +371,26 @@ ci:
 	echo "ci: PASS"
 
 # Sign-off of every level, then the project's own checks (checks/checks.mk)
+# Both levels are built to GDS with their views first. Every run goes ahead
+# even where one before it fails, and the target fails at the end.
 .PHONY: signoff
-signoff: layout-part views layout-top
-	$(SIGNOFF) run signoff/sfe_part.toml -j $(THREADS)
-	$(SIGNOFF) run signoff/sfe_top.toml -j $(THREADS)
-	$(MAKE) --no-print-directory own-checks
+signoff: gds-part views-part gds-top views-top
+	@failed=""; \
+	for level in $(TOP_part) $(TOP_top); do \
+	  echo "signoff: $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) || failed="$$failed $$level"; \
+	done; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL at$$failed"; exit 1; fi; \
+	echo "signoff: every level and the project's checks passed"
 
 .PHONY: help
 help:
 	@echo "synthesis:    synth-part synth-top"
 	@echo "equivalence:  equiv-part equiv-top equiv-place-part"
-	@echo "layout:       layout-part views layout-top, or one stage: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES_$(level)),$(stage)-$(level)))"
+	@echo "layout:       layout-part views-part layout-top views-top, or one stage: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES_$(level)),$(stage)-$(level)))"
+	@echo "GDS:          gds-part gds-top"
+	@echo "hand-off:     handoff (GDS, LEF, Liberty, netlist, SPEF and SDC of each level in $(HANDOFF_DIR))"
 	@echo "checks:       placed-check-part placed-check-top floorplan-check-part floorplan-check-top"
 	@echo "sign-off:     function-part function-top early (early-part early-top) signoff"
 	@echo "bump points:  power-sources"
