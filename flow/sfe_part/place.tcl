@@ -41,13 +41,16 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
   puts [format "scan stitch: chain %d, %d flops, longest step %.1f um" $k [llength $cells] [scan_longest_hop $cells]]
 }
 
-# Buffer the outputs, and route scan_out on the upper layers
-# A buffer at each output port drives the top's wire, so that the view's
-# clock-to-output arcs hold a strong driver next to the edge. A chain can end
-# up to 140 um from its scan_out pin, and the top carries scan_out on to the
-# west edge at speed, so those nets keep to M5 and M6.
+# Buffer the ports, and route scan_out on the upper layers
+# A buffer at each port stands between the edge and the logic, as sign-off
+# asks, and at the outputs it drives the top's wire, so that the view's
+# clock-to-output arcs hold a strong driver next to the edge. Later repairs
+# keep these buffers. A chain can end up to 140 um from its scan_out pin, and
+# the top carries scan_out on to the west edge at speed, so those nets keep
+# to M5 and M6.
 set_net_routing -layers M5-M6 [get_nets -of_objects [get_ports scan_out*]]
-buffer_ports -outputs
+set_opt_config -keep_port_buffers 1
+buffer_ports
 
 # Repair the scan nets and the scan_en tree, then setup, and legalize again
 # Setup is repaired here already, so that the placed slack is read with

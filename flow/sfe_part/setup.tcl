@@ -69,6 +69,7 @@ set hold_margin 12
 # routing leaves a quarter of each layer for the detailed router.
 set clock_layers M4-M6
 set routing_adjustment 0.25
+set limit_margin 10
 
 # Port paths
 # The top carries scan_out up to 310 um to the west edge within its own

@@ -70,6 +70,12 @@ connect_supplies
 # resistance.
 set_net_routing -layers M6-M7 [get_nets -of_objects [get_ports scan_out*]]
 
+# Buffer the ports
+# A buffer at each port stands between the edge and the logic, as sign-off
+# asks, and later repairs keep it.
+set_opt_config -keep_port_buffers 1
+buffer_ports
+
 # Repair the scan nets and the scan_en tree, then setup, and legalize again
 # Setup is repaired here already, so that the placed slack is read with
 # sized drivers on the long wires rather than with slew buffers alone.

@@ -10,8 +10,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -congestion_report_file [file join $results_dir congestion.rpt]
 
-# Repair setup and hold on the global routes, and route the changes
+# Repair limits, setup and hold on the global routes, and route the changes
+# Slew and load keep a tenth of their limits in hand, since sign-off's own
+# extraction read 3 ps over the 320 ps limit where the estimate was within.
 estimate_parasitics -global_routing
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement

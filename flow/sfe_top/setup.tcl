@@ -82,3 +82,4 @@ set hold_margin 6
 # M8 and M9 carry only the supply straps.
 set clock_layers M4-M7
 set routing_adjustment 0.25
+set limit_margin 10
