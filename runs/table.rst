@@ -17,4 +17,16 @@ first placement      sfe_part  place  +69.7     0          --        --        -
 first placement      sfe_top   place  -129.9    -1,366.9   --        --        --     50,542     ``place_scan_paths.rst``
 scan paths shortened sfe_part  place  +49.2     0          --        --        --     5,586      ``place_scan_paths.rst``
 scan paths shortened sfe_top   place  +42.7     0          --        --        --     50,643     ``place_scan_paths.rst``
+first route          sfe_part  route  +41.4     0          +3.7      0         0      5,790      ``route_both_levels.rst``
+first route          sfe_top   route  --        --         --        --        --     --         ``route_both_levels.rst``
+pins on track        sfe_top   route  -63.4     -194.5     +0.6      0         276    51,339     ``route_both_levels.rst``
+edges cleared        sfe_top   route  +100.2    0          +4.4      0         0      51,059     ``route_both_levels.rst``
+ports buffered       sfe_part  route  +20.3     0          +3.9      0         0      5,733      ``route_both_levels.rst``
+ports buffered       sfe_top   route  +73.6     0          +6.5      0         0      51,299     ``route_both_levels.rst``
 ===================  ========  =====  ========  =========  ========  ========  =====  =========  ========================
+
+The top's first route stopped in detailed routing on partition pins without
+an access point, so it gave no figures. From ``route`` on, setup is read at
+SS and hold at FF, each corner alone, on extracted wires; the last
+partition row is sign-off's own figure over every mode. Overflow counts
+gcell edges over the layers' full capacity.
