@@ -78,13 +78,24 @@ proc clock_leaf_nets {root} {
   return $leaves
 }
 
-# Hang each memory clock pin on the nearest leaf of its own clock's tree
-# The memory is then clocked with the registers around it.
+# Give each memory a clock buffer beside the nearest leaf of its clock's tree
+# The buffer is a twin of the nearest leaf buffer and hangs on that leaf's
+# input, so the memory is clocked with the registers around it. Its clock
+# pins, some 25 fF, stay off the leaf's own net, whose registers would else
+# see a clock edge over the 60 ps that sign-off allows at the typical corner.
 proc attach_memory_clocks {pins} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set leaves_of [dict create]
+  set memories [dict create]
   foreach entry $pins {
     lassign $entry inst_name pin net_name
+    dict lappend memories $inst_name [list $pin $net_name]
+  }
+  set index 0
+  dict for {inst_name entries} $memories {
+    set inst [$block findInst $inst_name]
+    lassign [lindex $entries 0] pin net_name
     if {![dict exists $leaves_of $net_name]} {
       set root [$block findNet $net_name]
       if {$root eq "NULL"} {
@@ -96,11 +107,12 @@ proc attach_memory_clocks {pins} {
     if {[llength $leaves] == 0} {
       error "clock: the tree of $net_name has no leaf with registers"
     }
-    set iterm [[$block findInst $inst_name] findITerm $pin]
-    set box [[$block findInst $inst_name] getBBox]
-    lassign [$iterm getAvgXY] found x y
+
+    # Find the pin's place and the nearest leaf buffer
+    lassign [[$inst findITerm $pin] getAvgXY] found x y
+    set box [$inst getBBox]
     if {!$found} {
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set x [$box xMin]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
     set best ""
@@ -109,15 +121,31 @@ proc attach_memory_clocks {pins} {
       lassign $leaf net driver
       set distance [expr {abs([[$driver getBBox] xMin] - $x) + abs([[$driver getBBox] yMin] - $y)}]
       if {$distance < $best_distance} {
-        set best $leaf
+        set best $driver
         set best_distance $distance
       }
     }
-    lassign $best net driver
-    $iterm connect $net
-    set dbu [$block getDbUnitsPerMicron]
-    puts [format "clock: %s/%s on %s, %.1f um from %s" $inst_name $pin [$net getName] \
-      [expr {$best_distance / double($dbu)}] [$driver getName]]
+
+    # Add the twin outside the memory's halo on the pin side
+    set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_memory_$index"]
+    set net [odb::dbNet_create $block "clknet_memory_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach entry $entries {
+      [$inst findITerm [lindex $entry 0]] connect $net
+    }
+    set reach [expr {round(3.0 * $dbu)}]
+    if {$x - [$box xMin] < [$box xMax] - $x} {
+      set place_x [expr {[$box xMin] - $reach - [[$buffer getMaster] getWidth]}]
+    } else {
+      set place_x [expr {[$box xMax] + $reach}]
+    }
+    $buffer setLocation $place_x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "clock: %s on clkbuf_memory_%d, a twin of %s %.1f um away" $inst_name $index \
+      [$best getName] [expr {$best_distance / double($dbu)}]]
+    incr index
   }
 }
 
