@@ -102,33 +102,60 @@ at SS, and the worst hold path an input, ``page_data[79]`` to
 ``load_data[79]`` at FF, whose launch at the top adds a register's
 clock-to-output and a wire in flat timing.
 
+Clock slew at the memories
+--------------------------
+
+The project's own checks on these databases passed the scan shift of every
+chain of both levels, the four-state reset run on the final netlists and
+flat timing (+6.7 ps setup and +5.0 ps hold over five modes at two
+corners, on placement estimates), but the clock slew check read up to
+62.9 ps at the typical corner on a collar register beside an alignment
+memory, over the 60 ps that sign-off allows for ASAP7. The memories' clock
+pins, some 25 fF, had been hung straight on the nearest leaf net. Each
+memory now has its own twin of that leaf's buffer, and on extracted wires
+the worst clock pin slew at typical is 27 ps in the partition and 44 ps at
+the top. The fourth sign-off run of the partition passed slack and
+electrical at +36.5 ps setup and +8.4 ps hold.
+
+On the final databases of both levels, ``make own-checks`` passed the scan
+shift, the four-state reset run and flat timing (+10.6 ps setup at SS and
++3.9 ps hold at FF, on placement estimates, since no sign-off parasitics
+were newer than the layout). It failed two items of the floorplan check,
+both in the check's reading of a routed database rather than in the layout:
+utilization counts the 138,000 filler cells (94.8% for the partition), and
+the routing layer item stops on routed wires (``dbWire`` has no
+``getShapes``). Both items pass on the placed databases.
+
 Results
 -------
 
 ==============================  ==============  ==============
 figure                          first route     final route
 ==============================  ==============  ==============
-partition setup, slow           +41.4 ps        +20.3 ps
-partition hold, fast            +3.7 ps         +3.9 ps
-partition hold cells            1,655 (5.5%)    1,180 (3.0%)
+partition setup, slow           +41.4 ps        +36.5 ps
+partition hold, fast            +3.7 ps         +8.4 ps
+partition hold cells            1,655 (5.5%)    1,207 (3.0%)
 partition route markers         0               0
 partition electrical            not run         pass
-top setup, slow                 -63.4 ps        +73.6 ps
-top hold, fast                  +0.6 ps (both)  +6.5 ps
-top hold cells                  7,408 (10.3%)   5,836 (6.2%)
+top setup, slow                 -63.4 ps        +19.1 ps
+top hold, fast                  +0.6 ps (both)  +3.6 ps
+top hold cells                  7,408 (10.3%)   6,456 (7.0%)
 top route markers               276             0
+worst clock pin slew, typical   62.9 ps (top)   44 ps (top)
 ==============================  ==============  ==============
 
 The partition's final figures are sign-off's, over its four modes at the
 slow, typical and fast corners. The top's come from the layout's mode, one
 corner a session on the router's own extraction; the top was not run
-through sign-off here.
+through sign-off here. The top's setup fell from +73.6 ps to +19.1 ps with
+the memories' own clock buffers; its worst path now ends at an alignment
+memory's read address.
 
 Global routing of the final runs leaves no overflow over the layers' full
 capacity. Over the adjusted capacity, which keeps a quarter of each layer
-for the detailed router, 515 gcell edges of the partition and 4,893 of the
-top exceed it by 572 and 5,115 tracks; both detailed routes closed, in 20 s
-and 47 s for the whole stage, so the adjustment was kept.
+for the detailed router, 586 gcell edges of the partition and 5,058 of the
+top exceed it by 680 and 5,492 tracks; both detailed routes closed, in 18 s
+and 49 s for the whole stage, so the adjustment was kept.
 
 What was not checked here: the top's sign-off, every sign-off group of the
 partition but slack and electrical, flat timing across the levels, drc and

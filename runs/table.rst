@@ -23,10 +23,13 @@ pins on track        sfe_top   route  -63.4     -194.5     +0.6      0         2
 edges cleared        sfe_top   route  +100.2    0          +4.4      0         0      51,059     ``route_both_levels.rst``
 ports buffered       sfe_part  route  +20.3     0          +3.9      0         0      5,733      ``route_both_levels.rst``
 ports buffered       sfe_top   route  +73.6     0          +6.5      0         0      51,299     ``route_both_levels.rst``
+memory clock twins   sfe_part  route  +36.5     0          +8.4      0         0      5,738      ``route_both_levels.rst``
+memory clock twins   sfe_top   route  +19.1     0          +3.6      0         0      51,256     ``route_both_levels.rst``
 ===================  ========  =====  ========  =========  ========  ========  =====  =========  ========================
 
 The top's first route stopped in detailed routing on partition pins without
 an access point, so it gave no figures. From ``route`` on, setup is read at
-SS and hold at FF, each corner alone, on extracted wires; the last
-partition row is sign-off's own figure over every mode. Overflow counts
-gcell edges over the layers' full capacity.
+SS and hold at FF, each corner alone, on extracted wires. The last two
+partition rows are sign-off's own figures over every mode, the others the
+layout's mode on the router's extraction. Overflow counts gcell edges over
+the layers' full capacity.
