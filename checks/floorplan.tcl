@@ -181,11 +181,18 @@ proc check_layers {top_layer supply_layer} {
     if {$wire eq "NULL"} {
       continue
     }
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} {
+    # walk the wire's paths, which name the layer of every segment
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {1} {
+      set step [$decoder next]
+      if {$step == $odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$step ni [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
         continue
       }
-      set layer [$shape getTechLayer]
+      set layer [$decoder getLayer]
       if {[$layer getRoutingLevel] > $highest} {
         set highest [$layer getRoutingLevel]
         set highest_name [$layer getName]
@@ -414,6 +421,10 @@ if {$level eq "sfe_part"} {
     set area 0.0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
+      # filler cells of a routed layout are not utilization
+      if {[$master getType] eq "CORE_SPACER"} {
+        continue
+      }
       set area [expr {$area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
     }
     lassign $core_box x0 y0 x1 y1
