@@ -170,17 +170,31 @@ module sfe_sched
     end
   end
 
+  // count the columns ahead of each column
+  logic [COLUMNS-1:0][1:0] rank;
+
+  always_comb begin
+    for (int column = 0; column < COLUMNS; column++) begin
+      rank[column] = 2'd0;
+      for (int other = 0; other < COLUMNS; other++) begin
+        rank[column] = rank[column] + 2'(precedes[other][column]);
+      end
+    end
+  end
+
+  // Each place of the order is filled by comparing ranks, not written at a
+  // computed index. Synthesis turns a computed part-select index into a
+  // shift by a negative amount, which a simulator can read as no shift.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order <= 8'b11_10_01_00;
     end else begin
-      for (int column = 0; column < COLUMNS; column++) begin
-        logic [1:0] position;
-        position = 2'd0;
-        for (int other = 0; other < COLUMNS; other++) begin
-          position = position + 2'(precedes[other][column]);
+      for (int place = 0; place < COLUMNS; place++) begin
+        for (int column = 0; column < COLUMNS; column++) begin
+          if (rank[column] == 2'(place)) begin
+            order[2*place +: 2] <= 2'(column);
+          end
         end
-        order[2*position +: 2] <= 2'(column);
       end
     end
   end
