@@ -7,7 +7,7 @@ written. Each review worked concrete cases through the design and kept only
 faults that it could show. The tables below give each failing case, its
 severity, the fix or the reason for none, and the run or check that must
 show the case handled. The third table holds faults found while the
-specification was written.
+specification was written, and the fourth those found in verification.
 
 Runs named ``+test=...`` are runs of the top testbench. The loop assertion
 checks the 7-cycle short-circuit limit on every page of every run.
@@ -284,3 +284,32 @@ Found while writing the specification
      - None. The rule for the source forbids the case, and the specification
        states that the stall lasts until ``rst_n``.
      - none, since the case lies outside the contract
+
+Found in verification
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The scheduler wrote its column order at a computed part-select index
+       (``order[2*position +: 2]``). The mutation check simulates the RTL as
+       written back from its elaborated netlist, where that write is a shift
+       of the column number by a negative amount. The compiled simulator of
+       the testbench reads the shift as none, so every column lands in
+       place 0, the order stays zero, and every run fails on a second fetch
+       of column 0 or a fetch of a column that is not live. The same
+       simulator on the RTL, synthesis and a four-state simulator on the
+       written-back netlist all read it correctly.
+     - serious
+     - Each column's rank is summed on its own, and each place of the order
+       takes the column whose rank matches it, at a constant index. The
+       function is unchanged.
+     - signoff mutants (every run passes with no mutant on), signoff
+       gatesim at both levels
