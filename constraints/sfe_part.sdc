@@ -29,21 +29,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Test controls by mode
 switch $mode {
   func -
-  mbist {
-    # Hold scan off in functional use and while BIST runs
+  mbist -
+  capture {
+    # Hold scan off in functional use, while BIST runs and in capture
     set_case_analysis 0 [get_ports scan_en]
-    # Hold the test mode off, so the reset and clock gates run as in use
-    set_case_analysis 0 [get_ports scan_mode]
   }
   shift {
-    # Put reset and clock gates under pin control; scan_en stays timed
-    set_case_analysis 1 [get_ports scan_mode]
-  }
-  capture {
-    # Capture with scan_en low
-    set_case_analysis 0 [get_ports scan_en]
-    # Keep reset and clock gates under pin control while capturing
-    set_case_analysis 1 [get_ports scan_mode]
+    # Leave scan_en free and timed; the partition has no test-mode pin, since
+    # its reset comes registered from the top and its clock gates take scan_en
   }
 }
 
@@ -81,9 +74,3 @@ set_input_delay {*}$core_edge -min 0 $inputs
 set_output_delay {*}$core_edge -max $port_budget [all_outputs]
 set_output_delay {*}$core_edge -min 0 [all_outputs]
 
-# The tester holds scan_mode for a whole test, and every sign-off mode holds
-# it by case analysis, so no path from it runs at speed. Keep the layout's
-# mode, which leaves it free, from timing it so.
-if {$mode eq "flow"} {
-  set_false_path -from [get_ports scan_mode]
-}

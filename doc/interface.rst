@@ -338,7 +338,6 @@ port                dir    bits   use
 ``page_last``       in     1      last word
 ``page_data``       in     256    word ``j`` holds page bits ``256j`` to ``256j+255``
 ``cfg_tag``         in     4      the top's window entry of the row group
-``cfg_column``      in     2
 ``cfg_width``       in     6
 ``cfg_packed``      in     1
 ``cfg_signed``      in     1
@@ -365,7 +364,6 @@ port                dir    bits   use
 ``bist_clear``      in     1      clears the fail flags
 ``bist_fail``       out    2      sticky fail flag of buffer 0 and buffer 1
 ``scan_en``         in     1
-``scan_mode``       in     1
 ``scan_in``         in     6
 ``scan_out``        out    6
 ==================  =====  =====  ==============================================

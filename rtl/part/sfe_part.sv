@@ -12,7 +12,6 @@ module sfe_part
   input  logic [255:0] page_data,
 
   input  logic [3:0]   cfg_tag,
-  input  logic [1:0]   cfg_column,
   input  logic [5:0]   cfg_width,
   input  logic         cfg_packed,
   input  logic         cfg_signed,
@@ -42,7 +41,6 @@ module sfe_part
   output logic [1:0]   bist_fail,
 
   input  logic         scan_en,
-  input  logic         scan_mode,
   input  logic [5:0]   scan_in,
   output logic [5:0]   scan_out
 );

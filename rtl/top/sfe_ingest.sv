@@ -22,7 +22,6 @@ module sfe_ingest
   output logic [PARTS-1:0]                         part_last,
   output logic [PARTS-1:0][255:0]                  part_data,
   output logic [PARTS-1:0][TAG_BITS-1:0]           part_tag,
-  output logic [PARTS-1:0][1:0]                    part_column,
   output predicate_t [PARTS-1:0]                   part_predicate,
 
   // summary writes
@@ -395,7 +394,6 @@ module sfe_ingest
   logic                config_load;
   logic                config_clock;
   logic [TAG_BITS-1:0] config_tag;
-  logic [1:0]          config_column;
   predicate_t          config_predicate;
 
   assign config_load = page_take && first_due[main_dest];
@@ -438,7 +436,6 @@ module sfe_ingest
 
   always_ff @(posedge config_clock) begin
     config_tag <= head_tag[main_dest];
-    config_column <= head_column[main_dest];
     config_predicate <= picked;
   end
 
@@ -446,7 +443,6 @@ module sfe_ingest
   // partition that gets page_first samples it.
   for (genvar p = 0; p < PARTS; p++) begin : g_config
     assign part_tag[p] = config_tag;
-    assign part_column[p] = config_column;
     assign part_predicate[p] = config_predicate;
   end
 

@@ -204,7 +204,6 @@ module sfe_top
   logic [PARTS-1:0]                 page_last;
   logic [PARTS-1:0][255:0]          page_data;
   logic [PARTS-1:0][TAG_BITS-1:0]   page_tag;
-  logic [PARTS-1:0][1:0]            page_column;
   predicate_t [PARTS-1:0]           page_predicate;
 
   logic                             summary_write;
@@ -248,7 +247,6 @@ module sfe_top
     .part_last(page_last),
     .part_data(page_data),
     .part_tag(page_tag),
-    .part_column(page_column),
     .part_predicate(page_predicate),
     .summary_write(summary_write),
     .summary_address(summary_address),
@@ -425,7 +423,6 @@ module sfe_top
     .page_last(page_last[0]),
     .page_data(page_data[0]),
     .cfg_tag(page_tag[0]),
-    .cfg_column(page_column[0]),
     .cfg_width(page_predicate[0].width),
     .cfg_packed(page_predicate[0].packed_layout),
     .cfg_signed(page_predicate[0].is_signed),
@@ -452,7 +449,6 @@ module sfe_top
     .bist_clear(part_command[0][0]),
     .bist_fail(part_fail[0]),
     .scan_en(scan_en),
-    .scan_mode(scan_mode),
     .scan_in(scan_in[5:0]),
     .scan_out()
   );
@@ -465,7 +461,6 @@ module sfe_top
     .page_last(page_last[1]),
     .page_data(page_data[1]),
     .cfg_tag(page_tag[1]),
-    .cfg_column(page_column[1]),
     .cfg_width(page_predicate[1].width),
     .cfg_packed(page_predicate[1].packed_layout),
     .cfg_signed(page_predicate[1].is_signed),
@@ -492,7 +487,6 @@ module sfe_top
     .bist_clear(part_command[1][0]),
     .bist_fail(part_fail[1]),
     .scan_en(scan_en),
-    .scan_mode(scan_mode),
     .scan_in(scan_in[11:6]),
     .scan_out()
   );
@@ -505,7 +499,6 @@ module sfe_top
     .page_last(page_last[2]),
     .page_data(page_data[2]),
     .cfg_tag(page_tag[2]),
-    .cfg_column(page_column[2]),
     .cfg_width(page_predicate[2].width),
     .cfg_packed(page_predicate[2].packed_layout),
     .cfg_signed(page_predicate[2].is_signed),
@@ -532,7 +525,6 @@ module sfe_top
     .bist_clear(part_command[2][0]),
     .bist_fail(part_fail[2]),
     .scan_en(scan_en),
-    .scan_mode(scan_mode),
     .scan_in(scan_in[17:12]),
     .scan_out()
   );
@@ -545,7 +537,6 @@ module sfe_top
     .page_last(page_last[3]),
     .page_data(page_data[3]),
     .cfg_tag(page_tag[3]),
-    .cfg_column(page_column[3]),
     .cfg_width(page_predicate[3].width),
     .cfg_packed(page_predicate[3].packed_layout),
     .cfg_signed(page_predicate[3].is_signed),
@@ -572,7 +563,6 @@ module sfe_top
     .bist_clear(part_command[3][0]),
     .bist_fail(part_fail[3]),
     .scan_en(scan_en),
-    .scan_mode(scan_mode),
     .scan_in(scan_in[23:18]),
     .scan_out()
   );

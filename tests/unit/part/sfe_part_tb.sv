@@ -22,7 +22,6 @@ module sfe_part_tb;
   logic         page_last = 1'b0;
   logic [255:0] page_data = '0;
   logic [3:0]   cfg_tag = '0;
-  logic [1:0]   cfg_column = '0;
   logic [5:0]   cfg_width = '0;
   logic         cfg_packed = 1'b0;
   logic         cfg_signed = 1'b0;
@@ -49,7 +48,6 @@ module sfe_part_tb;
   logic         bist_clear = 1'b0;
   logic [1:0]   bist_fail;
   logic         scan_en = 1'b0;
-  logic         scan_mode = 1'b0;
   logic [5:0]   scan_in = '0;
   logic [5:0]   scan_out;
 
@@ -226,7 +224,6 @@ module sfe_part_tb;
       page_data <= word_data[word];
       if (word == 0) begin
         cfg_tag <= tag;
-        cfg_column <= 2'($urandom_range(0, 3));
         cfg_width <= rule.width;
         cfg_packed <= rule.packed_layout;
         cfg_signed <= rule.is_signed;

@@ -20,7 +20,6 @@ module tb_ingest;
   logic [PARTS-1:0]               part_last;
   logic [PARTS-1:0][255:0]        part_data;
   logic [PARTS-1:0][TAG_BITS-1:0] part_tag;
-  logic [PARTS-1:0][1:0]          part_column;
   predicate_t [PARTS-1:0]         part_predicate;
 
   logic                           summary_write;
@@ -58,7 +57,6 @@ module tb_ingest;
     .part_last(part_last),
     .part_data(part_data),
     .part_tag(part_tag),
-    .part_column(part_column),
     .part_predicate(part_predicate),
     .summary_write(summary_write),
     .summary_address(summary_address),
@@ -172,7 +170,6 @@ module tb_ingest;
           check(part_last[p] == word.last, $sformatf("partition %0d last flag", p));
           if (word.first) begin
             check(part_tag[p] == word.tag, $sformatf("partition %0d tag %0d, expected %0d", p, part_tag[p], word.tag));
-            check(part_column[p] == word.column, $sformatf("partition %0d column", p));
             check(part_predicate[p] == word.rule, $sformatf("partition %0d predicate", p));
           end
         end
