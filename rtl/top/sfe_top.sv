@@ -664,37 +664,36 @@ module sfe_top
   // selection word, its row group's next fetch must be on the fetch port, or
   // the group complete, within 7 cycles. A window that holds a fetch_ready
   // stall, a reset or a BIST run is not judged, since stalls are not counted
-  // against the bound; the stall-free runs judge every page.
-  logic loop_quiet;
-  assign loop_quiet = core_rst_n && !bist_run && !(fetch_valid && !fetch_ready);
-
-  logic loop_stall;
-  assign loop_stall = fetch_valid && !fetch_ready;
-
+  // against the bound; the stall-free runs judge every page. The check is
+  // written into the property itself, so that synthesis sees none of it.
   for (genvar part = 0; part < PARTS; part++) begin : g_loop_bound
-    logic presented;
-    logic waiting;
-    logic ended;
-    logic fetched;
-    assign presented = sel_valid[part] && sel_last[part];
-    assign waiting = presented && !sel_ready[part];
-    assign ended = u_sched.loop_ends && (u_sched.loop_request.part == 2'(part));
-    assign fetched = fetch_valid && (fetch_dest == 2'(part));
     assert property (@(posedge clk)
-      ($past(presented, 7) && !$past(waiting, 8) && loop_quiet
-       && $past(loop_quiet, 1) && $past(loop_quiet, 2) && $past(loop_quiet, 3)
-       && $past(loop_quiet, 4) && $past(loop_quiet, 5) && $past(loop_quiet, 6)
-       && $past(loop_quiet, 7))
-      |-> (ended || $past(ended, 1) || $past(ended, 2) || $past(ended, 3)
-           || $past(ended, 4) || $past(ended, 5) || $past(ended, 6) || $past(ended, 7)
-           || (fetched && !$past(loop_stall, 1))
-           || ($past(fetched, 1) && !$past(loop_stall, 2))
-           || ($past(fetched, 2) && !$past(loop_stall, 3))
-           || ($past(fetched, 3) && !$past(loop_stall, 4))
-           || ($past(fetched, 4) && !$past(loop_stall, 5))
-           || ($past(fetched, 5) && !$past(loop_stall, 6))
-           || ($past(fetched, 6) && !$past(loop_stall, 7))
-           || ($past(fetched, 7) && !$past(loop_stall, 8))))
+      ($past(sel_valid[part] && sel_last[part], 7)
+       && !$past(sel_valid[part] && sel_last[part] && !sel_ready[part], 8)
+       && core_rst_n && !bist_run && !(fetch_valid && !fetch_ready)
+       && $past(core_rst_n && !bist_run && !(fetch_valid && !fetch_ready), 1)
+       && $past(core_rst_n && !bist_run && !(fetch_valid && !fetch_ready), 2)
+       && $past(core_rst_n && !bist_run && !(fetch_valid && !fetch_ready), 3)
+       && $past(core_rst_n && !bist_run && !(fetch_valid && !fetch_ready), 4)
+       && $past(core_rst_n && !bist_run && !(fetch_valid && !fetch_ready), 5)
+       && $past(core_rst_n && !bist_run && !(fetch_valid && !fetch_ready), 6)
+       && $past(core_rst_n && !bist_run && !(fetch_valid && !fetch_ready), 7))
+      |-> ((u_sched.loop_ends && (u_sched.loop_request.part == 2'(part)))
+           || $past(u_sched.loop_ends && (u_sched.loop_request.part == 2'(part)), 1)
+           || $past(u_sched.loop_ends && (u_sched.loop_request.part == 2'(part)), 2)
+           || $past(u_sched.loop_ends && (u_sched.loop_request.part == 2'(part)), 3)
+           || $past(u_sched.loop_ends && (u_sched.loop_request.part == 2'(part)), 4)
+           || $past(u_sched.loop_ends && (u_sched.loop_request.part == 2'(part)), 5)
+           || $past(u_sched.loop_ends && (u_sched.loop_request.part == 2'(part)), 6)
+           || $past(u_sched.loop_ends && (u_sched.loop_request.part == 2'(part)), 7)
+           || (fetch_valid && (fetch_dest == 2'(part)) && !$past(fetch_valid && !fetch_ready, 1))
+           || ($past(fetch_valid && (fetch_dest == 2'(part)), 1) && !$past(fetch_valid && !fetch_ready, 2))
+           || ($past(fetch_valid && (fetch_dest == 2'(part)), 2) && !$past(fetch_valid && !fetch_ready, 3))
+           || ($past(fetch_valid && (fetch_dest == 2'(part)), 3) && !$past(fetch_valid && !fetch_ready, 4))
+           || ($past(fetch_valid && (fetch_dest == 2'(part)), 4) && !$past(fetch_valid && !fetch_ready, 5))
+           || ($past(fetch_valid && (fetch_dest == 2'(part)), 5) && !$past(fetch_valid && !fetch_ready, 6))
+           || ($past(fetch_valid && (fetch_dest == 2'(part)), 6) && !$past(fetch_valid && !fetch_ready, 7))
+           || ($past(fetch_valid && (fetch_dest == 2'(part)), 7) && !$past(fetch_valid && !fetch_ready, 8))))
       else $error("partition %0d: short-circuit loop longer than 7 cycles", part);
   end
 
