@@ -178,20 +178,22 @@ MACRO_LEFS_top := $(foreach macro,$(MACROS_top),$(PLATFORM_DIR)/lef/$(macro).lef
 BLOCK_GDS_part :=
 BLOCK_GDS_top := $(PNR_DIR_part)/final.gds
 
-$(PNR_DIR_part)/final.gds: $(PNR_DIR_part)/final.odb flow/gds/merge.py
-$(PNR_DIR_top)/final.gds: $(PNR_DIR_top)/final.odb flow/gds/merge.py $(BLOCK_GDS_top)
-
-build/sfe_%/final.gds:
-	@echo "gds: sfe_$*"
-	rm -f $@
-	start=$$(date +%s); \
-	$(KLAYOUT_PYTHON) flow/gds/merge.py --def $(PNR_DIR_$*)/final.def --tech $(GDS_TECH) --top $(TOP_$*) \
-	  $(foreach lef,$(KIT_LEFS) $(MACRO_LEFS_$*),--lef $(lef)) \
-	  $(foreach gds,$(BLOCK_GDS_$*) $(KIT_GDS),--gds $(gds)) \
-	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(PNR_DIR_$*)/logs/gds.log 2>&1 \
-	  || { tail -20 $(PNR_DIR_$*)/logs/gds.log; exit 1; }; \
-	echo "gds: sfe_$* took $$(( $$(date +%s) - start )) s"
-	test -s $@
+# The rule is written out for each level, so that a layout folder given on
+# make's command line (PNR_DIR_part=...) gets its GDS too.
+define level_gds
+$(PNR_DIR_$(1))/final.gds: $(PNR_DIR_$(1))/final.odb flow/gds/merge.py $(BLOCK_GDS_$(1))
+	@echo "gds: $(TOP_$(1))"
+	rm -f $$@
+	start=$$$$(date +%s); \
+	$(KLAYOUT_PYTHON) flow/gds/merge.py --def $(PNR_DIR_$(1))/final.def --tech $(GDS_TECH) --top $(TOP_$(1)) \
+	  $(foreach lef,$(KIT_LEFS) $(MACRO_LEFS_$(1)),--lef $(lef)) \
+	  $(foreach gds,$(BLOCK_GDS_$(1)) $(KIT_GDS),--gds $(gds)) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $$@ > $(PNR_DIR_$(1))/logs/gds.log 2>&1 \
+	  || { tail -20 $(PNR_DIR_$(1))/logs/gds.log; exit 1; }; \
+	echo "gds: $(TOP_$(1)) took $$$$(( $$$$(date +%s) - start )) s"
+	test -s $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_gds,$(level))))
 
 .PHONY: gds-part gds-top
 gds-part: $(PNR_DIR_part)/final.gds
