@@ -42,8 +42,9 @@ set sram_width [expr {[[$sram getMaster] getWidth] / 1000.0}]
 set sram_height [expr {[[$sram getMaster] getHeight] / 1000.0}]
 set east_x [expr {$die_width - $pin_margin - $port_strip - $sram_width}]
 set west_x [expr {$east_x - $buffer_channel - $sram_width}]
-# Stand the macro so that its pins sit on the M4 tracks
-set sram_y [macro_track_y [expr {$die_height - $sram_height}]]
+# Stand the macro under the last row, so that its pins sit on the M4 tracks
+set core_top [expr {[[$block getCoreArea] yMax] / 1000.0}]
+set sram_y [macro_track_y [expr {$core_top - $sram_height}]]
 set east_x [expr {round($east_x / $site_width) * $site_width}]
 set west_x [expr {round($west_x / $site_width) * $site_width}]
 place_macro -macro_name [lindex $buffers 0 0] -location [list $west_x $sram_y] -orientation MY -exact

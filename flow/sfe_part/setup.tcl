@@ -16,10 +16,13 @@ set macro_lefs [list [file join $lef_dir $sram_master.lef]]
 set macro_libs [list [file join $lib_dir $sram_master.lib]]
 
 # Outline
-# The size holds 52% utilization with the page buffers and fits the top's
-# 4:1 die; doc/floorplan.rst derives it from the synthesized area.
-set die_width 184.626
-set die_height 56.16
+# The size holds 52% utilization of the routed cells with the page buffers
+# and fits the top's 4:1 die; flow/README.rst derives it. The height is not
+# a whole number of rows, because it must be 96 nm above a multiple of
+# 192 nm to keep the M4 and M6 pins of a copy mirrored in y on the top's
+# tracks, so 0.108 um above the last row stay empty.
+set die_width 192.618
+set die_height 57.888
 # Rows stop 1.08 um short of the east edge, so that the M6 straps end before
 # the signal pins on M6, and 0.54 um short of the west edge, so that no rail
 # reaches an edge and becomes a supply pin there
