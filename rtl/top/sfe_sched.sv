@@ -6,6 +6,7 @@ module sfe_sched
   input  logic                                clk,
   input  logic                                rst_n,
   input  logic                                enable,
+  input  logic                                port_enable,
   input  logic                                scan_en,
 
   // decisions in row-group order
@@ -534,7 +535,7 @@ module sfe_sched
   ) u_fetch_queue (
     .clk(clk),
     .rst_n(rst_n),
-    .enable(enable),
+    .enable(port_enable),
     .scan_en(scan_en),
     .push(push),
     .push_data({push_request.column, push_request.group, push_request.beats}),

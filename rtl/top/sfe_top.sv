@@ -84,6 +84,16 @@ module sfe_top
   // registered reset.
   assign enable = core_rst_n && start_up[2] && !bist_run;
 
+  // The alignment store and the scheduler take the enable a cycle later,
+  // from a register, because their logic reaches memory pins and clock gate
+  // latches, which the reset's asynchronous assertion must not reach
+  // through gates. The fetch port's register keeps the direct enable.
+  logic enable_q;
+
+  always_ff @(posedge clk) begin
+    enable_q <= enable;
+  end
+
   // ---------------------------------------------------------------------
   // Memory BIST command pipelines and fail returns
 
@@ -333,7 +343,8 @@ module sfe_top
   sfe_sched u_sched (
     .clk(clk),
     .rst_n(unit_rst_n[2]),
-    .enable(enable),
+    .enable(enable_q),
+    .port_enable(enable),
     .scan_en(scan_en),
     .decision_valid(decision_valid),
     .decision_ready(decision_ready),
@@ -580,7 +591,7 @@ module sfe_top
   sfe_align u_align (
     .clk(clk),
     .rst_n(unit_rst_n[3]),
-    .enable(enable),
+    .enable(enable_q),
     .scan_en(scan_en),
     .sel_valid(sel_valid),
     .sel_ready(sel_ready),
