@@ -63,9 +63,9 @@ vars = { SFE_MODE = "tap" }
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
 stage = "layout"
-reason = "the layout swaps in scan flops after the floorplan and stitches the chains, with a lockup latch into each partition, after the first placement; the RTL ties scan_out low"
+reason = "the layout swaps in scan flops after the floorplan and stitches the chains, with a lockup latch into each partition, after the first placement, so each partition's scan_in pins are rewired from the top's scan_in ports to the end of a top segment; the RTL ties scan_out low"
 
 # the only latches
 [[allow]]
