@@ -258,17 +258,30 @@ package sfe_stim_pkg;
 
   // Widths run: columns of 1, 3, 17 and 32 bits. Variants 0 to 7 select
   // one column alone, packed then fixed, so that its bits reach the
-  // bitmap unmixed. Variants 8 and up use all four under OR and AND trees.
+  // bitmap unmixed. Variants 8 to 11 use all four under OR and AND trees.
+  // Variants 12 to 27 sweep every width from 1 to 32, packed in 12 to 19
+  // and fixed in 20 to 27, with the other signedness in the second pass,
+  // so that each width's extension and neighbour bits are seen. Their
+  // tree ANDs the columns in pairs, so that each column decides about a
+  // third of the rows, and their four groups reach every partition.
   function automatic batch_c widths_batch(rng_c rng, int number, bit bank, bit [23:0] first, int variant);
     batch_c batch;
     int widths [4] = '{1, 3, 17, 32};
+    int width;
     bit packed_layout;
     bit is_signed;
-    batch = new(number, bank, first, 3);
-    packed_layout = (variant < 4) || (variant >= 8 && variant[0]);
+    bit sweep;
+    sweep = (variant >= 12);
+    batch = new(number, bank, first, sweep ? 4 : 3);
+    packed_layout = (variant < 4) || (variant >= 8 && variant < 12 && variant[0]) || (variant >= 12 && variant < 20);
     for (int column = 0; column < COLUMNS; column++) begin
       is_signed = 1'(((variant >> 2) + column) % 2);
-      batch.columns[column] = random_column(rng, widths[column], packed_layout, is_signed);
+      width = widths[column];
+      if (sweep) begin
+        width = 1 + 4 * ((variant - 12) % 8) + column;
+        is_signed = 1'((variant + column + int'(variant >= 20)) % 2);
+      end
+      batch.columns[column] = random_column(rng, width, packed_layout, is_signed);
       batch.columns[column].range_en = 2'(1 + (variant + column) % 3);
       batch.columns[column].negate = ((variant + column) % 3 == 1);
       batch.columns[column].null_en = ((variant + column) % 2 == 1);
@@ -279,6 +292,10 @@ package sfe_stim_pkg;
     if (variant < 8) begin
       batch.term_mask[0] = 4'(1 << (variant % 4));
       batch.term_en = 4'b0001;
+    end else if (sweep) begin
+      batch.term_mask[0] = 4'b0011;
+      batch.term_mask[1] = 4'b1100;
+      batch.term_en = 4'b0011;
     end else if (variant % 2 == 0) begin
       for (int term = 0; term < TERMS; term++) begin
         batch.term_mask[term] = 4'(1 << term);

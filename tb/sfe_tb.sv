@@ -382,7 +382,7 @@ module sfe_tb;
   task automatic run_widths();
     batch_c batches [$];
     filler_on = 1'b1;
-    for (int variant = 0; variant < 12; variant++) begin
+    for (int variant = 0; variant < 28; variant++) begin
       batches.push_back(widths_batch(rng, variant, 1'(variant), 24'h010000 + 24'(variant * 8), variant));
     end
     run_batches(batches);
