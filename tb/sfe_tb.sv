@@ -348,6 +348,18 @@ module sfe_tb;
     status = value[2:0];
   endtask
 
+  // Scan BIST_STATUS, already the instruction, with its capture at the
+  // given time or up to a TCK period after it. A data scan from
+  // Run-Test/Idle captures on its third rising TCK edge.
+  task automatic status_at(realtime moment, output logic [2:0] status);
+    logic [31:0] value;
+    while ($realtime + 120ns < moment) begin
+      u_tap.idle(1);
+    end
+    u_tap.scan_dr(3, 32'd0, value);
+    status = value[2:0];
+  endtask
+
   // a small batch that shows the core works
   task automatic short_traffic(int number);
     batch_c batch;
@@ -735,6 +747,7 @@ module sfe_tb;
     logic [13:0] expected_map;
     int polls;
     int map_bit;
+    realtime started;
     expected_map = 14'd0;
     if (faulty) begin
       map_bit = planted_macro();
@@ -782,6 +795,7 @@ module sfe_tb;
       fail("BIST start bit is not 0 after power-on");
     end
     u_tap.scan_dr(1, 32'd1, value);
+    started = $realtime - 20ns;
     info("BIST started");
     wait_cycles(12);
     bist_owns = 1'b1;
@@ -793,6 +807,20 @@ module sfe_tb;
     end
     tap_reset(40ns);
     u_tap.idle(1);
+
+    // Time the run from the start bit's update, which came half a TCK
+    // period before the scan returned. March C- is 2,560 operations at one
+    // a cycle, so done can't show before then. The run must be done 2,640
+    // cycles after the start, read through the TAP's two-stage synchronizer.
+    u_tap.scan_ir(IR_BIST_STATUS, captured);
+    status_at(started + 2500 * period_ns * 1ns, status);
+    if (status !== 3'b100) begin
+      fail($sformatf("BIST_STATUS reads %03b 2,500 cycles after the start, expected busy", status));
+    end
+    status_at(started + 2640 * period_ns * 1ns + 120ns, status);
+    if (status[0] !== 1'b1) begin
+      fail($sformatf("BIST_STATUS reads %03b 2,640 cycles after the start, expected done", status));
+    end
     polls = 0;
     while (status[0] !== 1'b1 && polls < 20) begin
       read_status(status);
