@@ -713,11 +713,16 @@ module sfe_tb;
     settle();
   endtask
 
-  // Map bit of the macro that +fault_macro names. The macro models plant
-  // the fault in every instance whose path contains that text.
-  function automatic int planted_macro();
+  // Map bits of the macros that +fault_macro names, one or more instance
+  // paths separated by commas. The macro models plant the fault in every
+  // instance that one of them names. A path that names no macro of the map
+  // fails the run.
+  function automatic logic [13:0] planted_map();
     string target;
+    string item;
     string names [14];
+    logic [13:0] map;
+    bit known;
     for (int part = 0; part < 4; part++) begin
       for (int buffer = 0; buffer < 2; buffer++) begin
         names[2 * part + buffer] = $sformatf("u_part%0d.u_page_buffer.g_memory[%0d]", part, buffer);
@@ -729,15 +734,30 @@ module sfe_tb;
     for (int column = 0; column < 4; column++) begin
       names[10 + column] = $sformatf("u_align.g_memory[%0d]", column);
     end
+    map = 14'd0;
     if (!$value$plusargs("fault_macro=%s", target)) begin
-      return -1;
+      return map;
     end
-    foreach (names[position]) begin
-      if (names[position] == target) begin
-        return position;
+    target = {target, ","};
+    item = "";
+    for (int position = 0; position < target.len(); position++) begin
+      if (target[position] != ",") begin
+        item = {item, string'(target[position])};
+      end else if (item.len() > 0) begin
+        known = 1'b0;
+        foreach (names[bit_index]) begin
+          if (names[bit_index] == item) begin
+            map[bit_index] = 1'b1;
+            known = 1'b1;
+          end
+        end
+        if (!known) begin
+          fail($sformatf("+fault_macro item %s names no macro of the failing-macro map", item));
+        end
+        item = "";
       end
     end
-    return -1;
+    return map;
   endfunction
 
   task automatic run_bist(bit faulty);
@@ -746,15 +766,12 @@ module sfe_tb;
     logic [2:0] status;
     logic [13:0] expected_map;
     int polls;
-    int map_bit;
     realtime started;
     expected_map = 14'd0;
     if (faulty) begin
-      map_bit = planted_macro();
-      if (map_bit < 0) begin
-        fail("bist_fault needs +fault_macro naming one macro instance of the map");
-      end else begin
-        expected_map[map_bit] = 1'b1;
+      expected_map = planted_map();
+      if (expected_map == 14'd0) begin
+        fail("bist_fault needs +fault_macro naming at least one macro of the map");
       end
     end
 
