@@ -713,26 +713,47 @@ module sfe_tb;
     settle();
   endtask
 
-  // Map bits of the macros that +fault_macro names, one or more instance
-  // paths separated by commas. The macro models plant the fault in every
-  // instance that one of them names. A path that names no macro of the map
-  // fails the run.
+  // split a path at its dots
+  function automatic void split_names(string path, ref string names [$]);
+    string name;
+    names.delete();
+    name = "";
+    for (int position = 0; position <= path.len(); position++) begin
+      if (position == path.len() || path[position] == ".") begin
+        if (name.len() > 0) begin
+          names.push_back(name);
+        end
+        name = "";
+      end else begin
+        name = {name, string'(path[position])};
+      end
+    end
+  endfunction
+
+  // Map bits of the macros that +fault_macro names. It holds one or more
+  // paths separated by commas, and a path names every macro whose instance
+  // path holds its names in a row, so u_zone names both summary memories.
+  // The macro models plant the fault by the same rule. A path that names
+  // no macro of the map fails the run.
   function automatic logic [13:0] planted_map();
     string target;
     string item;
-    string names [14];
+    string macros [14];
+    string macro_names [$];
+    string item_names [$];
     logic [13:0] map;
     bit known;
+    bit same;
     for (int part = 0; part < 4; part++) begin
       for (int buffer = 0; buffer < 2; buffer++) begin
-        names[2 * part + buffer] = $sformatf("u_part%0d.u_page_buffer.g_memory[%0d]", part, buffer);
+        macros[2 * part + buffer] = $sformatf("u_part%0d.u_page_buffer.g_memory[%0d].u_memory.u_macro", part, buffer);
       end
     end
     for (int memory = 0; memory < 2; memory++) begin
-      names[8 + memory] = $sformatf("u_zone.g_memory[%0d]", memory);
+      macros[8 + memory] = $sformatf("u_zone.g_memory[%0d].u_sram.u_macro", memory);
     end
     for (int column = 0; column < 4; column++) begin
-      names[10 + column] = $sformatf("u_align.g_memory[%0d]", column);
+      macros[10 + column] = $sformatf("u_align.g_memory[%0d].u_sram.u_macro", column);
     end
     map = 14'd0;
     if (!$value$plusargs("fault_macro=%s", target)) begin
@@ -744,11 +765,21 @@ module sfe_tb;
       if (target[position] != ",") begin
         item = {item, string'(target[position])};
       end else if (item.len() > 0) begin
+        split_names(item, item_names);
         known = 1'b0;
-        foreach (names[bit_index]) begin
-          if (names[bit_index] == item) begin
-            map[bit_index] = 1'b1;
-            known = 1'b1;
+        foreach (macros[bit_index]) begin
+          split_names(macros[bit_index], macro_names);
+          for (int start = 0; start + item_names.size() <= macro_names.size(); start++) begin
+            same = 1'b1;
+            foreach (item_names[index]) begin
+              if (macro_names[start + index] != item_names[index]) begin
+                same = 1'b0;
+              end
+            end
+            if (same) begin
+              map[bit_index] = 1'b1;
+              known = 1'b1;
+            end
           end
         end
         if (!known) begin

@@ -155,9 +155,10 @@ module fakeram_256x128 (
     end
   endtask
 
-  // Read the fault plusargs. +fault_macro holds one or more instance paths,
-  // separated by commas, and an instance takes the fault when one of them
-  // names it. A bit past the end of the word wraps, so that one +fault_bit
+  // Read the fault plusargs. +fault_macro holds one or more paths,
+  // separated by commas, and an instance takes the fault when its own path
+  // holds the names of one of them in a row, so u_zone names both summary
+  // memories. A bit past the end of the word wraps, so that one +fault_bit
   // serves memories of every width. Each range check follows the read of
   // its plusarg, since the variables start from any value.
   initial begin
