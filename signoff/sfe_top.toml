@@ -108,219 +108,247 @@ reason = "pass and the failing-macro map are loaded only as done rises and are c
 # power sources: written by signoff/power_sources.py from the top's power grid
 [power]
 sources.VDD = [
-  ["M9", 22.08, 5.155],
-  ["M9", 22.08, 9.155],
-  ["M9", 22.08, 13.155],
-  ["M9", 22.08, 17.155],
-  ["M9", 14.08, 5.155],
-  ["M9", 14.08, 9.155],
-  ["M9", 14.08, 13.155],
-  ["M9", 14.08, 17.155],
-  ["M9", 126.08, 5.155],
-  ["M9", 126.08, 9.155],
-  ["M9", 126.08, 13.155],
-  ["M9", 126.08, 17.155],
-  ["M9", 118.08, 5.155],
-  ["M9", 118.08, 9.155],
-  ["M9", 118.08, 13.155],
-  ["M9", 118.08, 17.155],
-  ["M9", 222.08, 5.155],
-  ["M9", 222.08, 9.155],
-  ["M9", 222.08, 13.155],
-  ["M9", 222.08, 17.155],
-  ["M9", 214.08, 5.155],
-  ["M9", 214.08, 9.155],
-  ["M9", 214.08, 13.155],
-  ["M9", 214.08, 17.155],
-  ["M9", 326.08, 5.155],
-  ["M9", 326.08, 9.155],
-  ["M9", 326.08, 13.155],
-  ["M9", 326.08, 17.155],
-  ["M9", 318.08, 5.155],
-  ["M9", 318.08, 9.155],
-  ["M9", 318.08, 13.155],
-  ["M9", 318.08, 17.155],
-  ["M9", 422.08, 5.155],
-  ["M9", 422.08, 9.155],
-  ["M9", 422.08, 13.155],
-  ["M9", 422.08, 17.155],
-  ["M9", 414.08, 5.155],
-  ["M9", 414.08, 9.155],
-  ["M9", 414.08, 13.155],
-  ["M9", 414.08, 17.155],
-  ["M9", 70.08, 55.155],
-  ["M9", 70.08, 59.155],
-  ["M9", 70.08, 63.155],
-  ["M9", 70.08, 67.155],
-  ["M9", 174.08, 55.155],
-  ["M9", 174.08, 59.155],
-  ["M9", 174.08, 63.155],
-  ["M9", 174.08, 67.155],
-  ["M9", 166.08, 55.155],
-  ["M9", 166.08, 59.155],
-  ["M9", 166.08, 63.155],
-  ["M9", 166.08, 67.155],
-  ["M9", 270.08, 55.155],
-  ["M9", 270.08, 59.155],
-  ["M9", 270.08, 63.155],
-  ["M9", 270.08, 67.155],
-  ["M9", 374.08, 55.155],
-  ["M9", 374.08, 59.155],
-  ["M9", 374.08, 63.155],
-  ["M9", 374.08, 67.155],
-  ["M9", 366.08, 55.155],
-  ["M9", 366.08, 59.155],
-  ["M9", 366.08, 63.155],
-  ["M9", 366.08, 67.155],
-  ["M9", 470.08, 55.155],
-  ["M9", 470.08, 59.155],
-  ["M9", 470.08, 63.155],
-  ["M9", 470.08, 67.155],
-  ["M9", 22.08, 105.155],
-  ["M9", 22.08, 109.155],
-  ["M9", 22.08, 113.155],
-  ["M9", 22.08, 117.155],
-  ["M9", 14.08, 105.155],
-  ["M9", 14.08, 109.155],
-  ["M9", 14.08, 113.155],
-  ["M9", 14.08, 117.155],
-  ["M9", 126.08, 105.155],
-  ["M9", 126.08, 109.155],
-  ["M9", 126.08, 113.155],
-  ["M9", 126.08, 117.155],
-  ["M9", 118.08, 105.155],
-  ["M9", 118.08, 109.155],
-  ["M9", 118.08, 113.155],
-  ["M9", 118.08, 117.155],
-  ["M9", 222.08, 105.155],
-  ["M9", 222.08, 109.155],
-  ["M9", 222.08, 113.155],
-  ["M9", 222.08, 117.155],
-  ["M9", 214.08, 105.155],
-  ["M9", 214.08, 109.155],
-  ["M9", 214.08, 113.155],
-  ["M9", 214.08, 117.155],
-  ["M9", 326.08, 105.155],
-  ["M9", 326.08, 109.155],
-  ["M9", 326.08, 113.155],
-  ["M9", 326.08, 117.155],
-  ["M9", 318.08, 105.155],
-  ["M9", 318.08, 109.155],
-  ["M9", 318.08, 113.155],
-  ["M9", 318.08, 117.155],
-  ["M9", 422.08, 105.155],
-  ["M9", 422.08, 109.155],
-  ["M9", 422.08, 113.155],
-  ["M9", 422.08, 117.155],
-  ["M9", 414.08, 105.155],
-  ["M9", 414.08, 109.155],
-  ["M9", 414.08, 113.155],
-  ["M9", 414.08, 117.155],
+  ["M9", 30.08, 7.045],
+  ["M9", 30.08, 11.045],
+  ["M9", 30.08, 15.045],
+  ["M9", 30.08, 19.045],
+  ["M9", 22.08, 7.045],
+  ["M9", 22.08, 11.045],
+  ["M9", 22.08, 15.045],
+  ["M9", 22.08, 19.045],
+  ["M9", 134.08, 7.045],
+  ["M9", 134.08, 11.045],
+  ["M9", 134.08, 15.045],
+  ["M9", 134.08, 19.045],
+  ["M9", 126.08, 7.045],
+  ["M9", 126.08, 11.045],
+  ["M9", 126.08, 15.045],
+  ["M9", 126.08, 19.045],
+  ["M9", 230.08, 7.045],
+  ["M9", 230.08, 11.045],
+  ["M9", 230.08, 15.045],
+  ["M9", 230.08, 19.045],
+  ["M9", 222.08, 7.045],
+  ["M9", 222.08, 11.045],
+  ["M9", 222.08, 15.045],
+  ["M9", 222.08, 19.045],
+  ["M9", 334.08, 7.045],
+  ["M9", 334.08, 11.045],
+  ["M9", 334.08, 15.045],
+  ["M9", 334.08, 19.045],
+  ["M9", 326.08, 7.045],
+  ["M9", 326.08, 11.045],
+  ["M9", 326.08, 15.045],
+  ["M9", 326.08, 19.045],
+  ["M9", 430.08, 7.045],
+  ["M9", 430.08, 11.045],
+  ["M9", 430.08, 15.045],
+  ["M9", 430.08, 19.045],
+  ["M9", 422.08, 7.045],
+  ["M9", 422.08, 11.045],
+  ["M9", 422.08, 15.045],
+  ["M9", 422.08, 19.045],
+  ["M9", 78.08, 57.045],
+  ["M9", 78.08, 61.045],
+  ["M9", 78.08, 65.045],
+  ["M9", 78.08, 69.045],
+  ["M9", 70.08, 57.045],
+  ["M9", 70.08, 61.045],
+  ["M9", 70.08, 65.045],
+  ["M9", 70.08, 69.045],
+  ["M9", 182.08, 57.045],
+  ["M9", 182.08, 61.045],
+  ["M9", 182.08, 65.045],
+  ["M9", 182.08, 69.045],
+  ["M9", 174.08, 57.045],
+  ["M9", 174.08, 61.045],
+  ["M9", 174.08, 65.045],
+  ["M9", 174.08, 69.045],
+  ["M9", 278.08, 57.045],
+  ["M9", 278.08, 61.045],
+  ["M9", 278.08, 65.045],
+  ["M9", 278.08, 69.045],
+  ["M9", 270.08, 57.045],
+  ["M9", 270.08, 61.045],
+  ["M9", 270.08, 65.045],
+  ["M9", 270.08, 69.045],
+  ["M9", 382.08, 57.045],
+  ["M9", 382.08, 61.045],
+  ["M9", 382.08, 65.045],
+  ["M9", 382.08, 69.045],
+  ["M9", 374.08, 57.045],
+  ["M9", 374.08, 61.045],
+  ["M9", 374.08, 65.045],
+  ["M9", 374.08, 69.045],
+  ["M9", 478.08, 57.045],
+  ["M9", 478.08, 61.045],
+  ["M9", 478.08, 65.045],
+  ["M9", 478.08, 69.045],
+  ["M9", 470.08, 57.045],
+  ["M9", 470.08, 61.045],
+  ["M9", 470.08, 65.045],
+  ["M9", 470.08, 69.045],
+  ["M9", 30.08, 107.045],
+  ["M9", 30.08, 111.045],
+  ["M9", 30.08, 115.045],
+  ["M9", 30.08, 119.045],
+  ["M9", 22.08, 107.045],
+  ["M9", 22.08, 111.045],
+  ["M9", 22.08, 115.045],
+  ["M9", 22.08, 119.045],
+  ["M9", 134.08, 107.045],
+  ["M9", 134.08, 111.045],
+  ["M9", 134.08, 115.045],
+  ["M9", 134.08, 119.045],
+  ["M9", 126.08, 107.045],
+  ["M9", 126.08, 111.045],
+  ["M9", 126.08, 115.045],
+  ["M9", 126.08, 119.045],
+  ["M9", 230.08, 107.045],
+  ["M9", 230.08, 111.045],
+  ["M9", 230.08, 115.045],
+  ["M9", 230.08, 119.045],
+  ["M9", 222.08, 107.045],
+  ["M9", 222.08, 111.045],
+  ["M9", 222.08, 115.045],
+  ["M9", 222.08, 119.045],
+  ["M9", 334.08, 107.045],
+  ["M9", 334.08, 111.045],
+  ["M9", 334.08, 115.045],
+  ["M9", 334.08, 119.045],
+  ["M9", 326.08, 107.045],
+  ["M9", 326.08, 111.045],
+  ["M9", 326.08, 115.045],
+  ["M9", 326.08, 119.045],
+  ["M9", 430.08, 107.045],
+  ["M9", 430.08, 111.045],
+  ["M9", 430.08, 115.045],
+  ["M9", 430.08, 119.045],
+  ["M9", 422.08, 107.045],
+  ["M9", 422.08, 111.045],
+  ["M9", 422.08, 115.045],
+  ["M9", 422.08, 119.045],
 ]
 sources.VSS = [
-  ["M9", 74.08, 5.155],
-  ["M9", 74.08, 9.155],
-  ["M9", 74.08, 13.155],
-  ["M9", 74.08, 17.155],
-  ["M9", 66.08, 5.155],
-  ["M9", 66.08, 9.155],
-  ["M9", 66.08, 13.155],
-  ["M9", 66.08, 17.155],
-  ["M9", 170.08, 5.155],
-  ["M9", 170.08, 9.155],
-  ["M9", 170.08, 13.155],
-  ["M9", 170.08, 17.155],
-  ["M9", 274.08, 5.155],
-  ["M9", 274.08, 9.155],
-  ["M9", 274.08, 13.155],
-  ["M9", 274.08, 17.155],
-  ["M9", 266.08, 5.155],
-  ["M9", 266.08, 9.155],
-  ["M9", 266.08, 13.155],
-  ["M9", 266.08, 17.155],
-  ["M9", 370.08, 5.155],
-  ["M9", 370.08, 9.155],
-  ["M9", 370.08, 13.155],
-  ["M9", 370.08, 17.155],
-  ["M9", 474.08, 5.155],
-  ["M9", 474.08, 9.155],
-  ["M9", 474.08, 13.155],
-  ["M9", 474.08, 17.155],
-  ["M9", 466.08, 5.155],
-  ["M9", 466.08, 9.155],
-  ["M9", 466.08, 13.155],
-  ["M9", 466.08, 17.155],
-  ["M9", 26.08, 55.155],
-  ["M9", 26.08, 59.155],
-  ["M9", 26.08, 63.155],
-  ["M9", 26.08, 67.155],
-  ["M9", 18.08, 55.155],
-  ["M9", 18.08, 59.155],
-  ["M9", 18.08, 63.155],
-  ["M9", 18.08, 67.155],
-  ["M9", 122.08, 55.155],
-  ["M9", 122.08, 59.155],
-  ["M9", 122.08, 63.155],
-  ["M9", 122.08, 67.155],
-  ["M9", 114.08, 55.155],
-  ["M9", 114.08, 59.155],
-  ["M9", 114.08, 63.155],
-  ["M9", 114.08, 67.155],
-  ["M9", 226.08, 55.155],
-  ["M9", 226.08, 59.155],
-  ["M9", 226.08, 63.155],
-  ["M9", 226.08, 67.155],
-  ["M9", 218.08, 55.155],
-  ["M9", 218.08, 59.155],
-  ["M9", 218.08, 63.155],
-  ["M9", 218.08, 67.155],
-  ["M9", 322.08, 55.155],
-  ["M9", 322.08, 59.155],
-  ["M9", 322.08, 63.155],
-  ["M9", 322.08, 67.155],
-  ["M9", 314.08, 55.155],
-  ["M9", 314.08, 59.155],
-  ["M9", 314.08, 63.155],
-  ["M9", 314.08, 67.155],
-  ["M9", 426.08, 55.155],
-  ["M9", 426.08, 59.155],
-  ["M9", 426.08, 63.155],
-  ["M9", 426.08, 67.155],
-  ["M9", 418.08, 55.155],
-  ["M9", 418.08, 59.155],
-  ["M9", 418.08, 63.155],
-  ["M9", 418.08, 67.155],
-  ["M9", 74.08, 105.155],
-  ["M9", 74.08, 109.155],
-  ["M9", 74.08, 113.155],
-  ["M9", 74.08, 117.155],
-  ["M9", 66.08, 105.155],
-  ["M9", 66.08, 109.155],
-  ["M9", 66.08, 113.155],
-  ["M9", 66.08, 117.155],
-  ["M9", 170.08, 105.155],
-  ["M9", 170.08, 109.155],
-  ["M9", 170.08, 113.155],
-  ["M9", 170.08, 117.155],
-  ["M9", 274.08, 105.155],
-  ["M9", 274.08, 109.155],
-  ["M9", 274.08, 113.155],
-  ["M9", 274.08, 117.155],
-  ["M9", 266.08, 105.155],
-  ["M9", 266.08, 109.155],
-  ["M9", 266.08, 113.155],
-  ["M9", 266.08, 117.155],
-  ["M9", 370.08, 105.155],
-  ["M9", 370.08, 109.155],
-  ["M9", 370.08, 113.155],
-  ["M9", 370.08, 117.155],
-  ["M9", 474.08, 105.155],
-  ["M9", 474.08, 109.155],
-  ["M9", 474.08, 113.155],
-  ["M9", 474.08, 117.155],
-  ["M9", 466.08, 105.155],
-  ["M9", 466.08, 109.155],
-  ["M9", 466.08, 113.155],
-  ["M9", 466.08, 117.155],
+  ["M9", 82.08, 7.045],
+  ["M9", 82.08, 11.045],
+  ["M9", 82.08, 15.045],
+  ["M9", 82.08, 19.045],
+  ["M9", 74.08, 7.045],
+  ["M9", 74.08, 11.045],
+  ["M9", 74.08, 15.045],
+  ["M9", 74.08, 19.045],
+  ["M9", 178.08, 7.045],
+  ["M9", 178.08, 11.045],
+  ["M9", 178.08, 15.045],
+  ["M9", 178.08, 19.045],
+  ["M9", 170.08, 7.045],
+  ["M9", 170.08, 11.045],
+  ["M9", 170.08, 15.045],
+  ["M9", 170.08, 19.045],
+  ["M9", 282.08, 7.045],
+  ["M9", 282.08, 11.045],
+  ["M9", 282.08, 15.045],
+  ["M9", 282.08, 19.045],
+  ["M9", 274.08, 7.045],
+  ["M9", 274.08, 11.045],
+  ["M9", 274.08, 15.045],
+  ["M9", 274.08, 19.045],
+  ["M9", 378.08, 7.045],
+  ["M9", 378.08, 11.045],
+  ["M9", 378.08, 15.045],
+  ["M9", 378.08, 19.045],
+  ["M9", 370.08, 7.045],
+  ["M9", 370.08, 11.045],
+  ["M9", 370.08, 15.045],
+  ["M9", 370.08, 19.045],
+  ["M9", 482.08, 7.045],
+  ["M9", 482.08, 11.045],
+  ["M9", 482.08, 15.045],
+  ["M9", 482.08, 19.045],
+  ["M9", 474.08, 7.045],
+  ["M9", 474.08, 11.045],
+  ["M9", 474.08, 15.045],
+  ["M9", 474.08, 19.045],
+  ["M9", 34.08, 57.045],
+  ["M9", 34.08, 61.045],
+  ["M9", 34.08, 65.045],
+  ["M9", 34.08, 69.045],
+  ["M9", 26.08, 57.045],
+  ["M9", 26.08, 61.045],
+  ["M9", 26.08, 65.045],
+  ["M9", 26.08, 69.045],
+  ["M9", 130.08, 57.045],
+  ["M9", 130.08, 61.045],
+  ["M9", 130.08, 65.045],
+  ["M9", 130.08, 69.045],
+  ["M9", 122.08, 57.045],
+  ["M9", 122.08, 61.045],
+  ["M9", 122.08, 65.045],
+  ["M9", 122.08, 69.045],
+  ["M9", 234.08, 57.045],
+  ["M9", 234.08, 61.045],
+  ["M9", 234.08, 65.045],
+  ["M9", 234.08, 69.045],
+  ["M9", 226.08, 57.045],
+  ["M9", 226.08, 61.045],
+  ["M9", 226.08, 65.045],
+  ["M9", 226.08, 69.045],
+  ["M9", 330.08, 57.045],
+  ["M9", 330.08, 61.045],
+  ["M9", 330.08, 65.045],
+  ["M9", 330.08, 69.045],
+  ["M9", 322.08, 57.045],
+  ["M9", 322.08, 61.045],
+  ["M9", 322.08, 65.045],
+  ["M9", 322.08, 69.045],
+  ["M9", 434.08, 57.045],
+  ["M9", 434.08, 61.045],
+  ["M9", 434.08, 65.045],
+  ["M9", 434.08, 69.045],
+  ["M9", 426.08, 57.045],
+  ["M9", 426.08, 61.045],
+  ["M9", 426.08, 65.045],
+  ["M9", 426.08, 69.045],
+  ["M9", 82.08, 107.045],
+  ["M9", 82.08, 111.045],
+  ["M9", 82.08, 115.045],
+  ["M9", 82.08, 119.045],
+  ["M9", 74.08, 107.045],
+  ["M9", 74.08, 111.045],
+  ["M9", 74.08, 115.045],
+  ["M9", 74.08, 119.045],
+  ["M9", 178.08, 107.045],
+  ["M9", 178.08, 111.045],
+  ["M9", 178.08, 115.045],
+  ["M9", 178.08, 119.045],
+  ["M9", 170.08, 107.045],
+  ["M9", 170.08, 111.045],
+  ["M9", 170.08, 115.045],
+  ["M9", 170.08, 119.045],
+  ["M9", 282.08, 107.045],
+  ["M9", 282.08, 111.045],
+  ["M9", 282.08, 115.045],
+  ["M9", 282.08, 119.045],
+  ["M9", 274.08, 107.045],
+  ["M9", 274.08, 111.045],
+  ["M9", 274.08, 115.045],
+  ["M9", 274.08, 119.045],
+  ["M9", 378.08, 107.045],
+  ["M9", 378.08, 111.045],
+  ["M9", 378.08, 115.045],
+  ["M9", 378.08, 119.045],
+  ["M9", 370.08, 107.045],
+  ["M9", 370.08, 111.045],
+  ["M9", 370.08, 115.045],
+  ["M9", 370.08, 119.045],
+  ["M9", 482.08, 107.045],
+  ["M9", 482.08, 111.045],
+  ["M9", 482.08, 115.045],
+  ["M9", 482.08, 119.045],
+  ["M9", 474.08, 107.045],
+  ["M9", 474.08, 111.045],
+  ["M9", 474.08, 115.045],
+  ["M9", 474.08, 119.045],
 ]
 # end of power sources
