@@ -21,20 +21,26 @@ Levels and units
 The engine has two levels. The partition is hardened once and placed four
 times around the top.
 
-=========  ============  =======================  =================  ===================================
-level      module        instances                planned cells      macros
-=========  ============  =======================  =================  ===================================
-partition  ``sfe_part``  ``u_part0`` to           24,000 each        2 x ``fakeram7_64x256``
+=========  ============  =======================  =================  ==========  ===================================
+level      module        instances                planned cells      synthesis   macros
+=========  ============  =======================  =================  ==========  ===================================
+partition  ``sfe_part``  ``u_part0`` to           24,000 each        13,928      2 x ``fakeram7_64x256``
                          ``u_part3``
-top        ``sfe_top``   1                        14,000 of its own  2 x ``fakeram_256x128``,
-                                                                     4 x ``fakeregfile_64x64``
-=========  ============  =======================  =================  ===================================
+top        ``sfe_top``   1                        14,000 of its own  23,995      2 x ``fakeram_256x128``,
+                                                                                 4 x ``fakeregfile_64x64``
+=========  ============  =======================  =================  ==========  ===================================
 
 The number of comparator lanes in a partition is the package parameter
-``LANES``. It is planned at 8, may lie anywhere from 4 to 8, and is set in
-the package only, never at an instance. Its value is chosen after the first
-synthesis so that the partition comes nearest to 24,000 cells, and until
-then each figure below that depends on it is given for 4 and for 8 lanes.
+``LANES``, which may lie anywhere from 4 to 8 and is set in the package
+only, never at an instance. ``LANES`` is 8. At 4 and 6 lanes the partition
+synthesized to 9,770 and 12,049 cells, and at 8 lanes to the count in the
+table, so even the upper end of the range stays well short of the 24,000
+estimate and 8 lanes comes nearest it (``runs/synthesis.rst``). The top's
+count is its own, with the partitions as black boxes, from its last
+synthesis before the RTL freeze, and is about 1.7 times its estimate. The
+whole engine therefore holds about 79,700 cells at synthesis, against the
+110,000 placed cells that the statement of work expects. Layout adds scan,
+clock, port and hold buffers to both levels.
 
 The top holds these units:
 
@@ -310,10 +316,12 @@ NULL. With ``null_en`` at 0 no value is NULL, so the summary must include all
 values, the NULL code too. Otherwise a group can be pruned although a scan
 would select one of its rows.
 
-A configuration command for a bank in use is held at the head of the stream.
-If pages that the running batch is owed stand behind it, the batch can't
-finish, the bank is never freed and the stream stays stopped until
-``rst_n``. This is the reason for the rule for the source in the interface
+A configuration command for a bank in use is taken and held inside the top,
+and ``page_tready`` stays low until the bank is free. The command must be
+taken, because the registered ``page_tready`` can't refuse a beat before it
+has been decoded. If pages that the running batch is owed stand behind the
+command, the batch can't finish, the bank is never freed and the stream
+stays stopped until ``rst_n``. This is the reason for the rule for the source in the interface
 specification.
 
 A BIST run stops all three handshakes at once, including a transfer that was
@@ -343,9 +351,12 @@ One clock tree carries ``clk`` from its pin at the north of the top region to
 the top's registers and to the clock pin of each partition. Each partition has
 a separate tree inside, and the top balances its registers against the
 partitions' insertion delay as their timing views give it. The clock pins of
-the SRAMs in the top are joined to the register tree only after the tree has
-been built, so that the macros are not clocked early, which would need hold
-buffers on their 844 inputs. Scan shift runs at 100 MHz on the same tree, with
+the SRAMs are kept out of the tree builder, which would give them a tree of
+their own that clocks them early and needs hold buffers on their 844 inputs
+in the top. Each SRAM is instead clocked through its own copy of the nearest
+leaf buffer, driven from that leaf's input and placed at the SRAM's pin edge,
+so that it is clocked with the registers around it and its 25 fF of pins stay
+off the leaf's net. Scan shift runs at 100 MHz on the same tree, with
 the clock gates forced open by ``scan_en``. ``tck`` has a small separate tree
 from its pin on the west edge to the TAP.
 
@@ -402,7 +413,12 @@ chains. All other core flops reset synchronously, because no ASAP7 scan flop
 has an asynchronous reset. The top's registers take the synchronized reset,
 and each partition receives a copy of it one register later. The enable of
 each clock gate includes the reset, so registers behind a closed gate clear
-as well. In scan mode the synchronizer is bypassed and ``rst_n`` drives the
+as well. The alignment store and the scheduler take that enable from a
+register, because their logic reaches memory pins and clock gate latches,
+which the asynchronous assertion of the reset must not reach through gates.
+The port registers take the enable directly, so ``page_tready``,
+``fetch_valid`` and ``bitmap_tvalid`` fall at the first clock edge of a
+reset. In scan mode the synchronizer is bypassed and ``rst_n`` drives the
 reset directly from the tester.
 
 The last register to clear is one behind a clock gate in a partition. An
@@ -446,10 +462,9 @@ levels checks the sum.
 
 The north pins must lie within the top region, 1 um clear of each
 partition, since the top can't route across a partition below M7. On M5 and
-M7 at every second track those 72.3 um hold 1,317 pins, for the 556 that the
-north edge carries. The
-partition's 543 pins lie on its 58 um inner edge on M4 and M6, which hold
-1,057 at every second track.
+M7 at every second track those 117.1 um hold 2,135 pins, for the 556 that
+the north edge carries. The partition's 540 pins lie on its 57.888 um inner
+edge on M4 and M6, which hold 1,055 at every second track.
 
 Floorplan
 ---------
@@ -471,41 +486,55 @@ instance     position     orientation
 Sizes
 ~~~~~
 
-The sizes follow from the page buffer and the utilization target.
+The partition is sized for 52% utilization with its page buffers, counted
+over its core as the floorplan check counts it: every placed cell but the
+fillers, so taps, clock buffers and hold buffers count. The size therefore
+comes from a routed partition, because scan, port buffers, the clock tree
+and hold repair add about 12% to the synthesized area. The routed partition
+of the memory clock twins run held 5,738.4 um² (``runs/route_both_levels.rst``),
+so at 52% its core must hold
 
-The partition is 58 um high (58.05 um, 215 rows), which is the height of a
-page buffer, 46.8 um, plus a band of about 11 um of rows along the channel
-side, in which the lanes and the inner end connect on the lower layers. Its
-width follows from 52% utilization with its macros. The two buffers take 3,112
-um², and at a mean placed cell area of 0.14 um² the planned 24,000 cells take
-about 3,360 um². The partition then needs (3,360 + 3,112) / 0.52 = 12,450 um²,
-which at 58 um gives a width of 215 um (215.028 um on the site grid).
+   P = 5,738.4 / 0.52 = 11,035 um²
 
-The die was first sized at 512 x 128 um, with about 1 um at each long
-edge and 2 um at each short edge, which left 78 um for the top region. The
-partitions can reach the edges of the die, so the layout drops these margins
-and derives the outline from the partition instead. Two partition rows and
-the channel make the die 126.09 um high (467 rows), the 4:1 outline makes it
-504.36 um wide, and 74.3 um are left for the top region. At the same mean
-cell area, the top's 14,000 cells take about 1,960 um² and its six macros
-3,745 um², so the 74.3 x 126.1 um region is about 61% full before the
-channel is counted. This too is an estimate that waits for synthesis.
+With a channel ``C`` between the partition rows and a top region ``T`` wide,
+a die four times as wide as high gives a partition ``H`` high and
+``W = 4 H + 2 C - T / 2`` wide. Its core loses 1.62 um of that width to the
+east and west margins, so ``H`` solves
 
-The channel between the partition rows is 10 um high, within the limit of
-12 um. It carries the 55 TAP and scan signals from the west edge to the top
-region, which take 5.3 um of M4 at every second track, and the rest holds the
-rows for their repeaters.
+   4 H² + (2 C - T / 2 - 1.62) H - P = 0
 
-The cell area of 3,360 um² is an estimate that waits for the first synthesis
-and placement. Once the placed cell area ``A`` of the partition is known, the
-partition is resized so that it keeps 52% utilization, and the die keeps its
-4:1 outline with a top region of about 74 um. With the area of the partition
-``P = (A + 3112) / 0.52`` in um², its height and width are
+With ``C = 10.08`` um and ``T = 120`` um, ``H`` is 57.96 um. The height is
+then set to 57.888 um, because only heights 96 nm above a multiple of
+192 nm keep the pins of the mirrored copies on the top's M4 and M6 tracks.
+The core takes 214 whole rows (57.78 um) and 3,537 sites (190.998 um), so
+the partition is 192.618 x 57.888 um. The layout flow's notes, section
+Sizes, give the derivation in full. On the routed partition at this size the
+floorplan check reads 52.1%.
 
-   H = (17 + sqrt(289 + 16 P)) / 8,   W = 4 H - 17
+The top's die follows from the partition. The north partitions stand on the
+next multiple of 192 nm at least 10 um above the south ones, so the channel
+is 10.08 um, within the limit of 12 um. The die ends on the next whole row,
+467 rows or 126.09 um high, and the 4:1 outline makes it 504.36 um wide,
+which leaves 119.124 um for the top region.
 
-and the die becomes ``(8 H + 40) x (2 H + 10)`` um. ``H`` is rounded to whole
-rows of 0.27 um and ``W`` to sites of 0.054 um.
+The plan gave the top region about 78 um, which can't hold the top as built.
+The top synthesized to 7,430.8 um², of which 3,744.9 um² are memories, and
+its memories set a width of their own. Along the south edge, each partition
+edge has a 14 um strip of rows for its port registers with 2 um of
+clearance on each side, 18 um in all. The four alignment memories
+(8.36 um wide) stand as two pairs, each facing a 14 um column of rows for the
+combine logic, and with their halos the two pairs take 2 x 34.72 + 4 =
+73.44 um. The south edge therefore needs 2 x 18 + 73.44 = 109.4 um, and
+78 um would leave no room for the second pair. At 119.124 um the top region
+holds 5,353 um² of placed cells and taps in 9,197 um² of free rows (58%).
+
+The channel carries the 55 TAP and scan signals from the west edge to the
+top region, which take 5.3 um of M4 at every second track, and the rest
+holds the rows for their repeaters.
+
+You must derive the sizes again when the routed area of either level moves
+by more than a few percent, since the floorplan check holds the partition to
+52% within 3 points.
 
 Arrangement
 ~~~~~~~~~~~
@@ -565,8 +594,10 @@ cell.
 
 The macros are taken as 4 mW for each 64x256, 3 mW for each 256x128 and 2 mW
 for each 64x64, 46 mW in all. The power of the logic comes from the sign-off
-power run on the workload. Until that run, the density is estimated at
-1.3 W/mm², about 85 mW over the die.
+power run on the workload, which gives 21.4 mW for the partition
+(``runs/signoff_first.rst``). The top's power run has not been run on a
+layout of the current RTL, so the drop budget of the top still rests on an
+estimated density of 1.3 W/mm², about 83 mW over the die.
 
 Test
 ----
@@ -583,7 +614,9 @@ partition.
 The 24 top segments are of equal length, so all chains are within two
 flops of each other, well inside the limit of 2%. With ``F_part`` scan flops
 in a partition and ``F_top`` in the top, a chain holds
-``F_part / 6 + F_top / 24`` flops, which waits for synthesis.
+``F_part / 6 + F_top / 24`` flops. On the routed layouts the floorplan check
+reads 557 to 558 flops in each partition chain and 861 to 863 in each top
+chain, a spread of 0.23%.
 
 Flops are swapped for scan flops after the floorplan and stitched by location
 after a first global placement, so that no hop between consecutive scan cells
@@ -661,3 +694,18 @@ equivalence proof of the last netlist. ``make signoff`` rebuilds all levels
 from a clean checkout and runs the command and the scripts above. Until one
 such run passes at all levels, each miss stands in ``signoff/pending`` with
 its figure.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 53e1789, after the first whole sign-off run of
+both levels (``runs/signoff_first.rst``). That run read layouts built from
+the RTL just before the freeze, so the two fixes that the freeze commit and
+the one after it made for its crossing and equivalence findings wait for
+the next whole run. From the freeze on, you change the RTL only for a reason
+that a run record, a design review finding or a failing test gives, and the
+change must name it.
+
+The outline is fixed at the freeze, and it is what the locked limits can
+take: a die of 504.36 x 126.09 um and a partition of 192.618 x 57.888 um,
+derived under Sizes above.
