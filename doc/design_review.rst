@@ -7,10 +7,18 @@ written. Each review worked concrete cases through the design and kept only
 faults that it could show. The tables below give each failing case, its
 severity, the fix or the reason for none, and the run or check that must
 show the case handled. The third table holds faults found while the
-specification was written, and the fourth those found in verification.
+specification was written, the fourth those found in verification, and the
+fifth those found in layout and sign-off, including the one change of the
+architecture since the plan review, which was reviewed in the same way.
 
-Runs named ``+test=...`` are runs of the top testbench. The loop assertion
-checks the 7-cycle short-circuit limit on every page of every run.
+Runs named ``+test=...`` are runs of the top testbench, and all twelve
+passed on the RTL of the freeze commit. The loop assertion is an assertion in ``sfe_top`` that
+judges every page whose 7-cycle window holds no ``fetch_ready`` stall, no
+reset and no BIST run, so the runs without stalls judge every page. Windows
+with stalls are measured by the top's unit testbench, whose contention runs
+present the last words of all four partitions in one cycle (``+sync_last``),
+with and without ``fetch_ready`` stalls. A cover marked not run has not been
+run on a design that holds the fix.
 
 Plan review
 -----------
@@ -73,8 +81,9 @@ Plan review
      - serious
      - The project writes its own model of each macro and names it in every
        configuration.
-     - ``+test=bist`` on the RTL and the final netlist, ``+test=bist_fault``,
-       ``+test=prune`` with a summary reloaded over an older one
+     - ``+test=bist`` on the RTL and the partition's final netlist,
+       ``+test=bist_fault``, ``+test=prune`` with a summary reloaded over an
+       older one. ``+test=bist`` on the top's final netlist: not run
    * - R6
      - With an AND tree, column 0 leaves rows 0 to 9 alive and column 1
        passes only rows 100 to 109. The bound of every word is then 0, but
@@ -107,7 +116,8 @@ Plan review
      - minor
      - The top takes one word a cycle, last words first, and tree reads go
        before bitmap reads. The wait counts in the 7 cycles.
-     - loop assertion, ``tests/bench/run_lanes4.sh``, ``+test=random``
+     - the top unit testbench's contention runs, loop assertion,
+       ``tests/bench/run_lanes4.sh``, ``+test=random``
    * - R10
      - A request queued behind another keeps ``fetch_valid`` high, so the
        loop's end can't be taken from its rise, and ``fetch_ready`` low for 8
@@ -116,14 +126,16 @@ Plan review
      - The loop ends at the first cycle in which the request is presented,
        and cycles in which ``fetch_ready`` is low for an older request don't
        count.
-     - loop assertion, ``+test=stalls``
+     - the top unit testbench's contention run with stalls, which counts
+       stalled cycles out and reads 7 cycles. The loop assertion doesn't
+       judge the stalled windows of ``+test=stalls``
    * - R11
      - At an estimated 1.3 W/mm², one source point for each bump reads about
        2.2% of drop in the top, which is over its share.
      - minor
      - Each bump is given as several source points on the M9 straps under
        its pad, and the split is 2.0% in the top and 0.4% in the partition.
-     - signoff ir at both levels
+     - signoff ir of the partition. Top: not run
    * - R12
      - The six SRAMs of the top have 844 inputs. With about five hold
        buffers on each, as macro pins have needed elsewhere, the buffers
@@ -131,7 +143,9 @@ Plan review
      - minor
      - The clock pins of the SRAMs join the register tree after clock tree
        synthesis, so that the macros are not clocked early.
-     - the project's hold-buffer count at each level
+     - hold cells at 3.0% of cell area in the partition and 7.0% in the
+       top (``runs/route_both_levels.rst``), and the project's hold-buffer
+       count at each level
 
 Interface review
 ----------------
@@ -312,4 +326,84 @@ Found in verification
        takes the column whose rank matches it, at a constant index. The
        function is unchanged.
      - signoff mutants (every run passes with no mutant on), signoff
-       gatesim at both levels
+       gatesim of the partition. Gatesim of the top: not run
+   * - V2
+     - The fabric contract let a channel send its next page's first beat in
+       the cycle after the last beat of its previous page. Both pages can
+       go to one partition, which takes one beat every two cycles, so the
+       second beat can't be forwarded, ``page_tready`` falls and the other
+       channel's beats wait as well.
+     - minor
+     - The contract and the testbench's fabric model keep one beat every two
+       cycles on each channel across page boundaries.
+     - ``+test=widths``, ``+test=random``
+   * - V3
+     - The interface refused a command for a bank in use with
+       ``page_tready`` low. ``page_tready`` is registered, so the beat is
+       taken before its command is decoded, and the engine can't refuse it.
+     - minor
+     - The command is taken and held inside the top, and applied once its
+       bank is free, with ``page_tready`` low until then. The interface
+       states this.
+     - ``+test=batches``, which checks that the last command of a batch
+       waits for its bank and that no running batch changes
+
+Found in layout and sign-off
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The plan's top region of about 78 um can't hold the top. The top
+       synthesized to 23,995 cells and 7,430.8 um², 3,744.9 um² of it
+       memories. At the south edge, each partition needs an 18 um port strip
+       with its clearance, and the four alignment memories stand as two
+       facing pairs that take 73.44 um with their halos, 109.4 um in all, so
+       the second pair doesn't fit in 78 um.
+     - serious
+     - The top region is widened to 119.124 um. The partition is derived
+       again from its routed area for 52% utilization at that width, at
+       192.618 x 57.888 um, and the die becomes 504.36 x 126.09 um with a
+       10.08 um channel, still 4:1. This changes the architecture's
+       floorplan, and the specification, section Sizes, gives the
+       derivation.
+     - the floorplan check on both routed levels at the new size (52.1%
+       partition utilization, top region 119.12 um, channel 10.08 um). No
+       run record holds these routes yet
+   * - L2
+     - The partition's inputs ``cfg_column`` and ``scan_mode`` are never
+       read. The page's tag already names its row group, the partition's
+       reset comes registered from the top, and its clock gates take
+       ``scan_en``, so the ports and the top's column register behind them
+       serve nothing.
+     - minor
+     - Both ports, the register and the partition's ``scan_mode`` case
+       analysis are removed.
+     - signoff structure of the partition: not run
+   * - L3
+     - The enable of the alignment store and the scheduler was a gate on the
+       reset synchronizer's output. The asynchronous assertion of
+       ``rst_n`` then reaches the read address pins of the alignment
+       memories, and clock gate latches, through logic in mid-cycle.
+     - serious
+     - Both units take the enable from a register. The port registers keep
+       the direct enable, so that the three handshakes still fall at the
+       first clock edge of a reset.
+     - all twelve testbench runs, ``+test=resets``. Signoff crossings of the
+       top: not run
+   * - L4
+     - The top's equivalence check compares the partitions' ``scan_in``
+       pins with the synthesized netlist, where they come straight from the
+       top's ports. The scan stitch moves them to the end of each top
+       segment, so 24 pins differ although the function is the same.
+     - minor
+     - The top's sign-off configuration lists those pins as inserted by the
+       layout.
+     - signoff equiv of the top: not run
