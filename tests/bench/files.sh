@@ -33,7 +33,12 @@ for name in design["files"]:
         lines.append(package)
     else:
         lines.append(os.path.join(root, name))
+# a hardened block among the macros is simulated as its RTL, which the
+# design's files already hold
+rtl_modules = {os.path.splitext(os.path.basename(name))[0] for name in design["files"]}
 for macro in design["macros"]:
+    if macro in rtl_modules:
+        continue
     lines.append(os.path.join(root, "tb/models", macro + ".v"))
 lines.append(cells)
 for name in design["bench"]["files"]:
