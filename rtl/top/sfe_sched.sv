@@ -184,9 +184,8 @@ module sfe_sched
   end
 
   // Each place of the order is filled by comparing ranks, not written at a
-  // computed index. An elaborated netlist can hold a computed part-select
-  // index as a shift by a negative amount, which a simulator of that
-  // netlist may read as no shift.
+  // computed index. Synthesis turns a computed part-select index into a
+  // shift by a negative amount, which a simulator can read as no shift.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order <= 8'b11_10_01_00;
