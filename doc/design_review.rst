@@ -326,7 +326,7 @@ Found in verification
        takes the column whose rank matches it, at a constant index. The
        function is unchanged.
      - signoff mutants (every run passes with no mutant on), signoff
-       gatesim of the partition. Gatesim of the top: not run
+       gatesim at both levels
    * - V2
      - The fabric contract let a channel send its next page's first beat in
        the cycle after the last beat of its previous page. Both pages can
