@@ -330,11 +330,14 @@ equiv-place-part: $(CHECK_DIR)/equiv-place-part.pass
 SIGNOFF := signoff
 
 .PHONY: function-part function-top early early-part early-top
+# The function checks run the bench, its coverage and its mutants on the RTL.
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
 function-part:
-	$(SIGNOFF) run signoff/sfe_part.toml -j $(THREADS) --only lock,design,bench --out $(CHECK_DIR)/function-part
+	$(SIGNOFF) run signoff/sfe_part.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(CHECK_DIR)/function-part
 
 function-top:
-	$(SIGNOFF) run signoff/sfe_top.toml -j $(THREADS) --only lock,design,bench --out $(CHECK_DIR)/function-top
+	$(SIGNOFF) run signoff/sfe_top.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(CHECK_DIR)/function-top
 
 early: early-part early-top
 

@@ -401,7 +401,9 @@ A run starts when the start bit, seen through the core clock's synchronizer,
 changes from 0 to 1. A start bit that is already 1 when ``rst_n`` is
 released does not start a run, so you must write 0 and then 1. The run
 applies March C- (``(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) (r0)``)
-to all 14 macros at once, over 256 addresses, in about 2,600 cycles. When it
+to all 14 macros at once, over 256 addresses: 2,560 operations, with done
+set at most 2,640 ``clk`` cycles after the start bit leaves the core's
+synchronizer. When it
 ends, done is 1, pass is 1 if no macro failed, and the map has a 1 for each
 failing macro. Read pass and the map only while done is 1, since they read
 as 0 before that:
