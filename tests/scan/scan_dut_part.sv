@@ -16,7 +16,6 @@ module scan_dut (
     .page_last(1'b0),
     .page_data('0),
     .cfg_tag('0),
-    .cfg_column('0),
     .cfg_width('0),
     .cfg_packed(1'b0),
     .cfg_signed(1'b0),
@@ -43,7 +42,6 @@ module scan_dut (
     .bist_clear(1'b0),
     .bist_fail(),
     .scan_en(scan_en),
-    .scan_mode(scan_mode),
     .scan_in(scan_in[5:0]),
     .scan_out(scan_out[5:0])
   );
