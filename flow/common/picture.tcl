@@ -6,5 +6,12 @@ source [file join [file dirname [info script]] platform.tcl]
 read_kit_lefs [flow_env PICTURE_LEFS " "]
 read_def [file normalize [flow_env PICTURE_DEF]]
 
-# Draw cells, macros and pins without the supply and signal wires
-save_image -resolution [flow_env PICTURE_RESOLUTION 0.1] -display_option {Nets/* false} [flow_env PICTURE_PNG]
+# Draw cells, macros and pins, and the signal wires of a routed layout
+# when PICTURE_WIRES is 1; supply wires and fill are left out either way
+if {[flow_env PICTURE_WIRES 0]} {
+  save_image -resolution [flow_env PICTURE_RESOLUTION 0.1] \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Instances/Physical/Fill\ cell false} [flow_env PICTURE_PNG]
+} else {
+  save_image -resolution [flow_env PICTURE_RESOLUTION 0.1] -display_option {Nets/* false} [flow_env PICTURE_PNG]
+}
