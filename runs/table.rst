@@ -25,11 +25,14 @@ ports buffered       sfe_part  route  +20.3     0          +3.9      0         0
 ports buffered       sfe_top   route  +73.6     0          +6.5      0         0      51,299     ``route_both_levels.rst``
 memory clock twins   sfe_part  route  +36.5     0          +8.4      0         0      5,738      ``route_both_levels.rst``
 memory clock twins   sfe_top   route  +19.1     0          +3.6      0         0      51,256     ``route_both_levels.rst``
+partition resized    sfe_part  route  +41.4     0          +11.6     0         0      5,745      ``partition_resize.rst``
+partition resized    sfe_top   route  +65.4     0          +8.1      0         0      54,175     ``partition_resize.rst``
 ===================  ========  =====  ========  =========  ========  ========  =====  =========  ========================
 
 The top's first route stopped in detailed routing on partition pins without
 an access point, so it gave no figures. From ``route`` on, setup is read at
-SS and hold at FF, each corner alone, on extracted wires. The last two
-partition rows are sign-off's own figures over every mode, the others the
-layout's mode on the router's extraction. Overflow counts gcell edges over
+SS and hold at FF, each corner alone, on extracted wires. The rows
+memory clock twins (partition) and partition resized (both levels) are
+sign-off's own figures over every mode, the others the layout's mode on the
+router's extraction. Overflow counts gcell edges over
 the layers' full capacity.
