@@ -311,11 +311,12 @@ reset       effect alone                                           minimum lengt
             and the BIST start bit at 0; a running BIST goes on
 ==========  =====================================================  ================
 
-``clk`` must run while ``rst_n`` is low. The reset is applied asynchronously
-and released through a two-stage synchronizer, and each partition receives
-it one register later, so every register has been cleared for at least four
-cycles at the minimum length. While the core is in reset, and for the cycles
-until its release reaches every partition, ``page_tready``, ``fetch_valid``
+``clk`` must run while ``rst_n`` is low. The reset passes a two-stage
+synchronizer, so that both its assertion and its release reach the core two
+``clk`` cycles after the pin, and each partition receives it one register
+later, so every register has been cleared for at least four cycles at the
+minimum length. From the third ``clk`` edge after ``rst_n`` falls until
+the release has reached every partition, ``page_tready``, ``fetch_valid``
 and ``bitmap_tvalid`` are low. Because nothing tells an old page beat from a
 new one, the fabric contract above requires the fabric to drop what it owes.
 

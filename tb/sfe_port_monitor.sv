@@ -21,6 +21,7 @@ module sfe_port_monitor (
 
   logic reset_seen;
   logic was_reset;
+  logic [2:0] reset_age;
   logic fetch_held;
   logic [33:0] fetch_fields;
   logic bitmap_held;
@@ -29,6 +30,7 @@ module sfe_port_monitor (
   initial begin
     reset_seen = 1'b0;
     was_reset = 1'b0;
+    reset_age = '0;
     fetch_held = 1'b0;
     bitmap_held = 1'b0;
     fetch_fields = '0;
@@ -36,8 +38,9 @@ module sfe_port_monitor (
   end
 
   always @(posedge clk) begin
-    // outputs low in reset, once it has acted for a cycle
-    if (rst_n !== 1'b1 && was_reset) begin
+    // outputs low in reset, once the core's two-stage reset synchronizer
+    // has passed it on and it has acted for a cycle
+    if (rst_n !== 1'b1 && (&reset_age)) begin
       if (page_tready !== 1'b0 || fetch_valid !== 1'b0 || bitmap_tvalid !== 1'b0) begin
         fail($sformatf("in reset: page_tready %b fetch_valid %b bitmap_tvalid %b", page_tready, fetch_valid, bitmap_tvalid));
       end
@@ -78,6 +81,7 @@ module sfe_port_monitor (
     bitmap_fields <= {bitmap_tdata, bitmap_tlast, bitmap_tuser};
 
     was_reset <= (rst_n !== 1'b1);
+    reset_age <= {reset_age[1:0], rst_n !== 1'b1};
     if (rst_n !== 1'b1) begin
       reset_seen <= 1'b1;
     end

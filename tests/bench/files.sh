@@ -14,11 +14,14 @@ if [ -z "${FLOW_HOME:-}" ]; then
   echo "files: FLOW_HOME is not set, so the kit's cell models can't be found"
   exit 1
 fi
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-if [ ! -f "$cells" ]; then
-  echo "files: missing kit cell models $cells"
-  exit 1
-fi
+models=$FLOW_HOME/platforms/asap7/verilog/stdcell
+cells="$models/asap7sc7p5t_SEQ_RVT_TT_220101.v $models/asap7sc7p5t_AO_RVT_TT_201020.v $models/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+for file in $cells; do
+  if [ ! -f "$file" ]; then
+    echo "files: missing kit cell models $file"
+    exit 1
+  fi
+done
 
 python3 - "$root" "$list" "$package" "$cells" <<'PY'
 import json
@@ -40,7 +43,7 @@ for macro in design["macros"]:
     if macro in rtl_modules:
         continue
     lines.append(os.path.join(root, "tb/models", macro + ".v"))
-lines.append(cells)
+lines.extend(cells.split())
 for name in design["bench"]["files"]:
     lines.append(os.path.join(root, name))
 missing = [line for line in lines if not os.path.isfile(line)]
