@@ -108,247 +108,303 @@ reason = "pass and the failing-macro map are loaded only as done rises and are c
 # power sources: written by signoff/power_sources.py from the top's power grid
 [power]
 sources.VDD = [
-  ["M9", 30.08, 7.045],
-  ["M9", 30.08, 11.045],
-  ["M9", 30.08, 15.045],
-  ["M9", 30.08, 19.045],
-  ["M9", 22.08, 7.045],
-  ["M9", 22.08, 11.045],
-  ["M9", 22.08, 15.045],
-  ["M9", 22.08, 19.045],
-  ["M9", 134.08, 7.045],
-  ["M9", 134.08, 11.045],
-  ["M9", 134.08, 15.045],
-  ["M9", 134.08, 19.045],
-  ["M9", 126.08, 7.045],
-  ["M9", 126.08, 11.045],
-  ["M9", 126.08, 15.045],
-  ["M9", 126.08, 19.045],
-  ["M9", 230.08, 7.045],
-  ["M9", 230.08, 11.045],
-  ["M9", 230.08, 15.045],
-  ["M9", 230.08, 19.045],
-  ["M9", 222.08, 7.045],
-  ["M9", 222.08, 11.045],
-  ["M9", 222.08, 15.045],
-  ["M9", 222.08, 19.045],
-  ["M9", 334.08, 7.045],
-  ["M9", 334.08, 11.045],
-  ["M9", 334.08, 15.045],
-  ["M9", 334.08, 19.045],
-  ["M9", 326.08, 7.045],
-  ["M9", 326.08, 11.045],
-  ["M9", 326.08, 15.045],
-  ["M9", 326.08, 19.045],
-  ["M9", 430.08, 7.045],
-  ["M9", 430.08, 11.045],
-  ["M9", 430.08, 15.045],
-  ["M9", 430.08, 19.045],
-  ["M9", 422.08, 7.045],
-  ["M9", 422.08, 11.045],
-  ["M9", 422.08, 15.045],
-  ["M9", 422.08, 19.045],
-  ["M9", 78.08, 57.045],
-  ["M9", 78.08, 61.045],
-  ["M9", 78.08, 65.045],
-  ["M9", 78.08, 69.045],
-  ["M9", 70.08, 57.045],
-  ["M9", 70.08, 61.045],
-  ["M9", 70.08, 65.045],
-  ["M9", 70.08, 69.045],
-  ["M9", 182.08, 57.045],
-  ["M9", 182.08, 61.045],
-  ["M9", 182.08, 65.045],
-  ["M9", 182.08, 69.045],
-  ["M9", 174.08, 57.045],
-  ["M9", 174.08, 61.045],
-  ["M9", 174.08, 65.045],
-  ["M9", 174.08, 69.045],
-  ["M9", 278.08, 57.045],
-  ["M9", 278.08, 61.045],
-  ["M9", 278.08, 65.045],
-  ["M9", 278.08, 69.045],
-  ["M9", 270.08, 57.045],
-  ["M9", 270.08, 61.045],
-  ["M9", 270.08, 65.045],
-  ["M9", 270.08, 69.045],
-  ["M9", 382.08, 57.045],
-  ["M9", 382.08, 61.045],
-  ["M9", 382.08, 65.045],
-  ["M9", 382.08, 69.045],
-  ["M9", 374.08, 57.045],
-  ["M9", 374.08, 61.045],
-  ["M9", 374.08, 65.045],
-  ["M9", 374.08, 69.045],
-  ["M9", 478.08, 57.045],
-  ["M9", 478.08, 61.045],
-  ["M9", 478.08, 65.045],
-  ["M9", 478.08, 69.045],
-  ["M9", 470.08, 57.045],
-  ["M9", 470.08, 61.045],
-  ["M9", 470.08, 65.045],
-  ["M9", 470.08, 69.045],
-  ["M9", 30.08, 107.045],
-  ["M9", 30.08, 111.045],
-  ["M9", 30.08, 115.045],
-  ["M9", 30.08, 119.045],
-  ["M9", 22.08, 107.045],
-  ["M9", 22.08, 111.045],
-  ["M9", 22.08, 115.045],
-  ["M9", 22.08, 119.045],
-  ["M9", 134.08, 107.045],
-  ["M9", 134.08, 111.045],
-  ["M9", 134.08, 115.045],
-  ["M9", 134.08, 119.045],
-  ["M9", 126.08, 107.045],
-  ["M9", 126.08, 111.045],
-  ["M9", 126.08, 115.045],
-  ["M9", 126.08, 119.045],
-  ["M9", 230.08, 107.045],
-  ["M9", 230.08, 111.045],
-  ["M9", 230.08, 115.045],
-  ["M9", 230.08, 119.045],
-  ["M9", 222.08, 107.045],
-  ["M9", 222.08, 111.045],
-  ["M9", 222.08, 115.045],
-  ["M9", 222.08, 119.045],
-  ["M9", 334.08, 107.045],
-  ["M9", 334.08, 111.045],
-  ["M9", 334.08, 115.045],
-  ["M9", 334.08, 119.045],
-  ["M9", 326.08, 107.045],
-  ["M9", 326.08, 111.045],
-  ["M9", 326.08, 115.045],
-  ["M9", 326.08, 119.045],
-  ["M9", 430.08, 107.045],
-  ["M9", 430.08, 111.045],
-  ["M9", 430.08, 115.045],
-  ["M9", 430.08, 119.045],
-  ["M9", 422.08, 107.045],
-  ["M9", 422.08, 111.045],
-  ["M9", 422.08, 115.045],
-  ["M9", 422.08, 119.045],
+  ["M9", 29.08, 7.045],
+  ["M9", 29.08, 11.045],
+  ["M9", 29.08, 15.045],
+  ["M9", 29.08, 19.045],
+  ["M9", 23.08, 7.045],
+  ["M9", 23.08, 11.045],
+  ["M9", 23.08, 15.045],
+  ["M9", 23.08, 19.045],
+  ["M9", 131.08, 7.045],
+  ["M9", 131.08, 11.045],
+  ["M9", 131.08, 15.045],
+  ["M9", 131.08, 19.045],
+  ["M9", 125.08, 7.045],
+  ["M9", 125.08, 11.045],
+  ["M9", 125.08, 15.045],
+  ["M9", 125.08, 19.045],
+  ["M9", 233.08, 7.045],
+  ["M9", 233.08, 11.045],
+  ["M9", 233.08, 15.045],
+  ["M9", 233.08, 19.045],
+  ["M9", 227.08, 7.045],
+  ["M9", 227.08, 11.045],
+  ["M9", 227.08, 15.045],
+  ["M9", 227.08, 19.045],
+  ["M9", 221.08, 7.045],
+  ["M9", 221.08, 11.045],
+  ["M9", 221.08, 15.045],
+  ["M9", 221.08, 19.045],
+  ["M9", 329.08, 7.045],
+  ["M9", 329.08, 11.045],
+  ["M9", 329.08, 15.045],
+  ["M9", 329.08, 19.045],
+  ["M9", 323.08, 7.045],
+  ["M9", 323.08, 11.045],
+  ["M9", 323.08, 15.045],
+  ["M9", 323.08, 19.045],
+  ["M9", 431.08, 7.045],
+  ["M9", 431.08, 11.045],
+  ["M9", 431.08, 15.045],
+  ["M9", 431.08, 19.045],
+  ["M9", 425.08, 7.045],
+  ["M9", 425.08, 11.045],
+  ["M9", 425.08, 15.045],
+  ["M9", 425.08, 19.045],
+  ["M9", 83.08, 57.045],
+  ["M9", 83.08, 61.045],
+  ["M9", 83.08, 65.045],
+  ["M9", 83.08, 69.045],
+  ["M9", 77.08, 57.045],
+  ["M9", 77.08, 61.045],
+  ["M9", 77.08, 65.045],
+  ["M9", 77.08, 69.045],
+  ["M9", 71.08, 57.045],
+  ["M9", 71.08, 61.045],
+  ["M9", 71.08, 65.045],
+  ["M9", 71.08, 69.045],
+  ["M9", 179.08, 57.045],
+  ["M9", 179.08, 61.045],
+  ["M9", 179.08, 65.045],
+  ["M9", 179.08, 69.045],
+  ["M9", 173.08, 57.045],
+  ["M9", 173.08, 61.045],
+  ["M9", 173.08, 65.045],
+  ["M9", 173.08, 69.045],
+  ["M9", 281.08, 57.045],
+  ["M9", 281.08, 61.045],
+  ["M9", 281.08, 65.045],
+  ["M9", 281.08, 69.045],
+  ["M9", 275.08, 57.045],
+  ["M9", 275.08, 61.045],
+  ["M9", 275.08, 65.045],
+  ["M9", 275.08, 69.045],
+  ["M9", 383.08, 57.045],
+  ["M9", 383.08, 61.045],
+  ["M9", 383.08, 65.045],
+  ["M9", 383.08, 69.045],
+  ["M9", 377.08, 57.045],
+  ["M9", 377.08, 61.045],
+  ["M9", 377.08, 65.045],
+  ["M9", 377.08, 69.045],
+  ["M9", 371.08, 57.045],
+  ["M9", 371.08, 61.045],
+  ["M9", 371.08, 65.045],
+  ["M9", 371.08, 69.045],
+  ["M9", 479.08, 57.045],
+  ["M9", 479.08, 61.045],
+  ["M9", 479.08, 65.045],
+  ["M9", 479.08, 69.045],
+  ["M9", 473.08, 57.045],
+  ["M9", 473.08, 61.045],
+  ["M9", 473.08, 65.045],
+  ["M9", 473.08, 69.045],
+  ["M9", 29.08, 107.045],
+  ["M9", 29.08, 111.045],
+  ["M9", 29.08, 115.045],
+  ["M9", 29.08, 119.045],
+  ["M9", 23.08, 107.045],
+  ["M9", 23.08, 111.045],
+  ["M9", 23.08, 115.045],
+  ["M9", 23.08, 119.045],
+  ["M9", 131.08, 107.045],
+  ["M9", 131.08, 111.045],
+  ["M9", 131.08, 115.045],
+  ["M9", 131.08, 119.045],
+  ["M9", 125.08, 107.045],
+  ["M9", 125.08, 111.045],
+  ["M9", 125.08, 115.045],
+  ["M9", 125.08, 119.045],
+  ["M9", 233.08, 107.045],
+  ["M9", 233.08, 111.045],
+  ["M9", 233.08, 115.045],
+  ["M9", 233.08, 119.045],
+  ["M9", 227.08, 107.045],
+  ["M9", 227.08, 111.045],
+  ["M9", 227.08, 115.045],
+  ["M9", 227.08, 119.045],
+  ["M9", 221.08, 107.045],
+  ["M9", 221.08, 111.045],
+  ["M9", 221.08, 115.045],
+  ["M9", 221.08, 119.045],
+  ["M9", 329.08, 107.045],
+  ["M9", 329.08, 111.045],
+  ["M9", 329.08, 115.045],
+  ["M9", 329.08, 119.045],
+  ["M9", 323.08, 107.045],
+  ["M9", 323.08, 111.045],
+  ["M9", 323.08, 115.045],
+  ["M9", 323.08, 119.045],
+  ["M9", 431.08, 107.045],
+  ["M9", 431.08, 111.045],
+  ["M9", 431.08, 115.045],
+  ["M9", 431.08, 119.045],
+  ["M9", 425.08, 107.045],
+  ["M9", 425.08, 111.045],
+  ["M9", 425.08, 115.045],
+  ["M9", 425.08, 119.045],
 ]
 sources.VSS = [
-  ["M9", 82.08, 7.045],
-  ["M9", 82.08, 11.045],
-  ["M9", 82.08, 15.045],
-  ["M9", 82.08, 19.045],
+  ["M9", 80.08, 7.045],
+  ["M9", 80.08, 11.045],
+  ["M9", 80.08, 15.045],
+  ["M9", 80.08, 19.045],
   ["M9", 74.08, 7.045],
   ["M9", 74.08, 11.045],
   ["M9", 74.08, 15.045],
   ["M9", 74.08, 19.045],
-  ["M9", 178.08, 7.045],
-  ["M9", 178.08, 11.045],
-  ["M9", 178.08, 15.045],
-  ["M9", 178.08, 19.045],
+  ["M9", 182.08, 7.045],
+  ["M9", 182.08, 11.045],
+  ["M9", 182.08, 15.045],
+  ["M9", 182.08, 19.045],
+  ["M9", 176.08, 7.045],
+  ["M9", 176.08, 11.045],
+  ["M9", 176.08, 15.045],
+  ["M9", 176.08, 19.045],
   ["M9", 170.08, 7.045],
   ["M9", 170.08, 11.045],
   ["M9", 170.08, 15.045],
   ["M9", 170.08, 19.045],
-  ["M9", 282.08, 7.045],
-  ["M9", 282.08, 11.045],
-  ["M9", 282.08, 15.045],
-  ["M9", 282.08, 19.045],
-  ["M9", 274.08, 7.045],
-  ["M9", 274.08, 11.045],
-  ["M9", 274.08, 15.045],
-  ["M9", 274.08, 19.045],
-  ["M9", 378.08, 7.045],
-  ["M9", 378.08, 11.045],
-  ["M9", 378.08, 15.045],
-  ["M9", 378.08, 19.045],
-  ["M9", 370.08, 7.045],
-  ["M9", 370.08, 11.045],
-  ["M9", 370.08, 15.045],
-  ["M9", 370.08, 19.045],
+  ["M9", 284.08, 7.045],
+  ["M9", 284.08, 11.045],
+  ["M9", 284.08, 15.045],
+  ["M9", 284.08, 19.045],
+  ["M9", 278.08, 7.045],
+  ["M9", 278.08, 11.045],
+  ["M9", 278.08, 15.045],
+  ["M9", 278.08, 19.045],
+  ["M9", 272.08, 7.045],
+  ["M9", 272.08, 11.045],
+  ["M9", 272.08, 15.045],
+  ["M9", 272.08, 19.045],
+  ["M9", 380.08, 7.045],
+  ["M9", 380.08, 11.045],
+  ["M9", 380.08, 15.045],
+  ["M9", 380.08, 19.045],
+  ["M9", 374.08, 7.045],
+  ["M9", 374.08, 11.045],
+  ["M9", 374.08, 15.045],
+  ["M9", 374.08, 19.045],
   ["M9", 482.08, 7.045],
   ["M9", 482.08, 11.045],
   ["M9", 482.08, 15.045],
   ["M9", 482.08, 19.045],
-  ["M9", 474.08, 7.045],
-  ["M9", 474.08, 11.045],
-  ["M9", 474.08, 15.045],
-  ["M9", 474.08, 19.045],
-  ["M9", 34.08, 57.045],
-  ["M9", 34.08, 61.045],
-  ["M9", 34.08, 65.045],
-  ["M9", 34.08, 69.045],
+  ["M9", 476.08, 7.045],
+  ["M9", 476.08, 11.045],
+  ["M9", 476.08, 15.045],
+  ["M9", 476.08, 19.045],
+  ["M9", 470.08, 7.045],
+  ["M9", 470.08, 11.045],
+  ["M9", 470.08, 15.045],
+  ["M9", 470.08, 19.045],
+  ["M9", 32.08, 57.045],
+  ["M9", 32.08, 61.045],
+  ["M9", 32.08, 65.045],
+  ["M9", 32.08, 69.045],
   ["M9", 26.08, 57.045],
   ["M9", 26.08, 61.045],
   ["M9", 26.08, 65.045],
   ["M9", 26.08, 69.045],
-  ["M9", 130.08, 57.045],
-  ["M9", 130.08, 61.045],
-  ["M9", 130.08, 65.045],
-  ["M9", 130.08, 69.045],
+  ["M9", 20.08, 57.045],
+  ["M9", 20.08, 61.045],
+  ["M9", 20.08, 65.045],
+  ["M9", 20.08, 69.045],
+  ["M9", 134.08, 57.045],
+  ["M9", 134.08, 61.045],
+  ["M9", 134.08, 65.045],
+  ["M9", 134.08, 69.045],
+  ["M9", 128.08, 57.045],
+  ["M9", 128.08, 61.045],
+  ["M9", 128.08, 65.045],
+  ["M9", 128.08, 69.045],
   ["M9", 122.08, 57.045],
   ["M9", 122.08, 61.045],
   ["M9", 122.08, 65.045],
   ["M9", 122.08, 69.045],
-  ["M9", 234.08, 57.045],
-  ["M9", 234.08, 61.045],
-  ["M9", 234.08, 65.045],
-  ["M9", 234.08, 69.045],
-  ["M9", 226.08, 57.045],
-  ["M9", 226.08, 61.045],
-  ["M9", 226.08, 65.045],
-  ["M9", 226.08, 69.045],
-  ["M9", 330.08, 57.045],
-  ["M9", 330.08, 61.045],
-  ["M9", 330.08, 65.045],
-  ["M9", 330.08, 69.045],
-  ["M9", 322.08, 57.045],
-  ["M9", 322.08, 61.045],
-  ["M9", 322.08, 65.045],
-  ["M9", 322.08, 69.045],
+  ["M9", 230.08, 57.045],
+  ["M9", 230.08, 61.045],
+  ["M9", 230.08, 65.045],
+  ["M9", 230.08, 69.045],
+  ["M9", 224.08, 57.045],
+  ["M9", 224.08, 61.045],
+  ["M9", 224.08, 65.045],
+  ["M9", 224.08, 69.045],
+  ["M9", 332.08, 57.045],
+  ["M9", 332.08, 61.045],
+  ["M9", 332.08, 65.045],
+  ["M9", 332.08, 69.045],
+  ["M9", 326.08, 57.045],
+  ["M9", 326.08, 61.045],
+  ["M9", 326.08, 65.045],
+  ["M9", 326.08, 69.045],
+  ["M9", 320.08, 57.045],
+  ["M9", 320.08, 61.045],
+  ["M9", 320.08, 65.045],
+  ["M9", 320.08, 69.045],
   ["M9", 434.08, 57.045],
   ["M9", 434.08, 61.045],
   ["M9", 434.08, 65.045],
   ["M9", 434.08, 69.045],
-  ["M9", 426.08, 57.045],
-  ["M9", 426.08, 61.045],
-  ["M9", 426.08, 65.045],
-  ["M9", 426.08, 69.045],
-  ["M9", 82.08, 107.045],
-  ["M9", 82.08, 111.045],
-  ["M9", 82.08, 115.045],
-  ["M9", 82.08, 119.045],
+  ["M9", 428.08, 57.045],
+  ["M9", 428.08, 61.045],
+  ["M9", 428.08, 65.045],
+  ["M9", 428.08, 69.045],
+  ["M9", 422.08, 57.045],
+  ["M9", 422.08, 61.045],
+  ["M9", 422.08, 65.045],
+  ["M9", 422.08, 69.045],
+  ["M9", 80.08, 107.045],
+  ["M9", 80.08, 111.045],
+  ["M9", 80.08, 115.045],
+  ["M9", 80.08, 119.045],
   ["M9", 74.08, 107.045],
   ["M9", 74.08, 111.045],
   ["M9", 74.08, 115.045],
   ["M9", 74.08, 119.045],
-  ["M9", 178.08, 107.045],
-  ["M9", 178.08, 111.045],
-  ["M9", 178.08, 115.045],
-  ["M9", 178.08, 119.045],
+  ["M9", 182.08, 107.045],
+  ["M9", 182.08, 111.045],
+  ["M9", 182.08, 115.045],
+  ["M9", 182.08, 119.045],
+  ["M9", 176.08, 107.045],
+  ["M9", 176.08, 111.045],
+  ["M9", 176.08, 115.045],
+  ["M9", 176.08, 119.045],
   ["M9", 170.08, 107.045],
   ["M9", 170.08, 111.045],
   ["M9", 170.08, 115.045],
   ["M9", 170.08, 119.045],
-  ["M9", 282.08, 107.045],
-  ["M9", 282.08, 111.045],
-  ["M9", 282.08, 115.045],
-  ["M9", 282.08, 119.045],
-  ["M9", 274.08, 107.045],
-  ["M9", 274.08, 111.045],
-  ["M9", 274.08, 115.045],
-  ["M9", 274.08, 119.045],
-  ["M9", 378.08, 107.045],
-  ["M9", 378.08, 111.045],
-  ["M9", 378.08, 115.045],
-  ["M9", 378.08, 119.045],
-  ["M9", 370.08, 107.045],
-  ["M9", 370.08, 111.045],
-  ["M9", 370.08, 115.045],
-  ["M9", 370.08, 119.045],
+  ["M9", 284.08, 107.045],
+  ["M9", 284.08, 111.045],
+  ["M9", 284.08, 115.045],
+  ["M9", 284.08, 119.045],
+  ["M9", 278.08, 107.045],
+  ["M9", 278.08, 111.045],
+  ["M9", 278.08, 115.045],
+  ["M9", 278.08, 119.045],
+  ["M9", 272.08, 107.045],
+  ["M9", 272.08, 111.045],
+  ["M9", 272.08, 115.045],
+  ["M9", 272.08, 119.045],
+  ["M9", 380.08, 107.045],
+  ["M9", 380.08, 111.045],
+  ["M9", 380.08, 115.045],
+  ["M9", 380.08, 119.045],
+  ["M9", 374.08, 107.045],
+  ["M9", 374.08, 111.045],
+  ["M9", 374.08, 115.045],
+  ["M9", 374.08, 119.045],
   ["M9", 482.08, 107.045],
   ["M9", 482.08, 111.045],
   ["M9", 482.08, 115.045],
   ["M9", 482.08, 119.045],
-  ["M9", 474.08, 107.045],
-  ["M9", 474.08, 111.045],
-  ["M9", 474.08, 115.045],
-  ["M9", 474.08, 119.045],
+  ["M9", 476.08, 107.045],
+  ["M9", 476.08, 111.045],
+  ["M9", 476.08, 115.045],
+  ["M9", 476.08, 119.045],
+  ["M9", 470.08, 107.045],
+  ["M9", 470.08, 111.045],
+  ["M9", 470.08, 115.045],
+  ["M9", 470.08, 119.045],
 ]
 # end of power sources

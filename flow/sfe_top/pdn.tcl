@@ -13,15 +13,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M5 and M6 serve the top's own rows and stop at the partitions. M7 runs over
 # everything and lands on the partitions' M6 straps. M8 and M9 carry the
 # bumps' current. Cut pitches on V6, V7 and V8 keep the via arrays to the
-# deck's cut spacing.
+# deck's cut spacing. M8 and M9 straps are 2 um wide (their widest) in pairs
+# every 6 um, because 1.6 um pairs every 8 um read 3.1% of drop in the top's
+# whole sign-off against its 2.0%. Straps 1 um wide and more need 1 um of
+# spacing over a long run.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.2
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
