@@ -12,3 +12,17 @@ sfe_part,setup_slack_ns,0.041374
 sfe_part,synth_cells,13975
 sfe_part,timed_endpoints,32502
 sfe_part,wire_length_um,163384
+sfe_top,bench_page_interval_cycles,31.74
+sfe_top,cell_area_um2,5880.11
+sfe_top,core_area_um2,62237.6
+sfe_top,die_area_um2,63594.8
+sfe_top,excepted_endpoints,1904
+sfe_top,exceptions,16
+sfe_top,hold_slack_ns,-0.001938
+sfe_top,max_delays_ns,27
+sfe_top,period_ns,1
+sfe_top,power_mw,141.487
+sfe_top,setup_slack_ns,0.043321
+sfe_top,synth_cells,23393
+sfe_top,timed_endpoints,94047
+sfe_top,wire_length_um,408766
