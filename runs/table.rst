@@ -10,29 +10,32 @@ four partitions and the memories. Figures that rest on the SRAMs' typical-only
 Liberty are estimates. A dash means that the run did not reach the stage that
 gives the figure.
 
-===================  ========  =====  ========  =========  ========  ========  =====  =========  ========================
-run                  level     stage  WNS ps    TNS ps     hold ps   overflow  DRC    area um²   record
-===================  ========  =====  ========  =========  ========  ========  =====  =========  ========================
-first placement      sfe_part  place  +69.7     0          --        --        --     5,583      ``place_scan_paths.rst``
-first placement      sfe_top   place  -129.9    -1,366.9   --        --        --     50,542     ``place_scan_paths.rst``
-scan paths shortened sfe_part  place  +49.2     0          --        --        --     5,586      ``place_scan_paths.rst``
-scan paths shortened sfe_top   place  +42.7     0          --        --        --     50,643     ``place_scan_paths.rst``
-first route          sfe_part  route  +41.4     0          +3.7      0         0      5,790      ``route_both_levels.rst``
-first route          sfe_top   route  --        --         --        --        --     --         ``route_both_levels.rst``
-pins on track        sfe_top   route  -63.4     -194.5     +0.6      0         276    51,339     ``route_both_levels.rst``
-edges cleared        sfe_top   route  +100.2    0          +4.4      0         0      51,059     ``route_both_levels.rst``
-ports buffered       sfe_part  route  +20.3     0          +3.9      0         0      5,733      ``route_both_levels.rst``
-ports buffered       sfe_top   route  +73.6     0          +6.5      0         0      51,299     ``route_both_levels.rst``
-memory clock twins   sfe_part  route  +36.5     0          +8.4      0         0      5,738      ``route_both_levels.rst``
-memory clock twins   sfe_top   route  +19.1     0          +3.6      0         0      51,256     ``route_both_levels.rst``
-partition resized    sfe_part  route  +41.4     0          +11.6     0         0      5,745      ``partition_resize.rst``
-partition resized    sfe_top   route  +65.4     0          +8.1      0         0      54,175     ``partition_resize.rst``
-===================  ========  =====  ========  =========  ========  ========  =====  =========  ========================
+======================  ========  =====  ========  =========  ========  ========  =====  =========  ========================
+run                     level     stage  WNS ps    TNS ps     hold ps   overflow  DRC    area um²   record
+======================  ========  =====  ========  =========  ========  ========  =====  =========  ========================
+first placement         sfe_part  place  +69.7     0          --        --        --     5,583      ``place_scan_paths.rst``
+first placement         sfe_top   place  -129.9    -1,366.9   --        --        --     50,542     ``place_scan_paths.rst``
+scan paths shortened    sfe_part  place  +49.2     0          --        --        --     5,586      ``place_scan_paths.rst``
+scan paths shortened    sfe_top   place  +42.7     0          --        --        --     50,643     ``place_scan_paths.rst``
+first route             sfe_part  route  +41.4     0          +3.7      0         0      5,790      ``route_both_levels.rst``
+first route             sfe_top   route  --        --         --        --        --     --         ``route_both_levels.rst``
+pins on track           sfe_top   route  -63.4     -194.5     +0.6      0         276    51,339     ``route_both_levels.rst``
+edges cleared           sfe_top   route  +100.2    0          +4.4      0         0      51,059     ``route_both_levels.rst``
+ports buffered          sfe_part  route  +20.3     0          +3.9      0         0      5,733      ``route_both_levels.rst``
+ports buffered          sfe_top   route  +73.6     0          +6.5      0         0      51,299     ``route_both_levels.rst``
+memory clock twins      sfe_part  route  +36.5     0          +8.4      0         0      5,738      ``route_both_levels.rst``
+memory clock twins      sfe_top   route  +19.1     0          +3.6      0         0      51,256     ``route_both_levels.rst``
+partition resized       sfe_part  route  +41.4     0          +11.6     0         0      5,745      ``partition_resize.rst``
+partition resized       sfe_top   route  +65.4     0          +8.1      0         0      54,175     ``partition_resize.rst``
+whole sign-off          sfe_part  final  +41.4     0          +11.6     --        0      5,700      ``signoff_final.rst``
+grid widened            sfe_top   final  +43.3     0          -1.9      --        0      --         ``signoff_final.rst``
+======================  ========  =====  ========  =========  ========  ========  =====  =========  ========================
 
 The top's first route stopped in detailed routing on partition pins without
 an access point, so it gave no figures. From ``route`` on, setup is read at
 SS and hold at FF, each corner alone, on extracted wires. The rows
 memory clock twins (partition) and partition resized (both levels) are
 sign-off's own figures over every mode, the others the layout's mode on the
-router's extraction. Overflow counts gcell edges over
-the layers' full capacity.
+router's extraction, and the two ``final`` rows are sign-off's whole runs
+(area there is the partition's cells and macros; the top's run gives no
+design area). Overflow counts gcell edges over the layers' full capacity.
