@@ -129,8 +129,9 @@ for level in PART TOP; do
   done
   clock_tree=1
   if [ "$extracted" -eq 1 ]; then
-    database=$signoff_dir/layout/final.odb
-    echo "targets: clock pins of $design from $database with extracted wires"
+    # The sign-off's own database is written in another schema that the
+    # router can't read, so the layout's database takes the sign-off's SPEF.
+    echo "targets: clock pins of $design from $database with the sign-off's extracted wires"
   else
     case $stage in
       floorplan|pdn|place) clock_tree=0 ;;
