@@ -706,6 +706,13 @@ the next whole run. From the freeze on, you change the RTL only for a reason
 that a run record, a design review finding or a failing test gives, and the
 change must name it.
 
+One change followed the freeze, for such a reason. The top's next whole run
+still failed its crossings check, because the reset synchronizer cleared its
+flops asynchronously and its scan bypass had become a gate with a timing arc
+from the pin. Commit 65a1cd1 samples the reset in two plain stages and builds
+the bypass from kit cells, and the interface gives the two cycles of
+latency that this adds (``runs/signoff_final.rst``).
+
 The outline is fixed at the freeze, and it is what the locked limits can
 take: a die of 504.36 x 126.09 um and a partition of 192.618 x 57.888 um,
 derived under Sizes above.
