@@ -386,7 +386,7 @@ Found in layout and sign-off
      - minor
      - Both ports, the register and the partition's ``scan_mode`` case
        analysis are removed.
-     - signoff structure of the partition: not run
+     - signoff structure of the partition: passed in its last whole run
    * - L3
      - The enable of the alignment store and the scheduler was a gate on the
        reset synchronizer's output. The asynchronous assertion of
@@ -396,14 +396,35 @@ Found in layout and sign-off
      - Both units take the enable from a register. The port registers keep
        the direct enable, so that the three handshakes still fall at the
        first clock edge of a reset.
-     - all twelve testbench runs, ``+test=resets``. Signoff crossings of the
-       top: not run
+     - all twelve testbench runs, ``+test=resets``. The top's next whole run
+       still failed crossings, which row L5 answers
    * - L4
      - The top's equivalence check compares the partitions' ``scan_in``
        pins with the synthesized netlist, where they come straight from the
        top's ports. The scan stitch moves them to the end of each top
        segment, so 24 pins differ although the function is the same.
      - minor
-     - The top's sign-off configuration lists those pins as inserted by the
-       layout.
-     - signoff equiv of the top: not run
+     - The top's sign-off configuration holds those pins at 0 for the
+       comparison, beside ``scan_en``, since it takes no instance pins
+       among the inserted ports.
+     - signoff equiv and rtl of the top: passed in its last whole run
+   * - L5
+     - The reset synchronizer cleared its flops asynchronously, so the pin's
+       edge still reached every synchronously reset register through logic,
+       and synthesis built the ``scan_mode`` bypass as an OA222 whose
+       consensus term keeps a timing arc from the pin with ``scan_mode`` at 0.
+     - serious
+     - The synchronizer samples the pin in two plain stages, for assertion
+       too, and the bypass is an AO22 and an inverter of the kit. The ports
+       now fall at the third clock edge of a reset, which the interface
+       states.
+     - signoff crossings of the top: passed in its last whole run;
+       ``+test=resets`` and ``+test=crossing``
+   * - L6
+     - The top's grid, with 1.6 um M8 and M9 straps paired every 8 um, read
+       3.1% of static drop against the top's 2.0% at the workload.
+     - serious
+     - The straps are 2 um wide, the layers' widest, in pairs every 6 um,
+       which read 2.27%. Denser M7 over the partitions is the next change;
+       the miss stands in the pending list.
+     - signoff ir of the top: still failing (2.27% and 2.17%)
