@@ -1,4 +1,4 @@
-# Clock tree helpers
+# Clock tree procedures
 
 # Clock pins of the memories, as {instance pin net}
 proc memory_clock_pins {masters} {
