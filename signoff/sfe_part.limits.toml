@@ -33,3 +33,9 @@ uncertainty_ns = [0.008, 0.030]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 52% utilization with the page buffers,
+# 192.618 x 57.888 um
+[[goal]]
+figure = "die_area_um2"
+max = 11160.0

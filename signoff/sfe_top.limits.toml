@@ -88,3 +88,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_page_interval_cycles"
 max = 32.0
+
+# outline at RTL freeze: the 4:1 die that holds the four partitions, their
+# channel and the top region, 504.36 x 126.09 um
+[[goal]]
+figure = "die_area_um2"
+max = 63650.0
