@@ -18,8 +18,10 @@ package sfe_bench_pkg;
   bit config_first = 1'b1;
   bit bist_owns = 1'b0;
 
-  // page first beats, for the throughput figure
+  // page first beats, for the throughput figure, in cycles and in
+  // simulated time (the latter bounds the steady window of the power figure)
   longint page_starts [$];
+  realtime page_start_times [$];
 
   // Every failed check prints one line. After many failures the run ends
   // early, since later lines add nothing.

@@ -150,6 +150,7 @@ module sfe_fabric (
           job = head(channel);
           if (beat_index[channel] == 0) begin
             page_starts.push_back(now);
+            page_start_times.push_back($realtime);
           end
           beat_index[channel]++;
           if (beat_index[channel] == job.beats) begin

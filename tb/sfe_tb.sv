@@ -388,6 +388,11 @@ module sfe_tb;
     if (pages >= 34) begin
       interval = real'(page_starts[pages - 17] - page_starts[16]) / real'(pages - 33);
       $display("FIGURE page_interval_cycles %0.2f", interval);
+      // The steady window of the stream, the same pages as the interval:
+      // first beat of the 17th page to that of the 17th from the end. Sign-off
+      // takes power and drop over this window (specification, Power).
+      $display("FIGURE power_window_from_ns %0.1f", page_start_times[16]);
+      $display("FIGURE power_window_to_ns %0.1f", page_start_times[pages - 17]);
     end
   endtask
 
