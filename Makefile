@@ -381,6 +381,7 @@ ci:
 .PHONY: signoff
 signoff: gds-part views-part gds-top views-top
 	@failed=""; \
+	python3 signoff/power_sources.py --check $(PNR_DIR_top)/power_sources.tsv signoff/sfe_top.toml || failed="$$failed power-sources"; \
 	for level in $(TOP_part) $(TOP_top); do \
 	  echo "signoff: $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) || failed="$$failed $$level"; \

@@ -63,3 +63,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps in scan flops after the floorplan and stitches the chains after the first placement; the RTL ties scan_out low"
+
+[power]
+# The steady window of +test=workload (specification, Power): first beat
+# of the 17th page to that of the 17th from the end, as the run prints them
+# (FIGURE power_window_from_ns and power_window_to_ns).
+from_ns = 713.5
+to_ns = 3728.5

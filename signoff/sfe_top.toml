@@ -105,8 +105,13 @@ scheme = "qualified"
 from = ["u_mbist.pass", "u_mbist.fail_map"]
 reason = "pass and the failing-macro map are loaded only as done rises and are captured in tck only while the synchronized done is high"
 
-# power sources: written by signoff/power_sources.py from the top's power grid
 [power]
+# The steady window of +test=workload (specification, Power): first beat
+# of the 17th page to that of the 17th from the end, as the run prints them
+# (FIGURE power_window_from_ns and power_window_to_ns).
+from_ns = 713.5
+to_ns = 3728.5
+# power sources: written by signoff/power_sources.py from the top's power grid
 sources.VDD = [
   ["M9", 29.08, 7.045],
   ["M9", 29.08, 11.045],
