@@ -1,0 +1,299 @@
+Caliper-SFE test guide
+======================
+
+Caliper-SFE has two test structures. Memory BIST runs March C- on all 14
+SRAMs at core speed, and you start it and read its result through an
+IEEE 1149.1 TAP on ``tck``. Full scan puts every other core flop on 24
+chains that run from ``scan_in`` through the top into the four partitions
+and out at ``scan_out``. This guide gives what you drive at the ports for
+each. Figures come from the RTL or from the run that is named beside them.
+Sequences are given for ``clk`` at 1.0 GHz and ``tck`` at 25 MHz, so one
+TCK period is 40 core cycles.
+
+Test access port
+----------------
+
+The TAP has a 4-bit instruction register, which captures ``0101`` in
+Capture-IR. Test-Logic-Reset and ``trst_n`` select IDCODE. A new
+instruction takes effect on the falling TCK edge in Update-IR, and every
+unlisted code selects BYPASS. Bits are shifted in on ``tdi`` and out on
+``tdo`` least significant bit first.
+
+=============  ======  ======  ==========================================================
+instruction    code    length  data register
+=============  ======  ======  ==========================================================
+IDCODE         0001    32      ``0x15FE0001`` (version 1, part ``0x5FE0``, manufacturer 0)
+BIST_CTRL      1000    1       start bit, read and write
+BIST_STATUS    1001    3       bit 0 done, bit 1 pass, bit 2 busy (read only)
+BIST_FAIL      1010    14      failing-macro map (read only)
+BYPASS         1111    1       captures 0
+=============  ======  ======  ==========================================================
+
+The start bit is written on the falling TCK edge in Update-DR. BIST_STATUS
+and BIST_FAIL capture copies that the TAP keeps in the ``tck`` domain. Done
+and busy reach them through two-stage synchronizers and one more register,
+three rising TCK edges after they change in the core. Pass and the map are
+taken only while that copy of done is 1, so they read 0 until done reads 1.
+
+``tdo`` changes on the falling edge of ``tck``, so you sample it on the
+rising edge. It has no output enable and is driven low outside Shift-IR and
+Shift-DR. The constraints let ``tms`` and ``tdi`` arrive up to 16 ns after a
+rising ``tck`` edge and require ``tdo`` 16 ns before the next one, 40% of
+the TCK period each.
+
+In a scan from Run-Test/Idle back to Run-Test/Idle, you drive TMS as
+follows. An instruction scan captures on its fourth rising edge and a data
+scan of ``n`` bits on its third.
+
+============  =====================================  ========
+scan          TMS, one value per TCK                 TCK
+============  =====================================  ========
+instruction   1 1 0 0, then 0 0 0 1 with the code,   10
+              then 1 0
+data          1 0 0, then ``n-1`` zeros and a 1      ``n+5``
+              with the data, then 1 0
+============  =====================================  ========
+
+The testbench's TAP driver (``tb/sfe_tap_driver.sv``) makes these scans.
+
+Running the memory BIST
+-----------------------
+
+A run takes every memory from the functional logic, so you start it only
+while the engine is idle, directly after a core reset, and you reset the
+core again before traffic resumes. The run starts when the start bit,
+seen through the core's synchronizer, changes from 0 to 1. A start bit that
+is already 1 when ``rst_n`` is released starts nothing, so you always write
+0 and then 1.
+
+The following sequence starts a run, waits for it and reads the result.
+Each TAP step begins and ends in Run-Test/Idle.
+
+====  =====================================================  =========  ============
+step  action                                                 TCK        core cycles
+====  =====================================================  =========  ============
+1     ``trst_n`` low for at least one TCK period, or TMS     1 or 6
+      high for 5 TCK and then low for 1
+2     ``rst_n`` low with ``clk`` running and no traffic                 8 at least
+3     instruction scan of BIST_CTRL (``1000``)               10
+4     data scan of 1 bit, value 0                            6
+5     data scan of 1 bit, value 1. The start bit rises at    6
+      the falling edge of the fifth TCK
+6     the run (see below)                                    64.35      2,574
+7     instruction scan of BIST_STATUS (``1001``)             10
+8     stay in Run-Test/Idle                                  56
+9     data scan of 3 bits, which reads done 1 and the pass   8
+      bit
+10    if pass is 0: instruction scan of BIST_FAIL            10 + 19
+      (``1010``) and a data scan of 14 bits
+11    ``rst_n`` low before traffic resumes                              8 at least
+====  =====================================================  =========  ============
+
+Steps 3 to 9 take 96 TCK periods, 3.84 us. Step 8 covers the run at
+1.0 GHz, as derived below. Instead of waiting there you can repeat the
+8-TCK scan of step 9, which keeps its instruction, until done reads 1.
+
+The core cycles of the run follow from the sequencer and the top's command
+pipeline (``sfe_mbist`` and ``sfe_top``), counted in rising ``clk`` edges
+after the start bit rises:
+
+==========================================================  ======  ==========
+phase                                                       cycles  last edge
+==========================================================  ======  ==========
+start synchronizer and edge detector, then busy is set      3       3
+fail flags cleared                                          1       4
+March C-, one operation a cycle over 256 addresses          2,560   2,563
+drain until the last compare is back, then done is set      10      2,574
+==========================================================  ======  ==========
+
+The drain is the longest path from the sequencer to a collar's fail flag and
+back: two command stages to a partition, its input register, four cycles in
+the collar, its output register and two return stages. The summary and
+alignment memories are nearer and finish earlier. A 64-word memory ignores
+addresses of 64 and above, so it sees 640 of the 2,560 operations in the
+same order of elements.
+
+Done rises 2,574 ``clk`` cycles (64.35 TCK periods) after the start bit,
+which itself rises half a TCK period before the last rising edge of step 5.
+The TAP's copy of done is set on the third rising TCK edge after done, the
+66th or 67th after that last edge of step 5, and a capture on any later edge
+reads it. The capture of step 9 falls on the 69th. At a slower ``clk`` the
+run takes the same 2,574 cycles, and you lengthen step 8 to match.
+
+The testbench's run ``test=bist`` makes this sequence with waits of its
+own. It requires BIST_STATUS to read busy (``100``) in a capture 2,500
+cycles after the start bit rises, and done with pass (``011``) in the first
+capture after 2,640 cycles and three TCK periods, followed by a map of 0.
+Run alone with ``BENCH_RUNS="+test=bist" tests/bench/run_sim.sh``, it read
+both on the RTL and needed no further poll. The same run passes on the top's synthesized and final netlists in the
+top's last whole sign-off run (check ``gatesim``, from three random start
+states and from all ones), with the partitions simulated as RTL there.
+
+Failing-macro map
+-----------------
+
+Bit ``i`` of BIST_FAIL is 1 when any compare of that macro failed. The
+instances are those of the RTL and of the final netlists.
+
+====  ======================  ===================  ========================================================
+bit   macro                   use                  instance
+====  ======================  ===================  ========================================================
+0     ``fakeram7_64x256``     partition 0, page    ``u_part0.u_page_buffer.g_memory[0].u_memory.u_macro``
+                              buffer 0
+1     ``fakeram7_64x256``     partition 0, page    ``u_part0.u_page_buffer.g_memory[1].u_memory.u_macro``
+                              buffer 1
+2     ``fakeram7_64x256``     partition 1, page    ``u_part1.u_page_buffer.g_memory[0].u_memory.u_macro``
+                              buffer 0
+3     ``fakeram7_64x256``     partition 1, page    ``u_part1.u_page_buffer.g_memory[1].u_memory.u_macro``
+                              buffer 1
+4     ``fakeram7_64x256``     partition 2, page    ``u_part2.u_page_buffer.g_memory[0].u_memory.u_macro``
+                              buffer 0
+5     ``fakeram7_64x256``     partition 2, page    ``u_part2.u_page_buffer.g_memory[1].u_memory.u_macro``
+                              buffer 1
+6     ``fakeram7_64x256``     partition 3, page    ``u_part3.u_page_buffer.g_memory[0].u_memory.u_macro``
+                              buffer 0
+7     ``fakeram7_64x256``     partition 3, page    ``u_part3.u_page_buffer.g_memory[1].u_memory.u_macro``
+                              buffer 1
+8     ``fakeram_256x128``     summaries of         ``u_zone.g_memory[0].u_sram.u_macro``
+                              columns 0 and 1
+9     ``fakeram_256x128``     summaries of         ``u_zone.g_memory[1].u_sram.u_macro``
+                              columns 2 and 3
+10    ``fakeregfile_64x64``   alignment, column 0  ``u_align.g_memory[0].u_sram.u_macro``
+11    ``fakeregfile_64x64``   alignment, column 1  ``u_align.g_memory[1].u_sram.u_macro``
+12    ``fakeregfile_64x64``   alignment, column 2  ``u_align.g_memory[2].u_sram.u_macro``
+13    ``fakeregfile_64x64``   alignment, column 3  ``u_align.g_memory[3].u_sram.u_macro``
+====  ======================  ===================  ========================================================
+
+Bit 0 is the first bit out on ``tdo``. The testbench names the macros in
+the same order, and its run ``test=bist_fault`` plants one stuck bit in the
+memory of bit 9 and requires the map to read ``0x0200``.
+
+Resets during a run
+-------------------
+
+A reset of either clock domain affects a run as follows:
+
+===================================  ===============================================  ============================
+reset                                effect                                           run that shows it
+===================================  ===============================================  ============================
+``trst_n`` alone                     The run goes on. The start bit and the TAP's     ``test=bist`` (during a run
+                                     copies of the status clear, and the copies are   and after it), ``test=crossing``
+                                     taken again from the core three rising TCK
+                                     edges after ``trst_n`` rises, so the result
+                                     stays readable.
+TMS high for 5 TCK                   The run goes on. The start bit clears and        none (RTL only)
+                                     IDCODE is selected, and the status copies are
+                                     kept.
+``rst_n`` alone                      The run stops. The sequencer returns to idle,    ``test=crossing``, and
+                                     the memories return to the functional logic      ``test=bist`` after a run
+                                     and done, busy and pass clear, which also hides
+                                     the map. The start bit stays 1, so you write 0
+                                     and then 1 to run again.
+both                                 as ``rst_n`` alone, with the start bit at 0      ``test=crossing``
+===================================  ===============================================  ============================
+
+The run ``test=crossing`` cuts the start transfer with each reset, from two
+core cycles before the start bit rises to six after it. With ``trst_n``
+alone, BIST_STATUS read ``100`` after the reset from cycle 0 on, and each of
+those runs ended with done and pass. At cycles -2 and -1 the start bit had
+not reached the core and the run never started (``000``). With ``rst_n``
+alone or with both resets, every case read ``000``. No bench run asserts
+``rst_n`` later in a run than six cycles after its start.
+
+Scan
+----
+
+Scan flops are the kit's ``SDFH`` cells, swapped in for the flops after
+the floorplan and stitched by location after a first placement. The flops
+of the TAP and the two flops of the reset synchronizer stay off the chains
+(69 flops in the top's final netlist). Chain ``c`` runs from ``scan_in[c]``
+through a segment of top flops and a lockup latch into chain ``c mod 6`` of
+partition ``c / 6`` (rounded down), which drives ``scan_out[c]``. The
+``scan_in`` and ``scan_out`` pins lie on the west edge.
+
+The lengths below are those of the chain files that the stitch step writes
+in the placement stage of each level's layout (``build/sfe_top/scan_chains.tsv``
+and ``build/sfe_part/scan_chains.tsv``), from the layouts of the last whole
+sign-off runs. A lockup latch shifts no bit, so it is not counted.
+
+=====  =========  ===========  ===============  ===============  =====  =====================
+chain  top flops  partition    partition chain  partition flops  total  ``scan_out`` inverted
+=====  =========  ===========  ===============  ===============  =====  =====================
+0      304        ``u_part0``  0                557              861    yes
+1      305        ``u_part0``  1                557              862    no
+2      304        ``u_part0``  2                557              861    yes
+3      304        ``u_part0``  3                557              861    yes
+4      304        ``u_part0``  4                557              861    yes
+5      304        ``u_part0``  5                558              862    no
+6      304        ``u_part1``  0                557              861    yes
+7      304        ``u_part1``  1                557              861    yes
+8      305        ``u_part1``  2                557              862    no
+9      304        ``u_part1``  3                557              861    yes
+10     304        ``u_part1``  4                557              861    yes
+11     304        ``u_part1``  5                558              862    no
+12     305        ``u_part2``  0                557              862    no
+13     304        ``u_part2``  1                557              861    yes
+14     304        ``u_part2``  2                557              861    yes
+15     304        ``u_part2``  3                557              861    yes
+16     304        ``u_part2``  4                557              861    yes
+17     304        ``u_part2``  5                558              862    no
+18     305        ``u_part3``  0                557              862    no
+19     304        ``u_part3``  1                557              861    yes
+20     304        ``u_part3``  2                557              861    yes
+21     305        ``u_part3``  3                557              862    no
+22     304        ``u_part3``  4                557              861    yes
+23     305        ``u_part3``  5                558              863    yes
+=====  =========  ===========  ===============  ===============  =====  =====================
+
+That is 20,674 scan flops: 7,302 in the top and 3,343 in each partition. The
+kit's scan flop has an inverted output only, so every flop inverts the bit
+that it passes on. On a chain of odd length, ``scan_out`` shows the
+complement of the bit that was shifted in, which the last column gives. A
+full load or unload takes 863 shift cycles, 8.63 us at 100 MHz.
+
+You set the test inputs as follows:
+
+==========  =============  ===========  ============================  ==========================================
+phase       ``scan_mode``  ``scan_en``  ``clk``                       other pins
+==========  =============  ===========  ============================  ==========================================
+shift       1              1            100 MHz                       ``rst_n`` high, ``trst_n`` low
+capture     1              0            at-speed pulses, 1.0 GHz      ``rst_n`` as the pattern sets it,
+                                                                      ``trst_n`` low
+functional  0              0            1.0 GHz                       ``trst_n`` high for BIST and the TAP
+==========  =============  ===========  ============================  ==========================================
+
+With ``scan_mode`` at 1, ``rst_n`` bypasses the reset synchronizer and
+drives the reset of every core flop directly, so a pattern controls it like
+any other input. The shift clock is ``clk`` on the core's own tree. In shift
+mode the constraints give the scan ports 40% of the 10 ns period, counted
+from the mean clock arrival at the registers. You therefore change
+``scan_in`` and ``scan_en`` at most 4 ns after a rising ``clk`` edge, and
+you strobe ``scan_out`` in the last 4 ns before the next one. The tree of
+``scan_en`` is timed only at shift speed, so the ``clk`` edge after a change
+of ``scan_en``, the capture pulse included, must come a full 10 ns after the
+edge that the change followed.
+
+Every clock gate is the kit's ``ICGx1`` with its SE pin on ``scan_en``, so
+all gates are open while you shift and every gated register takes its
+clock. In capture they follow their functional enables. The final netlists
+hold 31 gates in the top and 7 in each partition.
+
+Each chain has one lockup latch (``scan_lockup_0`` to ``scan_lockup_23``)
+between the last top flop of its segment and the partition's ``scan_in``
+pin. The latch is clocked by the clock of that last flop and is transparent
+while the clock is low, so it holds the bit through the high phase, and a
+partition whose clock edge arrives later than the top's still takes the bit
+of the cycle before. The stitch places ``DLLx1``
+latches, and repair resized 21 of them to ``DLLx2`` or ``DLLx3`` in the
+top's final netlist.
+
+The SRAMs have no scan bypass. In capture their read data is not set by the
+chains, so a pattern generator must take the macros' outputs as unknown, and
+the macros themselves are tested by the BIST.
+
+The scan shift run of ``make check-scan`` (``tests/scan/run.sh``) shifts a
+marker and random bits through all 24 chains of the top's and the
+partition's final netlists at 100 MHz, with ``scan_mode`` and ``scan_en``
+at 1. Every chain showed the length and inversion of the chain file. No
+test patterns, capture simulation or fault coverage have been produced for
+the block.
