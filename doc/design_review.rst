@@ -7,9 +7,11 @@ written. Each review worked concrete cases through the design and kept only
 faults that it could show. The tables below give each failing case, its
 severity, the fix or the reason for none, and the run or check that must
 show the case handled. The third table holds faults found while the
-specification was written, the fourth those found in verification, and the
+specification was written, the fourth those found in verification, the
 fifth those found in layout and sign-off, including the one change of the
-architecture since the plan review, which was reviewed in the same way.
+architecture since the plan review, which was reviewed in the same way, and
+the sixth those found when every cover of these tables was read against the
+runs that exist.
 
 Runs named ``+test=...`` are runs of the top testbench, and all twelve
 passed on the RTL of the freeze commit. The loop assertion is an assertion in ``sfe_top`` that
@@ -71,7 +73,9 @@ Plan review
      - serious
      - ``scan_en`` is free and timed in shift mode and in the layout flow,
        ``trst_n`` is free in tap mode, and ``rst_n`` is held in no mode.
-     - signoff timing, shift mode, at the slow and fast corners
+     - sign-off ``slack`` in shift mode at SS, TT and FF, in the last
+       whole runs of both levels: the partition passes, and the top misses
+       hold by 1.9 ps at one scan hop at FF, in every mode (pending)
    * - R5
      - The 256x128 model of the kit stores the OR of the new and the old
        word. March C- then fails its first read of 0, and a summary minimum
@@ -81,9 +85,11 @@ Plan review
      - serious
      - The project writes its own model of each macro and names it in every
        configuration.
-     - ``+test=bist`` on the RTL and the partition's final netlist,
-       ``+test=bist_fault``, ``+test=prune`` with a summary reloaded over an
-       older one. ``+test=bist`` on the top's final netlist: not run
+     - ``+test=bist`` and ``+test=bist_fault`` on the RTL and in sign-off
+       ``gatesim`` of each level on its synthesized and final netlists,
+       with the other level as RTL, so no run yet holds all 14 macros
+       behind final gates (row C1). ``+test=prune`` with a summary reloaded
+       over an older one
    * - R6
      - With an AND tree, column 0 leaves rows 0 to 9 alive and column 1
        passes only rows 100 to 109. The bound of every word is then 0, but
@@ -116,8 +122,9 @@ Plan review
      - minor
      - The top takes one word a cycle, last words first, and tree reads go
        before bitmap reads. The wait counts in the 7 cycles.
-     - the top unit testbench's contention runs, loop assertion,
-       ``tests/bench/run_lanes4.sh``, ``+test=random``
+     - the top unit testbench's contention runs, which CI does not run
+       (row C4), loop assertion, ``tests/bench/run_lanes4.sh``,
+       ``+test=random``
    * - R10
      - A request queued behind another keeps ``fetch_valid`` high, so the
        loop's end can't be taken from its rise, and ``fetch_ready`` low for 8
@@ -127,15 +134,17 @@ Plan review
        and cycles in which ``fetch_ready`` is low for an older request don't
        count.
      - the top unit testbench's contention run with stalls, which counts
-       stalled cycles out and reads 7 cycles. The loop assertion doesn't
-       judge the stalled windows of ``+test=stalls``
+       stalled cycles out and reads 7 cycles when run by hand. CI does not
+       run it (row C4), and the loop assertion doesn't judge the stalled
+       windows of ``+test=stalls``
    * - R11
      - At an estimated 1.3 W/mm², one source point for each bump reads about
        2.2% of drop in the top, which is over its share.
      - minor
      - Each bump is given as several source points on the M9 straps under
        its pad, and the split is 2.0% in the top and 0.4% in the partition.
-     - signoff ir of the partition. Top: not run
+     - sign-off ``ir`` in the last whole runs: the partition reads 0.16%;
+       the top reads 2.27% on VDD and 2.17% on VSS, over its 2.0% (row L6)
    * - R12
      - The six SRAMs of the top have 844 inputs. With about five hold
        buffers on each, as macro pins have needed elsewhere, the buffers
@@ -143,9 +152,9 @@ Plan review
      - minor
      - The clock pins of the SRAMs join the register tree after clock tree
        synthesis, so that the macros are not clocked early.
-     - hold cells at 3.0% of cell area in the partition and 7.0% in the
-       top (``runs/route_both_levels.rst``), and the project's hold-buffer
-       count at each level
+     - the project's hold-buffer count (``make check-targets``) on the
+       final layouts: 3.30% of cell area in the partition and 7.27% in the
+       top
 
 Interface review
 ----------------
@@ -272,7 +281,9 @@ Found while writing the specification
        so the path from the port is unconstrained in capture mode.
      - minor
      - ``rst_n`` is bounded to one ``clk`` cycle in every mode.
-     - signoff timing, capture mode
+     - sign-off ``slack`` in capture mode, in the last whole runs of both
+       levels: the ``rst_n`` paths meet the bound, and the top's one miss
+       there is the scan hop of R4
    * - P7
      - A BIST run started while a bitmap word is presented and
        ``bitmap_tready`` is low drops ``bitmap_tvalid`` without a transfer,
@@ -375,8 +386,9 @@ Found in layout and sign-off
        floorplan, and the specification, section Sizes, gives the
        derivation.
      - the floorplan check on both routed levels at the new size (52.1%
-       partition utilization, top region 119.12 um, channel 10.08 um). No
-       run record holds these routes yet
+       partition utilization, top region 119.12 um, channel 10.08 um), in
+       the run records Partition resized to 52% and Last whole sign-off
+       runs
    * - L2
      - The partition's inputs ``cfg_column`` and ``scan_mode`` are never
        read. The page's tag already names its row group, the partition's
@@ -428,3 +440,67 @@ Found in layout and sign-off
        which read 2.27%. Denser M7 over the partitions is the next change;
        the miss stands in the pending list.
      - signoff ir of the top: still failing (2.27% and 2.17%)
+
+Found when the covers were read against the runs
+------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The README's results and row R5 read as if the BIST passed on the
+       final netlist. Sign-off simulates the top's netlists with the
+       partitions as their RTL, and the partition's netlists with the top
+       as RTL. In the partition's run the six memories of the top sit
+       behind RTL, and in the top's run the eight page buffers do, so no
+       run holds all 14 macros behind their final gates at once.
+     - serious
+     - The covers say what was run. A flat simulation of both final
+       netlists together (``make check-bist``) is being written, to run
+       ``+test=bist`` and ``+test=bist_fault`` with every macro behind its
+       routed gates.
+     - sign-off ``gatesim`` of each level, one level at gates: passes.
+       ``make check-bist``: not yet written, not run
+   * - C2
+     - The covers of R5 (the top's BIST on its final netlist) and R11 (the
+       top's drop) read not run, although the top's last whole sign-off run
+       ran both: ``gatesim`` passed ``+test=bist`` on the top's synthesized
+       and final netlists, and ``ir`` read 2.27%.
+     - minor
+     - Every cover was read against the whole sign-off runs, their figures
+       and the run records, and R4, R5, R9 to R12, P6 and L1 were brought
+       up to what was run.
+     - this table, against the run record Last whole sign-off runs
+   * - C3
+     - The ``+test=bist_fault`` run plants a fault in one summary memory
+       only. Three BIST mutants survive in the last whole runs, which a
+       fault list over several macros would kill: in the partition, the
+       clear of page buffer 1's fail flag stuck at 1, and in the top, the
+       reset value of the clear in the collar of column 2's alignment
+       memory stuck at 1 and the reset of partition 1's fail return
+       pipeline inverted.
+     - minor
+     - Planned: the fault run plants faults in several macros at once,
+       page buffers among them.
+     - open
+   * - C4
+     - The unit testbenches under ``tests/unit`` are the only measure of
+       the loop bound in windows with ``fetch_ready`` stalls (R10) and of
+       the four-word contention (R9), yet CI doesn't run them.
+     - serious
+     - Planned: CI runs the unit testbenches.
+     - open
+   * - C5
+     - The partition is placed at a density of 0.60 while its rows are
+       about a third full, so roughly the west fifth of every copy stays
+       empty and the lanes' current concentrates near the page buffers.
+     - minor
+     - Planned: the partition is placed at a density near the fill of its
+       rows, so that the lanes spread over the whole partition.
+     - open
