@@ -36,19 +36,19 @@ switch $mode {
   func {
     # Hold scan off in functional mode
     set_case_analysis 0 [get_ports scan_en]
-    # Hold the test mode off, so the reset and clock gates run as in use
+    # Hold the test mode off, so the reset runs through its synchronizer
     set_case_analysis 0 [get_ports scan_mode]
     # Hold the TAP in reset, as it is in functional use
     set_case_analysis 0 [get_ports trst_n]
   }
   shift {
-    # Put reset and clock gates under pin control; scan_en stays timed
+    # Take the core reset from the pin; scan_en stays timed, and opens the clock gates
     set_case_analysis 1 [get_ports scan_mode]
   }
   capture {
     # Capture with scan_en low
     set_case_analysis 0 [get_ports scan_en]
-    # Keep reset and clock gates under pin control while capturing
+    # Keep the core reset under pin control while capturing
     set_case_analysis 1 [get_ports scan_mode]
   }
   mbist -

@@ -62,7 +62,7 @@ port                dir    bits   use
 ``bitmap_tuser``    out    24     row group number
 ``bitmap_tready``   in     1
 ``scan_en``         in     1      scan shift enable
-``scan_mode``       in     1      test mode: reset and clock gates under pin control
+``scan_mode``       in     1      test mode: core reset taken from ``rst_n``
 ``scan_in``         in     24     scan chain inputs
 ``scan_out``        out    24     scan chain outputs
 ==================  =====  =====  ==============================================

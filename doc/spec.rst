@@ -406,26 +406,27 @@ The interface specification, section Resets, gives what each reset does
 alone and its minimum length. This section gives how they are built and why
 the lengths suffice.
 
-``rst_n`` is taken into ``sfe_reset_sync``, whose two flops are cleared
-asynchronously and release two ``clk`` edges after ``rst_n`` rises. They are
-the only core flops with an asynchronous clear, and they are not on the scan
-chains. All other core flops reset synchronously, because no ASAP7 scan flop
-has an asynchronous reset. The top's registers take the synchronized reset,
+``rst_n`` is taken into ``sfe_reset_sync``, two plain flops that sample the
+pin for assertion and release alike, so the core reset follows ``rst_n`` two
+``clk`` edges later in both directions. They are not on the scan chains. Every
+core flop resets synchronously, because no ASAP7 scan flop has an
+asynchronous reset. The top's registers take the synchronized reset,
 and each partition receives a copy of it one register later. The enable of
 each clock gate includes the reset, so registers behind a closed gate clear
 as well. The alignment store and the scheduler take that enable from a
 register, because their logic reaches memory pins and clock gate latches,
-which the asynchronous assertion of the reset must not reach through gates.
+which a reset edge must not reach through gates.
 The port registers take the enable directly, so ``page_tready``,
 ``fetch_valid`` and ``bitmap_tvalid`` fall at the first clock edge of a
 reset. In scan mode the synchronizer is bypassed and ``rst_n`` drives the
 reset directly from the tester.
 
 The last register to clear is one behind a clock gate in a partition. An
-assertion just after a clock edge loses one cycle, the copy for the partition
-adds one, the gate opens in the next and the register clears at the edge after
-that, so four cycles reach all registers. The minimum length of eight
-cycles keeps each register cleared for at least four more. After release,
+assertion just after a clock edge loses one cycle, the synchronizer adds two,
+the copy for the partition adds one, the gate opens in the next and the
+register clears at the edge after that, so six cycles reach all registers.
+The minimum length of eight cycles keeps each register cleared for at least
+two more. After release,
 the partitions leave reset three cycles after ``rst_n`` rises, and until then
 the three handshakes stay low.
 

@@ -5,7 +5,7 @@ After the first whole runs (``signoff_first.rst``), the partition was
 resized for 52% utilization (``partition_resize.rst``), two RTL faults that
 the top's run found were fixed, and the top's grid was widened. Both levels
 were then rebuilt and run whole with ``--record``, one after the other, at
-commit 3d0a5b1: the partition in 11 minutes on 8 threads, the top in 21
+commit d7e9981: the partition in 11 minutes on 8 threads, the top in 21
 minutes on 8 threads.
 
 The partition gives SIGNOFF PASS (27 checks passed, 6 not applicable). The
