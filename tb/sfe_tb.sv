@@ -165,6 +165,17 @@ module sfe_tb;
     trst_n = 1'b0;
   end
 
+  // Hold the design's assertions off until the first reset has reached every
+  // unit. The core reset is synchronized in both directions, so for its first
+  // few edges the units still see the random start state.
+  initial begin
+    $assertoff(0, dut);
+    repeat (RESET_CYCLES) begin
+      @(posedge clk);
+    end
+    $asserton(0, dut);
+  end
+
   initial begin
     scan_en = 1'b0;
     scan_mode = 1'b0;
