@@ -3,7 +3,8 @@
 
 # Usage: tools/bench_sim.sh FILELIST TOP SEED RANDOM_MODULE [PLUSARG...]
 # A RANDOM_MODULE other than "-" starts that module from a random two-state
-# state drawn from SEED; the rest of the design starts unknown.
+# state drawn from SEED; the rest of the design starts unknown. SIM_THREADS,
+# where set, caps the threads of the run.
 set -eu
 
 list=$1
@@ -15,6 +16,9 @@ shift 4
 # Half a 1 ns clock period must be representable, so set a 1 ps precision
 # where a file sets none.
 options=(sim -f "$list" --top "$top" --seed "$seed" --timescale 1ns/1ps)
+if [ -n "${SIM_THREADS:-}" ]; then
+  options+=(--threads "$SIM_THREADS")
+fi
 if [ "$module" != "-" ]; then
   options+=(--two-state=random:"$seed" --two-state-module "$module")
 fi
