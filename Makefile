@@ -118,10 +118,10 @@ equiv-top: $(SYN_DIR)/top/equiv.pass
 # block's timing arcs.
 PNR_DIR_part := build/sfe_part
 PNR_DIR_top := build/sfe_top
-STAGES_part := floorplan pdn place clock route finish
-STAGES_top := floorplan pdn place clock route finish
+STAGES_part := floorplan pdn place clock route finish eco
+STAGES_top := floorplan pdn place clock route finish eco
 
-layout_inputs = $(wildcard flow/common/*.tcl flow/scan/*.tcl flow/$(TOP_$(1))/setup.tcl) $(SDC_$(1))
+layout_inputs = $(filter-out flow/common/handoff%,$(wildcard flow/common/*.tcl flow/scan/*.tcl flow/$(TOP_$(1))/setup.tcl)) $(SDC_$(1))
 
 # The top reads the partition's abstract and its timing model at each
 # corner, written from the routed partition.
@@ -129,13 +129,19 @@ CORNERS := slow typical fast
 LAYOUT_EXTRA_part :=
 LAYOUT_EXTRA_top := $(PNR_DIR_part)/sfe_part.lef $(foreach corner,$(CORNERS),$(PNR_DIR_part)/sfe_part_$(corner).lib)
 
-# The finish stage saves the final database, final.odb
+# The finish stage saves the final database, final.odb. The ECO stage
+# repairs it in every sign-off mode and saves eco.odb, the signed-off
+# database, from which the GDS, the views and the hand-off are written.
 stage_product = $(if $(filter finish,$(1)),final,$(1))
+SIGNED_STAGE := eco
+
+# Files that one stage reads besides the level's own
+STAGE_EXTRA_eco := flow/eco/eco.tcl
 
 # Rules of one stage: $(call layout_stage,LEVEL,STAGE,PREVIOUS PRODUCT)
 define layout_stage
 $(PNR_DIR_$(1))/stamps/$(2).sha: FORCE $(3) $(LAYOUT_EXTRA_$(1))
-	$$(call stamp,$$@,$(3) $(LAYOUT_EXTRA_$(1)) flow/$(TOP_$(1))/$(2).tcl $(call layout_inputs,$(1)),$(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS_$(1)) $(DONT_USE))
+	$$(call stamp,$$@,$(3) $(LAYOUT_EXTRA_$(1)) flow/$(TOP_$(1))/$(2).tcl $(STAGE_EXTRA_$(2)) $(call layout_inputs,$(1)),$(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS_$(1)) $(DONT_USE))
 
 $(PNR_DIR_$(1))/$(call stage_product,$(2)).odb: $(PNR_DIR_$(1))/stamps/$(2).sha
 	@echo "layout: $(TOP_$(1)) $(2)"
@@ -176,16 +182,16 @@ GDS_ALLOW_EMPTY := fakeram.*|fakeregfile.*
 MACRO_LEFS_part := $(foreach macro,$(MACROS_part),$(PLATFORM_DIR)/lef/$(macro).lef)
 MACRO_LEFS_top := $(foreach macro,$(MACROS_top),$(PLATFORM_DIR)/lef/$(macro).lef) $(PNR_DIR_part)/sfe_part.lef
 BLOCK_GDS_part :=
-BLOCK_GDS_top := $(PNR_DIR_part)/final.gds
+BLOCK_GDS_top := $(PNR_DIR_part)/$(SIGNED_STAGE).gds
 
 # The rule is written out for each level, so that a layout folder given on
 # make's command line (PNR_DIR_part=...) gets its GDS too.
 define level_gds
-$(PNR_DIR_$(1))/final.gds: $(PNR_DIR_$(1))/final.odb flow/gds/merge.py $(BLOCK_GDS_$(1))
+$(PNR_DIR_$(1))/$(SIGNED_STAGE).gds: $(PNR_DIR_$(1))/$(SIGNED_STAGE).odb flow/gds/merge.py $(BLOCK_GDS_$(1))
 	@echo "gds: $(TOP_$(1))"
 	rm -f $$@
 	start=$$$$(date +%s); \
-	$(KLAYOUT_PYTHON) flow/gds/merge.py --def $(PNR_DIR_$(1))/final.def --tech $(GDS_TECH) --top $(TOP_$(1)) \
+	$(KLAYOUT_PYTHON) flow/gds/merge.py --def $(PNR_DIR_$(1))/$(SIGNED_STAGE).def --tech $(GDS_TECH) --top $(TOP_$(1)) \
 	  $(foreach lef,$(KIT_LEFS) $(MACRO_LEFS_$(1)),--lef $(lef)) \
 	  $(foreach gds,$(BLOCK_GDS_$(1)) $(KIT_GDS),--gds $(gds)) \
 	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $$@ > $(PNR_DIR_$(1))/logs/gds.log 2>&1 \
@@ -196,8 +202,8 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_gds,$(level))))
 
 .PHONY: gds-part gds-top
-gds-part: $(PNR_DIR_part)/final.gds
-gds-top: $(PNR_DIR_top)/final.gds
+gds-part: $(PNR_DIR_part)/$(SIGNED_STAGE).gds
+gds-top: $(PNR_DIR_top)/$(SIGNED_STAGE).gds
 
 # Views
 # Each level's abstract, its timing model and parasitics at each corner and
@@ -205,7 +211,7 @@ gds-top: $(PNR_DIR_top)/final.gds
 # session with several corners loaded gives the fast model the slow
 # clock-to-output times. The slow session also writes the abstract and the
 # constraints.
-VIEW_STAGE ?= final
+VIEW_STAGE ?= $(SIGNED_STAGE)
 
 define level_views
 $(PNR_DIR_$(1))/stamps/views-%.sha: FORCE $(PNR_DIR_$(1))/$(VIEW_STAGE).odb
@@ -244,9 +250,9 @@ handoff: gds-part views-part gds-top views-top
 	for level in $(LEVELS); do \
 	  case $$level in part) dir=$(PNR_DIR_part); top=$(TOP_part);; top) dir=$(PNR_DIR_top); top=$(TOP_top);; esac; \
 	  mkdir -p $(HANDOFF_DIR)/$$top; \
-	  cp $$dir/final.gds $(HANDOFF_DIR)/$$top/$$top.gds; \
-	  cp $$dir/final.v $(HANDOFF_DIR)/$$top/$$top.v; \
-	  cp $$dir/final.def $(HANDOFF_DIR)/$$top/$$top.def; \
+	  cp $$dir/$(SIGNED_STAGE).gds $(HANDOFF_DIR)/$$top/$$top.gds; \
+	  cp $$dir/$(SIGNED_STAGE).v $(HANDOFF_DIR)/$$top/$$top.v; \
+	  cp $$dir/$(SIGNED_STAGE).def $(HANDOFF_DIR)/$$top/$$top.def; \
 	  cp $$dir/$$top.lef $$dir/$$top.sdc $(HANDOFF_DIR)/$$top/; \
 	  for corner in $(CORNERS); do \
 	    cp $$dir/$${top}_$$corner.lib $$dir/$${top}_$$corner.spef $(HANDOFF_DIR)/$$top/; \

@@ -6,7 +6,7 @@
 
 # Newest layout stage of a level that has saved its netlist, else its last
 # stage, whose missing files then fail the check
-newest_stage = $(or $(lastword $(foreach stage,$(STAGES_$(1)) final,$(if $(wildcard $(PNR_DIR_$(1))/$(stage).v),$(stage)))),$(lastword $(STAGES_$(1))))
+newest_stage = $(or $(lastword $(foreach stage,$(foreach step,$(STAGES_$(1)),$(call stage_product,$(step))),$(if $(wildcard $(PNR_DIR_$(1))/$(stage).v),$(stage)))),$(call stage_product,$(lastword $(STAGES_$(1)))))
 newest_netlist = $(PNR_DIR_$(1))/$(call newest_stage,$(1)).v
 
 # The sign-off runs' own folders, whose extracted parasitics the timing

@@ -5,8 +5,8 @@ design = "designs/sfe_part.json"
 
 [files]
 synth = "build/syn/part/net/synth.v"
-def = "build/sfe_part/final.def"
-gds = "build/sfe_part/final.gds"
+def = "build/sfe_part/eco.def"
+gds = "build/sfe_part/eco.gds"
 
 # page buffers, with the project's own model
 [[macro]]

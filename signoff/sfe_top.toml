@@ -12,14 +12,14 @@ part_views = "build/sfe_part"
 
 [files]
 synth = "build/syn/top/net/synth.v"
-def = "build/sfe_top/final.def"
-gds = "build/sfe_top/final.gds"
+def = "build/sfe_top/eco.def"
+gds = "build/sfe_top/eco.gds"
 
 # the hardened partition, placed four times
 [[macro]]
 name = "sfe_part"
 lef = "$part_views/sfe_part.lef"
-gds = "$part_views/final.gds"
+gds = "$part_views/eco.gds"
 lib = { slow = "$part_views/sfe_part_slow.lib", typical = "$part_views/sfe_part_typical.lib", fast = "$part_views/sfe_part_fast.lib" }
 
 # memories, with the project's own models

@@ -1,0 +1,204 @@
+# ECO on a routed database
+
+# The libraries of one corner
+# As read_kit_liberty reads them, but returned as a list, so that every mode
+# can be timed at this corner in a scene of its own.
+proc eco_liberty_files {corner macro_libs} {
+  set variable [dict get {slow SLOW_LIBS fast FAST_LIBS} $corner]
+  set libs [flow_env $variable none]
+  if {$libs eq "none"} {
+    set tag [dict get {slow SS fast FF} $corner]
+    set libs {}
+    foreach flavor $::liberty_flavors {
+      foreach group {AO INVBUF OA SIMPLE} {
+        lappend libs [lindex [lsort [glob [file join $::lib_dir asap7sc7p5t_${group}_${flavor}VT_${tag}_nldm_2*.lib*]]] 0]
+      }
+      lappend libs [file join $::lib_dir asap7sc7p5t_SEQ_${flavor}VT_${tag}_nldm_220123.lib]
+    }
+  }
+  foreach lib $macro_libs {
+    regsub {_slow\.lib$} $lib "_$corner.lib" lib
+    lappend libs $lib
+  }
+  return $libs
+}
+
+# Open the routed database with every mode at the slow and the fast corner
+# Each mode reads the level's constraints as sign-off does, with the input
+# drivers, and each mode and corner is a scene of its own, so that no corner
+# lends its delays to another.
+proc eco_open {stage macro_libs modes} {
+  set read {}
+  foreach corner {slow fast} {
+    foreach lib [eco_liberty_files $corner $macro_libs] {
+      if {$lib ni $read} {
+        read_liberty $lib
+        lappend read $lib
+      }
+    }
+  }
+  read_db [file join $::results_dir $stage.odb]
+  set ::clock_tree_built 1
+  foreach mode $modes {
+    set ::env(SFE_MODE) $mode
+    read_sdc -mode $mode $::sdc_file
+  }
+  unset ::env(SFE_MODE)
+  set ::eco_scenes {}
+  foreach mode $modes {
+    foreach corner {slow fast} {
+      define_scene ${mode}_$corner -mode $mode -liberty [eco_liberty_files $corner $macro_libs]
+      lappend ::eco_scenes ${mode}_$corner
+    }
+  }
+  set_kit_rc
+  set_kit_dont_use
+  set_extraction_rules_file [file join $::platform_dir rcx_patterns.rules]
+}
+
+# Time the wires as sign-off does
+# Sign-off's own extraction is read where it is newer than the database,
+# else the same rules extract the wires here.
+proc eco_parasitics {stage signoff_dir} {
+  set spef [file join $signoff_dir parasitics SS.spef]
+  set odb [file join $::results_dir $stage.odb]
+  if {[file exists $spef] && [file mtime $spef] > [file mtime $odb]} {
+    puts "eco: parasitics from sign-off, $spef"
+    read_spef $spef
+  } else {
+    puts "eco: parasitics extracted here, sign-off has none newer than $stage.odb"
+    extract_parasitics -for_timing
+  }
+}
+
+# Count what the ECO must fix
+# Setup is read in the slow scenes and hold in both, against the margins
+# that the ECO aims for; slew and load are the limits' violators.
+proc eco_figures {label setup_margin hold_margin} {
+  set worst_setup 1e9
+  set worst_hold 1e9
+  puts "eco: $label"
+  puts [format "  %-16s %10s %10s" scene "setup ps" "hold ps"]
+  foreach scene $::eco_scenes {
+    set setup [worst_slack -max -scene $scene]
+    set hold [worst_slack -min -scene $scene]
+    puts [format "  %-16s %10.1f %10.1f" $scene $setup $hold]
+    if {[string match *_slow $scene] && $setup < $worst_setup} {
+      set worst_setup $setup
+    }
+    if {$hold < $worst_hold} {
+      set worst_hold $hold
+    }
+  }
+  set limits [report_check_types -violators -max_slew -max_capacitance]
+  set violations [regexp -all -line {VIOLATED} $limits]
+  puts [format "  worst setup %.1f ps, worst hold %.1f ps, %d slew and load violations" $worst_setup $worst_hold $violations]
+  set ::eco_worst [list $worst_setup $worst_hold $violations]
+  expr {$worst_setup < $setup_margin || $worst_hold < $hold_margin || $violations > 0}
+}
+
+# Legalize new and resized cells, holding every other cell in place
+proc eco_place {unchanged} {
+  foreach inst $unchanged {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# The cells that the ECO may not move
+proc eco_placed_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# Nets whose pins changed in the ECO, by the pins they had before
+proc eco_net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+# Repair, legalize and route the changes
+# Fillers leave the rows first, since the new cells need their sites, and
+# come back once the routing is done. Every net whose pins changed loses
+# its wires, so that the router routes it afresh.
+proc eco_repair {setup_margin hold_margin limit_margin} {
+  remove_fillers
+  set unchanged [eco_placed_cells]
+  set before [eco_net_pins]
+  global_route -start_incremental
+  repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+  repair_timing -setup -setup_margin $setup_margin
+  repair_hold $hold_margin
+  eco_place $unchanged
+  set after [eco_net_pins]
+  set rerouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr rerouted
+    }
+  }
+  puts "eco: $rerouted nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc [file join $::results_dir eco_drc.rpt] -droute_end_iter 64 -verbose 1
+  check_route [file join $::results_dir eco_drc.rpt]
+  filler_placement $::filler_cells
+  connect_supplies
+  check_placement -verbose
+}
+
+# The whole ECO stage of a level
+# Nothing is changed where every scene meets its margins and no limit is
+# broken; the database is then saved as it came.
+proc eco_stage {macro_libs modes signoff_dir setup_margin hold_margin limit_margin} {
+  eco_open final $macro_libs $modes
+  eco_parasitics final $signoff_dir
+  set report [file join $::results_dir eco.rpt]
+  set needed [eco_figures "before, from the routed database" $setup_margin $hold_margin]
+  set before $::eco_worst
+  if {!$needed} {
+    puts "eco: nothing to fix, every scene meets setup by $setup_margin ps and hold by $hold_margin ps, and no slew or load limit is broken"
+    set after $before
+  } else {
+    eco_repair $setup_margin $hold_margin $limit_margin
+    extract_parasitics -for_timing
+    if {[eco_figures "after the repair, on the new wires" $setup_margin $hold_margin]} {
+      puts "eco: some scene still misses its margin, see the table above"
+    }
+    set after $::eco_worst
+  }
+  set file [open $report w]
+  puts $file "figure\tbefore\tafter"
+  foreach name {setup_ps hold_ps limit_violations} old $before new $after {
+    puts $file "$name\t$old\t$new"
+  }
+  puts $file "changed\t[expr {$needed ? "yes" : "no"}]"
+  close $file
+  save_stage eco
+}
