@@ -240,26 +240,37 @@ views-part: $(VIEWS_part)
 views-top: $(VIEWS_top)
 
 # Hand-off
-# GDS, abstract, timing models, netlist, parasitics and constraints of each
-# level, copied under build/handoff/LEVEL.
-HANDOFF_DIR := build/handoff
+# GDS, abstract, timing models, netlist, parasitics and the constraints of
+# each sign-off mode, for each level, taken from the signed stage and from
+# the sign-off run that judged it, into build/handoff/LEVEL. Nothing is
+# built here, so run make signoff first: the collection fails where a file
+# differs from the one that the sign-off read. The check then times every
+# level in every mode and corner from the hand-off alone, against the
+# sign-off's figures.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_SIGNOFF_part ?= build/signoff/sfe_part
+HANDOFF_SIGNOFF_top ?= build/signoff/sfe_top
+HANDOFF_CONFIG_part ?= signoff/sfe_part.toml
+HANDOFF_CONFIG_top ?= signoff/sfe_top.toml
 
-.PHONY: handoff
-handoff: gds-part views-part gds-top views-top
-	rm -rf $(HANDOFF_DIR)
-	for level in $(LEVELS); do \
-	  case $$level in part) dir=$(PNR_DIR_part); top=$(TOP_part);; top) dir=$(PNR_DIR_top); top=$(TOP_top);; esac; \
-	  mkdir -p $(HANDOFF_DIR)/$$top; \
-	  cp $$dir/$(SIGNED_STAGE).gds $(HANDOFF_DIR)/$$top/$$top.gds; \
-	  cp $$dir/$(SIGNED_STAGE).v $(HANDOFF_DIR)/$$top/$$top.v; \
-	  cp $$dir/$(SIGNED_STAGE).def $(HANDOFF_DIR)/$$top/$$top.def; \
-	  cp $$dir/$$top.lef $$dir/$$top.sdc $(HANDOFF_DIR)/$$top/; \
-	  for corner in $(CORNERS); do \
-	    cp $$dir/$${top}_$$corner.lib $$dir/$${top}_$$corner.spef $(HANDOFF_DIR)/$$top/; \
-	  done; \
-	done
-	@echo "handoff: views of every level in $(HANDOFF_DIR)"
-	@ls -l $(HANDOFF_DIR)/*
+HANDOFF_TIMER ?= sta
+
+handoff_settings = ROUTER="$(PNR)" TIMER="$(HANDOFF_TIMER)" HANDOFF_DIR=$(HANDOFF_DIR) \
+  MEMORY_LIBS_PART="$(MACRO_LIBS_part)" MEMORY_LIBS_TOP="$(MACRO_LIBS_top)" \
+  SIGNOFF_DIR_PART=$(HANDOFF_SIGNOFF_part) SIGNOFF_DIR_TOP=$(HANDOFF_SIGNOFF_top) \
+  SIGNOFF_CONFIG_PART=$(HANDOFF_CONFIG_part) SIGNOFF_CONFIG_TOP=$(HANDOFF_CONFIG_top)
+
+.PHONY: handoff handoff-views handoff-check
+handoff: handoff-views
+	@$(MAKE) --no-print-directory handoff-check
+
+handoff-views:
+	@$(handoff_settings) LAYOUT_DIR_PART=$(PNR_DIR_part) LAYOUT_DIR_TOP=$(PNR_DIR_top) \
+	  STAGE_PART=$(SIGNED_STAGE) STAGE_TOP=$(SIGNED_STAGE) \
+	  flow/handoff/collect.sh
+
+handoff-check:
+	@$(handoff_settings) checks/handoff_check.sh
 
 # Bump feed points
 # The top's grid stage writes the feed points under each bump, and this
