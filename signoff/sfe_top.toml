@@ -113,303 +113,599 @@ from_ns = 713.5
 to_ns = 3728.5
 # power sources: written by signoff/power_sources.py from the top's power grid
 sources.VDD = [
-  ["M9", 29.08, 7.045],
-  ["M9", 29.08, 11.045],
-  ["M9", 29.08, 15.045],
-  ["M9", 29.08, 19.045],
-  ["M9", 23.08, 7.045],
-  ["M9", 23.08, 11.045],
-  ["M9", 23.08, 15.045],
-  ["M9", 23.08, 19.045],
-  ["M9", 131.08, 7.045],
-  ["M9", 131.08, 11.045],
-  ["M9", 131.08, 15.045],
-  ["M9", 131.08, 19.045],
-  ["M9", 125.08, 7.045],
-  ["M9", 125.08, 11.045],
-  ["M9", 125.08, 15.045],
-  ["M9", 125.08, 19.045],
-  ["M9", 233.08, 7.045],
-  ["M9", 233.08, 11.045],
-  ["M9", 233.08, 15.045],
-  ["M9", 233.08, 19.045],
-  ["M9", 227.08, 7.045],
-  ["M9", 227.08, 11.045],
-  ["M9", 227.08, 15.045],
-  ["M9", 227.08, 19.045],
-  ["M9", 221.08, 7.045],
-  ["M9", 221.08, 11.045],
-  ["M9", 221.08, 15.045],
-  ["M9", 221.08, 19.045],
-  ["M9", 329.08, 7.045],
-  ["M9", 329.08, 11.045],
-  ["M9", 329.08, 15.045],
-  ["M9", 329.08, 19.045],
-  ["M9", 323.08, 7.045],
-  ["M9", 323.08, 11.045],
-  ["M9", 323.08, 15.045],
-  ["M9", 323.08, 19.045],
-  ["M9", 431.08, 7.045],
-  ["M9", 431.08, 11.045],
-  ["M9", 431.08, 15.045],
-  ["M9", 431.08, 19.045],
-  ["M9", 425.08, 7.045],
-  ["M9", 425.08, 11.045],
-  ["M9", 425.08, 15.045],
-  ["M9", 425.08, 19.045],
-  ["M9", 83.08, 57.045],
-  ["M9", 83.08, 61.045],
-  ["M9", 83.08, 65.045],
-  ["M9", 83.08, 69.045],
-  ["M9", 77.08, 57.045],
-  ["M9", 77.08, 61.045],
-  ["M9", 77.08, 65.045],
-  ["M9", 77.08, 69.045],
-  ["M9", 71.08, 57.045],
-  ["M9", 71.08, 61.045],
-  ["M9", 71.08, 65.045],
-  ["M9", 71.08, 69.045],
-  ["M9", 179.08, 57.045],
-  ["M9", 179.08, 61.045],
-  ["M9", 179.08, 65.045],
-  ["M9", 179.08, 69.045],
-  ["M9", 173.08, 57.045],
-  ["M9", 173.08, 61.045],
-  ["M9", 173.08, 65.045],
-  ["M9", 173.08, 69.045],
-  ["M9", 281.08, 57.045],
-  ["M9", 281.08, 61.045],
-  ["M9", 281.08, 65.045],
-  ["M9", 281.08, 69.045],
-  ["M9", 275.08, 57.045],
-  ["M9", 275.08, 61.045],
-  ["M9", 275.08, 65.045],
-  ["M9", 275.08, 69.045],
-  ["M9", 383.08, 57.045],
-  ["M9", 383.08, 61.045],
-  ["M9", 383.08, 65.045],
-  ["M9", 383.08, 69.045],
-  ["M9", 377.08, 57.045],
-  ["M9", 377.08, 61.045],
-  ["M9", 377.08, 65.045],
-  ["M9", 377.08, 69.045],
-  ["M9", 371.08, 57.045],
-  ["M9", 371.08, 61.045],
-  ["M9", 371.08, 65.045],
-  ["M9", 371.08, 69.045],
-  ["M9", 479.08, 57.045],
-  ["M9", 479.08, 61.045],
-  ["M9", 479.08, 65.045],
-  ["M9", 479.08, 69.045],
-  ["M9", 473.08, 57.045],
-  ["M9", 473.08, 61.045],
-  ["M9", 473.08, 65.045],
-  ["M9", 473.08, 69.045],
-  ["M9", 29.08, 107.045],
-  ["M9", 29.08, 111.045],
-  ["M9", 29.08, 115.045],
-  ["M9", 29.08, 119.045],
-  ["M9", 23.08, 107.045],
-  ["M9", 23.08, 111.045],
-  ["M9", 23.08, 115.045],
-  ["M9", 23.08, 119.045],
-  ["M9", 131.08, 107.045],
-  ["M9", 131.08, 111.045],
-  ["M9", 131.08, 115.045],
-  ["M9", 131.08, 119.045],
-  ["M9", 125.08, 107.045],
-  ["M9", 125.08, 111.045],
-  ["M9", 125.08, 115.045],
-  ["M9", 125.08, 119.045],
-  ["M9", 233.08, 107.045],
-  ["M9", 233.08, 111.045],
-  ["M9", 233.08, 115.045],
-  ["M9", 233.08, 119.045],
-  ["M9", 227.08, 107.045],
-  ["M9", 227.08, 111.045],
-  ["M9", 227.08, 115.045],
-  ["M9", 227.08, 119.045],
-  ["M9", 221.08, 107.045],
-  ["M9", 221.08, 111.045],
-  ["M9", 221.08, 115.045],
-  ["M9", 221.08, 119.045],
-  ["M9", 329.08, 107.045],
-  ["M9", 329.08, 111.045],
-  ["M9", 329.08, 115.045],
-  ["M9", 329.08, 119.045],
-  ["M9", 323.08, 107.045],
-  ["M9", 323.08, 111.045],
-  ["M9", 323.08, 115.045],
-  ["M9", 323.08, 119.045],
-  ["M9", 431.08, 107.045],
-  ["M9", 431.08, 111.045],
-  ["M9", 431.08, 115.045],
-  ["M9", 431.08, 119.045],
-  ["M9", 425.08, 107.045],
-  ["M9", 425.08, 111.045],
-  ["M9", 425.08, 115.045],
-  ["M9", 425.08, 119.045],
+  ["M9", 29.08, 6.045],
+  ["M9", 29.08, 8.045],
+  ["M9", 29.08, 10.045],
+  ["M9", 29.08, 12.045],
+  ["M9", 29.08, 14.045],
+  ["M9", 29.08, 16.045],
+  ["M9", 29.08, 18.045],
+  ["M9", 29.08, 20.045],
+  ["M9", 23.08, 6.045],
+  ["M9", 23.08, 8.045],
+  ["M9", 23.08, 10.045],
+  ["M9", 23.08, 12.045],
+  ["M9", 23.08, 14.045],
+  ["M9", 23.08, 16.045],
+  ["M9", 23.08, 18.045],
+  ["M9", 23.08, 20.045],
+  ["M9", 131.08, 6.045],
+  ["M9", 131.08, 8.045],
+  ["M9", 131.08, 10.045],
+  ["M9", 131.08, 12.045],
+  ["M9", 131.08, 14.045],
+  ["M9", 131.08, 16.045],
+  ["M9", 131.08, 18.045],
+  ["M9", 131.08, 20.045],
+  ["M9", 125.08, 6.045],
+  ["M9", 125.08, 8.045],
+  ["M9", 125.08, 10.045],
+  ["M9", 125.08, 12.045],
+  ["M9", 125.08, 14.045],
+  ["M9", 125.08, 16.045],
+  ["M9", 125.08, 18.045],
+  ["M9", 125.08, 20.045],
+  ["M9", 233.08, 6.045],
+  ["M9", 233.08, 8.045],
+  ["M9", 233.08, 10.045],
+  ["M9", 233.08, 12.045],
+  ["M9", 233.08, 14.045],
+  ["M9", 233.08, 16.045],
+  ["M9", 233.08, 18.045],
+  ["M9", 233.08, 20.045],
+  ["M9", 227.08, 6.045],
+  ["M9", 227.08, 8.045],
+  ["M9", 227.08, 10.045],
+  ["M9", 227.08, 12.045],
+  ["M9", 227.08, 14.045],
+  ["M9", 227.08, 16.045],
+  ["M9", 227.08, 18.045],
+  ["M9", 227.08, 20.045],
+  ["M9", 221.08, 6.045],
+  ["M9", 221.08, 8.045],
+  ["M9", 221.08, 10.045],
+  ["M9", 221.08, 12.045],
+  ["M9", 221.08, 14.045],
+  ["M9", 221.08, 16.045],
+  ["M9", 221.08, 18.045],
+  ["M9", 221.08, 20.045],
+  ["M9", 329.08, 6.045],
+  ["M9", 329.08, 8.045],
+  ["M9", 329.08, 10.045],
+  ["M9", 329.08, 12.045],
+  ["M9", 329.08, 14.045],
+  ["M9", 329.08, 16.045],
+  ["M9", 329.08, 18.045],
+  ["M9", 329.08, 20.045],
+  ["M9", 323.08, 6.045],
+  ["M9", 323.08, 8.045],
+  ["M9", 323.08, 10.045],
+  ["M9", 323.08, 12.045],
+  ["M9", 323.08, 14.045],
+  ["M9", 323.08, 16.045],
+  ["M9", 323.08, 18.045],
+  ["M9", 323.08, 20.045],
+  ["M9", 431.08, 6.045],
+  ["M9", 431.08, 8.045],
+  ["M9", 431.08, 10.045],
+  ["M9", 431.08, 12.045],
+  ["M9", 431.08, 14.045],
+  ["M9", 431.08, 16.045],
+  ["M9", 431.08, 18.045],
+  ["M9", 431.08, 20.045],
+  ["M9", 425.08, 6.045],
+  ["M9", 425.08, 8.045],
+  ["M9", 425.08, 10.045],
+  ["M9", 425.08, 12.045],
+  ["M9", 425.08, 14.045],
+  ["M9", 425.08, 16.045],
+  ["M9", 425.08, 18.045],
+  ["M9", 425.08, 20.045],
+  ["M9", 83.08, 56.045],
+  ["M9", 83.08, 58.045],
+  ["M9", 83.08, 60.045],
+  ["M9", 83.08, 62.045],
+  ["M9", 83.08, 64.045],
+  ["M9", 83.08, 66.045],
+  ["M9", 83.08, 68.045],
+  ["M9", 83.08, 70.045],
+  ["M9", 77.08, 56.045],
+  ["M9", 77.08, 58.045],
+  ["M9", 77.08, 60.045],
+  ["M9", 77.08, 62.045],
+  ["M9", 77.08, 64.045],
+  ["M9", 77.08, 66.045],
+  ["M9", 77.08, 68.045],
+  ["M9", 77.08, 70.045],
+  ["M9", 71.08, 56.045],
+  ["M9", 71.08, 58.045],
+  ["M9", 71.08, 60.045],
+  ["M9", 71.08, 62.045],
+  ["M9", 71.08, 64.045],
+  ["M9", 71.08, 66.045],
+  ["M9", 71.08, 68.045],
+  ["M9", 71.08, 70.045],
+  ["M9", 179.08, 56.045],
+  ["M9", 179.08, 58.045],
+  ["M9", 179.08, 60.045],
+  ["M9", 179.08, 62.045],
+  ["M9", 179.08, 64.045],
+  ["M9", 179.08, 66.045],
+  ["M9", 179.08, 68.045],
+  ["M9", 179.08, 70.045],
+  ["M9", 173.08, 56.045],
+  ["M9", 173.08, 58.045],
+  ["M9", 173.08, 60.045],
+  ["M9", 173.08, 62.045],
+  ["M9", 173.08, 64.045],
+  ["M9", 173.08, 66.045],
+  ["M9", 173.08, 68.045],
+  ["M9", 173.08, 70.045],
+  ["M9", 281.08, 56.045],
+  ["M9", 281.08, 58.045],
+  ["M9", 281.08, 60.045],
+  ["M9", 281.08, 62.045],
+  ["M9", 281.08, 64.045],
+  ["M9", 281.08, 66.045],
+  ["M9", 281.08, 68.045],
+  ["M9", 281.08, 70.045],
+  ["M9", 275.08, 56.045],
+  ["M9", 275.08, 58.045],
+  ["M9", 275.08, 60.045],
+  ["M9", 275.08, 62.045],
+  ["M9", 275.08, 64.045],
+  ["M9", 275.08, 66.045],
+  ["M9", 275.08, 68.045],
+  ["M9", 275.08, 70.045],
+  ["M9", 383.08, 56.045],
+  ["M9", 383.08, 58.045],
+  ["M9", 383.08, 60.045],
+  ["M9", 383.08, 62.045],
+  ["M9", 383.08, 64.045],
+  ["M9", 383.08, 66.045],
+  ["M9", 383.08, 68.045],
+  ["M9", 383.08, 70.045],
+  ["M9", 377.08, 56.045],
+  ["M9", 377.08, 58.045],
+  ["M9", 377.08, 60.045],
+  ["M9", 377.08, 62.045],
+  ["M9", 377.08, 64.045],
+  ["M9", 377.08, 66.045],
+  ["M9", 377.08, 68.045],
+  ["M9", 377.08, 70.045],
+  ["M9", 371.08, 56.045],
+  ["M9", 371.08, 58.045],
+  ["M9", 371.08, 60.045],
+  ["M9", 371.08, 62.045],
+  ["M9", 371.08, 64.045],
+  ["M9", 371.08, 66.045],
+  ["M9", 371.08, 68.045],
+  ["M9", 371.08, 70.045],
+  ["M9", 479.08, 56.045],
+  ["M9", 479.08, 58.045],
+  ["M9", 479.08, 60.045],
+  ["M9", 479.08, 62.045],
+  ["M9", 479.08, 64.045],
+  ["M9", 479.08, 66.045],
+  ["M9", 479.08, 68.045],
+  ["M9", 479.08, 70.045],
+  ["M9", 473.08, 56.045],
+  ["M9", 473.08, 58.045],
+  ["M9", 473.08, 60.045],
+  ["M9", 473.08, 62.045],
+  ["M9", 473.08, 64.045],
+  ["M9", 473.08, 66.045],
+  ["M9", 473.08, 68.045],
+  ["M9", 473.08, 70.045],
+  ["M9", 29.08, 106.045],
+  ["M9", 29.08, 108.045],
+  ["M9", 29.08, 110.045],
+  ["M9", 29.08, 112.045],
+  ["M9", 29.08, 114.045],
+  ["M9", 29.08, 116.045],
+  ["M9", 29.08, 118.045],
+  ["M9", 29.08, 120.045],
+  ["M9", 23.08, 106.045],
+  ["M9", 23.08, 108.045],
+  ["M9", 23.08, 110.045],
+  ["M9", 23.08, 112.045],
+  ["M9", 23.08, 114.045],
+  ["M9", 23.08, 116.045],
+  ["M9", 23.08, 118.045],
+  ["M9", 23.08, 120.045],
+  ["M9", 131.08, 106.045],
+  ["M9", 131.08, 108.045],
+  ["M9", 131.08, 110.045],
+  ["M9", 131.08, 112.045],
+  ["M9", 131.08, 114.045],
+  ["M9", 131.08, 116.045],
+  ["M9", 131.08, 118.045],
+  ["M9", 131.08, 120.045],
+  ["M9", 125.08, 106.045],
+  ["M9", 125.08, 108.045],
+  ["M9", 125.08, 110.045],
+  ["M9", 125.08, 112.045],
+  ["M9", 125.08, 114.045],
+  ["M9", 125.08, 116.045],
+  ["M9", 125.08, 118.045],
+  ["M9", 125.08, 120.045],
+  ["M9", 233.08, 106.045],
+  ["M9", 233.08, 108.045],
+  ["M9", 233.08, 110.045],
+  ["M9", 233.08, 112.045],
+  ["M9", 233.08, 114.045],
+  ["M9", 233.08, 116.045],
+  ["M9", 233.08, 118.045],
+  ["M9", 233.08, 120.045],
+  ["M9", 227.08, 106.045],
+  ["M9", 227.08, 108.045],
+  ["M9", 227.08, 110.045],
+  ["M9", 227.08, 112.045],
+  ["M9", 227.08, 114.045],
+  ["M9", 227.08, 116.045],
+  ["M9", 227.08, 118.045],
+  ["M9", 227.08, 120.045],
+  ["M9", 221.08, 106.045],
+  ["M9", 221.08, 108.045],
+  ["M9", 221.08, 110.045],
+  ["M9", 221.08, 112.045],
+  ["M9", 221.08, 114.045],
+  ["M9", 221.08, 116.045],
+  ["M9", 221.08, 118.045],
+  ["M9", 221.08, 120.045],
+  ["M9", 329.08, 106.045],
+  ["M9", 329.08, 108.045],
+  ["M9", 329.08, 110.045],
+  ["M9", 329.08, 112.045],
+  ["M9", 329.08, 114.045],
+  ["M9", 329.08, 116.045],
+  ["M9", 329.08, 118.045],
+  ["M9", 329.08, 120.045],
+  ["M9", 323.08, 106.045],
+  ["M9", 323.08, 108.045],
+  ["M9", 323.08, 110.045],
+  ["M9", 323.08, 112.045],
+  ["M9", 323.08, 114.045],
+  ["M9", 323.08, 116.045],
+  ["M9", 323.08, 118.045],
+  ["M9", 323.08, 120.045],
+  ["M9", 431.08, 106.045],
+  ["M9", 431.08, 108.045],
+  ["M9", 431.08, 110.045],
+  ["M9", 431.08, 112.045],
+  ["M9", 431.08, 114.045],
+  ["M9", 431.08, 116.045],
+  ["M9", 431.08, 118.045],
+  ["M9", 431.08, 120.045],
+  ["M9", 425.08, 106.045],
+  ["M9", 425.08, 108.045],
+  ["M9", 425.08, 110.045],
+  ["M9", 425.08, 112.045],
+  ["M9", 425.08, 114.045],
+  ["M9", 425.08, 116.045],
+  ["M9", 425.08, 118.045],
+  ["M9", 425.08, 120.045],
 ]
 sources.VSS = [
-  ["M9", 80.08, 7.045],
-  ["M9", 80.08, 11.045],
-  ["M9", 80.08, 15.045],
-  ["M9", 80.08, 19.045],
-  ["M9", 74.08, 7.045],
-  ["M9", 74.08, 11.045],
-  ["M9", 74.08, 15.045],
-  ["M9", 74.08, 19.045],
-  ["M9", 182.08, 7.045],
-  ["M9", 182.08, 11.045],
-  ["M9", 182.08, 15.045],
-  ["M9", 182.08, 19.045],
-  ["M9", 176.08, 7.045],
-  ["M9", 176.08, 11.045],
-  ["M9", 176.08, 15.045],
-  ["M9", 176.08, 19.045],
-  ["M9", 170.08, 7.045],
-  ["M9", 170.08, 11.045],
-  ["M9", 170.08, 15.045],
-  ["M9", 170.08, 19.045],
-  ["M9", 284.08, 7.045],
-  ["M9", 284.08, 11.045],
-  ["M9", 284.08, 15.045],
-  ["M9", 284.08, 19.045],
-  ["M9", 278.08, 7.045],
-  ["M9", 278.08, 11.045],
-  ["M9", 278.08, 15.045],
-  ["M9", 278.08, 19.045],
-  ["M9", 272.08, 7.045],
-  ["M9", 272.08, 11.045],
-  ["M9", 272.08, 15.045],
-  ["M9", 272.08, 19.045],
-  ["M9", 380.08, 7.045],
-  ["M9", 380.08, 11.045],
-  ["M9", 380.08, 15.045],
-  ["M9", 380.08, 19.045],
-  ["M9", 374.08, 7.045],
-  ["M9", 374.08, 11.045],
-  ["M9", 374.08, 15.045],
-  ["M9", 374.08, 19.045],
-  ["M9", 482.08, 7.045],
-  ["M9", 482.08, 11.045],
-  ["M9", 482.08, 15.045],
-  ["M9", 482.08, 19.045],
-  ["M9", 476.08, 7.045],
-  ["M9", 476.08, 11.045],
-  ["M9", 476.08, 15.045],
-  ["M9", 476.08, 19.045],
-  ["M9", 470.08, 7.045],
-  ["M9", 470.08, 11.045],
-  ["M9", 470.08, 15.045],
-  ["M9", 470.08, 19.045],
-  ["M9", 32.08, 57.045],
-  ["M9", 32.08, 61.045],
-  ["M9", 32.08, 65.045],
-  ["M9", 32.08, 69.045],
-  ["M9", 26.08, 57.045],
-  ["M9", 26.08, 61.045],
-  ["M9", 26.08, 65.045],
-  ["M9", 26.08, 69.045],
-  ["M9", 20.08, 57.045],
-  ["M9", 20.08, 61.045],
-  ["M9", 20.08, 65.045],
-  ["M9", 20.08, 69.045],
-  ["M9", 134.08, 57.045],
-  ["M9", 134.08, 61.045],
-  ["M9", 134.08, 65.045],
-  ["M9", 134.08, 69.045],
-  ["M9", 128.08, 57.045],
-  ["M9", 128.08, 61.045],
-  ["M9", 128.08, 65.045],
-  ["M9", 128.08, 69.045],
-  ["M9", 122.08, 57.045],
-  ["M9", 122.08, 61.045],
-  ["M9", 122.08, 65.045],
-  ["M9", 122.08, 69.045],
-  ["M9", 230.08, 57.045],
-  ["M9", 230.08, 61.045],
-  ["M9", 230.08, 65.045],
-  ["M9", 230.08, 69.045],
-  ["M9", 224.08, 57.045],
-  ["M9", 224.08, 61.045],
-  ["M9", 224.08, 65.045],
-  ["M9", 224.08, 69.045],
-  ["M9", 332.08, 57.045],
-  ["M9", 332.08, 61.045],
-  ["M9", 332.08, 65.045],
-  ["M9", 332.08, 69.045],
-  ["M9", 326.08, 57.045],
-  ["M9", 326.08, 61.045],
-  ["M9", 326.08, 65.045],
-  ["M9", 326.08, 69.045],
-  ["M9", 320.08, 57.045],
-  ["M9", 320.08, 61.045],
-  ["M9", 320.08, 65.045],
-  ["M9", 320.08, 69.045],
-  ["M9", 434.08, 57.045],
-  ["M9", 434.08, 61.045],
-  ["M9", 434.08, 65.045],
-  ["M9", 434.08, 69.045],
-  ["M9", 428.08, 57.045],
-  ["M9", 428.08, 61.045],
-  ["M9", 428.08, 65.045],
-  ["M9", 428.08, 69.045],
-  ["M9", 422.08, 57.045],
-  ["M9", 422.08, 61.045],
-  ["M9", 422.08, 65.045],
-  ["M9", 422.08, 69.045],
-  ["M9", 80.08, 107.045],
-  ["M9", 80.08, 111.045],
-  ["M9", 80.08, 115.045],
-  ["M9", 80.08, 119.045],
-  ["M9", 74.08, 107.045],
-  ["M9", 74.08, 111.045],
-  ["M9", 74.08, 115.045],
-  ["M9", 74.08, 119.045],
-  ["M9", 182.08, 107.045],
-  ["M9", 182.08, 111.045],
-  ["M9", 182.08, 115.045],
-  ["M9", 182.08, 119.045],
-  ["M9", 176.08, 107.045],
-  ["M9", 176.08, 111.045],
-  ["M9", 176.08, 115.045],
-  ["M9", 176.08, 119.045],
-  ["M9", 170.08, 107.045],
-  ["M9", 170.08, 111.045],
-  ["M9", 170.08, 115.045],
-  ["M9", 170.08, 119.045],
-  ["M9", 284.08, 107.045],
-  ["M9", 284.08, 111.045],
-  ["M9", 284.08, 115.045],
-  ["M9", 284.08, 119.045],
-  ["M9", 278.08, 107.045],
-  ["M9", 278.08, 111.045],
-  ["M9", 278.08, 115.045],
-  ["M9", 278.08, 119.045],
-  ["M9", 272.08, 107.045],
-  ["M9", 272.08, 111.045],
-  ["M9", 272.08, 115.045],
-  ["M9", 272.08, 119.045],
-  ["M9", 380.08, 107.045],
-  ["M9", 380.08, 111.045],
-  ["M9", 380.08, 115.045],
-  ["M9", 380.08, 119.045],
-  ["M9", 374.08, 107.045],
-  ["M9", 374.08, 111.045],
-  ["M9", 374.08, 115.045],
-  ["M9", 374.08, 119.045],
-  ["M9", 482.08, 107.045],
-  ["M9", 482.08, 111.045],
-  ["M9", 482.08, 115.045],
-  ["M9", 482.08, 119.045],
-  ["M9", 476.08, 107.045],
-  ["M9", 476.08, 111.045],
-  ["M9", 476.08, 115.045],
-  ["M9", 476.08, 119.045],
-  ["M9", 470.08, 107.045],
-  ["M9", 470.08, 111.045],
-  ["M9", 470.08, 115.045],
-  ["M9", 470.08, 119.045],
+  ["M9", 80.08, 6.045],
+  ["M9", 80.08, 8.045],
+  ["M9", 80.08, 10.045],
+  ["M9", 80.08, 12.045],
+  ["M9", 80.08, 14.045],
+  ["M9", 80.08, 16.045],
+  ["M9", 80.08, 18.045],
+  ["M9", 80.08, 20.045],
+  ["M9", 74.08, 6.045],
+  ["M9", 74.08, 8.045],
+  ["M9", 74.08, 10.045],
+  ["M9", 74.08, 12.045],
+  ["M9", 74.08, 14.045],
+  ["M9", 74.08, 16.045],
+  ["M9", 74.08, 18.045],
+  ["M9", 74.08, 20.045],
+  ["M9", 182.08, 6.045],
+  ["M9", 182.08, 8.045],
+  ["M9", 182.08, 10.045],
+  ["M9", 182.08, 12.045],
+  ["M9", 182.08, 14.045],
+  ["M9", 182.08, 16.045],
+  ["M9", 182.08, 18.045],
+  ["M9", 182.08, 20.045],
+  ["M9", 176.08, 6.045],
+  ["M9", 176.08, 8.045],
+  ["M9", 176.08, 10.045],
+  ["M9", 176.08, 12.045],
+  ["M9", 176.08, 14.045],
+  ["M9", 176.08, 16.045],
+  ["M9", 176.08, 18.045],
+  ["M9", 176.08, 20.045],
+  ["M9", 170.08, 6.045],
+  ["M9", 170.08, 8.045],
+  ["M9", 170.08, 10.045],
+  ["M9", 170.08, 12.045],
+  ["M9", 170.08, 14.045],
+  ["M9", 170.08, 16.045],
+  ["M9", 170.08, 18.045],
+  ["M9", 170.08, 20.045],
+  ["M9", 284.08, 6.045],
+  ["M9", 284.08, 8.045],
+  ["M9", 284.08, 10.045],
+  ["M9", 284.08, 12.045],
+  ["M9", 284.08, 14.045],
+  ["M9", 284.08, 16.045],
+  ["M9", 284.08, 18.045],
+  ["M9", 284.08, 20.045],
+  ["M9", 278.08, 6.045],
+  ["M9", 278.08, 8.045],
+  ["M9", 278.08, 10.045],
+  ["M9", 278.08, 12.045],
+  ["M9", 278.08, 14.045],
+  ["M9", 278.08, 16.045],
+  ["M9", 278.08, 18.045],
+  ["M9", 278.08, 20.045],
+  ["M9", 272.08, 6.045],
+  ["M9", 272.08, 8.045],
+  ["M9", 272.08, 10.045],
+  ["M9", 272.08, 12.045],
+  ["M9", 272.08, 14.045],
+  ["M9", 272.08, 16.045],
+  ["M9", 272.08, 18.045],
+  ["M9", 272.08, 20.045],
+  ["M9", 380.08, 6.045],
+  ["M9", 380.08, 8.045],
+  ["M9", 380.08, 10.045],
+  ["M9", 380.08, 12.045],
+  ["M9", 380.08, 14.045],
+  ["M9", 380.08, 16.045],
+  ["M9", 380.08, 18.045],
+  ["M9", 380.08, 20.045],
+  ["M9", 374.08, 6.045],
+  ["M9", 374.08, 8.045],
+  ["M9", 374.08, 10.045],
+  ["M9", 374.08, 12.045],
+  ["M9", 374.08, 14.045],
+  ["M9", 374.08, 16.045],
+  ["M9", 374.08, 18.045],
+  ["M9", 374.08, 20.045],
+  ["M9", 482.08, 6.045],
+  ["M9", 482.08, 8.045],
+  ["M9", 482.08, 10.045],
+  ["M9", 482.08, 12.045],
+  ["M9", 482.08, 14.045],
+  ["M9", 482.08, 16.045],
+  ["M9", 482.08, 18.045],
+  ["M9", 482.08, 20.045],
+  ["M9", 476.08, 6.045],
+  ["M9", 476.08, 8.045],
+  ["M9", 476.08, 10.045],
+  ["M9", 476.08, 12.045],
+  ["M9", 476.08, 14.045],
+  ["M9", 476.08, 16.045],
+  ["M9", 476.08, 18.045],
+  ["M9", 476.08, 20.045],
+  ["M9", 470.08, 6.045],
+  ["M9", 470.08, 8.045],
+  ["M9", 470.08, 10.045],
+  ["M9", 470.08, 12.045],
+  ["M9", 470.08, 14.045],
+  ["M9", 470.08, 16.045],
+  ["M9", 470.08, 18.045],
+  ["M9", 470.08, 20.045],
+  ["M9", 32.08, 56.045],
+  ["M9", 32.08, 58.045],
+  ["M9", 32.08, 60.045],
+  ["M9", 32.08, 62.045],
+  ["M9", 32.08, 64.045],
+  ["M9", 32.08, 66.045],
+  ["M9", 32.08, 68.045],
+  ["M9", 32.08, 70.045],
+  ["M9", 26.08, 56.045],
+  ["M9", 26.08, 58.045],
+  ["M9", 26.08, 60.045],
+  ["M9", 26.08, 62.045],
+  ["M9", 26.08, 64.045],
+  ["M9", 26.08, 66.045],
+  ["M9", 26.08, 68.045],
+  ["M9", 26.08, 70.045],
+  ["M9", 20.08, 56.045],
+  ["M9", 20.08, 58.045],
+  ["M9", 20.08, 60.045],
+  ["M9", 20.08, 62.045],
+  ["M9", 20.08, 64.045],
+  ["M9", 20.08, 66.045],
+  ["M9", 20.08, 68.045],
+  ["M9", 20.08, 70.045],
+  ["M9", 134.08, 56.045],
+  ["M9", 134.08, 58.045],
+  ["M9", 134.08, 60.045],
+  ["M9", 134.08, 62.045],
+  ["M9", 134.08, 64.045],
+  ["M9", 134.08, 66.045],
+  ["M9", 134.08, 68.045],
+  ["M9", 134.08, 70.045],
+  ["M9", 128.08, 56.045],
+  ["M9", 128.08, 58.045],
+  ["M9", 128.08, 60.045],
+  ["M9", 128.08, 62.045],
+  ["M9", 128.08, 64.045],
+  ["M9", 128.08, 66.045],
+  ["M9", 128.08, 68.045],
+  ["M9", 128.08, 70.045],
+  ["M9", 122.08, 56.045],
+  ["M9", 122.08, 58.045],
+  ["M9", 122.08, 60.045],
+  ["M9", 122.08, 62.045],
+  ["M9", 122.08, 64.045],
+  ["M9", 122.08, 66.045],
+  ["M9", 122.08, 68.045],
+  ["M9", 122.08, 70.045],
+  ["M9", 230.08, 56.045],
+  ["M9", 230.08, 58.045],
+  ["M9", 230.08, 60.045],
+  ["M9", 230.08, 62.045],
+  ["M9", 230.08, 64.045],
+  ["M9", 230.08, 66.045],
+  ["M9", 230.08, 68.045],
+  ["M9", 230.08, 70.045],
+  ["M9", 224.08, 56.045],
+  ["M9", 224.08, 58.045],
+  ["M9", 224.08, 60.045],
+  ["M9", 224.08, 62.045],
+  ["M9", 224.08, 64.045],
+  ["M9", 224.08, 66.045],
+  ["M9", 224.08, 68.045],
+  ["M9", 224.08, 70.045],
+  ["M9", 332.08, 56.045],
+  ["M9", 332.08, 58.045],
+  ["M9", 332.08, 60.045],
+  ["M9", 332.08, 62.045],
+  ["M9", 332.08, 64.045],
+  ["M9", 332.08, 66.045],
+  ["M9", 332.08, 68.045],
+  ["M9", 332.08, 70.045],
+  ["M9", 326.08, 56.045],
+  ["M9", 326.08, 58.045],
+  ["M9", 326.08, 60.045],
+  ["M9", 326.08, 62.045],
+  ["M9", 326.08, 64.045],
+  ["M9", 326.08, 66.045],
+  ["M9", 326.08, 68.045],
+  ["M9", 326.08, 70.045],
+  ["M9", 320.08, 56.045],
+  ["M9", 320.08, 58.045],
+  ["M9", 320.08, 60.045],
+  ["M9", 320.08, 62.045],
+  ["M9", 320.08, 64.045],
+  ["M9", 320.08, 66.045],
+  ["M9", 320.08, 68.045],
+  ["M9", 320.08, 70.045],
+  ["M9", 434.08, 56.045],
+  ["M9", 434.08, 58.045],
+  ["M9", 434.08, 60.045],
+  ["M9", 434.08, 62.045],
+  ["M9", 434.08, 64.045],
+  ["M9", 434.08, 66.045],
+  ["M9", 434.08, 68.045],
+  ["M9", 434.08, 70.045],
+  ["M9", 428.08, 56.045],
+  ["M9", 428.08, 58.045],
+  ["M9", 428.08, 60.045],
+  ["M9", 428.08, 62.045],
+  ["M9", 428.08, 64.045],
+  ["M9", 428.08, 66.045],
+  ["M9", 428.08, 68.045],
+  ["M9", 428.08, 70.045],
+  ["M9", 422.08, 56.045],
+  ["M9", 422.08, 58.045],
+  ["M9", 422.08, 60.045],
+  ["M9", 422.08, 62.045],
+  ["M9", 422.08, 64.045],
+  ["M9", 422.08, 66.045],
+  ["M9", 422.08, 68.045],
+  ["M9", 422.08, 70.045],
+  ["M9", 80.08, 106.045],
+  ["M9", 80.08, 108.045],
+  ["M9", 80.08, 110.045],
+  ["M9", 80.08, 112.045],
+  ["M9", 80.08, 114.045],
+  ["M9", 80.08, 116.045],
+  ["M9", 80.08, 118.045],
+  ["M9", 80.08, 120.045],
+  ["M9", 74.08, 106.045],
+  ["M9", 74.08, 108.045],
+  ["M9", 74.08, 110.045],
+  ["M9", 74.08, 112.045],
+  ["M9", 74.08, 114.045],
+  ["M9", 74.08, 116.045],
+  ["M9", 74.08, 118.045],
+  ["M9", 74.08, 120.045],
+  ["M9", 182.08, 106.045],
+  ["M9", 182.08, 108.045],
+  ["M9", 182.08, 110.045],
+  ["M9", 182.08, 112.045],
+  ["M9", 182.08, 114.045],
+  ["M9", 182.08, 116.045],
+  ["M9", 182.08, 118.045],
+  ["M9", 182.08, 120.045],
+  ["M9", 176.08, 106.045],
+  ["M9", 176.08, 108.045],
+  ["M9", 176.08, 110.045],
+  ["M9", 176.08, 112.045],
+  ["M9", 176.08, 114.045],
+  ["M9", 176.08, 116.045],
+  ["M9", 176.08, 118.045],
+  ["M9", 176.08, 120.045],
+  ["M9", 170.08, 106.045],
+  ["M9", 170.08, 108.045],
+  ["M9", 170.08, 110.045],
+  ["M9", 170.08, 112.045],
+  ["M9", 170.08, 114.045],
+  ["M9", 170.08, 116.045],
+  ["M9", 170.08, 118.045],
+  ["M9", 170.08, 120.045],
+  ["M9", 284.08, 106.045],
+  ["M9", 284.08, 108.045],
+  ["M9", 284.08, 110.045],
+  ["M9", 284.08, 112.045],
+  ["M9", 284.08, 114.045],
+  ["M9", 284.08, 116.045],
+  ["M9", 284.08, 118.045],
+  ["M9", 284.08, 120.045],
+  ["M9", 278.08, 106.045],
+  ["M9", 278.08, 108.045],
+  ["M9", 278.08, 110.045],
+  ["M9", 278.08, 112.045],
+  ["M9", 278.08, 114.045],
+  ["M9", 278.08, 116.045],
+  ["M9", 278.08, 118.045],
+  ["M9", 278.08, 120.045],
+  ["M9", 272.08, 106.045],
+  ["M9", 272.08, 108.045],
+  ["M9", 272.08, 110.045],
+  ["M9", 272.08, 112.045],
+  ["M9", 272.08, 114.045],
+  ["M9", 272.08, 116.045],
+  ["M9", 272.08, 118.045],
+  ["M9", 272.08, 120.045],
+  ["M9", 380.08, 106.045],
+  ["M9", 380.08, 108.045],
+  ["M9", 380.08, 110.045],
+  ["M9", 380.08, 112.045],
+  ["M9", 380.08, 114.045],
+  ["M9", 380.08, 116.045],
+  ["M9", 380.08, 118.045],
+  ["M9", 380.08, 120.045],
+  ["M9", 374.08, 106.045],
+  ["M9", 374.08, 108.045],
+  ["M9", 374.08, 110.045],
+  ["M9", 374.08, 112.045],
+  ["M9", 374.08, 114.045],
+  ["M9", 374.08, 116.045],
+  ["M9", 374.08, 118.045],
+  ["M9", 374.08, 120.045],
+  ["M9", 482.08, 106.045],
+  ["M9", 482.08, 108.045],
+  ["M9", 482.08, 110.045],
+  ["M9", 482.08, 112.045],
+  ["M9", 482.08, 114.045],
+  ["M9", 482.08, 116.045],
+  ["M9", 482.08, 118.045],
+  ["M9", 482.08, 120.045],
+  ["M9", 476.08, 106.045],
+  ["M9", 476.08, 108.045],
+  ["M9", 476.08, 110.045],
+  ["M9", 476.08, 112.045],
+  ["M9", 476.08, 114.045],
+  ["M9", 476.08, 116.045],
+  ["M9", 476.08, 118.045],
+  ["M9", 476.08, 120.045],
+  ["M9", 470.08, 106.045],
+  ["M9", 470.08, 108.045],
+  ["M9", 470.08, 110.045],
+  ["M9", 470.08, 112.045],
+  ["M9", 470.08, 114.045],
+  ["M9", 470.08, 116.045],
+  ["M9", 470.08, 118.045],
+  ["M9", 470.08, 120.045],
 ]
 # end of power sources

@@ -17,12 +17,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # every 6 um, because 1.6 um pairs every 8 um read 3.1% of drop in the top's
 # whole sign-off against its 2.0%. Straps 1 um wide and more need 1 um of
 # spacing over a long run.
+# M7 pairs stand every 5.4 um. A partition's current leaves along its
+# 0.288 um M6 pins to the nearest M7 crossing, and at 10.8 um that stretch
+# alone took 9 of the 15.9 mV under each partition; the memories' current
+# climbs through M6 the same way.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.2
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
@@ -66,8 +70,8 @@ for {set row 0} {$row < $rows} {incr row} {
 }
 
 # Take source points on the M9 straps under each bump pad
-# Several points on every strap under the pad stand for the pad's spread
-# current, since one point a bump overstates the drop.
+# Points every 2 um along each strap under the pad stand for the pad's
+# contact over its whole 16 um, since one point a bump overstates the drop.
 set half [expr {$bump_size / 2}]
 set sources {}
 foreach bump $bumps {
@@ -82,7 +86,7 @@ foreach bump $bumps {
       if {abs($strap_x - $x) > $half - 0.8} {
         continue
       }
-      foreach dy {-6.0 -2.0 2.0 6.0} {
+      foreach dy {-7.0 -5.0 -3.0 -1.0 1.0 3.0 5.0 7.0} {
         lappend sources [list $net_name M9 $strap_x [expr {$y + $dy}] $x $y]
       }
       incr found

@@ -69,7 +69,12 @@ set bump_size 16.0
 # Clock tree
 # A BUFx12 tree with clusters of at most 24 registers within 20 um. The
 # partitions are sinks whose insertion delay the tree takes from their
-# timing views. Hold is repaired to 6 ps past the limit at both corners.
+# timing views. Hold is repaired to 6 ps past the limit at both corners,
+# after the tree and on the global routes. Routing the hold buffers' own
+# wires then takes up to 8 ps back on a few scan hops, and a second repair
+# on the new routes lost the same again for 1,800 more buffers. So the ECO
+# stage repairs what is left on extracted wires, in every mode and each
+# corner alone, as sign-off times it.
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
