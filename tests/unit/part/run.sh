@@ -5,7 +5,16 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=$root/build/part/unit
+build=${UNIT_BUILD:-$root/build/unit}/part
+
+# UNIT_RTL replaces rtl/ with a copy, such as a mutant in the build folder
+rtl=${UNIT_RTL:-$root/rtl}
+jobs=${UNIT_JOBS:-4}
+
+# Compile the Verilator models without optimization, because each run lasts
+# seconds and the compile takes minutes at the default level.
+compile_flags=(-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0")
+
 seeds=${PART_SEEDS:-1 2 3}
 failures=0
 passes=0
@@ -44,29 +53,32 @@ if [ ! -f "$cells" ]; then
 fi
 
 design_files=(
-  "$root/rtl/wrappers/sfe_clock_gate.sv"
-  "$root/rtl/wrappers/sfe_bist_collar.sv"
-  "$root/rtl/wrappers/sfe_sram_64x256.sv"
-  "$root/rtl/part/sfe_lane.sv"
-  "$root/rtl/part/sfe_predicate.sv"
-  "$root/rtl/part/sfe_sel_pack.sv"
-  "$root/rtl/part/sfe_unpack.sv"
-  "$root/rtl/part/sfe_page_buffer.sv"
-  "$root/rtl/part/sfe_part.sv"
+  "$rtl/wrappers/sfe_clock_gate.sv"
+  "$rtl/wrappers/sfe_bist_collar.sv"
+  "$rtl/wrappers/sfe_sram_64x256.sv"
+  "$rtl/part/sfe_lane.sv"
+  "$rtl/part/sfe_predicate.sv"
+  "$rtl/part/sfe_sel_pack.sv"
+  "$rtl/part/sfe_unpack.sv"
+  "$rtl/part/sfe_page_buffer.sv"
+  "$rtl/part/sfe_part.sv"
   "$root/tb/models/fakeram7_64x256.v"
   "$cells"
 )
 
-# judge one log by its last bench line
+# Judge one log by its last bench line and the run's exit code. The
+# simulators report a failed assertion in the design on their own, and exit
+# with an error even where the bench then prints BENCH PASS.
 judge() {
   local log=$1
-  local label=$2
+  local status=$2
+  local label=$3
   local last
   last=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)
-  if [ "$last" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' "$log"; then
+  if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' "$log"; then
     pass "$label: $(grep -E 'steady page interval' "$log" | sed 's/part bench: //')"
   else
-    fail "$label (see $log)"
+    fail "$label (exit $status, see $log)"
     grep -E 'ERROR' "$log" | head -n 5
   fi
 }
@@ -75,7 +87,7 @@ judge() {
 # keeps the chosen count.
 for lanes in 4 5 6 7 8; do
   mkdir -p "$build/lanes$lanes"
-  sed -E "s/parameter int LANES = [0-9]+;/parameter int LANES = $lanes;/" "$root/rtl/sfe_pkg.sv" \
+  sed -E "s/parameter int LANES = [0-9]+;/parameter int LANES = $lanes;/" "$rtl/sfe_pkg.sv" \
     > "$build/lanes$lanes/sfe_pkg.sv"
   if ! grep -q "parameter int LANES = $lanes;" "$build/lanes$lanes/sfe_pkg.sv"; then
     fail "package copy for LANES = $lanes"
@@ -97,7 +109,8 @@ else
       log=$build/lanes$lanes/four_state_$seed.log
       echo "run   LANES $lanes seed $seed"
       timeout 600 $FOUR_STATE_SIM "$build/lanes$lanes/files.f" sfe_part_tb "$seed" > "$log" 2>&1
-      judge "$log" "four-state LANES $lanes seed $seed"
+      status=$?
+      judge "$log" "$status" "four-state LANES $lanes seed $seed"
     done
   done
 fi
@@ -108,14 +121,15 @@ for lanes in 4 8; do
   dir=$build/lanes$lanes/verilator
   mkdir -p "$dir"
   echo "build LANES $lanes"
-  if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+  if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$jobs" "${compile_flags[@]}" \
        -Mdir "$dir/obj" --top-module sfe_part_tb -f "$build/lanes$lanes/files.f" \
        > "$dir/build.log" 2>&1; then
     for seed in $seeds; do
       log=$dir/run_$seed.log
       echo "run   LANES $lanes seed $seed"
       timeout 600 "$dir/obj/Vsfe_part_tb" "+verilator+seed+$seed" > "$log" 2>&1
-      judge "$log" "Verilator LANES $lanes seed $seed"
+      status=$?
+      judge "$log" "$status" "Verilator LANES $lanes seed $seed"
     done
   else
     fail "Verilator LANES $lanes (build failed, see $dir/build.log)"

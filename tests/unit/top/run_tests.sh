@@ -5,7 +5,16 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=$root/build/top
+build=${UNIT_BUILD:-$root/build/unit}/top
+
+# UNIT_RTL replaces rtl/ with a copy, such as a mutant in the build folder
+rtl=${UNIT_RTL:-$root/rtl}
+jobs=${UNIT_JOBS:-4}
+
+# Compile the Verilator models without optimization, because each run lasts
+# seconds and the compile takes minutes at the default level.
+compile_flags=(-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0")
+
 failures=0
 passes=0
 only=${1:-}
@@ -20,28 +29,47 @@ fail() {
   echo "FAIL  $1"
 }
 
+finish() {
+  echo "== $passes passed, $failures failed"
+  if [ "$failures" -eq 0 ] && [ "$passes" -gt 0 ]; then
+    echo "PASS"
+    exit 0
+  fi
+  echo "FAIL"
+  exit 1
+}
+
 mkdir -p "$build"
 
 # kit cell models, read in place
+# The reset synchronizer instantiates an inverter and an AND-OR cell of the
+# kit, so the combinational models are read beside the sequential ones.
 if [ -z "${FLOW_HOME:-}" ]; then
-  echo "FLOW_HOME is not set, so the kit's cell models can't be found"
-  exit 1
+  fail "FLOW_HOME is not set, so the kit's cell models can't be found"
+  finish
 fi
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-if [ ! -f "$cells" ]; then
-  echo "missing kit cell models: $cells"
-  exit 1
-fi
+cell_models=$FLOW_HOME/platforms/asap7/verilog/stdcell
+cells=(
+  "$cell_models/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+  "$cell_models/asap7sc7p5t_AO_RVT_TT_201020.v"
+  "$cell_models/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+)
+for file in "${cells[@]}"; do
+  if [ ! -f "$file" ]; then
+    fail "missing kit cell models: $file"
+    finish
+  fi
+done
 
 wrappers=(
-  "$root/rtl/wrappers/sfe_sync.sv"
-  "$root/rtl/wrappers/sfe_reset_sync.sv"
-  "$root/rtl/wrappers/sfe_clock_gate.sv"
-  "$root/rtl/wrappers/sfe_pipe.sv"
-  "$root/rtl/wrappers/sfe_bist_collar.sv"
-  "$root/rtl/wrappers/sfe_sram_64x256.sv"
-  "$root/rtl/wrappers/sfe_sram_256x128.sv"
-  "$root/rtl/wrappers/sfe_sram_64x64.sv"
+  "$rtl/wrappers/sfe_sync.sv"
+  "$rtl/wrappers/sfe_reset_sync.sv"
+  "$rtl/wrappers/sfe_clock_gate.sv"
+  "$rtl/wrappers/sfe_pipe.sv"
+  "$rtl/wrappers/sfe_bist_collar.sv"
+  "$rtl/wrappers/sfe_sram_64x256.sv"
+  "$rtl/wrappers/sfe_sram_256x128.sv"
+  "$rtl/wrappers/sfe_sram_64x64.sv"
 )
 models=(
   "$root/tb/models/fakeram7_64x256.v"
@@ -49,17 +77,17 @@ models=(
   "$root/tb/models/fakeregfile_64x64.v"
 )
 top_units=(
-  "$root/rtl/top/sfe_out_queue.sv"
-  "$root/rtl/top/sfe_ingest.sv"
-  "$root/rtl/top/sfe_zone.sv"
-  "$root/rtl/top/sfe_sched.sv"
-  "$root/rtl/top/sfe_align.sv"
-  "$root/rtl/top/sfe_combine.sv"
-  "$root/rtl/top/sfe_top.sv"
+  "$rtl/top/sfe_out_queue.sv"
+  "$rtl/top/sfe_ingest.sv"
+  "$rtl/top/sfe_zone.sv"
+  "$rtl/top/sfe_sched.sv"
+  "$rtl/top/sfe_align.sv"
+  "$rtl/top/sfe_combine.sv"
+  "$rtl/top/sfe_top.sv"
 )
 test_logic=(
-  "$root/rtl/test/sfe_mbist.sv"
-  "$root/rtl/test/sfe_tap.sv"
+  "$rtl/test/sfe_mbist.sv"
+  "$rtl/test/sfe_tap.sv"
 )
 
 # The package at the lane count of a run. LANES=4 runs get a copy with the
@@ -67,11 +95,11 @@ test_logic=(
 package_for() {
   local lanes=$1
   if [ "$lanes" = default ]; then
-    echo "$root/rtl/sfe_pkg.sv"
+    echo "$rtl/sfe_pkg.sv"
   else
     mkdir -p "$build/lanes$lanes"
     sed -E "s/parameter int LANES = [0-9]+;/parameter int LANES = $lanes;/" \
-      "$root/rtl/sfe_pkg.sv" > "$build/lanes$lanes/sfe_pkg.sv"
+      "$rtl/sfe_pkg.sv" > "$build/lanes$lanes/sfe_pkg.sv"
     echo "$build/lanes$lanes/sfe_pkg.sv"
   fi
 }
@@ -81,7 +109,7 @@ package_for() {
 # the last words of all partitions together.
 partition_files() {
   if [ "$(partition_kind "$1")" = rtl ]; then
-    ls "$root"/rtl/part/*.sv
+    ls "$rtl"/part/*.sv
   else
     echo "$here/models/sfe_part.sv"
   fi
@@ -112,7 +140,7 @@ sources() {
       ;;
   esac
   echo "$here/$bench.sv"
-  echo "$cells"
+  printf '%s\n' "${cells[@]}"
 }
 
 # Lint the top's own modules.
@@ -121,10 +149,14 @@ mkdir -p "$build/lint"
 cat > "$build/lint/cells.v" <<'CELLS'
 module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
 endmodule
+module INVx1_ASAP7_75t_R (input A, output Y);
+endmodule
+module AO22x1_ASAP7_75t_R (input A1, input A2, input B1, input B2, output Y);
+endmodule
 CELLS
 for file in "${top_units[@]}"; do
   top=$(basename "$file" .sv)
-  if verilator --lint-only -Wall "$here/lint.vlt" "$root/rtl/sfe_pkg.sv" \
+  if verilator --lint-only -Wall "$here/lint.vlt" "$rtl/sfe_pkg.sv" \
        "${wrappers[@]}" "${models[@]}" "${test_logic[@]}" "${top_units[@]}" "$here/models/sfe_part.sv" \
        "$build/lint/cells.v" --top-module "$top" > "$build/lint/$top.log" 2>&1; then
     pass "lint $top"
@@ -133,8 +165,9 @@ for file in "${top_units[@]}"; do
   fi
 done
 
-# Runs: bench, lanes, name, outcome, plusargs. A run whose outcome is
-# "fail" must end in BENCH FAIL, to show that the bench's checks can fail.
+# Runs: bench, lanes, name, outcome, plusargs, reason. A run whose outcome
+# is "fail" must fail, with a line that matches its reason, to show that the
+# bench's checks can fail and fail for the fault that the run plants.
 runs=(
   "tb_ingest|default|default|pass|"
   "tb_zone|default|default|pass|"
@@ -151,29 +184,31 @@ runs=(
   "tb_top|default|bist|pass|+test=bist"
   "tb_top|default|bist_align_fault|pass|+test=bist +fault_macro=u_align.g_memory[2] +fault_word=9 +fault_bit=5 +fault_value=1 +expect_map=1000"
   "tb_top|default|bist_summary_fault|pass|+test=bist +fault_macro=u_zone.g_memory[1] +fault_word=200 +fault_bit=100 +fault_value=0 +expect_map=0200"
-  "tb_top|default|bist_missed_fault|fail|+test=bist +fault_macro=u_align.g_memory[0] +fault_word=3 +fault_bit=1 +fault_value=1"
-  "tb_top|default|bad_bitmap|fail|+test=mixed +seed=1 +corrupt_reference"
-  "tb_top|default|tight_loop|fail|+test=contention +sync_last +loop_limit=6"
+  "tb_top|default|bist_missed_fault|fail|+test=bist +fault_macro=u_align.g_memory[0] +fault_word=3 +fault_bit=1 +fault_value=1|fail map 00010000000000, expected 00000000000000"
+  "tb_top|default|bad_bitmap|fail|+test=mixed +seed=1 +corrupt_reference|ERROR cycle [0-9]+: group [0-9]+ word [0-9]+ is"
+  "tb_top|default|tight_loop|fail|+test=contention +sync_last +loop_limit=6|loop of group [0-9]+ took 7 cycles"
 )
 
-# Judge one log against its expected outcome. A failed assertion or an
-# error message fails a run as BENCH FAIL does.
+# Judge one log against its expected outcome. A failed assertion, an error
+# message or an exit code other than 0 fails a run as BENCH FAIL does.
 judge() {
   local log=$1
-  local outcome=$2
-  local label=$3
+  local status=$2
+  local outcome=$3
+  local label=$4
+  local reason=$5
   local last
   local failed=no
   last=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)
-  if grep -qE '^BENCH FAIL|Assertion failed|%Error|^Error' "$log" || [ "$last" != "BENCH PASS" ]; then
+  if grep -qE '^BENCH FAIL|Assertion failed|%Error|^Error|^ERROR' "$log" || [ "$last" != "BENCH PASS" ] || [ "$status" -ne 0 ]; then
     failed=yes
   fi
   if [ "$outcome" = pass ] && [ "$failed" = no ]; then
     pass "$label"
-  elif [ "$outcome" = fail ] && [ "$failed" = yes ] && grep -qE '^BENCH FAIL|Assertion failed|%Error|^Error' "$log"; then
+  elif [ "$outcome" = fail ] && [ "$failed" = yes ] && [ -n "$reason" ] && grep -qE "$reason" "$log"; then
     pass "$label (fails as it must)"
   else
-    fail "$label (see $log)"
+    fail "$label (exit $status, see $log)"
   fi
   grep -E '^FIGURE' "$log" | sed "s/^/      $label: /"
 }
@@ -181,7 +216,7 @@ judge() {
 echo "== Verilator"
 declare -A built
 for run in "${runs[@]}"; do
-  IFS='|' read -r bench lanes name outcome plusargs <<< "$run"
+  IFS='|' read -r bench lanes name outcome plusargs reason <<< "$run"
   if [ -n "$only" ] && [ "$only" != "$bench" ] && [ "$only" != "$name" ]; then
     continue
   fi
@@ -191,7 +226,7 @@ for run in "${runs[@]}"; do
     mkdir -p "$dir"
     mapfile -t files < <(sources "$bench" "$lanes" "$plusargs")
     if verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-         -Mdir "$dir/obj" --top-module "$bench" "${files[@]}" -j 4 > "$dir/build.log" 2>&1; then
+         -Mdir "$dir/obj" --top-module "$bench" "${files[@]}" -j "$jobs" "${compile_flags[@]}" > "$dir/build.log" 2>&1; then
       built[$key]=yes
     else
       built[$key]=no
@@ -201,7 +236,8 @@ for run in "${runs[@]}"; do
     echo "run   $name"
     # shellcheck disable=SC2086
     timeout 600 "$dir/obj/V$bench" $plusargs > "$dir/$name.log" 2>&1
-    judge "$dir/$name.log" "$outcome" "verilator $name"
+    status=$?
+    judge "$dir/$name.log" "$status" "$outcome" "verilator $name" "$reason"
   else
     fail "verilator $name (build failed, see $dir/build.log)"
   fi
@@ -225,7 +261,7 @@ if [ -z "${FOUR_STATE_SIM:-}" ]; then
   fail "four-state runs: FOUR_STATE_SIM is not set"
 else
   for run in "${four_state_runs[@]}"; do
-    IFS='|' read -r bench lanes name outcome plusargs <<< "$run"
+    IFS='|' read -r bench lanes name outcome plusargs reason <<< "$run"
     if [ -n "$only" ] && [ "$only" != "$bench" ] && [ "$only" != "$name" ]; then
       continue
     fi
@@ -235,9 +271,9 @@ else
     echo "run   $name"
     # shellcheck disable=SC2086
     timeout 900 $FOUR_STATE_SIM "$dir/files.f" "$bench" 1 $plusargs > "$dir/$name.log" 2>&1
-    judge "$dir/$name.log" "$outcome" "four-state $name"
+    status=$?
+    judge "$dir/$name.log" "$status" "$outcome" "four-state $name" "$reason"
   done
 fi
 
-echo "== $passes passed, $failures failed"
-[ "$failures" -eq 0 ]
+finish
