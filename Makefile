@@ -372,9 +372,10 @@ early-top: $(SYN_DIR)/top/net/synth.v
 	$(SIGNOFF) run signoff/sfe_top.toml -j $(THREADS) -D part_views=$(EARLY_PART_VIEWS) --early $(SYN_DIR)/top/net/synth.v --out $(CHECK_DIR)/early-top
 
 # Continuous integration
-# Every step runs, in turn, and the run fails if any step failed.
-CI_STEPS := tools-check function-part function-top place-part placed-check-part equiv-place-part \
-  floorplan-check-part synth-top early-part early-top
+# Every step runs, in turn, and the run fails if any step failed. A step
+# that is a path runs as a script, with the kit's folder and THREADS.
+CI_STEPS := tools-check tests/unit/run.sh function-part function-top place-part placed-check-part \
+  equiv-place-part floorplan-check-part synth-top early-part early-top
 
 .PHONY: ci
 ci:
@@ -382,7 +383,11 @@ ci:
 	for step in $(CI_STEPS); do \
 	  echo "ci: $$step"; \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  case $$step in \
+	    */*) command="env FLOW_HOME=$(FLOW_HOME) ./$$step";; \
+	    *) command="$(MAKE) --no-print-directory $$step";; \
+	  esac; \
+	  if $$command; then \
 	    echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
 	  else \
 	    echo "ci: $$step FAILED after $$(( $$(date +%s) - start )) s"; \
