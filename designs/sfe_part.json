@@ -63,7 +63,7 @@
       "+test=resets",
       "+test=crossing",
       "+test=bist",
-      "+test=bist_fault +fault_macro=u_zone.g_memory[1] +fault_word=37 +fault_bit=100 +fault_value=0",
+      "+test=bist_fault +fault_macro=u_part0,u_part1,u_part2,u_zone,u_align +fault_words=37,5,62,200,40 +fault_bit=100 +fault_value=0",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],
