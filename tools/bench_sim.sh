@@ -17,7 +17,7 @@ shift 4
 # where a file sets none.
 options=(sim -f "$list" --top "$top" --seed "$seed" --timescale 1ns/1ps)
 if [ -n "${SIM_THREADS:-}" ]; then
-  options+=(--threads "$SIM_THREADS")
+  options+=(--threads "$SIM_THREADS" --build-threads "$SIM_THREADS")
 fi
 if [ "$module" != "-" ]; then
   options+=(--two-state=random:"$seed" --two-state-module "$module")
