@@ -583,8 +583,8 @@ M8, M9    top straps fed from the VDD and VSS bumps
 
 The bump sites lie on a 50 um grid, three rows of ten over the die, with VDD
 and VSS alternating along each row and each column. Sign-off is given each
-bump as several source points on the M9 straps under its pad, because one
-point a bump overstates the drop.
+bump as source points every 2 um along the M9 straps under its 16 um pad,
+because one point a bump overstates the drop.
 
 The limit on static drop is 3% of the supply per rail at 1.25 times the peak
 workload, which is 3% / 1.25 = 2.4% at the workload that sign-off simulates.
@@ -595,10 +595,15 @@ cell.
 
 The macros are taken as 4 mW for each 64x256, 3 mW for each 256x128 and 2 mW
 for each 64x64, 46 mW in all. The power of the logic comes from the sign-off
-power run on the workload, which gives 21.4 mW for the partition
-(``runs/signoff_first.rst``). The top's power run has not been run on a
-layout of the current RTL, so the drop budget of the top still rests on an
-estimated density of 1.3 W/mm², about 83 mW over the die.
+power run on the workload's steady stream, with every page passing and four
+columns live: the window from the first beat of the 17th page to that of the
+17th page from the end, the same pages as the page interval. The bench
+prints its bounds (``power_window_from_ns`` 713.5 and ``power_window_to_ns``
+3728.5 of a 4603.5 ns run), and both sign-off configurations take power and
+drop over it, which leaves out the configuration load, the first fetches and
+the drain. Over that window the partition draws 21.63 mW and the whole
+engine 142.6 mW (``runs/grid_and_eco.rst``), against 21.2 and 141.5 mW over
+the whole run.
 
 Test
 ----
