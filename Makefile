@@ -398,6 +398,8 @@ ci:
 	echo "ci: PASS"
 
 # Sign-off of every level, then the project's own checks (checks/checks.mk)
+# SIGNOFF_FLAGS passes more options to each run, such as --record or
+# --release.
 # Both levels are built to GDS with their views first. Every run goes ahead
 # even where one before it fails, and the target fails at the end.
 .PHONY: signoff
@@ -406,7 +408,7 @@ signoff: gds-part views-part gds-top views-top
 	python3 signoff/power_sources.py --check $(PNR_DIR_top)/power_sources.tsv signoff/sfe_top.toml || failed="$$failed power-sources"; \
 	for level in $(TOP_part) $(TOP_top); do \
 	  echo "signoff: $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) || failed="$$failed $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL at$$failed"; exit 1; fi; \
