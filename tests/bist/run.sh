@@ -1,0 +1,221 @@
+#!/usr/bin/env bash
+# Final-netlist BIST run
+
+# Usage: tests/bist/run.sh TOP_NETLIST PART_NETLIST
+# The top's netlist is simulated with the partition's netlist in its four
+# copies, the kit's cell models and the memory models of tb/models (or of
+# BIST_MODELS), under the top-level testbench and a TAP monitor.
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+top_netlist=${1:-}
+part_netlist=${2:-}
+models=${BIST_MODELS:-$root/tb/models}
+build=$root/build/checks/bist
+
+fail() {
+  echo "bist: $1"
+  echo "FAIL"
+  exit 1
+}
+
+# Check the inputs
+for netlist in "$top_netlist" "$part_netlist"; do
+  if [ -z "$netlist" ] || [ ! -f "$netlist" ]; then
+    fail "no netlist '$netlist': the level's layout has not saved one"
+  fi
+done
+grep -q '^module sfe_top\b' "$top_netlist" || fail "$top_netlist holds no module sfe_top"
+grep -q '^module sfe_part\b' "$part_netlist" || fail "$part_netlist holds no module sfe_part"
+parts=$(grep -cE '^\s*sfe_part\s' "$top_netlist")
+if [ "$parts" -ne 4 ]; then
+  fail "$top_netlist places sfe_part $parts times, not 4"
+fi
+for macro in fakeram7_64x256 fakeram_256x128 fakeregfile_64x64; do
+  if [ ! -f "$models/$macro.v" ]; then
+    fail "no model $models/$macro.v"
+  fi
+done
+rm -rf "$build"
+mkdir -p "$build"
+cd "$root"
+
+# Cell models and file list, with no RTL of the design
+checks/cell_models.sh "$build/cells.v" || fail "no cell models"
+{
+  echo "$build/cells.v"
+  for macro in fakeram7_64x256 fakeram_256x128 fakeregfile_64x64; do
+    echo "$(cd "$models" && pwd)/$macro.v"
+  done
+  for netlist in "$top_netlist" "$part_netlist"; do
+    echo "$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")"
+  done
+  python3 -c 'import json; print("\n".join(json.load(open("designs/sfe_top.json"))["bench"]["files"]))' \
+    | sed "s|^|$root/|"
+  echo "$root/tests/bist/bist_tap_monitor.sv"
+  echo "$root/tests/bist/bist_tb.sv"
+} > "$build/files.f"
+if grep -q "^$root/rtl/" "$build/files.f"; then
+  fail "the file list holds RTL: $(grep "^$root/rtl/" "$build/files.f" | head -n 1)"
+fi
+echo "bist: top $top_netlist, partition $part_netlist, models in $models"
+
+# Runs: name, expected failing-macro map, plusargs
+# Every macro gets its own faulty word in the second run. The map's bits
+# are the page buffers of u_part0 to u_part3 (0 to 7), the summary
+# memories (8, 9) and the alignment stores (10 to 13). The bench sends
+# traffic before and after the BIST, and a stuck bit that this traffic
+# reads can change a bitmap and fail the run. The words are chosen so that
+# it passes: the alignment stores and summary memories take words that the
+# traffic leaves alone.
+every_macro="u_part0.u_page_buffer.g_memory[0],u_part0.u_page_buffer.g_memory[1]"
+every_macro+=",u_part1.u_page_buffer.g_memory[0],u_part1.u_page_buffer.g_memory[1]"
+every_macro+=",u_part2.u_page_buffer.g_memory[0],u_part2.u_page_buffer.g_memory[1]"
+every_macro+=",u_part3.u_page_buffer.g_memory[0],u_part3.u_page_buffer.g_memory[1]"
+every_macro+=",u_zone.g_memory[0],u_zone.g_memory[1]"
+every_macro+=",u_align.g_memory[0],u_align.g_memory[1],u_align.g_memory[2],u_align.g_memory[3]"
+every_word="16,44,20,45,30,43,0,63,128,255,24,33,50,62"
+names=(clean every_macro one_macro)
+maps=(0x0000 0x3fff 0x0020)
+words=("" "$every_word" "44")
+runs=(
+  "+test=bist +bist_count"
+  "+test=bist_fault +bist_count +fault_macro=$every_macro +fault_words=$every_word +fault_bit=201 +fault_value=1"
+  "+test=bist_fault +bist_count +fault_macro=u_part2.u_page_buffer.g_memory[1] +fault_word=44 +fault_bit=7 +fault_value=0"
+)
+
+# Simulate the runs side by side, one thread each
+echo "bist: simulating ${#runs[@]} runs, logs in $build"
+start=$SECONDS
+pids=()
+for index in "${!runs[@]}"; do
+  read -r -a plusargs <<< "${runs[$index]}"
+  SIM_THREADS=1 tools/bench_sim.sh "$build/files.f" bist_tb 1 - "${plusargs[@]}" +period_ns=1 \
+    > "$build/${names[$index]}.log" 2>&1 &
+  pids+=($!)
+done
+statuses=()
+for index in "${!runs[@]}"; do
+  wait "${pids[$index]}"
+  statuses+=($?)
+done
+echo "bist: simulation took $((SECONDS - start)) s"
+
+# Judge each run's log
+failed=0
+for index in "${!runs[@]}"; do
+  python3 - "$build/${names[$index]}.log" "${names[$index]}" "${maps[$index]}" "${words[$index]}" "${statuses[$index]}" <<'PY' || failed=1
+import re
+import sys
+
+log, name, expected, words, status = sys.argv[1:6]
+expected = int(expected, 16)
+lines = open(log, errors="replace").read().splitlines()
+problems = []
+
+
+def macro_bit(path):
+    match = re.search(r"u_part([0-3])\b.*g_memory\[([01])\]", path)
+    if match:
+        return 2 * int(match.group(1)) + int(match.group(2))
+    match = re.search(r"u_zone\b.*g_memory\[([01])\]", path)
+    if match:
+        return 8 + int(match.group(1))
+    match = re.search(r"u_align\b.*g_memory\[([0-3])\]", path)
+    if match:
+        return 10 + int(match.group(1))
+    return None
+
+
+# bench verdict
+last = [line for line in lines if line.strip() and not line.startswith(("- ", "bist count:"))]
+last = last[-1] if last else ""
+if status != "0" or last != "BENCH PASS" or any("BENCH FAIL" in line for line in lines):
+    problems.append(f"the bench did not pass (exit {status}, last line '{last}')")
+    problems += [line for line in lines if "ERROR" in line][:5]
+cycles = [int(m.group(1)) for m in (re.match(r"\[(\d+)\]", line) for line in lines) if m]
+
+# planted faults, each at its listed word
+planted = {}
+for line in lines:
+    match = re.match(r"(\S+): bit (\d+) of word (\d+) stuck at (\d)$", line)
+    if match:
+        bit = macro_bit(match.group(1))
+        if bit is None:
+            problems.append(f"fault in an unknown macro: {line}")
+        else:
+            planted[bit] = int(match.group(3))
+planted_map = sum(1 << bit for bit in planted)
+if planted_map != expected:
+    problems.append(f"faults planted in map 0x{planted_map:04x}, expected 0x{expected:04x}")
+if words:
+    listed = [int(word) for word in words.split(",")]
+    order = [bit for bit in range(14) if expected >> bit & 1]
+    for bit, word in zip(order, listed):
+        if planted.get(bit) != word:
+            problems.append(f"map bit {bit} has its fault at word {planted.get(bit)}, not {word}")
+
+# TAP reads through the monitor
+idcodes = [line.split()[-1] for line in lines if "bist monitor: IDCODE" in line]
+starts = [line for line in lines if "bist monitor: BIST_CTRL start 1" in line]
+maps = [re.search(r"BIST_FAIL 0x([0-9a-fA-F]{4}) after (\d+) bits", line) for line in lines if "bist monitor: BIST_FAIL" in line]
+if not idcodes or any(code != "0x15fe0001" for code in idcodes):
+    problems.append(f"IDCODE reads {idcodes or 'nothing'}")
+bypasses = [re.search(r"BYPASS as ([01]{4}), 0x([0-9a-f]{8}) in, 0x([0-9a-f]{8}) out, (\d+) bits", line) for line in lines if "bist monitor: BYPASS" in line]
+if not any(match and match.group(1) == "1111" for match in bypasses):
+    problems.append("BYPASS was never scanned")
+for match in bypasses:
+    if match is None or not 0 < int(match.group(4)) <= 32:
+        problems.append(f"BYPASS scan not understood: {match.group(0) if match else 'unparsed'}")
+        continue
+    mask = (1 << int(match.group(4))) - 1
+    if int(match.group(3), 16) != (int(match.group(2), 16) << 1) & mask:
+        problems.append(f"BYPASS does not delay by one bit: {match.group(0)}")
+if len(starts) != 1:
+    problems.append(f"{len(starts)} BIST starts seen, expected 1")
+if not maps:
+    problems.append("the failing-macro map was never read")
+for match in maps:
+    if match is None or int(match.group(2)) != 14 or int(match.group(1), 16) != expected:
+        problems.append(f"failing-macro map read {match.group(0) if match else 'unparsed'}, expected 0x{expected:04x}")
+
+# operations per word in every macro
+counted = {}
+for line in lines:
+    match = re.match(r"bist count: (\S+): (\d+) of (\d+) words ran March C-, reads (\d+) to (\d+) and writes (\d+) to (\d+) a word, from ([\d.]+) to ([\d.]+) ns$", line)
+    if match:
+        bit = macro_bit(match.group(1))
+        if bit is None or bit in counted:
+            problems.append(f"count of an unknown or repeated macro: {line}")
+            continue
+        counted[bit] = match
+        if match.group(2) != match.group(3):
+            problems.append(f"map bit {bit}: {match.group(2)} of {match.group(3)} words ran March C-")
+    elif line.startswith("bist count:"):
+        problems.append(line)
+missing = [bit for bit in range(14) if bit not in counted]
+if missing:
+    problems.append(f"no count from map bits {missing}")
+
+march = [(float(match.group(8)), float(match.group(9))) for match in counted.values()]
+print(f"bist: {name}: {max(cycles) if cycles else 'no'} cycles, IDCODE read {len(idcodes)} times, "
+      f"{len(bypasses)} BYPASS scans, map read {', '.join('0x' + m.group(1).lower() for m in maps if m) or 'never'}, "
+      f"expected 0x{expected:04x}")
+if march:
+    print(f"bist: {name}: March C- in the 14 macros from {min(m[0] for m in march):.0f} to {max(m[1] for m in march):.0f} ns")
+for bit in sorted(counted):
+    match = counted[bit]
+    print(f"bist: {name}: map bit {bit:2d} {match.group(2)}/{match.group(3)} words, "
+          f"reads {match.group(4)}-{match.group(5)}, writes {match.group(6)}-{match.group(7)}, "
+          f"March C- {float(match.group(8)):.0f} to {float(match.group(9)):.0f} ns")
+for problem in problems:
+    print(f"bist: {name}: {problem}")
+print(f"bist: {name}: {'FAIL' if problems else 'PASS'}")
+sys.exit(1 if problems else 0)
+PY
+done
+
+if [ "$failed" -ne 0 ]; then
+  fail "a run failed, logs in $build"
+fi
+echo "PASS"
