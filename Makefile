@@ -272,6 +272,23 @@ handoff-views:
 handoff-check:
 	@$(handoff_settings) checks/handoff_check.sh
 
+# Pictures of the signed layouts, with their signal wires, for the documents
+# The top shows each partition as its abstract.
+PICTURE_RESOLUTION_part := 0.2
+PICTURE_RESOLUTION_top := 0.4
+
+.PHONY: pictures
+pictures: gds-part gds-top
+	for level in $(LEVELS); do \
+	  case $$level in part) dir=$(PNR_DIR_part); top=$(TOP_part); lefs="$(MACRO_LEFS_part)"; resolution=$(PICTURE_RESOLUTION_part);; \
+	    top) dir=$(PNR_DIR_top); top=$(TOP_top); lefs="$(MACRO_LEFS_top)"; resolution=$(PICTURE_RESOLUTION_top);; esac; \
+	  QT_QPA_PLATFORM=offscreen PICTURE_WIRES=1 PICTURE_DEF=$$dir/$(SIGNED_STAGE).def PICTURE_LEFS="$$lefs" \
+	    PICTURE_PNG=doc/images/$${top}_final.png PICTURE_RESOLUTION=$$resolution \
+	    openroad -exit -no_splash flow/common/picture.tcl > $$dir/logs/picture.log 2>&1 \
+	    || { tail -20 $$dir/logs/picture.log; exit 1; }; \
+	  echo "pictures: doc/images/$${top}_final.png"; \
+	done
+
 # Bump feed points
 # The top's grid stage writes the feed points under each bump, and this
 # writes them into the top's sign-off configuration, which is committed.
