@@ -20,7 +20,7 @@ check_settings = ROUTER="$(PNR)" \
   STAGE_PART=$(call newest_stage,part) STAGE_TOP=$(call newest_stage,top) \
   SIGNOFF_DIR_PART=$(SIGNOFF_OUT_part) SIGNOFF_DIR_TOP=$(SIGNOFF_OUT_top)
 
-.PHONY: check-scan check-xprop check-flat check-targets own-checks
+.PHONY: check-scan check-xprop check-flat check-targets check-bist own-checks
 
 # Scan shift through every chain of each level's newest netlist
 check-scan:
@@ -47,8 +47,12 @@ check-flat:
 check-targets:
 	@$(check_settings) checks/targets.sh
 
+# BIST through the TAP on the newest netlists, with the memory models
+check-bist:
+	@tests/bist/run.sh $(call newest_netlist,top) $(call newest_netlist,part)
+
 # Every check, each run even where one before it fails
-OWN_CHECK_TARGETS := check-scan check-xprop check-flat check-targets
+OWN_CHECK_TARGETS := check-scan check-xprop check-flat check-targets check-bist
 
 own-checks:
 	@failed=""; \
