@@ -186,7 +186,7 @@ module fakeregfile_64x64 (
       for (position = 1023; position >= -1; position = position - 1) begin
         character = (position >= 0) ? fault_list[8*position +: 8] : ",";
         if (character >= "0" && character <= "9") begin
-          value = 10 * value + (character - "0");
+          value = 10 * value + {24'd0, character} - 48;
           digits = 1'b1;
         end else if (character == "," && digits) begin
           if (entries == entry) begin
