@@ -180,6 +180,8 @@ runs=(
   "tb_top|default|short_circuit|pass|+test=short_circuit +seed=6 +stalls"
   "tb_top|default|contention|pass|+test=contention +sync_last"
   "tb_top|default|contention_stalls|pass|+test=contention +sync_last +stalls +seed=7"
+  "tb_top|default|contention_bursts|pass|+test=contention +sync_last +stall_burst=16 +seed=8"
+  "tb_top|default|mixed_bursts|pass|+test=mixed +seed=12 +stall_burst=16"
   "tb_top|default|full_slots|pass|+test=full_slots +seed=5"
   "tb_top|default|bist|pass|+test=bist"
   "tb_top|default|bist_align_fault|pass|+test=bist +fault_macro=u_align.g_memory[2] +fault_word=9 +fault_bit=5 +fault_value=1 +expect_map=1000"
@@ -255,6 +257,8 @@ four_state_runs=(
   "tb_top|default|short_circuit|pass|+test=short_circuit +seed=6 +stalls"
   "tb_top|default|contention|pass|+test=contention +sync_last"
   "tb_top|default|contention_stalls|pass|+test=contention +sync_last +stalls +seed=7"
+  "tb_top|default|contention_bursts|pass|+test=contention +sync_last +stall_burst=16 +seed=8"
+  "tb_top|default|mixed_bursts|pass|+test=mixed +seed=12 +stall_burst=16"
   "tb_top|default|bist|pass|+test=bist"
 )
 if [ -z "${FOUR_STATE_SIM:-}" ]; then

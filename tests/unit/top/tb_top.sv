@@ -475,6 +475,8 @@ module tb_top;
   longint first_beat_cycle[$];
   int     fetch_stall_percent = 0;
   int     bitmap_stall_percent = 0;
+  int     fetch_burst = 0;
+  int     fetch_burst_left = 0;
   bit     bitmap_hold = 0;
   bit     beat_valid = 0;
   beat_t  beat_now;
@@ -552,8 +554,18 @@ module tb_top;
     end
   end
 
+  // A +stall_burst run also holds fetch_ready low for that many cycles at
+  // a time, which fills the fetch queue.
   always @(negedge clk) begin
-    fetch_ready <= rst_n && ($urandom_range(0, 99) >= fetch_stall_percent);
+    if (fetch_burst_left == 0 && fetch_burst > 0 && $urandom_range(0, 99) < 5) begin
+      fetch_burst_left = fetch_burst;
+    end
+    if (fetch_burst_left > 0) begin
+      fetch_burst_left--;
+      fetch_ready <= 1'b0;
+    end else begin
+      fetch_ready <= rst_n && ($urandom_range(0, 99) >= fetch_stall_percent);
+    end
     bitmap_tready <= !bitmap_hold && ($urandom_range(0, 99) >= bitmap_stall_percent);
   end
 
@@ -750,6 +762,61 @@ module tb_top;
   end
 
   // ---------------------------------------------------------------------
+  // Orders that hold the loop: selection words and fetch requests
+
+  // The 7-cycle count rests on both, and the loop's figure alone can't show
+  // them, because a run meets the bound with either order broken. Both
+  // checks read the design's own arbiter and queue.
+
+  // take one word a cycle, last words first, then the lower partition
+  always @(posedge clk) begin
+    if (dut.u_align.rst_n && (dut.u_align.grant != '0)) begin
+      logic [PARTS-1:0] candidates;
+      logic [PARTS-1:0] expected;
+      candidates = dut.u_align.eligible;
+      if ((candidates & dut.u_align.word_last) != '0) begin
+        candidates = candidates & dut.u_align.word_last;
+      end
+      expected = candidates & (~candidates + 1'b1);
+      check(dut.u_align.grant == expected,
+            $sformatf("alignment took the word of partitions %b from %b with last words %b",
+                      dut.u_align.grant, dut.u_align.eligible, dut.u_align.word_last));
+    end
+  end
+
+  // let at most one first-column request stand ahead of a next-column one
+  bit fetch_queue_first[$];
+  int first_ahead_max = 0;
+
+  always @(posedge clk) begin
+    if (!dut.u_sched.rst_n || !dut.u_sched.port_enable) begin
+      fetch_queue_first.delete();
+    end else begin
+      check(fetch_queue_first.size() == int'(dut.u_sched.queue_count) + int'(fetch_valid),
+            $sformatf("fetch queue holds %0d requests, the bench counts %0d",
+                      int'(dut.u_sched.queue_count) + int'(fetch_valid), fetch_queue_first.size()));
+      if (fetch_valid && fetch_ready && (fetch_queue_first.size() != 0)) begin
+        void'(fetch_queue_first.pop_front());
+      end
+      if (dut.u_sched.push) begin
+        if (!dut.u_sched.push_request.first) begin
+          int ahead;
+          ahead = 0;
+          foreach (fetch_queue_first[entry]) begin
+            ahead += int'(fetch_queue_first[entry]);
+          end
+          check(ahead <= 1, $sformatf("next-column request of group %0d queued behind %0d first-column requests",
+                                      dut.u_sched.push_request.group, ahead));
+          if (ahead > first_ahead_max) begin
+            first_ahead_max = ahead;
+          end
+        end
+        fetch_queue_first.push_back(dut.u_sched.push_request.first);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
   // TAP access
 
   task automatic tap_step(input bit mode, input bit data, output bit out);
@@ -818,6 +885,7 @@ module tb_top;
     if ($value$plusargs("seed=%d", seed)) begin end
     if ($value$plusargs("loop_limit=%d", loop_limit)) begin end
     stalls = $test$plusargs("stalls");
+    if ($value$plusargs("stall_burst=%d", fetch_burst)) begin end
     short_run = $test$plusargs("short");
     corrupt_reference = $test$plusargs("corrupt_reference");
     void'($urandom(seed));
@@ -963,6 +1031,7 @@ module tb_top;
       check(empty_groups >= 10, $sformatf("only %0d groups stopped early", empty_groups));
     end
     $display("FIGURE loop_max_cycles %0d", loop_max);
+    $display("FIGURE first_column_ahead_max %0d", first_ahead_max);
     $display("top: %0d groups, %0d bitmap words, %0d pruned, %0d stopped early, %0d loops, longest %0d cycles",
              groups_done, bitmap_words, pruned_groups, empty_groups, loops, loop_max);
     if (errors == 0) begin
