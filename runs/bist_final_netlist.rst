@@ -119,6 +119,9 @@ partition  all              26 of 30          27 of 30          9 (collar clear 
 partition  control          19 of 20          19 of 20          none
 =========  ===============  ================  ================  ===========================
 
+With the changed models and fault list, the simulator's twelve bench runs
+(``tests/bench/run_sim.sh``) and sign-off's bench at both levels pass.
+
 Survivors after the change: 7, 90, 92 and 99 at the top, and 6, 12, 18 and
 90 in the partition. Only 7 is in the BIST's logic. It holds the functional
 chip enable of ``u_zone.g_memory[1]`` at 1 outside test mode, which adds
