@@ -24,7 +24,7 @@ for name in TIMER HANDOFF_DIR SLOW_LIBS TYPICAL_LIBS FAST_LIBS MEMORY_LIBS_PART 
 done
 jobs_at_once=${HANDOFF_JOBS:-4}
 tolerance_ps=${HANDOFF_TOLERANCE_PS:-5}
-logs=${HANDOFF_CHECK_LOGS:-$HANDOFF_DIR-check}
+logs=${HANDOFF_CHECK_LOGS:-$HANDOFF_DIR-logs/check}
 rm -rf "$logs"
 mkdir -p "$logs"
 failed=0
@@ -57,6 +57,9 @@ for level in PART TOP; do
     fail "${!config_name} lists no mode"
   fi
   files="$design.gds $design.lef $design.v $design.def"
+  if [ "$design" = sfe_top ]; then
+    files="$files sfe_top_bumps.tsv"
+  fi
   for corner in slow typical fast; do
     files="$files ${design}_$corner.lib ${design}_$corner.spef"
   done
@@ -131,8 +134,16 @@ for level in PART TOP; do
   signoff_name=SIGNOFF_DIR_$level
   report=${!signoff_name}/report.json
   if [ ! -f "$report" ]; then
-    miss "slack $design: no sign-off report $report"
-    continue
+    miss "slack $design: no sign-off report $report to compare with"
+  elif ! python3 - "$report" "$(sha256sum "$HANDOFF_DIR/$design/$design.def" | cut -d' ' -f1)" <<'EOF'
+import json, sys
+report, digest = sys.argv[1:]
+inputs = json.load(open(report))["inputs"]
+sys.exit(0 if any(name.endswith(".def") and value == digest for name, value in inputs.items()) else 1)
+EOF
+  then
+    miss "slack $design: the sign-off run of $report judged another layout than the hand-off's"
+    report=
   fi
   for mode in ${modes[$level]}; do
     for pair in slow:SS typical:TT fast:FF; do
@@ -145,9 +156,12 @@ for level in PART TOP; do
         miss "session $design $mode $corner ended with status $status (log $log)"
         continue
       fi
-      warnings=$(sed -n '/^check: reading constraints/,/^check: constraints read/p' "$log" | grep -E 'WARNING|ERROR|Error' | head -n 3)
+      warnings=$(sed -n '/^check: reading constraints/,/^check: constraints read/p' "$log" | grep -E 'WARNING|ERROR|Error|Warning' | head -n 3)
       if [ -n "$warnings" ]; then
         miss "constraints $design $mode $corner: read with messages: $warnings"
+      fi
+      if [ ! -f "$report" ]; then
+        continue
       fi
       line=$(python3 - "$report" "$log" "$mode" "$tag" "$tolerance_ps" <<'EOF'
 import json, re, sys

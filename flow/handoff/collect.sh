@@ -22,7 +22,7 @@ for name in ROUTER TIMER HANDOFF_DIR SLOW_LIBS TYPICAL_LIBS FAST_LIBS MEMORY_LIB
   fi
 done
 jobs_at_once=${HANDOFF_JOBS:-4}
-logs=${HANDOFF_LOGS:-$HANDOFF_DIR-logs}
+logs=${HANDOFF_LOGS:-$HANDOFF_DIR-logs/views}
 rm -rf "$HANDOFF_DIR" "$logs"
 mkdir -p "$HANDOFF_DIR" "$logs"
 
@@ -100,6 +100,21 @@ collect_level() {
 
 collect_level sfe_part "$LAYOUT_DIR_PART" "$STAGE_PART" "$SIGNOFF_DIR_PART"
 collect_level sfe_top "$LAYOUT_DIR_TOP" "$STAGE_TOP" "$SIGNOFF_DIR_TOP"
+
+# Write the top's bump plan from the feed points of its grid
+# The grid stage lists several feed points under each bump. The sign-off
+# configuration must hold the same points, or its drop was judged on
+# other bumps.
+sources=$LAYOUT_DIR_TOP/power_sources.tsv
+if [ ! -s "$sources" ]; then
+  fail "$sources is missing"
+fi
+python3 signoff/power_sources.py --check "$sources" "$SIGNOFF_CONFIG_TOP" || fail "the bumps of $sources are not those of $SIGNOFF_CONFIG_TOP"
+{
+  printf 'net\tx_um\ty_um\n'
+  awk -F'\t' 'NR > 1 { print $1 "\t" $5 "\t" $6 }' "$sources" | sort -u | sort -t$'\t' -k3,3n -k2,2n
+} > "$HANDOFF_DIR/sfe_top/sfe_top_bumps.tsv"
+echo "handoff: $(( $(wc -l < "$HANDOFF_DIR/sfe_top/sfe_top_bumps.tsv") - 1 )) bump sites in sfe_top_bumps.tsv"
 
 # Take the partition's abstract and timing models that the top was signed with
 for file in sfe_part.lef sfe_part_slow.lib sfe_part_typical.lib sfe_part_fast.lib; do
