@@ -12,32 +12,40 @@ and its budgets are in the specification.
 Views
 -----
 
-You build the views with ``make handoff`` from the checkout and the
-installed tools, and none of them is committed. It builds both levels to
-GDS, writes each level's views from its routed database and copies them to
-``build/handoff/sfe_top`` and ``build/handoff/sfe_part``:
+You build the hand-off with ``make handoff``, after ``make signoff`` has
+built and judged both levels. The target builds nothing. It takes each
+level's signed stage (``SIGNED_STAGE``, the ECO stage ``eco``) and the files
+of the sign-off run that judged it, and it stops where a file differs from
+the one that sign-off read, so a layout changed after its sign-off can't be
+handed off. The files go to ``build/handoff/sfe_top`` and
+``build/handoff/sfe_part``, and none of them is committed:
 
-=======================  ==========================================================  ========================
-file                     content                                                     variants
-=======================  ==========================================================  ========================
-``LEVEL.gds``            the routed level with its standard cells merged, the top    one
-                         with the partition's GDS in its four instances
-``LEVEL.lef``            outline, pins, supply pins and routing obstructions         one
-``LEVEL_CORNER.lib``     timing model, written with one corner loaded                ``slow``, ``typical``,
-                                                                                     ``fast``
-``LEVEL.v``              final netlist                                               one
-``LEVEL_CORNER.spef``    extracted parasitics of the level                           ``slow``, ``typical``,
-                                                                                     ``fast``
-``LEVEL.sdc``            constraints as the views were written, in the layout's      one
-                         mode and without input drivers
-``LEVEL.def``            final DEF, for the chip's own extraction and checks         one
-=======================  ==========================================================  ========================
+===========================  =================================================  ====================================
+file                         content                                            taken from
+===========================  =================================================  ====================================
+``LEVEL.gds``                the routed level with its standard cells merged,   the signed stage, as sign-off read it
+                             the top with the partition's GDS in its four
+                             instances
+``LEVEL.def``                the routed level, for the chip's own extraction    the signed stage, as sign-off read it
+                             and checks
+``LEVEL.v``                  netlist of the signed stage, without fillers       the signed stage
+``LEVEL.lef``                outline, pins, supply pins and routing             partition: the abstract that the
+                             obstructions                                       top's sign-off read; top: written
+                                                                                from the signed database
+``LEVEL_CORNER.lib``         timing model, written with one corner loaded and   partition: the models that the top's
+                             no input drivers                                   sign-off read; top: written from the
+                                                                                signed database and the sign-off's
+                                                                                parasitics
+``LEVEL_CORNER.spef``        parasitics of the level                            the sign-off run's extraction
+``LEVEL_MODE_CORNER.sdc``    constraints of one sign-off mode at one corner,    written by the timer from the
+                             written out in full                                hand-off's netlist and parasitics
+``sfe_top_bumps.tsv``        bump sites: net and centre                         the top's grid, held to the sign-off
+                                                                                configuration's feed points
+===========================  =================================================  ====================================
 
-The constraints of each sign-off mode (``func``, ``shift``, ``capture``,
-``mbist`` and ``tap``) are in ``constraints/`` in the checkout, chosen by
-the variable ``SFE_MODE``. The BIST and TAP description is the interface
-specification, section Memory BIST and TAP, with the specification, section
-Test.
+CORNER is ``slow``, ``typical`` or ``fast``, the kit's SS, TT and FF
+corners. MODE is a sign-off mode: ``func``, ``shift``, ``capture`` and
+``mbist`` at both levels, and ``tap`` at the top.
 
 Each Liberty view is written in a session with only its own corner loaded,
 because a view written with several corners loaded takes the slow
@@ -45,11 +53,88 @@ clock-to-output delay at every corner, which hides hold misses at the chip.
 The views are written from constraints without input drivers, since a driver
 on the clock port would count into every arc, so the chip adds its own.
 
+The port budgets count from the mean clock arrival at the block's registers,
+and the constraints fix that arrival by naming the register nearest the mean
+as the reference pin of every input and output delay. The nearest register
+differs from corner to corner, so each mode has one file for each corner,
+which names the register that sign-off chose at that corner. The files
+source nothing and read no variable. Read each one with the kit's Liberty,
+the netlist and the parasitics of its own corner, in OpenSTA, the timer that
+sign-off runs. The router's own timer counts the latency of a reference pin
+lower, which moved port slack by up to 14 ps against sign-off's (``tdo`` at
+the slow corner in shift mode, ``runs/handoff_check.rst``).
+
+The kit's clock gate models carry a condition on ``ENA`` and ``SE``, and the
+timer passes no clock edge through a gate whose condition a constant
+decides. Read the flop libraries with that condition removed, as sign-off
+does, or the registers behind gates that a mode holds by case analysis go
+untimed. ``checks/liberty_copies.sh`` writes such copies at run time.
+
 The 14 SRAMs are the placeholder macros of the ASAP7 kit. The kit has no
 layout for them, so the GDS holds no layout inside their outlines, and their
 Liberty views exist at the typical corner alone. Every timing figure through
 them is an estimate. Before tape-out you must replace them with production
 memories of the same footprint and pins and time the block again.
+
+Checking the hand-off
+---------------------
+
+``make handoff`` ends with ``make handoff-check``
+(``checks/handoff_check.sh``), which reads the hand-off as you would, in a
+fresh timer session for each level, mode and corner that gets only the
+kit's Liberty and the hand-off's files. It fails on any of these:
+
+- a file of the table above that is missing or empty
+- a constraints file that sources or reads a file, runs a command, reads the
+  environment or names an absolute path
+- a netlist that does not link, or a cell other than a tap or filler without
+  a timing model
+- a net with a load that the parasitics leave out or annotate in part
+- a message from the timer while it reads the constraints
+- a worst setup or hold slack more than 5 ps from the sign-off's figure of
+  the same level, mode and corner
+
+Drivers with no load have no wire and so no parasitics. They are counted and
+allowed: the unused carry outputs of 2 adders in the partition and of 18 at
+the top. The check ends with PASS or FAIL and leaves its logs and the
+comparison table in ``build/handoff-logs/check``.
+
+The table below is the check's comparison on the final stage of the last
+whole sign-off runs (``runs/signoff_final.rst``), made before the ECO stage
+existed, with ``make handoff SIGNED_STAGE=final`` on copies of the
+databases that those runs read. The partition's figures are those of its
+later sign-off run on the ECO stage, whose DEF is the same file, since the
+partition's ECO changed nothing. Slack is in ps. The func, capture, mbist
+and tap modes share one row at each level because their figures are equal.
+
+=========  ==========================  ========  =========  =========  =========  =========
+level      modes                       corner    setup      setup at   hold       hold at
+                                                            sign-off              sign-off
+=========  ==========================  ========  =========  =========  =========  =========
+sfe_part   func, capture, mbist        slow      42.2       41.4       36.8       36.8
+sfe_part   func, capture, mbist        typical   183.9      183.6      22.7       22.7
+sfe_part   func, capture, mbist        fast      256.1      255.9      11.6       11.6
+sfe_part   shift                       slow      4513.3     4512.5     36.8       36.8
+sfe_part   shift                       typical   4646.0     4645.7     22.7       22.7
+sfe_part   shift                       fast      4722.2     4722.0     11.6       11.6
+sfe_top    func, capture, mbist, tap   slow      42.0       43.3       28.5       28.5
+sfe_top    func, capture, mbist, tap   typical   202.2      201.8      11.0       11.0
+sfe_top    func, capture, mbist, tap   fast      268.4      268.4      -1.9       -1.9
+sfe_top    shift                       slow      3386.4     3386.4     28.5       28.5
+sfe_top    shift                       typical   3583.6     3583.6     11.0       11.0
+sfe_top    shift                       fast      3695.5     3695.5     -1.9       -1.9
+=========  ==========================  ========  =========  =========  =========  =========
+
+Setup agrees within 1.4 ps and hold within 0.1 ps, and the check passed.
+The top's hold of -1.9 ps at the fast corner is the miss that sign-off
+reports on one scan hop, which stands in the pending list. The hand-off of
+the top's ECO stage has not been checked yet, because that stage had not
+been signed off when the check ran.
+
+The check was seen to fail on a copy of this hand-off with one loaded net
+taken out of the partition's slow parasitics and a ``source`` line added to
+one of the top's constraints files. It reported both, and
+``runs/handoff_check.rst`` gives its report.
 
 Pins and routing
 ----------------
@@ -57,16 +142,17 @@ Pins and routing
 The block is 504.36 x 126.09 um. Its four partitions, 192.618 x 57.888 um
 each, stand in a 2 x 2 array around a top region 119.124 um wide, with a
 10.08 um channel between the partition rows. The specification, section
-Floorplan, derives these sizes. On the final layout the pins lie as follows:
+Floorplan, derives these sizes. The pins lie as follows in the abstract of
+the last signed layout:
 
-=======  ======  =====================  ==========================================
-side     pins    span                   ports
-=======  ======  =====================  ==========================================
-north    556     x = 192.6 to 311.7 um  ``clk`` and ``rst_n`` at the middle, page
-                                        stream and fetch requests
-south    91      x = 192.6 to 311.7 um  bitmaps
-west     55      y = 57.9 to 68.0 um    TAP and scan
-=======  ======  =====================  ==========================================
+=======  ======  ========  =========================  ==========================================
+side     pins    layers    span                       ports
+=======  ======  ========  =========================  ==========================================
+north    556     M5, M7    x = 197.952 to 299.832 um  ``clk`` and ``rst_n`` at the middle, page
+                                                      stream and fetch requests
+south    91      M5, M7    x = 273.600 to 302.240 um  bitmaps
+west     55      M4, M6    y = 58.380 to 67.428 um    TAP and scan
+=======  ======  ========  =========================  ==========================================
 
 The north and south pins lie within the span of the central top region, and
 the west pins within the channel, because the block can't route its own
@@ -83,18 +169,22 @@ Power
 -----
 
 The block has one supply, with the nets ``VDD`` and ``VSS``. Its supply pins
-lie on M9 at the bump sites, which lie on a 50 um grid over the block as the
-specification gives in section Power. You must place a bump of the matching
-net over each site.
+lie on M9 under the bump sites, which stand in three rows of ten on a 50 um
+pitch over the die, with ``VDD`` and ``VSS`` alternating along each row and
+each column, 15 sites of each net. ``sfe_top_bumps.tsv`` in the hand-off
+gives the net and centre of each site, and the specification, section Power,
+gives the plan. You must place a bump of the matching net over each site.
 
 The limit on static drop is shared between the two levels inside the block,
 from the bumps to the cells. The drop in the package and the bumps is not in
 that budget, and you must allow for it at the chip. The power figures for
 the chip come from the sign-off power run on the workload, and the macros are
-counted there at the fixed figures of the specification. The bump sites
-and the feed points of sign-off match the 504.36 x 126.09 um die. The top's
-power and static drop have not yet been run on the final layout, so the
-block's total power is not yet known.
+counted there at the fixed figures of the specification. The last whole
+sign-off run of the top (``runs/signoff_final.rst``) gave 141.5 mW for the
+whole block on the workload, 126.7 mW of it in the macros, and a drop of
+2.27% on ``VDD`` and 2.17% on ``VSS`` against the top's share of 2.0%. Both
+drops are open items of the sign-off, so the block's drop budget is not yet
+met.
 
 Clocks and resets
 -----------------
