@@ -116,11 +116,13 @@ python3 signoff/power_sources.py --check "$sources" "$SIGNOFF_CONFIG_TOP" || fai
 } > "$HANDOFF_DIR/sfe_top/sfe_top_bumps.tsv"
 echo "handoff: $(( $(wc -l < "$HANDOFF_DIR/sfe_top/sfe_top_bumps.tsv") - 1 )) bump sites in sfe_top_bumps.tsv"
 
-# Take the partition's abstract and timing models that the top was signed with
+# Take the partition's abstract and timing models that the top was signed
+# with, and hold its GDS to the one that the top's GDS holds
 for file in sfe_part.lef sfe_part_slow.lib sfe_part_typical.lib sfe_part_fast.lib; do
   check_signed "$SIGNOFF_DIR_TOP/report.json" "$LAYOUT_DIR_PART/$file"
   cp "$LAYOUT_DIR_PART/$file" "$HANDOFF_DIR/sfe_part/"
 done
+check_signed "$SIGNOFF_DIR_TOP/report.json" "$LAYOUT_DIR_PART/$STAGE_PART.gds"
 
 # Run one session in the background, a few at once
 run_session() {
