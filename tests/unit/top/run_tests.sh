@@ -176,11 +176,13 @@ runs=(
   "tb_top|default|mixed|pass|+test=mixed +seed=1"
   "tb_top|default|mixed_stalls|pass|+test=mixed +seed=2 +stalls"
   "tb_top|4|mixed_lanes4|pass|+test=mixed +seed=3 +stalls"
+  "tb_top|4|contention_lanes4|pass|+test=contention +sync_last +stalls +seed=7"
   "tb_top|default|batches|pass|+test=batches +seed=4 +stalls"
   "tb_top|default|short_circuit|pass|+test=short_circuit +seed=6 +stalls"
   "tb_top|default|contention|pass|+test=contention +sync_last"
   "tb_top|default|contention_stalls|pass|+test=contention +sync_last +stalls +seed=7"
   "tb_top|default|contention_bursts|pass|+test=contention +sync_last +stall_burst=16 +seed=8"
+  "tb_top|default|contention_port_stall|pass|+test=contention +sync_last +stall_at_last=8 +seed=8"
   "tb_top|default|mixed_bursts|pass|+test=mixed +seed=12 +stall_burst=16"
   "tb_top|default|full_slots|pass|+test=full_slots +seed=5"
   "tb_top|default|bist|pass|+test=bist"
@@ -258,7 +260,9 @@ four_state_runs=(
   "tb_top|default|contention|pass|+test=contention +sync_last"
   "tb_top|default|contention_stalls|pass|+test=contention +sync_last +stalls +seed=7"
   "tb_top|default|contention_bursts|pass|+test=contention +sync_last +stall_burst=16 +seed=8"
+  "tb_top|default|contention_port_stall|pass|+test=contention +sync_last +stall_at_last=8 +seed=8"
   "tb_top|default|mixed_bursts|pass|+test=mixed +seed=12 +stall_burst=16"
+  "tb_top|4|contention_lanes4|pass|+test=contention +sync_last +stalls +seed=7"
   "tb_top|default|bist|pass|+test=bist"
 )
 if [ -z "${FOUR_STATE_SIM:-}" ]; then

@@ -477,6 +477,7 @@ module tb_top;
   int     bitmap_stall_percent = 0;
   int     fetch_burst = 0;
   int     fetch_burst_left = 0;
+  int     stall_at_last = 0;
   bit     bitmap_hold = 0;
   bit     beat_valid = 0;
   beat_t  beat_now;
@@ -555,10 +556,15 @@ module tb_top;
   end
 
   // A +stall_burst run also holds fetch_ready low for that many cycles at
-  // a time, which fills the fetch queue.
+  // a time, which fills the fetch queue. A +stall_at_last run holds it low
+  // from the cycle in which all partitions present last words, so that the
+  // four next-column requests meet a stalled port.
   always @(negedge clk) begin
     if (fetch_burst_left == 0 && fetch_burst > 0 && $urandom_range(0, 99) < 5) begin
       fetch_burst_left = fetch_burst;
+    end
+    if (fetch_burst_left == 0 && stall_at_last > 0 && ((dut.sel_valid & dut.sel_last) == '1)) begin
+      fetch_burst_left = stall_at_last;
     end
     if (fetch_burst_left > 0) begin
       fetch_burst_left--;
@@ -886,6 +892,7 @@ module tb_top;
     if ($value$plusargs("loop_limit=%d", loop_limit)) begin end
     stalls = $test$plusargs("stalls");
     if ($value$plusargs("stall_burst=%d", fetch_burst)) begin end
+    if ($value$plusargs("stall_at_last=%d", stall_at_last)) begin end
     short_run = $test$plusargs("short");
     corrupt_reference = $test$plusargs("corrupt_reference");
     void'($urandom(seed));
