@@ -437,9 +437,11 @@ Found in layout and sign-off
        3.1% of static drop against the top's 2.0% at the workload.
      - serious
      - The straps are 2 um wide, the layers' widest, in pairs every 6 um,
-       which read 2.27%. Denser M7 over the partitions is the next change;
-       the miss stands in the pending list.
-     - signoff ir of the top: still failing (2.27% and 2.17%)
+       which read 2.27%. The rest of the drop lay along the partitions'
+       M6 pins to the nearest M7 strap, so M7 now stands every 5.4 um over
+       the whole die, and each bump feeds points along its whole pad.
+     - signoff ir of the rebuilt top: 1.81% on VDD and 1.66% on VSS, at
+       an alignment memory (``runs/grid_and_eco.rst``)
 
 Found when the covers were read against the runs
 ------------------------------------------------
@@ -461,12 +463,17 @@ Found when the covers were read against the runs
        behind RTL, and in the top's run the eight page buffers do, so no
        run holds all 14 macros behind their final gates at once.
      - serious
-     - The covers say what was run. A flat simulation of both final
-       netlists together (``make check-bist``) is being written, to run
-       ``+test=bist`` and ``+test=bist_fault`` with every macro behind its
-       routed gates.
+     - The covers say what was run. ``make check-bist`` simulates the
+       top's routed netlist with the partition's in all four copies and
+       the memory models, with no RTL below ``sfe_top``: ``+test=bist``
+       through the TAP, a stuck bit in each of the 14 macros at its own
+       word, and one in a single page buffer. Each model counts every
+       word's March C- operations.
      - sign-off ``gatesim`` of each level, one level at gates: passes.
-       ``make check-bist``: not yet written, not run
+       ``make check-bist`` on the ECO netlists of both levels: map 0x0000
+       clean, 0x3FFF with a fault in each macro, 0x0020 with one in
+       ``u_part2``'s second page buffer, every word of all 14 macros
+       through the full sequence (``runs/bist_final_netlist.rst``)
    * - C2
      - The covers of R5 (the top's BIST on its final netlist) and R11 (the
        top's drop) read not run, although the top's last whole sign-off run
@@ -486,9 +493,19 @@ Found when the covers were read against the runs
        memory stuck at 1 and the reset of partition 1's fail return
        pipeline inverted.
      - minor
-     - Planned: the fault run plants faults in several macros at once,
-       page buffers among them.
-     - open
+     - The fault run plants a stuck bit in both page buffers of
+       ``u_part0`` to ``u_part2``, both summary memories and all four
+       alignment memories, each group at its own word
+       (``+fault_words``), and the map must read 0x3F3F. Top mutant 7
+       survives: it holds the zone memory's chip enable at 1 outside test
+       mode, which only adds an idle read while the BIST is not running,
+       so no fault run reaches it. The page buffers' faults pass only
+       because the bench's later traffic happens to leave every bitmap
+       unchanged.
+     - sign-off ``mutants`` on ``bench,mutants`` runs of both levels:
+       top mutants 11 and 107 and partition mutant 9 now killed, top 7,
+       90, 92 and 99 and partition 6, 12, 18 and 90 survive, within the
+       bars
    * - C4
      - The unit testbenches under ``tests/unit`` are the only measure of
        the loop bound in windows with ``fetch_ready`` stalls (R10) and of
@@ -501,6 +518,12 @@ Found when the covers were read against the runs
        about a third full, so roughly the west fifth of every copy stays
        empty and the lanes' current concentrates near the page buffers.
      - minor
-     - Planned: the partition is placed at a density near the fill of its
-       rows, so that the lanes spread over the whole partition.
-     - open
+     - A placement at 0.38, near the rows' fill, spread cells into the
+       west fifth (30.5% filled against 1.8%) but left the drop at the
+       page buffers' own pins (0.161% against 0.162%), since they draw
+       13.8 of the partition's 21.8 mW. It gained 11.6 ps of setup that
+       was not needed, lost 3.4 ps of hold at the input ports, and took 19%
+       more wire. The partition stays at 0.60, and ``flow/README.rst``
+       (Placement density) says why.
+     - ``runs/partition_density.rst``: both placements routed, with
+       ``--only power,ir`` and ``--only slack,electrical`` on each
