@@ -122,9 +122,9 @@ Plan review
      - minor
      - The top takes one word a cycle, last words first, and tree reads go
        before bitmap reads. The wait counts in the 7 cycles.
-     - the top unit testbench's contention runs, which CI does not run
-       (row C4), loop assertion, ``tests/bench/run_lanes4.sh``,
-       ``+test=random``
+     - the top unit testbench's contention runs at 8 and 4 lanes and its
+       word order check, in both simulators in ``make ci``; loop assertion,
+       ``tests/bench/run_lanes4.sh``, ``+test=random``
    * - R10
      - A request queued behind another keeps ``fetch_valid`` high, so the
        loop's end can't be taken from its rise, and ``fetch_ready`` low for 8
@@ -133,10 +133,10 @@ Plan review
      - The loop ends at the first cycle in which the request is presented,
        and cycles in which ``fetch_ready`` is low for an older request don't
        count.
-     - the top unit testbench's contention run with stalls, which counts
-       stalled cycles out and reads 7 cycles when run by hand. CI does not
-       run it (row C4), and the loop assertion doesn't judge the stalled
-       windows of ``+test=stalls``
+     - the top unit testbench's contention runs with stalls of 1, 8 and 16
+       cycles, which count stalled cycles out and read 7 cycles, and its
+       fetch queue order check, in both simulators in ``make ci``. The loop
+       assertion doesn't judge the stalled windows of ``+test=stalls``
    * - R11
      - At an estimated 1.3 W/mm², one source point for each bump reads about
        2.2% of drop in the top, which is over its share.

@@ -64,7 +64,7 @@ for script in "${scripts[@]}"; do
     echo "unit: $name PASS"
   else
     echo "unit: $name FAIL (exit $status, see $log)"
-    tail -n 3 "$log" | sed "s/^/unit: $name: /"
+    tail -n 2 "$log" | sed "s/^/unit: $name: /"
     failed="$failed $name"
   fi
 done
