@@ -99,13 +99,10 @@ allowed: the unused carry outputs of 2 adders in the partition and of 18 at
 the top. The check ends with PASS or FAIL and leaves its logs and the
 comparison table in ``build/handoff-logs/check``.
 
-The table below is the check's comparison on the final stage of the last
-whole sign-off runs (``runs/signoff_final.rst``), made before the ECO stage
-existed, with ``make handoff SIGNED_STAGE=final`` on copies of the
-databases that those runs read. The partition's figures are those of its
-later sign-off run on the ECO stage, whose DEF is the same file, since the
-partition's ECO changed nothing. Slack is in ps. The func, capture, mbist
-and tap modes share one row at each level because their figures are equal.
+The table below is the check's comparison on the ECO stage of both levels,
+against the sign-off runs of that stage (``runs/grid_and_eco.rst``). Slack
+is in ps. The func, capture, mbist and tap modes share one row at each level
+because their figures are equal.
 
 =========  ==========================  ========  =========  =========  =========  =========
 level      modes                       corner    setup      setup at   hold       hold at
@@ -117,23 +114,21 @@ sfe_part   func, capture, mbist        fast      256.1      255.9      11.6     
 sfe_part   shift                       slow      4513.3     4512.5     36.8       36.8
 sfe_part   shift                       typical   4646.0     4645.7     22.7       22.7
 sfe_part   shift                       fast      4722.2     4722.0     11.6       11.6
-sfe_top    func, capture, mbist, tap   slow      42.0       43.3       28.5       28.5
-sfe_top    func, capture, mbist, tap   typical   202.2      201.8      11.0       11.0
-sfe_top    func, capture, mbist, tap   fast      268.4      268.4      -1.9       -1.9
-sfe_top    shift                       slow      3386.4     3386.4     28.5       28.5
-sfe_top    shift                       typical   3583.6     3583.6     11.0       11.0
-sfe_top    shift                       fast      3695.5     3695.5     -1.9       -1.9
+sfe_top    func, capture, mbist, tap   slow      71.2       71.2       35.4       35.4
+sfe_top    func, capture, mbist, tap   typical   180.9      180.9      16.8       16.8
+sfe_top    func, capture, mbist, tap   fast      246.0      246.0      3.1        3.1
+sfe_top    shift                       slow      3480.8     3480.8     35.4       35.4
+sfe_top    shift                       typical   3646.2     3646.2     16.8       16.8
+sfe_top    shift                       fast      3738.9     3738.9     3.1        3.1
 =========  ==========================  ========  =========  =========  =========  =========
 
-Setup agrees within 1.4 ps and hold within 0.1 ps, and the check passed.
-The top's hold of -1.9 ps at the fast corner is the miss that sign-off
-reports on one scan hop, which stands in the pending list. The hand-off of
-the top's ECO stage has not been checked yet, because that stage had not
-been signed off when the check ran.
+Setup agrees within 0.9 ps and hold within 0.1 ps, and the check passed. An
+earlier run on the final stage, before the ECO stage existed, agreed within
+1.4 ps (``runs/handoff_check.rst``).
 
-The check was seen to fail on a copy of this hand-off with one loaded net
-taken out of the partition's slow parasitics and a ``source`` line added to
-one of the top's constraints files. It reported both, and
+The check was seen to fail on a copy of the final stage's hand-off with one
+loaded net taken out of the partition's slow parasitics and a ``source``
+line added to one of the top's constraints files. It reported both, and
 ``runs/handoff_check.rst`` gives its report.
 
 Pins and routing
@@ -142,8 +137,8 @@ Pins and routing
 The block is 504.36 x 126.09 um. Its four partitions, 192.618 x 57.888 um
 each, stand in a 2 x 2 array around a top region 119.124 um wide, with a
 10.08 um channel between the partition rows. The specification, section
-Floorplan, derives these sizes. The pins lie as follows in the abstract of
-the last signed layout:
+Floorplan, derives these sizes. The pins lie as follows in the hand-off's
+abstract of the ECO stage:
 
 =======  ======  ========  =========================  ==========================================
 side     pins    layers    span                       ports
@@ -179,12 +174,10 @@ The limit on static drop is shared between the two levels inside the block,
 from the bumps to the cells. The drop in the package and the bumps is not in
 that budget, and you must allow for it at the chip. The power figures for
 the chip come from the sign-off power run on the workload, and the macros are
-counted there at the fixed figures of the specification. The last whole
-sign-off run of the top (``runs/signoff_final.rst``) gave 141.5 mW for the
-whole block on the workload, 126.7 mW of it in the macros, and a drop of
-2.27% on ``VDD`` and 2.17% on ``VSS`` against the top's share of 2.0%. Both
-drops are open items of the sign-off, so the block's drop budget is not yet
-met.
+counted there at the fixed figures of the specification. The sign-off run of
+the ECO stage (``runs/grid_and_eco.rst``) gave 144.1 mW for the whole block
+over the workload's steady window, 128.2 mW of it in the macros, and a drop
+of 1.81% on ``VDD`` and 1.66% on ``VSS``, within the top's share of 2.0%.
 
 Clocks and resets
 -----------------

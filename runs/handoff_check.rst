@@ -87,10 +87,29 @@ partition's folder. The sessions are now judged before the report is read,
 and the check also fails where the report judged a DEF other than the
 hand-off's.
 
+ECO stage
+---------
+
+Once both levels' ECO stages were signed off (``grid_and_eco.rst``), ``make
+handoff`` collected and checked the hand-off of that stage from the real
+build folders, and passed::
+
+   handoff check: sfe_part has 22 of 22 files
+   handoff check: sfe_top has 26 of 26 files
+   handoff check: 0 items failed, logs in build/handoff-logs/check
+   PASS
+
+The partition's ECO changed nothing, so its figures are those above. The
+top agreed to 0.0 ps in setup and hold in every mode and corner (func slow:
+setup 71.2, hold 35.4; func fast: setup 246.0, hold 3.1). The table is in
+the integration notes, section Checking the hand-off.
+
 Not checked
 -----------
 
-The hand-off of the ECO stage has not been collected or checked, because
-the ECO stage had not been signed off when these runs were made. The check
-reads the LEF views only for their presence, and times no path through the
-top's own timing model, which no sign-off judges either.
+The check reads the LEF views only for their presence, and times no path
+through the top's own timing model, which no sign-off judges either. The
+netlist is not held to a digest of sign-off's, which records none, but a
+loaded net of the netlist that the parasitics lack fails the annotation
+item. A net of the parasitics that the netlist lacks only draws a warning
+from the timer as it reads them.
