@@ -93,3 +93,32 @@ On the rebuilt top with the new grid, the routed database read +3.71 ps of
 hold at FF and +67.6 ps of setup at SS, and the stage said that it had
 nothing to fix. The partition's stage had nothing to fix either (setup
 +33.2 ps, hold +9.1 ps on its own extraction in every mode).
+
+Whole runs on the rebuilt layouts
+---------------------------------
+
+Both levels were rebuilt through ``make`` with the ECO stage and run whole,
+the partition first, with the layouts of commit 88ccaa9 and a working tree
+that held a first fault list of ``+test=bist_fault``:
+
+==========================  ==========================  ==========================
+figure                      sfe_part                    sfe_top
+==========================  ==========================  ==========================
+setup, SS, every mode       +41.4 ps                    +71.2 ps
+hold, FF, every mode        +11.6 ps                    +3.1 ps
+drop, VDD / VSS             0.16%                       1.81% / 1.66%, at the
+                                                        alignment memories
+power, steady window        21.63 mW                    144.1 mW
+drc, lvs, routing           pass                        pass
+==========================  ==========================  ==========================
+
+The partition's layout came out equal to that of d7e9981. Its run failed
+``bench``, ``coverage``, ``mutants`` and ``gatesim`` on that first fault
+list, whose fault in an alignment memory sat on a word that the bench's
+later traffic reads. The list was corrected before it was committed
+(``runs/bist_final_netlist.rst``). The top's run failed only on the pending
+rows that it no longer needed, on ``levels`` through the partition's
+report, and on ``record``, whose table did not yet hold the window's
+figures. ``make check-flat`` on the same layouts read hold at +3.1 ps and
+setup at +39.6 ps across both levels. The release figures come from the
+clean run in ``signoff_release.rst``.
