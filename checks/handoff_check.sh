@@ -156,10 +156,12 @@ EOF
         miss "session $design $mode $corner ended with status $status (log $log)"
         continue
       fi
-      warnings=$(sed -n '/^check: reading constraints/,/^check: constraints read/p' "$log" | grep -E 'WARNING|ERROR|Error|Warning' | head -n 3)
-      if [ -n "$warnings" ]; then
-        miss "constraints $design $mode $corner: read with messages: $warnings"
-      fi
+      for step in parasitics constraints; do
+        warnings=$(sed -n "/^check: reading $step/,/^check: $step read/p" "$log" | grep -E 'WARNING|ERROR|Error|Warning' | head -n 3)
+        if [ -n "$warnings" ]; then
+          miss "$step $design $mode $corner: read with messages: $warnings"
+        fi
+      done
       if [ ! -f "$report" ]; then
         continue
       fi

@@ -65,10 +65,12 @@ item "link $label" "$cells cells, [dict size $missing] masters without a timing 
 # Read the parasitics and find every loaded net that they leave out
 # A driver whose net has no load, such as an unused adder carry, has no
 # wire, and so no parasitics, and is only counted.
+puts "check: reading parasitics"
 if {[catch {read_spef [file join $views ${level}_$corner.spef]} message]} {
   item "parasitics $label" "the parasitics could not be read: $message" 0
   exit 1
 }
+puts "check: parasitics read"
 with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 set loaded {}
 set unloaded 0
