@@ -90,7 +90,7 @@ kit's Liberty and the hand-off's files. It fails on any of these:
 - a netlist that does not link, or a cell other than a tap or filler without
   a timing model
 - a net with a load that the parasitics leave out or annotate in part
-- a message from the timer while it reads the constraints
+- a message from the timer while it reads the parasitics or the constraints
 - a worst setup or hold slack more than 5 ps from the sign-off's figure of
   the same level, mode and corner
 

@@ -111,5 +111,7 @@ The check reads the LEF views only for their presence, and times no path
 through the top's own timing model, which no sign-off judges either. The
 netlist is not held to a digest of sign-off's, which records none, but a
 loaded net of the netlist that the parasitics lack fails the annotation
-item. A net of the parasitics that the netlist lacks only draws a warning
-from the timer as it reads them.
+item, and a net of the parasitics that the netlist lacks fails on the
+timer's warning as it reads them. That second case was tried in one session
+alone, with one net renamed in the partition's slow parasitics, and failed
+on ``Warning 1650 ... net bist_addr[0]_renamed not found``.
