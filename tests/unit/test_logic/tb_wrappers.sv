@@ -99,9 +99,14 @@ module tb_wrappers;
     check(reset_out == 1'b0, "reset released after one edge");
     @(negedge clk);
     check(reset_out == 1'b1, "reset not released after two edges");
+    // The pin's fall is sampled through the same two stages as its rise.
     #0.2 reset_in = 1'b0;
     #0.01;
-    check(reset_out == 1'b0, "reset not asserted without a clock edge");
+    check(reset_out == 1'b1, "reset asserted before a clock edge");
+    @(negedge clk);
+    check(reset_out == 1'b1, "reset asserted after one edge");
+    @(negedge clk);
+    check(reset_out == 1'b0, "reset not asserted after two edges");
     scan_mode = 1'b1;
     #0.1 reset_in = 1'b1;
     #0.01;
