@@ -511,8 +511,17 @@ Found when the covers were read against the runs
        the loop bound in windows with ``fetch_ready`` stalls (R10) and of
        the four-word contention (R9), yet CI doesn't run them.
      - serious
-     - Planned: CI runs the unit testbenches.
-     - open
+     - ``make ci`` runs every unit testbench through ``tests/unit/run.sh``
+       in Verilator and in the four-state simulator, through the hook in
+       ``tools/``, and fails on any miss or missing file. Two contention
+       runs were added: 16-cycle ``fetch_ready`` stalls, and
+       ``fetch_ready`` low for 8 cycles from the moment all four last words
+       arrive. The reset synchronizer's check still expected the clear
+       straight from the pin and now follows the specification. A fetch
+       queue cut to three requests survives every run, since no run holds
+       an older fetch at the port while four partitions end together.
+     - CI step ``tests/unit/run.sh``: 98 results pass, every contention run
+       reads a longest loop of 7 cycles (``tests/unit/README.rst``)
    * - C5
      - The partition is placed at a density of 0.60 while its rows are
        about a third full, so roughly the west fifth of every copy stays
