@@ -234,9 +234,12 @@ every cell, because the ASAP7 scan flop has an inverted output only, and each
 chain contains a lockup latch where it enters a partition. The chain order is
 the one in the final netlist. The hand-off holds no test patterns, and you
 generate them from that netlist. Hold ``scan_mode`` at 0 in functional use,
-since it bypasses the reset synchronizer and the clock gate enables. The
+since it takes the core reset straight from ``rst_n`` past the reset
+synchronizer. The clock gates open on ``scan_en``, at both levels. The
 partitions have no ``scan_mode`` port, since their reset comes registered
-from the top and their clock gates take ``scan_en``.
+from the top. ``doc/test_guide.rst`` gives the chains, the TAP and the BIST
+sequence in full. Note that ``tdo`` is driven low outside the shift states
+and has no output enable, so a chip that shares the line must gate it.
 
 The TAP follows IEEE 1149.1 and is a TAP of its own, so you link ``tdi``
 and ``tdo`` into the chip's scan path or behind a TAP controller of the chip.

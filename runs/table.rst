@@ -29,6 +29,11 @@ partition resized       sfe_part  route  +41.4     0          +11.6     0       
 partition resized       sfe_top   route  +65.4     0          +8.1      0         0      54,175     ``partition_resize.rst``
 whole sign-off          sfe_part  final  +41.4     0          +11.6     --        0      5,700      ``signoff_final.rst``
 grid widened            sfe_top   final  +43.3     0          -1.9      --        0      --         ``signoff_final.rst``
+ECO trial on that top   sfe_top   eco    +30.0     0          +11.8     --        0      --         ``grid_and_eco.rst``
+density 0.38            sfe_part  final  +53.0     0          +8.2      --        0      5,733      ``partition_density.rst``
+M7 at 5.4 um, ECO       sfe_top   route  +67.6     0          +3.7      --        0      54,216     ``grid_and_eco.rst``
+clean make signoff      sfe_part  eco    +41.4     0          +11.6     --        0      5,745      ``signoff_release.rst``
+clean make signoff      sfe_top   eco    +71.2     0          +3.1      --        0      --         ``signoff_release.rst``
 ======================  ========  =====  ========  =========  ========  ========  =====  =========  ========================
 
 The top's first route stopped in detailed routing on partition pins without
@@ -36,6 +41,10 @@ an access point, so it gave no figures. From ``route`` on, setup is read at
 SS and hold at FF, each corner alone, on extracted wires. The rows
 memory clock twins (partition) and partition resized (both levels) are
 sign-off's own figures over every mode, the others the layout's mode on the
-router's extraction, and the two ``final`` rows are sign-off's whole runs
-(area there is the partition's cells and macros; the top's run gives no
-design area). Overflow counts gcell edges over the layers' full capacity.
+router's extraction, and the ``final`` rows of the whole sign-off and the
+grid widening and the two ``eco`` rows of the clean run are sign-off's whole
+runs (area there is the partition's cells and macros; the top's run gives
+no design area). The ECO trial is the ECO stage's own timing in every mode
+on sign-off's parasitics, and the row density 0.38 is sign-off's ``--only
+slack,electrical`` on that trial layout. The row M7 at 5.4 um gives the
+ECO stage's figures before it found nothing to fix. Overflow counts gcell edges over the layers' full capacity.
