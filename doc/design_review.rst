@@ -73,9 +73,10 @@ Plan review
      - serious
      - ``scan_en`` is free and timed in shift mode and in the layout flow,
        ``trst_n`` is free in tap mode, and ``rst_n`` is held in no mode.
-     - sign-off ``slack`` in shift mode at SS, TT and FF, in the last
-       whole runs of both levels: the partition passes, and the top misses
-       hold by 1.9 ps at one scan hop at FF, in every mode (pending)
+     - sign-off ``slack`` in shift mode at SS, TT and FF, in the clean
+       ``make signoff`` (``runs/signoff_release.rst``): both levels pass,
+       the top with +3.1 ps of hold at FF, after the ECO stage mended the
+       1.9 ps miss of the earlier layout (``runs/grid_and_eco.rst``)
    * - R5
      - The 256x128 model of the kit stores the OR of the new and the old
        word. March C- then fails its first read of 0, and a summary minimum
@@ -143,8 +144,9 @@ Plan review
      - minor
      - Each bump is given as several source points on the M9 straps under
        its pad, and the split is 2.0% in the top and 0.4% in the partition.
-     - sign-off ``ir`` in the last whole runs: the partition reads 0.16%;
-       the top reads 2.27% on VDD and 2.17% on VSS, over its 2.0% (row L6)
+     - sign-off ``ir`` in the clean ``make signoff``, over the steady
+       window: the partition reads 0.16%, the top 1.81% on VDD and 1.66%
+       on VSS (row L6)
    * - R12
      - The six SRAMs of the top have 844 inputs. With about five hold
        buffers on each, as macro pins have needed elsewhere, the buffers

@@ -699,7 +699,8 @@ and the flow up to global placement of the partition, followed by an
 equivalence proof of the last netlist. ``make signoff`` rebuilds all levels
 from a clean checkout and runs the command and the scripts above. Until one
 such run passes at all levels, each miss stands in ``signoff/pending`` with
-its figure.
+its figure. The clean run of ``runs/signoff_release.rst`` passed at both
+levels, and the list is empty.
 
 RTL freeze
 ----------
