@@ -360,6 +360,18 @@ off the leaf's net. Scan shift runs at 100 MHz on the same tree, with
 the clock gates forced open by ``scan_en``. ``tck`` has a small separate tree
 from its pin on the west edge to the TAP.
 
+The transition at every pin of both clock trees, from the clock port to the
+registers', gates' and macros' clock pins, must stay within 80 ps at every
+corner and in every mode. A slow clock edge moves the clock-to-output and
+setup times of every register it reaches and widens the spread of the tree's
+delays between corners, which the hold margins must then absorb. At 80 ps,
+8% of the ``clk`` period, the registers stay at the sharp end of the cells'
+timing tables. The constraints of both levels set it with
+``set_max_transition -clock_path`` in every sign-off mode, and the layout's
+own mode leaves it out (release 1.0's layouts are rebuilt from the same
+constraints and must not change). Sign-off and the project's clock pin slew
+check both judge it.
+
 Signals between the two clocks cross as follows:
 
 ===================================  ===================================================
