@@ -121,6 +121,40 @@ PNR_DIR_top := build/sfe_top
 STAGES_part := floorplan pdn place clock route finish eco
 STAGES_top := floorplan pdn place clock route finish eco
 
+# Base release
+# The release's tree is taken from its commit and built by its own Makefile
+# in a folder of its own, up to its top's ECO stage. The router repeats a
+# layout exactly only at the same thread count, so the base is built on the
+# 8 threads of the release run, and none of this make's settings reach it.
+BASE_RELEASE := 967319c
+BASE_THREADS := 8
+BASE_DIR := build/base
+BASE_TREE := $(BASE_DIR)/tree
+BASE_TOP := $(BASE_TREE)/build/sfe_top
+BASE_NETLIST := $(BASE_TREE)/build/syn/top/net/synth.v
+
+$(BASE_DIR)/release.sha: FORCE
+	@mkdir -p $(BASE_DIR)
+	@echo '$(BASE_RELEASE) $(BASE_THREADS)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+
+$(BASE_TOP)/eco.odb: $(BASE_DIR)/release.sha
+	@echo "base: release $(BASE_RELEASE) in $(BASE_TREE)"
+	rm -rf $(BASE_TREE)
+	mkdir -p $(BASE_TREE)
+	git archive --format=tar $(BASE_RELEASE) | tar -x -C $(BASE_TREE)
+	start=$$(date +%s); \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u THREADS $(MAKE) -C $(BASE_TREE) THREADS=$(BASE_THREADS) layout-top \
+	  > $(BASE_DIR)/build.log 2>&1 || { tail -30 $(BASE_DIR)/build.log; exit 1; }; \
+	echo "base: release $(BASE_RELEASE) built in $$(( $$(date +%s) - start )) s"
+	test -s $@
+
+$(BASE_NETLIST) $(BASE_TOP)/eco.def $(BASE_TOP)/eco.v: $(BASE_TOP)/eco.odb
+	test -s $@
+
+.PHONY: base
+base: $(BASE_TOP)/eco.odb
+
 layout_inputs = $(filter-out flow/common/handoff%,$(wildcard flow/common/*.tcl flow/scan/*.tcl flow/$(TOP_$(1))/setup.tcl)) $(SDC_$(1))
 
 # The top reads the partition's abstract and its timing model at each
