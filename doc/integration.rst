@@ -238,11 +238,27 @@ since it takes the core reset straight from ``rst_n`` past the reset
 synchronizer. The clock gates open on ``scan_en``, at both levels. The
 partitions have no ``scan_mode`` port, since their reset comes registered
 from the top. ``doc/test_guide.rst`` gives the chains, the TAP and the BIST
-sequence in full. Note that ``tdo`` is driven low outside the shift states
-and has no output enable, so a chip that shares the line must gate it.
+sequence in full.
 
-The TAP follows IEEE 1149.1 and is a TAP of its own, so you link ``tdi``
-and ``tdo`` into the chip's scan path or behind a TAP controller of the chip.
+The TAP follows IEEE 1149.1 and is a TAP of its own. ``tdo`` is driven low
+outside Shift-IR and Shift-DR, and from release 1.1 ``tdo_en`` is high
+exactly while it carries data, changing with it on the falling edge of
+``tck``. An accelerator that places sixteen engines joins their TAPs in one
+of two ways:
+
+- In a daisy chain, the chip's ``tdi`` enters engine 0, each engine's
+  ``tdo`` drives the next engine's ``tdi``, and the last ``tdo`` reaches the
+  chip's pin through a tristate driver enabled by that engine's ``tdo_en``.
+  All engines share ``tck``, ``tms`` and ``trst_n``, so they move through
+  the same states, and a scan passes 16 instruction registers of 4 bits.
+- Behind a chip TAP controller that selects one engine at a time, each
+  engine gets its own ``tms`` (held high, or at 0 in Run-Test/Idle, while
+  not selected), and the chip's ``tdo`` takes the selected engine's
+  ``tdo`` while its ``tdo_en`` is high. An engine whose ``tdo_en`` is 1 while
+  it is not selected shows a wiring fault.
+
+In both ways the chip's own ``tdo`` pin is enabled only by ``tdo_en``, so it
+is high impedance outside the shift states as IEEE 1149.1 requires.
 The manufacturer field of the IDCODE is 0. It is set by the package
 parameter ``IDCODE`` in the RTL, so giving it a value is an RTL change, after
 which the block must be built and signed off again.

@@ -44,6 +44,7 @@ port                dir    bits   use
 ``tms``             in     1      TAP mode select
 ``tdi``             in     1      TAP data in
 ``tdo``             out    1      TAP data out, changes on the falling edge of ``tck``
+``tdo_en``          out    1      ``tdo`` carries data, high in Shift-IR and Shift-DR
 ``page_tdata``      in     512    page or configuration beat
 ``page_tvalid``     in     1
 ``page_tlast``      in     1      last beat of a page; set on every configuration beat
@@ -386,6 +387,13 @@ Memory BIST and TAP
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
 captures ``0101``. Unlisted instructions select BYPASS.
+
+``tdo`` and ``tdo_en`` change on the falling edge of ``tck``. ``tdo_en`` is 1
+exactly from the falling edge in Shift-IR or Shift-DR to the falling edge in
+the state after it, and ``tdo`` carries the register's bit while it is 1.
+Both are 0 in every other state, in Test-Logic-Reset and while ``trst_n`` is
+low. The chip uses ``tdo_en`` as the output enable of its ``tdo`` driver, or
+to select which engine's ``tdo`` reaches its own pin.
 
 =============  ======  =====  ==================================================
 instruction    code    bits   data register

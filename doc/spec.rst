@@ -461,7 +461,7 @@ clock and reset    north   2      ``rst_n`` bounded to one ``clk`` cycle
 page stream        north   518    450 ps
 fetch requests     north   36     400 ps
 bitmaps            south   91     500 ps
-TAP                west    5      40% of the ``tck`` period (16 ns), and
+TAP                west    6      40% of the ``tck`` period (16 ns), and
                                   ``trst_n`` bounded to the same
 scan               west    50     40% of the ``clk`` period, 4 ns in shift
 =================  ======  =====  ==========================================
@@ -541,7 +541,7 @@ combine logic, and with their halos the two pairs take 2 x 34.72 + 4 =
 78 um would leave no room for the second pair. At 119.124 um the top region
 holds 5,353 um² of placed cells and taps in 9,197 um² of free rows (58%).
 
-The channel carries the 55 TAP and scan signals from the west edge to the
+The channel carries the 56 TAP and scan signals from the west edge to the
 top region, which take 5.3 um of M4 at every second track, and the rest
 holds the rows for their repeaters.
 
@@ -674,6 +674,10 @@ TAP
 The TAP follows IEEE 1149.1 and sits in the top region on ``tck``. Only the
 TAP uses an asynchronous reset (``trst_n``). Its data registers that read
 core state capture behind the synchronizers given under Clocks and modes.
+``tdo`` and its output enable ``tdo_en`` are registers on the falling edge
+of ``tck``. ``tdo_en`` is loaded with 1 in Shift-IR and Shift-DR and with 0
+in every other state, and ``trst_n`` clears it, so it is 0 in
+Test-Logic-Reset and during the TAP's reset.
 
 Sign-off
 --------
@@ -735,3 +739,15 @@ latency that this adds (``runs/signoff_final.rst``).
 The outline is fixed at the freeze, and it is what the locked limits can
 take: a die of 504.36 x 126.09 um and a partition of 192.618 x 57.888 um,
 derived under Sizes above.
+
+Changes by release
+------------------
+
+=======  ====================================================================
+release  change
+=======  ====================================================================
+1.0      first release
+1.1      output ``tdo_en``, high while the TAP is in Shift-IR or Shift-DR,
+         added as a functional ECO of the routed top, with the partition
+         unchanged; clock transition limit of 80 ps in every sign-off mode
+=======  ====================================================================

@@ -36,9 +36,13 @@ three rising TCK edges after they change in the core. Pass and the map are
 taken only while that copy of done is 1, so they read 0 until done reads 1.
 
 ``tdo`` changes on the falling edge of ``tck``, so you sample it on the
-rising edge. It has no output enable and is driven low outside Shift-IR and
-Shift-DR. The constraints let ``tms`` and ``tdi`` arrive up to 16 ns after a
-rising ``tck`` edge and require ``tdo`` 16 ns before the next one, 40% of
+rising edge. It is driven low outside Shift-IR and Shift-DR. ``tdo_en``
+(release 1.1) changes on the same falling edges and is high exactly while
+``tdo`` carries a register bit: from the falling edge in Shift-IR or
+Shift-DR to the falling edge in Exit1-IR or Exit1-DR, and again after each
+return from Pause through Exit2. It is low under ``trst_n`` and in
+Test-Logic-Reset. The constraints let ``tms`` and ``tdi`` arrive up to 16 ns after a
+rising ``tck`` edge and require ``tdo`` and ``tdo_en`` 16 ns before the next one, 40% of
 the TCK period each.
 
 In a scan from Run-Test/Idle back to Run-Test/Idle, you drive TMS as
