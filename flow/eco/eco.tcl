@@ -90,8 +90,9 @@ proc eco_figures {label setup_margin hold_margin} {
       set worst_hold $hold
     }
   }
-  set limits [report_check_types -violators -max_slew -max_capacitance]
-  set violations [regexp -all -line {VIOLATED} $limits]
+  # The report only prints, so the count comes from the timer itself.
+  report_check_types -violators -max_slew -max_capacitance
+  set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   puts [format "  worst setup %.1f ps, worst hold %.1f ps, %d slew and load violations" $worst_setup $worst_hold $violations]
   set ::eco_worst [list $worst_setup $worst_hold $violations]
   expr {$worst_setup < $setup_margin || $worst_hold < $hold_margin || $violations > 0}
@@ -147,8 +148,16 @@ proc eco_repair {setup_margin hold_margin limit_margin} {
   set before [eco_net_pins]
   global_route -start_incremental
   repair_design -slew_margin $limit_margin -cap_margin $limit_margin
-  repair_timing -setup -setup_margin $setup_margin
-  repair_hold $hold_margin
+  # Setup and hold are repaired only where a scene misses its margin,
+  # because a hold repair also pads ends that meet hold narrowly: for two
+  # slew misses it put 1,056 buffers into the top.
+  lassign $::eco_worst worst_setup worst_hold
+  if {$worst_setup < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  if {$worst_hold < $hold_margin} {
+    repair_hold $hold_margin
+  }
   eco_place $unchanged
   set after [eco_net_pins]
   set rerouted 0
@@ -175,12 +184,13 @@ proc eco_repair {setup_margin hold_margin limit_margin} {
 
 # The whole ECO stage of a level
 # Nothing is changed where every scene meets its margins and no limit is
-# broken; the database is then saved as it came.
-proc eco_stage {macro_libs modes signoff_dir setup_margin hold_margin limit_margin} {
-  eco_open final $macro_libs $modes
-  eco_parasitics final $signoff_dir
+# broken; the database is then saved as it came. A level whose routed
+# database comes from another stage than finish names it.
+proc eco_stage {macro_libs modes signoff_dir setup_margin hold_margin limit_margin {source final}} {
+  eco_open $source $macro_libs $modes
+  eco_parasitics $source $signoff_dir
   set report [file join $::results_dir eco.rpt]
-  set needed [eco_figures "before, from the routed database" $setup_margin $hold_margin]
+  set needed [eco_figures "before, from the routed database $source.odb" $setup_margin $hold_margin]
   set before $::eco_worst
   if {!$needed} {
     puts "eco: nothing to fix, every scene meets setup by $setup_margin ps and hold by $hold_margin ps, and no slew or load limit is broken"
