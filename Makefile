@@ -119,7 +119,6 @@ equiv-top: $(SYN_DIR)/top/equiv.pass
 PNR_DIR_part := build/sfe_part
 PNR_DIR_top := build/sfe_top
 STAGES_part := floorplan pdn place clock route finish eco
-STAGES_top := floorplan pdn place clock route finish eco
 
 # Base release
 # The release's tree is taken from its commit and built by its own Makefile
@@ -155,6 +154,24 @@ $(BASE_NETLIST) $(BASE_TOP)/eco.def $(BASE_TOP)/eco.v: $(BASE_TOP)/eco.odb
 .PHONY: base
 base: $(BASE_TOP)/eco.odb
 
+# Functional ECO of the top
+# The top of this release is the base's routed top with a patch applied,
+# the cells by which this release's synthesized netlist differs from the
+# base's in function. The partition keeps the stages that build it.
+STAGES_top := functional_eco eco
+FIRST_INPUT_part := $(SYN_DIR)/part/net/synth.v
+FIRST_INPUT_top := $(BASE_TOP)/eco.odb
+FUNCTIONAL_NETLIST := $(SYN_DIR)/top/net/synth.v
+FUNCTIONAL_PATCH := $(PNR_DIR_top)/functional_patch.tcl
+
+$(FUNCTIONAL_PATCH): $(BASE_TOP)/eco.odb $(FUNCTIONAL_NETLIST) flow/eco/functional_patch.py
+	@echo "functional patch: $(BASE_NETLIST) to $(FUNCTIONAL_NETLIST)"
+	mkdir -p $(PNR_DIR_top)
+	python3 flow/eco/functional_patch.py --old $(BASE_NETLIST) --new $(FUNCTIONAL_NETLIST) --layout $(BASE_TOP)/eco.v \
+	  $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) \
+	  $(foreach lib,$(MACRO_LIBS_top) $(BASE_TREE)/build/sfe_part/sfe_part_slow.lib,--macro-liberty $(lib)) \
+	  --tcl $@ --list $(PNR_DIR_top)/functional_patch.txt
+
 layout_inputs = $(filter-out flow/common/handoff%,$(wildcard flow/common/*.tcl flow/scan/*.tcl flow/$(TOP_$(1))/setup.tcl)) $(SDC_$(1))
 
 # The top reads the partition's abstract and its timing model at each
@@ -169,12 +186,14 @@ LAYOUT_EXTRA_top := $(PNR_DIR_part)/sfe_part.lef $(foreach corner,$(CORNERS),$(P
 stage_product = $(if $(filter finish,$(1)),final,$(1))
 SIGNED_STAGE := eco
 
-# Files that one stage reads besides the level's own
+# Files that one stage reads besides the level's own, and its settings
 STAGE_EXTRA_eco := flow/eco/eco.tcl
+STAGE_EXTRA_functional_eco := flow/eco/eco.tcl $(FUNCTIONAL_PATCH)
+STAGE_ENV_functional_eco := BASE_LAYOUT=$(BASE_TOP) FUNCTIONAL_PATCH=$(FUNCTIONAL_PATCH)
 
 # Rules of one stage: $(call layout_stage,LEVEL,STAGE,PREVIOUS PRODUCT)
 define layout_stage
-$(PNR_DIR_$(1))/stamps/$(2).sha: FORCE $(3) $(LAYOUT_EXTRA_$(1))
+$(PNR_DIR_$(1))/stamps/$(2).sha: FORCE $(3) $(LAYOUT_EXTRA_$(1)) $(STAGE_EXTRA_$(2))
 	$$(call stamp,$$@,$(3) $(LAYOUT_EXTRA_$(1)) flow/$(TOP_$(1))/$(2).tcl $(STAGE_EXTRA_$(2)) $(call layout_inputs,$(1)),$(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS_$(1)) $(DONT_USE))
 
 $(PNR_DIR_$(1))/$(call stage_product,$(2)).odb: $(PNR_DIR_$(1))/stamps/$(2).sha
@@ -183,7 +202,7 @@ $(PNR_DIR_$(1))/$(call stage_product,$(2)).odb: $(PNR_DIR_$(1))/stamps/$(2).sha
 	mkdir -p $(PNR_DIR_$(1))/logs
 	start=$$$$(date +%s); \
 	NETLIST=$(SYN_DIR)/$(1)/net/synth.v SDC_FILE=$(SDC_$(1)) RESULTS_DIR=$(PNR_DIR_$(1)) NUM_CORES=$(THREADS) \
-	  PART_VIEWS=$(PNR_DIR_part) $(PNR) -exit -no_splash flow/$(TOP_$(1))/$(2).tcl > $(PNR_DIR_$(1))/logs/$(2).log 2>&1 \
+	  PART_VIEWS=$(PNR_DIR_part) $(STAGE_ENV_$(2)) $(PNR) -exit -no_splash flow/$(TOP_$(1))/$(2).tcl > $(PNR_DIR_$(1))/logs/$(2).log 2>&1 \
 	  || { tail -30 $(PNR_DIR_$(1))/logs/$(2).log; exit 1; }; \
 	echo "layout: $(TOP_$(1)) $(2) took $$$$(( $$$$(date +%s) - start )) s"
 	test -s $$@
@@ -194,7 +213,7 @@ endef
 
 # The stages of each level in order
 define layout_level
-$(foreach stage,$(STAGES_$(1)),$(eval $(call layout_stage,$(1),$(stage),$(if $(previous),$(PNR_DIR_$(1))/$(previous).odb,$(SYN_DIR)/$(1)/net/synth.v)))$(eval previous := $(call stage_product,$(stage))))
+$(foreach stage,$(STAGES_$(1)),$(eval $(call layout_stage,$(1),$(stage),$(if $(previous),$(PNR_DIR_$(1))/$(previous).odb,$(FIRST_INPUT_$(1)))))$(eval previous := $(call stage_product,$(stage))))
 $(eval previous :=)
 endef
 $(foreach level,$(LEVELS),$(eval $(call layout_level,$(level))))
@@ -326,9 +345,10 @@ pictures: gds-part gds-top
 # Bump feed points
 # The top's grid stage writes the feed points under each bump, and this
 # writes them into the top's sign-off configuration, which is committed.
-# Run it again whenever the die or the bump grid moves.
+# The functional ECO takes them over from the base with its grid. Run it
+# again whenever the die or the bump grid moves.
 .PHONY: power-sources
-power-sources: $(PNR_DIR_top)/pdn.odb
+power-sources: $(PNR_DIR_top)/$(call stage_product,$(firstword $(STAGES_top))).odb
 	python3 signoff/power_sources.py $(PNR_DIR_top)/power_sources.tsv signoff/sfe_top.toml
 
 # Checks of a placed level
