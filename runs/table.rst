@@ -34,6 +34,7 @@ density 0.38            sfe_part  final  +53.0     0          +8.2      --      
 M7 at 5.4 um, ECO       sfe_top   route  +67.6     0          +3.7      --        0      54,216     ``grid_and_eco.rst``
 clean make signoff      sfe_part  eco    +41.4     0          +11.6     --        0      5,745      ``signoff_release.rst``
 clean make signoff      sfe_top   eco    +71.2     0          +3.1      --        0      --         ``signoff_release.rst``
+functional ECO (1.1)    sfe_top   eco    +71.2     0          +3.0      --        0      --         ``functional_eco.rst``
 ======================  ========  =====  ========  =========  ========  ========  =====  =========  ========================
 
 The top's first route stopped in detailed routing on partition pins without
@@ -46,5 +47,5 @@ grid widening and the two ``eco`` rows of the clean run are sign-off's whole
 runs (area there is the partition's cells and macros; the top's run gives
 no design area). The ECO trial is the ECO stage's own timing in every mode
 on sign-off's parasitics, and the row density 0.38 is sign-off's ``--only
-slack,electrical`` on that trial layout. The row M7 at 5.4 um gives the
-ECO stage's figures before it found nothing to fix. Overflow counts gcell edges over the layers' full capacity.
+slack,electrical`` on that trial layout, as is the row functional ECO
+(1.1). The row M7 at 5.4 um gives the ECO stage's figures before it found nothing to fix. Overflow counts gcell edges over the layers' full capacity.
