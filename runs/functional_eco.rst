@@ -174,6 +174,13 @@ written in its library and structure records, and 532 bytes differ. With
 those dates zeroed (``flow/eco/gds_hash.py``) the GDS of the base build, of
 the 1.1 build and of the release run are equal.
 
+Both counting scripts were seen to fail on bad input. ``layout_changes.py``
+counted 43,583 cells in place and 1 moved when ``u_tap.tdo$_DFF_NN0_`` was
+shifted by one site in a copy of the base DEF, and stopped with exit 1 on a
+DEF cut after 100 lines ("has no COMPONENTS section"). ``gds_hash.py``
+stopped with exit 1 on a text file ("does not begin with a GDS header") and
+on the partition's GDS cut at 2 MB ("bad record").
+
 Step times
 ----------
 
