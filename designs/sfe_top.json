@@ -61,6 +61,7 @@
       "tb/sfe_bitmap_sink.sv",
       "tb/sfe_port_monitor.sv",
       "tb/sfe_tap_driver.sv",
+      "tb/sfe_tap_monitor.sv",
       "tb/sfe_tb.sv"
     ],
     "inc": [],
@@ -71,9 +72,9 @@
       "+test=stalls",
       "+test=batches",
       "+test=slots",
-      "+test=resets",
+      "+test=resets,tap_reset",
       "+test=crossing",
-      "+test=bist",
+      "+test=bist,bist_resets",
       "+test=bist_fault +fault_macro=u_part0,u_part1,u_part2,u_zone,u_align +fault_words=37,5,62,200,40 +fault_bit=100 +fault_value=0",
       "+test=random +seed=1",
       "+test=random +seed=2"

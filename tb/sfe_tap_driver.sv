@@ -29,13 +29,22 @@ module sfe_tap_driver (
     end
   endtask
 
-  // five cycles with tms high reach Test-Logic-Reset from any state
-  task automatic reset_by_tms();
+  // Five cycles with tms high reach Test-Logic-Reset from any state. The
+  // last cycle, with tms low, enters Run-Test/Idle.
+  task automatic reset_by_tms(input bit data = 1'b0);
     logic unused;
     repeat (5) begin
-      step(1'b1, 1'b0, unused);
+      step(1'b1, data, unused);
     end
     step(1'b0, 1'b0, unused);
+  endtask
+
+  // walk the controller, tms and tdi from bit 0 on
+  task automatic walk(input logic [15:0] modes, input logic [15:0] data, input int steps);
+    logic unused;
+    for (int position = 0; position < steps; position++) begin
+      step(modes[position], data[position], unused);
+    end
   endtask
 
   // Shift bits through a register, from Shift-xR to Exit1-xR. After bit

@@ -21,6 +21,7 @@ module sfe_tb;
   logic         tms;
   logic         tdi;
   logic         tdo;
+  logic         tdo_en;
   logic [511:0] page_tdata;
   logic         page_tvalid;
   logic         page_tlast;
@@ -45,6 +46,7 @@ module sfe_tb;
 
   real period_ns;
   string test;
+  string tests [$];
   int seed;
   rng_c rng;
   bit filler_on;
@@ -60,6 +62,9 @@ module sfe_tb;
     .tms(tms),
     .tdi(tdi),
     .tdo(tdo),
+`ifndef NO_TDO_EN
+    .tdo_en(tdo_en),
+`endif
     .page_tdata(page_tdata),
     .page_tvalid(page_tvalid),
     .page_tlast(page_tlast),
@@ -115,6 +120,24 @@ module sfe_tb;
     .tms(tms),
     .tdi(tdi),
     .tdo(tdo)
+  );
+
+  // Release 1.0 has no tdo_en. Its bench runs are built with NO_TDO_EN,
+  // which leaves the port out and checks tdo alone.
+`ifdef NO_TDO_EN
+  localparam bit TDO_EN_PORT = 1'b0;
+`else
+  localparam bit TDO_EN_PORT = 1'b1;
+`endif
+
+  sfe_tap_monitor #(
+    .ENABLE_PORT(TDO_EN_PORT)
+  ) u_tap_monitor (
+    .tck(tck),
+    .trst_n(trst_n),
+    .tms(tms),
+    .tdo(tdo),
+    .tdo_en(tdo_en)
   );
 
   sfe_port_monitor u_monitor (
@@ -192,6 +215,7 @@ module sfe_tb;
       return;
     end
     finished = 1'b1;
+    u_tap_monitor.summary();
     info($sformatf("%s done, %0d batches launched, %0d errors", test, launched, errors));
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -371,10 +395,15 @@ module sfe_tb;
     status = value[2:0];
   endtask
 
-  // a small batch that shows the core works
+  // A small batch that shows the core works. The handshake watchdog counts
+  // from its start, since a BIST run or TAP work may have kept the ports
+  // quiet for long before it.
   task automatic short_traffic(int number);
     batch_c batch;
     track_c track;
+    if (idle()) begin
+      last_progress = cycle;
+    end
     batch = random_batch(rng, number, 1'(number), 24'(number * 16), 3);
     track = send_batch(batch);
     wait_done(track);
@@ -729,13 +758,13 @@ module sfe_tb;
     settle();
   endtask
 
-  // split a path at its dots
-  function automatic void split_names(string path, ref string names [$]);
+  // split a path at its dots, or a list at its commas
+  function automatic void split_names(string path, ref string names [$], input byte separator = ".");
     string name;
     names.delete();
     name = "";
     for (int position = 0; position <= path.len(); position++) begin
-      if (position == path.len() || path[position] == ".") begin
+      if (position == path.len() || path[position] == separator) begin
         if (name.len() > 0) begin
           names.push_back(name);
         end
@@ -922,6 +951,276 @@ module sfe_tb;
     settle();
   endtask
 
+  // ---------------------------------------------------------------------
+  // resets of the TAP and of a BIST run
+
+  // Start a run as the test guide gives it: a core reset, then 0 and 1 to
+  // the start bit. The run starts at the second scan's Update-DR, half a TCK
+  // period before the scan returns.
+  task automatic start_bist(output realtime started);
+    logic [31:0] value;
+    core_reset(RESET_CYCLES);
+    tap_access(IR_BIST_CTRL, 1, 32'd0, value);
+    u_tap.scan_dr(1, 32'd1, value);
+    started = $realtime - 20ns;
+    info("BIST started");
+    wait_cycles(12);
+    bist_owns = 1'b1;
+  endtask
+
+  // A run that went on from its start must end as an uninterrupted one:
+  // busy in a capture 2,500 cycles after the start, where there is still
+  // time for one, then done with pass in the first capture after 2,640
+  // cycles and three TCK periods, and a map of 0.
+  task automatic expect_run_end(realtime started, string label);
+    logic [3:0] captured;
+    logic [2:0] status;
+    logic [31:0] value;
+    string busy;
+    busy = "";
+    u_tap.scan_ir(IR_BIST_STATUS, captured);
+    if ($realtime + 120ns < started + 2500 * period_ns * 1ns) begin
+      status_at(started + 2500 * period_ns * 1ns, status);
+      busy = $sformatf("status %03b at 2,500 cycles, ", status);
+      if (status !== 3'b100) begin
+        fail($sformatf("%s: BIST_STATUS reads %03b 2,500 cycles after the start, expected busy 100", label, status));
+      end
+    end
+    status_at(started + 2640 * period_ns * 1ns + 120ns, status);
+    if (status !== 3'b011) begin
+      fail($sformatf("%s: BIST_STATUS reads %03b 2,640 cycles after the start, expected done and pass 011", label, status));
+    end
+    tap_access(IR_BIST_FAIL, 14, 32'd0, value);
+    if (value[13:0] !== 14'd0) begin
+      fail($sformatf("%s: BIST_FAIL reads 0x%04x, expected 0", label, value[13:0]));
+    end
+    info($sformatf("%s: %sstatus %03b at the end, map 0x%04x", label, busy, status, value[13:0]));
+  endtask
+
+  // Reads after a TAP reset. The first access is a data scan without an
+  // instruction scan, which must read IDCODE.
+  task automatic expect_after_tap_reset(string label, logic expected_start, logic [2:0] expected_status, bit full);
+    logic [31:0] value;
+    logic [2:0] status;
+    logic start_bit;
+    expect_idcode(label);
+    if (!full) begin
+      return;
+    end
+    tap_access(IR_BIST_CTRL, 1, 32'd0, value);
+    start_bit = value[0];
+    if (value[0] !== expected_start) begin
+      fail($sformatf("%s: start bit reads %b, expected %b", label, value[0], expected_start));
+    end
+    read_status(status);
+    if (status !== expected_status) begin
+      fail($sformatf("%s: BIST_STATUS reads %03b, expected %03b", label, status, expected_status));
+    end
+    tap_access(IR_BIST_FAIL, 14, 32'd0, value);
+    if (value[13:0] !== 14'd0) begin
+      fail($sformatf("%s: BIST_FAIL reads 0x%04x, expected 0", label, value[13:0]));
+    end
+    info($sformatf("%s: IDCODE read, start bit %b, status %03b, map 0x%04x", label, start_bit, status, value[13:0]));
+  endtask
+
+  // TMS and TDI from Run-Test/Idle into a controller state, bit 0 first.
+  // The IR paths shift in BIST_CTRL (1000), so that a TMS reset that passes
+  // Update-IR loads an instruction other than IDCODE.
+  function automatic void tap_path(input int index, output string name, output logic [15:0] modes, output logic [15:0] data, output int steps);
+    data = 16'd0;
+    case (index)
+      0: begin name = "Shift-DR"; modes = 16'b000_001; steps = 6; end
+      1: begin name = "Pause-IR"; modes = 16'b00_1000_0011; data = 16'b00_1000_0000; steps = 10; end
+      2: begin name = "Update-DR"; modes = 16'b1101; steps = 4; end
+      3: begin name = "Test-Logic-Reset"; modes = 16'b111; steps = 3; end
+      4: begin name = "Run-Test/Idle"; modes = 16'b0; steps = 1; end
+      5: begin name = "Select-DR-Scan"; modes = 16'b1; steps = 1; end
+      6: begin name = "Capture-DR"; modes = 16'b01; steps = 2; end
+      7: begin name = "Exit1-DR"; modes = 16'b101; steps = 3; end
+      8: begin name = "Pause-DR"; modes = 16'b0101; steps = 4; end
+      9: begin name = "Exit2-DR"; modes = 16'b10101; steps = 5; end
+      10: begin name = "Select-IR-Scan"; modes = 16'b11; steps = 2; end
+      11: begin name = "Capture-IR"; modes = 16'b011; steps = 3; end
+      12: begin name = "Shift-IR"; modes = 16'b00_0011; steps = 6; end
+      13: begin name = "Exit1-IR"; modes = 16'b1000_0011; data = 16'b1000_0000; steps = 8; end
+      14: begin name = "Exit2-IR"; modes = 16'b10_1000_0011; data = 16'b00_1000_0000; steps = 10; end
+      default: begin name = "Update-IR"; modes = 16'b1_1000_0011; data = 16'b0_1000_0000; steps = 9; end
+    endcase
+  endfunction
+
+  task automatic run_tap_reset();
+    logic [31:0] value;
+    logic [3:0] captured;
+    realtime started;
+    string name;
+    logic [15:0] modes;
+    logic [15:0] data;
+    int steps;
+
+    // A finished run whose result the TAP resets must keep. The start
+    // bit stays 1 until the first of them.
+    start_bist(started);
+    expect_run_end(started, "run before the TAP resets");
+
+    // From each controller state, with BIST_FAIL as the instruction, or
+    // BIST_CTRL on the IR paths. Every case reads IDCODE first, and the
+    // first three read the start bit, status and map as well.
+    for (int index = 0; index < 16; index++) begin
+      tap_path(index, name, modes, data, steps);
+      u_tap.scan_ir(IR_BIST_FAIL, captured);
+      u_tap.walk(modes, data, steps);
+      info($sformatf("TAP reset through TMS from %s", name));
+      u_tap.reset_by_tms();
+      expect_after_tap_reset($sformatf("TMS reset from %s", name), 1'b0, 3'b011, index < 3);
+    end
+
+    // During a run, straight after its start from Run-Test/Idle: the run
+    // goes on and the start bit clears.
+    start_bist(started);
+    info("TAP reset through TMS during a run");
+    u_tap.reset_by_tms();
+    expect_idcode("TMS reset during a run");
+    expect_run_end(started, "run with a TMS reset");
+    tap_access(IR_BIST_CTRL, 1, 32'd0, value);
+    if (value[0] !== 1'b0) begin
+      fail("TMS reset during a run: start bit reads 1, expected 0");
+    end
+
+    // A TMS reset out of Shift-DR passes Update-DR, which writes the bit in
+    // the shift stage. With BIST_CTRL selected and tdi high, the start bit
+    // rises there and clears three TCK periods later in Test-Logic-Reset,
+    // which starts a run.
+    core_reset(RESET_CYCLES);
+    tap_access(IR_BIST_CTRL, 1, 32'd0, value);
+    u_tap.walk(16'b001, 16'd0, 3);
+    info("TAP reset through TMS from Shift-DR of BIST_CTRL with tdi high");
+    u_tap.reset_by_tms(1'b1);
+    started = $realtime - 140ns;
+    bist_owns = 1'b1;
+    expect_idcode("TMS reset from Shift-DR of BIST_CTRL");
+    expect_run_end(started, "run started by the Update-DR of a TMS reset");
+    tap_access(IR_BIST_CTRL, 1, 32'd0, value);
+    if (value[0] !== 1'b0) begin
+      fail("TMS reset from Shift-DR of BIST_CTRL: start bit reads 1, expected 0");
+    end
+
+    // the engine works again after a core reset
+    core_reset(RESET_CYCLES);
+    short_traffic(40);
+    settle();
+  endtask
+
+  // Assert rst_n, trst_n or both for their minimum lengths half way through
+  // March C-, then start a second run, which must pass.
+  task automatic bist_reset_case(int kind);
+    string label;
+    realtime started;
+    realtime cut;
+    logic [31:0] value;
+    logic [3:0] captured;
+    logic [2:0] status;
+    logic [2:0] first_status;
+    logic [13:0] map;
+    label = (kind == 0) ? "rst_n" : ((kind == 1) ? "trst_n" : "both resets");
+    start_bist(started);
+
+    // Operation 1,280 of 2,560 comes 1,284 cycles after the start. A
+    // trst_n comes in the second bit of a status scan, so that it also
+    // clears tdo_en.
+    cut = started + 1284 * period_ns * 1ns;
+    if (kind != 0) begin
+      u_tap.scan_ir(IR_BIST_STATUS, captured);
+      cut -= 200ns;
+    end
+    #(cut - $realtime);
+    if (kind != 0) begin
+      u_tap.walk(16'b0001, 16'd0, 4);
+    end
+    info($sformatf("%s in mid-March", label));
+    fork
+      begin
+        if (kind != 1) begin
+          core_reset(RESET_CYCLES);
+        end
+      end
+      begin
+        if (kind != 0) begin
+          @(negedge tck);
+          #(5ns);
+          trst_n = 1'b0;
+          #(40ns);
+          trst_n = 1'b1;
+        end
+      end
+    join
+
+    case (kind)
+      // The run stops and the start bit stays 1. The first access, a
+      // BIST_CTRL scan that writes 1 again, starts nothing.
+      0: begin
+        u_tap.scan_dr(1, 32'd1, value);
+        if (value[0] !== 1'b1) begin
+          fail("rst_n in mid-run: start bit reads 0, expected 1");
+        end
+        info($sformatf("rst_n in mid-run: start bit %b in the first scan after the reset", value[0]));
+      end
+      // The run goes on, and the status copies are taken again.
+      1: begin
+        read_status(status);
+        if (status !== 3'b100) begin
+          fail($sformatf("trst_n in mid-run: BIST_STATUS reads %03b, expected busy 100", status));
+        end
+        tap_access(IR_BIST_CTRL, 1, 32'd0, value);
+        if (value[0] !== 1'b0) begin
+          fail("trst_n in mid-run: start bit reads 1, expected 0");
+        end
+        info($sformatf("trst_n in mid-run: status %03b, then start bit %b", status, value[0]));
+        expect_run_end(started, "run after trst_n");
+      end
+      // As rst_n alone, with the start bit at 0 and IDCODE selected
+      default: begin
+        expect_idcode("both resets in mid-run");
+        tap_access(IR_BIST_CTRL, 1, 32'd0, value);
+        if (value[0] !== 1'b0) begin
+          fail("both resets in mid-run: start bit reads 1, expected 0");
+        end
+        info($sformatf("both resets in mid-run: IDCODE read, start bit %b", value[0]));
+      end
+    endcase
+
+    // A stopped run shows nothing and does not resume, and traffic runs.
+    if (kind != 1) begin
+      tap_access(IR_BIST_FAIL, 14, 32'd0, value);
+      map = value[13:0];
+      if (map !== 14'd0) begin
+        fail($sformatf("%s in mid-run: BIST_FAIL reads 0x%04x, expected 0", label, map));
+      end
+      read_status(first_status);
+      if (first_status !== 3'b000) begin
+        fail($sformatf("%s in mid-run: BIST_STATUS reads %03b, expected 000", label, first_status));
+      end
+      status_at(started + 2640 * period_ns * 1ns + 120ns, status);
+      if (status !== 3'b000) begin
+        fail($sformatf("%s in mid-run: BIST_STATUS reads %03b when the run would have ended, expected 000", label, status));
+      end
+      info($sformatf("%s in mid-run: map 0x%04x, status %03b, and %03b when the run would have ended", label, map, first_status, status));
+      short_traffic(50 + kind);
+    end
+
+    // second run
+    start_bist(started);
+    expect_run_end(started, $sformatf("second run after %s", label));
+    core_reset(RESET_CYCLES);
+    short_traffic(54 + kind);
+    settle();
+  endtask
+
+  task automatic run_bist_resets();
+    for (int kind = 0; kind < 3; kind++) begin
+      bist_reset_case(kind);
+    end
+  endtask
+
   task automatic run_random();
     track_c tracks [$];
     batch_c batch;
@@ -951,21 +1250,8 @@ module sfe_tb;
 
   // ---------------------------------------------------------------------
 
-  initial begin
-    finished = 1'b0;
-    filler_on = 1'b0;
-    shuffle_on = 1'b0;
-    if (!$value$plusargs("test=%s", test)) begin
-      test = "workload";
-    end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 0;
-    end
-    rng = new(longint'(seed) * 7 + longint'(test.len()));
-    cycle_limit = 400000;
-    info($sformatf("test %s, seed %0d, clk period %0.3f ns", test, seed, period_ns));
-    power_on();
-    case (test)
+  task automatic run_test(string name);
+    case (name)
       "workload": run_workload();
       "widths": run_widths();
       "prune": run_prune();
@@ -977,8 +1263,39 @@ module sfe_tb;
       "bist": run_bist(1'b0);
       "bist_fault": run_bist(1'b1);
       "random": run_random();
-      default: fail($sformatf("unknown test %s", test));
+      "tap_reset": run_tap_reset();
+      "bist_resets": run_bist_resets();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin
+    finished = 1'b0;
+    filler_on = 1'b0;
+    shuffle_on = 1'b0;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 0;
+    end
+    // A run may hold several tests, separated by commas, which follow one
+    // another after one power-on. The first test's name seeds the random
+    // choices, as in a run of that test alone.
+    split_names(test, tests, ",");
+    if (tests.size() == 0) begin
+      tests.push_back("");
+    end
+    rng = new(longint'(seed) * 7 + longint'(tests[0].len()));
+    cycle_limit = 400000;
+    info($sformatf("test %s, seed %0d, clk period %0.3f ns", test, seed, period_ns));
+    power_on();
+    foreach (tests[index]) begin
+      if (tests.size() > 1) begin
+        info($sformatf("test %s", tests[index]));
+      end
+      run_test(tests[index]);
+    end
     finish_run();
   end
 
