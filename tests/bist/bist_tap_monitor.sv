@@ -6,7 +6,8 @@ module bist_tap_monitor (
   input logic trst_n,
   input logic tms,
   input logic tdi,
-  input logic tdo
+  input logic tdo,
+  input logic tdo_en
 );
 
   localparam logic [3:0] IR_IDCODE = 4'b0001;
@@ -41,8 +42,19 @@ module bist_tap_monitor (
   int          bits;
   longint      cycle;
 
+  // tdo_en model: loaded at each falling TCK edge, high in Shift-IR and
+  // Shift-DR, cleared by trst_n
+  logic        enable;
+  bit          reset_seen;
+  int          enable_edges;
+  int          enable_mismatches;
+
   initial begin
     cycle = 0;
+    enable = 1'b0;
+    reset_seen = 1'b0;
+    enable_edges = 0;
+    enable_mismatches = 0;
   end
 
   always @(posedge clk) begin
@@ -110,6 +122,43 @@ module bist_tap_monitor (
         default: state <= TEST_LOGIC_RESET;
       endcase
     end
+  end
+
+  always @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      enable <= 1'b0;
+      reset_seen <= 1'b1;
+    end else begin
+      enable <= (state == SHIFT_IR) || (state == SHIFT_DR);
+    end
+  end
+
+  // Judge tdo_en at the netlist's pin 1 ns after every TCK edge
+  task automatic judge_enable(string moment);
+    if (!reset_seen) begin
+      return;
+    end
+    enable_edges++;
+    if (tdo_en !== enable) begin
+      enable_mismatches++;
+      if (enable_mismatches <= 10) begin
+        $display("[%0d] bist monitor: tdo_en is %b after a %s TCK edge in %s, expected %b", cycle, tdo_en, moment, state.name(), enable);
+      end
+    end
+  endtask
+
+  always @(posedge tck) begin
+    #(1ns);
+    judge_enable("rising");
+  end
+
+  always @(negedge tck) begin
+    #(1ns);
+    judge_enable("falling");
+  end
+
+  final begin
+    $display("bist monitor: tdo_en checked at %0d TCK edges, %0d mismatches", enable_edges, enable_mismatches);
   end
 
 endmodule

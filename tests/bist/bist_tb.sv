@@ -10,7 +10,8 @@ module bist_tb;
     .trst_n(u_bench.trst_n),
     .tms(u_bench.tms),
     .tdi(u_bench.tdi),
-    .tdo(u_bench.tdo)
+    .tdo(u_bench.tdo),
+    .tdo_en(u_bench.tdo_en)
   );
 
 endmodule

@@ -11,7 +11,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 top_netlist=${1:-}
 part_netlist=${2:-}
 models=${BIST_MODELS:-$root/tb/models}
-build=$root/build/checks/bist
+build=${BIST_BUILD:-$root/build/checks/bist}
 
 fail() {
   echo "bist: $1"
@@ -27,6 +27,11 @@ for netlist in "$top_netlist" "$part_netlist"; do
 done
 grep -q '^module sfe_top\b' "$top_netlist" || fail "$top_netlist holds no module sfe_top"
 grep -q '^module sfe_part\b' "$part_netlist" || fail "$part_netlist holds no module sfe_part"
+# The TAP's output enable must be a port of the top, which the monitor
+# checks at every TCK edge
+if ! awk '/^module sfe_top[ (]/,/^endmodule/' "$top_netlist" | grep -qE '^\s*output\s+(wire\s+)?tdo_en\s*;'; then
+  fail "$top_netlist has no output tdo_en, so the TAP's output enable can't be checked"
+fi
 parts=$(grep -cE '^\s*sfe_part\s' "$top_netlist")
 if [ "$parts" -ne 4 ]; then
   fail "$top_netlist places sfe_part $parts times, not 4"
@@ -128,7 +133,7 @@ def macro_bit(path):
 
 
 # bench verdict
-last = [line for line in lines if line.strip() and not line.startswith(("- ", "bist count:"))]
+last = [line for line in lines if line.strip() and not line.startswith(("- ", "bist count:", "bist monitor:"))]
 last = last[-1] if last else ""
 if status != "0" or last != "BENCH PASS" or any("BENCH FAIL" in line for line in lines):
     problems.append(f"the bench did not pass (exit {status}, last line '{last}')")
@@ -179,6 +184,19 @@ for match in maps:
     if match is None or int(match.group(2)) != 14 or int(match.group(1), 16) != expected:
         problems.append(f"failing-macro map read {match.group(0) if match else 'unparsed'}, expected 0x{expected:04x}")
 
+# tdo_en at every TCK edge
+enables = [re.match(r"bist monitor: tdo_en checked at (\d+) TCK edges, (\d+) mismatches$", line) for line in lines if line.startswith("bist monitor: tdo_en checked")]
+if len(enables) != 1 or enables[0] is None:
+    problems.append("the monitor gave no count of tdo_en checks")
+    enable_edges = 0
+else:
+    enable_edges = int(enables[0].group(1))
+    if enable_edges == 0:
+        problems.append("tdo_en was checked at no TCK edge")
+    if int(enables[0].group(2)) != 0:
+        problems.append(f"tdo_en disagreed with the TAP state at {enables[0].group(2)} of {enable_edges} TCK edges")
+        problems += [line for line in lines if "bist monitor: tdo_en is" in line][:5]
+
 # operations per word in every macro
 counted = {}
 for line in lines:
@@ -199,7 +217,7 @@ if missing:
 
 march = [(float(match.group(8)), float(match.group(9))) for match in counted.values()]
 print(f"bist: {name}: {max(cycles) if cycles else 'no'} cycles, IDCODE read {len(idcodes)} times, "
-      f"{len(bypasses)} BYPASS scans, map read {', '.join('0x' + m.group(1).lower() for m in maps if m) or 'never'}, "
+      f"{len(bypasses)} BYPASS scans, tdo_en checked at {enable_edges} TCK edges, map read {', '.join('0x' + m.group(1).lower() for m in maps if m) or 'never'}, "
       f"expected 0x{expected:04x}")
 if march:
     print(f"bist: {name}: March C- in the 14 macros from {min(m[0] for m in march):.0f} to {max(m[1] for m in march):.0f} ns")
