@@ -70,3 +70,25 @@ reason = "the layout swaps in scan flops after the floorplan and stitches the ch
 # (FIGURE power_window_from_ns and power_window_to_ns).
 from_ns = 713.5
 to_ns = 3728.5
+
+# Faults of the project's own checks
+# Each script damages a built file in sign-off's copy of the project, and
+# the own check that runs next must fail with the message given. Both checks
+# judge the top as well, so its files are needed too.
+
+# the scan input of the middle flop of chain 3 tied low in the partition's netlist
+[[fault]]
+name = "scan_link_tied"
+build = "tclsh tests/faults/scan_link_tied.tcl"
+command = "SIM_THREADS=4 make --no-print-directory THREADS=4 check-scan"
+says = "marker never seen"
+needs = ["build/sfe_part/eco.v", "build/sfe_top/eco.v"]
+
+# the west page buffer mirrored in the partition's DEF
+[[fault]]
+name = "page_buffer_turned"
+build = "tclsh tests/faults/page_buffer_turned.tcl"
+command = "make --no-print-directory THREADS=4 check-targets"
+says = "FAIL  page buffer orientation"
+needs = ["build/sfe_part/eco.odb", "build/sfe_part/eco.def", "build/sfe_top/eco.odb", "build/sfe_top/eco.def",
+  "build/sfe_part/sfe_part_slow.lib", "build/sfe_part/sfe_part_typical.lib", "build/sfe_part/sfe_part_fast.lib"]

@@ -1,4 +1,4 @@
-# Caliper-SFE top level (sfe_top): sign-off configuration
+# Caliper-SFE top level (sfe_top), release 1.1: sign-off configuration
 
 include = "signoff/sfe_top.limits.toml"
 design = "designs/sfe_top.json"
@@ -14,6 +14,29 @@ part_views = "build/sfe_part"
 synth = "build/syn/top/net/synth.v"
 def = "build/sfe_top/eco.def"
 gds = "build/sfe_top/eco.gds"
+
+# Release 1.1 is a functional ECO of release 1.0's routed top, which make
+# rebuilds from the frozen RTL and scripts as the level base. Every cell of
+# 1.0 keeps its place, and the die, core and pin shapes stay. Only filler
+# cells may go, where new cells need their sites.
+[frozen]
+start = "build/sfe_top_base/eco.def"
+keep = ["placement", "pins", "outline"]
+except = ["FILLER*"]
+reason = "filler cells are cleared only under the ECO's new cells and refilled around them"
+
+# The ECO's own targets: the patch and its repair stay this small
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "nets_rerouted"
+max = 40
 
 # the hardened partition, placed four times
 [[macro]]
@@ -709,3 +732,50 @@ sources.VSS = [
   ["M9", 470.08, 120.045],
 ]
 # end of power sources
+
+# Faults of the project's own checks
+# Each script damages a built file in sign-off's copy of the project, and
+# the own check that runs next must fail with the message given.
+
+# fetch_valid's output buffer loses its input in the top's netlist
+[[fault]]
+name = "output_open"
+build = "tclsh tests/faults/output_open.tcl"
+command = "SIM_THREADS=4 make --no-print-directory THREADS=4 check-xprop"
+says = "FAIL  fetch_valid"
+needs = ["build/sfe_top/eco.v", "build/sfe_part/eco.v"]
+
+# a chain of 16 delay cells into u_part0/page_first in the top's netlist
+[[fault]]
+name = "partition_pin_delay"
+build = "tclsh tests/faults/partition_pin_delay.tcl"
+command = "make --no-print-directory THREADS=4 check-flat"
+says = "FAIL  setup func slow"
+needs = ["build/sfe_top/eco.odb", "build/sfe_top/eco.v", "build/sfe_part/eco.odb", "build/sfe_part/eco.v",
+  "build/sfe_part/sfe_part_slow.lib"]
+
+# the BIST fail flag of summary memory u_zone.g_memory[1] stuck at 0 in the top's netlist
+[[fault]]
+name = "fail_flag_stuck"
+build = "tclsh tests/faults/fail_flag_stuck.tcl"
+command = "make --no-print-directory THREADS=4 check-bist"
+says = "failing-macro map read"
+needs = ["build/sfe_top/eco.v", "build/sfe_part/eco.v"]
+
+# one bump feed point of the top's grid moved by 0.455 um
+[[fault]]
+name = "feed_point_moved"
+build = "tclsh tests/faults/feed_point_moved.tcl"
+command = "python3 signoff/power_sources.py --check build/sfe_top/power_sources.tsv signoff/sfe_top.toml"
+says = "differ from the grid's"
+
+# one net between two cells left out of the partition's slow parasitics in the
+# hand-off. It runs at release only, because the check takes three minutes on
+# each copy and needs the hand-off that make handoff collects.
+[[fault]]
+name = "handoff_net_dropped"
+build = "tclsh tests/faults/handoff_net_dropped.tcl"
+command = "make --no-print-directory THREADS=4 handoff-check"
+says = "1 loaded nets unannotated or partly annotated"
+needs = ["build/handoff/sfe_part/*", "build/handoff/sfe_top/*"]
+release = true
