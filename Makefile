@@ -57,7 +57,18 @@ BLACKBOX_top := sfe_part
 RESETS_top := rst_n trst_n
 CLOCKS_top := clk tck
 
-LEVELS := part top
+# Release 1.0's top, frozen, from which the top of this release is made by
+# a functional ECO (eco/eco.mk)
+TOP_base := sfe_top
+FILES_base := $(call design_files,sfe_top_base)
+SDC_base := $(SDC_top)
+MACROS_base := $(MACROS_top)
+MACRO_LIBS_base := $(MACRO_LIBS_top)
+BLACKBOX_base := $(BLACKBOX_top)
+RESETS_base := $(RESETS_top)
+CLOCKS_base := $(CLOCKS_top)
+
+LEVELS := part base top
 
 # Content stamps
 # A stamp holds the hash of a stage's inputs and settings, and is rewritten
@@ -118,59 +129,13 @@ equiv-top: $(SYN_DIR)/top/equiv.pass
 # block's timing arcs.
 PNR_DIR_part := build/sfe_part
 PNR_DIR_top := build/sfe_top
+PNR_DIR_base := build/sfe_top_base
 STAGES_part := floorplan pdn place clock route finish eco
-
-# Base release
-# The release's tree is taken from its commit and built by its own Makefile
-# in a folder of its own, up to its top's ECO stage. The router repeats a
-# layout exactly only at the same thread count, so the base is built on the
-# 8 threads of the release run, and none of this make's settings reach it.
-BASE_RELEASE := 967319c
-BASE_THREADS := 8
-BASE_DIR := build/base
-BASE_TREE := $(BASE_DIR)/tree
-BASE_TOP := $(BASE_TREE)/build/sfe_top
-BASE_NETLIST := $(BASE_TREE)/build/syn/top/net/synth.v
-
-$(BASE_DIR)/release.sha: FORCE
-	@mkdir -p $(BASE_DIR)
-	@echo '$(BASE_RELEASE) $(BASE_THREADS)' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
-
-$(BASE_TOP)/eco.odb: $(BASE_DIR)/release.sha
-	@echo "base: release $(BASE_RELEASE) in $(BASE_TREE)"
-	rm -rf $(BASE_TREE)
-	mkdir -p $(BASE_TREE)
-	git archive --format=tar $(BASE_RELEASE) | tar -x -C $(BASE_TREE)
-	start=$$(date +%s); \
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u THREADS $(MAKE) -C $(BASE_TREE) THREADS=$(BASE_THREADS) layout-top \
-	  > $(BASE_DIR)/build.log 2>&1 || { tail -30 $(BASE_DIR)/build.log; exit 1; }; \
-	echo "base: release $(BASE_RELEASE) built in $$(( $$(date +%s) - start )) s"
-	test -s $@
-
-$(BASE_NETLIST) $(BASE_TOP)/eco.def $(BASE_TOP)/eco.v: $(BASE_TOP)/eco.odb
-	test -s $@
-
-.PHONY: base
-base: $(BASE_TOP)/eco.odb
-
-# Functional ECO of the top
-# The top of this release is the base's routed top with a patch applied,
-# the cells by which this release's synthesized netlist differs from the
-# base's in function. The partition keeps the stages that build it.
-STAGES_top := functional_eco eco
+STAGES_base := floorplan pdn place clock route finish eco
 FIRST_INPUT_part := $(SYN_DIR)/part/net/synth.v
-FIRST_INPUT_top := $(BASE_TOP)/eco.odb
-FUNCTIONAL_NETLIST := $(SYN_DIR)/top/net/synth.v
-FUNCTIONAL_PATCH := $(PNR_DIR_top)/functional_patch.tcl
+FIRST_INPUT_base := $(SYN_DIR)/base/net/synth.v
 
-$(FUNCTIONAL_PATCH): $(BASE_TOP)/eco.odb $(FUNCTIONAL_NETLIST) flow/eco/functional_patch.py
-	@echo "functional patch: $(BASE_NETLIST) to $(FUNCTIONAL_NETLIST)"
-	mkdir -p $(PNR_DIR_top)
-	python3 flow/eco/functional_patch.py --old $(BASE_NETLIST) --new $(FUNCTIONAL_NETLIST) --layout $(BASE_TOP)/eco.v \
-	  $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) \
-	  $(foreach lib,$(MACRO_LIBS_top) $(BASE_TREE)/build/sfe_part/sfe_part_slow.lib,--macro-liberty $(lib)) \
-	  --tcl $@ --list $(PNR_DIR_top)/functional_patch.txt
+include eco/eco.mk
 
 layout_inputs = $(filter-out flow/common/handoff%,$(wildcard flow/common/*.tcl flow/scan/*.tcl flow/$(TOP_$(1))/setup.tcl)) $(SDC_$(1))
 
@@ -179,6 +144,7 @@ layout_inputs = $(filter-out flow/common/handoff%,$(wildcard flow/common/*.tcl f
 CORNERS := slow typical fast
 LAYOUT_EXTRA_part :=
 LAYOUT_EXTRA_top := $(PNR_DIR_part)/sfe_part.lef $(foreach corner,$(CORNERS),$(PNR_DIR_part)/sfe_part_$(corner).lib)
+LAYOUT_EXTRA_base := $(LAYOUT_EXTRA_top)
 
 # The finish stage saves the final database, final.odb. The ECO stage
 # repairs it in every sign-off mode and saves eco.odb, the signed-off
@@ -189,7 +155,13 @@ SIGNED_STAGE := eco
 # Files that one stage reads besides the level's own, and its settings
 STAGE_EXTRA_eco := flow/eco/eco.tcl
 STAGE_EXTRA_functional_eco := flow/eco/eco.tcl $(FUNCTIONAL_PATCH)
-STAGE_ENV_functional_eco := BASE_LAYOUT=$(BASE_TOP) FUNCTIONAL_PATCH=$(FUNCTIONAL_PATCH)
+STAGE_ENV_functional_eco := BASE_LAYOUT=$(PNR_DIR_base) FUNCTIONAL_PATCH=$(FUNCTIONAL_PATCH)
+
+# The frozen top's ECO stage starts from its finish stage and reads no
+# sign-off parasitics, as in release 1.0; this release's top starts from the
+# functional ECO.
+LEVEL_ENV_base := ECO_SOURCE=final SIGNOFF_OUT=build/signoff/sfe_top_base
+LEVEL_ENV_top := ECO_SOURCE=functional_eco
 
 # Rules of one stage: $(call layout_stage,LEVEL,STAGE,PREVIOUS PRODUCT)
 define layout_stage
@@ -202,7 +174,7 @@ $(PNR_DIR_$(1))/$(call stage_product,$(2)).odb: $(PNR_DIR_$(1))/stamps/$(2).sha
 	mkdir -p $(PNR_DIR_$(1))/logs
 	start=$$$$(date +%s); \
 	NETLIST=$(SYN_DIR)/$(1)/net/synth.v SDC_FILE=$(SDC_$(1)) RESULTS_DIR=$(PNR_DIR_$(1)) NUM_CORES=$(THREADS) \
-	  PART_VIEWS=$(PNR_DIR_part) $(STAGE_ENV_$(2)) $(PNR) -exit -no_splash flow/$(TOP_$(1))/$(2).tcl > $(PNR_DIR_$(1))/logs/$(2).log 2>&1 \
+	  PART_VIEWS=$(PNR_DIR_part) $(LEVEL_ENV_$(1)) $(STAGE_ENV_$(2)) $(PNR) -exit -no_splash flow/$(TOP_$(1))/$(2).tcl > $(PNR_DIR_$(1))/logs/$(2).log 2>&1 \
 	  || { tail -30 $(PNR_DIR_$(1))/logs/$(2).log; exit 1; }; \
 	echo "layout: $(TOP_$(1)) $(2) took $$$$(( $$$$(date +%s) - start )) s"
 	test -s $$@
@@ -332,7 +304,7 @@ PICTURE_RESOLUTION_top := 0.4
 
 .PHONY: pictures
 pictures: gds-part gds-top
-	for level in $(LEVELS); do \
+	for level in part top; do \
 	  case $$level in part) dir=$(PNR_DIR_part); top=$(TOP_part); lefs="$(MACRO_LEFS_part)"; resolution=$(PICTURE_RESOLUTION_part);; \
 	    top) dir=$(PNR_DIR_top); top=$(TOP_top); lefs="$(MACRO_LEFS_top)"; resolution=$(PICTURE_RESOLUTION_top);; esac; \
 	  QT_QPA_PLATFORM=offscreen PICTURE_WIRES=1 PICTURE_DEF=$$dir/$(SIGNED_STAGE).def PICTURE_LEFS="$$lefs" \
@@ -348,8 +320,8 @@ pictures: gds-part gds-top
 # The functional ECO takes them over from the base with its grid. Run it
 # again whenever the die or the bump grid moves.
 .PHONY: power-sources
-power-sources: $(PNR_DIR_top)/$(call stage_product,$(firstword $(STAGES_top))).odb
-	python3 signoff/power_sources.py $(PNR_DIR_top)/power_sources.tsv signoff/sfe_top.toml
+power-sources: $(PNR_DIR_base)/pdn.odb
+	python3 signoff/power_sources.py $(PNR_DIR_base)/power_sources.tsv signoff/sfe_top.toml
 
 # Checks of a placed level
 CHECK_DIR := build/ci
@@ -445,7 +417,7 @@ early-top: $(SYN_DIR)/top/net/synth.v
 # Continuous integration
 # Every step runs, in turn, and the run fails if any step failed. A step
 # that is a path runs as a script, with the kit's folder and THREADS.
-CI_STEPS := tools-check tests/unit/run.sh function-part function-top place-part placed-check-part \
+CI_STEPS := tools-check eco-src tests/unit/run.sh function-part function-top place-part placed-check-part \
   equiv-place-part floorplan-check-part synth-top early-part early-top
 
 .PHONY: ci
@@ -487,9 +459,9 @@ signoff: gds-part views-part gds-top views-top
 
 .PHONY: help
 help:
-	@echo "synthesis:    synth-part synth-top"
+	@echo "synthesis:    synth-part synth-base synth-top (the ECO's copy of the RTL: eco-src)"
 	@echo "equivalence:  equiv-part equiv-top equiv-place-part"
-	@echo "layout:       layout-part views-part layout-top views-top, or one stage: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES_$(level)),$(stage)-$(level)))"
+	@echo "layout:       layout-part views-part layout-base layout-top views-top, or one stage: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES_$(level)),$(stage)-$(level)))"
 	@echo "GDS:          gds-part gds-top"
 	@echo "hand-off:     handoff (GDS, LEF, Liberty, netlist, SPEF and SDC of each level in $(HANDOFF_DIR))"
 	@echo "checks:       placed-check-part placed-check-top floorplan-check-part floorplan-check-top"

@@ -1,4 +1,4 @@
-# Caliper-SFE top level (sfe_top): sign-off configuration
+# Caliper-SFE top level (sfe_top), release 1.1: sign-off configuration
 
 include = "signoff/sfe_top.limits.toml"
 design = "designs/sfe_top.json"
@@ -14,6 +14,29 @@ part_views = "build/sfe_part"
 synth = "build/syn/top/net/synth.v"
 def = "build/sfe_top/eco.def"
 gds = "build/sfe_top/eco.gds"
+
+# Release 1.1 is a functional ECO of release 1.0's routed top, which make
+# rebuilds from the frozen RTL and scripts as the level base. Every cell of
+# 1.0 keeps its place, and the die, core and pin shapes stay. Only filler
+# cells may go, where new cells need their sites.
+[frozen]
+start = "build/sfe_top_base/eco.def"
+keep = ["placement", "pins", "outline"]
+except = ["FILLER*"]
+reason = "filler cells are cleared only under the ECO's new cells and refilled around them"
+
+# The ECO's own targets: the patch and its repair stay this small
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "nets_rerouted"
+max = 40
 
 # the hardened partition, placed four times
 [[macro]]

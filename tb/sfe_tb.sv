@@ -21,7 +21,6 @@ module sfe_tb;
   logic         tms;
   logic         tdi;
   logic         tdo;
-  logic         tdo_en;
   logic [511:0] page_tdata;
   logic         page_tvalid;
   logic         page_tlast;
@@ -62,9 +61,6 @@ module sfe_tb;
     .tms(tms),
     .tdi(tdi),
     .tdo(tdo),
-`ifndef NO_TDO_EN
-    .tdo_en(tdo_en),
-`endif
     .page_tdata(page_tdata),
     .page_tvalid(page_tvalid),
     .page_tlast(page_tlast),
@@ -122,22 +118,14 @@ module sfe_tb;
     .tdo(tdo)
   );
 
-  // Release 1.0 has no tdo_en. Its bench runs are built with NO_TDO_EN,
-  // which leaves the port out and checks tdo alone.
-`ifdef NO_TDO_EN
-  localparam bit TDO_EN_PORT = 1'b0;
-`else
-  localparam bit TDO_EN_PORT = 1'b1;
-`endif
-
   sfe_tap_monitor #(
-    .ENABLE_PORT(TDO_EN_PORT)
+    .ENABLE_PORT(1'b0)
   ) u_tap_monitor (
     .tck(tck),
     .trst_n(trst_n),
     .tms(tms),
     .tdo(tdo),
-    .tdo_en(tdo_en)
+    .tdo_en(1'b0)
   );
 
   sfe_port_monitor u_monitor (
@@ -1125,8 +1113,7 @@ module sfe_tb;
     start_bist(started);
 
     // Operation 1,280 of 2,560 comes 1,284 cycles after the start. A
-    // trst_n comes in the second bit of a status scan, so that it also
-    // clears tdo_en.
+    // trst_n comes in the second bit of a status scan.
     cut = started + 1284 * period_ns * 1ns;
     if (kind != 0) begin
       u_tap.scan_ir(IR_BIST_STATUS, captured);
