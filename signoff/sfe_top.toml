@@ -17,13 +17,12 @@ gds = "build/sfe_top/eco.gds"
 
 # Release 1.1 is a functional ECO of release 1.0's routed top, which make
 # rebuilds from the frozen RTL and scripts as the level base. Every cell of
-# 1.0 keeps its place, and the die, core and pin shapes stay. Only filler
-# cells may go, where new cells need their sites.
+# 1.0 keeps its place, and the die, core and pin shapes stay.
 [frozen]
 start = "build/sfe_top_base/eco.def"
 keep = ["placement", "pins", "outline"]
-except = ["FILLER*"]
-reason = "filler cells are cleared only under the ECO's new cells and refilled around them"
+except = ["tdo_en"]
+reason = "tdo_en is the port that release 1.1 adds, placed on the west edge beside tdo; every pin of release 1.0 keeps its shape"
 
 # The ECO's own targets: the patch and its repair stay this small
 [[goal]]
@@ -31,8 +30,12 @@ figure = "cells_moved"
 max = 0
 
 [[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
 figure = "cells_added"
-max = 40
+max = 20
 
 [[goal]]
 figure = "nets_rerouted"
