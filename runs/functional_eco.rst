@@ -12,23 +12,32 @@ The figures below come from ``make THREADS=8 layout-top gds-top views-top``
 at commit 5a3fbb0, with the TAP's 1.1 RTL in the working tree, into empty
 layout and synthesis folders given by ``PNR_DIR_top``, ``PNR_DIR_part`` and
 ``SYN_DIR``, and from ``signoff run`` with ``--only`` on a copy of
-``signoff/sfe_top.toml`` that points at those folders.
+``signoff/sfe_top.toml`` that points at those folders. At that commit the
+base was release 1.0's tree, extracted from commit 967319c and built by its
+own Makefile. Commit e8ca2e0 replaced that with the frozen level ``base``,
+which this repository's make builds from the frozen RTL and scripts, and with
+the RTL change as ``eco/rtl.patch`` applied to a copy. The same commands in
+the working build then gave the same files, byte for byte, as listed below.
 
 Base
 ----
 
-``make base`` extracted commit 967319c into ``build/base/tree`` and built it
-there on 8 threads in 137 s. Its files equal those of the clean release run
-byte for byte:
+Both bases equal the clean release run byte for byte: the tree of 967319c
+built by its own Makefile in 137 s, and the level ``base`` rebuilt at
+e8ca2e0 in ``build/sfe_top_base`` (with the constraints of release 1.1, whose
+clock transition limit the layout's mode leaves out, and its ECO script).
 
 =======================  ================================================================
-file                     sha256, base build and release run alike
+file                     sha256, base builds and release run alike
 =======================  ================================================================
 top ``eco.def``          ``e7b4cf476367f4665d6e0c1f3ef796d1b8d8d509eafb1e119f55baa5b0052ff7``
 top ``eco.v``            ``c5717007a57907135793f9db9ec6db4e7e3a44210b8d5fa24a848a5b706b0c75``
 top ``eco.odb``          ``f78e6b55dcc274b2fc831a0c8147c83491e282b254eb1262b93b7a2c6f4e90e2``
 top synthesized netlist  ``f39f716e28355999ece1e0283dade548c493c912660b1678e1eccb736468d35e``
 =======================  ================================================================
+
+The ECO's ``functional_eco.def``, ``eco.def`` and ``eco.v`` from the frozen
+base equal those from the extracted tree.
 
 Patch
 -----
