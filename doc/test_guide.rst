@@ -41,9 +41,9 @@ rising edge. It is driven low outside Shift-IR and Shift-DR. ``tdo_en``
 ``tdo`` carries a register bit: from the falling edge in Shift-IR or
 Shift-DR to the falling edge in Exit1-IR or Exit1-DR, and again after each
 return from Pause through Exit2. It is low under ``trst_n`` and in
-Test-Logic-Reset. The constraints let ``tms`` and ``tdi`` arrive up to 16 ns after a
-rising ``tck`` edge and require ``tdo`` and ``tdo_en`` 16 ns before the next one, 40% of
-the TCK period each.
+Test-Logic-Reset. The constraints let ``tms`` and ``tdi`` arrive up to 16 ns
+after a rising ``tck`` edge and require ``tdo`` and ``tdo_en`` 16 ns before
+the next one, 40% of the TCK period each.
 
 In a scan from Run-Test/Idle back to Run-Test/Idle, you drive TMS as
 follows. An instruction scan captures on its fourth rising edge and a data
@@ -177,32 +177,45 @@ Resets during a run
 
 A reset of either clock domain affects a run as follows:
 
-===================================  ===============================================  ============================
-reset                                effect                                           run that shows it
-===================================  ===============================================  ============================
-``trst_n`` alone                     The run goes on. The start bit and the TAP's     ``test=bist`` (during a run
-                                     copies of the status clear, and the copies are   and after it), ``test=crossing``
-                                     taken again from the core three rising TCK
-                                     edges after ``trst_n`` rises, so the result
-                                     stays readable.
-TMS high for 5 TCK                   The run goes on. The start bit clears and        none (RTL only)
-                                     IDCODE is selected, and the status copies are
-                                     kept.
-``rst_n`` alone                      The run stops. The sequencer returns to idle,    ``test=crossing``, and
-                                     the memories return to the functional logic      ``test=bist`` after a run
-                                     and done, busy and pass clear, which also hides
-                                     the map. The start bit stays 1, so you write 0
-                                     and then 1 to run again.
-both                                 as ``rst_n`` alone, with the start bit at 0      ``test=crossing``
-===================================  ===============================================  ============================
+==================  ===============================================  ================================
+reset               effect                                           runs that show it
+==================  ===============================================  ================================
+``trst_n`` alone    The run goes on and ends on its usual cycle.     ``test=bist`` (during a run and
+                    The start bit and the TAP's copies of the        after it), ``test=crossing``,
+                    status clear, and the copies are taken again     ``test=bist_resets`` (at
+                    from the core three rising TCK edges after       operation 1,280)
+                    ``trst_n`` rises, so the result stays readable.
+TMS high for 5 TCK  The run goes on and ends on its usual cycle.     ``test=tap_reset`` (from every
+                    The start bit clears and IDCODE is selected,     controller state, and 12 cycles
+                    and the status copies are kept.                  into a run)
+``rst_n`` alone     The run stops for good. The sequencer returns    ``test=crossing``, ``test=bist``
+                    to idle, the memories return to the functional   after a run, ``test=bist_resets``
+                    logic and done, busy and pass clear, which also  (at operation 1,280)
+                    hides the map, so status reads ``000``. The
+                    start bit stays 1, so you write 0 and then 1 to
+                    run again.
+both                as ``rst_n`` alone, with the start bit at 0      ``test=crossing``,
+                                                                     ``test=bist_resets``
+==================  ===============================================  ================================
 
 The run ``test=crossing`` cuts the start transfer with each reset, from two
 core cycles before the start bit rises to six after it. With ``trst_n``
 alone, BIST_STATUS read ``100`` after the reset from cycle 0 on, and each of
 those runs ended with done and pass. At cycles -2 and -1 the start bit had
 not reached the core and the run never started (``000``). With ``rst_n``
-alone or with both resets, every case read ``000``. No bench run asserts
-``rst_n`` later in a run than six cycles after its start.
+alone or with both resets, every case read ``000``.
+
+The run ``test=bist_resets`` asserts each reset, and both together, for its
+minimum length at operation 1,280 of the 2,560, and then starts a second run,
+which must read busy and then done with pass and a map of 0. The run
+``test=tap_reset`` resets the TAP through TMS from each of the 16 controller
+states and reads IDCODE with a data scan that loads no instruction. Note that
+five TCK with TMS high from a DR or IR state pass Update-DR or Update-IR, and
+that update takes effect as IEEE 1149.1 defines. From Shift-DR of
+BIST_CTRL with ``tdi`` high, it writes the start bit to 1 for three TCK
+periods until Test-Logic-Reset clears it, and that starts a run. Hold
+``tdi`` low while you reset the TAP through TMS during traffic.
+``runs/tap_resets.rst`` gives the reads of both runs on releases 1.0 and 1.1.
 
 Scan
 ----
