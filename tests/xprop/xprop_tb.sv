@@ -8,7 +8,7 @@ module xprop_tb;
   localparam realtime TCK_PERIOD = 40ns;
   localparam int RESET_CYCLES = 8;
   localparam int IDLE_CYCLES = 2000;
-  localparam int OUTPUTS = 5;
+  localparam int OUTPUTS = 6;
 
   logic         clk;
   logic         rst_n;
@@ -17,6 +17,7 @@ module xprop_tb;
   logic         tms;
   logic         tdi;
   logic         tdo;
+  logic         tdo_en;
   logic [511:0] page_tdata;
   logic         page_tvalid;
   logic         page_tlast;
@@ -47,6 +48,7 @@ module xprop_tb;
     .tms(tms),
     .tdi(tdi),
     .tdo(tdo),
+    .tdo_en(tdo_en),
     .page_tdata(page_tdata),
     .page_tvalid(page_tvalid),
     .page_tlast(page_tlast),
@@ -104,7 +106,7 @@ module xprop_tb;
     scan_in = '0;
   end
 
-  string names [OUTPUTS] = '{"page_tready", "fetch_valid", "bitmap_tvalid", "bitmap_tlast", "tdo"};
+  string names [OUTPUTS] = '{"page_tready", "fetch_valid", "bitmap_tvalid", "bitmap_tlast", "tdo", "tdo_en"};
   int samples [OUTPUTS];
   int unknown [OUTPUTS];
   realtime first_unknown [OUTPUTS];
@@ -147,10 +149,11 @@ module xprop_tb;
     end
   end
 
-  // Sample tdo where the TAP takes tdi
+  // Sample tdo and tdo_en where the TAP takes tdi
   always @(posedge tck) begin
     if (watching_tap) begin
       record(4, tdo);
+      record(5, tdo_en);
       if (in_shift && shift_count < 32) begin
         shifted[shift_count] = tdo;
         shift_count++;
