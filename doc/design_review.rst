@@ -11,7 +11,7 @@ specification was written, the fourth those found in verification, the
 fifth those found in layout and sign-off, including the one change of the
 architecture since the plan review, which was reviewed in the same way, and
 the sixth those found when every cover of these tables was read against the
-runs that exist.
+runs that exist, and the seventh those of release 1.1.
 
 Runs named ``+test=...`` are runs of the top testbench, and all twelve
 passed on the RTL of the freeze commit. The loop assertion is an assertion in ``sfe_top`` that
@@ -538,3 +538,115 @@ Found when the covers were read against the runs
        (Placement density) says why.
      - ``runs/partition_density.rst``: both placements routed, with
        ``--only power,ir`` and ``--only slack,electrical`` on each
+
+Release 1.1
+-----------
+
+These rows come from reading release 1.0 for release 1.1 and from the runs
+that release 1.1 added. Runs were made first on release 1.0 (commit
+967319c) and then on the functional ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - ``tdo`` has no output enable. A chip that chains or multiplexes the
+       TAPs of sixteen engines can't tell when an engine's ``tdo`` carries
+       data, and IEEE 1149.1 holds TDO inactive outside the shift states.
+     - serious
+     - Output ``tdo_en``, a falling-edge register of the TAP that is 1 in
+       Shift-IR and Shift-DR and cleared by ``trst_n``, added by a
+       functional ECO of the routed top (``eco/rtl.patch``): 4 cells and 9
+       nets, then 9 buffers on its 250 um wire; every 1.0 cell kept its
+       place and 99.97% of the nets their wiring.
+     - the bench's TAP monitor in every run, ``make check-bist`` on the
+       final netlist (915 to 921 TCK edges a run), ``make check-xprop``,
+       sign-off ``frozen`` and ``equiv`` (``runs/functional_eco.rst``)
+   * - E2
+     - No run resets the TAP through TMS alone, or asserts ``rst_n`` or
+       ``trst_n`` late in a BIST run and starts a second one after it.
+     - minor
+     - ``+test=tap_reset`` and ``+test=bist_resets``. Both passed on
+       release 1.0 as on 1.1, so no RTL fix followed. The runs showed that
+       a TMS reset out of Shift-DR of BIST_CTRL with ``tdi`` high passes
+       Update-DR and starts a run, as IEEE 1149.1 defines, which the test
+       guide now states.
+     - ``runs/tap_resets.rst``: all twelve bench runs on both releases;
+       nine of ten RTL faults caught
+   * - E3
+     - The ECO stage counted slew and load violations from a report that
+       only prints, so its count was always 0, and a scene with only such
+       violations would have been saved as having nothing to fix. Its hold
+       repair also ran whenever any margin was missed, and padded 1,056
+       ends that met hold for two slew misses.
+     - serious
+     - The stage takes the counts from the timer and repairs setup and
+       hold only in a scene that misses their margins. Both levels' 1.0
+       layouts come out unchanged, since they had no violation.
+     - the partition's and the base's ``eco.def`` rebuilt byte-identical;
+       the ECO stage of 1.1 fixed the new wire's slew
+   * - D1
+     - The README names the tag ``release-1.0``, but a fresh clone holds no
+       tag.
+     - minor
+     - ``doc/releases.rst`` names every release by its commit, sign-off
+       runs and changes, and the README cites it.
+     - ``doc/releases.rst``
+   * - D2
+     - Each own check (scan, four-state, flat, targets, BIST, feed points,
+       hand-off) failed on a bad input once by hand, and sign-off listed no
+       project fault, so no run repeats the trials.
+     - minor
+     - Seven ``[[fault]]`` entries plant a damaged built file from
+       ``tests/faults`` and run the check, which must pass on a clean copy
+       and fail with its message. The hand-off entry runs at release only.
+     - sign-off ``faults``: partition 2 of 2 and top 4 of 4 caught, and the
+       hand-off entry 1 of 1 (``runs/own_check_faults.rst``)
+   * - D3
+     - Sign-off's ``rtl`` check of the top leaves ``u_align.count_word[2]``
+       to ``[6]``, the sum of eight byte counts, to 64 random runs in
+       release 1.0 and in the ECO. No bench checks the value: with bit 4
+       inverted in the RTL all twelve runs still pass.
+     - minor
+     - None in the design or the flow. Synthesis kept all seven bits and
+       their 32 inputs by name and merged nothing. The points equal the RTL
+       for every input, unreachable counts included, and exceed only the
+       check's budget of 3,000 conflicts a point on the full-adder tree
+       (about 15,000 proved each). The equivalence tool proves the routed
+       tops of 1.0 and 1.1 equal to their RTL. Four bench runs reach all 65
+       values of the sum.
+     - ``runs/rtl_undecided_points.rst``
+   * - D4
+     - The top places 40,296 cells against 23,393 synthesized with no
+       account of the 16,903 added, and its 5,439 hold buffers (6.19%) have
+       no known cause.
+     - minor
+     - ``checks/cell_breakdown.tcl`` sorts every cell: 17,079 added and 176
+       removed (repair 9,693, hold 5,439, clock 798, port 694). Hold buffers
+       serve scan hops (3,126), page inputs (1,312), memories (500),
+       functional paths (364) and partition outputs (131). The hops need
+       them for skew between consecutive top scan cells, while partition
+       registers are clocked within 3 ps of the top's mean. Stitching with
+       the clock in view would save up to 3,126 buffers (188.8 um2, hold
+       share 3.02%), not tried.
+     - ``runs/top_cell_breakdown.rst``, FF and SS, release 1.0 layout
+   * - D5
+     - Neither constraints file limits the clock transition, so the 27
+       clock pin slew items of ``make own-checks`` read N/A while the worst
+       clock pin slew at SS is 58.0 ps in the partition and 65.3 ps in the
+       top.
+     - minor
+     - The specification (Clocks and modes) sets 80 ps at every corner, and
+       both constraints files set it with ``set_max_transition
+       -clock_path`` in every sign-off mode. The layout's own mode leaves it
+       out, since the placer's repair reacted to it and release 1.0's
+       layouts must be rebuilt unchanged.
+     - ``make check-targets``: 27 items pass, worst 58.0 / 42.7 / 39.9 ps
+       (partition, SS / TT / FF) and 65.3 / 58.5 / 57.1 ps (top); sign-off
+       ``electrical``
