@@ -384,6 +384,29 @@ $(CHECK_DIR)/equiv-place-%.pass: $(CHECK_DIR)/equiv-place-%.sha
 .PHONY: equiv-place-part
 equiv-place-part: $(CHECK_DIR)/equiv-place-part.pass
 
+# Equivalence of the top's signed netlist with the RTL
+# The stitched chains feed each partition's scan inputs from lockup latches,
+# so a copy of the netlist gets them back on the top's scan_in ports, where
+# the RTL has them. scan_out is taken off both designs and scan_en is held
+# at 0, as for a placed netlist.
+$(CHECK_DIR)/equiv-final-top.sha: FORCE $(PNR_DIR_top)/$(SIGNED_STAGE).odb
+	$(call stamp,$@,$(PNR_DIR_top)/$(SIGNED_STAGE).v $(FILES_top) checks/rtl_scan_inputs.py tools/equiv_top_final.yaml tools/tools.mk,$(SLOW_LIBS) $(MACRO_LIBS_top) $(BLACKBOX_top) $(RESETS_top) $(CLOCKS_top))
+
+$(CHECK_DIR)/equiv-final-top.pass: $(CHECK_DIR)/equiv-final-top.sha
+	@echo "equivalence: $(TOP_top) signed netlist against the RTL"
+	rm -f $@
+	rm -rf $(CHECK_DIR)/equiv-final-top
+	mkdir -p $(CHECK_DIR)/equiv-final-top/net
+	$(call reference,top,$(CHECK_DIR)/equiv-final-top/ref,scan_out)
+	$(call drop_ports,$(PNR_DIR_top)/$(SIGNED_STAGE).v,$(CHECK_DIR)/equiv-final-top/net/final.v,scan_out)
+	python3 checks/rtl_scan_inputs.py --reference $(CHECK_DIR)/equiv-final-top/ref/ref.v --block $(BLACKBOX_top) \
+	  $(CHECK_DIR)/equiv-final-top/net/final.v $(CHECK_DIR)/equiv-final-top/net/final.v
+	$(call equiv,$(CHECK_DIR)/equiv-final-top,tools/equiv_top_final.yaml,top)
+	touch $@
+
+.PHONY: equiv-final-top
+equiv-final-top: $(CHECK_DIR)/equiv-final-top.pass
+
 # Sign-off command
 # Each run gets its own folder, which the command empties first; run one at
 # a time.
@@ -460,7 +483,7 @@ signoff: gds-part views-part gds-top views-top
 .PHONY: help
 help:
 	@echo "synthesis:    synth-part synth-base synth-top (the ECO's copy of the RTL: eco-src)"
-	@echo "equivalence:  equiv-part equiv-top equiv-place-part"
+	@echo "equivalence:  equiv-part equiv-top equiv-place-part equiv-final-top"
 	@echo "layout:       layout-part views-part layout-base layout-top views-top, or one stage: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES_$(level)),$(stage)-$(level)))"
 	@echo "GDS:          gds-part gds-top"
 	@echo "hand-off:     handoff (GDS, LEF, Liberty, netlist, SPEF and SDC of each level in $(HANDOFF_DIR))"
