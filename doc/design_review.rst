@@ -621,7 +621,8 @@ that release 1.1 added. Runs were made first on release 1.0 (commit
        (about 15,000 proved each). The equivalence tool proves the routed
        tops of 1.0 and 1.1 equal to their RTL. Four bench runs reach all 65
        values of the sum.
-     - ``runs/rtl_undecided_points.rst``
+     - ``make equiv-final-top`` on the 1.1 top: equivalent
+       (``runs/rtl_undecided_points.rst``)
    * - D4
      - The top places 40,296 cells against 23,393 synthesized with no
        account of the 16,903 added, and its 5,439 hold buffers (6.19%) have

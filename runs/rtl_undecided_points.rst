@@ -91,7 +91,8 @@ check exported, with the partitions' ``scan_in`` pins put back on the
 top's ``scan_in`` ports as in the RTL, ``scan_out`` taken off both designs,
 ``scan_en`` held at 0 and the tap cells left out, as the placed partition's
 job does (``tools/README.rst``). The top's clocks and resets are those of
-``make equiv-top``. This job is not a make target.
+``make equiv-top``. ``make equiv-final-top`` now runs the same job on
+the router's netlist (below).
 
 .. list-table::
    :header-rows: 1
@@ -131,6 +132,63 @@ Both bad inputs failed, since the project's equivalence recipe fails on
 exit 2 as on a difference, but neither gave a counterexample. The tied form
 of the job also proved the good 1.0 netlist (18.0 s). The 1.0 netlist
 synthesized in the tree of 967319c equals the release's byte for byte.
+
+The proof as a make target
+--------------------------
+
+``make equiv-final-top`` proves the top's signed netlist, ``eco.v`` of its
+layout folder, equal to the RTL of the design file, which for release 1.1
+is the patched copy in ``build/eco/src``. It reads the router's own netlist
+of the ECO stage, not the copy that sign-off exports. ``scan_out`` is taken
+off the reference and off a copy of the netlist, and
+``checks/rtl_scan_inputs.py`` puts each partition's ``scan_in`` pins in the
+copy on the top ports that the reference gives them. The job holds
+``scan_en`` at 0, leaves out the tap cells and takes no synthesis stages as
+hints. The target is stamped by the content of the netlist, the RTL, the
+script and the job, and it fails on every exit of the checker but 0, so no
+answer fails as a difference does.
+
+Both runs were made at commit f7be9b2, beside a sign-off run of the top::
+
+   make STAGES_top= THREADS=4 CHECK_DIR=GOOD equiv-final-top
+   make STAGES_top= PNR_DIR_top=BAD THREADS=4 CHECK_DIR=FAILED equiv-final-top
+
+``STAGES_top=`` makes make take the routed top as it stands, so that it
+checks and rebuilds no layout stage before the proof. The folder ``BAD``
+holds a copy of ``eco.v`` in which the output buffer of ``fetch_valid``
+(``output11627``, ``BUFx3``) is an ``INVx3``, and an empty ``eco.odb``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 10 10
+
+   * - netlist
+     - result
+     - target
+     - checker
+   * - 1.1 signed (``f587f89c…``)
+     - equivalent, 2,911 compare points (128 of them outputs)
+     - 26.3 s
+     - 24.6 s
+   * - the same, ``fetch_valid`` inverted at its output buffer
+     - not equivalent, a counterexample at ``fetch_valid`` in frame 5
+       (exit 1)
+     - 45.6 s
+     - 43.8 s
+
+The failing run ends with the recipe's line::
+
+   equivalence: exit 1, not proved
+
+A second ``make equiv-final-top`` with nothing changed ran nothing
+(0.7 s). The registers are not paired in this job, so ``count_word`` is
+proved through its effect on the compare points, the outputs and the pins
+of the partitions and memories, and not as a point of its own.
+
+The script was seen to fail on the partition's netlist, which holds no
+partition instance::
+
+   scan inputs: not in the netlist: u_part0, u_part1, u_part2, u_part3
 
 Bench runs that reach the register
 ----------------------------------
@@ -183,5 +241,5 @@ Not done
 - Other synthesis settings, such as barring the full-adder cells, were not
   tried, because each changes the top's netlist far beyond ``sfe_align``.
 - No RTL form of the sum that the check could decide was tried.
-- The equivalence run on the routed top is a manual job, not part of
-  ``make signoff``.
+- ``make equiv-final-top`` is not part of ``make signoff`` or CI, and it
+  was not run on release 1.0's top, whose RTL is not the design file's.
