@@ -703,6 +703,7 @@ target                                                                 checked b
 partition utilization 52% with its macros, channel at most 12 um       the project's floorplan check
 SLVT cells at most 25%                                                 the project's cell count
 hold buffers under 10% of cell area at each level                      the project's hold-buffer count
+clock transition at most 80 ps at every clock tree pin and corner      the project's clock pin slew check
 24 chains within 2%, no hop over 40 um except into a partition         the project's scan check
 each chain shifts                                                      a shift simulation through each chain
 no control output unknown after reset                                  a short four-state simulation
@@ -715,8 +716,11 @@ and the flow up to global placement of the partition, followed by an
 equivalence proof of the last netlist. ``make signoff`` rebuilds all levels
 from a clean checkout and runs the command and the scripts above. Until one
 such run passes at all levels, each miss stands in ``signoff/pending`` with
-its figure. The clean run of ``runs/signoff_release.rst`` passed at both
-levels, and the list is empty.
+its figure. The clean runs of ``runs/signoff_release.rst`` (release 1.0) and
+``runs/signoff_release_1_1.rst`` (release 1.1) passed at both levels, and
+the list is empty. From release 1.1 the top's configuration also holds a
+frozen table against release 1.0's routed top and the functional ECO's own
+goals.
 
 RTL freeze
 ----------
