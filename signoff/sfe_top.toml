@@ -774,11 +774,13 @@ says = "differ from the grid's"
 
 # one net between two cells left out of the partition's slow parasitics in the
 # hand-off. It runs at release only, because the check takes three minutes on
-# each copy and needs the hand-off that make handoff collects.
+# each copy and needs the hand-off that make handoff collects. The check is
+# held to the sign-off reports that the hand-off copied, since a run empties
+# its own report folder before the faults are planted.
 [[fault]]
 name = "handoff_net_dropped"
 build = "tclsh tests/faults/handoff_net_dropped.tcl"
-command = "make --no-print-directory THREADS=4 handoff-check"
+command = "make --no-print-directory THREADS=4 HANDOFF_SIGNOFF_part=build/handoff/signoff/sfe_part HANDOFF_SIGNOFF_top=build/handoff/signoff/sfe_top handoff-check"
 says = "1 loaded nets unannotated or partly annotated"
-needs = ["build/handoff/sfe_part/*", "build/handoff/sfe_top/*"]
+needs = ["build/handoff/sfe_part/*", "build/handoff/sfe_top/*", "build/handoff/signoff/sfe_part/*", "build/handoff/signoff/sfe_top/*"]
 release = true

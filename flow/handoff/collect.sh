@@ -65,7 +65,8 @@ EOF
 
 # Collect the signed files of a level
 # The layout folder gives the GDS, DEF and netlist of the signed stage,
-# and the sign-off folder the parasitics that it extracted from that DEF.
+# and the sign-off folder the parasitics that it extracted from that DEF
+# and the report whose figures the hand-off is held to.
 collect_level() {
   local design=$1
   local layout=$2
@@ -86,6 +87,8 @@ collect_level() {
   done
   check_signed "$report" "$layout/$stage.def"
   check_signed "$report" "$layout/$stage.gds"
+  mkdir -p "$HANDOFF_DIR/signoff/$design"
+  cp "$report" "$HANDOFF_DIR/signoff/$design/report.json"
   cp "$layout/$stage.gds" "$out/$design.gds"
   cp "$layout/$stage.def" "$out/$design.def"
   cp "$layout/$stage.v" "$out/$design.v"
