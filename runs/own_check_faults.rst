@@ -190,10 +190,26 @@ Attempts that failed
   'expected 0x0000' without the fault too". A fail flag stuck at 0 leaves
   the traffic alone and is caught by the BIST's own map.
 
+Hand-off entry in a release run
+-------------------------------
+
+The first ``signoff run signoff/sfe_top.toml --release`` of release 1.1, on
+commit ddf31f1 in the clean clone, failed ``faults`` on this entry alone:
+``the command fails without the fault``. Its clean copy read::
+
+   FAIL  slack sfe_top: no sign-off report build/signoff/sfe_top/report.json to compare with
+
+A run empties its own report folder before it plants the faults, so the
+hand-off check had no top report to compare with. The runs above used
+another output folder, which hid it. ``make handoff`` now keeps each level's
+sign-off report in ``build/handoff/signoff``, and the entry holds the check
+to those (commit 85199ac). The command then passed on the clean clone in
+3.5 minutes (``0 items failed``), and the release run was repeated
+(``runs/signoff_release_1_1.rst``).
+
 Not checked
 -----------
 
-- The hand-off entry has not run under ``--release``.
 - The flat and target entries run on estimated wires, not on sign-off's
   extracted ones, as noted above.
 - Each check is tried on one fault. The earlier trials by hand (a dropped

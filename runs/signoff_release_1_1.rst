@@ -84,4 +84,45 @@ and ``THREADS=4``, passed in 1,208 s beside this run.
 Release runs
 ------------
 
-The release runs follow on the commit that records these figures.
+The clone was then brought to commit ddf31f1, which adds the recorded
+figures and changes only documents, and each level was run alone with
+``signoff run signoff/NAME.toml -j 8 --release``, after ``make handoff``
+had collected the hand-off that the top's release fault damages:
+
+::
+
+   SIGNOFF PASS sfe_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF FAIL sfe_top (not signed off): 31 passed; failed: faults; not applicable: antenna, rebuilt
+
+The top's hand-off fault failed on its clean copy, because the run had
+emptied its own report folder before the hand-off check read it
+(``runs/own_check_faults.rst``). Commit 85199ac keeps each level's sign-off
+report in the hand-off and holds the fault's check to it. It changes no
+layout input and nothing that the partition's sign-off reads, so the
+partition's run stands. On 85199ac, after ``make handoff-views``, the top
+was run again:
+
+::
+
+   SIGNOFF PASS sfe_top: 32 passed; not applicable: antenna, rebuilt
+
+The partition took 996 s and the top 2,153 s, with ``faults`` 2 of 2 and 5
+of 5 (the hand-off entry included) and ``record`` 17 and 18 of the figures
+within 2% of ``runs/signoff.csv``. ``make handoff`` then collected the
+hand-off from the release runs' reports and checked it in fresh timer
+sessions, in 425 s: 0 items failed, setup within 0.9 ps and hold within 0.1 ps
+of sign-off in every mode and corner of both levels. Excerpt, fast corner:
+
+::
+
+   level     mode     corner    setup_ps signed_ps diff_ps   hold_ps signed_ps diff_ps
+   sfe_part  func     fast         256.1     255.9    +0.2      11.6      11.6    +0.0
+   sfe_part  shift    fast        4722.2    4722.0    +0.2      11.6      11.6    +0.0
+   sfe_top   func     fast         246.0     246.0    +0.0       3.0       3.0    +0.0
+   sfe_top   shift    fast        3710.6    3710.6    +0.0       3.0       3.0    +0.0
+
+Two checks had nothing to judge at the top: ``antenna`` (the kit has no
+antenna rules) and ``rebuilt`` (no committed view is listed); the partition
+also freezes nothing and has no hardened block for ``levels``. Drc and lvs
+take the SRAMs as black boxes, since the kit ships no layout of them, and
+their timing and power rest on typical-only Liberty.
