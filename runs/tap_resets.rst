@@ -96,6 +96,13 @@ define it. Release 1.1 is the RTL change that adds ``tdo_en`` to
 ``sfe_tap`` and ``sfe_top``, run without the macro on the tree of 5a3fbb0
 with that change applied.
 
+Since commit e8ca2e0 the bench of ``tb/`` is release 1.0's, without the
+macro: it leaves ``tdo_en`` out and holds the monitor's ``tdo_en`` check
+off, and ``eco/tb.patch`` connects the port and turns the check on in the
+copy that ``make eco-src`` patches, which ``designs/sfe_top.json`` names, so
+the release 1.1 command below runs the copy. The release 1.0 runs were not
+repeated on the bench of ``tb/``.
+
 Both releases gave the same reads at the same cycles, and every check
 passed:
 
@@ -215,7 +222,7 @@ mismatches in 34 edges. Clocked on the rising edge, it counted 10 in 200::
 Commands
 --------
 
-Release 1.1, from the repository's root::
+Release 1.1, from the repository's root, after ``make eco-src``::
 
    BENCH_RUNS="+test=tap_reset;+test=bist_resets" tests/bench/run_sim.sh
 
