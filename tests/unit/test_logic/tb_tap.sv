@@ -22,6 +22,7 @@ module tb_tap;
   logic tms = 1'b1;
   logic tdi = 1'b0;
   logic tdo;
+  logic tdo_en;
 
   always #0.5 clk = !clk;
 
@@ -45,6 +46,7 @@ module tb_tap;
     .tms(tms),
     .tdi(tdi),
     .tdo(tdo),
+    .tdo_en(tdo_en),
     .bist_start(bist_start),
     .bist_done(done),
     .bist_pass(pass),
@@ -158,6 +160,134 @@ module tb_tap;
   assign fail_in = {3'b000, align_fail_back, 1'b0, summary_fail_back, 7'd0, page_fail_back};
 
   integer errors = 0;
+
+  // reference TAP controller
+  typedef enum {
+    TEST_LOGIC_RESET,
+    RUN_TEST_IDLE,
+    SELECT_DR_SCAN,
+    CAPTURE_DR,
+    SHIFT_DR,
+    EXIT1_DR,
+    PAUSE_DR,
+    EXIT2_DR,
+    UPDATE_DR,
+    SELECT_IR_SCAN,
+    CAPTURE_IR,
+    SHIFT_IR,
+    EXIT1_IR,
+    PAUSE_IR,
+    EXIT2_IR,
+    UPDATE_IR
+  } tap_state_t;
+
+  localparam int STATES = UPDATE_IR + 1;
+
+  function automatic tap_state_t next_state(tap_state_t state, logic tms_value);
+    case (state)
+      TEST_LOGIC_RESET: return tms_value ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE: return tms_value ? SELECT_DR_SCAN : RUN_TEST_IDLE;
+      SELECT_DR_SCAN: return tms_value ? SELECT_IR_SCAN : CAPTURE_DR;
+      CAPTURE_DR: return tms_value ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR: return tms_value ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR: return tms_value ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR: return tms_value ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR: return tms_value ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR: return tms_value ? SELECT_DR_SCAN : RUN_TEST_IDLE;
+      SELECT_IR_SCAN: return tms_value ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR: return tms_value ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR: return tms_value ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR: return tms_value ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR: return tms_value ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR: return tms_value ? UPDATE_IR : SHIFT_IR;
+      default: return tms_value ? SELECT_DR_SCAN : RUN_TEST_IDLE;
+    endcase
+  endfunction
+
+  tap_state_t model_state = TEST_LOGIC_RESET;
+  bit         model_reset = 1'b0;
+  logic       expected_en = 1'b0;
+
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      model_state <= TEST_LOGIC_RESET;
+      model_reset <= 1'b1;
+    end else begin
+      model_state <= next_state(model_state, tms);
+    end
+  end
+
+  always @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      expected_en <= 1'b0;
+    end else begin
+      expected_en <= (model_state == SHIFT_IR) || (model_state == SHIFT_DR);
+    end
+  end
+
+  // tdo_en scoreboard
+  // Checks start at the first trst_n pulse, because the model's state is
+  // unknown before it.
+  int en_checks[STATES];
+  int en_high_checks = 0;
+  int en_errors = 0;
+
+  task automatic check_tdo_en(input string moment);
+    if (!model_reset) begin
+      return;
+    end
+    en_checks[model_state]++;
+    if (expected_en === 1'b1) begin
+      en_high_checks++;
+    end
+    if (tdo_en !== expected_en) begin
+      en_errors++;
+      errors++;
+      if (en_errors <= 10) begin
+        $display("ERROR at %t: tdo_en is %b in %s 1 ns after %s, expected %b", $realtime, tdo_en, model_state.name(), moment, expected_en);
+      end
+    end
+  endtask
+
+  always @(posedge tck) begin
+    #1;
+    check_tdo_en("a rising tck edge");
+  end
+
+  always @(negedge tck) begin
+    #1;
+    check_tdo_en("a falling tck edge");
+  end
+
+  always @(negedge trst_n) begin
+    #1;
+    check_tdo_en("trst_n fell");
+  end
+
+  // Fail on an empty scoreboard or on a state that the bench never checked.
+  task automatic report_tdo_en();
+    tap_state_t state;
+    int total;
+    total = 0;
+    for (int index = 0; index < STATES; index++) begin
+      state = tap_state_t'(index);
+      $display("tdo_en %-16s %5d checks", state.name(), en_checks[index]);
+      total += en_checks[index];
+      if (en_checks[index] == 0) begin
+        errors++;
+        $display("ERROR: tdo_en never checked in %s", state.name());
+      end
+    end
+    $display("tdo_en checked %0d times, %0d of them high, %0d errors", total, en_high_checks, en_errors);
+    if (total == 0) begin
+      errors++;
+      $display("ERROR: tdo_en never checked");
+    end
+    if (en_high_checks == 0) begin
+      errors++;
+      $display("ERROR: tdo_en never checked where it must be high");
+    end
+  endtask
 
   task automatic check(input logic condition, input string message);
     if (condition !== 1'b1) begin
@@ -429,6 +559,7 @@ module tb_tap;
     check(map == '0, $sformatf("fail map %014b after core reset", map));
     check(!bist_run, "bist_run after core reset");
 
+    report_tdo_en();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
