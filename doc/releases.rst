@@ -3,7 +3,10 @@ Caliper-SFE releases
 
 Each release is a commit of this repository. The repository has no tags, so
 you find a release by the commit below and check it out by its hash. Every
-result of a release is rebuilt from that commit with ``make signoff``.
+result of a release is rebuilt from that commit with ``make signoff``. The
+README gives the targets, results and open items of the current release.
+The sections below give, for each release, what it changed, how it was
+signed off and what was left open at it.
 
 =======  =======  ==============================================  ==============================================
 release  commit   sign-off runs                                   changes
@@ -19,24 +22,194 @@ release  commit   sign-off runs                                   changes
                   (``runs/signoff_release_1_1.rst``)
 =======  =======  ==============================================  ==============================================
 
+The main figures of each release come from its clean run, from sign-off's
+reports (``runs/signoff.csv`` at the release's commit) and from ``make
+own-checks`` in the same run. Power and drop are taken over the workload's
+steady window and rest on the SRAMs' typical-only Liberty, so they are
+estimates.
+
+==========================================  ================================  ================================
+figure                                      1.0, clean run at 8a4f7d1         1.1, clean run at 6915ad4
+==========================================  ================================  ================================
+setup, worst mode at SS                     partition +41.4 ps, top +71.2 ps  partition +41.4 ps, top +71.2 ps
+hold, worst mode at FF                      partition +11.6 ps, top +3.1 ps   partition +11.6 ps, top +3.0 ps
+flat timing across both levels              setup +39.6 ps, hold +3.1 ps      setup +39.6 ps, hold +3.1 ps
+top cell area (no fill, tap or macro)       5,774.04 um²                      5,775.24 um²
+power, partition and whole engine           21.63 mW, 144.14 mW               21.63 mW, 144.14 mW
+static drop at the top, VDD and VSS         1.81%, 1.66%                      1.81%, 1.66%
+top wire length                             403,493 um                        403,745 um
+placed cells                                107,892                           107,905
+hold buffers, partition and top             3.30%, 6.19%                      3.30%, 6.19%
+worst clock transition, partition and top   not recorded                      58.0 ps, 65.3 ps, at SS
+==========================================  ================================  ================================
+
 Release 1.0
 -----------
+
+Release 1.0 is the first release. Both levels are signed off in all five
+modes (func, shift, capture, mbist, tap), the memory BIST is run through the
+TAP, the design has 24 scan chains, and ``make handoff`` collects the
+hand-off views. The RTL was frozen before this release (``doc/spec.rst``,
+section RTL freeze).
 
 Commits from 8a4f7d1 to 967319c changed only documents, the unit
 testbenches, the hand-off scripts and the recorded figures, none of which a
 layout stage reads, so the layouts of 967319c are those of the clean run
-at 8a4f7d1. Its limits and open items are given in the README, section
-Release 1.0.
+at 8a4f7d1.
+
+On 967319c, ``signoff run signoff/NAME.toml --release`` gave SIGNOFF PASS at
+both levels, with 29 checks passed in the partition and 30 in the top
+(``record`` included). ``make own-checks``, ``make check-bist`` among them,
+passed in the clean run. The hand-off was collected and checked from the
+release runs' reports, and ``make handoff`` passed, with every mode and
+corner within 0.9 ps of sign-off's setup and 0.1 ps of its hold.
+``runs/signoff_release.rst`` records the clean run and both release runs.
+
+The README of 967319c listed the items below as open. None of them failed a
+check.
+
+- The top kept only 3.1 ps of hold at FF on its worst scan hop, which the
+  ECO stage's 3 ps margin allows. Sign-off and the layout's own timing
+  agreed to 0.1 ps on it.
+- The SRAM views are typical-only Liberty, and the kit ships no GDS for
+  them, so drc and lvs take them as black boxes.
+- Mutants top 7, 90, 92 and 99 and partition 6, 12, 18 and 90 survived
+  within the bars, and in the unit benches a fetch queue cut to three
+  requests survived.
+- ``tdo`` was driven low outside the shift states, with no output enable,
+  and no bench asserted ``rst_n`` late in a BIST run or reset the TAP
+  through TMS. Release 1.1 adds ``tdo_en`` and these reset runs.
+- No ATPG patterns or fault coverage exist, and the SRAMs have no scan
+  bypass.
+- The router's timer counts a port's ``-reference_pin`` latency about 14 ps
+  lower than sign-off does.
+- The design held 107,892 placed cells against the plan's 110,000, and the
+  partition's west fifth stayed nearly empty at a placement density of 0.60.
 
 Release 1.1
 -----------
 
+Release 1.1 adds the output ``tdo_en``, which is high exactly while the TAP
+is in Shift-IR or Shift-DR, so that a chip of sixteen engines can chain or
+multiplex their TAPs (``doc/integration.rst``). It gives every sign-off
+mode of both levels the specification's clock transition limit of 80 ps.
+The layout's own mode leaves the limit out, because the placer's repair
+reacts to it and release 1.0's layouts must be rebuilt unchanged. It also
+adds the TAP and BIST reset runs to the testbench and a sign-off fault for
+each of the project's own checks.
+
+Release 1.0's RTL, bench and scripts stay frozen in the tree, and make
+rebuilds its top byte for byte as the level ``base``. The change is the
+patches of ``eco/``, which make applies to a copy of the sources
+(``flow/README.rst``, Functional ECO of the top).
+
+Functional ECO
+~~~~~~~~~~~~~~
+
+The top was not laid out again. ``flow/eco/functional_patch.py`` compared
+the synthesized netlists of release 1.0 and 1.1 by function and found 5 new
+compare points and none changed among the 17,771 others (2,170 of them
+checked by random patterns only). ``flow/sfe_top/functional_eco.tcl`` put 4
+cells and the pin into release 1.0's routed top with every other cell locked
+and routed 9 nets incrementally. The ECO stage then buffered the new 250 um
+wire. In all, 13 cells were added, one was resized and none was moved or
+removed, 25 nets were rerouted, and 99.97% of release 1.0's nets kept their
+wiring. Sign-off's ``frozen`` check and the ECO's own goals passed on that
+result. The partition's netlist, layout and views are byte-identical to
+release 1.0's. ``runs/functional_eco.rst`` records the ECO.
+
+Sign-off
+~~~~~~~~
+
+The clean ``make signoff`` ran at 6915ad4 on 8 threads in 49 minutes. The
+partition passed 29 checks and the top 31, and the project's own checks and
+the hand-off check passed on the same build. CI passed on a clean clone of
+the same commit with an empty ``HOME`` in 1,208 s on 4 threads.
+``signoff/pending`` was empty.
+
+``signoff run --release`` then gave SIGNOFF PASS for the partition on
+ddf31f1 (30 checks) and for the top on 85199ac (32 checks, ``record`` and
+the hand-off fault included). The first release run of the top had failed
+that fault's clean copy, because the run emptied its own report folder
+before the hand-off check read it, and 85199ac mended the fault.
+
 Commits from 6915ad4 to 85199ac changed only the recorded figures,
 documents, the hand-off's collection script and the top's hand-off fault,
-none of which a layout stage or the partition's sign-off reads, so the
-layouts of 85199ac are those of the clean run at 6915ad4 and the
-partition's release run on ddf31f1 stands. Release
-1.0's RTL, bench and scripts are frozen in the tree, and make rebuilds its
-top byte for byte as the level ``base``, from which the release's top is
-made. Its figures and open items are given in the README, section Release
-1.1.
+none of which a layout stage or the partition's sign-off reads. The layouts
+of 85199ac are therefore those of the clean run at 6915ad4, and the
+partition's release run on ddf31f1 stands. ``make handoff`` from the release
+runs' reports passed, with setup within 0.9 ps and hold within 0.1 ps of
+sign-off in every mode and corner. ``runs/signoff_release_1_1.rst`` records
+the runs.
+
+Contents
+~~~~~~~~
+
+At release 1.1 the project holds the following:
+
+- The interface, the specification and the test guide, with the review
+  table of the plan's and the project's own findings. Rows C1 to C5, E1 to
+  E3 and D1 to D5 are included.
+- The reference model and the self-checking testbench of 12 runs, the TAP
+  and BIST reset runs among them, with a TAP monitor in each. The coverage
+  and mutant bars are met at both levels. The ``LANES`` = 4 run is
+  included, and the unit testbenches run in CI.
+- The RTL of both levels at ``LANES`` = 8, frozen at release 1.0, and the
+  release 1.1 change as a patch. Sign-off checks the synthesized and
+  routed netlists for equivalence, and ``make equiv-final-top`` proves the
+  routed top.
+- Constraints of the five modes with the clock transition limit, synthesis,
+  floorplan, power grid, scan, clock trees, routing, the ECO stage, the
+  functional ECO of the top, and GDS and hand-off views of both levels.
+- The whole sign-off of both levels, the project's own checks, each with a
+  sign-off fault that it must catch, and the hand-off check.
+
+Open items
+~~~~~~~~~~
+
+These were open at release 1.1, or were noticed and left alone.
+
+- The top keeps only 3.0 ps of hold at FF on its worst scan hop, which the
+  ECO stage's 3 ps margin allows. Most of the top's 5,439 hold buffers
+  (3,126) pad scan hops whose capture flop is clocked later than its launch
+  flop, because the chains are stitched by position alone. Stitching with
+  the clock in view would save up to 188.8 um² and was not tried
+  (``runs/top_cell_breakdown.rst``).
+- Sign-off's ``rtl`` check of the top leaves ``u_align.count_word[2]`` to
+  ``[6]`` to 20,000 random cycles. They equal the RTL for every input and
+  only exceed the check's solver budget, and ``make equiv-final-top``
+  proves the routed top equal to its RTL, but no bench checks the value of
+  that sum (``runs/rtl_undecided_points.rst``).
+- The SRAM views are typical-only Liberty, so their timing, power and drop
+  are estimates. The kit ships no GDS for them, so drc and lvs take them as
+  black boxes.
+- Mutants top 7, 90, 92 and 99 and partition 6, 12, 18 and 90 survive
+  within the bars. Top 7 only adds an idle read outside test mode, which no
+  run can see. The page buffers' faults of ``+test=bist_fault`` pass
+  because the later traffic happens to leave every bitmap unchanged. In the
+  unit benches, a fetch queue cut to three requests survives, and the unit
+  TAP bench reads release 1.0's RTL and does not check ``tdo_en``. Commit
+  6a2e4de, after the release, runs that bench on the release's RTL copy and
+  checks ``tdo_en`` at every TCK edge.
+- The reset runs cut a BIST run at one point (operation 1,280), and their
+  maps read 0 whether kept, cleared or hidden, since they plant no fault.
+  A TAP reset through TMS out of Shift-DR of BIST_CTRL with ``tdi`` high
+  starts a run, as IEEE 1149.1's Update-DR makes it do, so the test guide
+  says to hold ``tdi`` low.
+- No ATPG patterns or fault coverage exist, and the SRAMs have no scan
+  bypass (``doc/test_guide.rst``).
+- The ECO stage of the top also buffered two nets of release 1.0 (4 buffers
+  and one resize) that met their limits on extracted wires, because its
+  repair judges global-route estimates.
+- The GDS writer stamps the date, so a rebuilt partition GDS differs from
+  release 1.0's in its header alone. With the dates zeroed the files are
+  equal (``flow/eco/gds_hash.py``, ``runs/functional_eco.rst``).
+- The router's timer counts a port's ``-reference_pin`` latency about 14 ps
+  lower than sign-off does, so the layout's port slack can differ from
+  sign-off's by that much. The hand-off's constraints are therefore written
+  and checked with the open timer (``runs/handoff_check.rst``).
+- The design holds 107,905 placed cells against the plan's 110,000. The
+  partition could not reach its 24,000 estimate inside the 4 to 8 lane
+  range, and no logic was added for size. The partition's west fifth stays
+  nearly empty at a placement density of 0.60, which was kept
+  (``runs/partition_density.rst``).
