@@ -57,18 +57,7 @@ BLACKBOX_top := sfe_part
 RESETS_top := rst_n trst_n
 CLOCKS_top := clk tck
 
-# Release 1.0's top, frozen, from which the top of this release is made by
-# a functional ECO (eco/eco.mk)
-TOP_base := sfe_top
-FILES_base := $(call design_files,sfe_top_base)
-SDC_base := $(SDC_top)
-MACROS_base := $(MACROS_top)
-MACRO_LIBS_base := $(MACRO_LIBS_top)
-BLACKBOX_base := $(BLACKBOX_top)
-RESETS_base := $(RESETS_top)
-CLOCKS_base := $(CLOCKS_top)
-
-LEVELS := part base top
+LEVELS := part top
 
 # Content stamps
 # A stamp holds the hash of a stage's inputs and settings, and is rewritten
@@ -129,22 +118,20 @@ equiv-top: $(SYN_DIR)/top/equiv.pass
 # block's timing arcs.
 PNR_DIR_part := build/sfe_part
 PNR_DIR_top := build/sfe_top
-PNR_DIR_base := build/sfe_top_base
 STAGES_part := floorplan pdn place clock route finish eco
-STAGES_base := floorplan pdn place clock route finish eco
+STAGES_top := floorplan pdn place clock route finish eco
 FIRST_INPUT_part := $(SYN_DIR)/part/net/synth.v
-FIRST_INPUT_base := $(SYN_DIR)/base/net/synth.v
+FIRST_INPUT_top := $(SYN_DIR)/top/net/synth.v
 
 include eco/eco.mk
 
-layout_inputs = $(filter-out flow/common/handoff%,$(wildcard flow/common/*.tcl flow/scan/*.tcl flow/$(TOP_$(1))/setup.tcl)) $(SDC_$(1))
+layout_inputs = $(filter-out flow/common/handoff%,$(wildcard flow/common/*.tcl flow/scan/*.tcl flow/$(TOP_$(1))/setup.tcl flow/$(TOP_$(1))/*.tsv)) $(SDC_$(1))
 
 # The top reads the partition's abstract and its timing model at each
 # corner, written from the routed partition.
 CORNERS := slow typical fast
 LAYOUT_EXTRA_part :=
 LAYOUT_EXTRA_top := $(PNR_DIR_part)/sfe_part.lef $(foreach corner,$(CORNERS),$(PNR_DIR_part)/sfe_part_$(corner).lib)
-LAYOUT_EXTRA_base := $(LAYOUT_EXTRA_top)
 
 # The finish stage saves the final database, final.odb. The ECO stage
 # repairs it in every sign-off mode and saves eco.odb, the signed-off
@@ -154,14 +141,6 @@ SIGNED_STAGE := eco
 
 # Files that one stage reads besides the level's own, and its settings
 STAGE_EXTRA_eco := flow/eco/eco.tcl
-STAGE_EXTRA_functional_eco := flow/eco/eco.tcl $(FUNCTIONAL_PATCH)
-STAGE_ENV_functional_eco := BASE_LAYOUT=$(PNR_DIR_base) FUNCTIONAL_PATCH=$(FUNCTIONAL_PATCH)
-
-# The frozen top's ECO stage starts from its finish stage and reads no
-# sign-off parasitics, as in release 1.0; this release's top starts from the
-# functional ECO.
-LEVEL_ENV_base := ECO_SOURCE=final SIGNOFF_OUT=build/signoff/sfe_top_base
-LEVEL_ENV_top := ECO_SOURCE=functional_eco
 
 # Rules of one stage: $(call layout_stage,LEVEL,STAGE,PREVIOUS PRODUCT)
 define layout_stage
@@ -317,11 +296,10 @@ pictures: gds-part gds-top
 # Bump feed points
 # The top's grid stage writes the feed points under each bump, and this
 # writes them into the top's sign-off configuration, which is committed.
-# The functional ECO takes them over from the base with its grid. Run it
-# again whenever the die or the bump grid moves.
+# Run it again whenever the die or the bump grid moves.
 .PHONY: power-sources
-power-sources: $(PNR_DIR_base)/pdn.odb
-	python3 signoff/power_sources.py $(PNR_DIR_base)/power_sources.tsv signoff/sfe_top.toml
+power-sources: $(PNR_DIR_top)/pdn.odb
+	python3 signoff/power_sources.py $(PNR_DIR_top)/power_sources.tsv signoff/sfe_top.toml
 
 # Checks of a placed level
 CHECK_DIR := build/ci
@@ -482,9 +460,9 @@ signoff: gds-part views-part gds-top views-top
 
 .PHONY: help
 help:
-	@echo "synthesis:    synth-part synth-base synth-top (the ECO's copy of the RTL: eco-src)"
+	@echo "synthesis:    synth-part synth-top (the top reads the RTL with the patches of eco/: eco-src)"
 	@echo "equivalence:  equiv-part equiv-top equiv-place-part equiv-final-top"
-	@echo "layout:       layout-part views-part layout-base layout-top views-top, or one stage: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES_$(level)),$(stage)-$(level)))"
+	@echo "layout:       layout-part views-part layout-top views-top, or one stage: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES_$(level)),$(stage)-$(level)))"
 	@echo "GDS:          gds-part gds-top"
 	@echo "hand-off:     handoff (GDS, LEF, Liberty, netlist, SPEF and SDC of each level in $(HANDOFF_DIR))"
 	@echo "checks:       placed-check-part placed-check-top floorplan-check-part floorplan-check-top"

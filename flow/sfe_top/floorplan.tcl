@@ -7,7 +7,6 @@ read_kit_lefs $macro_lefs
 read_kit_liberty slow $macro_libs
 read_verilog [flow_env NETLIST]
 link_design $design
-read_sdc $sdc_file
 set_kit_rc
 set_kit_dont_use
 set block [ord::get_db_block]
@@ -116,20 +115,37 @@ create_blockage -soft -region [list $east_x $channel_low $die_width $channel_hig
 tapcell -tapcell_master $tap_master -endcap_master $tap_master \
   -distance $tap_distance -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Place the pins by interface
-# The page stream and fetch port take the north edge and the bitmaps the
-# south edge within the top region, the TAP and scan ports the west edge
-# within the channel. Clock and reset enter at the middle of the north edge,
-# the root of the tree.
-set region_low [expr {$region_x + 1.0}]
-set region_high [expr {$region_x + $region_width - 1.0}]
-set middle [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names [get_ports {page_* fetch_*}] -region top:$region_low-$region_high
-set_io_pin_constraint -pin_names [get_ports {bitmap_*}] -region bottom:$region_low-$region_high
-set_io_pin_constraint -pin_names [get_ports {clk rst_n}] -region top:[expr {$middle - 1.0}]-[expr {$middle + 1.0}]
-set_io_pin_constraint -pin_names [get_ports {tck trst_n tms tdi tdo scan_*}] \
-  -region left:[expr {$channel_low + 0.5}]-[expr {$channel_high - 0.5}]
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+# Place the pins as release 1.1 placed them
+# The pin shapes are frozen since release 1.0. pins.tsv holds every signal
+# pin's box as release 1.1's routed top has it, tdo_en included, which the
+# release 1.1 ECO put beside tdo.
+set pin_file [file join [file dirname [info script]] pins.tsv]
+set tech [ord::get_db_tech]
+set file [open $pin_file]
+set placed_pins 0
+while {[gets $file line] >= 0} {
+  if {[string match "#*" $line] || [string match "name\t*" $line]} {
+    continue
+  }
+  lassign [split $line \t] name layer_name x_low y_low x_high y_high status
+  set port [$block findBTerm $name]
+  set layer [$tech findLayer $layer_name]
+  if {$port eq "NULL" || $layer eq "NULL"} {
+    error "floorplan: pin $name on $layer_name of $pin_file is not in the design"
+  }
+  set bpin [odb::dbBPin_create $port]
+  odb::dbBox_create $bpin $layer $x_low $y_low $x_high $y_high
+  $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+  incr placed_pins
+}
+close $file
+foreach port [$block getBTerms] {
+  if {[$port getSigType] ni {POWER GROUND} && [llength [$port getBPins]] != 1} {
+    error "floorplan: port [$port getName] has [llength [$port getBPins]] pins after $pin_file"
+  }
+}
+puts "floorplan: $placed_pins pins placed from $pin_file"
+read_sdc $sdc_file
 
 # Swap the flops for scan flops
 source [file join $flow_dir scan swap.tcl]
