@@ -8,6 +8,10 @@ PNR := laypnr
 SIM := poppy
 EQ := eqcheck
 
+# Router settings beyond OpenROAD's commands, which the top's stages call
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+export LAYOUT_HOOKS
+
 # Synthesis settings
 SYN_EFFORT ?= medium
 

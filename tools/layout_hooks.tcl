@@ -1,0 +1,16 @@
+# Router hooks of the top's layout
+
+# Leave out the router's crosstalk cures
+# Its repairs else buffer nets that run into or over the hardened blocks for
+# sharper edges, which no limit of the specification asks for and sign-off
+# does not judge. In release 1.1 they put 3,348 buffers into the top on
+# global routes alone. The setting is kept in the database, so the
+# floorplan sets it for every later stage.
+proc layout_skip_noise_cures {} {
+  set_signoff_parts -noise_cures 0
+}
+
+# Route nets on a range of layers
+proc layout_net_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+}
