@@ -124,8 +124,13 @@ FIRST_INPUT_part := $(SYN_DIR)/part/net/synth.v
 FIRST_INPUT_top := $(SYN_DIR)/top/net/synth.v
 
 include eco/eco.mk
+include flow/release/release.mk
 
-layout_inputs = $(filter-out flow/common/handoff%,$(wildcard flow/common/*.tcl flow/scan/*.tcl flow/$(TOP_$(1))/setup.tcl flow/$(TOP_$(1))/*.tsv)) $(SDC_$(1))
+# Files that a level's stages read besides their own scripts
+LAYOUT_FILES_part :=
+LAYOUT_FILES_top := flow/sfe_top/pins.tsv flow/sfe_top/scan_order.tcl $(LAYOUT_HOOKS)
+
+layout_inputs = $(filter-out flow/common/handoff%,$(wildcard flow/common/*.tcl flow/scan/*.tcl flow/$(TOP_$(1))/setup.tcl)) $(LAYOUT_FILES_$(1)) $(SDC_$(1))
 
 # The top reads the partition's abstract and its timing model at each
 # corner, written from the routed partition.

@@ -1,4 +1,4 @@
-# Caliper-SFE top level (sfe_top), release 1.1: sign-off configuration
+# Caliper-SFE top level (sfe_top), release 1.2: sign-off configuration
 
 include = "signoff/sfe_top.limits.toml"
 design = "designs/sfe_top.json"
@@ -15,31 +15,23 @@ synth = "build/syn/top/net/synth.v"
 def = "build/sfe_top/eco.def"
 gds = "build/sfe_top/eco.gds"
 
-# Release 1.1 is a functional ECO of release 1.0's routed top, which make
-# rebuilds from the frozen RTL and scripts as the level base. Every cell of
-# 1.0 keeps its place, and the die, core and pin shapes stay.
+# Release 1.2 lays the top out again from release 1.1's RTL. The die, core
+# and pin shapes stay as release 1.1's routed top has them, which make
+# rebuilds from its commit (make release-1.1).
 [frozen]
-start = "build/sfe_top_base/eco.def"
-keep = ["placement", "pins", "outline"]
-except = ["tdo_en"]
-reason = "tdo_en is the port that release 1.1 adds, placed on the west edge beside tdo; every pin of release 1.0 keeps its shape"
+start = "build/releases/1.1/build/sfe_top/eco.def"
+keep = ["pins", "outline"]
 
-# The ECO's own targets: the patch and its repair stay this small
+# Release 1.2's area and power recovery: at least 10% less cell area than
+# release 1.1's 5,775.24 um2, and 5% of the top's own 43.6 mW off the
+# engine's 144.14 mW, over the steady window
 [[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
+figure = "cell_area_um2"
+max = 5200.0
 
 [[goal]]
-figure = "cells_added"
-max = 20
-
-[[goal]]
-figure = "nets_rerouted"
-max = 40
+figure = "power_mw"
+max = 142.0
 
 # the hardened partition, placed four times
 [[macro]]

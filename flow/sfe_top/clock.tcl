@@ -19,6 +19,43 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_i
 attach_memory_clocks $memory_pins
 check_fanout_trees $clock_cluster_size
 
+# Order each chain's flops by clock leaf
+# The chains were stitched by place before the tree existed, and a hop
+# between flops on different leaves needs hold delay for their skew, where
+# one between flops of one leaf needs none. Each chain keeps its flops, its
+# ends and so its length.
+source [file join $flow_dir scan stitch.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
+set block [ord::get_db_block]
+set chains [scan_read_chains $block [file join $results_dir scan_chains_placed.tsv]]
+set placed {}
+set changes_before 0
+set changes_after 0
+set removed 0
+foreach chain $chains {
+  set cells {}
+  set tail {}
+  foreach element $chain {
+    lassign $element inst kind length parity
+    if {$kind eq "scan"} {
+      lappend cells [list $inst {*}[scan_cell_centre $inst]]
+    } else {
+      lappend tail [list $inst {*}[scan_cell_centre $inst] $kind $length $parity]
+    }
+  }
+  incr changes_before [scan_leaf_changes $cells]
+  set cells [scan_order_by_leaf $cells]
+  incr changes_after [scan_leaf_changes $cells]
+  incr removed [scan_relink $block $cells]
+  lappend placed [concat $cells $tail]
+}
+puts "scan order: $changes_before hops changed clock leaf before, $changes_after after; $removed buffers left without loads removed"
+foreach rows $placed {
+  set cells [lmap row $rows {if {[llength $row] == 3} {set row} else continue}]
+  puts [format "scan order: %d flops, longest step %.1f um" [llength $cells] [scan_longest_hop $cells]]
+}
+scan_write_chains [file join $results_dir scan_chains.tsv] $placed
+
 # Read the constraints again on the built tree
 # The port budgets now count from the registers' mean clock arrival.
 set ::clock_tree_built 1

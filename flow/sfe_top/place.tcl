@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Place for timing
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 # Repair slew, load and fanout, then legalize
 estimate_parasitics -placement
@@ -68,13 +68,32 @@ connect_supplies
 # Each runs from a partition's inner edge along the channel to the west
 # edge, up to 310 um at speed, so it keeps to M6 and M7 and their lower
 # resistance.
-set_net_routing -layers M6-M7 [get_nets -of_objects [get_ports scan_out*]]
+layout_net_layers [get_nets -of_objects [get_ports scan_out*]] M6-M7
 
 # Buffer the ports
 # A buffer at each port stands between the edge and the logic, as sign-off
 # asks, and later repairs keep it.
 set_opt_config -keep_port_buffers 1
 buffer_ports
+
+# Route scan_in on the upper layers too
+# Each runs from the west edge to the first flop of its chain in the top
+# region, up to 400 um, and was else cut into 11 to 18 repeaters.
+set scan_in_nets {}
+foreach port [$block getBTerms] {
+  if {![string match scan_in* [$port getName]]} {
+    continue
+  }
+  foreach iterm [[$port getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend scan_in_nets [[[$inst findITerm Y] getNet] getName]
+    } else {
+      lappend scan_in_nets [[$port getNet] getName]
+    }
+  }
+}
+layout_net_layers [get_nets $scan_in_nets] M6-M7
 
 # Repair the scan nets and the scan_en tree, then setup, and legalize again
 # Setup is repaired here already, so that the placed slack is read with
@@ -85,7 +104,7 @@ repair_timing -setup
 detailed_placement
 check_placement -verbose
 
-# Write the chains with their final places
+# Write the chains with their places, for the clock stage to order
 set placed {}
 foreach chain $chains {
   lassign $chain cells latch part part_length part_inverted
@@ -94,7 +113,7 @@ foreach chain $chains {
   lappend rows [list $part {*}[scan_cell_centre $part] partition $part_length $part_inverted]
   lappend placed $rows
 }
-scan_write_chains [file join $results_dir scan_chains.tsv] $placed
+scan_write_chains [file join $results_dir scan_chains_placed.tsv] $placed
 
 # Report setup at the slow corner
 estimate_parasitics -placement
