@@ -65,8 +65,16 @@ if {$cells == 0} {
 
 # Give the counts for the whole die, and judge the hold buffers here
 puts [format "FIGURE %s cells %d slvt %d area %.2f hold_cells %d hold_area %.2f" $level $cells $slvt $area $hold_cells $hold_area]
+# The specification allows under 10% at each level, and release 1.2's
+# recovery holds the top to 4.0% at most.
 set share [expr {100.0 * $hold_area / $area}]
-set verdict [expr {$share < 10.0 ? "PASS" : "FAIL"}]
+if {$level eq "sfe_top"} {
+  set verdict [expr {$share <= 4.0 ? "PASS" : "FAIL"}]
+  set bound "4.0 % of cell area at most"
+} else {
+  set verdict [expr {$share < 10.0 ? "PASS" : "FAIL"}]
+  set bound "under 10 % of cell area"
+}
 puts [format "%-4s  %-30s %-40s %s" $verdict "hold buffers $level" \
-  [format "%d cells, %.2f of %.2f um2, %.2f %%" $hold_cells $hold_area $area $share] "under 10 % of cell area"]
+  [format "%d cells, %.2f of %.2f um2, %.2f %%" $hold_cells $hold_area $area $share] $bound]
 exit [expr {$verdict ne "PASS"}]

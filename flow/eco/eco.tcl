@@ -138,16 +138,63 @@ proc eco_net_pins {} {
   return $pins
 }
 
+# Nets that break a slew or load limit on the extracted wires
+# The timer's report is read, and its pins must come to the timer's own
+# count of violations.
+proc eco_limit_nets {} {
+  set report [file join $::results_dir eco_limits.rpt]
+  report_check_types -violators -max_slew -max_capacitance > $report
+  set expected [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set file [open $report]
+  set pins {}
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*(\S+)\s.*\(VIOLATED\)\s*$} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $file
+  if {[llength $pins] != $expected} {
+    error "eco: read [llength $pins] violating pins in $report, the timer counts $expected"
+  }
+  set nets {}
+  foreach pin $pins {
+    set objects [get_pins -quiet $pin]
+    if {![llength $objects]} {
+      set objects [get_ports -quiet $pin]
+    }
+    if {![llength $objects]} {
+      error "eco: no pin or port $pin of $report"
+    }
+    foreach net [get_nets -quiet -of_objects $objects] {
+      dict set nets [get_full_name $net] 1
+    }
+  }
+  dict keys $nets
+}
+
 # Repair, legalize and route the changes
 # Fillers leave the rows first, since the new cells need their sites, and
 # come back once the routing is done. Every net whose pins changed loses
-# its wires, so that the router routes it afresh.
+# its wires, so that the router routes it afresh. Slew and load are
+# repaired only on the nets that break a limit on the extracted wires,
+# since the repair itself judges estimates from the global routes: in
+# release 1.1 it buffered two nets that met their limits once extracted.
 proc eco_repair {setup_margin hold_margin limit_margin} {
+  set limit_nets [eco_limit_nets]
   remove_fillers
   set unchanged [eco_placed_cells]
   set before [eco_net_pins]
   global_route -start_incremental
-  repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+  if {[llength $limit_nets]} {
+    set held [get_nets -quiet [lmap net [get_nets *] {
+      if {[get_full_name $net] in $limit_nets} continue
+      set net
+    }]]
+    set_dont_touch $held
+    repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+    unset_dont_touch $held
+    puts "eco: slew and load repaired on [llength $limit_nets] nets"
+  }
   # Setup and hold are repaired only where a scene misses its margin,
   # because a hold repair also pads ends that meet hold narrowly: for two
   # slew misses it put 1,056 buffers into the top.
