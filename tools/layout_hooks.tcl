@@ -14,3 +14,11 @@ proc layout_skip_noise_cures {} {
 proc layout_net_layers {nets layers} {
   set_net_routing -layers $layers $nets
 }
+
+# Price power in placement and repair
+# Registers are then drawn together by clock and their clock pins priced,
+# which shortens the leaves of the tree.
+proc layout_price_power {} {
+  set_signoff_parts -clock_power 1
+  set_opt_config -area_per_power 1
+}
