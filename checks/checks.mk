@@ -52,7 +52,9 @@ check-bist:
 	@tests/bist/run.sh $(call newest_netlist,top) $(call newest_netlist,part)
 
 # Every check, each run even where one before it fails
-OWN_CHECK_TARGETS := check-scan check-xprop check-flat check-targets check-bist
+# The last two compare the top's floorplan and the partition with release
+# 1.1's (flow/release/release.mk).
+OWN_CHECK_TARGETS := check-scan check-xprop check-flat check-targets check-bist floorplan-match partition-match
 
 own-checks:
 	@failed=""; \

@@ -16,7 +16,16 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_i
   -sink_clustering_max_diameter $clock_cluster_diameter
 
 # Hang the memories on the register tree
+# Each memory's buffer is a twin of the nearest leaf buffer, and then takes
+# the largest tree cell, since a small leaf cell gives the memory's 25 fF of
+# clock pins some 160 ps of slew.
 attach_memory_clocks $memory_pins
+set db [ord::get_db]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf_memory_* [$inst getName]]} {
+    $inst swapMaster [$db findMaster [lindex $clock_buffers end]]
+  }
+}
 check_fanout_trees $clock_cluster_size
 
 # Order each chain's flops by clock leaf

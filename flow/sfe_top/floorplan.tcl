@@ -8,8 +8,9 @@ read_kit_liberty slow $macro_libs
 read_verilog [flow_env NETLIST]
 link_design $design
 
-# Leave the router's crosstalk cures out of every stage
+# Leave the router's crosstalk cures out of every stage, and price power
 layout_skip_noise_cures
+layout_price_power
 set_kit_rc
 set_kit_dont_use
 set block [ord::get_db_block]

@@ -16,7 +16,7 @@ global_route -congestion_report_file [file join $results_dir congestion.rpt]
 estimate_parasitics -global_routing
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+repair_hold $route_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file [file join $results_dir congestion.rpt]

@@ -68,21 +68,25 @@ set bump_pitch 50.0
 set bump_size 16.0
 
 # Clock tree
-# A BUFx12 tree with clusters of at most 24 registers within 20 um. The
+# The tree sizes BUFx4f, BUFx6f and BUFx12f cells by load, with clusters of
+# at most 32 registers within 30 um, since the register clock pins and the
+# tree's own cells take most of the top's power. An all-BUFx12f tree with
+# clusters of 24 within 20 um spent 1.6 mW more in the workload. The
 # partitions are sinks whose insertion delay the tree takes from their
-# timing views. Hold is repaired to 6 ps past the limit at both corners,
-# after the tree and on the global routes. Routing the hold buffers' own
-# wires then takes up to 8 ps back on a few scan hops, and a second repair
-# on the new routes lost the same again for 1,800 more buffers. So the ECO
-# stage repairs what is left on extracted wires, in every mode and each
-# corner alone, as sign-off times it.
+# timing views. Hold is repaired to 6 ps past the limit at both corners
+# after the tree. On the global routes only ends that miss are repaired,
+# with 0.5 ps to spare, because the repair there reads more skew than the
+# extracted wires have and padded 1,400 ends that met. The ECO stage repairs
+# what is left on extracted wires, in every mode and each corner alone, as
+# sign-off times it.
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
-set clock_cluster_size 24
-set clock_cluster_diameter 20
+set clock_cluster_size 32
+set clock_cluster_diameter 30
 set setup_margin 5
 set hold_margin 6
+set route_hold_margin -0.5
 
 # Routing
 # M8 and M9 carry only the supply straps.
