@@ -651,3 +651,61 @@ that release 1.1 added. Runs were made first on release 1.0 (commit
      - ``make check-targets``: 27 items pass, worst 58.0 / 42.7 / 39.9 ps
        (partition, SS / TT / FF) and 65.3 / 58.5 / 57.1 ps (top); sign-off
        ``electrical``
+
+Release 1.2
+-----------
+
+These rows come from reading release 1.1 for release 1.2, which lays the
+top out again from release 1.1's RTL to recover area and power
+(``runs/top_recovery.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The README runs to 290 lines, with each release's long note, where
+       the requirements ask for a short one.
+     - minor
+     - The README keeps the design, one small picture, the targets table of
+       the current release with the commit of its run, and short parts on
+       status, open items and building and testing (112 lines). Each
+       release's note moved to ``doc/releases.rst``.
+     - ``README.rst``, ``doc/releases.rst``
+   * - F2
+     - The unit TAP bench reads release 1.0's RTL and does not check
+       ``tdo_en``.
+     - minor
+     - ``tests/unit/test_logic`` builds from the release's RTL copy
+       (``make eco-src``) and stops at once without it. ``tb_tap`` models
+       the TAP's states and compares ``tdo_en`` 1 ns after every TCK edge
+       and after each fall of ``trst_n``, and fails if a state goes
+       unchecked.
+     - ``tests/unit/run.sh``: 1,587 comparisons a run; fails on RTL with
+       Shift-IR dropped from the enable, on a rising-edge enable and on a
+       bench that checks nothing (``tests/unit/README.rst``)
+   * - F3
+     - The ECO stage's slew and load repair judges estimates from the global
+       routes. In release 1.1 it buffered two nets that met their limits on
+       extracted wires.
+     - minor
+     - The stage reads the nets that break a limit on the extracted wires
+       from the timer's report, checked against the timer's own count, and
+       holds every other net while the repair runs.
+     - a 60 ps test limit on the routed 1.2 top: 58,119 violating pins of
+       8,701 nets read, count equal; the 1.2 top's ECO stage found nothing
+       to fix
+   * - F4
+     - The top's layout mode has no clock transition limit, so the tree is
+       not built to the specification's 80 ps.
+     - minor
+     - The top's constraints set it in every mode, the layout's too. The
+       partition, which does not change, keeps its layout mode without it
+       (open).
+     - sign-off ``electrical`` and ``clocks``; ``make check-targets`` clock
+       pin slew items

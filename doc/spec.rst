@@ -758,4 +758,7 @@ release  change
 1.1      output ``tdo_en``, high while the TAP is in Shift-IR or Shift-DR,
          added as a functional ECO of the routed top, with the partition
          unchanged; clock transition limit of 80 ps in every sign-off mode
+1.2      no change of function or interface: the top is laid out again from
+         release 1.1's RTL to recover area and power, with its floorplan,
+         pins and grid and the partition unchanged
 =======  ====================================================================
