@@ -101,7 +101,8 @@ proc master_area {master} {
 # The layout steps name the cells they add: hold repair holdN, the clock
 # tree builder clkbuf_ and clone_ for a cell it copies, the clock stage
 # clkbuf_memory_N for the memories, the port buffers inputN and outputN,
-# the repairs of placement, slew, load, wire length and setup rebufferN,
+# the repairs of placement, slew, load, wire length and setup rebufferN
+# (buffers, or inverters in pairs),
 # load_slewN and max_lengthN, setup repair remapN for logic it rebuilds, and
 # the scan stitch scan_lockup_N. A tie cell copied for one load takes that
 # load's name. Taps and fillers are not counted as cells, as in the cell
@@ -163,7 +164,11 @@ foreach inst [$block getInsts] {
   if {$found eq "" && [string match TIE* $master_name]} {
     set found tie
   }
-  if {$found in {hold port repair} && ![regexp {^(BUF|HB)} $master_name]} {
+  # Repairs may also buffer with a pair of inverters.
+  if {$found in {hold port} && ![regexp {^(BUF|HB)} $master_name]} {
+    set found ""
+  }
+  if {$found eq "repair" && ![regexp {^(BUF|HB|INV)} $master_name]} {
     set found ""
   }
   if {$found eq ""} {
