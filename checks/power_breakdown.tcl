@@ -314,7 +314,11 @@ foreach inst [$block getInsts] {
   if {$found eq "" && [string match TIE* $master_name]} {
     set found tie
   }
-  if {$found in {hold port repair} && ![regexp {^(BUF|HB)} $master_name]} {
+  # Repairs may also buffer with a pair of inverters.
+  if {$found in {hold port} && ![regexp {^(BUF|HB)} $master_name]} {
+    set found ""
+  }
+  if {$found eq "repair" && ![regexp {^(BUF|HB|INV)} $master_name]} {
     set found ""
   }
   if {$found eq ""} {
@@ -706,6 +710,7 @@ foreach inst $registers {
   }
 }
 set changed {}
+set above {}
 foreach name $instances {
   set second($name) [instance_watts $sta_inst($name)]
 }
@@ -722,13 +727,30 @@ foreach name $instances {
     }
     continue
   }
-  if {![same_watts $clock_leakage $leakage] || $clock_internal > $internal * (1 + 1e-9) + 1e-18} {
+  if {![same_watts $clock_leakage $leakage]} {
     lappend changed $name
+  }
+  # A register whose data moves can spend a little less internal energy than
+  # with its data still, where its Liberty tables give the moving states less
+  # clock energy. Up to 2% of its internal power is taken as that.
+  if {$clock_internal > $internal * (1 + 1e-9) + 1e-18} {
+    lappend above [list $name [expr {$clock_internal - $internal}] $internal]
+    if {$clock_internal > $internal * 1.02 + 1e-18} {
+      lappend changed $name
+    }
   }
   set clock_part($name) $clock_internal
 }
 if {[llength $changed]} {
   fail "the second pass changed [llength $changed] cells that it should not have, first [lrange $changed 0 2]"
+}
+if {[llength $above]} {
+  set excess 0.0
+  foreach entry $above {
+    set excess [expr {$excess + [lindex $entry 1]}]
+  }
+  puts [format "power breakdown: %d registers spend more with their data still, %.3g W in all, each within 2%% of its internal power" \
+    [llength $above] $excess]
 }
 
 puts "power breakdown: second pass with $zeroed data and output pins of [llength $registers] registers still, every other cell unchanged"

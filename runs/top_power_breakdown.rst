@@ -261,6 +261,30 @@ Three bad inputs, each run like the one above on one thread:
 
   after 217 s, exit status 1.
 
+Release 1.2
+-----------
+
+The same script was run on release 1.2's sign-off (``make THREADS=8
+signoff`` at 1484a6f in the working build) with ``SIGNOFF_OUT=build/signoff/sfe_top``
+and the new top's stage DEFs, after two changes that the new top needed.
+Its repairs buffer some nets with inverter pairs named ``rebuffer``, which
+the script had stopped on (``35 cells of no known kind``), and its second
+pass found two registers, ``u_sched.queued_request[23]`` and
+``u_zone.high1[26]``, that spend a little more internal power with their
+data still than with it moving, which the script had taken as a fault. It
+now counts repair inverters and allows a register up to 2% of its internal
+power there. The groups add up to sign-off's 141.7209 mW, and every clock
+part is within 0.0001% of the Liberty tables. The 2% bound has not been
+seen to fail on a bad input.
+
+The top's own cells take 13.51 mW (15.93 mW in release 1.1): the register
+clock pins 4.19 mW, the clock tree 2.51 mW, the rest of the registers
+2.04 mW, the logic of ``u_ingest`` 1.63 mW and the repair buffers 1.72 mW.
+The whole clock network takes 6.73 mW (8.27 mW). Of the engine, the
+partitions (86.52 mW), the alignment memories (30.05 mW) and the summary
+memories (11.64 mW) remain the three largest groups. The comparison with
+release 1.1 is in ``runs/top_recovery.rst``.
+
 Not checked
 -----------
 
