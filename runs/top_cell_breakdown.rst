@@ -366,6 +366,20 @@ the top's cell area) meet the margin without them on the extracted wires at
 both corners. A pass that takes hold buffers out on extracted wires would
 recover them; it was not tried.
 
+Release 1.2
+-----------
+
+The script was run again on release 1.2's top (``make THREADS=8 signoff``
+at 1484a6f in the working build, sign-off's ``FF.spef`` and ``SS.spef``),
+after it learned that repairs may buffer with inverter pairs named
+``rebuffer``: it had stopped on 35 such cells. It sorts 28,116 cells of
+4,732.08 um², with 1,591 repair buffers (176.59 um²), 625 clock tree cells
+(94.51 um²) and 1,606 hold buffers (124.54 um², 2.63%). The hold buffers
+serve the page stream inputs (861), scan hops (346), the summary SRAMs
+(261), functional paths (85), the alignment memories (49) and the bitmap
+ready (4). The worst hold slack in the layout's mode reads 6.57 ps at the
+fast corner. ``runs/top_recovery.rst`` compares the two releases.
+
 Not checked
 -----------
 
