@@ -17,16 +17,16 @@ sfe_part,wire_length_um,163384
 sfe_top,bench_page_interval_cycles,31.74
 sfe_top,bench_power_window_from_ns,713.5
 sfe_top,bench_power_window_to_ns,3728.5
-sfe_top,cell_area_um2,5775.24
+sfe_top,cell_area_um2,4732.08
 sfe_top,core_area_um2,62237.6
 sfe_top,die_area_um2,63594.8
 sfe_top,excepted_endpoints,1912
 sfe_top,exceptions,16
-sfe_top,hold_slack_ns,0.003049
+sfe_top,hold_slack_ns,0.006572
 sfe_top,max_delays_ns,27
 sfe_top,period_ns,1
-sfe_top,power_mw,144.136
-sfe_top,setup_slack_ns,0.071176
+sfe_top,power_mw,141.721
+sfe_top,setup_slack_ns,0.059072
 sfe_top,synth_cells,23358
 sfe_top,timed_endpoints,94061
-sfe_top,wire_length_um,403745
+sfe_top,wire_length_um,415326
