@@ -20,6 +20,10 @@ release  commit   sign-off runs                                   changes
                   --release`` of the partition on ddf31f1 and     limit, TAP and BIST reset runs, sign-off
                   of the top on 85199ac                           faults for the own checks
                   (``runs/signoff_release_1_1.rst``)
+1.2      ac37e94  the clean ``make signoff`` at 1484a6f, whose    the top laid out again from 1.1's RTL for
+                  layouts the release has, and ``signoff run      area and power (``runs/top_recovery.rst``),
+                  --release`` of each level on ac37e94            short README, unit TAP bench on the
+                  (``runs/signoff_release_1_2.rst``)              release's RTL, ECO repair on extracted wires
 =======  =======  ==============================================  ==============================================
 
 The main figures of each release come from its clean run, from sign-off's
@@ -28,20 +32,20 @@ own-checks`` in the same run. Power and drop are taken over the workload's
 steady window and rest on the SRAMs' typical-only Liberty, so they are
 estimates.
 
-==========================================  ================================  ================================
-figure                                      1.0, clean run at 8a4f7d1         1.1, clean run at 6915ad4
-==========================================  ================================  ================================
-setup, worst mode at SS                     partition +41.4 ps, top +71.2 ps  partition +41.4 ps, top +71.2 ps
-hold, worst mode at FF                      partition +11.6 ps, top +3.1 ps   partition +11.6 ps, top +3.0 ps
-flat timing across both levels              setup +39.6 ps, hold +3.1 ps      setup +39.6 ps, hold +3.1 ps
-top cell area (no fill, tap or macro)       5,774.04 um²                      5,775.24 um²
-power, partition and whole engine           21.63 mW, 144.14 mW               21.63 mW, 144.14 mW
-static drop at the top, VDD and VSS         1.81%, 1.66%                      1.81%, 1.66%
-top wire length                             403,493 um                        403,745 um
-placed cells                                107,892                           107,905
-hold buffers, partition and top             3.30%, 6.19%                      3.30%, 6.19%
-worst clock transition, partition and top   not recorded                      58.0 ps, 65.3 ps, at SS
-==========================================  ================================  ================================
+==========================================  ================================  ================================  ================================
+figure                                      1.0, clean run at 8a4f7d1         1.1, clean run at 6915ad4         1.2, clean run at 1484a6f
+==========================================  ================================  ================================  ================================
+setup, worst mode at SS                     partition +41.4 ps, top +71.2 ps  partition +41.4 ps, top +71.2 ps  partition +41.4 ps, top +59.1 ps
+hold, worst mode at FF                      partition +11.6 ps, top +3.1 ps   partition +11.6 ps, top +3.0 ps   partition +11.6 ps, top +6.6 ps
+flat timing across both levels              setup +39.6 ps, hold +3.1 ps      setup +39.6 ps, hold +3.1 ps      setup +39.6 ps, hold +6.6 ps
+top cell area (no fill, tap or macro)       5,774.04 um²                      5,775.24 um²                      4,732.08 um²
+power, partition and whole engine           21.63 mW, 144.14 mW               21.63 mW, 144.14 mW               21.63 mW, 141.72 mW
+static drop at the top, VDD and VSS         1.81%, 1.66%                      1.81%, 1.66%                      1.80%, 1.64%
+top wire length                             403,493 um                        403,745 um                        415,326 um
+placed cells                                107,892                           107,905                           95,712
+hold buffers, partition and top             3.30%, 6.19%                      3.30%, 6.19%                      3.30%, 2.63%
+worst clock transition, partition and top   not recorded                      58.0 ps, 65.3 ps, at SS           58.0 ps, 64.1 ps, at SS
+==========================================  ================================  ================================  ================================
 
 Release 1.0
 -----------
@@ -213,3 +217,90 @@ These were open at release 1.1, or were noticed and left alone.
   range, and no logic was added for size. The partition's west fifth stays
   nearly empty at a placement density of 0.60, which was kept
   (``runs/partition_density.rst``).
+
+Release 1.2
+-----------
+
+Release 1.2 recovers area and power of the top. The RTL and bench are
+release 1.1's (``rtl/`` with the patches of ``eco/``), and the partition's
+netlist, layout, GDS and views are byte-identical to release 1.1's (``make
+partition-match``). The top is laid out again from synthesis: the die,
+the places and orientations of the partitions and memories, every pin's
+shape and the power grid are release 1.1's (sign-off ``frozen`` with pins
+and outline against release 1.1's routed top, and ``make
+floorplan-match``). Make rebuilds release 1.1's top from its commit for
+both comparisons (``make release-1.1``).
+
+The recovery works at the causes that the cell and power breakdowns found
+(``runs/top_cell_breakdown.rst``, ``runs/top_power_breakdown.rst``):
+placement keeps none of the buffers of timing-driven global placement, the
+router's crosstalk cures are left out, ``scan_in`` runs on M6 and M7, each
+chain is ordered by clock leaf once the tree is built, the tree is sized
+for power from BUFx4f, BUFx6f and BUFx12f cells, and hold repair on the
+global routes mends only ends that miss. The top's layout mode holds the
+80 ps clock transition limit, and the ECO stage repairs slew and load only
+on nets that break a limit on extracted wires. ``runs/top_recovery.rst``
+gives each step, its figures, and what was tried and left out.
+
+=====================================  =================  =================  =============
+figure                                 goal of 1.2        release 1.1        release 1.2
+=====================================  =================  =================  =============
+top cell area, sign-off                at most 5,200 um²  5,775.24 um²       4,732.08 um²
+engine power, sign-off, steady window  at most 142.0 mW   144.14 mW          141.72 mW
+top hold buffers, check-targets        at most 4.0%       6.19%              2.63%
+=====================================  =================  =================  =============
+
+The goals are ``[[goal]]`` rows of the top's sign-off configuration and a
+bound of ``make check-targets``. The power goal was set as 5% of 43.6 mW,
+taken to be the top's own logic and clock, but that figure holds 27.69 mW of
+the memories' Liberty power. The top's own cells take 15.93 mW in release
+1.1 and 13.51 mW in release 1.2.
+
+Sign-off
+~~~~~~~~
+
+The clean ``make THREADS=8 SIGNOFF_FLAGS=--record signoff`` on a fresh
+clone of 1484a6f gave SIGNOFF PASS for the partition (29 checks) and the top
+(31 checks, ``goals`` and ``frozen`` among them) in all five modes, and the
+project's own checks passed, ``floorplan-match`` and ``partition-match``
+among them, in 3,337 s. Its layouts equal those of the working build byte
+for byte. Commit ac37e94 adds the recorded figures, and ``signoff run
+--release`` on it gave SIGNOFF PASS for the partition (30 checks, 928 s) and
+for the top (32 checks, ``faults`` 5 of 5 with the hand-off entry, ``record``
+18 of 18, 1,848 s). ``make handoff`` from the release reports passed
+(setup within 1.2 ps and hold equal to sign-off). CI passed on ac37e94 in 1,195 s. Release 1.2 is commit
+ac37e94; the commits after it change documents only
+(``runs/signoff_release_1_2.rst``).
+
+Open items
+~~~~~~~~~~
+
+These are open at release 1.2, or were noticed and left alone.
+
+- The partition keeps its layout mode without the clock transition limit,
+  since it does not change. Its tree meets 58.0 ps at SS.
+- The partition's placement script routes its scan outputs with a command
+  of the router's own, where the top now calls a hook in ``tools/``. It was
+  left as it is, since the partition does not change.
+- The router's crosstalk cures are left out of the top, and sign-off does
+  not analyse crosstalk, so nets over the partitions and memories are not
+  checked for noise.
+- Register clock pins on free-running clocks with still data (2.40 mW) and
+  memory clock edges without an enable (23.49 mW, an estimate) can only be
+  saved by clock gating in the RTL (``runs/top_power_breakdown.rst``).
+- The page stream inputs keep 861 hold buffers, which the port budget's
+  minimum input delay of 0 ps needs.
+- The design holds 95,712 placed cells against the plan's 110,000, since
+  the recovery took 12,193 cells out of the top.
+- Sign-off's ``rtl`` check of the top leaves ``u_align.count_word[2]`` to
+  ``[6]`` to random cycles, and no bench checks the value of that sum.
+- The SRAM views are typical-only Liberty and have no GDS.
+- Mutants top 7, 90, 92 and 99 and partition 6, 12, 18 and 90 survive
+  within the bars.
+- The reset runs cut a BIST run at one point only, and no ATPG patterns or
+  fault coverage exist.
+- The top's unit bench (``tests/unit/top``) and the partition's still read
+  release 1.0's RTL, so the top's unit bench has no ``tdo_en``.
+- The GDS writer stamps the date, so a rebuilt GDS differs in its header.
+- The router's timer counts a port's ``-reference_pin`` latency about 14 ps
+  lower than sign-off does.
