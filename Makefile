@@ -123,7 +123,6 @@ STAGES_top := floorplan pdn place clock route finish eco
 FIRST_INPUT_part := $(SYN_DIR)/part/net/synth.v
 FIRST_INPUT_top := $(SYN_DIR)/top/net/synth.v
 
-include eco/eco.mk
 include flow/release/release.mk
 
 # Files that a level's stages read besides their own scripts
@@ -423,7 +422,7 @@ early-top: $(SYN_DIR)/top/net/synth.v
 # Continuous integration
 # Every step runs, in turn, and the run fails if any step failed. A step
 # that is a path runs as a script, with the kit's folder and THREADS.
-CI_STEPS := tools-check eco-src tests/unit/run.sh function-part function-top place-part placed-check-part \
+CI_STEPS := tools-check tests/unit/run.sh function-part function-top place-part placed-check-part \
   equiv-place-part floorplan-check-part synth-top early-part early-top
 
 .PHONY: ci
@@ -467,7 +466,7 @@ signoff: gds-part views-part gds-top views-top $(RELEASE_1_1_TOP_DEF)
 
 .PHONY: help
 help:
-	@echo "synthesis:    synth-part synth-top (the top reads the RTL with the patches of eco/: eco-src)"
+	@echo "synthesis:    synth-part synth-top"
 	@echo "equivalence:  equiv-part equiv-top equiv-place-part equiv-final-top"
 	@echo "layout:       layout-part views-part layout-top views-top, or one stage: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES_$(level)),$(stage)-$(level)))"
 	@echo "GDS:          gds-part gds-top"

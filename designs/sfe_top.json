@@ -1,30 +1,30 @@
 {
   "top": "sfe_top",
   "files": [
-    "build/eco/src/rtl/sfe_pkg.sv",
-    "build/eco/src/rtl/wrappers/sfe_clock_gate.sv",
-    "build/eco/src/rtl/wrappers/sfe_bist_collar.sv",
-    "build/eco/src/rtl/wrappers/sfe_sram_64x256.sv",
-    "build/eco/src/rtl/part/sfe_lane.sv",
-    "build/eco/src/rtl/part/sfe_predicate.sv",
-    "build/eco/src/rtl/part/sfe_unpack.sv",
-    "build/eco/src/rtl/part/sfe_page_buffer.sv",
-    "build/eco/src/rtl/part/sfe_sel_pack.sv",
-    "build/eco/src/rtl/part/sfe_part.sv",
-    "build/eco/src/rtl/wrappers/sfe_sync.sv",
-    "build/eco/src/rtl/wrappers/sfe_pipe.sv",
-    "build/eco/src/rtl/wrappers/sfe_reset_sync.sv",
-    "build/eco/src/rtl/wrappers/sfe_sram_256x128.sv",
-    "build/eco/src/rtl/wrappers/sfe_sram_64x64.sv",
-    "build/eco/src/rtl/test/sfe_mbist.sv",
-    "build/eco/src/rtl/test/sfe_tap.sv",
-    "build/eco/src/rtl/top/sfe_out_queue.sv",
-    "build/eco/src/rtl/top/sfe_ingest.sv",
-    "build/eco/src/rtl/top/sfe_zone.sv",
-    "build/eco/src/rtl/top/sfe_sched.sv",
-    "build/eco/src/rtl/top/sfe_align.sv",
-    "build/eco/src/rtl/top/sfe_combine.sv",
-    "build/eco/src/rtl/top/sfe_top.sv"
+    "rtl/sfe_pkg.sv",
+    "rtl/wrappers/sfe_clock_gate.sv",
+    "rtl/wrappers/sfe_bist_collar.sv",
+    "rtl/wrappers/sfe_sram_64x256.sv",
+    "rtl/part/sfe_lane.sv",
+    "rtl/part/sfe_predicate.sv",
+    "rtl/part/sfe_unpack.sv",
+    "rtl/part/sfe_page_buffer.sv",
+    "rtl/part/sfe_sel_pack.sv",
+    "rtl/part/sfe_part.sv",
+    "rtl/wrappers/sfe_sync.sv",
+    "rtl/wrappers/sfe_pipe.sv",
+    "rtl/wrappers/sfe_reset_sync.sv",
+    "rtl/wrappers/sfe_sram_256x128.sv",
+    "rtl/wrappers/sfe_sram_64x64.sv",
+    "rtl/test/sfe_mbist.sv",
+    "rtl/test/sfe_tap.sv",
+    "rtl/top/sfe_out_queue.sv",
+    "rtl/top/sfe_ingest.sv",
+    "rtl/top/sfe_zone.sv",
+    "rtl/top/sfe_sched.sv",
+    "rtl/top/sfe_align.sv",
+    "rtl/top/sfe_combine.sv",
+    "rtl/top/sfe_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -54,15 +54,15 @@
   "bench": {
     "top": "sfe_tb",
     "files": [
-      "build/eco/src/tb/sfe_ref_pkg.sv",
-      "build/eco/src/tb/sfe_stim_pkg.sv",
-      "build/eco/src/tb/sfe_bench_pkg.sv",
-      "build/eco/src/tb/sfe_fabric.sv",
-      "build/eco/src/tb/sfe_bitmap_sink.sv",
-      "build/eco/src/tb/sfe_port_monitor.sv",
-      "build/eco/src/tb/sfe_tap_driver.sv",
-      "build/eco/src/tb/sfe_tap_monitor.sv",
-      "build/eco/src/tb/sfe_tb.sv"
+      "tb/sfe_ref_pkg.sv",
+      "tb/sfe_stim_pkg.sv",
+      "tb/sfe_bench_pkg.sv",
+      "tb/sfe_fabric.sv",
+      "tb/sfe_bitmap_sink.sv",
+      "tb/sfe_port_monitor.sv",
+      "tb/sfe_tap_driver.sv",
+      "tb/sfe_tap_monitor.sv",
+      "tb/sfe_tb.sv"
     ],
     "inc": [],
     "plusargs": [
@@ -82,7 +82,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
-  "model": "build/eco/src/tb/sfe_ref_pkg.sv",
+  "model": "tb/sfe_ref_pkg.sv",
   "macros": [
     "sfe_part",
     "fakeram7_64x256",

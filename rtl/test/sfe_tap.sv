@@ -6,6 +6,7 @@ module sfe_tap (
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
+  output logic        tdo_en,
   output logic        bist_start,
   input  logic        bist_done,
   input  logic        bist_pass,
@@ -176,6 +177,15 @@ module sfe_tap (
       tdo <= data_shift[0];
     end else begin
       tdo <= 1'b0;
+    end
+  end
+
+  // output enable, high through Shift-IR and Shift-DR
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tdo_en <= 1'b0;
+    end else begin
+      tdo_en <= (state == SHIFT_IR) || (state == SHIFT_DR);
     end
   end
 

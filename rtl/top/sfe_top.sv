@@ -10,6 +10,7 @@ module sfe_top
   input  logic                  tms,
   input  logic                  tdi,
   output logic                  tdo,
+  output logic                  tdo_en,
 
   // page stream
   input  logic [511:0]          page_tdata,
@@ -149,6 +150,7 @@ module sfe_top
     .tms(tms),
     .tdi(tdi),
     .tdo(tdo),
+    .tdo_en(tdo_en),
     .bist_start(bist_start),
     .bist_done(bist_done),
     .bist_pass(bist_pass),

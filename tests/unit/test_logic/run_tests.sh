@@ -7,11 +7,8 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=${UNIT_BUILD:-$root/build/unit}/test_logic
 
-# The benches read the release's RTL, which make eco-src writes as a copy of
-# rtl/ with the patches of eco/ applied. UNIT_RTL replaces it with another
-# copy, such as a mutant in the build folder.
-release_src=$root/build/eco/src
-rtl=${UNIT_RTL:-$release_src/rtl}
+# UNIT_RTL replaces rtl/ with a copy, such as a mutant in the build folder
+rtl=${UNIT_RTL:-$root/rtl}
 jobs=${UNIT_JOBS:-4}
 
 # Compile the Verilator models without optimization, because each run lasts
@@ -43,13 +40,7 @@ finish() {
 
 mkdir -p "$build"
 
-# Stop where the release's copy is missing or its patches did not apply.
-# make eco-src writes the stamp applied only after every patch applied.
 echo "== RTL from $rtl"
-if [ -z "${UNIT_RTL:-}" ] && [ ! -f "$release_src/applied" ]; then
-  fail "the release's RTL copy $release_src/rtl is missing or incomplete: run make eco-src first"
-  finish
-fi
 
 # kit cell models, read in place
 # The reset synchronizer instantiates an inverter and an AND-OR cell of the

@@ -1,104 +1,0 @@
-{
-  "top": "sfe_top",
-  "files": [
-    "rtl/sfe_pkg.sv",
-    "rtl/wrappers/sfe_clock_gate.sv",
-    "rtl/wrappers/sfe_bist_collar.sv",
-    "rtl/wrappers/sfe_sram_64x256.sv",
-    "rtl/part/sfe_lane.sv",
-    "rtl/part/sfe_predicate.sv",
-    "rtl/part/sfe_unpack.sv",
-    "rtl/part/sfe_page_buffer.sv",
-    "rtl/part/sfe_sel_pack.sv",
-    "rtl/part/sfe_part.sv",
-    "rtl/wrappers/sfe_sync.sv",
-    "rtl/wrappers/sfe_pipe.sv",
-    "rtl/wrappers/sfe_reset_sync.sv",
-    "rtl/wrappers/sfe_sram_256x128.sv",
-    "rtl/wrappers/sfe_sram_64x64.sv",
-    "rtl/test/sfe_mbist.sv",
-    "rtl/test/sfe_tap.sv",
-    "rtl/top/sfe_out_queue.sv",
-    "rtl/top/sfe_ingest.sv",
-    "rtl/top/sfe_zone.sv",
-    "rtl/top/sfe_sched.sv",
-    "rtl/top/sfe_align.sv",
-    "rtl/top/sfe_combine.sv",
-    "rtl/top/sfe_top.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
-      "port": "tck",
-      "period_ns": 40.0,
-      "target_ns": 40.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "trst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "sfe_tb",
-    "files": [
-      "tb/sfe_ref_pkg.sv",
-      "tb/sfe_stim_pkg.sv",
-      "tb/sfe_bench_pkg.sv",
-      "tb/sfe_fabric.sv",
-      "tb/sfe_bitmap_sink.sv",
-      "tb/sfe_port_monitor.sv",
-      "tb/sfe_tap_driver.sv",
-      "tb/sfe_tap_monitor.sv",
-      "tb/sfe_tb.sv"
-    ],
-    "inc": [],
-    "plusargs": [
-      "+test=workload",
-      "+test=widths",
-      "+test=prune",
-      "+test=stalls",
-      "+test=batches",
-      "+test=slots",
-      "+test=resets,tap_reset",
-      "+test=crossing",
-      "+test=bist,bist_resets",
-      "+test=bist_fault +fault_macro=u_part0,u_part1,u_part2,u_zone,u_align +fault_words=37,5,62,200,40 +fault_bit=100 +fault_value=0",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
-    ],
-    "timescale": "1ns/1ps"
-  },
-  "spec": "doc/spec.rst",
-  "model": "tb/sfe_ref_pkg.sv",
-  "macros": [
-    "sfe_part",
-    "fakeram7_64x256",
-    "fakeram_256x128",
-    "fakeregfile_64x64"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "Makefile",
-    "sdc": [
-      "constraints/sfe_top.sdc"
-    ]
-  },
-  "goal": null,
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
