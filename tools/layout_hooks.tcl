@@ -1,4 +1,4 @@
-# Router hooks of the top's layout
+# Router hooks of the layout
 
 # Leave out the router's crosstalk cures
 # Its repairs else buffer nets that run into or over the hardened blocks for
@@ -21,4 +21,11 @@ proc layout_net_layers {nets layers} {
 proc layout_price_power {} {
   set_signoff_parts -clock_power 1
   set_opt_config -area_per_power 1
+}
+
+# Options of the router's own tree builder
+# The tree takes buffers only, and the builder's skew target is given
+# beside the stock clustering options, which the flow passes itself.
+proc layout_tree_options {max_skew} {
+  return [list -no_inverters -max_skew $max_skew]
 }
