@@ -29,3 +29,25 @@ proc layout_price_power {} {
 proc layout_tree_options {max_skew} {
   return [list -no_inverters -max_skew $max_skew]
 }
+
+# Keep a buffer at every port
+# Later repairs then leave the port buffers that buffer_ports inserts.
+proc layout_keep_port_buffers {} {
+  set_opt_config -keep_port_buffers 1
+}
+
+# Extraction
+# The router extracts with a rules file set beforehand, and -for_timing
+# annotates the timer as it goes.
+proc layout_extraction_rules {rules} {
+  set_extraction_rules_file $rules
+}
+
+proc layout_extract_for_timing {} {
+  extract_parasitics -for_timing
+}
+
+# Check the routed wires without routing
+proc layout_check_route {report} {
+  detailed_route -check_only -output_drc $report
+}
