@@ -126,7 +126,7 @@ FIRST_INPUT_top := $(SYN_DIR)/top/net/synth.v
 include flow/release/release.mk
 
 # Files that a level's stages read besides their own scripts
-LAYOUT_FILES_part :=
+LAYOUT_FILES_part := $(LAYOUT_HOOKS)
 LAYOUT_FILES_top := flow/sfe_top/pins.tsv flow/sfe_top/scan_order.tcl $(LAYOUT_HOOKS)
 
 layout_inputs = $(filter-out flow/common/handoff%,$(wildcard flow/common/*.tcl flow/scan/*.tcl flow/$(TOP_$(1))/setup.tcl)) $(LAYOUT_FILES_$(1)) $(SDC_$(1))

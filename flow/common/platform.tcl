@@ -11,6 +11,9 @@ proc flow_env {name {default ""}} {
   return $default
 }
 
+# Router hooks
+source [flow_env LAYOUT_HOOKS [file normalize [file join [file dirname [info script]] .. .. tools layout_hooks.tcl]]]
+
 set platform_dir [flow_env PLATFORM_DIR [file join [flow_env FLOW_HOME /opt/orfs/flow] platforms asap7]]
 set lef_dir [file join $platform_dir lef]
 set lib_dir [file join $platform_dir lib NLDM]
@@ -141,7 +144,7 @@ proc connect_supplies {} {
 # The router's check writes every marker to the report, one a paragraph.
 proc check_route {report} {
   file delete $report
-  detailed_route -check_only -output_drc $report
+  layout_check_route $report
   if {![file exists $report]} {
     error "route check: no report $report"
   }

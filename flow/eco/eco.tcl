@@ -53,7 +53,7 @@ proc eco_open {stage macro_libs modes} {
   }
   set_kit_rc
   set_kit_dont_use
-  set_extraction_rules_file [file join $::platform_dir rcx_patterns.rules]
+  layout_extraction_rules [file join $::platform_dir rcx_patterns.rules]
 }
 
 # Time the wires as sign-off does
@@ -67,7 +67,7 @@ proc eco_parasitics {stage signoff_dir} {
     read_spef $spef
   } else {
     puts "eco: parasitics extracted here, sign-off has none newer than $stage.odb"
-    extract_parasitics -for_timing
+    layout_extract_for_timing
   }
 }
 
@@ -244,7 +244,7 @@ proc eco_stage {macro_libs modes signoff_dir setup_margin hold_margin limit_marg
     set after $before
   } else {
     eco_repair $setup_margin $hold_margin $limit_margin
-    extract_parasitics -for_timing
+    layout_extract_for_timing
     if {[eco_figures "after the repair, on the new wires" $setup_margin $hold_margin]} {
       puts "eco: some scene still misses its margin, see the table above"
     }

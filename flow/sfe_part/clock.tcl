@@ -12,8 +12,8 @@ set memory_pins [detach_memory_clocks [list $sram_master]]
 # Clock wires are priced as M5, on which the tree is routed, rather than by
 # the platform's mean of all layers.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters \
-  -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size \
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  {*}[layout_tree_options $clock_max_skew] -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter
 
 # Hang the page buffers on the register tree

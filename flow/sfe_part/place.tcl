@@ -48,8 +48,8 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
 # keep these buffers. A chain can end up to 140 um from its scan_out pin, and
 # the top carries scan_out on to the west edge at speed, so those nets keep
 # to M5 and M6.
-set_net_routing -layers M5-M6 [get_nets -of_objects [get_ports scan_out*]]
-set_opt_config -keep_port_buffers 1
+layout_net_layers [get_nets -of_objects [get_ports scan_out*]] M5-M6
+layout_keep_port_buffers
 buffer_ports
 
 # Repair the scan nets and the scan_en tree, then setup, and legalize again

@@ -73,7 +73,7 @@ layout_net_layers [get_nets -of_objects [get_ports scan_out*]] M6-M7
 # Buffer the ports
 # A buffer at each port stands between the edge and the logic, as sign-off
 # asks, and later repairs keep it.
-set_opt_config -keep_port_buffers 1
+layout_keep_port_buffers
 buffer_ports
 
 # Route scan_in on the upper layers too

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 load_stage_corners clock $macro_libs
-set_extraction_rules_file [file join $platform_dir rcx_patterns.rules]
+layout_extraction_rules [file join $platform_dir rcx_patterns.rules]
 
 # Route globally
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -41,7 +41,7 @@ connect_supplies
 check_placement -verbose
 
 # Report slack on extracted wires
-extract_parasitics -for_timing
+layout_extract_for_timing
 set report [file join $results_dir route_timing.rpt]
 report_clock_skew > $report
 report_worst_slack -max >> $report

@@ -3,7 +3,6 @@
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
 set project_dir [file dirname $flow_dir]
 source [file join $flow_dir common platform.tcl]
-source [flow_env LAYOUT_HOOKS [file join $project_dir tools layout_hooks.tcl]]
 
 set design sfe_top
 set results_dir [flow_env RESULTS_DIR [file join $project_dir build sfe_top]]

@@ -16,7 +16,7 @@ load_stage $stage $macro_libs $corner
 
 # Extract the routed wires, or estimate them before routing
 if {$routed} {
-  set_extraction_rules_file [file join $platform_dir rcx_patterns.rules]
+  layout_extraction_rules [file join $platform_dir rcx_patterns.rules]
   set spef [file join $results_dir ${design}_$corner.spef]
   extract_parasitics
   write_spef $spef
