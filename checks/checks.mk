@@ -54,7 +54,7 @@ check-bist:
 # Every check, each run even where one before it fails
 # The last two compare the top's floorplan and the partition with release
 # 1.1's (flow/release/release.mk).
-OWN_CHECK_TARGETS := check-scan check-xprop check-flat check-targets check-bist floorplan-match partition-match
+OWN_CHECK_TARGETS := check-scan check-xprop check-flat check-targets check-bist floorplan-match partition-match top-match
 
 own-checks:
 	@failed=""; \

@@ -1,4 +1,4 @@
-# Caliper-SFE top level (sfe_top), release 1.2: sign-off configuration
+# Caliper-SFE top level (sfe_top), release 1.3: sign-off configuration
 
 include = "signoff/sfe_top.limits.toml"
 design = "designs/sfe_top.json"
@@ -15,9 +15,11 @@ synth = "build/syn/top/net/synth.v"
 def = "build/sfe_top/eco.def"
 gds = "build/sfe_top/eco.gds"
 
-# Release 1.2 lays the top out again from release 1.1's RTL. The die, core
-# and pin shapes stay as release 1.1's routed top has them, which make
-# rebuilds from its commit (make release-1.1).
+# Release 1.2 laid the top out again from release 1.1's RTL, and release
+# 1.3 keeps that layout. The die, core and pin shapes stay as release 1.1's
+# routed top has them, which make rebuilds from its commit (make
+# release-1.1). Sign-off refuses a start equal to the final layout, so the
+# equality with release 1.2's files is shown by make top-match.
 [frozen]
 start = "build/releases/1.1/build/sfe_top/eco.def"
 keep = ["pins", "outline"]

@@ -26,13 +26,35 @@ $(RELEASE_1_1_FILES) &:
 .PHONY: release-1.1
 release-1.1: $(RELEASE_1_1_FILES)
 
-# Comparison with release 1.1
-# The top's floorplan (die, rows, macros, pins and supply grid) against the
-# release's routed top, and the partition's netlists, layout, GDS and views
-# against the release's, byte for byte. Neither builds the current layout.
-.PHONY: floorplan-match partition-match
+# Release 1.2: both levels' netlists, layouts, GDS and views
+RELEASE_1_2_COMMIT := ac37e94
+RELEASE_1_2_BUILD := $(RELEASE_DIR)/1.2/build
+RELEASE_1_2_TARGETS := gds-part views-part gds-top views-top
+RELEASE_1_2_TOP_DEF := $(RELEASE_1_2_BUILD)/sfe_top/eco.def
+RELEASE_1_2_FILES := $(foreach level,part top,$(RELEASE_1_2_BUILD)/syn/$(level)/net/synth.v) \
+  $(foreach design,sfe_part sfe_top,$(foreach file,eco.odb eco.def eco.v eco.gds scan_chains.tsv $(design).lef $(design).sdc \
+    $(foreach corner,slow typical fast,$(design)_$(corner).lib),$(RELEASE_1_2_BUILD)/$(design)/$(file)))
+
+$(RELEASE_1_2_FILES) &:
+	flow/release/build.sh $(RELEASE_1_2_COMMIT) $(RELEASE_DIR)/1.2 $(RELEASE_1_2_TARGETS)
+	@for file in $(RELEASE_1_2_FILES); do \
+	  test -s $$file || { echo "release-1.2: $$file was not made; remove $(RELEASE_DIR)/1.2 and run again"; exit 1; }; \
+	done
+
+.PHONY: release-1.2
+release-1.2: $(RELEASE_1_2_FILES)
+
+# Comparison with earlier releases
+# The top's floorplan (die, rows, macros, pins and supply grid) against
+# release 1.1's routed top, the partition's netlists, layout, GDS and views
+# against release 1.1's, and the top's against release 1.2's, byte for
+# byte (a GDS without its dates). None builds the current layout.
+.PHONY: floorplan-match partition-match top-match
 floorplan-match: $(RELEASE_1_1_TOP_DEF)
 	python3 checks/floorplan_match.py $(RELEASE_1_1_TOP_DEF) $(PNR_DIR_top)/$(SIGNED_STAGE).def
 
 partition-match: $(RELEASE_1_1_FILES)
-	python3 checks/partition_match.py $(RELEASE_1_1_BUILD) build
+	python3 checks/level_match.py --level part $(RELEASE_1_1_BUILD) build
+
+top-match: $(RELEASE_1_2_FILES)
+	python3 checks/level_match.py --level top $(RELEASE_1_2_BUILD) build

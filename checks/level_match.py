@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Partition files of two builds compared by hash
+# A level's files of two builds compared by hash
 
 import argparse
 import hashlib
@@ -10,19 +10,17 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 GDS_HASH = os.path.join(ROOT, "flow", "eco", "gds_hash.py")
 
-FILES = [
-    "syn/part/net/synth.v",
-    "sfe_part/eco.odb",
-    "sfe_part/eco.def",
-    "sfe_part/eco.v",
-    "sfe_part/eco.gds",
-    "sfe_part/sfe_part.lef",
-    "sfe_part/sfe_part.sdc",
-    "sfe_part/sfe_part_slow.lib",
-    "sfe_part/sfe_part_typical.lib",
-    "sfe_part/sfe_part_fast.lib",
-]
-OPTIONAL = ["sfe_part/scan_chains.tsv"]
+# netlists, layout, GDS and views of each level, and the scan chains
+LEVELS = {"part": "sfe_part", "top": "sfe_top"}
+
+
+def level_files(level):
+    design = LEVELS[level]
+    files = [f"syn/{level}/net/synth.v"]
+    files += [f"{design}/eco.{kind}" for kind in ("odb", "def", "v", "gds")]
+    files += [f"{design}/{design}.lef", f"{design}/{design}.sdc"]
+    files += [f"{design}/{design}_{corner}.lib" for corner in ("slow", "typical", "fast")]
+    return files, [f"{design}/scan_chains.tsv"]
 
 
 def file_hash(path):
@@ -50,21 +48,24 @@ def content_hash(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare the partition's files of two build folders.")
+    parser = argparse.ArgumentParser(description="Compare a level's files of two build folders.")
+    parser.add_argument("--level", choices=sorted(LEVELS), default="part", help="level to compare (default part)")
     parser.add_argument("reference", help="build folder of the reference, such as a release's")
     parser.add_argument("new", help="build folder to compare")
     arguments = parser.parse_args()
 
+    files, optional = level_files(arguments.level)
+    label = f"{arguments.level} match"
     rows = []
     failed = False
-    for name in FILES + OPTIONAL:
-        print(f"partition match: hashing {name}", flush=True)
+    for name in files + optional:
+        print(f"{label}: hashing {name}", flush=True)
         try:
             hashes = [content_hash(os.path.join(folder, name)) for folder in (arguments.reference, arguments.new)]
         except (OSError, RuntimeError) as error:
-            print(f"partition match: {error}")
+            print(f"{label}: {error}")
             hashes = ["error", "error"]
-        if hashes == [None, None] and name in OPTIONAL:
+        if hashes == [None, None] and name in optional:
             rows.append((name, "absent from both", "", "PASS"))
             continue
         if None in hashes or "error" in hashes:
@@ -76,14 +77,14 @@ def main():
         new_text = "equal" if result == "PASS" else (hashes[1] or "missing")
         rows.append((name, reference_text, new_text, result))
 
-    print(f"partition match: reference {arguments.reference}")
-    print(f"partition match: new       {arguments.new}")
+    print(f"{label}: reference {arguments.reference}")
+    print(f"{label}: new       {arguments.new}")
     titles = ("file", "sha256 of reference", "new", "result")
     widths = [max(len(row[column]) for row in rows + [titles]) for column in range(4)]
     for row in [titles] + rows:
         print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
-    print("partition match: GDS hashed with its dates zeroed")
-    print(f"partition match: {'FAIL' if failed else 'PASS'}")
+    print(f"{label}: GDS hashed with its dates zeroed")
+    print(f"{label}: {'FAIL' if failed else 'PASS'}")
     return 1 if failed else 0
 
 
