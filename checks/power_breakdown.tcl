@@ -718,6 +718,21 @@ set register_names [dict create]
 foreach inst $registers {
   dict set register_names [dict get $name_of $inst] 1
 }
+
+# Plant a bad register for the check's own test
+# BREAKDOWN_PLANT names a register and a percentage, and the second pass
+# then reads that register's clock part as that much over its internal
+# power, which the 2% bound below must refuse.
+set planted [flow_env BREAKDOWN_PLANT none]
+if {$planted ne "none"} {
+  lassign [split $planted :] planted_name planted_percent
+  if {![dict exists $register_names $planted_name] || ![string is double -strict $planted_percent]} {
+    fail "BREAKDOWN_PLANT=$planted names no register and percentage"
+  }
+  lassign $watts($planted_name) internal switching leakage
+  set second($planted_name) [lreplace $second($planted_name) 0 0 [expr {$internal * (1 + $planted_percent / 100.0)}]]
+  puts "power breakdown: planted $planted_name with its clock part $planted_percent% over its internal power"
+}
 foreach name $instances {
   lassign $watts($name) internal switching leakage
   lassign $second($name) clock_internal clock_switching clock_leakage

@@ -274,8 +274,30 @@ pass found two registers, ``u_sched.queued_request[23]`` and
 data still than with it moving, which the script had taken as a fault. It
 now counts repair inverters and allows a register up to 2% of its internal
 power there. The groups add up to sign-off's 141.7209 mW, and every clock
-part is within 0.0001% of the Liberty tables. The 2% bound has not been
-seen to fail on a bad input.
+part is within 0.0001% of the Liberty tables.
+
+The 2% bound was fed a bad register once in release 1.3. ``BREAKDOWN_PLANT``
+names a register and a percentage, and the second pass then reads that
+register's clock part as that much over its internal power. Three runs
+were made on release 1.2's clean sign-off (the clean run at 1484a6f, whose
+layout release 1.3 keeps), each on one thread with ``SIGNOFF_OUT``,
+``NETLIST`` and ``PART_VIEWS`` taken from that run's build folder:
+
+=====================================  =========================================================
+``BREAKDOWN_PLANT``                    result
+=====================================  =========================================================
+none                                   ``power breakdown: PASS``
+``u_tap.tdo_en$_DFF_NN0_:3``           ``FAIL  power breakdown: the second pass changed 1 cells
+                                       that it should not have, first {u_tap.tdo_en$_DFF_NN0_}``
+``u_tap.tdo_en$_DFF_NN0_:1.5``         passes the 2% bound (3 registers within it), then
+                                       ``FAIL  power breakdown: the clock part of
+                                       u_tap.tdo_en$_DFF_NN0_ is 1.499942299435969% off its
+                                       Liberty tables``
+=====================================  =========================================================
+
+A register 3% over is refused by the bound, and one 1.5% over, which the
+bound lets through, is caught by the comparison with the Liberty tables
+that follows it.
 
 The top's own cells take 13.51 mW (15.93 mW in release 1.1): the register
 clock pins 4.19 mW, the clock tree 2.51 mW, the rest of the registers
