@@ -740,9 +740,9 @@ from the pin. Commit 65a1cd1 samples the reset in two plain stages and builds
 the bypass from kit cells, and the interface gives the two cycles of
 latency that this adds (``runs/signoff_final.rst``).
 
-Release 1.1 leaves the frozen RTL as it is. Its one change, the TAP's output
-enable (design review row E1), is ``eco/rtl.patch``, which make applies to a
-copy, and the top is made from release 1.0's routed top by a functional ECO.
+Release 1.1 added one change to the frozen RTL, the TAP's output enable
+(design review row E1), and made the top from release 1.0's routed top by a
+functional ECO. That change stands in the RTL from release 1.3 on.
 
 The outline is fixed at the freeze, and it is what the locked limits can
 take: a die of 504.36 x 126.09 um and a partition of 192.618 x 57.888 um,
