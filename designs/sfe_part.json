@@ -56,7 +56,7 @@
     "plusargs": [
       "+test=workload",
       "+test=widths",
-      "+test=prune",
+      "+test=prune,order",
       "+test=stalls",
       "+test=batches",
       "+test=slots",

@@ -68,7 +68,7 @@
     "plusargs": [
       "+test=workload",
       "+test=widths",
-      "+test=prune",
+      "+test=prune,order",
       "+test=stalls",
       "+test=batches",
       "+test=slots",

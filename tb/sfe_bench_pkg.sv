@@ -52,6 +52,11 @@ package sfe_bench_pkg;
     bit done;
     int selected;
     int pages;
+    bit order_quiet;
+    bit [12:0] order_average [COLUMNS];
+    bit [3:0] order_known;
+    longint order_page_ends;
+    bit order_checked [BATCH_GROUPS];
 
     function new(batch_c batch, int ordinal);
       this.batch = batch;
@@ -64,11 +69,18 @@ package sfe_bench_pkg;
       done = 1'b0;
       selected = 0;
       pages = 0;
+      order_quiet = 1'b0;
+      order_known = 4'b0000;
+      order_page_ends = -1;
+      for (int column = 0; column < COLUMNS; column++) begin
+        order_average[column] = '0;
+      end
       for (int index = 0; index < BATCH_GROUPS; index++) begin
         pruned[index] = (index < batch.groups) ? batch.pruned(index) : 1'b1;
         fetched[index] = 4'b0000;
         delivered[index] = 4'b0000;
         finished[index] = 1'b0;
+        order_checked[index] = 1'b0;
       end
     endfunction
 
@@ -180,6 +192,120 @@ package sfe_bench_pkg;
     return track;
   endfunction
 
+  // Pass-rate model of the scheduler. Each column keeps eight times a
+  // running average of its pages' match counts, which the bench applies at
+  // each fetch. A column's average is known while its pages have never been
+  // in flight two at a time, because two of them can end together and one
+  // update is then lost. A page is in flight from its fetch until its
+  // group's last bitmap word.
+  bit [12:0] rate_average [COLUMNS] = '{default: '0};
+  bit [3:0] rate_known = 4'b1111;
+  int rate_in_flight [COLUMNS] = '{default: 0};
+  longint rate_settled = -1000;
+  longint page_ends = 0;
+  int order_groups = 0;
+  int order_fetches = 0;
+
+  function automatic void rate_reset();
+    for (int column = 0; column < COLUMNS; column++) begin
+      rate_average[column] = '0;
+      rate_in_flight[column] = 0;
+    end
+    rate_known = 4'b1111;
+    rate_settled = -1000;
+  endfunction
+
+  function automatic bit [12:0] rate_step(bit [12:0] average, int match_count);
+    return average + 13'(match_count) - (average >> 3);
+  endfunction
+
+  function automatic void rate_page(int column, int match_count);
+    if (rate_in_flight[column] > 0) begin
+      rate_known[column] = 1'b0;
+    end
+    rate_in_flight[column]++;
+    rate_average[column] = rate_step(rate_average[column], match_count);
+  endfunction
+
+  // columns by increasing average, ties to the lower column
+  function automatic void rate_order(bit [12:0] average [COLUMNS], output int order [COLUMNS]);
+    int swap;
+    for (int place = 0; place < COLUMNS; place++) begin
+      order[place] = place;
+    end
+    for (int place = 1; place < COLUMNS; place++) begin
+      for (int back = place; back > 0 && average[order[back]] < average[order[back - 1]]; back--) begin
+        swap = order[back];
+        order[back] = order[back - 1];
+        order[back - 1] = swap;
+      end
+    end
+  endfunction
+
+  function automatic string order_text(bit [12:0] average [COLUMNS], bit [3:0] live);
+    int order [COLUMNS];
+    string text;
+    rate_order(average, order);
+    text = "";
+    foreach (order[place]) begin
+      if (live[order[place]]) begin
+        text = {text, $sformatf("%0d", order[place])};
+      end
+    end
+    return text;
+  endfunction
+
+  // A batch command taken at least 16 cycles after every earlier group
+  // sent its last bitmap word finds no count on its way, so the averages
+  // that the batch's groups are opened with are the model's.
+  function automatic void on_batch_command(track_c track);
+    int in_flight;
+    in_flight = 0;
+    foreach (rate_in_flight[column]) begin
+      in_flight += rate_in_flight[column];
+    end
+    track.order_quiet = (in_flight == 0) && (cycle - rate_settled >= 16);
+    foreach (active[position]) begin
+      if (active[position] != track && active[position].config_cycle >= 0) begin
+        track.order_quiet = 1'b0;
+      end
+    end
+    track.order_average = rate_average;
+    track.order_known = rate_known;
+    track.order_page_ends = page_ends;
+  endfunction
+
+  // A group of such a batch whose first fetch comes before the last beat
+  // of any later page was opened with those averages. Each of its fetches
+  // of a known column must name the first live column of that order that
+  // it has not fetched yet.
+  function automatic void check_order(track_c track, int index, int column);
+    int order [COLUMNS];
+    int expected;
+    bit [3:0] due;
+    if (track.fetched[index] == 4'b0000 && track.order_quiet && page_ends == track.order_page_ends) begin
+      track.order_checked[index] = 1'b1;
+      order_groups++;
+    end
+    if (!track.order_checked[index] || !track.order_known[column]) begin
+      return;
+    end
+    rate_order(track.order_average, order);
+    due = track.live & ~track.fetched[index] & track.order_known;
+    expected = -1;
+    foreach (order[place]) begin
+      if (expected < 0 && due[order[place]]) begin
+        expected = order[place];
+      end
+    end
+    order_fetches++;
+    if (column != expected) begin
+      fail($sformatf("fetch of group 0x%06x names column %0d, expected column %0d of the pass-rate order %s (averages %0d %0d %0d %0d, fetched %04b)",
+                     track.batch.group_number(index), column, expected, order_text(track.order_average, track.live),
+                     track.order_average[0], track.order_average[1], track.order_average[2], track.order_average[3], track.fetched[index]));
+    end
+  endfunction
+
   // Forget everything in flight, as the engine does on rst_n or at the
   // start of a BIST run.
   function automatic void abort_all();
@@ -190,6 +316,7 @@ package sfe_bench_pkg;
     config_queue.delete();
     bitmap_index = 0;
     bitmap_word = 0;
+    rate_reset();
   endfunction
 
   // every group at least eight places before ordinal must be settled
@@ -247,6 +374,8 @@ package sfe_bench_pkg;
     end else begin
       check_window(track.ordinal + index, group);
     end
+    check_order(track, index, column);
+    rate_page(column, $countones(track.batch.column_rows(index, column)));
     track.fetched[index][column] = 1'b1;
     track.pages++;
     return track;
@@ -254,6 +383,7 @@ package sfe_bench_pkg;
 
   function automatic void on_page_end(track_c track, int index, int column);
     last_progress = cycle;
+    page_ends++;
     if (track != null && !track.done) begin
       track.delivered[index][column] = 1'b1;
     end
@@ -297,6 +427,12 @@ package sfe_bench_pkg;
     end
     bitmap_word++;
     if (bitmap_word == 8) begin
+      for (int column = 0; column < COLUMNS; column++) begin
+        if (track.fetched[bitmap_index][column]) begin
+          rate_in_flight[column]--;
+        end
+      end
+      rate_settled = cycle;
       bitmap_word = 0;
       bitmap_index++;
       if (bitmap_index == track.batch.groups) begin

@@ -143,6 +143,7 @@ module sfe_fabric (
             end
             if (shown_config.last) begin
               shown_config.track.config_cycle = now;
+              on_batch_command(shown_config.track);
             end
           end
         end else begin

@@ -32,6 +32,8 @@ package sfe_ref_pkg;
   // Values of one page are drawn from window_low..window_high for rows
   // row_first..row_last and from base_low..base_high elsewhere, in the
   // column's signedness. A row is NULL with probability null_rate/256.
+  // With by_word set, the window rows are instead the first word_rows[k]
+  // rows of each 64-row word k.
   typedef struct {
     bit [31:0] base_low;
     bit [31:0] base_high;
@@ -41,6 +43,8 @@ package sfe_ref_pkg;
     int row_last;
     int null_rate;
     bit [31:0] salt;
+    bit by_word;
+    bit [7:0][7:0] word_rows;
   } profile_t;
 
   function automatic profile_t plain_profile(bit [31:0] low, bit [31:0] high, int null_rate, bit [31:0] salt);
@@ -53,6 +57,8 @@ package sfe_ref_pkg;
     profile.row_last = -1;
     profile.null_rate = null_rate;
     profile.salt = salt;
+    profile.by_word = 1'b0;
+    profile.word_rows = '0;
     return profile;
   endfunction
 
@@ -63,6 +69,16 @@ package sfe_ref_pkg;
     profile.window_high = window_high;
     profile.row_first = row_first;
     profile.row_last = row_last;
+    return profile;
+  endfunction
+
+  function automatic profile_t word_profile(bit [31:0] base_low, bit [31:0] base_high, bit [31:0] window_low, bit [31:0] window_high, bit [7:0][7:0] word_rows, bit [31:0] salt);
+    profile_t profile;
+    profile = plain_profile(base_low, base_high, 0, salt);
+    profile.window_low = window_low;
+    profile.window_high = window_high;
+    profile.by_word = 1'b1;
+    profile.word_rows = word_rows;
     return profile;
   endfunction
 
@@ -312,13 +328,19 @@ package sfe_ref_pkg;
       bit [31:0] difference;
       longint unsigned span;
       bit [31:0] value;
+      bit in_window;
       profile = profiles[index][column];
       layout = columns[column];
       hash = mix64({8'(column), group_number(index), 32'(row)} ^ (longint'(profile.salt) << 32) ^ longint'(number));
       if (int'(hash[7:0]) < profile.null_rate) begin
         value = layout.null_code;
       end else begin
-        if (row >= profile.row_first && row <= profile.row_last) begin
+        if (profile.by_word) begin
+          in_window = (row % 64) < int'(profile.word_rows[row / 64]);
+        end else begin
+          in_window = (row >= profile.row_first && row <= profile.row_last);
+        end
+        if (in_window) begin
           low = profile.window_low;
           high = profile.window_high;
         end else begin

@@ -563,4 +563,99 @@ package sfe_stim_pkg;
     return batch;
   endfunction
 
+  // Order run: a page's match count split over its eight words, filled
+  // from word 0, even, or moved about at random
+  function automatic bit [7:0][7:0] word_split(rng_c rng, int count, int style);
+    bit [7:0][7:0] rows;
+    int left;
+    int from;
+    int to;
+    int amount;
+    rows = '0;
+    left = count;
+    for (int word = 0; word < 8; word++) begin
+      if (style == 0) begin
+        amount = (left > 64) ? 64 : left;
+      end else begin
+        amount = count / 8 + int'(word < count % 8);
+      end
+      rows[word] = 8'(amount);
+      left -= amount;
+    end
+    if (style >= 2) begin
+      for (int move = 0; move < 8; move++) begin
+        from = rng.below(8);
+        to = rng.below(8);
+        amount = rng.below(65);
+        if (amount > int'(rows[from])) begin
+          amount = int'(rows[from]);
+        end
+        if (amount > 64 - int'(rows[to])) begin
+          amount = 64 - int'(rows[to]);
+        end
+        rows[from] = rows[from] - 8'(amount);
+        rows[to] = rows[to] + 8'(amount);
+      end
+    end
+    return rows;
+  endfunction
+
+  // Unsigned column of 1, 4 or 8 bits that matches the upper half of its
+  // values
+  function automatic column_t half_column(rng_c rng);
+    int widths [3] = '{1, 4, 8};
+    int width;
+    column_t column;
+    width = widths[rng.below(3)];
+    column = blank_column(width, width < 8, 1'b0);
+    column.range_en = 2'b01;
+    column.low0 = 32'd1 << (width - 1);
+    column.high0 = width_mask(width);
+    return column;
+  endfunction
+
+  // Order run batch: one row group whose column c matches counts[c] rows.
+  // The tree ORs the live columns, so every live column is fetched.
+  function automatic batch_c order_batch(rng_c rng, int number, bit bank, bit [23:0] first, bit [3:0] live, int counts [COLUMNS]);
+    batch_c batch;
+    column_t column;
+    batch = new(number, bank, first, 1);
+    for (int index = 0; index < COLUMNS; index++) begin
+      column = half_column(rng);
+      batch.columns[index] = column;
+      batch.configured[index] = 1'b1;
+      batch.term_mask[index] = 4'(1 << index);
+      batch.profiles[0][index] = word_profile(32'd0, column.low0 - 32'd1, column.low0, column.high0, word_split(rng, counts[index], rng.below(3)), rng.word());
+    end
+    batch.term_en = live;
+    batch.summarize_all();
+    return batch;
+  endfunction
+
+  // Order run batch whose group empties after two pages: the live columns
+  // but one stand under one AND term and match disjoint runs of rows
+  function automatic batch_c order_stop_batch(rng_c rng, int number, bit bank, bit [23:0] first, int left_out);
+    batch_c batch;
+    column_t column;
+    int slot;
+    int length;
+    batch = new(number, bank, first, 1);
+    slot = 0;
+    for (int index = 0; index < COLUMNS; index++) begin
+      column = half_column(rng);
+      batch.columns[index] = column;
+      batch.configured[index] = 1'b1;
+      batch.profiles[0][index] = plain_profile(32'd0, column.low0 - 32'd1, 0, rng.word());
+      if (index != left_out) begin
+        length = 1 + rng.below(170);
+        batch.profiles[0][index] = window_profile(32'd0, column.low0 - 32'd1, column.low0, column.high0, 170 * slot, 170 * slot + length - 1, 0, rng.word());
+        batch.term_mask[0][index] = 1'b1;
+        slot++;
+      end
+    end
+    batch.term_en = 4'b0001;
+    batch.summarize_all();
+    return batch;
+  endfunction
+
 endpackage

@@ -13,6 +13,7 @@ module sfe_tb;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
   localparam logic [31:0] IDCODE = 32'h15FE_0001;
   localparam int RESET_CYCLES = 8;
+  localparam int ORDER_BATCHES = 32;
 
   logic         clk;
   logic         rst_n;
@@ -206,6 +207,7 @@ module sfe_tb;
     end
     finished = 1'b1;
     u_tap_monitor.summary();
+    info($sformatf("%s: pass-rate order checked in %0d groups, %0d fetches", test, order_groups, order_fetches));
     info($sformatf("%s done, %0d batches launched, %0d errors", test, launched, errors));
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -1238,6 +1240,98 @@ module sfe_tb;
     settle();
   endtask
 
+  // Column order. Every batch holds one row group and is sent once the one
+  // before it has finished, so the group is opened at a quiet point with the
+  // averages that the bench has kept. Most batches choose the counts that
+  // bring the live columns' averages to one value or one apart, so that an
+  // error of one in any count changes a later order. Every fourth spreads
+  // them to a random order, the sixth of every eight leaves one or two
+  // columns out, and the eighth has three columns under an AND term that
+  // empties the group after two pages.
+  task automatic run_order();
+    int patterns [6][COLUMNS] = '{'{0, 0, 0, 0}, '{0, -1, -1, -1}, '{0, 0, -1, -1}, '{0, 0, 0, -1}, '{0, -1, 0, -1}, '{-1, 0, -1, 0}};
+    int spread [COLUMNS] = '{0, 40, 90, 150};
+    int offsets [COLUMNS];
+    int counts [COLUMNS];
+    int kept [COLUMNS];
+    int lowest;
+    int highest;
+    int target;
+    int match_count;
+    int other;
+    int swap;
+    bit [3:0] live;
+    bit [23:0] first;
+    batch_c batch;
+    track_c track;
+
+    // clear the averages
+    core_reset(RESET_CYCLES);
+    wait_cycles(20);
+    for (int number = 0; number < ORDER_BATCHES; number++) begin
+      first = 24'h070000 + 24'(number * 5);
+      if (number % 8 == 7) begin
+        batch = order_stop_batch(rng, number, 1'(number), first, rng.below(COLUMNS));
+      end else begin
+        // live columns and the offsets of their averages
+        live = 4'b1111;
+        if (number % 8 == 5) begin
+          live[rng.below(COLUMNS)] = 1'b0;
+          live[rng.below(COLUMNS)] = 1'b0;
+        end
+        if (number % 4 == 3) begin
+          for (int position = COLUMNS - 1; position > 0; position--) begin
+            other = rng.below(position + 1);
+            swap = spread[position];
+            spread[position] = spread[other];
+            spread[other] = swap;
+          end
+          offsets = spread;
+        end else begin
+          offsets = patterns[number % 6];
+        end
+
+        // A target within reach of every live column: a page of 512
+        // matches, a page of none, or between. A group with no match at all
+        // would be pruned.
+        lowest = 0;
+        highest = 1 << 20;
+        for (int column = 0; column < COLUMNS; column++) begin
+          kept[column] = int'(rate_average[column]) - int'(rate_average[column] >> 3) - offsets[column];
+          if (live[column]) begin
+            lowest = (kept[column] > lowest) ? kept[column] : lowest;
+            highest = (kept[column] + 512 < highest) ? kept[column] + 512 : highest;
+          end
+        end
+        highest = (highest > lowest) ? highest : lowest + 1;
+        case (number % 3)
+          0: target = highest;
+          1: target = lowest;
+          default: target = lowest + rng.below(highest - lowest + 1);
+        endcase
+        for (int attempt = 0; attempt < 2; attempt++) begin
+          match_count = 0;
+          for (int column = 0; column < COLUMNS; column++) begin
+            counts[column] = target - kept[column];
+            counts[column] = (counts[column] < 0) ? 0 : ((counts[column] > 512) ? 512 : counts[column]);
+            match_count += live[column] ? counts[column] : 0;
+          end
+          if (match_count == 0) begin
+            target = highest;
+          end
+        end
+        batch = order_batch(rng, number, 1'(number), first, live, counts);
+      end
+      track = send_batch(batch);
+      info($sformatf("order batch %0d: averages %0d %0d %0d %0d, order %s, counts %0d %0d %0d %0d", number,
+                     rate_average[0], rate_average[1], rate_average[2], rate_average[3], order_text(rate_average, batch.live()),
+                     $countones(batch.column_rows(0, 0)), $countones(batch.column_rows(0, 1)), $countones(batch.column_rows(0, 2)), $countones(batch.column_rows(0, 3))));
+      wait_done(track);
+      wait_cycles(20);
+    end
+    settle();
+  endtask
+
   // ---------------------------------------------------------------------
 
   task automatic run_test(string name);
@@ -1255,6 +1349,7 @@ module sfe_tb;
       "random": run_random();
       "tap_reset": run_tap_reset();
       "bist_resets": run_bist_resets();
+      "order": run_order();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
