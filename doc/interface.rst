@@ -205,12 +205,40 @@ the columns not yet fetched taken as 1) is nonzero for some row. A group
 whose upper bound is zero after a page is complete, its remaining columns
 are never fetched, and its bitmap is zero.
 
-The column order of a group is chosen when the group is opened: live columns
-in increasing order of their observed pass rate, ties to the lower column
-number. The pass rate of a column is a running average of the match count of
-its completed pages, kept from reset. The order therefore depends on timing,
-and a testbench checks only that each fetch names a live column not yet
-fetched for that group.
+The column order of a group is chosen when the group is opened, from a pass
+rate ``A`` that each column keeps. ``A`` is eight times a running average of
+the match counts of the column's pages. It is 0 after ``rst_n``, and each
+scanned page of the column changes it to
+
+   A + m - floor(A / 8)
+
+where ``m`` is the number of the page's 512 rows that match the column's own
+predicate, whatever the tree makes of them. ``A`` therefore stays within 0
+and 4,096. The live columns of the group are fetched in increasing order of
+``A``, and columns with equal ``A`` in increasing column number. A group
+that becomes empty gets no further fetches, so its fetches are the start of
+this order.
+
+Neither the opening of a group nor the end of a scan is seen at the ports,
+so the ports fix the order only for a group opened at a quiet point. Its
+batch command is taken 16 or more cycles after the last bitmap word of every
+earlier row group since ``rst_n``, and its first fetch is presented before
+the last beat of any page fetched after that command. Such a group is opened
+with ``A`` as the pages fetched since ``rst_n`` have left it, taken in fetch
+order, for every column whose pages have never been in flight two at a time.
+A page is in flight from its fetch until its row group's last bitmap word.
+Two pages of one column in flight together can end in either order, or close
+enough together that one update is lost (see Shared resources), so that
+column's ``A`` is not known at the ports until the next ``rst_n``. If you
+need a known order, send each batch only after the one before it has
+finished.
+
+The order is free in the other cases, that is for a group opened while a
+page is in flight and for a column whose ``A`` is not known. A testbench
+then checks only that each fetch names a live column not yet fetched for
+that group. For a group opened at a quiet point it also checks that each
+fetch of a column with a known ``A`` names the first column in the order
+above that is live, known and not yet fetched for the group.
 
 ================  ===========================================================
 field             value
@@ -298,6 +326,11 @@ BIST run and traffic                   the run takes the memories at once, and t
 two groups ready to fetch in one       a next-column fetch goes before a first-column fetch, and
 cycle                                  among equals the older group goes first. This order is
                                        part of the 7-cycle rule, not of any result.
+pass-rate updates of two pages of one  when the top takes the last selection words of the two
+column                                 pages fewer than three cycles apart, the later update
+                                       starts from ``A`` before the earlier one, so the earlier
+                                       page's count is lost. The ports don't show this, so the
+                                       column's later orders are free (see Fetches).
 =====================================  ==========================================================
 
 Resets

@@ -295,7 +295,16 @@ groups of two batches, and bitmaps leave in batch order.
 
 The column order of a group is chosen when the group is opened, from the
 observed pass rate of each column, as the interface specification gives in
-section Fetches.
+section Fetches. The scheduler keeps each column's rate in 13 bits and
+updates it over three cycles, with one adder in each. Counting from the
+cycle in which the alignment unit takes a page's last selection word, the
+update reads the rate in cycle 5 and writes it in cycle 7, and the ranking
+and the order take one register each, so a group opened in cycle 10 or later
+uses the page's count. When a second page of the same column has its last
+word taken one or two cycles after the first, its update reads the rate
+before the first one is written, and the first page's count is lost. A
+running average can afford the loss, and the interface leaves the order free
+wherever it can happen.
 
 Special cases
 -------------
