@@ -729,8 +729,8 @@ sources.VSS = [
 # end of power sources
 
 # Faults of the project's own checks
-# Each script damages a built file in sign-off's copy of the project, and
-# the own check that runs next must fail with the message given.
+# Each script damages a built file or a source in sign-off's copy of the
+# project, and the own check that runs next must fail with the message given.
 
 # fetch_valid's output buffer loses its input in the top's netlist
 [[fault]]
@@ -756,6 +756,15 @@ build = "tclsh tests/faults/fail_flag_stuck.tcl"
 command = "make --no-print-directory THREADS=4 check-bist"
 says = "failing-macro map read"
 needs = ["build/sfe_top/eco.v", "build/sfe_part/eco.v"]
+
+# bit 4 of each selection word's match count inverted in the RTL of the
+# alignment unit, which release 1.1's twelve runs passed; the order test
+# must see a fetch leave the pass-rate order
+[[fault]]
+name = "count_word_bit4"
+build = "tclsh tests/faults/count_bit_inverted.tcl count_word 4"
+command = "BENCH_RUNS=+test=prune,order SIM_THREADS=4 tests/bench/run_sim.sh"
+says = "of the pass-rate order"
 
 # one bump feed point of the top's grid moved by 0.455 um
 [[fault]]

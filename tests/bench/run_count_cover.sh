@@ -3,9 +3,9 @@
 
 # Runs every bench run of designs/sfe_top.json on the RTL, with the seeds of
 # run_sim.sh, and prints for each the values of u_align.count_word that it
-# reached. The adder behind count_word rests on random runs in sign-off's
-# RTL comparison, and no bench checks its value, so this shows only which
-# runs exercise it. COVER_BUILD moves its files.
+# reached, and judges nothing. The bench checks the value through the
+# column order of the order test, and run_count_faults.sh shows that an
+# inverted bit of it fails that run. COVER_BUILD moves its files.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
