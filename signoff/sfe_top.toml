@@ -765,7 +765,7 @@ needs = ["build/sfe_top/eco.v", "build/sfe_part/eco.v"]
 [[fault]]
 name = "count_word_bit4"
 build = "tclsh tests/faults/count_bit_inverted.tcl count_word 4"
-command = "BENCH_RUNS=+test=prune,order SIM_THREADS=4 tests/bench/run_sim.sh"
+command = "FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} BENCH_RUNS=+test=prune,order SIM_THREADS=4 tests/bench/run_sim.sh"
 says = "of the pass-rate order"
 
 # one bump feed point of the top's grid moved by 0.455 um
