@@ -60,12 +60,12 @@
       "+test=stalls",
       "+test=batches",
       "+test=slots",
-      "+test=resets",
-      "+test=crossing",
-      "+test=bist",
+      "+test=resets,reset_access",
+      "+test=crossing,start_cuts",
+      "+test=bist,bist_resets,bist_cuts",
       "+test=bist_fault +fault_macro=u_part0,u_part1,u_part2,u_zone,u_align +fault_words=37,5,62,200,40 +fault_bit=100 +fault_value=0",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random,map_resets,status_cuts +seed=2 +fault_macro=u_zone.g_memory[1] +fault_word=100 +fault_bit=77 +fault_value=1"
     ],
     "timescale": "1ns/1ps"
   },

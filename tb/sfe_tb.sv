@@ -1211,6 +1211,503 @@ module sfe_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------------
+  // reset cuts in BIST runs, in the start and status transfers and in
+  // traffic
+
+  function automatic string reset_name(int kind);
+    return (kind == 0) ? "rst_n" : ((kind == 1) ? "trst_n" : "both resets");
+  endfunction
+
+  // The TAP clock above rises at 33.3 ns and every 40 ns after.
+  function automatic realtime next_tck_rise(realtime moment);
+    return 33.3ns + 40ns * ($floor((moment - 33.3ns) / 40ns) + 1.0);
+  endfunction
+
+  function automatic realtime next_clk_rise(realtime moment);
+    realtime period;
+    period = period_ns * 1ns;
+    return period * ($floor(moment / period - 0.5) + 1.5);
+  endfunction
+
+  // Assert rst_n (kind 0), trst_n (1) or both (2) at a moment, each for its
+  // minimum length. rst_n rises on a falling clk edge after eight rising
+  // edges have sampled it low. A trst_n edge within 2 ns of a rising TCK
+  // edge would race the controller, so such a cut moves 4 ns later.
+  task automatic cut_resets(int kind, realtime moment);
+    if (kind != 0 && next_tck_rise(moment - 2ns) < moment + 2ns) begin
+      moment += 4ns;
+    end
+    if (moment > $realtime) begin
+      #(moment - $realtime);
+    end
+    fork
+      begin
+        if (kind != 1) begin
+          rst_n = 1'b0;
+          abort_all();
+          bist_owns = 1'b0;
+          #(RESET_CYCLES * period_ns * 1ns);
+          @(negedge clk);
+          rst_n = 1'b1;
+        end
+      end
+      begin
+        if (kind != 0) begin
+          trst_n = 1'b0;
+          #(40ns);
+          trst_n = 1'b1;
+        end
+      end
+    join
+  endtask
+
+  // Write 0 and then 1 to the start bit after a core reset, and stop the
+  // second scan in Update-DR. The start bit rises on the falling TCK edge
+  // 20 ns later.
+  task automatic start_to_update(output realtime started);
+    logic [31:0] value;
+    core_reset(RESET_CYCLES);
+    tap_access(IR_BIST_CTRL, 1, 32'd0, value);
+    u_tap.idle(rng.below(4));
+    u_tap.scan_dr_to_update(1, 32'd1, value);
+    started = $realtime + 20ns;
+  endtask
+
+  // Return to Run-Test/Idle, so that the start bit rises, and cut the run
+  // with the resets of a kind at a moment.
+  task automatic cut_run(int kind, realtime started, realtime moment);
+    logic unused;
+    realtime owned;
+    owned = started + 12 * period_ns * 1ns;
+    fork
+      u_tap.step(1'b0, 1'b0, unused);
+      begin
+        if (owned < moment) begin
+          #(owned - $realtime);
+          bist_owns = 1'b1;
+        end
+      end
+      cut_resets(kind, moment);
+    join
+  endtask
+
+  // Read the start bit with a scan that writes back the expected value.
+  task automatic expect_start_bit(string label, logic expected);
+    logic [31:0] value;
+    tap_access(IR_BIST_CTRL, 1, {31'd0, expected}, value);
+    if (value[0] !== expected) begin
+      fail($sformatf("%s: start bit reads %b, expected %b", label, value[0], expected));
+    end
+  endtask
+
+  task automatic expect_result(string label, logic [2:0] expected_status, logic [13:0] expected_map);
+    logic [2:0] status;
+    logic [31:0] value;
+    read_status(status);
+    tap_access(IR_BIST_FAIL, 14, 32'd0, value);
+    if (status !== expected_status) begin
+      fail($sformatf("%s: BIST_STATUS reads %03b, expected %03b", label, status, expected_status));
+    end
+    if (value[13:0] !== expected_map) begin
+      fail($sformatf("%s: BIST_FAIL reads 0x%04x, expected 0x%04x", label, value[13:0], expected_map));
+    end
+    info($sformatf("%s: status %03b, map 0x%04x", label, status, value[13:0]));
+  endtask
+
+  // A run that went on from its start ends as an uncut one: busy in a
+  // capture 2,500 cycles after the start where one still fits, then done in
+  // the first capture after 2,640 cycles and three TCK periods, with pass
+  // and the map as the planted faults give them.
+  task automatic expect_outcome(realtime started, logic [13:0] map, string label);
+    logic [3:0] captured;
+    logic [2:0] status;
+    logic [2:0] expected;
+    logic [31:0] value;
+    string busy;
+    busy = "";
+    expected = {1'b0, map == 14'd0, 1'b1};
+    u_tap.scan_ir(IR_BIST_STATUS, captured);
+    if ($realtime + 120ns < started + 2500 * period_ns * 1ns) begin
+      status_at(started + 2500 * period_ns * 1ns, status);
+      busy = $sformatf("status %03b at 2,500 cycles, ", status);
+      if (status !== 3'b100) begin
+        fail($sformatf("%s: BIST_STATUS reads %03b 2,500 cycles after the start, expected busy 100", label, status));
+      end
+    end
+    status_at(started + 2640 * period_ns * 1ns + 120ns, status);
+    if (status !== expected) begin
+      fail($sformatf("%s: BIST_STATUS reads %03b 2,640 cycles after the start, expected %03b", label, status, expected));
+    end
+    tap_access(IR_BIST_FAIL, 14, 32'd0, value);
+    if (value[13:0] !== map) begin
+      fail($sformatf("%s: BIST_FAIL reads 0x%04x, expected 0x%04x", label, value[13:0], map));
+    end
+    info($sformatf("%s: %sstatus %03b at the end, map 0x%04x", label, busy, status, value[13:0]));
+  endtask
+
+  // A stopped run must not come back: status still reads 000 when it
+  // would have ended.
+  task automatic expect_no_end(realtime started, string label);
+    logic [3:0] captured;
+    logic [2:0] status;
+    if ($realtime + 120ns >= started + 2640 * period_ns * 1ns) begin
+      return;
+    end
+    u_tap.scan_ir(IR_BIST_STATUS, captured);
+    status_at(started + 2640 * period_ns * 1ns + 120ns, status);
+    if (status !== 3'b000) begin
+      fail($sformatf("%s: BIST_STATUS reads %03b when the run would have ended, expected 000", label, status));
+    end
+  endtask
+
+  // Cut points in cycles after the start bit rises. Operation k of March C-
+  // comes k + 4 cycles after it, and the elements hold 256, 512, 512, 512,
+  // 512 and 256 operations, so each point is an element's middle operation.
+  // In the drain, rst_n reaches the sequencer at cycle 2,570, before done
+  // rises at 2,574.
+  function automatic int march_cut(int place);
+    case (place)
+      0: return 4 + 128;
+      1: return 4 + 512;
+      2: return 4 + 1024;
+      3: return 4 + 1536;
+      4: return 4 + 2048;
+      5: return 4 + 2432;
+      default: return 2566;
+    endcase
+  endfunction
+
+  // Cut a run in a March C- element (place 0 to 5) or in the drain (6),
+  // check the result as the test guide gives it, and run again.
+  task automatic bist_cut_case(int kind, int place, logic [13:0] map, int number);
+    string label;
+    realtime started;
+    label = $sformatf("%s in %s", reset_name(kind), (place < 6) ? $sformatf("March C- element %0d", place) : "the drain");
+    start_to_update(started);
+    info($sformatf("BIST cut: %s, %0d cycles after the start", label, march_cut(place)));
+    cut_run(kind, started, started + march_cut(place) * period_ns * 1ns + 0.3ns);
+    u_tap.idle(1);
+    if (kind != 0) begin
+      expect_idcode(label);
+    end
+    expect_start_bit(label, kind == 0);
+    if (kind == 1) begin
+      expect_outcome(started, map, label);
+    end else begin
+      expect_result(label, 3'b000, 14'd0);
+      short_traffic(number);
+      expect_no_end(started, label);
+    end
+
+    // second run, then traffic
+    start_bist(started);
+    expect_outcome(started, map, $sformatf("run after %s", label));
+    core_reset(RESET_CYCLES);
+    short_traffic(number + 1);
+  endtask
+
+  task automatic run_bist_cuts();
+    logic [13:0] map;
+    map = planted_map();
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int place = 0; place < 7; place++) begin
+        bist_cut_case(kind, place, map, 60 + 16 * kind + 2 * place);
+      end
+    end
+    settle();
+  endtask
+
+  // TAP work before a cut, from Run-Test/Idle: idle cycles, then a scan of a
+  // random instruction, with its data or without, some of them paused
+  task automatic random_tap_work();
+    logic [31:0] value;
+    logic [3:0] captured;
+    int pause;
+    u_tap.idle(rng.below(8));
+    pause = rng.chance(300) ? rng.below(3) : -1;
+    case (rng.below(5))
+      0: begin
+        u_tap.scan_ir(IR_IDCODE, captured, pause);
+        u_tap.scan_dr(32, rng.word(), value, pause);
+        if (value !== IDCODE) begin
+          fail($sformatf("IDCODE reads 0x%08x before a cut", value));
+        end
+      end
+      1: begin
+        u_tap.scan_ir(IR_BYPASS, captured, pause);
+        u_tap.scan_dr(8, rng.word(), value, pause);
+      end
+      2: begin
+        u_tap.scan_ir(IR_BIST_STATUS, captured, pause);
+        u_tap.scan_dr(3, rng.word(), value, pause);
+      end
+      3: begin
+        u_tap.scan_ir(IR_BIST_FAIL, captured, pause);
+        u_tap.scan_dr(14, rng.word(), value, pause);
+      end
+      default: begin
+        u_tap.scan_ir(4'(rng.below(16)), captured, pause);
+      end
+    endcase
+    if (captured !== 4'b0101) begin
+      fail($sformatf("instruction register captured %b before a cut, expected 0101", captured));
+    end
+  endtask
+
+  // Cut the start bit's transfer into the core. The pin falls 0.3 ns after
+  // the start bit rises, plus offset clk cycles. rst_n reaches the core two
+  // edges later, and the run starts on the third edge after the start bit.
+  // Only trst_n alone from offset 0 on lets a run start and go on.
+  task automatic start_cut_case(int kind, int offset, logic [13:0] map);
+    string label;
+    realtime started;
+    label = $sformatf("%s at cycle %0d of the start transfer", reset_name(kind), offset);
+    random_tap_work();
+    start_to_update(started);
+    info(label);
+    cut_run(kind, started, started + offset * period_ns * 1ns + 0.3ns);
+    u_tap.idle(1);
+    if (kind != 0) begin
+      expect_idcode(label);
+    end
+    expect_start_bit(label, kind == 0);
+    if (kind == 1 && offset >= 0) begin
+      bist_owns = 1'b1;
+      expect_outcome(started, map, label);
+    end else begin
+      expect_result(label, 3'b000, 14'd0);
+    end
+  endtask
+
+  task automatic run_start_cuts();
+    logic [13:0] map;
+    realtime started;
+    map = planted_map();
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = -4; offset <= 4; offset++) begin
+        start_cut_case(kind, offset, map);
+      end
+      start_bist(started);
+      expect_outcome(started, map, $sformatf("run after the %s start cuts", reset_name(kind)));
+      core_reset(RESET_CYCLES);
+      short_traffic(110 + kind);
+    end
+    settle();
+  endtask
+
+  // Cut the transfer of busy (side 0) or done (side 1) into the TCK domain
+  // in its TCK cycle 0 to 3. Cycle 0 runs from the change in the core to the
+  // first rising TCK edge after it, and the TAP's copy takes the bit at the
+  // third. Busy rises on the third clk edge after the start bit and done on
+  // the 2,574th. A cut after cycle 0 comes 5 ns after a falling TCK edge.
+  task automatic status_cut_case(int kind, int side, int cycle_number, logic [13:0] map, int number);
+    string label;
+    realtime started;
+    realtime change;
+    realtime moment;
+    label = $sformatf("%s in TCK cycle %0d of the %s transfer", reset_name(kind), cycle_number, (side == 0) ? "busy" : "done");
+    start_to_update(started);
+    change = next_clk_rise(started) + ((side == 0) ? 2 : 2573) * period_ns * 1ns;
+    moment = change + 0.3ns;
+    if (cycle_number > 0) begin
+      moment = next_tck_rise(change) + (cycle_number - 1) * 40ns + 25ns;
+    end
+    info($sformatf("%s, %0.1f ns after the start", label, moment - started));
+    cut_run(kind, started, moment);
+    u_tap.idle(1);
+    if (kind != 0) begin
+      expect_idcode(label);
+    end
+    expect_start_bit(label, kind == 0);
+    if (kind == 1 && side == 0) begin
+      expect_outcome(started, map, label);
+    end else if (kind == 1) begin
+      expect_result(label, {1'b0, map == 14'd0, 1'b1}, map);
+    end else begin
+      expect_result(label, 3'b000, 14'd0);
+      short_traffic(number);
+      expect_no_end(started, label);
+    end
+  endtask
+
+  task automatic run_status_cuts();
+    logic [13:0] map;
+    realtime started;
+    map = planted_map();
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int side = 0; side < 2; side++) begin
+        for (int cycle_number = 0; cycle_number < 4; cycle_number++) begin
+          status_cut_case(kind, side, cycle_number, map, 120 + 8 * side + cycle_number);
+        end
+      end
+      start_bist(started);
+      expect_outcome(started, map, $sformatf("run after the %s status cuts", reset_name(kind)));
+      core_reset(RESET_CYCLES);
+      short_traffic(136 + kind);
+    end
+    settle();
+  endtask
+
+  // With a stuck bit planted, the map must stay readable after trst_n and a
+  // TMS reset, and read 0 after rst_n, also once the TAP has taken its
+  // copies again. Runs cut before the first compare, after the fault is
+  // found and in the drain show the same.
+  task automatic run_map_resets();
+    logic [13:0] map;
+    realtime started;
+    map = planted_map();
+    if (map == 14'd0) begin
+      fail("map_resets needs a stuck bit planted by +fault_macro");
+    end
+
+    // a whole run that finds the fault
+    start_bist(started);
+    expect_outcome(started, map, "run with a stuck bit");
+
+    // TAP resets keep the result
+    tap_reset(40ns);
+    u_tap.idle(1);
+    expect_idcode("trst_n after the run");
+    expect_start_bit("trst_n after the run", 1'b0);
+    expect_result("trst_n after the run", {1'b0, map == 14'd0, 1'b1}, map);
+    u_tap.reset_by_tms();
+    expect_idcode("TMS reset after the run");
+    expect_result("TMS reset after the run", {1'b0, map == 14'd0, 1'b1}, map);
+
+    // rst_n clears it for good
+    core_reset(RESET_CYCLES);
+    expect_result("rst_n after the run", 3'b000, 14'd0);
+    tap_reset(40ns);
+    u_tap.idle(1);
+    expect_idcode("trst_n after rst_n");
+    expect_result("trst_n after rst_n", 3'b000, 14'd0);
+    short_traffic(140);
+
+    // cuts in element 0, element 3 and the drain
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int place = 0; place < 7; place += 3) begin
+        bist_cut_case(kind, place, map, 142 + 8 * kind + place);
+      end
+    end
+    settle();
+  endtask
+
+  function automatic string access_name(int access);
+    case (access)
+      0: return "page beat";
+      1: return "configuration beat";
+      2: return "fetch";
+      default: return "bitmap word";
+    endcase
+  endfunction
+
+  // A transfer of a kind, seen as valid and ready at a falling clk edge,
+  // happens at the rising edge after it.
+  function automatic bit transfer_seen(int access);
+    case (access)
+      0: return (page_tvalid === 1'b1) && (page_tready === 1'b1) && (page_tuser === 1'b0);
+      1: return (page_tvalid === 1'b1) && (page_tready === 1'b1) && (page_tuser === 1'b1);
+      2: return (fetch_valid === 1'b1) && (fetch_ready === 1'b1);
+      default: return (bitmap_tvalid === 1'b1) && (bitmap_tready === 1'b1);
+    endcase
+  endfunction
+
+  task automatic wait_transfer(int access);
+    bit seen;
+    seen = 1'b0;
+    while (!seen && !finished) begin
+      @(negedge clk);
+      seen = transfer_seen(access);
+    end
+    @(posedge clk);
+  endtask
+
+  // One reset alone in mid-traffic, in the cycle of a transfer of a kind.
+  // After rst_n the next batch's first command stands on the stream in the
+  // first cycle, and no port may transfer until the release has reached the
+  // partitions, three cycles after rst_n rises. During trst_n the traffic
+  // goes on, and the first TCK cycle after it starts an IDCODE read.
+  task automatic reset_access_case(int kind, int access, int number);
+    batch_c batch;
+    track_c track;
+    string label;
+    realtime length;
+    int transfers;
+    int taken;
+    label = $sformatf("%s in the cycle of a %s", reset_name(kind), access_name(access));
+    batch = workload_batch(rng, number, 1'(number), 24'h070000 + 24'(number * 64), 12);
+    track = send_batch(batch);
+    if (access == 1) begin
+      repeat (1 + rng.below(12)) begin
+        wait_transfer(1);
+      end
+    end else begin
+      wait_fetches(track, 2 + rng.below(4));
+      wait_transfer(access);
+    end
+    info(label);
+    #(0.25 * period_ns * 1ns);
+
+    if (kind == 0) begin
+      rst_n = 1'b0;
+      abort_all();
+      #(RESET_CYCLES * period_ns * 1ns);
+      @(negedge clk);
+      track = send_batch(random_batch(rng, number + 1, 1'(number + 1), 24'h070000 + 24'(number * 64 + 32), 4));
+      rst_n = 1'b1;
+      taken = 0;
+      for (int edge_number = 1; edge_number <= 16 && taken == 0; edge_number++) begin
+        if (edge_number <= 3 && (page_tready !== 1'b0 || fetch_valid !== 1'b0 || bitmap_tvalid !== 1'b0)) begin
+          fail($sformatf("%s: page_tready %b fetch_valid %b bitmap_tvalid %b at rising clk edge %0d after rst_n rises", label, page_tready, fetch_valid, bitmap_tvalid, edge_number));
+        end
+        if (transfer_seen(1)) begin
+          taken = edge_number;
+        end
+        @(negedge clk);
+        if (edge_number == 1 && !(page_tvalid === 1'b1 && page_tuser === 1'b1)) begin
+          fail($sformatf("%s: no command on the stream in the first cycle after rst_n", label));
+        end
+      end
+      info($sformatf("%s: first command taken at rising clk edge %0d after rst_n rises", label, taken));
+    end else begin
+      length = 40ns;
+      if (next_tck_rise($realtime + 38ns) < $realtime + 42ns) begin
+        length = 45ns;
+      end
+      transfers = 0;
+      trst_n = 1'b0;
+      fork
+        begin
+          #(length);
+          trst_n = 1'b1;
+        end
+        begin
+          while (trst_n !== 1'b1) begin
+            @(negedge clk);
+            transfers += int'(transfer_seen(0)) + int'(transfer_seen(1)) + int'(transfer_seen(2)) + int'(transfer_seen(3));
+          end
+        end
+      join
+      info($sformatf("%s: %0d transfers while trst_n was low", label, transfers));
+      if (transfers == 0) begin
+        fail($sformatf("%s: no transfer while trst_n was low", label));
+      end
+      u_tap.idle(1);
+      expect_idcode(label);
+    end
+    wait_done(track);
+    settle();
+  endtask
+
+  task automatic run_reset_access();
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int access = 0; access < 4; access++) begin
+        reset_access_case(kind, access, 160 + 2 * (4 * kind + access));
+      end
+    end
+  endtask
+
   task automatic run_random();
     track_c tracks [$];
     batch_c batch;
@@ -1255,6 +1752,11 @@ module sfe_tb;
       "random": run_random();
       "tap_reset": run_tap_reset();
       "bist_resets": run_bist_resets();
+      "bist_cuts": run_bist_cuts();
+      "start_cuts": run_start_cuts();
+      "status_cuts": run_status_cuts();
+      "map_resets": run_map_resets();
+      "reset_access": run_reset_access();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
