@@ -169,8 +169,11 @@ bit   macro                   use                  instance
 ====  ======================  ===================  ========================================================
 
 Bit 0 is the first bit out on ``tdo``. The testbench names the macros in
-the same order, and its run ``test=bist_fault`` plants one stuck bit in the
-memory of bit 9 and requires the map to read ``0x0200``.
+the same order. Its run ``test=bist_fault`` plants a stuck bit in both page
+buffers of partitions 0 to 2, in both summary memories and in all four
+alignment memories, and requires the map to read ``0x3F3F``. The run that
+holds ``test=map_resets`` plants one stuck bit in the memory of bit 9, and
+its whole runs read ``0x0200``.
 
 Resets during a run
 -------------------
@@ -183,19 +186,20 @@ reset               effect                                           runs that s
 ``trst_n`` alone    The run goes on and ends on its usual cycle.     ``test=bist`` (during a run and
                     The start bit and the TAP's copies of the        after it), ``test=crossing``,
                     status clear, and the copies are taken again     ``test=bist_resets`` (at
-                    from the core three rising TCK edges after       operation 1,280)
-                    ``trst_n`` rises, so the result stays readable.
+                    from the core three rising TCK edges after       operation 1,280), and the reset
+                    ``trst_n`` rises, so the result stays readable.  cuts below
 TMS high for 5 TCK  The run goes on and ends on its usual cycle.     ``test=tap_reset`` (from every
                     The start bit clears and IDCODE is selected,     controller state, and 12 cycles
-                    and the status copies are kept.                  into a run)
+                    and the status copies are kept.                  into a run), ``test=map_resets``
 ``rst_n`` alone     The run stops for good. The sequencer returns    ``test=crossing``, ``test=bist``
                     to idle, the memories return to the functional   after a run, ``test=bist_resets``
-                    logic and done, busy and pass clear, which also  (at operation 1,280)
-                    hides the map, so status reads ``000``. The
+                    logic and done, busy and pass clear, which also  (at operation 1,280), and the
+                    hides the map, so status reads ``000``. The      reset cuts below
                     start bit stays 1, so you write 0 and then 1 to
                     run again.
 both                as ``rst_n`` alone, with the start bit at 0      ``test=crossing``,
-                                                                     ``test=bist_resets``
+                                                                     ``test=bist_resets``, and the
+                                                                     reset cuts below
 ==================  ===============================================  ================================
 
 The run ``test=crossing`` cuts the start transfer with each reset, from two
@@ -216,6 +220,112 @@ BIST_CTRL with ``tdi`` high, it writes the start bit to 1 for three TCK
 periods until Test-Logic-Reset clears it, and that starts a run. Hold
 ``tdi`` low while you reset the TAP through TMS during traffic.
 ``runs/tap_resets.rst`` gives the reads of both runs on releases 1.0 and 1.1.
+
+Reset cuts
+----------
+
+The reset cuts assert ``rst_n``, ``trst_n`` or both at a chosen moment of a
+run, of a transfer between the clocks or of traffic. ``rst_n`` is held low
+for eight rising ``clk`` edges and ``trst_n`` for 40 ns, their minimum
+lengths. Where an edge of ``trst_n`` would fall within 2 ns of a rising TCK
+edge, the cut comes 4 ns later, or in traffic ``trst_n`` is held for 45 ns.
+Each run starts as in steps 2 to 5 above, with 0 to 3 idle TCK periods
+between the two data scans, and every time below is counted from the
+falling TCK edge at which the start bit rises.
+
+After a cut the testbench reads the TAP from Run-Test/Idle. After a
+``trst_n`` its first access is a data scan without an instruction scan,
+which must read IDCODE. It then reads the start bit with a scan that writes
+the same value back, and status and map as follows:
+
+============  =========  ================================  ==========================
+reset         start bit  status and map                    then
+============  =========  ================================  ==========================
+``rst_n``     1          ``000`` and 0. The scan that      traffic, and ``000`` where
+                         writes 1 again starts nothing.    the run would have ended
+``trst_n``    0          as an uncut run (below)
+both          0          ``000`` and 0                     traffic, and ``000`` where
+                                                           the run would have ended
+============  =========  ================================  ==========================
+
+An uncut run reads busy (``100``) in a capture 2,500 cycles after the start,
+where one still fits, and done in the first capture after 2,640 cycles and
+three TCK periods. It reads ``011`` and a map of 0, or ``001`` and the
+planted map where a bit is stuck. Cuts in the transfer of done are read at
+once, since the run has ended by then.
+
+=================  ==========  ===========================================================
+test               cuts        where
+=================  ==========  ===========================================================
+``bist_cuts``      21          The middle operation of each March C- element, operations
+                               128, 512, 1,024, 1,536, 2,048 and 2,432, and the drain.
+                               Operation ``k`` comes ``k+4`` cycles after the start. The
+                               drain cut comes at cycle 2,566, and ``rst_n`` reaches the
+                               sequencer at 2,570, before done would rise at 2,574. Each
+                               cut is followed by a whole run, which must end as an uncut
+                               one, and by traffic.
+``start_cuts``     27          The start bit's transfer into the core. The pin falls
+                               0.3 ns after the start bit rises, from 4 ``clk`` cycles
+                               before to 4 after. Each cut follows TAP work in an
+                               arbitrary state: 0 to 7 idle TCK periods and a scan of a
+                               random instruction, some with data and some paused. A whole
+                               run and traffic follow the cuts of each reset.
+``status_cuts``    24          The transfers of busy and of done into ``tck``, in TCK
+                               cycles 0 to 3. Cycle 0 runs from the change in the core to
+                               the next rising TCK edge, and the cut comes 0.3 ns after
+                               the change. A cut in cycle ``n`` comes 5 ns after the
+                               falling TCK edge that follows the ``n``-th rising edge. Busy
+                               rises on the third ``clk`` edge after the start bit and
+                               done on the 2,574th.
+``map_resets``     9           With a stuck bit planted, a whole run must read ``001``
+                               and the map. After a ``trst_n`` and after a TMS reset it
+                               still reads both, and after an ``rst_n`` it reads ``000``
+                               and 0, also after a later ``trst_n``. Then ``bist_cuts``
+                               cuts in element 0, before the first compare, in element 3,
+                               after the stuck bit is found, and in the drain.
+``reset_access``   8           Each reset alone in mid-traffic, in the cycle of a page
+                               beat, a command, a fetch or a bitmap word (below).
+=================  ==========  ===========================================================
+
+In the start transfer only ``trst_n`` alone from cycle 0 on lets a run go on.
+A ``trst_n`` from cycle -4 to -1 holds the start bit at 0 through its
+Update-DR. ``rst_n`` reaches the core two edges after the pin, and the run
+starts on the third edge after the start bit, so every ``rst_n`` either
+stops the run or lets the synchronizer take the start bit as old.
+
+The stuck bit is bit 77 of word 100 of the memory of map bit 9
+(``+fault_macro=u_zone.g_memory[1] +fault_word=100 +fault_bit=77
++fault_value=1``), stuck at 1, so the first compare of element 1 at that
+word finds it. The word holds the summary of row group 100 of bank 0, which
+no batch of that run uses, so ``test=random`` before it runs as without the
+fault.
+
+The data path is covered by two runs. ``test=resets`` asserts ``rst_n``
+alone in mid-traffic, with the next batch's commands waiting so that the
+first stands on the stream in the first cycle after the release. It also
+asserts ``rst_n`` with a fetch and a bitmap word held, ``trst_n`` during a
+data scan while traffic runs, with an IDCODE read from the first TCK cycle
+after it, and both resets in three orders. ``test=reset_access`` adds a cut
+in the cycle of each kind of transfer. After ``rst_n``, ``page_tready``,
+``fetch_valid`` and ``bitmap_tvalid`` must be low at the first three rising
+``clk`` edges after ``rst_n`` rises, the next batch's first command stands
+on the stream in the first cycle, and the batch is checked against the
+model. The command was taken at the seventh rising edge in every case.
+During ``trst_n`` the traffic goes on, with every page beat taken at once
+and at least one transfer while ``trst_n`` is low, and an IDCODE read starts
+in the first TCK cycle after it.
+
+The runs hold the cuts as follows:
+
+==================================================  ======================================
+run                                                 levels
+==================================================  ======================================
+``+test=resets,tap_reset,reset_access``             top. The partition's run is
+                                                    ``+test=resets,reset_access``.
+``+test=crossing,start_cuts``                       both
+``+test=bist,bist_resets,bist_cuts``                both
+``+test=random,map_resets,status_cuts +seed=2``     both, with the stuck bit above
+==================================================  ======================================
 
 Scan
 ----

@@ -1,0 +1,159 @@
+Reset runs of release 1.3
+=========================
+
+Release 1.0's bench cut a BIST run at one point only, operation 1,280 of
+``test=bist_resets``, and planted no memory fault in those runs, so the map
+read 0 whether the design kept it, cleared it or hid it. Release 1.3 adds
+five tests that cut runs, the crossings and traffic with each reset, alone
+and together, and one run with a stuck bit in a single macro. The test
+guide (section Reset cuts) gives what each test drives and expects. The RTL
+is unchanged, and no test found a design fault.
+
+Tests and runs
+--------------
+
+============  ====  =====================================================  ======================
+test          cuts  where                                                  run
+============  ====  =====================================================  ======================
+bist_cuts     21    each March C- element and the drain, with ``rst_n``,   ``bist,bist_resets``
+                    ``trst_n`` and both, each followed by a second run
+start_cuts    27    the start bit's transfer, from 4 ``clk`` cycles        ``crossing``
+                    before to 4 after, after random TAP work
+status_cuts   24    the transfers of busy and done into ``tck``, TCK       ``random +seed=2``
+                    cycles 0 to 3
+map_resets    9     stuck bit: a whole run, then ``trst_n``, TMS reset     ``random +seed=2``
+                    and ``rst_n``, then cuts in elements 0 and 3 and the
+                    drain
+reset_access  8     each reset alone in the cycle of a page beat,          ``resets``
+                    command, fetch and bitmap word
+============  ====  =====================================================  ======================
+
+The run ``+test=random +seed=2`` becomes ``+test=random,map_resets,
+status_cuts +seed=2`` with ``+fault_macro=u_zone.g_memory[1]
++fault_word=100 +fault_bit=77 +fault_value=1``. The stuck word holds the
+summary of row group 100 of bank 0, which no batch of that run uses, so
+``test=random`` runs as before. The partition's runs take the same tests,
+and its ``+test=bist`` run also takes ``bist_resets``, which it lacked. The
+workload run is unchanged.
+
+Release 1.0's bench already covered part of the data path, and those tests
+stay as they are. ``test=resets`` asserts ``rst_n`` alone in mid-traffic
+with the next batch's first command on the stream in the first cycle after
+the release, ``rst_n`` with a fetch and a bitmap word held, ``trst_n``
+during a data scan while traffic runs with IDCODE read from the first TCK
+cycle after it, and both resets in three orders. ``test=crossing`` cuts
+the start transfer and accepts either outcome. ``reset_access`` adds the
+cut in the cycle of each kind of transfer and the port check of the first
+three edges after the release. ``start_cuts`` gives each cut its one
+outcome.
+
+Results on the RTL
+------------------
+
+Both levels ran ``signoff run ... --only design,bench``, first on the tree
+with release 1.2's RTL and bench in ``rtl/`` and ``tb/`` and then with the
+new tests. Every run ended with BENCH PASS. Simulated time is per run, and the
+sum of the simulator's wall times is sign-off's ``rtl_simulation_s``.
+
+=====================================  ============  ============
+top-level run                          before (us)   after (us)
+=====================================  ============  ============
+``resets,tap_reset(,reset_access)``    77            90
+``crossing(,start_cuts)``              92            265
+``bist,bist_resets(,bist_cuts)``       53            301
+``random +seed=2`` (with the fault)    11            301
+other eight runs                       59            59
+``rtl_simulation_s``, top              4.8 s         12.0 s
+``rtl_simulation_s``, partition        3.1 s         10.9 s
+=====================================  ============  ============
+
+The partition's ``resets`` run went from 15 us to 28 us and its ``bist``
+run from 18 us to 301 us. The times after were read with nothing else
+running on the machine, before one log line was added to ``reset_access``.
+The last runs, with the tests as committed, read 21.2 s at the top and
+16.0 s for the partition while other simulations loaded the machine, with
+the same simulated times. The longest runs use 301,000 of the bench's
+400,000-cycle watchdog.
+
+Reads of the new tests, from the sign-off logs:
+
+- After ``rst_n`` in the cycle of any transfer, the first command was taken
+  at the seventh rising ``clk`` edge after ``rst_n`` rose, and the three
+  handshakes were low at the first three.
+- During ``trst_n`` in mid-traffic, 13 to 57 transfers took place while it
+  was low.
+- With the stuck bit, every whole run read ``001`` and map ``0x0200``.
+  After ``trst_n`` and after a TMS reset it still read both. After
+  ``rst_n`` it read ``000`` and 0, also after a later ``trst_n``.
+- In the start transfer, runs started and ended passing only for
+  ``trst_n`` alone from cycle 0 on.
+
+Gate netlists
+-------------
+
+Release 1.2's RTL equals this tree's, so the four changed runs were run on
+release 1.2's flattened top netlists, as sign-off's gate simulation built
+them in the clean run, with this bench. Each ran from three random starts
+and from all ones on the synthesized and on the final netlist, with the
+partitions as RTL. All 32 ran to BENCH PASS. On the final netlist the three
+long runs took 85 to 100 s each, where release 1.2's runs of the top took
+about 95 s together per start. Sign-off's gate simulation of the top will
+therefore need about 950 s more of simulator time than in release 1.2's
+clean run, whose check took 1,053 s, and its mutant and coverage checks,
+which repeat the RTL runs, will take longer too.
+
+Planted faults
+--------------
+
+``tests/resets/run.sh`` applies each fault of ``tests/cases/reset_faults``
+to a copy of ``rtl/``, runs the test beside it in the four-state simulator
+from a random two-state start and requires it to fail, and requires the
+same tests to pass on an unchanged copy. The column "release 1.2 bench"
+gives the result of the runs ``resets,tap_reset``, ``crossing``,
+``bist,bist_resets`` and ``bist_fault`` on each fault.
+
+=========================  ====================================  ==============  ==============================================  =====================
+fault                      change                                test            first error                                     release 1.2 bench
+=========================  ====================================  ==============  ==============================================  =====================
+``tap_map_edge``           the TAP takes the map only as done    map_resets,     trst_n after the run: BIST_FAIL reads 0x0000,   passes all four
+                           rises, so ``trst_n`` loses it         status_cuts     expected 0x0200
+``tap_map_open``           the TAP takes the map without done    map_resets      rst_n after the run: BIST_FAIL reads 0x0200,    passes all four
+                                                                                 expected 0x0000
+``drain_reset_missed``     ``rst_n`` does not stop a run in the  bist_cuts       rst_n in the drain: BIST_STATUS reads 011,      passes all four
+                           drain                                                 expected 000
+``start_sync_resets_low``  the start synchronizer resets to 0    start_cuts      rst_n at cycle -4 of the start transfer:        fails ``crossing`` and
+                                                                                 BIST_STATUS reads 100, expected 000             ``bist_resets``
+``trst_into_ingest``       ``trst_n`` also resets the page       reset_access    beat 1 of the page ... not taken at once        fails ``resets``
+                           stream's input stage
+=========================  ====================================  ==============  ==============================================  =====================
+
+The script passed, in 97 s at three simulations side by side. With a sixth
+fault added to its list, it failed as it must. That fault removes the reset
+of the first stage of every bit synchronizer. It passed every old and new
+test, because at the minimum reset length that stage holds its input at the
+release, and the start detector's previous value, which resets to 1, takes
+a start bit that is still 1 as old either way. It is equal at the ports and
+is not among the script's checks.
+
+Where the documents and the RTL differ
+--------------------------------------
+
+Two statements of the documents are not what the RTL does, and neither can
+be seen at the ports, so no test fails on them:
+
+- The interface specification (Resets) says that ``rst_n`` clears the BIST
+  result, and the test guide that it clears pass. The sequencer keeps pass
+  and the map through a reset and clears done alone, which hides both.
+- The test guide says that the TAP's status copies are taken again three
+  rising TCK edges after ``trst_n`` rises. The TAP's two synchronizers have
+  no reset, so the copies are taken again at the first rising edge. A data
+  scan of ``BIST_STATUS`` can capture no earlier than the thirteenth.
+
+What was not run
+----------------
+
+Sign-off's gate simulation, mutants and coverage were not run, nor the
+partition's netlist under the new tests. The planted faults ran in the
+four-state simulator only, on the RTL, and not under sign-off's own
+simulator. The tests ran with the bench's fixed seeds. No ``[[fault]]``
+entry was added for these faults.
