@@ -340,7 +340,8 @@ Resets
 reset       effect alone                                           minimum length
 ==========  =====================================================  ================
 ``rst_n``   clears every core register: banks, window, slots,      8 ``clk`` cycles
-            partitions, BIST result; the TAP keeps its state
+            partitions, BIST done and busy (which hides pass and
+            the map); the TAP keeps its state
 ``trst_n``  puts the TAP in Test-Logic-Reset with IDCODE selected  1 ``tck`` period
             and the BIST start bit at 0; a running BIST goes on
 ==========  =====================================================  ================

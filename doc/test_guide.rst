@@ -186,15 +186,16 @@ reset               effect                                           runs that s
 ``trst_n`` alone    The run goes on and ends on its usual cycle.     ``test=bist`` (during a run and
                     The start bit and the TAP's copies of the        after it), ``test=crossing``,
                     status clear, and the copies are taken again     ``test=bist_resets`` (at
-                    from the core three rising TCK edges after       operation 1,280), and the reset
-                    ``trst_n`` rises, so the result stays readable.  cuts below
+                    from the core once ``trst_n`` has risen, before  operation 1,280), and the reset
+                    any status scan can capture, so the result       cuts below
+                    stays readable.
 TMS high for 5 TCK  The run goes on and ends on its usual cycle.     ``test=tap_reset`` (from every
                     The start bit clears and IDCODE is selected,     controller state, and 12 cycles
                     and the status copies are kept.                  into a run), ``test=map_resets``
 ``rst_n`` alone     The run stops for good. The sequencer returns    ``test=crossing``, ``test=bist``
                     to idle, the memories return to the functional   after a run, ``test=bist_resets``
-                    logic and done, busy and pass clear, which also  (at operation 1,280), and the
-                    hides the map, so status reads ``000``. The      reset cuts below
+                    logic and done and busy clear, which hides pass  (at operation 1,280), and the
+                    and the map, so status reads ``000``. The        reset cuts below
                     start bit stays 1, so you write 0 and then 1 to
                     run again.
 both                as ``rst_n`` alone, with the start bit at 0      ``test=crossing``,
