@@ -51,10 +51,21 @@ check-targets:
 check-bist:
 	@tests/bist/run.sh $(call newest_netlist,top) $(call newest_netlist,part)
 
+# Bench against planted RTL faults
+# Every inverted bit of the match counts must break the column order, and
+# each planted reset fault must fail the reset test beside it.
+.PHONY: check-count-faults check-reset-faults
+check-count-faults:
+	@FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) tests/bench/run_count_faults.sh
+
+check-reset-faults:
+	@FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) tests/resets/run.sh
+
 # Every check, each run even where one before it fails
-# The last two compare the top's floorplan and the partition with release
-# 1.1's (flow/release/release.mk).
-OWN_CHECK_TARGETS := check-scan check-xprop check-flat check-targets check-bist floorplan-match partition-match top-match
+# The last three compare the top's floorplan and the partition with release
+# 1.1's and the top with release 1.2's (flow/release/release.mk).
+OWN_CHECK_TARGETS := check-scan check-xprop check-flat check-targets check-bist check-count-faults check-reset-faults \
+  floorplan-match partition-match top-match
 
 own-checks:
 	@failed=""; \
