@@ -61,7 +61,7 @@ base synthesized netlist     ``f39f716e28355999ece1e0283dade548c493c912660b1678e
 Partition
 ---------
 
-``checks/partition_match.py build/releases/1.1/build build`` compares the
+``checks/partition_match.py build/releases/1.1/build build`` (``checks/level_match.py --level part`` from release 1.3) compares the
 partition's files by sha256, the GDS with its dates zeroed by
 ``flow/eco/gds_hash.py``, since 798 bytes of date differ between two streams
 of it. It passed against the working build as it stood after f5b9a15 and

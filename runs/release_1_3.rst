@@ -1,0 +1,111 @@
+Release 1.3: test items and the release's sources
+==================================================
+
+Release 1.3 changes no function and no layout. It ships release 1.2's RTL
+and bench in ``rtl/`` and ``tb/``, adds bench checks for the column order,
+the surviving mutants and the reset runs, and moves the router's own calls
+of the flow into ``tools/``. Both levels' netlists, layouts, GDS and views
+equal release 1.2's byte for byte.
+
+Sources in rtl/ and tb/ (finding G1)
+------------------------------------
+
+Release 1.2 was synthesized from ``rtl/`` with two patches applied to a
+copy in ``build/eco/src``, so ``rtl/`` held release 1.0's TAP without
+``tdo_en``. Commit 613cf69 applied both patches to ``rtl/`` and ``tb/``,
+removed the copy step and its patches, pointed ``designs/sfe_top.json`` at
+``rtl/`` and ``tb/``, and dropped ``designs/sfe_top_base.json``, since make
+no longer builds release 1.0's top. After it the patched files and the old
+copy were equal (``diff -r`` of ``rtl/``, ``tb/`` and ``tests/`` against
+``build/eco/src``).
+
+The top's synthesized netlist came out byte for byte release 1.2's
+(sha256 ``28c28aea2c41...``), so no line that names a source path differs
+and no netlist needed a separate proof. The equivalence of the netlist with
+the new RTL was proved again (``make equiv-top``: equivalent, exit 0).
+
+``make release-1.1`` still builds release 1.1 from its commit. Run into a
+fresh folder (``make THREADS=4 RELEASE_DIR=build/release-check
+release-1.1``), it took 206 s, and its partition files passed ``make
+partition-match``'s comparison and its routed top's DEF and netlist equal
+the earlier rebuild's.
+
+Layouts unchanged
+-----------------
+
+``make release-1.2`` builds release 1.2 from commit ac37e94 in
+``build/releases/1.2`` (238 s at 4 threads), and ``make top-match``
+compares the top's files with it by sha256, a GDS with its dates zeroed, as
+``make partition-match`` does for the partition against release 1.1. Both
+scripts are now ``checks/level_match.py``. After the hook changes below,
+both levels were laid out again from synthesis (``make THREADS=4 gds-part
+views-part gds-top views-top``, 230 s) and compared:
+
+================================  ====================================================================
+top file                          sha256, equal in release 1.2's rebuild and in release 1.3
+================================  ====================================================================
+``syn/top/net/synth.v``           ``28c28aea2c4150107737fe1ed6d6c3e39d972504e674c5c5945241df9d38b786``
+``sfe_top/eco.odb``               ``d1386c8471d33ff56004995ae5e8d7c6998526090d8771b70845f4b353deda19``
+``sfe_top/eco.def``               ``0044713224332e62011a5b562b7220f806d4932d88a83a5d373b11c9977a6171``
+``sfe_top/eco.v``                 ``5fff438506f1f68c3165b5e0be832fdad2b54e65436033939af1a427abae8b02``
+``sfe_top/eco.gds``               ``97d8566d8d7cf3e94b96fe094adcf856d645cc157d39f594932de6b2b18367d0``
+``sfe_top/sfe_top.lef``           ``4aae2756bdade72d51609361e29cf6ef6fd20c573811ce22ab5e8f6b00063c4a``
+``sfe_top/sfe_top.sdc``           ``ac600e82c8661184b9f96cbd57994a1ca6a39edef34b1fd41dcc7a9a5b76afe3``
+``sfe_top/sfe_top_slow.lib``      ``aacddf793cb1496735d9c7c12ed063d2552a76e5a3e021310ce846fa2c87431f``
+``sfe_top/sfe_top_typical.lib``   ``2466920adb5198b8a15931204788470aeaee145e371988b34755751b66560660``
+``sfe_top/sfe_top_fast.lib``      ``1c40dac5dd9f715d5c7f74bbacf5bcaeec4f0849fd8d0d6ff57fd9f49aab003a``
+``sfe_top/scan_chains.tsv``       ``a5185bcae3b816917b02a9debe113ec670b2bbcaedad7850c166cc3febac5ea3``
+================================  ====================================================================
+
+The partition's eleven files kept the hashes of ``runs/release_rebuild.rst``
+against both release 1.1's and release 1.2's rebuilds. ``make top-match``
+fails against release 1.1's top (ten of eleven files differ, four views
+missing there), which is its bad input.
+
+Sign-off's ``[frozen]`` table was tried against release 1.2's top with
+``keep = ["netlist", "placement", "clock_tree", "pins", "outline"]``, and
+stopped with ``frozen.start is the final layout itself``: sign-off refuses
+a start that equals the final layout. The table therefore keeps release
+1.2's comparison of pins and outline with release 1.1's top, and the
+equality with release 1.2 rests on ``make top-match``.
+
+Router calls in tools/ (finding G5)
+-----------------------------------
+
+The flow scripts called the router's own commands and options in more
+places than the finding lists. The help of OpenROAD's own binary was read
+for every command and option of ``flow/`` and ``checks/``, and these had
+no match there:
+
+==========================================  ==============================================  ===========================
+call                                        where                                           hook
+==========================================  ==============================================  ===========================
+``set_net_routing -layers``                 partition placement                             ``layout_net_layers``
+``set_opt_config -keep_port_buffers 1``     placement of both levels                        ``layout_keep_port_buffers``
+``-no_inverters -max_skew`` of the tree      clock stage of both levels                      ``layout_tree_options``
+``set_extraction_rules_file``               routing and views of both levels, ECO stage     ``layout_extraction_rules``
+``extract_parasitics -for_timing``          routing of both levels, ECO stage               ``layout_extract_for_timing``
+``detailed_route -check_only``              the route check of both levels                  ``layout_check_route``
+==========================================  ==============================================  ===========================
+
+The hooks stand in ``tools/layout_hooks.tcl`` (commits 4ea376b and 6125e1e,
+of their own), which ``flow/common/platform.tcl`` now reads for both
+levels, and the flow calls them (8a0d482). The partition's stamps now
+include the hooks file. Both levels were laid out again and matched
+release 1.2 byte for byte (table above), so the move changed nothing.
+
+Power breakdown bound (finding G6)
+----------------------------------
+
+``runs/top_power_breakdown.rst`` gives the three runs: a register planted
+3% over its internal power fails the 2% bound, one 1.5% over passes it and
+fails the comparison with the Liberty tables, and the run without a plant
+passes.
+
+Unit benches
+------------
+
+The test logic script read the patched copy and the partition and top
+scripts read ``rtl/``, which was release 1.0's RTL. All three now read
+``rtl/``, the release's. ``THREADS=4 tests/unit/run.sh`` passed on
+release 1.3's RTL with 98 results in 155 s, and ``make ci`` runs it.
