@@ -3,7 +3,8 @@
 
 # Writes the design's files, the macro models, the kit's sequential cell
 # models and the bench's files, one a line, to the file named by $1. A
-# second argument replaces the package rtl/sfe_pkg.sv.
+# second argument replaces the package rtl/sfe_pkg.sv. BENCH_RTL, where set,
+# names a folder that stands in for rtl/ (a copy with one change, say).
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -23,17 +24,19 @@ for file in $cells; do
   fi
 done
 
-python3 - "$root" "$list" "$package" "$cells" <<'PY'
+python3 - "$root" "$list" "$package" "$cells" "${BENCH_RTL:-}" <<'PY'
 import json
 import os
 import sys
 
-root, target, package, cells = sys.argv[1:5]
+root, target, package, cells, sources = sys.argv[1:6]
 design = json.load(open(os.path.join(root, "designs/sfe_top.json")))
 lines = []
 for name in design["files"]:
     if package and name == "rtl/sfe_pkg.sv":
         lines.append(package)
+    elif sources and name.startswith("rtl/"):
+        lines.append(os.path.join(os.path.abspath(sources), name[len("rtl/"):]))
     else:
         lines.append(os.path.join(root, name))
 # a hardened block among the macros is simulated as its RTL, which the
