@@ -61,6 +61,12 @@ check-count-faults:
 check-reset-faults:
 	@FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) tests/resets/run.sh
 
+# Proofs that the surviving mutants change no output (about 20 minutes, not
+# among the own checks)
+.PHONY: mutant-proofs
+mutant-proofs:
+	@python3 tests/mutants/prove.py
+
 # Every check, each run even where one before it fails
 # The last three compare the top's floorplan and the partition with release
 # 1.1's and the top with release 1.2's (flow/release/release.mk).
