@@ -709,3 +709,85 @@ top out again from release 1.1's RTL to recover area and power
        (open).
      - sign-off ``electrical`` and ``clocks``; ``make check-targets`` clock
        pin slew items
+
+Release 1.3
+-----------
+
+These rows come from reading release 1.2 for release 1.3, which changes no
+function and no layout (``runs/release_1_3.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Release 1.2 is synthesized from ``rtl/`` with patches applied to a
+       copy in the build folder, so ``rtl/`` holds release 1.0's TAP
+       without ``tdo_en``, and a reader of the hand-off who takes ``rtl/``
+       gets the wrong TAP.
+     - major
+     - The patches stand in ``rtl/`` and ``tb/``, the copy step is gone and
+       the design files name ``rtl/`` and ``tb/``. Releases 1.0 and 1.1
+       build from their commits.
+     - the top's synthesized netlist byte for byte release 1.2's and proved
+       equal to the RTL; ``make release-1.1`` into a fresh folder; unit
+       benches on ``rtl/``
+   * - G2
+     - No bench checks the value of ``u_align.count_word``, ``page_count``
+       or ``rate_count``, which order the column fetches, and with bit 4 of
+       ``count_word`` inverted all twelve runs pass.
+     - major
+     - The interface specification gives the pass-rate average, its ties
+       and where the order is free. The bench keeps the averages from the
+       pages it sends and checks each fetch of a group opened at a quiet
+       point. ``test=order`` makes every bit of the three registers matter.
+     - ``make check-count-faults``: 27 of 27 inverted bits fail the run;
+       sign-off fault ``count_word_bit4`` (``runs/count_word_order.rst``)
+   * - G3
+     - Top mutants 7, 90, 92 and 99 and partition mutants 6, 12, 18 and 90
+       survive the bench.
+     - minor
+     - None can be killed by a test: each changes nothing at the ports
+       under inputs that the interface allows. Each is proved equal to the
+       design by a proof of the changed RTL against the original, on the
+       changed module or the partition, under conditions that the record
+       lists (8 lanes, the interface's input rules, decisions outside BIST
+       runs). They stay listed as survivors with their proofs.
+     - ``make mutant-proofs``: 14 of 14 cases as expected, three control
+       mutants end in counterexamples (``runs/mutant_survivors.rst``)
+   * - G4
+     - The reset runs cut a BIST run at one point only and plant no memory
+       fault, so the failing-macro map reads 0 whether it was kept,
+       cleared or hidden.
+     - major
+     - Five tests cut BIST runs in every March C- element and the drain
+       with each reset alone and together, cut the start and status
+       transfers in each cycle after random TAP work, show the map kept
+       after ``trst_n`` and cleared after ``rst_n`` with a stuck bit in one
+       macro, and assert each reset in the cycle of a port access.
+     - ``make check-reset-faults``: five planted reset faults each fail
+       their test (``runs/reset_runs.rst``)
+   * - G5
+     - The partition's placement calls the router's own
+       ``set_net_routing``, and both clock stages pass the tree builder's
+       own ``-no_inverters`` and ``-max_skew``, outside ``tools/``.
+     - minor
+     - Those calls, and four more found by reading OpenROAD's own help for
+       every command and option of the flow (port buffers kept, extraction
+       rules, extraction for timing, the route check), go through hooks in
+       ``tools/layout_hooks.tcl``.
+     - both levels laid out again, byte for byte release 1.2's
+       (``make partition-match``, ``make top-match``)
+   * - G6
+     - The power breakdown allows a register's clock part up to 2% over its
+       internal power, and the bound has never been seen to fail.
+     - minor
+     - ``BREAKDOWN_PLANT`` reads one register's clock part as a given
+       percentage over.
+     - a register 3% over fails the bound, 1.5% over fails the Liberty
+       comparison (``runs/top_power_breakdown.rst``)

@@ -24,6 +24,10 @@ release  commit   sign-off runs                                   changes
                   layouts the release has, and ``signoff run      area and power (``runs/top_recovery.rst``),
                   --release`` of each level on ac37e94            short README, unit TAP bench on the
                   (``runs/signoff_release_1_2.rst``)              release's RTL, ECO repair on extracted wires
+1.3      5153289  the clean ``make signoff`` at 5153289 and       release's RTL and bench in ``rtl/`` and
+                  ``signoff run --release`` of each level on the  ``tb/``, checks of the column order and match
+                  same commit (``runs/release_1_3.rst``)          counts, reset cuts, mutant proofs, router
+                                                                  calls in hooks; layouts unchanged
 =======  =======  ==============================================  ==============================================
 
 The main figures of each release come from its clean run, from sign-off's
@@ -46,6 +50,9 @@ placed cells                                107,892                           10
 hold buffers, partition and top             3.30%, 6.19%                      3.30%, 6.19%                      3.30%, 2.63%
 worst clock transition, partition and top   not recorded                      58.0 ps, 65.3 ps, at SS           58.0 ps, 64.1 ps, at SS
 ==========================================  ================================  ================================  ================================
+
+Release 1.3's clean run at 5153289 gave every figure of the 1.2 column
+again, since its layouts are release 1.2's byte for byte.
 
 Release 1.0
 -----------
@@ -301,6 +308,84 @@ These are open at release 1.2, or were noticed and left alone.
   fault coverage exist.
 - The top's unit bench (``tests/unit/top``) and the partition's still read
   release 1.0's RTL, so the top's unit bench has no ``tdo_en``.
+- The GDS writer stamps the date, so a rebuilt GDS differs in its header.
+- The router's timer counts a port's ``-reference_pin`` latency about 14 ps
+  lower than sign-off does.
+
+Release 1.3
+-----------
+
+Release 1.3 closes test items that stood open since release 1.0 and ships
+the release's RTL and bench in ``rtl/`` and ``tb/``. It changes no function
+and no layout. The top's synthesized netlist and both levels' routed
+databases, DEFs, netlists, GDS and views are byte-identical to release
+1.2's, which make rebuilds from its commit (``make release-1.2`` and ``make
+top-match``, with ``make partition-match`` against release 1.1). The
+router's own commands and options of the flow now stand in hooks in
+``tools/``. ``runs/release_1_3.rst`` gives each item, its test, the faults
+it catches and its figures.
+
+The bench gains a model of the column order, whose rule the interface
+specification now gives in section Fetches, and a test whose pages make
+every bit of the match counts matter (``runs/count_word_order.rst``), five
+reset tests that cut BIST runs, the TCK-to-core transfers and port accesses
+with each reset (``runs/reset_runs.rst``), and proofs or tests for the
+surviving mutants (``runs/mutant_survivors.rst``). The own checks run the
+bench against 27 inverted match-count bits and five planted reset faults
+(``make check-count-faults``, ``make check-reset-faults``).
+
+Sign-off
+~~~~~~~~
+
+The clean ``make THREADS=8 SIGNOFF_FLAGS=--record signoff`` on a fresh
+clone of 5153289, into an empty build folder with an empty ``HOME``, gave
+SIGNOFF PASS for the partition (29 checks) and the top (31 checks) in all
+five modes, and the own checks passed, ``check-count-faults``,
+``check-reset-faults`` and ``top-match`` among them, in 5,107 s (85
+minutes, with CI running beside it). The record it wrote equals
+``runs/signoff.csv`` as release 1.2 left it, so the release commit needs no
+new figures, and ``make handoff`` on the same build passed (setup within
+1.2 ps, hold equal). Release 1.3 is commit 5153289, and ``signoff run
+--release`` was run on it at each level (``runs/release_1_3.rst``). CI
+passed on 5153289 in 2,545 s on 4 threads. The commits after 5153289 add
+the mutant proofs (``tests/mutants``, a file-list option of the bench
+scripts and ``make mutant-proofs``) and documents, none of which sign-off
+reads.
+
+Open items
+~~~~~~~~~~
+
+These are open at release 1.3, or were noticed and left alone.
+
+- The partition keeps its layout mode without the clock transition limit,
+  since it does not change. Its tree meets 58.0 ps at SS.
+- The router's crosstalk cures are left out of the top, and sign-off does
+  not analyse crosstalk.
+- Register clock pins on free-running clocks with still data (2.40 mW) and
+  memory clock edges without an enable (23.49 mW, an estimate) can only be
+  saved by clock gating in the RTL.
+- The page stream inputs keep 861 hold buffers, which the port budget's
+  minimum input delay of 0 ps needs.
+- The design holds 95,712 placed cells against the plan's 110,000.
+- The SRAM views are typical-only Liberty and have no GDS.
+- Mutants top 7, 90, 92 and 99 and partition 6, 12, 18 and 90 survive
+  within the bars. Each is proved equal on its module or the partition
+  (``runs/mutant_survivors.rst``), top 90, 99 and partition 90 only at 8
+  lanes, top 92 and partition 6 under the interface's input rules, which
+  the top's drive into the partition is not proved to meet, and top 7 for
+  decisions outside BIST runs. No proof covers the whole top, and the
+  proofs are not in CI or sign-off.
+- The interface leaves the column order free for groups opened while a
+  page is in flight and for columns whose pages were in flight two at a
+  time, so the order checks judge only groups opened at quiet points.
+- A synchronizer's first stage without reset passes every reset test at
+  the minimum reset length (``runs/reset_runs.rst``).
+- The bench's RTL simulation grew from 5.5 s to 13.6 s at the top (18.4 s
+  in the partition's run, on a busier machine), so
+  sign-off's bench, gate simulation and mutants take longer (the top's
+  mutants 2,340 s, gate simulation 1,988 s in the clean run), and CI took
+  42 minutes on 4 threads.
+- No ATPG patterns or fault coverage exist.
 - The GDS writer stamps the date, so a rebuilt GDS differs in its header.
 - The router's timer counts a port's ``-reference_pin`` latency about 14 ps
   lower than sign-off does.

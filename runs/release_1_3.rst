@@ -109,3 +109,91 @@ The test logic script read the patched copy and the partition and top
 scripts read ``rtl/``, which was release 1.0's RTL. All three now read
 ``rtl/``, the release's. ``THREADS=4 tests/unit/run.sh`` passed on
 release 1.3's RTL with 98 results in 155 s, and ``make ci`` runs it.
+
+Bench work (findings G2 to G4)
+------------------------------
+
+Each item has a record of its own: ``runs/count_word_order.rst`` (G2),
+``runs/mutant_survivors.rst`` (G3) and ``runs/reset_runs.rst`` (G4). No
+test found a design fault, so ``signoff/pending`` stays empty. The
+workload run is unchanged, and its figures did not move (31.74 cycles, window
+713.5 to 3,728.5 ns).
+
+=====  ==========================================  ============================================  ==========================================
+item   test                                        fault it catches                              seen to fail
+=====  ==========================================  ============================================  ==========================================
+G2     ``test=order`` in run ``prune,order``, and  any inverted bit of ``count_word``,           ``make check-count-faults``: 27 of 27
+       the order model on every run's groups       ``page_count`` or ``rate_count``              caught, 32 s; sign-off fault
+       opened at quiet points                                                                    ``count_word_bit4``
+G3     none can be written: proofs of the eight    a mutant that changes an output (three        ``make mutant-proofs``: 14 of 14 cases as
+       survivors against the original RTL          control mutants)                              expected, 19 min 15 s
+G4     ``bist_cuts``, ``start_cuts``,              a map lost by ``trst_n``, a map shown         ``make check-reset-faults``: 5 of 5
+       ``status_cuts``, ``map_resets``,            without done, ``rst_n`` missed in the         caught and the clean copy passing, 61 s
+       ``reset_access``                            drain, a start synchronizer reset to 0,
+                                                   ``trst_n`` into the page input stage
+=====  ==========================================  ============================================  ==========================================
+
+Figures before and after, from release 1.2's clean run and release 1.3's:
+
+=========================================  =========================  =========================
+figure                                     release 1.2                release 1.3
+=========================================  =========================  =========================
+bench runs, both levels                    12, all passing            12, all passing
+RTL simulation of the runs, top            5.5 s                      13.6 s
+order checks (groups, fetches) at the top  none                       222, 563
+reset cuts                                 3 (operation 1,280)        89 more
+mutants, top (all, control)                29 of 30, 17 of 20         29 of 30, 17 of 20
+mutants, partition (all, control)          27 of 30, 19 of 20         27 of 30, 19 of 20
+survivors proved equal                     none                       8 of 8
+line and branch coverage, top              99.35%, 98.95%             99.35%, 98.95%
+line and branch coverage, partition        100%, 100%                 100%, 100%
+sign-off faults, top                       4, and 1 at release        5, and 1 at release
+sign-off check times, top (mutants,        1,469 s, 1,053 s           2,340 s, 1,988 s
+gate simulation)
+=========================================  =========================  =========================
+
+The mutant figures are sign-off's, which counts the eight as survivors,
+since it takes no project proof. The draw named the same mutants after the
+RTL moved from the copy to ``rtl/``. The order-check counts are the sums of
+``runs/count_word_order.rst`` over the twelve runs before the reset tests
+joined three of them, so the runs with reset tests now make more.
+
+Clean sign-off
+--------------
+
+Commit 5153289 was cloned next to the working copy, its ``build/`` linked to
+an empty folder, and ``make THREADS=8 SIGNOFF_FLAGS=--record signoff`` run
+in one go with an empty ``HOME``, with CI running beside it on 4 threads.
+It synthesized both levels from ``rtl/``, laid them out, wrote the views
+and GDS, rebuilt release 1.1 (frozen pins and outline) and, for the own
+checks, release 1.2, and ended with ``signoff: every level and the
+project's checks passed`` after 5,107 s::
+
+   SIGNOFF PASS sfe_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS sfe_top: 31 passed; not applicable: antenna, rebuilt, record
+   own-checks: PASS
+
+The record it wrote to ``runs/signoff.csv`` left the file unchanged, since
+every figure equals release 1.2's. The own checks gave the figures of
+release 1.2 again (flat setup +39.6 ps and hold +6.6 ps, hold buffers 3.30%
+and 2.63%, clock pin slew 58.0 and 64.1 ps at SS), and ``top-match`` passed
+against release 1.2 rebuilt from ac37e94. ``make handoff`` on the same
+build passed, with setup within 1.2 ps and hold equal to sign-off. CI
+(``.ci/run`` with ``THREADS=4`` and an empty ``HOME``, on a fresh clone of
+5153289) passed in 2,545 s: unit benches 188 s, function checks of the
+partition 915 s and of the top 1,146 s.
+
+Release runs
+------------
+
+RELEASE_RUNS
+
+Not run
+-------
+
+- The mutant proofs are not part of sign-off, the own checks or CI. They
+  were run by ``make mutant-proofs`` on the merged tree (``MUTANT_PROOF_RUN``).
+- ``check-count-faults`` and ``check-reset-faults`` run the four-state
+  simulator on the RTL only, not on netlists.
+- No seed other than the design files' was run for the new tests.
+
