@@ -770,4 +770,7 @@ release  change
 1.2      no change of function or interface: the top is laid out again from
          release 1.1's RTL to recover area and power, with its floorplan,
          pins and grid and the partition unchanged
+1.3      no change of function, interface or layout: the RTL in ``rtl/`` is
+         the release's, and the interface specification gives the pass-rate
+         average behind the column order and where the order is free
 =======  ====================================================================
