@@ -346,7 +346,9 @@ minutes, with CI running beside it). The record it wrote equals
 ``runs/signoff.csv`` as release 1.2 left it, so the release commit needs no
 new figures, and ``make handoff`` on the same build passed (setup within
 1.2 ps, hold equal). Release 1.3 is commit 5153289, and ``signoff run
---release`` was run on it at each level (``runs/release_1_3.rst``). CI
+--release`` on it gave SIGNOFF PASS for the partition (30 checks, 1,758 s)
+and the top (32 checks, ``faults`` 6 of 6 and ``record`` 18 of 18, 2,913
+s) (``runs/release_1_3.rst``). CI
 passed on 5153289 in 2,545 s on 4 threads. The commits after 5153289 add
 the mutant proofs (``tests/mutants``, a file-list option of the bench
 scripts and ``make mutant-proofs``) and documents, none of which sign-off

@@ -186,13 +186,25 @@ partition 915 s and of the top 1,146 s.
 Release runs
 ------------
 
-RELEASE_RUNS
+``signoff run -j 8 --release`` was run on 5153289 in the clean run's
+clone and build folder, after ``make handoff``, one level after the other::
+
+   SIGNOFF PASS sfe_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS sfe_top: 32 passed; not applicable: antenna, rebuilt
+
+The partition's run took 1,758 s (``record`` 17 of 17, ``faults`` 2 of 2),
+beside the mutant proofs, and the top's 2,913 s (``record`` 18 of 18,
+``faults`` 6 of 6 with ``count_word_bit4`` and the hand-off entry,
+``mutants`` 29 of 30 and 17 of 20). ``make handoff`` was not run again on
+the release reports.
 
 Not run
 -------
 
 - The mutant proofs are not part of sign-off, the own checks or CI. They
-  were run by ``make mutant-proofs`` on the merged tree (``MUTANT_PROOF_RUN``).
+  were run by ``make mutant-proofs`` on the merged tree at 3ef944b, beside
+  the partition's release run, and ended ``14 of 14 cases as expected`` and
+  ``PASS`` after 20 min 36 s.
 - ``check-count-faults`` and ``check-reset-faults`` run the four-state
   simulator on the RTL only, not on netlists.
 - No seed other than the design files' was run for the new tests.
