@@ -1,4 +1,5 @@
-# Caliper-SFE partition (sfe_part): limits of the specification
+# Caliper-SFE partition (sfe_part): limits of the specification, 1.2 GHz
+# grade for a pair of 9.6 Gb/s HBM3E pseudo-channels (64 bytes a cycle)
 
 kind = "block"
 kit = "asap7"
@@ -6,7 +7,8 @@ kit = "asap7"
 # twice the partition's estimate of 24,000 cells
 cells = 48000
 
-# the partition's share of the 2.4% drop at the workload
+# the partition's share of the 2.4% drop at the workload, unchanged from
+# the 1.0 GHz grade
 [limits]
 ir_drop_pct = 0.4
 
@@ -15,9 +17,10 @@ top_layer = "M6"
 top_supply_layer = "M6"
 
 [power]
-macro_mw.fakeram7_64x256 = 4.0
+# 4 mW at 1.0 GHz, scaled with the clock
+macro_mw.fakeram7_64x256 = 4.8
 
-# core clock, scan shift at 100 MHz on the core tree
+# core clock at 1.2 GHz (833.333 ps), scan shift at 100 MHz on the core tree
 [[timing.clock]]
 name = ["clk"]
 modes = ["shift"]
@@ -27,7 +30,7 @@ uncertainty_ns = [0.008, 0.030]
 [[timing.clock]]
 name = ["clk"]
 modes = ["func", "capture", "mbist"]
-period_ns = 1.0
+period_ns = 0.833334
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]

@@ -1,4 +1,5 @@
-# Caliper-SFE top level (sfe_top): limits of the specification
+# Caliper-SFE top level (sfe_top): limits of the specification, 1.2 GHz
+# grade for a pair of 9.6 Gb/s HBM3E pseudo-channels (64 bytes a cycle)
 
 kind = "block"
 kit = "asap7"
@@ -7,7 +8,8 @@ kit = "asap7"
 cells = 28000
 
 # 3% per rail at 1.25 times the peak workload is 2.4% at the workload;
-# 2.0% is the top's share, the partition keeps 0.4%
+# 2.0% is the top's share, the partition keeps 0.4%, as in the 1.0 GHz
+# grade
 [limits]
 ir_drop_pct = 2.0
 
@@ -16,10 +18,11 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
-macro_mw.fakeram_256x128 = 3.0
-macro_mw.fakeregfile_64x64 = 2.0
+# 3 and 2 mW at 1.0 GHz, scaled with the clock
+macro_mw.fakeram_256x128 = 3.6
+macro_mw.fakeregfile_64x64 = 2.4
 
-# core clock, scan shift at 100 MHz on the core tree
+# core clock at 1.2 GHz (833.333 ps), scan shift at 100 MHz on the core tree
 [[timing.clock]]
 name = ["clk"]
 modes = ["shift"]
@@ -29,7 +32,7 @@ uncertainty_ns = [0.008, 0.030]
 [[timing.clock]]
 name = ["clk"]
 modes = ["func", "capture", "mbist", "tap"]
-period_ns = 1.0
+period_ns = 0.833334
 uncertainty_ns = [0.008, 0.030]
 
 # TAP clock, 25 MHz, asynchronous to clk
@@ -43,7 +46,7 @@ uncertainty_ns = [0.008, 0.030]
 name = ["*"]
 uncertainty_ns = [0.008, 0.030]
 
-# page stream and its ready
+# page stream and its ready, the same absolute budgets as at 1.0 GHz
 [[timing.port]]
 name = ["page_*"]
 modes = ["func", "shift", "capture", "mbist", "tap"]
