@@ -15,7 +15,8 @@ if {$mode ni {flow func shift capture mbist}} {
 if {$mode eq "shift"} {
   set clk_period 10000
 } else {
-  set clk_period 1000
+  # 1.2 GHz grade
+  set clk_period 833.333
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 
@@ -23,13 +24,8 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Clock transition limit of the specification (Clocks and modes), 80 ps at
-# every corner. The layout's own mode leaves it out, because the placer's
-# repair reacts to it and release 1.0's layouts must be rebuilt unchanged.
-# The tree meets it there with room to spare, and every sign-off mode,
-# the ECO stage included, holds the clock pins to it.
-if {$mode ne "flow"} {
-  set_max_transition -clock_path 80 [all_clocks]
-}
+# every corner and in every mode, the layout's own mode included.
+set_max_transition -clock_path 80 [all_clocks]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]

@@ -16,7 +16,8 @@ if {$mode ni {flow func shift capture mbist tap}} {
 if {$mode eq "shift"} {
   set clk_period 10000
 } else {
-  set clk_period 1000
+  # 1.2 GHz grade
+  set clk_period 833.333
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 

@@ -78,8 +78,8 @@ set limit_margin 10
 # The top carries scan_out up to 310 um to the west edge within its own
 # 400 ps, so the partition's share must stay well under the half period that
 # its constraints give every port. The layout alone times scan_out against
-# an output delay of 750 ps; the views and sign-off keep the constraints.
-set scan_out_delay 750
+# an output delay of 625 ps (three quarters of the period); the views and sign-off keep the constraints.
+set scan_out_delay 625
 proc tighten_scan_out {} {
   set_output_delay -max $::scan_out_delay {*}[at_mean_arrival clk] [get_ports scan_out*]
 }
