@@ -1,7 +1,8 @@
 # Worst paths of a level
 
 # Lists the worst setup endpoints of a saved stage at the slow corner in one
-# sign-off mode, with wires estimated from placement or read from a SPEF.
+# sign-off mode. Wires are estimated from placement up to the clock stage
+# and extracted from the routed stages, whose clocks are propagated.
 # Run by checks/worst_paths.sh.
 set level [expr {[info exists ::env(CHECK_LEVEL)] ? $::env(CHECK_LEVEL) : ""}]
 if {$level ni {sfe_part sfe_top}} {
@@ -18,10 +19,13 @@ if {[catch {
     error "no database [file join $results_dir $stage.odb]"
   }
   load_stage $stage $macro_libs
-  if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  if {$stage ne "place"} {
     set ::clock_tree_built 1
     read_sdc $sdc_file
-    read_spef $::env(CHECK_SPEF)
+  }
+  if {$stage in {route final eco}} {
+    layout_extraction_rules [file join $platform_dir rcx_patterns.rules]
+    layout_extract_for_timing
   } else {
     estimate_parasitics -placement
   }

@@ -688,6 +688,45 @@ of ``tck``. ``tdo_en`` is loaded with 1 in Shift-IR and Shift-DR and with 0
 in every other state, and ``trst_n`` clears it, so it is 0 in
 Test-Logic-Reset and during the TAP's reset.
 
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade clocks ``clk`` at 833.333 ps in every mode but shift,
+against 1.0 ns in release 1.3, and keeps everything that integration sees:
+function, ports, cycle behaviour, pins, outlines, macros, ``LANES`` = 8, the
+24 chains and the five modes. This section gives the plan of the retiming
+and the sizes and margins that it rests on.
+
+Trial at 833.333 ps
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's RTL was synthesized and laid out at both levels with the new
+period and the release 1.3 floorplan, and timed at SS with scan flops, clock
+gates, OCV and uncertainty in (``runs/trial_1_2ghz.rst``). The flow's sizing
+and buffering recovered nearly all of the 166.7 ps that the period lost.
+
+=========================  ==========  ==========  ==================================================
+level                      placed      sign-off    worst path at sign-off, func at SS
+=========================  ==========  ==========  ==================================================
+partition                  +7.5 ps     +2.1 ps     a lane's range compare (``above_low``, ``below_high``)
+top                        +18.1 ps    -24.1 ps    lockup latch into a partition's ``scan_in``
+=========================  ==========  ==========  ==================================================
+
+At the top three endpoints missed at sign-off: two lockup latches into a
+partition's ``scan_in`` (-24.1 and -18.1 ps) and ``bitmap_tready`` into the
+bitmap queue's head clock gate (-4.9 ps). An alignment memory's read address
+had +8.6 ps. The placed figures use ideal clocks, so the alignment memories,
+whose clock arrives late on the register tree, show their paths only after
+the tree is built.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top registers each partition port next to the partition's edge and the
+partition registers it just inside, so each side keeps half the period,
+416.667 ps at speed and 5 ns in shift. The flat timing run across both
+levels checks the sum.
+
 Sign-off
 --------
 
