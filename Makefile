@@ -446,14 +446,14 @@ ci:
 	echo "ci: PASS"
 
 # Sign-off of every level, then the project's own checks (checks/checks.mk)
-# The top's [frozen] table compares it with release 1.1's routed top, which
+# The top's [frozen] table compares it with release 1.3's routed top, which
 # is rebuilt from its commit first (flow/release/release.mk).
 # SIGNOFF_FLAGS passes more options to each run, such as --record or
 # --release.
 # Both levels are built to GDS with their views first. Every run goes ahead
 # even where one before it fails, and the target fails at the end.
 .PHONY: signoff
-signoff: gds-part views-part gds-top views-top $(RELEASE_1_1_TOP_DEF)
+signoff: gds-part views-part gds-top views-top $(RELEASE_1_3_TOP_DEF)
 	@failed=""; \
 	python3 signoff/power_sources.py --check $(PNR_DIR_top)/power_sources.tsv signoff/sfe_top.toml || failed="$$failed power-sources"; \
 	for level in $(TOP_part) $(TOP_top); do \

@@ -105,6 +105,7 @@ run_session() {
   FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_LIBS="$libs" FLAT_SDC=constraints/sfe_top.sdc \
     FLAT_TOP_NETLIST=$top_netlist FLAT_PART_NETLIST=$part_netlist \
     FLAT_TOP_SPEF=$top_spef FLAT_PART_SPEF=$part_spef FLAT_CLOCK_TREE=$clock_tree \
+    FLAT_WORST_REPORT="$build/$mode-$corner.worst" \
     $ROUTER -threads "$threads" -exit -no_splash checks/flat_timing.tcl > "$build/$mode-$corner.log" 2>&1
   echo $? > "$build/$mode-$corner.status"
 }

@@ -107,5 +107,12 @@ foreach {check side} {setup max hold min} {
   }
 }
 
+# List the worst setup endpoints when asked
+if {[info exists ::env(FLAT_WORST)] && $::env(FLAT_WORST) > 0} {
+  report_checks -path_delay max -group_path_count $::env(FLAT_WORST) -endpoint_path_count 1 \
+    -sort_by_slack -format end > [setting FLAT_WORST_REPORT]
+  puts "flat: worst $::env(FLAT_WORST) setup endpoints in $::env(FLAT_WORST_REPORT)"
+}
+
 puts "flat: $label, $failures failed"
 exit [expr {$failures > 0}]

@@ -1,4 +1,5 @@
-# Caliper-SFE top level (sfe_top), release 1.3: sign-off configuration
+# Caliper-SFE top level (sfe_top), release 1.4, the 1.2 GHz grade: sign-off
+# configuration
 
 include = "signoff/sfe_top.limits.toml"
 design = "designs/sfe_top.json"
@@ -15,25 +16,25 @@ synth = "build/syn/top/net/synth.v"
 def = "build/sfe_top/eco.def"
 gds = "build/sfe_top/eco.gds"
 
-# Release 1.2 laid the top out again from release 1.1's RTL, and release
-# 1.3 keeps that layout. The die, core and pin shapes stay as release 1.1's
-# routed top has them, which make rebuilds from its commit (make
-# release-1.1). Sign-off refuses a start equal to the final layout, so the
-# equality with release 1.2's files is shown by make top-match.
+# The 1.2 GHz grade keeps release 1.3's die, core and pin shapes, which
+# make release-1.3 rebuilds from its commit.
 [frozen]
-start = "build/releases/1.1/build/sfe_top/eco.def"
+start = "build/releases/1.3/build/sfe_top/eco.def"
 keep = ["pins", "outline"]
 
-# Release 1.2's area and power recovery: at least 10% less cell area than
-# release 1.1's 5,775.24 um2, and 5% of the top's own 43.6 mW off the
-# engine's 144.14 mW, over the steady window
+# Release 1.2's cell area bound carries over
 [[goal]]
 figure = "cell_area_um2"
 max = 5200.0
 
+# Engine power over the steady window at 1.2 GHz. Release 1.3's 141.72 mW
+# at the same energy a cycle is 170.06 mW. The RTL's clock enables take
+# about 1.2 x (20.8 + 2.4) = 27.8 mW off (memory clock edges outside the
+# alignment memories' register-driven enables, and register clock pins),
+# which leaves about 8 mW for the retiming's registers and SLVT leakage.
 [[goal]]
 figure = "power_mw"
-max = 142.0
+max = 150.0
 
 # the hardened partition, placed four times
 [[macro]]

@@ -44,17 +44,39 @@ $(RELEASE_1_2_FILES) &:
 .PHONY: release-1.2
 release-1.2: $(RELEASE_1_2_FILES)
 
-# Comparison with earlier releases
-# The top's floorplan (die, rows, macros, pins and supply grid) against
-# release 1.1's routed top, the partition's netlists, layout, GDS and views
-# against release 1.1's, and the top's against release 1.2's, byte for
-# byte (a GDS without its dates). None builds the current layout.
+# Release 1.3, the 1.0 GHz grade: both levels' netlists, layouts, GDS and
+# views
+RELEASE_1_3_COMMIT := 5153289
+RELEASE_1_3_BUILD := $(RELEASE_DIR)/1.3/build
+RELEASE_1_3_TARGETS := gds-part views-part gds-top views-top
+RELEASE_1_3_TOP_DEF := $(RELEASE_1_3_BUILD)/sfe_top/eco.def
+RELEASE_1_3_FILES := $(foreach level,part top,$(RELEASE_1_3_BUILD)/syn/$(level)/net/synth.v) \
+  $(foreach design,sfe_part sfe_top,$(foreach file,eco.odb eco.def eco.v eco.gds scan_chains.tsv $(design).lef $(design).sdc \
+    $(foreach corner,slow typical fast,$(design)_$(corner).lib),$(RELEASE_1_3_BUILD)/$(design)/$(file)))
+
+$(RELEASE_1_3_FILES) &:
+	flow/release/build.sh $(RELEASE_1_3_COMMIT) $(RELEASE_DIR)/1.3 $(RELEASE_1_3_TARGETS)
+	@for file in $(RELEASE_1_3_FILES); do \
+	  test -s $$file || { echo "release-1.3: $$file was not made; remove $(RELEASE_DIR)/1.3 and run again"; exit 1; }; \
+	done
+
+.PHONY: release-1.3
+release-1.3: $(RELEASE_1_3_FILES)
+
+# Comparison of the releases' rebuilds
+# Release 1.3, the 1.0 GHz grade, must stay what releases 1.1 and 1.2 built:
+# its partition's netlists, layout, GDS and views equal release 1.1's, and
+# its top's equal release 1.2's, byte for byte (a GDS without its dates).
+# The 1.2 GHz grade has a layout of its own, so these compare the rebuilds
+# only. The top's floorplan (die, rows, macros, pins and supply grid) is
+# compared with release 1.3's routed top, with the supply straps that the
+# 1.2 GHz grade adds on M7 allowed beside the grid.
 .PHONY: floorplan-match partition-match top-match
-floorplan-match: $(RELEASE_1_1_TOP_DEF)
-	python3 checks/floorplan_match.py $(RELEASE_1_1_TOP_DEF) $(PNR_DIR_top)/$(SIGNED_STAGE).def
+floorplan-match: $(RELEASE_1_3_TOP_DEF)
+	python3 checks/floorplan_match.py $(RELEASE_1_3_TOP_DEF) $(PNR_DIR_top)/$(SIGNED_STAGE).def
 
-partition-match: $(RELEASE_1_1_FILES)
-	python3 checks/level_match.py --level part $(RELEASE_1_1_BUILD) build
+partition-match: $(RELEASE_1_1_FILES) $(RELEASE_1_3_FILES)
+	python3 checks/level_match.py --level part $(RELEASE_1_1_BUILD) $(RELEASE_1_3_BUILD)
 
-top-match: $(RELEASE_1_2_FILES)
-	python3 checks/level_match.py --level top $(RELEASE_1_2_BUILD) build
+top-match: $(RELEASE_1_2_FILES) $(RELEASE_1_3_FILES)
+	python3 checks/level_match.py --level top $(RELEASE_1_2_BUILD) $(RELEASE_1_3_BUILD)
