@@ -715,9 +715,10 @@ top                        +18.1 ps    -24.1 ps    lockup latch into a partition
 At the top three endpoints missed at sign-off: two lockup latches into a
 partition's ``scan_in`` (-24.1 and -18.1 ps) and ``bitmap_tready`` into the
 bitmap queue's head clock gate (-4.9 ps). An alignment memory's read address
-had +8.6 ps. The placed figures use ideal clocks, so the alignment memories,
-whose clock arrives late on the register tree, show their paths only after
-the tree is built.
+had +8.6 ps. The placed figures use ideal clocks, so the alignment memories
+show their address paths only after the tree is built, where the edge
+registers that launch the arbiter are clocked about 50 ps after the memory
+and hold repair adds a delay cell at its pin.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -48,16 +48,19 @@ partition ``u_page_buffer``            19 at the ECO stage                      
 top, partition ``scan_in``             13 placed, 13 at the ECO stage             lockup latch opens at the falling edge, the
                                                                                   partition's view asks 124 to 130 ps inside
 top ``scan_out`` ports                 7 placed, 10 at the ECO stage              up to 310 um of channel at 40% of the period
-top ``u_align``                        5 placed, 18 at the ECO stage              the alignment memories' read address, late
-                                                                                  clock on the macros
+top ``u_align``                        5 placed, 18 at the ECO stage              the arbiter from the edge registers into an
+                                                                                  alignment memory's read address, with an
+                                                                                  81 ps hold delay cell at the macro pin
 top ``u_combine``                      3 placed, 6 at the ECO stage               ``bitmap_tready`` into the bitmap queue's
                                                                                   head clock gate
 top ``u_sched``                        11 placed, 1 at the ECO stage              fetch queue count, column averages
 =====================================  =========================================  ==========================================
 
-The placed lists use ideal clocks, so the alignment memories, whose clock
-arrives about 130 ps after the registers' on the register tree, show their
-address paths only after the tree is built. The scan paths are timed in
+The placed lists use ideal clocks, so the alignment memories show their
+address paths only after the tree is built. There the edge registers that
+launch the arbiter are clocked 50.6 ps after the memory (365.4 against
+314.8 ps), and hold repair put an 81 ps delay cell on the read address,
+since the memories ask 50 ps of hold at every corner. The scan paths are timed in
 every mode because a partition's timing view keeps its ``scan_in`` arcs and
 the top's ``scan_out`` paths are functional wires.
 
