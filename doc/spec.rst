@@ -10,7 +10,7 @@ group, it checks the min/max summaries of the group and skips it if it can't
 match. It then fetches the columns one at a time, the most selective
 first, and stops as soon as no row of the group can still pass.
 
-The engine is built in ASAP7 and runs at 1.0 GHz at the slow corner (SS,
+The engine is built in ASAP7 and runs at 1.2 GHz at the slow corner (SS,
 0.63 V, 100 C). What you see at its ports, and the rules that decide the
 outcome where two requests meet, are given in the interface specification
 and are not repeated here.
@@ -348,7 +348,8 @@ Clocks and modes
 =========  ========  ============================  ========================
 clock      port      period                        relation
 =========  ========  ============================  ========================
-``clk``    ``clk``   1.0 ns, 10 ns in shift mode   core clock
+``clk``    ``clk``   833.333 ps (1.2 GHz), 10 ns   core clock
+                     in shift mode
 ``tck``    ``tck``   40 ns                         asynchronous to ``clk``
 =========  ========  ============================  ========================
 
@@ -374,12 +375,10 @@ registers', gates' and macros' clock pins, must stay within 80 ps at every
 corner and in every mode. A slow clock edge moves the clock-to-output and
 setup times of every register it reaches and widens the spread of the tree's
 delays between corners, which the hold margins must then absorb. At 80 ps,
-8% of the ``clk`` period, the registers stay at the sharp end of the cells'
+under 10% of the ``clk`` period, the registers stay at the sharp end of the cells'
 timing tables. The constraints of both levels set it with
-``set_max_transition -clock_path`` in every sign-off mode, and the layout's
-own mode leaves it out (release 1.0's layouts are rebuilt from the same
-constraints and must not change). Sign-off and the project's clock pin slew
-check both judge it.
+``set_max_transition -clock_path`` in every mode, the layouts' own mode
+included. Sign-off and the project's clock pin slew check both judge it.
 
 Signals between the two clocks cross as follows:
 
@@ -402,15 +401,15 @@ The modes are timed as follows:
 ===========  =========  ================================  ==================================
 mode         ``clk``    held by case analysis             timed in this mode
 ===========  =========  ================================  ==================================
-``func``     1.0 ns     ``scan_en`` 0, ``scan_mode`` 0,   functional paths
+``func``     833.3 ps   ``scan_en`` 0, ``scan_mode`` 0,   functional paths
                         ``trst_n`` 0
 ``shift``    10 ns      ``scan_mode`` 1                   shift paths, the ``scan_en`` tree
                                                           and its port budget
-``capture``  1.0 ns     ``scan_en`` 0, ``scan_mode`` 1    at-speed capture, with the reset
+``capture``  833.3 ps   ``scan_en`` 0, ``scan_mode`` 1    at-speed capture, with the reset
                                                           under pin control
-``mbist``    1.0 ns     ``scan_en`` 0, ``scan_mode`` 0,   BIST command bus, collars and
+``mbist``    833.3 ps   ``scan_en`` 0, ``scan_mode`` 0,   BIST command bus, collars and
                         memory inputs from BIST           fail bits at speed
-``tap``      1.0 ns     ``scan_en`` 0, ``scan_mode`` 0    TAP and the crossings, with
+``tap``      833.3 ps   ``scan_en`` 0, ``scan_mode`` 0    TAP and the crossings, with
                                                           ``trst_n`` free
 ===========  =========  ================================  ==================================
 
@@ -479,8 +478,8 @@ The budgets of the partition are derived from the top's and are not locked.
 The top registers each partition port next to the edge of the partition, and
 the partition registers it just inside, so a port path is one
 register-to-register cycle with a short wire on each side. Each side gets half
-the period, 500 ps at speed and 5 ns in shift. The flat timing run across both
-levels checks the sum.
+the period, 416.667 ps at speed and 5 ns in shift. The flat timing run
+across both levels checks the sum.
 
 The north pins must lie within the top region, 1 um clear of each
 partition, since the top can't route across a partition below M7. On M5 and
@@ -655,7 +654,7 @@ so a chain inverts at every cell, and a shift test must allow for it.
 Memory BIST
 ~~~~~~~~~~~
 
-BIST runs March C- on all 14 macros at once at 1.0 GHz:
+BIST runs March C- on all 14 macros at once at the core clock:
 
    (w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) (r0)
 
