@@ -69,7 +69,7 @@ set core_edge [at_mean_arrival clk]
 # The top registers every partition port next to the partition's edge, and
 # the partition registers it just inside, so a port path is one
 # register-to-register cycle with a short wire at each end. Each side gets
-# half the period, 500 ps at speed and 5000 ps in shift. In shift the half
+# half the period, 416.667 ps at speed and 5000 ps in shift. In shift the half
 # cycle also matches the lockup latch at the top, which passes scan data on
 # the falling edge.
 set port_budget [expr {0.5 * $clk_period}]
@@ -79,3 +79,11 @@ set_input_delay {*}$core_edge -min 0 $inputs
 set_output_delay {*}$core_edge -max $port_budget [all_outputs]
 set_output_delay {*}$core_edge -min 0 [all_outputs]
 
+# Scan inputs
+# Each scan_in is driven by a lockup latch in the top, which passes data only
+# while clk is low, so it changes no earlier than the falling edge. A quarter
+# period of minimum delay keeps hold delay cells off these inputs, which the
+# partition's timing view would otherwise charge to the latch's half cycle at
+# speed, and leaves the other quarter for the skew between the latch and the
+# partition's tree. The flat timing run checks the real margin.
+set_input_delay {*}$core_edge -min [expr {0.25 * $clk_period}] [get_ports scan_in*]

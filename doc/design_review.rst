@@ -791,3 +791,74 @@ function and no layout (``runs/release_1_3.rst``).
        percentage over.
      - a register 3% over fails the bound, 1.5% over fails the Liberty
        comparison (``runs/top_power_breakdown.rst``)
+
+Release 1.4
+-----------
+
+Release 1.4 is the 1.2 GHz grade. The S rows come from a review of the
+grade's plan, the H rows from reading release 1.3's runs, and the V rows
+from a review of the retiming plan in the specification's section
+1.2 GHz grade against the statement of work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The alignment memories' exact read and write enables come from the
+       arbiter in the loop's first cycle, which ends at the top's worst
+       path. A clock gate on them moves the check upstream of the macro
+       pin (enable setup about 64 ps against 50 ps at the pin, and 38 to
+       56 ps of gate delay), about -160 ps on a stage that may take no
+       register.
+     - major
+     - The memories' clock gates are enabled from registers only, and the
+       exact enables stay on the macro pins.
+     - sign-off slack at the alignment memories; sign-off power before and
+       after
+   * - S2
+     - ``fetch_ready`` reached the fetch queue's count with 504.6 ps inside
+       the top at release 1.0, against 403.3 ps at 833.333 ps, and the
+       ready must act in its own cycle.
+     - major
+     - The queue computes its next states from registers and the ready
+       selects among them at the last gate. ``page_tvalid`` into the
+       ingest gate is checked the same way.
+     - sign-off slack of the fetch and page port paths
+   * - S3
+     - ``scan_out`` runs from a partition chain's last flop along up to
+       310 um of channel at 40% of the period, about -57 ps at 833.333 ps.
+     - major
+     - Each chain ends in a top flop beside the west pins, behind a lockup
+       latch where it leaves the partition's tree, with the chains within
+       2%.
+     - sign-off slack of ``scan_out`` in func, capture, mbist and tap;
+       ``make check-scan`` through every chain
+   * - S4
+     - A period limit of 0.8333 ns would fail an SDC of exactly
+       833.333 ps.
+     - minor
+     - The specification's limit is 0.833334 ns.
+     - sign-off ``sdc``
+   * - S5
+     - A power goal of 170 mW would pass with no clock enable built.
+     - major
+     - The goal is 150.0 mW, derived in ``signoff/sfe_top.toml``.
+     - sign-off ``goals``
+   * - H1
+     - CI took 42 minutes at 4 threads, against the statement's aim of 20.
+     - minor
+     - Independent checks run side by side at a thread count pinned from
+       the machine's core count, and the simulation is faster.
+     - CI time before and after (``runs/ci_time.rst``)
+   * - H2
+     - The partition's design file does not list ``tb/sfe_tap_monitor.sv``,
+       which the simulator finds only through ``tb/``.
+     - minor
+     - The file is listed.
+     - sign-off ``design`` and ``bench`` of the partition
