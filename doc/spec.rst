@@ -719,6 +719,140 @@ had +8.6 ps. The placed figures use ideal clocks, so the alignment memories,
 whose clock arrives late on the register tree, show their paths only after
 the tree is built.
 
+Unit pipelines at 833.333 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No unit of the top gains a stage at the new period. The trial left every
+unit within 5% of the period on placed timing, so the changes restructure
+logic inside the existing stages. The slack below is the trial's, from the
+router's extraction of the routed top in func mode at SS, with the sign-off
+figure where sign-off listed the path. A unit that does not appear among
+the 50 worst endpoints of the trial has more than +55.7 ps.
+
+============  =============================================  ================================================  ===================  ==========================================
+unit          stages on the worst path                       worst endpoint at the trial                       slack                change
+============  =============================================  ================================================  ===================  ==========================================
+sfe_ingest    skid buffer, decode, gearbox, page bus         main register's clock gate, from ``page_tvalid``  +36.9 ps             ``page_tvalid`` enters at the gate's
+                                                                                                                                    last input (Port paths)
+sfe_zone      summary read, operand select, compare, tree    operand register ``high1``                        +55.7 ps             none
+sfe_sched     pick, prepare, push, fetch queue               fetch queue count, from ``fetch_ready``           +55.7 ps             fetch queue restructured (Port paths)
+sfe_align     edge register, arbiter and memory access,      read address of an alignment memory               -7.5 ps (sign-off    eligibility of each word registered in
+              bound and alive flag, match count                                                                +8.6 ps)             the cycle before (Short-circuit loop
+                                                                                                                                    stages)
+sfe_combine   sequencer, read, tree, bitmap queue            bitmap queue's head clock gate, from              -5.8 ps (sign-off    bitmap queue restructured as the fetch
+                                                             ``bitmap_tready``                                 -4.9 ps)             queue
+sfe_mbist     sequencer, command pipe, collar, fail pipe     not among the 50 worst                            above +55.7 ps       measured first (BIST reach)
+sfe_tap       ``tck`` logic, crossings bound to one cycle    status copies ``map_held``                        +659 ps              none
+============  =============================================  ================================================  ===================  ==========================================
+
+Short-circuit loop stages
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loop keeps its 7 cycles and its stages, and no register is added on it.
+Cycle 0 is the cycle in which a partition presents its last word.
+
+=====  ==========================================================  ===========================================
+cycle  logic                                                       endpoint
+=====  ==========================================================  ===========================================
+0      the word enters its edge register, and each partition's     edge registers, slot check register
+       slot check is taken from the slot table and the record
+       heads
+1      arbiter over the edge registers (last words first, then     pins of the four alignment memories
+       the lower partition), write of the word, read address and
+       read enables to the other three memories
+2      memory clock-to-output, tree and 64-bit OR, alive flag,     outcome registers, prepared request
+       and in parallel the scheduler prepares the request
+3      outcome decides between a push into the fetch queue and     fetch port register, window state
+       the group's completion
+4      request on the fetch port
+=====  ==========================================================  ===========================================
+
+Cycle 1 ends at the top's worst path, at the memory pins. The memory's
+setup time is 50 ps plus the 10% derate, and its clock arrives about 50 ps
+before that of the edge registers, since the memories sit on a short
+branch of the tree. The arbiter's first levels decide whether each word may
+go, which for a group's first word depends on its slot. Two registers held
+this check (slot free, record head settled), so cycle 1 still combined
+them with the edge register's valid flag and the word's first-word flag.
+They are merged into one register whose input is computed in cycle 0 from
+the slot table and the record heads alone, never from the partition's
+port. Cycle 1 then starts from the edge registers and this register, and
+the grant is formed as a one-hot vector that selects the address and the
+enables with AND-OR gates. The 64-bit word mux, whose select has a fanout
+of over a hundred, takes its own copy of the grant, so its load stays off
+the address path. The aim is the setup uncertainty, 30 ps, as margin at
+the memory pins at sign-off.
+
+Cycle 2 reads the memories. Its endpoint is a register, and in the trial
+it had more than +55.7 ps, so its logic stays where it is. The alignment
+memories' clock gates are enabled from registers only, as given under
+Clock gating, so they don't lengthen cycle 1.
+
+BIST reach
+~~~~~~~~~~
+
+The sequencer sits in the top region and sends one command word to the
+collar beside each macro. The partitions' collars are the farthest, since
+the partitions fill both ends of the die.
+
+===============  =======================  =======================  ==============================
+macros           command stages           fail stages              hops
+===============  =======================  =======================  ==============================
+partitions (8)   2 in the top, 1 at the   1 at the partition's     sequencer to the partition's
+                 partition's edge         edge, 2 in the top       edge, then to the collar
+summary (2)      1                        1                        sequencer to the collar
+alignment (4)    2                        1                        sequencer to the collar
+===============  =======================  =======================  ==============================
+
+Each collar then takes its own stage before the macro's pins.
+
+None of these paths was among the 50 worst endpoints of the trial, which
+gives each more than +55.7 ps in func mode, where they are timed as in
+mbist mode. Each hop is measured at sign-off in the mbist mode. The
+architecture allows one more command stage to the far collars, which moves
+the run's length by a cycle and shows at no port. It is added only where a
+hop has less than the setup uncertainty, 30 ps, as margin. The run record
+of the retiming gives the figures and the decision.
+
+Port paths
+~~~~~~~~~~
+
+An input that must act in its own cycle keeps the part of the period that
+its port delay and the uncertainty leave. The port delays are measured
+from the mean clock arrival at the registers, so an endpoint whose clock
+arrives earlier than the mean loses the difference. A clock gate's latch is
+such an endpoint, because it sits near the root of its branch.
+
+=================  ==========  ============  ====================================  ============================
+input              port delay  inside top    endpoint in release 1.3               trial
+=================  ==========  ============  ====================================  ============================
+``fetch_ready``    400 ps      403.3 ps      fetch queue count and pointers        +55.7 ps
+``page_tvalid``    450 ps      353.3 ps      ingest main register's clock gate     +36.9 ps
+``bitmap_tready``  500 ps      303.3 ps      bitmap queue's head clock gate        -5.8 ps
+=================  ==========  ============  ====================================  ============================
+
+The inside share is 833.333 ps less the port delay and the 30 ps
+uncertainty. At the bitmap queue's head gate the clock arrives 157 ps
+before the mean and the gate's enable setup is 65.6 ps, which leaves
+80.8 ps for the input buffer and the enable logic, and the trial needed
+86.6 ps.
+
+Both output queues are changed in the same way. Every next state (count,
+pointers, valid flag and head entry) is computed from registers and from
+the writer's push, once for a cycle in which the head leaves and once for a
+cycle in which it stays, and the ready input only selects between the two
+at the last gate. The head register's clock gate is enabled from registers
+and the push alone, whenever an entry could load, and the ready input picks
+between the next entry and the held one at a mux in front of the head
+register. The ready input then ends at flops, whose clocks arrive near the
+mean, and drives a buffer tree and one mux level. The fetch queue is also
+placed at the fetch pins on the north edge, so that ``fetch_ready`` and the
+port register see short wires.
+
+At the ingest, ``page_tvalid`` enters the main register's gate enable at
+its last gate, an AND-OR whose other inputs come from registers. The skid
+register's enable already ends in an AND with ``page_tvalid``.
+
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
