@@ -727,6 +727,101 @@ partition registers it just inside, so each side keeps half the period,
 416.667 ps at speed and 5 ns in shift. The flat timing run across both
 levels checks the sum.
 
+Clock gating
+~~~~~~~~~~~~
+
+The Liberty views of the three SRAMs charge 1.345 pJ at every edge of every
+clock pin, whether the macro is enabled or not. At 833.333 ps that is
+3.23 mW a pin, and the engine has 18 of them: the clock of each summary
+memory, the write and read clocks of each alignment memory and the clock of
+each page buffer. Each memory wrapper therefore takes a coarse
+``clock_enable`` and gates the macro's clocks through ``sfe_clock_gate``.
+The exact enables (``ce``, ``we``, ``wen_in``, ``ren_in``) stay on the macro
+pins, so a gate only removes edges in which the macro would do nothing, and
+the macro sees the same operations as before. The gate is held open while
+the BIST collar owns the macro (its ``test_active`` register), and
+``scan_en`` opens it in shift, as it opens every other gate.
+
+================================  ==========  ===========================================================
+memory                            pin         gate enabled by
+================================  ==========  ===========================================================
+summary memories (``u_zone``)     ``clk``     a summary write, or the sequencer in its read state
+alignment memory of column c      ``wclk``    a valid edge register whose head fetch record names column c
+                                  ``rclk``    a valid edge register whose head record names another
+                                              column, or the combine unit's bitmap read
+page buffer b (partition)         ``clk``     the partition's registered load valid while b is loaded, or
+                                              the registered scan access of b
+================================  ==========  ===========================================================
+
+Every enable is a register or a few gates behind registers. A gate's latch
+closes at the rising edge of its own clock, and the gate sits on a leaf of
+the register tree like the registers that launch its enable. At SS the kit's
+gate needs up to 67 ps of enable setup at slews up to 40 ps, and a scan
+flop's clock-to-output into 6 fF is 118 ps. With 30 ps of uncertainty and
+up to 30 ps of skew between two leaves, the enable logic and its wires have
+833.333 - 30 - 30 - 118 - 67 = 588 ps, of which two to four gates take
+about 100 ps.
+
+The alignment memories' exact enables come from the arbiter in the loop's
+first cycle, whose read address had +8.6 ps at sign-off in the trial. Moved
+onto a gate, that check would fall one clock-to-output of the gate (38 to
+56 ps) ahead of the macro's clock pin and take the gate's setup in place of
+the macro's 55 ps, and it would fail by about 40 to 60 ps on a stage that
+may take no register. Their gates are therefore enabled from registers only
+(design review of release 1.4, finding S1). A word is written from a valid
+edge register into the column that its head record names and read from the
+other three, and a bitmap read is the combine unit's, so each gate enable is
+high whenever the exact enable behind it is. Taking the column from the
+head records is finer than the finding's enable (any edge register valid)
+and keeps the write clocks off while words of other columns pass.
+
+The macro's clock edge now comes one gate delay later than the registers'
+edge. The layout keeps each memory's clock buffer at its pin edge, now fed
+from the gate, and the gate stays on the register tree. That adds the gate's
+clock-to-output to the setup slack at the macro's input pins, the alignment
+memories' read address included, and takes it from the hold slack there and
+from the paths out of the macro, which sign-off judges at the alignment
+memories.
+
+The register groups of the top that the release 1.1 power breakdown found
+still (``runs/top_power_breakdown.rst``, section Power that only the RTL
+can save) are gated as follows, each from registers and the unit's reset
+register:
+
+==========================================  ==========================================================
+registers                                   gate enabled by
+==========================================  ==========================================================
+``u_sched`` window entries, one gate each   the entry at the tail or the head, named by the loop's
+                                            outcome or by the queued request, or the unit's reset
+``u_sched`` pass-rate averages              the last step of an average update, or the reset
+BIST command and fail pipes                 a set bit at the pipe's input or in any of its stages
+``u_zone`` operands of the can-match test   the sequencer in its column state
+``u_ingest`` batch registers of each bank   a batch command for that bank, or the reset
+==========================================  ==========================================================
+
+The expected saving at 1.2 GHz follows from the breakdown's enable rates in
+the workload's steady window, and rests on the SRAMs' typical-only Liberty,
+so it is an estimate:
+
+======================================  ===============  ====================================================
+clock pins                              saving, mW       basis
+======================================  ===============  ====================================================
+summary memories, 2 pins                6.4              enabled in 0.70% of the cycles
+alignment memories, 8 pins              18.5 to 21.8     exact enables 4.25% to 8.49% (write) and 22.89% to
+                                                         27.13% (read), S1's enables at the low end
+page buffers, 8 pins                    about 13         one buffer takes a 32-bit page's 64 writes and 64
+                                                         reads in every 256 cycles
+registers, about 1,000                  about 1.3        1.33 mW at 1.0 GHz on the gated groups, less the
+                                                         cycles in which their gates are open
+total                                   about 39 to 42
+======================================  ===============  ====================================================
+
+The page buffers are not in the 27.8 mW that the release 1.4 power goal
+takes off, which counts only the top's ten memory clock pins and its
+registers. Sign-off's power run on
+the workload gives the figures before and after the change
+(``runs/clock_gating.rst``).
+
 Sign-off
 --------
 
