@@ -345,7 +345,7 @@ def require(design, keyword):
         raise DefError(f"{design['path']} has no {keyword}")
 
 
-def compare(reference, new, skipped):
+def compare(reference, new, skipped, added_layers=frozenset()):
     report = Report()
 
     for keyword in ("UNITS", "DIEAREA", "ROW", "TRACKS", "PINS", "SPECIALNETS", "COMPONENTS"):
@@ -393,9 +393,22 @@ def compare(reference, new, skipped):
                     compare_multisets(blockages[0], blockages[1], lambda text: text))
 
     # Supply grid and its vias
+    # Shapes that only the new grid has pass where they lie on an added layer,
+    # or are vias whose definition reaches one. Every shape of the reference
+    # must still be there.
     nets = []
     for design in (reference, new):
         nets.append({words[1]: special_net(words, design["path"]) for words in design["statements"]["SPECIALNETS"]})
+    new_vias = {words[1]: words[2:] for words in new["statements"].get("VIAS", [])}
+
+    def added(shape):
+        if shape[0] == "WIRE":
+            return shape[2] in added_layers
+        if shape[0] == "VIA" and len(shape) > 2:
+            return bool(set(new_vias.get(shape[2], [])) & added_layers)
+        return False
+
+    added_count = 0
     for name in sorted(nets[0].keys() | nets[1].keys()):
         if name not in nets[1] or name not in nets[0]:
             side = "new" if name not in nets[1] else "reference"
@@ -404,7 +417,11 @@ def compare(reference, new, skipped):
         differences = []
         if nets[0][name]["attributes"] != nets[1][name]["attributes"]:
             differences.append(f"{nets[0][name]['attributes']} -> {nets[1][name]['attributes']}")
-        differences += compare_multisets(nets[0][name]["shapes"], nets[1][name]["shapes"], lambda shape: " ".join(map(str, shape)))
+        extra = nets[1][name]["shapes"] - nets[0][name]["shapes"]
+        allowed = collections.Counter({shape: count for shape, count in extra.items() if added(shape)})
+        added_count += sum(allowed.values())
+        differences += compare_multisets(nets[0][name]["shapes"], nets[1][name]["shapes"] - allowed,
+                                         lambda shape: " ".join(map(str, shape)))
         report.item(f"grid {name}", f"{sum(nets[0][name]['shapes'].values())} shapes",
                     f"{sum(nets[1][name]['shapes'].values())} shapes", differences)
     used = set()
@@ -417,8 +434,13 @@ def compare(reference, new, skipped):
     for design in (reference, new):
         definitions = {words[1]: " ".join(words[2:]) for words in design["statements"].get("VIAS", [])}
         vias.append({name: text for name, text in definitions.items() if name in used})
+    for name in list(vias[1]):
+        if name not in vias[0] and set(vias[1][name].split()) & added_layers:
+            del vias[1][name]
     report.item("grid vias", f"{len(vias[0])} defined", f"{len(vias[1])} defined",
                 compare_named(vias[0], vias[1], lambda old, now: f"{old} -> {now}"))
+    if added_layers:
+        report.details.append(f"grid: {added_count} shapes on {', '.join(sorted(added_layers))} added beside the reference's")
     return report
 
 
@@ -429,6 +451,8 @@ def main():
     parser.add_argument("--macros", default=MACROS, help=f"masters of the macros to compare (regular expression, {MACROS})")
     parser.add_argument("--skip", action="append", default=[], choices=("tracks", "blockages"),
                         help="leave out an item beyond the die, rows, macros, pins and grid")
+    parser.add_argument("--added-layer", action="append", default=[],
+                        help="a layer on which the new supply grid may add straps and vias to the reference's")
     arguments = parser.parse_args()
 
     pattern = re.compile(arguments.macros)
@@ -438,7 +462,7 @@ def main():
             print(f"floorplan match: reading {path}", flush=True)
             designs.append(read_def(path, pattern))
         print("floorplan match: comparing", flush=True)
-        report = compare(designs[0], designs[1], set(arguments.skip))
+        report = compare(designs[0], designs[1], set(arguments.skip), frozenset(arguments.added_layer))
     except (DefError, ValueError, IndexError) as error:
         print(f"floorplan match: {error}")
         print("floorplan match: FAIL")
