@@ -30,8 +30,8 @@ top         +18.1 ps  -30.1 ps       -24.1 ps     lockup latch into ``u_part0/sc
 flat        --        --             +2.2 ps      ``u_align.g_memory[0]`` read address
 ==========  ========  =============  ===========  ==============================================
 
-Hold at FF was +13.0 ps in the partition and +2.9 ps flat. The top's
-sign-off run missed at three endpoints in func, capture, mbist and tap,
+Hold at FF was +13.0 ps in the partition, +3.0 ps at the top and +2.9 ps
+flat. The top's sign-off run (34 minutes on the shared machine) missed at three endpoints in func, capture, mbist and tap,
 3 of 17,142, by 47.1 ps in all.
 
 By unit and cause
