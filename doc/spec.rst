@@ -613,17 +613,18 @@ and 0.4% in the partition. At 0.7 V, the supply of the typical corner, that is
 14 mV from the bumps to the partitions' M6 pins and 2.8 mV from there to any
 cell.
 
-The macros are taken as 4 mW for each 64x256, 3 mW for each 256x128 and 2 mW
-for each 64x64, 46 mW in all. The power of the logic comes from the sign-off
+The macros are taken as 4.8 mW for each 64x256, 3.6 mW for each 256x128 and
+2.4 mW for each 64x64 at 1.2 GHz, 55.2 mW in all. The power of the logic comes from the sign-off
 power run on the workload's steady stream, with every page passing and four
 columns live: the window from the first beat of the 17th page to that of the
 17th page from the end, the same pages as the page interval. The bench
-prints its bounds (``power_window_from_ns`` 713.5 and ``power_window_to_ns``
-3728.5 of a 4603.5 ns run), and both sign-off configurations take power and
-drop over it, which leaves out the configuration load, the first fetches and
-the drain. Over that window the partition draws 21.63 mW and the whole
-engine 142.6 mW (``runs/grid_and_eco.rst``), against 21.2 and 141.5 mW over
-the whole run.
+prints its bounds (``power_window_from_ns`` and ``power_window_to_ns``, 617.8
+and 3150.4 ns at 833.333 ps, 713.5 and 3728.5 ns at 1.0 ns), and both
+sign-off configurations read the window from these figures of the run, which
+leaves out the configuration load, the first fetches and the drain. At
+1.0 GHz the partition drew 21.63 mW over that window and the whole engine
+142.6 mW (``runs/grid_and_eco.rst``), against 21.2 and 141.5 mW over the
+whole run.
 
 Test
 ----

@@ -66,10 +66,10 @@ reason = "the layout swaps in scan flops after the floorplan and stitches the ch
 
 [power]
 # The steady window of +test=workload (specification, Power): first beat
-# of the 17th page to that of the 17th from the end, as the run prints them
-# (FIGURE power_window_from_ns and power_window_to_ns).
-from_ns = 713.5
-to_ns = 3728.5
+# of the 17th page to that of the 17th from the end, read from the figures
+# that the run prints, so that it follows the clock period
+from_ns = "power_window_from_ns"
+to_ns = "power_window_to_ns"
 
 # Faults of the project's own checks
 # Each script damages a built file in sign-off's copy of the project, and

@@ -128,10 +128,10 @@ reason = "pass and the failing-macro map are loaded only as done rises and are c
 
 [power]
 # The steady window of +test=workload (specification, Power): first beat
-# of the 17th page to that of the 17th from the end, as the run prints them
-# (FIGURE power_window_from_ns and power_window_to_ns).
-from_ns = 713.5
-to_ns = 3728.5
+# of the 17th page to that of the 17th from the end, read from the figures
+# that the run prints, so that it follows the clock period
+from_ns = "power_window_from_ns"
+to_ns = "power_window_to_ns"
 # power sources: written by signoff/power_sources.py from the top's power grid
 sources.VDD = [
   ["M9", 29.08, 6.045],
