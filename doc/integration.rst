@@ -185,7 +185,7 @@ Clocks and resets
 =========  =======================  ============================================
 pin        frequency                notes
 =========  =======================  ============================================
-``clk``    1.0 GHz, 100 MHz in      core clock, also the scan shift clock
+``clk``    1.2 GHz, 100 MHz in      core clock, also the scan shift clock
            scan shift
 ``tck``    25 MHz                   TAP clock, asynchronous to ``clk``
 =========  =======================  ============================================
