@@ -157,3 +157,34 @@ partition's netlist under the new tests. The planted faults ran in the
 four-state simulator only, on the RTL, and not under sign-off's own
 simulator. The tests ran with the bench's fixed seeds. No ``[[fault]]``
 entry was added for these faults.
+
+At 833.333 ps
+-------------
+
+With the core clock at 833.333 ps (release 1.4), the project's bench
+scripts take the period from the design file, as sign-off does, and
+``tests/resets/run.sh`` runs each of its ten checks at that period and at
+1 ns. On release 1.3's RTL at commit 08e5d4d, in the four-state simulator:
+
+=====================================  ===================  ===================
+check                                  0.833333 ns          1 ns
+=====================================  ===================  ===================
+clean copy, ``test=start_cuts``        fails, 20 errors     passes
+``drain_reset_missed``, ``bist_cuts``  passes (not caught)  caught, 2 errors
+the other eight                        as required          as required
+=====================================  ===================  ===================
+
+Both misses come from the bench, which places its cuts by times that suit
+a 1 ns clock. Its ``trst_n`` cut at cycle 0 of the start transfer comes
+0.3 ns after the start bit rises and expects a run. At 1 ns a ``clk`` edge
+always falls in between. At 833.333 ps, 40 ns of ``tck`` are exactly 48
+core cycles, so every start has the same phase and the next edge comes 0.38
+to 0.45 ns after the bit, when ``trst_n`` has cleared it. The design then
+correctly starts no run. Likewise its ``rst_n`` cut in the drain falls where
+the planted fault no longer changes the outcome. The bench is locked, so the
+script lists both as misses at the design's period and fails if either stops
+missing (seen with a listed entry that held: FAIL). Sign-off's own bench
+check passed ``test=crossing,start_cuts`` at 0.833333 ns at both levels in
+its own simulator (``signoff run ... --only design,bench``), which rounds
+the half period to 1 ps, so the phase drifts and some clk edge comes first.
+The script took 172 s at five simulations side by side.

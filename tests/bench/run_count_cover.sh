@@ -16,6 +16,12 @@ failures=0
 mkdir -p "$build"
 cd "$root"
 
+# clock period of the design file, as sign-off runs the bench
+if ! period=$(tests/bench/period.sh); then
+  echo "FAIL"
+  exit 1
+fi
+
 # file list with the cover bound in
 if ! tests/bench/files.sh "$build/files.f"; then
   echo "FAIL"
@@ -35,7 +41,7 @@ for run in "${runs[@]}"; do
   name=$(echo "$run" | sed -e 's/^+//' -e 's/ +/,/g' -e 's/[^A-Za-z0-9=,._-]/_/g')
   log=$build/$name.log
   read -r -a plusargs <<< "$run"
-  tools/bench_sim.sh "$build/files.f" sfe_tb "$seed" sfe_top "${plusargs[@]}" +period_ns=1 > "$log" 2>&1
+  tools/bench_sim.sh "$build/files.f" sfe_tb "$seed" sfe_top "${plusargs[@]}" +period_ns=$period > "$log" 2>&1
   status=$?
   cover=$(grep -h '^COVER count_word [0-9]' "$log")
   last=$(grep -v '^- ' "$log" | grep -v '^COVER' | grep -v '^[[:space:]]*$' | tail -n 1)

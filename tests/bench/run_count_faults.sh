@@ -18,6 +18,12 @@ threads=${THREADS:-4}
 mkdir -p "$build"
 cd "$root"
 
+# clock period of the design file, as sign-off runs the bench
+if ! period=$(tests/bench/period.sh); then
+  echo "FAIL"
+  exit 1
+fi
+
 # faults to plant
 faults=("$@")
 if [ "${#faults[@]}" -eq 0 ]; then
@@ -78,7 +84,7 @@ trial() {
   for index in "${!runs[@]}"; do
     log=$dir/run$index.log
     read -r -a plusargs <<< "${runs[$index]}"
-    SIM_THREADS=1 tools/bench_sim.sh "$dir/files.f" sfe_tb "$seed" sfe_top "${plusargs[@]}" +period_ns=1 > "$log" 2>&1
+    SIM_THREADS=1 tools/bench_sim.sh "$dir/files.f" sfe_tb "$seed" sfe_top "${plusargs[@]}" +period_ns=$period > "$log" 2>&1
     status=$?
     last=$(grep -v '^- ' "$log" | grep -v '^[[:space:]]*$' | tail -n 1)
     if [ "$status" -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log"; then

@@ -13,6 +13,12 @@ limit=32.0
 mkdir -p "$build"
 cd "$root"
 
+# clock period of the design file, as sign-off runs the bench
+if ! period=$(tests/bench/period.sh); then
+  echo "FAIL"
+  exit 1
+fi
+
 fail() {
   echo "lanes4: $1"
   echo "FAIL"
@@ -27,7 +33,7 @@ tests/bench/files.sh "$build/files.f" "$build/sfe_pkg.sv" || fail "no file list"
 
 # workload from an idle start
 echo "lanes4: workload run"
-tools/bench_sim.sh "$build/files.f" sfe_tb 1 - +test=workload +period_ns=1 > "$build/workload.log" 2>&1
+tools/bench_sim.sh "$build/files.f" sfe_tb 1 - +test=workload +period_ns=$period > "$build/workload.log" 2>&1
 status=$?
 last=$(grep -v '^- ' "$build/workload.log" | grep -v '^[[:space:]]*$' | tail -n 1)
 if [ "$status" -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$build/workload.log"; then

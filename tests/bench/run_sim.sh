@@ -16,6 +16,12 @@ failures=0
 mkdir -p "$build"
 cd "$root"
 
+# clock period of the design file, as sign-off runs the bench
+if ! period=$(tests/bench/period.sh); then
+  echo "FAIL"
+  exit 1
+fi
+
 # file list
 if ! tests/bench/files.sh "$build/files.f"; then
   echo "FAIL"
@@ -41,7 +47,7 @@ for run in "${runs[@]}"; do
   read -r -a plusargs <<< "$run"
   echo "bench: $run, seed $seed"
   start=$EPOCHREALTIME
-  tools/bench_sim.sh "$build/files.f" sfe_tb "$seed" sfe_top "${plusargs[@]}" +period_ns=1 > "$log" 2>&1
+  tools/bench_sim.sh "$build/files.f" sfe_tb "$seed" sfe_top "${plusargs[@]}" +period_ns=$period > "$log" 2>&1
   status=$?
   seconds=$(awk -v start="$start" -v end="$EPOCHREALTIME" 'BEGIN { print end - start }')
   last=$(grep -v '^- ' "$log" | grep -v '^[[:space:]]*$' | tail -n 1)

@@ -45,6 +45,12 @@ rm -rf "$build"
 mkdir -p "$build"
 cd "$root"
 
+# clock period of the design file, as sign-off runs the bench
+if ! period=$(tests/bench/period.sh); then
+  echo "FAIL"
+  exit 1
+fi
+
 # Cell models and file list, with no RTL of the design
 checks/cell_models.sh "$build/cells.v" || fail "no cell models"
 {
@@ -95,7 +101,7 @@ start=$SECONDS
 pids=()
 for index in "${!runs[@]}"; do
   read -r -a plusargs <<< "${runs[$index]}"
-  SIM_THREADS=1 tools/bench_sim.sh "$build/files.f" bist_tb 1 - "${plusargs[@]}" +period_ns=1 \
+  SIM_THREADS=1 tools/bench_sim.sh "$build/files.f" bist_tb 1 - "${plusargs[@]}" +period_ns=$period \
     > "$build/${names[$index]}.log" 2>&1 &
   pids+=($!)
 done
