@@ -185,6 +185,6 @@ the planted fault no longer changes the outcome. The bench is locked, so the
 script lists both as misses at the design's period and fails if either stops
 missing (seen with a listed entry that held: FAIL). Sign-off's own bench
 check passed ``test=crossing,start_cuts`` at 0.833333 ns at both levels in
-its own simulator (``signoff run ... --only design,bench``), which rounds
-the half period to 1 ps, so the phase drifts and some clk edge comes first.
+its own two-state simulator (``signoff run ... --only design,bench``). Why
+an edge comes first there was not traced.
 The script took 172 s at five simulations side by side.
