@@ -49,6 +49,7 @@
       "tb/sfe_bitmap_sink.sv",
       "tb/sfe_port_monitor.sv",
       "tb/sfe_tap_driver.sv",
+      "tb/sfe_tap_monitor.sv",
       "tb/sfe_tb.sv"
     ],
     "inc": [],
