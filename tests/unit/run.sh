@@ -12,9 +12,9 @@ export UNIT_BUILD=$build
 # FOUR_STATE_SIM names another.
 export FOUR_STATE_SIM=${FOUR_STATE_SIM:-$root/tools/unit_sim.sh}
 
-# Share the threads among the three scripts, which run side by side. Each
-# simulation takes one thread and each Verilator build a script's share.
-# The top's builds are the longest, so it gets half.
+# Share the threads among the three scripts, which run side by side. A
+# script starts as many builds and runs at once as its share, each on one
+# thread. The top's builds are the longest, so it gets half.
 threads=${THREADS:-4}
 scripts=(test_logic/run_tests.sh part/run.sh top/run_tests.sh)
 declare -A shares=([test_logic]=$((threads / 4)) [part]=$((threads / 4)) [top]=$((threads / 2)))
@@ -43,7 +43,7 @@ for script in "${scripts[@]}"; do
   if [ "$jobs" -lt 1 ]; then
     jobs=1
   fi
-  echo "unit: start $name, $jobs threads a Verilator build"
+  echo "unit: start $name, $jobs jobs at once"
   UNIT_JOBS=$jobs "$here/$script" > "$log" 2>&1 &
   pids[$name]=$!
 done

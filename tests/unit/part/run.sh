@@ -10,6 +10,8 @@ build=${UNIT_BUILD:-$root/build/unit}/part
 # UNIT_RTL replaces rtl/ with a copy, such as a mutant in the build folder
 rtl=${UNIT_RTL:-$root/rtl}
 jobs=${UNIT_JOBS:-4}
+# shellcheck source=tests/unit/jobs.sh
+source "$here/../jobs.sh"
 
 # Compile the Verilator models without optimization, because each run lasts
 # seconds and the compile takes minutes at the default level.
@@ -97,9 +99,42 @@ for lanes in 4 5 6 7 8; do
     > "$build/lanes$lanes/files.f"
 done
 
-# Run every lane count in the four-state simulator. It is reached through
-# a hook command, given as FOUR_STATE_SIM and called as
+# Build the two lane counts that the plan names in Verilator, and run every
+# lane count in the four-state simulator beside the builds. The simulator
+# is reached through a hook command, given as FOUR_STATE_SIM and called as
 # HOOK FILELIST TOP SEED PLUSARGS...
+verilator_lanes=(4 8)
+for lanes in "${verilator_lanes[@]}"; do
+  dir=$build/lanes$lanes/verilator
+  mkdir -p "$dir"
+  echo "build LANES $lanes"
+  spawn "$dir/build.log" verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 1 "${compile_flags[@]}" \
+    -Mdir "$dir/obj" --top-module sfe_part_tb -f "$build/lanes$lanes/files.f"
+done
+if [ -n "${FOUR_STATE_SIM:-}" ]; then
+  for lanes in 4 5 6 7 8; do
+    for seed in $seeds; do
+      echo "run   four-state LANES $lanes seed $seed"
+      spawn "$build/lanes$lanes/four_state_$seed.log" \
+        timeout 600 $FOUR_STATE_SIM "$build/lanes$lanes/files.f" sfe_part_tb "$seed"
+    done
+  done
+fi
+wait
+
+# Run the Verilator models.
+for lanes in "${verilator_lanes[@]}"; do
+  dir=$build/lanes$lanes/verilator
+  if [ "$(exit_of "$dir/build.log")" -eq 0 ]; then
+    for seed in $seeds; do
+      echo "run   Verilator LANES $lanes seed $seed"
+      spawn "$dir/run_$seed.log" timeout 600 "$dir/obj/Vsfe_part_tb" "+verilator+seed+$seed"
+    done
+  fi
+done
+wait
+
+# Judge the runs in their order.
 echo "== four-state simulator"
 if [ -z "${FOUR_STATE_SIM:-}" ]; then
   fail "four-state runs: FOUR_STATE_SIM is not set"
@@ -107,29 +142,17 @@ else
   for lanes in 4 5 6 7 8; do
     for seed in $seeds; do
       log=$build/lanes$lanes/four_state_$seed.log
-      echo "run   LANES $lanes seed $seed"
-      timeout 600 $FOUR_STATE_SIM "$build/lanes$lanes/files.f" sfe_part_tb "$seed" > "$log" 2>&1
-      status=$?
-      judge "$log" "$status" "four-state LANES $lanes seed $seed"
+      judge "$log" "$(exit_of "$log")" "four-state LANES $lanes seed $seed"
     done
   done
 fi
 
-# Build the two lane counts that the plan names in Verilator as well.
 echo "== Verilator"
-for lanes in 4 8; do
+for lanes in "${verilator_lanes[@]}"; do
   dir=$build/lanes$lanes/verilator
-  mkdir -p "$dir"
-  echo "build LANES $lanes"
-  if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$jobs" "${compile_flags[@]}" \
-       -Mdir "$dir/obj" --top-module sfe_part_tb -f "$build/lanes$lanes/files.f" \
-       > "$dir/build.log" 2>&1; then
+  if [ "$(exit_of "$dir/build.log")" -eq 0 ]; then
     for seed in $seeds; do
-      log=$dir/run_$seed.log
-      echo "run   LANES $lanes seed $seed"
-      timeout 600 "$dir/obj/Vsfe_part_tb" "+verilator+seed+$seed" > "$log" 2>&1
-      status=$?
-      judge "$log" "$status" "Verilator LANES $lanes seed $seed"
+      judge "$dir/run_$seed.log" "$(exit_of "$dir/run_$seed.log")" "Verilator LANES $lanes seed $seed"
     done
   else
     fail "Verilator LANES $lanes (build failed, see $dir/build.log)"

@@ -10,6 +10,8 @@ build=${UNIT_BUILD:-$root/build/unit}/test_logic
 # UNIT_RTL replaces rtl/ with a copy, such as a mutant in the build folder
 rtl=${UNIT_RTL:-$root/rtl}
 jobs=${UNIT_JOBS:-4}
+# shellcheck source=tests/unit/jobs.sh
+source "$here/../jobs.sh"
 
 # Compile the Verilator models without optimization, because each run lasts
 # seconds and the compile takes minutes at the default level.
@@ -93,11 +95,18 @@ endmodule
 module AO22x1_ASAP7_75t_R (input A1, input A2, input B1, input B2, output Y);
 endmodule
 CELLS
+lint_tops=()
 for file in "${rtl_files[@]:1}" "${model_files[@]}"; do
   top=$(basename "$file")
-  top=${top%.*}
-  if verilator --lint-only -Wall "$here/lint.vlt" "${rtl_files[@]}" "${model_files[@]}" \
-       "$build/lint/cells.v" --top-module "$top" > "$build/lint/$top.log" 2>&1; then
+  lint_tops+=("${top%.*}")
+done
+for top in "${lint_tops[@]}"; do
+  spawn "$build/lint/$top.log" verilator --lint-only -Wall "$here/lint.vlt" "${rtl_files[@]}" "${model_files[@]}" \
+    "$build/lint/cells.v" --top-module "$top"
+done
+wait
+for top in "${lint_tops[@]}"; do
+  if [ "$(exit_of "$build/lint/$top.log")" -eq 0 ]; then
     pass "lint $top"
   else
     fail "lint $top (see $build/lint/$top.log)"
@@ -141,34 +150,65 @@ judge() {
   fi
 }
 
-# Build each bench once in Verilator and run it.
-echo "== Verilator"
-declare -A built
+# Build each bench once in Verilator, the benches side by side, and start
+# the four-state runs beside the builds. The four-state simulator is
+# reached through a hook command, given as FOUR_STATE_SIM, which is called
+# as: HOOK FILELIST TOP SEED PLUSARGS...
+benches=()
+for run in "${runs[@]}"; do
+  IFS='|' read -r bench name outcome plusargs reason <<< "$run"
+  if [[ " ${benches[*]} " != *" $bench "* ]]; then
+    benches+=("$bench")
+  fi
+done
+for bench in "${benches[@]}"; do
+  dir=$build/verilator/$bench
+  mkdir -p "$dir"
+  echo "build $bench"
+  spawn "$dir/build.log" verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+    -Mdir "$dir/obj" --top-module "$bench" "$here/$bench.sv" \
+    "${rtl_files[@]}" "${model_files[@]}" "${cells[@]}" -j 1 "${compile_flags[@]}"
+done
+if [ -n "${FOUR_STATE_SIM:-}" ]; then
+  for bench in "${benches[@]}"; do
+    mkdir -p "$build/four_state/$bench"
+    printf '%s\n' "$here/$bench.sv" "${rtl_files[@]}" "${model_files[@]}" "${cells[@]}" \
+      > "$build/four_state/$bench/files.f"
+  done
+  for run in "${runs[@]}"; do
+    IFS='|' read -r bench name outcome plusargs reason <<< "$run"
+    dir=$build/four_state/$bench
+    echo "run   four-state $bench $name"
+    # shellcheck disable=SC2086
+    spawn "$dir/$name.log" timeout 300 $FOUR_STATE_SIM "$dir/files.f" "$bench" 1 $plusargs
+  done
+fi
+wait
+
+# Run every Verilator model.
 for run in "${runs[@]}"; do
   IFS='|' read -r bench name outcome plusargs reason <<< "$run"
   dir=$build/verilator/$bench
-  if [ -z "${built[$bench]:-}" ]; then
-    mkdir -p "$dir"
-    if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-         -Mdir "$dir/obj" --top-module "$bench" "$here/$bench.sv" \
-         "${rtl_files[@]}" "${model_files[@]}" "${cells[@]}" -j "$jobs" "${compile_flags[@]}" > "$dir/build.log" 2>&1; then
-      built[$bench]=yes
-    else
-      built[$bench]=no
-    fi
-  fi
-  if [ "${built[$bench]}" = yes ]; then
+  if [ "$(exit_of "$dir/build.log")" -eq 0 ]; then
+    echo "run   Verilator $bench $name"
     # shellcheck disable=SC2086
-    timeout 120 "$dir/obj/V$bench" $plusargs > "$dir/$name.log" 2>&1
-    status=$?
-    judge "$dir/$name.log" "$status" "$outcome" "verilator $bench $name" "$reason"
+    spawn "$dir/$name.log" timeout 120 "$dir/obj/V$bench" $plusargs
+  fi
+done
+wait
+
+# Judge the runs in their order.
+echo "== Verilator"
+for run in "${runs[@]}"; do
+  IFS='|' read -r bench name outcome plusargs reason <<< "$run"
+  dir=$build/verilator/$bench
+  if [ "$(exit_of "$dir/build.log")" -eq 0 ]; then
+    judge "$dir/$name.log" "$(exit_of "$dir/$name.log")" "$outcome" "verilator $bench $name" "$reason"
   else
     fail "verilator $bench $name (build failed, see $dir/build.log)"
   fi
 done
 
-# The four-state simulator is reached through a hook command, given as
-# FOUR_STATE_SIM, which is called as: HOOK FILELIST TOP SEED PLUSARGS...
 echo "== four-state simulator"
 if [ -z "${FOUR_STATE_SIM:-}" ]; then
   fail "four-state runs: FOUR_STATE_SIM is not set"
@@ -176,12 +216,7 @@ else
   for run in "${runs[@]}"; do
     IFS='|' read -r bench name outcome plusargs reason <<< "$run"
     dir=$build/four_state/$bench
-    mkdir -p "$dir"
-    printf '%s\n' "$here/$bench.sv" "${rtl_files[@]}" "${model_files[@]}" "${cells[@]}" > "$dir/files.f"
-    # shellcheck disable=SC2086
-    timeout 300 $FOUR_STATE_SIM "$dir/files.f" "$bench" 1 $plusargs > "$dir/$name.log" 2>&1
-    status=$?
-    judge "$dir/$name.log" "$status" "$outcome" "four-state $bench $name" "$reason"
+    judge "$dir/$name.log" "$(exit_of "$dir/$name.log")" "$outcome" "four-state $bench $name" "$reason"
   done
 fi
 

@@ -10,6 +10,8 @@ build=${UNIT_BUILD:-$root/build/unit}/top
 # UNIT_RTL replaces rtl/ with a copy, such as a mutant in the build folder
 rtl=${UNIT_RTL:-$root/rtl}
 jobs=${UNIT_JOBS:-4}
+# shellcheck source=tests/unit/jobs.sh
+source "$here/../jobs.sh"
 
 # Compile the Verilator models without optimization, because each run lasts
 # seconds and the compile takes minutes at the default level.
@@ -156,9 +158,14 @@ endmodule
 CELLS
 for file in "${top_units[@]}"; do
   top=$(basename "$file" .sv)
-  if verilator --lint-only -Wall "$here/lint.vlt" "$rtl/sfe_pkg.sv" \
-       "${wrappers[@]}" "${models[@]}" "${test_logic[@]}" "${top_units[@]}" "$here/models/sfe_part.sv" \
-       "$build/lint/cells.v" --top-module "$top" > "$build/lint/$top.log" 2>&1; then
+  spawn "$build/lint/$top.log" verilator --lint-only -Wall "$here/lint.vlt" "$rtl/sfe_pkg.sv" \
+    "${wrappers[@]}" "${models[@]}" "${test_logic[@]}" "${top_units[@]}" "$here/models/sfe_part.sv" \
+    "$build/lint/cells.v" --top-module "$top"
+done
+wait
+for file in "${top_units[@]}"; do
+  top=$(basename "$file" .sv)
+  if [ "$(exit_of "$build/lint/$top.log")" -eq 0 ]; then
     pass "lint $top"
   else
     fail "lint $top (see $build/lint/$top.log)"
@@ -217,39 +224,7 @@ judge() {
   grep -E '^FIGURE' "$log" | sed "s/^/      $label: /"
 }
 
-echo "== Verilator"
-declare -A built
-for run in "${runs[@]}"; do
-  IFS='|' read -r bench lanes name outcome plusargs reason <<< "$run"
-  if [ -n "$only" ] && [ "$only" != "$bench" ] && [ "$only" != "$name" ]; then
-    continue
-  fi
-  key=$bench-$lanes-$(partition_kind "$plusargs")
-  dir=$build/verilator/$key
-  if [ -z "${built[$key]:-}" ]; then
-    mkdir -p "$dir"
-    mapfile -t files < <(sources "$bench" "$lanes" "$plusargs")
-    if verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-         -Mdir "$dir/obj" --top-module "$bench" "${files[@]}" -j "$jobs" "${compile_flags[@]}" > "$dir/build.log" 2>&1; then
-      built[$key]=yes
-    else
-      built[$key]=no
-    fi
-  fi
-  if [ "${built[$key]}" = yes ]; then
-    echo "run   $name"
-    # shellcheck disable=SC2086
-    timeout 600 "$dir/obj/V$bench" $plusargs > "$dir/$name.log" 2>&1
-    status=$?
-    judge "$dir/$name.log" "$status" "$outcome" "verilator $name" "$reason"
-  else
-    fail "verilator $name (build failed, see $dir/build.log)"
-  fi
-done
-
-# The four-state simulator is reached through a hook command, given as
-# FOUR_STATE_SIM, which is called as: HOOK FILELIST TOP SEED PLUSARGS...
-echo "== four-state simulator"
+# Runs of the four-state simulator, in the same form
 four_state_runs=(
   "tb_ingest|default|default|pass|"
   "tb_zone|default|default|pass|"
@@ -265,22 +240,91 @@ four_state_runs=(
   "tb_top|4|contention_lanes4|pass|+test=contention +sync_last +stalls +seed=7"
   "tb_top|default|bist|pass|+test=bist"
 )
+
+selected() {
+  [ -z "$only" ] || [ "$only" = "$1" ] || [ "$only" = "$2" ]
+}
+
+# Write the file list of every Verilator model and every four-state bench
+# before any job starts, because a list can rewrite a package copy.
+keys=()
+for run in "${runs[@]}"; do
+  IFS='|' read -r bench lanes name outcome plusargs reason <<< "$run"
+  selected "$bench" "$name" || continue
+  key=$bench-$lanes-$(partition_kind "$plusargs")
+  if [[ " ${keys[*]} " != *" $key "* ]]; then
+    keys+=("$key")
+    mkdir -p "$build/verilator/$key"
+    sources "$bench" "$lanes" "$plusargs" > "$build/verilator/$key/files.f"
+  fi
+done
+for run in "${four_state_runs[@]}"; do
+  IFS='|' read -r bench lanes name outcome plusargs reason <<< "$run"
+  selected "$bench" "$name" || continue
+  dir=$build/four_state/$bench-$lanes-$(partition_kind "$plusargs")
+  mkdir -p "$dir"
+  sources "$bench" "$lanes" "$plusargs" > "$dir/files.f"
+done
+
+# Build the Verilator models side by side, and start the four-state runs
+# beside them. The four-state simulator is reached through a hook command,
+# given as FOUR_STATE_SIM, which is called as: HOOK FILELIST TOP SEED
+# PLUSARGS...
+for key in "${keys[@]}"; do
+  dir=$build/verilator/$key
+  bench=${key%%-*}
+  mapfile -t files < "$dir/files.f"
+  echo "build $key"
+  spawn "$dir/build.log" verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+    -Mdir "$dir/obj" --top-module "$bench" "${files[@]}" -j 1 "${compile_flags[@]}"
+done
+if [ -n "${FOUR_STATE_SIM:-}" ]; then
+  for run in "${four_state_runs[@]}"; do
+    IFS='|' read -r bench lanes name outcome plusargs reason <<< "$run"
+    selected "$bench" "$name" || continue
+    dir=$build/four_state/$bench-$lanes-$(partition_kind "$plusargs")
+    echo "run   four-state $name"
+    # shellcheck disable=SC2086
+    spawn "$dir/$name.log" timeout 900 $FOUR_STATE_SIM "$dir/files.f" "$bench" 1 $plusargs
+  done
+fi
+wait
+
+# Run the Verilator models.
+for run in "${runs[@]}"; do
+  IFS='|' read -r bench lanes name outcome plusargs reason <<< "$run"
+  selected "$bench" "$name" || continue
+  dir=$build/verilator/$bench-$lanes-$(partition_kind "$plusargs")
+  if [ "$(exit_of "$dir/build.log")" -eq 0 ]; then
+    echo "run   Verilator $name"
+    # shellcheck disable=SC2086
+    spawn "$dir/$name.log" timeout 600 "$dir/obj/V$bench" $plusargs
+  fi
+done
+wait
+
+# Judge the runs in their order.
+echo "== Verilator"
+for run in "${runs[@]}"; do
+  IFS='|' read -r bench lanes name outcome plusargs reason <<< "$run"
+  selected "$bench" "$name" || continue
+  dir=$build/verilator/$bench-$lanes-$(partition_kind "$plusargs")
+  if [ "$(exit_of "$dir/build.log")" -eq 0 ]; then
+    judge "$dir/$name.log" "$(exit_of "$dir/$name.log")" "$outcome" "verilator $name" "$reason"
+  else
+    fail "verilator $name (build failed, see $dir/build.log)"
+  fi
+done
+
+echo "== four-state simulator"
 if [ -z "${FOUR_STATE_SIM:-}" ]; then
   fail "four-state runs: FOUR_STATE_SIM is not set"
 else
   for run in "${four_state_runs[@]}"; do
     IFS='|' read -r bench lanes name outcome plusargs reason <<< "$run"
-    if [ -n "$only" ] && [ "$only" != "$bench" ] && [ "$only" != "$name" ]; then
-      continue
-    fi
+    selected "$bench" "$name" || continue
     dir=$build/four_state/$bench-$lanes-$(partition_kind "$plusargs")
-    mkdir -p "$dir"
-    sources "$bench" "$lanes" "$plusargs" > "$dir/files.f"
-    echo "run   $name"
-    # shellcheck disable=SC2086
-    timeout 900 $FOUR_STATE_SIM "$dir/files.f" "$bench" 1 $plusargs > "$dir/$name.log" 2>&1
-    status=$?
-    judge "$dir/$name.log" "$status" "$outcome" "four-state $name" "$reason"
+    judge "$dir/$name.log" "$(exit_of "$dir/$name.log")" "$outcome" "four-state $name" "$reason"
   done
 fi
 
