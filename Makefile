@@ -420,30 +420,16 @@ early-top: $(SYN_DIR)/top/net/synth.v
 	$(SIGNOFF) run signoff/sfe_top.toml -j $(THREADS) -D part_views=$(EARLY_PART_VIEWS) --early $(SYN_DIR)/top/net/synth.v --out $(CHECK_DIR)/early-top
 
 # Continuous integration
-# Every step runs, in turn, and the run fails if any step failed. A step
-# that is a path runs as a script, with the kit's folder and THREADS.
-CI_STEPS := tools-check tests/unit/run.sh function-part function-top place-part placed-check-part \
-  equiv-place-part floorplan-check-part synth-top early-part early-top
+# .ci/steps lists the steps with their share of THREADS, the order in which
+# they start and what each needs. They run side by side within THREADS, each
+# with its log in $(CHECK_DIR)/steps, and the run fails if any step failed.
+# CI_STEPS picks some of them.
+CI_STEPS ?=
 
 .PHONY: ci
 ci:
-	@failed=""; \
-	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  start=$$(date +%s); \
-	  case $$step in \
-	    */*) command="env FLOW_HOME=$(FLOW_HOME) ./$$step";; \
-	    *) command="$(MAKE) --no-print-directory $$step";; \
-	  esac; \
-	  if $$command; then \
-	    echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
-	  else \
-	    echo "ci: $$step FAILED after $$(( $$(date +%s) - start )) s"; \
-	    failed="$$failed $$step"; \
-	  fi; \
-	done; \
-	if [ -n "$$failed" ]; then echo "ci: FAIL:$$failed"; exit 1; fi; \
-	echo "ci: PASS"
+	@python3 .ci/schedule.py --threads $(THREADS) --logs $(CHECK_DIR)/steps --make "$(MAKE)" \
+	  --flow-home $(FLOW_HOME) .ci/steps $(CI_STEPS)
 
 # Sign-off of every level, then the project's own checks (checks/checks.mk)
 # The top's [frozen] table compares it with release 1.1's routed top, which
