@@ -394,15 +394,27 @@ equiv-final-top: $(CHECK_DIR)/equiv-final-top.pass
 # a time.
 SIGNOFF := signoff
 
-.PHONY: function-part function-top early early-part early-top
+.PHONY: function-part function-top bench-coverage-part bench-coverage-top mutants-part mutants-top
+.PHONY: early early-part early-top
 # The function checks run the bench, its coverage and its mutants on the RTL.
-FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+# Each level has two runs, which can go side by side: the bench with its
+# coverage, and the mutants, whose runs take the longest.
+BENCH_CHECKS := lock,design,bench,coverage
 
-function-part:
-	$(SIGNOFF) run signoff/sfe_part.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(CHECK_DIR)/function-part
+function-part: bench-coverage-part mutants-part
+function-top: bench-coverage-top mutants-top
 
-function-top:
-	$(SIGNOFF) run signoff/sfe_top.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(CHECK_DIR)/function-top
+bench-coverage-part:
+	$(SIGNOFF) run signoff/sfe_part.toml -j $(THREADS) --only $(BENCH_CHECKS) --out $(CHECK_DIR)/bench-coverage-part
+
+bench-coverage-top:
+	$(SIGNOFF) run signoff/sfe_top.toml -j $(THREADS) --only $(BENCH_CHECKS) --out $(CHECK_DIR)/bench-coverage-top
+
+mutants-part:
+	$(SIGNOFF) run signoff/sfe_part.toml -j $(THREADS) --only mutants --out $(CHECK_DIR)/mutants-part
+
+mutants-top:
+	$(SIGNOFF) run signoff/sfe_top.toml -j $(THREADS) --only mutants --out $(CHECK_DIR)/mutants-top
 
 early: early-part early-top
 
@@ -458,7 +470,8 @@ help:
 	@echo "GDS:          gds-part gds-top"
 	@echo "hand-off:     handoff (GDS, LEF, Liberty, netlist, SPEF and SDC of each level in $(HANDOFF_DIR))"
 	@echo "checks:       placed-check-part placed-check-top floorplan-check-part floorplan-check-top"
-	@echo "sign-off:     function-part function-top early (early-part early-top) signoff"
+	@echo "sign-off:     function-part (bench-coverage-part mutants-part) function-top (bench-coverage-top mutants-top)"
+	@echo "              early (early-part early-top) signoff"
 	@echo "bump points:  power-sources"
 	@echo "all of CI:    ci"
 
