@@ -144,6 +144,10 @@ def main():
                 continue
             if running and busy + step["threads"] > total:
                 break
+
+            # Share out threads that nothing else is left to take, so that
+            # the last steps run on every free thread.
+            step["threads"] = max(step["threads"], (total - busy) // len(pending))
             step["log"] = os.path.join(arguments.logs, log_name(step["name"]))
             command = command_of(step["name"], arguments.make, step["threads"], arguments.flow_home)
             log = open(step["log"], "w")
