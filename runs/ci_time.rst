@@ -2,7 +2,7 @@ CI time
 =======
 
 Release 1.3's CI run took 2,545 s on 4 threads, against the statement of
-work's aim of 20 minutes for CI. After the changes below, ``make ci`` took
+work's aim of 20 minutes for CI (section Verification and sign-off). After the changes below, ``make ci`` took
 1,273 s on 6 threads of a shared machine, with every step, test, run and
 mutant of release 1.3 still in it.
 
@@ -115,8 +115,9 @@ What was not measured
 - The sign-off command builds a run's bench and coverage models at once even
   at ``-j 1``, so while the models build more processes are busy than
   ``THREADS`` gives.
-- ``lock`` was not applicable in the clone, which has no ``../shared/lock``
-  beside it. It takes under a second where the folder exists.
+- ``lock`` was not applicable in the clone, because the folder of locked
+  files that sign-off compares with is not beside it. The check takes under
+  a second where the folder exists.
 - ``.ci/run`` itself, whose package installation needs the network, was not
   run. ``make ci`` was called as it calls it.
 - The unit step alone on 4 threads took 215 s after the change against
