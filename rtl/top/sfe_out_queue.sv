@@ -27,23 +27,40 @@ module sfe_out_queue #(
   logic [DEPTH-1:0][WIDTH-1:0] body;
   logic [POINTER_BITS-1:0]     read_pointer;
   logic [POINTER_BITS-1:0]     write_pointer;
-  logic                        load;
+  logic                        stored;
   logic                        have_next;
   logic [WIDTH-1:0]            next_data;
-  logic                        from_body;
-  logic                        bypass;
-  logic                        into_body;
+  logic                        load;
 
-  // The next head entry is chosen from registers and the writer alone, and
-  // the port register's clock gate takes the ready input, so that the
-  // ready input drives a few gates and no data mux. With BYPASS clear a
-  // pushed entry always passes through the body.
-  assign have_next = (count != '0) || (BYPASS && push);
-  assign next_data = (count != '0) ? body[read_pointer] : push_data;
+  // The ready input must act in its own cycle and arrives late, so every
+  // next state is computed from registers and the writer twice, once for
+  // a cycle in which the head leaves and once for one in which it stays.
+  // The ready input then selects between the two at the last gate.
+  assign stored = (count != '0);
+  assign have_next = stored || (BYPASS && push);
+  assign next_data = stored ? body[read_pointer] : push_data;
   assign load = !out_valid || out_ready;
-  assign from_body = load && (count != '0);
-  assign bypass = BYPASS && load && (count == '0) && push;
-  assign into_body = push && !bypass;
+
+  // next states when the head leaves
+  logic                    leave_into_body;
+  logic [COUNT_BITS-1:0]   leave_count;
+  logic [POINTER_BITS-1:0] leave_read_pointer;
+  logic [POINTER_BITS-1:0] leave_write_pointer;
+
+  assign leave_into_body = push && !(BYPASS && !stored);
+  assign leave_count = count + COUNT_BITS'(leave_into_body) - COUNT_BITS'(stored);
+  assign leave_read_pointer = !stored ? read_pointer
+                              : (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+  assign leave_write_pointer = !leave_into_body ? write_pointer
+                               : (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+
+  // next states when the head stays
+  logic [COUNT_BITS-1:0]   stay_count;
+  logic [POINTER_BITS-1:0] stay_write_pointer;
+
+  assign stay_count = count + COUNT_BITS'(push);
+  assign stay_write_pointer = !push ? write_pointer
+                              : (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !enable) begin
@@ -52,25 +69,22 @@ module sfe_out_queue #(
       read_pointer <= '0;
       write_pointer <= '0;
     end else begin
-      if (load) begin
-        out_valid <= have_next;
-      end
-      if (from_body) begin
-        read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
-      end
-      if (into_body) begin
-        write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
-      end
-      count <= count + COUNT_BITS'(into_body) - COUNT_BITS'(from_body);
+      out_valid <= load ? have_next : 1'b1;
+      count <= load ? leave_count : stay_count;
+      read_pointer <= load ? leave_read_pointer : read_pointer;
+      write_pointer <= load ? leave_write_pointer : stay_write_pointer;
     end
   end
 
-  // port register, cleared in reset so that the port fields are known
+  // Port register, cleared in reset so that the port fields are known. Its
+  // clock gate opens whenever an entry could load, from registers and the
+  // writer alone, and the ready input chooses between the next entry and
+  // the held one at the register's input.
   logic head_clock;
 
   sfe_clock_gate u_head_gate (
     .clk(clk),
-    .enable(!rst_n || (load && have_next)),
+    .enable(!rst_n || have_next),
     .test_enable(scan_en),
     .gated_clk(head_clock)
   );
@@ -79,18 +93,21 @@ module sfe_out_queue #(
     if (!rst_n) begin
       out_data <= '0;
     end else begin
-      out_data <= next_data;
+      out_data <= load ? next_data : out_data;
     end
   end
 
-  // body entries
+  // Body entries. Each push writes the entry at the write pointer, also
+  // when it passes straight to the port register, so that no entry's clock
+  // gate waits for the ready input. That entry is free, and the pointer
+  // only moves when the entry is kept.
   for (genvar position = 0; position < DEPTH; position++) begin : g_body
     logic             entry_clock;
     logic [WIDTH-1:0] entry;
 
     sfe_clock_gate u_gate (
       .clk(clk),
-      .enable(into_body && (write_pointer == POINTER_BITS'(position))),
+      .enable(push && (write_pointer == POINTER_BITS'(position))),
       .test_enable(scan_en),
       .gated_clk(entry_clock)
     );

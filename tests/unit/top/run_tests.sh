@@ -134,6 +134,9 @@ sources() {
     tb_ingest|tb_zone)
       printf '%s\n' "${top_units[@]}" | grep -E "sfe_(ingest|zone|out_queue)"
       ;;
+    tb_out_queue)
+      printf '%s\n' "${top_units[@]}" | grep -E "sfe_out_queue"
+      ;;
     tb_top)
       printf '%s\n' "${test_logic[@]}" "${top_units[@]}"
       partition_files "$plusargs"
@@ -171,6 +174,9 @@ done
 runs=(
   "tb_ingest|default|default|pass|"
   "tb_zone|default|default|pass|"
+  "tb_out_queue|default|out_queue|pass|+seed=1"
+  "tb_out_queue|default|out_queue_seed2|pass|+seed=2"
+  "tb_out_queue|default|out_queue_bad_head|fail|+seed=1 +corrupt_reference|ERROR cycle [0-9]+: fetch data [0-9a-f]+, expected"
   "tb_top|default|workload|pass|+test=workload"
   "tb_top|4|workload_lanes4|pass|+test=workload"
   "tb_top|default|mixed|pass|+test=mixed +seed=1"
@@ -253,6 +259,7 @@ echo "== four-state simulator"
 four_state_runs=(
   "tb_ingest|default|default|pass|"
   "tb_zone|default|default|pass|"
+  "tb_out_queue|default|out_queue|pass|+seed=3"
   "tb_top|default|mixed|pass|+test=mixed +seed=1 +short"
   "tb_top|default|mixed_stalls|pass|+test=mixed +seed=2 +stalls"
   "tb_top|default|workload|pass|+test=workload"
