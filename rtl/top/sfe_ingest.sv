@@ -65,13 +65,17 @@ module sfe_ingest
   logic         ready;
   logic         accept;
   logic         take;
+  logic         main_free;
   logic         main_load;
   logic         skid_load;
 
+  // page_tvalid arrives late and feeds both clock gates, so it enters each
+  // enable at its last gate, with the other terms from registers.
   assign page_tready = ready;
   assign accept = page_tvalid && ready;
-  assign main_load = (!main_valid || take) && (skid_valid || accept);
-  assign skid_load = accept && main_valid && !take;
+  assign main_free = !main_valid || take;
+  assign main_load = (main_free && skid_valid) || (main_free && ready && page_tvalid);
+  assign skid_load = (ready && main_valid && !take) && page_tvalid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
