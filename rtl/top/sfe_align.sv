@@ -170,27 +170,34 @@ module sfe_align
   logic [PARTS-1:0]          takes_slot;
   logic [PARTS-1:0]          eligible;
 
-  // Check each partition's slot a cycle ahead, to keep the slot lookup off
-  // the arbiter's path. The check is taken again for a cycle after the
-  // record head changes. A slot that is freed shows a cycle late, and a slot
-  // taken by another group can't be this group's, because two open groups
-  // never share both slot and generation.
-  logic [PARTS-1:0] slot_open;
-  logic [PARTS-1:0] head_fresh;
+  // Check each partition's slot a cycle ahead, in one register, to keep the
+  // slot lookup and the record head off the arbiter's path. The check fails
+  // for a cycle after the record head changes. A slot that is freed shows a
+  // cycle late, and a slot taken by another group can't be this group's,
+  // because two open groups never share both slot and generation.
+  logic [PARTS-1:0] slot_ready;
 
   for (genvar p = 0; p < PARTS; p++) begin : g_eligible
+    logic head_changes;
+
+    assign head_changes = record_pop[p] || (record_push && (record_dest == p) && (record_count[p] == 2'd0));
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        slot_open[p] <= 1'b0;
-        head_fresh[p] <= 1'b1;
+        slot_ready[p] <= 1'b0;
       end else begin
-        slot_open[p] <= !slot_busy[head_slot[p]] && (slot_generation[head_slot[p]] == head_generation[p]);
-        head_fresh[p] <= record_pop[p] || (record_push && (record_dest == p) && (record_count[p] == 2'd0));
+        slot_ready[p] <= !slot_busy[head_slot[p]] && (slot_generation[head_slot[p]] == head_generation[p])
+                         && !head_changes;
       end
     end
 
     assign takes_slot[p] = word_takes_slot[p];
-    assign eligible[p] = word_valid[p] && (!takes_slot[p] || (slot_open[p] && !head_fresh[p]));
+    assign eligible[p] = word_valid[p] && (!takes_slot[p] || slot_ready[p]);
+
+    // A word reads its record head when it is taken, so no word may be
+    // taken in the cycle in which its partition's record is retired.
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(sel_valid[p] && sel_ready[p] && record_pop[p]));
   end
 
   // ---------------------------------------------------------------------
@@ -198,11 +205,26 @@ module sfe_align
 
   logic [PARTS-1:0] last_requests;
   logic [PARTS-1:0] requests;
+  logic [PARTS-1:0] pick;
   logic             granted;
   logic [1:0]       chosen;
 
   assign last_requests = eligible & word_last;
   assign requests = (last_requests != '0) ? last_requests : eligible;
+
+  // The choice is kept one-hot for the memory address and enables, which
+  // then take AND-OR gates, and in binary for the wide word muxes, so that
+  // their select load stays off the memory pins' path.
+  always_comb begin
+    for (int p = 0; p < PARTS; p++) begin
+      pick[p] = requests[p];
+      for (int lower = 0; lower < p; lower++) begin
+        if (requests[lower]) begin
+          pick[p] = 1'b0;
+        end
+      end
+    end
+  end
 
   always_comb begin
     chosen = 2'd0;
@@ -214,7 +236,7 @@ module sfe_align
   end
 
   assign granted = enable && (requests != '0);
-  assign grant = granted ? (PARTS'(1) << chosen) : '0;
+  assign grant = enable ? pick : '0;
   // Retire a page's record a cycle after its last word, off the arbiter's
   // path. The partition's next word can't be in its edge register earlier.
   always_ff @(posedge clk) begin
@@ -235,11 +257,19 @@ module sfe_align
 
   assign chosen_data = word_data[chosen];
   assign chosen_index = word_index[chosen];
-  assign chosen_column = head_column[chosen];
   assign chosen_bank = head_bank[chosen];
   assign chosen_slot = head_slot[chosen];
   assign chosen_fetched = head_fetched[chosen];
-  assign word_address = {chosen_slot, chosen_index};
+
+  // memory address and column of the picked word, zero when none is picked
+  always_comb begin
+    word_address = '0;
+    chosen_column = '0;
+    for (int p = 0; p < PARTS; p++) begin
+      word_address = word_address | ({6{pick[p]}} & {head_slot[p], word_index[p]});
+      chosen_column = chosen_column | ({2{pick[p]}} & head_column[p]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
