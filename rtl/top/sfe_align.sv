@@ -197,7 +197,7 @@ module sfe_align
     // A word reads its record head when it is taken, so no word may be
     // taken in the cycle in which its partition's record is retired.
     assert property (@(posedge clk) disable iff (!rst_n)
-      !(sel_valid[p] && sel_ready[p] && record_pop[p]));
+      (sel_valid[p] && sel_ready[p]) |-> !record_pop[p]);
   end
 
   // ---------------------------------------------------------------------
