@@ -3,7 +3,8 @@
 module sfe_out_queue #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 2,
-  parameter bit BYPASS = 1'b1
+  parameter bit BYPASS = 1'b1,
+  parameter bit HEAD_GATE = 1'b1
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -76,24 +77,42 @@ module sfe_out_queue #(
     end
   end
 
-  // Port register, cleared in reset so that the port fields are known. Its
-  // clock gate opens whenever an entry could load, from registers and the
-  // writer alone, and the ready input chooses between the next entry and
-  // the held one at the register's input.
-  logic head_clock;
+  // Port register, cleared in reset so that the port fields are known. The
+  // ready input chooses between the next entry and the held one at the
+  // register's input.
+  logic [WIDTH-1:0] head_next;
 
-  sfe_clock_gate u_head_gate (
-    .clk(clk),
-    .enable(!rst_n || have_next),
-    .test_enable(scan_en),
-    .gated_clk(head_clock)
-  );
+  assign head_next = load ? next_data : out_data;
 
-  always_ff @(posedge head_clock) begin
-    if (!rst_n) begin
-      out_data <= '0;
-    end else begin
-      out_data <= load ? next_data : out_data;
+  // With HEAD_GATE set, the register's clock gate opens whenever an entry
+  // could load, from registers and the writer alone. Without it the
+  // register sits on the main tree, whose leaves reach it about 60 ps later
+  // than those behind a gate, for a ready input that arrives too late for
+  // the gate's leaves.
+  if (HEAD_GATE) begin : g_gated_head
+    logic head_clock;
+
+    sfe_clock_gate u_head_gate (
+      .clk(clk),
+      .enable(!rst_n || have_next),
+      .test_enable(scan_en),
+      .gated_clk(head_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
+      if (!rst_n) begin
+        out_data <= '0;
+      end else begin
+        out_data <= head_next;
+      end
+    end
+  end else begin : g_head
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        out_data <= '0;
+      end else begin
+        out_data <= head_next;
+      end
     end
   end
 
