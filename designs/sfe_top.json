@@ -16,6 +16,7 @@
     "rtl/wrappers/sfe_reset_sync.sv",
     "rtl/wrappers/sfe_sram_256x128.sv",
     "rtl/wrappers/sfe_sram_64x64.sv",
+    "rtl/wrappers/sfe_select.sv",
     "rtl/test/sfe_mbist.sv",
     "rtl/test/sfe_tap.sv",
     "rtl/top/sfe_out_queue.sv",

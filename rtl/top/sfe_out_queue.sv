@@ -63,26 +63,50 @@ module sfe_out_queue #(
   assign stay_write_pointer = !push ? write_pointer
                               : (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
 
+  // Clear both choices in reset or while disabled, so that the clear
+  // doesn't stand between the select and the registers.
+  localparam int STATE_BITS = 1 + COUNT_BITS + 2 * POINTER_BITS;
+
+  logic                  clear;
+  logic [STATE_BITS-1:0] leave_state;
+  logic [STATE_BITS-1:0] stay_state;
+  logic [STATE_BITS-1:0] next_state;
+
+  assign clear = !rst_n || !enable;
+  assign leave_state = clear ? '0 : {have_next, leave_count, leave_read_pointer, leave_write_pointer};
+  assign stay_state = clear ? '0 : {1'b1, stay_count, read_pointer, stay_write_pointer};
+
+  sfe_select #(
+    .WIDTH(STATE_BITS)
+  ) u_state_select (
+    .select(load),
+    .if_high(leave_state),
+    .if_low(stay_state),
+    .result(next_state)
+  );
+
   always_ff @(posedge clk) begin
-    if (!rst_n || !enable) begin
-      out_valid <= 1'b0;
-      count <= '0;
-      read_pointer <= '0;
-      write_pointer <= '0;
-    end else begin
-      out_valid <= load ? have_next : 1'b1;
-      count <= load ? leave_count : stay_count;
-      read_pointer <= load ? leave_read_pointer : read_pointer;
-      write_pointer <= load ? leave_write_pointer : stay_write_pointer;
-    end
+    {out_valid, count, read_pointer, write_pointer} <= next_state;
   end
 
   // Port register, cleared in reset so that the port fields are known. The
   // ready input chooses between the next entry and the held one at the
   // register's input.
+  logic [WIDTH-1:0] head_leave;
+  logic [WIDTH-1:0] head_stay;
   logic [WIDTH-1:0] head_next;
 
-  assign head_next = load ? next_data : out_data;
+  assign head_leave = rst_n ? next_data : '0;
+  assign head_stay = rst_n ? out_data : '0;
+
+  sfe_select #(
+    .WIDTH(WIDTH)
+  ) u_head_select (
+    .select(load),
+    .if_high(head_leave),
+    .if_low(head_stay),
+    .result(head_next)
+  );
 
   // With HEAD_GATE set, the register's clock gate opens whenever an entry
   // could load, from registers and the writer alone. Without it the
@@ -100,19 +124,11 @@ module sfe_out_queue #(
     );
 
     always_ff @(posedge head_clock) begin
-      if (!rst_n) begin
-        out_data <= '0;
-      end else begin
-        out_data <= head_next;
-      end
+      out_data <= head_next;
     end
   end else begin : g_head
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        out_data <= '0;
-      end else begin
-        out_data <= head_next;
-      end
+      out_data <= head_next;
     end
   end
 

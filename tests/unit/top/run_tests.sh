@@ -70,6 +70,7 @@ wrappers=(
   "$rtl/wrappers/sfe_sram_64x256.sv"
   "$rtl/wrappers/sfe_sram_256x128.sv"
   "$rtl/wrappers/sfe_sram_64x64.sv"
+  "$rtl/wrappers/sfe_select.sv"
 )
 models=(
   "$root/tb/models/fakeram7_64x256.v"

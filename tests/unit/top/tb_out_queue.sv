@@ -211,6 +211,9 @@ module tb_out_queue;
     bitmap_model.clear();
     #0.1;
     compare();
+    if (fetch_data !== '0 || bitmap_data !== '0) begin
+      error($sformatf("port data %h and %h in reset, expected zero", fetch_data, bitmap_data));
+    end
     @(negedge clk);
     rst_n = 1'b1;
   endtask
