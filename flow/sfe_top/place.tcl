@@ -6,6 +6,40 @@ load_stage pdn $macro_libs
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Keep the fetch queue at the fetch pins
+# fetch_ready must act in its own cycle, and the queue that it steers is
+# else drawn towards the scheduler, up to 70 um from the pins. The queue is
+# held in a box that reaches from the north edge into the core and spans
+# the fetch pins with a margin each side. Other cells may use the box too.
+set fetch_margin 8.0
+set fetch_depth 24.0
+set dbu [$block getDbUnitsPerMicron]
+set fetch_xs {}
+foreach bterm [$block getBTerms] {
+  if {[string match fetch_* [$bterm getName]]} {
+    foreach bpin [$bterm getBPins] {
+      lappend fetch_xs [[$bpin getBBox] xMin] [[$bpin getBBox] xMax]
+    }
+  }
+}
+set core [$block getCoreArea]
+set fetch_box [list \
+  [expr {max([$core xMin], [tcl::mathfunc::min {*}$fetch_xs] - round($fetch_margin * $dbu))}] \
+  [expr {[$core yMax] - round($fetch_depth * $dbu)}] \
+  [expr {min([$core xMax], [tcl::mathfunc::max {*}$fetch_xs] + round($fetch_margin * $dbu))}] \
+  [$core yMax]]
+set fetch_region [odb::dbRegion_create $block fetch_queue]
+odb::dbBox_create $fetch_region {*}$fetch_box
+set fetch_cells 0
+foreach inst [$block getInsts] {
+  if {[string match u_sched.u_fetch_queue.* [$inst getName]]} {
+    $fetch_region addInst $inst
+    incr fetch_cells
+  }
+}
+puts [format "place: fetch queue, %d cells in %.1f %.1f %.1f %.1f um" $fetch_cells \
+  {*}[lmap value $fetch_box {expr {double($value) / $dbu}}]]
+
 # Place for timing
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
