@@ -190,8 +190,7 @@ module sfe_combine
   sfe_out_queue #(
     .WIDTH(ENTRY_BITS),
     .DEPTH(DEPTH),
-    .BYPASS(1'b0),
-    .HEAD_GATE(1'b0)
+    .BYPASS(1'b0)
   ) u_bitmap_queue (
     .clk(clk),
     .rst_n(rst_n),

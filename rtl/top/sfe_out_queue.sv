@@ -3,8 +3,7 @@
 module sfe_out_queue #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 2,
-  parameter bit BYPASS = 1'b1,
-  parameter bit HEAD_GATE = 1'b1
+  parameter bit BYPASS = 1'b1
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -108,28 +107,19 @@ module sfe_out_queue #(
     .result(head_next)
   );
 
-  // With HEAD_GATE set, the register's clock gate opens whenever an entry
-  // could load, from registers and the writer alone. Without it the
-  // register sits on the main tree, whose leaves reach it about 60 ps later
-  // than those behind a gate, for a ready input that arrives too late for
-  // the gate's leaves.
-  if (HEAD_GATE) begin : g_gated_head
-    logic head_clock;
+  // The register's clock gate opens whenever an entry could load, from
+  // registers and the writer alone.
+  logic head_clock;
 
-    sfe_clock_gate u_head_gate (
-      .clk(clk),
-      .enable(!rst_n || have_next),
-      .test_enable(scan_en),
-      .gated_clk(head_clock)
-    );
+  sfe_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(!rst_n || have_next),
+    .test_enable(scan_en),
+    .gated_clk(head_clock)
+  );
 
-    always_ff @(posedge head_clock) begin
-      out_data <= head_next;
-    end
-  end else begin : g_head
-    always_ff @(posedge clk) begin
-      out_data <= head_next;
-    end
+  always_ff @(posedge head_clock) begin
+    out_data <= head_next;
   end
 
   // Body entries. Each push writes the entry at the write pointer, also

@@ -24,8 +24,8 @@ module tb_out_queue;
   endtask
 
   // One queue of each kind that the top has, at its depth: the fetch queue,
-  // which lets a push pass to an empty port register and gates its port
-  // register's clock, and the bitmap queue, which does neither.
+  // which lets a push pass to an empty port register, and the bitmap queue,
+  // which does not.
   localparam int FETCH_WIDTH = 32;
   localparam int FETCH_DEPTH = 4;
   localparam int BITMAP_WIDTH = 91;
@@ -66,8 +66,7 @@ module tb_out_queue;
   sfe_out_queue #(
     .WIDTH(BITMAP_WIDTH),
     .DEPTH(BITMAP_DEPTH),
-    .BYPASS(1'b0),
-    .HEAD_GATE(1'b0)
+    .BYPASS(1'b0)
   ) bitmap_queue (
     .clk(clk),
     .rst_n(rst_n),
