@@ -736,12 +736,12 @@ sfe_ingest    skid buffer, decode, gearbox, page bus         main register's clo
                                                                                                                                     last input (Port paths)
 sfe_zone      summary read, operand select, compare, tree    operand register ``high1``                        +55.7 ps             none
 sfe_sched     pick, prepare, push, fetch queue               fetch queue count, from ``fetch_ready``           +55.7 ps             fetch queue restructured (Port paths)
-sfe_align     edge register, arbiter and memory access,      read address of an alignment memory               -7.5 ps (sign-off    eligibility of each word registered in
-              bound and alive flag, match count                                                                +8.6 ps)             the cycle before (Short-circuit loop
-                                                                                                                                    stages)
+sfe_align     edge register, arbiter and memory access,      read address of an alignment memory               -7.5 ps (sign-off    slot check in one register from the
+              bound and alive flag, match count                                                                +8.6 ps)             cycle before, one-hot grant
+                                                                                                                                    (Short-circuit loop stages)
 sfe_combine   sequencer, read, tree, bitmap queue            bitmap queue's head clock gate, from              -5.8 ps (sign-off    bitmap queue restructured as the fetch
                                                              ``bitmap_tready``                                 -4.9 ps)             queue
-sfe_mbist     sequencer, command pipe, collar, fail pipe     not among the 50 worst                            above +55.7 ps       measured first (BIST reach)
+sfe_mbist     sequencer, command pipe, collar, fail pipe     not among the 50 worst                            above +55.7 ps       none (BIST reach)
 sfe_tap       ``tck`` logic, crossings bound to one cycle    status copies ``map_held``                        +659 ps              none
 ============  =============================================  ================================================  ===================  ==========================================
 
@@ -778,10 +778,12 @@ They are merged into one register whose input is computed in cycle 0 from
 the slot table and the record heads alone, never from the partition's
 port. Cycle 1 then starts from the edge registers and this register, and
 the grant is formed as a one-hot vector that selects the address and the
-enables with AND-OR gates. The 64-bit word mux, whose select has a fanout
-of over a hundred, takes its own copy of the grant, so its load stays off
-the address path. The aim is the setup uncertainty, 30 ps, as margin at
-the memory pins at sign-off.
+enables with AND-OR gates. The 64-bit word muxes, whose select has a
+fanout of over a hundred, take the binary form of the same choice, so their
+load stays off the address path. The aim is the setup uncertainty, 30 ps,
+as margin at the memory pins at sign-off. The retimed top keeps 62.6 ps
+there at the read pins and 44.1 ps at the write pins (run record Top
+retiming at 833.333 ps).
 
 Cycle 2 reads the memories. Its endpoint is a register, and in the trial
 it had more than +55.7 ps, so its logic stays where it is. The alignment
@@ -806,13 +808,13 @@ alignment (4)    2                        1                        sequencer to 
 
 Each collar then takes its own stage before the macro's pins.
 
-None of these paths was among the 50 worst endpoints of the trial, which
-gives each more than +55.7 ps in func mode, where they are timed as in
-mbist mode. Each hop is measured at sign-off in the mbist mode. The
-architecture allows one more command stage to the far collars, which moves
-the run's length by a cycle and shows at no port. It is added only where a
-hop has less than the setup uncertainty, 30 ps, as margin. The run record
-of the retiming gives the figures and the decision.
+The architecture allows one more command stage to the far collars, which
+moves the run's length by a cycle and shows at no port. It is added only
+where a hop has less than the setup uncertainty, 30 ps, as margin. On the
+routed top every hop keeps more than 100 ps, the partitions' command ports
+more than 380 ps and their fail returns more than 330 ps, in func and
+mbist mode alike, so no stage is added and ``LATENCY`` stays 10. The run
+record Top retiming at 833.333 ps gives the figures of each hop.
 
 Port paths
 ~~~~~~~~~~
@@ -840,18 +842,27 @@ before the mean and the gate's enable setup is 65.6 ps, which leaves
 Both output queues are changed in the same way. Every next state (count,
 pointers, valid flag and head entry) is computed from registers and from
 the writer's push, once for a cycle in which the head leaves and once for a
-cycle in which it stays, and the ready input only selects between the two
-at the last gate. The head register's clock gate is enabled from registers
-and the push alone, whenever an entry could load, and the ready input picks
-between the next entry and the held one at a mux in front of the head
-register. The ready input then ends at flops, whose clocks arrive near the
-mean, and drives a buffer tree and one mux level. The fetch queue is also
-placed at the fetch pins on the north edge, so that ``fetch_ready`` and the
-port register see short wires.
+cycle in which it stays, with the reset already applied to both, and the
+ready input only selects between the two at the last gate. That gate is a
+kit AND-OR cell for each bit, in the wrapper ``sfe_select``, because
+synthesis otherwise folds a late select into the logic of both choices (it
+left up to nine gates between ``fetch_ready`` and a pointer). The head
+register's clock gate is enabled from registers and the push alone,
+whenever an entry could load, so the ready input no longer reaches a clock
+gate.
+It drives a buffer tree and the AND-OR cells, and ends at flops. The fetch
+queue is also placed at the fetch pins on the north edge, in a region 24 um
+deep that spans the pins with 8 um to spare each side, so that
+``fetch_ready`` and the port register see short wires.
 
-At the ingest, ``page_tvalid`` enters the main register's gate enable at
-its last gate, an AND-OR whose other inputs come from registers. The skid
-register's enable already ends in an AND with ``page_tvalid``.
+At the ingest, ``page_tvalid`` enters both gate enables last in the RTL,
+with the other terms from registers. Synthesis keeps it one gate (skid) or
+two gates (main) from the latch. These enables keep the gate's early clock,
+which the structure can't remove.
+
+At sign-off the retimed top keeps +132.8 ps on ``fetch_ready``, +35.0 ps on
+``page_tvalid`` and +23.8 ps on ``bitmap_tready`` (run record Top retiming
+at 833.333 ps).
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

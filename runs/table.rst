@@ -35,6 +35,8 @@ M7 at 5.4 um, ECO       sfe_top   route  +67.6     0          +3.7      --      
 clean make signoff      sfe_part  eco    +41.4     0          +11.6     --        0      5,745      ``signoff_release.rst``
 clean make signoff      sfe_top   eco    +71.2     0          +3.1      --        0      --         ``signoff_release.rst``
 functional ECO (1.1)    sfe_top   eco    +71.2     0          +3.0      --        0      --         ``functional_eco.rst``
+833 ps, 1.3 RTL         sfe_top   eco    -24.1     -47.1      +3.0      --        --     --         ``top_retiming.rst``
+833 ps, retimed RTL     sfe_top   eco    -17.5     -27.9      +6.8      --        0      --         ``top_retiming.rst``
 ======================  ========  =====  ========  =========  ========  ========  =====  =========  ========================
 
 The top's first route stopped in detailed routing on partition pins without
@@ -48,4 +50,4 @@ runs (area there is the partition's cells and macros; the top's run gives
 no design area). The ECO trial is the ECO stage's own timing in every mode
 on sign-off's parasitics, and the row density 0.38 is sign-off's ``--only
 slack,electrical`` on that trial layout, as is the row functional ECO
-(1.1). The row M7 at 5.4 um gives the ECO stage's figures before it found nothing to fix. Overflow counts gcell edges over the layers' full capacity.
+(1.1). The row M7 at 5.4 um gives the ECO stage's figures before it found nothing to fix. The two rows at 833 ps are sign-off's ``--only timing`` over every mode, with the partition's views of one layout, and their misses are lockup latches into a partition's ``scan_in``. Overflow counts gcell edges over the layers' full capacity.
