@@ -21,10 +21,11 @@ gds-top``. Sign-off's figures come from ``signoff run signoff/sfe_top.toml
 --only timing -j 3`` into its own folder, and the path groups from its
 endpoint list at SS in func mode (``timing/func/SS``). The groups on the
 router's extraction come from ``checks/named_paths.tcl`` on the layout's
-``eco`` stage::
+``eco`` stage, run by the router as the layout stages are (the make
+variable ``PNR``, with ``-exit``)::
 
    CHECK_REPORT=build/measure/NAME SFE_MODE=func NUM_CORES=3 \
-     laypnr -exit -no_splash checks/named_paths.tcl
+     $PNR -exit checks/named_paths.tcl
 
 =============  ==================================================  =====================
 run            RTL and layout                                      sign-off folder
@@ -192,7 +193,7 @@ Checks
 All checks below ran on commit f52d9a8.
 
 ``make THREADS=3 synth-top equiv-top`` proved the netlist equivalent to
-the RTL (eqcheck exit 0). ``tests/unit/run.sh`` passed with ``THREADS=3``:
+the RTL (the equivalence check ended with exit 0). ``tests/unit/run.sh`` passed with ``THREADS=3``:
 test logic 35 of 35, partition 21 of 21, top 46 of 46, among them the new
 ``tb_out_queue`` runs and the contention runs at a longest loop of 7
 cycles. ``tests/bench/run_sim.sh`` passed 12 of 12 runs with a page
