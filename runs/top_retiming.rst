@@ -101,7 +101,9 @@ heads, and the word is picked one-hot, so that the memory address and
 column pass AND-OR gates while the binary choice drives the word muxes. A
 new assertion requires that no word is taken in the cycle in which its
 partition's record is retired, since the word reads its record head when
-it is taken. No bench run fires it.
+it is taken. No bench run fires it. In a copy of the RTL that retires the
+record at every word, not only at the last, it fires in the unit bench's
+``mixed`` run at 915 ns (``UNIT_RTL`` set to the copy).
 
 One step was tried and taken back. The intermediate run took the bitmap
 queue's port register off its clock gate, on the reading that the gate's
