@@ -243,11 +243,9 @@ Not met or not run
   every run, and the layout's hold repair put a 33 to 36 ps hold buffer on
   ``bitmap_tready`` in the after run. Without both the path would keep
   about 100 ps more. Both are the layout's.
-- The before run's other timing checks (``clocks``, ``constrained``,
-  ``exceptions``, ``sdc``) passed. Those of the intermediate and after
-  runs had not finished when this record was written, so only their
-  ``electrical``, ``parasitics``, ``corners`` and ``slack`` results are
-  used.
+- The other timing checks (``parasitics``, ``corners``, ``clocks``,
+  ``constrained``, ``exceptions``, ``sdc``) passed in all three runs.
+  Hold keeps +3.0 ps before and +6.8 ps after, at FF.
 - The partition's own sign-off checks (bench, mutants) were not run,
   since its RTL did not change.
 - The partition was not laid out again, and its BIST hop from its edge
