@@ -72,6 +72,7 @@ wrappers=(
   "$rtl/wrappers/sfe_sram_64x256.sv"
   "$rtl/wrappers/sfe_sram_256x128.sv"
   "$rtl/wrappers/sfe_sram_64x64.sv"
+  "$rtl/wrappers/sfe_select.sv"
 )
 models=(
   "$root/tb/models/fakeram7_64x256.v"
@@ -136,6 +137,9 @@ sources() {
     tb_ingest|tb_zone)
       printf '%s\n' "${top_units[@]}" | grep -E "sfe_(ingest|zone|out_queue)"
       ;;
+    tb_out_queue)
+      printf '%s\n' "${top_units[@]}" | grep -E "sfe_out_queue"
+      ;;
     tb_top)
       printf '%s\n' "${test_logic[@]}" "${top_units[@]}"
       partition_files "$plusargs"
@@ -178,6 +182,9 @@ done
 runs=(
   "tb_ingest|default|default|pass|"
   "tb_zone|default|default|pass|"
+  "tb_out_queue|default|out_queue|pass|+seed=1"
+  "tb_out_queue|default|out_queue_seed2|pass|+seed=2"
+  "tb_out_queue|default|out_queue_bad_head|fail|+seed=1 +corrupt_reference|ERROR cycle [0-9]+: fetch data [0-9a-f]+, expected"
   "tb_top|default|workload|pass|+test=workload"
   "tb_top|4|workload_lanes4|pass|+test=workload"
   "tb_top|default|mixed|pass|+test=mixed +seed=1"
@@ -228,6 +235,7 @@ judge() {
 four_state_runs=(
   "tb_ingest|default|default|pass|"
   "tb_zone|default|default|pass|"
+  "tb_out_queue|default|out_queue|pass|+seed=3"
   "tb_top|default|mixed|pass|+test=mixed +seed=1 +short"
   "tb_top|default|mixed_stalls|pass|+test=mixed +seed=2 +stalls"
   "tb_top|default|workload|pass|+test=workload"
