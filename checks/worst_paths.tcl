@@ -3,7 +3,7 @@
 # Lists the worst setup endpoints of a saved stage at the slow corner in one
 # sign-off mode. Wires are estimated from placement up to the clock stage
 # and extracted from the routed stages, whose clocks are propagated.
-# Run by checks/worst_paths.sh.
+# The router runs it with CHECK_LEVEL, CHECK_STAGE and CHECK_REPORT set.
 set level [expr {[info exists ::env(CHECK_LEVEL)] ? $::env(CHECK_LEVEL) : ""}]
 if {$level ni {sfe_part sfe_top}} {
   puts "FAIL  setup: CHECK_LEVEL must be sfe_part or sfe_top, not '$level'"
