@@ -318,6 +318,34 @@ proc scan_add_lockup {block master name last_inst data_net} {
   return [list $latch $out_net]
 }
 
+# End a chain in a lockup latch and a scan flop, both on one clock
+# The latch takes the bit that a partition launched on its own, later clock
+# tree. The flop takes the latch's output on both D and SI, so that it shifts
+# in capture too and holds no state of its own. Returns the latch, the flop
+# and the flop's QN net.
+proc scan_add_end {block latch_master flop_master chain clock_net enable_net data_net} {
+  set latch [odb::dbInst_create $block $latch_master "scan_lockup_out_$chain"]
+  [$latch findITerm CLK] connect $clock_net
+  [$latch findITerm D] connect $data_net
+  set latch_net [odb::dbNet_create $block "scan_lockup_out_${chain}_q"]
+  [$latch findITerm Q] connect $latch_net
+  set flop [odb::dbInst_create $block $flop_master "scan_end_$chain"]
+  [$flop findITerm CLK] connect $clock_net
+  [$flop findITerm SE] connect $enable_net
+  [$flop findITerm D] connect $latch_net
+  [$flop findITerm SI] connect $latch_net
+  set out_net [odb::dbNet_create $block "scan_end_${chain}_qn"]
+  [$flop findITerm QN] connect $out_net
+  list $latch $flop $out_net
+}
+
+# Put a cell down near a point in microns, for legalization to finish
+proc scan_place_near {inst x y} {
+  set dbu [[$inst getBlock] getDbUnitsPerMicron]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
 # Give each segment a target, each target taking count segments
 # Pairs go by the distance from the nearer end of a segment to the target,
 # shortest first. Each segment comes back turned so that it ends at the end

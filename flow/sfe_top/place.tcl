@@ -16,7 +16,9 @@ detailed_placement
 
 # Stitch the top's segments by location
 # Chain 6p+k runs from scan_in through one top segment and a lockup latch
-# into chain k of partition p, and leaves from that partition to scan_out.
+# into chain k of partition p. A second lockup latch at the partition's edge
+# takes the chain back onto the top's clock, and an end flop beside the west
+# pins drives scan_out, so that scan_out leaves a register next to its pin.
 # Each partition takes the six segments that end nearest its scan pins.
 set part_chains [scan_partition_chains [file join $part_views scan_chains.tsv]]
 set segments [scan_split [scan_order [scan_cells_to_stitch $block]] $scan_chain_count]
@@ -25,15 +27,28 @@ for {set p 0} {$p < $scan_chain_count / $scan_part_chains} {incr p} {
   set box [[[$block findInst "u_part$p"] findITerm "scan_in\[0\]"] getBBox]
   lappend targets [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
 }
-set by_chain {}
-set next_chain [dict create]
+set part_segments [dict create]
 foreach match [scan_match_segments $segments $targets $scan_part_chains] {
   lassign $match part_index cells
-  dict incr next_chain $part_index
-  set chain [expr {$part_index * $scan_part_chains + [dict get $next_chain $part_index] - 1}]
-  dict set by_chain $chain $cells
+  dict lappend part_segments $part_index $cells
+}
+
+# Give a partition's shorter segments to its longer chains
+# Segments and partition chains each differ by one flop at most, and pairing
+# the longer with the shorter keeps most whole chains within one flop.
+set by_chain {}
+set part_order [lsort -integer -decreasing -index 1 [lmap k [dict keys $part_chains] {list $k [lindex [dict get $part_chains $k] 0]}]]
+dict for {part_index list} $part_segments {
+  set shortest_first [lsort -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $list]
+  foreach cells $shortest_first entry $part_order {
+    dict set by_chain [expr {$part_index * $scan_part_chains + [lindex $entry 0]}] $cells
+  }
 }
 set lockup [$db findMaster $lockup_master]
+set end_master [$db findMaster $end_flop_master]
+set clock_net [[$block findBTerm clk] getNet]
+set enable_net [[$block findBTerm scan_en] getNet]
+set core_west [expr {[[$block getCoreArea] xMin] / 1000.0}]
 set chains {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set part_index [expr {$chain / $scan_part_chains}]
@@ -54,21 +69,29 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set out_net [odb::dbNet_create $block "scan_part${part_index}_out_$part_chain"]
     $part_out connect $out_net
   }
-  scan_drive_port $block "scan_out\[$chain\]" $out_net
+
+  # End the chain at the west pins
+  lassign [scan_add_end $block $lockup $end_master $chain $clock_net $enable_net $out_net] out_latch end_flop end_net
+  set box [$part_out getBBox]
+  scan_place_near $out_latch [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  set box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+  scan_place_near $end_flop $core_west [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  scan_drive_port $block "scan_out\[$chain\]" $end_net
+
   lassign [dict get $part_chains $part_chain] part_length part_inverted
-  lappend chains [list $cells $latch $part $part_length $part_inverted]
-  puts [format "scan stitch: chain %d, %d top flops, lockup, u_part%d chain %d of %d flops, longest step %.1f um" \
+  lappend chains [list $cells $latch $part $part_length $part_inverted $out_latch $end_flop]
+  puts [format "scan stitch: chain %d, %d top flops, lockup, u_part%d chain %d of %d flops, lockup, end flop, longest step %.1f um" \
     $chain [llength $cells] $part_index $part_chain $part_length [scan_longest_hop $cells]]
 }
 
-# Join the lockup latches' supply pins
+# Join the lockup latches' and end flops' supply pins
 connect_supplies
 
-# Route scan_out on the upper layers
-# Each runs from a partition's inner edge along the channel to the west
-# edge, up to 310 um at speed, so it keeps to M6 and M7 and their lower
+# Route the long scan hops on the upper layers
+# Each runs from a partition's edge along the channel to an end flop at the
+# west edge, up to 310 um at speed, so it keeps to M6 and M7 and their lower
 # resistance.
-layout_net_layers [get_nets -of_objects [get_ports scan_out*]] M6-M7
+layout_net_layers [get_nets -of_objects [get_pins scan_end_*/SI]] M6-M7
 
 # Buffer the ports
 # A buffer at each port stands between the edge and the logic, as sign-off
@@ -107,10 +130,12 @@ check_placement -verbose
 # Write the chains with their places, for the clock stage to order
 set placed {}
 foreach chain $chains {
-  lassign $chain cells latch part part_length part_inverted
+  lassign $chain cells latch part part_length part_inverted out_latch end_flop
   set rows [lmap cell $cells {list [lindex $cell 0] {*}[scan_cell_centre [lindex $cell 0]]}]
   lappend rows [list $latch {*}[scan_cell_centre $latch] lockup 1 0]
   lappend rows [list $part {*}[scan_cell_centre $part] partition $part_length $part_inverted]
+  lappend rows [list $out_latch {*}[scan_cell_centre $out_latch] lockup 1 0]
+  lappend rows [list $end_flop {*}[scan_cell_centre $end_flop] end 1 1]
   lappend placed $rows
 }
 scan_write_chains [file join $results_dir scan_chains_placed.tsv] $placed

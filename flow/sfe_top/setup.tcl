@@ -54,10 +54,13 @@ set tap_distance 25
 # Scan
 # The top's flops form 24 equal segments, each ahead of one partition
 # chain behind a lockup latch; TAP and reset synchronizer flops stay off.
+# Each chain leaves its partition through a second lockup latch into an end
+# flop beside the west pins.
 set scan_chain_count 24
 set scan_part_chains 6
 set scan_exclude {u_tap.* u_reset_sync.*}
 set lockup_master DLLx1_ASAP7_75t_R
+set end_flop_master SDFHx1_ASAP7_75t_R
 
 # Placement
 set place_density 0.60

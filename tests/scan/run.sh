@@ -53,7 +53,7 @@ awk -F'\t' -v count="$chain_count" -v out="$build/expect.txt" '
     }
     next
   }
-  NF != 8 || $1 !~ /^[0-9]+$/ || $5 !~ /^[0-9]+$/ || $8 !~ /^[01]$/ || $4 !~ /^(scan|lockup|partition)$/ {
+  NF != 8 || $1 !~ /^[0-9]+$/ || $5 !~ /^[0-9]+$/ || $8 !~ /^[01]$/ || $4 !~ /^(scan|lockup|partition|end)$/ {
     print "scan: line " NR " not understood: " $0
     bad = 1
     exit
