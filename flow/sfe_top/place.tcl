@@ -16,9 +16,9 @@ detailed_placement
 
 # Stitch the top's segments by location
 # Chain 6p+k runs from scan_in through one top segment and a lockup latch
-# into chain k of partition p. A second lockup latch at the partition's edge
-# takes the chain back onto the top's clock, and an end flop beside the west
-# pins drives scan_out, so that scan_out leaves a register next to its pin.
+# into chain k of partition p. From there the chain runs to a second lockup
+# latch, which takes it back onto the top's clock, and an end flop, both
+# beside the west pins, and the end flop drives scan_out.
 # Each partition takes the six segments that end nearest its scan pins.
 set part_chains [scan_partition_chains [file join $part_views scan_chains.tsv]]
 set segments [scan_split [scan_order [scan_cells_to_stitch $block]] $scan_chain_count]
@@ -70,12 +70,16 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     $part_out connect $out_net
   }
 
-  # End the chain at the west pins
+  # End the chain beside its scan_out pin
+  # The latch stands next to the end flop rather than at the partition. The
+  # long hop is then the one out of the partition, which the hop limit
+  # allows, and it may run past the latch's opening edge up to its closing
+  # edge. A latch at the partition would leave the long hop half a cycle.
   lassign [scan_add_end $block $lockup $end_master $chain $clock_net $enable_net $out_net] out_latch end_flop end_net
-  set box [$part_out getBBox]
-  scan_place_near $out_latch [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]
   set box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
-  scan_place_near $end_flop $core_west [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  scan_place_near $end_flop $core_west $pin_y
+  scan_place_near $out_latch [expr {$core_west + [$end_master getWidth] / 1000.0}] $pin_y
   scan_drive_port $block "scan_out\[$chain\]" $end_net
 
   lassign [dict get $part_chains $part_chain] part_length part_inverted
@@ -87,11 +91,11 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 # Join the lockup latches' and end flops' supply pins
 connect_supplies
 
-# Route the long scan hops on the upper layers
-# Each runs from a partition's edge along the channel to an end flop at the
-# west edge, up to 310 um at speed, so it keeps to M6 and M7 and their lower
-# resistance.
-layout_net_layers [get_nets -of_objects [get_pins scan_end_*/SI]] M6-M7
+# Route the hops out of the partitions on the upper layers
+# Each runs from a partition's inner edge along the channel to a lockup
+# latch at the west edge, up to 310 um at speed, so it keeps to M6 and M7
+# and their lower resistance.
+layout_net_layers [get_nets -of_objects [get_pins scan_lockup_out_*/D]] M6-M7
 
 # Buffer the ports
 # A buffer at each port stands between the edge and the logic, as sign-off
