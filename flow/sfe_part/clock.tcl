@@ -3,7 +3,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir common clock.tcl]
 load_stage_corners place $macro_libs
-tighten_scan_out
 
 # Take the page buffers off the clock
 set memory_pins [detach_memory_clocks [list $sram_master]]
@@ -24,7 +23,6 @@ check_fanout_trees $clock_cluster_size
 # The port budgets now count from the registers' mean clock arrival.
 set ::clock_tree_built 1
 read_sdc $sdc_file
-tighten_scan_out
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max

@@ -3,7 +3,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir scan stitch.tcl]
 load_stage pdn $macro_libs
-tighten_scan_out
 set block [ord::get_db_block]
 
 # Place for timing
@@ -23,8 +22,8 @@ if {[llength $order] < $scan_chain_count} {
 set chains [scan_split $order $scan_chain_count]
 
 # Turn each chain so that it ends at the end nearer its scan_out pin
-# The scan_out path has the tighter budget at the top, which carries it on
-# to the west edge.
+# The top carries scan_out on to a lockup latch at its west edge in the
+# same cycle, so the partition's share is kept short.
 for {set k 0} {$k < $scan_chain_count} {incr k} {
   set box [[$block findBTerm "scan_out\[$k\]"] getBBox]
   set pin [list {} [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]

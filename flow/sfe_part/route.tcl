@@ -3,7 +3,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 load_stage_corners clock $macro_libs
-tighten_scan_out
 layout_extraction_rules [file join $platform_dir rcx_patterns.rules]
 
 # Route globally

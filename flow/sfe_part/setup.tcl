@@ -73,13 +73,3 @@ set hold_margin 12
 set clock_layers M4-M6
 set routing_adjustment 0.25
 set limit_margin 10
-
-# Port paths
-# The top carries scan_out up to 310 um to the west edge within its own
-# 400 ps, so the partition's share must stay well under the half period that
-# its constraints give every port. The layout alone times scan_out against
-# an output delay of 625 ps (three quarters of the period); the views and sign-off keep the constraints.
-set scan_out_delay 625
-proc tighten_scan_out {} {
-  set_output_delay -max $::scan_out_delay {*}[at_mean_arrival clk] [get_ports scan_out*]
-}
