@@ -227,11 +227,13 @@ the filter rate falls, but no result changes.
 Test access
 -----------
 
-Scan uses 24 chains of 861 to 863 cells, each from ``scan_in[i]`` to
+Scan uses 24 chains of 862 to 863 flops, each from ``scan_in[i]`` to
 ``scan_out[i]``, shifted at 100 MHz on ``clk`` with ``scan_mode`` and
 ``scan_en`` high. A chain inverts at
-every cell, because the ASAP7 scan flop has an inverted output only, and each
-chain contains a lockup latch where it enters a partition. The chain order is
+every cell, because the ASAP7 scan flop has an inverted output only. Each
+chain contains a lockup latch where it enters a partition and another where
+it leaves it, and ends in a top flop beside the west pins, which drives
+``scan_out``. The chain order is
 the one in the final netlist. The hand-off holds no test patterns, and you
 generate them from that netlist. Hold ``scan_mode`` at 0 in functional use,
 since it takes the core reset straight from ``rst_n`` past the reset

@@ -35,6 +35,12 @@ M7 at 5.4 um, ECO       sfe_top   route  +67.6     0          +3.7      --      
 clean make signoff      sfe_part  eco    +41.4     0          +11.6     --        0      5,745      ``signoff_release.rst``
 clean make signoff      sfe_top   eco    +71.2     0          +3.1      --        0      --         ``signoff_release.rst``
 functional ECO (1.1)    sfe_top   eco    +71.2     0          +3.0      --        0      --         ``functional_eco.rst``
+before end flops        sfe_part  eco    +2.1      0          +13.0     --        0      5,724      ``scan_out_end_flops.rst``
+before end flops        sfe_top   eco    -24.1     -47.1      +3.0      --        0      53,195     ``scan_out_end_flops.rst``
+end latch at partition  sfe_top   eco    -20.8     -26.6      +5.0      --        0      53,218     ``scan_out_end_flops.rst``
+end latch at west pins  sfe_top   eco    -18.5     -27.8      +10.9     --        0      53,283     ``scan_out_end_flops.rst``
+scan_out delay dropped  sfe_part  eco    +20.7     0          +7.5      --        0      5,786      ``scan_out_end_flops.rst``
+scan_out delay dropped  sfe_top   eco    -5.7      -22.9      +2.9      --        0      53,234     ``scan_out_end_flops.rst``
 ======================  ========  =====  ========  =========  ========  ========  =====  =========  ========================
 
 The top's first route stopped in detailed routing on partition pins without
@@ -48,4 +54,6 @@ runs (area there is the partition's cells and macros; the top's run gives
 no design area). The ECO trial is the ECO stage's own timing in every mode
 on sign-off's parasitics, and the row density 0.38 is sign-off's ``--only
 slack,electrical`` on that trial layout, as is the row functional ECO
-(1.1). The row M7 at 5.4 um gives the ECO stage's figures before it found nothing to fix. Overflow counts gcell edges over the layers' full capacity.
+(1.1). The row M7 at 5.4 um gives the ECO stage's figures before it found nothing to fix. Overflow counts gcell edges over the layers' full capacity. The six rows of
+``scan_out_end_flops.rst`` are sign-off's ``--only timing`` over every mode,
+at 833.333 ps, with the router's area at ``route``.
