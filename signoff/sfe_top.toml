@@ -85,13 +85,13 @@ vars = { SFE_MODE = "tap" }
 hold = { scan_en = 0, "u_part*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout swaps in scan flops after the floorplan and stitches the chains, with a lockup latch into each partition, after the first placement, so each partition's scan_in pins are rewired from the top's scan_in ports to the end of a top segment and are held at 0 for the comparison; the RTL ties scan_out low"
+reason = "the layout swaps in scan flops after the floorplan and stitches the chains after the first placement, with a lockup latch into each partition and a lockup latch and an end flop after it, so each partition's scan_in pins are rewired from the top's scan_in ports to the end of a top segment and are held at 0 for the comparison; the RTL ties scan_out low, and the end flops drive it"
 
 # the only latches
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "a lockup latch stands where each chain crosses from the top's clock tree into a partition's"
+reason = "a lockup latch stands where each chain crosses from the top's clock tree into a partition's and where it comes back"
 
 # crossings
 [[crossing]]
