@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set ::env(SFE_NO_DRIVERS) 1
 set corner [flow_env CORNER slow]
 set stage [flow_env VIEW_STAGE final]
-set routed [expr {$stage in {route final}}]
+set routed [expr {$stage in {route final eco}}]
 if {$stage ni {floorplan pdn place}} {
   set ::clock_tree_built 1
 }
