@@ -28,6 +28,24 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 check_fanout_trees $clock_cluster_size
 
+# Clock each partition's entry latches from its own clock net
+# A latch on the top's leaves opened up to 124 ps after the partition's
+# flops, which at speed took that from the half cycle into scan_in. On the
+# net of the partition's clock pin it opens with the partition, and the top
+# flop before it still changes well after it closes.
+set block [ord::get_db_block]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set latch [$block findInst "scan_lockup_$chain"]
+  set part [$block findInst "u_part[expr {$chain / $scan_part_chains}]"]
+  if {$latch eq "NULL" || $part eq "NULL"} {
+    error "clock: no entry latch or partition for chain $chain"
+  }
+  set clock_pin [$latch findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect [[$part findITerm clk] getNet]
+}
+puts "clock: $scan_chain_count entry latches on their partitions' clock nets"
+
 # Order each chain's flops by clock leaf
 # The chains were stitched by place before the tree existed, and a hop
 # between flops on different leaves needs hold delay for their skew, where
