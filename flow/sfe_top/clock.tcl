@@ -28,23 +28,47 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 check_fanout_trees $clock_cluster_size
 
-# Clock each partition's entry latches from its own clock net
+# Clock each partition's entry latches with its own clock pin
 # A latch on the top's leaves opened up to 124 ps after the partition's
-# flops, which at speed took that from the half cycle into scan_in. On the
-# net of the partition's clock pin it opens with the partition, and the top
-# flop before it still changes well after it closes.
+# flops, which at speed took that from the half cycle into scan_in. A twin
+# of the leaf buffer that drives the partition's clock pin, on that
+# buffer's input and placed among the partition's six entry latches,
+# clocks them with the partition. The top flop before each latch still
+# changes well after it closes.
 set block [ord::get_db_block]
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  set latch [$block findInst "scan_lockup_$chain"]
-  set part [$block findInst "u_part[expr {$chain / $scan_part_chains}]"]
-  if {$latch eq "NULL" || $part eq "NULL"} {
-    error "clock: no entry latch or partition for chain $chain"
+for {set part_index 0} {$part_index < $scan_chain_count / $scan_part_chains} {incr part_index} {
+  set leaf ""
+  foreach iterm [[[[$block findInst "u_part$part_index"] findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getInst]
+    }
   }
-  set clock_pin [$latch findITerm CLK]
-  $clock_pin disconnect
-  $clock_pin connect [[$part findITerm clk] getNet]
+  if {$leaf eq ""} {
+    error "clock: no buffer drives the clock pin of u_part$part_index"
+  }
+  set twin [odb::dbInst_create $block [$leaf getMaster] "clkbuf_lockup_$part_index"]
+  set net [odb::dbNet_create $block "clknet_lockup_$part_index"]
+  $net setSigType CLOCK
+  [$twin findITerm A] connect [[$leaf findITerm A] getNet]
+  [$twin findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  for {set k 0} {$k < $scan_part_chains} {incr k} {
+    set latch [$block findInst "scan_lockup_[expr {$part_index * $scan_part_chains + $k}]"]
+    if {$latch eq "NULL"} {
+      error "clock: no entry latch for chain [expr {$part_index * $scan_part_chains + $k}]"
+    }
+    set clock_pin [$latch findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    lassign [$latch getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $twin setLocation [expr {$sum_x / $scan_part_chains}] [expr {$sum_y / $scan_part_chains}]
+  $twin setPlacementStatus PLACED
+  puts "clock: entry latches of u_part$part_index on clkbuf_lockup_$part_index, a twin of [$leaf getName]"
 }
-puts "clock: $scan_chain_count entry latches on their partitions' clock nets"
 
 # Order each chain's flops by clock leaf
 # The chains were stitched by place before the tree existed, and a hop
