@@ -272,6 +272,7 @@ module sfe_page_buffer
     sfe_sram_64x256 u_memory (
       .clk(clk),
       .rst_n(rst_n),
+      .clock_enable(memory_enable),
       .ce(memory_enable),
       .we(write_enable),
       .addr(memory_addr),
@@ -283,7 +284,8 @@ module sfe_page_buffer
       .bist_invert(bist_invert),
       .bist_addr(bist_addr),
       .bist_clear(bist_clear),
-      .bist_fail(bist_fail[buffer])
+      .bist_fail(bist_fail[buffer]),
+      .scan_en(scan_en)
     );
   end
 

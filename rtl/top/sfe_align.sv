@@ -266,6 +266,28 @@ module sfe_align
   assign bitmap_granted = bitmap_read && !granted;
   assign read_address = granted ? word_address : bitmap_address;
 
+  // Enable the memory clock gates from registers only, since the exact
+  // enables come from the arbiter and reach the macro pins late in the
+  // cycle. A word is written into the column that its head record names and
+  // read from the others, so these are high whenever the exact ones are.
+  logic [COLUMNS-1:0] write_clock_enable;
+  logic [COLUMNS-1:0] read_clock_enable;
+
+  always_comb begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      write_clock_enable[c] = 1'b0;
+      read_clock_enable[c] = bitmap_read;
+      for (int p = 0; p < PARTS; p++) begin
+        if (word_valid[p] && (head_column[p] == 2'(c))) begin
+          write_clock_enable[c] = 1'b1;
+        end
+        if (word_valid[p] && (head_column[p] != 2'(c))) begin
+          read_clock_enable[c] = 1'b1;
+        end
+      end
+    end
+  end
+
   for (genvar c = 0; c < COLUMNS; c++) begin : g_memory
     assign write_enable[c] = granted && (chosen_column == c);
     assign read_enable[c] = granted ? (chosen_column != c) : bitmap_read;
@@ -273,6 +295,8 @@ module sfe_align
     sfe_sram_64x64 u_sram (
       .clk(clk),
       .rst_n(rst_n),
+      .write_clock_enable(write_clock_enable[c]),
+      .read_clock_enable(read_clock_enable[c]),
       .we(write_enable[c]),
       .waddr(word_address),
       .wdata(chosen_data),
@@ -285,7 +309,8 @@ module sfe_align
       .bist_invert(bist_invert[c]),
       .bist_addr(bist_addr[c]),
       .bist_clear(bist_clear[c]),
-      .bist_fail(bist_fail[c])
+      .bist_fail(bist_fail[c]),
+      .scan_en(scan_en)
     );
   end
 

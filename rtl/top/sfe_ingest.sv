@@ -229,11 +229,6 @@ module sfe_ingest
       bank_busy <= 2'b00;
       bank_order <= 2'b00;
       order_next <= 1'b0;
-      bank_count <= '0;
-      bank_first <= '0;
-      bank_term_mask <= '0;
-      bank_term_en <= '0;
-      bank_live <= '0;
     end else begin
       if (batch_done) begin
         bank_busy[batch_done_bank] <= 1'b0;
@@ -242,13 +237,51 @@ module sfe_ingest
         bank_busy[bank] <= 1'b1;
         bank_order[bank] <= order_next;
         order_next <= !order_next;
-        bank_count[bank] <= main_data[14:8];
-        bank_first[bank] <= main_data[47:24];
-        bank_term_mask[bank] <= command_mask;
-        bank_term_en[bank] <= command_term_en;
-        bank_live[bank] <= command_live;
       end
     end
+  end
+
+  // Clock each bank's batch registers only at its batch commands and in
+  // reset, so the gate's enable is the load's.
+  for (genvar b = 0; b < 2; b++) begin : g_batch
+    logic                    load;
+    logic                    batch_clock;
+    logic [INDEX_BITS-1:0]   count;
+    logic [GROUP_BITS-1:0]   first;
+    logic [3:0][COLUMNS-1:0] term_mask;
+    logic [3:0]              term_en;
+    logic [COLUMNS-1:0]      live;
+
+    assign load = command_take && is_batch && (bank == b);
+
+    sfe_clock_gate u_gate (
+      .clk(clk),
+      .enable(load || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(batch_clock)
+    );
+
+    always_ff @(posedge batch_clock) begin
+      if (!rst_n) begin
+        count <= '0;
+        first <= '0;
+        term_mask <= '0;
+        term_en <= '0;
+        live <= '0;
+      end else begin
+        count <= main_data[14:8];
+        first <= main_data[47:24];
+        term_mask <= command_mask;
+        term_en <= command_term_en;
+        live <= command_live;
+      end
+    end
+
+    assign bank_count[b] = count;
+    assign bank_first[b] = first;
+    assign bank_term_mask[b] = term_mask;
+    assign bank_term_en[b] = term_en;
+    assign bank_live[b] = live;
   end
 
   // ---------------------------------------------------------------------

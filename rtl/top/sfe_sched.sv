@@ -133,7 +133,6 @@ module sfe_sched
       step_column <= 2'd0;
       step_prior <= '0;
       step <= '0;
-      average <= '0;
     end else begin
       count_valid <= rate_valid;
       count_column <= rate_column;
@@ -146,9 +145,24 @@ module sfe_sched
       step_column <= prior_column;
       step_prior <= prior;
       step <= (MATCH_BITS+3)'(prior_count) - (prior >> 3);
-      if (step_valid) begin
-        average[step_column] <= step_prior + step;
-      end
+    end
+  end
+
+  // Clock the averages only at the last step of an update and in reset
+  logic average_clock;
+
+  sfe_clock_gate u_average_gate (
+    .clk(clk),
+    .enable(step_valid || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(average_clock)
+  );
+
+  always_ff @(posedge average_clock) begin
+    if (!rst_n) begin
+      average <= '0;
+    end else begin
+      average[step_column] <= step_prior + step;
     end
   end
 
@@ -434,21 +448,6 @@ module sfe_sched
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_valid <= '0;
-      entry_bank <= '0;
-      entry_low <= '0;
-      entry_last <= '0;
-      entry_has_slot <= '0;
-      entry_slot <= '0;
-      entry_generation <= '0;
-      entry_order <= '0;
-      entry_remaining <= '0;
-      entry_fetched <= '0;
-      entry_started <= '0;
-      entry_want_next <= '0;
-      entry_fetch_done <= '0;
-      entry_finished <= '0;
-      entry_empty <= '0;
       head <= '0;
       tail <= '0;
       occupancy <= '0;
@@ -457,44 +456,10 @@ module sfe_sched
     end else begin
       // open the next group
       if (open) begin
-        entry_valid[tail] <= 1'b1;
-        entry_bank[tail] <= decision_bank;
-        entry_low[tail] <= open_low;
-        entry_last[tail] <= decision_last;
-        entry_has_slot[tail] <= !open_pruned && open_columns;
-        entry_slot[tail] <= slot_counter[SLOT_BITS-1:0];
-        entry_generation[tail] <= slot_counter[SLOT_BITS];
-        entry_order[tail] <= order;
-        entry_remaining[tail] <= open_pruned ? '0 : bank_live[decision_bank];
-        entry_fetched[tail] <= '0;
-        entry_started[tail] <= 1'b0;
-        entry_want_next[tail] <= 1'b0;
-        entry_fetch_done[tail] <= open_pruned || !open_columns;
-        entry_finished[tail] <= open_pruned || !open_columns;
-        entry_empty[tail] <= open_pruned;
         tail <= tail + 1'b1;
         if (!open_pruned && open_columns) begin
           slot_counter <= slot_counter + 1'b1;
         end
-      end
-
-      // issue a request
-      if (push) begin
-        entry_remaining[push_tag][push_request.column] <= 1'b0;
-        entry_fetched[push_tag][push_request.column] <= 1'b1;
-        entry_started[push_tag] <= 1'b1;
-        entry_want_next[push_tag] <= 1'b0;
-        entry_fetch_done[push_tag] <= push_request.last_fetch;
-      end
-
-      // page outcome
-      if (loop_defer) begin
-        entry_want_next[loop_tag] <= 1'b1;
-      end
-      if (loop_ends) begin
-        entry_finished[loop_tag] <= 1'b1;
-        entry_empty[loop_tag] <= !outcome_alive;
-        entry_fetch_done[loop_tag] <= 1'b1;
       end
 
       // credits: taken by a group's first request, returned when it ends
@@ -506,11 +471,124 @@ module sfe_sched
 
       // the bitmap stream retires the head group
       if (retire) begin
-        entry_valid[head] <= 1'b0;
         head <= head + 1'b1;
       end
       occupancy <= occupancy + (TAG_BITS+1)'(open) - (TAG_BITS+1)'(retire);
     end
+  end
+
+  // Clock each entry only in cycles that can change it: at the tail or the
+  // head, named by the loop's outcome or by the queued request, and in
+  // reset. The gate's enable comes from registers alone.
+  for (genvar tag = 0; tag < WINDOW; tag++) begin : g_entry
+    logic touched;
+    logic entry_clock;
+
+    assign touched = !rst_n || (tail == TAG_BITS'(tag)) || (head == TAG_BITS'(tag))
+                     || (outcome_valid && (loop_tag == TAG_BITS'(tag)))
+                     || (queued_valid && (queued_tag == TAG_BITS'(tag)));
+
+    sfe_clock_gate u_gate (
+      .clk(clk),
+      .enable(touched),
+      .test_enable(scan_en),
+      .gated_clk(entry_clock)
+    );
+
+    logic                  valid;
+    logic                  bank;
+    logic [INDEX_BITS:0]   low;
+    logic                  last;
+    logic                  has_slot;
+    logic [SLOT_BITS-1:0]  slot;
+    logic                  generation;
+    logic [7:0]            order_taken;
+    logic [COLUMNS-1:0]    remaining;
+    logic [COLUMNS-1:0]    fetched;
+    logic                  started;
+    logic                  want_next;
+    logic                  fetch_done;
+    logic                  finished;
+    logic                  empty;
+
+    always_ff @(posedge entry_clock) begin
+      if (!rst_n) begin
+        valid <= 1'b0;
+        bank <= 1'b0;
+        low <= '0;
+        last <= 1'b0;
+        has_slot <= 1'b0;
+        slot <= '0;
+        generation <= 1'b0;
+        order_taken <= '0;
+        remaining <= '0;
+        fetched <= '0;
+        started <= 1'b0;
+        want_next <= 1'b0;
+        fetch_done <= 1'b0;
+        finished <= 1'b0;
+        empty <= 1'b0;
+      end else begin
+        // open the next group
+        if (open && (tail == TAG_BITS'(tag))) begin
+          valid <= 1'b1;
+          bank <= decision_bank;
+          low <= open_low;
+          last <= decision_last;
+          has_slot <= !open_pruned && open_columns;
+          slot <= slot_counter[SLOT_BITS-1:0];
+          generation <= slot_counter[SLOT_BITS];
+          order_taken <= order;
+          remaining <= open_pruned ? '0 : bank_live[decision_bank];
+          fetched <= '0;
+          started <= 1'b0;
+          want_next <= 1'b0;
+          fetch_done <= open_pruned || !open_columns;
+          finished <= open_pruned || !open_columns;
+          empty <= open_pruned;
+        end
+
+        // issue a request
+        if (push && (push_tag == TAG_BITS'(tag))) begin
+          remaining[push_request.column] <= 1'b0;
+          fetched[push_request.column] <= 1'b1;
+          started <= 1'b1;
+          want_next <= 1'b0;
+          fetch_done <= push_request.last_fetch;
+        end
+
+        // page outcome
+        if (loop_defer && (loop_tag == TAG_BITS'(tag))) begin
+          want_next <= 1'b1;
+        end
+        if (loop_ends && (loop_tag == TAG_BITS'(tag))) begin
+          finished <= 1'b1;
+          empty <= !outcome_alive;
+          fetch_done <= 1'b1;
+        end
+
+        // the bitmap stream retires the head group
+        if (retire && (head == TAG_BITS'(tag))) begin
+          valid <= 1'b0;
+        end
+      end
+    end
+
+    assign entry_valid[tag] = valid;
+    assign entry_bank[tag] = bank;
+    assign entry_low[tag] = low;
+    assign entry_last[tag] = last;
+    assign entry_has_slot[tag] = has_slot;
+    assign entry_slot[tag] = slot;
+    assign entry_generation[tag] = generation;
+    assign entry_order[tag] = order_taken;
+    assign entry_remaining[tag] = remaining;
+    assign entry_fetched[tag] = fetched;
+    assign entry_started[tag] = started;
+    assign entry_want_next[tag] = want_next;
+    assign entry_fetch_done[tag] = fetch_done;
+    assign entry_finished[tag] = finished;
+    assign entry_empty[tag] = empty;
   end
 
   // ---------------------------------------------------------------------

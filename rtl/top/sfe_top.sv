@@ -168,6 +168,7 @@ module sfe_top
   ) u_summary_command (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .d(bist_command),
     .q(summary_command)
   );
@@ -178,6 +179,7 @@ module sfe_top
   ) u_summary_fail (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .d(summary_fail),
     .q(bist_fail[9:8])
   );
@@ -193,6 +195,7 @@ module sfe_top
     ) u_command (
       .clk(clk),
       .rst_n(core_rst_n),
+      .scan_en(scan_en),
       .d(bist_command),
       .q(align_command[c])
     );
@@ -204,6 +207,7 @@ module sfe_top
   ) u_align_fail (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .d(align_fail),
     .q(bist_fail[13:10])
   );
@@ -412,6 +416,7 @@ module sfe_top
     ) u_command (
       .clk(clk),
       .rst_n(core_rst_n),
+      .scan_en(scan_en),
       .d(bist_command),
       .q(part_command[p])
     );
@@ -422,6 +427,7 @@ module sfe_top
     ) u_fail (
       .clk(clk),
       .rst_n(core_rst_n),
+      .scan_en(scan_en),
       .d(part_fail[p]),
       .q(bist_fail[2*p +: 2])
     );

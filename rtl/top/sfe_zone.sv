@@ -106,6 +106,7 @@ module sfe_zone
     sfe_sram_256x128 u_sram (
       .clk(clk),
       .rst_n(rst_n),
+      .clock_enable(memory_enable),
       .ce(memory_enable),
       .we(summary_write),
       .addr(memory_address),
@@ -117,7 +118,8 @@ module sfe_zone
       .bist_invert(bist_invert),
       .bist_addr(bist_addr),
       .bist_clear(bist_clear),
-      .bist_fail(bist_fail[m])
+      .bist_fail(bist_fail[m]),
+      .scan_en(scan_en)
     );
   end
 
@@ -159,9 +161,20 @@ module sfe_zone
   assign rule = predicate[bank][column];
   assign is_signed = rule.is_signed;
 
+  // Load the operands in the column state only, because the compare reads
+  // them only in the cycle after it.
+  logic operand_clock;
+
+  sfe_clock_gate u_operand_gate (
+    .clk(clk),
+    .enable(state == COLUMN),
+    .test_enable(scan_en),
+    .gated_clk(operand_clock)
+  );
+
   // Flip the sign bits of signed operands, so that one unsigned compare
   // serves both kinds.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clock) begin
     minimum <= summary[64*column +: 32] ^ {is_signed, 31'd0};
     maximum <= summary[64*column + 32 +: 32] ^ {is_signed, 31'd0};
     low0 <= rule.low0 ^ {is_signed, 31'd0};

@@ -6,6 +6,7 @@ module sfe_pipe #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [WIDTH-1:0] d,
   output logic [WIDTH-1:0] q
 );
@@ -14,8 +15,21 @@ module sfe_pipe #(
     assign q = d;
   end else begin : g_stages
     logic [STAGES-1:0][WIDTH-1:0] stage;
+    logic                         active;
+    logic                         stage_clock;
 
-    always_ff @(posedge clk) begin
+    // Stop the clock while every bit on the way is 0. Each stage resets
+    // to 0 and would load 0, so no edge is lost, reset included.
+    assign active = (d != '0) || (stage != '0);
+
+    sfe_clock_gate u_gate (
+      .clk(clk),
+      .enable(active),
+      .test_enable(scan_en),
+      .gated_clk(stage_clock)
+    );
+
+    always_ff @(posedge stage_clock) begin
       if (!rst_n) begin
         stage <= '0;
       end else begin

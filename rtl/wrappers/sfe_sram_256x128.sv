@@ -3,6 +3,7 @@
 module sfe_sram_256x128 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         clock_enable,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -14,7 +15,8 @@ module sfe_sram_256x128 (
   input  logic         bist_invert,
   input  logic [7:0]   bist_addr,
   input  logic         bist_clear,
-  output logic         bist_fail
+  output logic         bist_fail,
+  input  logic         scan_en
 );
 
   logic         test_active;
@@ -55,8 +57,19 @@ module sfe_sram_256x128 (
   assign macro_addr = test_active ? test_address : addr;
   assign macro_wdata = test_active ? test_data : wdata;
 
-  fakeram_256x128 u_macro (
+  // Gate the macro clock with the coarse enable. The collar's test_active
+  // holds it open through a BIST run, which needs every edge.
+  logic macro_clock;
+
+  sfe_clock_gate u_clock_gate (
     .clk(clk),
+    .enable(clock_enable || test_active),
+    .test_enable(scan_en),
+    .gated_clk(macro_clock)
+  );
+
+  fakeram_256x128 u_macro (
+    .clk(macro_clock),
     .ce_in(macro_ce),
     .we_in(macro_we),
     .addr_in(macro_addr),

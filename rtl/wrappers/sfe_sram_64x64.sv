@@ -3,6 +3,8 @@
 module sfe_sram_64x64 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        write_clock_enable,
+  input  logic        read_clock_enable,
   input  logic        we,
   input  logic [5:0]  waddr,
   input  logic [63:0] wdata,
@@ -15,7 +17,8 @@ module sfe_sram_64x64 (
   input  logic        bist_invert,
   input  logic [7:0]  bist_addr,
   input  logic        bist_clear,
-  output logic        bist_fail
+  output logic        bist_fail,
+  input  logic        scan_en
 );
 
   logic        test_active;
@@ -58,9 +61,28 @@ module sfe_sram_64x64 (
   assign macro_ren = test_active ? (test_enable && !test_write) : re;
   assign macro_raddr = test_active ? test_address : raddr;
 
+  // Gate each port's clock with its coarse enable. The collar's
+  // test_active holds both open through a BIST run, which needs every edge.
+  logic write_clock;
+  logic read_clock;
+
+  sfe_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(write_clock_enable || test_active),
+    .test_enable(scan_en),
+    .gated_clk(write_clock)
+  );
+
+  sfe_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_clock_enable || test_active),
+    .test_enable(scan_en),
+    .gated_clk(read_clock)
+  );
+
   fakeregfile_64x64 u_macro (
-    .wclk(clk),
-    .rclk(clk),
+    .wclk(write_clock),
+    .rclk(read_clock),
     .wen_in(macro_wen),
     .ren_in(macro_ren),
     .waddr_in(macro_waddr),

@@ -391,6 +391,15 @@ module sfe_part_tb;
       $display("part bench: steady page interval %0d cycles", steady_intervals[steady_intervals.size() - 1]);
     end
 
+    // Once the pages have drained, both page buffers' clocks must stay still.
+    page_counting = 1'b1;
+    repeat (32) @(posedge clk);
+    page_counting = 1'b0;
+    if (page_edges[0] != 0 || page_edges[1] != 0) begin
+      $display("part bench: ERROR page buffer clocks ran %0d and %0d times in 32 idle cycles", page_edges[0], page_edges[1]);
+      errors++;
+    end
+
     // BIST routing through both buffers
     $display("part bench: BIST routing");
     bist_run <= 1'b1;
@@ -432,6 +441,18 @@ module sfe_part_tb;
       $display("BENCH FAIL");
     end
     $finish;
+  end
+
+  // page buffer clock edges while counting is on
+  bit page_counting = 1'b0;
+  int page_edges [2] = '{0, 0};
+
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_page_edges
+    always @(posedge dut.u_page_buffer.g_memory[buffer].u_memory.macro_clock) begin
+      if (page_counting) begin
+        page_edges[buffer]++;
+      end
+    end
   end
 
   // watchdog

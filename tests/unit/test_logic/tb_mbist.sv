@@ -65,11 +65,12 @@ module tb_mbist;
   logic [255:0] page_wdata = '0;
   logic [255:0] page_rdata;
 
-  sfe_pipe #(.STAGES(PAGE_COMMAND), .WIDTH(13)) u_page_command (.clk(clk), .rst_n(rst_n), .d(command), .q(page_command));
+  sfe_pipe #(.STAGES(PAGE_COMMAND), .WIDTH(13)) u_page_command (.clk(clk), .rst_n(rst_n), .scan_en(1'b0), .d(command), .q(page_command));
 
   sfe_sram_64x256 u_page (
     .clk(clk),
     .rst_n(rst_n),
+    .clock_enable(page_ce),
     .ce(page_ce),
     .we(page_we),
     .addr(page_addr),
@@ -81,10 +82,11 @@ module tb_mbist;
     .bist_invert(page_command[9]),
     .bist_addr(page_command[8:1]),
     .bist_clear(page_command[0]),
-    .bist_fail(page_fail)
+    .bist_fail(page_fail),
+    .scan_en(1'b0)
   );
 
-  sfe_pipe #(.STAGES(PAGE_FAIL), .WIDTH(1)) u_page_fail (.clk(clk), .rst_n(rst_n), .d(page_fail), .q(page_fail_back));
+  sfe_pipe #(.STAGES(PAGE_FAIL), .WIDTH(1)) u_page_fail (.clk(clk), .rst_n(rst_n), .scan_en(1'b0), .d(page_fail), .q(page_fail_back));
 
   // summary memory
   logic [12:0]  summary_command;
@@ -96,11 +98,12 @@ module tb_mbist;
   logic [127:0] summary_wdata = '0;
   logic [127:0] summary_rdata;
 
-  sfe_pipe #(.STAGES(SUMMARY_COMMAND), .WIDTH(13)) u_summary_command (.clk(clk), .rst_n(rst_n), .d(command), .q(summary_command));
+  sfe_pipe #(.STAGES(SUMMARY_COMMAND), .WIDTH(13)) u_summary_command (.clk(clk), .rst_n(rst_n), .scan_en(1'b0), .d(command), .q(summary_command));
 
   sfe_sram_256x128 u_summary (
     .clk(clk),
     .rst_n(rst_n),
+    .clock_enable(summary_ce),
     .ce(summary_ce),
     .we(summary_we),
     .addr(summary_addr),
@@ -112,10 +115,11 @@ module tb_mbist;
     .bist_invert(summary_command[9]),
     .bist_addr(summary_command[8:1]),
     .bist_clear(summary_command[0]),
-    .bist_fail(summary_fail)
+    .bist_fail(summary_fail),
+    .scan_en(1'b0)
   );
 
-  sfe_pipe #(.STAGES(SUMMARY_FAIL), .WIDTH(1)) u_summary_fail (.clk(clk), .rst_n(rst_n), .d(summary_fail), .q(summary_fail_back));
+  sfe_pipe #(.STAGES(SUMMARY_FAIL), .WIDTH(1)) u_summary_fail (.clk(clk), .rst_n(rst_n), .scan_en(1'b0), .d(summary_fail), .q(summary_fail_back));
 
   // alignment memory
   logic [12:0] align_command;
@@ -128,11 +132,13 @@ module tb_mbist;
   logic [5:0]  align_raddr = '0;
   logic [63:0] align_rdata;
 
-  sfe_pipe #(.STAGES(ALIGN_COMMAND), .WIDTH(13)) u_align_command (.clk(clk), .rst_n(rst_n), .d(command), .q(align_command));
+  sfe_pipe #(.STAGES(ALIGN_COMMAND), .WIDTH(13)) u_align_command (.clk(clk), .rst_n(rst_n), .scan_en(1'b0), .d(command), .q(align_command));
 
   sfe_sram_64x64 u_align (
     .clk(clk),
     .rst_n(rst_n),
+    .write_clock_enable(align_we),
+    .read_clock_enable(align_re),
     .we(align_we),
     .waddr(align_waddr),
     .wdata(align_wdata),
@@ -145,10 +151,11 @@ module tb_mbist;
     .bist_invert(align_command[9]),
     .bist_addr(align_command[8:1]),
     .bist_clear(align_command[0]),
-    .bist_fail(align_fail)
+    .bist_fail(align_fail),
+    .scan_en(1'b0)
   );
 
-  sfe_pipe #(.STAGES(ALIGN_FAIL), .WIDTH(1)) u_align_fail (.clk(clk), .rst_n(rst_n), .d(align_fail), .q(align_fail_back));
+  sfe_pipe #(.STAGES(ALIGN_FAIL), .WIDTH(1)) u_align_fail (.clk(clk), .rst_n(rst_n), .scan_en(1'b0), .d(align_fail), .q(align_fail_back));
 
   // Stand in for a collar whose fail arrives at the latest legal cycle,
   // LATENCY cycles after the last operation left the sequencer.

@@ -83,11 +83,12 @@ module tb_tap;
   logic         page_fail_back;
   logic [255:0] page_rdata;
 
-  sfe_pipe #(.STAGES(PAGE_COMMAND), .WIDTH(13)) u_page_command (.clk(clk), .rst_n(rst_n), .d(command), .q(page_command));
+  sfe_pipe #(.STAGES(PAGE_COMMAND), .WIDTH(13)) u_page_command (.clk(clk), .rst_n(rst_n), .scan_en(1'b0), .d(command), .q(page_command));
 
   sfe_sram_64x256 u_page (
     .clk(clk),
     .rst_n(rst_n),
+    .clock_enable(1'b0),
     .ce(1'b0),
     .we(1'b0),
     .addr(6'd0),
@@ -99,21 +100,23 @@ module tb_tap;
     .bist_invert(page_command[9]),
     .bist_addr(page_command[8:1]),
     .bist_clear(page_command[0]),
-    .bist_fail(page_fail)
+    .bist_fail(page_fail),
+    .scan_en(1'b0)
   );
 
-  sfe_pipe #(.STAGES(PAGE_FAIL), .WIDTH(1)) u_page_fail (.clk(clk), .rst_n(rst_n), .d(page_fail), .q(page_fail_back));
+  sfe_pipe #(.STAGES(PAGE_FAIL), .WIDTH(1)) u_page_fail (.clk(clk), .rst_n(rst_n), .scan_en(1'b0), .d(page_fail), .q(page_fail_back));
 
   logic [12:0]  summary_command;
   logic         summary_fail;
   logic         summary_fail_back;
   logic [127:0] summary_rdata;
 
-  sfe_pipe #(.STAGES(SUMMARY_COMMAND), .WIDTH(13)) u_summary_command (.clk(clk), .rst_n(rst_n), .d(command), .q(summary_command));
+  sfe_pipe #(.STAGES(SUMMARY_COMMAND), .WIDTH(13)) u_summary_command (.clk(clk), .rst_n(rst_n), .scan_en(1'b0), .d(command), .q(summary_command));
 
   sfe_sram_256x128 u_summary (
     .clk(clk),
     .rst_n(rst_n),
+    .clock_enable(1'b0),
     .ce(1'b0),
     .we(1'b0),
     .addr(8'd0),
@@ -125,21 +128,24 @@ module tb_tap;
     .bist_invert(summary_command[9]),
     .bist_addr(summary_command[8:1]),
     .bist_clear(summary_command[0]),
-    .bist_fail(summary_fail)
+    .bist_fail(summary_fail),
+    .scan_en(1'b0)
   );
 
-  sfe_pipe #(.STAGES(SUMMARY_FAIL), .WIDTH(1)) u_summary_fail (.clk(clk), .rst_n(rst_n), .d(summary_fail), .q(summary_fail_back));
+  sfe_pipe #(.STAGES(SUMMARY_FAIL), .WIDTH(1)) u_summary_fail (.clk(clk), .rst_n(rst_n), .scan_en(1'b0), .d(summary_fail), .q(summary_fail_back));
 
   logic [12:0] align_command;
   logic        align_fail;
   logic        align_fail_back;
   logic [63:0] align_rdata;
 
-  sfe_pipe #(.STAGES(ALIGN_COMMAND), .WIDTH(13)) u_align_command (.clk(clk), .rst_n(rst_n), .d(command), .q(align_command));
+  sfe_pipe #(.STAGES(ALIGN_COMMAND), .WIDTH(13)) u_align_command (.clk(clk), .rst_n(rst_n), .scan_en(1'b0), .d(command), .q(align_command));
 
   sfe_sram_64x64 u_align (
     .clk(clk),
     .rst_n(rst_n),
+    .write_clock_enable(1'b0),
+    .read_clock_enable(1'b0),
     .we(1'b0),
     .waddr(6'd0),
     .wdata(64'd0),
@@ -152,10 +158,11 @@ module tb_tap;
     .bist_invert(align_command[9]),
     .bist_addr(align_command[8:1]),
     .bist_clear(align_command[0]),
-    .bist_fail(align_fail)
+    .bist_fail(align_fail),
+    .scan_en(1'b0)
   );
 
-  sfe_pipe #(.STAGES(ALIGN_FAIL), .WIDTH(1)) u_align_fail (.clk(clk), .rst_n(rst_n), .d(align_fail), .q(align_fail_back));
+  sfe_pipe #(.STAGES(ALIGN_FAIL), .WIDTH(1)) u_align_fail (.clk(clk), .rst_n(rst_n), .scan_en(1'b0), .d(align_fail), .q(align_fail_back));
 
   assign fail_in = {3'b000, align_fail_back, 1'b0, summary_fail_back, 7'd0, page_fail_back};
 

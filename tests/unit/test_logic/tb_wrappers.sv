@@ -53,8 +53,98 @@ module tb_wrappers;
   logic [7:0] pipe_q;
   logic [7:0] wire_q;
 
-  sfe_pipe #(.STAGES(3), .WIDTH(8)) u_pipe (.clk(clk), .rst_n(rst_n), .d(pipe_d), .q(pipe_q));
-  sfe_pipe #(.STAGES(0), .WIDTH(8)) u_wire (.clk(clk), .rst_n(rst_n), .d(pipe_d), .q(wire_q));
+  logic       pipe_scan_en = 1'b0;
+  int         pipe_edges = 0;
+
+  sfe_pipe #(.STAGES(3), .WIDTH(8)) u_pipe (.clk(clk), .rst_n(rst_n), .scan_en(pipe_scan_en), .d(pipe_d), .q(pipe_q));
+  sfe_pipe #(.STAGES(0), .WIDTH(8)) u_wire (.clk(clk), .rst_n(rst_n), .scan_en(pipe_scan_en), .d(pipe_d), .q(wire_q));
+
+  always @(posedge u_pipe.g_stages.stage_clock) begin
+    pipe_edges++;
+  end
+
+  // one memory of each kind, idle but for the accesses below
+  logic         memory_rst_n = 1'b0;
+  logic         memory_scan_en = 1'b0;
+  logic         page_clock_enable = 1'b0;
+  logic         page_ce = 1'b0;
+  logic         page_we = 1'b0;
+  logic [5:0]   page_addr = '0;
+  logic [255:0] page_wdata = '0;
+  logic [255:0] page_rdata;
+  logic         page_fail;
+  logic         summary_clock_enable = 1'b0;
+  logic         summary_ce = 1'b0;
+  logic         summary_we = 1'b0;
+  logic [7:0]   summary_addr = '0;
+  logic [127:0] summary_wdata = '0;
+  logic [127:0] summary_rdata;
+  logic         summary_fail;
+  logic         align_write_clock_enable = 1'b0;
+  logic         align_read_clock_enable = 1'b0;
+  logic         align_we = 1'b0;
+  logic         align_re = 1'b0;
+  logic [5:0]   align_waddr = '0;
+  logic [5:0]   align_raddr = '0;
+  logic [63:0]  align_wdata = '0;
+  logic [63:0]  align_rdata;
+  logic         align_fail;
+
+  sfe_sram_64x256 u_page (
+    .clk(clk), .rst_n(memory_rst_n), .clock_enable(page_clock_enable), .ce(page_ce), .we(page_we),
+    .addr(page_addr), .wdata(page_wdata), .rdata(page_rdata),
+    .bist_run(1'b0), .bist_valid(1'b0), .bist_write(1'b0), .bist_invert(1'b0), .bist_addr(8'd0),
+    .bist_clear(1'b0), .bist_fail(page_fail), .scan_en(memory_scan_en)
+  );
+
+  sfe_sram_256x128 u_summary (
+    .clk(clk), .rst_n(memory_rst_n), .clock_enable(summary_clock_enable), .ce(summary_ce), .we(summary_we),
+    .addr(summary_addr), .wdata(summary_wdata), .rdata(summary_rdata),
+    .bist_run(1'b0), .bist_valid(1'b0), .bist_write(1'b0), .bist_invert(1'b0), .bist_addr(8'd0),
+    .bist_clear(1'b0), .bist_fail(summary_fail), .scan_en(memory_scan_en)
+  );
+
+  sfe_sram_64x64 u_align (
+    .clk(clk), .rst_n(memory_rst_n), .write_clock_enable(align_write_clock_enable),
+    .read_clock_enable(align_read_clock_enable), .we(align_we), .waddr(align_waddr), .wdata(align_wdata),
+    .re(align_re), .raddr(align_raddr), .rdata(align_rdata),
+    .bist_run(1'b0), .bist_valid(1'b0), .bist_write(1'b0), .bist_invert(1'b0), .bist_addr(8'd0),
+    .bist_clear(1'b0), .bist_fail(align_fail), .scan_en(memory_scan_en)
+  );
+
+  // macro clock edges: page, summary, alignment write and read
+  int memory_edges [4] = '{0, 0, 0, 0};
+
+  always @(posedge u_page.macro_clock) begin
+    memory_edges[0]++;
+  end
+
+  always @(posedge u_summary.macro_clock) begin
+    memory_edges[1]++;
+  end
+
+  always @(posedge u_align.write_clock) begin
+    memory_edges[2]++;
+  end
+
+  always @(posedge u_align.read_clock) begin
+    memory_edges[3]++;
+  end
+
+  task automatic clear_memory_edges();
+    for (int memory = 0; memory < 4; memory++) begin
+      memory_edges[memory] = 0;
+    end
+  endtask
+
+  function automatic bit memory_edges_are(input int page, input int summary, input int write, input int read);
+    return memory_edges[0] == page && memory_edges[1] == summary && memory_edges[2] == write && memory_edges[3] == read;
+  endfunction
+
+  function automatic string memory_edge_text();
+    return $sformatf("page %0d, summary %0d, alignment write %0d and read %0d",
+                     memory_edges[0], memory_edges[1], memory_edges[2], memory_edges[3]);
+  endfunction
 
   initial begin
     $timeformat(-9, 1, " ns", 0);
@@ -66,6 +156,32 @@ module tb_wrappers;
     check(sync_low == 1'b0 && sync_high == 1'b1, "synchronizer reset values");
     check(pipe_q == 8'h00, "pipeline reset");
     check(wire_q == 8'h5A, "pipeline of no stages");
+
+    $display("pipeline clock gate");
+    pipe_d = 8'h00;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    pipe_edges = 0;
+    repeat (4) @(negedge clk);
+    check(pipe_edges == 0, $sformatf("pipeline clock ran %0d times with every bit 0", pipe_edges));
+    pipe_scan_en = 1'b1;
+    repeat (3) @(negedge clk);
+    check(pipe_edges == 3, $sformatf("%0d pipeline edges in 3 cycles of scan_en", pipe_edges));
+    pipe_scan_en = 1'b0;
+    pipe_d = 8'h81;
+    @(negedge clk);
+    pipe_d = 8'h00;
+    pipe_edges = 0;
+    repeat (2) @(negedge clk);
+    check(pipe_q == 8'h81, $sformatf("pipeline output %0h three edges after 81, clock gated", pipe_q));
+    repeat (4) @(negedge clk);
+    check(pipe_q == 8'h00, "pipeline did not drain to 0");
+    check(pipe_edges == 3, $sformatf("%0d pipeline edges to drain a word from the first stage, expected 3", pipe_edges));
+    pipe_edges = 0;
+    repeat (4) @(negedge clk);
+    check(pipe_edges == 0, "pipeline clock ran after draining");
+    rst_n = 1'b0;
+    pipe_d = 8'h5A;
 
     $display("synchronizer latency");
     rst_n = 1'b1;
@@ -140,6 +256,57 @@ module tb_wrappers;
     gated_edges = 0;
     repeat (3) @(negedge clk);
     check(gated_edges == 3, "test enable does not force the clock on");
+
+    // The coarse enable must open the macro clock for an access, and the
+    // clock must stay still without it, outside BIST and shift.
+    $display("memory clock gates");
+    repeat (4) @(negedge clk);
+    memory_rst_n = 1'b1;
+    @(negedge clk);
+    clear_memory_edges();
+    repeat (8) @(negedge clk);
+    check(memory_edges_are(0, 0, 0, 0), {"memory clocks ran while idle: ", memory_edge_text()});
+    page_clock_enable = 1'b1;
+    page_ce = 1'b1;
+    page_we = 1'b1;
+    page_addr = 6'd9;
+    page_wdata = {8{32'hC0DE_0009}};
+    summary_clock_enable = 1'b1;
+    summary_ce = 1'b1;
+    summary_we = 1'b1;
+    summary_addr = 8'd201;
+    summary_wdata = {4{32'h5EED_00C9}};
+    align_write_clock_enable = 1'b1;
+    align_we = 1'b1;
+    align_waddr = 6'd33;
+    align_wdata = {2{32'hA11C_0021}};
+    @(negedge clk);
+    page_we = 1'b0;
+    summary_we = 1'b0;
+    align_write_clock_enable = 1'b0;
+    align_we = 1'b0;
+    align_read_clock_enable = 1'b1;
+    align_re = 1'b1;
+    align_raddr = 6'd33;
+    @(negedge clk);
+    page_clock_enable = 1'b0;
+    page_ce = 1'b0;
+    summary_clock_enable = 1'b0;
+    summary_ce = 1'b0;
+    align_read_clock_enable = 1'b0;
+    align_re = 1'b0;
+    check(page_rdata == {8{32'hC0DE_0009}}, $sformatf("page word read back as %h", page_rdata[31:0]));
+    check(summary_rdata == {4{32'h5EED_00C9}}, $sformatf("summary word read back as %h", summary_rdata[31:0]));
+    check(align_rdata == {2{32'hA11C_0021}}, $sformatf("alignment word read back as %h", align_rdata[31:0]));
+    check(memory_edges_are(2, 2, 1, 1), {"memory clock edges for the accesses: ", memory_edge_text()});
+    clear_memory_edges();
+    repeat (8) @(negedge clk);
+    check(memory_edges_are(0, 0, 0, 0), {"memory clocks ran after the accesses: ", memory_edge_text()});
+    check(align_rdata == {2{32'hA11C_0021}}, "alignment read data changed while its clock was gated");
+    memory_scan_en = 1'b1;
+    repeat (3) @(negedge clk);
+    check(memory_edges_are(3, 3, 3, 3), {"memory clocks in 3 cycles of scan_en: ", memory_edge_text()});
+    memory_scan_en = 1'b0;
 
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -878,6 +878,73 @@ module tb_top;
   endtask
 
   // ---------------------------------------------------------------------
+  // Clock gates at rest
+
+  // Edges of each gated clock of the top while counting is on: the memory
+  // clocks, the BIST pipes and the still register groups, and the window
+  // entries of the scheduler, which count as the entries that ticked.
+  bit gate_counting = 1'b0;
+  int gate_edges [string];
+  bit [WINDOW-1:0] entries_ticked;
+
+  task automatic count_gate(input string name);
+    if (gate_counting) begin
+      gate_edges[name] = gate_edges.exists(name) ? gate_edges[name] + 1 : 1;
+    end
+  endtask
+
+  for (genvar m = 0; m < 2; m++) begin : g_summary_edges
+    always @(posedge dut.u_zone.g_memory[m].u_sram.macro_clock) count_gate($sformatf("summary memory %0d", m));
+  end
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_align_edges
+    always @(posedge dut.u_align.g_memory[c].u_sram.write_clock) count_gate($sformatf("alignment memory %0d write", c));
+    always @(posedge dut.u_align.g_memory[c].u_sram.read_clock) count_gate($sformatf("alignment memory %0d read", c));
+    always @(posedge dut.g_align_bist[c].u_command.g_stages.stage_clock) count_gate($sformatf("alignment command pipe %0d", c));
+  end
+
+  for (genvar p = 0; p < PARTS; p++) begin : g_part_edges
+    always @(posedge dut.g_part[p].u_command.g_stages.stage_clock) count_gate($sformatf("partition command pipe %0d", p));
+    always @(posedge dut.g_part[p].u_fail.g_stages.stage_clock) count_gate($sformatf("partition fail pipe %0d", p));
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_batch_edges
+    always @(posedge dut.u_ingest.g_batch[b].batch_clock) count_gate($sformatf("batch registers of bank %0d", b));
+  end
+
+  always @(posedge dut.u_summary_command.g_stages.stage_clock) count_gate("summary command pipe");
+  always @(posedge dut.u_summary_fail.g_stages.stage_clock) count_gate("summary fail pipe");
+  always @(posedge dut.u_align_fail.g_stages.stage_clock) count_gate("alignment fail pipe");
+  always @(posedge dut.u_zone.operand_clock) count_gate("zone operands");
+  always @(posedge dut.u_sched.average_clock) count_gate("pass-rate averages");
+
+  for (genvar tag = 0; tag < WINDOW; tag++) begin : g_entry_edges
+    always @(posedge dut.u_sched.g_entry[tag].entry_clock) begin
+      if (gate_counting) begin
+        entries_ticked[tag] = 1'b1;
+      end
+    end
+  end
+
+  // Once the traffic has drained, every gate must stay shut but the
+  // entry gate of the empty window's head, which is also its tail.
+  task automatic check_gates_at_rest();
+    gate_edges.delete();
+    entries_ticked = '0;
+    @(negedge clk);
+    gate_counting = 1'b1;
+    repeat (64) @(negedge clk);
+    gate_counting = 1'b0;
+    foreach (gate_edges[name]) begin
+      check(0, $sformatf("clock of the %s ran %0d times in 64 idle cycles", name, gate_edges[name]));
+    end
+    check($countones(entries_ticked) <= 1, $sformatf("%0d window entries clocked while idle (%b)",
+                                                    $countones(entries_ticked), entries_ticked));
+    $display("top: %0d gated clocks ran and %0d window entries were clocked in 64 idle cycles",
+             gate_edges.size(), $countones(entries_ticked));
+  endtask
+
+  // ---------------------------------------------------------------------
   // Tests
 
   function automatic int next_first(input int previous_first, input int previous_count);
@@ -1018,6 +1085,7 @@ module tb_top;
     disable fork;
     repeat (20) @(negedge clk);
     check(commands.size() == 0, "configuration beats left unsent");
+    check_gates_at_rest();
 
     // throughput from the 17th page to the 17th from the end
     if (test == "workload") begin
