@@ -61,7 +61,7 @@ module sfe_sram_256x128 (
   // holds it open through a BIST run, which needs every edge.
   logic macro_clock;
 
-  sfe_clock_gate u_clock_gate (
+  sfe_memory_clock_gate u_clock_gate (
     .clk(clk),
     .enable(clock_enable || test_active),
     .test_enable(scan_en),

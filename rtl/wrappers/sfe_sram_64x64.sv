@@ -66,14 +66,14 @@ module sfe_sram_64x64 (
   logic write_clock;
   logic read_clock;
 
-  sfe_clock_gate u_write_gate (
+  sfe_memory_clock_gate u_write_gate (
     .clk(clk),
     .enable(write_clock_enable || test_active),
     .test_enable(scan_en),
     .gated_clk(write_clock)
   );
 
-  sfe_clock_gate u_read_gate (
+  sfe_memory_clock_gate u_read_gate (
     .clk(clk),
     .enable(read_clock_enable || test_active),
     .test_enable(scan_en),

@@ -54,6 +54,7 @@ fi
 
 design_files=(
   "$rtl/wrappers/sfe_clock_gate.sv"
+  "$rtl/wrappers/sfe_memory_clock_gate.sv"
   "$rtl/wrappers/sfe_bist_collar.sv"
   "$rtl/wrappers/sfe_sram_64x256.sv"
   "$rtl/part/sfe_lane.sv"

@@ -65,6 +65,7 @@ wrappers=(
   "$rtl/wrappers/sfe_sync.sv"
   "$rtl/wrappers/sfe_reset_sync.sv"
   "$rtl/wrappers/sfe_clock_gate.sv"
+  "$rtl/wrappers/sfe_memory_clock_gate.sv"
   "$rtl/wrappers/sfe_pipe.sv"
   "$rtl/wrappers/sfe_bist_collar.sv"
   "$rtl/wrappers/sfe_sram_64x256.sv"
@@ -148,6 +149,8 @@ echo "== lint"
 mkdir -p "$build/lint"
 cat > "$build/lint/cells.v" <<'CELLS'
 module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
+endmodule
+module ICGx8DC_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
 endmodule
 module INVx1_ASAP7_75t_R (input A, output Y);
 endmodule
