@@ -88,99 +88,130 @@ proc clock_gate_driver {net} {
   return ""
 }
 
-# Give each memory clock a buffer at the memory's pin edge
-# A memory on the ungated clock gets a twin of the nearest leaf buffer, which
-# hangs on that leaf's input, so the memory is clocked with the registers
-# around it. A memory behind its own clock gate gets a twin of the leaf that
-# clocks the gate, fed from the gate's output, so the gate stays on the
-# register tree. Either way the memory's clock pins, some 25 fF, stay off the
-# leaf's own net, whose registers would else see a clock edge over the 60 ps
-# that sign-off allows at the typical corner.
+# Root of the tree above a net, through its buffers
+proc clock_root_net {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Give each memory a clock buffer beside the nearest leaf of its clock's tree
+# The buffer is a twin of the nearest leaf buffer and hangs on that leaf's
+# input, so the memory is clocked with the registers around it. Its clock
+# pins, some 25 fF, stay off the leaf's own net, whose registers would else
+# see a clock edge over the 60 ps that sign-off allows at the typical corner.
+# A memory clock behind its own clock gate keeps that gate, which moves
+# beside the twin and takes the twin's output as its clock. The gate is
+# strong enough for the macro's pins.
 proc attach_memory_clocks {pins} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set leaves_of [dict create]
-  set clocks [dict create]
+  set memories [dict create]
   foreach entry $pins {
     lassign $entry inst_name pin net_name
-    dict lappend clocks [list $inst_name $net_name] $pin
+    dict lappend memories $inst_name [list $pin $net_name]
   }
   set index 0
-  dict for {clock memory_pins} $clocks {
-    lassign $clock inst_name net_name
+  dict for {inst_name entries} $memories {
     set inst [$block findInst $inst_name]
-    set root [$block findNet $net_name]
-    if {$root eq "NULL"} {
+    lassign [lindex $entries 0] pin net_name
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
       error "clock: no net $net_name"
     }
 
-    # Find the pin's place
-    set pin [lindex $memory_pins 0]
+    # Find the tree above the memory's clock, through its gate if it has one
+    set root $net
+    set gate [clock_gate_driver $net]
+    if {$gate ne ""} {
+      set gate_clock [[$gate findITerm CLK] getNet]
+      if {$gate_clock eq "NULL"} {
+        error "clock: gate [$gate getName] of $inst_name has no clock"
+      }
+      set root [clock_root_net $gate_clock]
+    }
+    set root_name [$root getName]
+    if {![dict exists $leaves_of $root_name]} {
+      dict set leaves_of $root_name [clock_leaf_nets $root]
+    }
+    set leaves [dict get $leaves_of $root_name]
+    if {[llength $leaves] == 0} {
+      error "clock: the tree of $root_name has no leaf with registers"
+    }
+
+    # Find the pin's place and the nearest leaf buffer
     lassign [[$inst findITerm $pin] getAvgXY] found x y
     set box [$inst getBBox]
     if {!$found} {
       set x [$box xMin]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
-
-    # Find the buffer to copy and the net that feeds the new one
-    set gate [clock_gate_driver $root]
-    if {$gate ne ""} {
-      set gate_clock [[$gate findITerm CLK] getNet]
-      if {$gate_clock eq "NULL"} {
-        error "clock: gate [$gate getName] of $inst_name has no clock"
+    set best ""
+    set best_distance 1e18
+    foreach leaf $leaves {
+      lassign $leaf leaf_net driver
+      set distance [expr {abs([[$driver getBBox] xMin] - $x) + abs([[$driver getBBox] yMin] - $y)}]
+      if {$distance < $best_distance} {
+        set best $driver
+        set best_distance $distance
       }
-      set best ""
-      foreach iterm [$gate_clock getITerms] {
-        if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-          set best [$iterm getInst]
-        }
-      }
-      if {$best eq ""} {
-        error "clock: gate [$gate getName] of $inst_name is not on a leaf buffer"
-      }
-      set feed $root
-      set note "behind [$gate getName], a twin of its leaf [$best getName]"
-    } else {
-      if {![dict exists $leaves_of $net_name]} {
-        dict set leaves_of $net_name [clock_leaf_nets $root]
-      }
-      set leaves [dict get $leaves_of $net_name]
-      if {[llength $leaves] == 0} {
-        error "clock: the tree of $net_name has no leaf with registers"
-      }
-      set best ""
-      set best_distance 1e18
-      foreach leaf $leaves {
-        lassign $leaf net driver
-        set distance [expr {abs([[$driver getBBox] xMin] - $x) + abs([[$driver getBBox] yMin] - $y)}]
-        if {$distance < $best_distance} {
-          set best $driver
-          set best_distance $distance
-        }
-      }
-      set feed [[$best findITerm A] getNet]
-      set note [format "a twin of %s %.1f um away" [$best getName] [expr {$best_distance / double($dbu)}]]
     }
 
     # Add the twin outside the memory's halo on the pin side
     set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_memory_$index"]
-    set net [odb::dbNet_create $block "clknet_memory_$index"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    foreach pin $memory_pins {
-      [$inst findITerm $pin] connect $net
-    }
+    set twin_net [odb::dbNet_create $block "clknet_memory_$index"]
+    $twin_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $twin_net
     set reach [expr {round(3.0 * $dbu)}]
     if {$x - [$box xMin] < [$box xMax] - $x} {
       set place_x [expr {[$box xMin] - $reach - [[$buffer getMaster] getWidth]}]
+      set gate_x [expr {$place_x - $reach}]
     } else {
       set place_x [expr {[$box xMax] + $reach}]
+      set gate_x [expr {$place_x + [[$buffer getMaster] getWidth] + $reach}]
     }
     $buffer setLocation $place_x $y
     $buffer setPlacementStatus PLACED
-    puts "clock: $inst_name [join $memory_pins /] on clkbuf_memory_$index, $note"
+
+    # Clock each pin from the twin, or from its gate behind the twin
+    set gates {}
+    foreach entry $entries {
+      lassign $entry pin net_name
+      set net [$block findNet $net_name]
+      set gate [clock_gate_driver $net]
+      if {$gate eq ""} {
+        [$inst findITerm $pin] connect $twin_net
+        continue
+      }
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $twin_net
+      [$inst findITerm $pin] connect $net
+      lassign [[$inst findITerm $pin] getAvgXY] found pin_x pin_y
+      if {!$found} {
+        set pin_y $y
+      }
+      if {$x - [$box xMin] < [$box xMax] - $x} {
+        $gate setLocation [expr {$gate_x - [[$gate getMaster] getWidth]}] $pin_y
+      } else {
+        $gate setLocation $gate_x $pin_y
+      }
+      $gate setPlacementStatus PLACED
+      lappend gates [$gate getName]
+    }
+    set behind [expr {[llength $gates] ? ", driving [join $gates {, }]" : ""}]
+    puts [format "clock: %s on clkbuf_memory_%d, a twin of %s %.1f um away%s" $inst_name $index \
+      [$best getName] [expr {$best_distance / double($dbu)}] $behind]
     incr index
   }
 }
