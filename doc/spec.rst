@@ -365,7 +365,9 @@ their own that clocks them early and needs hold buffers on their 844 inputs
 in the top. Each SRAM is instead clocked through its own copy of the nearest
 leaf buffer, driven from that leaf's input and placed at the SRAM's pin edge,
 so that it is clocked with the registers around it and its 25 fF of pins stay
-off the leaf's net. Scan shift runs at 100 MHz on the same tree, with
+off the leaf's net. From release 1.4 each SRAM clock also passes its own clock
+gate behind that copy (section Clock gating in 1.2 GHz grade). Scan shift
+runs at 100 MHz on the same tree, with
 the clock gates forced open by ``scan_en``. ``tck`` has a small separate tree
 from its pin on the west edge to the TAP.
 
@@ -753,35 +755,38 @@ page buffer b (partition)         ``clk``     the partition's registered load va
                                               the registered scan access of b
 ================================  ==========  ===========================================================
 
+A memory's gate (``sfe_memory_clock_gate``) drives the macro's clock pins
+itself, which takes the kit's ICGx8DC: at SS it gives a 46 ps edge into
+23 fF, where the ICGx1 of the register gates gives 167 ps. The layout hangs
+it behind the memory's own twin of the nearest leaf buffer, at the memory's
+pin edge, where the twin alone used to drive the pins. The macro is then
+clocked one gate delay, about 40 ps at SS and 21 ps at FF, later than
+before. That adds to the setup slack at the macro's input pins, the
+alignment memories' read address included, and takes from the hold slack
+there and from the paths out of the macro, which sign-off judges at the
+alignment memories.
+
 Every enable is a register or a few gates behind registers. A gate's latch
-closes at the rising edge of its own clock, and the gate sits on a leaf of
-the register tree like the registers that launch its enable. At SS the kit's
-gate needs up to 67 ps of enable setup at slews up to 40 ps, and a scan
-flop's clock-to-output into 6 fF is 118 ps. With 30 ps of uncertainty and
-up to 30 ps of skew between two leaves, the enable logic and its wires have
-833.333 - 30 - 30 - 118 - 67 = 588 ps, of which two to four gates take
-about 100 ps.
+closes at the rising edge of its own clock, and the memory's gate is clocked
+no earlier than the registers that launch its enable. At SS the ICGx8DC
+needs up to 115 ps of enable setup at slews up to 40 ps (the ICGx1, 67 ps),
+and a scan flop's clock-to-output into 6 fF is 118 ps. With 30 ps of
+uncertainty and up to 30 ps of skew between two leaves, the enable logic
+and its wires have 833.333 - 30 - 30 - 118 - 115 = 540 ps, of which two to
+four gates take about 100 ps.
 
 The alignment memories' exact enables come from the arbiter in the loop's
 first cycle, whose read address had +8.6 ps at sign-off in the trial. Moved
-onto a gate, that check would fall one clock-to-output of the gate (38 to
-56 ps) ahead of the macro's clock pin and take the gate's setup in place of
-the macro's 55 ps, and it would fail by about 40 to 60 ps on a stage that
-may take no register. Their gates are therefore enabled from registers only
-(design review of release 1.4, finding S1). A word is written from a valid
-edge register into the column that its head record names and read from the
-other three, and a bitmap read is the combine unit's, so each gate enable is
-high whenever the exact enable behind it is. Taking the column from the
-head records is finer than the finding's enable (any edge register valid)
-and keeps the write clocks off while words of other columns pass.
-
-The macro's clock edge now comes one gate delay later than the registers'
-edge. The layout keeps each memory's clock buffer at its pin edge, now fed
-from the gate, and the gate stays on the register tree. That adds the gate's
-clock-to-output to the setup slack at the macro's input pins, the alignment
-memories' read address included, and takes it from the hold slack there and
-from the paths out of the macro, which sign-off judges at the alignment
-memories.
+onto a gate, that check would fall one clock-to-output of the gate (about
+40 ps) ahead of the macro's clock pin and take the gate's 115 ps of setup
+in place of the macro's 55 ps, so it would fail by about 90 ps on a stage
+that may take no register. Their gates are therefore enabled from registers
+only (design review of release 1.4, finding S1). A word is written from a
+valid edge register into the column that its head record names and read
+from the other three, and a bitmap read is the combine unit's, so each gate
+enable is high whenever the exact enable behind it is. Taking the column
+from the head records is finer than the finding's enable (any edge register
+valid) and keeps the write clocks off while words of other columns pass.
 
 The register groups of the top that the release 1.1 power breakdown found
 still (``runs/top_power_breakdown.rst``, section Power that only the RTL
