@@ -823,9 +823,9 @@ total                                   about 39 to 42
 
 The page buffers are not in the 27.8 mW that the release 1.4 power goal
 takes off, which counts only the top's ten memory clock pins and its
-registers. Sign-off's power run on
-the workload gives the figures before and after the change
-(``runs/clock_gating.rst``).
+registers. Sign-off's power runs on the workload, before and after the
+change, read 168.7 and 126.4 mW for the engine, of which the memory clocks
+gave 41.5 mW and the top's registers 1.6 mW (``runs/clock_gating.rst``).
 
 Sign-off
 --------
