@@ -181,3 +181,17 @@ proc check_fanout_trees {limit} {
     error "clock: no tree behind [join $failed {, }]"
   }
 }
+
+# Mark the spare flops dont_touch once the tree has taken them
+# The tree builder stops on a dont_touch sink, so the place stage leaves the
+# flops free until now.
+proc hold_spare_flops {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [clock_is_register $inst]} {
+      $inst setDoNotTouch 1
+      incr count
+    }
+  }
+  puts "clock: $count spare flops set dont_touch"
+}

@@ -20,6 +20,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 attach_memory_clocks $memory_pins
 check_fanout_trees $clock_cluster_size
 
+# Set the spare flops dont_touch on the built tree
+hold_spare_flops
+
 # Read the constraints again on the built tree
 # The port budgets now count from the registers' mean clock arrival.
 set ::clock_tree_built 1

@@ -9,6 +9,9 @@ set block [ord::get_db_block]
 # Place for timing
 global_placement -timing_driven -density $place_density
 
+# Spread the spare cells
+source [file join $flow_dir common spares.tcl]
+
 # Repair slew, load and fanout, then legalize
 estimate_parasitics -placement
 repair_design

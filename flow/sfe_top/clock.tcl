@@ -28,6 +28,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 check_fanout_trees $clock_cluster_size
 
+# Set the spare flops dont_touch on the built tree
+hold_spare_flops
+
 # Order each chain's flops by clock leaf
 # The chains were stitched by place before the tree existed, and a hop
 # between flops on different leaves needs hold delay for their skew, where

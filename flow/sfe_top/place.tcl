@@ -9,6 +9,9 @@ set db [ord::get_db]
 # Place for timing
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
+# Spread the spare cells
+source [file join $flow_dir common spares.tcl]
+
 # Repair slew, load and fanout, then legalize
 estimate_parasitics -placement
 repair_design
