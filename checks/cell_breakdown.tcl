@@ -97,6 +97,16 @@ proc master_area {master} {
   expr {[$master getWidth] * double([$master getHeight]) / ($::dbu * $::dbu)}
 }
 
+# Count and measure one group of cells
+proc tally {table key area} {
+  upvar $table counts
+  if {![dict exists $counts $key]} {
+    dict set counts $key {0 0.0}
+  }
+  lassign [dict get $counts $key] count sum
+  dict set counts $key [list [incr count] [expr {$sum + $area}]]
+}
+
 # Sort the cells by what made them
 # The layout steps name the cells they add: hold repair holdN, the clock
 # tree builder clkbuf_ and clone_ for a cell it copies, the clock stage
@@ -106,7 +116,8 @@ proc master_area {master} {
 # load_slewN and max_lengthN, setup repair remapN for logic it rebuilds, and
 # the scan stitch scan_lockup_N. A tie cell copied for one load takes that
 # load's name. Taps and fillers are not counted as cells, as in the cell
-# targets.
+# targets, and the spare cells (spare_) and their tie cells are counted
+# apart.
 set added_kinds {
   {^hold[0-9]+$} hold
   {^clkbuf_} clock
@@ -126,6 +137,7 @@ set name_of [dict create]
 set area_of [dict create]
 set physical_count 0
 set physical_area 0.0
+set spare_kinds [dict create]
 set unknown {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -140,6 +152,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [plain_name [$inst getName]]
+  if {[string match spare_* $name]} {
+    regsub {_ASAP7_75t_.*$} $master_name {} family
+    tally spare_kinds $family $area
+    continue
+  }
   dict set name_of $inst $name
   dict set area_of $inst $area
   lappend cells $inst
@@ -191,16 +208,6 @@ dict for {name master} $synthesized {
   }
 }
 puts "breakdown: [llength $cells] cells of the top's own, [llength $removed] synthesized cells gone"
-
-# Count and measure one group of cells
-proc tally {table key area} {
-  upvar $table counts
-  if {![dict exists $counts $key]} {
-    dict set counts $key {0 0.0}
-  }
-  lassign [dict get $counts $key] count sum
-  dict set counts $key [list [incr count] [expr {$sum + $area}]]
-}
 
 # Print a table of counts and areas against a total area
 proc print_table {title counts order total_area} {
@@ -371,6 +378,7 @@ foreach inst $cells {
 puts ""
 puts "breakdown: $stage of the top, [llength $cells] cells of [format %.2f $total_area] um2, taps, end caps and fillers apart ($physical_count cells, [format %.2f $physical_area] um2)"
 print_table "Cells by kind" $by_kind [dict values $kind_labels] $total_area
+print_table "Spare cells and their tie cells, apart from the cells above" $spare_kinds [lsort [dict keys $spare_kinds]] $total_area
 set removed_area 0.0
 set removed_kinds [dict create]
 foreach entry $removed {

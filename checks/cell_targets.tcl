@@ -25,8 +25,10 @@ puts "cells: $level $stage, [file join $results_dir $stage.odb]"
 # Sort the standard cells by threshold flavor and find the hold buffers
 # Hold repair in the router names each buffer it adds hold followed by a
 # number, so a buffer or delay cell of that name is counted as one. Taps,
-# fillers and decaps are not counted as cells.
+# fillers and decaps are not counted as cells, and spare cells (spare_) are
+# counted apart.
 set cells 0
+set spares {}
 set slvt 0
 set area 0.0
 set hold_cells 0
@@ -43,6 +45,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set cell_area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares $inst
+    continue
+  }
   incr cells
   set area [expr {$area + $cell_area}]
   if {$flavor eq "SL"} {
@@ -63,8 +69,59 @@ if {$cells == 0} {
   exit 1
 }
 
+# Check the spare cells
+# Each must be dont_touch, with its inputs on its own group's tie cells,
+# but for a flop's clock pin, which stands on the core clock. The flops are
+# set dont_touch only once the tree is built.
+set spare_cells 0
+set spare_ties 0
+set spare_area 0.0
+set spare_kinds [dict create]
+set spare_faults {}
+foreach inst $spares {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  set spare_area [expr {$spare_area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight]) / ($dbu * $dbu)}]
+  set before_tree [expr {$stage in {floorplan pdn place} && [string match DFF* $master]}]
+  if {![$inst isDoNotTouch] && !$before_tree} {
+    lappend spare_faults "$name is not dont_touch"
+  }
+  if {[string match TIE* $master]} {
+    incr spare_ties
+    continue
+  }
+  incr spare_cells
+  regsub {_ASAP7_75t_.*$} $master {} kind
+  dict incr spare_kinds $kind
+  regexp {^(spare_[0-9]+)_} $name -> group
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    set driver ""
+    if {$net ne "NULL"} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+    }
+    if {$pin eq "CLK"} {
+      set on_clock [expr {$net ne "NULL" && ([$net getSigType] eq "CLOCK" || [$block findBTerm clk] in [$net getBTerms])}]
+      if {!$on_clock || ($driver ne "" && [string match TIE* [[$driver getMaster] getName]])} {
+        lappend spare_faults "$name/CLK is not on the core clock"
+      }
+    } elseif {$driver eq "" || ![string match ${group}_tie_* [$driver getName]]} {
+      lappend spare_faults "$name/$pin is not tied in its group"
+    }
+  }
+}
+
 # Give the counts for the whole die, and judge the hold buffers here
-puts [format "FIGURE %s cells %d slvt %d area %.2f hold_cells %d hold_area %.2f" $level $cells $slvt $area $hold_cells $hold_area]
+puts [format "FIGURE %s cells %d slvt %d area %.2f hold_cells %d hold_area %.2f spares %d spare_area %.2f" \
+  $level $cells $slvt $area $hold_cells $hold_area $spare_cells $spare_area]
 # The specification allows under 10% at each level, and release 1.2's
 # recovery holds the top to 4.0% at most.
 set share [expr {100.0 * $hold_area / $area}]
@@ -77,4 +134,23 @@ if {$level eq "sfe_top"} {
 }
 puts [format "%-4s  %-30s %-40s %s" $verdict "hold buffers $level" \
   [format "%d cells, %.2f of %.2f um2, %.2f %%" $hold_cells $hold_area $area $share] $bound]
-exit [expr {$verdict ne "PASS"}]
+set failed [expr {$verdict ne "PASS"}]
+
+# Judge the spare cells against about 1% of the level's cells
+# The share is held to within a quarter of 1% either way, because the
+# groups come in steps of eleven cells and repair adds cells after them.
+set spare_share [expr {100.0 * $spare_cells / $cells}]
+set spare_verdict [expr {$spare_share >= 0.75 && $spare_share <= 1.25 && [llength $spare_faults] == 0 ? "PASS" : "FAIL"}]
+puts [format "%-4s  %-30s %-40s %s" $spare_verdict "spare cells $level" \
+  [format "%d cells, %d ties, %.2f um2, %.2f %%" $spare_cells $spare_ties $spare_area $spare_share] "0.75 to 1.25 % of cells, held and tied"]
+puts "      spare kinds: [join [lmap {kind count} [lsort -stride 2 $spare_kinds] {string cat "$kind $count"}] {, }]"
+foreach fault [lrange $spare_faults 0 9] {
+  puts "      spare fault: $fault"
+}
+if {[llength $spare_faults] > 10} {
+  puts "      and [expr {[llength $spare_faults] - 10}] more spare faults"
+}
+if {$spare_verdict ne "PASS"} {
+  set failed 1
+}
+exit $failed

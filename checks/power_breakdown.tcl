@@ -248,9 +248,11 @@ if {$stage_defs ne "none"} {
 
 # Sort the cells by what made them
 # The names follow the cell breakdown's rules. The functional ECO adds
-# eco_N for its logic and eco_output_ for its port buffer.
+# eco_N for its logic and eco_output_ for its port buffer, and the place
+# stage spare_ for the spare cells and their tie cells.
 set block [ord::get_db_block]
 set added_kinds {
+  {^spare_} spare
   {^hold[0-9]+$} hold
   {^clkbuf_} clock
   {^clone_} clock
@@ -841,6 +843,7 @@ proc add_row {group name internal switching leakage {added 0.0}} {
 set rows [dict create]
 set group_of [dict create]
 set kind_labels {
+  spare "spare cells"
   port "port buffers"
   repair "repair buffers"
   hold "hold buffers"

@@ -77,12 +77,12 @@ for level in PART TOP; do
   if [ "$status" -ne 0 ]; then
     failed=$((failed + 1))
   fi
-  read -r _ _ _ cells _ slvt _ <<< "$figure"
+  read -r _ _ _ cells _ slvt _ _ _ _ _ _ _ spares _ <<< "$figure"
   copies=1
   if [ "$level" = PART ]; then
     copies=4
   fi
-  echo "      $design: $slvt SLVT of $cells cells, placed $copies times"
+  echo "      $design: $slvt SLVT of $cells cells, $spares spare cells apart, placed $copies times"
   total_cells=$((total_cells + copies * cells))
   total_slvt=$((total_slvt + copies * slvt))
 done
