@@ -250,7 +250,8 @@ proc check_halos {halo} {
 }
 
 # Walk the scan chains from the scan_in ports
-# Buffers and inverters pass a chain on; scan flops, lockup latches and
+# Buffers and inverters, clock inverters among them, which setup repair
+# may use on a data path, pass a chain on; scan flops, lockup latches and
 # hardened partitions are its elements. A net whose chain goes on to more
 # than one place, or ends nowhere, breaks the walk.
 proc chain_sinks {net} {
@@ -281,7 +282,7 @@ proc chain_sinks {net} {
         lappend found [list lockup $inst $parity]
       } elseif {[regexp {^(BUF|HB)} $master_name]} {
         lappend todo [list [[$inst findITerm Y] getNet] $parity]
-      } elseif {[string match INV* $master_name]} {
+      } elseif {[regexp {^(INV|CKINV)} $master_name]} {
         lappend todo [list [[$inst findITerm Y] getNet] [expr {!$parity}]]
       }
     }
@@ -374,7 +375,7 @@ proc check_scan_enable {} {
       set master_name [[$inst getMaster] getName]
       if {[regexp {^(BUF|HB)} $master_name]} {
         lappend todo [list [[$inst findITerm Y] getNet] $parity]
-      } elseif {[string match INV* $master_name]} {
+      } elseif {[regexp {^(INV|CKINV)} $master_name]} {
         lappend todo [list [[$inst findITerm Y] getNet] [expr {!$parity}]]
       } elseif {[[$iterm getMTerm] getName] eq "SE"} {
         if {$parity} {

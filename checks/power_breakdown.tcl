@@ -316,11 +316,11 @@ foreach inst [$block getInsts] {
   if {$found eq "" && [string match TIE* $master_name]} {
     set found tie
   }
-  # Repairs may also buffer with a pair of inverters.
+  # Repairs may also buffer with a pair of inverters, clock inverters too.
   if {$found in {hold port} && ![regexp {^(BUF|HB)} $master_name]} {
     set found ""
   }
-  if {$found eq "repair" && ![regexp {^(BUF|HB|INV)} $master_name]} {
+  if {$found eq "repair" && ![regexp {^(BUF|HB|INV|CKINV)} $master_name]} {
     set found ""
   }
   if {$found eq ""} {
