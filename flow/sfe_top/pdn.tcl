@@ -11,7 +11,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the cell grid and the straps over the whole die
 # M5 and M6 serve the top's own rows and stop at the partitions. M7 runs over
-# everything and lands on the partitions' M6 straps. M8 and M9 carry the
+# the top region and the channels, and the macro grids below lay it over the
+# partitions and the alignment memories. M8 and M9 carry the
 # bumps' current. Cut pitches on V6, V7 and V8 keep the via arrays to the
 # deck's cut spacing. M8 and M9 straps are 2 um wide (their widest) in pairs
 # every 6 um, because 1.6 um pairs every 8 um read 3.1% of drop in the top's
@@ -36,15 +37,41 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Land the M7 straps on the partitions' M6 pins
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $part_master \
+# Lay M7 pairs every 2.7 um over the partitions and land them on the M6 pins
+# No top signal runs on M7 over a partition, so the pitch there is half the
+# core grid's, which halves the run of a partition's current along its M6
+# pins to the next M7 crossing. A macro grid with straps of its own takes
+# the place of the core grid's straps over the partition and its halo, so it
+# also joins them to M8. Its offset counts from each partition's lower left
+# corner, whatever the orientation. The grid spans the partition's supply
+# pins rather than its outline, because straps that reach the die's edge,
+# where the south partitions stand, become supply pins there.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $part_master -grid_over_pg_pins \
   -orient {R0 MX MY R180} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.48 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch {0.08 0.08}
 
-# Join the memories' M4 rails to the M5 straps that cross them
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells [list $summary_master $align_master] \
+# Join the summary memories' M4 rails to the M5 straps that cross them
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells [list $summary_master] \
   -orient {R0 MY MX R180} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid memories -layers {M4 M5}
+
+# Lay M5 pairs every 1.08 um and M7 pairs every 2.7 um over the alignment memories
+# Each of them draws its current from its M4 rails up through single cuts
+# to the M5 straps and from those to the M6 straps, and at the core grid's
+# 2.16 um those cuts gave the top's worst drop. Twice the M5 straps give
+# twice the crossings. Three M7 pairs in place of one cross each memory.
+# The core grid's M6 straps still run over the memory, and the offsets keep
+# the straps clear of the pins on either edge.
+define_pdn_grid -name alignment -voltage_domains CORE -macro -cells [list $align_master] \
+  -orient {R0 MY MX R180} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid alignment -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid alignment -layer M7 -width 0.544 -spacing 0.48 -pitch 2.7 -offset 1.0
+add_pdn_connect -grid alignment -layers {M4 M5}
+add_pdn_connect -grid alignment -layers {M5 M6}
+add_pdn_connect -grid alignment -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid alignment -layers {M7 M8} -cut_pitch {0.08 0.08}
 
 pdngen
 check_power_grid -net VDD
