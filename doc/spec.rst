@@ -598,7 +598,8 @@ layers    use
 ========  ====================================================================
 M1, M2    cell rails in each row
 M5, M6    partition straps, with the supply pins of the partition on M6
-M7        top straps over the whole die, joined to the partitions' M6
+M7        top straps every 5.4 um, every 2.7 um over the partitions, joined
+          to their M6, and over the alignment memories
 M8, M9    top straps fed from the VDD and VSS bumps
 ========  ====================================================================
 
