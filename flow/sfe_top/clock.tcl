@@ -70,6 +70,9 @@ for {set part_index 0} {$part_index < $scan_chain_count / $scan_part_chains} {in
   puts "clock: entry latches of u_part$part_index on clkbuf_lockup_$part_index, a twin of [$leaf getName]"
 }
 
+# Set the spare flops dont_touch on the built tree
+hold_spare_flops
+
 # Order each chain's flops by clock leaf
 # The chains were stitched by place before the tree existed, and a hop
 # between flops on different leaves needs hold delay for their skew, where

@@ -43,6 +43,9 @@ puts [format "place: fetch queue, %d cells in %.1f %.1f %.1f %.1f um" $fetch_cel
 # Place for timing
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
+# Spread the spare cells
+source [file join $flow_dir common spares.tcl]
+
 # Repair slew, load and fanout, then legalize
 estimate_parasitics -placement
 repair_design
