@@ -70,10 +70,10 @@ release-1.3: $(RELEASE_1_3_FILES)
 # The 1.2 GHz grade has a layout of its own, so these compare the rebuilds
 # only. The top's floorplan (die, rows, macros, pins and supply grid) is
 # compared with release 1.3's routed top, with the supply straps that the
-# 1.2 GHz grade adds on M7 allowed beside the grid.
+# 1.2 GHz grade adds on M5 and M7 allowed beside the grid.
 .PHONY: floorplan-match partition-match top-match
 floorplan-match: $(RELEASE_1_3_TOP_DEF)
-	python3 checks/floorplan_match.py --added-layer M7 $(RELEASE_1_3_TOP_DEF) $(PNR_DIR_top)/$(SIGNED_STAGE).def
+	python3 checks/floorplan_match.py --added-layer M5 --added-layer M7 $(RELEASE_1_3_TOP_DEF) $(PNR_DIR_top)/$(SIGNED_STAGE).def
 
 partition-match: $(RELEASE_1_1_FILES) $(RELEASE_1_3_FILES)
 	python3 checks/level_match.py --level part $(RELEASE_1_1_BUILD) $(RELEASE_1_3_BUILD)
