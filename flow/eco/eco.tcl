@@ -203,7 +203,7 @@ proc eco_repair {setup_margin hold_margin limit_margin} {
     repair_timing -setup -setup_margin $setup_margin
   }
   if {$worst_hold < $hold_margin} {
-    repair_hold $hold_margin
+    eco_hold_cells $hold_margin
   }
   eco_place $unchanged
   set after [eco_net_pins]
@@ -227,6 +227,39 @@ proc eco_repair {setup_margin hold_margin limit_margin} {
   filler_placement $::filler_cells
   connect_supplies
   check_placement -verbose
+}
+
+# Mend the ends short of hold with one delay cell each
+# The repair pads every end near its margin too: for one end 2.2 ps short it
+# put 905 buffers into the top. Where few ends miss, each gets one delay
+# cell in front of its pin instead, and more than that goes to the repair.
+proc eco_hold_cells {hold_margin {most 64}} {
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
+                      -group_path_count [expr {$most + 1}] -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    if {[get_property -quiet $pin direction] eq ""} {
+      continue
+    }
+    set name [get_full_name $pin]
+    if {$name ni $ends} {
+      lappend ends $name
+    }
+  }
+  if {[llength $ends] > $most} {
+    puts "eco: more than $most ends short of $hold_margin ps of hold, repaired as a whole"
+    repair_hold $hold_margin
+    return
+  }
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  set index 0
+  foreach name $ends {
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins $name] \
+      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    incr index
+  }
+  set_kit_dont_use
+  puts "eco: a delay cell before each of [llength $ends] ends short of $hold_margin ps of hold"
 }
 
 # The whole ECO stage of a level
