@@ -30,10 +30,10 @@ check_fanout_trees $clock_cluster_size
 
 # Clock each partition's entry latches with its own clock pin
 # A latch on the top's leaves opened up to 124 ps after the partition's
-# flops, which at speed took that from the half cycle into scan_in. A twin
-# of the leaf buffer that drives the partition's clock pin, on that
-# buffer's input and placed among the partition's six entry latches,
-# clocks them with the partition. The top flop before each latch still
+# flops, which at speed took that from the half cycle into scan_in. A
+# buffer on the input of the leaf buffer that drives the partition's clock
+# pin, of the largest tree cell and placed among the partition's six entry
+# latches, clocks them with the partition. The top flop before each latch still
 # changes well after it closes.
 set block [ord::get_db_block]
 for {set part_index 0} {$part_index < $scan_chain_count / $scan_part_chains} {incr part_index} {
@@ -46,7 +46,7 @@ for {set part_index 0} {$part_index < $scan_chain_count / $scan_part_chains} {in
   if {$leaf eq ""} {
     error "clock: no buffer drives the clock pin of u_part$part_index"
   }
-  set twin [odb::dbInst_create $block [$leaf getMaster] "clkbuf_lockup_$part_index"]
+  set twin [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers end]] "clkbuf_lockup_$part_index"]
   set net [odb::dbNet_create $block "clknet_lockup_$part_index"]
   $net setSigType CLOCK
   [$twin findITerm A] connect [[$leaf findITerm A] getNet]
@@ -67,7 +67,7 @@ for {set part_index 0} {$part_index < $scan_chain_count / $scan_part_chains} {in
   }
   $twin setLocation [expr {$sum_x / $scan_part_chains}] [expr {$sum_y / $scan_part_chains}]
   $twin setPlacementStatus PLACED
-  puts "clock: entry latches of u_part$part_index on clkbuf_lockup_$part_index, a twin of [$leaf getName]"
+  puts "clock: entry latches of u_part$part_index on clkbuf_lockup_$part_index, beside [$leaf getName]"
 }
 
 # Set the spare flops dont_touch on the built tree
