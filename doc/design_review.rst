@@ -862,3 +862,93 @@ from a review of the retiming plan in the specification's section
      - minor
      - The file is listed.
      - sign-off ``design`` and ``bench`` of the partition
+   * - V1
+     - The locked bench cuts the start transfer with ``trst_n`` 0.3 ns
+       after the start bit rises and expects a run. At 833.333 ps, 40 ns of
+       ``tck`` are exactly 48 core cycles, the next ``clk`` edge comes 0.38
+       to 0.45 ns after the bit, and the design rightly starts no run:
+       ``test=crossing,start_cuts`` fails in the four-state simulator with
+       20 errors, and the drain cut of ``bist_cuts`` no longer finds a
+       planted fault. The project's bench scripts ran at 1 ns and hid it.
+     - major
+     - None in the design or the locked bench. The bench scripts take the
+       design file's period, and the reset fault check runs every test at
+       that period and at 1 ns, with the two misses listed and required to
+       miss. Sign-off's bench passes the run at both levels.
+     - ``make check-reset-faults`` (``runs/reset_runs.rst``, section At
+       833.333 ps); sign-off ``bench``
+   * - V2
+     - Both sign-off configurations took power and drop over 713.5 to
+       3728.5 ns, the 1.0 ns run's steady window. At 833.333 ps that leaves
+       out 115 steady cycles and takes in 694 cycles of the drain.
+     - major
+     - The window is read from the run's own figures
+       (``power_window_from_ns``, ``power_window_to_ns``).
+     - sign-off ``power``: activity counted from 614.2 to 3128.8 ns
+   * - V3
+     - The end flop beside the west pins makes a scan hop of 180 to 310 um
+       out of each partition, where the issue allows a long hop only into
+       one.
+     - minor
+     - The statement of work allows a hop over 40 um across a partition
+       boundary, either way. The exit latch stands beside the end flop, so
+       the long hop is the one out of the partition, and no hop between two
+       top cells exceeds 40 um.
+     - ``make check-scan``; the floorplan check's longest step in the top
+       (``runs/scan_out_end_flops.rst``)
+   * - V4
+     - The plan gated each ingest bank's batch registers with its batch
+       command, but ``bank_busy`` is cleared by ``batch_done``, so a third
+       batch on a bank would wait for good.
+     - major
+     - ``bank_busy`` stays on the free-running clock, and only the
+       registers that a batch command alone writes are gated.
+     - ``+test=batches`` and the random runs pass on the gated RTL
+   * - V5
+     - The power goal's derivation takes 2.4 mW off for register clocks,
+       where the plan gates groups worth about 1.3 mW, and the goal would
+       pass without the alignment memories' gates.
+     - minor
+     - The goal stays 150.0 mW as the issue sets it. The run record of the
+       clock gating gives each memory group's saving, before and after,
+       which is what shows the alignment memories' gates at work.
+     - sign-off ``power`` before and after (``runs/clock_gating.rst``)
+   * - V6
+     - The plan has no spare cells.
+     - minor
+     - Spare cells are placed by script after global placement at both
+       levels, tied, held and kept out of the chains and the tree.
+     - ``make check-targets`` spare cell lines; ``make check-scan``
+       (``runs/spare_cells.rst``)
+   * - V7
+     - The interface specification, integration notes and test guide still
+       give ``clk`` at 1.0 GHz.
+     - minor
+     - All three give the 1.2 GHz grade.
+     - reading of the three documents at the release
+   * - H3
+     - Each level's timing views are written from the ECO stage, which the
+       view script did not count as routed, so they were timed on placement
+       estimates since release 1.1. The partition's slow view claimed a
+       minimum period of 839.0 ps, 820.7 ps with extracted wires.
+     - major
+     - The views are written from extracted wires at the ECO stage.
+     - sign-off ``slack`` and ``clocks`` of the top on the new views;
+       ``make handoff``
+   * - H4
+     - The partitions' entry lockup latches hung on the top's leaves, up to
+       124 ps after the partition's flops, and missed the at-speed half
+       cycle into ``scan_in`` by 5.5 to 24.1 ps.
+     - major
+     - Each partition's six entry latches have their own clock buffer on
+       the input of the leaf buffer that drives the partition's clock pin,
+       and the partition's scan inputs take a quarter period of minimum
+       delay, so no hold delay cell sits on them.
+     - sign-off ``slack`` of the top in func, capture, mbist and tap
+   * - H5
+     - The ECO stage's hold repair padded every end near its margin: for
+       one end 2.2 ps short it added 905 buffers, which took the top's hold
+       buffers to 5.85% of cell area against 4.0%.
+     - major
+     - Where few ends miss, the ECO puts one delay cell before each.
+     - ``make check-targets`` hold buffer line; sign-off ``slack`` hold
