@@ -918,8 +918,8 @@ from a review of the retiming plan in the specification's section
      - minor
      - Spare cells are placed by script after global placement at both
        levels, tied, held and kept out of the chains and the tree.
-     - ``make check-targets`` spare cell lines; ``make check-scan``
-       (``runs/spare_cells.rst``)
+     - ``make check-targets`` spare cell lines (264 at the top, 165 in the
+       partition); ``make check-scan``
    * - V7
      - The interface specification, integration notes and test guide still
        give ``clk`` at 1.0 GHz.
