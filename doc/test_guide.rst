@@ -7,8 +7,8 @@ IEEE 1149.1 TAP on ``tck``. Full scan puts every other core flop on 24
 chains that run from ``scan_in`` through the top into the four partitions
 and out at ``scan_out``. This guide gives what you drive at the ports for
 each. Figures come from the RTL or from the run that is named beside them.
-Sequences are given for ``clk`` at 1.0 GHz and ``tck`` at 25 MHz, so one
-TCK period is 40 core cycles.
+Sequences are given for ``clk`` at 1.2 GHz and ``tck`` at 25 MHz, so one
+TCK period is 48 core cycles.
 
 Test access port
 ----------------
@@ -83,7 +83,7 @@ step  action                                                 TCK        core cyc
 4     data scan of 1 bit, value 0                            6
 5     data scan of 1 bit, value 1. The start bit rises at    6
       the falling edge of the fifth TCK
-6     the run (see below)                                    64.35      2,574
+6     the run (see below)                                    53.63      2,574
 7     instruction scan of BIST_STATUS (``1001``)             10
 8     stay in Run-Test/Idle                                  56
 9     data scan of 3 bits, which reads done 1 and the pass   8
@@ -94,7 +94,7 @@ step  action                                                 TCK        core cyc
 ====  =====================================================  =========  ============
 
 Steps 3 to 9 take 96 TCK periods, 3.84 us. Step 8 covers the run at
-1.0 GHz, as derived below. Instead of waiting there you can repeat the
+1.2 GHz with room to spare, and at 1.0 GHz too, as derived below. Instead of waiting there you can repeat the
 8-TCK scan of step 9, which keeps its instruction, until done reads 1.
 
 The core cycles of the run follow from the sequencer and the top's command
@@ -117,12 +117,13 @@ alignment memories are nearer and finish earlier. A 64-word memory ignores
 addresses of 64 and above, so it sees 640 of the 2,560 operations in the
 same order of elements.
 
-Done rises 2,574 ``clk`` cycles (64.35 TCK periods) after the start bit,
+Done rises 2,574 ``clk`` cycles (53.63 TCK periods) after the start bit,
 which itself rises half a TCK period before the last rising edge of step 5.
 The TAP's copy of done is set on the third rising TCK edge after done, the
-66th or 67th after that last edge of step 5, and a capture on any later edge
+56th or 57th after that last edge of step 5, and a capture on any later edge
 reads it. The capture of step 9 falls on the 69th. At a slower ``clk`` the
-run takes the same 2,574 cycles, and you lengthen step 8 to match.
+run takes the same 2,574 cycles, and you lengthen step 8 to match: at
+1.0 GHz (64.35 TCK periods) the copy is set on the 66th or 67th edge.
 
 The testbench's run ``test=bist`` makes this sequence with waits of its
 own. It requires BIST_STATUS to read busy (``100``) in a capture 2,500
@@ -385,9 +386,9 @@ You set the test inputs as follows:
 phase       ``scan_mode``  ``scan_en``  ``clk``                       other pins
 ==========  =============  ===========  ============================  ==========================================
 shift       1              1            100 MHz                       ``rst_n`` high, ``trst_n`` low
-capture     1              0            at-speed pulses, 1.0 GHz      ``rst_n`` as the pattern sets it,
+capture     1              0            at-speed pulses, 1.2 GHz      ``rst_n`` as the pattern sets it,
                                                                       ``trst_n`` low
-functional  0              0            1.0 GHz                       ``trst_n`` high for BIST and the TAP
+functional  0              0            1.2 GHz                       ``trst_n`` high for BIST and the TAP
 ==========  =============  ===========  ============================  ==========================================
 
 With ``scan_mode`` at 1, ``rst_n`` bypasses the reset synchronizer and
