@@ -644,13 +644,16 @@ partition.
 The 24 top segments are of equal length, so all chains are within two
 flops of each other, well inside the limit of 2%. With ``F_part`` scan flops
 in a partition and ``F_top`` in the top, a chain holds
-``F_part / 6 + F_top / 24`` flops. On the routed layouts the floorplan check
-reads 557 to 558 flops in each partition chain and 861 to 863 in each top
-chain, a spread of 0.23%.
+``F_part / 6 + F_top / 24`` flops. From release 1.4 each chain leaves its
+partition through a second lockup latch into an end flop beside the west
+pins, which drives ``scan_out``, so that the at-speed path to the port runs
+from a top flop over a few microns. On the routed layouts of release 1.4
+the floorplan check reads 557 to 558 flops in each partition chain and 862
+to 863 in each top chain, a spread of 0.12%.
 
 Flops are swapped for scan flops after the floorplan and stitched by location
 after a first global placement, so that no hop between consecutive scan cells
-exceeds 40 um except the one into a partition. Clock gates are forced open by
+exceeds 40 um except the ones into and out of a partition. Clock gates are forced open by
 ``scan_en`` in shift, and ``scan_en`` has a separate buffer tree. The TAP
 flops are not on the chains. The ASAP7 scan flop has only an inverted output,
 so a chain inverts at every cell, and a shift test must allow for it.
@@ -999,7 +1002,7 @@ partition utilization 52% with its macros, channel at most 12 um       the proje
 SLVT cells at most 25%                                                 the project's cell count
 hold buffers under 10% of cell area at each level                      the project's hold-buffer count
 clock transition at most 80 ps at every clock tree pin and corner      the project's clock pin slew check
-24 chains within 2%, no hop over 40 um except into a partition         the project's scan check
+24 chains within 2%, no hop over 40 um but across a partition edge    the project's scan check
 each chain shifts                                                      a shift simulation through each chain
 no control output unknown after reset                                  a short four-state simulation
 timing across the hierarchy                                            a flat timing run of both levels
@@ -1059,4 +1062,11 @@ release  change
 1.3      no change of function, interface or layout: the RTL in ``rtl/`` is
          the release's, and the interface specification gives the pass-rate
          average behind the column order and where the order is free
+1.4      the 1.2 GHz grade, with release 1.3's function, interface, outlines
+         and pins: output queues whose ready input selects at the last gate,
+         a shorter alignment arbiter, clock gates on every memory and on the
+         still register groups, chains that end in a top flop beside the
+         west pins, denser M7 and M5 straps over the partitions and the
+         alignment memories, and spare cells at both levels; release 1.3
+         stays the 1.0 GHz grade
 =======  ====================================================================
