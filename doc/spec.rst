@@ -1002,7 +1002,7 @@ partition utilization 52% with its macros, channel at most 12 um       the proje
 SLVT cells at most 25%                                                 the project's cell count
 hold buffers under 10% of cell area at each level                      the project's hold-buffer count
 clock transition at most 80 ps at every clock tree pin and corner      the project's clock pin slew check
-24 chains within 2%, no hop over 40 um but across a partition edge    the project's scan check
+24 chains within 2%, no hop over 40 um but across a partition edge     the project's scan check
 each chain shifts                                                      a shift simulation through each chain
 no control output unknown after reset                                  a short four-state simulation
 timing across the hierarchy                                            a flat timing run of both levels
