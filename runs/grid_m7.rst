@@ -180,8 +180,9 @@ work, so this is listed rather than mended here.
 Not run
 -------
 
-No whole sign-off was run. The deck's DRC and LVS were not run on the new
-grid, so the via arrays of the new macro grids, which keep the core grid's
+Sign-off's ``grid`` group passed on the final top (7 of 7 items, in the run
+that ``spare_cells.rst`` gives). No whole sign-off was run. The deck's DRC
+and LVS were not run on the new grid, so the via arrays of the new macro grids, which keep the core grid's
 cut pitches, are judged by the router's check alone. ``make
 floorplan-match`` compares the supply grid with release 1.1's and must now
 differ. It was not run, since release 1.1's build was not made here. The
