@@ -174,10 +174,11 @@ The limit on static drop is shared between the two levels inside the block,
 from the bumps to the cells. The drop in the package and the bumps is not in
 that budget, and you must allow for it at the chip. The power figures for
 the chip come from the sign-off power run on the workload, and the macros are
-counted there at the fixed figures of the specification. The sign-off run of
-the ECO stage (``runs/grid_and_eco.rst``) gave 144.1 mW for the whole block
-over the workload's steady window, 128.2 mW of it in the macros, and a drop
-of 1.81% on ``VDD`` and 1.66% on ``VSS``, within the top's share of 2.0%.
+counted there at the fixed figures of the specification. At 1.2 GHz, with
+the grid of ``runs/grid_m7.rst`` and each partition at the 25.85 mW of its
+own power run, the power run gave 169.1 mW for the whole block over the
+workload's steady window and a drop of 1.85% on ``VDD`` and 1.82% on
+``VSS``, within the top's share of 2.0%.
 
 Clocks and resets
 -----------------
@@ -267,3 +268,49 @@ Memory BIST is started and read through the TAP. The specification, section
 Test, gives the sequence. Start a run only while the block is idle, and pulse
 ``rst_n`` before traffic resumes, because the run leaves test patterns in
 every memory.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only ECOs, about 1% of each level's
+cells. They stand in groups on a square grid over the standard cell rows:
+
+=========  ======  ==========  =====  ===============
+level      groups  grid pitch  cells  their tie cells
+=========  ======  ==========  =====  ===============
+partition  15      19.1 um     165    30
+top        24      20.6 um     264    48
+=========  ======  ==========  =====  ===============
+
+No group stands inside a macro's halo or in the channels between the
+partitions. Each group holds two ``INVx1``, one each of ``BUFx2``,
+``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+and ``AO22x1`` (the kit has no two-input multiplexer) and a ``DFFHQNx1``,
+all RVT, with a ``TIEHIx1`` and a ``TIELOx1`` that hold their inputs.
+``flow/README.rst``, section Spare cells, says which inputs are high and
+which low.
+
+A cell of group ``G`` is named ``spare_G_ROLE``, with ROLE one of ``inv0``,
+``inv1``, ``buf``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``aoi22``,
+``oai22``, ``mux2`` and ``dff``. The tie cells are ``spare_G_tie_high`` and
+``spare_G_tie_low`` on the nets ``spare_G_high`` and ``spare_G_low``. A
+partition's spares are in its own netlist and database, so in the top they
+appear below each instance (``u_part2/spare_7_nand2``). Every spare is
+dont_touch in the signed database. The flop's clock pin is already on a leaf
+of the core clock tree, and its D pin is tied low, so an ECO that needs a
+register changes no clock wiring.
+
+To find the spares for an ECO, list the instances whose names start with
+``spare_`` in the level's signed database or DEF, with their places, and
+take the group nearest the logic that changes. In OpenROAD, for instance::
+
+   foreach inst [[ord::get_db_block] getInsts] {
+     if {[string match spare_*_nand2 [$inst getName]]} {
+       puts "[$inst getName] [$inst getLocation]"
+     }
+   }
+
+The ECO moves the cell's inputs from the tie net to its own nets, in metal
+alone. Rename each spare that an ECO takes, without the prefix, so that only
+free spares carry it. ``make check-targets`` then counts the free spares of
+each level and checks that every one of them is still tied and dont_touch.

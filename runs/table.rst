@@ -35,6 +35,12 @@ M7 at 5.4 um, ECO       sfe_top   route  +67.6     0          +3.7      --      
 clean make signoff      sfe_part  eco    +41.4     0          +11.6     --        0      5,745      ``signoff_release.rst``
 clean make signoff      sfe_top   eco    +71.2     0          +3.1      --        0      --         ``signoff_release.rst``
 functional ECO (1.1)    sfe_top   eco    +71.2     0          +3.0      --        0      --         ``functional_eco.rst``
+833 ps, no spares       sfe_part  eco    -6.0      --         +13.2     --        0      5,724      ``spare_cells.rst``
+spare cells             sfe_part  eco    +8.2      0          +11.2     --        0      5,755      ``spare_cells.rst``
+833 ps, grid of 1.3     sfe_top   eco    -30.1     --         +4.3      --        --     --         ``grid_m7.rst``
+spares, grid of 1.3     sfe_top   eco    -10.3     --         +6.4      --        0      53,242     ``grid_m7.rst``
+M7 at 2.7 um            sfe_top   eco    -13.4     --         +6.6      --        0      --         ``grid_m7.rst``
+M7, M5 over memories    sfe_top   eco    -26.6     --         +13.0     --        0      53,248     ``grid_m7.rst``
 ======================  ========  =====  ========  =========  ========  ========  =====  =========  ========================
 
 The top's first route stopped in detailed routing on partition pins without
@@ -48,4 +54,7 @@ runs (area there is the partition's cells and macros; the top's run gives
 no design area). The ECO trial is the ECO stage's own timing in every mode
 on sign-off's parasitics, and the row density 0.38 is sign-off's ``--only
 slack,electrical`` on that trial layout, as is the row functional ECO
-(1.1). The row M7 at 5.4 um gives the ECO stage's figures before it found nothing to fix. Overflow counts gcell edges over the layers' full capacity.
+(1.1). The row M7 at 5.4 um gives the ECO stage's figures before it found nothing to fix.
+The six rows of release 1.4's spare cells and grid, at a clock of
+833.333 ps, give the ECO stage's own worst slack over every mode after its
+repair, and area there is the router's design area at global routing. Overflow counts gcell edges over the layers' full capacity.
