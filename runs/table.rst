@@ -43,6 +43,12 @@ end latch at partition  sfe_top   eco    -20.8     -26.6      +5.0      --      
 end latch at west pins  sfe_top   eco    -18.5     -27.8      +10.9     --        0      53,283     ``scan_out_end_flops.rst``
 scan_out delay dropped  sfe_part  eco    +20.7     0          +7.5      --        0      5,786      ``scan_out_end_flops.rst``
 scan_out delay dropped  sfe_top   eco    -5.7      -22.9      +2.9      --        0      53,234     ``scan_out_end_flops.rst``
+833 ps, no spares       sfe_part  eco    -6.0      --         +13.2     --        0      5,724      ``spare_cells.rst``
+spare cells             sfe_part  eco    +8.2      0          +11.2     --        0      5,755      ``spare_cells.rst``
+833 ps, grid of 1.3     sfe_top   eco    -30.1     --         +4.3      --        --     --         ``grid_m7.rst``
+spares, grid of 1.3     sfe_top   eco    -10.3     --         +6.4      --        0      53,242     ``grid_m7.rst``
+M7 at 2.7 um            sfe_top   eco    -13.4     --         +6.6      --        0      --         ``grid_m7.rst``
+M7, M5 over memories    sfe_top   eco    -26.6     --         +13.0     --        0      53,248     ``grid_m7.rst``
 ======================  ========  =====  ========  =========  ========  ========  =====  =========  ========================
 
 The top's first route stopped in detailed routing on partition pins without
@@ -59,5 +65,7 @@ slack,electrical`` on that trial layout, as is the row functional ECO
 (1.1). The row M7 at 5.4 um gives the ECO stage's figures before it found nothing to fix. The two rows at 833 ps and the six rows of
 ``scan_out_end_flops.rst`` are sign-off's ``--only timing`` over every mode,
 at 833.333 ps, with the partition's views of one layout, and the router's
-area at ``route``. Overflow counts gcell edges over the layers' full
-capacity.
+area at ``route``. The six rows of release 1.4's spare cells and grid, at a
+clock of 833.333 ps, give the ECO stage's own worst slack over every mode
+after its repair, and area there is the router's design area at global
+routing. Overflow counts gcell edges over the layers' full capacity.
