@@ -337,44 +337,47 @@ the floorplan and stitched by location after a first placement. The flops
 of the TAP and the two flops of the reset synchronizer stay off the chains
 (69 flops in the top's final netlist). Chain ``c`` runs from ``scan_in[c]``
 through a segment of top flops and a lockup latch into chain ``c mod 6`` of
-partition ``c / 6`` (rounded down), which drives ``scan_out[c]``. The
-``scan_in`` and ``scan_out`` pins lie on the west edge.
+partition ``c / 6`` (rounded down), and from the partition through a second
+lockup latch into an end flop beside the west pins, which drives
+``scan_out[c]``. The ``scan_in`` and ``scan_out`` pins lie on the west edge.
 
-The lengths below are those of the chain files that the stitch step writes
-in the placement stage of each level's layout (``build/sfe_top/scan_chains.tsv``
-and ``build/sfe_part/scan_chains.tsv``), from the layouts of the last whole
-sign-off runs. A lockup latch shifts no bit, so it is not counted.
+The lengths below are those of the chain files that the layout writes for
+each level (``build/sfe_top/scan_chains.tsv`` and
+``build/sfe_part/scan_chains.tsv``), from the layouts of release 1.4's clean
+sign-off run at commit 7c5bb6b. A lockup latch shifts no bit, so it is not
+counted. The end flop is counted with the top flops.
 
 =====  =========  ===========  ===============  ===============  =====  =====================
 chain  top flops  partition    partition chain  partition flops  total  ``scan_out`` inverted
 =====  =========  ===========  ===============  ===============  =====  =====================
-0      304        ``u_part0``  0                557              861    yes
+0      305        ``u_part0``  0                557              862    no
 1      305        ``u_part0``  1                557              862    no
-2      304        ``u_part0``  2                557              861    yes
-3      304        ``u_part0``  3                557              861    yes
-4      304        ``u_part0``  4                557              861    yes
-5      304        ``u_part0``  5                558              862    no
-6      304        ``u_part1``  0                557              861    yes
-7      304        ``u_part1``  1                557              861    yes
+2      305        ``u_part0``  2                557              862    no
+3      305        ``u_part0``  3                557              862    no
+4      305        ``u_part0``  4                557              862    no
+5      305        ``u_part0``  5                558              863    yes
+6      305        ``u_part1``  0                557              862    no
+7      305        ``u_part1``  1                557              862    no
 8      305        ``u_part1``  2                557              862    no
-9      304        ``u_part1``  3                557              861    yes
-10     304        ``u_part1``  4                557              861    yes
-11     304        ``u_part1``  5                558              862    no
+9      305        ``u_part1``  3                557              862    no
+10     305        ``u_part1``  4                557              862    no
+11     305        ``u_part1``  5                558              863    yes
 12     305        ``u_part2``  0                557              862    no
-13     304        ``u_part2``  1                557              861    yes
-14     304        ``u_part2``  2                557              861    yes
-15     304        ``u_part2``  3                557              861    yes
-16     304        ``u_part2``  4                557              861    yes
-17     304        ``u_part2``  5                558              862    no
+13     305        ``u_part2``  1                557              862    no
+14     305        ``u_part2``  2                557              862    no
+15     305        ``u_part2``  3                557              862    no
+16     305        ``u_part2``  4                557              862    no
+17     305        ``u_part2``  5                558              863    yes
 18     305        ``u_part3``  0                557              862    no
-19     304        ``u_part3``  1                557              861    yes
-20     304        ``u_part3``  2                557              861    yes
-21     305        ``u_part3``  3                557              862    no
-22     304        ``u_part3``  4                557              861    yes
+19     305        ``u_part3``  1                557              862    no
+20     305        ``u_part3``  2                557              862    no
+21     306        ``u_part3``  3                557              863    yes
+22     306        ``u_part3``  4                557              863    yes
 23     305        ``u_part3``  5                558              863    yes
 =====  =========  ===========  ===============  ===============  =====  =====================
 
-That is 20,674 scan flops: 7,302 in the top and 3,343 in each partition. The
+That is 20,694 scan flops: 7,322 in the top, its 24 end flops included, and
+3,343 in each partition. The
 kit's scan flop has an inverted output only, so every flop inverts the bit
 that it passes on. On a chain of odd length, ``scan_out`` shows the
 complement of the bit that was shifted in, which the last column gives. A
@@ -402,19 +405,24 @@ you strobe ``scan_out`` in the last 4 ns before the next one. The tree of
 of ``scan_en``, the capture pulse included, must come a full 10 ns after the
 edge that the change followed.
 
-Every clock gate is the kit's ``ICGx1`` with its SE pin on ``scan_en``, so
-all gates are open while you shift and every gated register takes its
-clock. In capture they follow their functional enables. The final netlists
-hold 31 gates in the top and 7 in each partition.
+Every clock gate is the kit's ``ICGx1``, or ``ICGx8DC`` in front of a
+memory, with its SE pin on ``scan_en``, so all gates are open while you
+shift and every gated register and memory takes its clock. In capture they
+follow their functional enables. The final netlists of the clean run hold
+76 gates in the top (10 of them before memories) and 9 in each partition
+(2 before its page buffers).
 
-Each chain has one lockup latch (``scan_lockup_0`` to ``scan_lockup_23``)
-between the last top flop of its segment and the partition's ``scan_in``
-pin. The latch is clocked by the clock of that last flop and is transparent
-while the clock is low, so it holds the bit through the high phase, and a
-partition whose clock edge arrives later than the top's still takes the bit
-of the cycle before. The stitch places ``DLLx1``
-latches, and repair resized 21 of them to ``DLLx2`` or ``DLLx3`` in the
-top's final netlist.
+Each chain has two lockup latches, both transparent while the clock is
+low, so that each holds its bit through the high phase. The entry latch
+(``scan_lockup_0`` to ``scan_lockup_23``) stands between the last top flop
+of the segment and the partition's ``scan_in`` pin, and is clocked by a
+buffer of its own beside the leaf buffer that drives the partition's clock
+pin, so that it opens with the partition's flops. The exit latch
+(``scan_lockup_out_0`` to ``scan_lockup_out_23``) stands beside the chain's
+end flop (``scan_end_0`` to ``scan_end_23``) at the west pins, takes the
+partition's ``scan_out``, and is clocked with the end flop. The stitch places ``DLLx1``
+latches, and repair resized 5 of the 48 to ``DLLx2`` in the top's final
+netlist of the clean run.
 
 The SRAMs have no scan bypass. In capture their read data is not set by the
 chains, so a pattern generator must take the macros' outputs as unknown, and
