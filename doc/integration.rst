@@ -9,6 +9,16 @@ notes give what you receive and what the chip must provide. The ports and
 their rules are in the interface specification, and the design, its sizes
 and its budgets are in the specification.
 
+This hand-off is release 1.4, the 1.2 GHz grade: ``clk`` runs at
+833.333 ps in every mode but shift. Release 1.3 (commit 5153289) is the
+1.0 GHz grade with the same ports, pins, outline and interface, and
+``make release-1.3`` rebuilds it from its commit. Nothing moved at the ports:
+the cycle behaviour, the port budgets in ns and the pins are release 1.3's.
+Inside the block the fetch and bitmap queues take their ready inputs at the
+last gate, the memories and the still register groups have clock gates, the
+scan chains end in a top flop beside the west pins (862 to 863 cells a
+chain, against 861 to 863), and both levels carry spare cells.
+
 Views
 -----
 
