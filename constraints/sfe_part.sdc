@@ -78,12 +78,3 @@ set_input_delay {*}$core_edge -max $port_budget $inputs
 set_input_delay {*}$core_edge -min 0 $inputs
 set_output_delay {*}$core_edge -max $port_budget [all_outputs]
 set_output_delay {*}$core_edge -min 0 [all_outputs]
-
-# Scan inputs
-# Each scan_in is driven by a lockup latch in the top, which passes data only
-# while clk is low, so it changes no earlier than the falling edge. A quarter
-# period of minimum delay keeps hold delay cells off these inputs, which the
-# partition's timing view would otherwise charge to the latch's half cycle at
-# speed, and leaves the other quarter for the skew between the latch and the
-# partition's tree. The flat timing run checks the real margin.
-set_input_delay {*}$core_edge -min [expr {0.25 * $clk_period}] [get_ports scan_in*]
