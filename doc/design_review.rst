@@ -942,8 +942,10 @@ from a review of the retiming plan in the specification's section
      - major
      - Each partition's six entry latches have their own clock buffer on
        the input of the leaf buffer that drives the partition's clock pin,
-       and the partition's scan inputs take a quarter period of minimum
-       delay, so no hold delay cell sits on them.
+       so they open with the partition's flops. A quarter period of minimum
+       delay on the partition's scan inputs, tried first to keep hold delay
+       cells off them, failed sign-off's ``sdc`` check, which holds every
+       minimum input delay at 0 or less, and was taken out.
      - sign-off ``slack`` of the top in func, capture, mbist and tap
    * - H5
      - The ECO stage's hold repair padded every end near its margin: for
