@@ -20,7 +20,7 @@ MACROS = {
     "fakeram_256x128": {"kind": "ram", "width": 128, "address": 8},
     "fakeregfile_64x64": {"kind": "regfile", "width": 64, "address": 6},
 }
-CLOCK_GATE = "ICGx1_ASAP7_75t_R"
+CLOCK_GATES = ("ICGx1_ASAP7_75t_R", "ICGx8DC_ASAP7_75t_R")
 FLOPS = ("$dff", "$dffe")
 
 
@@ -104,7 +104,7 @@ def binary(value, width=32):
 # clock edge, so it becomes a register with that enable on the gate's clock.
 def absorb_clock_gates(module):
     cells = module.data["cells"]
-    gates = {name: cell for name, cell in cells.items() if cell["type"] == CLOCK_GATE}
+    gates = {name: cell for name, cell in cells.items() if cell["type"] in CLOCK_GATES}
     for name, gate in gates.items():
         connections = gate["connections"]
         enable = module.new_bits(1)

@@ -11,6 +11,17 @@ module ICGx1_ASAP7_75t_R (
 );
 endmodule
 
+// The memories' clock gate, which clocks only a macro. The macro is cut out
+// and modelled on the proof's clock, so the gate drops out with it.
+(* blackbox *)
+module ICGx8DC_ASAP7_75t_R (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+endmodule
+
 // The macros, which the proof cuts out and models in its wrapper.
 (* blackbox *)
 module fakeram7_64x256 (
