@@ -23,8 +23,8 @@ registers and every BIST command and fail pipe have their own gates.
 
 The layout needed two changes to hang the gated memories on the tree
 (commits 69d72e8 and fb908ed), because the clock stage takes every memory
-clock pin off the tree and hung each memory on the net it found there, which
-is now the gate's output. Three placements of the gate were laid out at the
+clock pin off the tree and hangs each memory on the tree of the net that it
+finds there, which is now the gate's output. Three placements of the gate were laid out at the
 top:
 
 ===========================================  ==============  ======  ==============  ============================
@@ -81,8 +81,8 @@ about 16% of the cycles, so their register-only enables cost little against
 the exact ones (22.89% to 27.13% for reads, 4.25% to 8.49% for writes, at
 the release 1.1 count). The top's registers save 1.6 mW, and the
 combinational figure, which holds the enable logic and the hold buffers,
-rises by 0.9 mW. The
-memories' figures rest on their typical-only Liberty and are estimates.
+rises by 0.9 mW. The memories' figures rest on their typical-only Liberty
+and are estimates.
 
 Timing
 ------
@@ -124,8 +124,26 @@ front of the page stream's registers in ``u_ingest`` and the alignment
 unit's edge registers, none of which the change gates. The ECO stage then
 found two scan inputs 0.1 ps short of hold at FF and inserted 1,698 more
 buffers, until every scene held its 3 ps margin. Before the change it found
-none short and inserted none. Which part of this the new gated trees cause,
-and which the layout's variation, was not separated.
+none short and inserted none.
+
+To tell the memory gates from the register gates, a copy of the change
+without the register gates (``sfe_sched``, ``sfe_ingest``, ``sfe_zone``'s
+operands, ``sfe_pipe`` and ``sfe_top`` as at 1f1ce36, the memory gates
+kept) was laid out at the top from the same partition:
+
+=================================  ===========  ===========  ==============  ===============
+top                                clock stage  ECO stage    hold buffers    ECO setup, hold
+=================================  ===========  ===========  ==============  ===============
+release 1.3 RTL                    1,635        0            1,636 (2.71%)   -30.1, +4.3
+memory gates alone                 2,139        1,634        3,804 (5.38%)   -6.2, +11.5
+memory and register gates          2,504        1,698        4,209 (5.81%)   -2.6, +10.0
+=================================  ===========  ===========  ==============  ===============
+
+The memory gates alone take the top over its target, and in both layouts
+about 1,650 of the buffers come from the ECO stage's repair of a miss under
+1 ps. The register gates add about 400. Which of the clock stage's extra
+buffers follow from the memories' later clock and which from the layout's
+variation was not separated.
 
 Function
 --------
@@ -137,6 +155,34 @@ passed all 12 runs of the top testbench. Equivalence of both synthesized
 netlists with the RTL passed. Synthesis gives the top 23,476 cells (23,343
 before) and the partition 13,959 (13,956).
 
+``signoff run signoff/sfe_top.toml --only lock,design,bench,coverage,mutants
+-j 3 --out build/so-func-top``, and the same for the partition into
+``build/so-func-part``, passed every check:
+
+=========  ======================  ====================  ====================  ==========================
+level      coverage, lines         mutants, all          mutants, control      survivors
+=========  ======================  ====================  ====================  ==========================
+top        99.36%, branches 98.97  29 of 30              17 of 20              25 (new), 90, 92, 100
+partition  100%, branches 100%     27 of 30              19 of 20              6, 13, 19, 90
+=========  ======================  ====================  ====================  ==========================
+
+The survivors 90, 92 and 100 of the top and all four of the partition's are
+release 1.2's, under new numbers, with the proofs of ``runs/mutant_survivors.rst``.
+Survivor 25 is new::
+
+   survivor 25 (all): rtl/top/sfe_sched.sv:546: '!open_columns' inverted, in the logic of u_sched.g_entry[1].fetch_done
+
+It marks window entry 1's fetches done as the group opens, so the group
+eight entries later may open while entry 1 still fetches. That matters only
+where the window holds more than eight groups and a ninth gets its
+partition's credit and an alignment slot of the same number while the group
+eight before it is still fetching. The same change on a copy of ``rtl/``
+passed all 42 results of the top's unit script too. No test that holds a
+group's fetches while eight later groups open was written, so it stays a
+survivor. The mutant proofs' script takes the memory gates since commit
+74f25ca, and ``python3 tests/mutants/prove.py`` then ended with ``prove: 14
+of 14 cases as expected`` and ``PASS`` on the gated RTL, in 21 min 14 s.
+
 Not run
 -------
 
@@ -146,7 +192,4 @@ Not run
   from its Liberty views.
 * Static drop on the new power figures, flat timing, the scan shift check
   and the clock pin slew check of ``make check-targets``.
-* ``make mutant-proofs``. Its proof script turns registers behind an
-  ICGx1 into registers with an enable, and knows neither the memory gate
-  nor a macro behind a gate.
 * The power breakdown by group on the new layout.
