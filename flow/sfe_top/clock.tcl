@@ -31,11 +31,16 @@ check_fanout_trees $clock_cluster_size
 # Clock each partition's entry latches with its own clock pin
 # A latch on the top's leaves opened up to 124 ps after the partition's
 # flops, which at speed took that from the half cycle into scan_in. A
-# buffer on the input of the leaf buffer that drives the partition's clock
-# pin, of the largest tree cell and placed among the partition's six entry
-# latches, clocks them with the partition. The top flop before each latch still
-# changes well after it closes.
+# buffer beside the leaf buffer that drives the partition's clock pin, on
+# that leaf's input, drives a second one among the partition's six entry
+# latches, which clocks them one buffer after the partition. With one
+# buffer beside the leaf its wire to the latches reached 113 ps of slew, and
+# with one among the latches its input wire broke the limit on the leaf's
+# trunk (98.8 ps). The buffer beside the leaf is the middle tree cell, since
+# the largest took that trunk to 80.9 ps.
 set block [ord::get_db_block]
+set near_master [[ord::get_db] findMaster [lindex $clock_buffers 1]]
+set lockup_master [[ord::get_db] findMaster [lindex $clock_buffers end]]
 for {set part_index 0} {$part_index < $scan_chain_count / $scan_part_chains} {incr part_index} {
   set leaf ""
   foreach iterm [[[[$block findInst "u_part$part_index"] findITerm clk] getNet] getITerms] {
@@ -46,11 +51,16 @@ for {set part_index 0} {$part_index < $scan_chain_count / $scan_part_chains} {in
   if {$leaf eq ""} {
     error "clock: no buffer drives the clock pin of u_part$part_index"
   }
-  set twin [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers end]] "clkbuf_lockup_$part_index"]
-  set net [odb::dbNet_create $block "clknet_lockup_$part_index"]
-  $net setSigType CLOCK
-  [$twin findITerm A] connect [[$leaf findITerm A] getNet]
-  [$twin findITerm Y] connect $net
+  set near [odb::dbInst_create $block $near_master "clkbuf_lockup_${part_index}_0"]
+  set far [odb::dbInst_create $block $lockup_master "clkbuf_lockup_${part_index}_1"]
+  set near_net [odb::dbNet_create $block "clknet_lockup_${part_index}_0"]
+  set far_net [odb::dbNet_create $block "clknet_lockup_${part_index}_1"]
+  $near_net setSigType CLOCK
+  $far_net setSigType CLOCK
+  [$near findITerm A] connect [[$leaf findITerm A] getNet]
+  [$near findITerm Y] connect $near_net
+  [$far findITerm A] connect $near_net
+  [$far findITerm Y] connect $far_net
   set sum_x 0
   set sum_y 0
   for {set k 0} {$k < $scan_part_chains} {incr k} {
@@ -60,14 +70,17 @@ for {set part_index 0} {$part_index < $scan_chain_count / $scan_part_chains} {in
     }
     set clock_pin [$latch findITerm CLK]
     $clock_pin disconnect
-    $clock_pin connect $net
+    $clock_pin connect $far_net
     lassign [$latch getLocation] x y
     incr sum_x $x
     incr sum_y $y
   }
-  $twin setLocation [expr {$sum_x / $scan_part_chains}] [expr {$sum_y / $scan_part_chains}]
-  $twin setPlacementStatus PLACED
-  puts "clock: entry latches of u_part$part_index on clkbuf_lockup_$part_index, beside [$leaf getName]"
+  lassign [$leaf getLocation] x y
+  $near setLocation $x $y
+  $near setPlacementStatus PLACED
+  $far setLocation [expr {$sum_x / $scan_part_chains}] [expr {$sum_y / $scan_part_chains}]
+  $far setPlacementStatus PLACED
+  puts "clock: entry latches of u_part$part_index on clkbuf_lockup_${part_index}_1, behind clkbuf_lockup_${part_index}_0 beside [$leaf getName]"
 }
 
 # Set the spare flops dont_touch on the built tree
