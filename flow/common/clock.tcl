@@ -168,10 +168,29 @@ proc attach_memory_clocks {pins} {
     }
 
     # Add the twin outside the memory's halo on the pin side
+    # A gated memory's twin hangs one level higher in the tree, on the input
+    # of the buffer that drives the leaf, so that the gate behind it takes
+    # the place of the leaf's delay. On the leaf's input the gate clocked
+    # the memories one gate delay after their registers, and their inputs
+    # took 354 hold buffers at the top, against 148 without gates.
+    set source [[$best findITerm A] getNet]
+    set gated 0
+    foreach entry $entries {
+      if {[clock_gate_driver [$block findNet [lindex $entry 1]]] ne ""} {
+        set gated 1
+      }
+    }
+    if {$gated} {
+      foreach iterm [$source getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+          set source [[[$iterm getInst] findITerm A] getNet]
+        }
+      }
+    }
     set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_memory_$index"]
     set twin_net [odb::dbNet_create $block "clknet_memory_$index"]
     $twin_net setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $twin_net
     set reach [expr {round(3.0 * $dbu)}]
     if {$x - [$box xMin] < [$box xMax] - $x} {

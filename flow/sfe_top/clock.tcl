@@ -99,6 +99,7 @@ set placed {}
 set changes_before 0
 set changes_after 0
 set removed 0
+set kept 0
 foreach chain $chains {
   set cells {}
   set tail {}
@@ -111,12 +112,18 @@ foreach chain $chains {
     }
   }
   incr changes_before [scan_leaf_changes $cells]
-  set cells [scan_order_by_leaf $cells]
+  # Keep the placed order where the new one would hop over 40 um
+  set ordered [scan_order_by_leaf $cells]
+  if {[scan_longest_hop $ordered] <= 40.0 || [scan_longest_hop $ordered] <= [scan_longest_hop $cells]} {
+    set cells $ordered
+  } else {
+    incr kept
+  }
   incr changes_after [scan_leaf_changes $cells]
   incr removed [scan_relink $block $cells]
   lappend placed [concat $cells $tail]
 }
-puts "scan order: $changes_before hops changed clock leaf before, $changes_after after; $removed buffers left without loads removed"
+puts "scan order: $changes_before hops changed clock leaf before, $changes_after after; $removed buffers left without loads removed; $kept chains kept in their placed order"
 foreach rows $placed {
   set cells [lmap row $rows {if {[llength $row] == 3} {set row} else continue}]
   puts [format "scan order: %d flops, longest step %.1f um" [llength $cells] [scan_longest_hop $cells]]

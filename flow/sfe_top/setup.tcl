@@ -75,9 +75,9 @@ set bump_size 16.0
 # tree's own cells take most of the top's power. An all-BUFx12f tree with
 # clusters of 24 within 20 um spent 1.6 mW more in the workload. The
 # partitions are sinks whose insertion delay the tree takes from their
-# timing views. Hold is repaired to 3 ps past the limit at both corners
+# timing views. Hold is repaired to 2 ps past the limit at both corners
 # after the tree. At 6 ps the repair padded so many page inputs that the
-# top's hold buffers came to 4.60% of its cell area, against 2.4% at 3 ps. On the global routes only ends that miss are repaired,
+# top's hold buffers came to 4.60% of its cell area. On the global routes only ends that miss are repaired,
 # with 0.5 ps to spare, because the repair there reads more skew than the
 # extracted wires have and padded 1,400 ends that met. The ECO stage repairs
 # what is left on extracted wires, in every mode and each corner alone, as
@@ -88,7 +88,7 @@ set clock_max_skew 30
 set clock_cluster_size 32
 set clock_cluster_diameter 30
 set setup_margin 5
-set hold_margin 3
+set hold_margin 2
 set route_hold_margin -0.5
 
 # Routing
