@@ -96,12 +96,17 @@ runs=(
 )
 
 # Simulate the runs side by side, one thread each
+# The netlist starts from a random two-state state, as it powers up. From
+# an unknown one, the kit's four-state flop models never leave it in a
+# register group behind its own clock gate, whose enable is an OR of the
+# group's own bits: an unknown enable gives an unknown clock, and that an
+# unknown group.
 echo "bist: simulating ${#runs[@]} runs, logs in $build"
 start=$SECONDS
 pids=()
 for index in "${!runs[@]}"; do
   read -r -a plusargs <<< "${runs[$index]}"
-  SIM_THREADS=1 tools/bench_sim.sh "$build/files.f" bist_tb 1 - "${plusargs[@]}" +period_ns=$period \
+  SIM_THREADS=1 tools/bench_sim.sh "$build/files.f" bist_tb 1 sfe_top "${plusargs[@]}" +period_ns=$period \
     > "$build/${names[$index]}.log" 2>&1 &
   pids+=($!)
 done
