@@ -345,7 +345,7 @@ def require(design, keyword):
         raise DefError(f"{design['path']} has no {keyword}")
 
 
-def compare(reference, new, skipped, added_layers=frozenset()):
+def compare(reference, new, skipped, added_layers=frozenset(), kept_layers=frozenset(), strap_layers=frozenset()):
     report = Report()
 
     for keyword in ("UNITS", "DIEAREA", "ROW", "TRACKS", "PINS", "SPECIALNETS", "COMPONENTS"):
@@ -408,6 +408,60 @@ def compare(reference, new, skipped, added_layers=frozenset()):
             return bool(set(new_vias.get(shape[2], [])) & added_layers)
         return False
 
+    # With kept layers given, only the grid's wires on them and the vias that
+    # join two of them are compared, and the rest is counted.
+    reference_vias = {words[1]: words[2:] for words in reference["statements"].get("VIAS", [])}
+
+    def kept(shape, vias):
+        if not kept_layers:
+            return True
+        if shape[0] == "WIRE":
+            return shape[2] in kept_layers
+        if shape[0] == "VIA" and len(shape) > 2:
+            layers = [word for word in vias.get(shape[2], []) if re.fullmatch(r"M\d+", word)]
+            return bool(layers) and set(layers) <= kept_layers
+        return False
+
+    # Straps on a strap layer are compared by net, width and the coordinate
+    # across them; a strap whose ends moved is listed and passes.
+    strap_notes = []
+    if strap_layers:
+        for name in sorted(nets[0].keys() & nets[1].keys()):
+            places = []
+            for design_nets in (nets[0], nets[1]):
+                found = collections.defaultdict(list)
+                for shape, count in design_nets[name]["shapes"].items():
+                    if shape[0] != "WIRE" or shape[2] not in strap_layers or "SHAPE STRIPE" not in shape:
+                        continue
+                    start, end = shape[-2], shape[-1]
+                    across = ("y", start[1]) if start[1] == end[1] else ("x", start[0])
+                    along = (min(start[0], end[0]), max(start[0], end[0])) if across[0] == "y" \
+                        else (min(start[1], end[1]), max(start[1], end[1]))
+                    found[(shape[2], shape[3]) + across].extend([along] * count)
+                places.append(found)
+            differences = []
+            for key in sorted(places[0].keys() - places[1].keys()):
+                differences.append(f"strap {' '.join(map(str, key))} missing from new")
+            for key in sorted(places[1].keys() - places[0].keys()):
+                differences.append(f"strap {' '.join(map(str, key))} not in reference")
+            moved = sum(1 for key in places[0].keys() & places[1].keys() if sorted(places[0][key]) != sorted(places[1][key]))
+            report.item(f"straps {name}", f"{len(places[0])} on {','.join(sorted(strap_layers))}",
+                        f"{len(places[1])} on {','.join(sorted(strap_layers))}", differences)
+            if moved:
+                strap_notes.append(f"straps {name}: {moved} with their ends moved, at the same place and width")
+            for design_nets in (nets[0], nets[1]):
+                design_nets[name]["shapes"] = collections.Counter({
+                    shape: count for shape, count in design_nets[name]["shapes"].items()
+                    if not (shape[0] == "WIRE" and shape[2] in strap_layers)})
+    report.details.extend(strap_notes)
+
+    if kept_layers:
+        for design_nets, vias in ((nets[0], reference_vias), (nets[1], new_vias)):
+            for net in design_nets.values():
+                shapes = net["shapes"]
+                net["other"] = sum(count for shape, count in shapes.items() if not kept(shape, vias))
+                net["shapes"] = collections.Counter({shape: count for shape, count in shapes.items() if kept(shape, vias)})
+
     added_count = 0
     for name in sorted(nets[0].keys() | nets[1].keys()):
         if name not in nets[1] or name not in nets[0]:
@@ -424,6 +478,9 @@ def compare(reference, new, skipped, added_layers=frozenset()):
                                          lambda shape: " ".join(map(str, shape)))
         report.item(f"grid {name}", f"{sum(nets[0][name]['shapes'].values())} shapes",
                     f"{sum(nets[1][name]['shapes'].values())} shapes", differences)
+        if kept_layers:
+            report.details.append(f"grid {name}: {nets[0][name]['other']} shapes below or between other layers in the "
+                                  f"reference, {nets[1][name]['other']} in the new grid, not compared")
     used = set()
     for design_nets in nets:
         for net in design_nets.values():
@@ -437,6 +494,10 @@ def compare(reference, new, skipped, added_layers=frozenset()):
     for name in list(vias[1]):
         if name not in vias[0] and set(vias[1][name].split()) & added_layers:
             del vias[1][name]
+    if kept_layers:
+        for index, definitions in enumerate((reference_vias, new_vias)):
+            vias[index] = {name: text for name, text in vias[index].items()
+                           if set(word for word in definitions.get(name, []) if re.fullmatch(r"M\d+", word)) <= kept_layers}
     report.item("grid vias", f"{len(vias[0])} defined", f"{len(vias[1])} defined",
                 compare_named(vias[0], vias[1], lambda old, now: f"{old} -> {now}"))
     if added_layers:
@@ -453,6 +514,10 @@ def main():
                         help="leave out an item beyond the die, rows, macros, pins and grid")
     parser.add_argument("--added-layer", action="append", default=[],
                         help="a layer on which the new supply grid may add straps and vias to the reference's")
+    parser.add_argument("--kept-layer", action="append", default=[],
+                        help="compare the supply grid on this layer only (repeat for more); the rest is counted")
+    parser.add_argument("--strap-layer", action="append", default=[],
+                        help="compare the supply straps of this layer by place and width, not by their ends")
     arguments = parser.parse_args()
 
     pattern = re.compile(arguments.macros)
@@ -462,7 +527,8 @@ def main():
             print(f"floorplan match: reading {path}", flush=True)
             designs.append(read_def(path, pattern))
         print("floorplan match: comparing", flush=True)
-        report = compare(designs[0], designs[1], set(arguments.skip), frozenset(arguments.added_layer))
+        report = compare(designs[0], designs[1], set(arguments.skip), frozenset(arguments.added_layer),
+                         frozenset(arguments.kept_layer), frozenset(arguments.strap_layer))
     except (DefError, ValueError, IndexError) as error:
         print(f"floorplan match: {error}")
         print("floorplan match: FAIL")

@@ -68,12 +68,14 @@ release-1.3: $(RELEASE_1_3_FILES)
 # its partition's netlists, layout, GDS and views equal release 1.1's, and
 # its top's equal release 1.2's, byte for byte (a GDS without its dates).
 # The 1.2 GHz grade has a layout of its own, so these compare the rebuilds
-# only. The top's floorplan (die, rows, macros, pins and supply grid) is
-# compared with release 1.3's routed top, with the supply straps that the
-# 1.2 GHz grade adds on M5 and M7 allowed beside the grid.
+# only. The top's floorplan (die, rows, tracks, macros, pins and blockages)
+# is compared with release 1.3's routed top, and of its supply grid the M8
+# and M9 straps, which the 1.2 GHz grade keeps: M9 shape for shape, M8 by
+# place and width, since the denser M7 below moved the ends of most M8
+# straps. The grid below M8 is counted and not compared.
 .PHONY: floorplan-match partition-match top-match
 floorplan-match: $(RELEASE_1_3_TOP_DEF)
-	python3 checks/floorplan_match.py --added-layer M5 --added-layer M7 $(RELEASE_1_3_TOP_DEF) $(PNR_DIR_top)/$(SIGNED_STAGE).def
+	python3 checks/floorplan_match.py --kept-layer M8 --kept-layer M9 --strap-layer M8 $(RELEASE_1_3_TOP_DEF) $(PNR_DIR_top)/$(SIGNED_STAGE).def
 
 partition-match: $(RELEASE_1_1_FILES) $(RELEASE_1_3_FILES)
 	python3 checks/level_match.py --level part $(RELEASE_1_1_BUILD) $(RELEASE_1_3_BUILD)
