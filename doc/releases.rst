@@ -27,7 +27,11 @@ release  commit   sign-off runs                                   changes
 1.3      5153289  the clean ``make signoff`` at 5153289 and       release's RTL and bench in ``rtl/`` and
                   ``signoff run --release`` of each level on the  ``tb/``, checks of the column order and match
                   same commit (``runs/release_1_3.rst``)          counts, reset cuts, mutant proofs, router
-                                                                  calls in hooks; layouts unchanged
+                                                                  calls in hooks; layouts unchanged; the 1.0 GHz
+                                                                  grade
+1.4      9dfffa5  the clean ``make signoff`` at 305024b and a     the 1.2 GHz grade: retimed queues and loop
+                  clean ``make SIGNOFF_FLAGS=--release signoff``  arbiter, clock gates on memories and registers,
+                  on 9dfffa5 (``runs/release_1_4.rst``)           chain end flops, denser grid, spare cells
 =======  =======  ==============================================  ==============================================
 
 The main figures of each release come from its clean run, from sign-off's
@@ -52,7 +56,24 @@ worst clock transition, partition and top   not recorded                      58
 ==========================================  ================================  ================================  ================================
 
 Release 1.3's clean run at 5153289 gave every figure of the 1.2 column
-again, since its layouts are release 1.2's byte for byte.
+again, since its layouts are release 1.2's byte for byte. Release 1.4 runs
+at 833.333 ps, so its figures stand apart:
+
+==========================================  ========================================================
+figure                                      1.4, clean run at 305024b
+==========================================  ========================================================
+setup, worst mode at SS                     partition +38.3 ps, top 0.0 ps at the exit lockup
+                                            latches, which borrow
+hold, worst mode at FF                      partition +11.5 ps, top +5.6 ps
+flat timing across both levels              setup 0.0 ps at the latches, hold +5.6 ps
+top cell area (no fill, tap or macro)       4,934.25 um²
+power, partition and whole engine           22.89 mW, 128.23 mW
+static drop at the top                      1.44%
+top wire length                             430,149 um
+placed cells                                97,312, spare cells apart
+hold buffers, partition and top             2.83%, 3.31%
+worst clock transition, partition and top   55.7 ps, 73.6 ps, at SS
+==========================================  ========================================================
 
 Release 1.0
 -----------
@@ -391,3 +412,92 @@ These are open at release 1.3, or were noticed and left alone.
 - The GDS writer stamps the date, so a rebuilt GDS differs in its header.
 - The router's timer counts a port's ``-reference_pin`` latency about 14 ps
   lower than sign-off does.
+
+Release 1.4
+-----------
+
+Release 1.4 is the 1.2 GHz grade: ``clk`` runs at 833.333 ps in every mode
+but shift, with release 1.3's function, interface, cycle behaviour at the
+ports, outlines, pins, macros, 24 chains and five modes. Release 1.3 stays
+the 1.0 GHz grade, and ``make release-1.3`` rebuilds it from its commit
+(6 minutes 35 s into a fresh folder at 4 threads). Its rebuilt partition
+equals release 1.1's and its rebuilt top release 1.2's, file for file
+(``make partition-match``, ``make top-match``).
+
+The specification's section 1.2 GHz grade gives the plan, which a review
+of the plan against the statement of work checked (design review, release
+1.4 table, rows V1 to V7). A trial of release 1.3's RTL at the new period
+(``runs/trial_1_2ghz.rst``) missed only at three scan endpoints of the top,
+so the RTL changes follow the review findings rather than a timing
+shortfall:
+
+- The fetch and bitmap queues compute their next states from registers and
+  their ready inputs select at the last gate, ``page_tvalid`` enters the
+  ingest's gate enables last, and the alignment arbiter picks its word one
+  hot from a slot check registered a cycle earlier, with no stage added on
+  the short-circuit loop (``runs/top_retiming.rst``).
+- Every memory and the still register groups of the top have clock gates,
+  the alignment memories' from registers only (``runs/clock_gating.rst``).
+  The engine fell from 168.7 to 126.4 mW at 1.2 GHz in that record's runs.
+- Each chain ends in a top flop beside the west pins behind a second
+  lockup latch (``runs/scan_out_end_flops.rst``).
+- The top's grid has M7 pairs every 2.7 um over the partitions and M5 pairs
+  every 1.08 um over the alignment memories (``runs/grid_m7.rst``), and both
+  levels carry spare cells (``runs/spare_cells.rst``).
+- CI runs its steps side by side (``runs/ci_time.rst``).
+
+Integration of these changes found five faults of the flow, among them
+timing views written from placement estimates since release 1.1, and each
+is recorded in ``runs/release_1_4.rst`` and the design review.
+
+Sign-off
+~~~~~~~~
+
+The clean ``make THREADS=12 SIGNOFF_FLAGS=--record signoff`` on a fresh
+clone of 305024b, into an empty build folder with an empty ``HOME``, gave
+SIGNOFF PASS for the partition (29 checks) in all four of its modes. The
+top passed 30 of 31 checks in all five modes and failed ``faults``: the
+fault entry that the final-netlist BIST check judges found that check
+failing on the gated netlist from an unknown start, which 60711d2 fixed
+(``runs/release_1_4.rst``). A first clean run at 7c5bb6b had failed the
+partition's ``sdc`` check on a minimum input delay and was stopped. Release
+1.4 is commit 9dfffa5, which adds the BIST check's fix and the clean run's
+figures (``runs/signoff.csv``). Its release run, ``make THREADS=14
+SIGNOFF_FLAGS=--release signoff`` on a fresh clone into an empty build
+folder, is recorded in ``runs/release_1_4.rst``.
+
+Open items
+~~~~~~~~~~
+
+These are open at release 1.4, or were noticed and left alone.
+
+- The locked bench's start and drain reset cuts suit a 1 ns clock. At
+  833.333 ps its ``trst_n`` cut at cycle 0 of the start transfer fails in the
+  four-state simulator, and its ``rst_n`` cut in the drain no longer finds
+  the planted fault ``drain_reset_missed``. ``make check-reset-faults`` lists
+  both misses and runs every test at 1 ns as well. Sign-off's bench passes
+  both levels.
+- The final-netlist BIST check starts the top from a random two-state state.
+  The kit's four-state models hold a register group behind its own clock
+  gate unknown from an unknown start, so the check no longer shows that the
+  netlist leaves an unknown start.
+- The top's setup figure is 0.0 ps at the 24 exit lockup latches, which
+  borrow from the half cycle, and the ECO stage reports those ends as short
+  of its 2 ps setup margin at every run.
+- The denser M7 moved the ends of 38 of the 41 M8 straps by about 2 um; the
+  straps keep their places and widths.
+- Mutants survive within the bars: sign-off's mutant runs list the top's and
+  the partition's survivors, and ``runs/top_retiming.rst`` and
+  ``runs/clock_gating.rst`` give the new ones (top 17 and 25). No proof
+  covers the whole top.
+- The router's crosstalk cures are left out of the top, and sign-off does
+  not analyse crosstalk.
+- The SRAM views are typical-only Liberty and have no GDS, so timing,
+  power and drop at the memories are estimates.
+- The design holds 97,312 placed cells against the plan's 110,000.
+- No ATPG patterns or fault coverage exist.
+- CI took 21 minutes on 6 threads, just over the aim of 20.
+- The GDS writer stamps the date, so a rebuilt GDS differs in its header.
+- The top's placed check fails on one unconstrained end,
+  ``u_reset_sync.release_first/D``, as it did before release 1.4. CI runs the
+  partition's placed check only.
