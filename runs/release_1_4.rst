@@ -1,0 +1,143 @@
+Release 1.4: the 1.2 GHz grade
+==============================
+
+Release 1.4 runs Caliper-SFE at 833.333 ps at SS with release 1.3's
+function, interface, outlines and pins. This record follows the grade from
+the trial to the clean run and names the record of each step. Figures are
+sign-off's where it gave them, at SS for setup and FF for hold.
+
+Steps
+-----
+
+======================================  =============================================  ==============================
+step                                    result                                         record
+======================================  =============================================  ==============================
+trial of release 1.3's RTL at 833 ps    partition +2.1 ps, top -24.1 ps at three scan  ``trial_1_2ghz.rst``
+                                        endpoints, flat +2.2 ps
+output queues, loop arbiter, ingest     ``bitmap_tready`` -4.9 to +23.8 ps,            ``top_retiming.rst``
+                                        ``fetch_ready`` +57.2 to +132.8 ps, alignment
+                                        read pins +8.6 to +62.6 ps
+chains end in a flop at the west pins   ``scan_out`` +27.8 to +326.2 ps                ``scan_out_end_flops.rst``
+clock gates on memories and registers   engine 168.7 to 126.4 mW                       ``clock_gating.rst``
+M7 and M5 straps                        top drop 2.15% to 1.85% on ``VDD`` at the      ``grid_m7.rst``
+                                        ungated power
+spare cells                             165 in the partition, 264 at the top           ``spare_cells.rst``
+CI side by side                         2,545 s to 1,273 s                             ``ci_time.rst``
+======================================  =============================================  ==============================
+
+Integration
+-----------
+
+The branches met on one layout, which sign-off and the project's checks
+showed five faults in. Each was fixed in the flow or the constraints, and
+each has a row in the design review's release 1.4 table:
+
+- The timing views were written from placement estimates since release 1.1
+  added the ECO stage (H3). The partition's slow view claimed a minimum
+  period of 839.0 ps, 820.7 ps with extracted wires.
+- The partitions' entry lockup latches opened up to 124 ps after the
+  partition's flops (H4), 5.5 to 14.6 ps short at speed. A quarter period
+  of minimum delay on the partition's scan inputs, tried first, failed
+  sign-off's ``sdc`` check in the first clean run (``min at most 0``). Two
+  clock buffers of their own now clock the latches with the partition, one
+  beside the partition's leaf and one among the latches. With one buffer
+  either its output wire (113 ps) or its input wire on the trunk (98.8 ps)
+  broke the 80 ps clock slew limit.
+- The ECO stage's hold repair padded every end near its margin (H5): 905
+  buffers for one end 2.2 ps short. It now puts one delay cell before each
+  of a few ends.
+- The top's hold buffers came to 4.60% of cell area, then 4.06% and 4.19%
+  with the hold margin after the tree lowered from 6 to 3 and 2 ps. Each
+  gated memory's clock twin now hangs one level higher in the tree, so that
+  its gate takes the place of the leaf's delay. The memories' inputs had
+  taken 354 hold buffers behind the gates, against 148 without them. The
+  layout at 305024b reads 3.31%.
+- One chain ordered by clock leaf after the tree hopped 91 um. A chain keeps
+  its placed order where the new one would hop over 40 um.
+
+The final-netlist BIST check failed on the gated netlist from an unknown
+start. The kit's four-state flop models never leave an unknown state in a
+register group behind its own clock gate whose enable is an OR of the
+group's bits (the BIST fail pipes), and the unknown memory clocks made
+``fetch_valid`` unknown 23 cycles after the first batch. It now starts the
+top from a random two-state state, as sign-off's gate simulation does, and
+its three runs pass. In silicon such a group clears itself, because any bit
+that is set opens its gate for the synchronous reset.
+
+Clean runs
+----------
+
+Each ran as ``make THREADS=12 SIGNOFF_FLAGS=--record signoff`` on a fresh
+clone of main into an empty build folder with an empty ``HOME``.
+
+=========  ==========================================================  ===============================================
+commit     result                                                      what followed
+=========  ==========================================================  ===============================================
+7c5bb6b    partition SIGNOFF FAIL on ``sdc``: the scan inputs'         the minimum delay taken out (H4); the run
+           minimum delay of a quarter period (``min at most 0``); the  stopped in its own checks
+           top passed all but ``levels`` and ``faults``
+305024b    partition SIGNOFF PASS, 29 checks; top 30 of 31, ``faults``  60711d2 fixes the BIST check, a7bc50c the
+           failed on ``fail_flag_stuck``, whose clean run of the       floorplan comparison
+           final-netlist BIST check failed; own checks as below
+=========  ==========================================================  ===============================================
+
+The lines of the clean run at 305024b::
+
+   SIGNOFF PASS sfe_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   error fail_flag_stuck: the command fails without the fault: bist: clean: ERROR at cycle 9825:
+     unknown control output: page_tready 1 fetch_valid x bitmap_tvalid 0
+   SIGNOFF FAIL sfe_top (not signed off): 30 passed; failed: faults; not applicable: antenna, rebuilt, record
+
+Its own checks, in the same run:
+
+=======================  ======  ==========================================================
+check                    result  figures
+=======================  ======  ==========================================================
+``check-scan``           PASS    6 partition chains of 557 to 558, 24 top chains of 862 to
+                                 863, 0 bits wrong
+``check-xprop``          PASS    no control output unknown after reset, RTL and netlists
+``check-flat``           PASS    setup 0.0 ps at the exit latches, hold +5.6 ps at FF
+``check-targets``        PASS    hold buffers 2.83% and 3.31%, spares 165 and 264, SLVT 0,
+                                 clock pins 55.7 and 73.6 ps at SS
+``check-bist``           FAIL    the script as it stood: the top unknown from reset
+``check-count-faults``   PASS    27 of 27 inverted count bits caught
+``check-reset-faults``   PASS    2 listed misses at 0.833333 ns, the other 18 checks held
+``floorplan-match``      FAIL    the rule as it stood: every shape of release 1.3's grid
+``partition-match``      PASS    release 1.3's rebuilt partition equals release 1.1's
+=======================  ======  ==========================================================
+
+``check-bist`` passed on the same netlists with the fixed script (all
+three runs, maps 0x0000, 0x3fff and 0x0020). ``floorplan-match`` failed
+because the grid's new M5 pitch over the alignment memories replaces
+straps of release 1.3's grid, and the denser M7 moved the ends of 38 of the
+41 M8 straps. The issue keeps the M8 and M9 straps and the bumps, so the
+comparison now takes the grid on M8 and M9 alone, M9 shape for shape and
+M8 by place and width. It passes on the clean run's top, and a copy with
+one M8 strap removed and one with an M9 strap moved by 0.2 um each fail it.
+
+Figures of the clean run at 305024b, against release 1.3 at 1.0 GHz:
+
+======================================  ==================  ==================
+figure                                  release 1.3         release 1.4
+======================================  ==================  ==================
+clock                                   1.0 ns              833.333 ps
+setup, partition, SS                    +41.4 ps            +38.3 ps
+setup, top, SS                          +59.1 ps            0.0 ps (latches)
+hold, partition and top, FF             +11.6, +6.6 ps      +11.5, +5.6 ps
+engine power, steady window             141.72 mW           128.23 mW
+partition power                         21.63 mW            22.89 mW
+top cell area                           4,732.08 um²        4,934.25 um²
+top static drop                         1.80%               1.44%
+hold buffers, partition and top         3.30%, 2.63%        2.83%, 3.31%
+SLVT share                              0%                  0%
+placed cells                            95,712              97,312, spares apart
+top wire length                         415,326 um          430,149 um
+======================================  ==================  ==================
+
+What was not run
+----------------
+
+``make handoff`` was not run on release 1.4 before the release run.
+``make mutant-proofs`` ran on the clock gating branch (14 of 14 cases,
+``runs/clock_gating.rst``), not on the merged release RTL, whose survivors
+differ from release 1.3's.
