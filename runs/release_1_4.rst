@@ -76,9 +76,9 @@ commit     result                                                      what foll
 7c5bb6b    partition SIGNOFF FAIL on ``sdc``: the scan inputs'         the minimum delay taken out (H4); the run
            minimum delay of a quarter period (``min at most 0``); the  stopped in its own checks
            top passed all but ``levels`` and ``faults``
-305024b    partition SIGNOFF PASS, 29 checks; top 30 of 31, ``faults``  60711d2 fixes the BIST check, a7bc50c the
-           failed on ``fail_flag_stuck``, whose clean run of the       floorplan comparison
-           final-netlist BIST check failed; own checks as below
+305024b    partition SIGNOFF PASS, 29 checks; top 30 of 31,            60711d2 fixes the BIST check, a7bc50c the
+           ``faults`` failed on ``fail_flag_stuck``, whose clean run   floorplan comparison
+           of the final-netlist BIST check failed; own checks below
 =========  ==========================================================  ===============================================
 
 The lines of the clean run at 305024b::
