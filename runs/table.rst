@@ -49,6 +49,8 @@ spare cells             sfe_part  eco    +8.2      0          +11.2     --      
 spares, grid of 1.3     sfe_top   eco    -10.3     --         +6.4      --        0      53,242     ``grid_m7.rst``
 M7 at 2.7 um            sfe_top   eco    -13.4     --         +6.6      --        0      --         ``grid_m7.rst``
 M7, M5 over memories    sfe_top   eco    -26.6     --         +13.0     --        0      53,248     ``grid_m7.rst``
+1.4 clean make signoff  sfe_part  eco    +38.3     0          +11.5     --        0      --         ``release_1_4.rst``
+1.4 clean make signoff  sfe_top   eco    0.0       0          +5.6      --        0      --         ``release_1_4.rst``
 ======================  ========  =====  ========  =========  ========  ========  =====  =========  ========================
 
 The top's first route stopped in detailed routing on partition pins without
@@ -68,4 +70,6 @@ at 833.333 ps, with the partition's views of one layout, and the router's
 area at ``route``. The six rows of release 1.4's spare cells and grid, at a
 clock of 833.333 ps, give the ECO stage's own worst slack over every mode
 after its repair, and area there is the router's design area at global
-routing. Overflow counts gcell edges over the layers' full capacity.
+routing. The two rows of release 1.4's clean run are sign-off's whole runs
+at 305024b, whose top setup of 0.0 ps is that of the exit lockup latches,
+which borrow. Overflow counts gcell edges over the layers' full capacity.
