@@ -908,13 +908,15 @@ page buffer b (partition)         ``clk``     the partition's registered load va
 A memory's gate (``sfe_memory_clock_gate``) drives the macro's clock pins
 itself, which takes the kit's ICGx8DC: at SS it gives a 46 ps edge into
 23 fF, where the ICGx1 of the register gates gives 167 ps. The layout hangs
-it behind the memory's own twin of the nearest leaf buffer, at the memory's
-pin edge, where the twin alone used to drive the pins. The macro is then
-clocked one gate delay, about 40 ps at SS and 21 ps at FF, later than
-before. That adds to the setup slack at the macro's input pins, the
-alignment memories' read address included, and takes from the hold slack
-there and from the paths out of the macro, which sign-off judges at the
-alignment memories.
+it behind the memory's own twin of a leaf buffer, at the memory's pin edge,
+where the twin alone used to drive the pins. A gated memory's twin hangs on
+the input of the buffer that drives the nearest leaf, one level higher than
+an ungated one, so the gate takes the place of the leaf's delay and the
+macro is clocked with the registers around it. With the twin on the leaf's
+input the macros were clocked one gate delay later, about 40 ps at SS and
+21 ps at FF, and their inputs took 354 hold buffers at the top against 148
+without gates (``runs/release_1_4.rst``). Sign-off judges setup and hold at
+the alignment memories' pins and on the paths out of them.
 
 Every enable is a register or a few gates behind registers. A gate's latch
 closes at the rising edge of its own clock, and the memory's gate is clocked
