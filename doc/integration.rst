@@ -109,8 +109,9 @@ allowed: the unused carry outputs of 2 adders in the partition and of 18 at
 the top. The check ends with PASS or FAIL and leaves its logs and the
 comparison table in ``build/handoff-logs/check``.
 
-The table below is the check's comparison on the ECO stage of both levels,
-against the sign-off runs of that stage (``runs/grid_and_eco.rst``). Slack
+The table below is the check's comparison on the ECO stage of both levels
+of release 1.3 at 1.0 GHz, against the sign-off runs of that stage
+(``runs/grid_and_eco.rst``). The check has not been run on release 1.4. Slack
 is in ps. The func, capture, mbist and tap modes share one row at each level
 because their figures are equal.
 
@@ -184,11 +185,12 @@ The limit on static drop is shared between the two levels inside the block,
 from the bumps to the cells. The drop in the package and the bumps is not in
 that budget, and you must allow for it at the chip. The power figures for
 the chip come from the sign-off power run on the workload, and the macros are
-counted there at the fixed figures of the specification. At 1.2 GHz, with
-the grid of ``runs/grid_m7.rst`` and each partition at the 25.85 mW of its
-own power run, the power run gave 169.1 mW for the whole block over the
-workload's steady window and a drop of 1.85% on ``VDD`` and 1.82% on
-``VSS``, within the top's share of 2.0%.
+counted there at the fixed figures of the specification. At 1.2 GHz, in
+release 1.4's clean run at 305024b, the power run gave 128.23 mW for the
+whole block over the workload's steady window, 22.89 mW in each partition,
+and a drop of 1.44% at the top and 0.15% in the partition, within their
+shares of 2.0% and 0.4%. Without the clock gates, the same grade drew
+168.7 mW (``runs/clock_gating.rst``).
 
 Clocks and resets
 -----------------
