@@ -104,7 +104,11 @@ check                    result  figures
 ``check-reset-faults``   PASS    2 listed misses at 0.833333 ns, the other 18 checks held
 ``floorplan-match``      FAIL    the rule as it stood: every shape of release 1.3's grid
 ``partition-match``      PASS    release 1.3's rebuilt partition equals release 1.1's
+``top-match``            PASS    release 1.3's rebuilt top equals release 1.2's
 =======================  ======  ==========================================================
+
+The run took 82 minutes 50 s and ended ``signoff: FAIL at sfe_top
+own-checks``.
 
 ``check-bist`` passed on the same netlists with the fixed script (all
 three runs, maps 0x0000, 0x3fff and 0x0020). ``floorplan-match`` failed
