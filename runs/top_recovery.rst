@@ -233,7 +233,10 @@ Picture
 
 .. image:: ../doc/images/sfe_top_final.png
    :width: 640
-   :alt: routed top of release 1.2
+   :alt: routed top of the current release
+
+The file holds the current release's top; release 1.2's picture is the
+same file at commit ac37e94.
 
 Not checked
 -----------
