@@ -67,8 +67,9 @@ that is set opens its gate for the synchronous reset.
 Clean runs
 ----------
 
-Each ran as ``make THREADS=12 SIGNOFF_FLAGS=--record signoff`` on a fresh
-clone of main into an empty build folder with an empty ``HOME``.
+Each ran on a fresh clone of main into an empty build folder with an empty
+``HOME``: the first two as ``make THREADS=12 SIGNOFF_FLAGS=--record
+signoff``, the other two at 14 threads as the table says.
 
 =========  ==========================================================  ===============================================
 commit     result                                                      what followed
@@ -79,6 +80,13 @@ commit     result                                                      what foll
 305024b    partition SIGNOFF PASS, 29 checks; top 30 of 31,            60711d2 fixes the BIST check, a7bc50c the
            ``faults`` failed on ``fail_flag_stuck``, whose clean run   floorplan comparison
            of the final-netlist BIST check failed; own checks below
+7e3b93e    ``SIGNOFF_FLAGS=--release``, 14 threads: partition SIGNOFF  ``make handoff`` first, then the release runs;
+           PASS, 30 checks; top SIGNOFF FAIL, ``faults`` 5 of 6:       the machine was replaced after it, with the
+           ``handoff_net_dropped`` reads ``build/handoff``, which no   build and logs, and the lines here come from
+           hand-off had written yet                                    notes taken while it ran
+7e3b93e    partition SIGNOFF PASS, 30 checks; top SIGNOFF PASS, 32     ``make handoff``, then ``signoff run
+           checks; every own check passed; ``signoff: every level      --release`` of each level (below)
+           and the project's checks passed`` in 9,312 s
 =========  ==========================================================  ===============================================
 
 The lines of the clean run at 305024b::
@@ -119,7 +127,84 @@ comparison now takes the grid on M8 and M9 alone, M9 shape for shape and
 M8 by place and width. It passes on the clean run's top, and a copy with
 one M8 strap removed and one with an M9 strap moved by 0.2 um each fail it.
 
-Figures of the clean run at 305024b, against release 1.3 at 1.0 GHz:
+The clean run at 7e3b93e
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+7e3b93e holds the RTL, constraints and flow of 305024b, the BIST check's
+fix (60711d2), the floorplan comparison on M8 and M9 (a7bc50c) and
+documents. It ran as ``make THREADS=14 signoff`` on a fresh clone into an
+empty build folder with an empty ``HOME``, from 01:03 to 03:38 UTC on
+2026-12-27, 9,312 s in all. By the report files' times, both levels'
+layouts and release 1.3's rebuild took the first 10 minutes, the
+partition's sign-off 26 minutes, the top's 80 minutes and the own checks
+39 minutes. The top's ``faults`` check alone took 2,929 s, of which the
+final-netlist BIST runs of its ``fail_flag_stuck`` entry took about 26
+minutes (by the process list). Its lines::
+
+   SIGNOFF PASS sfe_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS sfe_top: 32 passed; not applicable: antenna, rebuilt
+   own-checks: PASS
+   signoff: every level and the project's checks passed
+
+Each level's figures equal those of 305024b; the ``record`` check, which
+compares them with ``runs/signoff.csv`` as 9dfffa5 wrote it from the run at
+305024b, passed 17 of 17 and 18 of 18 figures. The top's ``faults`` check
+passed 5 of 5 entries (``feed_point_moved``, ``output_open``,
+``count_word_bit4``, ``partition_pin_delay``, ``fail_flag_stuck``); its
+sixth entry, ``handoff_net_dropped``, is planted only at a release. The
+top's ``frozen`` check passed pins and outline against release 1.3's
+rebuilt top.
+
+Its own checks, in the same run:
+
+=======================  ======  ==========================================================
+check                    result  figures
+=======================  ======  ==========================================================
+``check-scan``           PASS    6 partition chains of 557 to 558, 24 top chains of 862 to
+                                 863, 0 bits wrong
+``check-xprop``          PASS    no control output unknown in 2,000 samples after reset,
+                                 nor ``tdo`` and ``tdo_en`` in 49
+``check-flat``           PASS    setup -0.0 ps at the exit latches, hold +5.6 ps at FF,
+                                 +26.8 ps at SS, 0 of 10 sessions failed
+``check-targets``        PASS    utilization 52.4%, hold buffers 2.83% and 3.31%, spares
+                                 165 and 264, SLVT 0, clock pins 55.7 and 73.6 ps at SS
+``check-bist``           PASS    runs clean, every_macro and one_macro read maps 0x0000,
+                                 0x3fff and 0x0020
+``check-count-faults``   PASS    27 of 27 inverted count bits caught, clean copy passes
+``check-reset-faults``   PASS    2 listed misses at 0.833333 ns (``start_cuts`` on the clean
+                                 copy, ``drain_reset_missed``), the other checks held
+``floorplan-match``      PASS    die, rows, tracks, 10 macros, 705 pins, M8 straps by place
+                                 and width (38 with their ends moved), M9 shape for shape
+``partition-match``      PASS    release 1.3's rebuilt partition equals release 1.1's
+``top-match``            PASS    release 1.3's rebuilt top equals release 1.2's
+=======================  ======  ==========================================================
+
+``check-flat`` reads the exit latches' setup as -0.0 ps: the slack is 0.0
+to the tenth of a picosecond and no end fails.
+
+Hand-off
+~~~~~~~~
+
+``make THREADS=14 handoff`` then ran on the same build in 431 s: ``handoff
+check: 0 items failed`` and 83 PASS lines, with both levels' sign-off
+verdict PASS. Its slack beside sign-off's, at the slow and fast corners of
+func (the other modes read the same, shift aside):
+
+========  =======  ========  ==========  ========  ==========
+level     corner   setup ps  sign-off    hold ps   sign-off
+========  =======  ========  ==========  ========  ==========
+sfe_part  slow     38.3      38.3        34.8      34.8
+sfe_part  typical  149.9     150.4       20.5      21.0
+sfe_part  fast     210.0     210.9       10.6      11.5
+sfe_top   slow     0.0       0.0         29.0      29.0
+sfe_top   typical  52.6      52.6        16.9      16.9
+sfe_top   fast     130.0     130.0       5.6       5.6
+========  =======  ========  ==========  ========  ==========
+
+The partition's hand-off views read up to 0.9 ps below sign-off at the fast
+corner, on the same side as the limit.
+
+Figures of the clean runs at 305024b and 7e3b93e, against release 1.3 at 1.0 GHz:
 
 ======================================  ==================  ==================
 figure                                  release 1.3         release 1.4
@@ -141,7 +226,10 @@ top wire length                         415,326 um          430,149 um
 What was not run
 ----------------
 
-``make handoff`` was not run on release 1.4 before the release run.
 ``make mutant-proofs`` ran on the clock gating branch (14 of 14 cases,
 ``runs/clock_gating.rst``), not on the merged release RTL, whose survivors
 differ from release 1.3's.
+``make equiv-final-top`` ran on the clean run's build at 7e3b93e and
+proved the signed top equal to its RTL in 37 s (``scan_en`` held at 0,
+``scan_out`` left out, partitions and memories compared at their pins);
+it is not part of ``make signoff`` or CI.
