@@ -92,6 +92,39 @@ results as in release 1.3's run::
 
 The unit step printed 98 passing results, as in release 1.3.
 
+Release 1.4's run
+-----------------
+
+``.ci/run`` ran whole, package installation included, as ``env -i
+HOME=$(mktemp -d) PATH=$PATH THREADS=6 ./.ci/run`` on a fresh clone of
+b6c0656 in ``/work``, whose design, bench, checks and flow are release
+1.4's commit 7e3b93e, with its build folder linked into ``/var/cache``. It
+ran beside the top's release run of sign-off, at a load average of 3 to
+10, and passed in 1,297 s (``ci: all steps took 1291 s on 6 threads``):
+
+=====================  ==================
+step                   7e3b93e's files
+=====================  ==================
+tools-check            0 s (1)
+tests/unit/run.sh      314 s (1)
+bench-coverage-part    910 s (1)
+bench-coverage-top     912 s (1)
+mutants-part           1,116 s (1)
+mutants-top            1,005 s (3)
+place-part             27 s (1)
+placed-check-part      1 s (1)
+equiv-place-part       14 s (1)
+floorplan-check-part   0 s (1)
+synth-top              10 s (1)
+early-part             326 s (1)
+early-top              220 s (3)
+whole run              1,297 s
+=====================  ==================
+
+Sign-off's ``lock`` passed 3 of 3 items in each of its four runs, since the
+locked files were beside this clone. The unit step printed 107 PASS lines.
+CI on all 15 threads of an idle machine was again not measured.
+
 Checks seen to fail
 -------------------
 
