@@ -204,6 +204,107 @@ sfe_top   fast     130.0     130.0       5.6       5.6
 The partition's hand-off views read up to 0.9 ps below sign-off at the fast
 corner, on the same side as the limit.
 
+Release runs
+~~~~~~~~~~~~
+
+``signoff run signoff/LEVEL.toml -j 14 --release`` then ran on the same
+clone and build, the partition first, with an empty ``HOME``::
+
+   SIGNOFF PASS sfe_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS sfe_top: 32 passed; not applicable: antenna, rebuilt
+
+The partition's run took 1,386 s and the top's 4,718 s; each report says
+``release`` true and lists no check as not run. Each level's figures equal
+the clean run's. At a release the top's ``faults`` check also plants
+``handoff_net_dropped``, which the hand-off check caught (``1 loaded nets
+unannotated or partly annotated``), so it passed 6 of 6 entries; the
+partition's passed 2 of 2 (``page_buffer_turned``, ``scan_link_tied``).
+Sign-off noted that the project's copies for its faults lack the built
+files over 1 MB (349 and 330 of them); every entry passed without them.
+
+The check lines of the two release runs, as the command printed them
+without its notes (the partition's first; the logs' folder is given from the
+build link)::
+
+   signoff 1.6d: sfe_part (block, asap7); logs in build/signoff/sfe_part
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 27 s
+   PASS  structure    6 of 6 items passed, 28 s
+   PASS  design       14 of 14 items passed, 40 s
+   PASS  grid         7 of 7 items passed, 56 s
+   PASS  equiv        6 of 6 items passed, 83 s
+   PASS  macros       7 of 7 items passed, 84 s
+   PASS  placement    4 of 4 items passed, 88 s
+   PASS  parasitics   3 of 3 items passed, 94 s
+   PASS  electrical   25 of 25 items passed, 96 s
+   PASS  corners      17 of 17 items passed, 97 s
+   PASS  slack        72 of 72 items passed, 99 s
+   PASS  crossings    8 of 8 items passed, 106 s
+   PASS  lvs          7 of 7 items passed, 114 s
+   PASS  rtl          6 of 6 items passed, 154 s
+   PASS  routing      6 of 6 items passed, 165 s
+   PASS  exceptions   3 of 3 items passed, 469 s
+   PASS  clocks       20 of 20 items passed, 470 s
+   PASS  constrained  33 of 33 items passed, 470 s
+   PASS  sdc          38 of 38 items passed, 470 s
+   PASS  coverage     3 of 3 items passed, 718 s
+   PASS  drc          3 of 3 items passed, 724 s
+   PASS  power        3 of 3 items passed, 796 s
+   PASS  gatesim      24 of 24 items passed, 807 s
+   PASS  ir           2 of 2 items passed, 863 s
+   PASS  mutants      2 of 2 items passed, 894 s
+   PASS  bench        15 of 15 items passed, 1018 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 361 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS sfe_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+   signoff 1.6d: sfe_top (block, asap7); logs in build/signoff/sfe_top
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 52 s
+   PASS  structure    7 of 7 items passed, 58 s
+   PASS  design       14 of 14 items passed, 77 s
+   PASS  frozen       2 of 2 items passed, 170 s
+   PASS  equiv        6 of 6 items passed, 175 s
+   PASS  placement    4 of 4 items passed, 185 s
+   PASS  parasitics   3 of 3 items passed, 339 s
+   PASS  electrical   31 of 31 items passed, 346 s
+   PASS  corners      20 of 20 items passed, 361 s
+   PASS  slack        102 of 102 items passed, 367 s
+   PASS  crossings    16 of 16 items passed, 371 s
+   PASS  grid         7 of 7 items passed, 384 s
+   PASS  lvs          7 of 7 items passed, 522 s
+   PASS  exceptions   3 of 3 items passed, 859 s
+   PASS  clocks       40 of 40 items passed, 861 s
+   PASS  constrained  40 of 40 items passed, 861 s
+   PASS  sdc          48 of 48 items passed, 863 s
+   PASS  bench        16 of 16 items passed, 992 s
+   PASS  routing      6 of 6 items passed, 1225 s
+   PASS  coverage     3 of 3 items passed, 1250 s
+   PASS  rtl          7 of 7 items passed, 1274 s
+   PASS  gatesim      24 of 24 items passed, 1370 s
+   PASS  macros       15 of 15 items passed, 1374 s
+   PASS  power        4 of 4 items passed, 1477 s
+   PASS  drc          3 of 3 items passed, 1594 s
+   PASS  ir           2 of 2 items passed, 1655 s
+   PASS  mutants      2 of 2 items passed, 1774 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 2930 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sfe_top: 32 passed; not applicable: antenna, rebuilt
+
+``make THREADS=14 handoff`` ran once more after the release runs, so that
+the hand-off carries the release runs' reports: it passed in 490 s with
+``handoff check: 0 items failed``, 83 PASS lines, both verdicts PASS and
+the same slack table as above.
+
 Figures of the clean runs at 305024b and 7e3b93e, against release 1.3 at 1.0 GHz:
 
 ======================================  ==================  ==================

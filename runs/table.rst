@@ -51,6 +51,8 @@ M7 at 2.7 um            sfe_top   eco    -13.4     --         +6.6      --      
 M7, M5 over memories    sfe_top   eco    -26.6     --         +13.0     --        0      53,248     ``grid_m7.rst``
 1.4 clean make signoff  sfe_part  eco    +38.3     0          +11.5     --        0      --         ``release_1_4.rst``
 1.4 clean make signoff  sfe_top   eco    0.0       0          +5.6      --        0      --         ``release_1_4.rst``
+1.4 release run         sfe_part  eco    +38.3     0          +11.5     --        0      --         ``release_1_4.rst``
+1.4 release run         sfe_top   eco    0.0       0          +5.6      --        0      --         ``release_1_4.rst``
 ======================  ========  =====  ========  =========  ========  ========  =====  =========  ========================
 
 The top's first route stopped in detailed routing on partition pins without
@@ -72,4 +74,6 @@ clock of 833.333 ps, give the ECO stage's own worst slack over every mode
 after its repair, and area there is the router's design area at global
 routing. The two rows of release 1.4's clean run are sign-off's whole runs
 at 305024b, whose top setup of 0.0 ps is that of the exit lockup latches,
-which borrow. Overflow counts gcell edges over the layers' full capacity.
+which borrow; the clean run at 7e3b93e gave the same figures. The two rows
+of release 1.4's release run are sign-off's ``--release`` runs on that
+clean run's build at 7e3b93e. Overflow counts gcell edges over the layers' full capacity.
