@@ -109,33 +109,36 @@ allowed: the unused carry outputs of 2 adders in the partition and of 18 at
 the top. The check ends with PASS or FAIL and leaves its logs and the
 comparison table in ``build/handoff-logs/check``.
 
-The table below is the check's comparison on the ECO stage of both levels
-of release 1.3 at 1.0 GHz, against the sign-off runs of that stage
-(``runs/grid_and_eco.rst``). The check has not been run on release 1.4. Slack
-is in ps. The func, capture, mbist and tap modes share one row at each level
-because their figures are equal.
+The table below is the check's comparison on release 1.4 at 1.2 GHz, from
+``make THREADS=14 handoff`` on the build of the clean run at 7e3b93e,
+against that run's sign-off (``runs/release_1_4.rst``). Slack is in ps.
+The func, capture, mbist and tap modes share one row at each level because
+their figures are equal.
 
 =========  ==========================  ========  =========  =========  =========  =========
 level      modes                       corner    setup      setup at   hold       hold at
                                                             sign-off              sign-off
 =========  ==========================  ========  =========  =========  =========  =========
-sfe_part   func, capture, mbist        slow      42.2       41.4       36.8       36.8
-sfe_part   func, capture, mbist        typical   183.9      183.6      22.7       22.7
-sfe_part   func, capture, mbist        fast      256.1      255.9      11.6       11.6
-sfe_part   shift                       slow      4513.3     4512.5     36.8       36.8
-sfe_part   shift                       typical   4646.0     4645.7     22.7       22.7
-sfe_part   shift                       fast      4722.2     4722.0     11.6       11.6
-sfe_top    func, capture, mbist, tap   slow      71.2       71.2       35.4       35.4
-sfe_top    func, capture, mbist, tap   typical   180.9      180.9      16.8       16.8
-sfe_top    func, capture, mbist, tap   fast      246.0      246.0      3.1        3.1
-sfe_top    shift                       slow      3480.8     3480.8     35.4       35.4
-sfe_top    shift                       typical   3646.2     3646.2     16.8       16.8
-sfe_top    shift                       fast      3738.9     3738.9     3.1        3.1
+sfe_part   func, capture, mbist        slow      38.3       38.3       34.8       34.8
+sfe_part   func, capture, mbist        typical   149.9      150.4      20.5       21.0
+sfe_part   func, capture, mbist        fast      210.0      210.9      10.6       11.5
+sfe_part   shift                       slow      4621.6     4621.7     34.8       34.8
+sfe_part   shift                       typical   4725.9     4726.5     20.5       21.0
+sfe_part   shift                       fast      4776.9     4777.8     10.6       11.5
+sfe_top    func, capture, mbist, tap   slow      0.0        0.0        29.0       29.0
+sfe_top    func, capture, mbist, tap   typical   52.6       52.6       16.9       16.9
+sfe_top    func, capture, mbist, tap   fast      130.0      130.0      5.6        5.6
+sfe_top    shift                       slow      3616.1     3616.1     29.0       29.0
+sfe_top    shift                       typical   3732.3     3732.3     16.9       16.9
+sfe_top    shift                       fast      3796.5     3796.5     5.6        5.6
 =========  ==========================  ========  =========  =========  =========  =========
 
-Setup agrees within 0.9 ps and hold within 0.1 ps, and the check passed. An
-earlier run on the final stage, before the ECO stage existed, agreed within
-1.4 ps (``runs/handoff_check.rst``).
+Setup and hold agree within 0.9 ps, the hand-off reading lower, and the
+check passed with 0 items failed. Release 1.3's check at 1.0 GHz agreed
+within 0.9 ps for setup and 0.1 ps for hold (``runs/grid_and_eco.rst``), and
+an earlier run on the final stage, before the ECO stage existed, within
+1.4 ps (``runs/handoff_check.rst``). The top's setup of 0.0 ps is that of
+the exit lockup latches, which borrow.
 
 The check was seen to fail on a copy of the final stage's hand-off with one
 loaded net taken out of the partition's slow parasitics and a ``source``
@@ -186,9 +189,10 @@ from the bumps to the cells. The drop in the package and the bumps is not in
 that budget, and you must allow for it at the chip. The power figures for
 the chip come from the sign-off power run on the workload, and the macros are
 counted there at the fixed figures of the specification. At 1.2 GHz, in
-release 1.4's clean run at 305024b, the power run gave 128.23 mW for the
-whole block over the workload's steady window, 22.89 mW in each partition,
-and a drop of 1.44% at the top and 0.15% in the partition, within their
+release 1.4's clean runs at 305024b and 7e3b93e, the power run gave
+128.23 mW for the whole block over the workload's steady window, 22.89 mW
+in each partition, and a drop of 1.44% at the top and 0.15% in the
+partition, within their
 shares of 2.0% and 0.4%. Without the clock gates, the same grade drew
 168.7 mW (``runs/clock_gating.rst``).
 

@@ -29,9 +29,10 @@ release  commit   sign-off runs                                   changes
                   same commit (``runs/release_1_3.rst``)          counts, reset cuts, mutant proofs, router
                                                                   calls in hooks; layouts unchanged; the 1.0 GHz
                                                                   grade
-1.4      9dfffa5  the clean ``make signoff`` at 305024b and a     the 1.2 GHz grade: retimed queues and loop
-                  clean ``make SIGNOFF_FLAGS=--release signoff``  arbiter, clock gates on memories and registers,
-                  on 9dfffa5 (``runs/release_1_4.rst``)           chain end flops, denser grid, spare cells
+1.4      7e3b93e  the clean ``make signoff`` at 7e3b93e, ``make   the 1.2 GHz grade: retimed queues and loop
+                  handoff`` on its build and ``signoff run        arbiter, clock gates on memories and registers,
+                  --release`` of each level on the same build     chain end flops, denser grid, spare cells
+                  (``runs/release_1_4.rst``)
 =======  =======  ==============================================  ==============================================
 
 The main figures of each release come from its clean run, from sign-off's
@@ -453,18 +454,25 @@ is recorded in ``runs/release_1_4.rst`` and the design review.
 Sign-off
 ~~~~~~~~
 
-The clean ``make THREADS=12 SIGNOFF_FLAGS=--record signoff`` on a fresh
-clone of 305024b, into an empty build folder with an empty ``HOME``, gave
-SIGNOFF PASS for the partition (29 checks) in all four of its modes. The
-top passed 30 of 31 checks in all five modes and failed ``faults``: the
-fault entry that the final-netlist BIST check judges found that check
-failing on the gated netlist from an unknown start, which 60711d2 fixed
-(``runs/release_1_4.rst``). A first clean run at 7c5bb6b had failed the
-partition's ``sdc`` check on a minimum input delay and was stopped. Release
-1.4 is commit 9dfffa5, which adds the BIST check's fix and the clean run's
-figures (``runs/signoff.csv``). Its release run, ``make THREADS=14
-SIGNOFF_FLAGS=--release signoff`` on a fresh clone into an empty build
-folder, is recorded in ``runs/release_1_4.rst``.
+Release 1.4 is commit 7e3b93e. Its clean ``make THREADS=14 signoff``, on a
+fresh clone into an empty build folder with an empty ``HOME``, gave SIGNOFF
+PASS for the partition (30 checks) in all four of its modes and for the top
+(32 checks) in all five, and ``make own-checks`` passed, in 9,312 s.
+``make THREADS=14 handoff`` on the same build then passed (0 items failed,
+the hand-off's slack within 0.9 ps of sign-off's), and ``signoff run
+--release`` gave SIGNOFF PASS at each level on the same build, the partition with 30 checks and the top with 32. The order matters: one of the top's release
+faults reads the hand-off, so the top's release run comes after ``make
+handoff``, and a release run of both levels in one ``make signoff`` failed
+the top for that reason alone.
+
+Two clean runs came before. The one at 7c5bb6b failed the partition's
+``sdc`` check on a minimum input delay and was stopped. The one at 305024b
+gave SIGNOFF PASS for the partition and failed only the top's ``faults``,
+whose BIST entry found the final-netlist BIST check failing on the gated
+netlist from an unknown start; 60711d2 fixed the check, and a7bc50c made
+the floorplan comparison take the grid on M8 and M9 alone
+(``runs/release_1_4.rst``). The figures of 305024b and 7e3b93e are equal,
+and ``runs/signoff.csv`` holds them.
 
 Open items
 ~~~~~~~~~~
