@@ -460,10 +460,11 @@ PASS for the partition (30 checks) in all four of its modes and for the top
 (32 checks) in all five, and ``make own-checks`` passed, in 9,312 s.
 ``make THREADS=14 handoff`` on the same build then passed (0 items failed,
 the hand-off's slack within 0.9 ps of sign-off's), and ``signoff run
---release`` gave SIGNOFF PASS at each level on the same build, the partition with 30 checks and the top with 32. The order matters: one of the top's release
-faults reads the hand-off, so the top's release run comes after ``make
-handoff``, and a release run of both levels in one ``make signoff`` failed
-the top for that reason alone.
+--release`` gave SIGNOFF PASS at each level on the same build, the
+partition with 30 checks and the top with 32. The order matters: one of
+the top's release faults reads the hand-off, so the top's release run comes
+after ``make handoff``, and a release run of both levels in one ``make
+signoff`` failed the top for that reason alone.
 
 Two clean runs came before. The one at 7c5bb6b failed the partition's
 ``sdc`` check on a minimum input delay and was stopped. The one at 305024b
