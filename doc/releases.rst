@@ -505,7 +505,8 @@ These are open at release 1.4, or were noticed and left alone.
   power and drop at the memories are estimates.
 - The design holds 97,312 placed cells against the plan's 110,000.
 - No ATPG patterns or fault coverage exist.
-- CI took 21 minutes on 6 threads, just over the aim of 20.
+- CI took 21 to 22 minutes on 6 threads of a shared machine, just over the
+  aim of 20; CI on all of the machine's threads was not measured.
 - The GDS writer stamps the date, so a rebuilt GDS differs in its header.
 - The top's placed check fails on one unconstrained end,
   ``u_reset_sync.release_first/D``, as it did before release 1.4. CI runs the
