@@ -51,7 +51,6 @@ package sfe_pkg;
   parameter logic [3:0] IR_BIST_STATUS = 4'b1001;
   parameter logic [3:0] IR_BIST_FAIL = 4'b1010;
   parameter logic [3:0] IR_BYPASS = 4'b1111;
-  parameter logic [31:0] IDCODE = 32'h15FE_0001;
 
   // BIST
   parameter int MACROS = 14;

@@ -16,6 +16,11 @@ module sfe_tap (
 
   import sfe_pkg::*;
 
+  // Identification code
+  // The version field (bits 31 to 28) is the silicon revision: 1 up to
+  // release 1.4 and 2 from the metal-only revision of release 1.5.
+  localparam logic [31:0] IDCODE = 32'h25FE_0001;
+
   // controller states in the customary encoding
   typedef enum logic [3:0] {
     TEST_LOGIC_RESET = 4'hF,

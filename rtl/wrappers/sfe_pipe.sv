@@ -18,9 +18,10 @@ module sfe_pipe #(
     logic                         active;
     logic                         stage_clock;
 
-    // Stop the clock while every bit on the way is 0. Each stage resets
-    // to 0 and would load 0, so no edge is lost, reset included.
-    assign active = (d != '0) || (stage != '0);
+    // Stop the clock while every bit on the way is 0, since each stage
+    // would load 0. The clock also runs during reset, so the stages clear
+    // from an unknown power-up state.
+    assign active = !rst_n || (d != '0) || (stage != '0);
 
     sfe_clock_gate u_gate (
       .clk(clk),
