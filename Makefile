@@ -118,12 +118,23 @@ equiv-top: $(SYN_DIR)/top/equiv.pass
 # block's timing arcs.
 PNR_DIR_part := build/sfe_part
 PNR_DIR_top := build/sfe_top
+# The top is release 1.4's routed top with a metal-only revision: its base
+# is copied from release 1.4's rebuild, and the revision stage saves the
+# signed database under the ECO stage's name.
 STAGES_part := floorplan pdn place clock route finish eco
-STAGES_top := floorplan pdn place clock route finish eco
+STAGES_top := revision
 FIRST_INPUT_part := $(SYN_DIR)/part/net/synth.v
-FIRST_INPUT_top := $(SYN_DIR)/top/net/synth.v
+FIRST_INPUT_top := $(PNR_DIR_top)/base.odb
 
 include flow/release/release.mk
+
+# Base of the top's revision
+$(PNR_DIR_top)/base.odb: $(RELEASE_1_4_FILES)
+	mkdir -p $(PNR_DIR_top)
+	for suffix in odb def v; do \
+	  cmp -s $(RELEASE_1_4_BUILD)/sfe_top/eco.$$suffix $(PNR_DIR_top)/base.$$suffix \
+	    || cp $(RELEASE_1_4_BUILD)/sfe_top/eco.$$suffix $(PNR_DIR_top)/base.$$suffix; \
+	done
 
 # Files that a level's stages read besides their own scripts
 LAYOUT_FILES_part := $(LAYOUT_HOOKS)
@@ -140,11 +151,12 @@ LAYOUT_EXTRA_top := $(PNR_DIR_part)/sfe_part.lef $(foreach corner,$(CORNERS),$(P
 # The finish stage saves the final database, final.odb. The ECO stage
 # repairs it in every sign-off mode and saves eco.odb, the signed-off
 # database, from which the GDS, the views and the hand-off are written.
-stage_product = $(if $(filter finish,$(1)),final,$(1))
+stage_product = $(if $(filter finish,$(1)),final,$(if $(filter revision,$(1)),eco,$(1)))
 SIGNED_STAGE := eco
 
 # Files that one stage reads besides the level's own, and its settings
 STAGE_EXTRA_eco := flow/eco/eco.tcl
+STAGE_EXTRA_revision := flow/eco/eco.tcl flow/sfe_top/revision_spares.tsv flow/sfe_top/revision_edits.tsv
 
 # Rules of one stage: $(call layout_stage,LEVEL,STAGE,PREVIOUS PRODUCT)
 define layout_stage
@@ -315,26 +327,34 @@ ASYNC_INPUTS_top := rst_n trst_n
 BLOCK_LIBS_part :=
 BLOCK_LIBS_top := $(PNR_DIR_part)/sfe_part_slow.lib
 
-$(CHECK_DIR)/placed-%.sha: FORCE $$(PNR_DIR_$$*)/place.odb $$(BLOCK_LIBS_$$*)
-	$(call stamp,$@,$(PNR_DIR_$*)/place.odb $(BLOCK_LIBS_$*) .ci/placed_checks.tcl $(SDC_$*),$(SLOW_LIBS) $(MACRO_LIBS_$*) $(ASYNC_INPUTS_$*))
+# The placed databases, and the layouts whose floorplan is checked
+# The top's revision keeps release 1.4's placement, so its placed check reads
+# release 1.4's placed top and its floorplan check the revised top.
+PLACED_DB_part := $(PNR_DIR_part)/place.odb
+PLACED_DB_top := $(RELEASE_1_4_BUILD)/sfe_top/place.odb
+FLOORPLAN_STAGE_part := place
+FLOORPLAN_STAGE_top := $(SIGNED_STAGE)
+
+$(CHECK_DIR)/placed-%.sha: FORCE $$(PLACED_DB_$$*) $$(BLOCK_LIBS_$$*)
+	$(call stamp,$@,$(PLACED_DB_$*) $(BLOCK_LIBS_$*) .ci/placed_checks.tcl $(SDC_$*),$(SLOW_LIBS) $(MACRO_LIBS_$*) $(ASYNC_INPUTS_$*))
 
 $(CHECK_DIR)/placed-%.pass: $(CHECK_DIR)/placed-%.sha
 	@echo "placed check: $(TOP_$*)"
 	rm -f $@
-	CHECK_DB=$(PNR_DIR_$*)/place.odb CHECK_SDC=$(SDC_$*) CHECK_MACRO_LIBS="$(MACRO_LIBS_$*) $(BLOCK_LIBS_$*)" \
+	CHECK_DB=$(PLACED_DB_$*) CHECK_SDC=$(SDC_$*) CHECK_MACRO_LIBS="$(MACRO_LIBS_$*) $(BLOCK_LIBS_$*)" \
 	  CHECK_ASYNC_INPUTS="$(ASYNC_INPUTS_$*)" \
 	  $(PNR) -exit -no_splash .ci/placed_checks.tcl > $(CHECK_DIR)/placed-$*.log 2>&1 \
 	  || { grep 'placed check' $(CHECK_DIR)/placed-$*.log || tail -20 $(CHECK_DIR)/placed-$*.log; exit 1; }
 	grep 'placed check' $(CHECK_DIR)/placed-$*.log
 	touch $@
 
-$(CHECK_DIR)/floorplan-%.sha: FORCE $$(PNR_DIR_$$*)/place.odb $$(LAYOUT_EXTRA_$$*)
-	$(call stamp,$@,$(PNR_DIR_$*)/place.def $(LAYOUT_EXTRA_$*) checks/floorplan.tcl $(call layout_inputs,$*),)
+$(CHECK_DIR)/floorplan-%.sha: FORCE $$(PNR_DIR_$$*)/$$(FLOORPLAN_STAGE_$$*).odb $$(LAYOUT_EXTRA_$$*)
+	$(call stamp,$@,$(PNR_DIR_$*)/$(FLOORPLAN_STAGE_$*).def $(LAYOUT_EXTRA_$*) checks/floorplan.tcl $(call layout_inputs,$*),)
 
 $(CHECK_DIR)/floorplan-%.pass: $(CHECK_DIR)/floorplan-%.sha
 	@echo "floorplan check: $(TOP_$*)"
 	rm -f $@
-	CHECK_LEVEL=$(TOP_$*) RESULTS_DIR=$(PNR_DIR_$*) PART_VIEWS=$(PNR_DIR_part) \
+	CHECK_LEVEL=$(TOP_$*) RESULTS_DIR=$(PNR_DIR_$*) PART_VIEWS=$(PNR_DIR_part) CHECK_DEF=$(PNR_DIR_$*)/$(FLOORPLAN_STAGE_$*).def \
 	  $(PNR) -exit -no_splash checks/floorplan.tcl > $(CHECK_DIR)/floorplan-$*.log 2>&1 \
 	  || { grep -E '^(FAIL|PASS)' $(CHECK_DIR)/floorplan-$*.log || tail -20 $(CHECK_DIR)/floorplan-$*.log; exit 1; }
 	grep -E '^(FAIL|PASS)' $(CHECK_DIR)/floorplan-$*.log
@@ -444,14 +464,15 @@ ci:
 	  --flow-home $(FLOW_HOME) .ci/steps $(CI_STEPS)
 
 # Sign-off of every level, then the project's own checks (checks/checks.mk)
-# The top's [frozen] table compares it with release 1.3's routed top, which
-# is rebuilt from its commit first (flow/release/release.mk).
+# The top's [frozen] table compares it with release 1.4's routed top, which
+# is rebuilt from its commit first (flow/release/release.mk). The top's
+# synthesized netlist of the revised RTL is built for sign-off's equiv.
 # SIGNOFF_FLAGS passes more options to each run, such as --record or
 # --release.
 # Both levels are built to GDS with their views first. Every run goes ahead
 # even where one before it fails, and the target fails at the end.
 .PHONY: signoff
-signoff: gds-part views-part gds-top views-top $(RELEASE_1_3_TOP_DEF)
+signoff: gds-part views-part gds-top views-top $(SYN_DIR)/top/net/synth.v $(RELEASE_1_4_FILES)
 	@failed=""; \
 	python3 signoff/power_sources.py --check $(PNR_DIR_top)/power_sources.tsv signoff/sfe_top.toml || failed="$$failed power-sources"; \
 	for level in $(TOP_part) $(TOP_top); do \

@@ -48,8 +48,15 @@ check-targets:
 	@$(check_settings) checks/targets.sh
 
 # BIST through the TAP on the newest netlists, with the memory models
+# BIST_IDCODE names the IDCODE of an older netlist (0x15fe0001 up to
+# release 1.4).
 check-bist:
 	@tests/bist/run.sh $(call newest_netlist,top) $(call newest_netlist,part)
+
+# Tester's BIST pattern as committed: readable, and no compared cycle unknown
+.PHONY: check-bist-pattern
+check-bist-pattern:
+	@python3 tests/bist/check_pattern.py tests/bist/bist_pattern.txt
 
 # Bench against planted RTL faults
 # Every inverted bit of the match counts must break the column order, and
@@ -68,10 +75,11 @@ mutant-proofs:
 	@python3 tests/mutants/prove.py
 
 # Every check, each run even where one before it fails
-# The last three compare the top's floorplan and the partition with release
-# 1.1's and the top with release 1.2's (flow/release/release.mk).
+# The top's placed check runs on release 1.4's placed top, which the
+# revision keeps, and its floorplan check on the revised top. The last two compare the top's floorplan and the partition
+# with release 1.4's (flow/release/release.mk).
 OWN_CHECK_TARGETS := check-scan check-xprop check-flat check-targets check-bist check-count-faults check-reset-faults \
-  floorplan-match partition-match top-match
+  placed-check-top floorplan-check-top floorplan-match partition-match
 
 own-checks:
 	@failed=""; \

@@ -1,4 +1,4 @@
-# Caliper-SFE top level (sfe_top), release 1.4, the 1.2 GHz grade: sign-off
+# Caliper-SFE top level (sfe_top), release 1.5, the 1.2 GHz grade: sign-off
 # configuration
 
 include = "signoff/sfe_top.limits.toml"
@@ -16,11 +16,12 @@ synth = "build/syn/top/net/synth.v"
 def = "build/sfe_top/eco.def"
 gds = "build/sfe_top/eco.gds"
 
-# The 1.2 GHz grade keeps release 1.3's die, core and pin shapes, which
-# make release-1.3 rebuilds from its commit.
+# Release 1.5 is a metal-only revision of release 1.4's routed top, which
+# make release-1.4 rebuilds from its commit: every cell keeps its master,
+# place and orientation, fill included, and the pins and outline stay.
 [frozen]
-start = "build/releases/1.3/build/sfe_top/eco.def"
-keep = ["pins", "outline"]
+start = "build/releases/1.4/build/sfe_top/eco.def"
+keep = ["base_layers", "pins", "outline"]
 
 # Release 1.2's cell area bound carries over
 [[goal]]
