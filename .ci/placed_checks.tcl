@@ -51,16 +51,18 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   rename ::real_$command ::$command
 }
 
-# Find unconstrained endpoints
-# Only the asynchronous inputs may go without an input delay.
+# Check the timing setup
 with_output_to_variable setup_text {
-  check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks
+  check_setup -verbose -no_output_delay -multiple_clock -no_clock -loops -generated_clocks
 }
 if {[string trim $setup_text] ne ""} {
   fail "timing setup:\n$setup_text"
 } else {
   puts "placed check: timing setup clean"
 }
+
+# Find inputs without an input delay
+# Only the asynchronous inputs may go without one.
 set async_inputs [split [flow_env CHECK_ASYNC_INPUTS none]]
 with_output_to_variable input_text {
   check_setup -verbose -no_input_delay
@@ -73,6 +75,64 @@ foreach line [split $input_text "\n"] {
   if {$name ni $async_inputs} {
     fail "input $name has no input delay"
   }
+}
+
+# Find unconstrained endpoints
+# An end that only an asynchronous input reaches, such as the first stage of
+# the reset synchronizer, has no clocked arrival, so check_setup lists it
+# even where set_max_delay bounds it. Such an end passes only where every
+# path to it starts at an asynchronous input and ends at that bound.
+with_output_to_variable end_text {
+  check_setup -verbose -unconstrained_endpoints
+}
+set listed 0
+set ends_read 0
+foreach line [split $end_text "\n"] {
+  set name [string trim $line]
+  if {$name eq ""} {
+    continue
+  }
+  if {[regexp {^Warning: There (?:is|are) ([0-9]+) unconstrained endpoints?\.$} $name -> count]} {
+    incr listed $count
+    continue
+  }
+  set pattern [string map {[ \\[ ] \\] * \\* ? \\?} $name]
+  set object [get_pins -quiet $pattern]
+  if {![llength $object]} {
+    set object [get_ports -quiet $pattern]
+  }
+  if {[llength $object] != 1} {
+    fail "unconstrained endpoints: can't read '$name'"
+    continue
+  }
+  incr ends_read
+  set most 1000
+  set paths [find_timing_paths -to $object -path_delay max -unconstrained -group_path_count $most -endpoint_path_count $most]
+  set faults {}
+  set starts {}
+  if {![llength $paths]} {
+    lappend faults "no path reaches it"
+  } elseif {[llength $paths] >= $most} {
+    lappend faults "$most paths or more reach it"
+  }
+  foreach path $paths {
+    set start [get_full_name [get_property $path startpoint]]
+    if {$start ni $async_inputs} {
+      lappend faults "a path starts at $start"
+    } elseif {![$path is_path_delay]} {
+      lappend faults "the path from $start has no set_max_delay"
+    } elseif {$start ni $starts} {
+      lappend starts $start
+    }
+  }
+  if {[llength $faults]} {
+    fail "unconstrained endpoint $name: [join [lsort -unique $faults] {, }]"
+  } else {
+    puts "placed check: $name has no clock, bounded by set_max_delay from [join $starts {, }]"
+  }
+}
+if {$ends_read != $listed} {
+  fail "unconstrained endpoints: check_setup counts $listed, $ends_read were read"
 }
 
 # Check every macro

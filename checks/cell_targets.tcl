@@ -69,30 +69,99 @@ if {$cells == 0} {
   exit 1
 }
 
+# Read the spares that a metal-only revision takes
+# Its list names each spare with its master and its role, and exactly these
+# are judged as used: each must exist, be a spare of that master and drive
+# a load. CHECK_USED_SPARES names another list, none where it is "none".
+set used_list [expr {[info exists ::env(CHECK_USED_SPARES)] ? $::env(CHECK_USED_SPARES) : [file join flow $level revision_spares.tsv]}]
+set used_spares [dict create]
+set spare_faults {}
+if {[info exists ::env(CHECK_USED_SPARES)] && $used_list ne "none" && ![file exists $used_list]} {
+  lappend spare_faults "no list of used spares $used_list"
+}
+if {$used_list ne "none" && [file exists $used_list]} {
+  set file [open $used_list]
+  set line_number 0
+  while {[gets $file line] >= 0} {
+    incr line_number
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set fields [split $line "\t"]
+    lassign $fields name master role
+    if {[llength $fields] != 3 || $name eq "" || $master eq ""} {
+      lappend spare_faults "$used_list line $line_number is not instance, master and role"
+      continue
+    }
+    if {[dict exists $used_spares $name]} {
+      lappend spare_faults "$name is listed twice in $used_list"
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend spare_faults "$name of $used_list is not in the database"
+    } elseif {$inst ni $spares || [string match TIE* [[$inst getMaster] getName]]} {
+      lappend spare_faults "$name of $used_list is not a spare cell"
+    } elseif {[[$inst getMaster] getName] ne $master} {
+      lappend spare_faults "$name is a [[$inst getMaster] getName], not the listed $master"
+    }
+    dict set used_spares $name $role
+  }
+  close $file
+  puts "spares used: [dict size $used_spares] listed in $used_list"
+}
+
 # Check the spare cells
-# Each must be dont_touch, with its inputs on its own group's tie cells,
-# but for a flop's clock pin, which stands on the core clock. The flops are
-# set dont_touch only once the tree is built.
+# Each spare that is not listed as used must be dont_touch, with its inputs
+# on its own group's tie cells, but for a flop's clock pin, which stands on
+# the core clock, and with no load on its outputs. The flops are set
+# dont_touch only once the tree is built.
 set spare_cells 0
 set spare_ties 0
 set spare_area 0.0
 set spare_kinds [dict create]
-set spare_faults {}
+set used_cells 0
 foreach inst $spares {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   set spare_area [expr {$spare_area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight]) / ($dbu * $dbu)}]
-  set before_tree [expr {$stage in {floorplan pdn place} && [string match DFF* $master]}]
-  if {![$inst isDoNotTouch] && !$before_tree} {
-    lappend spare_faults "$name is not dont_touch"
-  }
+  set used [dict exists $used_spares $name]
   if {[string match TIE* $master]} {
     incr spare_ties
+    if {![$inst isDoNotTouch]} {
+      lappend spare_faults "$name is not dont_touch"
+    }
     continue
+  }
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isInputSignal]} {
+          incr loads
+        }
+      }
+      incr loads [llength [[$iterm getNet] getBTerms]]
+    }
+  }
+  if {$used} {
+    incr used_cells
+    if {$loads == 0} {
+      lappend spare_faults "$name is listed as used but drives no load"
+    }
+  } elseif {$loads > 0} {
+    lappend spare_faults "$name drives $loads loads"
+  }
+  set before_tree [expr {$stage in {floorplan pdn place} && [string match DFF* $master]}]
+  if {![$inst isDoNotTouch] && !$before_tree && !$used} {
+    lappend spare_faults "$name is not dont_touch"
   }
   incr spare_cells
   regsub {_ASAP7_75t_.*$} $master {} kind
   dict incr spare_kinds $kind
+  if {$used} {
+    continue
+  }
   regexp {^(spare_[0-9]+)_} $name -> group
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal]} {
@@ -143,6 +212,9 @@ set spare_share [expr {100.0 * $spare_cells / $cells}]
 set spare_verdict [expr {$spare_share >= 0.75 && $spare_share <= 1.25 && [llength $spare_faults] == 0 ? "PASS" : "FAIL"}]
 puts [format "%-4s  %-30s %-40s %s" $spare_verdict "spare cells $level" \
   [format "%d cells, %d ties, %.2f um2, %.2f %%" $spare_cells $spare_ties $spare_area $spare_share] "0.75 to 1.25 % of cells, held and tied"]
+if {[dict size $used_spares] > 0} {
+  puts "      spares used by the revision: $used_cells of [dict size $used_spares] listed"
+}
 puts "      spare kinds: [join [lmap {kind count} [lsort -stride 2 $spare_kinds] {string cat "$kind $count"}] {, }]"
 foreach fault [lrange $spare_faults 0 9] {
   puts "      spare fault: $fault"

@@ -330,17 +330,27 @@ proc walk_chain {port_name} {
 }
 
 # Longest step between consecutive scan cells of one level
+# The specification allows a hop over 40 um only across a partition
+# boundary, either way: from a top cell into a partition's chain or out of
+# it to a top cell. Those hops are counted and not judged; a hop between two
+# cells of the same level is judged wherever it runs.
 proc longest_step {elements} {
   set longest 0.0
   set where ""
+  set across 0
   set previous ""
   foreach element $elements {
     lassign $element kind inst x y
     if {$kind eq "block"} {
-      set previous ""
+      if {$previous ne ""} {
+        incr across
+      }
+      set previous block
       continue
     }
-    if {$previous ne ""} {
+    if {$previous eq "block"} {
+      incr across
+    } elseif {$previous ne ""} {
       lassign $previous px py pname
       set step [expr {abs($x - $px) + abs($y - $py)}]
       if {$step > $longest} {
@@ -350,7 +360,7 @@ proc longest_step {elements} {
     }
     set previous [list $x $y [$inst getName]]
   }
-  list $longest $where
+  list $longest $where $across
 }
 
 # SE pins off scan_en's tree
@@ -506,7 +516,7 @@ if {$level eq "sfe_part"} {
         set where $at
       }
     }
-    item "longest scan step" [format "%.1f um" $worst] "40 um at most" [expr {$worst <= 40.0}]
+    item "longest scan step" [format "%.1f um" $worst] "40 um at most, but across a partition boundary" [expr {$worst <= 40.0}]
     if {$worst > 40.0} {
       puts "      step: $where"
     }
@@ -630,17 +640,20 @@ if {$level eq "sfe_top"} {
     item "lockup latches" "$missing_lockups crossings without" "one at every crossing" [expr {$missing_lockups == 0}]
     set worst 0.0
     set where ""
+    set across 0
     foreach chain $chains {
-      lassign [longest_step $chain] step at
+      lassign [longest_step $chain] step at crossings
+      incr across $crossings
       if {$step > $worst} {
         set worst $step
         set where $at
       }
     }
-    item "longest scan step in the top" [format "%.1f um" $worst] "40 um at most" [expr {$worst <= 40.0}]
+    item "longest scan step in the top" [format "%.1f um" $worst] "40 um at most, but across a partition boundary" [expr {$worst <= 40.0}]
     if {$worst > 40.0} {
       puts "      step: $where"
     }
+    puts "      not judged: $across hops across a partition boundary"
   }
   measure "scan_en" {
     check_scan_enable

@@ -41,10 +41,19 @@ def gds_hash(path):
     return words[0]
 
 
-def content_hash(path):
-    if not os.path.isfile(path):
-        return None
-    return gds_hash(path) if path.endswith(".gds") else file_hash(path)
+# A GDS is compared byte for byte where both were written without time
+# stamps, as from release 1.5 on. A GDS of release 1.4 or before carries its
+# dates, which are zeroed in both before the hash.
+def content_hashes(paths):
+    if not all(os.path.isfile(path) for path in paths):
+        return [file_hash(path) if os.path.isfile(path) else None for path in paths], "bytes"
+    if not paths[0].endswith(".gds"):
+        return [file_hash(path) for path in paths], "bytes"
+    plain = [file_hash(path) for path in paths]
+    zeroed = [gds_hash(path) for path in paths]
+    if plain == zeroed:
+        return plain, "bytes"
+    return zeroed, "dates zeroed"
 
 
 def main():
@@ -61,10 +70,12 @@ def main():
     for name in files + optional:
         print(f"{label}: hashing {name}", flush=True)
         try:
-            hashes = [content_hash(os.path.join(folder, name)) for folder in (arguments.reference, arguments.new)]
+            hashes, compared = content_hashes([os.path.join(folder, name) for folder in (arguments.reference, arguments.new)])
         except (OSError, RuntimeError) as error:
             print(f"{label}: {error}")
-            hashes = ["error", "error"]
+            hashes, compared = ["error", "error"], "bytes"
+        if compared != "bytes":
+            print(f"{label}: {name} of one build or both carries time stamps, compared with the dates zeroed")
         if hashes == [None, None] and name in optional:
             rows.append((name, "absent from both", "", "PASS"))
             continue
@@ -83,7 +94,6 @@ def main():
     widths = [max(len(row[column]) for row in rows + [titles]) for column in range(4)]
     for row in [titles] + rows:
         print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
-    print(f"{label}: GDS hashed with its dates zeroed")
     print(f"{label}: {'FAIL' if failed else 'PASS'}")
     return 1 if failed else 0
 

@@ -66,7 +66,7 @@ for level in PART TOP; do
   CHECK_LEVEL=$design CHECK_STAGE=$stage RESULTS_DIR=$layout_dir PART_VIEWS=$LAYOUT_DIR_PART \
     $ROUTER -exit -no_splash checks/cell_targets.tcl > "$build/cells-$design.log" 2>&1
   status=$?
-  grep -E '^(FAIL|PASS)' "$build/cells-$design.log"
+  grep -E '^(FAIL|PASS)|^      spare' "$build/cells-$design.log"
   figure=$(grep "^FIGURE $design " "$build/cells-$design.log")
   if [ -z "$figure" ]; then
     tail -n 5 "$build/cells-$design.log"
@@ -97,6 +97,27 @@ if [ "$total_cells" -gt 0 ]; then
   fi
 else
   echo "FAIL  SLVT share: no cells counted"
+  failed=$((failed + 1))
+fi
+
+# Judge the placed cells against the specification's planned size
+# The plan is four partitions and the top, spare cells apart, within 2 %
+# either way.
+planned_cells=97312
+planned_tolerance=2
+part_cells=$(awk '/^FIGURE sfe_part /{print $4}' "$build/cells-sfe_part.log" 2>/dev/null)
+top_cells=$(awk '/^FIGURE sfe_top /{print $4}' "$build/cells-sfe_top.log" 2>/dev/null)
+if [ -n "$part_cells" ] && [ -n "$top_cells" ]; then
+  verdict=$(awk -v cells="$total_cells" -v plan="$planned_cells" -v tolerance="$planned_tolerance" \
+    'BEGIN { off = 100 * (cells - plan) / plan; printf "%s %+.2f", (off >= -tolerance && off <= tolerance ? "PASS" : "FAIL"), off }')
+  read -r word off <<< "$verdict"
+  printf '%-4s  %-30s %-40s %s\n' "$word" "placed cells" "4 x $part_cells + $top_cells = $total_cells, $off %" \
+    "$planned_cells within $planned_tolerance %"
+  if [ "$word" != PASS ]; then
+    failed=$((failed + 1))
+  fi
+else
+  echo "FAIL  placed cells: a level's cells were not counted"
   failed=$((failed + 1))
 fi
 

@@ -21,14 +21,15 @@ Levels and units
 The engine has two levels. The partition is hardened once and placed four
 times around the top.
 
-=========  ============  =======================  =================  ==========  ===================================
-level      module        instances                planned cells      synthesis   macros
-=========  ============  =======================  =================  ==========  ===================================
-partition  ``sfe_part``  ``u_part0`` to           24,000 each        13,928      2 x ``fakeram7_64x256``
+=========  ============  =======================  ========  ==========  =================  ===================================
+level      module        instances                estimate  synthesis   planned, placed    macros
+=========  ============  =======================  ========  ==========  =================  ===================================
+partition  ``sfe_part``  ``u_part0`` to           24,000    13,928      16,962 each        2 x ``fakeram7_64x256``
                          ``u_part3``
-top        ``sfe_top``   1                        14,000 of its own  23,995      2 x ``fakeram_256x128``,
-                                                                                 4 x ``fakeregfile_64x64``
-=========  ============  =======================  =================  ==========  ===================================
+top        ``sfe_top``   1                        14,000    23,995      29,464 of its own  2 x ``fakeram_256x128``,
+                                                                                           4 x ``fakeregfile_64x64``
+engine                                            110,000   79,707      97,312
+=========  ============  =======================  ========  ==========  =================  ===================================
 
 The number of comparator lanes in a partition is the package parameter
 ``LANES``, which may lie anywhere from 4 to 8 and is set in the package
@@ -36,11 +37,26 @@ only, never at an instance. ``LANES`` is 8. At 4 and 6 lanes the partition
 synthesized to 9,770 and 12,049 cells, and at 8 lanes to the count in the
 table, so even the upper end of the range stays well short of the 24,000
 estimate and 8 lanes comes nearest it (``runs/synthesis.rst``). The top's
-count is its own, with the partitions as black boxes, from its last
-synthesis before the RTL freeze, and is about 1.7 times its estimate. The
-whole engine therefore holds about 79,700 cells at synthesis, against the
-110,000 placed cells that the statement of work expects. Layout adds scan,
-clock, port and hold buffers to both levels.
+synthesis count is its own, with the partitions as black boxes, from its
+last synthesis before the RTL freeze, and is about 1.7 times its estimate.
+Layout adds scan, clock, port and hold buffers to both levels.
+
+Planned size
+~~~~~~~~~~~~
+
+The statement of work estimates about 110,000 placed cells (24,000 in each
+partition and 14,000 in the top). That estimate can't be reached, because
+``LANES`` is already at the top of its range and every cell must serve the
+function. The plan therefore takes its size from the layouts. Release 1.4's
+clean runs placed 16,962 cells in the partition and 29,464 in the top, so
+the engine holds 4 x 16,962 + 29,464 = 97,312 placed cells. Spare cells,
+taps, fillers and decaps are not counted, and the top's own count leaves
+out the partitions.
+
+``make check-targets`` holds the placed count to 97,312 within 2% either
+way. The band takes in the repair buffers of a rebuild and the 95,712 cells
+of the 1.0 GHz grade (release 1.3). The metal-only revision of release 1.5
+adds no cell, so its count is release 1.4's.
 
 The top holds these units:
 

@@ -71,24 +71,112 @@ proc eco_parasitics {stage signoff_dir} {
   }
 }
 
+# Setup of one scene against a margin
+# An exit lockup latch borrows from the half cycle by design, so its D pin
+# reads 0.0 ps. A latch end is therefore read through the worst path that
+# the latch launches, which carries the borrowed time. A latch whose D pin
+# is short by more than rounding borrows past its limit and is read there.
+# Returns the worst setup and the ends short of the margin, each with its
+# slack and a note.
+proc eco_setup {scene margin} {
+  set ends [find_timing_paths -path_delay max -scenes $scene -slack_max $margin -sort_by_slack \
+              -group_path_count 100000 -endpoint_path_count 1]
+  set worst ""
+  set short {}
+  set latches 0
+  foreach end $ends {
+    set pin [get_property $end endpoint]
+    set slack [get_property $end slack]
+    set note ""
+    if {[$end is_latch_check] && $slack > -0.01} {
+      incr latches
+      set latch [get_cells -of_objects $pin]
+      set outputs [get_pins -of_objects $latch -filter "direction == output"]
+      set launched [find_timing_paths -path_delay max -scenes $scene -through $outputs -sort_by_slack \
+                      -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $launched]} {
+        set slack [get_property [lindex $launched 0] slack]
+        set note "latch, launched path to [get_full_name [get_property [lindex $launched 0] endpoint]]"
+      } else {
+        set note "latch that launches no timed path"
+      }
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    if {$slack < $margin} {
+      lappend short [list [get_full_name $pin] $slack $note]
+    }
+  }
+
+  if {$latches == 0} {
+    return [list [worst_slack -max -scene $scene] [lsort -real -index 1 $short]]
+  }
+
+  # Take the worst end that meets the margin, latches aside
+  set count 64
+  set seen -1
+  while {1} {
+    set met [find_timing_paths -path_delay max -scenes $scene -slack_min $margin -sort_by_slack \
+               -group_path_count $count -endpoint_path_count 1]
+    set found ""
+    foreach end $met {
+      if {![$end is_latch_check]} {
+        set found [get_property $end slack]
+        break
+      }
+    }
+    if {$found ne "" || [llength $met] == $seen} {
+      break
+    }
+    set seen [llength $met]
+    set count [expr {$count * 4}]
+  }
+  if {$found ne "" && ($worst eq "" || $found < $worst)} {
+    set worst $found
+  }
+  if {$worst eq ""} {
+    error "eco: no setup path in scene $scene"
+  }
+  list $worst [lsort -real -index 1 $short]
+}
+
 # Count what the ECO must fix
 # Setup is read in the slow scenes and hold in both, against the margins
-# that the ECO aims for; slew and load are the limits' violators.
+# that the ECO aims for; slew and load are the limits' violators. The ends
+# short of the setup margin are named, latches by the path they launch.
 proc eco_figures {label setup_margin hold_margin} {
   set worst_setup 1e9
   set worst_hold 1e9
+  set short {}
   puts "eco: $label"
   puts [format "  %-16s %10s %10s" scene "setup ps" "hold ps"]
   foreach scene $::eco_scenes {
-    set setup [worst_slack -max -scene $scene]
+    lassign [eco_setup $scene $setup_margin] setup ends
     set hold [worst_slack -min -scene $scene]
     puts [format "  %-16s %10.1f %10.1f" $scene $setup $hold]
     if {[string match *_slow $scene] && $setup < $worst_setup} {
       set worst_setup $setup
     }
+    if {[string match *_slow $scene]} {
+      foreach end $ends {
+        lappend short [list $scene {*}$end]
+      }
+    }
     if {$hold < $worst_hold} {
       set worst_hold $hold
     }
+  }
+  if {![llength $short]} {
+    puts "  no end short of $setup_margin ps of setup"
+  }
+  foreach end [lrange $short 0 19] {
+    lassign $end scene pin slack note
+    puts [format "  short of %s ps of setup in %s: %s %.1f ps%s" $setup_margin $scene $pin $slack \
+      [expr {$note eq "" ? "" : " ($note)"}]]
+  }
+  if {[llength $short] > 20} {
+    puts "  and [expr {[llength $short] - 20}] more ends short of $setup_margin ps of setup"
   }
   # The report only prints, so the count comes from the timer itself.
   report_check_types -violators -max_slew -max_capacitance

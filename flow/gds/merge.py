@@ -103,8 +103,13 @@ def main():
     for name in boxes:
         print(f"merge: {name} has no layout and stays a black box")
 
-    # Write the GDS
-    layout.write(arguments.out)
+    # Write the GDS without time stamps
+    # The library and each structure otherwise carry the time of writing, so
+    # a rebuild of the same DEF would differ from the first in those dates.
+    save_options = db.SaveLayoutOptions()
+    save_options.format = "GDS2"
+    save_options.gds2_write_timestamps = False
+    layout.write(arguments.out, save_options)
     print(f"merge: wrote {arguments.out}, {len(top.called_cells()) + 1} cells")
 
 
