@@ -94,9 +94,12 @@ foreach row $edits {
   $iterm connect $target
   dict set touched $wanted 1
 }
+set base_length [dict create]
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
+  dict set base_length $name 0.0
   if {[$net getWire] ne "NULL"} {
+    dict set base_length $name [expr {[[$net getWire] getLength] / double($dbu)}]
     odb::dbWire_destroy [$net getWire]
   }
 }
@@ -130,29 +133,41 @@ if {$needed} {
 
 # Report the new nets and the paths through them
 set report [open [file join $results_dir revision.rpt] w]
-puts $report "net\tpins\twire_um"
+puts $report "net\tpins\tbase_wire_um\twire_um"
 set total 0.0
+set total_base 0.0
 foreach name [lsort [dict keys $touched]] {
   set net [$block findNet $name]
   set length 0.0
   if {[$net getWire] ne "NULL"} {
     set length [expr {[[$net getWire] getLength] / double($dbu)}]
   }
-  if {[string match revision_* $name]} {
-    set total [expr {$total + $length}]
-  }
-  puts $report [format "%s\t%d\t%.1f" $name [llength [$net getITerms]] $length]
+  set total [expr {$total + $length}]
+  set total_base [expr {$total_base + [dict get $base_length $name]}]
+  puts $report [format "%s\t%d\t%.1f\t%.1f" $name [llength [$net getITerms]] [dict get $base_length $name] $length]
 }
-puts $report [format "new nets\t\t%.1f" $total]
+puts $report [format "all\t\t%.1f\t%.1f" $total_base $total]
 close $report
-foreach row $spares {
-  lassign $row name master role
-  if {[string match pipe-nand:* $role]} {
-    set pipe [string range $role 10 end]
-    foreach scene {func_slow func_fast mbist_slow} {
-      report_checks -scene $scene -path_delay [expr {[string match *_fast $scene] ? "min" : "max"}] \
-        -through [get_pins $name/Y] -format end
+
+# Report the slack at each revised clock gate's enable in every scene
+set report [open [file join $results_dir revision_gates.rpt] w]
+puts $report "gate\tscene\tsetup_ps\thold_ps"
+foreach inst [$block getInsts] {
+  if {![string match *g_stages.u_gate.u_cell [$inst getName]]} {
+    continue
+  }
+  set pin [get_pins "[$inst getName]/ENA"]
+  foreach scene $eco_scenes {
+    set slacks {}
+    foreach delay {max min} {
+      set slack none
+      foreach path_end [find_timing_paths -scene $scene -path_delay $delay -to $pin] {
+        set slack [format %.1f [get_property $path_end slack]]
+      }
+      lappend slacks $slack
     }
+    puts $report "[$inst getName]\t$scene\t[join $slacks \t]"
   }
 }
+close $report
 save_stage eco
