@@ -278,9 +278,13 @@ of two ways:
 
 In both ways the chip's own ``tdo`` pin is enabled only by ``tdo_en``, so it
 is high impedance outside the shift states as IEEE 1149.1 requires.
-The manufacturer field of the IDCODE is 0. It is set by the package
-parameter ``IDCODE`` in the RTL, so giving it a value is an RTL change, after
-which the block must be built and signed off again.
+The manufacturer field of the IDCODE is 0. It is set by the parameter
+``IDCODE`` in the TAP's RTL (``rtl/test/sfe_tap.sv``), so giving it a value
+is an RTL change, after which the block must be built and signed off again.
+The version field names the silicon revision: release 1.5, the metal-only
+revision, reads version 2 (``0x25FE0001``), and releases 1.0 to 1.4 read
+version 1 (``0x15FE0001``). A board test that checks the IDCODE must expect
+the value of the revision it tests.
 
 Memory BIST is started and read through the TAP. The specification, section
 Test, gives the sequence. Start a run only while the block is idle, and pulse

@@ -432,13 +432,18 @@ to select which engine's ``tdo`` reaches its own pin.
 =============  ======  =====  ==================================================
 instruction    code    bits   data register
 =============  ======  =====  ==================================================
-IDCODE         0001    32     ``0x15FE0001`` (version 1, part ``0x5FE0``,
-                              manufacturer field 0 for chip integration to set)
+IDCODE         0001    32     ``0x25FE0001`` from release 1.5 (version 2),
+                              ``0x15FE0001`` up to release 1.4 (version 1);
+                              part ``0x5FE0``, manufacturer field 0 for chip
+                              integration to set
 BIST_CTRL      1000    1      start bit, read and write
 BIST_STATUS    1001    3      bit 0 done, bit 1 pass, bit 2 busy (read only)
 BIST_FAIL      1010    14     failing-macro map (read only)
 BYPASS         1111    1
 =============  ======  =====  ==================================================
+
+The version field (bits 31 to 28) names the silicon revision: 1 for
+releases 1.0 to 1.4, 2 for the metal-only revision of release 1.5.
 
 A run starts when the start bit, seen through the core clock's synchronizer,
 changes from 0 to 1. A start bit that is already 1 when ``rst_n`` is

@@ -454,6 +454,20 @@ each clock gate includes the reset, so registers behind a closed gate clear
 as well. The alignment store and the scheduler take that enable from a
 register, because their logic reaches memory pins and clock gate latches,
 which a reset edge must not reach through gates.
+
+The 15 BIST command and fail pipes (``sfe_pipe``) stop their clock while
+every bit on the way is 0. Up to release 1.4 their gates' enable was only
+that test, so from an unknown power-up state the enable, the gated clock
+and the pipes stayed unknown in a four-state simulation, and the memory
+commands and ``fetch_valid`` read X. Silicon clears itself, but the
+tester's BIST pattern is taken from that simulation. From release 1.5 each
+of these gates also opens while ``core_rst_n`` is low, as the ingest,
+average and queue-head gates do, so the synchronous reset clears the pipes.
+In the layout the term is a spare cell on the gate's enable, fed from the
+reset tree at most two cells after the synchronizer's selector, because the
+gates take their clock about 120 ps before the registers that the deeper
+reset buffers serve (see Spare cells below). The test enable stays on
+``scan_en``.
 The port registers take the enable directly, so ``page_tready``,
 ``fetch_valid`` and ``bitmap_tvalid`` fall at the first clock edge of a
 reset. In scan mode the synchronizer is bypassed and ``rst_n`` drives the
@@ -995,6 +1009,53 @@ registers. Sign-off's power runs on the workload, before and after the
 change, read 168.7 and 126.4 mW for the engine, of which the memory clocks
 gave 41.5 mW and the top's registers 1.6 mW (``runs/clock_gating.rst``).
 
+Spare cells
+-----------
+
+Each level carries spare cells for changes in metal only, placed after
+global placement on a grid over its rows, away from macros and blockages,
+at 1% of the level's cells. A group holds two INVx1, BUFx2, NAND2x1,
+NOR2x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1, an AO22x1 that serves as a
+multiplexer with one of the inverters, and a DFFHQNx1, with a TIEHI and a
+TIELO whose nets hold every input of the group. The partition has 15 groups
+(165 cells and 30 ties) and the top 24 (264 cells and 48 ties), about 20 um
+apart over the top region. Spares are dont_touch, off the scan chains and
+the clock tree, and counted apart from the placed cells.
+
+A metal-only revision starts from the released routed top and changes only
+wires, vias and the pins of the spares and ties that it takes. A plan
+(``flow/revision/plan.py``) picks the spares and writes every connection,
+and the revision stage makes them and routes the changed nets. No repair
+runs after it, since repair adds, resizes and moves cells. Sign-off's
+``frozen`` check holds every cell's master, place and orientation, fill
+included, against the released top. The spare check of ``make
+check-targets`` exempts exactly the spares that the plan lists.
+
+Release 1.5 took 23 spares at the top:
+
+==================================  =====  ===================================================
+use                                 cells  kind
+==================================  =====  ===================================================
+pipe gate enable OR reset           9      AO22 (the other two inputs stay on TIEHI)
+pipe gate enable OR reset           5      NOR2 and an inverter
+pipe gate enable OR reset           1      inverter on the enable and NAND2 with
+                                           ``core_rst_n``
+IDCODE bit 29                       1      OAI21 of "not capture" and "not IDCODE" with an
+                                           inverter on the present next state
+==================================  =====  ===================================================
+
+That is 9 AO22, 5 NOR2, 1 NAND2, 1 OAI21 and 7 inverters, and 241 spares
+remain at the top. IDCODE bit 28 needed no spare: its capture term moved to
+an existing net. The partition took none.
+
+One NAND2 a group was too few for the first plan, an inverter and a NAND2
+for each of the 15 gates, since six gates stand within 20 um of the reset
+synchronizer with three groups near them. Each group can take three gates
+in other ways (AO22, NOR2 with an inverter, inverter with NAND2), which
+carried the change. For the next base-layer spin, a second NAND2 and a
+second AO22 in the groups of the top's central region would leave more
+room for such a change.
+
 Sign-off
 --------
 
@@ -1060,6 +1121,11 @@ Release 1.1 added one change to the frozen RTL, the TAP's output enable
 (design review row E1), and made the top from release 1.0's routed top by a
 functional ECO. That change stands in the RTL from release 1.3 on.
 
+Release 1.5 adds two changes to the top's RTL, made in metal on release
+1.4's routed top: the core reset in the pipes' clock gates, and IDCODE
+version 2, whose value moved from the shared package into the TAP's own
+file so that the partition's sources stay release 1.4's.
+
 The outline is fixed at the freeze, and it is what the locked limits can
 take: a die of 504.36 x 126.09 um and a partition of 192.618 x 57.888 um,
 derived under Sizes above.
@@ -1087,4 +1153,7 @@ release  change
          west pins, denser M7 and M5 straps over the partitions and the
          alignment memories, and spare cells at both levels; release 1.3
          stays the 1.0 GHz grade
+1.5      metal-only revision of release 1.4's top: the BIST pipes' clock
+         gates open during the core reset, and IDCODE reads ``0x25FE0001``
+         (version 2); the partition is release 1.4's
 =======  ====================================================================
