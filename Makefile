@@ -129,11 +129,17 @@ FIRST_INPUT_top := $(PNR_DIR_top)/base.odb
 include flow/release/release.mk
 
 # Base of the top's revision
+# The scan chains and the bump feed points are release 1.4's too, since the
+# revision moves no cell and keeps the grid.
 $(PNR_DIR_top)/base.odb: $(RELEASE_1_4_FILES)
 	mkdir -p $(PNR_DIR_top)
 	for suffix in odb def v; do \
 	  cmp -s $(RELEASE_1_4_BUILD)/sfe_top/eco.$$suffix $(PNR_DIR_top)/base.$$suffix \
 	    || cp $(RELEASE_1_4_BUILD)/sfe_top/eco.$$suffix $(PNR_DIR_top)/base.$$suffix; \
+	done
+	for file in scan_chains.tsv power_sources.tsv; do \
+	  cmp -s $(RELEASE_1_4_BUILD)/sfe_top/$$file $(PNR_DIR_top)/$$file \
+	    || cp $(RELEASE_1_4_BUILD)/sfe_top/$$file $(PNR_DIR_top)/$$file; \
 	done
 
 # Files that a level's stages read besides their own scripts
@@ -312,9 +318,10 @@ pictures: gds-part gds-top
 # Bump feed points
 # The top's grid stage writes the feed points under each bump, and this
 # writes them into the top's sign-off configuration, which is committed.
-# Run it again whenever the die or the bump grid moves.
+# Run it again whenever the die or the bump grid moves. From release 1.5
+# they are release 1.4's, copied with the revision's base.
 .PHONY: power-sources
-power-sources: $(PNR_DIR_top)/pdn.odb
+power-sources: $(PNR_DIR_top)/base.odb
 	python3 signoff/power_sources.py $(PNR_DIR_top)/power_sources.tsv signoff/sfe_top.toml
 
 # Checks of a placed level

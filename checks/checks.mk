@@ -68,6 +68,16 @@ check-count-faults:
 check-reset-faults:
 	@FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) tests/resets/run.sh
 
+# Bench run from an unknown start on the RTL, and with a planted reset fault
+# that it must catch
+.PHONY: check-unknown-start
+check-unknown-start:
+	@status=0; \
+	tests/bench/run_unknown_start.sh || status=1; \
+	UNKNOWN_START_BUILD=build/bench/unknown_start_planted \
+	  tests/bench/run_unknown_start.sh tests/cases/unknown_start/bist_run_unreset.patch || status=1; \
+	exit $$status
+
 # Proofs that the surviving mutants change no output (about 20 minutes, not
 # among the own checks)
 .PHONY: mutant-proofs
@@ -78,7 +88,7 @@ mutant-proofs:
 # The top's placed check runs on release 1.4's placed top, which the
 # revision keeps, and its floorplan check on the revised top. The last two compare the top's floorplan and the partition
 # with release 1.4's (flow/release/release.mk).
-OWN_CHECK_TARGETS := check-scan check-xprop check-flat check-targets check-bist check-count-faults check-reset-faults \
+OWN_CHECK_TARGETS := check-scan check-xprop check-flat check-targets check-bist check-count-faults check-reset-faults check-unknown-start \
   placed-check-top floorplan-check-top floorplan-match partition-match
 
 own-checks:

@@ -77,7 +77,7 @@ RELEASE_1_4_BUILD := $(RELEASE_DIR)/1.4/build
 RELEASE_1_4_TARGETS := gds-part views-part gds-top views-top
 RELEASE_1_4_TOP_DEF := $(RELEASE_1_4_BUILD)/sfe_top/eco.def
 RELEASE_1_4_FILES := $(foreach level,part top,$(RELEASE_1_4_BUILD)/syn/$(level)/net/synth.v) \
-  $(RELEASE_1_4_BUILD)/sfe_top/place.odb \
+  $(RELEASE_1_4_BUILD)/sfe_top/place.odb $(RELEASE_1_4_BUILD)/sfe_top/power_sources.tsv \
   $(foreach design,sfe_part sfe_top,$(foreach file,eco.odb eco.def eco.v eco.gds scan_chains.tsv $(design).lef $(design).sdc \
     $(foreach corner,slow typical fast,$(design)_$(corner).lib),$(RELEASE_1_4_BUILD)/$(design)/$(file)))
 
