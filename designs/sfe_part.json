@@ -65,7 +65,7 @@
       "+test=slots",
       "+test=resets,reset_access",
       "+test=crossing,start_cuts",
-      "+test=bist,bist_resets,bist_cuts",
+      "+test=unknown_start,bist,bist_resets,bist_cuts +known_from_ns=120",
       "+test=bist_fault +fault_macro=u_part0,u_part1,u_part2,u_zone,u_align +fault_words=37,5,62,200,40 +fault_bit=100 +fault_value=0",
       "+test=random +seed=1",
       "+test=random,map_resets,status_cuts +seed=2 +fault_macro=u_zone.g_memory[1] +fault_word=100 +fault_bit=77 +fault_value=1"

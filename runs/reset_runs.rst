@@ -188,3 +188,121 @@ check passed ``test=crossing,start_cuts`` at 0.833333 ns at both levels in
 its own two-state simulator (``signoff run ... --only design,bench``). Why
 an edge comes first there was not traced.
 The script took 172 s at five simulations side by side.
+
+Release 1.5: cuts placed by clock edges
+---------------------------------------
+
+Release 1.4's two listed misses had one cause in the bench. It placed every
+cut at a time computed from the start bit's edge and ``+period_ns``, and it
+did so against a clock that was not quite that period. The core clock added
+up half periods of ``period_ns * 0.5``, which the simulator rounds to its
+precision. In the project's four-state runs that precision was 10 ps,
+because the kit's cell models, listed before the bench's files, set it, so
+the clock ran at 0.840 ns. A probe in the drain case of ``bist_cuts`` saw
+``rst_n`` fall 2,546 rising ``clk`` edges after the start bit, where the
+bench meant 2,566: the cut fell in the last March C- element, and
+``drain_reset_missed`` passed. In the start transfer, a fixed 0.3 ns after
+the start bit is before or after the first ``clk`` edge depending on the
+phase of TCK, which 40 ns of TCK at 833.333 ps holds the same for every
+start.
+
+The bench now places cuts by clock edges, at any period and phase:
+
+- Every ``clk`` edge lies on the picosecond nearest its exact time
+  (edge ``n`` at ``n`` half periods), so the mean period is the design's,
+  and the bench computes any edge from its number. The file list puts the
+  kit's models last, so the bench compiles at 1 ps.
+- A cut in cycle ``n`` of a transfer into ``clk`` comes at the falling
+  ``clk`` edge after the ``n``-th rising edge that follows the change, and a
+  cut in cycle 0 half way between the change and the first rising edge.
+  Negative cycles are whole ``clk`` cycles before the change. ``rst_n`` is
+  released after eight rising edges, counted. The cuts into TCK keep their
+  TCK-edge placement, with cycle 0 cut half way through.
+- Each start sets its own phase. TCK is held low for up to one ``clk``
+  period before Update-DR, so that the start bit rises a chosen fraction of
+  a ``clk`` period before a rising ``clk`` edge: nine fractions over the
+  cases of ``start_cuts`` and ``crossing``, seven over ``bist_cuts`` and
+  eight over ``status_cuts``. In ``status_cuts`` TCK is also held low after
+  the start bit's edge, so that TCK cycle 0 of the transfer lasts 20.1 to
+  48.1 ns for busy and 6.1 to 34.1 ns for done, a different length in each
+  case. IEEE 1149.1 lets TCK stop low.
+
+With cycle 0 cut before the first edge, ``trst_n`` alone there now clears
+the start bit before the synchronizer takes it, so no run starts. The bench
+expects a run from cycle 1 on, where it used to expect one from "offset 0".
+The drain cut is in cycle 2,566, and ``rst_n`` reaches the sequencer at edge
+2,569, inside the drain (edges 2,565 to 2,574). The script no longer runs
+anything at 1 ns and lists no miss, and its tests and faults are as before.
+
+From the log of ``make check-reset-faults THREADS=2`` after the change::
+
+    resets: PASS clean copy passes +test=start_cuts at 0.833333 ns in 60.0 s
+    resets: PASS drain_reset_missed caught by +test=bist_cuts at 0.833333 ns with 2 errors in 80.3 s: ERROR at cycle 77278: rst_n in the drain: BIST_STATUS reads 011, expected 000
+    resets: 5 of 5 planted faults caught at 0.833333 ns
+    PASS
+
+and from the clean ``start_cuts`` log::
+
+    trst_n in cycle 0 of the start transfer, start bit 0.83 clk periods before a clk edge
+    trst_n in cycle 0 of the start transfer: status 000, map 0x0000
+    trst_n in cycle 1 of the start transfer, start bit 0.94 clk periods before a clk edge
+    trst_n in cycle 1 of the start transfer: status 011 at the end, map 0x0000
+
+The same script on release 1.4's bench (IDCODE alone changed, in a copy of
+the tree) failed as it must: the clean ``start_cuts`` failed with 20 errors
+and ``drain_reset_missed`` passed ``bist_cuts``. Both runs used the four-state
+simulator, two simulations side by side.
+
+=========================  ======================  =====================  =====================
+fault                      test                    release 1.4 bench      release 1.5 bench
+=========================  ======================  =====================  =====================
+(clean copy)               ``start_cuts``          fails, 20 errors       passes
+(clean copy)               the other three         pass                   pass
+``tap_map_edge``           ``map_resets``,         caught                 caught
+                           ``status_cuts``
+``tap_map_open``           ``map_resets``          caught                 caught
+``drain_reset_missed``     ``bist_cuts``           not caught             caught, 2 errors
+``start_sync_resets_low``  ``start_cuts``          caught                 caught
+``trst_into_ingest``       ``reset_access``        caught                 caught
+faults caught                                      4 of 5                 5 of 5
+script time                                        218 s, FAIL            265 s, PASS
+=========================  ======================  =====================  =====================
+
+Sign-off's own bench check measured the new clock at 0.8333 ns and TCK at
+40.0 and 40.01 ns, the latter over the run with the held phases, well
+within its 1%.
+
+Unknown start
+-------------
+
+The run ``+test=unknown_start +known_from_ns=120`` goes from power-on to the
+first bitmap and then to the first BIST result, and ends with both resets.
+From 120 ns on, after the power-on resets, the bench fails on any unknown
+output at a rising ``clk`` or TCK edge, and the memory models fail on an
+unknown clock, enable, write enable or address. ``tests/bench/run_unknown_start.sh``
+runs it in the four-state simulator with every register unknown at time
+zero. Sign-off's bench runs it first in the run
+``test=unknown_start,bist,bist_resets,bist_cuts``, from its own starts.
+
+==============================================  ================================================
+RTL                                             result
+==============================================  ================================================
+release 1.5                                     passes: 24 bitmap words, then ``011`` and map 0
+release 1.5 with release 1.4's ``sfe_pipe``     passes, the same
+``bist_run`` without reset (a planted fault)    fails: ``page_tready`` unknown from cycle 70
+release 1.5, checks armed from 1 ns             fails: every memory model reports an unknown
+                                                clock and command at 1.25 ns
+==============================================  ================================================
+
+In RTL simulation an unknown clock-gate enable still gives a gated clock
+edge from 0 to X, which the pipes' registers take as an edge, so the old and
+new ``sfe_pipe`` behave alike. This run therefore can't tell release 1.4's
+RTL from release 1.5's. The check of the revision is the four-state run of
+the final netlist, which is not part of this record.
+
+What was not run
+----------------
+
+The reset faults ran on the RTL in the four-state simulator only. The new
+tests were not run on gate netlists, and sign-off's gate simulation,
+mutants and coverage were not run on them.

@@ -141,6 +141,7 @@ package sfe_bench_pkg;
   int bitmap_index = 0;
   int bitmap_word = 0;
   rows_t bitmap_rows;
+  int bitmap_words = 0;
   int launched = 0;
 
   // configuration beats on their way to the stream
@@ -395,6 +396,7 @@ package sfe_bench_pkg;
     bit [63:0] word;
     bit [23:0] group;
     last_progress = cycle;
+    bitmap_words++;
     if (active.size() == 0) begin
       fail($sformatf("bitmap word for group 0x%06x while no batch runs", user));
       return;

@@ -11,7 +11,10 @@ module sfe_tb;
   localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
   localparam logic [3:0] IR_BIST_FAIL = 4'b1010;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
-  localparam logic [31:0] IDCODE = 32'h15FE_0001;
+  // IDCODE of release 1.5 (version 2); +idcode=HEX names an older
+  // netlist's value, such as 15FE0001 up to release 1.4
+  logic [31:0] idcode = 32'h25FE_0001;
+  initial void'($value$plusargs("idcode=%h", idcode));
   localparam int RESET_CYCLES = 8;
   localparam int ORDER_BATCHES = 32;
 
@@ -54,6 +57,8 @@ module sfe_tb;
   bit shuffle_on;
   longint cycle_limit;
   bit finished;
+  realtime known_from;
+  bit known_checked;
 
   sfe_top dut (
     .clk(clk),
@@ -149,23 +154,48 @@ module sfe_tb;
   );
 
   // core clock from +period_ns
+  // Each edge falls on the picosecond nearest its exact time, so that the
+  // mean period is the design's and the cuts below can find every edge.
+  // A half period added up edge by edge drifts by whole cycles over a
+  // BIST run at 833.333 ps.
+  longint clk_edges;
+
+  function automatic realtime clk_edge(longint index);
+    return real'(longint'(real'(index) * period_ns * 500.0 + 0.5)) * 1ps;
+  endfunction
+
   initial begin
     clk = 1'b0;
     period_ns = 1.0;
     void'($value$plusargs("period_ns=%f", period_ns));
+    clk_edges = 0;
     forever begin
-      #(period_ns * 0.5ns);
+      clk_edges++;
+      #(clk_edge(clk_edges) - $realtime);
       clk = ~clk;
     end
   end
 
   // TAP clock, 25 MHz, with its edges away from the core clock's
+  // A cut may hold TCK low for longer (hold_tck_low), which the standard
+  // allows, to set the phase of the TAP's edges against clk.
+  realtime tck_next_edge;
+  realtime tck_low_extra;
+
   initial begin
     tck = 1'b0;
-    #(13.3ns);
+    tck_low_extra = 0;
+    tck_next_edge = 33.3ns;
     forever begin
-      #(20ns);
+      while ($realtime + 0.5ps < tck_next_edge) begin
+        #(tck_next_edge - $realtime);
+      end
       tck = ~tck;
+      tck_next_edge = $realtime + 20ns;
+      if (tck == 1'b0) begin
+        tck_next_edge += tck_low_extra;
+        tck_low_extra = 0;
+      end
     end
   end
 
@@ -231,6 +261,35 @@ module sfe_tb;
     if (!finished && !bitmap_hold && !idle() && cycle - last_progress > 20000) begin
       fail("watchdog: no handshake for 20000 cycles while bitmaps are owed");
       finish_run();
+    end
+  end
+
+  // Unknown outputs. From +known_from_ns on, no output may read unknown at
+  // a rising clk or TCK edge, whether its valid is high or not. The memory
+  // models check their own clock and command pins from the same time.
+  initial begin
+    known_from = 0;
+    known_checked = 1'b0;
+    if ($value$plusargs("known_from_ns=%f", known_from)) begin
+      known_from = known_from * 1ns;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (known_from > 0 && $realtime >= known_from) begin
+      known_checked = 1'b1;
+      if ($isunknown({page_tready, fetch_valid, fetch_column, fetch_group, fetch_dest, fetch_beats,
+                      bitmap_tvalid, bitmap_tdata, bitmap_tlast, bitmap_tuser, scan_out})) begin
+        fail($sformatf("unknown output: page_tready %b fetch_valid %b fetch %b %h %b %h bitmap_tvalid %b bitmap %h %b %h scan_out %h",
+                       page_tready, fetch_valid, fetch_column, fetch_group, fetch_dest, fetch_beats,
+                       bitmap_tvalid, bitmap_tdata, bitmap_tlast, bitmap_tuser, scan_out));
+      end
+    end
+  end
+
+  always @(posedge tck) begin
+    if (known_from > 0 && $realtime >= known_from && $isunknown({tdo, tdo_en})) begin
+      fail($sformatf("unknown TAP output: tdo %b tdo_en %b", tdo, tdo_en));
     end
   end
 
@@ -364,8 +423,8 @@ module sfe_tb;
   task automatic expect_idcode(string when);
     logic [31:0] value;
     u_tap.scan_dr(32, 32'd0, value);
-    if (value !== IDCODE) begin
-      fail($sformatf("%s: data register reads 0x%08x, expected IDCODE 0x%08x", when, value, IDCODE));
+    if (value !== idcode) begin
+      fail($sformatf("%s: data register reads 0x%08x, expected IDCODE 0x%08x", when, value, idcode));
     end
   endtask
 
@@ -681,13 +740,15 @@ module sfe_tb;
     core_reset(RESET_CYCLES);
     wait_cycles(4);
 
-    // write 1 and cut the transfer
+    // write 1 and cut the transfer in its clk cycle offset, with the start
+    // bit at a phase against clk of its own
+    u_tap.idle(1);
+    update_time = place_start(5, spread_lead(offset + 2 + 3 * kind, 9));
     u_tap.scan_dr_to_update(1, 32'd1, value);
-    update_time = $realtime + 20ns;
     fork
       u_tap.step(1'b0, 1'b0, unused);
       begin
-        #(update_time - $realtime + offset * period_ns * 1ns + period_ns * 0.3ns);
+        #(clk_cycle_cut(update_time, offset) - $realtime);
         if (kind != 1) begin
           rst_n = 1'b0;
           abort_all();
@@ -846,7 +907,7 @@ module sfe_tb;
     // identification and bypass
     expect_idcode("after power-on");
     tap_access(IR_IDCODE, 32, 32'd0, value);
-    if (value !== IDCODE) begin
+    if (value !== idcode) begin
       fail($sformatf("IDCODE reads 0x%08x", value));
     end
     u_tap.scan_ir(IR_IDCODE, captured, 1);
@@ -854,7 +915,7 @@ module sfe_tb;
       fail($sformatf("instruction register captured %b in a paused scan", captured));
     end
     u_tap.scan_dr(32, 32'd0, value, 12);
-    if (value !== IDCODE) begin
+    if (value !== idcode) begin
       fail($sformatf("IDCODE reads 0x%08x in a paused scan", value));
     end
     tap_access(IR_BYPASS, 8, 32'hB3, value);
@@ -940,6 +1001,50 @@ module sfe_tb;
       fail($sformatf("BIST_STATUS reads %03b after rst_n", status));
     end
     short_traffic(2);
+    settle();
+  endtask
+
+  // From power-on with every register unknown, as in the four-state
+  // simulator, to the first bitmap and the first BIST result. The run must
+  // give +known_from_ns, the end of the resets, from which no output and no
+  // memory command may read unknown.
+  task automatic run_unknown_start();
+    logic [31:0] value;
+    realtime started;
+    if (known_from == 0) begin
+      fail("unknown_start needs +known_from_ns, which arms the checks of the outputs and memory commands");
+    end else if ($realtime > known_from) begin
+      fail($sformatf("the resets ended at %0.1f ns, after +known_from_ns", $realtime));
+    end
+    info($sformatf("unknown start: resets over at %0.1f ns, outputs and memory commands checked from %0.1f ns", $realtime, known_from));
+
+    // IDCODE, then the first bitmap
+    expect_idcode("first access after power-on");
+    short_traffic(1);
+    info($sformatf("unknown start: first batch done, %0d bitmap words", bitmap_words));
+    if (bitmap_words == 0) begin
+      fail("unknown start: no bitmap word came out");
+    end
+
+    // first BIST run
+    tap_access(IR_BIST_CTRL, 1, 32'd0, value);
+    if (value[0] !== 1'b0) begin
+      fail($sformatf("start bit reads %b after power-on, expected 0", value[0]));
+    end
+    u_tap.scan_dr(1, 32'd1, value);
+    started = $realtime - 20ns;
+    info("BIST started");
+    wait_cycles(12);
+    bist_owns = 1'b1;
+    expect_outcome(started, 14'd0, "first BIST run");
+    if (!known_checked) begin
+      fail("unknown start: the outputs were never checked");
+    end
+
+    // both resets, so that a test after this one starts as from power-on
+    core_reset(RESET_CYCLES);
+    tap_reset(40ns);
+    u_tap.idle(1);
     settle();
   endtask
 
@@ -1119,7 +1224,7 @@ module sfe_tb;
     // Operation 1,280 of 2,560 comes 1,284 cycles after the start. A
     // trst_n comes in the second bit of a status scan, so that it also
     // clears tdo_en.
-    cut = started + 1284 * period_ns * 1ns;
+    cut = clk_cycle_cut(started, 1284);
     if (kind != 0) begin
       u_tap.scan_ir(IR_BIST_STATUS, captured);
       cut -= 200ns;
@@ -1221,15 +1326,88 @@ module sfe_tb;
     return (kind == 0) ? "rst_n" : ((kind == 1) ? "trst_n" : "both resets");
   endfunction
 
-  // The TAP clock above rises at 33.3 ns and every 40 ns after.
+  // The TAP clock's next rising edge after a moment, as the generator above
+  // will place it
   function automatic realtime next_tck_rise(realtime moment);
-    return 33.3ns + 40ns * ($floor((moment - 33.3ns) / 40ns) + 1.0);
+    realtime rise;
+    rise = (tck === 1'b1) ? tck_next_edge + 20ns + tck_low_extra : tck_next_edge;
+    if (moment >= rise) begin
+      rise += 40ns * ($floor((moment - rise) / 40ns) + 1.0);
+    end
+    return rise;
   endfunction
 
-  function automatic realtime next_clk_rise(realtime moment);
-    realtime period;
-    period = period_ns * 1ns;
-    return period * ($floor(moment / period - 0.5) + 1.5);
+  function automatic realtime to_picoseconds(realtime moment);
+    return real'(longint'($floor(moment / 1ps + 0.5))) * 1ps;
+  endfunction
+
+  // Hold TCK low for longer, from its next falling edge, or from now where
+  // it is low already
+  function automatic void hold_tck_low(realtime extra);
+    if (tck === 1'b1) begin
+      tck_low_extra += to_picoseconds(extra);
+    end else begin
+      tck_next_edge += to_picoseconds(extra);
+    end
+  endfunction
+
+  // Rising clk edge number index, counted from 0, and the number of the
+  // first one after a moment
+  function automatic realtime clk_rise(longint index);
+    return clk_edge(2 * index + 1);
+  endfunction
+
+  function automatic longint clk_rise_after(realtime moment);
+    longint index;
+    index = longint'($floor(moment / (period_ns * 1ns) - 0.5)) + 1;
+    if (index < 0) begin
+      index = 0;
+    end
+    while (clk_rise(index) <= moment) begin
+      index++;
+    end
+    while (index > 0 && clk_rise(index - 1) > moment) begin
+      index--;
+    end
+    return index;
+  endfunction
+
+  // Moment of a cut in cycle number of a transfer into clk whose source
+  // changes at a moment. Cycle 0 runs from the change to the first rising
+  // clk edge after it, and cycle n from the n-th rising edge to the next.
+  // Cycles before 0 are the whole clk cycles before the change. A cut
+  // comes at the falling clk edge of its cycle, or half way through cycle 0.
+  function automatic realtime clk_cycle_cut(realtime change, int number);
+    longint first;
+    first = clk_rise_after(change);
+    if (number == 0) begin
+      return to_picoseconds((change + clk_rise(first)) / 2.0);
+    end
+    return clk_edge(2 * (first + number - 1) + 2);
+  endfunction
+
+  // Move the start bit's rising edge against clk. The start bit rises at
+  // the falling TCK edge after steps more TCK cycles from Run-Test/Idle.
+  // TCK is held low so that this edge comes lead (a fraction of a clk
+  // period) before a rising clk edge. Returns the moment of the edge.
+  function automatic realtime place_start(int steps, real lead);
+    realtime start;
+    realtime gap;
+    realtime hold;
+    if (tck !== 1'b1) begin
+      fail("the start bit's edge was placed from a low TCK");
+    end
+    start = next_tck_rise($realtime) + (steps - 1) * 40ns + 20ns;
+    gap = to_picoseconds(lead * period_ns * 1ns);
+    hold = clk_rise(clk_rise_after(start + gap - 0.5ps)) - gap - start;
+    hold_tck_low(hold);
+    return start + to_picoseconds(hold);
+  endfunction
+
+  // Lead of the start bit for case number of count, spread evenly over a
+  // clk period
+  function automatic real spread_lead(int number, int count);
+    return (real'(number % count) + 0.5) / real'(count);
   endfunction
 
   // Assert rst_n (kind 0), trst_n (1) or both (2) at a moment, each for its
@@ -1249,7 +1427,9 @@ module sfe_tb;
           rst_n = 1'b0;
           abort_all();
           bist_owns = 1'b0;
-          #(RESET_CYCLES * period_ns * 1ns);
+          repeat (RESET_CYCLES) begin
+            @(posedge clk);
+          end
           @(negedge clk);
           rst_n = 1'b1;
         end
@@ -1265,15 +1445,15 @@ module sfe_tb;
   endtask
 
   // Write 0 and then 1 to the start bit after a core reset, and stop the
-  // second scan in Update-DR. The start bit rises on the falling TCK edge
-  // 20 ns later.
-  task automatic start_to_update(output realtime started);
+  // second scan in Update-DR. The start bit rises on the next falling TCK
+  // edge, lead clk periods before a rising clk edge.
+  task automatic start_to_update(real lead, output realtime started);
     logic [31:0] value;
     core_reset(RESET_CYCLES);
     tap_access(IR_BIST_CTRL, 1, 32'd0, value);
     u_tap.idle(rng.below(4));
+    started = place_start(5, lead);
     u_tap.scan_dr_to_update(1, 32'd1, value);
-    started = $realtime + 20ns;
   endtask
 
   // Return to Run-Test/Idle, so that the start bit rises, and cut the run
@@ -1281,9 +1461,17 @@ module sfe_tb;
   task automatic cut_run(int kind, realtime started, realtime moment);
     logic unused;
     realtime owned;
-    owned = started + 12 * period_ns * 1ns;
+    owned = clk_rise(clk_rise_after(started) + 11);
     fork
-      u_tap.step(1'b0, 1'b0, unused);
+      begin
+        u_tap.step(1'b0, 1'b0, unused);
+      end
+      begin
+        @(negedge tck);
+        if ($realtime > started + 0.5ps || $realtime < started - 0.5ps) begin
+          fail($sformatf("the start bit rose at %0.3f ns, where the cut expected %0.3f ns", $realtime, started));
+        end
+      end
       begin
         if (owned < moment) begin
           #(owned - $realtime);
@@ -1366,8 +1554,8 @@ module sfe_tb;
   // Cut points in cycles after the start bit rises. Operation k of March C-
   // comes k + 4 cycles after it, and the elements hold 256, 512, 512, 512,
   // 512 and 256 operations, so each point is an element's middle operation.
-  // In the drain, rst_n reaches the sequencer at cycle 2,570, before done
-  // rises at 2,574.
+  // The sequencer is in the drain from rising edge 2,565 to 2,574, at which
+  // done rises. rst_n, cut in cycle 2,566, reaches it at edge 2,569.
   function automatic int march_cut(int place);
     case (place)
       0: return 4 + 128;
@@ -1385,10 +1573,12 @@ module sfe_tb;
   task automatic bist_cut_case(int kind, int place, logic [13:0] map, int number);
     string label;
     realtime started;
+    real lead;
     label = $sformatf("%s in %s", reset_name(kind), (place < 6) ? $sformatf("March C- element %0d", place) : "the drain");
-    start_to_update(started);
-    info($sformatf("BIST cut: %s, %0d cycles after the start", label, march_cut(place)));
-    cut_run(kind, started, started + march_cut(place) * period_ns * 1ns + 0.3ns);
+    lead = spread_lead(place + 3 * kind, 7);
+    start_to_update(lead, started);
+    info($sformatf("BIST cut: %s, in cycle %0d after the start, start bit %0.2f clk periods before a clk edge", label, march_cut(place), lead));
+    cut_run(kind, started, clk_cycle_cut(started, march_cut(place)));
     u_tap.idle(1);
     if (kind != 0) begin
       expect_idcode(label);
@@ -1432,7 +1622,7 @@ module sfe_tb;
       0: begin
         u_tap.scan_ir(IR_IDCODE, captured, pause);
         u_tap.scan_dr(32, rng.word(), value, pause);
-        if (value !== IDCODE) begin
+        if (value !== idcode) begin
           fail($sformatf("IDCODE reads 0x%08x before a cut", value));
         end
       end
@@ -1457,24 +1647,28 @@ module sfe_tb;
     end
   endtask
 
-  // Cut the start bit's transfer into the core. The pin falls 0.3 ns after
-  // the start bit rises, plus offset clk cycles. rst_n reaches the core two
-  // edges later, and the run starts on the third edge after the start bit.
-  // Only trst_n alone from offset 0 on lets a run start and go on.
+  // Cut the start bit's transfer into the core in clk cycle offset, from
+  // 4 before the start bit rises to 4 after. The synchronizer takes the bit
+  // at the first rising clk edge after it, and the run starts at the third.
+  // rst_n reaches the core two edges after the cut. Only trst_n alone from
+  // cycle 1 on, once the first edge has taken the bit, lets a run start and
+  // go on. Each case sets the start bit's own phase against clk.
   task automatic start_cut_case(int kind, int offset, logic [13:0] map);
     string label;
     realtime started;
-    label = $sformatf("%s at cycle %0d of the start transfer", reset_name(kind), offset);
+    real lead;
+    label = $sformatf("%s in cycle %0d of the start transfer", reset_name(kind), offset);
     random_tap_work();
-    start_to_update(started);
-    info(label);
-    cut_run(kind, started, started + offset * period_ns * 1ns + 0.3ns);
+    lead = spread_lead(offset + 4 + 3 * kind, 9);
+    start_to_update(lead, started);
+    info($sformatf("%s, start bit %0.2f clk periods before a clk edge", label, lead));
+    cut_run(kind, started, clk_cycle_cut(started, offset));
     u_tap.idle(1);
     if (kind != 0) begin
       expect_idcode(label);
     end
     expect_start_bit(label, kind == 0);
-    if (kind == 1 && offset >= 0) begin
+    if (kind == 1 && offset >= 1) begin
       bist_owns = 1'b1;
       expect_outcome(started, map, label);
     end else begin
@@ -1501,21 +1695,38 @@ module sfe_tb;
   // Cut the transfer of busy (side 0) or done (side 1) into the TCK domain
   // in its TCK cycle 0 to 3. Cycle 0 runs from the change in the core to the
   // first rising TCK edge after it, and the TAP's copy takes the bit at the
-  // third. Busy rises on the third clk edge after the start bit and done on
-  // the 2,574th. A cut after cycle 0 comes 5 ns after a falling TCK edge.
+  // third. Busy rises on the third rising clk edge after the start bit and
+  // done on the 2,574th. A cut in cycle 0 comes half way through it, and a
+  // cut in cycle n 5 ns after the falling TCK edge that follows the n-th
+  // rising edge.
   task automatic status_cut_case(int kind, int side, int cycle_number, logic [13:0] map, int number);
     string label;
     realtime started;
     realtime change;
     realtime moment;
+    realtime length;
+    realtime natural;
+    real lead;
     label = $sformatf("%s in TCK cycle %0d of the %s transfer", reset_name(kind), cycle_number, (side == 0) ? "busy" : "done");
-    start_to_update(started);
-    change = next_clk_rise(started) + ((side == 0) ? 2 : 2573) * period_ns * 1ns;
-    moment = change + 0.3ns;
-    if (cycle_number > 0) begin
+    lead = spread_lead(cycle_number + 4 * side + 3 * kind, 8);
+    start_to_update(lead, started);
+    change = clk_rise(clk_rise_after(started) + ((side == 0) ? 2 : 2573));
+
+    // Hold TCK low after the start bit's edge, so that TCK cycle 0 lasts 20
+    // to 48 ns for busy and 6 to 34 ns for done, a different length in each
+    // case. Busy comes 2 to 3 ns after that edge, so only a longer low phase
+    // moves it against TCK. A cycle 0 of 6 ns keeps a trst_n cut in it 3 ns
+    // from the rising edge, and the added 0.1 ns keeps TCK's edges off
+    // clk's, which whole nanoseconds would meet at 833.333 ps.
+    length = ((side == 0) ? 20.1ns : 6.1ns) + 4ns * ((cycle_number + 3 * kind) % 8);
+    natural = next_tck_rise(change) - change;
+    hold_tck_low(length - natural - 40ns * $floor((length - natural) / 40ns));
+    if (cycle_number == 0) begin
+      moment = to_picoseconds((change + next_tck_rise(change)) / 2.0);
+    end else begin
       moment = next_tck_rise(change) + (cycle_number - 1) * 40ns + 25ns;
     end
-    info($sformatf("%s, %0.1f ns after the start", label, moment - started));
+    info($sformatf("%s, %0.1f ns after the start, TCK cycle 0 of %0.1f ns, start bit %0.2f clk periods before a clk edge", label, moment - started, next_tck_rise(change) - change, lead));
     cut_run(kind, started, moment);
     u_tap.idle(1);
     if (kind != 0) begin
@@ -1829,6 +2040,110 @@ module sfe_tb;
     settle();
   endtask
 
+  // Window rule on every entry. While the fabric takes no fetch, two
+  // groups of a one-column batch fill the fetch port, and the next batch's
+  // groups are decided behind them: group 0 with two pages, seven pruned
+  // groups, and group 8. Group 8 may open only once group 0 has had its
+  // last fetch, so its first fetch must follow both of group 0's, although
+  // the two wait for the port together. Group 4 is pruned, so that their
+  // partition has a credit for each. A round of eleven groups moves the
+  // window by eleven entries, so sixteen rounds put group 0 on every entry.
+  task automatic run_window();
+    batch_c blocker;
+    batch_c batch;
+    track_c blocker_track;
+    track_c track;
+    for (int round = 0; round < 16; round++) begin
+      blocker = new(2 * round, 1'b0, 24'h080000 + 24'(round * 32), 2);
+      blocker.columns[0] = byte_column(32'd50, 32'd200);
+      blocker.configured = 4'b0001;
+      blocker.term_mask[0] = 4'b0001;
+      blocker.term_en = 4'b0001;
+      batch = new(2 * round + 1, 1'b1, 24'h080010 + 24'(round * 32), 9);
+      batch.columns[0] = byte_column(32'd50, 32'd200);
+      batch.columns[1] = byte_column(32'd50, 32'd200);
+      batch.configured = 4'b0011;
+      batch.term_mask[0] = 4'b0011;
+      batch.term_en = 4'b0001;
+      for (int index = 0; index < blocker.groups; index++) begin
+        blocker.profiles[index][0] = plain_profile(32'd50, 32'd200, 0, rng.word());
+      end
+      for (int index = 0; index < batch.groups; index++) begin
+        for (int column = 0; column < 2; column++) begin
+          batch.profiles[index][column] = plain_profile(32'd50, 32'd200, 0, rng.word());
+        end
+        if (index != 0 && index != 8) begin
+          batch.profiles[index][0] = plain_profile(32'd210, 32'd255, 0, rng.word());
+        end
+      end
+      blocker.summarize_all();
+      batch.summarize_all();
+
+      // decide both batches while the port is held
+      fetch_ready_rate = 0;
+      blocker_track = send_batch(blocker);
+      track = send_batch(batch);
+      while (!finished && track.config_cycle < 0) begin
+        @(posedge clk);
+      end
+      wait_cycles(200);
+      fetch_ready_rate = 1000;
+      wait_done(blocker_track);
+      wait_done(track);
+    end
+    settle();
+  endtask
+
+  // Held fetch requests. The fabric takes no fetch until the first group's
+  // request stands on the port with the second group's queued behind it.
+  // It then takes that one request, and holds the second group's while the
+  // first group's next column queues behind it. Batch b takes two group
+  // numbers that differ in bit b and in every bit below it, and two columns
+  // and containers drawn at random, so that each field bit of the port
+  // changes both ways between a held request and the one behind it.
+  task automatic run_fetch_hold();
+    batch_c batch;
+    track_c track;
+    bit [23:0] first;
+    int pair [2];
+    for (int position = 0; position < 24; position++) begin
+      first = (24'(rng.word()) << (position + 1)) | ((24'd1 << position) - 24'd1);
+      pair[0] = rng.below(COLUMNS);
+      pair[1] = (pair[0] + 1 + rng.below(COLUMNS - 1)) % COLUMNS;
+      batch = new(position, 1'(position), first, 2);
+      foreach (pair[place]) begin
+        batch.columns[pair[place]] = open_column(pick_width(rng), rng.chance(500), rng.chance(500));
+        batch.term_mask[0][pair[place]] = 1'b1;
+      end
+      batch.configured = batch.term_mask[0];
+      batch.term_en = 4'b0001;
+      for (int index = 0; index < batch.groups; index++) begin
+        foreach (pair[place]) begin
+          batch.profiles[index][pair[place]] = full_profile(rng, batch.columns[pair[place]], 0);
+        end
+      end
+      batch.summarize_all();
+
+      // hold the port until both groups have asked
+      fetch_ready_rate = 0;
+      track = send_batch(batch);
+      while (!finished && fetch_valid !== 1'b1) begin
+        @(negedge clk);
+      end
+      wait_cycles(20);
+
+      // take one request, then hold the next past the first group's page
+      @(negedge clk);
+      fetch_ready_rate = 1000;
+      @(negedge clk);
+      fetch_ready_rate = 0;
+      wait_cycles(300);
+      fetch_ready_rate = 1000;
+      wait_done(track);
+    end
+    settle();
+  endtask
+
   // ---------------------------------------------------------------------
 
   task automatic run_test(string name);
@@ -1843,6 +2158,7 @@ module sfe_tb;
       "crossing": run_crossing();
       "bist": run_bist(1'b0);
       "bist_fault": run_bist(1'b1);
+      "unknown_start": run_unknown_start();
       "random": run_random();
       "tap_reset": run_tap_reset();
       "bist_resets": run_bist_resets();
@@ -1852,6 +2168,8 @@ module sfe_tb;
       "status_cuts": run_status_cuts();
       "map_resets": run_map_resets();
       "reset_access": run_reset_access();
+      "window": run_window();
+      "fetch_hold": run_fetch_hold();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

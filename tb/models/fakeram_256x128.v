@@ -382,6 +382,43 @@ module fakeram_256x128 (
     end
   end
 
+  // Unknown clock and commands. With +known_from_ns, from that time on an
+  // unknown clock, or at a rising edge an unknown enable, or an unknown
+  // write enable or address under the enable, fails the run. The testbench
+  // gives the end of its resets there.
+  realtime known_from;
+  reg      known_on;
+  integer  unknowns;
+
+  initial begin
+    unknowns = 0;
+    known_on = $value$plusargs("known_from_ns=%f", known_from);
+  end
+
+  task count_unknown;
+    begin
+      unknowns = unknowns + 1;
+    end
+  endtask
+
+  always @(clk) begin
+    if (known_on && $realtime >= known_from && clk !== 1'b0 && clk !== 1'b1) begin
+      count_unknown;
+      if (unknowns <= 4) begin
+        $error("%m: clock unknown at %0.3f ns", $realtime);
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (known_on && $realtime >= known_from && ((ce_in !== 1'b0 && ce_in !== 1'b1) || (ce_in === 1'b1 && ^{we_in, addr_in} === 1'bx))) begin
+      count_unknown;
+      if (unknowns <= 4) begin
+        $error("%m: command unknown at %0.3f ns: ce_in %b we_in %b addr_in %b", $realtime, ce_in, we_in, addr_in);
+      end
+    end
+  end
+
   // Write replaces the word. An unknown write enable or address spoils
   // every word, and ce_in low keeps the output.
   always @(posedge clk) begin

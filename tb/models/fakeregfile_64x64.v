@@ -385,6 +385,52 @@ module fakeregfile_64x64 (
     end
   end
 
+  // Unknown clocks and commands. With +known_from_ns, from that time on an
+  // unknown clock, or at a rising edge an unknown enable, or an unknown
+  // address or write mask under the enable, fails the run. The testbench
+  // gives the end of its resets there.
+  realtime known_from;
+  reg      known_on;
+  integer  unknowns;
+
+  initial begin
+    unknowns = 0;
+    known_on = $value$plusargs("known_from_ns=%f", known_from);
+  end
+
+  task count_unknown;
+    begin
+      unknowns = unknowns + 1;
+    end
+  endtask
+
+  always @(wclk or rclk) begin
+    if (known_on && $realtime >= known_from && ((wclk !== 1'b0 && wclk !== 1'b1) || (rclk !== 1'b0 && rclk !== 1'b1))) begin
+      count_unknown;
+      if (unknowns <= 4) begin
+        $error("%m: clock unknown at %0.3f ns: wclk %b rclk %b", $realtime, wclk, rclk);
+      end
+    end
+  end
+
+  always @(posedge wclk) begin
+    if (known_on && $realtime >= known_from && ((wen_in !== 1'b0 && wen_in !== 1'b1) || (wen_in === 1'b1 && ^{waddr_in, wmask_in} === 1'bx))) begin
+      count_unknown;
+      if (unknowns <= 4) begin
+        $error("%m: write command unknown at %0.3f ns: wen_in %b waddr_in %b", $realtime, wen_in, waddr_in);
+      end
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (known_on && $realtime >= known_from && ((ren_in !== 1'b0 && ren_in !== 1'b1) || (ren_in === 1'b1 && ^raddr_in === 1'bx))) begin
+      count_unknown;
+      if (unknowns <= 4) begin
+        $error("%m: read command unknown at %0.3f ns: ren_in %b raddr_in %b", $realtime, ren_in, raddr_in);
+      end
+    end
+  end
+
   // Write the masked bits. An unknown write enable or address spoils
   // every word.
   always @(posedge wclk) begin

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # File list of the top-level bench
 
-# Writes the design's files, the macro models, the kit's sequential cell
-# models and the bench's files, one a line, to the file named by $1. A
+# Writes the design's files, the macro models, the bench's files and the
+# kit's cell models, one a line, to the file named by $1. A
 # second argument replaces the package rtl/sfe_pkg.sv. BENCH_RTL, where set,
 # names a folder that stands in for rtl/ (a copy with one change, say).
 set -eu
@@ -46,9 +46,11 @@ for macro in design["macros"]:
     if macro in rtl_modules:
         continue
     lines.append(os.path.join(root, "tb/models", macro + ".v"))
-lines.extend(cells.split())
 for name in design["bench"]["files"]:
     lines.append(os.path.join(root, name))
+# The kit's models set a 10 ps precision, which would carry on into the
+# files after them and round the clock's half period.
+lines.extend(cells.split())
 missing = [line for line in lines if not os.path.isfile(line)]
 if missing:
     sys.exit("files: missing " + " ".join(missing))

@@ -3,14 +3,14 @@
 
 # Each fault of tests/cases/reset_faults is applied to a copy of rtl/, and
 # the bench tests named beside it must fail there. The same tests must pass
-# on an unchanged copy. Every test runs at the design's clock period and at
-# 1 ns. THREADS runs that many simulations side by side (default 4). Logs go
-# to build/resets/faults.
+# on an unchanged copy. Every test runs at the design's clock period.
+# THREADS runs that many simulations side by side (default 4). Logs go to
+# build/resets/faults, or to RESETS_BUILD.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cases=$root/tests/cases/reset_faults
-work=$root/build/resets/faults
+work=${RESETS_BUILD:-$root/build/resets/faults}
 threads=${THREADS:-4}
 stuck="+fault_macro=u_zone.g_memory[1] +fault_word=100 +fault_bit=77 +fault_value=1"
 
@@ -28,23 +28,7 @@ tests=(
   "trst_into_ingest|+test=reset_access"
 )
 
-# Misses at the design's period, which must occur as listed
-# The bench places its start and drain cuts by times that suit a 1 ns
-# clock. At 833.333 ps its trst_n cut at cycle 0 of the start transfer comes
-# before the first clk edge after the start bit, so no run starts where the
-# bench expects one, and its rst_n cut in the drain no longer finds the
-# planted fault (design review, V1). Every test also runs on a 1 ns clock,
-# where these hold.
-listed=(
-  "clean|design|+test=start_cuts"
-  "drain_reset_missed|design|+test=bist_cuts"
-)
-
-# Each test runs at the design's period and at 1 ns
-checks=()
-for test in "${tests[@]}"; do
-  checks+=("${test%%|*}|design|${test#*|}" "${test%%|*}|1|${test#*|}")
-done
+checks=("${tests[@]}")
 
 rm -rf "$work"
 mkdir -p "$work"
@@ -79,16 +63,11 @@ done
 run_check() {
   local index=$1
   local fault=${checks[$index]%%|*}
-  local rest=${checks[$index]#*|}
-  local run_period=${rest%%|*}
-  local plusargs=${rest#*|}
+  local plusargs=${checks[$index]#*|}
   local log=$work/check_$index.log
   local start=$EPOCHREALTIME
   read -r -a arguments <<< "$plusargs"
-  if [ "$run_period" = design ]; then
-    run_period=$period
-  fi
-  tools/bench_sim.sh "$work/$fault/files.f" sfe_tb 1 sfe_top "${arguments[@]}" +period_ns=$run_period > "$log" 2>&1
+  tools/bench_sim.sh "$work/$fault/files.f" sfe_tb 1 sfe_top "${arguments[@]}" +period_ns=$period > "$log" 2>&1
   local seconds
   seconds=$(awk -v start="$start" -v end="$EPOCHREALTIME" 'BEGIN { printf "%.1f", end - start }')
   local last
@@ -112,18 +91,13 @@ for index in "${!checks[@]}"; do
 done
 wait
 
-# Judge: the clean copy passes every test, and every fault fails its test,
-# but for the listed misses, which must still miss.
+# Judge: the clean copy passes every test, and every fault fails its test.
 failures=0
+missed=()
 for index in "${!checks[@]}"; do
   fault=${checks[$index]%%|*}
-  rest=${checks[$index]#*|}
-  label=${rest%%|*}
-  plusargs=${rest#*|}
+  plusargs=${checks[$index]#*|}
   at="at $period ns"
-  if [ "$label" != design ]; then
-    at="at $label ns"
-  fi
   read -r verdict errors seconds < "$work/check_$index.verdict" 2>/dev/null || verdict=missing
   first=$(grep -m 1 '^ERROR' "$work/check_$index.log" | cut -c1-160)
   held=no
@@ -132,20 +106,12 @@ for index in "${!checks[@]}"; do
   elif [ "$fault" != clean ] && [ "$verdict" = fail ] && [ "$errors" -gt 0 ]; then
     held=yes
   fi
-  is_listed=no
-  for entry in "${listed[@]}"; do
-    if [ "$entry" = "${checks[$index]}" ]; then
-      is_listed=yes
-    fi
-  done
+  if [ "$fault" != clean ] && [ "$held" = no ]; then
+    missed+=("$fault")
+  fi
   if [ "$verdict" = missing ]; then
     failures=$((failures + 1))
     echo "resets: FAIL $fault with ${plusargs%% *} $at: no verdict (log $work/check_$index.log)"
-  elif [ "$is_listed" = yes ] && [ "$held" = no ]; then
-    echo "resets: LISTED MISS $fault with ${plusargs%% *} $at: $verdict, $errors errors in $seconds s ${first:+: $first}"
-  elif [ "$is_listed" = yes ]; then
-    failures=$((failures + 1))
-    echo "resets: FAIL $fault with ${plusargs%% *} $at is listed as a miss but held; take it off the list"
   elif [ "$held" = yes ] && [ "$fault" = clean ]; then
     echo "resets: PASS clean copy passes ${plusargs%% *} $at in $seconds s"
   elif [ "$held" = yes ]; then
@@ -156,8 +122,11 @@ for index in "${!checks[@]}"; do
   fi
 done
 
+# A fault counts as caught when every test beside it fails.
+faults=$(printf '%s\n' "${tests[@]}" | cut -d'|' -f1 | grep -vx clean | sort -u | wc -l)
+uncaught=$(printf '%s\n' "${missed[@]}" | grep -v '^$' | sort -u | wc -l)
+echo "resets: $((faults - uncaught)) of $faults planted faults caught at $period ns"
 if [ "$failures" -eq 0 ]; then
-  echo "resets: ${#listed[@]} listed misses at $period ns"
   echo "PASS"
   exit 0
 fi
