@@ -88,7 +88,8 @@ mutant-proofs:
 # The top's placed check runs on release 1.4's placed top, which the
 # revision keeps, and its floorplan check on the revised top. The last two compare the top's floorplan and the partition
 # with release 1.4's (flow/release/release.mk).
-OWN_CHECK_TARGETS := check-scan check-xprop check-flat check-targets check-bist check-count-faults check-reset-faults check-unknown-start \
+OWN_CHECK_TARGETS := check-scan check-xprop check-flat check-targets check-bist check-bist-pattern check-count-faults \
+  check-reset-faults check-unknown-start \
   placed-check-top floorplan-check-top floorplan-match partition-match
 
 own-checks:

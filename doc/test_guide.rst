@@ -22,12 +22,22 @@ unlisted code selects BYPASS. Bits are shifted in on ``tdi`` and out on
 =============  ======  ======  ==========================================================
 instruction    code    length  data register
 =============  ======  ======  ==========================================================
-IDCODE         0001    32      ``0x15FE0001`` (version 1, part ``0x5FE0``, manufacturer 0)
+IDCODE         0001    32      ``0x25FE0001`` (version 2, part ``0x5FE0``, manufacturer 0)
 BIST_CTRL      1000    1       start bit, read and write
 BIST_STATUS    1001    3       bit 0 done, bit 1 pass, bit 2 busy (read only)
 BIST_FAIL      1010    14      failing-macro map (read only)
 BYPASS         1111    1       captures 0
 =============  ======  ======  ==========================================================
+
+The version field of IDCODE (bits 31 to 28) names the silicon revision, so
+the value that you read depends on the release of the netlist:
+
+==========================  =======  ==============
+release                     version  IDCODE
+==========================  =======  ==============
+1.0 to 1.4                  1        ``0x15FE0001``
+1.5 (metal-only revision)   2        ``0x25FE0001``
+==========================  =======  ==============
 
 The start bit is written on the falling TCK edge in Update-DR. BIST_STATUS
 and BIST_FAIL capture copies that the TAP keeps in the ``tck`` domain. Done
@@ -175,6 +185,139 @@ buffers of partitions 0 to 2, in both summary memories and in all four
 alignment memories, and requires the map to read ``0x3F3F``. The run that
 holds ``test=map_resets`` plants one stuck bit in the memory of bit 9, and
 its whole runs read ``0x0200``.
+
+Tester's BIST pattern
+---------------------
+
+The file ``tests/bist/bist_pattern.txt`` holds the BIST test as a tester
+applies it through the TAP, one line for each TCK cycle. It makes the
+sequence of steps 1 to 11 above from power-on, with identification and
+bypass reads before the run and a TAP reset before the final core reset:
+
+============  ==========================================================  ============
+cycles        action                                                      ``tdo`` reads
+============  ==========================================================  ============
+0 to 3        ``trst_n`` and ``rst_n`` low
+4             both high, TMS low into Run-Test/Idle
+5 to 41       data scan of 32 bits, with IDCODE selected by the reset     IDCODE
+42 to 64      instruction scan of BYPASS, data scan of 8 bits (``0xB3``)  ``0x66``
+65 to 82      instruction scan of BIST_STATUS, data scan of 3 bits        ``000``
+83 to 104     instruction scan of BIST_CTRL, data scans of 0 and then 1   0 and 0
+105 to 178    instruction scan of BIST_STATUS, 56 cycles in               ``011``
+              Run-Test/Idle, data scan of 3 bits
+179 to 207    instruction scan of BIST_FAIL, data scan of 14 bits         0
+208, 209      ``trst_n`` low for one cycle, then TMS low
+210 to 246    data scan of 32 bits                                        IDCODE
+247 to 264    instruction scan of BIST_STATUS, data scan of 3 bits        ``011``
+265, 266      ``rst_n`` low for one cycle (48 ``clk`` cycles), then idle
+267 to 276    data scan of 3 bits, then two idle cycles                   ``000``
+============  ==========================================================  ============
+
+Every instruction scan also reads the captured ``0101``. The start bit
+rises at the end of cycle 104, and the status capture in cycle 173 is the
+69th rising TCK edge after the last one of the start scan, as in step 9.
+
+The file begins with four comment lines, which say that it is generated and
+give its timing, and a line with the names of the columns:
+
+==========  ===================================================================
+column      content
+==========  ===================================================================
+cycle       TCK cycle, from 0
+trst_n      input, 0 or 1
+tms         input, 0 or 1
+tdi         input, 0 or 1
+rst_n       input, 0 or 1
+tdo         expected output: 0 or 1 compared, ``-`` not compared, ``X`` unknown
+tdo_en      expected output, as ``tdo``
+state       TAP controller state during the cycle, for the reader only
+==========  ===================================================================
+
+A cycle lasts 40 ns. You change the inputs as it starts, with ``tck`` low,
+and hold them for the whole cycle. ``tck`` rises 20 ns into the cycle,
+where you strobe ``tdo`` and ``tdo_en``, and falls at its end. ``clk`` runs
+at 833.333 ps from cycle 0 on, asynchronous to ``tck``. The other
+inputs stay as in the simulation that wrote the pattern: ``page_tvalid``,
+``page_tlast``, ``page_tdest``, ``page_tuser``, ``page_tdata``,
+``scan_en``, ``scan_mode`` and ``scan_in`` at 0, ``fetch_ready`` and
+``bitmap_tready`` at 1.
+
+``tdo`` is compared only in the cycles in Shift-IR and Shift-DR, where
+``tdo_en`` is high and ``tdo`` carries a register bit. In every other cycle
+``tdo`` is driven low but not compared. ``tdo_en`` is compared in every
+cycle, since ``trst_n`` is low from cycle 0. Of the 277 cycles (11.08 us),
+124 compare ``tdo`` and 153 mask it. ``X`` marks a compared value that the
+simulation left unknown. A pattern that holds one can't be used on a
+tester.
+
+The pattern is generated by ``make check-bist`` from the first run of the
+next section. The testbench of that run (``tests/bist/bist_pattern_tb.sv``)
+writes each cycle as it applied and strobed it into a trace, and
+``tests/bist/write_pattern.py`` writes the pattern from the trace into
+``build/checks/bist/bist_pattern.txt``. ``tests/bist/check_pattern.py``
+then fails the check on any compared ``X``, on a line that it can't parse,
+on a missing file, and on any cycle that differs from the committed
+pattern. After a change that is meant to change the pattern, such as a new
+IDCODE, you review the difference and copy the new file over
+``tests/bist/bist_pattern.txt``. ``make check-bist-pattern`` checks the
+committed file alone, without a simulation.
+
+BIST on the final netlists
+--------------------------
+
+``make check-bist`` simulates the top's newest netlist with the partition's
+newest netlist in its four copies, the kit's cell models and the memory
+models of ``tb/models``, and no RTL of the design. It makes five runs, at
+most ``THREADS`` of them side by side:
+
+============  ==================  ======================================  ==========
+run           start               stimulus                                map
+============  ==================  ======================================  ==========
+pattern       four-state unknown  the tester's sequence above             ``0x0000``
+unknown       four-state unknown  the testbench's ``test=bist``           ``0x0000``
+clean         random two-state    the testbench's ``test=bist``           ``0x0000``
+every_macro   random two-state    ``test=bist_fault``, a stuck bit in     ``0x3FFF``
+                                  each of the 14 macros
+one_macro     random two-state    ``test=bist_fault``, bit 7 of word 44   ``0x0020``
+                                  of map bit 5
+============  ==================  ======================================  ==========
+
+From the four-state start every flop, latch and memory word is unknown,
+and only the two resets can bring the netlist out of it. From the two-state
+start the top's netlist holds random values (seed 1), as the chip powers
+up. Each run must end with the testbench's pass, IDCODE at every read, the
+map in the table, every word of all 14 macros through March C- and
+``tdo_en`` matching the TAP state at every TCK edge. From the end of the
+first core reset on, no control output (``page_tready``, ``fetch_valid``,
+``bitmap_tvalid``, ``tdo``, ``tdo_en``) may be unknown, nor the fetch and
+bitmap data while their valid is high, nor the clock, select, write enable
+or address of any macro. The scan outputs are not watched, because they
+carry no function outside scan mode.
+
+The four-state start fails on release 1.4's netlist. There the 15
+``sfe_pipe`` register groups of the top (the BIST command and fail pipes)
+reset synchronously behind a clock gate whose enable is their own bits or
+input. From an unknown start that enable stays unknown, so the gated clock
+and the memory commands are unknown, and so are ``fetch_valid`` in the
+first traffic and the result of the BIST. In the pattern run on release
+1.4's netlist, every macro's clock and commands were unknown from the end
+of the first core reset until the BIST started, the fail pipes never left
+the unknown state, and 16 compared ``tdo`` cycles read ``X``: the pass bit
+of both status reads after the run (cycles 175 and 261) and the 14 bits of
+the map (cycles 192 to 205). Release 1.5 gives each of those gates'
+functional enable the core reset, so that the clock runs while
+``core_rst_n`` is low.
+
+The check expects release 1.5's IDCODE. For an older netlist you name its
+value, for example::
+
+   BIST_IDCODE=0x15fe0001 tests/bist/run.sh TOP_NETLIST PART_NETLIST
+
+The TAP monitor and the tester's sequence then expect that value, and the
+check passes it to every run as ``+idcode``.
+
+``BIST_RUNS`` limits the runs to those that it names (``BIST_RUNS="pattern
+unknown"``), but the check then fails unless the pattern run is among them.
 
 Resets during a run
 -------------------

@@ -753,11 +753,13 @@ says = "FAIL  setup func slow"
 needs = ["build/sfe_top/eco.odb", "build/sfe_top/eco.v", "build/sfe_part/eco.odb", "build/sfe_part/eco.v",
   "build/sfe_part/sfe_part_slow.lib"]
 
-# the BIST fail flag of summary memory u_zone.g_memory[1] stuck at 0 in the top's netlist
+# the BIST fail flag of summary memory u_zone.g_memory[1] stuck at 0 in the
+# top's netlist; of the check's runs it takes the pattern, which the check
+# requires, and the one that plants a fault in every macro
 [[fault]]
 name = "fail_flag_stuck"
 build = "tclsh tests/faults/fail_flag_stuck.tcl"
-command = "make --no-print-directory THREADS=4 check-bist"
+command = "BIST_RUNS='pattern every_macro' make --no-print-directory THREADS=4 check-bist"
 says = "failing-macro map read"
 needs = ["build/sfe_top/eco.v", "build/sfe_part/eco.v"]
 

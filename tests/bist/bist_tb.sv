@@ -14,4 +14,21 @@ module bist_tb;
     .tdo_en(u_bench.tdo_en)
   );
 
+  bist_watch u_watch (
+    .clk(u_bench.clk),
+    .rst_n(u_bench.rst_n),
+    .page_tready(u_bench.page_tready),
+    .fetch_valid(u_bench.fetch_valid),
+    .fetch_column(u_bench.fetch_column),
+    .fetch_group(u_bench.fetch_group),
+    .fetch_dest(u_bench.fetch_dest),
+    .fetch_beats(u_bench.fetch_beats),
+    .bitmap_tvalid(u_bench.bitmap_tvalid),
+    .bitmap_tdata(u_bench.bitmap_tdata),
+    .bitmap_tlast(u_bench.bitmap_tlast),
+    .bitmap_tuser(u_bench.bitmap_tuser),
+    .tdo(u_bench.tdo),
+    .tdo_en(u_bench.tdo_en)
+  );
+
 endmodule

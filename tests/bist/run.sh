@@ -4,7 +4,11 @@
 # Usage: tests/bist/run.sh TOP_NETLIST PART_NETLIST
 # The top's netlist is simulated with the partition's netlist in its four
 # copies, the kit's cell models and the memory models of tb/models (or of
-# BIST_MODELS), under the top-level testbench and a TAP monitor.
+# BIST_MODELS), under the top-level testbench and a TAP monitor. IDCODE
+# must read BIST_IDCODE, by default release 1.5's 0x25fe0001 (release 1.4
+# and older read 0x15fe0001). At most THREADS runs go side by side.
+# BIST_RUNS, a list of run names, limits the runs, but the check passes
+# only with the pattern run among them.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -51,6 +55,14 @@ if ! period=$(tests/bench/period.sh); then
   exit 1
 fi
 
+# Expected IDCODE
+idcode=${BIST_IDCODE:-0x25fe0001}
+if [[ ! "$idcode" =~ ^(0[xX])?[0-9a-fA-F]{8}$ ]]; then
+  fail "BIST_IDCODE '$idcode' is not 8 hex digits"
+fi
+idcode=$(printf '0x%08x' "0x${idcode#0[xX]}")
+echo "bist: IDCODE must read $idcode"
+
 # Cell models and file list, with no RTL of the design
 checks/cell_models.sh "$build/cells.v" || fail "no cell models"
 {
@@ -63,8 +75,11 @@ checks/cell_models.sh "$build/cells.v" || fail "no cell models"
   done
   python3 -c 'import json; print("\n".join(json.load(open("designs/sfe_top.json"))["bench"]["files"]))' \
     | sed "s|^|$root/|"
+  echo "$root/tests/bist/bist_watch.sv"
+  echo "$root/tests/bist/bist_macro_watch.sv"
   echo "$root/tests/bist/bist_tap_monitor.sv"
   echo "$root/tests/bist/bist_tb.sv"
+  echo "$root/tests/bist/bist_pattern_tb.sv"
 } > "$build/files.f"
 if grep -q "^$root/rtl/" "$build/files.f"; then
   fail "the file list holds RTL: $(grep "^$root/rtl/" "$build/files.f" | head -n 1)"
@@ -86,31 +101,63 @@ every_macro+=",u_part3.u_page_buffer.g_memory[0],u_part3.u_page_buffer.g_memory[
 every_macro+=",u_zone.g_memory[0],u_zone.g_memory[1]"
 every_macro+=",u_align.g_memory[0],u_align.g_memory[1],u_align.g_memory[2],u_align.g_memory[3]"
 every_word="16,44,20,45,30,43,0,63,128,255,24,33,50,62"
-names=(clean every_macro one_macro)
-maps=(0x0000 0x3fff 0x0020)
-words=("" "$every_word" "44")
+# The first run is the tester's sequence alone, whose TAP trace gives the
+# pattern. The second is the bench's from the same unknown start.
+names=(pattern unknown clean every_macro one_macro)
+tops=(bist_pattern_tb bist_tb bist_tb bist_tb bist_tb)
+starts=(- - sfe_top sfe_top sfe_top)
+maps=(0x0000 0x0000 0x0000 0x3fff 0x0020)
+words=("" "" "" "$every_word" "44")
 runs=(
+  "+bist_count +tap_trace=$build/pattern.trace"
+  "+test=bist +bist_count"
   "+test=bist +bist_count"
   "+test=bist_fault +bist_count +fault_macro=$every_macro +fault_words=$every_word +fault_bit=201 +fault_value=1"
   "+test=bist_fault +bist_count +fault_macro=u_part2.u_page_buffer.g_memory[1] +fault_word=44 +fault_bit=7 +fault_value=0"
 )
 
+# Keep the runs that BIST_RUNS names, where it is set
+if [ -n "${BIST_RUNS:-}" ]; then
+  kept=()
+  for index in "${!names[@]}"; do
+    if [[ " $BIST_RUNS " == *" ${names[$index]} "* ]]; then
+      kept+=("$index")
+    fi
+  done
+  if [ "${#kept[@]}" -eq 0 ]; then
+    fail "BIST_RUNS '$BIST_RUNS' names none of the runs: ${names[*]}"
+  fi
+  for list in names tops starts maps words runs; do
+    declare -n values=$list
+    picked=()
+    for index in "${kept[@]}"; do
+      picked+=("${values[$index]}")
+    done
+    values=("${picked[@]}")
+    unset -n values
+  done
+fi
+
 # Simulate the runs side by side, one thread each
-# The netlist starts from a random two-state state, as it powers up. From
-# an unknown one, the kit's four-state flop models never leave it in a
-# register group behind its own clock gate, whose enable is an OR of the
-# group's own bits: an unknown enable gives an unknown clock, and that an
-# unknown group.
-echo "bist: simulating ${#runs[@]} runs, logs in $build"
+# The first two runs start with every register and memory unknown, and the
+# kit's four-state cell models must bring the netlist out of it by reset
+# alone. The others start from a random two-state state, as the chip
+# powers up.
+jobs=${THREADS:-4}
+echo "bist: simulating ${#runs[@]} runs, at most $jobs at a time, logs in $build"
 start=$SECONDS
 pids=()
-for index in "${!runs[@]}"; do
-  read -r -a plusargs <<< "${runs[$index]}"
-  SIM_THREADS=1 tools/bench_sim.sh "$build/files.f" bist_tb 1 sfe_top "${plusargs[@]}" +period_ns=$period \
-    > "$build/${names[$index]}.log" 2>&1 &
-  pids+=($!)
-done
 statuses=()
+for index in "${!runs[@]}"; do
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n
+  done
+  read -r -a plusargs <<< "${runs[$index]}"
+  SIM_THREADS=1 tools/bench_sim.sh "$build/files.f" "${tops[$index]}" 1 "${starts[$index]}" "${plusargs[@]}" \
+    +period_ns=$period +idcode=${idcode#0x} > "$build/${names[$index]}.log" 2>&1 &
+  pids+=($!)
+  echo "bist: ${names[$index]} started ($([ "${starts[$index]}" = - ] && echo four-state || echo two-state random) start)"
+done
 for index in "${!runs[@]}"; do
   wait "${pids[$index]}"
   statuses+=($?)
@@ -120,11 +167,11 @@ echo "bist: simulation took $((SECONDS - start)) s"
 # Judge each run's log
 failed=0
 for index in "${!runs[@]}"; do
-  python3 - "$build/${names[$index]}.log" "${names[$index]}" "${maps[$index]}" "${words[$index]}" "${statuses[$index]}" <<'PY' || failed=1
+  python3 - "$build/${names[$index]}.log" "${names[$index]}" "${maps[$index]}" "${words[$index]}" "${statuses[$index]}" "$idcode" <<'PY' || failed=1
 import re
 import sys
 
-log, name, expected, words, status = sys.argv[1:6]
+log, name, expected, words, status, idcode = sys.argv[1:7]
 expected = int(expected, 16)
 lines = open(log, errors="replace").read().splitlines()
 problems = []
@@ -144,7 +191,7 @@ def macro_bit(path):
 
 
 # bench verdict
-last = [line for line in lines if line.strip() and not line.startswith(("- ", "bist count:", "bist monitor:"))]
+last = [line for line in lines if line.strip() and not line.startswith(("- ", "bist count:", "bist monitor:", "bist watch:"))]
 last = last[-1] if last else ""
 if status != "0" or last != "BENCH PASS" or any("BENCH FAIL" in line for line in lines):
     problems.append(f"the bench did not pass (exit {status}, last line '{last}')")
@@ -175,8 +222,8 @@ if words:
 idcodes = [line.split()[-1] for line in lines if "bist monitor: IDCODE" in line]
 starts = [line for line in lines if "bist monitor: BIST_CTRL start 1" in line]
 maps = [re.search(r"BIST_FAIL 0x([0-9a-fA-F]{4}) after (\d+) bits", line) for line in lines if "bist monitor: BIST_FAIL" in line]
-if not idcodes or any(code != "0x15fe0001" for code in idcodes):
-    problems.append(f"IDCODE reads {idcodes or 'nothing'}")
+if not idcodes or any(code != idcode for code in idcodes):
+    problems.append(f"IDCODE reads {idcodes or 'nothing'}, expected {idcode}")
 bypasses = [re.search(r"BYPASS as ([01]{4}), 0x([0-9a-f]{8}) in, 0x([0-9a-f]{8}) out, (\d+) bits", line) for line in lines if "bist monitor: BYPASS" in line]
 if not any(match and match.group(1) == "1111" for match in bypasses):
     problems.append("BYPASS was never scanned")
@@ -226,9 +273,24 @@ missing = [bit for bit in range(14) if bit not in counted]
 if missing:
     problems.append(f"no count from map bits {missing}")
 
+# unknowns at the ports and macro pins after the first reset
+watches = [re.match(r"bist watch: (\S+): clock unknown (\d+) times, command unknown at (\d+) edges$", line) for line in lines if line.startswith("bist watch: ") and "clock unknown" in line]
+ports = [re.match(r"bist watch: ports: (\d+) of (\d+) samples unknown$", line) for line in lines if line.startswith("bist watch: ports:")]
+if len(watches) != 18 or None in watches:
+    problems.append(f"{len(watches)} macro port watches reported, expected 18 (14 macros, the 4 register files with two ports)")
+if len(ports) != 1 or ports[0] is None or int(ports[0].group(2)) == 0:
+    problems.append("the output watch gave no count")
+unknown_pins = [match.group(1) for match in watches if match and (int(match.group(2)) or int(match.group(3)))]
+unknown_samples = sum(int(match.group(1)) for match in ports if match)
+if unknown_pins:
+    problems.append(f"{len(unknown_pins)} macro ports saw unknowns after reset, first {unknown_pins[0]}")
+    problems += [line for line in lines if "bist watch:" in line and "clock unknown" not in line and "armed" not in line][:5]
+if unknown_samples:
+    problems.append(f"an output was unknown in {unknown_samples} samples after reset")
+
 march = [(float(match.group(8)), float(match.group(9))) for match in counted.values()]
 print(f"bist: {name}: {max(cycles) if cycles else 'no'} cycles, IDCODE read {len(idcodes)} times, "
-      f"{len(bypasses)} BYPASS scans, tdo_en checked at {enable_edges} TCK edges, map read {', '.join('0x' + m.group(1).lower() for m in maps if m) or 'never'}, "
+      f"{len(bypasses)} BYPASS scans, {unknown_samples} unknown output samples, {len(unknown_pins)} macro ports with unknowns, tdo_en checked at {enable_edges} TCK edges, map read {', '.join('0x' + m.group(1).lower() for m in maps if m) or 'never'}, "
       f"expected 0x{expected:04x}")
 if march:
     print(f"bist: {name}: March C- in the 14 macros from {min(m[0] for m in march):.0f} to {max(m[1] for m in march):.0f} ns")
@@ -244,7 +306,15 @@ sys.exit(1 if problems else 0)
 PY
 done
 
+# Tester's pattern from the first run
+# The pattern must compare no unknown, and must be the one in tests/bist.
+echo "bist: pattern of the four-state tester's sequence"
+if ! python3 tests/bist/write_pattern.py "$build/pattern.trace" "$build/bist_pattern.txt" --clock-period "$period" \
+  || ! python3 tests/bist/check_pattern.py "$build/bist_pattern.txt" --against tests/bist/bist_pattern.txt; then
+  failed=1
+fi
+
 if [ "$failed" -ne 0 ]; then
-  fail "a run failed, logs in $build"
+  fail "a run or the pattern failed, logs in $build"
 fi
 echo "PASS"
