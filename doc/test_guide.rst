@@ -349,8 +349,10 @@ both                as ``rst_n`` alone, with the start bit at 0      ``test=cros
 
 The run ``test=crossing`` cuts the start transfer with each reset, from two
 core cycles before the start bit rises to six after it. With ``trst_n``
-alone, BIST_STATUS read ``100`` after the reset from cycle 0 on, and each of
-those runs ended with done and pass. At cycles -2 and -1 the start bit had
+alone, BIST_STATUS read ``100`` after the reset from cycle 1 on, and each of
+those runs ended with done and pass. In cycle 0 the cut comes before the
+first ``clk`` edge and clears the start bit before the synchronizer takes
+it, so no run starts. At cycles -2 and -1 the start bit had
 not reached the core and the run never started (``000``). With ``rst_n``
 alone or with both resets, every case read ``000``.
 
@@ -375,8 +377,17 @@ for eight rising ``clk`` edges and ``trst_n`` for 40 ns, their minimum
 lengths. Where an edge of ``trst_n`` would fall within 2 ns of a rising TCK
 edge, the cut comes 4 ns later, or in traffic ``trst_n`` is held for 45 ns.
 Each run starts as in steps 2 to 5 above, with 0 to 3 idle TCK periods
-between the two data scans, and every time below is counted from the
-falling TCK edge at which the start bit rises.
+between the two data scans. Cuts are placed by clock edges, not by time. A
+cut in cycle ``n`` of a transfer into ``clk`` comes at the falling ``clk``
+edge after the ``n``-th rising edge that follows the change, a cut in cycle
+0 half way between the change and the first rising edge, and a negative
+cycle is whole ``clk`` cycles before the change. Before each start TCK is
+held low for up to one ``clk`` period, so that the start bit rises at a
+chosen fraction of a ``clk`` period before a rising edge: nine fractions
+over the cases of ``start_cuts`` and ``crossing``, seven over
+``bist_cuts`` and eight over ``status_cuts``. At 833.333 ps, 40 ns of TCK
+are exactly 48 ``clk`` cycles, so without this every start would have the
+same phase.
 
 After a cut the testbench reads the TAP from Run-Test/Idle. After a
 ``trst_n`` its first access is a data scan without an instruction scan,
@@ -405,20 +416,22 @@ test               cuts        where
 ``bist_cuts``      21          The middle operation of each March C- element, operations
                                128, 512, 1,024, 1,536, 2,048 and 2,432, and the drain.
                                Operation ``k`` comes ``k+4`` cycles after the start. The
-                               drain cut comes at cycle 2,566, and ``rst_n`` reaches the
-                               sequencer at 2,570, before done would rise at 2,574. Each
+                               drain cut comes in cycle 2,566, and ``rst_n`` reaches the
+                               sequencer at edge 2,569, before done would rise at 2,574. Each
                                cut is followed by a whole run, which must end as an uncut
                                one, and by traffic.
-``start_cuts``     27          The start bit's transfer into the core. The pin falls
-                               0.3 ns after the start bit rises, from 4 ``clk`` cycles
-                               before to 4 after. Each cut follows TAP work in an
+``start_cuts``     27          The start bit's transfer into the core, from cycle -4 to
+                               cycle 4, each case at its own phase. Each cut follows TAP
+                               work in an
                                arbitrary state: 0 to 7 idle TCK periods and a scan of a
                                random instruction, some with data and some paused. A whole
                                run and traffic follow the cuts of each reset.
 ``status_cuts``    24          The transfers of busy and of done into ``tck``, in TCK
                                cycles 0 to 3. Cycle 0 runs from the change in the core to
-                               the next rising TCK edge, and the cut comes 0.3 ns after
-                               the change. A cut in cycle ``n`` comes 5 ns after the
+                               the next rising TCK edge, which TCK held low makes 20.1 to
+                               48.1 ns long for busy and 6.1 to 34.1 ns for done, a
+                               different length in each case, and its cut comes half way
+                               through it. A cut in cycle ``n`` comes 5 ns after the
                                falling TCK edge that follows the ``n``-th rising edge. Busy
                                rises on the third ``clk`` edge after the start bit and
                                done on the 2,574th.
@@ -432,7 +445,7 @@ test               cuts        where
                                beat, a command, a fetch or a bitmap word (below).
 =================  ==========  ===========================================================
 
-In the start transfer only ``trst_n`` alone from cycle 0 on lets a run go on.
+In the start transfer only ``trst_n`` alone from cycle 1 on lets a run go on.
 A ``trst_n`` from cycle -4 to -1 holds the start bit at 0 through its
 Update-DR. ``rst_n`` reaches the core two edges after the pin, and the run
 starts on the third edge after the start bit, so every ``rst_n`` either
@@ -468,9 +481,22 @@ run                                                 levels
 ``+test=resets,tap_reset,reset_access``             top. The partition's run is
                                                     ``+test=resets,reset_access``.
 ``+test=crossing,start_cuts``                       both
-``+test=bist,bist_resets,bist_cuts``                both
+``+test=unknown_start,bist,bist_resets,bist_cuts``  both, from the unknown start below
 ``+test=random,map_resets,status_cuts +seed=2``     both, with the stuck bit above
 ==================================================  ======================================
+
+The run ``test=unknown_start`` (with ``+known_from_ns=120``) starts from an
+unknown state in the four-state simulator. From 120 ns on, after the
+power-on resets, the testbench fails on any unknown output at a ``clk`` or
+TCK edge, and the memory models fail on an unknown clock, enable, write
+enable or address. The run reads IDCODE, takes the first bitmap, and runs
+BIST through the TAP to its first result (``100``, then ``011`` and a map
+of 0). ``make check-unknown-start`` runs it alone on the RTL and on a copy
+with a planted reset fault, which it must catch. In RTL simulation an
+unknown gated clock still loads the registers, so this run passes on
+release 1.4's RTL too; the four-state BIST run on the final netlist
+(section BIST on the final netlists) is the check of release 1.5's pipe
+reset.
 
 Scan
 ----
