@@ -2106,11 +2106,13 @@ module sfe_tb;
     track_c track;
     bit [23:0] first;
     int pair [2];
+    bit bank;
     for (int position = 0; position < 24; position++) begin
       first = (24'(rng.word()) << (position + 1)) | ((24'd1 << position) - 24'd1);
       pair[0] = rng.below(COLUMNS);
       pair[1] = (pair[0] + 1 + rng.below(COLUMNS - 1)) % COLUMNS;
-      batch = new(position, 1'(position), first, 2);
+      bank = 1'(position);
+      batch = new(position, bank, first, 2);
       foreach (pair[place]) begin
         batch.columns[pair[place]] = open_column(pick_width(rng), rng.chance(500), rng.chance(500));
         batch.term_mask[0][pair[place]] = 1'b1;
