@@ -954,3 +954,167 @@ from a review of the retiming plan in the specification's section
      - major
      - Where few ends miss, the ECO puts one delay cell before each.
      - ``make check-targets`` hold buffer line; sign-off ``slack`` hold
+
+Release 1.5
+-----------
+
+Release 1.5 is a metal-only revision of release 1.4's top. The M rows come
+from a review of the revision's plan in the specification's section Spare
+cells, the J rows from reading release 1.4's runs and records, and the K
+rows from faults found while the release was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The bench typed IDCODE as ``0x15FE0001`` for every read, and the BIST
+       check script rejected any other value, so the RTL change alone would
+       fail sign-off's ``bench`` and ``gatesim``, ``make check-bist`` and
+       the fault entry built on it.
+     - major
+     - Every file that types the value changed with the RTL. The bench takes
+       ``+idcode`` and the BIST check ``BIST_IDCODE`` for an older
+       netlist. The interface specification and the test guide give both
+       values by release.
+     - sign-off ``bench``, ``gatesim`` and ``faults``; ``make check-bist``
+   * - M2
+     - A NAND2 in front of the pipe gates' test enable would take 15 SE
+       pins off the ``scan_en`` tree and break the rule that every SE pin is
+       on it.
+     - major
+     - The reset term goes into the functional enable. The test enable is
+       untouched.
+     - the floorplan check's scan-enable item on the revised top (7,398 SE
+       pins, 0 off the tree); ``make check-bist`` from the unknown start
+   * - M3
+     - The spare-cell check required every spare to be dont_touch with its
+       inputs on its group's tie, so every spare the revision takes would
+       fail it.
+     - major
+     - The check exempts exactly the spares that
+       ``flow/sfe_top/revision_spares.tsv`` lists, which must drive a load,
+       and fails any other spare that drives one.
+     - ``make check-targets``; an unlisted spare rewired by hand
+       (``tests/faults/spare_faults.tcl``) still fails it
+   * - M4
+     - The IDCODE value lived in the shared package, which the partition's
+       design file lists first, so a changed value would change the
+       partition's sources.
+     - minor
+     - The value moved into the TAP's own file. The partition's sign-off
+       runs whole in the clean run on the release's sources.
+     - sign-off ``levels`` at the top; ``make partition-match`` against
+       release 1.4 (11 files equal)
+   * - M5
+     - The ECO stage's repair adds and resizes cells and moves fill, which
+       breaks ``base_layers``, and it would run on a top at 0.0 ps.
+     - major
+     - The revised database is the one signed off, with no repair stage.
+       The revision stage checks that no cell changed.
+     - sign-off ``frozen`` with ``base_layers``, ``pins`` and ``outline``
+       (0 cells added, removed, resized or moved)
+   * - J1
+     - The bench placed its reset cuts by times that suit a 1 ns clock,
+       and at 833.333 ps every start had the same phase against ``clk``:
+       the ``start_cuts`` cut at cycle 0 failed on the clean design and the
+       drain cut no longer found ``drain_reset_missed``.
+     - major
+     - Cuts are placed by clock edges, and the start bit's phase against
+       ``clk`` and the length of TCK cycle 0 vary over the cases. The 1 ns
+       reruns are gone.
+     - ``make check-reset-faults``: 5 of 5 at 833.333 ps, no listed miss
+       (``runs/reset_runs.rst``)
+   * - J2
+     - Release 1.4 swapped the final-netlist BIST check's four-state
+       unknown start for a random two-state start when it failed.
+     - major
+     - The four-state start is back beside the two-state starts, and the
+       tester's BIST pattern is written from it. The pattern check fails
+       on any compared cycle whose expected value is unknown.
+     - ``make check-bist`` and ``make check-bist-pattern``: fail on release
+       1.4's netlist (16 compared cycles unknown), pass on release 1.5's
+   * - J3
+     - The top's placed check failed on ``u_reset_sync.release_first/D``,
+       and CI left it out.
+     - minor
+     - The end is reached only from ``rst_n`` under ``set_max_delay``,
+       which the timer times but lists as unclocked. The check passes such
+       an end only where every path to it starts at an asynchronous input
+       and ends at that bound. The top's placed check is among the own
+       checks.
+     - ``make placed-check-top`` passes; a copy of the constraints without
+       the bound and a placed top with a flop's clock cut each fail it
+   * - J4
+     - Top mutants survived (top 17 and 25 new at release 1.4), and the
+       mutant proofs were not rerun on the merged RTL.
+     - minor
+     - Survivors that a test can reach get one; the proofs are run again on
+       the release's RTL.
+     - sign-off ``mutants``; ``runs/mutant_survivors.rst``
+   * - J5
+     - The specification planned against the statement's estimate of
+       110,000 placed cells, which the design can't reach at ``LANES`` = 8.
+     - minor
+     - The specification plans 97,312 cells, from the units' counts, and
+       names the statement's estimate.
+     - ``make check-targets``: 97,312 within 2%, and a count 5.48% low
+       fails
+   * - J6
+     - The ECO stage named all exit lockup latches short of its 2 ps margin
+       at every run, though they borrow by design.
+     - minor
+     - A latch end is read through the path that the latch launches.
+     - the ECO stage's report on release 1.4's top (no end short); a
+       planted 40 fF load behind one latch is named
+   * - J7
+     - The hop check followed "into a partition", where the statement of
+       work excepts hops "across a partition boundary".
+     - minor
+     - The check follows the statement's wording and prints how many hops
+       it excepts.
+     - the floorplan check on the revised top (20.3 um); a flop moved
+       100 um inside the top fails it
+   * - J8
+     - CI was measured on 6 threads only.
+     - minor
+     - ``.ci/run`` is measured whole on all of the machine's threads.
+     - ``runs/ci_time.rst``
+   * - J9
+     - A rebuilt GDS differed from the first in its header dates.
+     - minor
+     - The GDS is written without time stamps, and the rebuild comparison
+       compares it byte for byte where both files have none.
+     - two merges of one DEF equal by sha256; ``make partition-match``
+   * - K1
+     - The kit's cell models, listed before the bench's files, set a
+       precision of 10 ps, so the project's four-state bench runs ran
+       ``clk`` at 0.840 ns, not 0.833 ns.
+     - major
+     - Each ``clk`` edge falls on the picosecond nearest its exact time,
+       and the kit's models are listed last.
+     - the bench's measured period (0.8333 ns in sign-off); ``make
+       check-reset-faults``
+   * - K2
+     - The first plan of the revision, an inverter and a NAND2 in one group
+       for each gate with the reset from the nearest pin, missed setup at
+       the gates by up to 123.1 ps, because far groups and late reset
+       buffers meet a gate whose clock comes 118 ps early.
+     - major
+     - Each group offers three ways to make the OR (AO22, NOR2 with an
+       inverter, inverter with NAND2), and the reset is taken within two
+       cells of the synchronizer's selector.
+     - ``runs/metal_revision.rst``; sign-off ``slack``
+   * - K3
+     - A make run with a layout folder pointed into a release's rebuild
+       started that release's stages in it, and a failed release rule
+       deleted every file of the release's grouped target.
+     - minor
+     - A release rebuild runs under a lock, its files are precious, and
+       the top's checks read release 1.4's files by their own variables.
+     - ``make release-1.4`` into a fresh folder
