@@ -303,6 +303,11 @@ handoff-check:
 PICTURE_RESOLUTION_part := 0.2
 PICTURE_RESOLUTION_top := 0.4
 
+# The top region with release 1.5's new nets highlighted, which needs
+# OpenROAD's GUI mode for the highlight
+PICTURE_RESOLUTION_revision := 0.2
+PICTURE_AREA_revision := 190 0 316 126.09
+
 .PHONY: pictures
 pictures: gds-part gds-top
 	for level in part top; do \
@@ -314,6 +319,13 @@ pictures: gds-part gds-top
 	    || { tail -20 $$dir/logs/picture.log; exit 1; }; \
 	  echo "pictures: doc/images/$${top}_final.png"; \
 	done
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR_top)/$(SIGNED_STAGE).def PICTURE_LEFS="$(MACRO_LEFS_top)" \
+	  PICTURE_PNG=doc/images/sfe_top_revision.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_revision) \
+	  PICTURE_AREA="$(PICTURE_AREA_revision)" PICTURE_NETS="revision_*" \
+	  PICTURE_CELLS="$$(awk -F'\t' '!/^#/ {print $$1}' flow/sfe_top/revision_spares.tsv | tr '\n' ' ')" \
+	  openroad -gui -exit -no_splash flow/common/picture.tcl > $(PNR_DIR_top)/logs/picture-revision.log 2>&1 \
+	  || { tail -20 $(PNR_DIR_top)/logs/picture-revision.log; exit 1; }
+	@echo "pictures: doc/images/sfe_top_revision.png"
 
 # Bump feed points
 # The top's grid stage writes the feed points under each bump, and this

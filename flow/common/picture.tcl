@@ -6,12 +6,25 @@ source [file join [file dirname [info script]] platform.tcl]
 read_kit_lefs [flow_env PICTURE_LEFS " "]
 read_def [file normalize [flow_env PICTURE_DEF]]
 
+# Highlight nets and cells by name, where PICTURE_NETS and PICTURE_CELLS
+# give patterns
+foreach pattern [flow_env PICTURE_NETS ""] {
+  select -type Net -name $pattern -highlight 0
+}
+foreach pattern [flow_env PICTURE_CELLS ""] {
+  select -type Inst -name $pattern -highlight 1
+}
+set picture_area {}
+if {[flow_env PICTURE_AREA ""] ne ""} {
+  set picture_area [list -area [flow_env PICTURE_AREA]]
+}
+
 # Draw cells, macros and pins, and the signal wires of a routed layout
 # when PICTURE_WIRES is 1; supply wires and fill are left out either way
 if {[flow_env PICTURE_WIRES 0]} {
-  save_image -resolution [flow_env PICTURE_RESOLUTION 0.1] \
+  save_image -resolution [flow_env PICTURE_RESOLUTION 0.1] {*}$picture_area \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Instances/Physical/Fill\ cell false} [flow_env PICTURE_PNG]
 } else {
-  save_image -resolution [flow_env PICTURE_RESOLUTION 0.1] -display_option {Nets/* false} [flow_env PICTURE_PNG]
+  save_image -resolution [flow_env PICTURE_RESOLUTION 0.1] {*}$picture_area -display_option {Nets/* false} [flow_env PICTURE_PNG]
 }
