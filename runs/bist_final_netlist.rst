@@ -147,3 +147,50 @@ Not checked
   bitmap of this traffic. A change of the bench's traffic can fail these
   runs.
 - Each run is simulated once, from unknown values, with one seed.
+
+Release 1.5: the four-state start again
+---------------------------------------
+
+Release 1.4 moved this check to a random two-state start when its
+four-state run failed: the 15 ``sfe_pipe`` register groups of the top sit
+behind a clock gate whose enable is an OR of their own bits and input, so
+from an unknown state the enable, the gated clock and the groups stay
+unknown in the kit's four-state models, and the memory commands and
+``fetch_valid`` read X. Release 1.5's metal-only revision gives those
+gates the core reset in their enable (``runs/metal_revision.rst``), and
+the check runs from the unknown state again, beside the two-state starts.
+
+``make check-bist`` now has five runs. ``pattern`` applies the test
+guide's BIST steps through the TAP as a tester does, from the unknown
+state with the page stream idle, and writes the tester's pattern from its
+trace (``tests/bist/write_pattern.py``, section Tester's BIST pattern of
+the test guide). ``unknown`` runs the bench's BIST test from the unknown
+state, and ``clean``, ``every_macro`` and ``one_macro`` are the two-state
+runs of release 1.4. From the first reset on, every port and every macro
+pin is watched for an unknown value. ``make check-bist-pattern`` fails on
+a compared cycle whose expected value is unknown, an unparsed line or a
+missing file, and ``make check-bist`` also fails where the fresh pattern
+differs from the committed one.
+
+Both netlists were checked with three simulations side by side:
+
+==============================  =====================================================  ========
+netlist                         result                                                 time
+==============================  =====================================================  ========
+release 1.5 (revised top)       PASS: five runs, no unknown at a port or macro pin     24 min
+                                after reset, fresh pattern equal to the committed one
+release 1.4, with               FAIL: ``pattern`` reads status and map X (16 compared  26 min
+``BIST_IDCODE=0x15fe0001``      ``tdo`` cycles), all 18 watched macro ports have an
+                                X clock and command for 4,802 edges; ``unknown`` has
+                                X memory clocks and commands from the first reset on
+==============================  =====================================================  ========
+
+On release 1.4 the two-state runs failed only on the bench's IDCODE reads,
+before ``+idcode`` let the bench take an older value. The pattern has 277
+TCK cycles (11.08 us), of which 124 compare ``tdo`` and every one compares
+``tdo_en``. The two-state runs take about 23 minutes each in the
+simulator, the four-state runs under a minute.
+
+Not checked: the pattern is taken at one phase of TCK against ``clk`` and
+one seed of the two-state runs, and it is written in the project's own
+text format, not in a tester language.
