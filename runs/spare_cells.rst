@@ -91,7 +91,12 @@ with three broken spares, and the cell targets fail on it with exit status
 ``make placed-check-top`` fails on one unconstrained endpoint,
 ``u_reset_sync.release_first$_DFF_P_/D``. It fails the same way on the top
 of 87f72a5, rebuilt without spares in a folder of its own, so it is listed
-here and left to the constraints. CI does not run that check.
+here and left to the constraints. CI does not run that check. From
+release 1.5 the check passes that end, which only ``rst_n`` reaches under
+``set_max_delay``, and runs among the own checks (design review row J3).
+Release 1.5 also takes 23 of the top's spares for its metal-only revision,
+which the spare check exempts by the revision's list
+(``runs/metal_revision.rst``).
 
 Timing and area
 ---------------
