@@ -1054,9 +1054,13 @@ rows from faults found while the release was made.
      - Top mutants survived (top 17 and 25 new at release 1.4), and the
        mutant proofs were not rerun on the merged RTL.
      - minor
-     - Survivors that a test can reach get one; the proofs are run again on
-       the release's RTL.
-     - sign-off ``mutants``; ``runs/mutant_survivors.rst``
+     - Top 17 and top 26 (the issue's 25, drawn as 26 at both releases)
+       each get a bench test that kills them (``fetch_hold``, ``window``).
+       The proofs ran again on the release's RTL, reading it without its
+       assertions as sign-off does: 14 of 14 hold, after a first run that
+       failed two cases on an assertion the prover can't read.
+     - sign-off ``mutants``: top 30 of 30 in the all-mutants draw;
+       ``make mutant-proofs``; ``runs/mutant_survivors.rst``
    * - J5
      - The specification planned against the statement's estimate of
        110,000 placed cells, which the design can't reach at ``LANES`` = 8.

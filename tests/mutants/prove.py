@@ -587,12 +587,15 @@ def prove(case, build):
     files = design_files(case["level"])
     module = case["module"]
 
-    # read both versions, flatten, write the netlist
+    # Read both versions, flatten, write the netlist. The RTL's own
+    # assertions are left out, as sign-off leaves them out of its mutants,
+    # because the frontend can't read an implication in a concurrent
+    # assertion (the alignment unit's).
     copies = mutant_sources(case, files, os.path.join(folder, "mutant"))
     sources = [os.path.join(ROOT, name) for name in files] + copies + [os.path.join(HERE, "stand_ins.sv")]
     script = os.path.join(folder, "read.ys")
     with open(script, "w") as out:
-        out.write("read_slang %s --top %s,%s_mutant\n" % (" ".join(sources), module, module))
+        out.write("read_slang --ignore-assertions %s --top %s,%s_mutant\n" % (" ".join(sources), module, module))
         out.write("setattr -mod -unset top\nproc\nflatten\nmemory_map\nsetundef -zero\nopt_clean\n")
         out.write("write_json %s\n" % os.path.join(folder, "read.json"))
     if run(["yosys", "-q", "-s", script], os.path.join(folder, "read.log"), folder) != 0:
