@@ -8,14 +8,20 @@ read_def [file normalize [flow_env PICTURE_DEF]]
 
 # Highlight nets and cells by name, where PICTURE_NETS and PICTURE_CELLS
 # give patterns
-foreach pattern [flow_env PICTURE_NETS ""] {
-  select -type Net -name $pattern -highlight 0
+set highlight_nets [flow_env PICTURE_NETS none]
+set highlight_cells [flow_env PICTURE_CELLS none]
+if {$highlight_nets ne "none"} {
+  foreach pattern $highlight_nets {
+    select -type Net -name $pattern -highlight 0
+  }
 }
-foreach pattern [flow_env PICTURE_CELLS ""] {
-  select -type Inst -name $pattern -highlight 1
+if {$highlight_cells ne "none"} {
+  foreach pattern $highlight_cells {
+    select -type Inst -name $pattern -highlight 1
+  }
 }
 set picture_area {}
-if {[flow_env PICTURE_AREA ""] ne ""} {
+if {[flow_env PICTURE_AREA none] ne "none"} {
   set picture_area [list -area [flow_env PICTURE_AREA]]
 }
 
