@@ -33,6 +33,10 @@ release  commit   sign-off runs                                   changes
                   handoff`` on its build and ``signoff run        arbiter, clock gates on memories and registers,
                   --release`` of each level on the same build     chain end flops, denser grid, spare cells
                   (``runs/release_1_4.rst``)
+1.5      open     the clean ``make signoff`` at 801deab and       metal-only revision of 1.4's top: the BIST
+                  ``make handoff`` on its build; the release      pipes' gates open during reset, IDCODE
+                  runs are still to come                          version 2; tester's BIST pattern
+                  (``runs/release_1_5.rst``)
 =======  =======  ==============================================  ==============================================
 
 The main figures of each release come from its clean run, from sign-off's
@@ -511,3 +515,97 @@ These are open at release 1.4, or were noticed and left alone.
 - The top's placed check fails on one unconstrained end,
   ``u_reset_sync.release_first/D``, as it did before release 1.4. CI runs the
   partition's placed check only.
+
+Release 1.5
+-----------
+
+Release 1.5 is a metal-only revision of release 1.4's top, whose base
+layers are reused. Every cell of release 1.4's routed top keeps its master,
+place and orientation, fill included, and the pins, outline, grid and
+partition stay release 1.4's. Two changes, made first in the RTL:
+
+- The 15 BIST command and fail pipes' clock gates open while ``core_rst_n``
+  is low, so their synchronous reset clears them from an unknown state. A
+  four-state simulation of the final netlist now leaves the unknown state,
+  and the tester's BIST pattern has no unknown compare
+  (``runs/bist_final_netlist.rst``).
+- IDCODE reads ``0x25FE0001``, version 2, and its value moved from the
+  shared package into the TAP's file, so the partition's sources stay
+  release 1.4's.
+
+``make release-1.4`` rebuilds the base from commit 7e3b93e, and the
+revision stage makes the connections of a plan on the routed top: 23 spare
+cells (9 AO22, 5 NOR2, 1 NAND2, 1 OAI21 and 7 inverters) and 64 rerouted
+nets, with no repair after it (``runs/metal_revision.rst``, the
+specification's section Spare cells). A first plan, an inverter and a NAND2
+for each gate as the architecture had it, missed setup at the gates by up
+to 123.1 ps and was replaced.
+
+The release also clears the findings of the reading of release 1.4 and of
+the plan review (design review, release 1.5 table): the bench's reset cuts
+are placed by clock edges at varied phases, and its clock runs at the
+design's period (it ran at 0.840 ns in the four-state runs before); the
+final-netlist BIST check starts from the unknown state again, beside the
+two-state starts; the top's placed check passes and runs among the own
+checks; top mutants 17 and 26 are killed by new tests and the mutant
+proofs hold on the release's RTL; the planned size is 97,312 cells; the ECO
+stage reads latches through the paths they launch; the hop rule follows
+the statement of work; the GDS carries no dates. ``make signoff`` no longer
+rebuilds releases 1.1 to 1.3: ``make release-match`` does, and compares
+release 1.3 with them.
+
+Sign-off
+~~~~~~~~
+
+The clean ``make THREADS=12 SIGNOFF_FLAGS=--record signoff`` of commit
+801deab, on a fresh clone into an empty build folder with an empty
+``HOME``, gave SIGNOFF PASS for the partition (29 checks) in all four of
+its modes and for the top (31 checks) in all five, with ``frozen``
+reporting 0 cells added, removed, resized or moved and 64 nets rerouted
+against release 1.4's rebuilt top. ``runs/signoff.csv`` holds its figures.
+
+============================  ===============  ===============
+figure                        release 1.4      release 1.5
+============================  ===============  ===============
+partition setup, SS           +38.3 ps         +38.3 ps
+partition hold, FF            +11.5 ps         +11.5 ps
+top setup, SS                 0.0 ps           0.0 ps
+top setup, FF                 +130.0 ps        +130.1 ps
+top hold, FF                  +5.6 ps          +5.6 ps
+top hold, SS                  +29.0 ps         +29.0 ps
+flat setup, SS                -0.0 ps          -0.0 ps
+flat hold, FF and SS          +5.6, +26.8 ps   +5.6, +25.8 ps
+engine power                  128.23 mW        128.26 mW
+top drop                      1.44%            1.44%
+hold buffers, part and top    2.83%, 3.31%     2.83%, 3.31%
+top cell area                 4,934.25 um²     4,934.25 um²
+============================  ===============  ===============
+
+The top's setup of 0.0 ps is that of the exit lockup latches, which borrow.
+The revised clock gates' enables meet setup by at least +46.2 ps at SS in
+the revision stage's own timing.
+
+Open items
+~~~~~~~~~~
+
+These are open at release 1.5, or were noticed and left alone.
+
+- The release runs (``signoff run --release`` of each level on the release
+  commit) have not been made yet, so release 1.5 has no commit of its own
+  here and main is its candidate.
+- The final-netlist BIST check's two-state runs take about 23 minutes each
+  in the simulator, and the pattern is taken at one phase of TCK against
+  ``clk`` and one seed, in the project's own text format.
+- The top's setup figure is 0.0 ps at the exit lockup latches, which
+  borrow; the ECO stage no longer names them.
+- The mutant proofs stand outside sign-off and CI, on stand-in models of the
+  macros and clock gates, module by module; no proof covers the whole top.
+- The router's crosstalk cures are left out of the top, and sign-off does
+  not analyse crosstalk.
+- The SRAM views are typical-only Liberty and have no GDS, so timing,
+  power and drop at the memories are estimates.
+- No ATPG patterns or fault coverage exist.
+- Sign-off's top power counts the partitions only with a whole run of the
+  partition, and the plan's V4 row (``bank_busy`` ungated) stays as it
+  was.
+

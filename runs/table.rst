@@ -53,6 +53,11 @@ M7, M5 over memories    sfe_top   eco    -26.6     --         +13.0     --      
 1.4 clean make signoff  sfe_top   eco    0.0       0          +5.6      --        0      --         ``release_1_4.rst``
 1.4 release run         sfe_part  eco    +38.3     0          +11.5     --        0      --         ``release_1_4.rst``
 1.4 release run         sfe_top   eco    0.0       0          +5.6      --        0      --         ``release_1_4.rst``
+1.5 revision, plan 1    sfe_top   eco    -123.1    --         +6.6      --        0      --         ``metal_revision.rst``
+1.5 revision, plan 2    sfe_top   eco    -0.0      0          +6.6      --        0      --         ``metal_revision.rst``
+1.5 timing, plan 2      sfe_top   eco    0.0       0          +5.6      --        --     --         ``metal_revision.rst``
+1.5 clean make signoff  sfe_part  eco    +38.3     0          +11.5     --        0      --         ``release_1_5.rst``
+1.5 clean make signoff  sfe_top   eco    0.0       0          +5.6      --        0      --         ``release_1_5.rst``
 ======================  ========  =====  ========  =========  ========  ========  =====  =========  ========================
 
 The top's first route stopped in detailed routing on partition pins without
@@ -76,4 +81,10 @@ routing. The two rows of release 1.4's clean run are sign-off's whole runs
 at 305024b, whose top setup of 0.0 ps is that of the exit lockup latches,
 which borrow; the clean run at 7e3b93e gave the same figures. The two rows
 of release 1.4's release run are sign-off's ``--release`` runs on that
-clean run's build at 7e3b93e. Overflow counts gcell edges over the layers' full capacity.
+clean run's build at 7e3b93e. Overflow counts gcell edges over the layers' full capacity. The
+release 1.5 rows are of the top's metal-only revision of release 1.4's
+routed top: the two plan rows give the revision stage's own timing over
+every mode on its extraction (plan 1's worst end is a revised clock gate,
+plan 2's the exit lockup latches, with the gates at +46.2 ps or more), the
+timing row sign-off's ``--only`` timing checks of plan 2, and the clean run
+rows sign-off's whole runs at 801deab.
