@@ -168,6 +168,6 @@ Not run yet
 ~~~~~~~~~~~
 
 The release runs, ``signoff run signoff/LEVEL.toml --release`` of each
-level on the release commit after ``make handoff``, have not been made:
-the top's takes about 80 minutes, and the clean run and the hand-off took
-the time of this round. Release 1.5 therefore has no commit yet.
+level on the release commit after ``make handoff``, have not been made, so
+release 1.5 has no commit yet. The top's takes about 80 minutes on 14
+threads.
