@@ -1088,7 +1088,8 @@ rows from faults found while the release was made.
      - CI was measured on 6 threads only.
      - minor
      - ``.ci/run`` is measured whole on all of the machine's threads.
-     - ``runs/ci_time.rst``
+     - ``runs/ci_time.rst``: 802 s on 15 threads, package installation
+       included, against the aim of 20 minutes
    * - J9
      - A rebuilt GDS differed from the first in its header dates.
      - minor

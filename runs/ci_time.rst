@@ -125,6 +125,43 @@ Sign-off's ``lock`` passed 3 of 3 items in each of its four runs, since the
 locked files were beside this clone. The unit step printed 107 PASS lines.
 CI on all 15 threads of an idle machine was again not measured.
 
+Release 1.5's run on all threads
+--------------------------------
+
+``.ci/run`` ran whole, package installation included, as ``env -i
+HOME=$(mktemp -d) PATH=$PATH ./.ci/run`` on a fresh clone of 85a68c3 in
+``/work``, whose design, bench, checks and flow are those of release 1.5's
+clean run at 801deab, with its build folder linked into ``/var/cache``.
+``THREADS`` was not given, so ``.ci/run`` took all 15 of ``nproc``, and
+nothing else ran on the machine (load average 1.7 at the start). It passed
+in 802 s (``ci: all steps took 797 s on 15 threads``), under the aim of
+20 minutes, with every step, test, run and mutant of release 1.5:
+
+=====================  ==================  ==================
+step                   7e3b93e, 6 threads  85a68c3, 15 threads
+=====================  ==================  ==================
+tools-check            0 s (1)             0 s (1)
+tests/unit/run.sh      314 s (1)           335 s (2)
+bench-coverage-part    910 s (1)           782 s (2)
+bench-coverage-top     912 s (1)           797 s (2)
+mutants-part           1,116 s (1)         752 s (2)
+mutants-top            1,005 s (3)         761 s (5)
+place-part             27 s (1)            17 s (2)
+placed-check-part      1 s (1)             1 s (2)
+equiv-place-part       14 s (1)            13 s (2)
+floorplan-check-part   0 s (1)             1 s (2)
+synth-top              10 s (1)            9 s (2)
+early-part             326 s (1)           241 s (2)
+early-top              220 s (3)           246 s (2)
+whole run              1,297 s             802 s
+=====================  ==================  ==================
+
+The number in parentheses is the step's threads. The function steps still
+set the time: each builds its Verilator models on one core for several
+minutes before its runs, so more threads shorten them less than the count
+suggests. The top's bench runs now also hold the tests ``unknown_start``,
+``window`` and ``fetch_hold``, and its step took 797 s.
+
 Checks seen to fail
 -------------------
 
