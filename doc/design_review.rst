@@ -1054,8 +1054,9 @@ rows from faults found while the release was made.
      - Top mutants survived (top 17 and 25 new at release 1.4), and the
        mutant proofs were not rerun on the merged RTL.
      - minor
-     - Top 17 and top 26 (the issue's 25, drawn as 26 at both releases)
-       each get a bench test that kills them (``fetch_hold``, ``window``).
+     - Top 17 and top 26 (25 in release 1.4's notes, drawn as 26 at both
+       releases) each get a bench test that kills them (``fetch_hold``,
+       ``window``).
        The proofs ran again on the release's RTL, reading it without its
        assertions as sign-off does: 14 of 14 hold, after a first run that
        failed two cases on an assertion the prover can't read.
