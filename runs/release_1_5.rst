@@ -164,10 +164,24 @@ sfe_top   typical  52.6      52.6        16.9      16.9
 sfe_top   fast     130.1     130.1       5.6       5.6
 ========  =======  ========  ==========  ========  ==========
 
+Release run of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clone was then brought to 793dd5b, whose design, bench, checks and
+flow are those of 801deab (the commits between change documents, records
+and the picture script), and ``signoff run signoff/sfe_part.toml -j 14
+--release`` ran on the same build with an empty ``HOME``, in 1,437 s::
+
+   SIGNOFF PASS sfe_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its report says ``release`` true and lists no check as not run. ``record``
+passed 17 of 17 figures against ``runs/signoff.csv`` as the clean run wrote
+it, and ``faults`` 2 of 2 entries.
+
 Not run yet
 ~~~~~~~~~~~
 
-The release runs, ``signoff run signoff/LEVEL.toml --release`` of each
-level on the release commit after ``make handoff``, have not been made, so
-release 1.5 has no commit yet. The top's takes about 80 minutes on 14
-threads.
+The top's release run, ``signoff run signoff/sfe_top.toml --release`` on
+the release commit after ``make handoff``, has not been made, so release
+1.5 has no commit yet. It takes about 80 minutes on 14 threads, and its
+faults check plants ``handoff_net_dropped`` in the hand-off.
