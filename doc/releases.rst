@@ -33,10 +33,10 @@ release  commit   sign-off runs                                   changes
                   handoff`` on its build and ``signoff run        arbiter, clock gates on memories and registers,
                   --release`` of each level on the same build     chain end flops, denser grid, spare cells
                   (``runs/release_1_4.rst``)
-1.5      open     the clean ``make signoff`` at 801deab, ``make   metal-only revision of 1.4's top: the BIST
-                  handoff`` on its build and the partition's      pipes' gates open during reset, IDCODE
-                  ``--release`` run; the top's release run is     version 2; tester's BIST pattern
-                  still to come (``runs/release_1_5.rst``)
+1.5      d15669d  the clean ``make signoff`` at 801deab, ``make   metal-only revision of 1.4's top: the BIST
+                  handoff`` on its build and ``signoff run        pipes' gates open during reset, IDCODE
+                  --release`` of each level on d15669d on the     version 2; tester's BIST pattern
+                  same build (``runs/release_1_5.rst``)
 =======  =======  ==============================================  ==============================================
 
 The main figures of each release come from its clean run, from sign-off's
@@ -564,8 +564,11 @@ its modes and for the top (31 checks) in all five, with ``frozen``
 reporting 0 cells added, removed, resized or moved and 64 nets rerouted
 against release 1.4's rebuilt top. ``runs/signoff.csv`` holds its figures.
 ``make THREADS=14 handoff`` then passed on the same build (0 items failed,
-within 0.9 ps of sign-off), and the partition's ``signoff run --release``
-gave SIGNOFF PASS with 30 checks, ``record`` 17 of 17.
+within 0.9 ps of sign-off). Release 1.5 is commit d15669d, whose RTL,
+bench, constraints, flow and checks are those of 801deab. ``signoff run --release`` on
+d15669d, on the same build, gave SIGNOFF PASS for the partition (30
+checks, ``record`` 17 of 17) and for the top (32 checks, ``frozen`` again
+0 changes and 64 nets rerouted, ``faults`` 6 of 6, ``record`` 18 of 18).
 
 ============================  ===============  ===============
 figure                        release 1.4      release 1.5
@@ -593,10 +596,6 @@ Open items
 
 These are open at release 1.5, or were noticed and left alone.
 
-- The top's release run (``signoff run --release`` on the release commit)
-  has not been made yet, so release 1.5 has no commit of its own here and
-  main is its candidate. The partition's release run gave SIGNOFF PASS
-  (30 checks) on the clean run's build.
 - The final-netlist BIST check's two-state runs take about 23 minutes each
   in the simulator, and the pattern is taken at one phase of TCK against
   ``clk`` and one seed, in the project's own text format.

@@ -3,11 +3,11 @@ Release 1.5: the metal-only revision
 
 Release 1.5 revises release 1.4's routed top in metal only: the BIST
 pipes' clock gates open during the core reset, and IDCODE reads version 2.
-This record gives the clean run of the release candidate and the runs
-around it. The revision's plan and its two attempts are in
-``metal_revision.rst``, the final-netlist BIST check in
-``bist_final_netlist.rst``, the reset cuts in ``reset_runs.rst`` and the
-mutant survivors in ``mutant_survivors.rst``.
+This record gives the clean run, the hand-off and the release runs of
+release 1.5 (commit d15669d), and the runs before them. The revision's
+plan and its two attempts are in ``metal_revision.rst``, the
+final-netlist BIST check in ``bist_final_netlist.rst``, the reset cuts in
+``reset_runs.rst`` and the mutant survivors in ``mutant_survivors.rst``.
 
 Runs before the clean run
 -------------------------
@@ -164,8 +164,8 @@ sfe_top   typical  52.6      52.6        16.9      16.9
 sfe_top   fast     130.1     130.1       5.6       5.6
 ========  =======  ========  ==========  ========  ==========
 
-Release run of the partition
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+First release run of the partition, 793dd5b
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The clone was then brought to 793dd5b, whose design, bench, checks and
 flow are those of 801deab (the commits between change documents, records
@@ -178,10 +178,63 @@ Its report says ``release`` true and lists no check as not run. ``record``
 passed 17 of 17 figures against ``runs/signoff.csv`` as the clean run wrote
 it, and ``faults`` 2 of 2 entries.
 
-Not run yet
-~~~~~~~~~~~
+Release runs on d15669d
+~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's release run, ``signoff run signoff/sfe_top.toml --release`` on
-the release commit after ``make handoff``, has not been made, so release
-1.5 has no commit yet. It takes about 80 minutes on 14 threads, and its
-faults check plants ``handoff_net_dropped`` in the hand-off.
+Release 1.5 is commit d15669d. Its RTL, bench, constraints, layout flow,
+sign-off configuration and own checks are those of 801deab; the commits
+between add the revision picture to ``make pictures``, have the mutant
+proofs read the RTL without its assertions, and change documents and run
+records (``git diff --stat 801deab d15669d``). The clone was brought to
+d15669d, and on the same build, after the hand-off above,
+``signoff run -j 14 --release`` ran on each level in turn with an empty
+``HOME``, from 11:42 UTC on 2026-12-27::
+
+   SIGNOFF PASS sfe_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS sfe_top: 32 passed; not applicable: antenna, rebuilt
+
+The partition's run took 1,355 s (``record`` 17 of 17, ``faults`` 2 of 2)
+and the top's 4,135 s. Both reports say ``release`` true. The top's check
+lines::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  structure    7 of 7 items passed, 41 s
+   PASS  design       14 of 14 items passed, 63 s
+   PASS  frozen       3 of 3 items passed, 144 s
+   PASS  equiv        6 of 6 items passed, 147 s
+   PASS  placement    4 of 4 items passed, 153 s
+   PASS  grid         7 of 7 items passed, 206 s
+   PASS  parasitics   3 of 3 items passed, 286 s
+   PASS  electrical   31 of 31 items passed, 291 s
+   PASS  corners      20 of 20 items passed, 298 s
+   PASS  slack        102 of 102 items passed, 302 s
+   PASS  crossings    16 of 16 items passed, 323 s
+   PASS  lvs          7 of 7 items passed, 442 s
+   PASS  rtl          7 of 7 items passed, 920 s
+   PASS  routing      6 of 6 items passed, 1003 s
+   PASS  coverage     3 of 3 items passed, 1030 s
+   PASS  exceptions   3 of 3 items passed, 1036 s
+   PASS  clocks       40 of 40 items passed, 1036 s
+   PASS  constrained  40 of 40 items passed, 1037 s
+   PASS  sdc          48 of 48 items passed, 1039 s
+   PASS  bench        16 of 16 items passed, 1063 s
+   PASS  macros       15 of 15 items passed, 1125 s
+   PASS  power        4 of 4 items passed, 1341 s
+   PASS  gatesim      24 of 24 items passed, 1508 s
+   PASS  ir           2 of 2 items passed, 1540 s
+   PASS  drc          3 of 3 items passed, 1543 s
+   PASS  mutants      2 of 2 items passed, 1697 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 2428 s
+   PASS  record       18 of 18 items passed, 0 s
+
+``frozen`` gave again 0 cells added, removed, resized or moved and 64 nets
+rerouted (items ``base_layers``, ``pins`` and ``outline``: 0 changes). The
+six fault entries were each caught: ``feed_point_moved``, ``output_open``,
+``count_word_bit4``, ``partition_pin_delay``, ``handoff_net_dropped`` (1
+loaded net unannotated in the hand-off) and ``fail_flag_stuck`` (the
+failing-macro map read). ``record`` passed 18 of 18 figures against
+``runs/signoff.csv``: power 128.26 mW, setup 0 ns, hold +5.6 ps, 94,671
+timed ends, 16 exceptions and 1,972 excepted ends, equal to the clean run.

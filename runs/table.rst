@@ -59,6 +59,8 @@ M7, M5 over memories    sfe_top   eco    -26.6     --         +13.0     --      
 1.5 clean make signoff  sfe_part  eco    +38.3     0          +11.5     --        0      --         ``release_1_5.rst``
 1.5 clean make signoff  sfe_top   eco    0.0       0          +5.6      --        0      --         ``release_1_5.rst``
 1.5 release run         sfe_part  eco    +38.3     0          +11.5     --        0      --         ``release_1_5.rst``
+1.5 release run         sfe_part  eco    +38.3     0          +11.5     --        0      --         ``release_1_5.rst``
+1.5 release run         sfe_top   eco    0.0       0          +5.6      --        0      --         ``release_1_5.rst``
 ======================  ========  =====  ========  =========  ========  ========  =====  =========  ========================
 
 The top's first route stopped in detailed routing on partition pins without
@@ -88,5 +90,7 @@ routed top: the two plan rows give the revision stage's own timing over
 every mode on its extraction (plan 1's worst end is a revised clock gate,
 plan 2's the exit lockup latches, with the gates at +46.2 ps or more), the
 timing row sign-off's ``--only`` timing checks of plan 2, the clean run
-rows sign-off's whole runs at 801deab, and the release run row the
-partition's ``--release`` run on that build at 793dd5b.
+rows sign-off's whole runs at 801deab, and the three release run rows
+the partition's ``--release`` run on that build at 793dd5b and both
+levels' ``--release`` runs on the same build at d15669d, which is release
+1.5.
