@@ -51,3 +51,60 @@ proc layout_extract_for_timing {} {
 proc layout_check_route {report} {
   detailed_route -check_only -output_drc $report
 }
+
+# Time with the coupling of switching neighbours
+# The aggressors' timing windows decide which neighbours switch together.
+# The router's fitted terms, which have no basis in the wires, stay out, so
+# that with the coupling part off its timing is sign-off's. The setting is
+# kept in the database and reaches every later stage and repair.
+proc layout_coupling_timing {} {
+  set_signoff_aim -coupling 2
+  set_signoff_parts -fitted_terms 0
+}
+
+# Leave the coupling part out again, everything else as above
+proc layout_coupling_off {} {
+  set_signoff_parts -crosstalk_terms 0
+}
+
+# Spacing rule for long late nets
+# Setup repair on global routes gives a long net that misses through its
+# coupling a rule that keeps the next tracks free, where tracks are left.
+proc layout_space_late_nets {} {
+  set_opt_config -wide_late_nets 1
+}
+
+# Coupling of a net to its neighbours
+# Returns a dict with the net's total and coupled capacitance and, under
+# nets, each neighbour's coupling, all in fF, as read from the parasitics.
+proc layout_net_couplings {net} {
+  with_output_to_variable text {
+    report_net_couplings -digits 6 $net
+  }
+  set couplings {}
+  set neighbours {}
+  foreach line [split $text \n] {
+    if {[regexp {^Net (\S+): ([0-9.eE+-]+) fF, coupled ([0-9.eE+-]+), unnamed ([0-9.eE+-]+)$} $line \
+           -> name total coupled unnamed]} {
+      dict set couplings total $total
+      dict set couplings coupled $coupled
+      dict set couplings unnamed $unnamed
+    } elseif {[regexp {^  (\S+) ([0-9.eE+-]+)$} $line -> name value]} {
+      dict set neighbours $name $value
+    } elseif {[string trim $line] ne ""} {
+      error "layout_net_couplings: unparsed line '$line'"
+    }
+  }
+  if {![dict exists $couplings total]} {
+    error "layout_net_couplings: no total for [get_full_name $net]"
+  }
+  dict set couplings nets $neighbours
+  return $couplings
+}
+
+# Price of speed in area
+# Repair spends up to this many percent of area on 1 % of the period far
+# from the target; near it the router raises the price itself.
+proc layout_price_period {percent} {
+  set_opt_config -area_per_period $percent
+}
