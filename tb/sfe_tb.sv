@@ -11,9 +11,10 @@ module sfe_tb;
   localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
   localparam logic [3:0] IR_BIST_FAIL = 4'b1010;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
-  // IDCODE of release 1.5 (version 2); +idcode=HEX names an older
-  // netlist's value, such as 15FE0001 up to release 1.4
-  logic [31:0] idcode = 32'h25FE_0001;
+  // IDCODE of release 1.6 (version 3); +idcode=HEX names an older
+  // netlist's value, such as 25FE0001 for release 1.5 and 15FE0001 up to
+  // release 1.4
+  logic [31:0] idcode = 32'h35FE_0001;
   initial void'($value$plusargs("idcode=%h", idcode));
   localparam int RESET_CYCLES = 8;
   localparam int ORDER_BATCHES = 32;

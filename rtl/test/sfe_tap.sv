@@ -18,8 +18,9 @@ module sfe_tap (
 
   // Identification code
   // The version field (bits 31 to 28) is the silicon revision: 1 up to
-  // release 1.4 and 2 from the metal-only revision of release 1.5.
-  localparam logic [31:0] IDCODE = 32'h25FE_0001;
+  // release 1.4, 2 for the metal-only revision of release 1.5 and 3 from
+  // the base-layer spin of release 1.6.
+  localparam logic [31:0] IDCODE = 32'h35FE_0001;
 
   // controller states in the customary encoding
   typedef enum logic [3:0] {

@@ -4,7 +4,7 @@ module tb_tap;
 
   import sfe_pkg::*;
 
-  localparam logic [31:0] IDCODE = 32'h25FE_0001;
+  localparam logic [31:0] IDCODE = 32'h35FE_0001;
   localparam int PAGE_COMMAND = 3;
   localparam int PAGE_FAIL = 2;
   localparam int SUMMARY_COMMAND = 1;
