@@ -10,6 +10,11 @@ SHELL := /bin/bash
 THREADS ?= 8
 export THREADS
 
+# Threads of every layout stage
+# The router's results repeat exactly only at one thread count, so the
+# layout keeps its own, whatever THREADS gives the other steps.
+LAYOUT_THREADS := 8
+
 include tools/tools.mk
 
 # Kit
@@ -118,29 +123,12 @@ equiv-top: $(SYN_DIR)/top/equiv.pass
 # block's timing arcs.
 PNR_DIR_part := build/sfe_part
 PNR_DIR_top := build/sfe_top
-# The top is release 1.4's routed top with a metal-only revision: its base
-# is copied from release 1.4's rebuild, and the revision stage saves the
-# signed database under the ECO stage's name.
 STAGES_part := floorplan pdn place clock route finish eco
-STAGES_top := revision
+STAGES_top := floorplan pdn place clock route finish eco
 FIRST_INPUT_part := $(SYN_DIR)/part/net/synth.v
-FIRST_INPUT_top := $(PNR_DIR_top)/base.odb
+FIRST_INPUT_top := $(SYN_DIR)/top/net/synth.v
 
 include flow/release/release.mk
-
-# Base of the top's revision
-# The scan chains and the bump feed points are release 1.4's too, since the
-# revision moves no cell and keeps the grid.
-$(PNR_DIR_top)/base.odb: $(RELEASE_1_4_FILES)
-	mkdir -p $(PNR_DIR_top)
-	for suffix in odb def v; do \
-	  cmp -s $(RELEASE_1_4_BUILD)/sfe_top/eco.$$suffix $(PNR_DIR_top)/base.$$suffix \
-	    || cp $(RELEASE_1_4_BUILD)/sfe_top/eco.$$suffix $(PNR_DIR_top)/base.$$suffix; \
-	done
-	for file in scan_chains.tsv power_sources.tsv; do \
-	  cmp -s $(RELEASE_1_4_BUILD)/sfe_top/$$file $(PNR_DIR_top)/$$file \
-	    || cp $(RELEASE_1_4_BUILD)/sfe_top/$$file $(PNR_DIR_top)/$$file; \
-	done
 
 # Files that a level's stages read besides their own scripts
 LAYOUT_FILES_part := $(LAYOUT_HOOKS)
@@ -157,12 +145,11 @@ LAYOUT_EXTRA_top := $(PNR_DIR_part)/sfe_part.lef $(foreach corner,$(CORNERS),$(P
 # The finish stage saves the final database, final.odb. The ECO stage
 # repairs it in every sign-off mode and saves eco.odb, the signed-off
 # database, from which the GDS, the views and the hand-off are written.
-stage_product = $(if $(filter finish,$(1)),final,$(if $(filter revision,$(1)),eco,$(1)))
+stage_product = $(if $(filter finish,$(1)),final,$(1))
 SIGNED_STAGE := eco
 
 # Files that one stage reads besides the level's own, and its settings
 STAGE_EXTRA_eco := flow/eco/eco.tcl
-STAGE_EXTRA_revision := flow/eco/eco.tcl flow/sfe_top/revision_spares.tsv flow/sfe_top/revision_edits.tsv
 
 # Rules of one stage: $(call layout_stage,LEVEL,STAGE,PREVIOUS PRODUCT)
 define layout_stage
@@ -174,7 +161,7 @@ $(PNR_DIR_$(1))/$(call stage_product,$(2)).odb: $(PNR_DIR_$(1))/stamps/$(2).sha
 	rm -f $$@ $(PNR_DIR_$(1))/$(call stage_product,$(2)).def
 	mkdir -p $(PNR_DIR_$(1))/logs
 	start=$$$$(date +%s); \
-	NETLIST=$(SYN_DIR)/$(1)/net/synth.v SDC_FILE=$(SDC_$(1)) RESULTS_DIR=$(PNR_DIR_$(1)) NUM_CORES=$(THREADS) \
+	NETLIST=$(SYN_DIR)/$(1)/net/synth.v SDC_FILE=$(SDC_$(1)) RESULTS_DIR=$(PNR_DIR_$(1)) NUM_CORES=$(LAYOUT_THREADS) \
 	  PART_VIEWS=$(PNR_DIR_part) $(LEVEL_ENV_$(1)) $(STAGE_ENV_$(2)) $(PNR) -exit -no_splash flow/$(TOP_$(1))/$(2).tcl > $(PNR_DIR_$(1))/logs/$(2).log 2>&1 \
 	  || { tail -30 $(PNR_DIR_$(1))/logs/$(2).log; exit 1; }; \
 	echo "layout: $(TOP_$(1)) $(2) took $$$$(( $$$$(date +%s) - start )) s"
@@ -247,7 +234,7 @@ $(PNR_DIR_$(1))/$(TOP_$(1))_%.lib: $(PNR_DIR_$(1))/stamps/views-%.sha
 	@echo "views: $(TOP_$(1)) $$* corner from $(VIEW_STAGE)"
 	rm -f $$@
 	mkdir -p $(PNR_DIR_$(1))/logs
-	CORNER=$$* VIEW_STAGE=$(VIEW_STAGE) SDC_FILE=$(SDC_$(1)) RESULTS_DIR=$(PNR_DIR_$(1)) NUM_CORES=$(THREADS) \
+	CORNER=$$* VIEW_STAGE=$(VIEW_STAGE) SDC_FILE=$(SDC_$(1)) RESULTS_DIR=$(PNR_DIR_$(1)) NUM_CORES=$(LAYOUT_THREADS) \
 	  PART_VIEWS=$(PNR_DIR_part) $(PNR) -exit -no_splash flow/$(TOP_$(1))/views.tcl > $(PNR_DIR_$(1))/logs/views-$$*.log 2>&1 \
 	  || { tail -30 $(PNR_DIR_$(1))/logs/views-$$*.log; exit 1; }
 	test -s $$@
@@ -303,10 +290,11 @@ handoff-check:
 PICTURE_RESOLUTION_part := 0.2
 PICTURE_RESOLUTION_top := 0.4
 
-# The top region with release 1.5's new nets highlighted, which needs
-# OpenROAD's GUI mode for the highlight
-PICTURE_RESOLUTION_revision := 0.2
-PICTURE_AREA_revision := 190 0 316 126.09
+# A corner of the top where two partitions meet the channel and the top
+# region, with the clock nets that take the spacing rule highlighted and the
+# keep-outs drawn, which needs OpenROAD's GUI mode for the highlight
+PICTURE_RESOLUTION_rules := 0.05
+PICTURE_AREA_rules := 170 45 215 80
 
 .PHONY: pictures
 pictures: gds-part gds-top
@@ -320,20 +308,18 @@ pictures: gds-part gds-top
 	  echo "pictures: doc/images/$${top}_final.png"; \
 	done
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR_top)/$(SIGNED_STAGE).def PICTURE_LEFS="$(MACRO_LEFS_top)" \
-	  PICTURE_PNG=doc/images/sfe_top_revision.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_revision) \
-	  PICTURE_AREA="$(PICTURE_AREA_revision)" PICTURE_NETS="revision_*" \
-	  PICTURE_CELLS="$$(awk -F'\t' '!/^#/ {print $$1}' flow/sfe_top/revision_spares.tsv | tr '\n' ' ')" \
-	  openroad -gui -exit -no_splash flow/common/picture.tcl > $(PNR_DIR_top)/logs/picture-revision.log 2>&1 \
-	  || { tail -20 $(PNR_DIR_top)/logs/picture-revision.log; exit 1; }
-	@echo "pictures: doc/images/sfe_top_revision.png"
+	  PICTURE_PNG=doc/images/sfe_top_rules.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_rules) \
+	  PICTURE_AREA="$(PICTURE_AREA_rules)" PICTURE_RULE_NETS=clock_spaced PICTURE_OBSTRUCTIONS=1 \
+	  openroad -gui -exit -no_splash flow/common/picture.tcl > $(PNR_DIR_top)/logs/picture-rules.log 2>&1 \
+	  || { tail -20 $(PNR_DIR_top)/logs/picture-rules.log; exit 1; }
+	@echo "pictures: doc/images/sfe_top_rules.png"
 
 # Bump feed points
 # The top's grid stage writes the feed points under each bump, and this
 # writes them into the top's sign-off configuration, which is committed.
-# Run it again whenever the die or the bump grid moves. From release 1.5
-# they are release 1.4's, copied with the revision's base.
+# Run it again whenever the die or the bump grid moves.
 .PHONY: power-sources
-power-sources: $(PNR_DIR_top)/base.odb
+power-sources: $(PNR_DIR_top)/pdn.odb
 	python3 signoff/power_sources.py $(PNR_DIR_top)/power_sources.tsv signoff/sfe_top.toml
 
 # Checks of a placed level
@@ -347,12 +333,10 @@ BLOCK_LIBS_part :=
 BLOCK_LIBS_top := $(PNR_DIR_part)/sfe_part_slow.lib
 
 # The placed databases, and the layouts whose floorplan is checked
-# The top's revision keeps release 1.4's placement, so its placed check reads
-# release 1.4's placed top and its floorplan check the revised top.
 PLACED_DB_part := $(PNR_DIR_part)/place.odb
-PLACED_DB_top := $(RELEASE_1_4_BUILD)/sfe_top/place.odb
+PLACED_DB_top := $(PNR_DIR_top)/place.odb
 FLOORPLAN_STAGE_part := place
-FLOORPLAN_STAGE_top := $(SIGNED_STAGE)
+FLOORPLAN_STAGE_top := place
 
 $(CHECK_DIR)/placed-%.sha: FORCE $$(PLACED_DB_$$*) $$(BLOCK_LIBS_$$*)
 	$(call stamp,$@,$(PLACED_DB_$*) $(BLOCK_LIBS_$*) .ci/placed_checks.tcl $(SDC_$*),$(SLOW_LIBS) $(MACRO_LIBS_$*) $(ASYNC_INPUTS_$*))
@@ -483,15 +467,14 @@ ci:
 	  --flow-home $(FLOW_HOME) .ci/steps $(CI_STEPS)
 
 # Sign-off of every level, then the project's own checks (checks/checks.mk)
-# The top's [frozen] table compares it with release 1.4's routed top, which
-# is rebuilt from its commit first (flow/release/release.mk). The top's
-# synthesized netlist of the revised RTL is built for sign-off's equiv.
+# Each level's [frozen] table compares it with release 1.5's, which is
+# rebuilt from its commit first (flow/release/release.mk).
 # SIGNOFF_FLAGS passes more options to each run, such as --record or
 # --release.
 # Both levels are built to GDS with their views first. Every run goes ahead
 # even where one before it fails, and the target fails at the end.
 .PHONY: signoff
-signoff: gds-part views-part gds-top views-top $(SYN_DIR)/top/net/synth.v $(RELEASE_1_4_FILES)
+signoff: gds-part views-part gds-top views-top $(RELEASE_1_5_FILES)
 	@failed=""; \
 	python3 signoff/power_sources.py --check $(PNR_DIR_top)/power_sources.tsv signoff/sfe_top.toml || failed="$$failed power-sources"; \
 	for level in $(TOP_part) $(TOP_top); do \

@@ -660,6 +660,107 @@ if {$level eq "sfe_top"} {
   }
 }
 
+# Boundary keep-outs
+# Each strip along a partition edge that faces the channel or the top
+# region must be blocked for signal wires on the layers that run along it,
+# a pin's own track aside, and hold no cell but the fixed taps and caps.
+# Points along the strip's middle line, a tenth of a micron apart, are
+# tested against the obstructions of each layer.
+source [file join flow common keepouts.tcl]
+proc keepout_covered {layer_name x y} {
+  set block [ord::get_db_block]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq $layer_name && $x >= [$box xMin] && $x <= [$box xMax]
+        && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc keepout_pin_track {layer_name x y} {
+  set pitch [[[ord::get_db_tech] findLayer $layer_name] getPitch]
+  foreach pin $::keepout_pins {
+    lassign $pin pin_layer x0 y0 x1 y1
+    if {$pin_layer eq $layer_name && $x >= $x0 - $pitch && $x <= $x1 + $pitch && $y >= $y0 - $pitch && $y <= $y1 + $pitch} {
+      return 1
+    }
+  }
+  return 0
+}
+proc check_keepout_strip {name x0 y0 x1 y1 layers} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set points 0
+  set open {}
+  set along_x [expr {($x1 - $x0) > ($y1 - $y0)}]
+  set length [expr {$along_x ? $x1 - $x0 : $y1 - $y0}]
+  set steps [expr {int($length / 0.1)}]
+  foreach layer_name $layers {
+    for {set k 0} {$k <= $steps} {incr k} {
+      set along [expr {min($length, $k * 0.1)}]
+      set x [expr {round(($along_x ? $x0 + $along : ($x0 + $x1) / 2.0) * $dbu)}]
+      set y [expr {round(($along_x ? ($y0 + $y1) / 2.0 : $y0 + $along) * $dbu)}]
+      incr points
+      if {![keepout_covered $layer_name $x $y] && ![keepout_pin_track $layer_name $x $y]} {
+        lappend open [format "%s %.2f %.2f" $layer_name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      }
+    }
+  }
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] > round($x0 * $dbu) && [$box xMin] < round($x1 * $dbu) && [$box yMax] > round($y0 * $dbu) && [$box yMin] < round($y1 * $dbu)} {
+      lappend cells [$inst getName]
+    }
+  }
+  item "keep-out $name" "[llength $open] of $points open, [llength $cells] cells" "[join $layers ,] blocked, no cell" \
+    [expr {[llength $open] == 0 && [llength $cells] == 0}]
+  foreach point [lrange $open 0 4] {
+    puts "      open: $point"
+  }
+  foreach cell [lrange $cells 0 4] {
+    puts "      cell: $cell"
+  }
+}
+measure "keep-outs" {
+  set vertical [keepout_parallel_layers $keepout_layers VERTICAL]
+  set keepout_pins [keepout_port_pins]
+  set width $keepout_width
+  lassign $die_box dx0 dy0 dx1 dy1
+  if {$level eq "sfe_part"} {
+    check_keepout_strip "south edge" $dx0 $dy0 $dx1 [expr {$dy0 + $width}] $keepout_layers
+    check_keepout_strip "east edge" [expr {$dx1 - $width}] $dy0 $dx1 $dy1 $vertical
+  } else {
+    set parts {}
+    foreach inst $macros {
+      if {[[$inst getMaster] getName] eq "sfe_part"} {
+        lappend parts $inst
+        lappend keepout_pins {*}[keepout_instance_pins $inst]
+      }
+    }
+    if {[llength $parts] != 4} {
+      error "[llength $parts] partitions"
+    }
+    foreach inst $parts {
+      lassign [box_of $inst] x0 y0 x1 y1
+      set strip_x0 [expr {$x0 <= $dx0 ? $x0 + $keepout_edge_clearance : $x0}]
+      if {$y0 > $dy0} {
+        check_keepout_strip "[$inst getName] channel" $strip_x0 [expr {$y0 - $width}] $x1 $y0 $keepout_layers
+      } else {
+        check_keepout_strip "[$inst getName] channel" $strip_x0 $y1 $x1 [expr {$y1 + $width}] $keepout_layers
+      }
+      if {$x0 <= $dx0} {
+        check_keepout_strip "[$inst getName] inner" $x1 $y0 [expr {$x1 + $width}] $y1 $vertical
+      } else {
+        check_keepout_strip "[$inst getName] inner" [expr {$x0 - $width}] $y0 $x0 $y1 $vertical
+      }
+    }
+  }
+}
+
 puts "check: $items items, $failures failed"
 if {$failures > 0 || $items == 0} {
   exit 1

@@ -8,6 +8,13 @@ synth = "build/syn/part/net/synth.v"
 def = "build/sfe_part/eco.def"
 gds = "build/sfe_part/eco.gds"
 
+# Release 1.6 is a base-layer spin of release 1.5, which make release-1.5
+# rebuilds from its commit. The pins and the outline stay release 1.5's, so
+# that the top and a chip keep their connections to the partition.
+[frozen]
+start = "build/releases/1.5/build/sfe_part/eco.def"
+keep = ["pins", "outline"]
+
 # page buffers, with the project's own model
 [[macro]]
 name = "fakeram7_64x256"

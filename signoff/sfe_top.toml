@@ -1,4 +1,4 @@
-# Caliper-SFE top level (sfe_top), release 1.5, the 1.2 GHz grade: sign-off
+# Caliper-SFE top level (sfe_top), release 1.6, the 1.2 GHz grade: sign-off
 # configuration
 
 include = "signoff/sfe_top.limits.toml"
@@ -16,12 +16,12 @@ synth = "build/syn/top/net/synth.v"
 def = "build/sfe_top/eco.def"
 gds = "build/sfe_top/eco.gds"
 
-# Release 1.5 is a metal-only revision of release 1.4's routed top, which
-# make release-1.4 rebuilds from its commit: every cell keeps its master,
-# place and orientation, fill included, and the pins and outline stay.
+# Release 1.6 is a base-layer spin of release 1.5, which make release-1.5
+# rebuilds from its commit. The pins and the outline stay release 1.5's, so
+# that a chip that integrated release 1.5 takes release 1.6's views.
 [frozen]
-start = "build/releases/1.4/build/sfe_top/eco.def"
-keep = ["base_layers", "pins", "outline"]
+start = "build/releases/1.5/build/sfe_top/eco.def"
+keep = ["pins", "outline"]
 
 # Release 1.2's cell area bound carries over
 [[goal]]

@@ -281,3 +281,39 @@ proc hold_spare_flops {} {
   }
   puts "clock: $count spare flops set dont_touch"
 }
+
+# Give the inner nets of the clock trees a spacing rule
+# Every clock net from a root through the last buffer level takes double
+# spacing on every layer. A leaf net, which reaches a register's or a
+# memory's clock pin, keeps the default rule. Returns the count of nets.
+proc clock_space_inner_nets {rule} {
+  set block [ord::get_db_block]
+  if {[$block findNonDefaultRule $rule] eq "NULL"} {
+    create_ndr -name $rule -spacing {M2:M7 *2}
+  }
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set leaf 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      incr loads
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^(SDF|DFF|DLL|DHL|fakeram|fakeregfile)} [$master getName]]} {
+        set leaf 1
+      }
+    }
+    if {$leaf || $loads == 0} {
+      continue
+    }
+    assign_ndr -ndr $rule -net [$net getName]
+    incr count
+  }
+  puts "clock: spacing rule $rule on $count inner clock nets"
+  return $count
+}

@@ -6,19 +6,31 @@ set spare_flavor R
 
 # Cells of one group and the constant on their inputs
 # The kit has no two-input multiplexer, so AO22x1 stands in for one, with
-# one of the inverters for its select.
+# one of the inverters for its select. Each spare is named after its cell,
+# numbered within its group (spare_7_NAND2x1_1).
 set spare_group {
-  inv0 INVx1 low
-  inv1 INVx1 low
-  buf BUFx2 low
-  nand2 NAND2x1 high
-  nor2 NOR2x1 low
-  aoi21 AOI21x1 high
-  oai21 OAI21x1 low
-  aoi22 AOI22x1 high
-  oai22 OAI22x1 low
-  mux2 AO22x1 high
-  dff DFFHQNx1 low
+  INVx1 low
+  INVx1 low
+  BUFx2 low
+  NAND2x1 high
+  NOR2x1 low
+  AOI21x1 high
+  OAI21x1 low
+  AOI22x1 high
+  OAI22x1 low
+  AO22x1 high
+  DFFHQNx1 low
+}
+
+# Cells that the groups of one region take besides
+# A level sets spare_extra_region, {x0 y0 x1 y1} in microns, to give the
+# groups there these cells too.
+set spare_extra_group {
+  NAND2x1 high
+  AO22x1 high
+}
+if {![info exists spare_extra_region]} {
+  set spare_extra_region {}
 }
 
 set block [ord::get_db_block]
@@ -33,18 +45,19 @@ foreach inst [$block getInsts] {
     incr level_cells
   }
 }
-set group_size [expr {[llength $spare_group] / 3}]
+set group_size [expr {[llength $spare_group] / 2}]
 set group_target [expr {max(1, round($spare_share * $level_cells / $group_size))}]
 
 # Find the masters and the group's width
+# A grid point must hold the wider group of the extra region.
 set spare_masters [dict create]
 set group_width 0
-foreach {role kind value} $spare_group {
+foreach {kind value} [concat $spare_group $spare_extra_group] {
   set master [$db findMaster ${kind}_ASAP7_75t_$spare_flavor]
   if {$master eq "NULL"} {
     error "spares: no master ${kind}_ASAP7_75t_$spare_flavor"
   }
-  dict set spare_masters $role $master
+  dict set spare_masters $kind $master
   incr group_width [$master getWidth]
 }
 foreach tie {TIEHIx1 TIELOx1} {
@@ -139,6 +152,7 @@ set spare_clock [$clock_port getNet]
 set site [expr {round($site_width * $dbu)}]
 set group 0
 set spare_count 0
+set extra_groups 0
 foreach point $points {
   lassign $point x y row
   lassign $row row_x0 row_y0 row_x1 row_y1 orient
@@ -155,8 +169,19 @@ foreach point $points {
     $inst setDoNotTouch 1
     incr left [[$inst getMaster] getWidth]
   }
-  foreach {role kind value} $spare_group {
-    set inst [odb::dbInst_create $block [dict get $spare_masters $role] "${spare_prefix}${group}_$role"]
+  set cells $spare_group
+  if {[llength $spare_extra_region] == 4} {
+    lassign [lmap value $spare_extra_region {expr {round($value * $dbu)}}] extra_x0 extra_y0 extra_x1 extra_y1
+    if {$x >= $extra_x0 && $x < $extra_x1 && $y >= $extra_y0 && $y < $extra_y1} {
+      set cells [concat $spare_group $spare_extra_group]
+      incr extra_groups
+    }
+  }
+  set numbers [dict create]
+  foreach {kind value} $cells {
+    dict incr numbers $kind
+    set name "${spare_prefix}${group}_${kind}_[expr {[dict get $numbers $kind] - 1}]"
+    set inst [odb::dbInst_create $block [dict get $spare_masters $kind] $name]
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getName] eq "CLK"} {
         $iterm connect $spare_clock
@@ -175,5 +200,5 @@ foreach point $points {
   }
   incr group
 }
-puts [format "spares: %d groups on a %.2f um grid, %d cells and %d tie cells, %.2f %% of the %d cells placed" \
-  $group [expr {$pitch / double($dbu)}] $spare_count [expr {2 * $group}] [expr {100.0 * $spare_count / $level_cells}] $level_cells]
+puts [format "spares: %d groups on a %.2f um grid, %d of them with the extra cells, %d cells and %d tie cells, %.2f %% of the %d cells placed" \
+  $group [expr {$pitch / double($dbu)}] $extra_groups $spare_count [expr {2 * $group}] [expr {100.0 * $spare_count / $level_cells}] $level_cells]

@@ -187,8 +187,13 @@ proc eco_figures {label setup_margin hold_margin} {
 }
 
 # Legalize new and resized cells, holding every other cell in place
+# A cell that the ECO swapped for a wider one (eco_moved) may move too.
+set eco_moved {}
 proc eco_place {unchanged} {
   foreach inst $unchanged {
+    if {[$inst getName] in $::eco_moved} {
+      continue
+    }
     $inst setPlacementStatus LOCKED
   }
   detailed_placement
@@ -289,6 +294,7 @@ proc eco_repair {setup_margin hold_margin limit_margin} {
   lassign $::eco_worst worst_setup worst_hold
   if {$worst_setup < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
+    eco_faster_delay_cells $setup_margin $hold_margin
   }
   if {$worst_hold < $hold_margin} {
     eco_hold_cells $hold_margin
@@ -317,10 +323,59 @@ proc eco_repair {setup_margin hold_margin limit_margin} {
   check_placement -verbose
 }
 
-# Mend the ends short of hold with one delay cell each
+# Swap delay cells on paths short of setup for buffers
+# Hold repair puts HB delay cells on input paths, whose slow edges the
+# coupling of their neighbours delays further, and setup repair does not
+# size them into buffers. On each path still short of the setup margin in
+# a slow scene, every delay cell becomes a BUFx2 where the end's hold then
+# still meets its margin in every scene, and goes back where it does not.
+proc eco_faster_delay_cells {setup_margin hold_margin} {
+  set swapped 0
+  set kept 0
+  foreach scene $::eco_scenes {
+    if {![string match *_slow $scene]} {
+      continue
+    }
+    foreach path_end [find_timing_paths -path_delay max -scenes $scene -slack_max $setup_margin \
+                        -sort_by_slack -group_path_count 200 -endpoint_path_count 1] {
+      set end [get_property $path_end endpoint]
+      foreach path_point [get_property $path_end points] {
+        set point [get_property $path_point pin]
+        set cell [get_cells -quiet -of_objects $point]
+        if {![llength $cell] || ![string match HB*xp67_ASAP7_75t_* [get_property $cell ref_name]]} {
+          continue
+        }
+        if {[get_property $point direction] ne "output"} {
+          continue
+        }
+        set old_master [get_property $cell ref_name]
+        replace_cell $cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+        set hold_ok 1
+        foreach hold_scene $::eco_scenes {
+          set paths [find_timing_paths -path_delay min -scenes $hold_scene -to $end -group_path_count 1]
+          if {[llength $paths] && [get_property [lindex $paths 0] slack] < $hold_margin} {
+            set hold_ok 0
+          }
+        }
+        if {$hold_ok} {
+          lappend ::eco_moved [get_full_name $cell]
+          incr swapped
+        } else {
+          replace_cell $cell [lindex [get_lib_cells */$old_master] 0]
+          incr kept
+        }
+      }
+    }
+  }
+  puts "eco: $swapped delay cells on paths short of setup swapped for buffers, $kept kept for hold"
+}
+
+# Mend the ends short of hold with one buffer each
 # The repair pads every end near its margin too: for one end 2.2 ps short it
-# put 905 buffers into the top. Where few ends miss, each gets one delay
-# cell in front of its pin instead, and more than that goes to the repair.
+# put 905 buffers into the top. Where few ends miss, each gets one buffer in
+# front of its pin instead, and more than that goes to the repair. The
+# buffer is a BUFx2, not a delay cell: under coupling a delay cell's slow
+# edge on the wire to the pin cost one top input path 83 ps of setup.
 proc eco_hold_cells {hold_margin {most 64}} {
   set ends {}
   foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
@@ -339,15 +394,13 @@ proc eco_hold_cells {hold_margin {most 64}} {
     repair_hold $hold_margin
     return
   }
-  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   set index 0
   foreach name $ends {
-    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins $name] \
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] \
       -buffer_name eco_hold_$index -net_name eco_hold_net_$index
     incr index
   }
-  set_kit_dont_use
-  puts "eco: a delay cell before each of [llength $ends] ends short of $hold_margin ps of hold"
+  puts "eco: a buffer before each of [llength $ends] ends short of $hold_margin ps of hold"
 }
 
 # The whole ECO stage of a level

@@ -92,18 +92,46 @@ $(RELEASE_1_4_FILES) &:
 .PHONY: release-1.4
 release-1.4: $(RELEASE_1_4_FILES)
 
-# Comparison of the releases' rebuilds
-# The top's revision keeps release 1.4's floorplan, supply grid and
-# partition, so the top's floorplan (die, rows, tracks, macros, pins,
-# blockages and the whole grid, shape for shape) is compared with release
-# 1.4's routed top, and the partition's netlists, layout, GDS and views with
-# release 1.4's, file for file.
-.PHONY: floorplan-match partition-match release-match
-floorplan-match: $(RELEASE_1_4_TOP_DEF)
-	python3 checks/floorplan_match.py $(RELEASE_1_4_TOP_DEF) $(PNR_DIR_top)/$(SIGNED_STAGE).def
+# Release 1.5, the metal-only revision of release 1.4's top: both levels'
+# netlists, layouts, GDS and views. Its own make rebuilds release 1.4 first,
+# inside its build folder, as the revision's base.
+RELEASE_1_5_COMMIT := d15669d
+RELEASE_1_5_BUILD := $(RELEASE_DIR)/1.5/build
+RELEASE_1_5_TARGETS := gds-part views-part gds-top views-top
+RELEASE_1_5_TOP_DEF := $(RELEASE_1_5_BUILD)/sfe_top/eco.def
+RELEASE_1_5_PART_DEF := $(RELEASE_1_5_BUILD)/sfe_part/eco.def
+RELEASE_1_5_FILES := $(RELEASE_1_5_BUILD)/syn/part/net/synth.v \
+  $(RELEASE_1_5_BUILD)/sfe_top/power_sources.tsv \
+  $(foreach design,sfe_part sfe_top,$(foreach file,eco.odb eco.def eco.v eco.gds scan_chains.tsv $(design).lef $(design).sdc \
+    $(foreach corner,slow typical fast,$(design)_$(corner).lib),$(RELEASE_1_5_BUILD)/$(design)/$(file)))
 
-partition-match: $(RELEASE_1_4_FILES) gds-part views-part
-	python3 checks/level_match.py --level part $(RELEASE_1_4_BUILD) build
+# Release 1.5's tree has no git history, so its own make can't extract
+# release 1.4. Its release 1.4 folder is therefore seeded with a copy of
+# this tree's rebuild of release 1.4, whose files its make then finds.
+$(RELEASE_1_5_FILES) &: $(RELEASE_1_4_FILES)
+	mkdir -p $(RELEASE_DIR)/1.5/build/releases/1.4
+	test -d $(RELEASE_DIR)/1.5/build/releases/1.4/build || cp -a $(RELEASE_1_4_BUILD) $(RELEASE_DIR)/1.5/build/releases/1.4/build
+	flock $(RELEASE_DIR)/1.5.lock flow/release/build.sh $(RELEASE_1_5_COMMIT) $(RELEASE_DIR)/1.5 $(RELEASE_1_5_TARGETS)
+	@for file in $(RELEASE_1_5_FILES); do \
+	  test -s $$file || { echo "release-1.5: $$file was not made; remove $(RELEASE_DIR)/1.5 and run again"; exit 1; }; \
+	done
+
+.PRECIOUS: $(RELEASE_1_5_FILES)
+.PHONY: release-1.5
+release-1.5: $(RELEASE_1_5_FILES)
+
+# Comparison of the releases' rebuilds
+# Release 1.6 lays both levels out again but keeps release 1.5's floorplan:
+# die, rows, tracks, macros, pins and the whole supply grid, shape for
+# shape, are compared with release 1.5's at both levels. Placement
+# blockages are left out, because the boundary keep-outs add some; the
+# floorplan check holds those.
+.PHONY: floorplan-match
+floorplan-match: $(RELEASE_1_5_FILES) $(PNR_DIR_part)/$(SIGNED_STAGE).odb $(PNR_DIR_top)/$(SIGNED_STAGE).odb
+	@status=0; \
+	python3 checks/floorplan_match.py --skip blockages $(RELEASE_1_5_PART_DEF) $(PNR_DIR_part)/$(SIGNED_STAGE).def || status=1; \
+	python3 checks/floorplan_match.py --skip blockages $(RELEASE_1_5_TOP_DEF) $(PNR_DIR_top)/$(SIGNED_STAGE).def || status=1; \
+	exit $$status
 
 # Release 1.3, the 1.0 GHz grade, must stay what releases 1.1 and 1.2 built:
 # its partition's netlists, layout, GDS and views equal release 1.1's, and

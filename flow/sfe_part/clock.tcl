@@ -13,11 +13,14 @@ set memory_pins [detach_memory_clocks [list $sram_master]]
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   {*}[layout_tree_options $clock_max_skew] -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter
+  -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
 
 # Hang the page buffers on the register tree
 attach_memory_clocks $memory_pins
 check_fanout_trees $clock_cluster_size
+
+# Space the tree's inner nets from their neighbours
+clock_space_inner_nets clock_spaced
 
 # Set the spare flops dont_touch on the built tree
 hold_spare_flops

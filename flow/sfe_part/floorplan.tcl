@@ -11,6 +11,16 @@ read_sdc $sdc_file
 set_kit_rc
 set_kit_dont_use
 
+# Time every stage with the coupling of neighbouring wires, and let setup
+# repair space long late nets from their neighbours
+layout_coupling_timing
+layout_space_late_nets
+
+# Let repair spend more area on the last per cent of the period
+# Coupling takes some 150 ps from the worst paths, and the default price
+# left near misses that area could mend.
+layout_price_period $period_price
+
 # Make the die and its rows
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \

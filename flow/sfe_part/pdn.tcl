@@ -33,4 +33,9 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# Keep signal wires off the boundary toward the top
+# The keep-outs come after the grid, which they must not cut.
+source [file join $flow_dir common keepouts.tcl]
+keepout_partition_inside
+
 save_stage pdn

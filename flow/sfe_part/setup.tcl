@@ -46,6 +46,8 @@ set supply_pin_layer M6
 set tap_distance 25
 
 # Placement
+# Percent of area that 1 % of the period is worth far from the target
+set period_price 10
 set place_density 0.60
 
 # Scan

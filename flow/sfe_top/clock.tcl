@@ -13,7 +13,7 @@ set memory_pins [detach_memory_clocks [list $summary_master $align_master]]
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   {*}[layout_tree_options $clock_max_skew] -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter
+  -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
 
 # Hang the memories on the register tree
 # Each memory's buffer is a twin of the nearest leaf buffer, and then takes
@@ -27,6 +27,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 check_fanout_trees $clock_cluster_size
+
+# Space the tree's inner nets from their neighbours
+clock_space_inner_nets clock_spaced
 
 # Clock each partition's entry latches with its own clock pin
 # A latch on the top's leaves opened up to 124 ps after the partition's

@@ -151,6 +151,16 @@ foreach port [$block getBTerms] {
 puts "floorplan: $placed_pins pins placed from $pin_file"
 read_sdc $sdc_file
 
+# Time every stage with the coupling of neighbouring wires, and let setup
+# repair space long late nets from their neighbours
+layout_coupling_timing
+layout_space_late_nets
+
+# Let repair spend more area on the last per cent of the period
+# Coupling takes some 150 ps from the worst paths, and the default price
+# left near misses that area could mend.
+layout_price_period $period_price
+
 # Swap the flops for scan flops
 source [file join $flow_dir scan swap.tcl]
 

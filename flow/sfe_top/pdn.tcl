@@ -131,4 +131,9 @@ foreach source $sources {
 close $file
 puts "pdn: [llength $bumps] bumps, [llength $sources] source points in [file join $results_dir power_sources.tsv]"
 
+# Keep the top's wires off the partitions' boundary
+# The keep-outs come after the grid, which they must not cut.
+source [file join $flow_dir common keepouts.tcl]
+keepout_partition_outside $part_master
+
 save_stage pdn

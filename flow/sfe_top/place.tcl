@@ -44,6 +44,23 @@ puts [format "place: fetch queue, %d cells in %.1f %.1f %.1f %.1f um" $fetch_cel
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 # Spread the spare cells
+# The groups of the central region, between the partitions, take a second
+# NAND2 and a second AO22, which release 1.5's metal-only revision lacked.
+set region_west 0
+set region_east [[$block getDieArea] xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $part_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] == 0} {
+    set region_west [expr {max($region_west, [$box xMax])}]
+  } else {
+    set region_east [expr {min($region_east, [$box xMin])}]
+  }
+}
+set spare_extra_region [list [expr {$region_west / double($dbu)}] 0 [expr {$region_east / double($dbu)}] \
+  [expr {[[$block getDieArea] yMax] / double($dbu)}]]
 source [file join $flow_dir common spares.tcl]
 
 # Repair slew, load and fanout, then legalize

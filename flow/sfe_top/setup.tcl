@@ -63,6 +63,8 @@ set lockup_master DLLx1_ASAP7_75t_R
 set end_flop_master SDFHx1_ASAP7_75t_R
 
 # Placement
+# Percent of area that 1 % of the period is worth far from the target
+set period_price 10
 set place_density 0.60
 
 # Bumps

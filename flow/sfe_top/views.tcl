@@ -14,6 +14,9 @@ if {$stage ni {floorplan pdn place}} {
 }
 load_stage $stage $macro_libs $corner
 
+# Time the views without coupling, as sign-off times the level
+layout_coupling_off
+
 # Extract the routed wires, or estimate them before routing
 if {$routed} {
   layout_extraction_rules [file join $platform_dir rcx_patterns.rules]
