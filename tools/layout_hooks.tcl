@@ -108,3 +108,10 @@ proc layout_net_couplings {net} {
 proc layout_price_period {percent} {
   set_opt_config -area_per_period $percent
 }
+
+# Time the inputs of a gate that carry one signal one by one
+# The router times them as switching together by default; sign-off's timer
+# takes them one by one, and the control run must read what sign-off reads.
+proc layout_separate_inputs {} {
+  set_joint_inputs 0
+}
