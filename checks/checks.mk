@@ -43,20 +43,40 @@ check-xprop:
 check-flat:
 	@$(check_settings) FLAT_JOBS=4 checks/flat_timing.sh
 
+# Crosstalk-aware timing of each level and flat, with the grounded screen
+# It times the layouts and coupled parasitics of both sign-off runs, and
+# holds the flat control to the flat check's logs, so it runs after both.
+CROSSTALK_DIR ?= build/checks/crosstalk
+CROSSTALK_FLAT_DIR ?= build/checks/flat
+CROSSTALK_TIMER ?= openroad
+
+.PHONY: check-crosstalk
+check-crosstalk:
+	@$(check_settings) TIMER=$(CROSSTALK_TIMER) CROSSTALK_DIR=$(CROSSTALK_DIR) FLAT_DIR=$(CROSSTALK_FLAT_DIR) \
+	  MEMORIES_PART="$(MACROS_part)" MEMORIES_TOP="$(MACROS_top)" CROSSTALK_JOBS=4 checks/crosstalk_timing.sh
+
 # Floorplan, scan, SLVT, hold buffer and clock pin slew targets
 check-targets:
 	@$(check_settings) checks/targets.sh
 
-# BIST through the TAP on the newest netlists, with the memory models
-# BIST_IDCODE names the IDCODE of an older netlist (0x15fe0001 up to
-# release 1.4).
-check-bist:
-	@tests/bist/run.sh $(call newest_netlist,top) $(call newest_netlist,part)
+# IDCODE that the netlists and the tester's pattern must read
+# Name an older release's value for its netlists: 0x25fe0001 for release
+# 1.5, 0x15fe0001 up to release 1.4.
+BIST_IDCODE ?= 0x35fe0001
 
-# Tester's BIST pattern as committed: readable, and no compared cycle unknown
+# BIST through the TAP on the newest netlists, with the memory models
+# BIST_UPDATE=1 copies the fresh tester's pattern into tests/bist once it
+# passes.
+check-bist:
+	@BIST_IDCODE=$(BIST_IDCODE) tests/bist/run.sh $(call newest_netlist,top) $(call newest_netlist,part)
+
+# Tester's BIST pattern as committed
+# The text and STIL files must agree cycle for cycle, compare no unknown and
+# read BIST_IDCODE.
 .PHONY: check-bist-pattern
 check-bist-pattern:
-	@python3 tests/bist/check_pattern.py tests/bist/bist_pattern.txt
+	@python3 tests/bist/check_pattern.py tests/bist/bist_pattern.txt --stil tests/bist/bist_pattern.stil \
+	  --idcode $(BIST_IDCODE)
 
 # Bench against planted RTL faults
 # Every inverted bit of the match counts must break the column order, and
@@ -85,12 +105,11 @@ mutant-proofs:
 	@python3 tests/mutants/prove.py
 
 # Every check, each run even where one before it fails
-# The top's placed check runs on release 1.4's placed top, which the
-# revision keeps, and its floorplan check on the revised top. The last two compare the top's floorplan and the partition
-# with release 1.4's (flow/release/release.mk).
-OWN_CHECK_TARGETS := check-scan check-xprop check-flat check-targets check-bist check-bist-pattern check-count-faults \
-  check-reset-faults check-unknown-start \
-  placed-check-top floorplan-check-top floorplan-match partition-match
+# The last compares both levels' floorplans with release 1.5's
+# (flow/release/release.mk).
+OWN_CHECK_TARGETS := check-scan check-xprop check-flat check-crosstalk check-targets check-bist check-bist-pattern \
+  check-count-faults check-reset-faults check-unknown-start \
+  placed-check-part placed-check-top floorplan-check-part floorplan-check-top floorplan-match
 
 own-checks:
 	@failed=""; \

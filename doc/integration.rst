@@ -251,7 +251,7 @@ every cell, because the ASAP7 scan flop has an inverted output only. Each
 chain contains a lockup latch where it enters a partition and another where
 it leaves it, and ends in a top flop beside the west pins, which drives
 ``scan_out``. The chain order is
-the one in the final netlist. The hand-off holds no test patterns, and you
+the one in the final netlist. The hand-off holds no scan patterns, and you
 generate them from that netlist. Hold ``scan_mode`` at 0 in functional use,
 since it takes the core reset straight from ``rst_n`` past the reset
 synchronizer. The clock gates open on ``scan_en``, at both levels. The
@@ -281,7 +281,8 @@ is high impedance outside the shift states as IEEE 1149.1 requires.
 The manufacturer field of the IDCODE is 0. It is set by the parameter
 ``IDCODE`` in the TAP's RTL (``rtl/test/sfe_tap.sv``), so giving it a value
 is an RTL change, after which the block must be built and signed off again.
-The version field names the silicon revision: release 1.5, the metal-only
+The version field names the silicon revision: release 1.6, the base-layer
+spin, reads version 3 (``0x35FE0001``), release 1.5, the metal-only
 revision, reads version 2 (``0x25FE0001``), and releases 1.0 to 1.4 read
 version 1 (``0x15FE0001``). A board test that checks the IDCODE must expect
 the value of the revision it tests.
@@ -290,6 +291,15 @@ Memory BIST is started and read through the TAP. The specification, section
 Test, gives the sequence. Start a run only while the block is idle, and pulse
 ``rst_n`` before traffic resumes, because the run leaves test patterns in
 every memory.
+
+The tester's BIST pattern is in STIL (IEEE 1450-1999) in
+``tests/bist/bist_pattern.stil``, with the same cycles in the project's
+text format in ``tests/bist/bist_pattern.txt``. It drives the engine's own
+pins, so behind a chip TAP you translate its scans through your daisy
+chain or selection. ``clk`` and ``tck`` can come from separate sources,
+because the pattern expects the same ``tdo`` at every phase of ``clk``
+that it was simulated at. The test guide, section Tester's BIST pattern,
+gives its cycles, timing and phases.
 
 Spare cells
 -----------

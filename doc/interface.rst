@@ -432,7 +432,8 @@ to select which engine's ``tdo`` reaches its own pin.
 =============  ======  =====  ==================================================
 instruction    code    bits   data register
 =============  ======  =====  ==================================================
-IDCODE         0001    32     ``0x25FE0001`` from release 1.5 (version 2),
+IDCODE         0001    32     ``0x35FE0001`` from release 1.6 (version 3),
+                              ``0x25FE0001`` in release 1.5 (version 2),
                               ``0x15FE0001`` up to release 1.4 (version 1);
                               part ``0x5FE0``, manufacturer field 0 for chip
                               integration to set
@@ -443,7 +444,8 @@ BYPASS         1111    1
 =============  ======  =====  ==================================================
 
 The version field (bits 31 to 28) names the silicon revision: 1 for
-releases 1.0 to 1.4, 2 for the metal-only revision of release 1.5.
+releases 1.0 to 1.4, 2 for the metal-only revision of release 1.5 and 3
+for the base-layer spin of release 1.6.
 
 A run starts when the start bit, seen through the core clock's synchronizer,
 changes from 0 to 1. A start bit that is already 1 when ``rst_n`` is

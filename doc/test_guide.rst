@@ -22,7 +22,7 @@ unlisted code selects BYPASS. Bits are shifted in on ``tdi`` and out on
 =============  ======  ======  ==========================================================
 instruction    code    length  data register
 =============  ======  ======  ==========================================================
-IDCODE         0001    32      ``0x25FE0001`` (version 2, part ``0x5FE0``, manufacturer 0)
+IDCODE         0001    32      ``0x35FE0001`` (version 3, part ``0x5FE0``, manufacturer 0)
 BIST_CTRL      1000    1       start bit, read and write
 BIST_STATUS    1001    3       bit 0 done, bit 1 pass, bit 2 busy (read only)
 BIST_FAIL      1010    14      failing-macro map (read only)
@@ -37,6 +37,7 @@ release                     version  IDCODE
 ==========================  =======  ==============
 1.0 to 1.4                  1        ``0x15FE0001``
 1.5 (metal-only revision)   2        ``0x25FE0001``
+1.6 (base-layer spin)       3        ``0x35FE0001``
 ==========================  =======  ==============
 
 The start bit is written on the falling TCK edge in Update-DR. BIST_STATUS
@@ -189,8 +190,10 @@ its whole runs read ``0x0200``.
 Tester's BIST pattern
 ---------------------
 
-The file ``tests/bist/bist_pattern.txt`` holds the BIST test as a tester
-applies it through the TAP, one line for each TCK cycle. It makes the
+The BIST test as a tester applies it through the TAP is held twice, with
+the same cycles: in STIL (IEEE 1450-1999) in ``tests/bist/bist_pattern.stil``
+for the tester, and in the project's text format in
+``tests/bist/bist_pattern.txt``, one line for each TCK cycle. It makes the
 sequence of steps 1 to 11 above from power-on, with identification and
 bypass reads before the run and a TAP reset before the final core reset:
 
@@ -217,8 +220,63 @@ Every instruction scan also reads the captured ``0101``. The start bit
 rises at the end of cycle 104, and the status capture in cycle 173 is the
 69th rising TCK edge after the last one of the start scan, as in step 9.
 
-The file begins with four comment lines, which say that it is generated and
-give its timing, and a line with the names of the columns:
+Timing
+~~~~~~
+
+A cycle lasts 40 ns. You change the inputs as it starts, with ``tck`` low,
+and hold them for the whole cycle. ``tck`` rises 20 ns into the cycle,
+where you strobe ``tdo`` and ``tdo_en``, and falls at its end. ``clk`` runs
+at 833.333 ps from cycle 0 on, from a source of its own (see Phases below).
+The other inputs stay as in the simulation that wrote the pattern:
+``page_tvalid``, ``page_tlast``, ``page_tdest``, ``page_tuser``,
+``page_tdata``, ``scan_en``, ``scan_mode`` and ``scan_in`` at 0,
+``fetch_ready`` and ``bitmap_tready`` at 1.
+
+``tdo`` is compared only in the cycles in Shift-IR and Shift-DR, where
+``tdo_en`` is high and ``tdo`` carries a register bit. In every other cycle
+``tdo`` is driven low but not compared. ``tdo_en`` is compared in every
+cycle, since ``trst_n`` is low from cycle 0. Of the 277 cycles (11.08 us),
+124 compare ``tdo`` and 153 mask it.
+
+STIL file
+~~~~~~~~~
+
+The STIL file holds one vector a TCK cycle:
+
+=================  ===================================================================
+block              content
+=================  ===================================================================
+``Signals``        ``tck``, ``clk``, ``trst_n``, ``tms``, ``tdi``, ``rst_n``, the 545
+                   held inputs bit by bit (``page_tdata[0]`` and so on), ``tdo`` and
+                   ``tdo_en``
+``SignalGroups``   ``tap_in`` (``trst_n``, ``tms``, ``tdi``, ``rst_n``), ``tap_out``
+                   (``tdo``, ``tdo_en``), ``held_low`` (543 inputs) and ``held_high``
+                   (``fetch_ready``, ``bitmap_tready``)
+``Timing``         one for each phase of ``clk``, named after the time of the first
+                   rising ``clk`` edge in the cycle (``clk_rise_416.7ps``), each with
+                   the waveform table ``tck_cycle``
+``PatternBurst``   ``bist_burst``, which holds the pattern ``bist``
+``PatternExec``    one for each phase, with the timing of the same name
+``Pattern``        ``bist``: one ``C`` statement that sets the clocks and the held
+                   inputs, then one ``V`` statement a cycle, with the cycle number and
+                   the TAP state as a comment
+=================  ===================================================================
+
+In ``tck_cycle`` the period is 40 ns. ``tck`` (``P``) is low at 0 and rises
+at 20 ns. ``clk`` (``P``) makes 48 cycles with edges every 416.667 ps, from
+the first rising edge of its phase. ``tap_in`` (``0``, ``1``) and the held
+inputs change at 0. ``tap_out`` is strobed at 20 ns (``L`` low, ``H`` high,
+``X`` not compared). A tester that runs ``clk`` from a generator of its own
+drops the ``clk`` waveform and starts the generator at any phase. Note that
+the pattern was simulated at the eight phases below only, each held for the
+whole pattern, not with a drifting phase.
+
+Text file
+~~~~~~~~~
+
+The text file begins with five comment lines, which say that it is
+generated and give its timing and phases, and a line with the names of the
+columns:
 
 ==========  ===================================================================
 column      content
@@ -233,47 +291,86 @@ tdo_en      expected output, as ``tdo``
 state       TAP controller state during the cycle, for the reader only
 ==========  ===================================================================
 
-A cycle lasts 40 ns. You change the inputs as it starts, with ``tck`` low,
-and hold them for the whole cycle. ``tck`` rises 20 ns into the cycle,
-where you strobe ``tdo`` and ``tdo_en``, and falls at its end. ``clk`` runs
-at 833.333 ps from cycle 0 on, asynchronous to ``tck``. The other
-inputs stay as in the simulation that wrote the pattern: ``page_tvalid``,
-``page_tlast``, ``page_tdest``, ``page_tuser``, ``page_tdata``,
-``scan_en``, ``scan_mode`` and ``scan_in`` at 0, ``fetch_ready`` and
-``bitmap_tready`` at 1.
+``X`` marks a compared value that the simulation left unknown. A pattern
+that holds one can't be used on a tester, so no STIL file is written for
+it.
 
-``tdo`` is compared only in the cycles in Shift-IR and Shift-DR, where
-``tdo_en`` is high and ``tdo`` carries a register bit. In every other cycle
-``tdo`` is driven low but not compared. ``tdo_en`` is compared in every
-cycle, since ``trst_n`` is low from cycle 0. Of the 277 cycles (11.08 us),
-124 compare ``tdo`` and 153 mask it. ``X`` marks a compared value that the
-simulation left unknown. A pattern that holds one can't be used on a
-tester.
+Phases
+~~~~~~
 
-The pattern is generated by ``make check-bist`` from the first run of the
-next section. The testbench of that run (``tests/bist/bist_pattern_tb.sv``)
-writes each cycle as it applied and strobed it into a trace, and
-``tests/bist/write_pattern.py`` writes the pattern from the trace into
-``build/checks/bist/bist_pattern.txt``. ``tests/bist/check_pattern.py``
-then fails the check on any compared ``X``, on a line that it can't parse,
-on a missing file, and on any cycle that differs from the committed
-pattern. After a change that is meant to change the pattern, such as a new
-IDCODE, you review the difference and copy the new file over
-``tests/bist/bist_pattern.txt``. ``make check-bist-pattern`` checks the
-committed file alone, without a simulation.
+A tester drives ``tck`` and ``clk`` from separate sources, so the phase of
+one against the other is not fixed. One TCK cycle holds exactly 48 ``clk``
+cycles, so in simulation each phase holds for the whole pattern. The
+pattern is taken at eight phases, with the first rising ``clk`` edge 0,
+104.2, 208.3, 312.5, 416.7, 520.8, 625.0 and 729.2 ps into each TCK cycle.
+The values in both files come from the run at 416.7 ps, half a ``clk``
+period, where ``tck`` rises half way between two rising ``clk`` edges. At 0
+ps the two rise together.
+
+On release 1.5's final netlists every compared cycle expected the same
+``tdo`` and ``tdo_en`` at all eight phases, so no cycle is masked and no
+wait was lengthened. The reads that follow a transfer between the clocks
+have whole TCK cycles to spare, and a phase moves a transfer by less than
+one ``clk`` cycle:
+
+=========================  ===================================================  =================
+read                       transfer before it                                   TCK edges to spare
+=========================  ===================================================  =================
+status after the run       TAP's copy of done set on the 56th or 57th rising    12
+(cycle 173)                edge after the start scan, captured on the 69th
+status after ``rst_n``     copies of done and busy clear on the third rising    2
+(cycle 269)                edge after ``rst_n`` falls, captured on the fifth
+=========================  ===================================================  =================
+
+Where a later netlist reads a value that depends on the phase, the check
+below fails. You then lengthen the wait before that read, which keeps the
+cycle compared, and this section names the cycle and its new wait.
+
+Making and checking the pattern
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pattern is generated by ``make check-bist`` from the pattern runs of
+the next section. The testbench of those runs
+(``tests/bist/bist_pattern_tb.sv``) writes each cycle as it applied and
+strobed it into a trace, and ``tests/bist/write_pattern.py`` writes the
+text and STIL files from the trace of the run at 416.7 ps into
+``build/checks/bist``, with a text file of each phase in
+``build/checks/bist/phases``. ``tests/bist/check_pattern.py`` then fails
+the check on any of the following:
+
+- a compared ``X``, a line or statement that it can't parse, or a missing
+  file;
+- an IDCODE read that differs from ``BIST_IDCODE``;
+- a vector of the STIL file that differs from the text file's cycle, or a
+  timing of the STIL file other than the one above;
+- a compared cycle that differs between the phases, or a phase without its
+  file;
+- any difference from the committed files.
+
+After a change that is meant to change the pattern, such as a new IDCODE,
+you make the pattern runs and copy both files into ``tests/bist`` once they
+pass, with one command::
+
+   BIST_UPDATE=1 BIST_RUNS=pattern make check-bist
+
+You then review the difference with ``git diff tests/bist``. ``make
+check-bist-pattern`` checks the committed files alone, without a
+simulation: both files must agree, compare no unknown and read
+``BIST_IDCODE``.
 
 BIST on the final netlists
 --------------------------
 
 ``make check-bist`` simulates the top's newest netlist with the partition's
 newest netlist in its four copies, the kit's cell models and the memory
-models of ``tb/models``, and no RTL of the design. It makes five runs, at
+models of ``tb/models``, and no RTL of the design. It makes twelve runs, at
 most ``THREADS`` of them side by side:
 
 ============  ==================  ======================================  ==========
 run           start               stimulus                                map
 ============  ==================  ======================================  ==========
-pattern       four-state unknown  the tester's sequence above             ``0x0000``
+pattern       four-state unknown  the tester's sequence above, once at    ``0x0000``
+                                  each of the eight phases of ``clk``
 unknown       four-state unknown  the testbench's ``test=bist``           ``0x0000``
 clean         random two-state    the testbench's ``test=bist``           ``0x0000``
 every_macro   random two-state    ``test=bist_fault``, a stuck bit in     ``0x3FFF``
@@ -308,16 +405,17 @@ the map (cycles 192 to 205). Release 1.5 gives each of those gates'
 functional enable the core reset, so that the clock runs while
 ``core_rst_n`` is low.
 
-The check expects release 1.5's IDCODE. For an older netlist you name its
+The check expects release 1.6's IDCODE. For an older netlist you name its
 value, for example::
 
-   BIST_IDCODE=0x15fe0001 tests/bist/run.sh TOP_NETLIST PART_NETLIST
+   BIST_IDCODE=0x25fe0001 tests/bist/run.sh TOP_NETLIST PART_NETLIST
 
 The TAP monitor and the tester's sequence then expect that value, and the
 check passes it to every run as ``+idcode``.
 
 ``BIST_RUNS`` limits the runs to those that it names (``BIST_RUNS="pattern
-unknown"``), but the check then fails unless the pattern run is among them.
+unknown"``), where ``pattern`` names all eight pattern runs, but the check
+then fails unless the pattern runs are among them.
 
 Resets during a run
 -------------------

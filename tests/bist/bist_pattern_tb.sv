@@ -31,6 +31,8 @@ module bist_pattern_tb;
   logic [23:0]  scan_out;
 
   real          period_ns;
+  real          clk_rise_ps;
+  bit           clock_set;
   logic [31:0]  idcode;
   int           errors;
   int           cycles;
@@ -101,16 +103,18 @@ module bist_pattern_tb;
 
   // Core clock from +period_ns, each edge on the picosecond nearest its
   // exact time
+  // The first rising edge comes at +clk_rise_ps, half a period by default.
+  // One TCK cycle holds a whole number of clk cycles, so this sets the
+  // phase of clk against tck, which a tester's separate sources leave free.
   initial begin
     longint edges;
     clk = 1'b0;
-    period_ns = 1.0;
-    void'($value$plusargs("period_ns=%f", period_ns));
+    wait (clock_set);
     edges = 0;
     forever begin
-      edges++;
-      #(real'(longint'(real'(edges) * period_ns * 500.0 + 0.5)) * 1ps - $realtime);
+      #(real'(longint'(clk_rise_ps + real'(edges) * period_ns * 500.0 + 0.5)) * 1ps - $realtime);
       clk = ~clk;
+      edges++;
     end
   end
 
@@ -197,9 +201,17 @@ module bist_pattern_tb;
 
   initial begin
     string trace_path;
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_rise_ps = period_ns * 500.0;
+    void'($value$plusargs("clk_rise_ps=%f", clk_rise_ps));
+    clock_set = 1'b1;
     errors = 0;
+    if (clk_rise_ps < 0.0 || clk_rise_ps >= period_ns * 1000.0) begin
+      fail($sformatf("+clk_rise_ps=%0.3f is not within one clk period", clk_rise_ps));
+    end
     cycles = 0;
-    idcode = 32'h25FE_0001;
+    idcode = 32'h35FE_0001;
     void'($value$plusargs("idcode=%h", idcode));
     trace = 0;
     if ($value$plusargs("tap_trace=%s", trace_path)) begin
@@ -207,13 +219,16 @@ module bist_pattern_tb;
       if (trace == 0) begin
         fail($sformatf("can't write the TAP trace %s", trace_path));
       end else begin
+        $fdisplay(trace, "# tck period %0.3f ns, clk period %0.6f ns, first rising clk edge at %0.3f ps", TCK_PERIOD / 1ns,
+                  period_ns, clk_rise_ps);
         $fdisplay(trace, "cycle trst_n tms tdi rst_n tdo tdo_en expected_tdo_en state");
       end
     end
     tck = 1'b0;
     tap_reset_level = 1'b0;
     core_reset_level = 1'b0;
-    $display("[0] pattern run: clk period %0.6f ns, IDCODE 0x%08x expected", period_ns, idcode);
+    $display("[0] pattern run: clk period %0.6f ns, first rising edge at %0.3f ps, IDCODE 0x%08x expected",
+             period_ns, clk_rise_ps, idcode);
 
     // Both resets for four TCK cycles, 160 ns
     idle(4);

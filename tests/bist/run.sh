@@ -5,10 +5,11 @@
 # The top's netlist is simulated with the partition's netlist in its four
 # copies, the kit's cell models and the memory models of tb/models (or of
 # BIST_MODELS), under the top-level testbench and a TAP monitor. IDCODE
-# must read BIST_IDCODE, by default release 1.5's 0x25fe0001 (release 1.4
-# and older read 0x15fe0001). At most THREADS runs go side by side.
-# BIST_RUNS, a list of run names, limits the runs, but the check passes
-# only with the pattern run among them.
+# must read BIST_IDCODE, by default release 1.6's 0x35fe0001 (0x25fe0001
+# for release 1.5, 0x15fe0001 up to release 1.4). At most THREADS runs go
+# side by side. BIST_RUNS, a list of run names, limits the runs, but the
+# check passes only with the pattern runs among them. BIST_UPDATE=1 copies
+# the fresh tester's pattern over the committed one once it passes.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -56,7 +57,7 @@ if ! period=$(tests/bench/period.sh); then
 fi
 
 # Expected IDCODE
-idcode=${BIST_IDCODE:-0x25fe0001}
+idcode=${BIST_IDCODE:-0x35fe0001}
 if [[ ! "$idcode" =~ ^(0[xX])?[0-9a-fA-F]{8}$ ]]; then
   fail "BIST_IDCODE '$idcode' is not 8 hex digits"
 fi
@@ -116,11 +117,24 @@ runs=(
   "+test=bist_fault +bist_count +fault_macro=u_part2.u_page_buffer.g_memory[1] +fault_word=44 +fault_bit=7 +fault_value=0"
 )
 
+# Repeat the tester's sequence at other phases of clk against tck
+# The first run has clk's first rising edge half a period into each TCK
+# cycle. The others put it at the other eighths of a period.
+phases=$(python3 -c "print(' '.join(f'{eighth * $period * 125:.3f}' for eighth in (0, 1, 2, 3, 5, 6, 7)))")
+for phase in $phases; do
+  names+=("pattern_${phase}ps")
+  tops+=(bist_pattern_tb)
+  starts+=(-)
+  maps+=(0x0000)
+  words+=("")
+  runs+=("+bist_count +tap_trace=$build/pattern_${phase}ps.trace +clk_rise_ps=$phase")
+done
+
 # Keep the runs that BIST_RUNS names, where it is set
 if [ -n "${BIST_RUNS:-}" ]; then
   kept=()
   for index in "${!names[@]}"; do
-    if [[ " $BIST_RUNS " == *" ${names[$index]} "* ]]; then
+    if [[ " $BIST_RUNS " == *" ${names[$index]%%_*ps} "* ]]; then
       kept+=("$index")
     fi
   done
@@ -306,11 +320,26 @@ sys.exit(1 if problems else 0)
 PY
 done
 
-# Tester's pattern from the first run
-# The pattern must compare no unknown, and must be the one in tests/bist.
-echo "bist: pattern of the four-state tester's sequence"
-if ! python3 tests/bist/write_pattern.py "$build/pattern.trace" "$build/bist_pattern.txt" --clock-period "$period" \
-  || ! python3 tests/bist/check_pattern.py "$build/bist_pattern.txt" --against tests/bist/bist_pattern.txt; then
+# Tester's pattern from the pattern runs
+# The pattern, in text and in STIL, comes from the first run. It must
+# compare no unknown, read BIST_IDCODE, expect the same at every phase and
+# be the one in tests/bist.
+echo "bist: pattern of the four-state tester's sequence at $(( $(wc -w <<< "$phases") + 1 )) phases of clk"
+traces=("$build/pattern.trace")
+for phase in $phases; do
+  traces+=("$build/pattern_${phase}ps.trace")
+done
+python3 tests/bist/write_pattern.py "${traces[@]}" --text "$build/bist_pattern.txt" --stil "$build/bist_pattern.stil" \
+  --phase-dir "$build/phases" || failed=1
+checks=(--stil "$build/bist_pattern.stil" --idcode "$idcode" --phase "$build"/phases/bist_pattern_*ps.txt)
+if [ "${BIST_UPDATE:-0}" = 1 ]; then
+  python3 tests/bist/check_pattern.py "$build/bist_pattern.txt" "${checks[@]}" || failed=1
+  if [ "$failed" -eq 0 ]; then
+    cp "$build/bist_pattern.txt" "$build/bist_pattern.stil" tests/bist/
+    echo "bist: pattern copied to tests/bist/bist_pattern.txt and tests/bist/bist_pattern.stil"
+  fi
+elif ! python3 tests/bist/check_pattern.py "$build/bist_pattern.txt" "${checks[@]}" \
+  --against tests/bist/bist_pattern.txt --against-stil tests/bist/bist_pattern.stil; then
   failed=1
 fi
 
