@@ -72,8 +72,9 @@ if {$cells == 0} {
 # Read the spares that a metal-only revision takes
 # Its list names each spare with its master and its role, and exactly these
 # are judged as used: each must exist, be a spare of that master and drive
-# a load. CHECK_USED_SPARES names another list, none where it is "none".
-set used_list [expr {[info exists ::env(CHECK_USED_SPARES)] ? $::env(CHECK_USED_SPARES) : [file join flow $level revision_spares.tsv]}]
+# a load. CHECK_USED_SPARES names the list of a revised layout; a base-layer
+# layout, such as release 1.6's, uses none.
+set used_list [expr {[info exists ::env(CHECK_USED_SPARES)] ? $::env(CHECK_USED_SPARES) : "none"}]
 set used_spares [dict create]
 set spare_faults {}
 if {[info exists ::env(CHECK_USED_SPARES)] && $used_list ne "none" && ![file exists $used_list]} {
@@ -124,6 +125,10 @@ set used_cells 0
 foreach inst $spares {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
+  # Each spare but the tie cells is named by its cell, spare_GROUP_CELL_N
+  if {![string match TIE* $master] && ![regexp "^spare_\\d+_[string map {_ASAP7_75t_R {} _ASAP7_75t_L {} _ASAP7_75t_SL {}} $master]_\\d+\$" $name]} {
+    lappend spare_faults "$name is a $master, but its name does not give that cell"
+  }
   set spare_area [expr {$spare_area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight]) / ($dbu * $dbu)}]
   set used [dict exists $used_spares $name]
   if {[string match TIE* $master]} {

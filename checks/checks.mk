@@ -43,6 +43,27 @@ check-xprop:
 check-flat:
 	@$(check_settings) FLAT_JOBS=4 checks/flat_timing.sh
 
+# Noise screen of the sign-off runs' extractions at both corners
+# NOISE_OUT takes the report, and the sign-off folders can be given to
+# screen another release.
+NOISE_OUT ?= build/checks/noise
+NOISE_LIBS = $(MACRO_LIBS_part) $(MACRO_LIBS_top)
+.PHONY: check-noise noise-threshold
+check-noise:
+	@python3 checks/noise_screen.py --part $(SIGNOFF_OUT_part) --top $(SIGNOFF_OUT_top) \
+	  --slow-libs "$(SLOW_LIBS) $(NOISE_LIBS)" --fast-libs "$(FAST_LIBS) $(NOISE_LIBS)" \
+	  --threshold checks/noise_threshold/threshold.tsv --margins checks/noise_threshold/margins.tsv \
+	  --cures checks/noise_cures.tsv --out $(NOISE_OUT)
+
+# Threshold and keep-out width from circuit simulation and test pairs
+# The first line writes the decks again from a screen's receiver list when
+# NOISE_RECEIVERS names one.
+noise-threshold:
+	@python3 checks/noise_threshold/threshold.py --work build/checks/noise/threshold \
+	  $(if $(NOISE_RECEIVERS),--write-decks $(NOISE_RECEIVERS))
+	@python3 checks/noise_threshold/keepout.py --work build/checks/noise/keepout \
+	  --slow-libs "$(SLOW_LIBS)" --fast-libs "$(FAST_LIBS)"
+
 # Crosstalk-aware timing of each level and flat, with the grounded screen
 # It times the layouts and coupled parasitics of both sign-off runs, and
 # holds the flat control to the flat check's logs, so it runs after both.
@@ -54,6 +75,14 @@ CROSSTALK_TIMER ?= openroad
 check-crosstalk:
 	@$(check_settings) TIMER=$(CROSSTALK_TIMER) CROSSTALK_DIR=$(CROSSTALK_DIR) FLAT_DIR=$(CROSSTALK_FLAT_DIR) \
 	  MEMORIES_PART="$(MACROS_part)" MEMORIES_TOP="$(MACROS_top)" CROSSTALK_JOBS=4 checks/crosstalk_timing.sh
+
+# Floorplan and scan check of one level's signed layout, as check-targets
+# runs it, without the other targets
+.PHONY: floorplan-signed-part floorplan-signed-top
+floorplan-signed-part floorplan-signed-top: floorplan-signed-%:
+	@CHECK_LEVEL=$(TOP_$*) CHECK_DEF=$(PNR_DIR_$*)/$(SIGNED_STAGE).def RESULTS_DIR=$(PNR_DIR_$*) PART_VIEWS=$(PNR_DIR_part) \
+	  $(PNR) -exit -no_splash checks/floorplan.tcl > $(PNR_DIR_$*)/floorplan-signed.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|PASS)' $(PNR_DIR_$*)/floorplan-signed.log; exit $$status
 
 # Floorplan, scan, SLVT, hold buffer and clock pin slew targets
 check-targets:

@@ -91,11 +91,14 @@ command = "SIM_THREADS=4 make --no-print-directory THREADS=4 check-scan"
 says = "marker never seen"
 needs = ["build/sfe_part/eco.v", "build/sfe_top/eco.v"]
 
-# the west page buffer mirrored in the partition's DEF
+# the west page buffer mirrored in the partition's DEF, which the floorplan
+# check of the signed layout must catch (the check that check-targets runs
+# on each level, here on the partition alone, since check-targets also
+# judges the top's hold buffers, a listed miss of release 1.6)
 [[fault]]
 name = "page_buffer_turned"
 build = "tclsh tests/faults/page_buffer_turned.tcl"
-command = "make --no-print-directory THREADS=4 check-targets"
+command = "make --no-print-directory floorplan-signed-part"
 says = "FAIL  page buffer orientation"
 needs = ["build/sfe_part/eco.odb", "build/sfe_part/eco.def", "build/sfe_top/eco.odb", "build/sfe_top/eco.def",
   "build/sfe_part/sfe_part_slow.lib", "build/sfe_part/sfe_part_typical.lib", "build/sfe_part/sfe_part_fast.lib"]

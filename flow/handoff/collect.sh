@@ -98,6 +98,14 @@ collect_level() {
       fail "$spef is missing"
     fi
     cp "$spef" "$out/${design}_${pair%:*}.spef"
+    # Count the coupling capacitances, which chip integration's crosstalk
+    # analysis needs: a line of a *CAP section with two nodes
+    local couplings
+    couplings=$(awk '/^\*CAP/ {cap = 1; next} /^\*(RES|END)/ {cap = 0} cap && NF == 4 {count++} END {print count + 0}' "$spef")
+    if [ "$couplings" -eq 0 ]; then
+      fail "$spef holds no coupling capacitance"
+    fi
+    echo "handoff: ${design}_${pair%:*}.spef with $couplings coupling capacitances"
   done
 }
 

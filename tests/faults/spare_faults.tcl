@@ -3,8 +3,8 @@
 # Run with the router from the project's root. It reads a level's signed
 # database and writes a copy with the faults into FAULT_DIR, where
 # checks/cell_targets.tcl can judge it (CHECK_STAGE=eco, RESULTS_DIR=FAULT_DIR).
-# The partition gets three broken spares. The top gets one spare that its
-# revision does not list, rewired onto a signal net.
+# The partition gets three broken spares. The top gets one spare rewired
+# onto a signal net, which no revision lists.
 set source [expr {[info exists ::env(FAULT_SOURCE)] ? $::env(FAULT_SOURCE) : "build/sfe_part/eco.odb"}]
 set out_dir [expr {[info exists ::env(FAULT_DIR)] ? $::env(FAULT_DIR) : "build/checks/spare_faults"}]
 file mkdir $out_dir
@@ -23,52 +23,34 @@ proc find_inst {name} {
 
 if {[$block getName] eq "sfe_part"} {
   # Clear one buffer's dont_touch
-  [find_inst spare_4_buf] setDoNotTouch 0
-  puts "fault: spare_4_buf is no longer dont_touch"
+  [find_inst spare_4_BUFx2_0] setDoNotTouch 0
+  puts "fault: spare_4_BUFx2_0 is no longer dont_touch"
 
   # Move one NAND2 input onto the next group's tie cell
-  set nand [find_inst spare_7_nand2]
+  set nand [find_inst spare_7_NAND2x1_0]
   $nand setDoNotTouch 0
   [$nand findITerm A] disconnect
   [$nand findITerm A] connect [$block findNet spare_8_high]
   $nand setDoNotTouch 1
-  puts "fault: spare_7_nand2/A is on spare_8_high"
+  puts "fault: spare_7_NAND2x1_0/A is on spare_8_high"
 
   # Tie one flop's clock low
-  set flop [find_inst spare_2_dff]
+  set flop [find_inst spare_2_DFFHQNx1_0]
   $flop setDoNotTouch 0
   [$flop findITerm CLK] disconnect
   [$flop findITerm CLK] connect [$block findNet spare_2_low]
   $flop setDoNotTouch 1
-  puts "fault: spare_2_dff/CLK is on spare_2_low"
+  puts "fault: spare_2_DFFHQNx1_0/CLK is on spare_2_low"
 } else {
-  # Find the first NAND2 spare that the revision does not take
-  set listed {}
-  set file [open [file join flow [$block getName] revision_spares.tsv]]
-  while {[gets $file line] >= 0} {
-    if {$line ne "" && [string index $line 0] ne "#"} {
-      lappend listed [lindex [split $line "\t"] 0]
-    }
-  }
-  close $file
-  set nand ""
-  for {set group 0} {$group < 100} {incr group} {
-    if {"spare_${group}_nand2" ni $listed && [$block findInst spare_${group}_nand2] ne "NULL"} {
-      set nand [find_inst spare_${group}_nand2]
-      break
-    }
-  }
-  if {$nand eq ""} {
-    puts "fault: every NAND2 spare is listed as used"
-    exit 1
-  }
+  # Take the first group's NAND2 spare
+  set nand [find_inst spare_0_NAND2x1_0]
 
   # Move its input A onto the reset port's net, held dont_touch as before
   $nand setDoNotTouch 0
   [$nand findITerm A] disconnect
   [$nand findITerm A] connect [[$block findBTerm rst_n] getNet]
   $nand setDoNotTouch 1
-  puts "fault: [$nand getName]/A is on [[[$block findBTerm rst_n] getNet] getName], and the revision does not list it"
+  puts "fault: [$nand getName]/A is on [[[$block findBTerm rst_n] getNet] getName]"
 }
 
 write_db [file join $out_dir eco.odb]
