@@ -372,11 +372,12 @@ proc eco_faster_delay_cells {setup_margin hold_margin} {
 
 # Mend the ends short of hold with one buffer each
 # The repair pads every end near its margin too: for one end 2.2 ps short it
-# put 905 buffers into the top. Where few ends miss, each gets one buffer in
-# front of its pin instead, and more than that goes to the repair. The
+# put 905 buffers into the top, and on a coupled top it took hold cells from
+# 4,900 to 5,724. Where up to 256 ends miss, each gets one buffer in front
+# of its pin instead, and more than that goes to the repair. The
 # buffer is a BUFx2, not a delay cell: under coupling a delay cell's slow
 # edge on the wire to the pin cost one top input path 83 ps of setup.
-proc eco_hold_cells {hold_margin {most 64}} {
+proc eco_hold_cells {hold_margin {most 256}} {
   set ends {}
   foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
                       -group_path_count [expr {$most + 1}] -endpoint_path_count 1] {

@@ -5,10 +5,11 @@ source [file join $flow_dir eco eco.tcl]
 
 # Repair the last misses in every sign-off mode
 # The margins are those of the layout, less what detailed routing already
-# spent: the ECO's wires are sign-off's. The frozen top starts from its
-# finish stage, this release's top from the functional ECO's database.
+# spent: the ECO's wires are sign-off's. Hold keeps 6 ps, as in the
+# partition, because the coupled hold on sign-off's extraction read 3.2 ps
+# under the ECO's own at one scan end of the first release 1.6 layout.
 set eco_modes {func shift capture mbist tap}
 set eco_setup_margin 2
-set eco_hold_margin 3
+set eco_hold_margin 6
 eco_stage $macro_libs $eco_modes [flow_env SIGNOFF_OUT [file join $project_dir build signoff sfe_top]] \
   $eco_setup_margin $eco_hold_margin $limit_margin [flow_env ECO_SOURCE final]
