@@ -71,8 +71,16 @@ CROSSTALK_DIR ?= build/checks/crosstalk
 CROSSTALK_FLAT_DIR ?= build/checks/flat
 CROSSTALK_TIMER ?= openroad
 
-.PHONY: check-crosstalk
+# The noise screen runs beside it, and the target fails where either fails.
+.PHONY: check-crosstalk check-crosstalk-timing
 check-crosstalk:
+	@status=0; \
+	$(MAKE) --no-print-directory check-crosstalk-timing || status=1; \
+	$(MAKE) --no-print-directory check-noise || status=1; \
+	if [ $$status -ne 0 ]; then echo "crosstalk: FAIL, timing or noise screen above"; fi; \
+	exit $$status
+
+check-crosstalk-timing:
 	@$(check_settings) TIMER=$(CROSSTALK_TIMER) CROSSTALK_DIR=$(CROSSTALK_DIR) FLAT_DIR=$(CROSSTALK_FLAT_DIR) \
 	  MEMORIES_PART="$(MACROS_part)" MEMORIES_TOP="$(MACROS_top)" CROSSTALK_JOBS=4 checks/crosstalk_timing.sh
 
