@@ -88,9 +88,11 @@ check-crosstalk-timing:
 # runs it, without the other targets
 .PHONY: floorplan-signed-part floorplan-signed-top
 floorplan-signed-part floorplan-signed-top: floorplan-signed-%:
-	@CHECK_LEVEL=$(TOP_$*) CHECK_DEF=$(PNR_DIR_$*)/$(SIGNED_STAGE).def RESULTS_DIR=$(PNR_DIR_$*) PART_VIEWS=$(PNR_DIR_part) \
-	  $(PNR) -exit -no_splash checks/floorplan.tcl > $(PNR_DIR_$*)/floorplan-signed.log 2>&1; \
-	  status=$$?; grep -E '^(FAIL|PASS)' $(PNR_DIR_$*)/floorplan-signed.log; exit $$status
+	@status=0; \
+	CHECK_LEVEL=$(TOP_$*) CHECK_DEF=$(PNR_DIR_$*)/$(SIGNED_STAGE).def RESULTS_DIR=$(PNR_DIR_$*) PART_VIEWS=$(PNR_DIR_part) \
+	  $(PNR) -exit -no_splash checks/floorplan.tcl > $(PNR_DIR_$*)/floorplan-signed.log 2>&1 || status=$$?; \
+	grep -E '^(FAIL|PASS)' $(PNR_DIR_$*)/floorplan-signed.log || tail -n 5 $(PNR_DIR_$*)/floorplan-signed.log; \
+	exit $$status
 
 # Floorplan, scan, SLVT, hold buffer and clock pin slew targets
 check-targets:
