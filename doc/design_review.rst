@@ -1124,3 +1124,93 @@ rows from faults found while the release was made.
      - A release rebuild runs under a lock, its files are precious, and
        the top's checks read release 1.4's files by their own variables.
      - ``make release-1.4`` into a fresh folder
+
+Release 1.6
+-----------
+
+Release 1.6 is a base-layer spin of the 1.2 GHz grade with signal integrity
+work. The W rows come from reading release 1.5, the N rows from a review
+of the spin's plan in the specification's section Signal integrity, and the
+S rows from faults found while the spin was laid out and checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The top's AO22x1 spares were named ``spare_N_mux2``, so the revision
+       record read ``spare_0_mux2`` as an AO22 only through a second column.
+     - minor
+     - Every spare is named by its cell and its number in the group
+       (``spare_0_AO22x1_0``); the central region's groups hold a second
+       NAND2 and a second AO22.
+     - the spare check of ``make check-targets``, which fails on release
+       1.5's ``spare_0_inv0`` and passes the spin's 312 top spares
+   * - W2
+     - The tester's pattern was taken at one phase of ``tck`` against
+       ``clk`` and one seed, so a tester with its own sources could see a
+       compared ``tdo`` cycle move.
+     - major
+     - The pattern is taken at eight phases, one every eighth of a ``clk``
+       period; every compared cycle must expect the same value at each.
+     - ``make check-bist`` (eight pattern runs) and ``make
+       check-bist-pattern``, which fails on a planted phase difference
+   * - W3
+     - The pattern was in the project's own text format, which no tester
+       reads.
+     - major
+     - The pattern is written in STIL beside the text, from the same
+       four-state run, and the check reads both.
+     - ``make check-bist-pattern``, which fails on a planted difference
+       between the two files
+   * - N1
+     - Top wires in the channel and beside the inner edges could run at
+       minimum spacing beside a partition's wires for up to 192 um, unseen
+       by either level's extraction.
+     - major
+     - Keep-outs of 0.64 um on both sides of every channel-facing and
+       inner edge; a pair across the gap couples 0 in the kit's rules, and
+       2 tracks each side would give 0.27 or less against the threshold of
+       0.34.
+     - the floorplan check's keep-out items at both levels (release 1.5's
+       partition fails them); the extracted test pairs
+   * - N2
+     - A path across the hierarchy gains coupling delay on both sides, and
+       each level alone times the other side uncoupled.
+     - major
+     - The crosstalk-aware timing runs flat on both levels' coupled
+       extractions and is held to the same target.
+     - ``make check-crosstalk``; it finds 12 flat ends into the partitions'
+       ``load_predicate`` registers short by up to 15.3 ps, a listed miss
+   * - N3
+     - The ``clk``-``tck`` crossings' static nets (BIST status, map and
+       start) were not in the noise screen.
+     - major
+     - Every net on a path between the two clocks joins the screen, failing
+       from a tenth below the threshold.
+     - the noise screen's crossing class (37 nets; the 18 crossings of
+       sign-off's report among them)
+   * - N4
+     - The grounded run at two and zero times the coupling was called a
+       bound.
+     - minor
+     - It is called a screen, its screen-only ends are listed with a reason,
+       and the worst victims are simulated in ngspice.
+     - ``checks/crosstalk_screen.tsv``; the signal integrity run record
+   * - N5
+     - The noise threshold was derived at SS only.
+     - major
+     - It is derived at SS (0.35) and at FF (0.34), and 0.34 holds.
+     - the specification's section Signal integrity; the screen at both
+       corners
+   * - N6
+     - The top's M7 straps over a partition are not in the partition's
+       extraction.
+     - minor
+     - Measured once on a region extracted with and without the straps.
+     - the signal integrity run record

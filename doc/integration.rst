@@ -57,6 +57,18 @@ CORNER is ``slow``, ``typical`` or ``fast``, the kit's SS, TT and FF
 corners. MODE is a sign-off mode: ``func``, ``shift``, ``capture`` and
 ``mbist`` at both levels, and ``tap`` at the top.
 
+Each SPEF file keeps the coupling capacitances between nets, as sign-off's
+extraction wrote them, so that you can run your own crosstalk analysis of
+the chip; ``make handoff`` fails on a file without any and prints their
+count. Couplings under 0.1 fF are grounded. The block was screened at a
+coupling share of 0.34 (a net's coupling over its total capacitance), the
+smaller of the thresholds that the specification's section Signal
+integrity derives at SS and at FF, so screen your nets that reach the
+block's clock, reset and test inputs at the same figure. From release 1.6
+each partition keeps its signal wires 0.64 um inside its channel-facing and
+inner edges, and the top keeps the same distance outside them; a chip wire
+that runs along the top's outline is outside both levels' extractions.
+
 Each Liberty view is written in a session with only its own corner loaded,
 because a view written with several corners loaded takes the slow
 clock-to-output delay at every corner, which hides hold misses at the chip.

@@ -1017,19 +1017,23 @@ global placement on a grid over its rows, away from macros and blockages,
 at 1% of the level's cells. A group holds two INVx1, BUFx2, NAND2x1,
 NOR2x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1, an AO22x1 that serves as a
 multiplexer with one of the inverters, and a DFFHQNx1, with a TIEHI and a
-TIELO whose nets hold every input of the group. The partition has 15 groups
-(165 cells and 30 ties) and the top 24 (264 cells and 48 ties), about 20 um
+TIELO whose nets hold every input of the group. From release 1.6 the
+groups of the top's central region, between the partitions, hold a second
+NAND2x1 and a second AO22x1, and every spare is named by its cell and its
+number in the group (``spare_3_AO22x1_1``). The partition has 15 groups
+(165 cells and 30 ties) and the top 24 (312 cells and 48 ties), about 20 um
 apart over the top region. Spares are dont_touch, off the scan chains and
 the clock tree, and counted apart from the placed cells.
 
 A metal-only revision starts from the released routed top and changes only
-wires, vias and the pins of the spares and ties that it takes. A plan
-(``flow/revision/plan.py``) picks the spares and writes every connection,
-and the revision stage makes them and routes the changed nets. No repair
-runs after it, since repair adds, resizes and moves cells. Sign-off's
-``frozen`` check holds every cell's master, place and orientation, fill
-included, against the released top. The spare check of ``make
-check-targets`` exempts exactly the spares that the plan lists.
+wires, vias and the pins of the spares and ties that it takes. Release 1.5
+picked its spares by a plan that wrote every connection, and a revision
+stage made them and routed the changed nets. No repair runs after it,
+since repair adds, resizes and moves cells. Sign-off's ``frozen`` check
+held every cell's master, place and orientation, fill included, against
+the released top, and the spare check of ``make check-targets`` exempted
+exactly the spares that the plan listed. Both live in release 1.5's
+commit; release 1.6 carries the change in its RTL.
 
 Release 1.5 took 23 spares at the top:
 
@@ -1052,9 +1056,10 @@ One NAND2 a group was too few for the first plan, an inverter and a NAND2
 for each of the 15 gates, since six gates stand within 20 um of the reset
 synchronizer with three groups near them. Each group can take three gates
 in other ways (AO22, NOR2 with an inverter, inverter with NAND2), which
-carried the change. For the next base-layer spin, a second NAND2 and a
-second AO22 in the groups of the top's central region would leave more
-room for such a change.
+carried the change. Release 1.6, the next base-layer spin, gives the
+groups of the top's central region a second NAND2 and a second AO22 for
+such a change. Release 1.5 named its spares by role, so that its tables
+read ``spare_0_mux2`` for an AO22x1.
 
 Sign-off
 --------
@@ -1156,4 +1161,295 @@ release  change
 1.5      metal-only revision of release 1.4's top: the BIST pipes' clock
          gates open during the core reset, and IDCODE reads ``0x25FE0001``
          (version 2); the partition is release 1.4's
+1.6      base-layer spin of the 1.2 GHz grade with release 1.5's RTL, pins
+         and outlines: both levels laid out again with coupling-aware
+         timing, a spacing rule on the clock trees' inner nets, boundary
+         keep-outs and the wider spare groups, and IDCODE reads
+         ``0x35FE0001`` (version 3)
 =======  ====================================================================
+
+Signal integrity
+----------------
+
+From release 1.6 the nets that must not glitch are screened by their
+coupling share against a threshold derived from the receivers' noise
+margins, and signal wires keep off both sides of every partition boundary,
+so that no pair of wires couples across it unseen.
+
+Coupling share
+~~~~~~~~~~~~~~
+
+The coupling share of a net is its coupling capacitance over its total
+capacitance:
+
+   x = C_c / (C_w + C_c + C_p)
+
+``C_w`` is the wire's capacitance to ground and ``C_c`` the sum of its
+couplings, both taken from sign-off's extraction of the level, and ``C_p``
+is the Liberty capacitance of the pins that the net drives at the corner. A
+net that crosses a partition boundary is taken whole, with the top's wire
+and the wire inside each partition copy that it reaches.
+
+When a neighbour switches while the net is held, the net's far end moves by
+about
+
+   V_g = k x V_DD,   k = (tau / t_r) (1 - exp(-t_r / tau))
+
+where ``tau`` is the holding driver's resistance times the net's total
+capacitance and ``t_r`` is the aggressor's ramp time. A receiver does not
+switch while ``V_g`` stays below its noise margin ``NM``, so the threshold
+is
+
+   x_max = NM / (k V_DD)
+
+Noise margins
+~~~~~~~~~~~~~
+
+The margins are read from each receiver's transfer curve in ngspice 45,
+with the kit's BSIM-CMG models and the schematic netlists of its cells, at
+the supply and temperature of the Liberty corners. The input is ramped
+while the cell's other pins hold levels under which it decides the output,
+and the first stage that it drives is observed. The low margin is the input
+level at which the stage's gain first reaches 1, and the high margin is the
+supply less the level at which it falls back to 1. A flop is read with its
+clock low, so that the master follows the input, and the asynchronous pins
+of ``DFFASRHQNx1`` are read on the gate that they drive, with the latch loop
+held open.
+
+Every input pin that a screened net of release 1.5 reaches was simulated,
+201 pins of 111 cells. Besides the synchronizer flops, the TAP's capture
+flops, the clock buffers and the clock gates, the reset trees reach many
+logic gates, because the core resets synchronously through the data logic.
+The memories' clock pins have no transistor view in the kit and are taken
+at the smallest margin of the cells.
+
+====================================  =============  =============
+receiver pin                          SS low, high   FF low, high
+====================================  =============  =============
+``OA211x2_ASAP7_75t_L`` C             **0.219**,     0.259, 0.398
+                                      0.317
+``OR4x2_ASAP7_75t_L`` A               0.224, 0.313   **0.258**,
+                                                     0.405
+``DFFASRHQNx1_ASAP7_75t_L`` RESETN    0.234, 0.303   0.275, 0.381
+``SDFHx1_ASAP7_75t_L`` SE             0.239, 0.276   0.275, 0.345
+``INVx1_ASAP7_75t_L`` A               0.259, 0.277   0.305, 0.351
+``BUFx12f_ASAP7_75t_L`` A (clock)     0.259, 0.277   0.305, 0.351
+``ICGx1_ASAP7_75t_R`` CLK             0.278, 0.274   0.328, 0.356
+``DFFHQNx2_ASAP7_75t_R`` D            0.286, 0.273   0.331, 0.357
+``DFFASRHQNx1_ASAP7_75t_R`` D         0.286, 0.273   0.331, 0.357
+``SDFHx1_ASAP7_75t_R`` D              0.290, 0.265   0.337, 0.348
+====================================  =============  =============
+
+Margins are in volts. The LVT gates with stacked pull-ups set the smallest
+margin at both corners.
+
+Holding driver and glitch
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The weakest driver on a screened net of release 1.5 is ``HB1xp67``, a hold
+buffer on reset and test-mode nets, whose output stage has two fins. It is
+simulated at its Liberty limit of 23.04 fF, and ``INVx1``, the output stage
+of every x1 flop, at its own limit of 46.08 fF. The victim is an M4 wire of
+eight sections at 0.156 fF and 18 ohm a micron, as the kit's extraction
+rules give a 192 um run beside one neighbour, coupled to an ideal
+aggressor ramp and loaded by an ``INVx1`` at its far end. The aggressor's
+edge is swept down to 5 ps from 10% to 90%, faster than any edge in the
+kit's tables (``BUFx16f`` gives 9.2 ps into 11.5 fF at FF).
+
+The glitch at the far end, in mV, with ``INVx1`` holding the net low:
+
+=======================================  ====================  ====================
+case                                     SS                    FF
+=======================================  ====================  ====================
+share 0.1 to 0.7, 46.08 fF, 5 ps         62, 124, 186, 248,    75, 151, 226, 302,
+                                         310, 370, 433         376, 450, 526
+share 0.3, 46.08 fF, 5 to 80 ps          186, 186, 185, 183,   226, 226, 225, 220,
+                                         171                   200
+share 0.3, 5 ps, 2 to 46.08 fF           113, 154, 174, 184,   97, 164, 203, 222,
+                                         186                   226
+=======================================  ====================  ====================
+
+The glitch grows in proportion to the share. At their Liberty limits both
+holders are too slow to hold the net through any edge in the kit, so ``k``
+is close to 1 and the threshold rests on the receivers' margins. ``HB1xp67``
+at 23.04 fF gives ``k`` = 0.976 at SS and 0.965 at FF, and ``INVx1`` at
+46.08 fF gives 0.987 and 0.982, which set the threshold.
+
+Threshold
+~~~~~~~~~
+
+======  ======  ======  ====================================  =====  =========
+corner  supply  temp.   smallest margin                       k      threshold
+======  ======  ======  ====================================  =====  =========
+SS      0.63 V  100 C   0.219 V, ``OA211x2_ASAP7_75t_L`` C    0.987  0.35
+FF      0.77 V  0 C     0.258 V, ``OR4x2_ASAP7_75t_L`` A      0.982  0.34
+======  ======  ======  ====================================  =====  =========
+
+At FF the supply is 22% higher than at SS, but the smallest margin only 18%
+higher, so FF is the stricter corner. The smaller threshold, 0.34, holds at
+both corners. A net that crosses between ``clk`` and ``tck`` must stay
+within a tenth of it as well, below 0.306, since it is sampled with no
+timing relation to its neighbours.
+
+``make noise-threshold`` runs the decks in ``checks/noise_threshold/decks``
+and writes ``threshold.tsv`` and ``margins.tsv`` beside them, and the
+keep-out table below. When a layout brings receiver pins that the margin
+table lacks, the screen fails. You then write the decks again from the
+screen's receiver list, with ``NOISE_RECEIVERS`` set to its
+``receivers.tsv``.
+
+Boundary keep-outs
+~~~~~~~~~~~~~~~~~~
+
+A partition routes M2 to M6 up to its edges, and the top's wires in the
+channel and beside the partitions' inner edges can run parallel to them for
+up to 192 um. Neither level's extraction sees such a pair. Each partition
+therefore keeps its signal wires ``W`` tracks inside its channel-facing
+edge (its own south edge in every copy) and its inner edge (its own east
+edge), with the pins' access left free, and the top keeps its wires ``W``
+tracks off the partition's outline. The nearest wires across a boundary are
+then ``2 W + 1`` tracks apart, centre to centre. The floorplan check holds
+both keep-outs at both levels.
+
+The width comes from test pairs: two parallel wires of 192 um on one layer,
+``2 W + 1`` tracks apart, extracted with the kit's rules as sign-off
+extracts, with couplings down to 0.001 fF kept. Each pair stands alone over
+the substrate, which gives the least ground capacitance and so the largest
+share, and each wire is loaded by the smallest receiver pin of the screened
+nets (0.30 fF at SS, ``HB1xp67`` A).
+
+=====  =============  =============  =============  =============  =============
+``W``  M2             M3             M4             M5             M6
+=====  =============  =============  =============  =============  =============
+0      0.696          0.682          0.714          0.708          0.671
+1      0.343          0.378          0.406          0.412          0.348
+2      0 (0.170)      0 (0.185)      0.168 (0.265)  0.176 (0.278)  0 (0.189)
+4      0              0              0              0 (0.023)      0
+=====  =============  =============  =============  =============  =============
+
+The shares are the larger of SS and FF, which differ by less than 0.001,
+against the threshold of 0.34. The kit's rules tabulate coupling up to a
+spacing of three or four tracks (0.108 um on M2 and M3, 0.192 um on M4 and
+M5, 0.24 um on M6) and give none from the next entry on, so the extraction
+reads little or no coupling from ``W`` = 2. The figures in parentheses
+extend each layer's last two tabulated couplings in a straight line
+instead, and the width is chosen on the larger figure.
+
+Two tracks on each side would therefore do on every layer (0.072 um on M2
+and M3, 0.096 um on M4 and M5, 0.128 um on M6). The layout keeps 0.64 um on
+each side, which was set before the test pairs were run: 13 tracks of M4
+and 10 of M6, so that the nearest wires across a boundary stand 1.28 um
+apart and the rules give no coupling between them at all. Both sides must
+keep out: with the top's keep-out alone, a wire at the partition's edge is
+``W + 1`` tracks from the nearest top wire.
+
+Along a partition's south edge, which faces the channel, every layer from
+M2 to M6 is blocked. Along its east edge, where all its pins stand, only
+the vertical layers M3 and M5 are blocked, because wires there run along
+the edge, while the horizontal layers carry the pins' own wires across it.
+Each strip is cut around a pin on the pin's layer, one track either side,
+and holds no cell, since a cell in it could not reach its pins. The top's
+channel strips stop 2 um short of the die's west edge, where the TAP and
+scan pins stand in the channel. The channel of 10.08 um loses 1.28 um to
+the two keep-outs, 26 of its 210 M4 tracks, for some 55 nets.
+
+Clock routing rule
+~~~~~~~~~~~~~~~~~~
+
+Every clock net from a root through the last buffer level takes a
+non-default rule of double spacing on M2 to M7, the layers that the trees
+use (M4 to M6 in the partition, M4 to M7 in the top, and the lower ones
+for their vias). A net into a partition's clock pin counts as such a net.
+The leaf nets, from the last buffer to the register and memory clock pins,
+keep the default rule. Release 1.5's tree builder had given double spacing
+to about half of its levels on its own; release 1.6 builds the tree
+without that and gives the rule to every inner net. No width is doubled,
+because clock-pin slew at SS stays under release 1.5's at both levels and
+no inner net's resistance sets a slew.
+
+Crosstalk-aware timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each level's final layout is extracted by sign-off with its coupling
+capacitances kept. ``make check-crosstalk`` times it in every mode, setup
+at SS and hold at FF, each level alone and both flat, with the router's
+coupling term: every net's delay grows or shrinks by its share of coupled
+wire and by the neighbours whose timing windows meet its own. The target is
+no negative slack. A control run with the term off must equal sign-off's
+worst slack, and the flat check's, within 1 ps, so that only coupling
+differs. Beside it, a screen takes every coupling capacitance grounded at
+twice its value on late edges and at none on early ones, with no windows.
+The screen is not a bound: a slow victim beside a fast aggressor can see
+more than twice its coupling. An end that fails the screen alone is listed
+with its reason in ``checks/crosstalk_screen.tsv``; one that fails both
+must be mended.
+
+The layout closes the same timing: every stage from the floorplan on, and
+the ECO, repair with the coupling term on, and hold is fixed with buffers
+rather than delay cells where a delay cell's slow edge would take setup.
+
+Noise screen
+~~~~~~~~~~~~
+
+``make check-noise`` screens the final layout of both levels at SS and FF
+on the extractions and netlists of the sign-off runs. It finds each class
+from the netlist and follows every net through buffers and inverters:
+
+===================  ==========================================================
+class                nets
+===================  ==========================================================
+resets               ``rst_n`` and ``trst_n`` from their ports, the reset
+                     synchronizer's stages and selector (``core_rst_n``), the
+                     ``part_rst_n`` and ``unit_rst_n`` registers, and the
+                     partition's ``rst_n``
+clock                every net of the ``clk`` and ``tck`` trees, through
+                     buffers, inverters and clock gates, at both levels
+test mode            ``scan_en`` and ``scan_mode``, the TAP's instruction
+                     register, the BIST run register and the collars'
+                     ``test_active``, and the partition's ``bist_run``
+                     and ``test_run``
+partition input      top nets to a partition input whose routed length is
+                     over 74 um
+crossing             every net on a path from a ``clk`` register into a ``tck``
+                     register, or the other way, found from the netlist;
+                     each crossing in sign-off's report must be among them
+===================  ==========================================================
+
+A port register of the top stands in the 14 um strip beside its partition,
+2 um off the edge, and reaches any pin of the 57.888 um inner edge within
+16 + 57.888 um. A longer wire comes from beyond the strip, so 74 um counts
+as long.
+
+A net fails over the threshold, and a crossing net from a tenth below it,
+unless ``checks/noise_cures.tsv`` lists its cure: the net or a pattern, its
+class, the cure and its reason. The screen also fails on a missing file, a
+line that it can't parse, an empty class and a receiver pin without a
+margin. It writes the classes, every net with its driver, its largest
+aggressor and its length, and the receiver pins to its folder under
+``build/checks``.
+
+The screen leaves out the following:
+
+* Sign-off's extraction grounds couplings under 0.1 fF, which lowers the
+  share of short nets.
+* The share counts every neighbour as switching the same way at once, and
+  the margins are static, which makes the screen pessimistic for nets that
+  are sampled only at a clock edge.
+* The memories' pins have no transistor view.
+
+What the analysis leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The router's coupling term goes by each net's wire capacitance, the
+  cells' places and the timing windows, not by the routed wires. A spacing
+  rule or a keep-out lowers it only through the smaller wire capacitance,
+  and a shield, which keeps that capacitance, would not lower it at all.
+* The term never delays a clock net, so the clock rule does not show in the
+  crosstalk-aware timing; the screen and the noise screen see it.
+* The three worst victims are simulated in ngspice on their extracted
+  networks as a check on the term, not on every net.
+* The memories have typical-only timing views and no transistor view, so
+  paths through them and their pins' noise margins are estimates.
+* The top's M7 straps over a partition are absent from the partition's own
+  extraction; the run record gives the measured change of its M6 nets.
+* Sign-off's extraction grounds couplings under 0.1 fF.

@@ -1,0 +1,269 @@
+Signal integrity (release 1.6)
+==============================
+
+Release 1.5 was signed off without any timing of coupled wires. This
+record gives the crosstalk-aware timing, the grounded screen and the noise
+screen on release 1.5's signed layouts, the layout runs that chose release
+1.6's settings, and the same analysis on release 1.6's layout. Slack is in
+ps; setup is read at SS and hold at FF. The crosstalk-aware timing is the
+router's, with the coupling term on and the aggressors' timing windows
+deciding what switches together (``make check-crosstalk``).
+
+Release 1.5 before the spin
+---------------------------
+
+``make check-crosstalk`` on release 1.5's layouts and sign-off runs
+(``build/checks/crosstalk-1.5``, 4 min 31 s on 4 sessions) fails in 22 of
+its 28 runs. Every control run, with the term off, equals sign-off's worst
+slack within 0.11 ps; the partition's first control was 1.05 ps off, from
+the router's reference register for the port budgets, its joint timing of
+a gate's inputs and its reference latency at outputs, which the check now
+takes as sign-off's timer does.
+
+========  ========================  ==========  =============================  ==========
+level     mode                      control     coupled (failing ends)          screen
+========  ========================  ==========  =============================  ==========
+sfe_part  func, capture, mbist SS   +38.41      -117.58 (433)                  -48.20
+sfe_part  every mode FF             +11.47      -10.68 (15)                    -24.80
+sfe_top   func, mbist, tap SS       -0.00       -196.37 (1,224)                -195.80
+sfe_top   capture SS                -0.00       -196.82 (1,286)                -195.80
+sfe_top   func, mbist, tap FF       +5.56       -10.66 (103)                   -38.57
+sfe_top   shift FF                  +5.56       -12.96 (144)                   -38.57
+flat      func, mbist, tap SS       -0.00       -188.02 (3,187)                -181.16
+flat      capture SS                -0.00       -189.05 (3,237)                -181.16
+flat      shift FF                  +5.56       -12.63 (156)                   -40.25
+========  ========================  ==========  =============================  ==========
+
+The control's -0.00 at the top is the exit lockup latches, which borrow.
+The worst ends were the unpacker's aligned word in the partition
+(``u_unpack.aligned[45]`` from ``word_q[301]``), the scan input of the
+top's scheduler at speed (``scan_in[16]`` to ``u_sched.g_entry[1].started``
+SI, every stage of the long channel net about twice as slow), the
+partition's page inputs at FF (``load_data[117]``) and, flat, the
+partitions' predicate inputs (``u_part2/load_predicate[2]``).
+
+The noise screen of the same layouts (``build/checks/noise-1.5``) read,
+against the threshold of 0.34 derived in the specification:
+
+=========  ================  ====  ===============  ===========
+level      class             nets  worst SS / FF    over SS/FF
+=========  ================  ====  ===============  ===========
+partition  clock             213   0.361 / 0.345    1 / 1
+partition  reset             13    0.289 / 0.271    0 / 0
+partition  test mode         313   0.653 / 0.636    8 / 6
+top        clock             845   0.521 / 0.492    14 / 13
+top        reset             87    0.552 / 0.532    14 / 12
+top        test mode         292   0.552 / 0.533    10 / 7
+top        partition input   437   0.726 / 0.725    432 / 432
+top        crossing          37    0.187 / 0.169    0 / 0
+=========  ================  ====  ===============  ===========
+
+No crossing net came within a tenth of the threshold.
+
+Threshold and keep-out width
+----------------------------
+
+The specification's section Signal integrity derives the threshold from
+the receivers' noise margins in ngspice (201 receiver pins of release 1.5's
+screened nets, ``build/checks/noise/threshold``) and the holding driver,
+and gives the test pairs. The figures that decided:
+
+======  ======================================  =====  =========
+corner  smallest margin                         k      threshold
+======  ======================================  =====  =========
+SS      0.219 V, ``OA211x2_ASAP7_75t_L`` C      0.987  0.35
+FF      0.258 V, ``OR4x2_ASAP7_75t_L`` A        0.982  0.34
+======  ======================================  =====  =========
+
+A pair of 192 um wires across the boundary, with ``W`` empty tracks on each
+side, couples 0.41 of its capacitance on M4 at ``W`` = 1 and 0.27 at most
+at ``W`` = 2, with the rules' last coupling extended past their table. The
+layout's 0.64 um on each side had been set before the pairs were run; it
+leaves 1.28 um between the nearest wires, where the rules give no coupling.
+
+Layout runs of the spin
+-----------------------
+
+Each run rebuilt the partition and the top from release 1.5's RTL with
+IDCODE version 3. The figures are the ECO stage's own coupled timing before
+and after its repair, on its own extraction, at the worst scene.
+
+======  =====================================================  ==============  ==============
+run     change                                                 partition       top
+======  =====================================================  ==============  ==============
+1       coupling term in every stage                           -15.2 to -28.3  --
+2       clock rule, keep-outs, long-net spacing, price 10      +12.5 / +7.4    -29.0 to -97.1
+3       page bus cones double spaced (2,816 nets)              +12.5           -182.6 at GR
+3b      as 2, the ECO's hold cell a BUFx2                      +12.5 / +7.4    -4.8 / +3.1
+4       hold repair with buffers alone                         +25.8 / +6.1    -18.9 / -11.8
+5       as 3b, port delays kept from growing                   +9.7 / +10.4    -30.6 / -11.9
+6       as 3b, delay cells on short paths swapped              +12.5 / +7.4    +2.5 / +3.1
+7       as 6, no hold repair before detailed routing           as 6            -24.1 / +3.2
+8       as 6, the ECO takes out hold cells not needed          +15.9 / +7.4    -40.9 / +1.2
+final   as 6, the top's ECO holds 6 ps of hold                 +12.5 / +7.4    +0.9 / +5.8
+======  =====================================================  ==============  ==============
+
+- Run 1 closed the partition's coupled timing to -15 ps, but its ECO put
+  ``HB1xp67`` delay cells before ends short of hold, whose slow edge the
+  term slows again: -28.3 ps after the ECO.
+- Run 2's first partition put the keep-out on every layer of the east edge,
+  and the router left 444 violations at the pins; the east strip now blocks
+  only the vertical layers. Its first top left 20 violations at the scan
+  pins of the west edge inside the channel strips, which now stop 2 um short
+  of it. Repair at 10% of area for 1% of the period took the partition to
+  +12.5 ps.
+- On run 2's top, one ``HB1xp67`` before ``u_ingest.skid_data[253]`` cost
+  83 ps of setup under coupling (54 ps in the cell, 29 ps on its wire). Run
+  3b's ECO uses a ``BUFx2`` instead.
+- Run 3 spaced every net from the page pins to the ingest registers. Global
+  routing read -182.6 ps, with 1,042 gcell edges over their adjusted
+  capacity; dropped.
+- Run 4 barred the delay cells from hold repair. The top then took 2,150
+  hold buffers on the global routes alone, and setup fell to -58.5 ps before
+  the ECO; dropped.
+- Run 5 kept the port delays from growing with a missed clock in repair, as
+  the router's guide advises for delays in ps; the top read -30.6 ps;
+  dropped.
+- Run 6 swaps a delay cell on a path still short of setup for a ``BUFx2``
+  where the end's hold keeps its margin (``u_ingest.skid_data[211]``:
+  ``hold33358``), and is the layout that the spin keeps. Runs 3b and 6
+  repeat exactly at 6 and at 8 threads.
+- Runs 7 and 8 each tried to cut the top's hold cells (below). Both moved
+  the top's result far, run 8 through the partition's changed views alone;
+  dropped.
+- On run 6's top, ``make check-crosstalk`` read one scan end of the top at
+  -0.05 ps of coupled hold on sign-off's extraction, 3.2 ps under the ECO's
+  own figure. The final top's ECO holds 6 ps, as the partition's does, and
+  puts a buffer before each of the 124 ends short of it.
+
+Release 1.6's layout
+--------------------
+
+``make check-crosstalk`` on release 1.6's layout, with sign-off's
+extractions (the figures of the clean run are in the release record):
+
+========  ========================  ==========  ==========  =============================  ==========
+level     mode                      control     sign-off    coupled (failing ends)          screen
+========  ========================  ==========  ==========  =============================  ==========
+sfe_part  func, capture, mbist SS   +65.26      +65.24      +6.99                          +1.31
+sfe_part  every mode FF             +12.33      +12.32      +6.13                          -22.15
+sfe_top   func, capture, mbist,     -0.00       0.00        -0.00 (latches, met)           -21.49
+          tap SS
+sfe_top   func, mbist, tap FF       +8.40       +8.37       +3.58                          -15.74
+sfe_top   shift FF                  +8.40       +8.37       +2.43                          -15.74
+flat      func, mbist, tap SS       -0.00       -0.00       -15.32 (12)                    -12.22
+flat      capture SS                -0.00       -0.00       -15.49 (12)                    -12.22
+flat      shift FF                  +8.40       +8.40       +3.83                          -17.73
+========  ========================  ==========  ==========  =============================  ==========
+
+Each level alone meets the crosstalk-aware timing in every mode. Flat, 12
+ends fail at SS in the four at-speed modes, all in the partitions'
+``load_predicate`` input registers, from the top's
+``u_ingest.config_predicate`` (worst ``u_part0/load_predicate[35]``,
+-15.3 ps). The victim is the partition input net itself: ``cfg_high1[11]``
+from the top's ``rebuffer16283`` to the partition's ``rebuffer10``, 13.85 of
+21.75 fF coupled, 117 ps slower with the term, which the partition's own run
+reads with its input delay's windows and the top's with the partition's
+uncoupled view. It is a listed miss. Every end that fails the screen alone
+is listed with its reason in ``checks/crosstalk_screen.tsv``: all are hold
+at FF but 24 setup ends of the top's page and bitmap inputs at SS, and the
+crosstalk-aware timing meets at each of them.
+
+The noise screen of release 1.6's layout (``build/checks/noise-dev3``, 19 s),
+after the receiver pins that the new layout brings were simulated (236
+pins; the threshold stays 0.34):
+
+=========  ================  ====  ===============  ===========  =============
+level      class             nets  worst SS / FF    over SS/FF   1.5 over SS
+=========  ================  ====  ===============  ===========  =============
+partition  clock             207   0.271 / 0.252    0 / 0        1
+partition  reset             14    0.472 / 0.454    2 / 2        0
+partition  test mode         304   0.670 / 0.646    11 / 11      8
+top        clock             833   0.616 / 0.609    13 / 10      14
+top        reset             143   0.605 / 0.601    19 / 18      14
+top        test mode         469   0.551 / 0.541    12 / 8       10
+top        partition input   344   0.707 / 0.704    340 / 340    432
+top        crossing          37    0.368 / 0.334    2 / 0        0
+=========  ================  ====  ===============  ===========  =============
+
+The partition's clock nets all came under the threshold, the top's leaf
+nets did not: the worst, ``clknet_leaf_89_clk``, keeps the default rule as
+a leaf. Four crossing nets fail: the failing-map bits 7, 8 and 9 from
+``u_mbist.fail_map`` to ``u_tap.map_held`` (NOR2x1 drivers, 0.32 to 0.35 at
+SS) and the BIST start from ``u_tap.bist_start`` to the start synchronizer
+(NAND2x1, 0.37 at SS). Each is a net of about 1 fF in all, whose 0.3 fF of
+coupling is a large share; the threshold takes ``k`` at the holders'
+Liberty loads (0.98), where a net this small gives its holder a time
+constant of a few ps against the aggressors' edges. The screen's 792
+failures have no listed cure; they are a listed miss.
+
+Clock rule
+----------
+
+=========  ====================================  ==============================
+level      nets with a spacing rule              global-route edges over their
+                                                 adjusted capacity (tracks)
+=========  ====================================  ==============================
+partition  release 1.5: 7 (the builder's own);   1.5: 335 (375); 1.6: 493 (561)
+           1.6: 48
+top        release 1.5: 288 (the builder's       1.5: 582 (588); 1.6: 1,902
+           own); 1.6: 269                        (1,917)
+=========  ====================================  ==============================
+
+Every such edge still had free tracks, and detailed routing ended with no
+violation at either level. In the top region, 119 um wide between the
+partitions, the edges over their adjusted capacity after the last global
+route lie as follows, in columns of 20 um from the west partitions' inner
+edge (x = 192.6 um) and rows of 21 um from the south edge
+(``congestion.rpt`` of release 1.5's top, which is release 1.4's, and of
+release 1.6's):
+
+===========  ====================================  =======================================
+rows (um)    release 1.5, columns west to east     release 1.6, columns west to east
+===========  ====================================  =======================================
+105 to 126   14, 115, 21, 0, 46, 15                63, 301, 22, 0, 146, 25
+84 to 105    29, 70, 0, 0, 34, 22                  66, 249, 0, 0, 183, 33
+63 to 84     22, 57, 0, 0, 11, 21                  91, 109, 0, 0, 141, 45
+42 to 63     44, 10, 0, 0, 4, 7                    33, 86, 0, 0, 39, 28
+21 to 42     0, 13, 3, 0, 1, 0                     5, 127, 0, 1, 4, 2
+0 to 21      0, 8, 11, 0, 0, 0                     0, 13, 25, 0, 0, 0
+===========  ====================================  =======================================
+
+The rise is in the second column from each row of partitions, 20 to 40 um
+inside the top region, where the port registers' strips meet the page and
+configuration buses, and not in the keep-outs' own column. It costs no
+violation, but it is where the top's repair has least room. The tree builder's own rule had covered
+about half of the levels at release 1.5, so the top's inner nets already
+carried it; the partition's did not. Clock-pin slew at SS is 64.7 ps in the
+partition (release 1.5: 55.7 ps) and 70.1 ps in the top on estimated wires
+(release 1.5: 73.7 ps). The partition's worst pin is its tree's root
+buffer, which the builder placed 66 um from the ``clk`` pin, where release
+1.5's stood 2.9 um from it; that rise is a listed miss.
+
+Hold cells and placed cells
+---------------------------
+
+Coupled hold at FF took the top from release 1.5's 2,113 hold cells to
+4,900 before the final ECO, 1,797 of them on the ingest unit's inputs, whose
+page inputs' hold then read 15 to 27 ps
+over its margin once extracted: the repairs before detailed routing work on
+estimated wires, which coupling makes pessimistic. Three attempts missed the
+top's bound of 4.0% of cell area: hold repair with buffers alone (run 4),
+hold left to the ECO (run 7, 6,249 cells) and the ECO taking out the cells
+that the extracted wires do not need (run 8, 495 taken out and 5,724 left
+after the ECO's repair of the rest). The top stands at 7.06% and the
+partition at 3.59%, under the specification's 10% at both. The placed count
+is 4 x 18,042 + 33,232 = 105,400, 8.3% over the plan's 97,312; both are
+listed misses.
+
+What failed or went unchecked
+-----------------------------
+
+- The flat crosstalk-aware setup of 12 partition inputs (-15.3 ps), the
+  partition's clock-pin slew against release 1.5's, the top's hold cells
+  and the placed count are listed misses.
+- The noise screen's nets over the threshold have no cure yet; they are
+  listed with the screen's figures.
+- The router's coupling term goes by wire capacitance and places, not by
+  the routed wires, so the keep-outs and the clock rule show in the noise
+  screen and the grounded screen, not in the crosstalk-aware timing.
