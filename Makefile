@@ -293,8 +293,8 @@ PICTURE_RESOLUTION_top := 0.4
 # A corner of the top where two partitions meet the channel and the top
 # region, with the clock nets that take the spacing rule highlighted and the
 # keep-outs drawn, which needs OpenROAD's GUI mode for the highlight
-PICTURE_RESOLUTION_rules := 0.05
-PICTURE_AREA_rules := 170 45 215 80
+PICTURE_RESOLUTION_rules := 0.025
+PICTURE_AREA_rules := 186 54 204 72
 
 .PHONY: pictures
 pictures: gds-part gds-top
