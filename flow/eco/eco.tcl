@@ -189,6 +189,10 @@ proc eco_figures {label setup_margin hold_margin} {
 # Legalize new and resized cells, holding every other cell in place
 # A cell that the ECO swapped for a wider one (eco_moved) may move too.
 set eco_moved {}
+
+# Hold in ps that an end keeps beyond its margin once a hold cell before it
+# is taken out; a level that sets none keeps its hold cells
+set eco_hold_guard ""
 proc eco_place {unchanged} {
   foreach inst $unchanged {
     if {[$inst getName] in $::eco_moved} {
@@ -275,9 +279,13 @@ proc eco_limit_nets {} {
 proc eco_repair {setup_margin hold_margin limit_margin} {
   set limit_nets [eco_limit_nets]
   remove_fillers
-  set unchanged [eco_placed_cells]
   set before [eco_net_pins]
   global_route -start_incremental
+  if {[llength $::eco_surplus_cells]} {
+    remove_buffers $::eco_surplus_cells
+    puts "eco: [llength $::eco_surplus_cells] hold cells taken out that the extracted wires do not need"
+  }
+  set unchanged [eco_placed_cells]
   if {[llength $limit_nets]} {
     set held [get_nets -quiet [lmap net [get_nets *] {
       if {[get_full_name $net] in $limit_nets} continue
@@ -321,6 +329,67 @@ proc eco_repair {setup_margin hold_margin limit_margin} {
   filler_placement $::filler_cells
   connect_supplies
   check_placement -verbose
+}
+
+# Take out hold cells that the extracted wires do not need
+# Hold repair before detailed routing works on estimated wires, which the
+# coupling of the neighbours makes pessimistic: on the top's page inputs
+# hold read 15 to 27 ps over its margin once extracted. A hold cell of the
+# repair (named holdN) goes where the worst hold path through it keeps the
+# margin and a guard without the cell's own delay, in every fast scene,
+# where hold binds. The cells before one end share its surplus, so that no
+# end loses more than it has. Returns the cells' names.
+proc eco_hold_surplus_cells {hold_margin guard} {
+  set surplus [dict create]
+  set removed {}
+  foreach inst [get_cells -quiet hold*] {
+    if {![regexp {^hold[0-9]+$} [get_full_name $inst]]} {
+      continue
+    }
+    set out [get_pins -quiet -of_objects $inst -filter "direction == output"]
+    if {[llength $out] != 1} {
+      continue
+    }
+    set worst ""
+    set end ""
+    set delay ""
+    foreach scene $::eco_scenes {
+      if {![string match *_fast $scene]} {
+        continue
+      }
+      set paths [find_timing_paths -path_delay min -scenes $scene -through $out -group_path_count 1]
+      if {![llength $paths]} {
+        continue
+      }
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+        set end [get_full_name [get_property $path endpoint]]
+        set arrivals [dict create]
+        foreach point [get_property $path points] {
+          dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+        }
+        set in_name "[get_full_name $inst]/A"
+        set out_name [get_full_name $out]
+        set delay ""
+        if {[dict exists $arrivals $in_name] && [dict exists $arrivals $out_name]} {
+          set delay [expr {[dict get $arrivals $out_name] - [dict get $arrivals $in_name]}]
+        }
+      }
+    }
+    if {$worst eq "" || $delay eq ""} {
+      continue
+    }
+    if {![dict exists $surplus $end]} {
+      dict set surplus $end [expr {$worst - $hold_margin - $guard}]
+    }
+    if {$delay > 0 && $delay <= [dict get $surplus $end]} {
+      dict set surplus $end [expr {[dict get $surplus $end] - $delay}]
+      lappend removed [get_full_name $inst]
+    }
+  }
+  return $removed
 }
 
 # Swap delay cells on paths short of setup for buffers
@@ -414,6 +483,14 @@ proc eco_stage {macro_libs modes signoff_dir setup_margin hold_margin limit_marg
   set report [file join $::results_dir eco.rpt]
   set needed [eco_figures "before, from the routed database $source.odb" $setup_margin $hold_margin]
   set before $::eco_worst
+  set ::eco_surplus_cells {}
+  if {$::eco_hold_guard ne ""} {
+    set ::eco_surplus_cells [eco_hold_surplus_cells $hold_margin $::eco_hold_guard]
+    puts "eco: [llength $::eco_surplus_cells] hold cells beyond what the extracted wires need"
+    if {[llength $::eco_surplus_cells]} {
+      set needed 1
+    }
+  }
   if {!$needed} {
     puts "eco: nothing to fix, every scene meets setup by $setup_margin ps and hold by $hold_margin ps, and no slew or load limit is broken"
     set after $before

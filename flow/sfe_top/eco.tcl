@@ -11,5 +11,13 @@ source [file join $flow_dir eco eco.tcl]
 set eco_modes {func shift capture mbist tap}
 set eco_setup_margin 2
 set eco_hold_margin 6
+
+# Take out the hold cells that the extracted wires do not need
+# Coupling made the hold repair on estimated wires pad the page inputs 15
+# to 27 ps past their margin, and with every hold cell the top's cell area
+# read 5,219.2 um2 at sign-off against its bound of 5,200. The guard is 8
+# ps: with 4 ps, 927 cells went and the rerouted nets left coupled hold at
+# -0.8 ps; with 8 ps, 557 go and hold keeps +5.7 ps.
+set eco_hold_guard 8.0
 eco_stage $macro_libs $eco_modes [flow_env SIGNOFF_OUT [file join $project_dir build signoff sfe_top]] \
   $eco_setup_margin $eco_hold_margin $limit_margin [flow_env ECO_SOURCE final]
