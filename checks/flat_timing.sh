@@ -22,6 +22,13 @@ for name in ROUTER SLOW_LIBS FAST_LIBS LAYOUT_DIR_PART LAYOUT_DIR_TOP STAGE_PART
   fi
 done
 jobs_at_once=${FLAT_JOBS:-4}
+# FLAT_CHECKS limits the judged checks to setup or hold
+checks_per_session=2
+case "${FLAT_CHECKS:-}" in
+  "") ;;
+  setup|hold) checks_per_session=1 ;;
+  *) fail "FLAT_CHECKS must be setup or hold, not '$FLAT_CHECKS'" ;;
+esac
 threads=$(( ${THREADS:-8} / jobs_at_once ))
 if [ "$threads" -lt 1 ]; then
   threads=1
@@ -131,7 +138,7 @@ for mode in "${modes[@]}"; do
     status=$(cat "$build/$mode-$corner.status" 2>/dev/null || echo missing)
     lines=$(grep -E '^(PASS|FAIL) ' "$log")
     echo "$lines"
-    if [ "$status" != 0 ] || [ "$(echo "$lines" | grep -c '^PASS ')" -ne 2 ]; then
+    if [ "$status" != 0 ] || [ "$(echo "$lines" | grep -c '^PASS ')" -ne "$checks_per_session" ]; then
       failed=$((failed + 1))
       if ! echo "$lines" | grep -q '^FAIL '; then
         echo "FAIL  $mode $corner: the session ended with status $status (log $log)"

@@ -90,8 +90,13 @@ if {[catch {read_sdc [setting FLAT_SDC]} message]} {
 }
 report_parasitic_annotation
 
-# Judge setup and hold over both levels
-foreach {check side} {setup max hold min} {
+# Judge setup and hold over both levels, or the checks that FLAT_CHECKS
+# names
+set checks {setup max hold min}
+if {[info exists ::env(FLAT_CHECKS)] && $::env(FLAT_CHECKS) ne ""} {
+  set checks [concat {*}[lmap check $::env(FLAT_CHECKS) {list $check [dict get {setup max hold min} $check]}]]
+}
+foreach {check side} $checks {
   set worst [worst_slack -$side]
   set total [total_negative_slack -$side]
   set count [sta::endpoint_violation_count $side]

@@ -744,11 +744,15 @@ command = "SIM_THREADS=4 make --no-print-directory THREADS=4 check-xprop"
 says = "FAIL  fetch_valid"
 needs = ["build/sfe_top/eco.v", "build/sfe_part/eco.v"]
 
-# a chain of 16 delay cells into u_part0/page_first in the top's netlist
+# a chain of 16 delay cells into u_part0/page_first in the top's netlist,
+# which the flat check's setup must catch; the copy has no sign-off
+# parasitics, so the flat check estimates the wires, and its hold on
+# estimated wires reads 1.2 ps short at one end of release 1.6's layout
+# (+8.4 ps on the extracted ones), so the fault judges setup alone
 [[fault]]
 name = "partition_pin_delay"
 build = "tclsh tests/faults/partition_pin_delay.tcl"
-command = "make --no-print-directory THREADS=4 check-flat"
+command = "FLAT_CHECKS=setup make --no-print-directory THREADS=4 check-flat"
 says = "FAIL  setup func slow"
 needs = ["build/sfe_top/eco.odb", "build/sfe_top/eco.v", "build/sfe_part/eco.odb", "build/sfe_part/eco.v",
   "build/sfe_part/sfe_part_slow.lib"]
