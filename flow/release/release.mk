@@ -127,7 +127,7 @@ release-1.5: $(RELEASE_1_5_FILES)
 # blockages are left out, because the boundary keep-outs add some; the
 # floorplan check holds those.
 .PHONY: floorplan-match
-floorplan-match: $(RELEASE_1_5_FILES) $(PNR_DIR_part)/$(SIGNED_STAGE).odb $(PNR_DIR_top)/$(SIGNED_STAGE).odb
+floorplan-match: $(RELEASE_1_5_FILES) $$(PNR_DIR_part)/$$(SIGNED_STAGE).odb $$(PNR_DIR_top)/$$(SIGNED_STAGE).odb
 	@status=0; \
 	python3 checks/floorplan_match.py --skip blockages $(RELEASE_1_5_PART_DEF) $(PNR_DIR_part)/$(SIGNED_STAGE).def || status=1; \
 	python3 checks/floorplan_match.py --skip blockages $(RELEASE_1_5_TOP_DEF) $(PNR_DIR_top)/$(SIGNED_STAGE).def || status=1; \
