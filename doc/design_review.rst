@@ -1214,3 +1214,45 @@ S rows from faults found while the spin was laid out and checked.
      - minor
      - Measured once on a region extracted with and without the straps.
      - the signal integrity run record
+   * - S1
+     - The ECO's hold fix put an ``HB1xp67`` delay cell before each end
+       short of hold; timed with coupling, its slow edge cost one top input
+       path 83 ps of setup.
+     - major
+     - The ECO's hold fix is a ``BUFx2``, and on a path still short of
+       setup a delay cell becomes a ``BUFx2`` where hold keeps its margin.
+     - the ECO's tables in the layout runs of the signal integrity run
+       record
+   * - S2
+     - Sign-off's extraction read one scan end of the top 3.2 ps under the
+       ECO's own coupled hold, -0.05 ps.
+     - minor
+     - The top's ECO keeps 6 ps of hold, as the partition's does.
+     - ``make check-crosstalk``: top coupled hold +2.5 ps
+   * - S3
+     - Coupled hold repair on estimated wires padded the page inputs 15 to
+       27 ps past their margin, and the top's cell area read 5,219.2 um²
+       at sign-off against 5,200.
+     - major
+     - The top's ECO takes out the hold cells that the extracted wires do
+       not need, with an 8 ps guard (557 cells).
+     - sign-off ``goals`` (5,179.55 um²); the top's hold cells stay over
+       the project's 4.0% bound, a listed miss
+   * - S4
+     - The partition's page-buffer fault ran ``make check-targets``, which
+       now fails on the listed misses without the fault, and the flat
+       check's estimated hold reads 1.2 ps short at one end, which failed
+       the top's pin-delay fault without the fault.
+     - minor
+     - The page-buffer fault runs the floorplan check of the signed layout,
+       and the pin-delay fault, a setup fault, judges setup.
+     - sign-off ``faults`` at both levels (2 of 2, 5 of 5)
+   * - S5
+     - The router's coupling term goes by wire capacitance and places, not
+       by the routed wires, and never delays a clock net, so spacing,
+       keep-outs and the clock rule hardly move it.
+     - minor
+     - The noise screen and the grounded screen, which read sign-off's
+       coupled extraction, judge those; the specification says what the
+       analysis leaves out.
+     - the specification's section Signal integrity

@@ -37,6 +37,11 @@ release  commit   sign-off runs                                   changes
                   handoff`` on its build and ``signoff run        pipes' gates open during reset, IDCODE
                   --release`` of each level on d15669d on the     version 2; tester's BIST pattern
                   same build (``runs/release_1_5.rst``)
+1.6      main     the clean ``make signoff`` at a8cd27c for the   base-layer spin of the 1.2 GHz grade:
+                  partition and the top's sign-off on the same    coupling-aware layout, clock spacing rule,
+                  build at 65f0541; no release run, six own       boundary keep-outs, wider spare groups,
+                  items listed as misses                          IDCODE version 3, STIL pattern at 8 phases
+                  (``runs/release_1_6.rst``)
 =======  =======  ==============================================  ==============================================
 
 The main figures of each release come from its clean run, from sign-off's
@@ -612,3 +617,92 @@ These are open at release 1.5, or were noticed and left alone.
   partition, and the plan's V4 row (``bank_busy`` ungated) stays as it
   was.
 
+Release 1.6
+-----------
+
+Release 1.6 is a base-layer spin of the 1.2 GHz grade. Both levels are
+laid out again from release 1.5's RTL, whose only change is IDCODE's
+version, 3 (``0x35FE0001``), with the function, interface, pins, outlines,
+macros, grid, chains and modes unchanged:
+
+- Every layout stage and the ECO time with the coupling of switching
+  neighbours, where the aggressors' timing windows decide what switches
+  together, so that placement, the tree and every repair close that
+  timing.
+- The clock trees' inner nets, from each root through the last buffer
+  level, take double spacing; the leaves keep the default rule.
+- Each partition keeps its signal wires 0.64 um inside its channel-facing
+  and inner edges, and the top keeps the same distance outside them.
+- The spare groups of the top's central region hold a second NAND2 and a
+  second AO22, and every spare is named by its cell.
+- The ECO fixes hold with buffers rather than delay cells, swaps delay
+  cells on paths short of setup, and at the top takes out the hold cells
+  that the extracted wires do not need.
+- The tester's BIST pattern is written in STIL beside the project's own
+  format, from the same four-state run, and taken at eight phases of
+  ``tck`` against ``clk``; every compared ``tdo`` cycle expects the same
+  value at each.
+
+``make check-crosstalk`` joins the own checks: the crosstalk-aware timing
+of each level and flat, in every mode, with a control against sign-off,
+the grounded screen, and the noise screen of the nets that must not glitch
+against the threshold that the specification derives at SS and FF (0.34).
+``make handoff`` keeps each level's coupling capacitances in its SPEF.
+The findings W1 to W3 and N1 to N6 of the design review are covered
+(release 1.6 table).
+
+Sign-off
+~~~~~~~~
+
+The clean ``make THREADS=12 SIGNOFF_FLAGS=--record signoff`` at a8cd27c,
+on a fresh clone into an empty build folder with an empty ``HOME``, gave
+SIGNOFF PASS for the partition (30 checks) in all four modes, with
+``frozen`` holding release 1.5's pins and outline. Its top failed
+``goals`` (cell area 5,219.2 um² against 5,200) and one fault's clean run.
+On the same build, after the top's ECO took out the hold cells that the
+extracted wires do not need and the fault judged setup alone, the top's
+sign-off at 65f0541 gave SIGNOFF PASS in all five modes (31 checks).
+``runs/signoff.csv`` holds the figures.
+
+============================  ===============  ===============
+figure                        release 1.5      release 1.6
+============================  ===============  ===============
+partition setup, SS           +38.3 ps         +65.2 ps
+partition hold, FF            +11.5 ps         +12.3 ps
+top setup, SS                 0.0 ps           0.0 ps
+top setup, FF                 +130.1 ps        +125.0 ps
+top hold, FF                  +5.6 ps          +8.4 ps
+top hold, SS                  +29.0 ps         +25.2 ps
+flat setup, SS                -0.0 ps          -0.0 ps
+flat hold, FF                 +5.6 ps          +8.4 ps
+coupled setup, part and top   -117.6, -196.8   +7.0, 0.0 ps
+coupled setup, flat           -189.1 ps        -15.2 ps
+coupled hold, each level      -10.7, -13.0 ps  +6.1, +2.5 ps
+coupled hold, flat            -12.6 ps         +4.2 ps
+noise screen failures         950              791
+engine power                  128.26 mW        130.10 mW
+top drop                      1.44%            1.46%
+hold buffers, part and top    2.83%, 3.31%     3.59%, 6.30%
+top cell area                 4,934.25 um²     5,179.55 um²
+============================  ===============  ===============
+
+Open items
+~~~~~~~~~~
+
+- Six own items are missed and listed in ``signoff/pending``: the flat
+  crosstalk-aware setup (-15.2 ps at 12 partition inputs), the noise screen
+  (791 failures without a cure), the top's hold cells (6.30% against the
+  project's 4.0%), the placed count (104,960 against 97,312 within 2%) and
+  the partition's clock-pin slew (64.7 ps against release 1.5's 55.7 ps),
+  and the top's M7 straps, which move M6 nets of the partition by up to
+  12.6% and are not in its extraction. The design is therefore not signed
+  off as a whole, and no release run was made.
+- The router's coupling term goes by wire capacitance and places, not by
+  the routed wires, so the keep-outs and the clock rule show in the screens
+  only; in ngspice the term read 1.4 to 2.8 times the simulated coupling
+  delay of the three worst victims of release 1.5.
+- CI was measured only on 3 threads beside a sign-off run.
+
+Noticed and left alone: the router's aim for sign-off also switches on its
+layout parts (tree evening, port following, block copies) beside the
+coupling term; the flow leaves them as the aim sets them.

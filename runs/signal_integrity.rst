@@ -100,7 +100,10 @@ run     change                                                 partition       t
 6       as 3b, delay cells on short paths swapped              +12.5 / +7.4    +2.5 / +3.1
 7       as 6, no hold repair before detailed routing           as 6            -24.1 / +3.2
 8       as 6, the ECO takes out hold cells not needed          +15.9 / +7.4    -40.9 / +1.2
-final   as 6, the top's ECO holds 6 ps of hold                 +12.5 / +7.4    +0.9 / +5.8
+9       as 6, the top's ECO holds 6 ps of hold                 +12.5 / +7.4    +0.9 / +5.8
+10      as 9, the top's ECO takes out unneeded hold cells      +12.5 / +7.4    +3.5 / -0.8
+        (guard 4 ps, 927 cells)
+final   as 10 with a guard of 8 ps (557 cells)                 +12.5 / +7.4    +3.8 / +5.7
 ======  =====================================================  ==============  ==============
 
 - Run 1 closed the partition's coupled timing to -15 ps, but its ECO put
@@ -133,34 +136,42 @@ final   as 6, the top's ECO holds 6 ps of hold                 +12.5 / +7.4    +
   dropped.
 - On run 6's top, ``make check-crosstalk`` read one scan end of the top at
   -0.05 ps of coupled hold on sign-off's extraction, 3.2 ps under the ECO's
-  own figure. The final top's ECO holds 6 ps, as the partition's does, and
-  puts a buffer before each of the 124 ends short of it.
+  own figure. Run 9's ECO holds 6 ps, as the partition's does, and puts a
+  buffer before each of the 124 ends short of it.
+- Run 9's top read 5,219.2 um² of cell area at sign-off, over its bound
+  of 5,200. The final ECO takes out the hold cells that the extracted
+  wires do not need: those where the worst hold path through the cell, in
+  every fast scene, keeps the margin and a guard without the cell's delay.
+  With a guard of 4 ps (run 10) the 927 cells taken out and the rerouted
+  nets left coupled hold at -0.8 ps; with 8 ps, 557 go, 145 ends get a
+  buffer, and the top reads 5,179.55 um² at sign-off.
 
 Release 1.6's layout
 --------------------
 
-``make check-crosstalk`` on release 1.6's layout, with sign-off's
-extractions (the figures of the clean run are in the release record):
+``make check-crosstalk`` on release 1.6's clean build, with sign-off's
+extractions (``build/checks/crosstalk-rerun`` of the clean build, at
+e51e92f):
 
-========  ========================  ==========  ==========  =============================  ==========
-level     mode                      control     sign-off    coupled (failing ends)          screen
-========  ========================  ==========  ==========  =============================  ==========
-sfe_part  func, capture, mbist SS   +65.26      +65.24      +6.99                          +1.31
-sfe_part  every mode FF             +12.33      +12.32      +6.13                          -22.15
-sfe_top   func, capture, mbist,     -0.00       0.00        -0.00 (latches, met)           -21.49
+========  ========================  ==========  ==========  ============================  ==========
+level     mode                      control     sign-off    coupled (failing ends)        screen
+========  ========================  ==========  ==========  ============================  ==========
+sfe_part  func, capture, mbist SS   +65.26      +65.24      +6.99                         +1.31
+sfe_part  every mode FF             +12.33      +12.32      +6.13                         -22.15
+sfe_top   func, capture, mbist,     -0.00       0.00        -0.00 (latches, met)          -19.52
           tap SS
-sfe_top   func, mbist, tap FF       +8.40       +8.37       +3.58                          -15.74
-sfe_top   shift FF                  +8.40       +8.37       +2.43                          -15.74
-flat      func, mbist, tap SS       -0.00       -0.00       -15.32 (12)                    -12.22
-flat      capture SS                -0.00       -0.00       -15.49 (12)                    -12.22
-flat      shift FF                  +8.40       +8.40       +3.83                          -17.73
-========  ========================  ==========  ==========  =============================  ==========
+sfe_top   func, mbist, tap FF       +8.40       +8.37       +3.62                         -15.40
+sfe_top   shift FF                  +8.40       +8.37       +2.53                         -15.40
+flat      func, mbist, tap SS       -0.00       -0.00       -14.83 (12)                   -12.24
+flat      capture SS                -0.00       -0.00       -15.18 (12)                   -12.24
+flat      shift FF                  +8.40       +8.40       +4.22                         -18.14
+========  ========================  ==========  ==========  ============================  ==========
 
 Each level alone meets the crosstalk-aware timing in every mode. Flat, 12
 ends fail at SS in the four at-speed modes, all in the partitions'
 ``load_predicate`` input registers, from the top's
 ``u_ingest.config_predicate`` (worst ``u_part0/load_predicate[35]``,
--15.3 ps). The victim is the partition input net itself: ``cfg_high1[11]``
+-15.2 ps in capture mode). The victim is the partition input net itself: ``cfg_high1[11]``
 from the top's ``rebuffer16283`` to the partition's ``rebuffer10``, 13.85 of
 21.75 fF coupled, 117 ps slower with the term, which the partition's own run
 reads with its input delay's windows and the top's with the partition's
@@ -169,9 +180,9 @@ is listed with its reason in ``checks/crosstalk_screen.tsv``: all are hold
 at FF but 24 setup ends of the top's page and bitmap inputs at SS, and the
 crosstalk-aware timing meets at each of them.
 
-The noise screen of release 1.6's layout (``build/checks/noise-dev3``, 19 s),
-after the receiver pins that the new layout brings were simulated (236
-pins; the threshold stays 0.34):
+The noise screen of release 1.6's clean build (17 s), after the receiver
+pins that the new layout brings were simulated (236 pins; the threshold
+stays 0.34):
 
 =========  ================  ====  ===============  ===========  =============
 level      class             nets  worst SS / FF    over SS/FF   1.5 over SS
@@ -179,10 +190,10 @@ level      class             nets  worst SS / FF    over SS/FF   1.5 over SS
 partition  clock             207   0.271 / 0.252    0 / 0        1
 partition  reset             14    0.472 / 0.454    2 / 2        0
 partition  test mode         304   0.670 / 0.646    11 / 11      8
-top        clock             833   0.616 / 0.609    13 / 10      14
-top        reset             143   0.605 / 0.601    19 / 18      14
-top        test mode         469   0.551 / 0.541    12 / 8       10
-top        partition input   344   0.707 / 0.704    340 / 340    432
+top        clock             833   0.616 / 0.609    14 / 10      14
+top        reset             143   0.604 / 0.600    19 / 18      14
+top        test mode         460   0.562 / 0.552    12 / 8       10
+top        partition input   344   0.707 / 0.704    339 / 339    432
 top        crossing          37    0.368 / 0.334    2 / 0        0
 =========  ================  ====  ===============  ===========  =============
 
@@ -194,7 +205,7 @@ SS) and the BIST start from ``u_tap.bist_start`` to the start synchronizer
 (NAND2x1, 0.37 at SS). Each is a net of about 1 fF in all, whose 0.3 fF of
 coupling is a large share; the threshold takes ``k`` at the holders'
 Liberty loads (0.98), where a net this small gives its holder a time
-constant of a few ps against the aggressors' edges. The screen's 792
+constant of a few ps against the aggressors' edges. The screen's 791
 failures have no listed cure; they are a listed miss.
 
 Clock rule
@@ -244,17 +255,17 @@ Hold cells and placed cells
 ---------------------------
 
 Coupled hold at FF took the top from release 1.5's 2,113 hold cells to
-4,900 before the final ECO, 1,797 of them on the ingest unit's inputs, whose
-page inputs' hold then read 15 to 27 ps
-over its margin once extracted: the repairs before detailed routing work on
-estimated wires, which coupling makes pessimistic. Three attempts missed the
-top's bound of 4.0% of cell area: hold repair with buffers alone (run 4),
-hold left to the ECO (run 7, 6,249 cells) and the ECO taking out the cells
-that the extracted wires do not need (run 8, 495 taken out and 5,724 left
-after the ECO's repair of the rest). The top stands at 7.06% and the
-partition at 3.59%, under the specification's 10% at both. The placed count
-is 4 x 18,042 + 33,232 = 105,400, 8.3% over the plan's 97,312; both are
-listed misses.
+4,900 before the ECO, 1,797 of them on the ingest unit's inputs, whose
+page inputs' hold then read 15 to 27 ps over its margin once extracted: the
+repairs before detailed routing work on estimated wires, which coupling
+makes pessimistic. Three attempts missed the top's bound of 4.0% of cell
+area: hold repair with buffers alone (run 4), hold left to the ECO (run 7,
+6,249 cells) and the ECO taking out the cells that the extracted wires do
+not need (run 8, where the partition did so too and the top's result moved
+far; the final ECO does it at the top alone). The top stands at 6.30%
+(4,344 cells) and the partition at 3.59%, under the specification's 10% at
+both. The placed count is 4 x 18,042 + 32,792 = 104,960, 7.86% over the
+plan's 97,312; both are listed misses.
 
 What failed or went unchecked
 -----------------------------
@@ -267,3 +278,29 @@ What failed or went unchecked
 - The router's coupling term goes by wire capacitance and places, not by
   the routed wires, so the keep-outs and the clock rule show in the noise
   screen and the grounded screen, not in the crosstalk-aware timing.
+- The partition's extraction leaves out the top's M7 straps, which move
+  up to 12.6% of an M6 net's wire capacitance.
+
+- Only setup at SS in func mode was simulated. No hold victim at FF and no
+  other mode was.
+- The victims come from the worst paths of each level, not from the
+  crosstalk check's list of victims.
+- Neighbours under 0.2% of a victim's capacitance, and neighbours without a
+  timing window, were grounded (3% to 8% of each victim's coupling).
+- 9 of ``_01352_``'s 22 aggressors are SRAM read outputs, driven by ideal
+  ramps.
+- In the worst runs every aggressor edge landed within 12 ps of its aim, but
+  for one register aggressor of ``net16367`` (0.03 fF), which the deck
+  clocks at its earliest time and which landed 20 ps late.
+- Release 1.6's layout was not simulated in ngspice.
+- The straps' figures count wire capacitance only, without pins, so the
+  change of each net's load is smaller than they show. The extractor's
+  tables lower 97 to 115 M6 nets by up to 3.5% under the straps, where their
+  coupling to their neighbours drops by more than the straps add.
+- Neither script judges its figures. Each fails where it cannot run, which
+  was seen once for each: the victims run with the top's parasitics missing
+  (``victims: no .../sfe_top/parasitics/SS.spef``), the victims table on a
+  simulation log cut after 11 of 17 runs (``victims: 11 of 17 windows runs
+  in .../run.log``), the straps run with the partition's DEF given for the
+  top's (``FAIL  setup: ODB-0421``), and the straps comparison on a cut SPEF
+  file (``the two extractions hold other nets (17982 and 9630)``).

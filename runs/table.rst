@@ -61,6 +61,21 @@ M7, M5 over memories    sfe_top   eco    -26.6     --         +13.0     --      
 1.5 release run         sfe_part  eco    +38.3     0          +11.5     --        0      --         ``release_1_5.rst``
 1.5 release run         sfe_part  eco    +38.3     0          +11.5     --        0      --         ``release_1_5.rst``
 1.5 release run         sfe_top   eco    0.0       0          +5.6      --        0      --         ``release_1_5.rst``
+1.6 run 1, coupling     sfe_part  eco    -28.3     --         +6.2      0         0      5,907      ``signal_integrity.rst``
+1.6 run 2, rules        sfe_part  eco    +12.5     0          +7.4      0         0      5,932      ``signal_integrity.rst``
+1.6 run 2, rules        sfe_top   eco    -97.1     --         +2.9      0         0      53,665     ``signal_integrity.rst``
+1.6 run 3, bus spaced   sfe_top   route  -182.6    --         --        0         --     53,743     ``signal_integrity.rst``
+1.6 run 3b, ECO buffer  sfe_top   eco    -4.8      --         +3.1      0         0      53,652     ``signal_integrity.rst``
+1.6 run 4, no HB cells  sfe_part  eco    +25.8     0          +6.1      0         0      6,052      ``signal_integrity.rst``
+1.6 run 4, no HB cells  sfe_top   eco    -18.9     --         -11.8     0         0      53,831     ``signal_integrity.rst``
+1.6 run 5, ports fixed  sfe_top   eco    -30.6     --         -11.9     0         0      53,436     ``signal_integrity.rst``
+1.6 run 6, cell swap    sfe_top   eco    +2.5      0          +3.1      0         0      53,652     ``signal_integrity.rst``
+1.6 run 7, hold at ECO  sfe_top   eco    -24.1     --         +3.2      0         0      53,576     ``signal_integrity.rst``
+1.6 run 8, hold taken   sfe_top   eco    -40.9     --         +1.2      0         0      53,705     ``signal_integrity.rst``
+1.6 run 9, 6 ps hold    sfe_top   eco    +0.9      0          +5.8      0         0      53,652     ``signal_integrity.rst``
+1.6 final, guard 8 ps   sfe_top   eco    +3.8      0          +5.7      0         0      --         ``signal_integrity.rst``
+1.6 clean make signoff  sfe_part  eco    +65.2     0          +12.3     --        0      --         ``release_1_6.rst``
+1.6 clean make signoff  sfe_top   eco    0.0       0          +8.4      --        0      --         ``release_1_6.rst``
 ======================  ========  =====  ========  =========  ========  ========  =====  =========  ========================
 
 The top's first route stopped in detailed routing on partition pins without
@@ -94,3 +109,9 @@ rows sign-off's whole runs at 801deab, and the three release run rows
 the partition's ``--release`` run on that build at 793dd5b and both
 levels' ``--release`` runs on the same build at d15669d, which is release
 1.5.
+The 1.6 run rows give the ECO's own timing with the coupling of switching
+neighbours on its own extraction, where setup and hold are the worst scene
+after the ECO (run 3 its global-route figure); overflow counts gcell edges
+over their real capacity, none in every run. The 1.6 clean rows give
+sign-off's plain timing: the partition's run at a8cd27c and the top's at
+65f0541 on the same build.
