@@ -158,3 +158,7 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL at$$failed"; exit 1; fi; \
 	echo "own-checks: PASS"
+
+# Circuit simulation of the worst victims and the partition under the
+# top's straps, outside the own checks
+include checks/victims/victims.mk checks/straps/straps.mk

@@ -699,8 +699,8 @@ Open items
   off as a whole, and no release run was made.
 - The router's coupling term goes by wire capacitance and places, not by
   the routed wires, so the keep-outs and the clock rule show in the screens
-  only; in ngspice the term read 1.4 to 2.8 times the simulated coupling
-  delay of the three worst victims of release 1.5.
+  only; in ngspice the term read 1.42 to 3.32 times the simulated coupling
+  delay of five victims of release 1.5, with every aggressor aligned.
 - CI was measured only on 3 threads beside a sign-off run.
 
 Noticed and left alone: the router's aim for sign-off also switches on its

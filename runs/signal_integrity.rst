@@ -267,6 +267,98 @@ far; the final ECO does it at the top alone). The top stands at 6.30%
 both. The placed count is 4 x 18,042 + 32,792 = 104,960, 7.86% over the
 plan's 97,312; both are listed misses.
 
+Circuit simulation of the worst victims
+---------------------------------------
+
+``make check-victims`` (``checks/victims/``) times the worst setup path of
+each level in func mode at SS twice in the router, with the coupling term
+on and off. A stage runs from a driver's input to the next cell's input on
+the path, and its coupling delay is its delay with the term on less its
+delay with the term off. The three stages with the largest coupling delay
+over both levels are simulated in ngspice 45, each in a deck that
+``checks/victims/victim_deck.py`` writes: the victim's driver and every
+receiver from the kit's cell netlists on the victim's RC network from
+sign-off's SS extraction; every neighbour that couples at least 0.2% of the
+victim's capacitance and has a timing window, with its own driver and RC
+network, and the couplings among these nets kept (92% to 97% of each
+victim's coupling); the other couplings grounded; the kit's SS models at
+0.63 V and 100 C. Every aggressor switches the way that slows the victim,
+and its time is swept across the victim's edge, once held inside its window
+from the crosstalk-aware timing and once with every aggressor aligned. The
+stage delay runs from the driver input's 50% point to the receiver input's
+last 50% crossing.
+
+On release 1.5's layouts (``build/checks/victims/paths-1``, 13 min 49 s on
+two threads), in ps:
+
+=============  ===============================  ======  =============  =====  ========  ========  ========  =====
+victim         driver, receiver                 length  Cc / Ctot      aggr.  router    ngspice,  ngspice,  ratio
+                                                (um)    (fF)                            windows   aligned
+=============  ===============================  ======  =============  =====  ========  ========  ========  =====
+``_01352_``    ``word_q[301]`` QN (SDFHx1),     38.4    5.77 / 8.49    22     113.1     76.8      78.1      1.45
+(partition)    ``_16792_`` A2 (OAI22x1)
+``net16259``   ``load_slew16283`` (BUFx5),      123.3   10.90 / 21.22  40     71.8      0.3       25.4      2.83
+(top)          ``started`` SI (SDFHx1)
+``net16367``   ``rebuffer16391`` (INVx2),       81.0    6.56 / 12.28   18     59.8      7.2       42.0      1.42
+(top)          ``load_slew16283`` (BUFx5)
+=============  ===============================  ======  =============  =====  ========  ========  ========  =====
+
+The router's column is its coupling delay, and the ratio is that figure
+over the aligned simulation. With every aggressor held still, the decks
+read the uncoupled stages at 152.6, 103.7 and 77.4 ps against the router's
+156.8, 104.7 and 87.7 ps; ``net16367``'s INVx2 has an 86 ps input, where the
+deck's linear ramp reads the cell 10 ps faster than its table. On the top's
+path the victim's late edge comes after its neighbours have switched:
+``net16259`` switches at 1,250 ps and its neighbours' latest window closes
+at 1,083 ps, while the router counts any neighbour whose window meets the
+victim net's own, from its earliest to its latest arrival, and delays the
+late edge by the full amount.
+
+With ``VICTIM_PATHS=40`` (``paths-40``) three stages of other top paths
+carry more coupling delay. Two were simulated: ``_06421_``, router 155.4 ps
+against 68.7 ps aligned (2.26 times), and ``_08649_``, 144.1 ps against
+43.4 ps (3.32 times). The deck of ``net16225`` did not converge, because
+the solver stops at the start of one aggressor driver's input ramp
+(``input16040``), and that run was stopped after 10 of its 34 sweep points.
+On all five stages the router's coupling delay exceeds the simulated one,
+by 1.42 to 3.32 times, so on these stages the crosstalk-aware timing is not
+optimistic.
+
+The top's straps over the partition
+-----------------------------------
+
+``make check-straps`` (``checks/straps/``) maps each M7 supply strap of the
+top over a partition copy into the copy's own coordinates, lays the straps
+on the partition's VDD and VSS, extracts the whole partition with OpenROAD's
+extractor and the platform's rules at sign-off's coupling threshold of
+0.1 fF, and compares each net's capacitance with the extraction without
+straps, which equals sign-off's partition parasitics within 0.001% on all
+17,982 nets of release 1.5. Each copy lies under 142 straps, 0.544 um wide
+at 1.35 um steps; the copies placed N and FS see the same positions, those
+placed FN and S see them 0.59 um further east. The straps of release 1.6's
+top equal release 1.5's byte for byte.
+
+=====================  =======  =======  =====  ======  ========  ========  ==========  ==========
+layout                 copies   M6 nets  max %  90th %  median %  over 1%   setup SS    hold FF
+=====================  =======  =======  =====  ======  ========  ========  ==========  ==========
+release 1.5            none     --       --     --      --        --        +38.77      +10.15
+release 1.5            N, FS    2,371    9.93   3.18    0.43      807, 801  +38.75      +10.19
+release 1.5            FN, S    2,371    12.56  3.93    0.52      916, 906  +38.78      +10.15
+release 1.6 candidate  none     --       --     --      --        --        +69.35      +13.03
+release 1.6 candidate  N, FS    2,196    8.77   2.95    0.58      825, 824  +68.66      +13.03
+release 1.6 candidate  FN, S    2,196    10.36  3.63    0.69      922       +69.45      +13.04
+=====================  =======  =======  =====  ======  ========  ========  ==========  ==========
+
+The slack columns come from sessions without sign-off's via resistances,
+so only their differences count: the straps move the worst slack by 0.7 ps
+at most. The figures count wire capacitance only; 97 to 115 nets read up to
+3.5% lower under the straps, where the rules' coupling to their neighbours
+drops by more than the straps add. Every copy has M6 nets that the straps
+move by more than 1%, so by the plan's rule they belong in the partition's
+extraction. Release 1.6's partition extraction still leaves them out: the
+straps' places differ between the copies' orientations, and the
+partition's own grid has no M7. It is a listed miss.
+
 What failed or went unchecked
 -----------------------------
 
