@@ -56,7 +56,9 @@ out the partitions.
 ``make check-targets`` holds the placed count to 97,312 within 2% either
 way. The band takes in the repair buffers of a rebuild and the 95,712 cells
 of the 1.0 GHz grade (release 1.3). The metal-only revision of release 1.5
-adds no cell, so its count is release 1.4's.
+adds no cell, so its count is release 1.4's. Release 1.6 places 4 x 18,042
++ 32,792 = 104,960 cells, 7.86% over the plan, because its coupling-aware
+repair adds buffers and hold cells; the project lists that as a miss.
 
 The top holds these units:
 
