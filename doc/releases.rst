@@ -701,7 +701,9 @@ Open items
   the routed wires, so the keep-outs and the clock rule show in the screens
   only; in ngspice the term read 1.42 to 3.32 times the simulated coupling
   delay of five victims of release 1.5, with every aggressor aligned.
-- CI was measured only on 3 threads beside a sign-off run.
+- No single uninterrupted clean run of the final commit: the partition's
+  sign-off is the clean run's at a8cd27c, the top's a rerun on the same
+  build at 65f0541. ``.ci/run`` passed in 479 s on all 15 threads.
 
 Noticed and left alone: the router's aim for sign-off also switches on its
 layout parts (tree evening, port following, block copies) beside the

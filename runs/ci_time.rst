@@ -194,3 +194,11 @@ What was not measured
   221 s before it, on the same loaded machine. At that count each script
   has one or two jobs, so the gain comes only with more threads.
 - Other branches change the RTL, and these times are for this branch's RTL.
+
+Release 1.6
+-----------
+
+``.ci/run`` on a fresh clone of e75b1a6 (release 1.6's files) with an
+empty ``HOME``, on all 15 threads of an otherwise idle machine, passed in
+479 s, package installation included; every step and test was kept
+(``release_1_6.rst``).

@@ -167,10 +167,11 @@ passed in 298 s (0 items failed). Each level's SPEF keeps its coupling
 capacitances, which the collection counts: 642,912 in each of the
 partition's files and 1,416,826 in each of the top's.
 
-``.ci/run`` on a fresh clone of 65f0541 with an empty ``HOME`` passed in
-1,505 s on 3 threads, beside the top's sign-off on 12 threads, so it is no
-measure of CI on an idle machine; release 1.5's measure on all 15 idle
-threads was 802 s (``ci_time.rst``).
+``.ci/run`` on a fresh clone of e75b1a6 with an empty ``HOME``, on all 15
+threads of an otherwise idle machine, passed in 479 s, package
+installation included, against the aim of 20 minutes (release 1.5: 802
+s). An earlier run on a fresh clone of 65f0541, on 3 threads beside the
+top's sign-off, passed in 1,505 s.
 
 Not run
 -------
@@ -178,4 +179,3 @@ Not run
 - ``signoff run --release`` of either level, since ``signoff/pending``
   lists the misses of ``signal_integrity.rst`` and a release run admits no
   open item.
-- ``.ci/run`` on all threads of an idle machine.
