@@ -223,12 +223,14 @@ The block builds its own clock trees from these pins. Balance the chip's
 clock to the latency that the Liberty view gives, since the port budgets
 count from that arrival.
 
-``rst_n`` is asserted asynchronously and released inside the block through
-its synchronizer. ``clk`` must run while ``rst_n`` is low. ``trst_n`` resets
-the TAP asynchronously. The interface specification, section Resets, gives
-what each reset does alone and its minimum length, and the reset controller
-of the chip must hold each reset at least that long. The two resets may be
-applied together or apart, in any order.
+``rst_n`` is sampled inside the block by two plain flops, for its assertion
+and its release alike, so ``clk`` must run while ``rst_n`` is low. In scan
+shift and capture it bypasses those flops and is timed as a scan input.
+``trst_n`` resets the TAP asynchronously. The interface specification,
+section Resets, gives what each reset does alone and its minimum length,
+and the reset controller of the chip must hold each reset at least that
+long. The two resets may be applied together or apart, in any order. Assert
+``trst_n`` at power-up, since the TAP has no power-on reset of its own.
 
 Obligations of the neighbours
 -----------------------------
@@ -246,8 +248,9 @@ keep the rule of section Configuration. In short:
 - The configuration of a batch is sent only after the batch two before it
   has sent its last bitmap word.
 
-A command for a bank in use is taken and held inside the block, with
-``page_tready`` low until the bank is free, so a source that breaks the last
+A command for a bank in use is taken and held inside the block. One more
+beat is taken behind it and applied after it, and ``page_tready`` is then
+low until the bank is free, so a source that breaks the last
 rule can stop the page stream until the next ``rst_n``, but never changes a
 running batch. The aggregation engine may hold ``bitmap_tready`` low at any
 time. The block then stops fetching once its alignment slots are full, and
@@ -271,7 +274,8 @@ partitions have no ``scan_mode`` port, since their reset comes registered
 from the top. ``doc/test_guide.rst`` gives the chains, the TAP and the BIST
 sequence in full.
 
-The TAP follows IEEE 1149.1 and is a TAP of its own. ``tdo`` is driven low
+The TAP is a TAP of its own. Its controller, instruction register, BYPASS
+and IDCODE follow IEEE 1149.1, and the engine has no boundary-scan register. ``tdo`` is driven low
 outside Shift-IR and Shift-DR, and from release 1.1 ``tdo_en`` is high
 exactly while it carries data, changing with it on the falling edge of
 ``tck``. An accelerator that places sixteen engines joins their TAPs in one

@@ -162,15 +162,20 @@ term_en         ``[83:80]``            enabled terms
 
 A batch's column, summary and batch commands name the same bank. Every live
 column needs a column command, and every row group of the batch a summary
-command, before the batch command. The bank is in use from its batch command
+command, before the batch command. A bank keeps its column commands and
+summaries for later batches until they are replaced; after ``rst_n`` or a
+BIST run you send them again. The bank is in use from its batch command
 until the last bitmap word of that batch has been transferred. Batches run
 in the order of their batch commands, and the engine starts fetching for a
 batch while the previous batch still runs.
 
 The source must send a batch's commands only after the batch two before it
-has sent its last bitmap word. A command for a bank that is in use is taken
-and held inside, and is applied only once the bank is free. Until then
-``page_tready`` stays low, so the beats behind it wait. A
+has sent its last bitmap word. A batch names the other bank than the batch
+before it. A command for a bank that is in use is taken
+and held inside, and is applied only once the bank is free. One more beat
+(a page beat or a command) is taken behind it whenever it comes, and
+``page_tready`` then stays low until the held command is applied. That beat
+is applied after the held command, so nothing is lost or reordered. A
 source that breaks the rule can therefore stall the stream, until ``rst_n``
 if the held batch needs pages behind the command, but never corrupt a
 running batch.
@@ -224,8 +229,8 @@ so the ports fix the order only for a group opened at a quiet point. Its
 batch command is taken 16 or more cycles after the last bitmap word of every
 earlier row group since ``rst_n``, and its first fetch is presented before
 the last beat of any page fetched after that command. Such a group is opened
-with ``A`` as the pages fetched since ``rst_n`` have left it, taken in fetch
-order, for every column whose pages have never been in flight two at a time.
+with ``A`` as the pages fetched before its batch command have left it,
+taken in fetch order, for every column whose pages have never been in flight two at a time.
 A page is in flight from its fetch until its row group's last bitmap word.
 Two pages of one column in flight together can end in either order, or close
 enough together that one update is lost (see Shared resources), so that
@@ -233,8 +238,8 @@ column's ``A`` is not known at the ports until the next ``rst_n``. If you
 need a known order, send each batch only after the one before it has
 finished.
 
-The order is free in the other cases, that is for a group opened while a
-page is in flight and for a column whose ``A`` is not known. A testbench
+The order is free for every group that is not opened at a quiet point, and
+for a column whose ``A`` is not known. A testbench
 then checks only that each fetch names a live column not yet fetched for
 that group. For a group opened at a quiet point it also checks that each
 fetch of a column with a known ``A`` names the first column in the order
@@ -350,10 +355,10 @@ reset       effect alone                                           minimum lengt
 synchronizer, so that both its assertion and its release reach the core two
 ``clk`` cycles after the pin, and each partition receives it one register
 later, so every register has been cleared for at least four cycles at the
-minimum length. From the third ``clk`` edge after ``rst_n`` falls until
-the release has reached every partition, ``page_tready``, ``fetch_valid``
-and ``bitmap_tvalid`` are low. Because nothing tells an old page beat from a
-new one, the fabric contract above requires the fabric to drop what it owes.
+minimum length. No transfer happens from the fourth rising ``clk`` edge
+after ``rst_n`` falls until the release has reached every partition. The
+first transfer after ``rst_n`` rises can happen at its seventh rising
+``clk`` edge. Because nothing tells an old page beat from a new one, the fabric contract above requires the fabric to drop what it owes.
 
 Both resets may be asserted together, in any order, and the engine then
 starts as after each alone.
@@ -419,8 +424,10 @@ held while ``sel_ready`` is low.
 Memory BIST and TAP
 -------------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
-captures ``0101``. Unlisted instructions select BYPASS.
+The TAP controller, the 4-bit instruction register (which captures ``0101``),
+BYPASS and IDCODE follow IEEE 1149.1. The engine has no boundary-scan
+register. Every code other than the five listed, ``0000`` included, selects
+a 1-bit BYPASS.
 
 ``tdo`` and ``tdo_en`` change on the falling edge of ``tck``. ``tdo_en`` is 1
 exactly from the falling edge in Shift-IR or Shift-DR to the falling edge in
@@ -449,7 +456,10 @@ for the base-layer spin of release 1.6.
 
 A run starts when the start bit, seen through the core clock's synchronizer,
 changes from 0 to 1. A start bit that is already 1 when ``rst_n`` is
-released does not start a run, so you must write 0 and then 1. The run
+released does not start a run, so you must write 0 and then 1. A start bit
+that rises within three ``clk`` cycles after ``rst_n`` is released may or
+may not start a run. A change of the start bit during a run is ignored, and
+the run ends on its usual cycle. The run
 applies March C- (``(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) (r0)``)
 to all 14 macros at once, over 256 addresses: 2,560 operations, with done
 set at most 2,640 ``clk`` cycles after the start bit leaves the core's
@@ -466,8 +476,8 @@ map bits    macros
 10 to 13    alignment memories of columns 0 to 3
 ==========  ======================================================
 
-A run takes every memory from the functional logic. From its start until the
-next ``rst_n``, ``page_tready``, ``fetch_valid`` and ``bitmap_tvalid`` are
-low (the one case in which a presented fetch or bitmap word is withdrawn), traffic in flight is lost, and the memories hold test patterns, so you
+A run takes every memory from the functional logic. From the fifth rising
+``clk`` edge after the start bit rises until the next ``rst_n``,
+``page_tready``, ``fetch_valid`` and ``bitmap_tvalid`` are low (the one case in which a presented fetch or bitmap word is withdrawn), traffic in flight is lost, and the memories hold test patterns, so you
 must pulse ``rst_n`` before traffic resumes. Status and map stay readable
 until that reset.

@@ -204,8 +204,13 @@ partitions start their scans 32 cycles apart, a quarter of a 4-lane scan,
 and their loads never fall into step.
 
 For a page of narrower values the load is shorter but the scan is not, so
-four partitions then accept one page every ``128/LANES`` cycles and the
-stream has beats to spare.
+the scan then limits the rate, and four partitions accept at most one page
+every ``128/LANES`` cycles.
+
+The interval holds when every group of the batch is fetched. A pruned group
+still counts as a place in the opening rule of the row-group window below,
+so the pages of a batch with pruned groups come further apart, although the
+batch ends sooner.
 
 Note that for 32-bit pages the stream and both channels are busy in each cycle
 at any lane count. The interval can't fall below 32 cycles, and any beat slot
@@ -223,8 +228,9 @@ two in each partition. The window of the scheduler tracks 16 groups, so that
 groups that are pruned, or are finished and waiting to send their bitmaps in
 order, don't stop new groups from opening.
 
-Groups are opened in order. A group is opened only when the group opened
-eight before it is pruned, complete or has had its last fetch issued. This
+Groups are opened in order. A group is opened only when every group eight
+places earlier in processing order is pruned, complete or has had its last
+fetch issued. This
 counts in opening order, not by row group number, because the numbers of two
 batches need not be consecutive. The interface specification, section
 Fetches, gives the rule, and section Shared resources gives the order of two
@@ -244,7 +250,7 @@ The workload run of the top testbench sends at least 96 pages of 32-bit
 values, all of which pass, with four columns live. It prints the figure
 ``FIGURE page_interval_cycles X``, where ``X`` is the number of cycles from
 the first beat of the 17th page to the first beat of the 17th page from the
-end, divided by the number of pages between them. The start and the drain
+end, divided by the difference of their places (63 for 96 pages). The start and the drain
 are left out, because a partition that loads alone runs at half rate. The
 specification's limit on ``X`` is 32.0 cycles.
 
@@ -343,8 +349,10 @@ NULL. With ``null_en`` at 0 no value is NULL, so the summary must include all
 values, the NULL code too. Otherwise a group can be pruned although a scan
 would select one of its rows.
 
-A configuration command for a bank in use is taken and held inside the top,
-and ``page_tready`` stays low until the bank is free. The command must be
+A configuration command for a bank in use is taken and held inside the top.
+The ingest takes one more beat behind it, whenever that beat comes, and
+``page_tready`` then stays low until the bank is free. That beat is applied
+after the held command. The command must be
 taken, because the registered ``page_tready`` can't refuse a beat before it
 has been decoded. If pages that the running batch is owed stand behind the
 command, the batch can't finish, the bank is never freed and the stream
@@ -412,8 +420,8 @@ pass and map, to ``tck``             held still from the end of the run and capt
                                      by the TAP behind the synchronized done
 ===================================  ===================================================
 
-Read pass and the map only after done reads 1. Before that they can change
-under the capture, and their values are not defined. Each crossing is bounded
+The TAP captures pass and the map only while its synchronized done is 1, so
+they read 0 until done reads 1. Each crossing is bounded
 to one core cycle, so that a captured word has settled before its qualifier.
 
 The modes are timed as follows:
@@ -718,7 +726,9 @@ instructions, the registers and the bits of the map.
 TAP
 ~~~
 
-The TAP follows IEEE 1149.1 and sits in the top region on ``tck``. Only the
+The TAP controller, the instruction register, BYPASS and IDCODE follow IEEE
+1149.1, and the engine has no boundary-scan register. The TAP sits in the
+top region on ``tck``. Only the
 TAP uses an asynchronous reset (``trst_n``). Its data registers that read
 core state capture behind the synchronizers given under Clocks and modes.
 ``tdo`` and its output enable ``tdo_en`` are registers on the falling edge

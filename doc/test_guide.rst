@@ -460,10 +460,12 @@ which must read busy and then done with pass and a map of 0. The run
 ``test=tap_reset`` resets the TAP through TMS from each of the 16 controller
 states and reads IDCODE with a data scan that loads no instruction. Note that
 five TCK with TMS high from a DR or IR state pass Update-DR or Update-IR, and
-that update takes effect as IEEE 1149.1 defines. From Shift-DR of
-BIST_CTRL with ``tdi`` high, it writes the start bit to 1 for three TCK
-periods until Test-Logic-Reset clears it, and that starts a run. Hold
-``tdi`` low while you reset the TAP through TMS during traffic.
+that update takes effect as IEEE 1149.1 defines. With BIST_CTRL selected,
+such a reset writes the bit that its shift register then holds (from
+Shift-DR, the bit on ``tdi``). A 1 sets the start bit for three TCK periods
+until Test-Logic-Reset clears it, and that starts a run. During traffic,
+reset the TAP with ``trst_n``, or through TMS only while that register
+holds 0.
 ``runs/tap_resets.rst`` gives the reads of both runs on releases 1.0 and 1.1.
 
 Reset cuts
