@@ -24,9 +24,10 @@ puts "cells: $level $stage, [file join $results_dir $stage.odb]"
 
 # Sort the standard cells by threshold flavor and find the hold buffers
 # Hold repair in the router names each buffer it adds hold followed by a
-# number, so a buffer or delay cell of that name is counted as one. Taps,
-# fillers and decaps are not counted as cells, and spare cells (spare_) are
-# counted apart.
+# number, and the ECO's hold fix names its own eco_hold_ and a number, so a
+# buffer or delay cell of either name is counted as one. Taps, fillers and
+# decaps are not counted as cells, and spare cells (spare_) are counted
+# apart.
 set cells 0
 set spares {}
 set slvt 0
@@ -55,7 +56,7 @@ foreach inst [$block getInsts] {
     incr slvt
   }
   set leaf [lindex [split [$inst getName] /] end]
-  if {[regexp {^hold[0-9]+$} $leaf] && [regexp {^(BUF|HB)} $name]} {
+  if {[regexp {^(hold|eco_hold_)[0-9]+$} $leaf] && [regexp {^(BUF|HB)} $name]} {
     incr hold_cells
     set hold_area [expr {$hold_area + $cell_area}]
   }

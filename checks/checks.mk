@@ -94,6 +94,23 @@ floorplan-signed-part floorplan-signed-top: floorplan-signed-%:
 	grep -E '^(FAIL|PASS)' $(PNR_DIR_$*)/floorplan-signed.log || tail -n 5 $(PNR_DIR_$*)/floorplan-signed.log; \
 	exit $$status
 
+# Cell counts, hold buffers and spares of one level's signed layout, as
+# check-targets counts them, without the other targets
+.PHONY: cells-signed-part cells-signed-top
+cells-signed-part cells-signed-top: cells-signed-%:
+	@status=0; \
+	CHECK_LEVEL=$(TOP_$*) CHECK_STAGE=$(SIGNED_STAGE) RESULTS_DIR=$(PNR_DIR_$*) PART_VIEWS=$(PNR_DIR_part) \
+	  $(PNR) -exit -no_splash checks/cell_targets.tcl > $(PNR_DIR_$*)/cells-signed.log 2>&1 || status=$$?; \
+	grep -E '^(FAIL|PASS)|^      spare' $(PNR_DIR_$*)/cells-signed.log || tail -n 5 $(PNR_DIR_$*)/cells-signed.log; \
+	exit $$status
+
+# Deliberate fault of a level's signed database, for sign-off's faults
+# check: FAULT names a router script of tests/faults
+.PHONY: fault-database
+fault-database:
+	@test -f tests/faults/$(FAULT).tcl || { echo "fault: no script tests/faults/$(FAULT).tcl"; exit 1; }
+	@$(PNR) -exit -no_splash tests/faults/$(FAULT).tcl
+
 # Floorplan, scan, SLVT, hold buffer and clock pin slew targets
 check-targets:
 	@$(check_settings) checks/targets.sh

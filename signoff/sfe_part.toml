@@ -102,3 +102,13 @@ command = "make --no-print-directory floorplan-signed-part"
 says = "FAIL  page buffer orientation"
 needs = ["build/sfe_part/eco.odb", "build/sfe_part/eco.def", "build/sfe_top/eco.odb", "build/sfe_top/eco.def",
   "build/sfe_part/sfe_part_slow.lib", "build/sfe_part/sfe_part_typical.lib", "build/sfe_part/sfe_part_fast.lib"]
+
+# 3,500 BUFx2 named as the ECO's hold fix names its buffers, added to the
+# partition's signed database, which the hold-buffer count of the cell
+# targets must take as hold cells (on the partition alone, as above)
+[[fault]]
+name = "eco_hold_buffers"
+build = "make --no-print-directory fault-database FAULT=eco_hold_buffers"
+command = "make --no-print-directory cells-signed-part"
+says = "FAIL  hold buffers sfe_part"
+needs = ["build/sfe_part/eco.odb"]
