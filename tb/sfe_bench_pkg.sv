@@ -18,6 +18,11 @@ package sfe_bench_pkg;
   bit config_first = 1'b1;
   bit bist_owns = 1'b0;
 
+  // The fabric shows no stray command once a start bit has been written
+  // 1, until the next core reset, because page_tready may fall five clk
+  // edges after the bit rises, well before bist_owns is set.
+  bit start_raised = 1'b0;
+
   // page first beats, for the throughput figure, in cycles and in
   // simulated time (the latter bounds the steady window of the power figure)
   longint page_starts [$];

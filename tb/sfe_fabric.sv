@@ -220,7 +220,7 @@ module sfe_fabric (
             shown_channel = ready0 ? 0 : 1;
           end
           last_channel = shown_channel;
-        end else if (junk_rate > 0 && rng.chance(junk_rate) && (bank_free(1'b0) || bank_free(1'b1))) begin
+        end else if (junk_rate > 0 && rng.chance(junk_rate) && !start_raised && (bank_free(1'b0) || bank_free(1'b1))) begin
           shown = 2;
           shown_config.data = junk_beat();
           shown_config.track = null;

@@ -202,10 +202,11 @@ package sfe_ref_pkg;
     high[0] = column.high0;
     low[1] = column.low1;
     high[1] = column.high1;
+    // An empty range (low above high) meets no summary.
     if (!column.negate) begin
       result = 1'b0;
       for (int range = 0; range < 2; range++) begin
-        if (column.range_en[range] && less_equal(low[range], maximum, column.is_signed) && less_equal(minimum, high[range], column.is_signed)) begin
+        if (column.range_en[range] && less_equal(low[range], high[range], column.is_signed) && less_equal(low[range], maximum, column.is_signed) && less_equal(minimum, high[range], column.is_signed)) begin
           result = 1'b1;
         end
       end

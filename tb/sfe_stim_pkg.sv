@@ -180,6 +180,7 @@ package sfe_stim_pkg;
   function automatic batch_c random_batch(rng_c rng, int number, bit bank, bit [23:0] first, int groups);
     batch_c batch;
     bit [3:0] live;
+    bit [31:0] bound;
     int kind;
     batch = new(number, bank, first, groups);
     random_tree(rng, batch);
@@ -187,6 +188,20 @@ package sfe_stim_pkg;
     for (int column = 0; column < COLUMNS; column++) begin
       batch.columns[column] = random_column(rng, pick_width(rng), rng.chance(500), rng.chance(500));
       batch.configured[column] = live[column] || rng.chance(500);
+
+      // swap the bounds of the second range, or else the first, now and
+      // then, for an empty range
+      if (rng.chance(80)) begin
+        if (batch.columns[column].range_en[1]) begin
+          bound = batch.columns[column].low1;
+          batch.columns[column].low1 = batch.columns[column].high1;
+          batch.columns[column].high1 = bound;
+        end else begin
+          bound = batch.columns[column].low0;
+          batch.columns[column].low0 = batch.columns[column].high0;
+          batch.columns[column].high0 = bound;
+        end
+      end
     end
     for (int index = 0; index < groups; index++) begin
       for (int column = 0; column < COLUMNS; column++) begin
@@ -487,6 +502,52 @@ package sfe_stim_pkg;
         batch.term_en = 4'b0100;
       end
     endcase
+    batch.summarize_all();
+    return batch;
+  endfunction
+
+  // Prune run, empty ranges: column 1 passes only 10 <= x <= -10 and
+  // column 2 negates 200 <= x <= 100, so column 1 can never match and
+  // column 2 always can. The tree is c1 or c0 or (c2 and c3). Columns 0
+  // and 3 lie outside their ranges except in groups 5 and 6.
+  function automatic batch_c empty_batch(rng_c rng, int number, bit bank, bit [23:0] first);
+    batch_c batch;
+    batch = new(number, bank, first, 7);
+    batch.columns[0] = byte_column(32'd50, 32'd200);
+    batch.columns[1] = blank_column(9, 1'b1, 1'b1);
+    batch.columns[1].range_en = 2'b10;
+    batch.columns[1].low1 = 32'd10;
+    batch.columns[1].high1 = -32'sd10;
+    batch.columns[2] = byte_column(32'd200, 32'd100);
+    batch.columns[2].negate = 1'b1;
+    batch.columns[3] = byte_column(32'd50, 32'd200);
+    batch.configured = 4'b1111;
+    batch.term_mask[0] = 4'b0010;
+    batch.term_mask[1] = 4'b0001;
+    batch.term_mask[2] = 4'b1100;
+    batch.term_en = 4'b0111;
+
+    // column 1 across its bounds, the others outside
+    for (int index = 0; index < batch.groups; index++) begin
+      batch.profiles[index][0] = plain_profile(32'd201, 32'd255, 0, rng.word());
+      batch.profiles[index][1] = plain_profile(-32'sd256, 32'sd255, 0, rng.word());
+      batch.profiles[index][2] = plain_profile(32'd0, 32'd255, 0, rng.word());
+      batch.profiles[index][3] = plain_profile(32'd0, 32'd49, 0, rng.word());
+    end
+
+    // group 0: column 1 across, pruned
+    // group 1: column 1 below both bounds, pruned
+    batch.profiles[1][1] = plain_profile(-32'sd256, -32'sd11, 0, rng.word());
+    // group 2: column 1 above both bounds, pruned
+    batch.profiles[2][1] = plain_profile(32'd11, 32'd255, 0, rng.word());
+    // group 3: column 1 between the bounds, pruned
+    batch.profiles[3][1] = plain_profile(-32'sd9, 32'sd9, 0, rng.word());
+    // group 4: column 1 from the high bound to the low bound, pruned
+    batch.profiles[4][1] = plain_profile(-32'sd10, 32'sd10, 0, rng.word());
+    // group 5: column 0 inside, kept, and every row passes
+    batch.profiles[5][0] = plain_profile(32'd50, 32'd200, 0, rng.word());
+    // group 6: column 3 inside, kept through the negated column
+    batch.profiles[6][3] = plain_profile(32'd50, 32'd200, 0, rng.word());
     batch.summarize_all();
     return batch;
   endfunction

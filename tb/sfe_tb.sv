@@ -386,6 +386,7 @@ module sfe_tb;
     rst_n = 1'b0;
     abort_all();
     bist_owns = 1'b0;
+    start_raised = 1'b0;
     repeat (cycles) begin
       @(negedge clk);
     end
@@ -500,6 +501,7 @@ module sfe_tb;
 
   task automatic run_prune();
     batch_c batches [$];
+    batch_c empty;
     batches.push_back(rules_batch(rng, 0, 1'b0, 24'h020000));
     batches.push_back(disjoint_batch(rng, 1, 1'b1, 24'h020100));
     batches.push_back(or_batch(rng, 2, 1'b0, 24'h020200));
@@ -507,6 +509,16 @@ module sfe_tb;
     for (int variant = 0; variant < 3; variant++) begin
       batches.push_back(tree_batch(rng, 4 + variant, 1'(variant), 24'h020400 + 24'(variant * 16), variant));
     end
+
+    // hold the model to the empty-range groups' known decisions
+    empty = empty_batch(rng, 7, 1'b1, 24'h020500);
+    for (int index = 0; index < empty.groups; index++) begin
+      if (empty.pruned(index) != (index < 5)) begin
+        fail($sformatf("reference model: empty-range group %0d pruned %0b, expected %0b", index, empty.pruned(index), index < 5));
+      end
+    end
+    batches.push_back(empty);
+
     run_batches(batches);
     settle();
   endtask
@@ -1059,6 +1071,7 @@ module sfe_tb;
     logic [31:0] value;
     core_reset(RESET_CYCLES);
     tap_access(IR_BIST_CTRL, 1, 32'd0, value);
+    start_raised = 1'b1;
     u_tap.scan_dr(1, 32'd1, value);
     started = $realtime - 20ns;
     info("BIST started");
@@ -1428,6 +1441,7 @@ module sfe_tb;
           rst_n = 1'b0;
           abort_all();
           bist_owns = 1'b0;
+          start_raised = 1'b0;
           repeat (RESET_CYCLES) begin
             @(posedge clk);
           end
@@ -1454,6 +1468,7 @@ module sfe_tb;
     tap_access(IR_BIST_CTRL, 1, 32'd0, value);
     u_tap.idle(rng.below(4));
     started = place_start(5, lead);
+    start_raised = 1'b1;
     u_tap.scan_dr_to_update(1, 32'd1, value);
   endtask
 

@@ -206,8 +206,10 @@ module sfe_zone
     return !greater[0];
   endfunction
 
-  assign meets[0] = range_en[0] && not_greater(minimum, high0) && not_greater(low0, maximum);
-  assign meets[1] = range_en[1] && not_greater(minimum, high1) && not_greater(low1, maximum);
+  assign meets[0] = range_en[0] && not_greater(low0, high0) && not_greater(minimum, high0)
+                    && not_greater(low0, maximum);
+  assign meets[1] = range_en[1] && not_greater(low1, high1) && not_greater(minimum, high1)
+                    && not_greater(low1, maximum);
   assign contained[0] = range_en[0] && not_greater(low0, minimum) && not_greater(maximum, high0);
   assign contained[1] = range_en[1] && not_greater(low1, minimum) && not_greater(maximum, high1);
 

@@ -279,8 +279,11 @@ module tb_top;
     if (rule.null_en && rule.null_match) begin
       return 1;
     end
-    meets = (rule.range_en[0] && less_equal(low_value, rule.high0, rule.is_signed) && less_equal(rule.low0, high_value, rule.is_signed))
-            || (rule.range_en[1] && less_equal(low_value, rule.high1, rule.is_signed) && less_equal(rule.low1, high_value, rule.is_signed));
+    // An empty range (low above high) meets no summary.
+    meets = (rule.range_en[0] && less_equal(rule.low0, rule.high0, rule.is_signed)
+             && less_equal(low_value, rule.high0, rule.is_signed) && less_equal(rule.low0, high_value, rule.is_signed))
+            || (rule.range_en[1] && less_equal(rule.low1, rule.high1, rule.is_signed)
+                && less_equal(low_value, rule.high1, rule.is_signed) && less_equal(rule.low1, high_value, rule.is_signed));
     contained = (rule.range_en[0] && less_equal(rule.low0, low_value, rule.is_signed) && less_equal(high_value, rule.high0, rule.is_signed))
                 || (rule.range_en[1] && less_equal(rule.low1, low_value, rule.is_signed) && less_equal(high_value, rule.high1, rule.is_signed));
     return rule.negate ? !contained : meets;

@@ -97,8 +97,11 @@ module tb_zone;
     if (rule.null_en && rule.null_match) begin
       return 1;
     end
-    meets = (rule.range_en[0] && less_equal(low_value, rule.high0, rule.is_signed) && less_equal(rule.low0, high_value, rule.is_signed))
-            || (rule.range_en[1] && less_equal(low_value, rule.high1, rule.is_signed) && less_equal(rule.low1, high_value, rule.is_signed));
+    // An empty range (low above high) meets no summary.
+    meets = (rule.range_en[0] && less_equal(rule.low0, rule.high0, rule.is_signed)
+             && less_equal(low_value, rule.high0, rule.is_signed) && less_equal(rule.low0, high_value, rule.is_signed))
+            || (rule.range_en[1] && less_equal(rule.low1, rule.high1, rule.is_signed)
+                && less_equal(low_value, rule.high1, rule.is_signed) && less_equal(rule.low1, high_value, rule.is_signed));
     contained = (rule.range_en[0] && less_equal(rule.low0, low_value, rule.is_signed) && less_equal(high_value, rule.high0, rule.is_signed))
                 || (rule.range_en[1] && less_equal(rule.low1, low_value, rule.is_signed) && less_equal(high_value, rule.high1, rule.is_signed));
     return rule.negate ? !contained : meets;
@@ -184,6 +187,12 @@ module tb_zone;
     b = $urandom;
     rule.low1 = less_equal(a, b, rule.is_signed) ? a : b;
     rule.high1 = less_equal(a, b, rule.is_signed) ? b : a;
+
+    // swap range 1's bounds now and then, for an empty range
+    if ($urandom_range(0, 7) == 0) begin
+      rule.low1 = less_equal(a, b, rule.is_signed) ? b : a;
+      rule.high1 = less_equal(a, b, rule.is_signed) ? a : b;
+    end
     return rule;
   endfunction
 
@@ -239,6 +248,64 @@ module tb_zone;
     end
   end
 
+  // Column 1 passes 10 <= x <= -10 in range 1 alone (9 bits, signed),
+  // which holds no value, so under the tree c1 or c0 only column 0 can keep
+  // a group. Column 1's summaries lie across, below, above, between and on
+  // the bounds, and column 0's keeps the last group alone.
+  task automatic load_empty_range(input int bank);
+    logic [31:0] column1_min [6] = '{32'hFFFF_FF00, 32'hFFFF_FF00, 32'd11, 32'hFFFF_FFF7, 32'hFFFF_FFF6, 32'hFFFF_FF00};
+    logic [31:0] column1_max [6] = '{32'd255, 32'hFFFF_FFF5, 32'd255, 32'd9, 32'd10, 32'd255};
+    $display("zone: empty range in column 1 of bank %0d", bank);
+    for (int c = 0; c < COLUMNS; c++) begin
+      predicate[bank][c] = random_rule();
+    end
+    predicate[bank][0] = '0;
+    predicate[bank][0].width = 6'd8;
+    predicate[bank][0].range_en = 2'b01;
+    predicate[bank][0].low0 = 32'd50;
+    predicate[bank][0].high0 = 32'd200;
+    predicate[bank][1] = '0;
+    predicate[bank][1].width = 6'd9;
+    predicate[bank][1].packed_layout = 1'b1;
+    predicate[bank][1].is_signed = 1'b1;
+    predicate[bank][1].range_en = 2'b10;
+    predicate[bank][1].low1 = 32'd10;
+    predicate[bank][1].high1 = 32'hFFFF_FFF6;
+    bank_term_mask[bank] = '0;
+    bank_term_mask[bank][0] = 4'b0010;
+    bank_term_mask[bank][1] = 4'b0001;
+    bank_term_en[bank] = 4'b0011;
+
+    // write the summaries
+    for (int index = 0; index < 6; index++) begin
+      for (int c = 0; c < COLUMNS; c++) begin
+        minimum[bank][index][c] = 32'd0;
+        maximum[bank][index][c] = 32'd0;
+      end
+      minimum[bank][index][0] = (index == 5) ? 32'd60 : 32'd201;
+      maximum[bank][index][0] = (index == 5) ? 32'd70 : 32'd255;
+      minimum[bank][index][1] = column1_min[index];
+      maximum[bank][index][1] = column1_max[index];
+      @(negedge clk);
+      for (int c = 0; c < COLUMNS; c++) begin
+        summary_data[64*c +: 32] = minimum[bank][index][c];
+        summary_data[64*c + 32 +: 32] = maximum[bank][index][c];
+      end
+      summary_write = 1'b1;
+      summary_address = {bank[0], 7'(index)};
+      @(negedge clk);
+      summary_write = 1'b0;
+    end
+    bank_count[bank] = 7'd5;
+    expected_count[bank] = 6;
+
+    // hold the model to the known decisions
+    for (int index = 0; index < 6; index++) begin
+      check(expect_prune(bank, index) == (index < 5),
+            $sformatf("model: empty-range group %0d prune %0b, expected %0b", index, expect_prune(bank, index), index < 5));
+    end
+  endtask
+
   // ---------------------------------------------------------------------
   // Test sequence
 
@@ -265,14 +332,21 @@ module tb_zone;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
 
-    for (int round = 0; round < 8; round++) begin
+    for (int round = 0; round < 9; round++) begin
       int bank;
       int count;
       bank = round % 2;
       count = (round == 1) ? 128 : ((round % 2 == 0) ? $urandom_range(1, 5) : $urandom_range(1, 40));
+      if (round == 8) begin
+        count = 6;
+      end
       $display("zone: batch %0d on bank %0d, %0d groups", round, bank, count);
       wait (!bank_busy[bank]);
-      load_bank(bank, count);
+      if (round == 8) begin
+        load_empty_range(bank);
+      end else begin
+        load_bank(bank, count);
+      end
       for (int index = 0; index < count; index++) begin
         expected_bank.push_back(bank);
         expected_index.push_back(index);
