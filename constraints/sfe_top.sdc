@@ -141,11 +141,20 @@ set_output_delay {*}$tap_edge -max $tap_budget [get_ports tdo*]
 set_output_delay {*}$tap_edge -min 0 [get_ports tdo*]
 
 # Resets
-# rst_n is asserted asynchronously and released through the reset
-# synchronizer, so it has no clock. Bound it to one core cycle and drop its
-# hold check.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# With scan_mode high the reset selector passes rst_n straight to the core
+# reset, which is data to the top's registers, so the tester drives it like
+# the scan inputs. Time it against clk with their budget and keep its hold
+# check in shift and capture, and in the layout's mode, which leaves
+# scan_mode free.
+if {$mode in {flow shift capture}} {
+  set_input_delay {*}$core_edge -max $scan_budget [get_ports rst_n]
+  set_input_delay {*}$core_edge -min 0 [get_ports rst_n]
+} else {
+  # Elsewhere only the synchronizer's first stage samples rst_n, which
+  # changes at any time. Bound it to one core cycle and drop its hold check.
+  set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+  set_false_path -hold -from [get_ports rst_n]
+}
 # trst_n clears the TAP asynchronously. Bound it to the TAP ports' budget and
 # drop its hold check.
 set_max_delay $tap_budget -ignore_clock_latency -from [get_ports trst_n]

@@ -445,7 +445,11 @@ mode         ``clk``    held by case analysis             timed in this mode
 ``tap``. ``scan_en`` is left free in shift mode, so that its buffer tree
 and the shift paths are timed and get hold repair. Capture is at speed, and
 the change of ``scan_en`` between shift and capture is timed at shift speed.
-``rst_n`` is held in no mode.
+``rst_n`` is held in no mode. In shift and capture it is a clocked input with
+the scan ports' budget, 40% of the period from the mean clock arrival, and
+its hold is checked, since ``scan_mode`` passes it straight to the core
+reset. In the other modes only the synchronizer samples it, so it is bound
+to one core cycle without a hold check.
 
 Resets
 ------

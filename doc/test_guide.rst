@@ -665,7 +665,10 @@ functional  0              0            1.2 GHz                       ``trst_n``
 
 With ``scan_mode`` at 1, ``rst_n`` bypasses the reset synchronizer and
 drives the reset of every core flop directly, so a pattern controls it like
-any other input. The shift clock is ``clk`` on the core's own tree. In shift
+any other input. The constraints then time it as they time ``scan_in``, so
+a pattern may change ``rst_n`` only from a rising ``clk`` edge to 40% of
+the period after it (4 ns in shift, 333 ps in capture at 1.2 GHz), counted
+from the mean clock arrival at the registers. The shift clock is ``clk`` on the core's own tree. In shift
 mode the constraints give the scan ports 40% of the 10 ns period, counted
 from the mean clock arrival at the registers. You therefore change
 ``scan_in`` and ``scan_en`` at most 4 ns after a rising ``clk`` edge, and

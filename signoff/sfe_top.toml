@@ -96,16 +96,13 @@ names = ["scan_lockup_*"]
 reason = "a lockup latch stands where each chain crosses from the top's clock tree into a partition's and where it comes back"
 
 # crossings
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift", "capture"]
-reason = "scan_mode takes the core reset straight from the pin in shift and capture, so that the tester controls it"
-
+# In shift and capture rst_n is a clocked input of the tester (constraints,
+# Resets), so it is no crossing there.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "outside pin, asserted asynchronously and released through the two-stage reset synchronizer"
+modes = ["func", "mbist", "tap"]
+reason = "outside pin that changes at any time, sampled in both directions by the two-stage reset synchronizer"
 
 [[crossing]]
 scheme = "other"
