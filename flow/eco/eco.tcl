@@ -193,26 +193,41 @@ set eco_moved {}
 # Hold in ps that an end keeps beyond its margin once a hold cell before it
 # is taken out; a level that sets none keeps its hold cells
 set eco_hold_guard ""
+
+# Hold in ps that an end short of setup keeps beyond its margin once hold
+# cells on its path are taken out. None is kept, because the next repair
+# pass pads any end that the rerouted wires leave short: with 2 ps, three
+# passes left the top's worst setup at -32.8 ps, and with none at -21.4 ps.
+set eco_trim_guard 0.0
+
+# Repair passes, each on the wires that the one before it left; a pass
+# runs only where a scene still misses its margin
+set eco_passes 1
 proc eco_place {unchanged} {
-  foreach inst $unchanged {
-    if {[$inst getName] in $::eco_moved} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach name $unchanged {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || $name in $::eco_moved} {
       continue
     }
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
   detailed_placement
-  foreach inst $unchanged {
+  foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
 }
 
-# The cells that the ECO may not move
+# Names of the cells that the ECO may not move
+# Names, not objects, because the repair may take some of the cells out.
 proc eco_placed_cells {} {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend cells $inst
+      lappend cells [$inst getName]
     }
   }
   return $cells
@@ -302,10 +317,11 @@ proc eco_repair {setup_margin hold_margin limit_margin} {
   lassign $::eco_worst worst_setup worst_hold
   if {$worst_setup < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
+    eco_setup_hold_trim $setup_margin $hold_margin $::eco_trim_guard
     eco_faster_delay_cells $setup_margin $hold_margin
   }
   if {$worst_hold < $hold_margin} {
-    eco_hold_cells $hold_margin
+    eco_hold_cells $hold_margin $setup_margin
   }
   eco_place $unchanged
   set after [eco_net_pins]
@@ -392,51 +408,201 @@ proc eco_hold_surplus_cells {hold_margin guard} {
   return $removed
 }
 
-# Swap delay cells on paths short of setup for buffers
-# Hold repair puts HB delay cells on input paths, whose slow edges the
-# coupling of their neighbours delays further, and setup repair does not
-# size them into buffers. On each path still short of the setup margin in
-# a slow scene, every delay cell becomes a BUFx2 where the end's hold then
-# still meets its margin in every scene, and goes back where it does not.
-proc eco_faster_delay_cells {setup_margin hold_margin} {
-  set swapped 0
-  set kept 0
+# Take hold cells off paths short of setup
+# A page input forks after its hold cells into a skid register and, through
+# a multiplexer, a main register, so the cells that the skid end needs for
+# hold cost the main end setup that it does not have. On the worst path of
+# each end short of setup in a slow scene, the hold cells go from the end
+# backwards while that end keeps its hold margin and the guard in every fast
+# scene. Another end behind a cell that goes may fall short of hold, and
+# the per-end hold fix then pads it at its own pin where its setup allows.
+proc eco_setup_hold_trim {setup_margin hold_margin guard} {
+  set removed {}
   foreach scene $::eco_scenes {
     if {![string match *_slow $scene]} {
       continue
     }
     foreach path_end [find_timing_paths -path_delay max -scenes $scene -slack_max $setup_margin \
-                        -sort_by_slack -group_path_count 200 -endpoint_path_count 1] {
+                        -sort_by_slack -group_path_count 500 -endpoint_path_count 1] {
+      set end [get_property $path_end endpoint]
+      set hold_slack ""
+      foreach hold_scene $::eco_scenes {
+        if {![string match *_fast $hold_scene]} {
+          continue
+        }
+        set paths [find_timing_paths -path_delay min -scenes $hold_scene -to $end -group_path_count 1]
+        if {[llength $paths]} {
+          set slack [get_property [lindex $paths 0] slack]
+          if {$hold_slack eq "" || $slack < $hold_slack} {
+            set hold_slack $slack
+          }
+        }
+      }
+      if {$hold_slack eq ""} {
+        continue
+      }
+      set spare [expr {$hold_slack - $hold_margin - $guard}]
+      foreach path_point [lreverse [get_property $path_end points]] {
+        set pin [get_property $path_point pin]
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set cell [get_cells -quiet -of_objects $pin]
+        if {![llength $cell] || ![regexp {^(hold|eco_hold_)[0-9]+$} [get_full_name $cell]]} {
+          continue
+        }
+        set delay ""
+        foreach hold_scene $::eco_scenes {
+          if {![string match *_fast $hold_scene]} {
+            continue
+          }
+          set paths [find_timing_paths -path_delay min -scenes $hold_scene -through $pin -to $end -group_path_count 1]
+          if {![llength $paths]} {
+            continue
+          }
+          set arrivals [dict create]
+          foreach point [get_property [lindex $paths 0] points] {
+            dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+          }
+          set in_name "[get_full_name $cell]/A"
+          if {[dict exists $arrivals $in_name]} {
+            set cell_delay [expr {[dict get $arrivals [get_full_name $pin]] - [dict get $arrivals $in_name]}]
+            if {$delay eq "" || $cell_delay > $delay} {
+              set delay $cell_delay
+            }
+          }
+        }
+        if {$delay eq ""} {
+          break
+        }
+        # A cell already taken out for another end costs this end too
+        if {[get_full_name $cell] in $removed} {
+          set spare [expr {$spare - $delay}]
+          continue
+        }
+        if {$delay > $spare} {
+          break
+        }
+        set spare [expr {$spare - $delay}]
+        lappend removed [get_full_name $cell]
+      }
+    }
+  }
+  if {[llength $removed]} {
+    remove_buffers $removed
+  }
+  puts "eco: [llength $removed] hold cells taken off paths short of setup"
+}
+
+# Swap delay cells on paths short of setup for faster ones
+# Hold repair puts HB delay cells on input paths, and setup repair leaves
+# them as they are. They cost far more setup at SS than they give hold at
+# FF: on one page input an HB4 delay cell took 160 ps at SS and 40 ps at
+# FF. On the worst path of each end still short of the setup margin in a
+# slow scene, each delay cell becomes a BUFx2 or else the smallest smaller
+# delay cell with which every end behind it keeps its hold margin in every
+# scene, and stays as it was where none does. Hold buffers are not sized
+# up here: the larger cells moved in legalization, and the longer wires
+# cost one page input 80 ps more than the sizes gave.
+proc eco_faster_delay_cells {setup_margin hold_margin} {
+  set resized 0
+  set kept 0
+  set done {}
+  foreach scene $::eco_scenes {
+    if {![string match *_slow $scene]} {
+      continue
+    }
+    foreach path_end [find_timing_paths -path_delay max -scenes $scene -slack_max $setup_margin \
+                        -sort_by_slack -group_path_count 300 -endpoint_path_count 1] {
       set end [get_property $path_end endpoint]
       foreach path_point [get_property $path_end points] {
         set point [get_property $path_point pin]
-        set cell [get_cells -quiet -of_objects $point]
-        if {![llength $cell] || ![string match HB*xp67_ASAP7_75t_* [get_property $cell ref_name]]} {
-          continue
-        }
         if {[get_property $point direction] ne "output"} {
           continue
         }
+        set cell [get_cells -quiet -of_objects $point]
+        if {![llength $cell]} {
+          continue
+        }
+        set name [get_full_name $cell]
         set old_master [get_property $cell ref_name]
-        replace_cell $cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
-        set hold_ok 1
-        foreach hold_scene $::eco_scenes {
-          set paths [find_timing_paths -path_delay min -scenes $hold_scene -to $end -group_path_count 1]
-          if {[llength $paths] && [get_property [lindex $paths 0] slack] < $hold_margin} {
-            set hold_ok 0
+        if {$name in $done} {
+          continue
+        }
+        if {[regexp {^HB([0-9])xp67_ASAP7_75t_(.*)$} $old_master -> old_size flavor]} {
+          set choices [list BUFx2_ASAP7_75t_R]
+          for {set size 1} {$size < $old_size} {incr size} {
+            lappend choices HB${size}xp67_ASAP7_75t_$flavor
+          }
+        } else {
+          continue
+        }
+        lappend done $name
+        set best $old_master
+        set best_setup [eco_end_slack $end max slow]
+        foreach choice $choices {
+          set master [lindex [get_lib_cells -quiet */$choice] 0]
+          if {$master eq ""} {
+            continue
+          }
+          replace_cell $cell $master
+          if {[eco_through_hold $point] < $hold_margin} {
+            continue
+          }
+          set setup [eco_end_slack $end max slow]
+          if {$setup > $best_setup} {
+            set best $choice
+            set best_setup $setup
           }
         }
-        if {$hold_ok} {
-          lappend ::eco_moved [get_full_name $cell]
-          incr swapped
+        replace_cell $cell [lindex [get_lib_cells */$best] 0]
+        if {$best ne $old_master} {
+          lappend ::eco_moved $name
+          incr resized
         } else {
-          replace_cell $cell [lindex [get_lib_cells */$old_master] 0]
           incr kept
         }
       }
     }
   }
-  puts "eco: $swapped delay cells on paths short of setup swapped for buffers, $kept kept for hold"
+  puts "eco: $resized delay cells on paths short of setup swapped for faster ones, $kept kept for hold"
+}
+
+# Worst hold slack of the paths through one pin over the fast scenes, so
+# that a cell before a fork keeps the hold of every end behind it
+proc eco_through_hold {pin} {
+  set worst 1e9
+  foreach scene $::eco_scenes {
+    if {![string match *_fast $scene]} {
+      continue
+    }
+    set paths [find_timing_paths -path_delay min -scenes $scene -through $pin -group_path_count 1]
+    if {[llength $paths]} {
+      set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
+    }
+  }
+  return $worst
+}
+
+# Worst slack of one end over the slow or the fast scenes
+proc eco_end_slack {end delay corner} {
+  set worst ""
+  foreach scene $::eco_scenes {
+    if {![string match *_$corner $scene]} {
+      continue
+    }
+    set paths [find_timing_paths -path_delay $delay -scenes $scene -to $end -group_path_count 1]
+    if {[llength $paths]} {
+      set slack [get_property [lindex $paths 0] slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  if {$worst eq ""} {
+    return 1e9
+  }
+  return $worst
 }
 
 # Mend the ends short of hold with one buffer each
@@ -446,7 +612,7 @@ proc eco_faster_delay_cells {setup_margin hold_margin} {
 # of its pin instead, and more than that goes to the repair. The
 # buffer is a BUFx2, not a delay cell: under coupling a delay cell's slow
 # edge on the wire to the pin cost one top input path 83 ps of setup.
-proc eco_hold_cells {hold_margin {most 256}} {
+proc eco_hold_cells {hold_margin setup_margin {most 256}} {
   set ends {}
   foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
                       -group_path_count [expr {$most + 1}] -endpoint_path_count 1] {
@@ -471,6 +637,32 @@ proc eco_hold_cells {hold_margin {most 256}} {
     incr index
   }
   puts "eco: a buffer before each of [llength $ends] ends short of $hold_margin ps of hold"
+
+  # Take a buffer out again where it leaves its end short of setup, since a
+  # setup miss there is larger than the hold miss it mends
+  set undone {}
+  foreach name $ends {
+    set pin [get_pins $name]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set buffer [get_cells -quiet -of_objects $driver]
+    if {![llength $buffer] || ![string match eco_hold_* [get_full_name $buffer]]} {
+      continue
+    }
+    foreach scene $::eco_scenes {
+      if {![string match *_slow $scene]} {
+        continue
+      }
+      set paths [find_timing_paths -path_delay max -scenes $scene -to $pin -group_path_count 1]
+      if {[llength $paths] && [get_property [lindex $paths 0] slack] < $setup_margin} {
+        lappend undone [get_full_name $buffer]
+        break
+      }
+    }
+  }
+  if {[llength $undone]} {
+    remove_buffers $undone
+  }
+  puts "eco: [llength $undone] of those buffers taken out again, since setup would miss its margin"
 }
 
 # The whole ECO stage of a level
@@ -497,7 +689,14 @@ proc eco_stage {macro_libs modes signoff_dir setup_margin hold_margin limit_marg
   } else {
     eco_repair $setup_margin $hold_margin $limit_margin
     layout_extract_for_timing
-    if {[eco_figures "after the repair, on the new wires" $setup_margin $hold_margin]} {
+    set missed [eco_figures "after the repair, on the new wires" $setup_margin $hold_margin]
+    for {set pass 2} {$missed && $pass <= $::eco_passes} {incr pass} {
+      set ::eco_surplus_cells {}
+      eco_repair $setup_margin $hold_margin $limit_margin
+      layout_extract_for_timing
+      set missed [eco_figures "after repair pass $pass, on the new wires" $setup_margin $hold_margin]
+    }
+    if {$missed} {
       puts "eco: some scene still misses its margin, see the table above"
     }
     set after $::eco_worst

@@ -19,5 +19,11 @@ set eco_hold_margin 6
 # ps: with 4 ps, 927 cells went and the rerouted nets left coupled hold at
 # -0.8 ps; with 8 ps, 557 go and hold keeps +5.7 ps.
 set eco_hold_guard 8.0
+
+# Repair on the rerouted wires once more where a scene still misses, since
+# the first pass reroutes some 900 nets whose coupling it could only
+# estimate. In a trial the second pass took the worst setup from -42.7 ps
+# to -21.5 ps, and a third changed 20 nets for 0.1 ps.
+set eco_passes 2
 eco_stage $macro_libs $eco_modes [flow_env SIGNOFF_OUT [file join $project_dir build signoff sfe_top]] \
   $eco_setup_margin $eco_hold_margin $limit_margin [flow_env ECO_SOURCE final]
