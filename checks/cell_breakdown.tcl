@@ -108,7 +108,8 @@ proc tally {table key area} {
 }
 
 # Sort the cells by what made them
-# The layout steps name the cells they add: hold repair holdN, the clock
+# The layout steps name the cells they add: hold repair holdN and the
+# ECO's hold fix eco_hold_N, the clock
 # tree builder clkbuf_ and clone_ for a cell it copies, the clock stage
 # clkbuf_memory_N for the memories, the port buffers inputN and outputN,
 # the repairs of placement, slew, load, wire length and setup rebufferN
@@ -119,7 +120,7 @@ proc tally {table key area} {
 # targets, and the spare cells (spare_) and their tie cells are counted
 # apart.
 set added_kinds {
-  {^hold[0-9]+$} hold
+  {^(hold|eco_hold_)[0-9]+$} hold
   {^clkbuf_} clock
   {^clone_} clock
   {^scan_lockup_[0-9]+$} lockup
@@ -834,7 +835,7 @@ proc path_figures {path_end} {
   set run_first ""
   foreach pin [concat $data_pins NULL] {
     set inst [expr {$pin eq "NULL" ? "NULL" : [$pin instance]}]
-    set is_hold [expr {$inst ne "NULL" && [regexp {^hold[0-9]+$} [get_full_name $inst]]}]
+    set is_hold [expr {$inst ne "NULL" && [regexp {^(hold|eco_hold_)[0-9]+$} [get_full_name $inst]]}]
     if {$is_hold} {
       if {$run_first eq ""} {
         set run_after $previous

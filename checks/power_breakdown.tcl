@@ -253,7 +253,7 @@ if {$stage_defs ne "none"} {
 set block [ord::get_db_block]
 set added_kinds {
   {^spare_} spare
-  {^hold[0-9]+$} hold
+  {^(hold|eco_hold_)[0-9]+$} hold
   {^clkbuf_} clock
   {^clone_} clock
   {^scan_lockup_[0-9]+$} lockup
