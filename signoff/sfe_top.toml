@@ -95,6 +95,13 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch stands where each chain crosses from the top's clock tree into a partition's and where it comes back"
 
+# rst_n in shift and capture, where scan_mode passes it to the core reset
+# and the constraints time it as a scan input: the scan ports' budget
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift", "capture"]
+input_pct = [0, 40]
+
 # crossings
 # In shift and capture rst_n is a clocked input of the tester (constraints,
 # Resets), so it is no crossing there.
