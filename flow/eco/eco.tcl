@@ -203,6 +203,10 @@ set eco_trim_guard 0.0
 # Repair passes, each on the wires that the one before it left; a pass
 # runs only where a scene still misses its margin
 set eco_passes 1
+
+# Time with the coupling of switching neighbours, as the stages before; a
+# level that sets 0 repairs on sign-off's timing without it
+set eco_coupling 1
 proc eco_place {unchanged} {
   set block [ord::get_db_block]
   set locked {}
@@ -671,6 +675,9 @@ proc eco_hold_cells {hold_margin setup_margin {most 256}} {
 # database comes from another stage than finish names it.
 proc eco_stage {macro_libs modes signoff_dir setup_margin hold_margin limit_margin {source final}} {
   eco_open $source $macro_libs $modes
+  if {!$::eco_coupling} {
+    layout_coupling_off
+  }
   eco_parasitics $source $signoff_dir
   set report [file join $::results_dir eco.rpt]
   set needed [eco_figures "before, from the routed database $source.odb" $setup_margin $hold_margin]
