@@ -111,6 +111,17 @@ fault-database:
 	@test -f tests/faults/$(FAULT).tcl || { echo "fault: no script tests/faults/$(FAULT).tcl"; exit 1; }
 	@$(PNR) -exit -no_splash tests/faults/$(FAULT).tcl
 
+# Paths from rst_n in shift and capture, where it is a clocked input, on
+# the signed top without coupling
+.PHONY: check-reset-paths
+check-reset-paths:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	CHECK_STAGE=$(SIGNED_STAGE) RESULTS_DIR=$(PNR_DIR_top) PART_VIEWS=$(PNR_DIR_part) NUM_CORES=$(THREADS) \
+	  $(PNR) -exit -no_splash checks/reset_paths.tcl > $(CHECK_DIR)/reset-paths.log 2>&1 || status=$$?; \
+	sed -n '/^mode /,$$p' $(CHECK_DIR)/reset-paths.log | grep -v '^\[' | grep . || tail -n 5 $(CHECK_DIR)/reset-paths.log; \
+	exit $$status
+
 # Floorplan, scan, SLVT, hold buffer and clock pin slew targets
 check-targets:
 	@$(check_settings) checks/targets.sh
@@ -164,7 +175,7 @@ mutant-proofs:
 # The last compares both levels' floorplans with release 1.5's
 # (flow/release/release.mk).
 OWN_CHECK_TARGETS := check-scan check-xprop check-flat check-crosstalk check-targets check-bist check-bist-pattern \
-  check-count-faults check-reset-faults check-unknown-start \
+  check-count-faults check-reset-faults check-unknown-start check-reset-paths \
   placed-check-part placed-check-top floorplan-check-part floorplan-check-top floorplan-match
 
 own-checks:
