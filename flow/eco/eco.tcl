@@ -412,6 +412,55 @@ proc eco_hold_surplus_cells {hold_margin guard} {
   return $removed
 }
 
+# Keep a buffer behind every input port
+# A page input may reach its registers through hold cells alone, and where
+# all of them go the port drives logic, which sign-off fails
+# (page_tdata[15] of the top). Where a cell that the port drives would go,
+# and the cells behind it that go too reach a cell that is not a buffer, the
+# cell on the port's net stays. Returns the names that may go.
+proc eco_port_buffers_kept {names} {
+  set going [dict create]
+  foreach name $names {
+    dict set going $name 1
+  }
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set name [[$iterm getInst] getName]
+      if {[dict exists $going $name] && [eco_reaches_logic [$iterm getInst] $going]} {
+        dict unset going $name
+      }
+    }
+  }
+  dict keys $going
+}
+
+# Whether the cells that go, from this one on, lead to a cell that is not a
+# buffer
+proc eco_reaches_logic {inst going} {
+  foreach out [$inst getITerms] {
+    if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$out getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[dict exists $going [$load getName]]} {
+        if {[eco_reaches_logic $load $going]} {
+          return 1
+        }
+      } elseif {![regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Take hold cells off paths short of setup
 # A page input forks after its hold cells into a skid register and, through
 # a multiplexer, a main register, so the cells that the skid end needs for
@@ -492,6 +541,7 @@ proc eco_setup_hold_trim {setup_margin hold_margin guard} {
       }
     }
   }
+  set removed [eco_port_buffers_kept $removed]
   if {[llength $removed]} {
     remove_buffers $removed
   }
@@ -684,7 +734,7 @@ proc eco_stage {macro_libs modes signoff_dir setup_margin hold_margin limit_marg
   set before $::eco_worst
   set ::eco_surplus_cells {}
   if {$::eco_hold_guard ne ""} {
-    set ::eco_surplus_cells [eco_hold_surplus_cells $hold_margin $::eco_hold_guard]
+    set ::eco_surplus_cells [eco_port_buffers_kept [eco_hold_surplus_cells $hold_margin $::eco_hold_guard]]
     puts "eco: [llength $::eco_surplus_cells] hold cells beyond what the extracted wires need"
     if {[llength $::eco_surplus_cells]} {
       set needed 1
