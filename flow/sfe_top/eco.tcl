@@ -18,7 +18,7 @@ set eco_hold_margin 6
 # ECO still missed setup by 21.5 ps (func) and 33.1 ps (capture), above all
 # on page inputs padded for coupled hold. Repaired without coupling, the ECO
 # takes out the hold cells that sign-off's timing does not need, and the
-# top meets setup and hold in every mode at 5,182.8 um2 on the same routed
+# top meets setup and hold in every mode at 5,182.9 um2 on the same routed
 # database. The crosstalk-aware timing of the top is then a listed miss of
 # the project's own check.
 set eco_coupling 0
@@ -27,7 +27,7 @@ set eco_coupling 0
 # Coupling made the hold repair on estimated wires pad the page inputs past
 # their margin. Without coupling the ECO's timing is sign-off's to 0.03
 # ps, so the margin of 6 ps takes only a guard of 4 ps for the rerouted
-# wires (2,561 cells on the routed database above; 2,198 with a guard of 8
+# wires (2,560 cells on the routed database above; 2,198 with a guard of 8
 # ps left the area at 5,207.8 um2), and the second pass pads what these
 # leave short.
 set eco_hold_guard 4.0
