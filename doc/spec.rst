@@ -57,7 +57,7 @@ out the partitions.
 way. The band takes in the repair buffers of a rebuild and the 95,712 cells
 of the 1.0 GHz grade (release 1.3). The metal-only revision of release 1.5
 adds no cell, so its count is release 1.4's. Release 1.6 places 4 x 18,042
-+ 32,792 = 104,960 cells, 7.86% over the plan, because its coupling-aware
++ 31,293 = 103,461 cells, 6.32% over the plan, because its coupling-aware
 repair adds buffers and hold cells; the project lists that as a miss.
 
 The top holds these units:
@@ -1232,8 +1232,10 @@ clock low, so that the master follows the input, and the asynchronous pins
 of ``DFFASRHQNx1`` are read on the gate that they drive, with the latch loop
 held open.
 
-Every input pin that a screened net of release 1.5 reaches was simulated,
-201 pins of 111 cells. Besides the synchronizer flops, the TAP's capture
+Every input pin that a screened net reaches is simulated: 201 pins of 111
+cells on release 1.5, whose smallest margins the table below gives, and
+229 pins of 125 cells on release 1.6, whose smallest margin at FF is
+0.258 V at ``OR4x2_ASAP7_75t_L`` B. Besides the synchronizer flops, the TAP's capture
 flops, the clock buffers and the clock gates, the reset trees reach many
 logic gates, because the core resets synchronously through the data logic.
 The memories' clock pins have no transistor view in the kit and are taken
@@ -1298,7 +1300,7 @@ Threshold
 corner  supply  temp.   smallest margin                       k      threshold
 ======  ======  ======  ====================================  =====  =========
 SS      0.63 V  100 C   0.219 V, ``OA211x2_ASAP7_75t_L`` C    0.987  0.35
-FF      0.77 V  0 C     0.258 V, ``OR4x2_ASAP7_75t_L`` A      0.982  0.34
+FF      0.77 V  0 C     0.258 V, ``OR4x2_ASAP7_75t_L`` B      0.982  0.34
 ======  ======  ======  ====================================  =====  =========
 
 At FF the supply is 22% higher than at SS, but the smallest margin only 18%
@@ -1400,9 +1402,13 @@ more than twice its coupling. An end that fails the screen alone is listed
 with its reason in ``checks/crosstalk_screen.tsv``; one that fails both
 must be mended.
 
-The layout closes the same timing: every stage from the floorplan on, and
-the ECO, repair with the coupling term on, and hold is fixed with buffers
-rather than delay cells where a delay cell's slow edge would take setup.
+The layout aims at the same timing: every stage from the floorplan on
+repairs with the coupling term on, and hold is fixed with buffers rather
+than delay cells where a delay cell's slow edge would take setup. The
+partition's ECO keeps the term. The top's ECO repairs without it, on
+sign-off's timing, because with it the top stayed over its cell area bound
+and still missed setup, so the top's crosstalk-aware timing is a listed
+miss.
 
 Noise screen
 ~~~~~~~~~~~~
