@@ -1256,3 +1256,51 @@ S rows from faults found while the spin was laid out and checked.
        coupled extraction, judge those; the specification says what the
        analysis leaves out.
      - the specification's section Signal integrity
+
+Release 1.6 candidate
+---------------------
+
+The V rows come from verifying the release 1.6 candidate against the
+interface specification and the statement of work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - An enabled range whose low bound is above its high bound made the
+       can-match test true for a summary across its bounds (low 10, high
+       -10, summary [-256, 255]), so the group was fetched instead of
+       pruned. The bitmaps stayed right.
+     - minor
+     - Each term of the can-match test without negate also requires the
+       range's low bound not above its high bound.
+     - ``+test=prune`` (an empty-range batch that fails on the earlier RTL
+       at 8 and 4 lanes), random batches with swapped bounds, and the
+       zone's unit testbench
+   * - V2
+     - With ``scan_mode`` high, ``rst_n`` is data to the core registers, but
+       the constraints bounded it as an asynchronous input in every mode, so
+       its capture paths were never timed against ``clk`` and its hold was
+       checked in no mode.
+     - major
+     - In shift and capture, and in the layout's mode, ``rst_n`` is a
+       clocked input with the scan ports' budget and its hold check; the
+       one-cycle bound stays in func, mbist and tap. The reset crossing of
+       the sign-off configuration names those three modes only.
+     - sign-off ``sdc`` and ``slack`` in shift and capture; ``make
+       check-reset-paths``, which fails with the input delay at 90% of the
+       period
+   * - V3
+     - The hold-buffer count took only the router's hold cells, so the
+       ECO's per-end buffers (``eco_hold_N``) counted as plain cells.
+     - minor
+     - Both names count, in the cell targets and in the cell and power
+       breakdowns.
+     - the partition's sign-off fault ``eco_hold_buffers``, on which the old
+       count passed

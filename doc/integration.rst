@@ -9,15 +9,17 @@ notes give what you receive and what the chip must provide. The ports and
 their rules are in the interface specification, and the design, its sizes
 and its budgets are in the specification.
 
-This hand-off is release 1.4, the 1.2 GHz grade: ``clk`` runs at
-833.333 ps in every mode but shift. Release 1.3 (commit 5153289) is the
-1.0 GHz grade with the same ports, pins, outline and interface, and
-``make release-1.3`` rebuilds it from its commit. Nothing moved at the ports:
-the cycle behaviour, the port budgets in ns and the pins are release 1.3's.
-Inside the block the fetch and bitmap queues take their ready inputs at the
-last gate, the memories and the still register groups have clock gates, the
-scan chains end in a top flop beside the west pins (862 to 863 cells a
-chain, against 861 to 863), and both levels carry spare cells.
+This hand-off is release 1.6, the 1.2 GHz grade: ``clk`` runs at
+833.333 ps in every mode but shift. Release 1.6 is a base-layer spin of
+release 1.5 with its pins, outlines, port budgets and cycle behaviour, but
+for one change: a group whose summary meets only an enabled range with its
+low bound above its high bound is pruned instead of fetched. In scan shift
+and capture ``rst_n`` is timed as a scan input. IDCODE reads version 3
+(``0x35FE0001``). Both levels were laid out again
+with timing that counts the coupling of switching neighbours, a spacing
+rule on the clock trees' inner nets and keep-outs along the partitions'
+channel-facing and inner edges. Release 1.3 (commit 5153289) is the 1.0 GHz
+grade, and ``make release-1.3`` rebuilds it from its commit.
 
 Views
 -----
@@ -121,36 +123,37 @@ allowed: the unused carry outputs of 2 adders in the partition and of 18 at
 the top. The check ends with PASS or FAIL and leaves its logs and the
 comparison table in ``build/handoff-logs/check``.
 
-The table below is the check's comparison on release 1.4 at 1.2 GHz, from
-``make THREADS=14 handoff`` on the build of the clean run at 7e3b93e,
-against that run's sign-off (``runs/release_1_4.rst``). Slack is in ps.
-The func, capture, mbist and tap modes share one row at each level because
-their figures are equal.
+The table below is the check's comparison on release 1.6 at 1.2 GHz, from
+``make THREADS=4 handoff`` on the build of the sign-off runs at 38d5717 and
+2deced8, against those runs (``runs/release_1_6_faults.rst``). Slack is in
+ps. The func, capture, mbist and tap modes share one row at each level
+because their figures are equal.
 
 =========  ==========================  ========  =========  =========  =========  =========
 level      modes                       corner    setup      setup at   hold       hold at
                                                             sign-off              sign-off
 =========  ==========================  ========  =========  =========  =========  =========
-sfe_part   func, capture, mbist        slow      38.3       38.3       34.8       34.8
-sfe_part   func, capture, mbist        typical   149.9      150.4      20.5       21.0
-sfe_part   func, capture, mbist        fast      210.0      210.9      10.6       11.5
-sfe_part   shift                       slow      4621.6     4621.7     34.8       34.8
-sfe_part   shift                       typical   4725.9     4726.5     20.5       21.0
-sfe_part   shift                       fast      4776.9     4777.8     10.6       11.5
-sfe_top    func, capture, mbist, tap   slow      0.0        0.0        29.0       29.0
-sfe_top    func, capture, mbist, tap   typical   52.6       52.6       16.9       16.9
-sfe_top    func, capture, mbist, tap   fast      130.0      130.0      5.6        5.6
-sfe_top    shift                       slow      3616.1     3616.1     29.0       29.0
-sfe_top    shift                       typical   3732.3     3732.3     16.9       16.9
-sfe_top    shift                       fast      3796.5     3796.5     5.6        5.6
+sfe_part   func, capture, mbist        slow      66.5       65.2       35.8       34.5
+sfe_part   func, capture, mbist        typical   162.2      162.2      22.6       22.6
+sfe_part   func, capture, mbist        fast      217.4      217.5      12.3       12.3
+sfe_part   shift                       slow      4649.8     4648.6     35.8       34.5
+sfe_part   shift                       typical   4737.1     4737.1     22.6       22.6
+sfe_part   shift                       fast      4781.2     4781.3     12.3       12.3
+sfe_top    func, capture, mbist, tap   slow      0.0        0.0        17.7       16.4
+sfe_top    func, capture, mbist, tap   typical   54.5       54.5       8.5        7.6
+sfe_top    func, capture, mbist, tap   fast      114.5      114.5      2.9        3.0
+sfe_top    shift                       slow      3591.8     3591.8     17.7       16.4
+sfe_top    shift                       typical   3715.3     3715.3     8.5        7.6
+sfe_top    shift                       fast      3784.0     3784.0     2.9        3.0
 =========  ==========================  ========  =========  =========  =========  =========
 
-Setup and hold agree within 0.9 ps, the hand-off reading lower, and the
-check passed with 0 items failed. Release 1.3's check at 1.0 GHz agreed
-within 0.9 ps for setup and 0.1 ps for hold (``runs/grid_and_eco.rst``), and
-an earlier run on the final stage, before the ECO stage existed, within
-1.4 ps (``runs/handoff_check.rst``). The top's setup of 0.0 ps is that of
-the exit lockup latches, which borrow.
+Setup and hold agree within 1.3 ps, and the check passed with 0 items
+failed. Each SPEF holds its level's coupling capacitances: 642,912 in each
+of the partition's files and 1,478,954 in each of the top's. Earlier
+releases agreed within 0.9 ps (release 1.4, ``runs/release_1_4.rst``) and
+within 1.4 ps on the final stage before the ECO stage existed
+(``runs/handoff_check.rst``). The top's setup of 0.0 ps is that of the exit
+lockup latches, which borrow.
 
 The check was seen to fail on a copy of the final stage's hand-off with one
 loaded net taken out of the partition's slow parasitics and a ``source``
@@ -201,11 +204,10 @@ from the bumps to the cells. The drop in the package and the bumps is not in
 that budget, and you must allow for it at the chip. The power figures for
 the chip come from the sign-off power run on the workload, and the macros are
 counted there at the fixed figures of the specification. At 1.2 GHz, in
-release 1.4's clean runs at 305024b and 7e3b93e, the power run gave
-128.23 mW for the whole block over the workload's steady window, 22.89 mW
-in each partition, and a drop of 1.44% at the top and 0.15% in the
-partition, within their
-shares of 2.0% and 0.4%. Without the clock gates, the same grade drew
+release 1.6's sign-off runs at 38d5717 and 2deced8, the power run gave
+130.39 mW for the whole block over the workload's steady window, 23.13 mW
+in each partition, and a drop of 1.46% at the top and 0.25% in the
+partition, within their shares of 2.0% and 0.4%. Without the clock gates, the same grade drew
 168.7 mW (``runs/clock_gating.rst``).
 
 Clocks and resets
@@ -327,23 +329,24 @@ cells. They stand in groups on a square grid over the standard cell rows:
 level      groups  grid pitch  cells  their tie cells
 =========  ======  ==========  =====  ===============
 partition  15      19.1 um     165    30
-top        24      20.6 um     264    48
+top        24      20.6 um     312    48
 =========  ======  ==========  =====  ===============
 
 No group stands inside a macro's halo or in the channels between the
 partitions. Each group holds two ``INVx1``, one each of ``BUFx2``,
 ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
 and ``AO22x1`` (the kit has no two-input multiplexer) and a ``DFFHQNx1``,
-all RVT, with a ``TIEHIx1`` and a ``TIELOx1`` that hold their inputs.
-``flow/README.rst``, section Spare cells, says which inputs are high and
-which low.
+all RVT, with a ``TIEHIx1`` and a ``TIELOx1`` that hold their inputs. The
+top's groups, which all stand in its central region, hold a second
+``NAND2x1`` and a second ``AO22x1``. ``flow/README.rst``, section Spare
+cells, says which inputs are high and which low.
 
-A cell of group ``G`` is named ``spare_G_ROLE``, with ROLE one of ``inv0``,
-``inv1``, ``buf``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``aoi22``,
-``oai22``, ``mux2`` and ``dff``. The tie cells are ``spare_G_tie_high`` and
-``spare_G_tie_low`` on the nets ``spare_G_high`` and ``spare_G_low``. A
-partition's spares are in its own netlist and database, so in the top they
-appear below each instance (``u_part2/spare_7_nand2``). Every spare is
+A cell of group ``G`` is named ``spare_G_CELL_N``, by its cell and its
+number in the group (``spare_7_AO22x1_1``). The tie cells are
+``spare_G_tie_high`` and ``spare_G_tie_low`` on the nets ``spare_G_high``
+and ``spare_G_low``. A partition's spares are in its own netlist and
+database, so in the top they appear below each instance
+(``u_part2/spare_7_NAND2x1_0``). Every spare is
 dont_touch in the signed database. The flop's clock pin is already on a leaf
 of the core clock tree, and its D pin is tied low, so an ECO that needs a
 register changes no clock wiring.
@@ -353,7 +356,7 @@ To find the spares for an ECO, list the instances whose names start with
 take the group nearest the logic that changes. In OpenROAD, for instance::
 
    foreach inst [[ord::get_db_block] getInsts] {
-     if {[string match spare_*_nand2 [$inst getName]]} {
+     if {[string match spare_*_NAND2x1_* [$inst getName]]} {
        puts "[$inst getName] [$inst getLocation]"
      }
    }

@@ -38,7 +38,7 @@ Top-level ports
 port                dir    bits   use
 ==================  =====  =====  ==============================================
 ``clk``             in     1      core clock, 1.2 GHz (10 ns in scan shift)
-``rst_n``           in     1      core reset, active low, asynchronous assert
+``rst_n``           in     1      core reset, active low, sampled on ``clk``
 ``tck``             in     1      TAP clock, 25 MHz, asynchronous to ``clk``
 ``trst_n``          in     1      TAP reset, active low, asynchronous
 ``tms``             in     1      TAP mode select

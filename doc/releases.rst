@@ -37,11 +37,12 @@ release  commit   sign-off runs                                   changes
                   handoff`` on its build and ``signoff run        pipes' gates open during reset, IDCODE
                   --release`` of each level on d15669d on the     version 2; tester's BIST pattern
                   same build (``runs/release_1_5.rst``)
-1.6      main     the clean ``make signoff`` at a8cd27c for the   base-layer spin of the 1.2 GHz grade:
-                  partition and the top's sign-off on the same    coupling-aware layout, clock spacing rule,
-                  build at 65f0541; no release run, six own       boundary keep-outs, wider spare groups,
-                  items listed as misses                          IDCODE version 3, STIL pattern at 8 phases
-                  (``runs/release_1_6.rst``)
+1.6      main     the partition's sign-off at 38d5717 and the     base-layer spin of the 1.2 GHz grade:
+                  top's at 2deced8 on one build; no release run,  coupling-aware layout, clock spacing rule,
+                  seven own items listed as misses                boundary keep-outs, wider spare groups,
+                  (``runs/release_1_6_faults.rst``)               IDCODE version 3, STIL pattern at 8 phases;
+                                                                  empty ranges pruned, ``rst_n`` timed in
+                                                                  scan capture
 =======  =======  ==============================================  ==============================================
 
 The main figures of each release come from its clean run, from sign-off's
@@ -651,10 +652,28 @@ against the threshold that the specification derives at SS and FF (0.34).
 The findings W1 to W3 and N1 to N6 of the design review are covered
 (release 1.6 table).
 
+The candidate was then revised for three faults found in verifying it
+(design review rows V1 to V3, ``runs/release_1_6_faults.rst``):
+
+- A group whose summary meets only an enabled empty range (low bound above
+  high) is pruned instead of fetched.
+- ``rst_n`` is a clocked input with the scan ports' budget and its hold
+  check in shift and capture, where ``scan_mode`` passes it to the core
+  reset, and ``make check-reset-paths`` gives its paths.
+- The hold-buffer count takes the ECO's buffers.
+
+The partition kept its layout. The top was laid out again, and its ECO now
+takes hold cells off paths short of setup, swaps delay cells for the
+fastest that hold allows, pads hold only where setup allows, repairs a
+second time on the rerouted wires and repairs on sign-off's timing without
+the coupling of neighbours, since with it the top stayed over its cell
+area bound.
+
 Sign-off
 ~~~~~~~~
 
-The clean ``make THREADS=12 SIGNOFF_FLAGS=--record signoff`` at a8cd27c,
+The candidate's own sign-off, before the revision: the clean ``make
+THREADS=12 SIGNOFF_FLAGS=--record signoff`` at a8cd27c,
 on a fresh clone into an empty build folder with an empty ``HOME``, gave
 SIGNOFF PASS for the partition (30 checks) in all four modes, with
 ``frozen`` holding release 1.5's pins and outline. Its top failed
@@ -662,48 +681,54 @@ SIGNOFF PASS for the partition (30 checks) in all four modes, with
 On the same build, after the top's ECO took out the hold cells that the
 extracted wires do not need and the fault judged setup alone, the top's
 sign-off at 65f0541 gave SIGNOFF PASS in all five modes (31 checks).
-``runs/signoff.csv`` holds the figures.
+On one build of the revision, the partition's sign-off at 38d5717 and the
+top's at 2deced8 gave SIGNOFF PASS in all modes (30 and 31 checks), with
+``frozen`` holding release 1.5's pins and outlines; ``runs/signoff.csv``
+holds their figures.
 
-============================  ===============  ===============
-figure                        release 1.5      release 1.6
-============================  ===============  ===============
-partition setup, SS           +38.3 ps         +65.2 ps
-partition hold, FF            +11.5 ps         +12.3 ps
-top setup, SS                 0.0 ps           0.0 ps
-top setup, FF                 +130.1 ps        +125.0 ps
-top hold, FF                  +5.6 ps          +8.4 ps
-top hold, SS                  +29.0 ps         +25.2 ps
-flat setup, SS                -0.0 ps          -0.0 ps
-flat hold, FF                 +5.6 ps          +8.4 ps
-coupled setup, part and top   -117.6, -196.8   +7.0, 0.0 ps
-coupled setup, flat           -189.1 ps        -15.2 ps
-coupled hold, each level      -10.7, -13.0 ps  +6.1, +2.5 ps
-coupled hold, flat            -12.6 ps         +4.2 ps
-noise screen failures         950              791
-engine power                  128.26 mW        130.10 mW
-top drop                      1.44%            1.46%
-hold buffers, part and top    2.83%, 3.31%     3.59%, 6.30%
-top cell area                 4,934.25 um²     5,179.55 um²
-============================  ===============  ===============
+============================  ===============  ===============  ===============
+figure                        release 1.5      candidate        revised
+============================  ===============  ===============  ===============
+partition setup, SS           +38.3 ps         +65.2 ps         +65.2 ps
+partition hold, FF            +11.5 ps         +12.3 ps         +12.3 ps
+top setup, SS                 0.0 ps           0.0 ps           0.0 ps
+top setup, FF                 +130.1 ps        +125.0 ps        +114.5 ps
+top hold, FF                  +5.6 ps          +8.4 ps          +3.0 ps
+top hold, SS                  +29.0 ps         +25.2 ps         +16.4 ps
+flat setup, SS                -0.0 ps          -0.0 ps          -0.0 ps
+flat hold, FF                 +5.6 ps          +8.4 ps          +2.7 ps
+coupled setup, part and top   -117.6, -196.8   +7.0, 0.0 ps     +7.0, -67.2 ps
+coupled setup, flat           -189.1 ps        -15.2 ps         -63.9 ps
+coupled hold, each level      -10.7, -13.0 ps  +6.1, +2.5 ps    +6.1, -25.4 ps
+coupled hold, flat            -12.6 ps         +4.2 ps          -23.5 ps
+noise screen failures         950              791              885
+engine power                  128.26 mW        130.10 mW        130.39 mW
+top drop                      1.44%            1.46%            1.46%
+hold buffers, part and top    2.83%, 3.31%     3.59%, 6.51%     3.59%, 4.54%
+top cell area                 4,934.25 um²     5,179.55 um²     5,182.85 um²
+============================  ===============  ===============  ===============
+
+The candidate's top hold share is the corrected count's, with its 145 ECO
+buffers (6.30% as first counted).
 
 Open items
 ~~~~~~~~~~
 
-- Six own items are missed and listed in ``signoff/pending``: the flat
-  crosstalk-aware setup (-15.2 ps at 12 partition inputs), the noise screen
-  (791 failures without a cure), the top's hold cells (6.30% against the
-  project's 4.0%), the placed count (104,960 against 97,312 within 2%) and
-  the partition's clock-pin slew (64.7 ps against release 1.5's 55.7 ps),
-  and the top's M7 straps, which move M6 nets of the partition by up to
-  12.6% and are not in its extraction. The design is therefore not signed
-  off as a whole, and no release run was made.
+- Seven own items are missed and listed in ``signoff/pending``: the top's
+  and the flat crosstalk-aware timing, the noise screen (885 failures
+  without a cure), the top's hold cells (4.54% against the project's
+  4.0%), the placed count (103,461 against 97,312 within 2%), the
+  partition's clock-pin slew (64.7 ps against release 1.5's 55.7 ps) and
+  the top's M7 straps, which move M6 nets of the partition by up to 12.6%
+  and are not in its extraction. The design is therefore not signed off as
+  a whole, and no release run was made.
 - The router's coupling term goes by wire capacitance and places, not by
   the routed wires, so the keep-outs and the clock rule show in the screens
   only; in ngspice the term read 1.42 to 3.32 times the simulated coupling
   delay of five victims of release 1.5, with every aggressor aligned.
-- No single uninterrupted clean run of the final commit: the partition's
-  sign-off is the clean run's at a8cd27c, the top's a rerun on the same
-  build at 65f0541. ``.ci/run`` passed in 479 s on all 15 threads.
+- No single uninterrupted clean run of the final commit: both sign-offs of
+  the revision ran on one build, the partition's at 38d5717 and the top's
+  at 2deced8.
 
 Noticed and left alone: the router's aim for sign-off also switches on its
 layout parts (tree evening, port following, block copies) beside the
