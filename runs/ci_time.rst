@@ -202,3 +202,10 @@ Release 1.6
 empty ``HOME``, on all 15 threads of an otherwise idle machine, passed in
 479 s, package installation included; every step and test was kept
 (``release_1_6.rst``).
+
+After the revision of the candidate, ``.ci/run`` on a fresh clone of
+b1f7138 with an empty ``HOME``, on all 15 threads of an otherwise idle
+machine, passed in 619 s, package installation included, with the new
+empty-range batch in the bench runs (``release_1_6_faults.rst``). An
+earlier run on a fresh clone of df8855b, on 3 threads beside the top's
+sign-off, passed in 2,052 s.

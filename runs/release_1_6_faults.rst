@@ -240,8 +240,10 @@ thresholds stay 0.35 at SS and 0.34 at FF.
 agrees with sign-off within 1.3 ps, and the SPEF files keep 642,912
 (partition) and 1,478,954 (top) coupling capacitances.
 
-``.ci/run`` on a fresh clone of df8855b with an empty ``HOME`` passed in
-2,052 s on 3 threads, while the top's sign-off ran beside it.
+``.ci/run`` on a fresh clone of b1f7138 with an empty ``HOME``, on all 15
+threads of an otherwise idle machine, passed in 619 s, package installation
+included. An earlier run on a fresh clone of df8855b passed in 2,052 s on 3
+threads, while the top's sign-off ran beside it.
 
 Not run
 -------
