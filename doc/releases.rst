@@ -237,8 +237,9 @@ These were open at release 1.1, or were noticed and left alone.
 - The reset runs cut a BIST run at one point (operation 1,280), and their
   maps read 0 whether kept, cleared or hidden, since they plant no fault.
   A TAP reset through TMS out of Shift-DR of BIST_CTRL with ``tdi`` high
-  starts a run, as IEEE 1149.1's Update-DR makes it do, so the test guide
-  says to hold ``tdi`` low.
+  starts a run, as IEEE 1149.1's Update-DR makes it do, so during traffic
+  the TAP is reset with ``trst_n``, or through TMS only while the BIST_CTRL
+  register holds 0 (test guide, Resets during a run).
 - No ATPG patterns or fault coverage exist, and the SRAMs have no scan
   bypass (``doc/test_guide.rst``).
 - The ECO stage of the top also buffered two nets of release 1.0 (4 buffers

@@ -511,7 +511,9 @@ driven by ``BUFx4_ASAP7_75t_R`` and each output drives 10 fF.
 =================  ======  =====  ==========================================
 interface          side    pins   input and output delay
 =================  ======  =====  ==========================================
-clock and reset    north   2      ``rst_n`` bounded to one ``clk`` cycle
+clock and reset    north   2      ``rst_n`` bounded to one ``clk`` cycle in
+                                  func, mbist and tap, 40% of the ``clk``
+                                  period in shift and capture
 page stream        north   518    450 ps
 fetch requests     north   36     400 ps
 bitmaps            south   91     500 ps
