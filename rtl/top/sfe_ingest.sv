@@ -31,6 +31,7 @@ module sfe_ingest
 
   // banks
   output predicate_t [1:0][COLUMNS-1:0]            predicate,
+  output logic [1:0][COLUMNS-1:0][1:0]             bounds_ordered,
   output logic [1:0]                               bank_busy,
   output logic [1:0]                               bank_order,
   output logic [1:0][INDEX_BITS-1:0]               bank_count,
@@ -185,6 +186,36 @@ module sfe_ingest
   assign command_predicate.low1 = main_data[159:128];
   assign command_predicate.high1 = main_data[191:160];
 
+  // Bit r is 1 when range r's low bound is not above its high bound, compared
+  // as the predicate's kind of value says. A range without it meets no value.
+  // The bit is stored with the bounds, so the zone reads it beside them and
+  // its compare stage holds only the summary compares.
+  // The compare is a tree of halves, five levels deep, as in the zone, since
+  // a compare from the top bit down is too slow for one cycle here.
+  function automatic logic not_greater(input logic [31:0] a, input logic [31:0] b);
+    logic [31:0] greater;
+    logic [31:0] equal;
+    for (int width = 1; width < 32; width = width * 2) begin
+      for (int n = 0; n < 32; n = n + 2 * width) begin
+        if (width == 1) begin
+          greater[n] = (a[n+1] && !b[n+1]) || ((a[n+1] == b[n+1]) && a[n] && !b[n]);
+          equal[n] = (a[n+1] == b[n+1]) && (a[n] == b[n]);
+        end else begin
+          greater[n] = greater[n + width] || (equal[n + width] && greater[n]);
+          equal[n] = equal[n + width] && equal[n];
+        end
+      end
+    end
+    return !greater[0];
+  endfunction
+
+  logic [31:0] sign_flip;
+  logic [1:0]  command_ordered;
+
+  assign sign_flip = {command_predicate.is_signed, 31'd0};
+  assign command_ordered[0] = not_greater(command_predicate.low0 ^ sign_flip, command_predicate.high0 ^ sign_flip);
+  assign command_ordered[1] = not_greater(command_predicate.low1 ^ sign_flip, command_predicate.high1 ^ sign_flip);
+
   for (genvar b = 0; b < 2; b++) begin : g_bank
     for (genvar c = 0; c < COLUMNS; c++) begin : g_column
       logic write;
@@ -200,12 +231,15 @@ module sfe_ingest
       );
 
       predicate_t stored;
+      logic [1:0] ordered;
 
       always_ff @(posedge record_clock) begin
         stored <= command_predicate;
+        ordered <= command_ordered;
       end
 
       assign predicate[b][c] = stored;
+      assign bounds_ordered[b][c] = ordered;
     end
   end
 

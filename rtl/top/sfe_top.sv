@@ -227,6 +227,7 @@ module sfe_top
   logic [255:0]                     summary_data;
 
   predicate_t [1:0][COLUMNS-1:0]    predicate;
+  logic [1:0][COLUMNS-1:0][1:0]     bounds_ordered;
   logic [1:0]                       bank_busy;
   logic [1:0]                       bank_order;
   logic [1:0][INDEX_BITS-1:0]       bank_count;
@@ -268,6 +269,7 @@ module sfe_top
     .summary_address(summary_address),
     .summary_data(summary_data),
     .predicate(predicate),
+    .bounds_ordered(bounds_ordered),
     .bank_busy(bank_busy),
     .bank_order(bank_order),
     .bank_count(bank_count),
@@ -302,6 +304,7 @@ module sfe_top
     .summary_address(summary_address),
     .summary_data(summary_data),
     .predicate(predicate),
+    .bounds_ordered(bounds_ordered),
     .bank_busy(bank_busy),
     .bank_order(bank_order),
     .bank_count(bank_count),

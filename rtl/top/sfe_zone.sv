@@ -14,6 +14,7 @@ module sfe_zone
 
   // banks
   input  predicate_t [1:0][COLUMNS-1:0]       predicate,
+  input  logic [1:0][COLUMNS-1:0][1:0]        bounds_ordered,
   input  logic [1:0]                          bank_busy,
   input  logic [1:0]                          bank_order,
   input  logic [1:0][INDEX_BITS-1:0]          bank_count,
@@ -150,6 +151,7 @@ module sfe_zone
   logic [31:0] low1;
   logic [31:0] high1;
   logic [1:0]  range_en;
+  logic [1:0]  range_open;
   logic        negate;
   logic        always_can;
   logic        compare_valid;
@@ -182,6 +184,7 @@ module sfe_zone
     low1 <= rule.low1 ^ {is_signed, 31'd0};
     high1 <= rule.high1 ^ {is_signed, 31'd0};
     range_en <= rule.range_en;
+    range_open <= rule.range_en & bounds_ordered[bank][column];
     negate <= rule.negate;
     always_can <= rule.null_en && rule.null_match;
     compare_column <= column;
@@ -206,10 +209,11 @@ module sfe_zone
     return !greater[0];
   endfunction
 
-  assign meets[0] = range_en[0] && not_greater(low0, high0) && not_greater(minimum, high0)
-                    && not_greater(low0, maximum);
-  assign meets[1] = range_en[1] && not_greater(low1, high1) && not_greater(minimum, high1)
-                    && not_greater(low1, maximum);
+  // A range meets the summary only if it is enabled and its bounds are in
+  // order (range_open), since an empty range meets no value. A contained
+  // summary has minimum <= maximum, so an empty range contains none.
+  assign meets[0] = range_open[0] && not_greater(minimum, high0) && not_greater(low0, maximum);
+  assign meets[1] = range_open[1] && not_greater(minimum, high1) && not_greater(low1, maximum);
   assign contained[0] = range_en[0] && not_greater(low0, minimum) && not_greater(maximum, high0);
   assign contained[1] = range_en[1] && not_greater(low1, minimum) && not_greater(maximum, high1);
 

@@ -26,6 +26,7 @@ module tb_ingest;
   logic [7:0]                     summary_address;
   logic [255:0]                   summary_data;
   predicate_t [1:0][COLUMNS-1:0]  predicate;
+  logic [1:0][COLUMNS-1:0][1:0]   bounds_ordered;
   logic [1:0]                     bank_busy;
   logic [1:0]                     bank_order;
   logic [1:0][INDEX_BITS-1:0]     bank_count;
@@ -62,6 +63,7 @@ module tb_ingest;
     .summary_address(summary_address),
     .summary_data(summary_data),
     .predicate(predicate),
+    .bounds_ordered(bounds_ordered),
     .bank_busy(bank_busy),
     .bank_order(bank_order),
     .bank_count(bank_count),
@@ -239,6 +241,40 @@ module tb_ingest;
     return beat;
   endfunction
 
+  // Bounds in order, from the interface specification's predicate fields: bit
+  // r is 1 when range r's low bound is not above its high bound, as signed
+  // values where the column is signed.
+  function automatic logic [1:0] ordered_bits(input predicate_t rule);
+    logic [1:0] bits;
+    if (rule.is_signed) begin
+      bits[0] = $signed(rule.low0) <= $signed(rule.high0);
+      bits[1] = $signed(rule.low1) <= $signed(rule.high1);
+    end else begin
+      bits[0] = rule.low0 <= rule.high0;
+      bits[1] = rule.low1 <= rule.high1;
+    end
+    return bits;
+  endfunction
+
+  // Once every column has a predicate, the bits must agree with the stored
+  // bounds in every cycle, so a bit taken from the previous command's bounds
+  // or a cycle late fails here.
+  bit check_order = 0;
+  int order_checks = 0;
+
+  always @(negedge clk) begin
+    if (rst_n && check_order) begin
+      for (int b = 0; b < 2; b++) begin
+        for (int c = 0; c < COLUMNS; c++) begin
+          order_checks++;
+          check(bounds_ordered[b][c] == ordered_bits(predicate[b][c]),
+                $sformatf("bounds order of bank %0d column %0d is %b, its bounds give %b", b, c,
+                          bounds_ordered[b][c], ordered_bits(predicate[b][c])));
+        end
+      end
+    end
+  end
+
   // summary writes seen
   logic [7:0]   summary_seen_address[$];
   logic [255:0] summary_seen_data[$];
@@ -357,6 +393,26 @@ module tb_ingest;
         check(predicate[bank][column] == rules[bank][column], $sformatf("predicate of bank %0d column %0d", bank, column));
       end
     end
+    check_order = 1;
+
+    $display("ingest: bounds order of two column commands back to back");
+    // The first command's range 0 is empty (unsigned) and range 1 in order;
+    // the second, for the same column, is signed, so range 0 is in order,
+    // and its range 1 is empty.
+    rules[1][3] = random_rule();
+    rules[1][3].is_signed = 1'b0;
+    rules[1][3].low0 = 32'hFFFF_FFF6;
+    rules[1][3].high0 = 32'd10;
+    rules[1][3].low1 = 32'd3;
+    rules[1][3].high1 = 32'd3;
+    beats.push_back(column_beat(1'b1, 3, rules[1][3], 0));
+    rules[1][3].is_signed = 1'b1;
+    rules[1][3].low1 = 32'd4;
+    beats.push_back(column_beat(1'b1, 3, rules[1][3], 0));
+    send_all();
+    repeat (3) @(negedge clk);
+    check(predicate[1][3] == rules[1][3], "predicate of bank 1 column 3 after two commands");
+    check(bounds_ordered[1][3] == 2'b01, $sformatf("bounds order %b after two commands, expected 01", bounds_ordered[1][3]));
 
     $display("ingest: summary command and an unknown kind");
     beat.data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
@@ -460,7 +516,8 @@ module tb_ingest;
       check(expected[p].size() == 0, $sformatf("partition %0d still expects %0d words", p, expected[p].size()));
     end
 
-    $display("ingest: %0d words checked", received);
+    check(order_checks > 0, "the bounds order was never checked");
+    $display("ingest: %0d words checked, bounds order checked %0d times", received, order_checks);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

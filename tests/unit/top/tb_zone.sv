@@ -12,6 +12,7 @@ module tb_zone;
   logic [7:0]                    summary_address = '0;
   logic [255:0]                  summary_data = '0;
   predicate_t [1:0][COLUMNS-1:0] predicate;
+  logic [1:0][COLUMNS-1:0][1:0]  bounds_ordered;
   logic [1:0]                    bank_busy = 2'b00;
   logic [1:0]                    bank_order = 2'b00;
   logic [1:0][INDEX_BITS-1:0]    bank_count = '0;
@@ -34,6 +35,7 @@ module tb_zone;
     .summary_address(summary_address),
     .summary_data(summary_data),
     .predicate(predicate),
+    .bounds_ordered(bounds_ordered),
     .bank_busy(bank_busy),
     .bank_order(bank_order),
     .bank_count(bank_count),
@@ -90,6 +92,17 @@ module tb_zone;
     end
     return a <= b;
   endfunction
+
+  // The ingest stores with each predicate whether each range's bounds are in
+  // order; the bench gives the zone that bit from its own predicates.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      for (int c = 0; c < COLUMNS; c++) begin
+        bounds_ordered[b][c][0] = less_equal(predicate[b][c].low0, predicate[b][c].high0, predicate[b][c].is_signed);
+        bounds_ordered[b][c][1] = less_equal(predicate[b][c].low1, predicate[b][c].high1, predicate[b][c].is_signed);
+      end
+    end
+  end
 
   function automatic bit column_can(input predicate_t rule, input logic [31:0] low_value, input logic [31:0] high_value);
     bit meets;
