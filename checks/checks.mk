@@ -122,6 +122,19 @@ check-reset-paths:
 	sed -n '/^mode /,$$p' $(CHECK_DIR)/reset-paths.log | grep -v '^\[' | grep . || tail -n 5 $(CHECK_DIR)/reset-paths.log; \
 	exit $$status
 
+# Worst arrival of the zone's compare stage in a synthesized top netlist, at
+# SS with ideal clock and no wires; COMPARE_NETLIST names another revision's
+# netlist from the same synthesis script.
+COMPARE_NETLIST ?= $(SYN_DIR)/top/net/synth.v
+.PHONY: compare-stage
+compare-stage: $(COMPARE_NETLIST) $(PNR_DIR_part)/sfe_part_slow.lib
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	NETLIST=$(COMPARE_NETLIST) MACRO_LIBS="$(MACRO_LIBS_top)" PART_LIB=$(PNR_DIR_part)/sfe_part_slow.lib \
+	  $(PNR) -exit -no_splash checks/compare_stage.tcl > $(CHECK_DIR)/compare-stage.log 2>&1 || status=$$?; \
+	grep -E '^(compare stage|FAIL)' $(CHECK_DIR)/compare-stage.log || tail -n 5 $(CHECK_DIR)/compare-stage.log; \
+	exit $$status
+
 # Floorplan, scan, SLVT, hold buffer and clock pin slew targets
 check-targets:
 	@$(check_settings) checks/targets.sh
