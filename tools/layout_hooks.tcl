@@ -67,6 +67,11 @@ proc layout_coupling_off {} {
   set_signoff_parts -crosstalk_terms 0
 }
 
+# Take the coupling part in again after layout_coupling_off
+proc layout_coupling_on {} {
+  set_signoff_parts -crosstalk_terms 1
+}
+
 # Spacing rule for long late nets
 # Setup repair on global routes gives a long net that misses through its
 # coupling a rule that keeps the next tracks free, where tracks are left.
