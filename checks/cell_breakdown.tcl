@@ -115,7 +115,8 @@ proc tally {table key area} {
 # the repairs of placement, slew, load, wire length and setup rebufferN
 # (buffers, or inverters in pairs),
 # load_slewN and max_lengthN, setup repair remapN for logic it rebuilds, and
-# the scan stitch scan_lockup_N. A tie cell copied for one load takes that
+# the scan stitch scan_lockup_N, scan_lockup_out_N and scan_end_N. A tie
+# cell copied for one load takes that
 # load's name. Taps and fillers are not counted as cells, as in the cell
 # targets, and the spare cells (spare_) and their tie cells are counted
 # apart.
@@ -123,7 +124,8 @@ set added_kinds {
   {^(hold|eco_hold_)[0-9]+$} hold
   {^clkbuf_} clock
   {^clone_} clock
-  {^scan_lockup_[0-9]+$} lockup
+  {^scan_lockup_(out_)?[0-9]+$} lockup
+  {^scan_end_[0-9]+$} scan_end
   {^(input|output)[0-9]+$} port
   {^(rebuffer|load_slew|max_length)[0-9]+$} repair
   {^remap[0-9]+$} rebuilt
@@ -363,6 +365,7 @@ set kind_labels {
   clock "clock tree"
   hold "hold buffers"
   lockup "lockup latches"
+  scan_end "scan chain end flops"
   tie "tie cell copies"
 }
 set by_kind [dict create]

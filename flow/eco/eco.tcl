@@ -196,8 +196,7 @@ set eco_hold_guard ""
 
 # Hold in ps that an end short of setup keeps beyond its margin once hold
 # cells on its path are taken out. None is kept, because the next repair
-# pass pads any end that the rerouted wires leave short: with 2 ps, three
-# passes left the top's worst setup at -32.8 ps, and with none at -21.4 ps.
+# pass pads any end that the rerouted wires leave short.
 set eco_trim_guard 0.0
 
 # Repair passes, each on the wires that the one before it left; a pass
@@ -207,6 +206,11 @@ set eco_passes 1
 # Time with the coupling of switching neighbours, as the stages before; a
 # level that sets 0 repairs on sign-off's timing without it
 set eco_coupling 1
+
+# Setup passes with the coupling of neighbours after the passes without it,
+# for a level that sets eco_coupling 0: each sizes and buffers the paths
+# that coupling leaves short of the setup margin, and repairs no hold
+set eco_coupled_setup_passes 0
 proc eco_place {unchanged} {
   set block [ord::get_db_block]
   set locked {}
@@ -555,9 +559,10 @@ proc eco_setup_hold_trim {setup_margin hold_margin guard} {
 # FF. On the worst path of each end still short of the setup margin in a
 # slow scene, each delay cell becomes a BUFx2 or else the smallest smaller
 # delay cell with which every end behind it keeps its hold margin in every
-# scene, and stays as it was where none does. Hold buffers are not sized
-# up here: the larger cells moved in legalization, and the longer wires
-# cost one page input 80 ps more than the sizes gave.
+# scene, and stays as it was where none does. A choice wider than the cell
+# is not taken, and hold buffers are not sized up here: legalization moves
+# a wider cell where its neighbours leave no room, and the longer wires
+# cost more setup than the faster cell gains.
 proc eco_faster_delay_cells {setup_margin hold_margin} {
   set resized 0
   set kept 0
@@ -594,9 +599,11 @@ proc eco_faster_delay_cells {setup_margin hold_margin} {
         lappend done $name
         set best $old_master
         set best_setup [eco_end_slack $end max slow]
+        set old_width [[[ord::get_db] findMaster $old_master] getWidth]
         foreach choice $choices {
           set master [lindex [get_lib_cells -quiet */$choice] 0]
-          if {$master eq ""} {
+          set layout_master [[ord::get_db] findMaster $choice]
+          if {$master eq "" || $layout_master eq "NULL" || [$layout_master getWidth] > $old_width} {
             continue
           }
           replace_cell $cell $master
@@ -719,6 +726,30 @@ proc eco_hold_cells {hold_margin setup_margin {most 256}} {
   puts "eco: [llength $undone] of those buffers taken out again, since setup would miss its margin"
 }
 
+# Setup passes with the coupling of neighbours
+# Hold stays as the passes without coupling left it: a pass repairs setup
+# alone, with the hold cells that it may take off or swap held to the hold
+# margin of sign-off's timing, which eco_through_hold reads with coupling
+# here and so errs on the safe side.
+proc eco_coupled_setup {setup_margin hold_margin limit_margin} {
+  layout_coupling_on
+  layout_extract_for_timing
+  for {set pass 1} {$pass <= $::eco_coupled_setup_passes} {incr pass} {
+    eco_figures "with coupling, before setup pass $pass" $setup_margin $hold_margin
+    lassign $::eco_worst worst_setup worst_hold violations
+    if {$worst_setup >= $setup_margin && $violations == 0} {
+      break
+    }
+    set ::eco_surplus_cells {}
+    set ::eco_worst [list $worst_setup $hold_margin $violations]
+    eco_repair $setup_margin $hold_margin $limit_margin
+    layout_extract_for_timing
+  }
+  eco_figures "with coupling, after the setup passes" $setup_margin $hold_margin
+  layout_coupling_off
+  layout_extract_for_timing
+}
+
 # The whole ECO stage of a level
 # Nothing is changed where every scene meets its margins and no limit is
 # broken; the database is then saved as it came. A level whose routed
@@ -752,6 +783,10 @@ proc eco_stage {macro_libs modes signoff_dir setup_margin hold_margin limit_marg
       eco_repair $setup_margin $hold_margin $limit_margin
       layout_extract_for_timing
       set missed [eco_figures "after repair pass $pass, on the new wires" $setup_margin $hold_margin]
+    }
+    if {!$::eco_coupling && $::eco_coupled_setup_passes > 0} {
+      eco_coupled_setup $setup_margin $hold_margin $limit_margin
+      set missed [eco_figures "after the setup passes with coupling, without it" $setup_margin $hold_margin]
     }
     if {$missed} {
       puts "eco: some scene still misses its margin, see the table above"
