@@ -366,10 +366,22 @@ proc eco_repair {setup_margin hold_margin limit_margin} {
 proc eco_hold_surplus_cells {hold_margin guard} {
   set surplus [dict create]
   set removed {}
+  # Delay cells go first, so that a buffer rather than a delay cell is left
+  # to drive a hold chain's net: a delay cell on a long net is slow, the
+  # more so with coupling.
+  set delay_cells {}
+  set buffers {}
   foreach inst [get_cells -quiet hold*] {
     if {![regexp {^hold[0-9]+$} [get_full_name $inst]]} {
       continue
     }
+    if {[string match HB* [get_property $inst ref_name]]} {
+      lappend delay_cells $inst
+    } else {
+      lappend buffers $inst
+    }
+  }
+  foreach inst [concat $delay_cells $buffers] {
     set out [get_pins -quiet -of_objects $inst -filter "direction == output"]
     if {[llength $out] != 1} {
       continue
