@@ -331,6 +331,13 @@ proc eco_repair {setup_margin hold_margin limit_margin} {
   if {$worst_hold < $hold_margin} {
     eco_hold_cells $hold_margin $setup_margin
   }
+  eco_route_changes $unchanged $before
+}
+
+# Legalize the changed cells and route the nets whose pins changed
+# Every net whose pins changed loses its wires, so that the router routes it
+# afresh; the fillers come back once the routing is done.
+proc eco_route_changes {unchanged before} {
   eco_place $unchanged
   set after [eco_net_pins]
   set rerouted 0
@@ -762,6 +769,281 @@ proc eco_coupled_setup {setup_margin hold_margin limit_margin} {
   layout_extract_for_timing
 }
 
+# Worst setup slack of the paths through one pin over the slow scenes
+proc eco_through_setup {pin} {
+  set worst 1e9
+  foreach scene $::eco_scenes {
+    if {![string match *_slow $scene]} {
+      continue
+    }
+    set paths [find_timing_paths -path_delay max -scenes $scene -through $pin -group_path_count 1]
+    if {[llength $paths]} {
+      set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
+    }
+  }
+  return $worst
+}
+
+# Hold passes with the coupling of neighbours, for a level that repairs
+# without it: each pads the ends that coupling leaves short of the margin
+set eco_coupled_hold_passes 0
+set eco_coupled_hold_margin 3.0
+
+# Whether the first of those passes makes buffers that serve as hold cells
+# smaller first
+set eco_slim_hold_cells 0
+
+# Delay cells for hold at an end's pin, with the delay of each at FF in ps:
+# the faster edge of the kit's FF table at a 10 ps input slew and a load of
+# 0.36 fF, times the early derate of 0.95
+set eco_hold_delay_cells {
+  HB1xp67_ASAP7_75t_R 12.4
+  HB2xp67_ASAP7_75t_R 18.8
+  HB3xp67_ASAP7_75t_R 25.7
+  HB4xp67_ASAP7_75t_R 33.4
+}
+
+# Number of the next hold cell that the sized repair adds
+set eco_hold_index 700000
+
+# Cell area in um2 that the sized hold cells may fill up to, for a level
+# with a cell area bound ("" for none), and the area kept free below it for
+# what legalization and the later passes add
+set eco_cell_area_bound ""
+set eco_cell_area_reserve 6.0
+
+# Cell area of the standard cells in um2, tie cells and spares in, fill,
+# decaps and taps apart, as sign-off counts it
+proc eco_cell_area {} {
+  set block [ord::get_db_block]
+  set unit [expr {double([$block getDbUnitsPerMicron])}]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match CORE* [$master getType]] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      continue
+    }
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / ($unit * $unit)}]
+  }
+  return $area
+}
+
+# Smaller hold cells
+# The router's hold repair also takes BUFx2 to BUFx4 buffers as delay, on
+# nets 2.3 um long on average in the top. An HB1 delay cell is as slow or
+# slower at FF in 0.058 um2, where a BUFx4 takes 0.102 um2 and a BUFx2
+# 0.073 um2. Each such hold cell becomes an HB1 where the worst hold path
+# through it keeps its hold, or the margin if it had more, in every fast
+# scene, and the worst setup path through it keeps the setup margin, or
+# what it had if that was less, in every slow scene.
+proc eco_slim_hold_cells {setup_margin hold_margin} {
+  set target [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
+  set swapped 0
+  set kept 0
+  foreach inst [get_cells -quiet {hold* eco_hold_*}] {
+    set name [get_full_name $inst]
+    set master [get_property $inst ref_name]
+    if {![regexp {^(hold|eco_hold_)[0-9]+$} $name] || ![regexp {^BUFx[234]_ASAP7_75t_[RL]$} $master]} {
+      continue
+    }
+    set out [get_pins -of_objects $inst -filter "direction == output"]
+    set hold_before [eco_through_hold $out]
+    set setup_before [eco_through_setup $out]
+    replace_cell $inst $target
+    set hold_after [eco_through_hold $out]
+    set setup_after [eco_through_setup $out]
+    if {$hold_after < min($hold_before, $hold_margin) || $setup_after < min($setup_before, $setup_margin)} {
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      incr kept
+    } else {
+      incr swapped
+    }
+  }
+  puts "eco: $swapped buffers that serve as hold cells swapped for HB1 delay cells, $kept kept"
+}
+
+# Mend the ends short of hold with one delay cell each, sized to the need
+# Each end short of the margin in a fast scene gets the smallest delay cell
+# of eco_hold_delay_cells that gives what it lacks, or the largest, in front
+# of its pin. The ends that lack least go first, and where the cell area
+# would pass the level's bound less the reserve, the rest stay short. Where its end then falls short of the setup margin in a slow
+# scene, or further below it than it was, the cell steps down a size, and
+# goes where the smallest does not serve.
+proc eco_sized_hold_cells {hold_margin setup_margin} {
+  set short [dict create]
+  foreach scene $::eco_scenes {
+    if {![string match *_fast $scene]} {
+      continue
+    }
+    foreach path_end [find_timing_paths -path_delay min -scenes $scene -slack_max $hold_margin \
+                        -group_path_count 100000 -endpoint_path_count 1] {
+      set name [get_full_name [get_property $path_end endpoint]]
+      if {![llength [get_pins -quiet $name]]} {
+        continue
+      }
+      set lack [expr {$hold_margin - [get_property $path_end slack]}]
+      if {![dict exists $short $name] || $lack > [dict get $short $name]} {
+        dict set short $name $lack
+      }
+    }
+  }
+  set cells [dict keys $::eco_hold_delay_cells]
+  set inserted {}
+  set area [eco_cell_area]
+  set left_out 0
+  foreach item [lsort -real -index 1 [lmap {name lack} $short {list $name $lack}]] {
+    lassign $item name lack
+    if {[dict exists $::eco_no_hold_pad $name]} {
+      continue
+    }
+    set setup [eco_end_slack $name max slow]
+    set choice [lindex $cells end]
+    foreach {cell delay} $::eco_hold_delay_cells {
+      if {$delay >= $lack} {
+        set choice $cell
+        break
+      }
+    }
+    if {$::eco_cell_area_bound ne ""} {
+      set master [[ord::get_db] findMaster $choice]
+      set cell_area [expr {[$master getWidth] * [$master getHeight] / pow([[ord::get_db_block] getDbUnitsPerMicron], 2)}]
+      if {$area + $cell_area > $::eco_cell_area_bound - $::eco_cell_area_reserve} {
+        incr left_out
+        continue
+      }
+      set area [expr {$area + $cell_area}]
+    }
+    incr ::eco_hold_index
+    insert_buffer -buffer_cell $choice -load_pins [get_pins $name] \
+      -buffer_name eco_hold_$::eco_hold_index -net_name eco_hold_net_$::eco_hold_index
+    # The router makes the name unique, so the cell is found as the pin's driver
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+    set buffer [get_full_name [get_cells -of_objects $driver]]
+    if {![string match eco_hold_* $buffer]} {
+      error "eco: the delay cell before $name is not found, its driver is $buffer"
+    }
+    lappend inserted [list $name $buffer $choice $setup]
+  }
+  set undone {}
+  set smaller 0
+  foreach item $inserted {
+    lassign $item name buffer cell setup
+    set index [lsearch -exact $cells $cell]
+    while {[eco_end_slack $name max slow] < min($setup, $setup_margin)} {
+      incr index -1
+      if {$index < 0} {
+        lappend undone $buffer
+        break
+      }
+      replace_cell [get_cells $buffer] [lindex [get_lib_cells */[lindex $cells $index]] 0]
+      incr smaller
+    }
+  }
+  foreach item $inserted {
+    set buffer [lindex $item 1]
+    if {$buffer ni $undone} {
+      dict set ::eco_coupled_hold_cells $buffer [lindex $item 0]
+    }
+  }
+  if {[llength $undone]} {
+    remove_buffers $undone
+  }
+  puts "eco: a delay cell before each of [llength $inserted] ends short of $hold_margin ps of hold,\
+    $smaller steps down a size and [llength $undone] taken out again for setup; $left_out ends left\
+    short for the cell area bound, cell area [format %.2f [eco_cell_area]] um2"
+}
+
+# Delay cells of the hold passes, each with the end before which it stands,
+# and the ends that the passes no longer pad
+set eco_coupled_hold_cells [dict create]
+set eco_no_hold_pad [dict create]
+
+# Give setup back
+# The setup of an end is judged when its delay cell goes in, before the
+# cell and its wires are routed, and the routed wires can take more. Where
+# an end falls short of the setup margin in a slow scene, the delay cells
+# of the hold passes on its worst path go, and the passes pad that end no
+# more: its setup stands above its hold.
+proc eco_coupled_hold_giveback {setup_margin} {
+  set going [dict create]
+  foreach scene $::eco_scenes {
+    if {![string match *_slow $scene]} {
+      continue
+    }
+    foreach path_end [find_timing_paths -path_delay max -scenes $scene -slack_max $setup_margin \
+                        -group_path_count 100000 -endpoint_path_count 1] {
+      if {[$path_end is_latch_check] && [get_property $path_end slack] > -0.01} {
+        continue
+      }
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property -quiet $pin direction] ne "output"} {
+          continue
+        }
+        set cell [get_cells -quiet -of_objects $pin]
+        if {![llength $cell]} {
+          continue
+        }
+        set name [get_full_name $cell]
+        if {[dict exists $::eco_coupled_hold_cells $name]} {
+          dict set going $name 1
+          dict set ::eco_no_hold_pad [dict get $::eco_coupled_hold_cells $name] 1
+        }
+      }
+    }
+  }
+  set names [dict keys $going]
+  if {[llength $names]} {
+    remove_buffers $names
+    foreach name $names {
+      dict unset ::eco_coupled_hold_cells $name
+    }
+  }
+  puts "eco: [llength $names] delay cells of the hold passes taken out again for the setup of their ends"
+  llength $names
+}
+
+# Hold passes with the coupling of neighbours
+# Each pass but the last pads the
+# ends that coupling leaves short of hold with sized delay cells, on the
+# wires of the pass before; each but the first takes out the cells of the
+# passes before that cost an end its setup once routed. Where an end's
+# coupling takes more than its setup and hold leave between them, setup
+# stands and the end stays short of hold.
+proc eco_coupled_hold {setup_margin} {
+  set margin $::eco_coupled_hold_margin
+  layout_coupling_on
+  layout_extract_for_timing
+  for {set pass 1} {$pass <= $::eco_coupled_hold_passes} {incr pass} {
+    eco_figures "with coupling, before hold pass $pass" $setup_margin $margin
+    lassign $::eco_worst worst_setup worst_hold
+    set slim [expr {$pass == 1 && $::eco_slim_hold_cells}]
+    set last [expr {$pass == $::eco_coupled_hold_passes}]
+    if {$worst_setup >= $setup_margin && ($last || $worst_hold >= $margin) && !$slim} {
+      break
+    }
+    remove_fillers
+    set before [eco_net_pins]
+    global_route -start_incremental
+    set unchanged [eco_placed_cells]
+    # The kit's delay cells are barred but for hold repair, as in repair_hold
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    if {$slim} {
+      eco_slim_hold_cells $setup_margin $margin
+    }
+    eco_coupled_hold_giveback $setup_margin
+    if {!$last && $worst_hold < $margin} {
+      eco_sized_hold_cells $margin $setup_margin
+    }
+    set_kit_dont_use
+    eco_route_changes $unchanged $before
+    layout_extract_for_timing
+  }
+  eco_figures "with coupling, after the hold passes" $setup_margin $margin
+  layout_coupling_off
+  layout_extract_for_timing
+}
+
 # The whole ECO stage of a level
 # Nothing is changed where every scene meets its margins and no limit is
 # broken; the database is then saved as it came. A level whose routed
@@ -795,6 +1077,10 @@ proc eco_stage {macro_libs modes signoff_dir setup_margin hold_margin limit_marg
       eco_repair $setup_margin $hold_margin $limit_margin
       layout_extract_for_timing
       set missed [eco_figures "after repair pass $pass, on the new wires" $setup_margin $hold_margin]
+    }
+    if {!$::eco_coupling && $::eco_coupled_hold_passes > 0} {
+      eco_coupled_hold $setup_margin
+      set missed [eco_figures "after the hold passes with coupling, without it" $setup_margin $hold_margin]
     }
     if {!$::eco_coupling && $::eco_coupled_setup_passes > 0} {
       eco_coupled_setup $setup_margin $hold_margin $limit_margin

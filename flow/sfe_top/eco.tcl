@@ -12,10 +12,11 @@ set eco_modes {func shift capture mbist tap}
 set eco_setup_margin 2
 set eco_hold_margin 6
 
-# Repair hold on sign-off's timing, without the coupling of neighbours
-# With the coupling term the hold repair pads the page and memory inputs for
-# their neighbours' coupling, and the top's cell area exceeds its bound of
-# 5,200 um2. The crosstalk-aware timing is judged by the project's own check.
+# Repair on sign-off's timing, without the coupling of neighbours, first
+# With the coupling term throughout, the hold repair pads the page and
+# memory inputs for their neighbours' coupling past the top's cell area
+# bound of 5,200 um2. The coupled timing is repaired in passes of its own
+# below and judged by the project's own check.
 set eco_coupling 0
 
 # Take out the hold cells that sign-off's timing does not need
@@ -29,8 +30,20 @@ set eco_hold_guard 4.0
 # pass reroutes nets whose timing it can only estimate.
 set eco_passes 3
 
-# Then repair setup with the coupling of neighbours, which sizes and buffers
-# the paths that coupling leaves short and adds no hold cells.
+# Then repair hold with the coupling of neighbours, which the
+# specification's crosstalk-aware timing asks for. The buffers that serve
+# as hold cells first become HB1 delay cells where timing allows, which
+# takes less area; then each end short of 3 ps gets a delay cell sized to
+# its need before its pin. The cells fill the cell area up to the bound
+# less 6 um2 for legalization and the setup passes; the ends that lack
+# least go first, and the rest stay short.
+set eco_coupled_hold_passes 4
+set eco_coupled_hold_margin 3.0
+set eco_slim_hold_cells 1
+set eco_cell_area_bound 5200.0
+
+# Last, repair setup with the coupling of neighbours, which sizes and
+# buffers the paths that coupling leaves short and adds no hold cells.
 set eco_coupled_setup_passes 2
 eco_stage $macro_libs $eco_modes [flow_env SIGNOFF_OUT [file join $project_dir build signoff sfe_top]] \
   $eco_setup_margin $eco_hold_margin $limit_margin [flow_env ECO_SOURCE final]
