@@ -1278,11 +1278,13 @@ interface specification and the statement of work.
        -10, summary [-256, 255]), so the group was fetched instead of
        pruned. The bitmaps stayed right.
      - minor
-     - Each term of the can-match test without negate also requires the
-       range's low bound not above its high bound.
+     - The ingest stores with each column's bounds one bit a range, the
+       low bound not above the high bound, and each term of the can-match
+       test without negate requires it.
      - ``+test=prune`` (an empty-range batch that fails on the earlier RTL
-       at 8 and 4 lanes), random batches with swapped bounds, and the
-       zone's unit testbench
+       at 8 and 4 lanes), random batches with swapped bounds, the zone's
+       unit testbench, and the ingest's, which fails where the bit comes
+       from the previous command's bounds
    * - V2
      - With ``scan_mode`` high, ``rst_n`` is data to the core registers, but
        the constraints bounded it as an asynchronous input in every mode, so

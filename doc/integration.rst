@@ -127,7 +127,10 @@ The table below is the check's comparison on release 1.6 at 1.2 GHz, from
 ``make THREADS=4 handoff`` on the build of the sign-off runs at 38d5717 and
 2deced8, against those runs (``runs/release_1_6_faults.rst``). Slack is in
 ps. The func, capture, mbist and tap modes share one row at each level
-because their figures are equal.
+because their figures are equal. The top laid out again at 36694fd
+(``runs/release_1_6_revision.rst``) has not been through ``make handoff``;
+its sign-off gave setup 0.0 ps at SS and +104.4 ps at FF, and hold +2.4 ps
+at FF and +3.9 ps at SS.
 
 =========  ==========================  ========  =========  =========  =========  =========
 level      modes                       corner    setup      setup at   hold       hold at

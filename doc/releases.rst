@@ -665,10 +665,18 @@ The candidate was then revised for three faults found in verifying it
 
 The partition kept its layout. The top was laid out again, and its ECO now
 takes hold cells off paths short of setup, swaps delay cells for the
-fastest that hold allows, pads hold only where setup allows, repairs a
-second time on the rerouted wires and repairs on sign-off's timing without
-the coupling of neighbours, since with it the top stayed over its cell
-area bound.
+fastest that hold allows, pads hold only where setup allows, and repairs
+three times on the rerouted wires on sign-off's timing without the
+coupling of neighbours, since with that coupling throughout the top stayed
+over its cell area bound. It then turns the buffers that serve as hold
+cells into HB1 delay cells where timing allows, pads the ends short of
+hold with the coupling by a delay cell sized to each, up to the cell area
+bound, and repairs setup with the coupling last.
+
+The empty-range decision was then moved out of the zone's one-cycle
+compare stage, which the mend had lengthened: the ingest stores with each
+column's bounds one bit a range, low bound not above high, and the zone
+reads it with the other operands (``runs/release_1_6_revision.rst``).
 
 Sign-off
 ~~~~~~~~
@@ -684,8 +692,12 @@ extracted wires do not need and the fault judged setup alone, the top's
 sign-off at 65f0541 gave SIGNOFF PASS in all five modes (31 checks).
 On one build of the revision, the partition's sign-off at 38d5717 and the
 top's at 2deced8 gave SIGNOFF PASS in all modes (30 and 31 checks), with
-``frozen`` holding release 1.5's pins and outlines; ``runs/signoff.csv``
-holds their figures.
+``frozen`` holding release 1.5's pins and outlines. With the decision bit
+and the top laid out again, the top's sign-off at 36694fd and the
+partition's at 8489e94, on one build, gave SIGNOFF PASS in all modes (31
+checks each); the revised column gives these, with ``make own-checks`` at
+8489e94, and ``runs/signoff.csv`` holds their figures
+(``runs/release_1_6_revision.rst``).
 
 ============================  ===============  ===============  ===============
 figure                        release 1.5      candidate        revised
@@ -693,20 +705,21 @@ figure                        release 1.5      candidate        revised
 partition setup, SS           +38.3 ps         +65.2 ps         +65.2 ps
 partition hold, FF            +11.5 ps         +12.3 ps         +12.3 ps
 top setup, SS                 0.0 ps           0.0 ps           0.0 ps
-top setup, FF                 +130.1 ps        +125.0 ps        +114.5 ps
-top hold, FF                  +5.6 ps          +8.4 ps          +3.0 ps
-top hold, SS                  +29.0 ps         +25.2 ps         +16.4 ps
+top setup, FF                 +130.1 ps        +125.0 ps        +104.4 ps
+top hold, FF                  +5.6 ps          +8.4 ps          +2.4 ps
+top hold, SS                  +29.0 ps         +25.2 ps         +3.9 ps
 flat setup, SS                -0.0 ps          -0.0 ps          -0.0 ps
-flat hold, FF                 +5.6 ps          +8.4 ps          +2.7 ps
-coupled setup, part and top   -117.6, -196.8   +7.0, 0.0 ps     +7.0, -67.2 ps
-coupled setup, flat           -189.1 ps        -15.2 ps         -63.9 ps
-coupled hold, each level      -10.7, -13.0 ps  +6.1, +2.5 ps    +6.1, -25.4 ps
-coupled hold, flat            -12.6 ps         +4.2 ps          -23.5 ps
-noise screen failures         950              791              885
-engine power                  128.26 mW        130.10 mW        130.39 mW
+flat hold, FF                 +5.6 ps          +8.4 ps          -0.4 ps
+flat hold, SS                 --               --               -9.4 ps
+coupled setup, part and top   -117.6, -196.8   +7.0, 0.0 ps     +7.0, 0.0 ps
+coupled setup, flat           -189.1 ps        -15.2 ps         -23.0 ps
+coupled hold, each level      -10.7, -13.0 ps  +6.1, +2.5 ps    +6.1, -44.3 ps
+coupled hold, flat            -12.6 ps         +4.2 ps          -41.0 ps
+noise screen failures         950              791              681
+engine power                  128.26 mW        130.10 mW        130.41 mW
 top drop                      1.44%            1.46%            1.46%
-hold buffers, part and top    2.83%, 3.31%     3.59%, 6.51%     3.59%, 4.54%
-top cell area                 4,934.25 um²     5,179.55 um²     5,182.85 um²
+hold buffers, part and top    2.83%, 3.31%     3.59%, 6.51%     3.59%, 5.15%
+top cell area                 4,934.25 um²     5,179.55 um²     5,191.15 um²
 ============================  ===============  ===============  ===============
 
 The candidate's top hold share is the corrected count's, with its 145 ECO
@@ -716,20 +729,23 @@ Open items
 ~~~~~~~~~~
 
 - Seven own items are missed and listed in ``signoff/pending``: the top's
-  and the flat crosstalk-aware timing, the noise screen (885 failures
-  without a cure), the top's hold cells (4.54% against the project's
-  4.0%), the placed count (103,461 against 97,312 within 2%), the
-  partition's clock-pin slew (64.7 ps against release 1.5's 55.7 ps) and
-  the top's M7 straps, which move M6 nets of the partition by up to 12.6%
-  and are not in its extraction. The design is therefore not signed off as
-  a whole, and no release run was made.
+  and the flat crosstalk-aware timing (the top's hold -41.7 ps at FF on
+  245 ends, 206 of them memory pins; flat setup -21.8 ps, worse than the
+  candidate's -15.2 ps), the flat hold without coupling (-9.4 ps at SS on
+  one page input), the noise screen (681 failures without a cure), the
+  top's hold cells (5.15% against the project's 4.0%), the placed count
+  (104,922 against 97,312 within 2%), the partition's clock-pin slew
+  (64.7 ps against release 1.5's 55.7 ps) and the top's M7 straps, which
+  move M6 nets of the partition by up to 12.6% and are not in its
+  extraction. The design is therefore not signed off as a whole, and no
+  release run was made.
 - The router's coupling term goes by wire capacitance and places, not by
   the routed wires, so the keep-outs and the clock rule show in the screens
   only; in ngspice the term read 1.42 to 3.32 times the simulated coupling
   delay of five victims of release 1.5, with every aggressor aligned.
 - No single uninterrupted clean run of the final commit: both sign-offs of
-  the revision ran on one build, the partition's at 38d5717 and the top's
-  at 2deced8.
+  the revision ran on one build, the top's at 36694fd and the partition's
+  at 8489e94.
 
 Noticed and left alone: the router's aim for sign-off also switches on its
 layout parts (tree evening, port following, block copies) beside the

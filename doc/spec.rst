@@ -1407,10 +1407,13 @@ must be mended.
 The layout aims at the same timing: every stage from the floorplan on
 repairs with the coupling term on, and hold is fixed with buffers rather
 than delay cells where a delay cell's slow edge would take setup. The
-partition's ECO keeps the term. The top's ECO repairs without it, on
-sign-off's timing, because with it the top stayed over its cell area bound
-and still missed setup, so the top's crosstalk-aware timing is a listed
-miss.
+partition's ECO keeps the term. The top's ECO repairs first without it,
+on sign-off's timing, because with it throughout the hold cells put the
+top over its cell area bound. It then pads the ends short of hold with
+the term, each with a delay cell sized to its lack where its setup
+allows, the ends that lack least first and up to that bound, and repairs
+setup with the term last. The memories' write pins that lack most stay
+short, so the top's crosstalk-aware hold is a listed miss.
 
 Noise screen
 ~~~~~~~~~~~~
