@@ -124,13 +124,11 @@ the top. The check ends with PASS or FAIL and leaves its logs and the
 comparison table in ``build/handoff-logs/check``.
 
 The table below is the check's comparison on release 1.6 at 1.2 GHz, from
-``make THREADS=4 handoff`` on the build of the sign-off runs at 38d5717 and
-2deced8, against those runs (``runs/release_1_6_faults.rst``). Slack is in
-ps. The func, capture, mbist and tap modes share one row at each level
-because their figures are equal. The top laid out again at 36694fd
-(``runs/release_1_6_revision.rst``) has not been through ``make handoff``;
-its sign-off gave setup 0.0 ps at SS and +104.4 ps at FF, and hold +2.4 ps
-at FF and +3.9 ps at SS.
+``make THREADS=14 handoff`` at 1f24c57 on the build of the sign-off runs of
+the top at 36694fd and the partition at 8489e94, against those runs
+(``runs/release_1_6_revision.rst``). Slack is in ps. The func, capture,
+mbist and tap modes share one row at each level because their figures are
+equal.
 
 =========  ==========================  ========  =========  =========  =========  =========
 level      modes                       corner    setup      setup at   hold       hold at
@@ -142,17 +140,17 @@ sfe_part   func, capture, mbist        fast      217.4      217.5      12.3     
 sfe_part   shift                       slow      4649.8     4648.6     35.8       34.5
 sfe_part   shift                       typical   4737.1     4737.1     22.6       22.6
 sfe_part   shift                       fast      4781.2     4781.3     12.3       12.3
-sfe_top    func, capture, mbist, tap   slow      0.0        0.0        17.7       16.4
-sfe_top    func, capture, mbist, tap   typical   54.5       54.5       8.5        7.6
-sfe_top    func, capture, mbist, tap   fast      114.5      114.5      2.9        3.0
-sfe_top    shift                       slow      3591.8     3591.8     17.7       16.4
-sfe_top    shift                       typical   3715.3     3715.3     8.5        7.6
-sfe_top    shift                       fast      3784.0     3784.0     2.9        3.0
+sfe_top    func, capture, mbist, tap   slow      0.0        0.0        3.6        3.9
+sfe_top    func, capture, mbist, tap   typical   52.9       52.9       3.8        3.1
+sfe_top    func, capture, mbist, tap   fast      104.4      104.4      2.4        2.4
+sfe_top    shift                       slow      3610.3     3610.3     3.6        3.9
+sfe_top    shift                       typical   3732.3     3732.3     3.8        3.1
+sfe_top    shift                       fast      3800.9     3800.9     2.4        2.4
 =========  ==========================  ========  =========  =========  =========  =========
 
 Setup and hold agree within 1.3 ps, and the check passed with 0 items
 failed. Each SPEF holds its level's coupling capacitances: 642,912 in each
-of the partition's files and 1,478,954 in each of the top's. Earlier
+of the partition's files and 1,449,700 in each of the top's. Earlier
 releases agreed within 0.9 ps (release 1.4, ``runs/release_1_4.rst``) and
 within 1.4 ps on the final stage before the ECO stage existed
 (``runs/handoff_check.rst``). The top's setup of 0.0 ps is that of the exit
@@ -207,8 +205,8 @@ from the bumps to the cells. The drop in the package and the bumps is not in
 that budget, and you must allow for it at the chip. The power figures for
 the chip come from the sign-off power run on the workload, and the macros are
 counted there at the fixed figures of the specification. At 1.2 GHz, in
-release 1.6's sign-off runs at 38d5717 and 2deced8, the power run gave
-130.39 mW for the whole block over the workload's steady window, 23.13 mW
+release 1.6's sign-off runs of the top at 36694fd and the partition at
+8489e94, the power run gave 130.41 mW for the whole block over the workload's steady window, 23.13 mW
 in each partition, and a drop of 1.46% at the top and 0.25% in the
 partition, within their shares of 2.0% and 0.4%. Without the clock gates, the same grade drew
 168.7 mW (``runs/clock_gating.rst``).

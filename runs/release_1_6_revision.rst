@@ -253,3 +253,8 @@ unknown start, the fault benches and the placed and floorplan checks pass.
 check-crosstalk check-targets``; each miss is a row of ``signoff/pending``.
 .ci/run on a fresh clone of 8489e94, with an empty ``HOME``, passed in
 683 s on 15 threads, beside the partition's sign-off.
+
+``make THREADS=14 handoff`` at 1f24c57 on the same build passed with 0
+items failed in 346 s: the hand-off's slack is within 0.7 ps of the top's
+sign-off and 1.3 ps of the partition's, and the top's SPEF files hold
+1,449,700 coupling capacitances each.
