@@ -30,6 +30,7 @@ SYN_RESETS="$(RESETS_$(1))" \
 SYN_FILES="$(FILES_$(1))" \
 SYN_SDC=$(SDC_$(1)) \
 SYN_SDC_DIR=$(SIGNOFF_DIR) \
+SFE_SYNTHESIS=1 \
 SYN_EFFORT=$(SYN_EFFORT) \
 $(SYN) --run-record $(SYN_DIR)/$(1)/net/run.json tools/synth.tcl \
   > $(SYN_DIR)/$(1)/synth.log 2>&1 \
