@@ -145,8 +145,14 @@ set_output_delay {*}$tap_edge -min 0 [get_ports tdo*]
 # reset, which is data to the top's registers, so the tester drives it like
 # the scan inputs. Time it against clk with their budget and keep its hold
 # check in shift and capture, and in the layout's mode, which leaves
-# scan_mode free.
-if {$mode in {flow shift capture}} {
+# scan_mode free. Synthesis (SFE_SYNTHESIS set) reads the layout's mode
+# with rst_n bounded as in func mode: it has no wires and no clock tree,
+# which decide these paths, and a netlist mapped with them timed took some
+# 100 um2 more hold cells at the top's route stage than one mapped without,
+# under the same layout constraints. Placement and every later stage time
+# them from this file as it stands.
+set synthesis [expr {[info exists ::env(SFE_SYNTHESIS)] && $::env(SFE_SYNTHESIS) ne ""}]
+if {$mode in {shift capture} || ($mode eq "flow" && !$synthesis)} {
   set_input_delay {*}$core_edge -max $scan_budget [get_ports rst_n]
   set_input_delay {*}$core_edge -min 0 [get_ports rst_n]
 } else {
