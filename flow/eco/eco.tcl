@@ -784,6 +784,12 @@ proc eco_through_setup {pin} {
   return $worst
 }
 
+# Setup passes with the coupling of neighbours ahead of the hold passes
+# with it, for a level that repairs without it. The hold passes then pad
+# ends against the setup that coupling leaves, not against paths that the
+# last setup passes would still repair. 0 leaves them out.
+set eco_coupled_setup_first 0
+
 # Hold passes with the coupling of neighbours, for a level that repairs
 # without it: each pads the ends that coupling leaves short of the margin
 set eco_coupled_hold_passes 0
@@ -802,6 +808,12 @@ set eco_hold_delay_cells {
   HB3xp67_ASAP7_75t_R 25.7
   HB4xp67_ASAP7_75t_R 33.4
 }
+
+# Cell that a delay cell becomes where even the smallest costs its end the
+# setup margin ("" for none). Before a memory's input pin, with its 5 fF, an
+# HB1 took 60 ps and more of setup at SS for some 15 ps of hold at FF; a
+# BUFx2 takes far less setup for less hold, which may still close the end.
+set eco_hold_fallback_cell ""
 
 # Number of the next hold cell that the sized repair adds
 set eco_hold_index 700000
@@ -867,8 +879,8 @@ proc eco_slim_hold_cells {setup_margin hold_margin} {
 # of eco_hold_delay_cells that gives what it lacks, or the largest, in front
 # of its pin. The ends that lack least go first, and where the cell area
 # would pass the level's bound less the reserve, the rest stay short. Where its end then falls short of the setup margin in a slow
-# scene, or further below it than it was, the cell steps down a size, and
-# goes where the smallest does not serve.
+# scene, or further below it than it was, the cell steps down a size, then
+# becomes the fallback cell, and goes where that does not serve either.
 proc eco_sized_hold_cells {hold_margin setup_margin} {
   set short [dict create]
   foreach scene $::eco_scenes {
@@ -931,6 +943,11 @@ proc eco_sized_hold_cells {hold_margin setup_margin} {
     set index [lsearch -exact $cells $cell]
     while {[eco_end_slack $name max slow] < min($setup, $setup_margin)} {
       incr index -1
+      if {$index == -1 && $::eco_hold_fallback_cell ne ""} {
+        replace_cell [get_cells $buffer] [lindex [get_lib_cells */$::eco_hold_fallback_cell] 0]
+        incr smaller
+        continue
+      }
       if {$index < 0} {
         lappend undone $buffer
         break
@@ -1077,6 +1094,13 @@ proc eco_stage {macro_libs modes signoff_dir setup_margin hold_margin limit_marg
       eco_repair $setup_margin $hold_margin $limit_margin
       layout_extract_for_timing
       set missed [eco_figures "after repair pass $pass, on the new wires" $setup_margin $hold_margin]
+    }
+    if {!$::eco_coupling && $::eco_coupled_setup_first > 0} {
+      set passes $::eco_coupled_setup_passes
+      set ::eco_coupled_setup_passes $::eco_coupled_setup_first
+      eco_coupled_setup $setup_margin $hold_margin $limit_margin
+      set ::eco_coupled_setup_passes $passes
+      set missed [eco_figures "after the first setup passes with coupling, without it" $setup_margin $hold_margin]
     }
     if {!$::eco_coupling && $::eco_coupled_hold_passes > 0} {
       eco_coupled_hold $setup_margin

@@ -30,6 +30,10 @@ set eco_hold_guard 4.0
 # pass reroutes nets whose timing it can only estimate.
 set eco_passes 3
 
+# Then repair setup with the coupling of neighbours, so that the hold
+# passes below pad against the setup that coupling leaves.
+set eco_coupled_setup_first 2
+
 # Then repair hold with the coupling of neighbours, which the
 # specification's crosstalk-aware timing asks for. The buffers that serve
 # as hold cells first become HB1 delay cells where timing allows, which
@@ -41,6 +45,7 @@ set eco_coupled_hold_passes 4
 set eco_coupled_hold_margin 3.0
 set eco_slim_hold_cells 1
 set eco_cell_area_bound 5200.0
+set eco_hold_fallback_cell BUFx2_ASAP7_75t_R
 
 # Last, repair setup with the coupling of neighbours, which sizes and
 # buffers the paths that coupling leaves short and adds no hold cells.
