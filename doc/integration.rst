@@ -126,7 +126,9 @@ comparison table in ``build/handoff-logs/check``.
 The table below is the check's comparison on release 1.6 at 1.2 GHz, from
 ``make THREADS=14 handoff`` at 1f24c57 on the build of the sign-off runs of
 the top at 36694fd and the partition at 8489e94, against those runs
-(``runs/release_1_6_revision.rst``). Slack is in ps. The func, capture,
+(``runs/release_1_6_revision.rst``). It is of the top's earlier layout: the
+hand-off of the top laid out at 5bdc0f4 has not been collected or timed,
+since its partition had no whole sign-off on that build. Slack is in ps. The func, capture,
 mbist and tap modes share one row at each level because their figures are
 equal.
 
@@ -208,7 +210,8 @@ counted there at the fixed figures of the specification. At 1.2 GHz, in
 release 1.6's sign-off runs of the top at 36694fd and the partition at
 8489e94, the power run gave 130.41 mW for the whole block over the workload's steady window, 23.13 mW
 in each partition, and a drop of 1.46% at the top and 0.25% in the
-partition, within their shares of 2.0% and 0.4%. Without the clock gates, the same grade drew
+partition (the top laid out at 5bdc0f4 passed the power goal and the drop
+limit in its sign-off; its figures were not recorded), within their shares of 2.0% and 0.4%. Without the clock gates, the same grade drew
 168.7 mW (``runs/clock_gating.rst``).
 
 Clocks and resets

@@ -693,10 +693,15 @@ sign-off at 65f0541 gave SIGNOFF PASS in all five modes (31 checks).
 On one build of the revision, the partition's sign-off at 38d5717 and the
 top's at 2deced8 gave SIGNOFF PASS in all modes (30 and 31 checks), with
 ``frozen`` holding release 1.5's pins and outlines. With the decision bit
-and the top laid out again, the top's sign-off at 36694fd and the
-partition's at 8489e94, on one build, gave SIGNOFF PASS in all modes (31
-checks each); the revised column gives these, with ``make own-checks`` at
-8489e94, and ``runs/signoff.csv`` holds their figures
+the top was laid out again from a netlist that synthesis maps with
+``rst_n`` bounded as in func mode (5bdc0f4). Its sign-off at 5bdc0f4 passed
+29 checks in all five modes and failed ``levels`` (its ``faults`` were
+still running when the record was committed), since the
+partition, whose GDS equals by sha256 the one signed at 8489e94, had no
+sign-off run of its own on that build; the partition there was signed for
+parasitics and slack alone (PASS). The revised column gives these runs and
+the own checks on that build; the power and drop figures of the new
+layout were not recorded, only that ``goals`` and ``ir`` passed
 (``runs/release_1_6_revision.rst``).
 
 ============================  ===============  ===============  ===============
@@ -705,21 +710,21 @@ figure                        release 1.5      candidate        revised
 partition setup, SS           +38.3 ps         +65.2 ps         +65.2 ps
 partition hold, FF            +11.5 ps         +12.3 ps         +12.3 ps
 top setup, SS                 0.0 ps           0.0 ps           0.0 ps
-top setup, FF                 +130.1 ps        +125.0 ps        +104.4 ps
-top hold, FF                  +5.6 ps          +8.4 ps          +2.4 ps
-top hold, SS                  +29.0 ps         +25.2 ps         +3.9 ps
+top setup, FF                 +130.1 ps        +125.0 ps        +119.5 ps flat
+top hold, FF                  +5.6 ps          +8.4 ps          +5.0 ps
+top hold, SS                  +29.0 ps         +25.2 ps         +18.3 ps
 flat setup, SS                -0.0 ps          -0.0 ps          -0.0 ps
-flat hold, FF                 +5.6 ps          +8.4 ps          -0.4 ps
-flat hold, SS                 --               --               -9.4 ps
+flat hold, FF                 +5.6 ps          +8.4 ps          +4.6 ps
+flat hold, SS                 --               --               +16.1 ps
 coupled setup, part and top   -117.6, -196.8   +7.0, 0.0 ps     +7.0, 0.0 ps
-coupled setup, flat           -189.1 ps        -15.2 ps         -23.0 ps
-coupled hold, each level      -10.7, -13.0 ps  +6.1, +2.5 ps    +6.1, -44.3 ps
-coupled hold, flat            -12.6 ps         +4.2 ps          -41.0 ps
-noise screen failures         950              791              681
-engine power                  128.26 mW        130.10 mW        130.41 mW
-top drop                      1.44%            1.46%            1.46%
-hold buffers, part and top    2.83%, 3.31%     3.59%, 6.51%     3.59%, 5.15%
-top cell area                 4,934.25 um²     5,179.55 um²     5,191.15 um²
+coupled setup, flat           -189.1 ps        -15.2 ps         -70.5 ps
+coupled hold, each level      -10.7, -13.0 ps  +6.1, +2.5 ps    +6.1, -33.2 ps
+coupled hold, flat            -12.6 ps         +4.2 ps          -31.1 ps
+noise screen failures         950              791              690
+engine power                  128.26 mW        130.10 mW        under 150 mW
+top drop                      1.44%            1.46%            under 2.0%
+hold buffers, part and top    2.83%, 3.31%     3.59%, 6.51%     3.59%, 4.49%
+top cell area                 4,934.25 um²     5,179.55 um²     5,136.9 um²
 ============================  ===============  ===============  ===============
 
 The candidate's top hold share is the corrected count's, with its 145 ECO
@@ -728,24 +733,24 @@ buffers (6.30% as first counted).
 Open items
 ~~~~~~~~~~
 
-- Seven own items are missed and listed in ``signoff/pending``: the top's
-  and the flat crosstalk-aware timing (the top's hold -41.7 ps at FF on
-  245 ends, 206 of them memory pins; flat setup -21.8 ps, worse than the
-  candidate's -15.2 ps), the flat hold without coupling (-9.4 ps at SS on
-  one page input), the noise screen (681 failures without a cure), the
-  top's hold cells (5.15% against the project's 4.0%), the placed count
-  (104,922 against 97,312 within 2%), the partition's clock-pin slew
-  (64.7 ps against release 1.5's 55.7 ps) and the top's M7 straps, which
-  move M6 nets of the partition by up to 12.6% and are not in its
-  extraction. The design is therefore not signed off as a whole, and no
-  release run was made.
+- Six own items are missed and listed in ``signoff/pending``: the top's
+  and the flat crosstalk-aware timing (the top's hold -32.5 ps at FF on
+  35 ends, most of them memory pins; flat setup -70.5 ps on the paths into
+  the partitions' predicate registers, worse than the candidate's
+  -15.2 ps), the noise screen (690 failures without a cure), the top's
+  hold cells (4.49% against the project's 4.0%), the placed count
+  (104,264 against 97,312 within 2%), the clock-pin slew (the partition's
+  64.7 ps against release 1.5's 55.7 ps, the top's 78.3 ps against
+  73.7 ps) and the top's M7 straps, which move M6 nets of the partition by
+  up to 12.6% and are not in its extraction. Neither level has SIGNOFF
+  PASS from the build of the final layout (the top failed ``levels``), so
+  the design is not signed off, and no release run was made.
 - The router's coupling term goes by wire capacitance and places, not by
   the routed wires, so the keep-outs and the clock rule show in the screens
   only; in ngspice the term read 1.42 to 3.32 times the simulated coupling
   delay of five victims of release 1.5, with every aggressor aligned.
-- No single uninterrupted clean run of the final commit: both sign-offs of
-  the revision ran on one build, the top's at 36694fd and the partition's
-  at 8489e94.
+- No single uninterrupted clean run of the final commit, and no whole
+  sign-off of the partition on the build of the final layout.
 
 Noticed and left alone: the router's aim for sign-off also switches on its
 layout parts (tree evening, port following, block copies) beside the

@@ -190,8 +190,8 @@ showed:
   over the bound after run E's repairs, and the coupled hold of every page
   input needs the padding that its late clock asks for.
 
-Sign-off and own checks
------------------------
+Sign-off and own checks of run P
+--------------------------------
 
 The layout of run P was built at 36694fd in the build folder of the
 earlier sign-offs; the partition's ECO ran again there (``flow/eco/eco.tcl``
@@ -258,3 +258,171 @@ check-crosstalk check-targets``; each miss is a row of ``signoff/pending``.
 items failed in 346 s: the hand-off's slack is within 0.7 ps of the top's
 sign-off and 1.3 ps of the partition's, and the top's SPEF files hold
 1,449,700 coupling capacitances each.
+
+Where the short ends came from: runs Q to W
+-------------------------------------------
+
+Run P's route stage began with 931 ends short of setup on the global
+routes, against 195 for the candidate's own commit rebuilt with its own
+flow, and its ECO had no room left under the cell area bound. These runs
+were made on a new machine from the committed files (the partition's
+database, DEF and GDS rebuilt equal by sha256 to those signed before:
+``2f3b5e4f``, ``a0c7c0ea``, ``f7e3b737``). Each laid out the top's stages
+from the floorplan on, with 8 threads and with sign-off's output folder
+pointed at an empty folder. The revision changed the netlist (the stored
+bit, e4b0ef2) and the constraints (``rst_n`` timed through the reset
+selector in shift, capture and the layout's mode, d17be1a), and the runs
+took each apart. "Short ends" are the route stage's count before its
+setup repair; cell areas at the route stage are the router's design area
+(macros in) and the hold cells' area (``holdN`` and ``eco_hold_N``).
+
+===  ==============================  ==========================  ===========  ===========  ==========
+run  netlist synthesized with        layout's mode times         short ends   hold cells   design area
+     ``rst_n``'s scan paths          them                                     at route     at route
+===  ==============================  ==========================  ===========  ===========  ==========
+Q    timed (d5e4e11, run P again)    yes                         931          451.2 um²    53,818 um²
+--   the candidate, 1f707ce          no (its constraints)        195          365.1 um²    53,652 um²
+R    not timed                       no                          470          343.7 um²    53,679 um²
+S    not timed                       from the clock stage on     997          455.7 um²    53,767 um²
+T    timed                           no                          647          432.6 um²    53,706 um²
+U    not timed                       yes                         1,363        345.6 um²    53,695 um²
+===  ==============================  ==========================  ===========  ===========  ==========
+
+Run Q repeated run P: its ECO's figures were equal to P's (plain +27.8 /
++6.4 ps, coupled +0.9 / -43.8 ps, 204 to 230 ends left out for the cell
+area bound). What the runs showed:
+
+- Leaving ``rst_n``'s scan paths out of the layout's mode is not open to
+  the layout. In R, whose ECO ended at 5,068 um² with no end left out for
+  the bound, capture setup from ``rst_n`` read -112.8 ps after the route
+  stage (``checks/reset_paths.tcl`` on ``route.odb``) and -30.4 ps after the
+  ECO, at the partitions' command-stage clock gates, whose clock comes
+  early. Timed only from the clock stage on (S), those paths read -365.9 ps
+  when first timed and -43.2 ps after the route stage.
+- The hold cells follow the netlist. Under the same layout constraints,
+  the netlist mapped with those paths timed carried 432.6 to 451.2 um² of
+  hold cells through the route stage (Q, T), the one mapped without them
+  343.7 to 345.6 um² (R, U). The two netlists differ in a few hundred
+  cells of some 23,900; the count of short ends moves with the placement
+  and does not follow either change alone. The constraints now give
+  synthesis (``SFE_SYNTHESIS`` set) ``rst_n`` bounded as in func mode, and
+  the layout times the paths as before (a3ab5dc): run U's netlist.
+- Giving spare setup back as area (the router's power recovery, sizing
+  down without threshold swaps) on run P's routed database freed 76 to
+  100 um², but the router took the repair back with coupling in the
+  timing, and without coupling it left coupled setup at -136.5 ps (kept
+  40 ps of plain slack). It was dropped.
+
+The ECO then ran on run U's routed database, with the settings of 36694fd
+(U) and with the two changes of 5bdc0f4 (V, W). Figures are the ECO's own,
+coupled setup at SS and coupled hold at FF; ends short of 3 ps of coupled
+hold in func at FF were counted on the saved database.
+
+===  ================================================  =================  ==========  ===============
+run  ECO                                               coupled setup /    ends short  cell area after
+                                                       hold               of hold     the hold passes
+===  ================================================  =================  ==========  ===============
+U    36694fd's: plain repair, coupled hold passes,     -2.3 / -32.7 ps    --          5,128.98 um²
+     coupled setup passes
+V    coupled setup passes before the hold passes too   -2.3 / -31.7 ps    84          5,129.29 um²
+W    as V, and an HB1 that costs its end the setup     -2.5 / -31.8 ps    36          5,137.03 um²
+     margin becomes a BUFx2 before it goes
+===  ================================================  =================  ==========  ===============
+
+- With room under the bound, the hold passes of U and V still took 138 to
+  150 delay cells out again in each pass for the setup of their ends.
+  Most stood before the memories' input pins, which with some 5 fF on
+  the net made an HB1 cost more than the 60 ps of setup that those ends
+  had at SS. A BUFx2 there costs less setup for less hold (W).
+- The ends still short in W are memory pins whose setup and hold with
+  coupling leave less than a delay cell between them (the collars' test
+  address, write and enable of ``u_zone.g_memory[0]``: coupled setup 22
+  to 54 ps, hold -20 to -31 ps), write data behind ``u_ingest.main_data``
+  whose padding the later passes took out again, and two page inputs.
+- The ECO's worst coupled setup, -2.5 ps at SS in capture, is the path from
+  ``page_tvalid`` through one gate to the ingest's main clock gate, whose
+  clock arrives 175 ps before the mean arrival that the port delay counts
+  from; the coupling of the page inputs' neighbours costs it some 33 ps.
+- Run V was signed for parasitics and slack alone (``signoff run --only
+  parasitics,slack``) and judged by the own checks: ``make check-flat``
+  passed (+16.3 ps at SS, +5.0 ps at FF), and ``make check-crosstalk``
+  gave the top's coupled setup 0.0 ps at the latches and hold -32.2 ps
+  (71 ends), and the flat coupled setup -69.4 ps at 19 ends, the paths from
+  ``u_ingest.config_predicate`` into the partitions' ``load_predicate``
+  registers, which the top's ECO times to the partitions' pins on their
+  timing models without the coupling inside or beside them.
+
+Run W is the committed layout (5bdc0f4); ``make`` rebuilt it in the build
+folder of the sign-offs below with a DEF equal by sha256 to run W's own
+(``18b228c0``).
+
+Sign-off and own checks of run W
+--------------------------------
+
+On that build, ``signoff run signoff/sfe_top.toml -j 11 --record`` at
+5bdc0f4 ran in all five modes. When the record was committed it had
+passed 29 checks (``lock``, ``design``, ``bench``, ``coverage``,
+``mutants``, ``gatesim``, ``size``, ``equiv``, ``rtl``, ``structure``,
+``crossings``, ``frozen`` against release 1.5, ``placement``, ``macros``,
+``grid``, ``routing``, ``power``, ``ir``, ``drc``, ``lvs``, ``corners``,
+``parasitics``, ``slack``, ``clocks``, ``electrical``, ``sdc``,
+``constrained``, ``exceptions``, ``goals``), its ``faults`` were still
+running, so it wrote no record, and it had failed ``levels``::
+
+   fail sfe_part: no run of its own has judged this GDS; see 'signoff help levels'
+
+The partition's database, DEF and GDS are those signed at 8489e94 (equal
+by sha256), but no whole sign-off of the partition ran on this build, for
+want of time; ``signoff run signoff/sfe_part.toml --only parasitics,slack``
+passed there (72 items; setup +65.2 ps at SS, hold +12.3 ps at FF). The
+top's timing in its sign-off: setup 0.0 ps at SS (the exit latches) and
++119.5 ps at FF as the flat check reads it, hold +5.0 ps at FF (at
+``u_zone.g_memory[0]``) and +18.3 ps at SS; the cell area counted by
+``make check-targets`` is 5,098.76 um² without the spares, 5,136.9 um²
+with them.
+
+The own checks ran on the same build with the partition's parasitics from
+that run (dated after its database, which the ECO stage had written again
+unchanged):
+
+==================================  =============================================
+check                               result
+==================================  =============================================
+``check-flat``                      PASS: setup 0.0 ps (latches), hold +4.6 ps at
+                                    FF and +16.1 ps at SS
+``check-reset-paths``               PASS: capture setup +54.3 ps at SS and
+                                    +250.7 ps at FF, hold +67.4 ps at SS and
+                                    +27.8 ps at FF; 317 ends
+``check-crosstalk``, timing         FAIL: partition +7.0 / +6.1 ps; top setup
+                                    0.0 ps (latches), hold -32.5 ps (35 ends;
+                                    -33.2 ps, 72 ends in shift); flat setup
+                                    -69.0 ps (-70.5 ps in capture, 20 ends), hold
+                                    -29.3 ps (-31.1 ps in shift); 24 to 27 top and
+                                    flat hold ends fail the grounded screen alone
+                                    without a listed reason
+``check-crosstalk``, noise          FAIL: 690 failures without a cure, 548 of them
+                                    partition inputs (at 02d48e3, after ``make
+                                    noise-threshold`` wrote margins for the new
+                                    receivers; thresholds unchanged)
+``check-targets``                   FAIL: top hold cells 4.49% (3,387 cells,
+                                    229.11 of 5,098.76 um², spares apart), placed
+                                    104,264 (+7.14%); spares, SLVT and the 80 ps
+                                    clock-pin slew pass (top 78.3 ps at SS at
+                                    ``clkbuf_memory_4/A``, partition 64.2 ps)
+the others                          PASS: ``check-scan``, ``check-xprop``,
+                                    ``check-bist`` (final netlists, 8 phases),
+                                    ``check-bist-pattern``, ``check-count-faults``,
+                                    ``check-reset-faults``, ``check-unknown-start``,
+                                    the placed and floorplan checks of both levels
+                                    and ``floorplan-match``
+==================================  =============================================
+
+Against run P the top's coupled hold misses on 35 ends instead of 245, by
+32.5 ps instead of 41.7 ps, the flat hold without coupling meets, the cell
+area is ~55 um² lower and the hold cells take 4.49% instead of 5.15%; the
+flat coupled setup is worse (-70.5 ps against -23.0 ps) and the top's
+clock-pin slew rose from 68.6 ps to 78.3 ps, over release 1.5's 73.7 ps.
+
+.ci/run on a fresh clone of 5bdc0f4, with an empty ``HOME`` and
+``THREADS=4`` beside the top's sign-off, passed in 2,085 s, package
+installation included.
