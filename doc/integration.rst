@@ -211,7 +211,7 @@ release 1.6's sign-off runs of the top at 36694fd and the partition at
 8489e94, the power run gave 130.41 mW for the whole block over the workload's steady window, 23.13 mW
 in each partition, and a drop of 1.46% at the top and 0.25% in the
 partition (the top laid out at 5bdc0f4 passed the power goal and the drop
-limit in its sign-off; its figures were not recorded), within their shares of 2.0% and 0.4%. Without the clock gates, the same grade drew
+limit in its sign-off, ``runs/signoff.csv``), within their shares of 2.0% and 0.4%. Without the clock gates, the same grade drew
 168.7 mW (``runs/clock_gating.rst``).
 
 Clocks and resets

@@ -695,13 +695,13 @@ top's at 2deced8 gave SIGNOFF PASS in all modes (30 and 31 checks), with
 ``frozen`` holding release 1.5's pins and outlines. With the decision bit
 the top was laid out again from a netlist that synthesis maps with
 ``rst_n`` bounded as in func mode (5bdc0f4). Its sign-off at 5bdc0f4 passed
-29 checks in all five modes and failed ``levels`` (its ``faults`` were
-still running when the record was committed), since the
+30 checks in all five modes, faults 5 of 5 among them, and failed
+``levels``, since the
 partition, whose GDS equals by sha256 the one signed at 8489e94, had no
 sign-off run of its own on that build; the partition there was signed for
 parasitics and slack alone (PASS). The revised column gives these runs and
-the own checks on that build; the power and drop figures of the new
-layout were not recorded, only that ``goals`` and ``ir`` passed
+the own checks on that build; for power and drop the new layout's run
+passed ``goals`` and ``ir``, whose figures are in ``runs/signoff.csv``
 (``runs/release_1_6_revision.rst``).
 
 ============================  ===============  ===============  ===============

@@ -360,14 +360,13 @@ Sign-off and own checks of run W
 --------------------------------
 
 On that build, ``signoff run signoff/sfe_top.toml -j 11 --record`` at
-5bdc0f4 ran in all five modes. When the record was committed it had
-passed 29 checks (``lock``, ``design``, ``bench``, ``coverage``,
-``mutants``, ``gatesim``, ``size``, ``equiv``, ``rtl``, ``structure``,
-``crossings``, ``frozen`` against release 1.5, ``placement``, ``macros``,
-``grid``, ``routing``, ``power``, ``ir``, ``drc``, ``lvs``, ``corners``,
-``parasitics``, ``slack``, ``clocks``, ``electrical``, ``sdc``,
-``constrained``, ``exceptions``, ``goals``), its ``faults`` were still
-running, so it wrote no record, and it had failed ``levels``::
+5bdc0f4 ran in all five modes in 5,881 s, beside the own checks::
+
+   SIGNOFF FAIL sfe_top (not signed off): 30 passed; failed: levels; not applicable: antenna, rebuilt, record
+
+Faults passed 5 of 5, ``frozen`` held release 1.5's pins and outline, and
+the run wrote its figures to ``runs/signoff.csv`` (cell area 5,136.9 um²).
+``levels`` read::
 
    fail sfe_part: no run of its own has judged this GDS; see 'signoff help levels'
 
@@ -377,9 +376,8 @@ want of time; ``signoff run signoff/sfe_part.toml --only parasitics,slack``
 passed there (72 items; setup +65.2 ps at SS, hold +12.3 ps at FF). The
 top's timing in its sign-off: setup 0.0 ps at SS (the exit latches) and
 +119.5 ps at FF as the flat check reads it, hold +5.0 ps at FF (at
-``u_zone.g_memory[0]``) and +18.3 ps at SS; the cell area counted by
-``make check-targets`` is 5,098.76 um² without the spares, 5,136.9 um²
-with them.
+``u_zone.g_memory[0]``) and +18.3 ps at SS; ``make check-targets`` counts
+5,098.76 um² without the spares.
 
 The own checks ran on the same build with the partition's parasitics from
 that run (dated after its database, which the ECO stage had written again

@@ -17,16 +17,16 @@ sfe_part,wire_length_um,171553
 sfe_top,bench_page_interval_cycles,31.74
 sfe_top,bench_power_window_from_ns,613.8
 sfe_top,bench_power_window_to_ns,3126.2
-sfe_top,cell_area_um2,5191.15
+sfe_top,cell_area_um2,5136.9
 sfe_top,core_area_um2,62237.6
 sfe_top,die_area_um2,63594.8
 sfe_top,excepted_endpoints,704
 sfe_top,exceptions,16
-sfe_top,hold_slack_ns,0.00239
+sfe_top,hold_slack_ns,0.004957
 sfe_top,max_delays_ns,26.8333
 sfe_top,period_ns,0.833333
-sfe_top,power_mw,130.415
+sfe_top,power_mw,37.4419
 sfe_top,setup_slack_ns,0
-sfe_top,synth_cells,23865
+sfe_top,synth_cells,23891
 sfe_top,timed_endpoints,94869
-sfe_top,wire_length_um,447774
+sfe_top,wire_length_um,456229
